@@ -12,7 +12,7 @@ export ABC_SCRIPT = flow/abc.script
 export TMPDIR = /tmp
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place check picture early ci unit model bench clean-flow openroad model-test
+.PHONY: synth floorplan place check picture early ci unit model bench clean-flow openroad model-test signoff
 
 # flow stages, one checkpoint each
 synth: $(FLOW_OUT)/1_synth.v
@@ -81,3 +81,8 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check
+
+# the chip to its merged layout, the sign-off command's whole run, then the project's own checks;
+# both parts run, and either one failing fails the target
+signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final_lvs.v
+	@status=0; signoff run signoff/raintree.toml || status=1; $(MAKE) own-checks || status=1; exit $$status

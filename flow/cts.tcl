@@ -26,6 +26,47 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The tree builder gives a small gated branch one buffer for up to 32 sinks, and the fanout limit of 8
+# binds clock nets too. Such a net's sinks are halved across their longer spread until each group has
+# 8 at most, and each group gets a buffer at its centre.
+proc split_sinks {loads} {
+    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} { return [list $loads] }
+    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -command [list apply {{index a b} {
+        expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+    }} $index] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set fanout_master [[ord::get_db] findMaster $::env(CTS_FANOUT_BUFFER)]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+    foreach group [split_sinks $loads] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] / [llength $group])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] / [llength $group])}]
+        set name clock_fanout_[incr split]
+        set buffer [odb::dbInst_create $block $fanout_master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+    }
+}
+puts "cts: $split buffers split clock nets over the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 
@@ -152,6 +193,7 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
             $driver connect $link
             [$delay findITerm A] connect $link
             [$delay findITerm X] connect $net
+            set net $link
             incr added
         }
     }
@@ -187,12 +229,21 @@ dict for {name pins} $macro_clocks {
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {[lindex $ys 0] < [[$inst getBBox] yMin] + [[$inst getBBox] getDY] / 2 ?
                  [[$inst getBBox] yMin] - [dbu 8.0] : [[$inst getBBox] yMax] + [dbu 8.0]}]
+    # A second buffer beside the macro gives its clock pins a sharp edge (their slew limit is 0.38 ns),
+    # since the tap can lie some hundred microns away.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_clock_tap]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_clock_drive]
+    $drive setLocation $x $y
+    $drive setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block ${name}_clock_wire]
+    $wire setSigType CLOCK
+    [$buffer findITerm X] connect $wire
+    [$drive findITerm A] connect $wire
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
+    [$drive findITerm X] connect $net
     foreach entry $pins { [$inst findITerm [lindex $entry 0]] connect $net }
 
     # Candidate taps are nets of the tree with room for one more load. The buffer stands beside the tap's
@@ -213,7 +264,7 @@ dict for {name pins} $macro_clocks {
 
 proc predicted {candidate correction} {
     lassign $candidate net arrival distance
-    return [expr {$arrival + 0.15 + 0.0004 * $distance + $correction}]
+    return [expr {$arrival + 0.3 + 0.0004 * $distance + $correction}]
 }
 
 for {set round 0} {$round < 6} {incr round} {
@@ -312,7 +363,10 @@ for {set round 0} {$round < 4} {incr round} {
         dict set macros $name $macro
     }
 }
-dict for {name macro} $macros { [dict get $macro buffer] setDoNotTouch 1 }
+dict for {name macro} $macros {
+    [dict get $macro buffer] setDoNotTouch 1
+    [$block findInst ${name}_clock_drive] setDoNotTouch 1
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -324,7 +378,12 @@ set_propagated_clock [all_clocks]
 # the shift paths get hold repair too, so scan_en stays free in the flow
 unset_case_analysis [get_ports -quiet scan_en]
 estimate_parasitics -placement
+
+# test controls and the memory test's mode are held in mission mode, and their long nets still need repair
+set held [concat [get_ports test_mode] [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" u_core.u_mbist.bist_mode*] -filter "direction == output"]]
+unset_case_analysis $held
 repair_design
+set_case_analysis 0 $held
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]

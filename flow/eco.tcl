@@ -30,7 +30,11 @@ if {$setup < 0.0 || $hold < 0.0} {
     unset_case_analysis [get_ports -quiet scan_en]
     remove_fillers
     global_route -start_incremental
+    # test controls and the memory test's mode are held in mission mode, and their long nets still need repair
+    set held [concat [get_ports test_mode] [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" u_core.u_mbist.bist_mode*] -filter "direction == output"]]
+    unset_case_analysis $held
     repair_design
+    set_case_analysis 0 $held
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
     detailed_placement

@@ -85,4 +85,19 @@ dict for {name entry} $macros {
 # no rows under the macros, nor in a thin halo where the pins are reached
 cut_rows -halo_width_x 4.8 -halo_width_y 3.78
 
+# A narrow channel between two macros takes no cells. Its cells could only leave it along its length,
+# and the global route took them straight across the macros, where the vertical layers are blocked.
+set channel_limit [dbu 100.0]
+set boxes [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getBBox }]
+foreach low $boxes {
+    foreach high $boxes {
+        set gap [expr {[$high yMin] - [$low yMax]}]
+        set left [expr {max([$low xMin], [$high xMin])}]
+        set right [expr {min([$low xMax], [$high xMax])}]
+        if {$gap <= 0 || $gap >= $channel_limit || $right <= $left} continue
+        odb::dbBlockage_create $block $left [$low yMax] $right [$high yMin]
+        puts [format "channel blocked: %.2f %.2f to %.2f %.2f" [um $left] [um [$low yMax]] [um $right] [um [$high yMin]]]
+    }
+}
+
 save_stage 4_macros.odb
