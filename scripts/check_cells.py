@@ -61,7 +61,8 @@ def main():
 
     path = layout(args.flow, args.odb)
     if path is None or not path.exists():
-        print(f"MISS no placed layout in {args.flow}")
+        print(f"MISS no placed layout {args.odb or 'in ' + args.flow}")
+        print("check-cells FAIL")
         return 1
     db = odb.dbDatabase.create()
     odb.read_db(db, str(path))

@@ -135,20 +135,41 @@ def check_keepout(report, block, side_um):
                   for blockage in block.getBlockages())
     report.check(blocked, "keep-out has a placement blockage")
     wires = []
+    routed = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if any(overlaps(odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), box)
+               for swire in net.getSWires() for shape in swire.getWires()):
+            wires.append(net.getName())
             continue
         wire = net.getWire()
         if wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            if not shape.isVia() and overlaps(odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), box):
-                wires.append(net.getName())
-                break
-    report.check(not wires, "keep-out has no signal wire", ", ".join(wires[:5]))
+        routed += 1
+        if wire_enters(wire, box):
+            wires.append(net.getName())
+    report.check(not wires, "keep-out has no signal wire or via",
+                 f"{len(wires)} nets, for example " + ", ".join(wires[:5]) if wires else f"{routed} routed nets outside it")
+
+
+def wire_enters(wire, box):
+    """Whether a routed wire's centre line or one of its vias lies inside the box."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    while (kind := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if kind in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            last = None
+        elif kind in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+            start = last or point
+            low_x, high_x = sorted((start[0], point[0]))
+            low_y, high_y = sorted((start[1], point[1]))
+            if low_x < box.xMax() and high_x > box.xMin() and low_y < box.yMax() and high_y > box.yMin():
+                return True
+            last = point
+    return False
 
 
 def pad_side(block, inst):
@@ -226,7 +247,7 @@ def sinks(net):
             if not term.isInputSignal():
                 continue
             master = term.getInst().getMaster().getName()
-            if re.match(r"sg13g2_buf_\d+$", master) and "u_scan_port" not in term.getInst().getName():
+            if re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", master) and "u_scan_port" not in term.getInst().getName():
                 todo += [out.getNet() for out in term.getInst().getITerms() if out.isOutputSignal() and out.getNet()]
             else:
                 found.append(term)
@@ -239,7 +260,12 @@ def check_scan(report, block, chains_wanted, longest):
     lengths = []
     for chain in range(chains_wanted):
         side, bit = ("up", chain) if chain < 12 else ("dn", chain - 12)
-        net = block.findInst(f"u_pad_{side}_adc_d_{bit}").findITerm("p2c").getNet()
+        pad = block.findInst(f"u_pad_{side}_adc_d_{bit}")
+        if pad is None or pad.findITerm("p2c").getNet() is None:
+            report.check(False, f"chain {chain} has its scan-in pad u_pad_{side}_adc_d_{bit}")
+            lengths.append(0)
+            continue
+        net = pad.findITerm("p2c").getNet()
         members = []
         end = None
         while True:
@@ -317,21 +343,71 @@ def check_topmetal2(report, block):
     report.check(close == 0, "TopMetal2 spacing beside lines wider than 5 um", f"{close} pairs closer than 5 um over 50 um")
 
 
+def plant(fault, block, sized, side_um):
+    """One fault in the layout read, so that the check is seen to fail on it."""
+    box = keepout_box(block, side_um)
+    cells = [inst for inst in block.getInsts() if inst.getMaster().getType().startswith("CORE") and inst.isPlaced()]
+    if fault == "keepout-cell":
+        cells[0].setLocation((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+        print(f"fault: {cells[0].getName()} moved into the keep-out")
+    elif fault == "keepout-wire":
+        net = next(net for net in block.getNets() if net.getSigType() == "SIGNAL" and net.getITerms())
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        encoder = odb.dbWireEncoder()
+        encoder.begin(odb.dbWire.create(net))
+        encoder.newPath(block.getTech().findLayer("Metal3"), "ROUTED")
+        middle = (box.yMin() + box.yMax()) // 2
+        encoder.addPoint(box.xMin() - 10000, middle)
+        encoder.addPoint(box.xMin() + 10000, middle)
+        encoder.end()
+        print(f"fault: a Metal3 wire of {net.getName()} runs 10 um into the keep-out")
+    elif fault == "macro-orient":
+        macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
+        macro.setPlacementStatus("PLACED")
+        macro.setOrient("R180")
+        macro.setPlacementStatus("FIRM")
+        print(f"fault: {macro.getName()} turned to R180")
+    elif fault == "pad-side":
+        north = block.findInst("u_pad_up_adc_d_0")
+        east = block.findInst("u_pad_dn_dac_d_0")
+        location = east.getLocation()
+        north.setPlacementStatus("PLACED")
+        north.setLocation(location[0], location[1])
+        print("fault: u_pad_up_adc_d_0 moved onto the east side")
+    elif fault == "utilization":
+        removed = [inst for inst in sized.getInsts() if inst.getMaster().getType().startswith("CORE")][::2]
+        for inst in removed:
+            odb.dbInst.destroy(inst)
+        print(f"fault: {len(removed)} cells taken out of the synthesized layout")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--flow", default="build/flow")
-    parser.add_argument("--placed", default="7_place.odb")
+    parser.add_argument("--placed", default="7_place.odb", help="in the flow folder, or a path; final.odb for the routed layout")
     parser.add_argument("--sized", default="5_scan.odb", help="the netlist with scan flops before placement repair")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--fault", choices=["keepout-cell", "keepout-wire", "macro-orient", "pad-side", "utilization"],
+                        help="plant one fault in the layout read, to see the check fail")
     args = parser.parse_args()
     report = Report(pending_keys(args.pending))
     values = settings(args.settings)
+    placed, sized_path = (name if "/" in name else f"{args.flow}/{name}" for name in (args.placed, args.sized))
+    missing = [path for path in (sized_path, placed) if not os.path.exists(path)]
+    if missing:
+        print(f"FAIL  no layout {missing[0]}")
+        sys.stdout.flush()
+        os._exit(1)
     check_settings(report, values)
-    _, sized = load(f"{args.flow}/{args.sized}")
-    check_utilization(report, sized, float(values.get("UTILIZATION_PCT", 53)))
-    _, block = load(f"{args.flow}/{args.placed}")
+    _, sized = load(sized_path)
+    _, block = load(placed)
+    print(f"layout {placed}, synthesized layout {sized_path}")
     keepout = float(values.get("KEEPOUT_UM", 350))
+    if args.fault:
+        plant(args.fault, block, sized, keepout)
+    check_utilization(report, sized, float(values.get("UTILIZATION_PCT", 53)))
     check_keepout(report, block, keepout)
     check_pads(report, block)
     check_macros(report, block, keepout)
@@ -341,6 +417,7 @@ def main():
     if report.open:
         print(f"{report.open} open, listed in {args.pending}")
     print(f"{report.passed} passed, {report.failed} failed")
+    print("check-floorplan " + ("FAIL" if report.failed else "PASS"))
     sys.stdout.flush()
     os._exit(1 if report.failed else 0)
 

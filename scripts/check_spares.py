@@ -20,15 +20,25 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--reach", type=float, default=150.0, help="um from every flop to the centre of a spare cluster")
 parser.add_argument("--decap", type=float, default=80.0, help="least share of the free row sites in decap, percent")
+parser.add_argument("--fault", choices=["far-flop", "no-decap"],
+                    help="take out the spare clusters near one flop, or every decap cell, to see the check fail")
 args = parser.parse_args()
 
+
+def finish(status):
+    sys.stdout.flush()
+    os._exit(status)
+
+
 if not os.path.exists(args.odb):
-    sys.exit(f"FAIL  no database {args.odb}")
+    print(f"FAIL  no database {args.odb}")
+    finish(1)
 db = odb.dbDatabase.create()
 odb.read_db(db, args.odb)
 block = db.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 failed = 0
+print(f"layout {args.odb}")
 
 
 def check(ok, what, detail):
@@ -51,6 +61,19 @@ for inst in block.getInsts():
         clusters[int(match[1])].append(inst)
     elif re.match(r"sg13g2_s?dfrbp", inst.getMaster().getName()):
         flops.append(inst)
+
+if args.fault == "far-flop" and flops:
+    box = flops[0].getBBox()
+    for index in [index for index, members in clusters.items()
+                  if any(math.hypot(inst.getBBox().xMin() - box.xMin(), inst.getBBox().yMin() - box.yMin()) < 300 * units
+                         for inst in members)]:
+        del clusters[index]
+    print(f"fault: spare clusters within 300 um of {flops[0].getName()} left out")
+if args.fault == "no-decap":
+    decaps = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_decap_")]
+    for inst in decaps:
+        odb.dbInst.destroy(inst)
+    print(f"fault: {len(decaps)} decap cells taken out")
 
 incomplete = []
 untied = []
@@ -110,4 +133,5 @@ share = 100.0 * decap / free if free else 0.0
 check(share >= args.decap, f"decap in at least {args.decap:.0f}% of the free row sites",
       f"{share:.1f}% ({decap} of {free} free sites; {total} sites in rows, {logic} taken by cells)")
 
-sys.exit(1 if failed else 0)
+print("check-spares " + ("FAIL" if failed else "PASS"))
+finish(1 if failed else 0)

@@ -16,6 +16,9 @@ TEMPLATE = ROOT / "tests/scan/scan_tb.v"
 # still samples the old value of one nearer the root (the tree has no delay in these models)
 CLOCK_TO_Q_NS = 0.1
 
+# the floorplan check's key for chains over SCAN_CHAIN_MAX, since the stitching sets their length
+LENGTH_KEY = "floorplan_longest_scan_chain"
+
 # masters that have a layout but no function
 PHYSICAL = re.compile(r"^(bondpad_\w+|sg13g2_Corner|sg13g2_Filler\d+)$")
 
@@ -39,6 +42,13 @@ def newest_layout(flow_out, first_stage=7):
         if match and int(match[1]) >= first_stage:
             staged.append((int(match[1]), path))
     return max(staged)[1] if staged else None
+
+
+def pending_keys(path):
+    try:
+        return {line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")}
+    except FileNotFoundError:
+        return set()
 
 
 def run(command, log, cwd=ROOT):
@@ -507,6 +517,7 @@ def main():
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--max-length", type=int, help="longest chain allowed (default: SCAN_CHAIN_MAX)")
     parser.add_argument("--period-ns", type=float, default=40.0)
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--fault", choices=["scan-enable"],
                         help="tie the scan enable of one flop in the middle of chain 5 low, to see the check fail")
     args = parser.parse_args()
@@ -523,7 +534,7 @@ def main():
     else:
         odb = ROOT / args.odb if args.odb else newest_layout(settings["FLOW_OUT"])
         if odb is None or not odb.exists():
-            sys.exit(f"scan-shift: no stitched layout in {settings['FLOW_OUT']}")
+            sys.exit(f"scan-shift FAIL: no stitched layout {args.odb or 'in ' + settings['FLOW_OUT']}")
         netlist_path = out / "scan_netlist.v"
         print(f"layout {odb.relative_to(ROOT)}")
         write_netlist(odb, netlist_path, settings["SLOW_LIBS"], out / "write_verilog.log")
@@ -554,9 +565,14 @@ def main():
                   f"last {chain['members'][-1] if chain['members'] else '-'}" + (", inverting" if chain["invert"] else ""))
     if unchained:
         problems.append(f"{len(unchained)} scan flops are on no chain, for example {unchained[0]}")
+    long_chains = [index for index, chain in enumerate(traced) if chain and len(chain["members"]) > longest_allowed]
+    if long_chains:
+        miss = f"{len(long_chains)} chains over {longest_allowed} flops, longest {max(lengths)}"
+        if LENGTH_KEY in pending_keys(ROOT / args.pending):
+            print(f"open  {miss} [{LENGTH_KEY}, listed in {args.pending}]")
+        else:
+            problems.append(miss)
     for index, chain in enumerate(traced):
-        if chain and len(chain["members"]) > longest_allowed:
-            problems.append(f"chain {index}: {len(chain['members'])} flops, over {longest_allowed}")
         if chain and chain["members"] and is_first_stage(chain["members"][-1]):
             problems.append(f"chain {index}: ends on the synchronizer first stage {chain['members'][-1]}")
     if not any(chain and chain["members"] and is_first_stage(chain["members"][-1]) for chain in traced):

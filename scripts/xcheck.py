@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import PAD_MODELS, ROOT, Netlist, fill_template, flow_settings, simulate, sram_models, write_models
+from scan_shift import PAD_MODELS, ROOT, Netlist, fill_template, flow_settings, simulate, sram_models, write_models, write_netlist
 
 TEMPLATE = ROOT / "tests/xcheck/xcheck_tb.v"
 
@@ -46,8 +46,16 @@ def query(netlist, cells):
     signals.append(("tap_tdo enable", "dut.u_pad_tap_tdo.c2p_en"))
 
     counts = {label: 0 for label in REGISTER_QUERIES}
+    counts["clock"] = 0
+    clock_nets = set()
     for name, (master, pins, _) in sorted(netlist.instances.items()):
         cell = cells.get(master)
+        # one register on each net of the clock tree, so that a branch with an unknown clock shows
+        clock = pins.get("CLK")
+        if cell and cell["ff"] and clock and clock not in clock_nets:
+            clock_nets.add(clock)
+            signals.append((f"clock {clock.lstrip(chr(92))} at {name}", f"dut.{escaped(name)}.CLK"))
+            counts["clock"] += 1
         if cell and cell["ff"] and "Q" in pins:
             unit, own = register(name)
             for label, pattern in REGISTER_QUERIES.items():
@@ -66,6 +74,7 @@ def query(netlist, cells):
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the synthesized chip through its reset.")
     parser.add_argument("--netlist", help="netlist to simulate (default: the flow's 1_synth.v)")
+    parser.add_argument("--odb", help="layout whose netlist is simulated instead, such as the final database")
     parser.add_argument("--out", default="build/checks/xcheck")
     parser.add_argument("--reset-cycles", type=int, default=32)
     parser.add_argument("--settle", type=int, default=8, help="clk cycles after reset before the first check")
@@ -77,9 +86,17 @@ def main():
     settings = flow_settings("FLOW_OUT", "SLOW_LIBS", "MACROS", "CLOCK_PERIOD_PS")
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
-    netlist_path = ROOT / (args.netlist or f"{settings['FLOW_OUT']}/1_synth.v")
-    if not netlist_path.exists():
-        sys.exit(f"xcheck: no netlist {netlist_path.relative_to(ROOT)}")
+    if args.odb:
+        odb = ROOT / args.odb
+        if not odb.exists():
+            sys.exit(f"xcheck FAIL: no layout {args.odb}")
+        print(f"layout {args.odb}")
+        netlist_path = out / "layout_netlist.v"
+        write_netlist(odb, netlist_path, settings["SLOW_LIBS"], out / "write_verilog.log")
+    else:
+        netlist_path = ROOT / (args.netlist or f"{settings['FLOW_OUT']}/1_synth.v")
+        if not netlist_path.exists():
+            sys.exit(f"xcheck FAIL: no netlist {netlist_path.relative_to(ROOT)}")
     print(f"netlist {netlist_path.relative_to(ROOT)}")
     netlist = Netlist(netlist_path)
     cells = write_models(settings["SLOW_LIBS"].split()[0], out / "cells.v", netlist.masters())
