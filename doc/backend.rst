@@ -53,20 +53,26 @@ Clock tree
 The IHP cells allow a fanout of 8, clock nets included. The tree is built with
 sink clusters of at most 8 registers within 100 um, buffers every 200 um
 along the trunk, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` in
-the tree and ``sg13g2_buf_16`` at the root.
+the tree and ``sg13g2_buf_16`` at the root. The tree builder gives a small
+gated branch (16 or 32 registers) a single buffer, so the stage splits every
+clock net with more than 8 loads. Its sinks are halved across their longer
+spread until each group has 8 at most, and each group gets an ``sg13g2_buf_8``
+at its centre. The TAP's falling-edge registers hang behind an inverter on
+``tap_tck`` where the tree builder does not go, and the global route stage
+splits those nets in the same way.
 
 Branch balance
 --------------
 
 Every unit gates its idle register groups, so ``clk`` reaches its registers
 through 35 clock gates and the ungated branch. The tree builder balances the
-registers within each gate's branch but leaves the branches apart: on the
-first full-size run their mean arrivals spread from 2.59 to 4.02 ns at the
-slow corner. The clock tree stage therefore measures the mean arrival of the
-registers behind each gate, and behind the buffer where the ungated branch
-leaves the gates' net, and puts delay cells (``sg13g2_buf_2``) at the root of
-every branch that is early. The latest branch of at least 100 registers sets
-the target, each cell counts as 0.12 ns, and four rounds are run.
+registers within each gate's branch but leaves the branches apart by up to
+2.3 ns at the slow corner. The clock tree stage therefore measures the mean
+arrival of the registers behind each gate, and behind the buffer where the
+ungated branch leaves the gates' net, and puts a chain of delay cells
+(``sg13g2_buf_2``) at the root of every branch that is early. The latest
+branch of at least 100 registers sets the target, each cell counts as
+0.12 ns, and up to four rounds are run. Three rounds reach 0.14 ns.
 
 Macro clocks
 ------------
@@ -79,16 +85,17 @@ corner, within the planned 0.5 to 0.6 ns, and it also adds to the read path.
 Before the tree is built, the clock pins of the macros (``A_CLK``,
 ``A_BIST_CLK`` and, on the two-port macros, ``B_CLK`` and ``B_BIST_CLK``) are
 taken off their nets, so the tree balances the registers alone. After the
-branch balance each macro gets a clock buffer of its own (``sg13g2_buf_8``)
-that drives all its clock pins. The buffer's input is hung on a net of the
-register tree whose driver arrives early enough, and the buffer stands beside
-that driver, so the tree sees one more pin and the buffer drives the wire to
-the macro. A tap is chosen by the driver's arrival plus an estimate of the
-buffer and the wire (0.15 ns and 0.4 ps per um), and each round corrects the
-estimate of each macro by what it measured. Nets with eight loads are passed
-over, and taps within 300 um of the macro's clock pins are tried first. Each
-macro keeps the best tap of six rounds, and one that stays more than 0.05 ns
-early gets ``sg13g2_buf_1`` delay cells ahead of its buffer.
+branch balance each macro gets two clock buffers (``sg13g2_buf_8``). The
+first is hung on a net of the register tree whose driver arrives early
+enough and stands beside that driver, so the tree sees one more pin. The
+second stands beside the macro and drives all its clock pins, whose slew
+limit is 0.38 ns. A tap is chosen by the driver's arrival plus an estimate of
+the buffers and the wire (0.3 ns and 0.4 ps per um), and each round corrects
+the estimate of each macro by what it measured. Nets with eight loads are
+passed over, and taps within 300 um of the macro's clock pins are tried
+first. Each macro keeps the best tap of six rounds, and one that stays more
+than 0.05 ns early gets ``sg13g2_buf_1`` delay cells ahead of its first
+buffer.
 
 The registers of a macro are those in the fan-in of its inputs and the
 fan-out of its outputs, found by the timer. The offset is the mean clock
@@ -98,30 +105,34 @@ both at the slow corner with propagated clocks.
 Figures
 -------
 
-On the first full-size placement (run record "First clock tree and global
-route") the tree gave these figures at the slow corner:
+The first full-size runs (run record "First clock tree and global route")
+chained the balance cells wrongly: each cell drove the branch net in
+parallel with the others, so a branch got one cell a round and the balance
+stalled at 1.3 to 1.7 ns of skew. With the chain mended, the tree of the
+full pass (run record "Full pass") gave these figures at the slow corner
+after the repair of the clock tree stage:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Without branch balance
-     - With branch balance
+     - Parallel cells (stalled)
+     - Chained cells
    * - register insertion delay, mean (ns)
-     - 3.79
-     - 3.77
+     - 3.86
+     - 4.92
    * - register skew (ns)
-     - 2.19
-     - 1.33
+     - 1.68
+     - 0.52
    * - macro offsets (ns)
-     - 0.49 to 0.60
-     - 0.50 to 0.57
+     - 0.43 to 0.60
+     - 0.45 to 0.60
    * - hold buffers
-     - 9,069
-     - 5,128
-
-The balance leaves the branches up to 1 ns apart, so the tree does not yet
-meet the sign-off clock checks.
+     - 9,594
+     - 3,720
+   * - setup slack after repair (ns)
+     - -4.99
+     - +0.04
 
 After the tree
 --------------
@@ -144,8 +155,12 @@ Metal3 and 15% on Metal4 and Metal5.
 Global routing gives up after 30 rounds of congestion repair and keeps the
 routes with their overflow, so that the stage always reports. The macro
 blockages are not extended: an extension of two gcells left 9,227 overflows
-at the macros' edges on the first full-size run, and without it 178 remained
-(0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5).
+at the macros' edges on the first full-size run. Most of the overflow that
+remained came from cells placed in the 55 um channels between two macros
+stacked with their pin edges apart, whose routes could only leave the
+channel straight across a macro, where the vertical layers are blocked. The
+floorplan therefore puts a placement blockage over every channel between
+macros narrower than 100 um.
 
 The global route stage routes, repairs timing against the routed estimate
 (the changed nets are routed again incrementally) and inserts

@@ -224,6 +224,14 @@ Found in verification
        expected.
      - Open; the plan's averaging is followed by RTL and model alike.
      - bench run ``test=drift``
+   * - V3
+     - serious
+     - The memory test's busy flag, read through the TAP, was the OR of two
+       sequencer registers into a synchronizer in ``tap_tck``. At the end of
+       a pass ``running`` falls as ``draining`` rises, so the flag could
+       glitch low at the synchronizer and report an idle controller.
+     - ``busy`` is a register of its own in ``clk``.
+     - sign-off crossings check (synchronizer structure)
 
 Status
 ======

@@ -160,6 +160,11 @@ transform engine in the centre corridor (699 um) between the west and east
 macro columns. The channels grow unevenly with the core because the free
 length of each row and column differs. A halo of one site pair and one row around every macro holds no row.
 
+The two channels of about 55 um (between ``u_dn_tones`` and ``u_arq_up_buf``, and between
+``u_arq_down_buf`` and ``u_up_tones``) face no macro pins and take no cells. Every channel between macros
+narrower than 100 um gets a placement blockage, because cells placed there were routed straight across the
+macros, where the vertical layers are blocked.
+
 Pad ring
 ========
 

@@ -99,12 +99,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts [format "scan chain %2d: %3d flops from %s to %s" $chain [llength $members] u_pad_${side}_adc_d_$bit [$port getName]]
 }
 
-# electrical repair at the placement, then legal places; the test controls are freed for it,
-# since the repair passes over nets that case analysis holds and scan_en reaches every scan flop
+# electrical repair at the placement, then legal places; the test controls and the memory test's mode
+# are freed for it, since the repair passes over nets that case analysis holds
 estimate_parasitics -placement
-unset_case_analysis [get_ports {test_mode scan_en}]
+set held [concat [get_ports {test_mode scan_en}] [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" u_core.u_mbist.bist_mode*] -filter "direction == output"]]
+unset_case_analysis $held
 repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 $held
 
 # setup repair with a small margin: the misses left after the electrical repair are weak drivers
 # on long wires to flops placed at the macro pins, which sizing and a few buffers mend

@@ -269,6 +269,13 @@ module rt_mbist (
         end
     end
 
-    assign busy = running | draining;
+    // registered, since it crosses to tck and the handover from running to draining could glitch
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= running | draining;
+        end
+    end
 
 endmodule
