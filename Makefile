@@ -12,7 +12,7 @@ export ABC_SCRIPT = flow/abc.script
 export TMPDIR = /tmp
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place check picture early ci unit model bench clean-flow openroad model-test signoff
+.PHONY: synth floorplan place check picture picture-final early ci unit model bench clean-flow openroad model-test signoff
 
 # flow stages, one checkpoint each
 synth: $(FLOW_OUT)/1_synth.v
@@ -51,6 +51,11 @@ picture: $(FLOW_OUT)/7_place.odb scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -z -r scripts/layout_picture.py -rd def=$(FLOW_OUT)/7_place.def \
 	    -rd lefs="$(TECH_LEF) $(LEFS)" -rd out=runs/placement.png
 
+# picture of the finished layout
+picture-final: $(FLOW_OUT)/final.def scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r scripts/layout_picture.py -rd def=$(FLOW_OUT)/final.def \
+	    -rd lefs="$(TECH_LEF) $(LEFS)" -rd out=runs/layout.png
+
 clean-flow:
 	rm -rf $(FLOW_OUT)
 
@@ -76,7 +81,7 @@ model-test:
 	python3 -m pytest -q tests/model
 
 ci:
-	signoff run signoff/raintree.toml --only lock,design,bench,mutants
+	signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) model-test
 	$(MAKE) place
 	$(MAKE) early

@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=drift",
       "+test=registers",
-      "+test=tap"
+      "+test=tap",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

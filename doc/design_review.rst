@@ -68,7 +68,7 @@ Findings
      - BIST is offline: the MBIST instruction holds the datapath in reset, the
        wrappers fence the functional enables around each BIST_EN change, and
        leaving BIST retrains the links.
-     - bench run ``test=resets`` (MBIST loaded mid-transform); enable-rule assertion in every memory wrapper, shown firing in ``tb_ram_rule``
+     - bench run ``test=resets`` (MBIST loaded mid-transform); bench run ``test=mbist`` (timed passes, inverted pass, pass cut short); enable-rule assertion in every memory wrapper, shown firing in ``tb_ram_rule``
    * - R6
      - serious
      - A DAC word launched with its clock edge races the clock through like
@@ -240,13 +240,13 @@ The figures below are those of the runs named in the README, at the commit
 it names.
 
 * Passing: every bench run (``test=workload``, ``test=resets``,
-  ``test=drift``, ``test=registers`` and ``test=tap``); the unit tests named
-  above for R1, R2, R5, R16 and R17; the Murphi models; the floorplan check
-  (R12, R13, R14); the latency and launch-count assertions (R6, R18), which no
-  run has fired.
+  ``test=drift``, ``test=registers``, ``test=tap`` and ``test=mbist``); the
+  unit tests named above for R1, R2, R5, R16 and R17; the Murphi models; the
+  floorplan check (R12, R13, R14); the latency and launch-count assertions
+  (R6, R18), which no run has fired.
 * Listed misses: the placed-cell count (R10), about 71,000 against the planned
-  33,000, with the planned size corrected in the plan (R15); the bench's five
-  runs take about 60 s together, over the 40 s that the sign-off tool asks
+  33,000, with the planned size corrected in the plan (R15); the bench's six
+  runs take 44 to 57 s together, over the 40 s that the sign-off tool asks
   for. The mutant check passes (26 of 30, and 20 of 20 in control logic);
   four survivors (two lost resets behind the reset synchronizer, one in the
   line interface's first issue cycle, one multiply-accumulate operand bit)

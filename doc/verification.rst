@@ -55,7 +55,10 @@ line signal and link protocol of the plan:
 * the start-up states ACQUIRE, TRAIN, READY and DATA with the rules of the
   plan, the return from READY after 128 symbols, and a retrain after
   RETRAIN_LIMIT symbols without a good frame. A symbol period in which it
-  cannot find the far boundary counts as a failed frame.
+  cannot find the far boundary counts as a failed frame. As receiver it
+  checks that the far end sends at least 8 training B symbols after its last
+  A symbol and before its first frame, and that the first map frame of the
+  far end's proposal goes in its 16th data symbol at the earliest.
 * frames of exactly the symbol's capacity, with the 48-bit header, the
   payload, zero fill and the CRC-32 over the unscrambled bits, sent through
   the self-synchronizing scrambler 1 + x^-18 + x^-23. Scrambler and
@@ -156,11 +159,11 @@ Pin timing
 Runs
 ====
 
-The simulation runs at about 140,000 core cycles a second, so the five runs
-together are sized to about 6 million cycles (275 symbols). Each start-up of
-a link costs 15 to 25 symbols, so the checks are grouped into as few link
-starts as the cases allow, and the runs set TRAIN_LEN, RETRAIN_LIMIT and
-MAP_CAP through SPI right after reset.
+The simulation runs at 100,000 to 140,000 core cycles a second, depending on
+the load of the machine, and the six runs together take about 5.7 million
+cycles (260 symbols). Each start-up of a link costs 15 to 30 symbols, so the
+checks are grouped into as few link starts as the cases allow, and the runs
+set TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +184,19 @@ MAP_CAP through SPI right after reset.
        prints ``FIGURE full_load_start_ns`` and ``full_load_end_ns`` around
        the window. Over the same symbols each neighbour's decided points must
        match its transform of the chip's DAC words to 51 dB over all tones
-       (see Point accuracy). Tone words read in traffic match the neighbours' maps, an
-       equalizer write is refused and a loading write is kept. Then the
-       downhole neighbour takes nothing for a while and lowers the chip's
-       downhole loading to 314 bits, so the chip goes back (DN_RESENT) and
-       resends in frames cut anew. The downward buffer fills (DOWN_LEVEL,
-       IRQ_STATUS bit 4 and irq), the uphole neighbour goes back when its
-       payload is refused, its map change goes through with its window full,
-       both directions keep flowing, and every byte arrives once.
+       (see Point accuracy). Then the downhole neighbour takes nothing for a
+       while. As the downward buffer fills, tone words read in traffic match
+       the neighbours' maps, an equalizer write is refused and a loading write
+       is kept. The downhole neighbour then lowers the chip's downhole loading
+       to 332 bits (tones 1 to 3 at 8 bits), so the chip goes back
+       (DN_RESENT) and resends in frames cut anew. The downward buffer fills
+       (DOWN_LEVEL, IRQ_STATUS bit 4 and irq), the uphole neighbour goes back
+       when its payload is refused, its change to 8 and 9 bits on alternate
+       tones goes through with its window full, both directions keep flowing,
+       and every byte arrives once. Last, ``CTRL`` stops both sides in
+       ``DATA``: both DACs send 0 within three sample periods, STATUS shows
+       both stopped, and the leave-data events set IRQ_STATUS bits 1 and 3
+       and irq.
      - R8, R16, R4, S1, S4
    * - ``test=resets``
      - Three random start states (a cut SPI transfer, a random TAP walk, a
@@ -203,16 +211,18 @@ MAP_CAP through SPI right after reset.
        IRQ_STATUS, IRQ_MASK and irq; cut writes and tap_trst_n pulses in
        mid-shift leave the links in data. The downhole neighbour resets and
        restarts its byte numbers at 0: the chip times out, both ends retrain
-       and resynchronize and the uphole hop stays in DATA. Then MBIST is
-       loaded through the TAP in traffic, a quarter of a symbol after a chip
-       symbol boundary while a transform runs: all eight macros pass, the
-       MBIST register, IRQ_STATUS bit 6 and the TAP register agree, and a
-       second pass with the invert bit fails every macro. rst_n then comes
-       while the instruction still holds the datapath and returns the
-       registers to their reset values, and loading BYPASS releases the
-       datapath. After the neighbour's reset and after MBIST the links
-       retrain, the chip's hops restart their numbering through SYNC, and data
-       flows again with no byte outside the stream.
+       and resynchronize, the uphole hop stays in DATA, and IRQ_STATUS shows
+       the downhole side leaving and entering data and nothing of the uphole
+       side. Then MBIST is loaded through the TAP in traffic, a quarter of a
+       symbol after a chip symbol boundary while a transform runs: all eight
+       macros pass, and the MBIST register, IRQ_STATUS bit 6 and the TAP
+       register agree. rst_n then comes while the instruction still holds the
+       datapath and returns the registers to their reset values, and loading
+       BYPASS releases the datapath. After the neighbour's reset and after
+       MBIST the links retrain, the chip's hops restart their numbering
+       through SYNC, and data flows again with no byte outside the stream.
+       Each flow check polls every half symbol until 100 bytes have arrived
+       each way.
      - R3, R4, R5, S2
    * - ``test=drift``
      - The uphole neighbour's sample clock at +50 ppm and the downhole one at
@@ -221,18 +231,23 @@ MAP_CAP through SPI right after reset.
        at least two window moves on each side with at most two bad frames a
        side and no retrain. From the end of start-up UP_MOVES and DN_MOVES
        are read after every symbol, and each read must show the previous
-       count or one more. An interferer of 10 LSB on tone 100 of the uphole line and on
-       tone 150 of the downhole line makes each of the chip's own proposals
-       give that tone 0 bits. The neighbours set tones 40 to 47 of the
-       chip's transmitters to 0 bits, and their receivers check that the chip
-       sends the training point there. One of the chip's map frames is lost
-       and one of the downhole neighbour's map frames is corrupted, so both
-       changes need a second round. The chip's tone table matches the
-       neighbours' maps afterwards. The interferers then stop, and the SNR
-       word of uphole tone 100 must fall below T[1] within about 8 symbols, so
-       that the tone is measured through its training point and the chip's
-       next proposal loads it again.
-     - R1, R2, R19, S3, S5
+       count or one more. An interferer of 10 LSB on tone 100 of the uphole
+       line and on tone 150 of the downhole line makes each of the chip's own
+       proposals give that tone 0 bits. The neighbours set tones 40 to 47 of
+       the chip's transmitters to 0 bits, and their receivers check that the
+       chip sends the training point there. One map frame of the chip's
+       downhole proposal is lost and one of the uphole neighbour's map frames
+       is corrupted, so both changes need a second round. The interferers stop
+       as soon as the chip's uphole change is through, since the receiver
+       holds its SNR updates while its change is pending, and the SNR word of
+       uphole tone 100 must then fall below T[1] within 8 symbols, so that the
+       tone is measured through its training point and the chip's next
+       proposal loads it again. At the same time the uphole neighbour's hop
+       alone starts again and sends SYNC with synced = 0 while the chip's hop
+       sends data: the chip must answer with SYNC frames, and the hop
+       synchronizes again and delivers data with no retrain. The chip's tone
+       table matches the neighbours' maps afterwards.
+     - R1, R2, R4, R19, S3, S5
    * - ``test=registers``
      - Reset values of every register, unused addresses, writes to read-only
        addresses, RW registers read back after cs_n has risen. A stopped side
@@ -246,10 +261,59 @@ MAP_CAP through SPI right after reset.
    * - ``test=tap``
      - IDCODE after tap_trst_n and after five TMS-high cycles, the
        instruction register capture, BYPASS and an unused code as BYPASS,
-       SAMPLE/PRELOAD against the pins at the capture edge, and EXTEST
-       driving every output cell with two patterns and capturing the ADC
-       pins. After EXTEST the pads return to the core.
+       IDCODE shifted in two halves around Pause-DR, an instruction loaded in
+       two halves around Pause-IR, SAMPLE/PRELOAD against the pins at the
+       capture edge, and EXTEST driving every output cell with two patterns
+       and capturing the ADC pins. After EXTEST the pads return to the core.
      - R7
+   * - ``test=mbist``
+     - Memory BIST from reset with no link, short enough for the simulation
+       of the final netlist. The run applies rst_n once more after the first
+       reset, so that every register behind the reset synchronizer sees a
+       reset edge from any start state, and judges nothing before it. The MBIST
+       register captures 0 before any pass. A pass with the invert bit clear
+       passes all eight macros; the MBIST register, the SPI register MBIST
+       (0x1FF), IRQ_STATUS bit 6 and irq agree, and clearing bit 6 drops irq.
+       A second pass is cut short by loading BYPASS: both sides then start
+       from acquisition. A pass with the invert bit set fails every macro
+       (MBIST register 0x100) and captures the invert bit. Each pass is timed
+       against its 40,965 clk cycles: a capture just after the start shows
+       busy, and done rises 40,966 or 40,967 cycles after the update of the
+       run bit, checked to within 3 cycles at the lower bound in the first
+       pass and at the upper bound in the inverted pass.
+     - R5
+
+.. list-table:: Length of the runs
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Seconds on the shared build machine
+   * - ``test=workload``
+     - 2,173,000
+     - 23 to 30
+   * - ``test=resets``
+     - 1,943,000
+     - 18 to 19
+   * - ``test=drift``
+     - 1,408,000
+     - 13 to 18
+   * - ``test=registers``
+     - 72,000
+     - 0.9 to 1.1
+   * - ``test=tap``
+     - 5,000
+     - 0.1
+   * - ``test=mbist``
+     - 87,000
+     - 0.8 to 1.0
+
+Most of the time goes to the protocol itself, and Verilator spends it on the
+RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16
+symbols that a receiver waits before it proposes a map, 8 or more symbols for
+each map change, 37 symbols between window moves at 50 ppm and 27 symbols to
+fill the downward buffer at full load. The runs stay above the 40 s that the
+sign-off bench check asks for (see Coverage and run time).
 
 Point accuracy
 --------------
@@ -307,3 +371,65 @@ These properties of the specified link shape the runs:
   longer than a run. The workload keeps the echo at 0.001 of the DAC signal
   and the other runs have none, so the cancellers adapt from their reset
   state without limiting the SNR.
+
+Coverage and run time
+=====================
+
+The sign-off coverage check counts the lines and branches of the RTL that
+the six runs reach together, each module once however many instances it has.
+It asks for 90% of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Lines
+     - Branches
+   * - the five earlier runs
+     - 97.99% (3,120 of 3,184)
+     - 96.71% (1,560 of 1,613)
+   * - the six runs
+     - 98.62% (3,141 of 3,185)
+     - 97.71% (1,575 of 1,612)
+
+The difference comes from checks of interface rules that no run exercised
+before: the Pause-DR and Pause-IR walks of the TAP, an MBIST pass cut short by
+another instruction, a SYNC with synced = 0 during data, sides stopped in
+``DATA``, and the 8-bit constellation in the chip's transmitters.
+
+``signoff/coverage.toml`` leaves out three default arms that no input can
+reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Line
+     - Reason
+   * - ``rt_arq_tx``
+     - ``default`` of the step machine
+     - the enumeration has seven codes, and the reset and every arm load only
+       those, so the eighth code never occurs
+   * - ``rt_fft_twiddle``
+     - ``default: value = 15'd0``
+     - the butterfly folds every twiddle step into 0 to 128 before the table
+   * - ``rt_tone_tx``
+     - ``default: state <= IDLE``
+     - the reset and every arm load only the six codes IDLE to DRAIN
+
+The points still missed are reachable but not tested. Most need conditions
+that the runs do not reach in their length or that the interface leaves
+unspecified: saturation of the echo coefficients and accumulator, of the
+cancelled sample at RX_SHIFT 4 and of the equalizer and timing loops; the
+READY time-out after 128 symbols; the sixteenth map number; loadings above 10
+written through SPI; TRAIN_LEN below 2; frames shorter than 80 bits;
+transfers longer than 32 bits; a TONE_ADDR write that lands while a tone
+access is busy; the idle arm of the MBIST sequencer, which only ``scan_en``
+high reaches; and a window limit or an acknowledgement beyond the send
+pointer in the sender of a hop.
+
+The bench check of sign-off asks for the six runs to take under 40 s
+together. On the shared build machine they take 54 to 57 s, against about
+62 s for the five earlier runs, because the protocol waits listed under Runs
+set their length. The two runs that need no link, ``test=tap``
+and ``test=mbist``, take under a second each.

@@ -1,4 +1,4 @@
-include = ["signoff/raintree.limits.toml", "signoff/logic.toml", "signoff/timing.toml"]
+include = ["signoff/raintree.limits.toml", "signoff/logic.toml", "signoff/timing.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]

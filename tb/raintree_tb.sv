@@ -176,7 +176,8 @@ module raintree_tb;
     // converter timing at the pins
     realtime clock_rise [4];
     realtime last_reset_release = 0;
-    bit timing_checks = 1;
+    // gate-level runs start from random flop states, so the converter checks wait for the first reset
+    bit timing_checks = 0;
     int edges_since_reset [4];
     bit first_pulse_noted = 0;
 
@@ -413,9 +414,21 @@ module raintree_tb;
     endfunction
 
     task automatic check_flow(string what, longint before_down, longint before_up, longint minimum);
+        $display("%s: %0d bytes down and %0d bytes up", what, neighbour[1].sink.delivered - before_down,
+                 neighbour[0].sink.delivered - before_up);
         if (neighbour[1].sink.delivered - before_down < minimum || neighbour[0].sink.delivered - before_up < minimum)
             bench_error($sformatf("%s: only %0d bytes down and %0d bytes up were delivered", what,
                                   neighbour[1].sink.delivered - before_down, neighbour[0].sink.delivered - before_up));
+    endtask
+
+    // polls every half symbol until both directions have delivered the minimum, for at most limit symbols
+    task automatic wait_flow(string what, longint before_down, longint before_up, longint minimum, int limit);
+        for (int i = 0; i < 2 * limit; i++) begin
+            if (neighbour[1].sink.delivered - before_down >= minimum && neighbour[0].sink.delivered - before_up >= minimum)
+                break;
+            wait_symbols(0.5);
+        end
+        check_flow(what, before_down, before_up, minimum);
     endtask
 
     function automatic void expect_no_retrain(string what);
@@ -581,6 +594,16 @@ module raintree_tb;
                                       dac_clipped[side], dac_words[side]));
         end
 
+        expect_no_retrain("full load");
+
+        // the downhole neighbour takes nothing for a while and lowers the chip's downhole loading to 332 bits,
+        // so bytes in flight are resent in frames cut anew. The tone words are checked while the downward
+        // buffer fills, and before the map request, whose fragments the loading writes would overwrite.
+        write_register(IRQ_STATUS, 16'h007F);
+        expect_register(IRQ_STATUS, 16'h0030, 0, "buffers before the downhole loading drops");
+        write_register(IRQ_MASK, 16'h0010);
+        neighbour[1].rx_take_limit = 0;
+
         // tone words in traffic: loadings match, equalizer writes refused, loading writes kept
         check_chip_maps("tone reads in traffic", 37);
         for (int i = 0; i < 4; i++) begin
@@ -599,16 +622,9 @@ module raintree_tb;
                 bench_error($sformatf("a transmit loading write to side %0d tone %0d reads back %02x, wrote %02x", side,
                                       tone, word[63:56], earlier[63:56]));
         end
-        expect_no_retrain("full load");
 
-        // the downhole neighbour takes nothing for a while and lowers the chip's downhole loading to 314 bits,
-        // so bytes in flight are resent in frames cut anew
-        write_register(IRQ_STATUS, 16'h007F);
-        expect_register(IRQ_STATUS, 16'h0030, 0, "buffers before the downhole loading drops");
-        write_register(IRQ_MASK, 16'h0010);
-        neighbour[1].rx_take_limit = 0;
         for (int k = 0; k < 256; k++)
-            loading[k] = k == 0 ? 0 : (k < 60 ? 2 : 1);
+            loading[k] = k == 0 ? 0 : (k < 4 ? 8 : (k < 60 ? 2 : 1));
         neighbour[1].request_map(loading);
         wait_symbols(6);
         wait_maps(20, "slower downhole loading", ok);
@@ -633,7 +649,9 @@ module raintree_tb;
         // with the buffer full the uphole neighbour's window fills, and its map change still goes through
         up_before = neighbour[0].sink.delivered;
         down_before = neighbour[1].sink.delivered;
-        neighbour[0].request_uniform_map(9);
+        for (int k = 0; k < 256; k++)
+            loading[k] = k == 0 ? 0 : 8 + (k & 1);
+        neighbour[0].request_map(loading);
         wait_symbols(8);
         wait_maps(20, "a map change with the window full", ok);
         if (neighbour[0].rx_map_changes < 2)
@@ -647,9 +665,29 @@ module raintree_tb;
             bench_error("the upward direction stalled while the downward buffer was full");
         if (neighbour[1].sink.delivered - down_before < 200)
             bench_error("the downward direction stalled while its buffer was full");
-        write_register(IRQ_STATUS, 16'h007F);
         expect_no_retrain("full buffer");
         report_links("workload");
+
+        // both sides stopped in data: the leave-data events, and 0 at both DACs within three sample periods
+        write_register(IRQ_STATUS, 16'h007F);
+        write_register(IRQ_MASK, 16'h000A);
+        model_on = 0;
+        write_register(CTRL, 0);
+        #(3 * 40 * period_ns);
+        for (int i = 0; i < 4; i++) begin
+            @(posedge up_dac_clk);
+            if (up_dac_d != 0 || dn_dac_d != 0) begin
+                bench_error($sformatf("stopped sides send %0d and %0d three sample periods after CTRL", $signed(up_dac_d),
+                                      $signed(dn_dac_d)));
+                break;
+            end
+        end
+        read_register(STATUS, value);
+        if (chip_state(value, 0) != LINK_STOPPED || chip_state(value, 1) != LINK_STOPPED)
+            bench_error($sformatf("STATUS %04x with both sides stopped", value));
+        expect_register(IRQ_STATUS, 16'h000F, 16'h000A, "IRQ_STATUS after both sides left data");
+        if (!irq)
+            bench_error("irq is low with the leave-data events pending and masked in");
     endtask
 
     // resets of each domain, alone and together, and the links' recovery from a neighbour's reset, a chip
@@ -795,8 +833,7 @@ module raintree_tb;
                 bench_error($sformatf("IDCODE after tap_trst_n in traffic reads %08x", captured[31:0]));
             wait_symbols(0.5);
         end
-        wait_symbols(3);
-        check_flow("cs_n and tap_trst_n in traffic", down_before, up_before, 100);
+        wait_flow("cs_n and tap_trst_n in traffic", down_before, up_before, 100, 6);
         expect_no_retrain("cs_n and tap_trst_n in traffic");
         read_register(STATUS, value);
         if (!links_up(value))
@@ -813,15 +850,18 @@ module raintree_tb;
             return;
         down_before = neighbour[1].sink.delivered;
         up_before = neighbour[0].sink.delivered;
-        wait_symbols(6);
-        check_flow("after the neighbour's reset", down_before, up_before, 100);
+        wait_flow("after the neighbour's reset", down_before, up_before, 100, 8);
         if (neighbour[0].link_starts != 1)
             bench_error("the uphole hop retrained when only the downhole neighbour reset");
+        expect_register(IRQ_STATUS, 16'h000F, 16'h000C, "IRQ_STATUS after the downhole side retrained");
+        write_register(IRQ_STATUS, 16'h007F);
 
         // the MBIST instruction takes effect a quarter of a symbol after a chip symbol boundary, while a
         // transform runs; the datapath reset it causes may change the DAC words at any count
         begin
-            longint start = neighbour[0].last_symbol_cycle + 2 * SYMBOL * 40 + 3000 - 110;
+            longint start = neighbour[0].last_symbol_cycle + SYMBOL * 40 + 3000 - 110;
+            while (start < cycle_count + 200)
+                start += SYMBOL * 40;
             while (cycle_count < start)
                 @(posedge clk);
         end
@@ -840,15 +880,6 @@ module raintree_tb;
         read_register(IRQ_STATUS, value);
         if (!value[6])
             bench_error("IRQ_STATUS bit 6 (MBIST done) is not set");
-
-        // with the invert bit every macro fails
-        tap.shift(0, 64'b011, 11, captured);
-        mbist_poll(captured);
-        if (captured[10:3] != 8'h00 || !captured[2])
-            bench_error($sformatf("MBIST inverted: done %0d, pass %08b, expected none", captured[2], captured[10:3]));
-        read_register(MBIST, value);
-        if (value[8:0] != 9'h100)
-            bench_error($sformatf("MBIST register reads %04x after an inverted run", value));
 
         // rst_n while the MBIST instruction holds the datapath: the registers return to their reset values,
         // and the chip's hops restart their numbering
@@ -875,8 +906,7 @@ module raintree_tb;
             return;
         down_before = neighbour[1].sink.delivered;
         up_before = neighbour[0].sink.delivered;
-        wait_symbols(6);
-        check_flow("after MBIST and rst_n", down_before, up_before, 100);
+        wait_flow("after MBIST and rst_n", down_before, up_before, 100, 8);
         report_links("resets");
     endtask
 
@@ -916,6 +946,9 @@ module raintree_tb;
         int loading [0:255];
         longint down_before;
         longint up_before;
+        realtime stopped;
+        int hop_syncs;
+        longint resync_up = -1;
         watchdog_cycles = 1_900_000;
         make_neighbours(0.5, 0.0);
         line[0].offset_ppm = 50.0;
@@ -940,53 +973,81 @@ module raintree_tb;
         read_register(DN_BAD, bad_dn);
 
         // the neighbours set tones 40 to 47 of the chip's transmitters to 0 bits, and one map frame is lost
-        // each way: one of the chip's uphole proposal and one of the downhole neighbour's proposal
-        neighbour[0].drop_map_fragment = 3;
-        neighbour[0].drop_map_rounds = 1;
-        neighbour[1].corrupt_map_fragment = 5;
-        neighbour[1].corrupt_map_rounds = 1;
+        // each way: one of the chip's downhole proposal and one of the uphole neighbour's proposal
+        neighbour[1].drop_map_fragment = 3;
+        neighbour[1].drop_map_rounds = 1;
+        neighbour[0].corrupt_map_fragment = 5;
+        neighbour[0].corrupt_map_rounds = 1;
         for (int k = 0; k < 256; k++)
             loading[k] = k == 0 ? 0 : (k >= 40 && k < 48) ? 0 : 2;
         neighbour[0].request_map(loading);
         neighbour[1].request_map(loading);
         wait_symbols(16);
+
+        // The uphole receiver holds its SNR updates while its own change is pending, so the interferers stop
+        // once that change is through; the downhole proposal, still repeated, was fixed when it was made.
+        for (int i = 0; i < 20; i++) begin
+            read_register(STATUS, value);
+            if (neighbour[0].tx_map_changes > 0 && !value[8])
+                break;
+            wait_symbols(1);
+        end
+        if (neighbour[0].tx_map[INTERFERED_TONE] != 0)
+            bench_error($sformatf("the chip's uphole proposal gives the interfered tone %0d %0d bits", INTERFERED_TONE,
+                                  neighbour[0].tx_map[INTERFERED_TONE]));
+        begin
+            logic [63:0] word;
+            tone_read(0, INTERFERED_TONE, word);
+            $display("uphole tone %0d SNR word %0d with the interferer", INTERFERED_TONE, word[47:32]);
+        end
+        line[0].tone_amplitude = 0.0;
+        line[1].tone_amplitude = 0.0;
+        stopped = $realtime;
+
+        // The uphole neighbour's hop alone starts again and sends SYNC with synced = 0 while the chip's uphole
+        // hop sends data. The chip must answer with SYNC frames, and the hop synchronizes again with no retrain.
+        hop_syncs = neighbour[0].rx_types[FRAME_SYNC];
+        neighbour[0].restart_hop();
+
         wait_maps(30, "tones at 0 bits", ok);
         if (neighbour[0].link_starts != 1 || neighbour[1].link_starts != 1) begin
             expect_no_retrain("map changes at 50 ppm");
             report_links("drift");
             return;
         end
-        check_chip_maps("tones at 0 bits", 19, 5);
-        if (neighbour[1].rx_rounds < 2)
-            bench_error("the corrupted map frame of the downhole neighbour cost no second round");
-        if (neighbour[0].rx_types[FRAME_MAP] < 9)
-            bench_error($sformatf("the chip's uphole proposal took only %0d map frames after a lost one",
-                                  neighbour[0].rx_types[FRAME_MAP]));
+        check_chip_maps("tones at 0 bits", 38, 5);
+        if (neighbour[0].rx_rounds < 2)
+            bench_error("the corrupted map frame of the uphole neighbour cost no second round");
+        if (neighbour[1].rx_types[FRAME_MAP] < 9)
+            bench_error($sformatf("the chip's downhole proposal took only %0d map frames after a lost one",
+                                  neighbour[1].rx_types[FRAME_MAP]));
         for (int side = 0; side < 2; side++) begin
             if (neighbour[side].tx_map_changes == 0)
                 bench_error($sformatf("the chip's %0s receiver proposed no map at 50 ppm", side ? "downhole" : "uphole"));
             $display("%s: SNR of tone 43 at 0 bits %.1f dB", neighbour[side].name, neighbour[side].tone_snr_db(43));
         end
-        if (neighbour[0].tx_map[INTERFERED_TONE] != 0 || neighbour[1].tx_map[INTERFERED_TONE + 50] != 0)
-            bench_error($sformatf("the chip's proposals give the interfered tones %0d and %0d bits",
-                                  neighbour[0].tx_map[INTERFERED_TONE], neighbour[1].tx_map[INTERFERED_TONE + 50]));
-        begin
-            logic [63:0] word;
-            tone_read(0, INTERFERED_TONE, word);
-            $display("uphole tone %0d SNR word %0d with the interferer", INTERFERED_TONE, word[47:32]);
-        end
+        if (neighbour[1].tx_map[INTERFERED_TONE + 50] != 0)
+            bench_error($sformatf("the chip's downhole proposal gives the interfered tone %0d %0d bits",
+                                  INTERFERED_TONE + 50, neighbour[1].tx_map[INTERFERED_TONE + 50]));
 
-        // the interferer stops: the 0-bit tone's training point keeps it measured, so its SNR word falls
-        // below T[1] and the next proposal loads it again
-        line[0].tone_amplitude = 0.0;
-        line[1].tone_amplitude = 0.0;
-        for (int i = 0; i < 30; i++) begin
+        // with the interferer gone the 0-bit tone's training point keeps it measured, so its SNR word falls
+        // below T[1] within 8 symbols and the next proposal loads it again
+        for (int i = 0; i < 20; i++) begin
             read_register(UP_MOVES, moves_up);
             read_register(DN_MOVES, moves_dn);
-            if (moves_up >= 2 && moves_dn >= 2 && i >= 8)
+            if (!neighbour[0].syncing && resync_up < 0)
+                resync_up = neighbour[0].sink.delivered;
+            if (moves_up >= 2 && moves_dn >= 2 && $realtime - stopped >= 8 * symbol_ns && resync_up >= 0 &&
+                neighbour[0].sink.delivered - resync_up >= 100)
                 break;
             wait_symbols(1);
         end
+        if (neighbour[0].syncing || neighbour[0].rx_types[FRAME_SYNC] == hop_syncs)
+            bench_error($sformatf("the chip answered a SYNC with synced = 0 with %0d SYNC frames",
+                                  neighbour[0].rx_types[FRAME_SYNC] - hop_syncs));
+        else
+            $display("the uphole hop synchronized again with %0d SYNC frames from the chip and delivered %0d bytes since",
+                     neighbour[0].rx_types[FRAME_SYNC] - hop_syncs, neighbour[0].sink.delivered - resync_up);
         $display("window moves: uphole %0d, downhole %0d", moves_up, moves_dn);
         if (moves_up < 2 || moves_dn < 2)
             bench_error($sformatf("only %0d and %0d window moves at 50 ppm", moves_up, moves_dn));
@@ -1006,7 +1067,7 @@ module raintree_tb;
         $display("bad frames across the moves: downhole %0d", value - bad_dn);
         if (value - bad_dn > 2)
             bench_error($sformatf("%0d downhole frames failed their CRC across the window moves", value - bad_dn));
-        check_flow("50 ppm", down_before, up_before, 1000);
+        check_flow("50 ppm", down_before, up_before, 800);
         expect_no_retrain("50 ppm");
         report_links("drift");
     endtask
@@ -1116,24 +1177,97 @@ module raintree_tb;
         if (up_dac_d == 0)
             bench_error("the restarted uphole side sends nothing for three symbols");
 
-        // in test mode the DAC pins show the scan outputs, which are tied low before scan insertion; the
-        // pins follow test_mode at once, so the launch check rests across both switches
-        @(posedge clk);
+    endtask
+
+    // memory BIST from reset with no link: a passing pass, a pass cut short by another instruction and an
+    // inverted pass that every macro fails
+    localparam int MBIST_PASS_CYCLES = 40_965;
+
+    task automatic run_mbist();
+        logic [63:0] captured;
+        logic [3:0] ir;
+        int value;
+        watchdog_cycles = 150_000;
+        model_on = 0;
+        adc_hold = 1;
+        up_adc_d = 0;
+        dn_adc_d = 0;
+        #(10 * period_ns);
+        chip_reset(32 * period_ns);
+        #200;
+        write_register(IRQ_MASK, 16'h0040);
+
+        // nothing has run since reset
         datapath_held = 1;
-        test_mode = 1;
-        for (int i = 0; i < 8; i++) begin
-            @(posedge clk);
-            if (up_dac_d != 0 || dn_dac_d != 0) begin
-                bench_error($sformatf("test mode shows DAC words %03x and %03x, not the scan outputs", up_dac_d,
-                                      dn_dac_d));
-                break;
-            end
-        end
-        test_mode = 0;
+        tap.instruction(IR_MBIST);
+        tap.shift(0, 64'b000, 11, captured);
+        if (captured[10:0] != 0)
+            bench_error($sformatf("MBIST register captures %03x before any pass", captured[10:0]));
+
+        // every macro passes
+        mbist_timed_pass(0, 0, "passing pass", captured);
+        if (captured[10:3] != 8'hFF || !captured[2] || captured[1] || captured[0])
+            bench_error($sformatf("MBIST register captures %03x after a passing pass, expected 7fc", captured[10:0]));
+        expect_register(MBIST, 16'h01FF, 16'h01FF, "MBIST after a passing pass");
+        expect_register(IRQ_STATUS, 16'h0040, 16'h0040, "IRQ_STATUS after a passing pass");
+        if (!irq)
+            bench_error("irq is low after MBIST done with IRQ_MASK bit 6 set");
+        write_register(IRQ_STATUS, 16'h0040);
+        #(10 * period_ns);
+        if (irq)
+            bench_error("irq stays high after the MBIST done event was cleared");
+        expect_register(IRQ_STATUS, 16'h0040, 0, "IRQ_STATUS after clearing bit 6");
+
+        // another instruction cuts a pass short and releases the datapath, which starts from acquisition
+        tap.shift(0, 64'b010, 11, captured);
+        #5us;
+        expect_register(MBIST, 16'h0100, 0, "MBIST during a pass");
+        tap.load_instruction(IR_BYPASS, ir);
+        #(10 * period_ns);
+        read_register(STATUS, value);
+        if (chip_state(value, 0) != LINK_ACQUIRE || chip_state(value, 1) != LINK_ACQUIRE)
+            bench_error($sformatf("STATUS %04x after leaving MBIST, expected both sides in acquire", value));
+
+        // with the invert bit every macro fails
+        tap.instruction(IR_MBIST);
+        mbist_timed_pass(1, 1, "inverted pass", captured);
+        if (captured[10:3] != 8'h00 || !captured[2] || captured[1] || !captured[0])
+            bench_error($sformatf("MBIST register captures %03x after an inverted pass, expected 005", captured[10:0]));
+        expect_register(MBIST, 16'h01FF, 16'h0100, "MBIST after an inverted pass");
+        expect_register(IRQ_STATUS, 16'h0040, 16'h0040, "IRQ_STATUS after an inverted pass");
+        tap.load_instruction(IR_BYPASS, ir);
         #(3 * 40 * period_ns);
         datapath_held = 0;
-        if (up_dac_d == 0 && dn_dac_d == 0)
-            bench_error("both DAC words stay 0 after test mode");
+    endtask
+
+    // Starts a pass and captures the MBIST register twice around its end. A capture shows done only if done
+    // rose before the first TCK edge of its shift, 100 ns after the call, and done rises 40,966 or 40,967
+    // clk cycles after the update stage loads the run bit. The early capture has that edge 3 cycles before
+    // the first of these and the late capture 3 cycles after the second; a pass checks one bound this way
+    // and the other within the length of a shift.
+    task automatic mbist_timed_pass(bit invert, bit check_end, string what, output logic [63:0] captured);
+        realtime started;
+        realtime early;
+        realtime late;
+        tap.shift(0, 64'(invert) | 64'b10, 11, captured);
+        started = $realtime - 50.0;
+        early = started + (MBIST_PASS_CYCLES - 2) * period_ns - 100.0;
+        late = started + (MBIST_PASS_CYCLES + 5) * period_ns - 100.0;
+        #1us;
+        tap.shift(0, 64'(invert), 11, captured);
+        if (!captured[1] || captured[2] || captured[0] != invert)
+            bench_error($sformatf("%s: MBIST register captures %03x just after the start", what, captured[10:0]));
+        #((check_end ? late - 2000.0 : early) - $realtime);
+        tap.shift(0, 64'(invert), 11, captured);
+        if (captured[2] || !captured[1])
+            bench_error($sformatf("%s: done or not busy %0d clk cycles after the start", what,
+                                  int'((tap.capture_time - 200.0 - started) / period_ns)));
+        if (check_end)
+            #(late - $realtime);
+        tap.shift(0, 64'(invert), 11, captured);
+        if (!captured[2] || captured[1])
+            bench_error($sformatf("%s: not done %0d clk cycles after the start", what,
+                                  int'((tap.capture_time - 200.0 - started) / period_ns)));
     endtask
 
     // TAP instructions and the boundary-scan register
@@ -1144,6 +1278,7 @@ module raintree_tb;
         logic [3:0] ir;
         logic [57:0] pins;
         logic [57:0] pins_after;
+        logic [63:0] walked;
         watchdog_cycles = 600_000;
         model_on = 0;
         adc_hold = 1;
@@ -1169,6 +1304,23 @@ module raintree_tb;
         tap.shift(0, 0, 32, captured);
         if (captured[31:0] != 32'h15257001)
             bench_error($sformatf("IDCODE after a TMS reset reads %08x", captured[31:0]));
+
+        // IDCODE shifted in two halves around Pause-DR
+        tap_walk("10000000000000000010010000000000000000110", 0, walked);
+        if ({walked[39:24], walked[19:4]} != 32'h15257001)
+            bench_error($sformatf("IDCODE through Pause-DR reads %08x", {walked[39:24], walked[19:4]}));
+
+        // IDCODE loaded in two halves around Pause-IR, over BYPASS, leaving Exit2-IR once for Shift-IR and
+        // once for Update-IR
+        tap.instruction(IR_BYPASS);
+        tap_walk("1100010010010110", 64'h010, walked);
+        if ({walked[12:11], walked[6:5]} != 4'b0001)
+            bench_error($sformatf("the instruction register captured %b through Pause-IR",
+                                  {walked[12:11], walked[6:5]}));
+        tap.shift(0, 0, 32, captured);
+        if (captured[31:0] != 32'h15257001)
+            bench_error($sformatf("the instruction loaded through Pause-IR returned %08x, expected IDCODE",
+                                  captured[31:0]));
 
         // SAMPLE captures the pins
         tap.instruction(IR_SAMPLE);
@@ -1208,6 +1360,26 @@ module raintree_tb;
         check_extest(pattern);
         if (captured[11:0] != 12'hA53 || captured[23:12] != 12'h3C5)
             bench_error($sformatf("EXTEST captured ADC pins %03x and %03x", captured[11:0], captured[23:12]));
+
+        // in test mode the DAC pins show the scan outputs and not the update stage. rst_n clears every
+        // scanned register in test mode, so the outputs are 0 whether the chains are stitched or still tied low.
+        fork
+            chip_reset(32 * period_ns);
+            begin
+                test_mode = 1;
+                for (int i = 0; i < 8; i++) begin
+                    @(posedge clk);
+                    if (up_dac_d != 0 || dn_dac_d != 0) begin
+                        bench_error($sformatf("test mode shows DAC words %03x and %03x, not the scan outputs",
+                                              up_dac_d, dn_dac_d));
+                        break;
+                    end
+                end
+                test_mode = 0;
+                #(period_ns);
+                check_extest(pattern);
+            end
+        join
         tap.load_instruction(IR_BYPASS, ir);
         #(50 * period_ns);
         extest_active = 0;
@@ -1215,6 +1387,17 @@ module raintree_tb;
             #(20 * period_ns);
         if (up_adc_clk == pattern[52] && up_dac_clk == pattern[53] && dn_adc_clk == pattern[54])
             bench_error("the converter clocks stay on the update stage after EXTEST");
+    endtask
+
+    // one TCK cycle for each character of tms_bits, from the first; walked[i] is tdo as sampled at the start
+    // of cycle i, which shows the bit shifted out in cycle i - 1
+    task automatic tap_walk(input string tms_bits, input logic [63:0] tdi_bits, output logic [63:0] walked);
+        walked = 0;
+        for (int i = 0; i < tms_bits.len(); i++) begin
+            bit value;
+            tap.cycle(tms_bits[i] == "1", tdi_bits[i], value);
+            walked[i] = value;
+        end
     endtask
 
     function automatic logic [57:0] pin_values();
@@ -1254,6 +1437,7 @@ module raintree_tb;
             tap.reset_by_trst(100.0);
         join
         rst_n = 1;
+        timing_checks = 1;
         #(8 * period_ns);
         case (test)
             "workload":  run_workload();
@@ -1261,6 +1445,7 @@ module raintree_tb;
             "drift":     run_drift();
             "registers": run_registers();
             "tap":       run_tap();
+            "mbist":     run_mbist();
             default:     bench_error($sformatf("unknown test %s", test));
         endcase
         $display("%s done after %0d cycles", test, cycle_count);

@@ -382,6 +382,12 @@ package raintree_tb_pkg;
         bit locked = 0;
         longint next_end = 0;
         int misses = 0;
+
+        // far start-up as this receiver sees it: B symbols since the last A, and symbols since the first
+        // one that is neither
+        int far_b_count = -1;
+        int far_data_index = -1;
+        bit far_map_seen = 1;
         real best_rho = 0.0;
         longint best_end = -1;
         longint previous_best = -1;
@@ -945,8 +951,32 @@ package raintree_tb_pkg;
             rx_count++;
         endfunction
 
+        // the far end sends at least 8 B symbols before its first frame, and the first map frame of its
+        // proposal goes in its 16th data symbol at the earliest
+        function void far_start_up(real correlation);
+            if (correlation > 0.5) begin
+                far_b_count = 0;
+                far_data_index = -1;
+            end else if (correlation < -0.5) begin
+                if (far_b_count >= 0)
+                    far_b_count++;
+            end else if (far_b_count >= 0) begin
+                $display("%.3f us: %s sees %0d far B symbols before the first far frame", $realtime / 1000.0, name,
+                         far_b_count);
+                if (far_b_count < 8 && check_far && rx_count > quiet_until)
+                    bench_error($sformatf("%s: the far end sent %0d B symbols before its first frame", name, far_b_count));
+                far_b_count = -1;
+                far_data_index = 0;
+                far_map_seen = 0;
+            end else if (far_data_index >= 0) begin
+                far_data_index++;
+            end
+        endfunction
+
         function void missed_symbol(string reason);
             misses++;
+            far_b_count = -1;
+            far_data_index = -1;
             if (state == LINK_DATA) begin
                 rx_bad++;
                 consecutive_bad++;
@@ -1103,6 +1133,7 @@ package raintree_tb_pkg;
                 correlation = training_correlation(y_re, y_im);
             else
                 correlation = training_correlation(z_re, z_im);
+            far_start_up(correlation);
 
             case (state)
                 LINK_TRAIN: begin
@@ -1301,7 +1332,17 @@ package raintree_tb_pkg;
                         highest_valid = 1;
                     end
                 end
-                FRAME_MAP: take_fragment(bits, seq >> 12, (seq >> 9) & 7);
+                FRAME_MAP: begin
+                    if (!far_map_seen && far_data_index >= 0) begin
+                        far_map_seen = 1;
+                        $display("%.3f us: %s takes the first far map frame in far data symbol %0d", $realtime / 1000.0,
+                                 name, far_data_index + 1);
+                        if (far_data_index < 15 && check_far && rx_count > quiet_until)
+                            bench_error($sformatf("%s: the far end sent a map frame in its data symbol %0d", name,
+                                                  far_data_index + 1));
+                    end
+                    take_fragment(bits, seq >> 12, (seq >> 9) & 7);
+                end
                 default: ;
             endcase
 
@@ -1326,6 +1367,13 @@ package raintree_tb_pkg;
             sync_seen = 0;
             peer_synced = 0;
             sync_starts++;
+        endfunction
+
+        // the hop alone starts again, as on an entry to DATA, while the line stays up
+        function void restart_hop();
+            start_sync();
+            got_sync = 0;
+            $display("%.3f us: %s restarts its hop", $realtime / 1000.0, name);
         endfunction
 
         // far map fragments go to the pending transmit map, applied from the next symbol
