@@ -1,5 +1,27 @@
 source flow/load.tcl
 
+# supply pins of the cells added after routing; global_connect stops with a segmentation fault on the
+# routed chip
+proc connect_supplies {} {
+    set block [ord::get_db_block]
+    set power [$block findNet VDD]
+    set ground [$block findNet VSS]
+    set count 0
+    foreach inst [$block getInsts] {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} continue
+            switch [[$iterm getMTerm] getSigType] {
+                POWER { $iterm connect $power; incr count }
+                GROUND { $iterm connect $ground; incr count }
+            }
+        }
+        $inst setDoNotTouch $kept
+    }
+    puts "supplies: $count pins connected"
+}
+
 # decap in every gap that takes one, plain fill in the rest
 proc insert_decap {} {
     set block [ord::get_db_block]
@@ -13,9 +35,9 @@ proc insert_decap {} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set base [tcl::mathfunc::min {*}[dict keys $rows]]
     set taken {}
-    foreach inst [$block getInsts] {
-        if {![$inst isPlaced]} continue
-        set box [$inst getBBox]
+    set boxes [lmap inst [$block getInsts] { if {![$inst isPlaced]} continue; $inst getBBox }]
+    foreach blockage [$block getBlockages] { lappend boxes [$blockage getBBox] }
+    foreach box $boxes {
         set first [expr {$base + (([$box yMin] - $base) / $row_height) * $row_height}]
         for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
             dict lappend taken $y [list [$box xMin] [$box xMax]]
@@ -48,7 +70,12 @@ proc insert_decap {} {
             }
             if {$reach < $end} { lappend gaps [list $reach $end] }
             foreach gap $gaps {
+                # a gap that starts at a blockage edge starts off the site grid
                 lassign $gap x high
+                set origin [[$row getBBox] xMin]
+                set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+                set high [expr {$origin + (($high - $origin) / $site) * $site}]
+                if {$high <= $x} continue
                 set width [expr {$high - $x}]
                 set best {0 0 0}
                 for {set smalls 0} {$smalls * [$small getWidth] <= $width && $smalls < 7} {incr smalls} {
@@ -77,7 +104,7 @@ proc insert_decap {} {
             }
         }
     }
-    global_connect
+    connect_supplies
 
     # The router's checker sees decap metal against the wires that were routed before it (M1.b): each decap
     # under a marker becomes plain fill cells of its width, and the check runs again.
@@ -129,7 +156,7 @@ proc insert_decap {} {
             }
             incr swapped
         }
-        global_connect
+        connect_supplies
     }
     puts "decap: $swapped decap cells replaced by plain fill"
 }

@@ -1,4 +1,6 @@
 source flow/load.tcl
+set ::eco 1
+source flow/decap.tcl
 load_stage 10_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,9 +18,10 @@ foreach row [$block getRows] {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set base [tcl::mathfunc::min {*}[dict keys $rows]]
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} continue
-    set box [$inst getBBox]
+set boxes [lmap inst [$block getInsts] { if {![$inst isPlaced]} continue; $inst getBBox }]
+# the placement blockages over the narrow macro channels keep rows that take no cell
+foreach blockage [$block getBlockages] { lappend boxes [$blockage getBBox] }
+foreach box $boxes {
     set first [expr {$base + (([$box yMin] - $base) / $row_height) * $row_height}]
     for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
         if {![dict exists $rows $y]} continue
@@ -165,7 +168,7 @@ foreach flop $flops {
 }
 puts [format "spares: %d clusters, %d on the %s um grid, %d flops" [llength $clusters] $on_grid $::env(SPARE_PITCH_UM) [llength $flops]]
 
-global_connect
+connect_supplies
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/spares_congestion.rpt
 detailed_route -output_drc $out/spares_drc.rpt -droute_end_iter 64 -verbose 1
