@@ -338,7 +338,8 @@ for {set round 0} {$round < 4} {incr round} {
     dict for {name macro} $macros {
         if {[dict get $macro error] >= -$window} continue
         set buffer [dict get $macro buffer]
-        set count [dict incr macro delays]
+        dict incr macro delays
+        set count [dict get $macro delays]
         lassign [$buffer getLocation] x y
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_DELAY)] ${name}_clock_delay$count]
         $delay setLocation $x $y
