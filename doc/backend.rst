@@ -183,6 +183,16 @@ routes the changed nets incrementally with a detailed route after it, repairs
 antennas and inserts decap again. It writes ``13_final.odb``, the DEF for the
 stream and the LVS netlist, and reports the timing of a fresh extraction.
 
+The electrical repair drives the resets through chains of ``sg13g2_buf_1``
+(up to 1.5 ns a stage on the long nets), and the datapath reset missed
+recovery by 0.83 ns on the first extraction. The repair round therefore
+makes every buffer that drives a reset pin, or drives such a buffer, an
+``sg13g2_buf_8`` (1,908 cells on the full pass) before its timing repair.
+
+The macros' clock delay cells share their names with their nets, which a
+Verilog netlist cannot hold (one name space for cells and wires). The stage
+gives such a net a ``_net`` suffix before it writes its outputs.
+
 Spare cells
 ===========
 
