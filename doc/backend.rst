@@ -184,10 +184,12 @@ antennas and inserts decap again. It writes ``13_final.odb``, the DEF for the
 stream and the LVS netlist, and reports the timing of a fresh extraction.
 
 The electrical repair drives the resets through chains of ``sg13g2_buf_1``
-(up to 1.5 ns a stage on the long nets), and the datapath reset missed
-recovery by 0.83 ns on the first extraction. The repair round therefore
-makes every buffer that drives a reset pin, or drives such a buffer, an
-``sg13g2_buf_8`` (1,908 cells on the full pass) before its timing repair.
+(up to 1.5 ns a stage on the long nets). The datapath reset missed recovery
+by 0.83 ns on the first extraction of the full pass, and the repair round's
+own setup repair mended it. A trial round that first made every reset buffer
+an ``sg13g2_buf_8`` (1,908 cells) gained 0.02 ns of setup but sped the reset
+up so far that 9,274 registers missed removal in scan mode, where ``rst_n``
+reaches them directly (203 without it). It is not part of the stage.
 
 The macros' clock delay cells share their names with their nets, which a
 Verilog netlist cannot hold (one name space for cells and wires). The stage

@@ -31,35 +31,6 @@ if {$setup < 0.0 || $hold < 0.0} {
     remove_fillers
     global_route -start_incremental
 
-    # The resets reach their flops through chains of the smallest buffers, which the electrical repair
-    # chose, and the datapath reset then misses recovery by up to 0.8 ns. Every buffer that drives a
-    # reset pin, or drives such a buffer, becomes an sg13g2_buf_8.
-    set strong [[ord::get_db] findMaster sg13g2_buf_8]
-    set todo {}
-    foreach inst [$block getInsts] {
-        set pin [$inst findITerm RESET_B]
-        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend todo [$pin getNet] }
-    }
-    set seen {}
-    set swapped 0
-    while {[llength $todo]} {
-        set net [lindex $todo end]
-        set todo [lrange $todo 0 end-1]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-            if {[regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]]} {
-                $driver swapMaster $strong
-                incr swapped
-            }
-            set input [[$driver findITerm A] getNet]
-            if {$input ne "NULL"} { lappend todo $input }
-        }
-    }
-    puts "eco: $swapped reset buffers made sg13g2_buf_8"
     # test controls and the memory test's mode are held in mission mode, and their long nets still need repair
     set held [concat [get_ports test_mode] [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" u_core.u_mbist.bist_mode*] -filter "direction == output"]]
     unset_case_analysis $held
