@@ -251,7 +251,11 @@ it names.
   four survivors (two lost resets behind the reset synchronizer, one in the
   line interface's first issue cycle, one multiply-accumulate operand bit)
   have no test that reaches them yet.
-* Not run yet: sign-off timing, hold and port budgets on a routed layout
-  (R6, R7, R9, R11). The first clock tree put the macro clocks 0.50 to
-  0.57 ns ahead of the mean of their registers (clock-tree run record), on an
-  earlier netlist.
+* Routed layout (run record "Full pass"): the port budgets and hold of
+  mission mode pass at every corner (R6, R7, R11), and the sign-off
+  ``sdc``, ``constrained`` and ``exceptions`` checks pass. Mission-mode
+  setup misses by 0.88 ns at the slow corner on 39 paths in the uphole
+  per-tone unit, and scan-mode hold and removal miss widely, since the flow
+  repairs hold in mission mode alone. The macro clocks stand 0.46 to 0.59 ns
+  ahead of the mean of their registers (R9), two of them below the planned
+  0.5 ns.

@@ -9,3 +9,9 @@ first_global_route,groute,-5.957,,-1.353,9227,,,unbalanced tree; macro blockages
 first_global_route_balanced,groute,-5.315,,-0.293,178,,,balanced tree; adjustments 0.65 0.5 0.15 0.15; before repair; detailed route not started
 complete_rtl_placement,place,-1.929,-287.1,-0.711,,,,61989 logic cells; 70885 placed; core 2207.52 um at 53.0%; ECHO_TAPS 24; func slow corner ideal clocks
 complete_rtl_setup_repair,place,0.052,0,-0.721,,,2672575,62638 logic cells; 71567 placed; repair_timing -setup at placement; func slow corner ideal clocks
+full_pass_cts,cts,0.026,0,-0.015,,,,chained balance cells (1094); skew 0.626 ns; 4095 hold buffers; macro offsets 0.463 to 0.594 ns; flow timing at placement parasitics
+full_pass_groute,groute,-0.359,-0.895,-0.145,0,,2841213,narrow macro channels blocked; repair outside incremental mode then a second global route
+full_pass_route,route,,,,0,0,2841627,detailed route clean after 5 iterations; antenna rounds 30 8 1 0 nets
+full_pass_eco,eco,-0.548,-4.277,0.022,,,2861757,OpenRCX nominal RC both corners; 322 hold buffers in the repair round
+full_pass_signoff,signoff,-0.884,-13.05,-3.808,,,,sign-off slow corner max RC; hold figure is scan mode (mission mode met); see runs/full_pass.rst
+reset_buffer_trial,eco,-0.526,,0.011,,,,reset buffers made sg13g2_buf_8 before the repair round; sign-off setup -0.859 ns but 9274 registers miss scan-mode removal; not kept

@@ -1,0 +1,18 @@
+name,figure,value
+raintree,bench_full_load_end_ns,1.3019e+07
+raintree,bench_full_load_start_ns,1.1329e+07
+raintree,bench_symbol_bits,2550
+raintree,bench_symbol_cycles,21760
+raintree,cell_area_um2,1.5449e+06
+raintree,core_area_um2,4.87314e+06
+raintree,die_area_um2,8.9626e+06
+raintree,excepted_endpoints,2116
+raintree,exceptions,30
+raintree,hold_slack_ns,-3.80812
+raintree,max_delays_ns,594.708
+raintree,multicycles,89
+raintree,period_ns,9.708
+raintree,setup_slack_ns,-0.883506
+raintree,synth_cells,125924
+raintree,timed_endpoints,110526
+raintree,wire_length_um,4.84722e+06
