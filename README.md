@@ -9,35 +9,44 @@ the tone maps, and hop ARQ with CRC-32 and a store-forward buffer per
 direction carries the frames on. An SPI register port, memory BIST of the
 eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
-![placed chip](runs/placement.png)
+![finished chip](runs/layout.png)
 
 ## Targets and results
 
-The flow figures come from the runs at commit 4f85fd9 (`make place`,
-`make check`, `make early`), whose RTL, constraints and flow scripts are
-unchanged at db1b08c. The bench and mutant figures come from
-`signoff run signoff/raintree.toml --only lock,design,bench,mutants` at commit
-db1b08c, which added bench checks only. Only `signoff run` with the verdict SIGNOFF PASS signs the
-design off; it has not been run on a routed layout, so the design is **not
-signed off**.
+The figures come from the full pass (run record `runs/full_pass.rst`): the
+chip built with the flow of commit 876fd0f (`make gds lvsnet`) and the whole
+sign-off run on it (`make signoff`). The netlist checks that stopped there on
+a name clash were run again on the same layout with the one net renamed, as
+the ECO stage of commit a376ec2 now does. Only `signoff run` with the verdict
+SIGNOFF PASS signs the design off: the full pass ended SIGNOFF FAIL, so the
+design is **not signed off**. Every miss stands in `signoff/pending`.
 
-| Target | Result | Run | Status |
-|---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner, 5% OCV, 0.3 ns uncertainty | worst setup slack +0.05 ns after placement, ideal clocks | `make place`, runs/complete_rtl_placement.rst | met at placement; not yet after the clock tree and routing |
-| hold at the fast corner | -0.72 ns before any hold repair | same | open (repair comes after the clock tree) |
-| about 33,000 placed cells | 71,567 placed cells; planned size corrected to the measured figure, ECHO_TAPS 24 | same, runs/first_synthesis.rst | miss, listed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | bench run `test=workload` (db1b08c) | met |
-| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% of a 2,207.52 um core, die 2,993.76 um, keep-out free of cells and rows | `make check` | met |
-| 82 pads on the specified sides | 21 north, 21 south, 21 west, 19 east | `make check` | met |
-| 24 scan chains of at most about 300 flops | 24 chains of 437 flops (10,488 scan flops) | `make check` | miss, listed |
-| constraints of every mode at every corner | `signoff --early`: lock, sdc, constrained, exceptions pass | `make early` | met |
-| testbench | 5 of 5 runs pass | `signoff --only bench` (db1b08c) | met; the runs take about 60 s against 40 s |
-| mutants | 26 of 30 caught (85% needed), 20 of 20 in control logic | `signoff --only mutants` (db1b08c) | met; 4 survivors wait for better tests |
-| memory BIST | every macro passes, and fails with the invert bit, in RTL | bench run `test=resets`, unit test `tb_mbist` | met in RTL; not yet on the final netlist |
-| routing, DRC, LVS, antenna, density, IR drop, spare cells, decap | not reached on the chip | back-end stages in `flow/`, tried on a small block | open |
+| Target | Result | Status |
+|---|---|---|
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup -0.884 ns on 39 paths (total -13.05 ns), all in the uphole per-tone unit | miss |
+| hold and removal at every corner | mission and BIST modes met; scan mode misses hold on up to 8,938 of 33,198 endpoints (-3.81 ns) and removal on up to 918 registers | miss in scan mode |
+| port budgets, constraints and exceptions of every mode | `sdc`, `constrained`, `exceptions` pass | met |
+| clock tree | insertion 4.91 ns, register skew 0.63 ns; three TAP clock pins at 186 ps (150 ps limit at typical); scan-mode port registers up to 1.74 ns from the mean | miss |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.46 to 0.59 ns | two macros below 0.5 ns |
+| slew, capacitance, fanout | the memory-test mode net (up to 3.66 ns slew), 49 driver pins over 300 fF, `tap_tdo` pad at 10.25 pF against its 10 pF tables | miss |
+| about 33,000 placed cells | 83,105 placed cells (62,483 logic cells in synthesis); plan corrected | miss, listed |
+| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan (59% after the back end), die 2,993.76 x 2,993.76 um (die_area_um2 8,962,599) | met |
+| 82 pads, routing on Metal1 to Metal5 | router's checker clean, no open or short; the 66 port nets end on the bond pads' TopMetal2 | met but for the bond pads, listed |
+| antenna | 2 nets at ratios 240.8 and 205.6 (limit 200) | miss |
+| DRC, LVS | DRC: 31 markers, all density (GatPoly 13.5% and Metal2 28.2% of the die against 15% and 35%; Metal2, Metal3 and Metal4 under 25% in 16, 10 and 3 windows of 800 um); LVS passes (26 of 26) | DRC miss (fill density), LVS met |
+| IR drop at the workload's power (65.8 mW) | 0.69% on VDD and 0.55% on VSS (limit 1.6%), fed at the five supply pads of each; 0.86% at 1.25 times the power (own check) | met |
+| spare cells, decap | 144 spare clusters, farthest flop 130.4 um from one; decap in 92.6% of the free row sites; router's checker clean afterwards | met |
+| 24 scan chains of at most about 300 flops | 24 chains of 437 flops (10,488 scan flops) | miss, listed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | met |
+| testbench | 6 of 6 runs pass (57 s in the full pass, 44 s alone, against 40 s) | met; over the run time |
+| coverage | 98.62% of lines and 97.71% of branches, three reasoned exclusions | met |
+| mutants | 26 of 30 caught, 20 of 20 in control logic | met; 4 survivors listed |
+| gate-level simulation, memory BIST | 6 runs on the synthesised and final netlists from four starts pass, the `test=mbist` run included | met |
+| structure, crossings, equivalence | pass (6, 21 and 6 items) | met |
+| RTL against the final netlist | passes (6 of 6 items), with `scan_en` and the scan-out buffers held at 0 | met |
 
-Open items stand in `signoff/pending`. The design review table with the test
-of each finding is in `doc/design_review.rst`.
+The design review table, with the test of each finding, is in
+`doc/design_review.rst`.
 
 ## Layout of the repository
 
@@ -49,10 +58,10 @@ of each finding is in `doc/design_review.rst`.
 | `tests/` | unit tests, generated test vectors (`tests/cases/`), models of kit cells for the project's own simulations, inputs of the own checks |
 | `constraints/` | one SDC per mode: `func`, `scan`, `bist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, placed cells, IR at 1.25 times the workload, spare cells and decap, TopMetal2 spacing) |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items (`signoff/pending`) |
+| `scripts/` | the project's own checks (floorplan, keep-out and scan targets, scan shift, four-state reset, placed cells, IR at 1.25 times the workload, spare cells and decap, TopMetal2 spacing, clock-pin slew) |
+| `signoff/` | the sign-off configuration with its fragments (crossings and inserted scan, pad pins, coverage exclusions), the locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | the specification (plan), the interface, the integration notes, the floorplan, the unit chapters, the test plan and the design review |
-| `runs/` | the runs table (`runs/runs.csv`) and a record of each run that decided something |
+| `runs/` | the runs table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`, written by `signoff run --record`), the layout pictures and a record of each run that decided something |
 
 ## Tools
 
@@ -69,16 +78,32 @@ package `rumur`). CI installs pytest.
 make ci
 ```
 
-runs `signoff run signoff/raintree.toml --only lock,design,bench,mutants`,
+runs `signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutants`,
 the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
-database, and the floorplan and scan check (`make check`). It takes about 30
+database, and the floorplan and scan check (`make check`). From a clean
+clone with an empty HOME, `.ci/run` passed at commit 63ef8ba in about 13
 minutes on 8 threads.
+
+## Sign-off
+
+```
+make signoff THREADS=12
+```
+
+builds the chip to its merged GDS and LVS netlist (stages `synth`,
+`floorplan`, `place`, `cts`, `groute`, `route`, `spares`, `decap`, `eco`,
+`gds`), runs `signoff run signoff/raintree.toml` and then the project's own
+checks (`make own-checks`: scan shift through every chain of the final
+netlist, four-state reset run, floorplan, keep-out and pin sides, spare reach
+and decap share, TopMetal2 spacing, IR drop at 1.25 times the workload,
+clock-pin slew, placed cells). Both parts always run, and either one failing
+fails the target. From a clean checkout the back end takes about two hours
+and the sign-off run about an hour and a half on 10 to 12 threads, most of it
+in the DRC deck's extra rules and LVS.
 
 Other targets: `make unit` (unit tests of every unit; the hop ARQ's test has
 one listed miss, a throughput floor on one seed), `make model` (the Murphi
-models, with rumur), `make bench` and `make bench-selftest`, `make checks`
-(scan shift, four-state reset check, placed cells, IR at 1.25 times the
-workload) and the back-end stages `make cts groute route spares decap eco gds`.
-A `make signoff` target that rebuilds the chip to GDS and runs the whole
-sign-off does not exist yet, since the chip has not been routed.
+models, with rumur), `make bench` and `make bench-selftest`,
+`make own-checks-negative` (each own check on a planted fault), the single
+back-end stages, `make picture` and `make picture-final`.
