@@ -95,7 +95,8 @@ the estimate of each macro by what it measured. Nets with eight loads are
 passed over, and taps within 300 um of the macro's clock pins are tried
 first. Each macro keeps the best tap of six rounds, and one that stays more
 than 0.05 ns early gets ``sg13g2_buf_1`` delay cells ahead of its first
-buffer.
+buffer. Each delay cell's net takes a ``_net`` suffix, since a Verilog
+netlist keeps one name space for cells and wires.
 
 The registers of a macro are those in the fan-in of its inputs and the
 fan-out of its outputs, found by the timer. The offset is the mean clock
@@ -108,31 +109,33 @@ Figures
 The first full-size runs (run record "First clock tree and global route")
 chained the balance cells wrongly: each cell drove the branch net in
 parallel with the others, so a branch got one cell a round and the balance
-stalled at 1.3 to 1.7 ns of skew. With the chain mended, the tree of the
-full pass (run record "Full pass") gave these figures at the slow corner
-after the repair of the clock tree stage:
+stalled at 1.3 to 1.7 ns of skew (run record "Back-end fixes"). With the
+chain mended, the tree of the full pass (run record "Full pass") gave the
+figures below at the slow corner, after the repair of the clock tree stage.
+The stalled tree was built on the RTL one change earlier (before the
+registered memory-test busy flag) with the same placement settings.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Parallel cells (stalled)
-     - Chained cells
+     - Chained cells (full pass)
    * - register insertion delay, mean (ns)
      - 3.86
-     - 4.92
+     - 4.91
    * - register skew (ns)
      - 1.68
-     - 0.52
+     - 0.63
    * - macro offsets (ns)
      - 0.43 to 0.60
-     - 0.45 to 0.60
+     - 0.46 to 0.59
    * - hold buffers
      - 9,594
-     - 3,720
+     - 4,095
    * - setup slack after repair (ns)
      - -4.99
-     - +0.04
+     - +0.03
 
 After the tree
 --------------
@@ -190,10 +193,6 @@ own setup repair mended it. A trial round that first made every reset buffer
 an ``sg13g2_buf_8`` (1,908 cells) gained 0.02 ns of setup but sped the reset
 up so far that 9,274 registers missed removal in scan mode, where ``rst_n``
 reaches them directly (203 without it). It is not part of the stage.
-
-The macros' clock delay cells share their names with their nets, which a
-Verilog netlist cannot hold (one name space for cells and wires). The stage
-gives such a net a ``_net`` suffix before it writes its outputs.
 
 Spare cells
 ===========

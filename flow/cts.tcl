@@ -344,7 +344,7 @@ for {set round 0} {$round < 4} {incr round} {
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_DELAY)] ${name}_clock_delay$count]
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
-        set link [odb::dbNet_create $block ${name}_clock_delay$count]
+        set link [odb::dbNet_create $block ${name}_clock_delay${count}_net]
         $link setSigType CLOCK
         set input [$buffer findITerm A]
         set upstream [$input getNet]

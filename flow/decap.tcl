@@ -8,16 +8,17 @@ proc connect_supplies {} {
     set ground [$block findNet VSS]
     set count 0
     foreach inst [$block getInsts] {
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} continue
-            switch [[$iterm getMTerm] getSigType] {
-                POWER { $iterm connect $power; incr count }
-                GROUND { $iterm connect $ground; incr count }
-            }
+            set type [[$iterm getMTerm] getSigType]
+            if {[$iterm getNet] ne "NULL" || $type ni {POWER GROUND}} continue
+            set net [expr {$type eq "POWER" ? $power : $ground}]
+            # the spare cells are dont_touch, which bars a new connection
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm connect $net
+            $inst setDoNotTouch $kept
+            incr count
         }
-        $inst setDoNotTouch $kept
     }
     puts "supplies: $count pins connected"
 }

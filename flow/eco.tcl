@@ -30,7 +30,6 @@ if {$setup < 0.0 || $hold < 0.0} {
     unset_case_analysis [get_ports -quiet scan_en]
     remove_fillers
     global_route -start_incremental
-
     # test controls and the memory test's mode are held in mission mode, and their long nets still need repair
     set held [concat [get_ports test_mode] [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" u_core.u_mbist.bist_mode*] -filter "direction == output"]]
     unset_case_analysis $held
@@ -50,12 +49,6 @@ if {$setup < 0.0 || $hold < 0.0} {
 }
 check_antennas -report_file $out/final_antennas.rpt
 report_design_area
-
-# Verilog keeps one name space for cells and wires, and the macro clocks' delay cells share their names
-# with their nets, so such a net takes a suffix
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
-}
 
 # database, DEF for the stream and the netlist for LVS, with supplies and without the fill cells
 save_stage 13_final.odb

@@ -55,12 +55,16 @@ proc take_spot {x y width} {
         set dy [expr {abs($row_y - $y)}]
         if {$best ne "" && $dy >= [lindex $best 0]} continue
         lassign $entry row site_width gaps
+        set origin [[$row getBBox] xMin]
         set index 0
         foreach gap $gaps {
+            # a gap that starts at a blockage edge starts off the site grid
             lassign $gap low high
-            if {$high - $low >= $width} {
-                set spot [expr {min(max($x - $width / 2, $low), $high - $width)}]
-                set spot [expr {$low + (($spot - $low) / $site_width) * $site_width}]
+            set first [expr {$origin + (($low - $origin + $site_width - 1) / $site_width) * $site_width}]
+            set last [expr {$origin + (($high - $origin) / $site_width) * $site_width}]
+            if {$last - $first >= $width} {
+                set spot [expr {min(max($x - $width / 2, $first), $last - $width)}]
+                set spot [expr {$origin + (($spot - $origin) / $site_width) * $site_width}]
                 set cost [expr {$dy + abs($spot + $width / 2 - $x)}]
                 if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row_y $index $spot] }
             }
