@@ -173,3 +173,11 @@ misses by 5.3 ns at global route (the per-tone units' paths, which miss by
 stages have not run on this design, so no merged GDS, LVS netlist, DRC, LVS
 or density figure of the chip exists yet. The scan and BIST modes were not
 timed in these stages.
+
+Later finding
+=============
+
+The balance cells of these runs were wired in parallel: each cell of a round
+drove the branch net beside the one before, whose input was left open, so a
+branch gained one cell a round. The stall and the divergence above come from
+that fault, not from the step size (run record "Back-end fixes").

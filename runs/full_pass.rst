@@ -140,9 +140,10 @@ Netlist checks on the same layout
 RTL, structure, crossings, equivalence, gate-level simulation, power and IR
 drop stopped in the full pass. The macros' clock delay cells and their nets
 shared a name (``u_core.u_dn_rxbuf.u_macro_clock_delay1``), which a Verilog
-netlist cannot hold. The ECO stage now renames such a net (commit a376ec2).
-The same routed database with the one net renamed was run again for these
-checks (``--only rtl,structure,crossings,equiv,gatesim,power,ir``)::
+netlist cannot hold. The clock tree stage now gives that net a ``_net``
+suffix (first in the ECO stage at commit a376ec2, then at its source). The
+same routed database, with that one net renamed to the same name in a
+session of its own, was run again for these checks (``--only rtl,structure,crossings,equiv,gatesim,power,ir``)::
 
    PASS  structure    6 of 6 items passed, 21 s
    PASS  equiv        6 of 6 items passed, 48 s

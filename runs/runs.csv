@@ -15,3 +15,7 @@ full_pass_route,route,,,,0,0,2841627,detailed route clean after 5 iterations; an
 full_pass_eco,eco,-0.548,-4.277,0.022,,,2861757,OpenRCX nominal RC both corners; 322 hold buffers in the repair round
 full_pass_signoff,signoff,-0.884,-13.05,-3.808,,,,sign-off slow corner max RC; hold figure is scan mode (mission mode met); see runs/full_pass.rst
 reset_buffer_trial,eco,-0.526,,0.011,,,,reset buffers made sg13g2_buf_8 before the repair round; sign-off setup -0.859 ns but 9274 registers miss scan-mode removal; not kept
+groute_probe,groute,,,,676,,,placed database without tree or repair; 610 of 659 congestion regions capacity 0 from cells in the 55 um macro channels
+cts_parallel_balance,cts,-4.986,-9.956,0.016,,,,balance cells wired in parallel; skew 1.682 ns; 9594 hold buffers; RTL before the busy-flag change
+crossings_trial,place,,,,,,,crossings on 7_place.odb found the memory-test busy OR into the TAP synchronizer; fixed in 3abd261
+gatesim_placed_trial,place,,,,,,,gate-level runs on 7_place.odb failed at time 0 before reset and on stitched scan outputs; bench fixed in 6993a1e; 48 of 48 after
