@@ -95,7 +95,7 @@ runs `signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutant
 the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
-clone with an empty HOME, `.ci/run` passed at commit 63ef8ba in about 13
+clone with an empty HOME, `.ci/run` passed at commit 784ac0f in about 9
 minutes on 8 threads.
 
 ## Sign-off
