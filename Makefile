@@ -7,7 +7,7 @@ OPENROAD   = openroad -no_init -no_splash -exit -threads $(THREADS)
 export TOP FLOW_OUT THREADS RTL_FILES SLOW_LIBS FAST_LIBS TECH_LEF LEFS RC_TCL MACROS
 export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_PF DONT_USE SITE ROUTING_LAYERS
 export UTILIZATION_PCT KEEPOUT_UM PAD_LENGTH_UM BONDPAD_UM SEALRING_UM RING_GAP_UM
-export SCAN_CHAINS SCAN_CHAIN_MAX PLACE_DENSITY
+export SCAN_CHAINS PLACE_DENSITY
 export ABC_SCRIPT = flow/abc.script
 export TMPDIR = /tmp
 
@@ -19,27 +19,49 @@ synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/6_pdn.odb
 place: $(FLOW_OUT)/7_place.odb
 
-$(FLOW_OUT)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.mk
+# A stage is remade when the content of its inputs changes, not their dates: each stage depends on
+# a list of its inputs' SHA-256 sums, and the list is rewritten only when a sum differs. A clean
+# checkout (every file dated now) and a warm build folder then remake the same stages.
+STAMPS = $(FLOW_OUT)/.inputs
+FLOW_COMMON = flow/settings.mk flow/load.tcl
+inputs = $(STAMPS)/$(1).sha256
+define stage_inputs
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new; if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call stage_inputs,synth,$(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.mk))
+$(eval $(call stage_inputs,floorplan,$(FLOW_OUT)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,pads,$(FLOW_OUT)/2_floorplan.odb flow/pads.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,macros,$(FLOW_OUT)/3_pads.odb flow/macros.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,scan,$(FLOW_OUT)/4_macros.odb flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,pdn,$(FLOW_OUT)/5_scan.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,place,$(FLOW_OUT)/6_pdn.odb flow/place.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)))
+
+$(FLOW_OUT)/1_synth.v: $(call inputs,synth)
 	@mkdir -p $(FLOW_OUT)
 	yosys -q -l $(FLOW_OUT)/synth.log -c flow/synth.tcl
 	@grep -E "Number of cells|Chip area" $(FLOW_OUT)/synth_stat.txt | tail -2
 
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/load.tcl
+$(FLOW_OUT)/2_floorplan.odb: $(call inputs,floorplan)
 	$(OPENROAD) -log $(FLOW_OUT)/floorplan.log flow/floorplan.tcl
 
-$(FLOW_OUT)/3_pads.odb: $(FLOW_OUT)/2_floorplan.odb flow/pads.tcl
+$(FLOW_OUT)/3_pads.odb: $(call inputs,pads)
 	$(OPENROAD) -log $(FLOW_OUT)/pads.log flow/pads.tcl
 
-$(FLOW_OUT)/4_macros.odb: $(FLOW_OUT)/3_pads.odb flow/macros.tcl
+$(FLOW_OUT)/4_macros.odb: $(call inputs,macros)
 	$(OPENROAD) -log $(FLOW_OUT)/macros.log flow/macros.tcl
 
-$(FLOW_OUT)/5_scan.odb: $(FLOW_OUT)/4_macros.odb flow/scan.tcl
+$(FLOW_OUT)/5_scan.odb: $(call inputs,scan)
 	$(OPENROAD) -log $(FLOW_OUT)/scan.log flow/scan.tcl
 
-$(FLOW_OUT)/6_pdn.odb: $(FLOW_OUT)/5_scan.odb flow/pdn.tcl
+$(FLOW_OUT)/6_pdn.odb: $(call inputs,pdn)
 	$(OPENROAD) -log $(FLOW_OUT)/pdn.log flow/pdn.tcl
 
-$(FLOW_OUT)/7_place.odb: $(FLOW_OUT)/6_pdn.odb flow/place.tcl $(wildcard constraints/*.sdc)
+$(FLOW_OUT)/7_place.odb: $(call inputs,place)
 	$(OPENROAD) -log $(FLOW_OUT)/place.log flow/place.tcl
 
 # floorplan and scan targets

@@ -42,7 +42,6 @@ RING_GAP_UM     = 45
 
 # scan
 SCAN_CHAINS       = 24
-SCAN_CHAIN_MAX    = 300
 
 # placement
 PLACE_DENSITY = 0.60
