@@ -30,6 +30,15 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(STAMPS)
 	@sha256sum $(2) > $$@.new; if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
+# Back-end stages list the settings that their scripts read instead of the settings file, so that a
+# setting added for a later stage does not remake an earlier one. The thread count is left out.
+define script_inputs
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); for name in $$$$(grep -oh 'env([A-Z_0-9]*)\|environ\["[A-Z_0-9]*"\]' $(filter %.tcl %.py,$(2)) | \
+	    sed 's/.*[("]\([A-Z_0-9]*\)[)"].*/\1/' | sort -u | grep -vx 'THREADS\|FLOW_OUT'); do echo "$$$$name=$$$$(printenv $$$$name)"; done; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
 .PHONY: FORCE
 FORCE:
 

@@ -10,16 +10,27 @@ CTS_MACRO_OFFSET_NS   = 0.55
 CTS_MACRO_BUFFER      = sg13g2_buf_8
 CTS_MACRO_DELAY       = sg13g2_buf_1
 CTS_MACRO_REACH_UM    = 300
+CTS_MACRO_WINDOW_NS   = 0.025
+CTS_TAP_BUFFER        = sg13g2_buf_8
+CTS_TAP_WINDOW_NS     = 0.06
+CTS_TAP_ROUNDS        = 5
 CTS_BALANCE_CELL      = sg13g2_buf_2
 CTS_BALANCE_STEP_NS   = 0.12
 CTS_BALANCE_MIN_SINKS = 100
 CTS_BALANCE_ROUNDS    = 4
+
+# scan mode: delay chains after the test input pads, then hold repair
+SCAN_SDC              = constraints/raintree_scan.sdc
+SCAN_DELAY_CELL       = sg13g2_dlygate4sd3_1
+SCAN_TEST_INPUTS      = rst_n scan_en up_adc_d* dn_adc_d* spi_sck spi_cs_n spi_mosi
 
 # timing repair
 SETUP_MARGIN_NS       = 0.05
 SETUP_REPAIR_TNS_PCT ?= 100
 HOLD_MARGIN_NS        = 0.03
 MAX_UTILIZATION_PCT   = 70
+SLEW_MARGIN_PCT       = 20
+CAP_MARGIN_PCT        = 20
 
 # routing
 ROUTE_LAYERS          = Metal2-Metal5
@@ -36,6 +47,10 @@ SPARE_REACH_UM        = 150
 DECAP_CELLS           = sg13g2_decap_8 sg13g2_decap_4
 FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES             = $(PLATFORM_DIR)/rcx_patterns.rules
+RCX_KIT_RULES         = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RCX_CUT_OHMS          = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+RCX_SLOW_FACTORS      = 1.12 1.12
+RCX_FAST_FACTORS      = 0.89 0.89
 
 # fill and layout
 KLAYOUT_TECH          = $(PLATFORM_DIR)/sg13g2.lyt
@@ -46,9 +61,11 @@ KIT_SCRIPTS           = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 export CTS_BALANCE_CELL CTS_BALANCE_STEP_NS CTS_BALANCE_MIN_SINKS CTS_BALANCE_ROUNDS
 export CTS_FANOUT_BUFFER FLOW_SDC CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER
+export CTS_MACRO_WINDOW_NS CTS_TAP_BUFFER CTS_TAP_WINDOW_NS CTS_TAP_ROUNDS SCAN_SDC SCAN_DELAY_CELL SCAN_TEST_INPUTS
 export CTS_MACRO_OFFSET_NS CTS_MACRO_BUFFER CTS_MACRO_DELAY CTS_MACRO_REACH_UM SETUP_MARGIN_NS SETUP_REPAIR_TNS_PCT HOLD_MARGIN_NS MAX_UTILIZATION_PCT
 export ROUTE_LAYERS CLOCK_LAYERS GRT_ADJUSTMENTS GRT_ITERATIONS ANTENNA_CELL
 export SPARE_CELLS SPARE_TIE SPARE_PITCH_UM SPARE_REACH_UM DECAP_CELLS FILL_CELLS RCX_RULES
+export SLEW_MARGIN_PCT CAP_MARGIN_PCT RCX_KIT_RULES RCX_CUT_OHMS RCX_SLOW_FACTORS RCX_FAST_FACTORS
 export KLAYOUT_TECH LAYER_MAP GDS_FILES KIT_SCRIPTS FAST_LIBS
 
 .PHONY: cts groute route eco spares decap gds lvsnet backend-checks
@@ -62,33 +79,44 @@ eco: $(FLOW_OUT)/13_final.odb
 gds: $(FLOW_OUT)/final.gds
 lvsnet: $(FLOW_OUT)/final_lvs.v
 
-$(FLOW_OUT)/8_cts.odb: $(FLOW_OUT)/7_place.odb flow/cts.tcl $(FLOW_SDC)
-	$(OPENROAD) -log $(FLOW_OUT)/cts.log flow/cts.tcl
+BACK_COMMON = flow/load.tcl $(wildcard constraints/*.sdc)
+$(eval $(call script_inputs,cts,$(FLOW_OUT)/7_place.odb flow/cts.tcl flow/cts_scan.tcl flow/clock_split.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,groute,$(FLOW_OUT)/8_cts.odb flow/groute.tcl flow/clock_split.tcl flow/repair.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,route,$(FLOW_OUT)/9_groute.odb flow/droute.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,spares,$(FLOW_OUT)/10_route.odb flow/spares.tcl flow/decap.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,decap,$(FLOW_OUT)/11_spares.odb flow/decap.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl flow/repair.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
+$(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
 
-$(FLOW_OUT)/9_groute.odb: $(FLOW_OUT)/8_cts.odb flow/groute.tcl
+$(FLOW_OUT)/8_cts.odb: $(call inputs,cts)
+	$(OPENROAD) -log $(FLOW_OUT)/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(FLOW_OUT)/cts_scan.log flow/cts_scan.tcl
+
+$(FLOW_OUT)/9_groute.odb: $(call inputs,groute)
 	$(OPENROAD) -log $(FLOW_OUT)/groute.log flow/groute.tcl
 
-$(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_groute.odb flow/droute.tcl
+$(FLOW_OUT)/10_route.odb: $(call inputs,route)
 	$(OPENROAD) -log $(FLOW_OUT)/droute.log flow/droute.tcl
 
-$(FLOW_OUT)/11_spares.odb: $(FLOW_OUT)/10_route.odb flow/spares.tcl
+$(FLOW_OUT)/11_spares.odb: $(call inputs,spares)
 	$(OPENROAD) -log $(FLOW_OUT)/spares.log flow/spares.tcl
 
-$(FLOW_OUT)/12_decap.odb: $(FLOW_OUT)/11_spares.odb flow/decap.tcl
+$(FLOW_OUT)/12_decap.odb: $(call inputs,decap)
 	$(OPENROAD) -log $(FLOW_OUT)/decap.log flow/decap.tcl
 
 # last timing fixes on the extracted layout; the stage also writes the DEF for the stream and the LVS netlist
-$(FLOW_OUT)/13_final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_lvs.v &: $(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl
+$(FLOW_OUT)/13_final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_lvs.v &: $(call inputs,eco)
 	$(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/13_final.odb
 	cp $< $@
 
 # layout: cells, wires, seal ring and fill in one stream
-$(FLOW_OUT)/sealring.gds: flow/sealring.py $(FLOW_OUT)/final.def
+$(FLOW_OUT)/sealring.gds: $(call inputs,sealring)
 	python3 flow/sealring.py --def $(FLOW_OUT)/final.def --output $@
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds $(FLOW_OUT)/final.odb flow/gds.py flow/fill.py
+$(FLOW_OUT)/final.gds: $(call inputs,gds)
 	klayout -b -r flow/gds.py -rd def_file=$(FLOW_OUT)/final.def -rd seal=$(FLOW_OUT)/sealring.gds -rd output=$(FLOW_OUT)/unfilled.gds
 	klayout -b -r flow/fill.py -rd input=$(FLOW_OUT)/unfilled.gds -rd output=$@
 

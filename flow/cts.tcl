@@ -27,44 +27,15 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
     -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# The tree builder gives a small gated branch one buffer for up to 32 sinks, and the fanout limit of 8
-# binds clock nets too. Such a net's sinks are halved across their longer spread until each group has
-# 8 at most, and each group gets a buffer at its centre.
-proc split_sinks {loads} {
-    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} { return [list $loads] }
-    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
-    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -command [list apply {{index a b} {
-        expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
-    }} $index] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
-}
-
+# The tree builder gives a small gated branch one buffer for up to 32 sinks.
+source flow/clock_split.tcl
 set fanout_master [[ord::get_db] findMaster $::env(CTS_FANOUT_BUFFER)]
 set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
     if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
-    foreach group [split_sinks $loads] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] / [llength $group])}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] / [llength $group])}]
-        set name clock_fanout_[incr split]
-        set buffer [odb::dbInst_create $block $fanout_master $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $block ${name}_net]
-        $leaf setSigType CLOCK
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
-    }
+    incr split [split_clock_net $net $fanout_master clock_fanout_]
 }
 puts "cts: $split buffers split clock nets over the fanout limit"
 detailed_placement
@@ -161,6 +132,142 @@ proc driver_arrival {net} {
     return 0.0
 }
 
+# The tree builder hangs each clock gate, and each register tree that it splits off, low in the tree, so a
+# gated branch pays most of the tree, the gate and a subtree of its own (the latest reached 5 ns against
+# 3.3 ns for the ungated registers). Each branch root that is late against the largest branch is fed from
+# a net higher in the tree instead: a buffer beside that net's driver, and a second one beside the root.
+# A tap is chosen by its arrival plus an estimate of the buffers and the wire, corrected by each round.
+proc clock_input {root} {
+    set cell [get_full_name [get_cells -of_objects [get_pins $root]]]
+    foreach name {CLK A} {
+        set pin [get_pins -quiet $cell/$name]
+        if {$pin ne ""} { return [sta::sta_to_db_pin $pin] }
+    }
+    error "no clock input at $root"
+}
+
+proc tree_top {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc input_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+set means {}
+dict for {root pins} [branches] { dict set means $root [list [mean_arrival $pins] [llength $pins]] }
+set largest ""
+dict for {root entry} $means {
+    if {$largest eq "" || [lindex $entry 1] > [lindex [dict get $means $largest] 1]} { set largest $root }
+}
+set branch_target [lindex [dict get $means $largest] 0]
+set top [tree_top [[clock_input $largest] getNet]]
+set tap_master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
+set dbu_um [$block getDbUnitsPerMicron]
+puts [format "cts: branch target %.3f ns, the mean of %s (%d registers), tree top %s" \
+    $branch_target $largest [lindex [dict get $means $largest] 1] [$top getName]]
+
+set retaps {}
+dict for {root entry} $means {
+    lassign $entry mean count
+    if {$mean - $branch_target <= $::env(CTS_TAP_WINDOW_NS)} continue
+    set input [clock_input $root]
+    set want [expr {[input_arrival $input] - ($mean - $branch_target)}]
+    set below {}
+    foreach net [tree_nets [[sta::sta_to_db_pin [get_pins $root]] getNet]] { dict set below [$net getName] 1 }
+    lassign [[$input getInst] getLocation] x y
+    set candidates {}
+    foreach tree_net [tree_nets $top] {
+        if {[dict exists $below [$tree_net getName]] || [string match clock_tap_* [$tree_net getName]]} continue
+        if {[llength [$tree_net getITerms]] > 8} continue
+        set driver [driver_location $tree_net]
+        if {$driver eq ""} continue
+        lassign $driver tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu_um)}]
+        lappend candidates [list $tree_net [driver_arrival $tree_net] $distance $tap_x $tap_y]
+    }
+    set name clock_tap_[incr ::tap_count]
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    set drive [odb::dbInst_create $block $tap_master ${name}_drive]
+    $drive setLocation $x $y
+    $drive setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block ${name}_wire]
+    $wire setSigType CLOCK
+    [$buffer findITerm X] connect $wire
+    [$drive findITerm A] connect $wire
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $input disconnect
+    [$drive findITerm X] connect $net
+    $input connect $net
+    dict set retaps $root [dict create buffer $buffer input $input want $want candidates $candidates tried {} \
+        correction 0.0 error {} registers $count]
+}
+
+proc tap_estimate {candidate correction} {
+    lassign $candidate net arrival distance
+    return [expr {$arrival + 0.45 + 0.0004 * $distance + $correction}]
+}
+
+for {set round 0} {$round < $::env(CTS_TAP_ROUNDS)} {incr round} {
+    set open 0
+    dict for {root retap} $retaps {
+        set error [dict get $retap error]
+        if {$error ne "" && abs($error) <= $::env(CTS_TAP_WINDOW_NS)} continue
+        set best {}
+        foreach candidate [dict get $retap candidates] {
+            if {[lindex $candidate 0] in [dict get $retap tried]} continue
+            set miss [expr {[tap_estimate $candidate [dict get $retap correction]] - [dict get $retap want]}]
+            if {$best eq "" || abs($miss) < abs([lindex $best 1])} { set best [list $candidate $miss] }
+        }
+        if {$best eq ""} continue
+        set tap_input [[dict get $retap buffer] findITerm A]
+        if {[$tap_input getNet] ne "NULL"} { $tap_input disconnect }
+        $tap_input connect [lindex $best 0 0]
+        [dict get $retap buffer] setLocation [lindex $best 0 3] [lindex $best 0 4]
+        [dict get $retap buffer] setPlacementStatus PLACED
+        dict set retap tap [lindex $best 0]
+        dict lappend retap tried [lindex $best 0 0]
+        dict set retaps $root $retap
+        incr open
+    }
+    if {!$open} break
+    estimate_parasitics -placement
+    set worst 0.0
+    dict for {root retap} $retaps {
+        set got [input_arrival [dict get $retap input]]
+        dict set retap error [expr {$got - [dict get $retap want]}]
+        dict set retap correction [expr {$got - [tap_estimate [dict get $retap tap] 0.0]}]
+        if {![dict exists $retap best] || abs([dict get $retap error]) < abs([lindex [dict get $retap best] 1])} {
+            dict set retap best [list [dict get $retap tap] [dict get $retap error]]
+        }
+        set worst [expr {max($worst, abs([dict get $retap error]))}]
+        dict set retaps $root $retap
+    }
+    puts [format "cts: tap round %d, %d branch roots moved, worst miss %.3f ns" $round $open $worst]
+}
+
+# each root keeps the best tap that a round measured
+foreach root [dict keys $retaps] {
+    set retap [dict get $retaps $root]
+    lassign [dict get $retap best] tap error
+    if {[lindex $tap 0] ne [lindex [dict get $retap tap] 0]} {
+        set tap_input [[dict get $retap buffer] findITerm A]
+        $tap_input disconnect
+        $tap_input connect [lindex $tap 0]
+        [dict get $retap buffer] setLocation [lindex $tap 3] [lindex $tap 4]
+    }
+    puts [format "cts: %s (%d registers) fed from %s, %.3f ns from its aim" $root [dict get $retap registers] \
+        [[lindex $tap 0] getName] $error]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # branch balance: delay cells at each early branch root, sized by the nominal delay of one cell
 set delay_cell [[ord::get_db] findMaster $::env(CTS_BALANCE_CELL)]
 set step $::env(CTS_BALANCE_STEP_NS)
@@ -209,8 +316,7 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 # requirement is longer than a flop's clock-to-output). A tap is chosen by its arrival plus an estimate of
 # the buffer and wire, and the estimate is corrected by what each round measures.
 set offset $::env(CTS_MACRO_OFFSET_NS)
-set window 0.05
-set dbu_um [$block getDbUnitsPerMicron]
+set window $::env(CTS_MACRO_WINDOW_NS)
 set macros {}
 dict for {name pins} $macro_clocks {
     set inst [$block findInst $name]
@@ -364,6 +470,7 @@ for {set round 0} {$round < 4} {incr round} {
         dict set macros $name $macro
     }
 }
+foreach inst [$block getInsts] { if {[string match clock_tap_* [$inst getName]]} { $inst setDoNotTouch 1 } }
 dict for {name macro} $macros {
     [dict get $macro buffer] setDoNotTouch 1
     [$block findInst ${name}_clock_drive] setDoNotTouch 1
@@ -419,4 +526,4 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_checks.rpt
 
-save_stage 8_cts.odb
+save_stage 8_cts_tree.odb

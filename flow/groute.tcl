@@ -9,24 +9,13 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports -quiet scan_en]
 set block [ord::get_db_block]
+source flow/repair.tcl
 set_thread_count $::env(THREADS)
 set_dont_use $::env(DONT_USE)
 
 # The TAP's falling-edge registers hang behind an inverter on tap_tck, where the tree builder does not
-# go, and the fanout limit of 8 binds there too: their sinks get a buffer for each group of 8 by place.
-proc split_sinks {loads} {
-    if {[llength $loads] <= 8} { return [list $loads] }
-    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
-    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -command [list apply {{index a b} {
-        expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
-    }} $index] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
-}
-
+# go, and the fanout limit of 8 binds there too.
+source flow/clock_split.tcl
 set split 0
 set fanout_master [[ord::get_db] findMaster $::env(CTS_FANOUT_BUFFER)]
 foreach net [$block getNets] {
@@ -35,22 +24,7 @@ foreach net [$block getNets] {
     set clocked 0
     foreach iterm $loads { if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getMTerm] getSigType] eq "CLOCK"} { incr clocked } }
     if {!$clocked} continue
-    foreach group [split_sinks $loads] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] / [llength $group])}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] / [llength $group])}]
-        set name clock_fanout_late_[incr split]
-        set buffer [odb::dbInst_create $block $fanout_master $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $block ${name}_net]
-        $leaf setSigType CLOCK
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
-    }
+    incr split [split_clock_net $net $fanout_master clock_fanout_late_]
     puts "groute: [$net getName] split for [llength $loads] sinks"
 }
 if {$split} { detailed_placement }
@@ -71,10 +45,8 @@ report_worst_slack -min -digits 3
 
 # Repair against the routed estimate outside the router's incremental mode, in which the hold repair
 # had not ended after 20 minutes at this size; every net is routed again afterwards.
-set held [concat [get_ports test_mode] [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" u_core.u_mbist.bist_mode*] -filter "direction == output"]]
-unset_case_analysis $held
-repair_design
-set_case_analysis 0 $held
+repair_electrical $::env(FLOW_SDC)
+unset_case_analysis [get_ports -quiet scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
 detailed_placement
