@@ -101,3 +101,8 @@ max = 21760
 [[goal]]
 figure = "bench_symbol_bits"
 min = 2550
+
+[[goal]]
+# the outline at 53% core utilization with the frozen RTL: a square die of 2,993.76 um
+figure = "die_area_um2"
+max = 8962600
