@@ -433,3 +433,103 @@ together. On the shared build machine they take 54 to 57 s, against about
 62 s for the five earlier runs, because the protocol waits listed under Runs
 set their length. The two runs that need no link, ``test=tap``
 and ``test=mbist``, take under a second each.
+
+Hop ARQ unit test
+=================
+
+``make unit-arq`` runs the two hop ARQ units between neighbour ends of the
+protocol (hop ARQ unit chapter, section Verification). Its loss stretch sends
+300 symbols in which one line bit, anywhere in the frame, is flipped in 10% of
+the frames of each of the four channels, and each channel's loading is drawn
+every 7 symbols from 510, 830, 1,210, 2,000 and 2,550 bits. Then 30 symbols
+follow without loss at the last loadings. Each stream must have arrived
+exactly once and must have carried more than 11,000 bytes over the 330
+symbols.
+
+Throughput floor
+----------------
+
+The floor follows from the resend rules of the specification (section Hop
+ARQ). When a data frame fails, the receiver drops the frames sent after it,
+because their seq lies beyond rcv_next, and the acknowledgements that it sends
+back free nothing. The sender's timer counts the frames sent since the last
+freeing acknowledgement, so the sender returns to the first byte of the failed
+frame with the eighth frame after it. A failure therefore costs 8 frame
+slots: the failed frame and the 7 frames dropped after it. Each lost frame in
+the other direction of the hop, which carries the acknowledgements, delays the
+last freeing acknowledgement by one symbol and adds one slot. At 10% loss that
+adds 0.1 / 0.9 = 0.11 slots on average, so a failure costs 8.1 slots. A
+second failure among the dropped frames costs nothing more, and a flip in the
+last 23 bits of a frame, which also fails the next frame, nearly always falls
+where that frame is dropped anyway. The window does not limit the rate,
+because the 8 frames sent before a return carry at most 2,464 bytes, under
+4,096.
+
+A hop whose frames fail with probability p = 0.1 therefore carries new bytes
+in (1 - p) / (1 - p + 8.1 p) = 0.53 of its symbols. At the mean payload of the
+five loadings, 167 bytes, one hop alone carries 88 bytes a symbol, or about
+26,350 bytes in the 300 symbols.
+
+Each stream crosses two hops with the repeater's buffer between them, and the
+four channels draw their loadings and losses separately. The buffer starts
+nearly empty, so over each stretch of loadings the slower of the two hops sets
+the rate, and the last 30 symbols carry 53 to 308 bytes a symbol according to
+a single draw of the draining hop's loading. The buffer of 8,192 bytes fills
+only when the hop into it runs faster than the hop out of it for many symbols.
+The loadings therefore spread the figure more than the losses do, and the low
+end of the spread has to be computed. ``tests/unit/arq/loss_floor.py`` applies
+the rules above symbol by symbol, with frames and acknowledgements in the
+order of the bench, to random patterns of the stretch (100,000 runs take about
+4 minutes). The bench figures below are the two streams of seeds 1 to 500.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``loss_floor.py 100000`` (200,000 figures)
+     - Bench, seeds 1 to 500 (1,000 figures)
+   * - mean
+     - 26,272 bytes
+     - 26,494 bytes
+   * - standard deviation
+     - 4,040 bytes
+     - 3,869 bytes
+   * - 1% of the figures under
+     - 17,588 bytes
+     - 18,236 bytes
+   * - 0.01% of the figures under
+     - 13,475 bytes
+     -
+   * - lowest
+     - 11,589 bytes
+     - 16,412 bytes (seed 386, downward)
+   * - figures of 20,000 bytes or fewer
+     - 10,719 (5.4%)
+     - 43 (4.3%), on 42 seeds
+
+The floor is 11,000 bytes, under every figure of the calculation, which runs
+slightly below the RTL. The earlier floor of 20,000 bytes lay near the 5%
+point of the spread, so a correct unit failed it on about one seed in twelve.
+Seed 2 was one of them, with 19,796 bytes downward.
+
+.. list-table:: Seeds of ``make unit-arq``
+   :header-rows: 1
+
+   * - Seed
+     - Downward
+     - Upward
+   * - 1
+     - 29,414 bytes
+     - 29,686 bytes
+   * - 2
+     - 19,796 bytes
+     - 20,844 bytes
+   * - 3
+     - 25,709 bytes
+     - 28,884 bytes
+
+The floor catches a stream that stops or runs at well under half the rate of
+the rules. With the loss of the stretch raised to 40% on every channel, the
+downward check fails on seeds 1 to 3 with 7,114, 8,450 and 5,349 bytes. A
+recovery that is slower than the rules but not by that much shows only in the
+mean over many seeds, not in the three seeds of the make target.

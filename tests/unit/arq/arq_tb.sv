@@ -528,9 +528,9 @@ module arq_tb;
         tail_flips = 1'b0;
         run(30);
         check($sformatf("loss and loading changes: down stream exactly once (%0d errors, %0d bytes)", dn_end.errors,
-                        dn_end.expect_index - mark_down), dn_end.errors == 0 && dn_end.expect_index > mark_down + 20000);
+                        dn_end.expect_index - mark_down), dn_end.errors == 0 && dn_end.expect_index > mark_down + 11000);
         check($sformatf("loss and loading changes: up stream exactly once (%0d errors, %0d bytes)", up_end.errors,
-                        up_end.expect_index - mark_up), up_end.errors == 0 && up_end.expect_index > mark_up + 20000);
+                        up_end.expect_index - mark_up), up_end.errors == 0 && up_end.expect_index > mark_up + 11000);
         check("go-back-n returns counted", dn_resent != 0 && up_resent != 0);
 
         // full downward buffer: a slow downhole hop under a fast uphole hop

@@ -115,8 +115,7 @@ fails the target. From a clean checkout the back end takes about two hours
 and the sign-off run about an hour and a half on 10 to 12 threads, most of it
 in the DRC deck's extra rules and LVS.
 
-Other targets: `make unit` (unit tests of every unit; the hop ARQ's test has
-one listed miss, a throughput floor on one seed), `make model` (the Murphi
+Other targets: `make unit` (unit tests of every unit), `make model` (the Murphi
 models, with rumur), `make bench` and `make bench-selftest`,
 `make own-checks-negative` (each own check on a planted fault), the single
 back-end stages, `make picture` and `make picture-final`.
