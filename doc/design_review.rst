@@ -98,7 +98,8 @@ Findings
      - serious (as reported)
      - The locked cell count allows three times the planned size.
      - Not changed: it is a ceiling; the planned size is held by ECHO_TAPS and
-       the count of placed cells against 33,000.
+       the count of placed cells against the plan's corrected figure, with
+       its ratio to the estimate of 33,000.
      - placed-cell count of ``scripts/check_cells.py`` in the README targets table
    * - R11
      - minor
@@ -222,8 +223,26 @@ Found in verification
      - A single-tone interferer whose phase turns each symbol can hold a
        tone's SNR word below T[1], so it gets 1 bit where 0 bits would be
        expected.
-     - Open; the plan's averaging is followed by RTL and model alike.
-     - bench run ``test=drift``
+     - Accepted limitation, stated in the specification (Per-tone unit,
+       Receive pass). The SNR word averages decision-directed errors clipped
+       at 65,535, so an interferer larger than the tone's own signal can hold
+       it under T[1] and the tone gets 1 bit. At 1 bit the interferer's
+       quadrature part counts in full, the word rises above T[1], and a later
+       proposal gives 0 bits, which holds while the phase turns. Frames with a
+       wrong decision on that tone are resent by hop ARQ meanwhile.
+     - bench run ``test=drift``; reference model (126 interferer cases from
+       the 2-bit start-up, 3 of them through 1 bit to 0 bits)
+   * - V4
+     - minor
+     - An interferer whose phase is the same every symbol (on-bin at a tone
+       that is a multiple of 16) is absorbed by a 0-bit tone's equalizer,
+       because its training point is the same every symbol. The SNR word then
+       falls, the tone is loaded again, and at 1 bit the errors return, so the
+       map cycles between 0 and 1 bit at every proposal (reference model,
+       tone 112 at 20 LSB, 5 to 12 of 16 frames failing in each 1-bit period).
+     - Open. A proposed rule: vary the sign of the 0-bit training point from
+       symbol to symbol.
+     - reference model only; no bench run
    * - V3
      - serious
      - The memory test's busy flag, read through the TAP, was the OR of two

@@ -254,10 +254,11 @@ targets: utilization of 53% of the whole core (within one point), the keep-out
 free of cells, rows and signal wires and covered by obstructions on Metal1 to
 Metal5, the pad count, supplies and interfaces of each side, the eight macros
 inside the core, apart, out of the keep-out and only in R0 or MX as planned,
-24 chains from the ADC pads to the scan outputs with at most 300 flops and
-every scan flop on one, signal wires on Metal1 to Metal5 only, and the
+24 chains from the ADC pads to the scan outputs, balanced so that none is
+longer than the scan flop count divided by 24 and every scan flop on one, the
+pad sides of the pad table, signal wires on Metal1 to Metal5 only, and the
 TopMetal2 spacing beside lines wider than 5 um. Each miss prints its key
-(for example ``floorplan_longest_scan_chain``), and a miss whose key stands in
+(for example ``floorplan_scan_chains_balanced``), and a miss whose key stands in
 ``signoff/pending`` is reported as open instead of failing the check.
 
 The placement stage itself stops on a constraint that matches nothing, an

@@ -436,6 +436,24 @@ T[b] = floor(4096^2 / (19.05 (2^b - 1)) / 16), a gap of 9.8 dB with a 3 dB
 margin. The SNR word saturates above T[1], so a tone whose error is too large
 for one bit drops to 0 bits, and its training point keeps it measured.
 
+In data mode the word is formed from decision-directed errors, and each
+symbol's term is clipped at 65,535 (an error of 1,024 against the unit point
+of 4,096). T[1] is 84% of that clip, so the word stays under T[1] whenever
+about one symbol in six has a small error. An interferer larger than the
+tone's own signal, such as a single tone whose phase turns from symbol to
+symbol (design review, case V2), moves the equalized point into another
+decision region in part of the symbols, where the error to the wrong point is
+small, and the tone is proposed 1 bit although many of its decisions are
+wrong. At 1 bit the quadrature level is 0, so the quadrature part of the
+interferer enters every error in full, the word rises above T[1] as the phase
+turns, and a later proposal gives 0 bits. That loading holds while the phase
+turns, because the training point gives the true error. An interferer that
+only changes sign from symbol to symbol keeps one axis, and when that axis
+lies near the in-phase axis several proposals can pass first. Meanwhile every
+frame with a wrong decision on that tone fails its CRC and is resent by hop
+ARQ. This is accepted, because the receiver has no reference for a data
+symbol and a failed CRC does not name the tone that caused it.
+
 Timing tracking
 ---------------
 
@@ -728,7 +746,7 @@ No register runs on a divided clock. In test mode (``test_mode`` = 1) a clock
 multiplexer puts the SPI shifter on clk, the synchronizers and the chip-select
 reset are bypassed, and the 24 ADC data inputs are the scan inputs and the 24
 DAC data outputs the scan outputs. Every register of the clk domain and of
-the SPI shifter is a scan flop, on 24 chains of about 437 flops (see Size). The
+the SPI shifter is a scan flop, on 24 chains of at most 438 flops (see Size). The
 TAP and boundary-scan registers are not scanned. Clock gates are
 sg13g2_slgcp_1 with the test enable on ``scan_en``.
 
@@ -806,17 +824,34 @@ the flow's ABC script:
      -
 
 Eight taps a side move the chip by only about 270 cells, so the tap count
-cannot bring the design near 33,000: ECHO_TAPS is set to 24, the bound
-nearest the plan, and the planned size is corrected to the measured figure,
-with nothing padded or cut. The whole chip synthesizes to about 62,000 logic
-cells and places as about 71,600 cells (run records of the first synthesis
-and of the placement of the complete RTL). The per-tone units carry most of
-the difference: the receive pass needs about 24 multiplies a tone, which the
-first estimate did not count. At 53% utilization the larger netlist gives a
-core of about 2,208 um instead of 1,925 um.
+cannot bring the design near 33,000. ECHO_TAPS is set to 24, the bound nearest
+the estimate, and the planned size is corrected to the measured figure, with
+nothing padded or cut. The whole chip synthesizes to about 62,000 logic cells
+and places as about 71,600 cells (run records of the first synthesis and of
+the placement of the complete RTL). The stages after placement (clock tree,
+repair and antenna diodes) add about 10,000 cells. The per-tone units carry
+most of the difference from the estimate: the receive pass needs about 24
+multiplies a tone, which the first estimate did not count. At 53% utilization
+the larger netlist gives a core of about 2,208 um instead of 1,925 um.
 
-The scan flops follow the same way: about 10,500 scan flops on the 24 chains
-give chains of about 437 flops, against about 300 planned.
+The planned size is 81,809 placed cells, the count of the final layout of the
+full pass without fill, decap and spare cells (run record "Full pass", counted
+by ``make check-cells``). This is 2.48 times the estimate of 33,000. The
+cell-count check holds the final layout to this figure within 5%. The sign-off
+figure ``placed_cells`` of the same layout is 83,105, because it also counts
+the 1,296 spare cells.
+
+There are 24 scan chains because the 24 converter data inputs (12 ADC inputs a
+side) are the scan inputs and the 24 DAC data outputs are the scan outputs.
+The chain length follows from the scan flop count. The scan stage makes 10,489
+scan flops (run record "Full pass"), so an even split gives chains of at most
+438 flops (10,489 / 24 = 437.04). The earlier figure of about 300 flops a
+chain was an estimate, not a requirement. The chains are balanced when no
+chain is longer than the scan flop count divided by 24 and rounded up, because
+the longest chain sets the shift cycles of every pattern. The stitching fills
+the chains in order, so the last chain is shorter (415 flops in the full
+pass), which costs no test time. The floorplan and scan shift checks hold this
+rule.
 
 Unit interfaces
 ===============

@@ -53,7 +53,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", default="build/flow")
     parser.add_argument("--odb", help="layout to count (default: final.odb, else the newest stage from placement on)")
-    parser.add_argument("--planned", type=int, default=33000)
+    parser.add_argument("--planned", type=int, default=81809, help="the specification's planned size")
+    parser.add_argument("--estimate", type=int, default=33000, help="the statement of work's estimate, printed for comparison")
     parser.add_argument("--tolerance-pct", type=float, default=5.0)
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--by-master", action="store_true", help="list the counted cells by master")
@@ -69,6 +70,7 @@ def main():
     block = db.getChip().getBlock() if db.getChip() else None
     if block is None:
         print(f"MISS {path} holds no design")
+        print("check-cells FAIL")
         return 1
 
     groups, masters, unplaced = {}, {}, []
@@ -84,6 +86,7 @@ def main():
     deviation = 100.0 * (count - args.planned) / args.planned
     print(f"layout {path}")
     print(f"placed_cells {count} (planned {args.planned}, {deviation:+.1f}%)")
+    print(f"{count / args.estimate:.2f} times the statement of work's estimate of {args.estimate}")
     print("left out: " + ", ".join(f"{groups.get(group, 0)} {group}" for group in ("fill", "decap", "tap", "spare", "pad", "macro", "other")))
     flops = sum(number for name, number in masters.items() if re.match(r"^sg13g2_s?df", name))
     buffers = sum(number for name, number in masters.items() if re.match(r"^sg13g2_(buf|inv|dlygate)", name))

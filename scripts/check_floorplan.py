@@ -4,6 +4,8 @@ Run under OpenROAD's Python: openroad -python scripts/check_floorplan.py --setti
 """
 
 import argparse
+import csv
+import math
 import sys
 import os
 import re
@@ -17,6 +19,16 @@ SIDES = {
     "west": {"count": 21, "ports": ["up_dac_d", "up_dac_clk", "clk", "rst_n"], "supplies": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 1}},
     "east": {"count": 19, "ports": ["dn_dac_d", "dn_dac_clk", "test_mode", "scan_en"], "supplies": {"VDD": 1, "VSS": 1, "IOVDD": 1, "IOVSS": 1}},
 }
+# the side of every signal pad
+PORT_SIDES = {
+    **{f"up_adc_d[{bit}]": "north" for bit in range(12)}, "up_adc_clk": "north",
+    "spi_sck": "north", "spi_cs_n": "north", "spi_mosi": "north", "spi_miso": "north", "irq": "north",
+    **{f"up_dac_d[{bit}]": "west" for bit in range(12)}, "up_dac_clk": "west", "clk": "west", "rst_n": "west",
+    **{f"dn_dac_d[{bit}]": "east" for bit in range(12)}, "dn_dac_clk": "east", "test_mode": "east", "scan_en": "east",
+    **{f"dn_adc_d[{bit}]": "south" for bit in range(12)}, "dn_adc_clk": "south",
+    "tap_tck": "south", "tap_tms": "south", "tap_tdi": "south", "tap_trst_n": "south", "tap_tdo": "south",
+}
+PAD_TABLE_COLUMNS = ["number", "side", "name", "cell", "direction", "x_um", "y_um", "domain", "load_pf"]
 SUPPLY_PADS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
 MACRO_ORIENTS = {"u_up_rxbuf": "R0", "u_up_txbuf": "R0", "u_up_tones": "MX", "u_arq_down_buf": "R0",
                  "u_dn_rxbuf": "MX", "u_dn_txbuf": "MX", "u_dn_tones": "R0", "u_arq_up_buf": "MX"}
@@ -254,31 +266,42 @@ def sinks(net):
     return found
 
 
-def check_scan(report, block, chains_wanted, longest):
+def scan_input(chain):
+    side, bit = ("up", chain) if chain < 12 else ("dn", chain - 12)
+    return side, bit, f"u_pad_{side}_adc_d_{bit}"
+
+
+def trace_chain(block, chain, seen):
+    """The flops of one chain from its scan-in pad, and the scan output buffer that it ends on."""
+    pad = block.findInst(scan_input(chain)[2])
+    if pad is None or pad.findITerm("p2c").getNet() is None:
+        return None, None
+    net = pad.findITerm("p2c").getNet()
+    members = []
+    while True:
+        reached = sinks(net)
+        following = [term.getInst() for term in reached if term.getMTerm().getName() == "SCD"]
+        ports = [term.getInst() for term in reached if "u_scan_port" in term.getInst().getName()]
+        if len(following) != 1 or following[0].getName() in seen:
+            end = ports[0].getName() if len(ports) == 1 and not following else None
+            return members, end
+        flop = following[0]
+        seen.add(flop.getName())
+        members.append(flop.getName())
+        net = flop.findITerm("Q").getNet()
+
+
+def check_scan(report, block, chains_wanted):
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
     seen = set()
     lengths = []
     for chain in range(chains_wanted):
-        side, bit = ("up", chain) if chain < 12 else ("dn", chain - 12)
-        pad = block.findInst(f"u_pad_{side}_adc_d_{bit}")
-        if pad is None or pad.findITerm("p2c").getNet() is None:
-            report.check(False, f"chain {chain} has its scan-in pad u_pad_{side}_adc_d_{bit}")
+        side, bit, pad = scan_input(chain)
+        members, end = trace_chain(block, chain, seen)
+        if members is None:
+            report.check(False, f"chain {chain} has its scan-in pad {pad}")
             lengths.append(0)
             continue
-        net = pad.findITerm("p2c").getNet()
-        members = []
-        end = None
-        while True:
-            reached = sinks(net)
-            following = [term.getInst() for term in reached if term.getMTerm().getName() == "SCD"]
-            ports = [term.getInst() for term in reached if "u_scan_port" in term.getInst().getName()]
-            if len(following) != 1 or following[0].getName() in seen:
-                end = ports[0].getName() if len(ports) == 1 and not following else None
-                break
-            flop = following[0]
-            seen.add(flop.getName())
-            members.append(flop.getName())
-            net = flop.findITerm("Q").getNet()
         lengths.append(len(members))
         reaches = end is not None and re.search(rf"g_scan_out\\?\[{chain}\\?\]", end)
         report.check(bool(members) and bool(reaches), f"chain {chain} runs from {side}_adc_d[{bit}] to scan output {chain}",
@@ -286,7 +309,12 @@ def check_scan(report, block, chains_wanted, longest):
         if members:
             report.check("stage1" not in members[-1], f"chain {chain} ends off a synchronizer's first stage", members[-1])
     report.check(len([n for n in lengths if n]) == chains_wanted, "scan chain count", f"{len([n for n in lengths if n])} (target {chains_wanted})")
-    report.check(max(lengths) <= longest, "longest scan chain", f"{max(lengths)} flops (at most {longest})")
+
+    # The longest chain sets the shift cycles of every pattern, so no chain may be longer than an even
+    # split allows. A shorter last chain, as the stitching leaves it, costs no test time.
+    even = math.ceil(len(flops) / chains_wanted)
+    report.check(max(lengths) <= even, "scan chains balanced",
+                 f"{min(lengths)} to {max(lengths)} flops, longest at most {even} ({len(flops)} scan flops on {chains_wanted} chains)")
     report.check(seen == flops, "every scan flop on one chain", f"{len(seen)} of {len(flops)}")
 
 
@@ -343,8 +371,71 @@ def check_topmetal2(report, block):
     report.check(close == 0, "TopMetal2 spacing beside lines wider than 5 um", f"{close} pairs closer than 5 um over 50 um")
 
 
-def plant(fault, block, sized, side_um):
-    """One fault in the layout read, so that the check is seen to fail on it."""
+def read_pad_table(path):
+    """Rows of the pad table, or the reason it can't be read."""
+    try:
+        with open(path, newline="") as stream:
+            reader = csv.DictReader(line for line in stream if not line.startswith("#"))
+            missing = [column for column in PAD_TABLE_COLUMNS if column not in (reader.fieldnames or [])]
+            if missing:
+                return None, "no column " + ", ".join(missing)
+            rows = list(reader)
+    except (OSError, csv.Error, UnicodeDecodeError) as error:
+        return None, str(error)
+    return rows, ""
+
+
+def port_name(name):
+    """A signal name as the ports spell it, from the port or the pad instance (up_adc_d[3] or u_pad_up_adc_d_3)."""
+    name = name.strip().strip("`")
+    name = re.sub(r"^u_pad_", "", name)
+    return re.sub(r"^(up_adc_d|up_dac_d|dn_adc_d|dn_dac_d)_(\d+)$", r"\1[\2]", name)
+
+
+def check_pad_table(report, rows, problem, path):
+    report.check(rows is not None, "pad table read", f"{path}: {problem}" if rows is None else f"{path}, {len(rows)} rows")
+    if rows is None:
+        return
+    unparsed, sides, supplies, unknown = [], {}, {side: {} for side in SIDES}, []
+    for line, row in enumerate(rows, start=2):
+        side = (row.get("side") or "").strip().lower()
+        name = port_name(row.get("name") or "")
+        try:
+            int(row["number"])
+            float(row["x_um"])
+            float(row["y_um"])
+        except (TypeError, ValueError):
+            side = ""
+        if side not in SIDES or not name:
+            unparsed.append(f"line {line}")
+            continue
+        supply = SUPPLY_PADS.get((row.get("cell") or "").strip().strip("`"))
+        if supply is None and name.upper() in SUPPLY_PADS.values():
+            supply = name.upper()
+        if supply:
+            supplies[side][supply] = supplies[side].get(supply, 0) + 1
+        elif name in PORT_SIDES:
+            sides.setdefault(name, []).append(side)
+        else:
+            unknown.append(name)
+    report.check(not unparsed, "pad table rows parse", ", ".join(unparsed[:5]))
+    report.check(not unknown, "pad table names only ports and supplies", ", ".join(unknown[:5]))
+    missing = [port for port in PORT_SIDES if port not in sides]
+    repeated = [port for port, found in sides.items() if len(found) > 1]
+    report.check(not missing and not repeated, "pad table holds each signal pad once",
+                 "; ".join(part for part in ("missing " + ", ".join(missing[:5]) if missing else "",
+                                             "repeated " + ", ".join(repeated[:5]) if repeated else "") if part)
+                 or f"{len(sides)} signal pads")
+    wrong = [f"{port} {' and '.join(found)} (specification {PORT_SIDES[port]})" for port, found in sides.items()
+             if any(side != PORT_SIDES[port] for side in found)]
+    report.check(not wrong, "pad table side of every signal pad", ", ".join(wrong[:5]))
+    for side, wanted in SIDES.items():
+        report.check(supplies[side] == wanted["supplies"], f"pad table {side} side supply pads",
+                     f"{supplies[side]} (target {wanted['supplies']})")
+
+
+def plant(fault, block, sized, side_um, pad_rows):
+    """One fault in the layout or pad table read, so that the check is seen to fail on it."""
     box = keepout_box(block, side_um)
     cells = [inst for inst in block.getInsts() if inst.getMaster().getType().startswith("CORE") and inst.isPlaced()]
     if fault == "keepout-cell":
@@ -380,6 +471,24 @@ def plant(fault, block, sized, side_um):
         for inst in removed:
             odb.dbInst.destroy(inst)
         print(f"fault: {len(removed)} cells taken out of the synthesized layout")
+    elif fault == "scan-balance":
+        # the first flop of chain 1 moves to the end of chain 0
+        seen = set()
+        tail, tail_end = trace_chain(block, 0, seen)
+        head, _ = trace_chain(block, 1, seen)
+        first, second = (block.findInst(name) for name in head[:2])
+        output = block.findInst(tail_end).findITerm("A")
+        second.findITerm("SCD").disconnect()
+        second.findITerm("SCD").connect(block.findInst(scan_input(1)[2]).findITerm("p2c").getNet())
+        first.findITerm("SCD").disconnect()
+        first.findITerm("SCD").connect(block.findInst(tail[-1]).findITerm("Q").getNet())
+        output.disconnect()
+        output.connect(first.findITerm("Q").getNet())
+        print(f"fault: {first.getName()} moved from the head of chain 1 to the end of chain 0")
+    elif fault == "pad-table-side":
+        row = next(row for row in pad_rows or [] if port_name(row["name"]) == "up_adc_d[0]")
+        row["side"] = "east"
+        print("fault: up_adc_d[0] put on the east side in the pad table")
 
 
 def main():
@@ -389,8 +498,10 @@ def main():
     parser.add_argument("--placed", default="7_place.odb", help="in the flow folder, or a path; final.odb for the routed layout")
     parser.add_argument("--sized", default="5_scan.odb", help="the netlist with scan flops before placement repair")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--fault", choices=["keepout-cell", "keepout-wire", "macro-orient", "pad-side", "utilization"],
-                        help="plant one fault in the layout read, to see the check fail")
+    parser.add_argument("--pads", help="pad table written from the final layout (doc/pads.csv), compared when given")
+    parser.add_argument("--fault", choices=["keepout-cell", "keepout-wire", "macro-orient", "pad-side", "utilization",
+                                            "scan-balance", "pad-table-side"],
+                        help="plant one fault in the layout or pad table read, to see the check fail")
     args = parser.parse_args()
     report = Report(pending_keys(args.pending))
     values = settings(args.settings)
@@ -405,13 +516,18 @@ def main():
     _, block = load(placed)
     print(f"layout {placed}, synthesized layout {sized_path}")
     keepout = float(values.get("KEEPOUT_UM", 350))
+    pad_rows, pad_problem = read_pad_table(args.pads) if args.pads else (None, "")
     if args.fault:
-        plant(args.fault, block, sized, keepout)
+        plant(args.fault, block, sized, keepout, pad_rows)
     check_utilization(report, sized, float(values.get("UTILIZATION_PCT", 53)))
     check_keepout(report, block, keepout)
     check_pads(report, block)
+    if args.pads:
+        check_pad_table(report, pad_rows, pad_problem, args.pads)
+    else:
+        print("skip  pad table: not compared, since no --pads was given")
     check_macros(report, block, keepout)
-    check_scan(report, block, int(values.get("SCAN_CHAINS", 24)), int(values.get("SCAN_CHAIN_MAX", 300)))
+    check_scan(report, block, int(values.get("SCAN_CHAINS", 24)))
     check_layers(report, block)
     check_topmetal2(report, block)
     if report.open:

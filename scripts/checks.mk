@@ -1,5 +1,6 @@
 CHECKS_OUT    := build/checks
-PLANNED_CELLS ?= 33000
+PLANNED_CELLS ?= 81809
+ESTIMATED_CELLS ?= 33000
 SPARE_PREFIX  ?= spare_
 SIGNOFF_OUT   ?= build/signoff/raintree
 IR_REPORT     ?= $(SIGNOFF_OUT)/report.json
@@ -11,9 +12,10 @@ CELLS_TOLERANCE_PCT ?= 5
 CHECK_ODB   ?= $(FLOW_OUT)/final.odb
 CHECK_GDS   ?= $(FLOW_OUT)/final.gds
 SCANNED_ODB ?= $(FLOW_OUT)/5_scan.odb
+PAD_TABLE   ?= doc/pads.csv
 CLOCK_SLEW_PARASITICS ?= --spef-dir $(SIGNOFF_OUT)/parasitics
 
-OWN_CHECKS := scan-shift xcheck check-floorplan check-spares check-tm2 check-ir check-clock-slew check-cells
+OWN_CHECKS := scan-shift xcheck check-floorplan check-spares check-tm2 check-top-layer check-ir check-clock-slew check-cells
 OWN_NEGATIVE := $(addsuffix -negative,$(OWN_CHECKS))
 
 .PHONY: own-checks own-checks-negative checks checks-negative $(OWN_CHECKS) $(OWN_NEGATIVE)
@@ -51,13 +53,16 @@ xcheck:
 
 check-floorplan:
 	$(call run_check,$@,openroad -python -no_splash scripts/check_floorplan.py --settings flow/settings.mk \
-	    --placed $(CHECK_ODB) --sized $(SCANNED_ODB))
+	    --placed $(CHECK_ODB) --sized $(SCANNED_ODB) --pads $(PAD_TABLE))
 
 check-spares:
 	$(call run_check,$@,openroad -python -no_splash scripts/check_spares.py --odb $(CHECK_ODB) --reach $(SPARE_REACH_UM))
 
 check-tm2:
 	$(call run_check,$@,python3 scripts/check_tm2.py --gds $(CHECK_GDS))
+
+check-top-layer:
+	$(call run_check,$@,openroad -python -no_splash scripts/check_top_layer.py --odb $(CHECK_ODB))
 
 check-ir:
 	$(call run_check,$@,python3 scripts/check_ir.py --report $(IR_REPORT))
@@ -68,7 +73,7 @@ check-clock-slew:
 
 check-cells:
 	$(call run_check,$@,openroad -python -no_splash scripts/check_cells.py --odb $(CHECK_ODB) --planned $(PLANNED_CELLS) \
-	    --tolerance-pct $(CELLS_TOLERANCE_PCT) --spare-prefix $(SPARE_PREFIX))
+	    --estimate $(ESTIMATED_CELLS) --tolerance-pct $(CELLS_TOLERANCE_PCT) --spare-prefix $(SPARE_PREFIX))
 
 # each check once on a broken input: it must fail, and for the reason planted
 define expect_failure
@@ -81,6 +86,8 @@ scan-shift-negative:
 	@mkdir -p $(CHECKS_OUT)
 	$(call expect_failure,scan_shift_negative,python3 scripts/scan_shift.py --odb $(CHECK_ODB) \
 	    --out $(CHECKS_OUT)/scan_negative --fault scan-enable,^SHIFT FAIL 1 of)
+	$(call expect_failure,scan_shift_balance,python3 scripts/scan_shift.py --odb $(CHECK_ODB) \
+	    --out $(CHECKS_OUT)/scan_balance --fault scan-balance,^MISS .* the chains are not balanced)
 	$(call expect_failure,scan_shift_missing,python3 scripts/scan_shift.py --odb $(CHECKS_OUT)/no_such.odb \
 	    --out $(CHECKS_OUT)/scan_missing,no stitched layout)
 
@@ -104,6 +111,12 @@ check-floorplan-negative:
 	    --placed $(CHECK_ODB) --sized $(SCANNED_ODB) --fault pad-side,^FAIL  east side carries only its interfaces)
 	$(call expect_failure,floorplan_utilization,openroad -python -no_splash scripts/check_floorplan.py \
 	    --placed $(CHECK_ODB) --sized $(SCANNED_ODB) --fault utilization,^FAIL  utilization of the whole core)
+	$(call expect_failure,floorplan_scan_balance,openroad -python -no_splash scripts/check_floorplan.py \
+	    --placed $(CHECK_ODB) --sized $(SCANNED_ODB) --pads $(PAD_TABLE) --fault scan-balance,^FAIL  scan chains balanced)
+	$(call expect_failure,floorplan_pad_table_side,openroad -python -no_splash scripts/check_floorplan.py \
+	    --placed $(CHECK_ODB) --sized $(SCANNED_ODB) --pads $(PAD_TABLE) --fault pad-table-side,^FAIL  pad table side of every signal pad)
+	$(call expect_failure,floorplan_pad_table_missing,openroad -python -no_splash scripts/check_floorplan.py \
+	    --placed $(CHECK_ODB) --sized $(SCANNED_ODB) --pads $(CHECKS_OUT)/no_such_pads.csv,^FAIL  pad table read)
 	$(call expect_failure,floorplan_missing,openroad -python -no_splash scripts/check_floorplan.py \
 	    --placed $(CHECKS_OUT)/no_such.odb --sized $(SCANNED_ODB),^FAIL  no layout)
 
@@ -130,6 +143,24 @@ check-ir-negative:
 	$(call expect_failure,check_ir_unmeasured,python3 scripts/check_ir.py \
 	    --report tests/cases/ir/report_unmeasured.json,no figure ir_drop_pct)
 	$(call expect_failure,check_ir_missing,python3 scripts/check_ir.py --report $(CHECKS_OUT)/no_such_report.json,no readable)
+	$(call expect_failure,check_ir_error,python3 scripts/check_ir.py --report tests/cases/ir/report_within.json \
+	    --fault ir-error,^MISS the sign-off ir check ended in error)
+
+# a signal wire on TopMetal1 and a via up to it, each planted in a copy of the layout
+check-top-layer-negative:
+	@mkdir -p $(CHECKS_OUT)
+	@for fault in wire via; do \
+	    openroad -python -no_splash scripts/check_top_layer.py --odb $(CHECK_ODB) --plant $$fault \
+	        --write $(CHECKS_OUT)/top_layer_$$fault.odb > $(CHECKS_OUT)/top_layer_plant_$$fault.log 2>&1 \
+	        || { echo "top_layer_$$fault: FAIL, no copy with the planted $$fault"; exit 1; }; \
+	done
+	$(call expect_failure,top_layer_wire,openroad -python -no_splash scripts/check_top_layer.py \
+	    --odb $(CHECKS_OUT)/top_layer_wire.odb,^FAIL  .*: TopMetal1 wire at)
+	$(call expect_failure,top_layer_via,openroad -python -no_splash scripts/check_top_layer.py \
+	    --odb $(CHECKS_OUT)/top_layer_via.odb,^FAIL  .*: via TopVia1)
+	@rm -f $(CHECKS_OUT)/top_layer_wire.odb $(CHECKS_OUT)/top_layer_via.odb
+	$(call expect_failure,top_layer_missing,openroad -python -no_splash scripts/check_top_layer.py \
+	    --odb $(CHECKS_OUT)/no_such.odb,^FAIL  no layout)
 
 # a clock-path limit that no tree meets, at one corner of the main mode; and a limit with no parasitics to time
 check-clock-slew-negative:

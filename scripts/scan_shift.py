@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import itertools
+import math
 import os
 import re
 import subprocess
@@ -15,9 +16,6 @@ TEMPLATE = ROOT / "tests/scan/scan_tb.v"
 # flops update this long after their clock edge, so that a flop deeper in the clock tree
 # still samples the old value of one nearer the root (the tree has no delay in these models)
 CLOCK_TO_Q_NS = 0.1
-
-# the floorplan check's key for chains over SCAN_CHAIN_MAX, since the stitching sets their length
-LENGTH_KEY = "floorplan_longest_scan_chain"
 
 # masters that have a layout but no function
 PHYSICAL = re.compile(r"^(bondpad_\w+|sg13g2_Corner|sg13g2_Filler\d+)$")
@@ -42,13 +40,6 @@ def newest_layout(flow_out, first_stage=7):
         if match and int(match[1]) >= first_stage:
             staged.append((int(match[1]), path))
     return max(staged)[1] if staged else None
-
-
-def pending_keys(path):
-    try:
-        return {line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")}
-    except FileNotFoundError:
-        return set()
 
 
 def run(command, log, cwd=ROOT):
@@ -390,7 +381,7 @@ class Netlist:
     def with_pin(self, name, pin, net):
         """The netlist's text with one pin of one instance moved to another net."""
         start, end = self.instances[name][2]
-        connections = re.sub(rf"\.{pin}\s*\([^()]*\)", f".{pin}({net})", self.text[start:end], count=1)
+        connections = re.sub(rf"\.{pin}\s*\([^()]*\)", lambda _: f".{pin}({net})", self.text[start:end], count=1)
         return self.text[:start] + connections + self.text[end:]
 
 
@@ -515,18 +506,16 @@ def main():
     parser.add_argument("--odb", help="layout to read (default: final.odb, else the newest stage from placement on)")
     parser.add_argument("--netlist", help="netlist to simulate instead of one written from the layout")
     parser.add_argument("--out", default="build/checks/scan")
-    parser.add_argument("--max-length", type=int, help="longest chain allowed (default: SCAN_CHAIN_MAX)")
     parser.add_argument("--period-ns", type=float, default=40.0)
-    parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--fault", choices=["scan-enable"],
-                        help="tie the scan enable of one flop in the middle of chain 5 low, to see the check fail")
+    parser.add_argument("--fault", choices=["scan-enable", "scan-balance"],
+                        help="tie the scan enable of one flop in the middle of chain 5 low, or move the first flop of "
+                             "chain 1 to the end of chain 0, to see the check fail")
     args = parser.parse_args()
 
-    settings = flow_settings("FLOW_OUT", "SLOW_LIBS", "MACROS", "SCAN_CHAINS", "SCAN_CHAIN_MAX")
+    settings = flow_settings("FLOW_OUT", "SLOW_LIBS", "MACROS", "SCAN_CHAINS")
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     chains = int(settings["SCAN_CHAINS"])
-    longest_allowed = args.max_length or int(settings["SCAN_CHAIN_MAX"])
     cell_library = settings["SLOW_LIBS"].split()[0]
 
     if args.netlist:
@@ -542,13 +531,27 @@ def main():
     cells = write_models(cell_library, out / "cells.v", netlist.masters())
     traced, problems = trace_chains(netlist, cells, chains)
 
-    if args.fault and traced[5]:
+    if args.fault == "scan-enable" and traced[5]:
         victim = traced[5]["members"][len(traced[5]["members"]) // 2]
         broken = out / "scan_netlist_broken.v"
         broken.write_text(netlist.with_pin(victim, "SCE", "1'b0"))
         print(f"fault: scan enable of {victim} (chain 5) tied low")
         netlist = Netlist(broken)
         netlist_path = broken
+    elif args.fault == "scan-balance" and traced[0] and traced[1]:
+        first, second = traced[1]["members"][:2]
+        port = next(name for name in netlist.instances if (match := SCAN_PORT.match(name)) and int(match[1]) == 0)
+        moves = [(second, "SCD", netlist.instances[traced[1]["pad"]][1]["p2c"]),
+                 (first, "SCD", netlist.instances[traced[0]["members"][-1]][1]["Q"]),
+                 (port, "A", netlist.instances[first][1]["Q"])]
+        broken = out / "scan_netlist_broken.v"
+        for name, pin, net in moves:
+            # an escaped name ends at white space
+            broken.write_text(netlist.with_pin(name, pin, net + " " if net.startswith("\\") else net))
+            netlist = Netlist(broken)
+        print(f"fault: {first} moved from the head of chain 1 to the end of chain 0")
+        netlist_path = broken
+        traced, problems = trace_chains(netlist, cells, chains)
 
     flops = [(name, master) for name, (master, _, _) in netlist.instances.items() if master in cells and cells[master]["ff"]]
     scan_flops = [name for name, master in flops if "SCD" in cells[master]["pins"]]
@@ -556,9 +559,12 @@ def main():
     on_chains = {name for chain in traced if chain for name in chain["members"]}
     unchained = [name for name in scan_flops if name not in on_chains]
     lengths = [len(chain["members"]) if chain else 0 for chain in traced]
+
+    # the longest chain sets the shift cycles, so none may be longer than an even split of the scan flops
+    longest_allowed = math.ceil(len(scan_flops) / chains)
     print(f"scan flops {len(scan_flops)}, on chains {len(on_chains)}, plain flops {len(plain_flops)}")
     print(f"chains {sum(1 for chain in traced if chain)} of {chains}, lengths {min(lengths)} to {max(lengths)} "
-          f"(allowed {longest_allowed})")
+          f"(at most {longest_allowed}, an even split)")
     for index, chain in enumerate(traced):
         if chain:
             print(f"  chain {index:2d}: {len(chain['members']):4d} flops, {chain['pad']} to scan port {chain['port']}, "
@@ -567,11 +573,7 @@ def main():
         problems.append(f"{len(unchained)} scan flops are on no chain, for example {unchained[0]}")
     long_chains = [index for index, chain in enumerate(traced) if chain and len(chain["members"]) > longest_allowed]
     if long_chains:
-        miss = f"{len(long_chains)} chains over {longest_allowed} flops, longest {max(lengths)}"
-        if LENGTH_KEY in pending_keys(ROOT / args.pending):
-            print(f"open  {miss} [{LENGTH_KEY}, listed in {args.pending}]")
-        else:
-            problems.append(miss)
+        problems.append(f"{len(long_chains)} chains over {longest_allowed} flops, longest {max(lengths)}, so the chains are not balanced")
     for index, chain in enumerate(traced):
         if chain and chain["members"] and is_first_stage(chain["members"][-1]):
             problems.append(f"chain {index}: ends on the synchronizer first stage {chain['members'][-1]}")
