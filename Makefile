@@ -96,6 +96,7 @@ UNIT_DIRS := $(notdir $(patsubst %/unit.mk,%,$(wildcard tests/unit/*/unit.mk)))
 -include model/murphi/model.mk
 -include tests/bench/bench.mk
 -include flow/backend.mk
+-include flow/views.mk
 
 unit: $(addprefix unit-,$(UNIT_DIRS))
 

@@ -2,53 +2,173 @@
 Integration notes
 =================
 
-Raintree-WPR has 82 pads: 66 signal pads and 16 supply pads (five VDD, five
-VSS, three IOVDD and three IOVSS). The pad order and bonding table at the end
-of this note is the order in which the flow places the ring.
+Raintree-WPR is a square die of 2,993.76 um (run record "Full pass") with 82
+pads: 66 signal pads and 16 supply pads. The pad cells are the kit's
+``sg13g2_IOPad*`` cells, each with a 70 by 70 um bond pad on TopMetal2 outside
+it. The number, side, signal, cell and bond-pad centre of every pad are given
+in the pad order and bonding table, which is generated from the final DEF
+together with its CSV form (``doc/pads.csv``). This note gives what a board,
+a package and a tester need beyond the interface specification, and lists the
+hand-off views.
 
-Every signal pad drives a 10 pF board load. Inputs use ``sg13g2_IOPadIn``,
-outputs ``sg13g2_IOPadOut16mA``, and ``tap_tdo`` uses
-``sg13g2_IOPadTriOut16mA``, which is enabled only in the TAP states Shift-DR
-and Shift-IR. The core runs from VDD and VSS (1.2 V nominal), and the pad
-drivers from IOVDD and IOVSS.
+Supplies
+========
 
-Converter interfaces
-====================
+.. list-table::
+   :header-rows: 1
 
-Both sides share one divide-by-40 counter, so the four converter clocks are
-in phase. Each clock is high for 20 core cycles and low for 20, a period of
-388.32 ns at 103 MHz.
+   * - Supply
+     - Nominal
+     - Sign-off corners
+     - Pads
+     - Feeds
+   * - VDD
+     - 1.2 V
+     - 1.08 V (slow) to 1.32 V (fast)
+     - 5
+     - core logic and SRAM macros through the core ring, and the core side of
+       every pad cell
+   * - VSS
+     - 0 V
+     -
+     - 5
+     - as VDD
+   * - IOVDD
+     - 3.3 V
+     - 3.0 V (slow) to 3.6 V (fast)
+     - 3
+     - pad drivers and receivers
+   * - IOVSS
+     - 0 V
+     -
+     - 3
+     - as IOVDD
+
+Every signal pad switches at IOVDD. Each of the four sides carries a VDD and
+a VSS pad (the west side two of each), and each DAC side carries an IOVDD and
+IOVSS pair. The specification limits the static drop to 2% of the supply at
+1.25 times the power of the peak workload (both sides at full loading in full
+duplex, the echo cancellers adapting, both store-forward buffers reading and
+writing). The core's figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Workload power
+     - Static drop, VDD
+     - Static drop, VSS
+     - Drop at 1.25 times the power
+   * - Placeholder until the sign-off run of the final layout replaces this
+       row: run record "Full pass", section Netlist checks on the same layout
+     - 65.8 mW
+     - 0.69%
+     - 0.55%
+     - 0.86% (limit 2%)
+
+In that run each net was fed at its five supply pads.
+
+Power-up and reset
+==================
+
+The specification sets no order between the core and the I/O supplies. The
+chip is brought up as follows:
+
+#. Hold ``rst_n`` low, ``spi_cs_n`` high, and ``test_mode`` and ``scan_en``
+   low, while VDD and IOVDD ramp.
+#. Once both supplies are in range, run ``clk`` and keep ``rst_n`` low for at
+   least 32 clk cycles (311 ns). The reset is asserted without a clock, but
+   its release passes a two-stage synchronizer and clears the SPI toggle
+   synchronizers, which takes clock edges.
+#. Release ``rst_n``. Both sides start from acquisition and send training
+   symbols, since ``CTRL`` resets to 0x0003.
+#. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. A
+   transfer that began while ``rst_n`` was low, or before ``spi_cs_n`` had
+   been high once after it, is ignored and reads as 0.
+#. Reset the TAP with ``tap_trst_n`` low for at least 100 ns, or with five
+   ``tap_tck`` cycles with ``tap_tms`` high. While ``tap_trst_n`` is low the
+   TAP stays in Test-Logic-Reset with IDCODE, and the pads follow the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n`` low
+     - 32 clk cycles (311 ns)
+     - every register of the clk domain
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - SPI shifter, bit counter and command decoder
+   * - ``tap_trst_n`` low, or five TCK cycles with TMS high
+     - 100 ns
+     - TAP controller, instruction register, boundary-scan update stage
+
+While ``rst_n`` is low the converter clocks are low and the DAC words are 0.
+The memories are not cleared by any reset, and every tone word is written
+during the start-up of its side.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Direction
+     - Frequency
+     - Note
+   * - ``clk``
+     - in
+     - 103 MHz (9.708 ns); 25 MHz (40 ns) for scan shift
+     - core clock, also for memory BIST
+   * - ``spi_sck``
+     - in
+     - up to 10 MHz
+     - asynchronous to ``clk``, idles low (SPI mode 0)
+   * - ``tap_tck``
+     - in
+     - up to 10 MHz
+     - asynchronous to ``clk``; need not run during a memory BIST pass
+   * - ``up_adc_clk``, ``up_dac_clk``, ``dn_adc_clk``, ``dn_dac_clk``
+     - out
+     - 2.575 MHz (388.32 ns), ``clk`` divided by 40
+     - forwarded, each from a register placed at its pad
+
+The timing constraints carry 0.3 ns of setup and 50 ps of hold uncertainty on
+every clock. The four converter clocks come from one divide-by-40 counter, so
+they are in phase. Each is high for counts 0 to 19 and low for counts 20 to
+39. A converter's data pads stand next to its clock pad, and data and clock
+leave through like output pads into the 10 pF board load.
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
-     - Edge at the chip
+     - At the chip
      - Board requirement
    * - ``up_adc_d``, ``dn_adc_d``
-     - captured on the falling edge of the ADC clock (count 20, 194 ns after
-       its rising edge)
-     - valid from 155 ns after the rising edge of the ADC clock to 194 ns
+     - captured at count 20, 194 ns after the rising edge of the ADC clock
+     - valid at the pad from 155 ns after a rising edge of the ADC clock
+       until the next rising edge
    * - ``up_dac_d``, ``dn_dac_d``
      - launched at count 10, 97 ns after the rising edge of the DAC clock
-     - the converter samples on the rising edge of the DAC clock; the word is
-       stable from 175 ns before to 97 ns after that edge
-   * - ``up_adc_clk``, ``dn_adc_clk``, ``up_dac_clk``, ``dn_dac_clk``
-     - rising at count 0, falling at count 20
-     - forwarded clocks, each from a register placed at its pad
+     - the converter samples on the rising edge of its DAC clock, and the
+       word is stable at the pad from 175 ns before to 97 ns after that edge
 
-The 155 ns input budget and the 175 ns output budget are the timing
-constraints of the flow. They include the board trace and the converter's own
-clock-to-output or setup time. While ``rst_n`` is low the converter clocks are
-low and the DAC words are 0. In test mode the 24 ADC data pins are scan inputs
-and the 24 DAC data pins are scan outputs, so the DAC words carry scan data
-during a scan test.
+The 155 ns input budget and the 175 ns output budget are the flow's timing
+constraints, and they include the board trace and the converter's own
+clock-to-output or setup time.
 
 SPI and TAP
 ===========
 
-Both ports run at up to 10 MHz, asynchronous to ``clk``. The host and the
-tester drive on the falling edge and the chip samples on the rising edge.
+On both ports the host or tester drives the inputs on the falling edge and
+the chip samples them on the rising edge. A transfer on SPI is 32 bits, most
+significant first, with ``spi_cs_n`` low throughout and high for at least
+100 ns between transfers. The frame and the registers are given in the
+interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -56,494 +176,284 @@ tester drive on the falling edge and the chip samples on the rising edge.
    * - Signal
      - Driven
      - Sampled
-     - Budget
+     - Budget at the pad
    * - ``spi_mosi``, ``spi_cs_n``
      - by the host on the falling edge of ``spi_sck``
      - by the chip on the rising edge
-     - valid at the pad within 40 ns of the falling edge
+     - valid within 40 ns of the falling edge, held until the next falling
+       edge
    * - ``spi_miso``
      - by the chip after the rising edge on which the host sampled the
        previous bit
      - by the host on the next rising edge
-     - valid at the pad within 50 ns of that rising edge
-   * - ``tap_tms``, ``tap_tdi``
+     - valid within 50 ns of that rising edge
+   * - ``tap_tms``, ``tap_tdi``, ``tap_trst_n``
      - by the tester on the falling edge of ``tap_tck``
      - by the chip on the rising edge
-     - valid at the pad within 40 ns of the falling edge
+     - valid within 40 ns of the falling edge, held until the next falling
+       edge
    * - ``tap_tdo``
      - by the chip on the falling edge
      - by the tester on the next falling edge
-     - valid at the pad within 50 ns of the falling edge
+     - valid within 50 ns of the falling edge
 
-``spi_sck`` idles low (mode 0). ``spi_miso`` is 0 outside the 16 read data
-bits of a read, and ``tap_tdo`` is released (high impedance) outside the shift
-states, so the board needs a pull resistor on ``tap_tdo``. ``irq`` is a level
-of the core clock domain with no timing relation to either port and should be
-read by the host as an asynchronous signal.
+``spi_miso`` is 0 outside the 16 data bits of a read. ``tap_tdo`` is released
+(high impedance) outside Shift-DR and Shift-IR, so the board needs a pull
+resistor on it. ``irq`` is a level of the clk domain, high while an unmasked
+bit of ``IRQ_STATUS`` is set, and has no timing relation to either port.
 
-A memory BIST pass, started through the TAP instruction MBIST, keeps the
-controller busy for 40,964 clk cycles (398 us at 103 MHz). The tester polls the
-done bit of the MBIST data register, and ``tap_tck`` need not run during the
-pass.
-
-Resets
-======
+The TAP's instruction register is 4 bits and captures 0001:
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Minimum length
-     - Note
-   * - ``rst_n`` low
-     - 32 clk cycles (311 ns)
-     - asserted asynchronously, released through the chip's synchronizer
-   * - ``spi_cs_n`` high between transfers
-     - 100 ns
-     - after ``rst_n`` rises, ``spi_cs_n`` must also be high for 100 ns
-       before the first transfer is accepted
-   * - ``tap_trst_n`` low
-     - 100 ns
-     - or five ``tap_tck`` cycles with ``tap_tms`` high
+   * - Instruction
+     - Code
+     - Data register
+   * - EXTEST
+     - 0000
+     - boundary scan, 58 cells
+   * - IDCODE
+     - 0001
+     - 0x15257001
+   * - SAMPLE/PRELOAD
+     - 0010
+     - boundary scan
+   * - MBIST
+     - 1000
+     - MBIST register, 11 bits
+   * - BYPASS
+     - 1111 and every unused code
+     - one bit
 
-A transfer that has begun while ``rst_n`` was low, or before ``spi_cs_n`` has
-been high once after ``rst_n`` rose, is ignored and reads as 0. The host
-should therefore hold ``spi_cs_n`` high through the chip reset.
+The order of the boundary-scan cells is given in the interface
+specification, section Boundary scan.
 
-Pad ring
-========
+Test mode and scan
+==================
 
-The sides carry 21 pads (north), 19 (east), 21 (south) and 21 (west). Each
-converter group sits on its side toward its line interface in the core, and
-its clock pad is next to its data pads. The uphole ADC and the uphole DAC meet
-at the northwest corner, above the uphole line interface. The southeast corner
-of the core is a keep-out without signal routing, so the four positions of the
-south side and of the east side nearest that corner carry supplies, the test
-pins and the TAP reset, which are static in mission mode, and no converter
-pad. The clock pad on the west side lies between two core supply pairs.
-
-Positions are counted from the west corner on the north and south sides and
-from the south corner on the east and west sides. The instance names are
-those of ``raintree_chip``.
-Supply pins of every pad cell are left unconnected in the netlist and joined
-by the flow's global connections (``vdd``, ``vss``, ``iovdd``, ``iovss``), and
-the supply pads are kept through synthesis.
+Every register of the clk domain and of the SPI shifter is a scan flop on one
+of 24 chains. The TAP, the boundary-scan register and the spare flops are not
+scanned.
 
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Position
-     - Instance
-     - Cell
-     - Signal
-   * - north
-     - 1
-     - ``u_pad_up_adc_d_0``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[0]``
-   * - north
-     - 2
-     - ``u_pad_up_adc_d_1``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[1]``
-   * - north
-     - 3
-     - ``u_pad_up_adc_d_2``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[2]``
-   * - north
-     - 4
-     - ``u_pad_up_adc_d_3``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[3]``
-   * - north
-     - 5
-     - ``u_pad_up_adc_d_4``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[4]``
-   * - north
-     - 6
-     - ``u_pad_up_adc_d_5``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[5]``
-   * - north
-     - 7
-     - ``u_pad_up_adc_d_6``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[6]``
-   * - north
-     - 8
-     - ``u_pad_up_adc_d_7``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[7]``
-   * - north
-     - 9
-     - ``u_pad_up_adc_d_8``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[8]``
-   * - north
-     - 10
-     - ``u_pad_up_adc_d_9``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[9]``
-   * - north
-     - 11
-     - ``u_pad_up_adc_d_10``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[10]``
-   * - north
-     - 12
-     - ``u_pad_up_adc_d_11``
-     - ``sg13g2_IOPadIn``
-     - ``up_adc_d[11]``
-   * - north
-     - 13
-     - ``u_pad_up_adc_clk``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_adc_clk``
-   * - north
-     - 14
-     - ``u_pad_iovdd_n0``
-     - ``sg13g2_IOPadIOVdd``
-     - IOVDD
-   * - north
-     - 15
-     - ``u_pad_vdd_n0``
-     - ``sg13g2_IOPadVdd``
-     - VDD
-   * - north
-     - 16
-     - ``u_pad_vss_n0``
-     - ``sg13g2_IOPadVss``
-     - VSS
-   * - north
-     - 17
-     - ``u_pad_spi_sck``
-     - ``sg13g2_IOPadIn``
-     - ``spi_sck``
-   * - north
-     - 18
-     - ``u_pad_spi_cs_n``
-     - ``sg13g2_IOPadIn``
-     - ``spi_cs_n``
-   * - north
-     - 19
-     - ``u_pad_spi_mosi``
-     - ``sg13g2_IOPadIn``
-     - ``spi_mosi``
-   * - north
-     - 20
-     - ``u_pad_spi_miso``
-     - ``sg13g2_IOPadOut16mA``
-     - ``spi_miso``
-   * - north
-     - 21
-     - ``u_pad_irq``
-     - ``sg13g2_IOPadOut16mA``
-     - ``irq``
-   * - east
-     - 1
-     - ``u_pad_vss_e0``
-     - ``sg13g2_IOPadVss``
-     - VSS
-   * - east
-     - 2
-     - ``u_pad_vdd_e0``
-     - ``sg13g2_IOPadVdd``
-     - VDD
-   * - east
-     - 3
-     - ``u_pad_test_mode``
-     - ``sg13g2_IOPadIn``
-     - ``test_mode``
-   * - east
-     - 4
-     - ``u_pad_scan_en``
-     - ``sg13g2_IOPadIn``
-     - ``scan_en``
-   * - east
-     - 5
-     - ``u_pad_dn_dac_clk``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_clk``
-   * - east
-     - 6
-     - ``u_pad_dn_dac_d_0``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[0]``
-   * - east
-     - 7
-     - ``u_pad_dn_dac_d_1``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[1]``
-   * - east
-     - 8
-     - ``u_pad_dn_dac_d_2``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[2]``
-   * - east
-     - 9
-     - ``u_pad_dn_dac_d_3``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[3]``
-   * - east
-     - 10
-     - ``u_pad_dn_dac_d_4``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[4]``
-   * - east
-     - 11
-     - ``u_pad_dn_dac_d_5``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[5]``
-   * - east
-     - 12
-     - ``u_pad_iovdd_e0``
-     - ``sg13g2_IOPadIOVdd``
-     - IOVDD
-   * - east
-     - 13
-     - ``u_pad_iovss_e0``
-     - ``sg13g2_IOPadIOVss``
-     - IOVSS
-   * - east
-     - 14
-     - ``u_pad_dn_dac_d_6``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[6]``
-   * - east
-     - 15
-     - ``u_pad_dn_dac_d_7``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[7]``
-   * - east
-     - 16
-     - ``u_pad_dn_dac_d_8``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[8]``
-   * - east
-     - 17
-     - ``u_pad_dn_dac_d_9``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[9]``
-   * - east
-     - 18
-     - ``u_pad_dn_dac_d_10``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[10]``
-   * - east
-     - 19
-     - ``u_pad_dn_dac_d_11``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_dac_d[11]``
-   * - south
-     - 1
-     - ``u_pad_tap_tck``
-     - ``sg13g2_IOPadIn``
-     - ``tap_tck``
-   * - south
-     - 2
-     - ``u_pad_tap_tms``
-     - ``sg13g2_IOPadIn``
-     - ``tap_tms``
-   * - south
-     - 3
-     - ``u_pad_tap_tdi``
-     - ``sg13g2_IOPadIn``
-     - ``tap_tdi``
-   * - south
-     - 4
-     - ``u_pad_tap_tdo``
-     - ``sg13g2_IOPadTriOut16mA``
-     - ``tap_tdo``
-   * - south
-     - 5
-     - ``u_pad_dn_adc_d_0``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[0]``
-   * - south
-     - 6
-     - ``u_pad_dn_adc_d_1``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[1]``
-   * - south
-     - 7
-     - ``u_pad_dn_adc_d_2``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[2]``
-   * - south
-     - 8
-     - ``u_pad_dn_adc_d_3``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[3]``
-   * - south
-     - 9
-     - ``u_pad_dn_adc_d_4``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[4]``
-   * - south
-     - 10
-     - ``u_pad_dn_adc_d_5``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[5]``
-   * - south
-     - 11
-     - ``u_pad_dn_adc_d_6``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[6]``
-   * - south
-     - 12
-     - ``u_pad_dn_adc_d_7``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[7]``
-   * - south
-     - 13
-     - ``u_pad_dn_adc_d_8``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[8]``
-   * - south
-     - 14
-     - ``u_pad_dn_adc_d_9``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[9]``
-   * - south
-     - 15
-     - ``u_pad_dn_adc_d_10``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[10]``
-   * - south
-     - 16
-     - ``u_pad_dn_adc_d_11``
-     - ``sg13g2_IOPadIn``
-     - ``dn_adc_d[11]``
-   * - south
-     - 17
-     - ``u_pad_dn_adc_clk``
-     - ``sg13g2_IOPadOut16mA``
-     - ``dn_adc_clk``
-   * - south
-     - 18
-     - ``u_pad_tap_trst_n``
-     - ``sg13g2_IOPadIn``
-     - ``tap_trst_n``
-   * - south
-     - 19
-     - ``u_pad_iovss_s0``
-     - ``sg13g2_IOPadIOVss``
-     - IOVSS
-   * - south
-     - 20
-     - ``u_pad_vdd_s0``
-     - ``sg13g2_IOPadVdd``
-     - VDD
-   * - south
-     - 21
-     - ``u_pad_vss_s0``
-     - ``sg13g2_IOPadVss``
-     - VSS
-   * - west
-     - 1
-     - ``u_pad_vdd_w0``
-     - ``sg13g2_IOPadVdd``
-     - VDD
-   * - west
-     - 2
-     - ``u_pad_vss_w0``
-     - ``sg13g2_IOPadVss``
-     - VSS
-   * - west
-     - 3
-     - ``u_pad_rst_n``
-     - ``sg13g2_IOPadIn``
-     - ``rst_n``
-   * - west
-     - 4
-     - ``u_pad_clk``
-     - ``sg13g2_IOPadIn``
-     - ``clk``
-   * - west
-     - 5
-     - ``u_pad_vdd_w1``
-     - ``sg13g2_IOPadVdd``
-     - VDD
-   * - west
-     - 6
-     - ``u_pad_vss_w1``
-     - ``sg13g2_IOPadVss``
-     - VSS
-   * - west
-     - 7
-     - ``u_pad_up_dac_clk``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_clk``
-   * - west
-     - 8
-     - ``u_pad_up_dac_d_0``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[0]``
-   * - west
-     - 9
-     - ``u_pad_up_dac_d_1``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[1]``
-   * - west
-     - 10
-     - ``u_pad_up_dac_d_2``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[2]``
-   * - west
-     - 11
-     - ``u_pad_up_dac_d_3``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[3]``
-   * - west
-     - 12
-     - ``u_pad_up_dac_d_4``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[4]``
-   * - west
-     - 13
-     - ``u_pad_up_dac_d_5``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[5]``
-   * - west
-     - 14
-     - ``u_pad_iovdd_w0``
-     - ``sg13g2_IOPadIOVdd``
-     - IOVDD
-   * - west
-     - 15
-     - ``u_pad_iovss_w0``
-     - ``sg13g2_IOPadIOVss``
-     - IOVSS
-   * - west
-     - 16
-     - ``u_pad_up_dac_d_6``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[6]``
-   * - west
-     - 17
-     - ``u_pad_up_dac_d_7``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[7]``
-   * - west
-     - 18
-     - ``u_pad_up_dac_d_8``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[8]``
-   * - west
-     - 19
-     - ``u_pad_up_dac_d_9``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[9]``
-   * - west
-     - 20
-     - ``u_pad_up_dac_d_10``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[10]``
-   * - west
-     - 21
-     - ``u_pad_up_dac_d_11``
-     - ``sg13g2_IOPadOut16mA``
-     - ``up_dac_d[11]``
+   * - Pin
+     - Use in a scan test
+   * - ``test_mode``
+     - 1 throughout: the SPI shifter runs on ``clk``, and the synchronizers
+       and the chip-select reset are bypassed
+   * - ``scan_en``
+     - 1 to shift, 0 for the capture cycles
+   * - ``up_adc_d[i]``, ``dn_adc_d[i]``
+     - scan inputs of chains i and 12 + i
+   * - ``up_dac_d[i]``, ``dn_dac_d[i]``
+     - scan outputs of chains i and 12 + i
+   * - ``rst_n``
+     - reaches every scanned register directly, without its synchronizer;
+       held high while shifting
+   * - ``clk``
+     - test clock, 25 MHz for shift
+
+The tester drives the scan inputs within 16 ns of the rising edge of ``clk``
+and holds them to the next rising edge, and strobes the scan outputs from
+20 ns after a rising edge (the falling edge at 25 MHz) until the next rising
+edge. ``tap_trst_n`` is held low, ``spi_cs_n`` high and ``spi_sck`` low during
+a scan test, as in the project's shift simulation of the final netlist
+(``scripts/scan_shift.py``, ``make scan-shift``). A chain may pass through
+inverters, so the length and polarity of every chain are traced from the
+final netlist by that script. The full pass gave chains
+of 415 to 438 flops (10,489 scan flops), so a shift takes 438 clk cycles
+(17.5 us at 25 MHz). The patterns for a capture test are not part of this
+hand-off.
+
+Memory BIST
+===========
+
+Memory BIST runs March C- with solid and checkerboard data on every port of
+the eight macros at 103 MHz. It is started through the TAP:
+
+#. Load the instruction MBIST (1000). The datapath is held in reset while it
+   is the current instruction.
+#. Shift 11 bits into the MBIST register, least significant bit first, with
+   bit 1 (run) at 1 and bit 0 (invert) at 0. The pass starts at Update-DR.
+#. Keep ``clk`` running for at least 40,965 cycles (398 us). ``tap_tck`` need
+   not run meanwhile.
+#. Capture and shift the register out with the run bit at 0, since a 1 in the
+   run bit at Update-DR starts another pass.
+#. Load another instruction (BYPASS or IDCODE). The datapath leaves reset,
+   and both sides restart from acquisition, because BIST has overwritten
+   every macro.
+
+.. list-table:: Expected results
+   :header-rows: 1
+
+   * - Pass
+     - MBIST register (TAP)
+     - ``MBIST`` register (SPI, 0x38)
+   * - invert bit 0, every macro good
+     - 0x7FC: done (bit 2) and the eight pass bits (10:3) set
+     - 0x1FF
+   * - invert bit 1, so every macro must fail
+     - 0x005: done and the captured invert bit set, no pass bit
+     - 0x100
+
+Bit 1 of the TAP register reads busy while a pass runs, and ``IRQ_STATUS``
+bit 6 is set when a pass is done. The pass bits are, from bit 3 up,
+``u_up_rxbuf``, ``u_up_txbuf``, ``u_dn_rxbuf``, ``u_dn_txbuf``,
+``u_up_tones``, ``u_dn_tones``, ``u_arq_down_buf`` and ``u_arq_up_buf``. The
+gate-level run ``test=mbist`` of the final netlist, which makes both kinds of
+pass, passes from three random start states and from all ones (run record
+"Full pass", section Netlist checks on the same layout).
+
+Hand-off views
+==============
+
+``make views`` builds the views from the final layout of the flow into
+``build/views`` and reads each one back with a tool that uses it. A view that
+does not load stops the target with a message naming it. The views are not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+     - Read back by
+   * - merged layout
+     - ``raintree_chip.gds``
+     - tape-out stream with the pads, seal ring and fill, a copy of the
+       flow's ``final.gds``
+     - KLayout: one top cell, the die's size
+   * - LVS netlist
+     - ``raintree_chip_lvs.v``
+     - the flow's ``final_lvs.v``, with supplies and without the fill cells,
+       I/O fillers and bond pads
+     - OpenSTA, linked with each mode's constraints
+   * - layout
+     - ``raintree_chip.def``
+     - placement and routing, a copy of the flow's ``final.def``
+     - OpenROAD, against the abstract
+   * - abstract
+     - ``raintree_chip.lef``
+     - outline, pins on the bond pads and obstructions for an assembly
+       (``write_abstract_lef``)
+     - OpenROAD: the DEF's outline and ports
+   * - timing models
+     - ``raintree_chip_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - the chip as one cell at each corner (``write_timing_model``)
+     - OpenSTA: the cell, its pins and its arcs
+   * - parasitics
+     - ``raintree_chip_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
+       ``_fast_1p32V_m40C.spef``
+     - OpenRCX extraction at max RC (slow), nominal (typical) and min RC
+       (fast)
+     - OpenSTA, on the power-aware netlist at its corner
+   * - constraints
+     - ``raintree_func.sdc``, ``raintree_scan.sdc``, ``raintree_bist.sdc``
+     - each mode as sign-off reads it, copies of ``constraints/``
+     - OpenSTA, on the LVS netlist
+   * - power-aware netlist
+     - ``raintree_chip.v``
+     - every cell but the bond pads, with supplies (``write_verilog
+       -include_pwr_gnd``), for simulation with the kit's models
+     - OpenSTA, with each corner's parasitics
+
+Each corner is written in an OpenROAD session of its own with only that
+corner's libraries loaded, because a session with several corners gives
+every arc of a model the slow corner's clock-to-output. The models are timed
+from the mission-mode constraints without their ``set_driving_cell`` line,
+which ``write_timing_model`` would count into every input arc. The
+parasitics are extracted as the flow's last stages extract them: the kit's
+cut resistances, the one nominal model of the extraction rules, and
+``adjust_rc`` with the flow's factors for max RC at the slow corner and min RC
+at the fast one (resistance and capacitance times 1.12 and 0.89, since the
+sign-off corners of IHP SG13G2 lie about 11% from nominal).
+
+A few properties of the views follow from the tools:
+
+* The 66 port nets join a port, its bond pad and its pad pin by abutment and
+  have no wires, so they carry no parasitics. Spare cells and the clock
+  tree's dummy loads drive no net, so their outputs have none either.
+* The forwarded clocks are generated clocks on their own output ports, so the
+  model's arcs of those four outputs are related to the outputs themselves.
+  OpenSTA reads them with warning 1212 (a timing group from an output port)
+  and keeps them as arcs from each output to itself, which relate it to no
+  input clock. The converter interfaces are timed against the budgets above.
+* The installed OpenSTA crashes in ``report_lib_cell`` of a model, at the
+  clock tree path arcs that ``write_timing_model`` writes. The read-back
+  counts the arcs by role instead.
+* The constraints source ``/opt/signoff/sdc.tcl`` of the sign-off
+  installation, and ``raintree_bist.sdc`` sources
+  ``constraints/raintree_func.sdc``, so they are read from the repository's
+  root.
+
+The inputs are variables of ``flow/views.mk`` (``VIEWS_ODB``, ``VIEWS_DEF``,
+``VIEWS_GDS``, ``VIEWS_LVS``), and ``VIEWS_OUT`` names the output folder. A
+database without routing is refused unless ``VIEWS_ESTIMATE=1`` accepts
+placement estimates in place of an extraction. Three sessions run in parallel
+with ``make views -j3``. ``make pad-table`` writes the pad order and bonding
+table from the final DEF (``PAD_DEF``).
+
+Listed misses
+=============
+
+These misses stand open for the final layout. The figures are those of the
+run record "Full pass" and of the open items of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure
+     - Effect at integration
+   * - setup at the slow corner, mission and BIST modes
+     - -0.884 ns on 39 paths (-13.05 ns in all), all in the uphole per-tone
+       unit
+     - 103 MHz is not shown at 1.08 V and 125 C
+   * - hold in scan mode
+     - 2,815 to 8,938 of 33,198 endpoints, worst -3.81 ns from
+       ``up_adc_d[5]`` as a scan input
+     - scan shift and capture are not timing-clean at any corner
+   * - removal in scan mode
+     - 203 to 918 registers, worst -3.03 ns at the reset synchronizer
+     - ``rst_n`` in test mode is not timing-clean
+   * - longest scan chain
+     - 438 flops against the planned 300
+     - longer shift time per pattern
+   * - slew at the slow corner
+     - 116 pins over, worst the memory-test mode net at 3.66 ns against
+       2.51 ns
+     - that net lies outside the cells' characterized slew at that corner
+   * - capacitance
+     - ``tap_tdo`` pad at 10.25 pF where the kit's tri-state pad tables end
+       at 10 pF; 48 driver pins over 300 fF at the slow corner
+     - the ``tap_tdo`` load of the board is at the end of the pad's
+       characterized range
+   * - clock-pin slew at the typical corner
+     - three TAP clock pins at up to 186 ps against 150 ps
+     - the TAP registers only
+   * - port register skew in scan mode
+     - 79 of 10,489 port registers up to 1.74 ns from the mean arrival
+       (limit 1.2 ns)
+     - the scan-mode port budgets hold only to within that skew
+   * - macro clock offset
+     - ``u_dn_rxbuf`` and ``u_dn_txbuf`` 0.46 and 0.47 ns ahead of their
+       registers, against 0.5 to 0.6 ns
+     - less hold margin at those two macros
+   * - antenna
+     - 2 nets at ratios 240.8 and 205.6 (limit 200)
+     - the stream breaks the antenna rule on those nets
+   * - fill density
+     - GatPoly 13.5% and Metal2 28.2% of the die (rules 15% and 35%);
+       Metal2, Metal3 and Metal4 under 25% in 16, 10 and 3 windows of 800 um
+     - the stream is not DRC clean for density
+   * - top routing layer
+     - the 66 port nets end on the bond pads' TopMetal2
+     - none; no signal wire lies above Metal5
+   * - placed cells
+     - 83,105 against the planned 33,000
+     - none; the planned size is corrected to the measured figure
