@@ -11,6 +11,9 @@ CTS_MACRO_BUFFER      = sg13g2_buf_8
 CTS_MACRO_DELAY       = sg13g2_buf_1
 CTS_MACRO_REACH_UM    = 300
 CTS_MACRO_WINDOW_NS   = 0.025
+MACRO_DELAY_SIZES     = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+MACRO_TAP_SIZES       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+MACRO_DRIVE_SIZES     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_TAP_BUFFER        = sg13g2_buf_8
 CTS_TAP_WINDOW_NS     = 0.06
 CTS_TAP_ROUNDS        = 5
@@ -19,6 +22,15 @@ CTS_BALANCE_STEP_NS   = 0.12
 CTS_BALANCE_MIN_SINKS = 100
 CTS_BALANCE_ROUNDS    = 4
 
+# The last timing rounds read the libraries that sign-off reads: the platform's cell views, and its
+# memory views where it has them. On the full pass's layout and sign-off's own parasitics they gave
+# sign-off's -0.884 ns exactly, where the kit's cell views gave -1.150 ns.
+timing_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(IO_LIB_DIR)/sg13g2_io_$(2).lib \
+    $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lib/$(m)_$(3).lib) $(SRAM_LIB_DIR)/$(m)_$(3).lib))
+TIMING_SLOW_LIBS = $(call timing_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+TIMING_FAST_LIBS = $(call timing_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+TIMING_TYP_LIBS  = $(call timing_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+
 # scan mode: delay chains after the test input pads, then hold repair
 SCAN_SDC              = constraints/raintree_scan.sdc
 SCAN_DELAY_CELL       = sg13g2_dlygate4sd3_1
@@ -26,6 +38,9 @@ SCAN_TEST_INPUTS      = rst_n scan_en up_adc_d* dn_adc_d* spi_sck spi_cs_n spi_m
 
 # timing repair
 SETUP_MARGIN_NS       = 0.05
+# sign-off reads max RC on the routed wires, 0.3 to 0.5 ns worse than the global route's estimate
+ROUTE_SETUP_MARGIN_NS = 0.3
+ECO_SETUP_MARGIN_NS   = 0.1
 SETUP_REPAIR_TNS_PCT ?= 100
 HOLD_MARGIN_NS        = 0.03
 MAX_UTILIZATION_PCT   = 70
@@ -38,6 +53,9 @@ CLOCK_LAYERS          = Metal2-Metal5
 GRT_ADJUSTMENTS      ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 GRT_ITERATIONS        = 30
 ANTENNA_CELL          = sg13g2_antennanp
+# sign-off's antenna ratios ran up to 1.5 times the router's own on two nets, so the router's repair
+# aims at half the limit
+ANTENNA_MARGIN_PCT    = 50
 
 # spare cells and decap
 SPARE_CELLS           = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_dfrbpq_1
@@ -49,8 +67,9 @@ FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES             = $(PLATFORM_DIR)/rcx_patterns.rules
 RCX_KIT_RULES         = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RCX_CUT_OHMS          = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-RCX_SLOW_FACTORS      = 1.12 1.12
-RCX_FAST_FACTORS      = 0.89 0.89
+# sign-off scales capacitance alone: 1.12 at the slow corner, 0.88 at the fast one (its SPEF units)
+RCX_SLOW_FACTORS      = 1.00 1.12
+RCX_FAST_FACTORS      = 1.00 0.88
 
 # fill and layout
 KLAYOUT_TECH          = $(PLATFORM_DIR)/sg13g2.lyt
@@ -65,7 +84,7 @@ export CTS_MACRO_WINDOW_NS CTS_TAP_BUFFER CTS_TAP_WINDOW_NS CTS_TAP_ROUNDS SCAN_
 export CTS_MACRO_OFFSET_NS CTS_MACRO_BUFFER CTS_MACRO_DELAY CTS_MACRO_REACH_UM SETUP_MARGIN_NS SETUP_REPAIR_TNS_PCT HOLD_MARGIN_NS MAX_UTILIZATION_PCT
 export ROUTE_LAYERS CLOCK_LAYERS GRT_ADJUSTMENTS GRT_ITERATIONS ANTENNA_CELL
 export SPARE_CELLS SPARE_TIE SPARE_PITCH_UM SPARE_REACH_UM DECAP_CELLS FILL_CELLS RCX_RULES
-export SLEW_MARGIN_PCT CAP_MARGIN_PCT RCX_KIT_RULES RCX_CUT_OHMS RCX_SLOW_FACTORS RCX_FAST_FACTORS
+export TIMING_SLOW_LIBS TIMING_FAST_LIBS ANTENNA_MARGIN_PCT MACRO_DELAY_SIZES MACRO_TAP_SIZES MACRO_DRIVE_SIZES ROUTE_SETUP_MARGIN_NS ECO_SETUP_MARGIN_NS SLEW_MARGIN_PCT CAP_MARGIN_PCT RCX_KIT_RULES RCX_CUT_OHMS RCX_SLOW_FACTORS RCX_FAST_FACTORS
 export KLAYOUT_TECH LAYER_MAP GDS_FILES KIT_SCRIPTS FAST_LIBS
 
 .PHONY: cts groute route eco spares decap gds lvsnet backend-checks
@@ -80,12 +99,12 @@ gds: $(FLOW_OUT)/final.gds
 lvsnet: $(FLOW_OUT)/final_lvs.v
 
 BACK_COMMON = flow/load.tcl $(wildcard constraints/*.sdc)
-$(eval $(call script_inputs,cts,$(FLOW_OUT)/7_place.odb flow/cts.tcl flow/cts_scan.tcl flow/clock_split.tcl $(BACK_COMMON)))
-$(eval $(call script_inputs,groute,$(FLOW_OUT)/8_cts.odb flow/groute.tcl flow/clock_split.tcl flow/repair.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,cts,$(FLOW_OUT)/7_place.odb flow/cts.tcl flow/cts_scan.tcl flow/clock_tools.tcl flow/repair.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,groute,$(FLOW_OUT)/8_cts.odb flow/groute.tcl flow/clock_tools.tcl flow/repair.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,route,$(FLOW_OUT)/9_groute.odb flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,spares,$(FLOW_OUT)/10_route.odb flow/spares.tcl flow/decap.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,decap,$(FLOW_OUT)/11_spares.odb flow/decap.tcl $(BACK_COMMON)))
-$(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl flow/repair.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/eco_scan.tcl flow/eco_report.tcl flow/decap.tcl flow/repair.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
 $(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
 
@@ -108,6 +127,8 @@ $(FLOW_OUT)/12_decap.odb: $(call inputs,decap)
 # last timing fixes on the extracted layout; the stage also writes the DEF for the stream and the LVS netlist
 $(FLOW_OUT)/13_final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_lvs.v &: $(call inputs,eco)
 	$(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(FLOW_OUT)/eco_scan.log flow/eco_scan.tcl
+	$(OPENROAD) -log $(FLOW_OUT)/eco_report.log flow/eco_report.tcl
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/13_final.odb
 	cp $< $@

@@ -28,7 +28,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
 set_propagated_clock [all_clocks]
 
 # The tree builder gives a small gated branch one buffer for up to 32 sinks.
-source flow/clock_split.tcl
+source flow/clock_tools.tcl
 set fanout_master [[ord::get_db] findMaster $::env(CTS_FANOUT_BUFFER)]
 set split 0
 foreach net [$block getNets] {
@@ -67,31 +67,6 @@ proc branches {} {
         if {$root ne ""} { dict lappend found [get_full_name $root] $pin }
     }
     return $found
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    return [expr {$sum / [llength $pins]}]
-}
-
-# clock pins of the registers that drive a macro's inputs or capture its outputs
-proc macro_registers {inst} {
-    set inputs {}
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[$iterm isInputSignal]} { lappend inputs $pin } elseif {[$iterm isOutputSignal]} { lappend outputs $pin }
-    }
-    set clock_pins {}
-    foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
-        if {[get_property $pin is_port]} continue
-        set cell [get_cells -of_objects $pin]
-        if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
-        lappend clock_pins [get_pins [get_full_name $cell]/CLK]
-    }
-    return [lsort -unique $clock_pins]
 }
 
 proc tree_nets {root} {
@@ -222,6 +197,8 @@ for {set round 0} {$round < $::env(CTS_TAP_ROUNDS)} {incr round} {
         set best {}
         foreach candidate [dict get $retap candidates] {
             if {[lindex $candidate 0] in [dict get $retap tried]} continue
+            # an earlier tap may have taken the net's last free load
+            if {[llength [[lindex $candidate 0] getITerms]] > 8} continue
             set miss [expr {[tap_estimate $candidate [dict get $retap correction]] - [dict get $retap want]}]
             if {$best eq "" || abs($miss) < abs([lindex $best 1])} { set best [list $candidate $miss] }
         }
@@ -382,6 +359,7 @@ for {set round 0} {$round < 6} {incr round} {
         foreach reach [list $::env(CTS_MACRO_REACH_UM) [expr {2 * $::env(CTS_MACRO_REACH_UM)}] 1e9] {
             foreach candidate [dict get $macro candidates] {
                 if {[lindex $candidate 2] > $reach || [lindex $candidate 0] in [dict get $macro tried]} continue
+                if {[llength [[lindex $candidate 0] getITerms]] > 8} continue
                 set miss [expr {[predicted $candidate [dict get $macro correction]] - [dict get $macro target]}]
                 if {$miss > $window} continue
                 if {$best eq "" || abs($miss) < abs([lindex $best 1])} { set best [list $candidate $miss] }
@@ -470,6 +448,8 @@ for {set round 0} {$round < 4} {incr round} {
         dict set macros $name $macro
     }
 }
+# the sizes of each macro's clock buffers take out what the taps and delay cells leave
+trim_macro_clocks $offset $::env(MACRO_DELAY_SIZES) $::env(MACRO_TAP_SIZES) $::env(MACRO_DRIVE_SIZES)
 foreach inst [$block getInsts] { if {[string match clock_tap_* [$inst getName]]} { $inst setDoNotTouch 1 } }
 dict for {name macro} $macros {
     [dict get $macro buffer] setDoNotTouch 1
@@ -487,11 +467,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports -quiet scan_en]
 estimate_parasitics -placement
 
-# test controls and the memory test's mode are held in mission mode, and their long nets still need repair
-set held [concat [get_ports test_mode] [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" u_core.u_mbist.bist_mode*] -filter "direction == output"]]
-unset_case_analysis $held
-repair_design
-set_case_analysis 0 $held
+source flow/repair.tcl
+repair_electrical $::env(FLOW_SDC)
+unset_case_analysis [get_ports -quiet scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]

@@ -14,11 +14,7 @@ set_dont_use $::env(DONT_USE)
 set sta_recovery_removal_checks_enabled 1
 estimate_parasitics -placement
 
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    return [expr {$sum / [llength $pins]}]
-}
+source flow/clock_tools.tcl
 
 # a chain of cells between a driver pin and the rest of its net, placed at the given spot
 proc insert_chain {driver master count x y prefix} {

@@ -162,6 +162,27 @@ proc insert_decap {} {
     puts "decap: $swapped decap cells replaced by plain fill"
 }
 
+# Parasitics as sign-off reads them: the kit's extraction rules and cut resistances, then max RC at the
+# slow corner and min RC at the fast one. With nominal RC at both corners the flow saw -0.548 ns where
+# sign-off saw -0.884 ns. The cut resistances are put back after extraction, so the database keeps the
+# technology's own.
+proc extract_corners {name} {
+    set tech [ord::get_db_tech]
+    set kept {}
+    foreach {layer ohms} $::env(RCX_CUT_OHMS) {
+        dict set kept $layer [[$tech findLayer $layer] getResistance]
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_KIT_RULES)
+    lassign $::env(RCX_SLOW_FACTORS) res cap
+    adjust_rc -res_factor $res -cc_factor $cap -gndc_factor $cap
+    write_spef $::env(FLOW_OUT)/${name}_slow.spef
+    lassign $::env(RCX_FAST_FACTORS) fast_res fast_cap
+    adjust_rc -res_factor [expr {$fast_res / $res}] -cc_factor [expr {$fast_cap / $cap}] -gndc_factor [expr {$fast_cap / $cap}]
+    write_spef $::env(FLOW_OUT)/${name}_fast.spef
+    dict for {layer ohms} $kept { [$tech findLayer $layer] setResistance $ohms }
+}
 if {[info exists ::eco]} return
 
 load_stage 11_spares.odb
@@ -171,6 +192,4 @@ check_placement -verbose
 save_stage 12_decap.odb
 
 # parasitics for the last timing fixes, taken after the checkpoint because extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/12_decap.spef
+extract_corners 12_decap

@@ -12,9 +12,18 @@ foreach report [glob -nocomplain $out/groute_congestion*.rpt] {
 
 detailed_route -output_drc $out/droute_drc.rpt -droute_end_iter 64 -verbose 1
 
-# antenna repair reroutes the nets that take a diode
-for {set round 0} {$round < 3 && [check_antennas -report_file $out/droute_antennas.rpt]} {incr round} {
-    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
+# Antenna repair reroutes the nets that take a diode. A round runs whatever check_antennas says, since
+# its margin also covers nets under the router's own limit.
+proc antenna_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] { if {[[$inst getMaster] getName] eq $::env(ANTENNA_CELL)} { incr count } }
+    return $count
+}
+for {set round 0} {$round < 3} {incr round} {
+    set before [antenna_cells]
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+    puts "droute: antenna round $round, [expr {[antenna_cells] - $before}] diodes"
+    if {[antenna_cells] == $before} break
     detailed_route -output_drc $out/droute_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $out/droute_antennas.rpt

@@ -15,7 +15,7 @@ set_dont_use $::env(DONT_USE)
 
 # The TAP's falling-edge registers hang behind an inverter on tap_tck, where the tree builder does not
 # go, and the fanout limit of 8 binds there too.
-source flow/clock_split.tcl
+source flow/clock_tools.tcl
 set split 0
 set fanout_master [[ord::get_db] findMaster $::env(CTS_FANOUT_BUFFER)]
 foreach net [$block getNets] {
@@ -47,7 +47,7 @@ report_worst_slack -min -digits 3
 # had not ended after 20 minutes at this size; every net is routed again afterwards.
 repair_electrical $::env(FLOW_SDC)
 unset_case_analysis [get_ports -quiet scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
 detailed_placement
 file delete -force {*}[glob -nocomplain $out/groute_congestion*.rpt]

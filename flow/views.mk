@@ -9,12 +9,11 @@ VIEWS_WORK      = $(VIEWS_OUT)/work
 VIEWS_MODES     = func scan bist
 VIEWS_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-TYP_LIBS = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
-           $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-           $(foreach m,$(MACROS),$(SRAM_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
-VIEWS_LIBS_slow_1p08V_125C  = $(SLOW_LIBS)
-VIEWS_LIBS_typ_1p20V_25C    = $(TYP_LIBS)
-VIEWS_LIBS_fast_1p32V_m40C  = $(FAST_LIBS)
+# the libraries that sign-off reads at each corner
+TYP_LIBS = $(TIMING_TYP_LIBS)
+VIEWS_LIBS_slow_1p08V_125C  = $(TIMING_SLOW_LIBS)
+VIEWS_LIBS_typ_1p20V_25C    = $(TIMING_TYP_LIBS)
+VIEWS_LIBS_fast_1p32V_m40C  = $(TIMING_FAST_LIBS)
 
 # resistance and capacitance factors of each corner: the flow's max RC at the slow corner and min RC at the fast one
 VIEWS_RC_slow_1p08V_125C = $(RCX_SLOW_FACTORS)
