@@ -83,7 +83,9 @@
       "+test=drift",
       "+test=registers",
       "+test=tap",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=latestart",
+      "+test=strongtone"
     ]
   },
   "spec": "doc/specification.rst",

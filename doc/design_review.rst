@@ -209,15 +209,23 @@ Found in verification
      - serious
      - A side that starts training after the far end already sends training
        B sees only B. The first symbol of ``TRAIN`` is taken as A, so the side
-       trains its equalizer with the opposite sign and never recognizes B; it
-       recovers only through the 128-symbol limit of ``READY`` and a retrain.
-       No receiver can tell A from -A without a reference.
-     - Open. A proposed rule: send B with its sign alternating from symbol to
-       symbol, so that a receiver tells a far end in ``READY`` from one in
-       ``TRAIN`` by the pattern of its verdicts.
-     - seen in a debug run of the bench with a late acquisition; the bench's
-       runs hold a restarted side stopped until the neighbours have left
-       ``DATA``
+       trains its equalizer with the opposite sign and never recognizes B.
+       It was expected to recover through the 128-symbol limit of ``READY``
+       and a retrain, but it does not (Fix column). No receiver can tell A
+       from -A without a reference.
+     - Open, and shown failing by bench run ``test=latestart`` (the uphole
+       side started while its neighbour sends B): the link is not up 177
+       symbols after the start. The side never takes the 128-symbol READY
+       time-out; it leaves READY on false B verdicts, fails in DATA and
+       acquires again about every 35 symbols (5 exits from DATA, 0 READY
+       time-outs, 5 neighbour retrains). The fix is a rule of the training
+       protocol, for example B sent with its sign alternating from symbol to
+       symbol so that a receiver tells a far end in READY from one in TRAIN,
+       and it changes the plan, the reference model, the per-tone unit and
+       the bench's neighbour together. It was not made, since the RTL change
+       would rebuild the whole layout after it.
+     - bench run ``test=latestart`` (fails, listed); the other runs hold a
+       restarted side stopped until the neighbours have left ``DATA``
    * - V2
      - minor
      - A single-tone interferer whose phase turns each symbol can hold a

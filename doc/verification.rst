@@ -55,10 +55,16 @@ line signal and link protocol of the plan:
 * the start-up states ACQUIRE, TRAIN, READY and DATA with the rules of the
   plan, the return from READY after 128 symbols, and a retrain after
   RETRAIN_LIMIT symbols without a good frame. A symbol period in which it
-  cannot find the far boundary counts as a failed frame. As receiver it
-  checks that the far end sends at least 8 training B symbols after its last
-  A symbol and before its first frame, and that the first map frame of the
-  far end's proposal goes in its 16th data symbol at the earliest.
+  cannot find the far boundary counts as a failed frame, and in ``TRAIN``
+  and ``READY`` it starts training again. A run may set it to leave
+  ``READY`` only as the plan states, after 4 B symbols received or at the
+  128-symbol limit. Because it receives the chip's DAC words exactly, it
+  tells A from B in ``TRAIN`` by the sign of their correlation with A,
+  where the plan's receiver takes its first training symbol as A. As
+  receiver it checks that the far end sends at least 8 training B symbols
+  after its last A symbol and before its first frame, and that the first
+  map frame of the far end's proposal goes in its 16th data symbol at the
+  earliest.
 * frames of exactly the symbol's capacity, with the 48-bit header, the
   payload, zero fill and the CRC-32 over the unscrambled bits, sent through
   the self-synchronizing scrambler 1 + x^-18 + x^-23. Scrambler and
@@ -111,7 +117,9 @@ For each side the channel adds, at every chip sample:
 * Gaussian noise of 0.2 LSB rms and, when a run asks for it, one tone of
   interference,
 
-and rounds and saturates the sum to the 12-bit ADC word.
+and rounds and saturates the sum to the 12-bit ADC word. A run may also give
+the line a resonance, which scales one tone of the far signal ahead of the
+FIR, so the line stays exact at every sample.
 
 At a fractional far time the channel does not interpolate between far
 samples. It evaluates the 255 tones of the far symbol that holds that time,
@@ -160,10 +168,11 @@ Runs
 ====
 
 The simulation runs at 100,000 to 140,000 core cycles a second, depending on
-the load of the machine, and the six runs together take about 5.7 million
-cycles (260 symbols). Each start-up of a link costs 15 to 30 symbols, so the
-checks are grouped into as few link starts as the cases allow, and the runs
-set TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
+the load of the machine, and the eight runs together take about 10.4 million
+cycles (480 symbols), of which ``test=latestart`` takes 4 million as long as
+it fails. Each start-up of a link costs 15 to 30 symbols, so the checks are
+grouped into as few link starts as the cases allow, and the runs set
+TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +291,30 @@ set TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        run bit, checked to within 3 cycles at the lower bound in the first
        pass and at the upper bound in the inverted pass.
      - R5
+   * - ``test=latestart``
+     - The chip's uphole side starts while the uphole neighbour already sends
+       training B. Once the neighbour has trained on the chip's training A,
+       the uphole side is stopped through ``CTRL`` for two symbols and
+       started again, while the neighbour stays in ``READY`` by the plan's
+       rule. TRAIN_LEN and RETRAIN_LIMIT are 8. The side's state is read
+       every quarter symbol, and both links must be in data and synchronized
+       within 177 symbols of the start: 3 to start, 5 for acquisition,
+       TRAIN_LEN, the 128 symbols of ``READY``, 5 and TRAIN_LEN again for a
+       retrain, 8 B symbols, 4 for the SYNC exchange and RETRAIN_LIMIT for
+       one false entry into ``DATA``. The run prints the READY time-outs and
+       the exits from ``DATA`` on the way and ``FIGURE latestart_symbols``
+       with the symbols taken. The downhole link must not retrain, and data
+       must then flow both ways. The run fails on the RTL (see Open results).
+     - V1
+   * - ``test=strongtone``
+     - The downhole line has a resonance of 8 times the line gain at tone 16,
+       with TRAIN_LEN 8 and MAP_CAP 0x22. Bin 16 then stands at about 18,000
+       LSB, and because the window starts 4 samples before the end of the
+       prefix it is turned by 45 degrees, so one QPSK point lies near the
+       negative real axis. Twelve data symbols after the start the SNR word
+       of tone 16 must be at most T[4] (3,669), and the magnitude of its
+       equalizer 0.8 to 1.25 times an eighth of that of tone 17.
+     - per-tone multiplier with operands below -16,384 (see Mutants)
 
 .. list-table:: Length of the runs
    :header-rows: 1
@@ -307,6 +340,12 @@ set TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
    * - ``test=mbist``
      - 87,000
      - 0.8 to 1.0
+   * - ``test=latestart``
+     - 4,054,000 (to its limit)
+     - 30 to 35
+   * - ``test=strongtone``
+     - 689,000
+     - 5.0 to 6.2
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16
@@ -372,6 +411,37 @@ These properties of the specified link shape the runs:
   and the other runs have none, so the cancellers adapt from their reset
   state without limiting the SNR.
 
+Open results
+============
+
+``test=latestart`` fails on the RTL, and the link does not come up in 177
+symbols. After its start the uphole side acquires the neighbour's B symbols,
+takes the first of them as A and trains its equalizer with the opposite sign,
+so from then on it reads B as A and A as B. The neighbour, which tells them
+apart, leaves ``READY`` on the chip's B and times out of ``DATA`` after 8
+symbols while the chip still sends B. The chip's side then reads the
+neighbour's A as B and its frames as random verdicts, leaves ``READY`` for
+``DATA`` without the 128-symbol return, fails RETRAIN_LIMIT frames and
+acquires again, by which time the neighbour has trained again and sends B.
+The cycle repeats every 35 symbols:
+
+.. code-block:: text
+
+   1928.612 us: the uphole side starts, its neighbour has sent 2 B symbols
+   2605.250 us: the uphole side is in train, 3.20 symbols after its start
+   4513.042 us: the uphole side is in ready, 12.23 symbols after its start
+   5520.779 us: uphole neighbour enters data
+   7210.748 us: uphole neighbour retrains (no good frame)
+   7655.287 us: the uphole side is in data, 27.11 symbols after its start
+   7844.486 us: uphole neighbour trained, sends B
+   9338.632 us: the uphole side is in acquire, 35.08 symbols after its start
+   10011.971 us: the uphole side is in train, 38.27 symbols after its start
+   late start: READY time-outs 0, exits from data 5 (IRQ_STATUS 0027), uphole neighbour retrains 5
+   BENCH ERROR at 39358.296 us: late start: links not up 177 symbols after the uphole side started (chip acquire/data, status 0841, neighbours ready/data)
+
+The downhole link stays up throughout (162 good and 5 bad frames at the
+downhole neighbour). The run stays in the bench while it fails.
+
 Coverage and run time
 =====================
 
@@ -428,11 +498,102 @@ access is busy; the idle arm of the MBIST sequencer, which only ``scan_en``
 high reaches; and a window limit or an acknowledgement beyond the send
 pointer in the sender of a hop.
 
-The bench check of sign-off asks for the six runs to take under 40 s
-together. On the shared build machine they take 54 to 57 s, against about
-62 s for the five earlier runs, because the protocol waits listed under Runs
-set their length. The two runs that need no link, ``test=tap``
-and ``test=mbist``, take under a second each.
+The bench check of sign-off asks for all runs to take under 40 s together.
+In the ``make bench`` that added ``test=latestart`` and ``test=strongtone``
+the eight runs took 91.7 s: 50.5 s for the six earlier runs, 35.0 s for
+``test=latestart``, which fails at its limit of 177 symbols, and 6.2 s for
+``test=strongtone``. The protocol waits listed under Runs set these lengths.
+A ``test=latestart`` that passes would end when the link comes up. The two
+runs that need no link, ``test=tap`` and ``test=mbist``, take under a second
+each.
+
+Mutants
+=======
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. In a run of ``signoff run signoff/raintree.toml --only mutants`` before
+``test=latestart`` and ``test=strongtone`` were added, the six runs caught 26
+of 30 and 20 of 20, and one more mutant was proved equivalent by the check
+itself. Four survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 3
+     - ``rt_line``: ``count_valid`` of ``u_up_line`` is never reset
+     - equivalent, proof below
+   * - 17
+     - ``rt_sync``: ``stage2`` of ``u_spi.u_cs_sync`` is never reset
+     - equivalent for every rst_n of the specified length, proof below
+   * - 21
+     - ``rt_echo``: ``step_slot`` of ``u_up_echo`` is never reset
+     - equivalent, proof below
+   * - 24
+     - ``rt_tone_mac`` of ``u_dn_tone``: in row 7 of the first multiplier,
+       the match of Booth code 101 sees ``b0[13]`` inverted
+     - caught by ``test=strongtone``
+
+A register that is never reset still takes its next value at every clk edge,
+so each of the first three differs from the design only at the start of a
+reset or in the first cycles after it.
+
+Mutant 3. ``count_valid`` masks the sample slots in the first cycle after a
+reset, while ``previous_count`` still holds its reset value 0. Without its
+reset it is 1 in that cycle. Every slot of the line interface compares
+``previous_count`` with a count from 7 to 23, and the slots of the echo
+canceller with 16, 18 and 19, so none of them fires. The tap phase of count 0
+is 23, so the echo canceller registers one extra issue of tap 23 (the last
+tap at ECHO_TAPS 24), with no history shift. In the next cycle it loads
+``tap_word`` with ``next_word``, rotates the coefficient ring by one place
+with the updated tap ``coefficient[0] +- step``, shifts ``dropped_sign`` by
+the sign of ``tap_word``, and sets ``product_valid``, which accumulates
+``product`` one cycle later. All of these registers are cleared by the same
+reset, ``next_word`` and ``step`` are loaded only by slots that have not
+fired, and ``product`` is formed from ``tap_word`` and ``coefficient[0]``,
+so every value moved or added is 0 and the zero state is unchanged. From the
+third cycle on both designs compute every slot from the same
+``previous_count`` with ``count_valid`` at 1. The mutant therefore changes no
+output after any reset.
+
+Mutant 17. ``stage2`` of the chip-select synchronizer feeds only
+``cs_last`` and the ``cs_last && !cs_sync`` edge that sets
+``transfer_ok``, both cleared by the same reset. Without its reset,
+``stage2`` keeps its value until the next clk edge and then takes ``stage1``,
+which the reset holds at 0, so it is 0 from the first clk edge of the reset
+on. In func and bist the core reset comes from the two-stage reset
+synchronizer, which holds it low through at least one clk edge after any
+rst_n pulse. In test mode rst_n is the core reset, and the specified minimum
+of 32 clk cycles covers that edge. The state at the end of every reset of
+the specified length is therefore that of the design.
+
+Mutant 21. ``step_slot`` only enables the clock of ``step``. Without its
+reset it can stay 1 for at most one clk edge after a reset begins, or after
+a pulse shorter than a clk cycle. At that edge ``step`` is either still held
+by the reset or loads ``(cancelled + half) >>> ECHO_SHIFT`` (0 when
+``adapt`` is low), where half is 0 at ECHO_SHIFT 0 and 2^(ECHO_SHIFT-1)
+above. ``cancelled`` then holds its reset value 0, so the value loaded is 0
+for every ECHO_SHIFT from 0 to 15, which is the reset value of ``step``.
+
+Mutant 24. The mutant changes a product only when ``b0`` lies in -32,768 to
+-16,385 (bits 15:13 of 100 or 101): the top Booth digit then becomes 0
+instead of -1, or -1 instead of -2, an error of ``a0`` times 16,384. Of the
+operands of ``b0`` (bins, rotated bins, decisions, errors, the slicer's
+reciprocal and the timing weights), the bins and rotated bins of a strong
+tone reach that range, and the wrong products then spoil that tone's
+rotation, equalizer and SNR word. ``test=strongtone`` puts bin 16 of the
+downhole side near -18,000 in one of its QPSK points. On the RTL it reads
+an SNR word of 532 and an equalizer of 40 + 41j for tone 16, 0.125 of that of
+tone 17. With the mutant applied by hand to a copy of the RTL, only in the
+downhole per-tone unit, it reads 16,631 and 313 + 432j (1.156 of tone 17),
+and both checks fail.
+
+With the eight runs the mutant check stops at its first step, because
+``test=latestart`` fails with no mutant on. Run on a copy of the sources
+whose bench leaves out ``test=latestart``, it catches 27 of 30 (mutant 24 by
+``test=strongtone``) and 20 of 20, and mutants 3, 17 and 21 survive as above.
 
 Hop ARQ unit test
 =================

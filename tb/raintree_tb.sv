@@ -1072,6 +1072,143 @@ module raintree_tb;
         report_links("drift");
     endtask
 
+    // The chip's uphole side starts while the uphole neighbour already sends training B, and the
+    // neighbour goes on in READY. The limit allows one READY time-out of the side and one retrain: the
+    // start (3), acquisition (5) and TRAIN_LEN, the 128 symbols of READY, acquisition and TRAIN_LEN again,
+    // 8 B symbols sent, the SYNC exchange (4) and a false entry into DATA (RETRAIN_LIMIT).
+    localparam int LATE_TRAIN_LEN = 8;
+    localparam int LATE_RETRAIN_LIMIT = 8;
+    localparam int LATE_LIMIT = 3 + 2 * (5 + LATE_TRAIN_LEN) + READY_LIMIT + 8 + 4 + LATE_RETRAIN_LIMIT;
+
+    task automatic run_latestart();
+        bit ok = 0;
+        int status;
+        int value;
+        int state;
+        int previous;
+        int symbols;
+        int ready_timeouts = 0;
+        int data_exits = 0;
+        realtime started;
+        longint down_before;
+        longint up_before;
+        watchdog_cycles = longint'(LATE_LIMIT + 30) * SYMBOL * 40;
+        make_neighbours(0.5, 0.0);
+        neighbour[0].ready_waits = 1;
+        model_on = 1;
+        #(10 * period_ns);
+        chip_reset(32 * period_ns);
+        #200;
+        configure(LATE_TRAIN_LEN, LATE_RETRAIN_LIMIT, 16'h0077, 16'h0022);
+
+        // the uphole neighbour trains on the chip's training A and sends B
+        for (int i = 0; i < 80 && neighbour[0].state != LINK_READY; i++)
+            wait_symbols(0.25);
+        if (neighbour[0].state != LINK_READY) begin
+            bench_error($sformatf("the uphole neighbour is in %s after 20 symbols, not READY",
+                                  state_name(neighbour[0].state)));
+            return;
+        end
+
+        // the uphole side stops for two symbols while the neighbour sends B
+        write_register(CTRL, 16'h0002);
+        neighbour[0].quiet_until = neighbour[0].rx_count + 5 * SYMBOL;
+        wait_symbols(2);
+        read_register(STATUS, status);
+        if (chip_state(status, 0) != LINK_STOPPED)
+            bench_error($sformatf("STATUS %04x with the uphole side stopped", status));
+        if (neighbour[0].state != LINK_READY || neighbour[0].retrains != 0) begin
+            bench_error($sformatf("the uphole neighbour is in %s after %0d retrains, not READY",
+                                  state_name(neighbour[0].state), neighbour[0].retrains));
+            return;
+        end
+        write_register(IRQ_STATUS, 16'h007F);
+        write_register(CTRL, 16'h0003);
+        started = $realtime;
+        $display("%.3f us: the uphole side starts, its neighbour has sent %0d B symbols", $realtime / 1000.0,
+                 neighbour[0].b_sent);
+
+        // the path of the uphole side, polled every quarter symbol
+        previous = LINK_STOPPED;
+        while ($realtime - started < LATE_LIMIT * symbol_ns) begin
+            read_register(STATUS, status);
+            state = chip_state(status, 0);
+            if (state != previous) begin
+                $display("%.3f us: the uphole side is in %s, %.2f symbols after its start", $realtime / 1000.0,
+                         state_name(state), ($realtime - started) / symbol_ns);
+                if (previous == LINK_READY && state == LINK_ACQUIRE)
+                    ready_timeouts++;
+                if (previous == LINK_DATA)
+                    data_exits++;
+                previous = state;
+            end
+            if (links_up(status)) begin
+                ok = 1;
+                break;
+            end
+            wait_symbols(0.25);
+        end
+        symbols = int'($ceil(($realtime - started) / symbol_ns));
+        read_register(IRQ_STATUS, value);
+        $display("late start: READY time-outs %0d, exits from data %0d (IRQ_STATUS %04x), uphole neighbour retrains %0d",
+                 ready_timeouts, data_exits, value, neighbour[0].retrains);
+        report_links("late start");
+        if (!ok) begin
+            bench_error($sformatf("late start: links not up %0d symbols after the uphole side started (chip %s/%s, status %04x, neighbours %s/%s)",
+                                  LATE_LIMIT, state_name(chip_state(status, 0)), state_name(chip_state(status, 1)),
+                                  status, state_name(neighbour[0].state), state_name(neighbour[1].state)));
+            return;
+        end
+        $display("FIGURE latestart_symbols %0d", symbols);
+        if (neighbour[1].link_starts != 1)
+            bench_error("the downhole link retrained while the uphole side started late");
+
+        down_before = neighbour[1].sink.delivered;
+        up_before = neighbour[0].sink.delivered;
+        wait_flow("after the late start", down_before, up_before, 100, 8);
+    endtask
+
+    // The downhole line has a resonance at tone 16, eight times the line gain, so that the tone's bins stand
+    // at about 18,000 LSB. The window starts 4 samples before the end of the prefix, which turns bin 16 by
+    // 45 degrees and puts one of its QPSK points near the negative real axis. The tone is received cleanly,
+    // so its SNR word must stay below T[4], and its equalizer must stand at about an eighth of that of the
+    // tone beside it.
+    localparam int STRONG_TONE = 16;
+    localparam real STRONG_GAIN = 8.0;
+    localparam int STRONG_SNR_LIMIT = 3669;
+
+    task automatic run_strongtone();
+        bit ok;
+        int value;
+        real ratio;
+        logic [63:0] word;
+        logic [63:0] beside;
+        watchdog_cycles = 900_000;
+        make_neighbours(0.5, 0.0);
+        line[1].boost_index = STRONG_TONE;
+        line[1].boost_gain = STRONG_GAIN;
+        bring_up(8, 16'h0077, 16'h0022, 8, "start-up with a line resonance", ok);
+        if (!ok)
+            return;
+        for (int i = 0; i < 8 && neighbour[1].data_symbols < 12; i++)
+            wait_symbols(1);
+
+        tone_read(1, STRONG_TONE, word);
+        tone_read(1, STRONG_TONE + 1, beside);
+        read_register(DN_BAD, value);
+        ratio = $sqrt(real'($signed(word[15:0])) ** 2 + real'($signed(word[31:16])) ** 2) /
+                $sqrt(real'($signed(beside[15:0])) ** 2 + real'($signed(beside[31:16])) ** 2 + 1.0);
+        $display("downhole tone %0d after %0d data symbols: equalizer %0d %0d, SNR word %0d; tone %0d: equalizer %0d %0d, SNR word %0d; DN_BAD %0d",
+                 STRONG_TONE, neighbour[1].data_symbols, $signed(word[15:0]), $signed(word[31:16]), word[47:32],
+                 STRONG_TONE + 1, $signed(beside[15:0]), $signed(beside[31:16]), beside[47:32], value);
+        if (word[47:32] > STRONG_SNR_LIMIT)
+            bench_error($sformatf("the strong downhole tone %0d has the SNR word %0d, above %0d", STRONG_TONE,
+                                  word[47:32], STRONG_SNR_LIMIT));
+        if (ratio * STRONG_GAIN < 0.8 || ratio * STRONG_GAIN > 1.25)
+            bench_error($sformatf("the equalizer of the strong downhole tone %0d is %.3f of the next one's, expected %.3f",
+                                  STRONG_TONE, ratio, 1.0 / STRONG_GAIN));
+    endtask
+
     // registers, and a stopped side, with no link
     task automatic run_registers();
         bit refused;
@@ -1446,6 +1583,8 @@ module raintree_tb;
             "registers": run_registers();
             "tap":       run_tap();
             "mbist":     run_mbist();
+            "latestart": run_latestart();
+            "strongtone": run_strongtone();
             default:     bench_error($sformatf("unknown test %s", test));
         endcase
         $display("%s done after %0d cycles", test, cycle_count);

@@ -275,6 +275,8 @@ package raintree_tb_pkg;
         // configuration
         int train_len = 3;
         int retrain_limit = 8;
+        // READY ends only on B received or at its 128-symbol limit, and a missed symbol does not end it
+        bit ready_waits = 0;
         bit far_clips = 1;
         bit exact_input = 1;
         bit check_far = 1;
@@ -982,7 +984,7 @@ package raintree_tb_pkg;
                 consecutive_bad++;
                 if (consecutive_bad >= retrain_limit)
                     retrain("no good frame");
-            end else if (state != LINK_ACQUIRE) begin
+            end else if (state != LINK_ACQUIRE && !(state == LINK_READY && ready_waits)) begin
                 retrain(reason);
             end
             if (misses >= 3) begin
@@ -1446,6 +1448,9 @@ package raintree_tb_pkg;
         real far_time = 0.0;
         real tone_amplitude = 0.0;
         int tone_index = 0;
+        // a resonance of the line, which scales one tone of the far signal
+        int boost_index = 0;
+        real boost_gain = 1.0;
         longint chip_samples = 0;
 
         real far_ring [0:1023];
@@ -1498,13 +1503,18 @@ package raintree_tb_pkg;
             if (source.segment != source_segment) begin
                 int slot = segments & 3;
                 for (int k = 0; k < 256; k++) begin
-                    segment_re[slot][k] = source.tone_re[k];
-                    segment_im[slot][k] = source.tone_im[k];
+                    segment_re[slot][k] = source.tone_re[k] * (k == boost_index ? boost_gain : 1.0);
+                    segment_im[slot][k] = source.tone_im[k] * (k == boost_index ? boost_gain : 1.0);
                 end
                 segment_first[slot] = far_count;
                 segment_origin[slot] = real'(far_count) - source.tone_time;
                 source_segment = source.segment;
                 segments++;
+            end
+            if (boost_index > 0) begin
+                real angle = 2.0 * 3.14159265358979323846 * boost_index * source.tone_time / 512.0;
+                value += (boost_gain - 1.0) * (source.tone_re[boost_index] * $cos(angle) -
+                                               source.tone_im[boost_index] * $sin(angle));
             end
             for (int i = 15; i > 0; i--)
                 line_history[i] = line_history[i - 1];
