@@ -25,11 +25,19 @@ CTS_BALANCE_ROUNDS    = 4
 # The last timing rounds read the libraries that sign-off reads: the platform's cell views, and its
 # memory views where it has them. On the full pass's layout and sign-off's own parasitics they gave
 # sign-off's -0.884 ns exactly, where the kit's cell views gave -1.150 ns.
+# The platform's memory views give one output pin's limit as a quoted value in farads ("6.4e-14"), which
+# the resizer reads as 0 pF and stops on (RSZ-0169), so the flow reads run-time copies in picofarads.
+TIMING_LIB_DIR = $(FLOW_OUT)/lib
 timing_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(IO_LIB_DIR)/sg13g2_io_$(2).lib \
-    $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lib/$(m)_$(3).lib) $(SRAM_LIB_DIR)/$(m)_$(3).lib))
+    $(foreach m,$(MACROS),$(if $(wildcard $(PLATFORM_DIR)/lib/$(m)_$(3).lib),$(TIMING_LIB_DIR)/$(m)_$(3).lib,$(SRAM_LIB_DIR)/$(m)_$(3).lib))
 TIMING_SLOW_LIBS = $(call timing_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
 TIMING_FAST_LIBS = $(call timing_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
 TIMING_TYP_LIBS  = $(call timing_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+
+$(TIMING_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(TIMING_LIB_DIR)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    print(re.sub(r'max_capacitance(\s*):\s*\"([0-9.eE+-]+)\"', lambda m: 'max_capacitance%s: %g' % (m.group(1), float(m.group(2)) * 1e12), text), end='')" $< > $@
 
 # scan mode: delay chains after the test input pads, then hold repair
 SCAN_SDC              = constraints/raintree_scan.sdc
@@ -104,7 +112,7 @@ $(eval $(call script_inputs,groute,$(FLOW_OUT)/8_cts.odb flow/groute.tcl flow/cl
 $(eval $(call script_inputs,route,$(FLOW_OUT)/9_groute.odb flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,spares,$(FLOW_OUT)/10_route.odb flow/spares.tcl flow/decap.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,decap,$(FLOW_OUT)/11_spares.odb flow/decap.tcl $(BACK_COMMON)))
-$(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/eco_scan.tcl flow/eco_report.tcl flow/decap.tcl flow/repair.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/eco_scan.tcl flow/eco_report.tcl flow/decap.tcl flow/repair.tcl $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS)) $(BACK_COMMON)))
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
 $(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
 
