@@ -112,7 +112,10 @@ $(eval $(call script_inputs,groute,$(FLOW_OUT)/8_cts.odb flow/groute.tcl flow/cl
 $(eval $(call script_inputs,route,$(FLOW_OUT)/9_groute.odb flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,spares,$(FLOW_OUT)/10_route.odb flow/spares.tcl flow/decap.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,decap,$(FLOW_OUT)/11_spares.odb flow/decap.tcl $(BACK_COMMON)))
-$(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/eco_scan.tcl flow/eco_report.tcl flow/decap.tcl flow/repair.tcl $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS)) $(BACK_COMMON)))
+TIMING_COPIES = $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS))
+$(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl flow/repair.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,size,$(FLOW_OUT)/13_eco.odb flow/eco_size.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,final,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/eco_report.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
 $(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
 
@@ -132,9 +135,15 @@ $(FLOW_OUT)/11_spares.odb: $(call inputs,spares)
 $(FLOW_OUT)/12_decap.odb: $(call inputs,decap)
 	$(OPENROAD) -log $(FLOW_OUT)/decap.log flow/decap.tcl
 
-# last timing fixes on the extracted layout; the stage also writes the DEF for the stream and the LVS netlist
-$(FLOW_OUT)/13_final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_lvs.v &: $(call inputs,eco)
+# last timing fixes on the extracted layout: a mission-mode round, a resizing round on its routed wires,
+# and a scan-mode round, which also writes the DEF for the stream and the LVS netlist
+$(FLOW_OUT)/13_eco.odb: $(call inputs,eco)
 	$(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl
+
+$(FLOW_OUT)/13_sized.odb: $(call inputs,size)
+	$(OPENROAD) -log $(FLOW_OUT)/eco_size.log flow/eco_size.tcl
+
+$(FLOW_OUT)/13_final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_lvs.v &: $(call inputs,final)
 	$(OPENROAD) -log $(FLOW_OUT)/eco_scan.log flow/eco_scan.tcl
 	$(OPENROAD) -log $(FLOW_OUT)/eco_report.log flow/eco_report.tcl
 

@@ -4,7 +4,7 @@ source flow/decap.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
-read_db $out/13_eco.odb
+read_db $out/13_sized.odb
 source $::env(RC_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(SCAN_SDC)
@@ -14,8 +14,8 @@ set_thread_count $::env(THREADS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 set sta_recovery_removal_checks_enabled 1
-read_spef -corner slow $out/13_eco_slow.spef
-read_spef -corner fast $out/13_eco_fast.spef
+read_spef -corner slow $out/13_sized_slow.spef
+read_spef -corner fast $out/13_sized_fast.spef
 
 # The mission-mode round ends on routed wires that the clock tree stage's scan-mode repair never saw,
 # so hold and removal in scan mode are checked again on them, and repaired in a round of their own.
