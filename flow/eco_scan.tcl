@@ -17,14 +17,49 @@ set sta_recovery_removal_checks_enabled 1
 read_spef -corner slow $out/13_sized_slow.spef
 read_spef -corner fast $out/13_sized_fast.spef
 
+# Buffers that the mission-mode round added were sized without their wires, and some are overloaded once
+# routed (fanout buffers up to 450 fF, the memory-test mode net at 3.9 ns of slew). The driver of every net
+# over a slew or capacitance limit is made two sizes stronger where it is a buffer or an inverter, which
+# keeps the net and its extracted wires; other drivers are left to the listed items.
+proc violators {} {
+    set file [file tempfile name]
+    close $file
+    report_check_types -max_slew -max_capacitance -violators > $name
+    set file [open $name]
+    set pins {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    close $file
+    file delete $name
+    return [lsort -unique $pins]
+}
+
+set upsizes {}
+foreach name [violators] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [get_property $cell ref_name] -> kind size]} continue
+    set stronger [dict get {1 4 2 8 4 16 8 16 16 16} $size]
+    if {$stronger != $size} { dict set upsizes [get_full_name $cell] sg13g2_${kind}_$stronger }
+}
+puts "eco scan: [dict size $upsizes] drivers of nets over a slew or capacitance limit to be made stronger"
+
 # The mission-mode round ends on routed wires that the clock tree stage's scan-mode repair never saw,
 # so hold and removal in scan mode are checked again on them, and repaired in a round of their own.
 set hold [sta::worst_slack -min]
 puts [format "eco scan: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] $hold]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 -corner fast > $out/eco_scan_hold_before.rpt
-if {$hold < $::env(HOLD_MARGIN_NS)} {
+if {[dict size $upsizes] || $hold < $::env(HOLD_MARGIN_NS)} {
     remove_fillers
     global_route -start_incremental
+    dict for {cell master} $upsizes {
+        [sta::sta_to_db_inst [get_cells $cell]] setDoNotTouch 0
+        replace_cell [get_cells $cell] $master
+    }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/eco_scan_congestion.rpt
