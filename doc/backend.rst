@@ -237,52 +237,87 @@ ring's shapes into the design's top cell, so that the GDS holds no cell that
 the database lacks.
 
 Fill is drawn into the top cell on the kit's filler datatype (22) inside the
-seal ring, the keep-out included. Each layer is filled in two passes with
-KLayout's region fill, large boxes first and small ones in what is left:
+seal ring, the keep-out included. It keeps 2 um from the inner edge of the
+seal ring and from every pad and bond pad. Activ and GatPoly fill stay outside
+every cell outline, because no device layer may lie over a cell of the layout,
+so they fill the keep-out, the space between the core and the pad ring, and
+whatever the rows and macros leave open. Metal1 fill stays out of the standard
+cells too, whose own Metal1 is dense. The macros keep Metal1 to Metal4 fill
+out, since their own layout is dense there. Metal2 to Metal5 fill the routed
+core between the wires, the macro channels and the open ground.
+
+The fill is sized for margin over the kit's density rules: at least 17%
+GatPoly and 38% Metal2 over the die, at least 28% of Metal2, Metal3 and Metal4
+in every 800 um window, and Metal3 to Metal5 well under the maximum of 60% over
+the die. Each layer is filled with KLayout's region fill in passes, largest
+boxes first, each pass in what the earlier ones left. Sizes are x by y:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - First pass (um)
-     - Second pass (um)
+     - Later passes (um)
+     - Space between boxes (um)
      - Space to drawn shapes (um)
      - Kept out of
-   * - Activ
-     - 3.4 x 3.4
-     - 1.5 x 1.5
-     - 1.0, 1.1 to GatPoly and Cont, 1.0 to NWell
+   * - Activ and GatPoly
+     - 5 x 5 of each
+     - 2 x 2, 1 x 1 of each
+     - 1.1 across, 1.0 between rows
+     - 1.1, 1.5 to PWell:block
      - every cell
-   * - GatPoly
-     - 5.0 x 1.4
-     - 
-     - 1.1, also to Activ fill
-     - every cell
-   * - Metal1 to Metal4
-     - 2 x 5 (Metal1, Metal3), 5 x 2 (Metal2, Metal4)
-     - 1 x 1
-     - 0.5
+   * - Metal1, Metal3, Metal5
+     - 5 x 2
+     - 5 x 2, 5 x 1, 2 x 1, 1 x 1
+     - first pass 1.2 (Metal1), 1.0 (Metal3) or 1.5 (Metal5), then 0.42
+     - 0.42
+     - every cell (Metal1), macros and pads (Metal3), pads (Metal5)
+   * - Metal2, Metal4
+     - 5 x 5 (Metal2), 2 x 5 (Metal4)
+     - 2 x 5, 1 x 5, 1 x 2, 1 x 1
+     - first pass 0.6 (Metal2) or 1.2 (Metal4), then 0.42
+     - 0.42
      - macros and pads
-   * - Metal5
-     - 2 x 5
-     - 1 x 1
-     - 0.5
-     - pads
    * - TopMetal1
      - 10 x 5
      - 5 x 5
+     - 3.0
      - 3.5
      - pads
    * - TopMetal2
      - 5 x 10
      - 5 x 5
+     - 3.0
      - 3.5
      - pads
 
-Activ and GatPoly fill stay outside every cell outline, because no device
-layer may lie over a cell of the layout. The macros keep Metal1 to Metal4 fill
-out, since their own layout is dense there. TopMetal2 fill is never wider than
-5 um, so no fill box counts as a wide line beside a strap.
+The sizes and spaces are the kit's filler rules. Metal fill is 1 to 5 um wide
+(MFil.a1, MFil.a2) and keeps 0.42 um from drawn metal and from other fill
+(MFil.c, MFil.b). Activ fill keeps 1.1 um from GatPoly and Cont (AFil.c) and
+GatPoly fill 1.1 um from Activ (GFil.d), and both are at most 5 um wide. The
+kit's rule values give 1.0 um for the Activ filler space, which also covers
+the 0.8 um of GatPoly filler (GFil.c). An Activ box and a GatPoly box are
+placed side by side, 1.1 um apart, and never overlap, unlike the kit's own
+filler, which lays GatPoly across Activ. No fill can then form a gate.
+
+Metal boxes lie along the layer's routing direction (horizontal on Metal1,
+Metal3 and Metal5, vertical on Metal2 and Metal4), so that they fit between
+wires. A 1 um strip needs 1.84 um between two wires, which is there wherever
+four tracks between them are empty, on the 0.48 um pitch of Metal2 and Metal4
+and the 0.42 um pitch of Metal3 alike. The first pass sets the density of open
+ground: 80% on Metal2, which carries the least routing, 56% on Metal3, 50% on
+Metal1 and Metal4, and 44% on Metal5, which also fills over the macros. The
+device pattern puts 34% Activ and 34% GatPoly on open ground.
+
+Every box is placed with a footprint of half its pass's space around it, and
+no two footprints overlap, so boxes of different passes, tiles or pieces of
+the free area keep their space by construction. Boxes placed at their bare
+size were seen 0.1 um apart where two pieces of free area nearly touch, since
+each piece gets a grid of its own. The free area is cut into tiles of 50 um,
+which keeps each fill call small, and the shapes inside outlines that are
+kept out already are not read. TopMetal2 fill is never wider than 5 um, so no
+fill box counts as a wide line beside a strap.
 
 The LVS netlist is ``write_verilog -include_pwr_gnd`` of the final database,
 without the fill cells, the I/O fillers and the bond pads. Decap cells stay in

@@ -3,32 +3,60 @@ import time
 
 import pya
 
-# Each fill layer: drawn layer, fill boxes (width, height, space) for a first and a second pass, the layers
-# that it keeps away from (layer, datatype, space in um), and which cell outlines keep it out.
-NO_FILL = (160, 0, 0.0)
-SPECS = [
-    {"name": "Activ", "layer": 1, "boxes": [(3.4, 3.4, 1.6), (1.5, 1.5, 1.0)],
-     "away": [(1, 0, 1.0), (5, 0, 1.1), (6, 0, 1.1), (31, 0, 1.0), (32, 0, 1.0), (26, 0, 1.0), (46, 21, 1.0), (1, 23, 0.0)],
-     "outlines": "all"},
-    {"name": "GatPoly", "layer": 5, "boxes": [(5.0, 1.4, 1.1)],
-     "away": [(1, 0, 1.1), (1, 22, 1.1), (5, 0, 1.1), (6, 0, 1.1), (14, 0, 1.1), (7, 21, 1.1), (28, 0, 1.1), (31, 0, 1.1),
-              (32, 0, 1.1), (26, 0, 1.1), (5, 23, 0.0)],
-     "outlines": "all"},
-]
-for name, layer in {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}.items():
-    first = (2.0, 5.0, 1.2) if layer in (8, 30, 67) else (5.0, 2.0, 1.2)
-    SPECS.append({"name": name, "layer": layer, "boxes": [first, (1.0, 1.0, 0.6)],
-                  "away": [(layer, 0, 0.5), (layer, 2, 0.5), (layer, 23, 0.0), NO_FILL],
-                  "outlines": "pads" if layer == 67 else "macros"})
-SPECS.append({"name": "TopMetal1", "layer": 126, "boxes": [(10.0, 5.0, 3.0), (5.0, 5.0, 3.0)],
-              "away": [(126, 0, 3.5), (126, 2, 3.5), (126, 23, 0.0), NO_FILL], "outlines": "pads"})
-# TopMetal2 fill is at most 5 um wide, so that no fill line counts as wide beside a strap
-SPECS.append({"name": "TopMetal2", "layer": 134, "boxes": [(5.0, 10.0, 3.0), (5.0, 5.0, 3.0)],
-              "away": [(134, 0, 3.5), (134, 2, 3.5), (134, 23, 0.0), NO_FILL], "outlines": "pads"})
-
 FILL_DATATYPE = 22
 MACRO = re.compile(r"^RM_IHPSG13_")
 PAD = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)")
+NO_FILL = (160, 0, 0.0)
+TILE = 50.0
+
+# A fill group names the cell outlines that keep it out (with their clearance), the drawn layers that it
+# keeps away from (layer, datatype, clearance in um) and its passes, largest boxes first. A pass gives its
+# boxes (layer, box in um), the step of its pattern and the space that it keeps to other passes.
+#
+# Device fill puts an Activ box and a GatPoly box side by side, 1.1 um apart (AFil.c, GFil.d), in rows
+# 1.0 um apart (AFil.b in the kit's rule values; GatPoly filler needs 0.8). The kit's own filler lays the
+# poly across the Activ instead; here the boxes stay apart, so that no fill can form a gate.
+DEVICE_AWAY = [(1, 0, 1.1), (5, 0, 1.1), (6, 0, 1.1), (7, 21, 1.1), (14, 0, 1.1), (26, 0, 1.1), (28, 0, 1.1),
+               (31, 0, 1.1), (32, 0, 1.1), (46, 21, 1.5), (1, 23, 0.0), (5, 23, 0.0)]
+
+
+def device_pass(size):
+    poly = size + 1.1
+    return ([(1, (0.0, 0.0, size, size)), (5, (poly, 0.0, poly + size, size))], (2.0 * poly, size + 1.0), 1.1)
+
+
+GROUPS = [{"name": "Activ and GatPoly", "outlines": ("all", 1.1), "away": DEVICE_AWAY,
+           "passes": [device_pass(5.0), device_pass(2.0), device_pass(1.0)]}]
+
+# Metal fill boxes are at most 5 um on a side (MFil.a2), at least 1 um wide (MFil.a1), 0.42 um from drawn
+# metal (MFil.c) and from each other (MFil.b), and lie along the layer's routing direction, so that they fit
+# between wires. The first pass sets the density of open ground (the ring gap, the keep-out, the channels) and
+# the narrow passes fill between wires. Metal2 carries the least routing and gets the densest first pass;
+# Metal3 to Metal5 get sparser ones, to stay well under the global maximum of 60%.
+METALS = [
+    ("Metal1", 8, "x", (2.0, 5.0, 1.2)),
+    ("Metal2", 10, "y", (5.0, 5.0, 0.6)),
+    ("Metal3", 30, "x", (2.0, 5.0, 1.0)),
+    ("Metal4", 50, "y", (2.0, 5.0, 1.2)),
+    ("Metal5", 67, "x", (2.0, 5.0, 1.5)),
+]
+NARROW_PASSES = [(2.0, 5.0, 0.42), (1.0, 5.0, 0.42), (1.0, 2.0, 0.42), (1.0, 1.0, 0.42)]
+for name, layer, direction, first in METALS:
+    passes = []
+    for width, length, space in [first] + NARROW_PASSES:
+        x, y = (length, width) if direction == "x" else (width, length)
+        passes.append(([(layer, (0.0, 0.0, x, y))], (x + space, y + space), space))
+    # metal1 fill stays out of the standard cells, whose own metal1 is dense
+    kind = "all" if layer == 8 else "pads" if layer == 67 else "macros"
+    GROUPS.append({"name": name, "outlines": (kind, 0.42 if kind == "all" else 1.0), "passes": passes,
+                   "away": [(layer, 0, 0.42), (layer, 2, 0.42), (layer, 23, 0.0), (26, 0, 1.0), NO_FILL]})
+
+# TopMetal2 fill is at most 5 um wide, so that no fill line counts as wide beside a strap
+TOP_METALS = [("TopMetal1", 126, [(10.0, 5.0), (5.0, 5.0)]), ("TopMetal2", 134, [(5.0, 10.0), (5.0, 5.0)])]
+for name, layer, sizes in TOP_METALS:
+    GROUPS.append({"name": name, "outlines": ("pads", 3.5),
+                   "away": [(layer, 0, 3.5), (layer, 2, 3.5), (layer, 23, 0.0), NO_FILL],
+                   "passes": [([(layer, (0.0, 0.0, x, y))], (x + 3.0, y + 3.0), 3.0) for x, y in sizes]})
 
 started = time.time()
 layout = pya.Layout()
@@ -40,68 +68,114 @@ def um(value):
     return int(round(value / layout.dbu))
 
 
+def log(text):
+    print(f"fill: {text} ({time.time() - started:.0f} s)", flush=True)
+
+
 # fill goes inside the seal ring, the keep-out corner included
 seal = pya.Region(top.begin_shapes_rec(layout.layer(39, 0))).merged()
 inside = seal.holes() if not seal.is_empty() else pya.Region(top.bbox().enlarged(-um(70.0), -um(70.0)))
 inside = inside.sized(-um(2.0))
+die = pya.Region(top.bbox())
 
-# Cell outlines: every cell keeps Activ and GatPoly fill out, macros keep Metal1 to Metal4 fill out since
-# their own layout is dense there, and pads and bond pads keep every fill out.
+# cell outlines
+names = {"all": set(), "macros": set(), "pads": set()}
 outlines = {"all": pya.Region(), "macros": pya.Region(), "pads": pya.Region()}
 for instance in top.each_inst():
     name = instance.cell.name
-    box = instance.bbox()
-    outlines["all"].insert(box.enlarged(um(1.0), um(1.0)))
-    if PAD.match(name):
-        outlines["pads"].insert(box.enlarged(um(2.0), um(2.0)))
-    elif MACRO.match(name):
-        outlines["macros"].insert(box.enlarged(um(1.0), um(1.0)))
-for key in outlines:
-    outlines[key].merge()
-outlines["macros"] += outlines["pads"]
-outlines["all"] += outlines["pads"]
+    if name.startswith("VIA"):
+        continue
+    kinds = ["all", "pads"] if PAD.match(name) else ["all", "macros"] if MACRO.match(name) else ["all"]
+    for kind in kinds:
+        names[kind].add(name)
+        outlines[kind].insert(instance.bbox())
+for kind in outlines:
+    outlines[kind].merge()
 
-die = pya.Region(top.bbox())
-for spec in SPECS:
-    target = layout.layer(spec["layer"], FILL_DATATYPE)
-    blocked = outlines[spec["outlines"]].dup()
-    for layer, datatype, space in spec["away"]:
-        index = layout.find_layer(layer, datatype)
-        if index is None:
-            continue
-        # device layers lie inside cell outlines, which keep that fill out already, so only the top
-        # cell's own shapes (the seal ring) are read for them
-        shapes_in = top.begin_shapes_rec(index)
-        if spec["outlines"] == "all":
-            shapes_in.max_depth = 0
-        shapes = pya.Region(shapes_in)
+
+# pads and bond pads keep every fill at least 2 um away, since their own shapes are not read
+def kept_out(kind, clearance, half):
+    return outlines[kind].sized(um(clearance - half)) + outlines["pads"].sized(um(max(clearance, 2.0) - half))
+
+
+# Shapes inside an outline that is kept out already are not read: flattening the standard cells' device
+# layers and Metal1 is most of the run time otherwise.
+def drawn(layer, datatype, skipped, store=None):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return pya.Region()
+    shapes = top.begin_shapes_rec(index)
+    for name in skipped:
+        shapes.unselect_cells(name)
+    return pya.Region(shapes, store) if store else pya.Region(shapes)
+
+
+# Every box is placed with a footprint of half the pass's space around it, and footprints never overlap,
+# so boxes of two passes, two tiles or two polygons of the room keep that space without further checks.
+# The drawn shapes are grown by their clearance less the smallest half space.
+def room_for(group):
+    half = min(space for _, _, space in group["passes"]) / 2.0
+    kind, clearance = group["outlines"]
+    skipped = names[kind] if kind == "all" else names["pads"] | (names["macros"] if kind == "macros" else set())
+    blocked = kept_out(kind, clearance, half)
+    for layer, datatype, space in group["away"]:
+        shapes = drawn(layer, datatype, skipped)
         if not shapes.is_empty():
-            blocked += shapes.sized(um(space)) if space else shapes
-    room = inside - blocked
+            blocked += shapes.sized(um(max(space - half, 0.0)))
+    return inside - blocked
 
-    # the second pass fills what the first leaves, at the same space from the first pass's boxes
+
+# cut the room into tiles, so that each fill call sees small polygons
+def tiled(region):
+    bbox = region.bbox()
+    cuts = pya.Region()
+    for x in range(bbox.left + um(TILE), bbox.right, um(TILE)):
+        cuts.insert(pya.Box(x, bbox.bottom, x + 1, bbox.top))
+    for y in range(bbox.bottom + um(TILE), bbox.top, um(TILE)):
+        cuts.insert(pya.Box(bbox.left, y, bbox.right, y + 1))
+    return region - cuts
+
+
+def fill(room, pattern, step, space, targets):
+    cell = layout.create_cell("FILL_PATTERN")
+    for layer, box in pattern:
+        cell.shapes(targets[layer]).insert(pya.DBox(*box).to_itype(layout.dbu))
+    half = um(space) // 2
     scratch = layout.create_cell("FILL_SCRATCH")
-    patterns = []
-    for number, (width, height, space) in enumerate(spec["boxes"]):
-        cell = layout.create_cell(f"FILL_{spec['name']}_{number}")
-        patterns.append(cell.cell_index())
-        half = um(space) // 2
-        cell.shapes(target).insert(pya.Box(half, half, half + um(width), half + um(height)))
-        footprint = pya.Box(0, 0, um(width) + 2 * half, um(height) + 2 * half)
-        remaining = pya.Region()
-        scratch.fill_region(room, cell.cell_index(), footprint, None, remaining, pya.Vector(0, 0), None)
-        room = remaining
-    boxes = pya.Region(scratch.begin_shapes_rec(target))
-    count = boxes.count()
-    top.shapes(target).insert(boxes)
-    layout.prune_cell(scratch.cell_index(), -1)
-    for index in patterns:
-        if layout.is_valid_cell_index(index):
-            layout.delete_cell(index)
+    remaining = pya.Region()
+    scratch.fill_region_multi(room, cell.cell_index(), cell.bbox().enlarged(half, half),
+                              pya.Vector(um(step[0]), 0), pya.Vector(0, um(step[1])), pya.Vector(0, 0), remaining)
+    counts = {}
+    for layer, index in targets.items():
+        boxes = pya.Region()
+        boxes.insert(scratch.begin_shapes_rec(index))
+        counts[layer] = boxes.count()
+        top.shapes(index).insert(boxes)
+    layout.delete_cell(scratch.cell_index())
+    layout.delete_cell(cell.cell_index())
+    return counts, remaining
 
-    drawn = pya.Region(top.begin_shapes_rec(layout.layer(spec["layer"], 0))) + pya.Region(top.begin_shapes_rec(target))
-    print(f"fill: {spec['name']} {count} boxes, density {100.0 * drawn.merged().area() / die.area():.1f}%"
-          f" ({time.time() - started:.0f} s)")
+
+# fill never touches drawn shapes, so the two areas add; the drawn area is read in deep mode, which is far
+# faster on placed cells than a flat read
+store = pya.DeepShapeStore()
+for group in GROUPS:
+    targets = {}
+    for pattern, _, _ in group["passes"]:
+        for layer, _ in pattern:
+            targets[layer] = layout.layer(layer, FILL_DATATYPE)
+    room = tiled(room_for(group))
+    counts = {layer: 0 for layer in targets}
+    for pattern, step, space in group["passes"]:
+        placed, room = fill(room, pattern, step, space, targets)
+        for layer in placed:
+            counts[layer] += placed[layer]
+    for layer, index in targets.items():
+        boxes = pya.Region(top.shapes(index))
+        boxes.merged_semantics = False
+        area = drawn(layer, 0, [], store).merged().area() + boxes.area()
+        log(f"{group['name']} layer {layer}: {counts[layer]} boxes, {100.0 * boxes.area() / die.area():.1f}% of"
+            f" the die, density {100.0 * area / die.area():.1f}%")
 
 layout.write(output)  # noqa: F821
-print(f"fill: written to {output}")  # noqa: F821
+log(f"written to {output}")  # noqa: F821
