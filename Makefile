@@ -122,5 +122,5 @@ ci:
 # the chip to its merged layout, the sign-off command's whole run, then the project's own checks;
 # both parts run, and either one failing fails the target
 SIGNOFF_ARGS ?= -j $(THREADS)
-signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final_lvs.v
+signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final_lvs.v $(FLOW_OUT)/final.odb
 	@status=0; signoff run signoff/raintree.toml $(SIGNOFF_ARGS) || status=1; $(MAKE) own-checks || status=1; exit $$status
