@@ -61,18 +61,29 @@ at its centre. The TAP's falling-edge registers hang behind an inverter on
 ``tap_tck`` where the tree builder does not go, and the global route stage
 splits those nets in the same way.
 
-Branch balance
---------------
+Branch taps and balance
+-----------------------
 
 Every unit gates its idle register groups, so ``clk`` reaches its registers
-through 35 clock gates and the ungated branch. The tree builder balances the
-registers within each gate's branch but leaves the branches apart by up to
-2.3 ns at the slow corner. The clock tree stage therefore measures the mean
-arrival of the registers behind each gate, and behind the buffer where the
-ungated branch leaves the gates' net, and puts a chain of delay cells
-(``sg13g2_buf_2``) at the root of every branch that is early. The latest
-branch of at least 100 registers sets the target, each cell counts as
-0.12 ns, and up to four rounds are run. Three rounds reach 0.14 ns.
+through 35 clock gates and the ungated branch. The tree builder hangs each
+gate's clock pin, and the input of each register tree that it splits off,
+low in the tree: their clock inputs arrive at 2.1 to 4.2 ns at the slow
+corner, against 1.36 ns at the input of the largest register tree. A gated
+branch therefore paid most of the tree, the gate and a subtree of its own,
+and the latest set the balance target at 4.99 ns (run record "Clock tree
+rebuild").
+
+The clock tree stage therefore measures the mean arrival of the registers
+behind every branch root (a gate, or a register tree's first buffer), takes
+the largest branch as the aim, and feeds every root that is more than
+0.06 ns later from a net higher in the tree. The root's clock input gets two
+``sg13g2_buf_8``: one beside the driver of the chosen net, so the tree sees
+one more pin, and one beside the root. The net is chosen by its driver's
+arrival plus an estimate of the buffers and the wire (0.45 ns and 0.4 ps per
+um), corrected in five rounds by what each measured, and only among nets
+that still have a free load. The branches that are then early get a chain of
+``sg13g2_buf_2`` delay cells at their root, each counted as 0.12 ns, in up to
+four rounds.
 
 Macro clocks
 ------------
@@ -94,8 +105,10 @@ the buffers and the wire (0.3 ns and 0.4 ps per um), and each round corrects
 the estimate of each macro by what it measured. Nets with eight loads are
 passed over, and taps within 300 um of the macro's clock pins are tried
 first. Each macro keeps the best tap of six rounds, and one that stays more
-than 0.05 ns early gets ``sg13g2_buf_1`` delay cells ahead of its first
-buffer. Each delay cell's net takes a ``_net`` suffix, since a Verilog
+than 0.025 ns early gets ``sg13g2_buf_1`` delay cells ahead of its first
+buffer. The sizes of the delay cells, then of the two buffers, are tried at
+every drive strength for all macros at once, each trial estimated afresh,
+and each macro keeps the sizes nearest 0.55 ns (``macro_clocks.rpt``). Each delay cell's net takes a ``_net`` suffix, since a Verilog
 netlist keeps one name space for cells and wires.
 
 The registers of a macro are those in the fan-in of its inputs and the
@@ -106,36 +119,30 @@ both at the slow corner with propagated clocks.
 Figures
 -------
 
-The first full-size runs (run record "First clock tree and global route")
-chained the balance cells wrongly: each cell drove the branch net in
-parallel with the others, so a branch got one cell a round and the balance
-stalled at 1.3 to 1.7 ns of skew (run record "Back-end fixes"). With the
-chain mended, the tree of the full pass (run record "Full pass") gave the
-figures below at the slow corner, after the repair of the clock tree stage.
-The stalled tree was built on the RTL one change earlier (before the
-registered memory-test busy flag) with the same placement settings.
+At the slow corner, after the repair of the clock tree stage, with
+placement parasitics (run records "Full pass" and "Clock tree rebuild"):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Parallel cells (stalled)
-     - Chained cells (full pass)
+     - Full pass
+     - Branch taps (closure run)
    * - register insertion delay, mean (ns)
-     - 3.86
      - 4.91
+     - 3.36
    * - register skew (ns)
-     - 1.68
      - 0.63
+     - 0.71
+   * - balance delay cells
+     - 1,094
+     - 129
    * - macro offsets (ns)
-     - 0.43 to 0.60
      - 0.46 to 0.59
+     - 0.49 to 0.56
    * - hold buffers
-     - 9,594
      - 4,095
-   * - setup slack after repair (ns)
-     - -4.99
-     - +0.03
+     - 2,020
 
 After the tree
 --------------
@@ -145,6 +152,18 @@ The stage reads the mission-mode constraints again with
 and then repairs slew, capacitance and fanout, setup and hold. It writes the
 insertion delay, the skew of the ``clk`` registers, each macro's offset and
 the number of hold buffers to ``cts_clock.rpt``.
+
+Scan mode
+---------
+
+A stage of its own follows under the scan constraints (``cts_scan.tcl``,
+run record "Scan-mode hold, removal and skew"). The SPI shifter takes clk
+through the clock mux in test mode, so delay cells go ahead of the mux's clk
+input alone until its registers are at the mean. The tester drives
+``scan_en``, ``rst_n``, the scan inputs and the SPI pins with no hold time
+against the whole insertion delay, so a chain of ``sg13g2_dlygate4sd3_1``
+goes right after each of those pads, sized from the worst slack at each
+corner; a hold repair under the scan constraints takes what is left.
 
 Routing
 =======
@@ -165,34 +184,50 @@ channel straight across a macro, where the vertical layers are blocked. The
 floorplan therefore puts a placement blockage over every channel between
 macros narrower than 100 um.
 
-The global route stage routes, repairs timing against the routed estimate
-(the changed nets are routed again incrementally) and inserts
+The global route stage routes, repairs timing against the routed estimate to
+0.3 ns of setup margin, since sign-off's max RC on the routed wires reads 0.3
+to 0.5 ns worse (the changed nets are routed again incrementally) and inserts
 ``sg13g2_antennanp`` diodes where a net breaks the antenna rule. Detailed
 routing starts only when global routing has no overflow and the timing at
 global route is within a few tenths of a nanosecond of closure, since a
 repair after detailed routing costs another full detailed route. The detailed
 route stage runs up to 64 iterations, then checks antennas and, in up to
-three rounds, repairs them with one diode pass and routes again.
+three rounds, repairs them with one diode pass aimed at half the limit and
+routes again. A round runs whatever the router's own check says, since
+sign-off's ratios ran up to 1.5 times the router's on two nets of the full
+pass.
 
 Last timing fixes
 =================
 
 The decap stage extracts the parasitics of the finished layout after it has
 written its checkpoint, because extraction drops the router's patches from
-the database in memory. The ECO stage reads that database and that
-extraction for both corners. If setup or hold misses, it removes the decap
-and fill cells, repairs against the extracted nets, places the new cells,
-routes the changed nets incrementally with a detailed route after it, repairs
-antennas and inserts decap again. It writes ``13_final.odb``, the DEF for the
-stream and the LVS netlist, and reports the timing of a fresh extraction.
+the database in memory. It extracts them as sign-off does: the kit's rules,
+the kit's cut resistances, and the capacitance scaled by 1.12 at the slow
+corner and 0.88 at the fast one. The last stages time with the libraries
+that sign-off reads, the platform's cell views and run-time copies of its
+memory views with the output pin limit in picofarads. On the full pass's
+layout and sign-off's own parasitics these gave sign-off's -0.884 ns
+exactly, where the kit's cell views gave -1.150 ns.
 
-The electrical repair drives the resets through chains of ``sg13g2_buf_1``
-(up to 1.5 ns a stage on the long nets). The datapath reset missed recovery
-by 0.83 ns on the first extraction of the full pass, and the repair round's
-own setup repair mended it. A trial round that first made every reset buffer
-an ``sg13g2_buf_8`` (1,908 cells) gained 0.02 ns of setup but sped the reset
-up so far that 9,274 registers missed removal in scan mode, where ``rst_n``
-reaches them directly (203 without it). It is not part of the stage.
+Three rounds follow, each a stage with its own checkpoint:
+
+* The mission-mode round (``eco.tcl``) removes the decap and fill cells,
+  repairs slew and capacitance with the case analysis of the mission-mode
+  constraints lifted (the test controls and the memory test's mode switch in
+  the other modes) and a 20% margin, repairs setup to 0.1 ns and hold, and
+  routes the changed nets again. The nets of its own new buffers have no
+  extracted wires, so it times them without wires: on the closure run it
+  ended at +0.140 ns, which read -0.837 ns once routed.
+* The resizing round (``eco_size.tcl``) therefore works on the routed and
+  extracted chip and only resizes cells, which keeps every net and its
+  wires (+0.135 ns on the closure run).
+* The scan-mode round (``eco_scan.tcl``) makes the buffer or inverter that
+  drives a net over a slew or capacitance limit two sizes stronger, repairs
+  hold under the scan constraints, routes the changes, and writes
+  ``13_final.odb``, the DEF for the stream and the LVS netlist.
+  ``eco_report.tcl`` then reports the mission-mode timing of a fresh
+  extraction.
 
 Spare cells
 ===========

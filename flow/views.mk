@@ -71,7 +71,7 @@ $(VIEWS_OUT)/raintree_%.sdc: constraints/raintree_%.sdc
 # one session for each corner: parasitics, then the timing model; OpenSTA reads both back with the netlist
 define views_corner
 $(VIEWS_OUT)/raintree_chip_$(1).lib $(VIEWS_OUT)/raintree_chip_$(1).spef &: $(VIEWS_WORK)/inputs.sha256 \
-        $(VIEWS_WORK)/raintree_func_model.sdc flow/views.tcl
+        $(VIEWS_WORK)/raintree_func_model.sdc flow/views.tcl $(filter $(TIMING_LIB_DIR)/%,$(VIEWS_LIBS_$(1)))
 	@$$(call views_session,$(1),VIEWS_CORNER=$(1) VIEWS_LIBS="$(VIEWS_LIBS_$(1))" VIEWS_RC_FACTORS="$(VIEWS_RC_$(1))" \
 	    VIEWS_SDC=$(VIEWS_WORK)/raintree_func_model.sdc $(OPENROAD) flow/views.tcl,the $(1) parasitics or timing model are not written)
 

@@ -19,3 +19,13 @@ groute_probe,groute,,,,676,,,placed database without tree or repair; 610 of 659 
 cts_parallel_balance,cts,-4.986,-9.956,0.016,,,,balance cells wired in parallel; skew 1.682 ns; 9594 hold buffers; RTL before the busy-flag change
 crossings_trial,place,,,,,,,crossings on 7_place.odb found the memory-test busy OR into the TAP synchronizer; fixed in 3abd261
 gatesim_placed_trial,place,,,,,,,gate-level runs on 7_place.odb failed at time 0 before reset and on stitched scan outputs; bench fixed in 6993a1e; 48 of 48 after
+closure_tree_probe,cts,,,,,,,tree builder's tree alone on the closure placement; gated branch roots arrive at 2.1 to 4.2 ns; latest branch 4.991 ns (uphole map gate); see runs/clock_tree_rebuild.rst
+closure_trim_trial,cts,,,,,,,first macro clock trim measured resized nets without an estimate and made offsets 0.69 to 1.28 ns; discarded
+closure_tap_overload,groute,,,,,,,two branch taps took one net's last free load (16 sinks); split at global route stopped on a dont_touch tap buffer (ODB-0370); fixed in the tree stage
+closure_cts,cts,0.052,0,0.025,,,,branch taps (41); insertion 3.361 ns mean; skew 0.708 ns; 129 balance cells; 2020 hold buffers; macro offsets 0.494 to 0.561 ns; scan stage hold +0.030 ns with 162 delay cells after the test pads and 30 hold buffers
+closure_groute,groute,0.278,0,-0.021,0,,2824290,repair to a 0.3 ns margin; 476 hold buffers
+closure_route,route,,,,0,0,2824492,clean after antenna rounds of 31 and 6 diodes
+closure_eco_round,eco,-0.837,-17.131,-0.021,,0,2843053,sign-off parasitics and libraries; -0.265 ns before the round; new buffers timed without wires (EST-0027) read -0.837 ns once routed
+closure_eco_sized,eco,0.135,0,0.027,,0,2843080,resizing only on the routed and extracted chip
+closure_eco_final,eco,0.136,0,0.030,,0,2843138,scan-mode round (7 drivers made stronger, 1 hold buffer); scan mode setup 3.048 ns and hold 0.030 ns
+closure_stale_database,signoff,,,,,,,make signoff read a final database older than the GDS (LVS gds/wires and gds/cells failed); the target now depends on the database; run stopped and repeated
