@@ -2,7 +2,7 @@
 Pad order and bonding table
 ===========================
 
-This table is generated from ``build/flow/7_place.def`` by ``scripts/pad_table.py``
+This table is generated from ``build/flow/final.def`` by ``scripts/pad_table.py``
 (``make pad-table``), which writes the same rows to ``doc/pads.csv``.
 Neither file is edited by hand.
 
