@@ -41,19 +41,21 @@ puts "cts: $split buffers split clock nets over the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 
-# The tree builder leaves the branches behind the clock gates unbalanced (over a nanosecond apart on
-# this die), so each gate's branch gets delay cells at its root until its registers' mean arrival is
-# near the latest branch's. The ungated registers are delayed at the buffer where their branch leaves
-# the gates' net.
+# A register's branch root is the clock gate above it, or, for an ungated register, the register tree's
+# first buffer (clkbuf_regs_*) where its branch leaves the gates' net. The tree builder splits register
+# trees off below gates too, and such a tree belongs to its gate: moving its buffer to another tap would
+# take its registers off the gate.
 proc clock_root {pin} {
     set net [get_nets -of_objects $pin]
+    set regs ""
     while 1 {
         set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-        if {$driver eq ""} { return {} }
+        if {$driver eq ""} { return $regs }
         set cell [get_cells -of_objects $driver]
-        if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]] || [string match clkbuf_regs_* [get_full_name $cell]]} {
-            return $driver
-        }
+        set master [get_property $cell ref_name]
+        if {[regexp {^sg13g2_s?lgcp_} $master]} { return $driver }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return [expr {$regs ne "" ? $regs : $driver}] }
+        if {$regs eq "" && [string match clkbuf_regs_* [get_full_name $cell]]} { set regs $driver }
         set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
     }
 }
@@ -152,6 +154,8 @@ dict for {root entry} $means {
     lassign $entry mean count
     if {$mean - $branch_target <= $::env(CTS_TAP_WINDOW_NS)} continue
     set input [clock_input $root]
+    # a root fed through another gate keeps its place, or it would leave that gate
+    if {[tree_top [$input getNet]] ne $top} continue
     set want [expr {[input_arrival $input] - ($mean - $branch_target)}]
     set below {}
     foreach net [tree_nets [[sta::sta_to_db_pin [get_pins $root]] getNet]] { dict set below [$net getName] 1 }
