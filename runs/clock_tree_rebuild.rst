@@ -77,3 +77,23 @@ The figures of the closure run are those of ``cts_clock.rpt`` of the clock
 tree stage (flow of commit 0bd9461). The offset of ``u_dn_tones`` stays
 6 ps under 0.5 ns at the tree; the sign-off figures of the routed chip are in
 the closure record.
+
+Later finding: gated register trees and nested gates
+=====================================================
+
+Sign-off's equivalence check on the layout of this tree failed on 1,630
+registers of the two per-tone units (run record "Closure pass", run E1). The
+tree builder had split register trees off below the units' clock gates
+(``clkbuf_regs_1`` to ``clkbuf_regs_4``), and the receive passes hang their
+small gates below the gate ``u_rx.u_gate``. The taps treated those trees'
+first buffers and the nested gates as branch roots and fed them from the
+ungated tree, which took their registers off the outer gate. A register
+tree below a gate now belongs to the gate, and no root that is fed through
+another gate is moved (commit 9ecfb2b).
+
+With that rule only 11 roots move, and the nested gates' registers stay
+behind both gates: the latest branch is 4.584 ns and the balance takes 965
+delay cells (clock tree stage of run E2). Moving an outer gate by the
+latest of the branches below it, and delaying its own registers at their
+tree's first buffer instead of at the gate, would bring the tree back to
+about 3.4 ns; it was not made in this revision.
