@@ -41,21 +41,17 @@ puts "cts: $split buffers split clock nets over the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 
-# A register's branch root is the clock gate above it, or, for an ungated register, the register tree's
-# first buffer (clkbuf_regs_*) where its branch leaves the gates' net. The tree builder splits register
-# trees off below gates too, and such a tree belongs to its gate: moving its buffer to another tap would
-# take its registers off the gate.
+# A register's branch root is the first clock gate above it, or the first buffer of a register tree
+# (clkbuf_regs_*) that the tree builder split off; delay cells of the balance go at a root's output.
 proc clock_root {pin} {
     set net [get_nets -of_objects $pin]
-    set regs ""
     while 1 {
         set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-        if {$driver eq ""} { return $regs }
+        if {$driver eq ""} { return {} }
         set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
-        if {[regexp {^sg13g2_s?lgcp_} $master]} { return $driver }
-        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return [expr {$regs ne "" ? $regs : $driver}] }
-        if {$regs eq "" && [string match clkbuf_regs_* [get_full_name $cell]]} { set regs $driver }
+        if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]] || [string match clkbuf_regs_* [get_full_name $cell]]} {
+            return $driver
+        }
         set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
     }
 }
@@ -149,14 +145,67 @@ set dbu_um [$block getDbUnitsPerMicron]
 puts [format "cts: branch target %.3f ns, the mean of %s (%d registers), tree top %s" \
     $branch_target $largest [lindex [dict get $means $largest] 1] [$top getName]]
 
-set retaps {}
+# A root below a clock gate, a nested gate or a register tree split off below a gate, must stay behind
+# that gate, so the unit that moves is the outermost gate, or the root itself where only buffers lie
+# between it and the tree's top. A unit moves by the lateness of the latest branch below it; the
+# branches below it that then come early are delayed at their own roots by the balance.
+proc movable_unit {root top} {
+    set unit $root
+    while 1 {
+        set up [tree_top [[clock_input $unit] getNet]]
+        if {$up eq $top} { return $unit }
+        set driver ""
+        foreach iterm [$up getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || ![regexp {^sg13g2_s?lgcp_} [[[$driver getInst] getMaster] getName]]} { return "" }
+        set unit [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    }
+}
+
+# A root behind another gate (a nested gate, or a register tree split off below a gate) first moves up
+# inside that gate's own tree: its clock input goes to the first net below the gate's output that has a
+# free load, which takes the levels of the gate's tree off it and keeps it behind the gate.
+set lifted 0
 dict for {root entry} $means {
     lassign $entry mean count
-    if {$mean - $branch_target <= $::env(CTS_TAP_WINDOW_NS)} continue
+    if {!$::env(CTS_BRANCH_TAPS) || $mean - $branch_target <= $::env(CTS_TAP_WINDOW_NS)} continue
     set input [clock_input $root]
-    # a root fed through another gate keeps its place, or it would leave that gate
-    if {[tree_top [$input getNet]] ne $top} continue
-    set want [expr {[input_arrival $input] - ($mean - $branch_target)}]
+    set up [tree_top [$input getNet]]
+    if {$up eq $top} continue
+    set below {}
+    foreach net [tree_nets [[sta::sta_to_db_pin [get_pins $root]] getNet]] { dict set below [$net getName] 1 }
+    foreach net [tree_nets $up] {
+        if {[dict exists $below [$net getName]] || $net eq [$input getNet]} continue
+        if {[llength [$net getITerms]] > 8} continue
+        $input disconnect
+        $input connect $net
+        incr lifted
+        break
+    }
+}
+if {$lifted} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {root pins} [branches] { dict set means $root [list [mean_arrival $pins] [llength $pins]] }
+}
+puts "cts: $lifted roots behind a gate moved up inside its tree"
+
+set lateness {}
+dict for {root entry} $means {
+    lassign $entry mean count
+    set unit [movable_unit $root $top]
+    if {$unit eq ""} continue
+    set late [expr {$mean - $branch_target}]
+    if {![dict exists $lateness $unit]} { dict set lateness $unit [list $late 0] }
+    lassign [dict get $lateness $unit] worst registers
+    dict set lateness $unit [list [expr {max($worst, $late)}] [expr {$registers + $count}]]
+}
+
+set retaps {}
+dict for {root entry} $lateness {
+    lassign $entry late count
+    if {!$::env(CTS_BRANCH_TAPS) || $late <= $::env(CTS_TAP_WINDOW_NS)} continue
+    set input [clock_input $root]
+    set want [expr {[input_arrival $input] - $late}]
     set below {}
     foreach net [tree_nets [[sta::sta_to_db_pin [get_pins $root]] getNet]] { dict set below [$net getName] 1 }
     lassign [[$input getInst] getLocation] x y
@@ -337,7 +386,7 @@ dict for {name pins} $macro_clocks {
     # driver, so the tree only sees one more pin, and the buffer drives the wire to the macro.
     set candidates {}
     foreach tree_net [tree_nets [$block findNet [lindex $pins 0 1]]] {
-        if {[llength [$tree_net getITerms]] > 8} continue
+        if {[llength [$tree_net getITerms]] > 8 || [string match clock_tap_* [$tree_net getName]]} continue
         set driver [driver_location $tree_net]
         if {$driver eq ""} continue
         lassign $driver tap_x tap_y
