@@ -91,9 +91,42 @@ ungated tree, which took their registers off the outer gate. A register
 tree below a gate now belongs to the gate, and no root that is fed through
 another gate is moved (commit 9ecfb2b).
 
-With that rule only 11 roots move, and the nested gates' registers stay
-behind both gates: the latest branch is 4.584 ns and the balance takes 965
-delay cells (clock tree stage of run E2). Moving an outer gate by the
-latest of the branches below it, and delaying its own registers at their
-tree's first buffer instead of at the gate, would bring the tree back to
-about 3.4 ns; it was not made in this revision.
+Two further attempts kept every register behind its gates:
+
+.. list-table:: Clock tree stage, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Attempt
+     - Latest branch
+     - Insertion (mean, skew)
+     - Balance cells
+     - Result
+   * - taps on every root (run E1)
+     - 3.402 ns
+     - 3.361 ns, 0.708 ns
+     - 129
+     - 1,630 registers off their gates
+   * - a root behind a gate never moves
+     - 4.584 ns
+     - 4.655 ns, 1.554 ns
+     - 965
+     - hold -0.879 ns after 5,547 hold buffers; 11 roots moved
+   * - the outermost gate moves by the latest branch below it, nested
+       roots first move up inside their gate's tree (34 of them)
+     - 4.790 ns
+     - not finished
+     - 1,025
+     - the nested map gates stay 1.3 to 1.6 ns late
+   * - no taps (the full pass's balance)
+     - about 4.99 ns
+     - see run E2
+     -
+     - kept
+
+The nested gates of the transmit passes (``u_tx_gate`` above
+``u_tx.u_map_gate``) hang their registers two gates and two subtrees below
+the tree's top, and no net of the outer gate's tree arrives early enough for
+them. The branch taps are therefore switched off (``CTS_BRANCH_TAPS = 0``)
+and the tree is balanced as in the full pass. A tree that puts the gates
+themselves at its upper level, built before the registers' subtrees, is the
+remaining fix; it was not made in this revision.
