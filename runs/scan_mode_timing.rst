@@ -73,3 +73,10 @@ repairs in a round of its own (``flow/eco_scan.tcl``).
 The removal figures are inside the hold figures above (the stage's
 ``find_timing_paths -path_delay min`` with recovery and removal checks on).
 The sign-off figures of the routed chip are in the closure record.
+
+With the branch taps switched off (run E2, record "Clock tree rebuild"), the
+tree is back at the full pass's insertion (4.99 ns mean, 0.625 ns skew), and
+the same stage sized itself to it: the SPI shifter came 2.140 ns ahead of
+the mean and took 19 delay cells (0.075 ns after them), the test input pads
+242 delay cells, and the hold repair 87 buffers; the stage ended at +0.030
+ns of hold and 3.583 ns of setup in scan mode.
