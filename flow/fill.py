@@ -8,6 +8,7 @@ MACRO = re.compile(r"^RM_IHPSG13_")
 PAD = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)")
 NO_FILL = (160, 0, 0.0)
 TILE = 50.0
+GRID = 0.005
 
 # A fill group names the cell outlines that keep it out (with their clearance), the drawn layers that it
 # keeps away from (layer, datatype, clearance in um) and its passes, largest boxes first. A pass gives its
@@ -136,11 +137,23 @@ def tiled(region):
     return region - cuts
 
 
+# The fill places each polygon's pattern where it fits best, off the 5 nm drawing grid, so every box is
+# moved to the nearest grid point afterwards. Each footprint carries one grid step more than half the
+# space, which covers the move.
+def on_grid(region):
+    grid = um(GRID)
+    snapped = pya.Region()
+    for polygon in region.each():
+        box = polygon.bbox()
+        snapped.insert(box.moved(round(box.left / grid) * grid - box.left, round(box.bottom / grid) * grid - box.bottom))
+    return snapped
+
+
 def fill(room, pattern, step, space, targets):
     cell = layout.create_cell("FILL_PATTERN")
     for layer, box in pattern:
         cell.shapes(targets[layer]).insert(pya.DBox(*box).to_itype(layout.dbu))
-    half = um(space) // 2
+    half = um(space) // 2 + um(GRID)
     scratch = layout.create_cell("FILL_SCRATCH")
     remaining = pya.Region()
     scratch.fill_region_multi(room, cell.cell_index(), cell.bbox().enlarged(half, half),
@@ -149,8 +162,9 @@ def fill(room, pattern, step, space, targets):
     for layer, index in targets.items():
         boxes = pya.Region()
         boxes.insert(scratch.begin_shapes_rec(index))
+        boxes.merged_semantics = False
         counts[layer] = boxes.count()
-        top.shapes(index).insert(boxes)
+        top.shapes(index).insert(on_grid(boxes))
     layout.delete_cell(scratch.cell_index())
     layout.delete_cell(cell.cell_index())
     return counts, remaining
