@@ -86,3 +86,64 @@ of scan mode passed. Two faults of the flow showed up:
   The clock tree stage now gives such a tree to its gate and moves no root
   that is fed through a gate (commit 9ecfb2b); every stage from the clock
   tree on was built again (run E2).
+
+The verdict lines of the whole run on E1 (``runs/signoff.csv`` holds its
+figures)::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  placement    3 of 3 items passed, 34 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    6 of 6 items passed, 48 s
+   PASS  antenna      1 of 1 items passed, 68 s
+   OPEN  bench        12 of 13 items passed, 71 s
+   OPEN  coverage     1 of 2 items passed, 95 s
+   OPEN  mutants      0 of 1 items passed, 128 s
+   PASS  parasitics   3 of 3 items passed, 170 s
+   OPEN  electrical   10 of 28 items passed, 172 s
+   PASS  slack        63 of 63 items passed, 192 s
+   PASS  corners      15 of 15 items passed, 192 s
+   PASS  constrained  26 of 26 items passed, 269 s
+   OPEN  clocks       27 of 30 items passed, 269 s
+   PASS  sdc          31 of 31 items passed, 270 s
+   PASS  exceptions   3 of 3 items passed, 270 s
+   PASS  grid         11 of 11 items passed, 306 s
+   PASS  crossings    21 of 21 items passed, 798 s
+   FAIL  equiv        5 of 6 items passed, 916 s
+   OPEN  gatesim      14 of 16 items passed, 1262 s
+   PASS  macros       15 of 15 items passed, 1264 s
+   OPEN  routing      5 of 6 items passed, 1310 s
+   PASS  power        4 of 4 items passed, 1402 s
+   PASS  ir           2 of 2 items passed, 1776 s
+   PASS  lvs          26 of 26 items passed, 2263 s
+   FAIL  rtl          4 of 6 items passed, 4174 s
+   OPEN  drc          3 of 12 items passed, 4425 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL raintree (not signed off): 19 passed; failed: equiv, rtl; open: bench, coverage, mutants, gatesim, routing, drc, clocks, electrical
+
+Besides the equivalence fault above:
+
+* ``rtl`` failed for the same cause, with more registers (2,478 of 11,228,
+  among them the downward hop ARQ's receive registers) and 652 memory
+  inputs; the check compares with the RTL, where the branch taps' gating
+  fault shows in every register whose next state reads the ungated ones.
+* ``drc`` passed every density rule (GatPoly 18.7% and Metal2 40% of the
+  die, every 800 um window of Metal2 to Metal4 over 25%) and failed only on
+  the fill's drawing grid: 1,099,201 of 1,503,217 fill boxes off the 5 nm
+  grid, because the region fill places each polygon's pattern where it fits
+  best. The fill now moves every box to the grid (commit ec0040f); on E1's
+  layout no fill box is then off the grid, and the kit's density deck was
+  run on that fill (figures below).
+* ``clocks`` kept four clock pins of ``u_dn_tone.ram_addr`` over 150 ps at
+  typical (226 ps): the registers hang on an upper net of the tree, 700 um
+  from its driver. ``electrical`` kept the items listed in the open items.
+* The own checks of ``make signoff`` passed: floorplan (128 items), spare
+  clusters (farthest flop 130.4 um), decap (92.9% of the free sites),
+  TopMetal2 spacing, the top-layer check (no signal shape above Metal5
+  outside the pad cells), and IR at 1.25 times the workload (power 78.19 mW
+  in the full-load window, 1.004% on VDD and 0.819% on VSS).

@@ -43,7 +43,9 @@ cause. The runs behind the figures (records `runs/closure_pass.rst`,
 | 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 | E1 | listed as a tool item |
 | antenna | passes (two nets at 240.8 and 205.6 in A) | E1 | closed |
 | LVS | 26 of 26 items pass | E1 | closed |
-| IR drop at the workload's power | `power` and `ir` pass | E1 | closed |
+| DRC | every density rule passes (GatPoly 18.7%, Metal2 40% of the die, no 800 um window of Metal2 to Metal4 under 25%); the fill boxes were off the 5 nm grid (Offgrid on every fill layer), fixed in the fill since | E1 | open until a DRC run on the fixed fill |
+| RTL check of the final netlist | 2,478 registers and 652 memory inputs differ, from the same clock tree fault as the equivalence check | E1 | open until E2 |
+| IR drop at the workload's power | `power` and `ir` pass; 78.19 mW in the full-load window, 0.80% on VDD and 0.66% on VSS, 1.00% at 1.25 times the power (own check) | E1 | closed |
 | 24 scan chains, shift through every chain | chains balanced (none over 438 flops of 10,489); the plan's 300 was an estimate | E1 | closed |
 | symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E1 | closed |
 | testbench | 7 of 8 runs pass; `test=latestart` fails (design review V1) | E1 | open, listed |
