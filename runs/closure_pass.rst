@@ -137,8 +137,9 @@ Besides the equivalence fault above:
   the fill's drawing grid: 1,099,201 of 1,503,217 fill boxes off the 5 nm
   grid, because the region fill places each polygon's pattern where it fits
   best. The fill now moves every box to the grid (commit ec0040f); on E1's
-  layout no fill box is then off the grid, and the kit's density deck was
-  run on that fill (figures below).
+  layout no fill box is then off the grid, and the kit's density deck
+  (``run_drc.py --density_only``) passes on that fill ("No DRC violations
+  detected", 621 s); the whole deck was not run on it.
 * ``clocks`` kept four clock pins of ``u_dn_tone.ram_addr`` over 150 ps at
   typical (226 ps): the registers hang on an upper net of the tree, 700 um
   from its driver. ``electrical`` kept the items listed in the open items.
