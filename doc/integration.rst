@@ -59,12 +59,12 @@ writing). The core's figures are:
      - Static drop, VDD
      - Static drop, VSS
      - Drop at 1.25 times the power
-   * - Placeholder until the sign-off run of the final layout replaces this
-       row: run record "Full pass", section Netlist checks on the same layout
-     - 65.8 mW
-     - 0.69%
-     - 0.55%
-     - 0.86% (limit 2%)
+   * - run record "Closure pass", run E1 (sign-off ``power`` and ``ir``, and
+       the project's IR check)
+     - 78.19 mW
+     - 0.80%
+     - 0.66%
+     - 1.00% on VDD, 0.82% on VSS (limit 2%)
 
 In that run each net was fed at its five supply pads.
 
@@ -402,7 +402,8 @@ Listed misses
 =============
 
 These misses stand open for the final layout. The figures are those of the
-run record "Full pass" and of the open items of the sign-off configuration.
+run record "Closure pass" and of the open items of the sign-off
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -410,50 +411,28 @@ run record "Full pass" and of the open items of the sign-off configuration.
    * - Miss
      - Figure
      - Effect at integration
-   * - setup at the slow corner, mission and BIST modes
-     - -0.884 ns on 39 paths (-13.05 ns in all), all in the uphole per-tone
-       unit
-     - 103 MHz is not shown at 1.08 V and 125 C
-   * - hold in scan mode
-     - 2,815 to 8,938 of 33,198 endpoints, worst -3.81 ns from
-       ``up_adc_d[5]`` as a scan input
-     - scan shift and capture are not timing-clean at any corner
-   * - removal in scan mode
-     - 203 to 918 registers, worst -3.03 ns at the reset synchronizer
-     - ``rst_n`` in test mode is not timing-clean
-   * - longest scan chain
-     - 438 flops against the planned 300
-     - longer shift time per pattern
+   * - late start of one side (design review V1)
+     - a side started while its neighbour already sends training B never
+       brings its link up (bench run ``test=latestart``)
+     - a repeater restarted alone must have its neighbour restarted too
    * - slew at the slow corner
-     - 116 pins over, worst the memory-test mode net at 3.66 ns against
-       2.51 ns
-     - that net lies outside the cells' characterized slew at that corner
+     - two address pins of ``u_dn_tones`` at 0.84 and 0.74 ns against the
+       memory's 0.60 ns, one logic net at 2.61 ns against 2.51 ns
+     - those pins lie outside the characterized slew at that corner
    * - capacitance
-     - ``tap_tdo`` pad at 10.25 pF where the kit's tri-state pad tables end
-       at 10 pF; 48 driver pins over 300 fF at the slow corner
-     - the ``tap_tdo`` load of the board is at the end of the pad's
-       characterized range
+     - ``tap_tdo`` pad at 10.25 pF (10 pF board load and 0.249 pF of its own
+       pin) where every tri-state pad of the kit has tables to 10 pF;
+       memory outputs up to 40 fF over their 64 fF limit; two flops at 337
+       and 320 fF against 300 fF
+     - the ``tap_tdo`` board load is at the end of the pad's characterized
+       range
    * - clock-pin slew at the typical corner
-     - three TAP clock pins at up to 186 ps against 150 ps
-     - the TAP registers only
-   * - port register skew in scan mode
-     - 79 of 10,489 port registers up to 1.74 ns from the mean arrival
-       (limit 1.2 ns)
-     - the scan-mode port budgets hold only to within that skew
-   * - macro clock offset
-     - ``u_dn_rxbuf`` and ``u_dn_txbuf`` 0.46 and 0.47 ns ahead of their
-       registers, against 0.5 to 0.6 ns
-     - less hold margin at those two macros
-   * - antenna
-     - 2 nets at ratios 240.8 and 205.6 (limit 200)
-     - the stream breaks the antenna rule on those nets
-   * - fill density
-     - GatPoly 13.5% and Metal2 28.2% of the die (rules 15% and 35%);
-       Metal2, Metal3 and Metal4 under 25% in 16, 10 and 3 windows of 800 um
-     - the stream is not DRC clean for density
+     - four registers of ``u_dn_tone`` at up to 226 ps against 150 ps
+     - those registers only
+   * - clock insertion delay
+     - about 4.9 ns mean at the slow corner; the scan inputs, ``scan_en`` and
+       ``rst_n`` carry delay chains after their pads to meet hold against it
+     - none at the pins; the scan-mode input budgets are met
    * - top routing layer
      - the 66 port nets end on the bond pads' TopMetal2
      - none; no signal wire lies above Metal5
-   * - placed cells
-     - 83,105 against the planned 33,000
-     - none; the planned size is corrected to the measured figure
