@@ -66,9 +66,9 @@ The design review table, with the test of each finding, is in
 | `tests/` | unit tests, generated test vectors (`tests/cases/`), models of kit cells for the project's own simulations, inputs of the own checks |
 | `constraints/` | one SDC per mode: `func`, `scan`, `bist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings |
-| `scripts/` | the project's own checks (floorplan, keep-out and scan targets, scan shift, four-state reset, placed cells, IR at 1.25 times the workload, spare cells and decap, TopMetal2 spacing, clock-pin slew) |
+| `scripts/` | the project's own checks (floorplan, keep-out, pad sides and scan targets, scan shift, four-state reset, placed cells, IR at 1.25 times the workload, spare cells and decap, TopMetal2 spacing, clock-pin slew, no signal above Metal5) and the pad table's generator |
 | `signoff/` | the sign-off configuration with its fragments (crossings and inserted scan, pad pins, coverage exclusions), the locked limits and the list of open items (`signoff/pending`) |
-| `doc/` | the specification (plan), the interface, the integration notes, the floorplan, the unit chapters, the test plan and the design review |
+| `doc/` | the specification (plan), the interface, the integration notes with the hand-off views, the pad order and bonding table, the floorplan, the back end, the unit chapters, the test plan and the design review |
 | `runs/` | the runs table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`, written by `signoff run --record`), the layout pictures and a record of each run that decided something |
 
 ## Tools
