@@ -148,3 +148,57 @@ Besides the equivalence fault above:
   TopMetal2 spacing, the top-layer check (no signal shape above Metal5
   outside the pad cells), and IR at 1.25 times the workload (power 78.19 mW
   in the full-load window, 1.004% on VDD and 0.819% on VSS).
+
+Run E2: branch taps off
+=======================
+
+Every stage from the clock tree on was built again with the taps off
+(flow of commit ec0040f, 12 threads), and sign-off was run on it with
+``--only`` for every check that reads the layout or its netlists except
+``rtl`` (about 70 minutes), into ``build/signoff/e2``. The bench, coverage
+and mutant checks read only the RTL and the bench, and their E1 results
+stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - clock tree
+     - latest branch 5.045 ns, insertion 4.992 ns mean, skew 0.625 ns, 1,143
+       balance cells, 4,162 hold buffers; macro offsets 0.538 to 0.562 ns
+   * - scan-mode stage
+     - SPI shifter 2.140 ns ahead before 19 delay cells, 0.075 ns after; 242
+       delay cells after the test pads, 87 hold buffers; hold +0.030 ns
+   * - ECO rounds
+     - mission-mode round -0.276 ns before, +0.038 ns routed; resizing
+       +0.149 ns; scan-mode round 9 drivers made stronger, 2 hold buffers,
+       scan hold -0.075 ns on one endpoint once routed
+   * - last figures of the flow
+     - setup +0.130 ns, hold +0.031 ns (mission mode); design area
+       2,871,927 um2 (59%)
+
+.. list-table:: The flow's last slack and sign-off's, run E2
+   :header-rows: 1
+
+   * - Corner
+     - Flow
+     - Sign-off
+   * - setup, slow, mission mode
+     - +0.130 ns
+     - +0.1300 ns
+   * - hold, fast, mission mode
+     - +0.031 ns
+     - +0.0314 ns
+   * - hold, fast, scan mode
+     - -0.075 ns
+     - -0.0641 ns
+
+Equivalence passes (6 of 6 items), so the tree fault of E1 is gone. Slack
+fails on one endpoint in scan mode, ``spi_cs_n`` to the chip-select
+synchronizer's first stage: the resizing round made the last delay cell of
+that pad's chain an ``sg13g2_buf_2``, since the chains are not held against
+resizing. The own checks on E2's layout pass: floorplan, spare clusters
+(farthest flop 130.4 um), decap (92.6%), TopMetal2 spacing, the top layer,
+the placed cells (82,324 against the plan's 81,809) and the scan shift
+through all 24 chains.
