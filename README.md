@@ -14,44 +14,42 @@ eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
-design is **not signed off**: the closure pass ended with failed and open
+design is **not signed off**: the closure pass leaves failed and open
 checks, and every open item stands in `signoff/pending` with its figure and
-cause. The runs behind the figures (records `runs/closure_pass.rst`,
-`runs/clock_tree_rebuild.rst`, `runs/scan_mode_timing.rst`,
-`runs/full_pass.rst`):
+cause. The layout in the picture and the figures below are those of run
+**E2**, built from the flow of commit ec0040f (no flow file changed after
+it); the records are `runs/closure_pass.rst`, `runs/clock_tree_rebuild.rst`
+and `runs/scan_mode_timing.rst`.
 
-- **E1**: the closure pass, the chip built in an empty build folder by the
-  flow of commit 319fdc5 and the whole `make signoff THREADS=12
-  SIGNOFF_ARGS="-j 12 --record"` on it (`runs/signoff.csv`). Its clock tree
-  took 1,630 registers of the per-tone units off their clock gates, which
-  the equivalence check found; the tree stage was corrected afterwards.
-- **E2**: the same flow with the branch taps of the clock tree switched off
-  (commit 4a2cb9e onwards), every stage from the clock tree on built again.
-- **A**: the full pass (commit 876fd0f), for comparison.
+- **E2**: every stage from the clock tree on built with the flow of commit
+  ec0040f (branch taps off, fill on the drawing grid), and `signoff run
+  --only` every check that reads the layout or its netlists, except `rtl`.
+- **E1**: the first closure build (flow of commit 319fdc5) with the whole
+  `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`
+  (`runs/signoff.csv`). Its branch taps took 1,630 registers off their
+  clock gates, so its layout is not the design; its bench, coverage and
+  mutant results read only the RTL and stand.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.1356 ns in mission and BIST modes (A: -0.884 ns); the flow's own last figure +0.136 ns | E1 | met on E1's layout |
-| hold and removal at every corner, every mode | mission and BIST hold +0.029 ns, scan mode met at every corner (A: up to 8,938 endpoints missed); 63 of 63 slack items | E1 | met on E1's layout |
-| port budgets, constraints and exceptions of every mode | `sdc`, `constrained`, `exceptions`, scan-mode port skew pass | E1 | closed |
-| clock tree | E1: insertion 3.36 ns mean with taps that broke the gating; with the taps off, the full pass's balance (4.91 ns, A); three clock pins of `u_dn_tone.ram_addr` at up to 226 ps at typical (150 ps limit), on nets hung 700 um from their driver | E1, A | open |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.494 to 0.561 ns at the tree stage; `macros` passes | E1 | closed but for one macro at 0.494 ns |
-| slew, capacitance, fanout | memory-test mode net repaired (3.66 ns in A); left: two address pins of `u_dn_tones` at 0.84 ns slew (0.60 ns limit), memory outputs over their 64 fF limit by up to 40 fF, two flops over 300 fF, one fanout of 10, the `tap_tdo` pad at 10.25 pF | E1 | open, listed |
-| equivalence of the final netlist with the synthesised one | E1: 1,630 registers differ (the tree fault above); 5 of 6 items pass | E1 | open until E2 |
-| about 33,000 placed cells | plan corrected to 81,809 (2.48 times the estimate) | A | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan, die 2,993.76 um square (die_area_um2 8,962,599, goal at most 8,962,600) | E1 | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 | E1 | listed as a tool item |
-| antenna | passes (two nets at 240.8 and 205.6 in A) | E1 | closed |
-| LVS | 26 of 26 items pass | E1 | closed |
-| DRC | every density rule passes (GatPoly 18.7%, Metal2 40% of the die, no 800 um window of Metal2 to Metal4 under 25%); the fill boxes were off the 5 nm grid (Offgrid on every fill layer), fixed in the fill since | E1 | open until a DRC run on the fixed fill |
-| RTL check of the final netlist | 2,478 registers and 652 memory inputs differ, from the same clock tree fault as the equivalence check | E1 | open until E2 |
-| IR drop at the workload's power | `power` and `ir` pass; 78.19 mW in the full-load window, 0.80% on VDD and 0.66% on VSS, 1.00% at 1.25 times the power (own check) | E1 | closed |
-| 24 scan chains, shift through every chain | chains balanced (none over 438 flops of 10,489); the plan's 300 was an estimate | E1 | closed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.130 ns in mission and BIST modes (full pass: -0.884 ns); the flow's own last figure +0.130 ns | E2 | met |
+| hold and removal at every corner, every mode | mission and BIST hold +0.031 ns; scan mode met but for one endpoint, `spi_cs_n` to its synchronizer at -0.064 ns (fast) | E2 | open, one endpoint |
+| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions`, `crossings`, scan-mode port skew pass | E2 | closed |
+| equivalence of the final netlist | 6 of 6 items pass | E2 | closed |
+| clock tree | insertion 4.99 ns mean, skew 0.63 ns (the taps that reached 3.36 ns broke the gating, E1); four clock pins over 150 ps at typical, worst 215 ps | E2 | open |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.538 to 0.562 ns at the tree stage | E2 | closed |
+| slew, capacitance | four pins over the slew limit at slow (3.21 ns against 2.51 ns), flops up to 367 fF against 300 fF, memory outputs up to 79 fF against 64 fF, the `tap_tdo` pad at 10.25 pF against its 10 pF tables | E2 | open, listed |
+| about 33,000 placed cells | 82,324, the plan corrected to 81,809 (2.48 times the estimate) | E2 | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan (59% after the back end), die 2,993.76 um square | E2 | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 | E2 | listed as a tool item |
+| antenna | passes | E2 | closed |
+| spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E2 | closed |
+| 24 scan chains, shift through every chain | chains balanced (none over 438 flops of 10,489), every chain shifts on the final netlist | E2 | closed |
 | symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E1 | closed |
 | testbench | 7 of 8 runs pass; `test=latestart` fails (design review V1) | E1 | open, listed |
+| gate-level simulation, memory BIST | 14 of 16 items pass on the synthesised and final netlists, `test=mbist` included; the two failing are `test=latestart` | E2 | open for V1 |
+| macros | 15 of 15 items pass | E2 | closed |
 | coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E1 | open, listed |
-| gate-level simulation, memory BIST | 14 of 16 items pass, the two failing are `test=latestart`; `test=mbist` passes on the final netlist | E1 | open for V1 |
-| structure, crossings | pass (6 and 21 items) | E1 | closed |
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
