@@ -49,6 +49,7 @@ and `runs/scan_mode_timing.rst`.
 | testbench | 7 of 8 runs pass; `test=latestart` fails (design review V1) | E1 | open, listed |
 | gate-level simulation, memory BIST | 14 of 16 items pass on the synthesised and final netlists, `test=mbist` included; the two failing are `test=latestart` | E2 | open for V1 |
 | macros | 15 of 15 items pass | E2 | closed |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass; static drop 0.76% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each (E1: 78.19 mW, 1.00% at 1.25 times by the own check) | E2, E1 | closed |
 | coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E1 | open, listed |
 
 The design review table, with the test of each finding, is in
