@@ -43,6 +43,9 @@ and `runs/scan_mode_timing.rst`.
 | core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan (59% after the back end), die 2,993.76 um square | E2 | closed |
 | 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 | E2 | listed as a tool item |
 | antenna | passes | E2 | closed |
+| LVS | 26 of 26 items pass | E2 | closed |
+| DRC | E1: every density rule passes with the new fill, which was then off the 5 nm grid; the fill now keeps to the grid (no box off it on E1's layout, the kit's density deck passes) | E1 | open until a whole DRC run on E2 |
+| RTL check of the final netlist | not run on E2 (about 70 minutes); on E1 it failed from the tree fault that E2's equivalence check no longer shows | E1 | open |
 | spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E2 | closed |
 | 24 scan chains, shift through every chain | chains balanced (none over 438 flops of 10,489), every chain shifts on the final netlist | E2 | closed |
 | symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E1 | closed |
