@@ -201,4 +201,6 @@ that pad's chain an ``sg13g2_buf_2``, since the chains are not held against
 resizing. The own checks on E2's layout pass: floorplan, spare clusters
 (farthest flop 130.4 um), decap (92.6%), TopMetal2 spacing, the top layer,
 the placed cells (82,324 against the plan's 81,809) and the scan shift
-through all 24 chains.
+through all 24 chains. Gate-level runs pass on both netlists but for
+``test=latestart`` (``test=mbist`` included), and LVS passes (26 of 26). No
+fill box of E2's stream is off the 5 nm grid (1,487,707 boxes).
