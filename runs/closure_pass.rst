@@ -204,3 +204,11 @@ the placed cells (82,324 against the plan's 81,809) and the scan shift
 through all 24 chains. Gate-level runs pass on both netlists but for
 ``test=latestart`` (``test=mbist`` included), and LVS passes (26 of 26). No
 fill box of E2's stream is off the 5 nm grid (1,487,707 boxes).
+
+The DRC deck passes on E2's merged GDS; its only failed item is the open-item
+row of the fill density, which nothing fails under any more and which is
+removed. The ``goals`` check reports no bench figures, since the ``--only``
+run left the bench out (die_area_um2 8,962,600 passes). Verdict line of the
+run::
+
+   SIGNOFF FAIL raintree (not signed off): 16 passed; failed: drc, slack, goals; open: gatesim, routing, clocks, electrical; not run: lock, design, bench, coverage, mutants, rtl, frozen, rebuilt, levels, faults, record

@@ -44,7 +44,7 @@ and `runs/scan_mode_timing.rst`.
 | 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 | E2 | listed as a tool item |
 | antenna | passes | E2 | closed |
 | LVS | 26 of 26 items pass | E2 | closed |
-| DRC | E1: every density rule passes with the new fill, which was then off the 5 nm grid; the fill now keeps to the grid (no box off it on E1's layout, the kit's density deck passes) | E1 | open until a whole DRC run on E2 |
+| DRC | clean on E2's merged GDS (every item passes; density met with the fill on the 5 nm grid; 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes) | E2 | closed |
 | RTL check of the final netlist | not run on E2 (about 70 minutes); on E1 it failed from the tree fault that E2's equivalence check no longer shows | E1 | open |
 | spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E2 | closed |
 | 24 scan chains, shift through every chain | chains balanced (none over 438 flops of 10,489), every chain shifts on the final netlist | E2 | closed |
@@ -52,7 +52,7 @@ and `runs/scan_mode_timing.rst`.
 | testbench | 7 of 8 runs pass; `test=latestart` fails (design review V1) | E1 | open, listed |
 | gate-level simulation, memory BIST | 14 of 16 items pass on the synthesised and final netlists, `test=mbist` included; the two failing are `test=latestart` | E2 | open for V1 |
 | macros | 15 of 15 items pass | E2 | closed |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass; static drop 0.76% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each (E1: 78.19 mW, 1.00% at 1.25 times by the own check) | E2, E1 | closed |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass; 65.9 mW in the full-load window, static drop 0.76% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each (E1: 78.19 mW, 1.00% at 1.25 times by the own check) | E2, E1 | closed |
 | coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E1 | open, listed |
 
 The design review table, with the test of each finding, is in
