@@ -32,6 +32,6 @@ closure_stale_database,signoff,,,,,,,make signoff read a final database older th
 closure_e1_signoff,signoff,0.1356,0,0.0293,,,,whole sign-off of E1 (flow 319fdc5): slack 63/63; equiv and rtl failed (1,630 registers off their clock gates by the branch taps); DRC density met but fill off the 5 nm grid; see runs/closure_pass.rst
 closure_taps_gate_aware,cts,0.054,,-0.879,,,,roots behind a gate never moved: latest branch 4.584 ns; skew 1.554 ns; 5547 hold buffers; stopped
 closure_taps_outer_gate,cts,,,,,,,outer gate moved by the latest branch below it and nested roots lifted (34): latest branch 4.790 ns; stopped; taps switched off
-closure_e2_cts,cts,0.054,0,,,,,taps off: latest branch 5.045 ns; insertion 4.992 ns mean; skew 0.625 ns; 1143 balance cells; 4162 hold buffers; macro offsets 0.538 to 0.562 ns; scan stage hold +0.030 ns
+closure_e2_cts,cts,0.081,0,-0.038,,,,taps off: latest branch 5.045 ns; insertion 4.992 ns mean; skew 0.625 ns; 1143 balance cells; 4162 hold buffers; macro offsets 0.538 to 0.562 ns; scan stage hold +0.030 ns
 closure_e2_eco_final,eco,0.130,0,0.031,,0,2871927,flow 4a2cb9e/ec0040f; mission round +0.038 ns routed; resizing +0.149 ns; scan round left one scan hold endpoint at -0.075 ns
 closure_e2_signoff,signoff,0.1300,0,-0.0641,,0,,--only every layout and netlist check but rtl: equiv, LVS, DRC clean; one scan-mode hold endpoint (spi_cs_n chain shortened by resizing); see runs/closure_pass.rst
