@@ -92,7 +92,7 @@ runs `signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutant
 the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
-clone with an empty HOME, `.ci/run` passed at commit 9ecfb2b in about 9
+clone with an empty HOME, `.ci/run` passed at commit 0d70cb3 in about 5
 minutes on 8 threads (bench, coverage and mutants OPEN on their listed items).
 
 ## Sign-off
