@@ -51,6 +51,48 @@ proc split_clock_net {net master prefix} {
     return $added
 }
 
+# A register hung on a net far from its driver sees the slope of the whole wire: the tree builder and the
+# resizer left some 700 to 1,200 um from their driver (clock pin slew up to 215 ps at typical, against
+# 150 ps). Such sinks, grouped by the cluster diameter, each get a buffer beside them.
+proc reach_far_sinks {master prefix} {
+    set block [ord::get_db_block]
+    set reach [dbu $::env(CTS_SINK_REACH_UM)]
+    set added 0
+    foreach net [$block getNets] {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far $iterm }
+        }
+        if {![llength $far]} continue
+        foreach group [split_sinks $far [dbu $::env(CTS_CLUSTER_DIAMETER)]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] / [llength $group])}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] / [llength $group])}]
+            set name ${prefix}[incr ::clock_split_count]
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set leaf [odb::dbNet_create $block ${name}_net]
+            $leaf setSigType CLOCK
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            [$buffer findITerm X] connect $leaf
+            [$buffer findITerm A] connect $net
+            incr added
+        }
+    }
+    puts "clock sinks: $added buffers beside sinks over $::env(CTS_SINK_REACH_UM) um from their driver"
+    return $added
+}
+
 # Each macro is clocked ahead of the mean of the registers at its pins (its hold requirement exceeds a
 # flop's clock-to-output). The taps and delay cells of the clock tree stage leave it up to 0.2 ns from
 # the aim, so the tap and drive buffers of every macro are then tried at each drive strength, all macros

@@ -38,6 +38,7 @@ foreach net [$block getNets] {
     incr split [split_clock_net $net $fanout_master clock_fanout_]
 }
 puts "cts: $split buffers split clock nets over the fanout limit"
+reach_far_sinks $fanout_master clock_reach_
 detailed_placement
 estimate_parasitics -placement
 
@@ -105,198 +106,7 @@ proc driver_arrival {net} {
     return 0.0
 }
 
-# The tree builder hangs each clock gate, and each register tree that it splits off, low in the tree, so a
-# gated branch pays most of the tree, the gate and a subtree of its own (the latest reached 5 ns against
-# 3.3 ns for the ungated registers). Each branch root that is late against the largest branch is fed from
-# a net higher in the tree instead: a buffer beside that net's driver, and a second one beside the root.
-# A tap is chosen by its arrival plus an estimate of the buffers and the wire, corrected by each round.
-proc clock_input {root} {
-    set cell [get_full_name [get_cells -of_objects [get_pins $root]]]
-    foreach name {CLK A} {
-        set pin [get_pins -quiet $cell/$name]
-        if {$pin ne ""} { return [sta::sta_to_db_pin $pin] }
-    }
-    error "no clock input at $root"
-}
-
-proc tree_top {net} {
-    while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} { return $net }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-proc input_arrival {iterm} {
-    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-set means {}
-dict for {root pins} [branches] { dict set means $root [list [mean_arrival $pins] [llength $pins]] }
-set largest ""
-dict for {root entry} $means {
-    if {$largest eq "" || [lindex $entry 1] > [lindex [dict get $means $largest] 1]} { set largest $root }
-}
-set branch_target [lindex [dict get $means $largest] 0]
-set top [tree_top [[clock_input $largest] getNet]]
-set tap_master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
 set dbu_um [$block getDbUnitsPerMicron]
-puts [format "cts: branch target %.3f ns, the mean of %s (%d registers), tree top %s" \
-    $branch_target $largest [lindex [dict get $means $largest] 1] [$top getName]]
-
-# A root below a clock gate, a nested gate or a register tree split off below a gate, must stay behind
-# that gate, so the unit that moves is the outermost gate, or the root itself where only buffers lie
-# between it and the tree's top. A unit moves by the lateness of the latest branch below it; the
-# branches below it that then come early are delayed at their own roots by the balance.
-proc movable_unit {root top} {
-    set unit $root
-    while 1 {
-        set up [tree_top [[clock_input $unit] getNet]]
-        if {$up eq $top} { return $unit }
-        set driver ""
-        foreach iterm [$up getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq "" || ![regexp {^sg13g2_s?lgcp_} [[[$driver getInst] getMaster] getName]]} { return "" }
-        set unit [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    }
-}
-
-# A root behind another gate (a nested gate, or a register tree split off below a gate) first moves up
-# inside that gate's own tree: its clock input goes to the first net below the gate's output that has a
-# free load, which takes the levels of the gate's tree off it and keeps it behind the gate.
-set lifted 0
-dict for {root entry} $means {
-    lassign $entry mean count
-    if {!$::env(CTS_BRANCH_TAPS) || $mean - $branch_target <= $::env(CTS_TAP_WINDOW_NS)} continue
-    set input [clock_input $root]
-    set up [tree_top [$input getNet]]
-    if {$up eq $top} continue
-    set below {}
-    foreach net [tree_nets [[sta::sta_to_db_pin [get_pins $root]] getNet]] { dict set below [$net getName] 1 }
-    foreach net [tree_nets $up] {
-        if {[dict exists $below [$net getName]] || $net eq [$input getNet]} continue
-        if {[llength [$net getITerms]] > 8} continue
-        $input disconnect
-        $input connect $net
-        incr lifted
-        break
-    }
-}
-if {$lifted} {
-    estimate_parasitics -placement
-    set means {}
-    dict for {root pins} [branches] { dict set means $root [list [mean_arrival $pins] [llength $pins]] }
-}
-puts "cts: $lifted roots behind a gate moved up inside its tree"
-
-set lateness {}
-dict for {root entry} $means {
-    lassign $entry mean count
-    set unit [movable_unit $root $top]
-    if {$unit eq ""} continue
-    set late [expr {$mean - $branch_target}]
-    if {![dict exists $lateness $unit]} { dict set lateness $unit [list $late 0] }
-    lassign [dict get $lateness $unit] worst registers
-    dict set lateness $unit [list [expr {max($worst, $late)}] [expr {$registers + $count}]]
-}
-
-set retaps {}
-dict for {root entry} $lateness {
-    lassign $entry late count
-    if {!$::env(CTS_BRANCH_TAPS) || $late <= $::env(CTS_TAP_WINDOW_NS)} continue
-    set input [clock_input $root]
-    set want [expr {[input_arrival $input] - $late}]
-    set below {}
-    foreach net [tree_nets [[sta::sta_to_db_pin [get_pins $root]] getNet]] { dict set below [$net getName] 1 }
-    lassign [[$input getInst] getLocation] x y
-    set candidates {}
-    foreach tree_net [tree_nets $top] {
-        if {[dict exists $below [$tree_net getName]] || [string match clock_tap_* [$tree_net getName]]} continue
-        if {[llength [$tree_net getITerms]] > 8} continue
-        set driver [driver_location $tree_net]
-        if {$driver eq ""} continue
-        lassign $driver tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu_um)}]
-        lappend candidates [list $tree_net [driver_arrival $tree_net] $distance $tap_x $tap_y]
-    }
-    set name clock_tap_[incr ::tap_count]
-    set buffer [odb::dbInst_create $block $tap_master $name]
-    set drive [odb::dbInst_create $block $tap_master ${name}_drive]
-    $drive setLocation $x $y
-    $drive setPlacementStatus PLACED
-    set wire [odb::dbNet_create $block ${name}_wire]
-    $wire setSigType CLOCK
-    [$buffer findITerm X] connect $wire
-    [$drive findITerm A] connect $wire
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $input disconnect
-    [$drive findITerm X] connect $net
-    $input connect $net
-    dict set retaps $root [dict create buffer $buffer input $input want $want candidates $candidates tried {} \
-        correction 0.0 error {} registers $count]
-}
-
-proc tap_estimate {candidate correction} {
-    lassign $candidate net arrival distance
-    return [expr {$arrival + 0.45 + 0.0004 * $distance + $correction}]
-}
-
-for {set round 0} {$round < $::env(CTS_TAP_ROUNDS)} {incr round} {
-    set open 0
-    dict for {root retap} $retaps {
-        set error [dict get $retap error]
-        if {$error ne "" && abs($error) <= $::env(CTS_TAP_WINDOW_NS)} continue
-        set best {}
-        foreach candidate [dict get $retap candidates] {
-            if {[lindex $candidate 0] in [dict get $retap tried]} continue
-            # an earlier tap may have taken the net's last free load
-            if {[llength [[lindex $candidate 0] getITerms]] > 8} continue
-            set miss [expr {[tap_estimate $candidate [dict get $retap correction]] - [dict get $retap want]}]
-            if {$best eq "" || abs($miss) < abs([lindex $best 1])} { set best [list $candidate $miss] }
-        }
-        if {$best eq ""} continue
-        set tap_input [[dict get $retap buffer] findITerm A]
-        if {[$tap_input getNet] ne "NULL"} { $tap_input disconnect }
-        $tap_input connect [lindex $best 0 0]
-        [dict get $retap buffer] setLocation [lindex $best 0 3] [lindex $best 0 4]
-        [dict get $retap buffer] setPlacementStatus PLACED
-        dict set retap tap [lindex $best 0]
-        dict lappend retap tried [lindex $best 0 0]
-        dict set retaps $root $retap
-        incr open
-    }
-    if {!$open} break
-    estimate_parasitics -placement
-    set worst 0.0
-    dict for {root retap} $retaps {
-        set got [input_arrival [dict get $retap input]]
-        dict set retap error [expr {$got - [dict get $retap want]}]
-        dict set retap correction [expr {$got - [tap_estimate [dict get $retap tap] 0.0]}]
-        if {![dict exists $retap best] || abs([dict get $retap error]) < abs([lindex [dict get $retap best] 1])} {
-            dict set retap best [list [dict get $retap tap] [dict get $retap error]]
-        }
-        set worst [expr {max($worst, abs([dict get $retap error]))}]
-        dict set retaps $root $retap
-    }
-    puts [format "cts: tap round %d, %d branch roots moved, worst miss %.3f ns" $round $open $worst]
-}
-
-# each root keeps the best tap that a round measured
-foreach root [dict keys $retaps] {
-    set retap [dict get $retaps $root]
-    lassign [dict get $retap best] tap error
-    if {[lindex $tap 0] ne [lindex [dict get $retap tap] 0]} {
-        set tap_input [[dict get $retap buffer] findITerm A]
-        $tap_input disconnect
-        $tap_input connect [lindex $tap 0]
-        [dict get $retap buffer] setLocation [lindex $tap 3] [lindex $tap 4]
-    }
-    puts [format "cts: %s (%d registers) fed from %s, %.3f ns from its aim" $root [dict get $retap registers] \
-        [[lindex $tap 0] getName] $error]
-}
-detailed_placement
-estimate_parasitics -placement
 
 # branch balance: delay cells at each early branch root, sized by the nominal delay of one cell
 set delay_cell [[ord::get_db] findMaster $::env(CTS_BALANCE_CELL)]
@@ -386,7 +196,7 @@ dict for {name pins} $macro_clocks {
     # driver, so the tree only sees one more pin, and the buffer drives the wire to the macro.
     set candidates {}
     foreach tree_net [tree_nets [$block findNet [lindex $pins 0 1]]] {
-        if {[llength [$tree_net getITerms]] > 8 || [string match clock_tap_* [$tree_net getName]]} continue
+        if {[llength [$tree_net getITerms]] > 8} continue
         set driver [driver_location $tree_net]
         if {$driver eq ""} continue
         lassign $driver tap_x tap_y
@@ -503,7 +313,6 @@ for {set round 0} {$round < 4} {incr round} {
 }
 # the sizes of each macro's clock buffers take out what the taps and delay cells leave
 trim_macro_clocks $offset $::env(MACRO_DELAY_SIZES) $::env(MACRO_TAP_SIZES) $::env(MACRO_DRIVE_SIZES)
-foreach inst [$block getInsts] { if {[string match clock_tap_* [$inst getName]]} { $inst setDoNotTouch 1 } }
 dict for {name macro} $macros {
     [dict get $macro buffer] setDoNotTouch 1
     [$block findInst ${name}_clock_drive] setDoNotTouch 1
@@ -523,6 +332,9 @@ estimate_parasitics -placement
 source flow/repair.tcl
 repair_electrical $::env(FLOW_SDC)
 unset_case_analysis [get_ports -quiet scan_en]
+# the resizer's long-wire buffers on the TAP's clock nets leave far sinks again
+reach_far_sinks $fanout_master clock_reach_repair_
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]

@@ -16,7 +16,8 @@ estimate_parasitics -placement
 
 source flow/clock_tools.tcl
 
-# a chain of cells between a driver pin and the rest of its net, placed at the given spot
+# A chain of cells between a driver pin and the rest of its net, placed at the given spot. Chains are
+# don't-touch, since a later resizing round turned a delay cell into a buffer and lost its hold margin.
 proc insert_chain {driver master count x y prefix} {
     set block [ord::get_db_block]
     set net [$driver getNet]
@@ -25,6 +26,7 @@ proc insert_chain {driver master count x y prefix} {
         set cell [odb::dbInst_create $block $master $name]
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
         set link [odb::dbNet_create $block ${name}_net]
         $link setSigType [$net getSigType]
         $driver disconnect
@@ -64,6 +66,7 @@ for {set round 0} {$round < 3} {incr round} {
     set first [odb::dbInst_create $block $balance_cell spi_test_clock_delay[incr ::chain_count]]
     $first setLocation $x $y
     $first setPlacementStatus PLACED
+    $first setDoNotTouch 1
     [$first findITerm A] connect $upstream
     [$first findITerm X] connect $link
     if {$count > 1} { insert_chain [$first findITerm X] $balance_cell [expr {$count - 1}] $x $y spi_test_clock_delay }

@@ -1,6 +1,7 @@
 source flow/load.tcl
 set ::eco 1
 source flow/decap.tcl
+source flow/repair.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -20,7 +21,8 @@ read_spef -corner fast $out/13_sized_fast.spef
 # Buffers that the mission-mode round added were sized without their wires, and some are overloaded once
 # routed (fanout buffers up to 450 fF, the memory-test mode net at 3.9 ns of slew). The driver of every net
 # over a slew or capacitance limit is made two sizes stronger where it is a buffer or an inverter, which
-# keeps the net and its extracted wires; other drivers are left to the listed items.
+# keeps the net and its extracted wires. The resizer then repairs what is left on the extracted nets:
+# logic drivers and flops on long nets, and memory outputs over their 64 fF limit.
 proc violators {} {
     set file [file tempfile name]
     close $file
@@ -46,20 +48,23 @@ foreach name [violators] {
     set stronger [dict get {1 4 2 8 4 16 8 16 16 16} $size]
     if {$stronger != $size} { dict set upsizes [get_full_name $cell] sg13g2_${kind}_$stronger }
 }
-puts "eco scan: [dict size $upsizes] drivers of nets over a slew or capacitance limit to be made stronger"
+set violations [llength [violators]]
+puts "eco scan: $violations pins over a slew or capacitance limit, [dict size $upsizes] drivers to be made stronger"
 
 # The mission-mode round ends on routed wires that the clock tree stage's scan-mode repair never saw,
 # so hold and removal in scan mode are checked again on them, and repaired in a round of their own.
 set hold [sta::worst_slack -min]
 puts [format "eco scan: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] $hold]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 -corner fast > $out/eco_scan_hold_before.rpt
-if {[dict size $upsizes] || $hold < $::env(HOLD_MARGIN_NS)} {
+if {$violations || $hold < $::env(HOLD_MARGIN_NS)} {
     remove_fillers
     global_route -start_incremental
     dict for {cell master} $upsizes {
         [sta::sta_to_db_inst [get_cells $cell]] setDoNotTouch 0
         replace_cell [get_cells $cell] $master
     }
+    repair_electrical $::env(SCAN_SDC)
+    puts "eco scan: [llength [violators]] pins over a slew or capacitance limit after repair"
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/eco_scan_congestion.rpt

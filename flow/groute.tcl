@@ -27,6 +27,7 @@ foreach net [$block getNets] {
     incr split [split_clock_net $net $fanout_master clock_fanout_late_]
     puts "groute: [$net getName] split for [llength $loads] sinks"
 }
+incr split [reach_far_sinks $fanout_master clock_reach_late_]
 if {$split} { detailed_placement }
 
 # signal layers and capacity
@@ -47,6 +48,7 @@ report_worst_slack -min -digits 3
 # had not ended after 20 minutes at this size; every net is routed again afterwards.
 repair_electrical $::env(FLOW_SDC)
 unset_case_analysis [get_ports -quiet scan_en]
+if {[reach_far_sinks $fanout_master clock_reach_routed_]} { estimate_parasitics -global_routing }
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
 detailed_placement
