@@ -61,29 +61,35 @@ at its centre. The TAP's falling-edge registers hang behind an inverter on
 ``tap_tck`` where the tree builder does not go, and the global route stage
 splits those nets in the same way.
 
-Branch taps and balance
------------------------
+Far sinks
+---------
+
+The tree builder and the resizer's long-wire buffers left a few registers
+700 to 1,200 um from the driver of their net, where the pin sees the slope of
+the whole wire (four clock pins at up to 215 ps at the typical corner in run
+E2, against 150 ps). After the tree and the fanout split, after the repair
+that follows the tree and again at global route, every clock pin farther
+than 400 um from its net's driver is moved to an ``sg13g2_buf_8`` beside it,
+with the far pins grouped by the 100 um cluster diameter.
+
+Branch balance
+--------------
 
 Every unit gates its idle register groups, so ``clk`` reaches its registers
 through 35 clock gates and the ungated branch. The tree builder hangs each
 gate's clock pin, and the input of each register tree that it splits off,
-low in the tree: their clock inputs arrive at 2.1 to 4.2 ns at the slow
-corner, against 1.36 ns at the input of the largest register tree. A gated
-branch therefore paid most of the tree, the gate and a subtree of its own,
-and the latest set the balance target at 4.99 ns (run record "Clock tree
-rebuild").
+low in the tree, and the latest branch sets the balance target at about
+5.0 ns at the slow corner. The stage measures the mean arrival of the
+registers behind every branch root (a gate, or a register tree's first
+buffer) and puts a chain of ``sg13g2_buf_2`` delay cells, each counted as
+0.12 ns, at every root that is early against the latest branch with 100
+registers or more, in up to four rounds.
 
-The clock tree stage therefore measures the mean arrival of the registers
-behind every branch root (a gate, or a register tree's first buffer), takes
-the largest branch as the aim, and feeds every root that is more than
-0.06 ns later from a net higher in the tree. The root's clock input gets two
-``sg13g2_buf_8``: one beside the driver of the chosen net, so the tree sees
-one more pin, and one beside the root. The net is chosen by its driver's
-arrival plus an estimate of the buffers and the wire (0.45 ns and 0.4 ps per
-um), corrected in five rounds by what each measured, and only among nets
-that still have a free load. The branches that are then early get a chain of
-``sg13g2_buf_2`` delay cells at their root, each counted as 0.12 ns, in up to
-four rounds.
+Feeding late roots from higher in the tree (branch taps) brought the mean
+insertion to 3.36 ns, but moved 1,630 registers of the per-tone units off
+their clock gates, and two variants that kept the gates left the latest
+branch at 4.6 to 4.8 ns (run record "Clock tree rebuild"). The taps were
+therefore taken out of the flow.
 
 Macro clocks
 ------------
@@ -127,22 +133,28 @@ placement parasitics (run records "Full pass" and "Clock tree rebuild"):
 
    * - Figure
      - Full pass
-     - Branch taps (closure run)
+     - Branch taps (run E1)
+     - Balance only (run E2)
    * - register insertion delay, mean (ns)
      - 4.91
      - 3.36
+     - 4.99
    * - register skew (ns)
      - 0.63
      - 0.71
+     - 0.63
    * - balance delay cells
      - 1,094
      - 129
+     - 1,143
    * - macro offsets (ns)
      - 0.46 to 0.59
      - 0.49 to 0.56
+     - 0.54 to 0.56
    * - hold buffers
      - 4,095
      - 2,020
+     - 4,162
 
 After the tree
 --------------
@@ -163,7 +175,10 @@ input alone until its registers are at the mean. The tester drives
 ``scan_en``, ``rst_n``, the scan inputs and the SPI pins with no hold time
 against the whole insertion delay, so a chain of ``sg13g2_dlygate4sd3_1``
 goes right after each of those pads, sized from the worst slack at each
-corner; a hold repair under the scan constraints takes what is left.
+corner; a hold repair under the scan constraints takes what is left. The
+delay cells of the chains and of the SPI test clock are don't-touch, because
+a resizing round of run E2 turned one of them into a buffer and the chain
+lost its hold margin.
 
 Routing
 =======
@@ -223,8 +238,11 @@ Three rounds follow, each a stage with its own checkpoint:
   extracted chip and only resizes cells, which keeps every net and its
   wires (+0.135 ns on the closure run).
 * The scan-mode round (``eco_scan.tcl``) makes the buffer or inverter that
-  drives a net over a slew or capacitance limit two sizes stronger, repairs
-  hold under the scan constraints, routes the changes, and writes
+  drives a net over a slew or capacitance limit two sizes stronger, which
+  keeps the net's wires, then repairs slew and capacitance on the extracted
+  nets as the first round does (logic drivers and flops on long nets, and
+  memory outputs over their 64 fF limit, which run E2 left), repairs hold
+  under the scan constraints, routes the changes, and writes
   ``13_final.odb``, the DEF for the stream and the LVS netlist.
   ``eco_report.tcl`` then reports the mission-mode timing of a fresh
   extraction.

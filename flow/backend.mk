@@ -106,7 +106,8 @@ gds: $(FLOW_OUT)/final.gds
 lvsnet: $(FLOW_OUT)/final_lvs.v
 
 BACK_COMMON = flow/load.tcl $(wildcard constraints/*.sdc)
-$(eval $(call script_inputs,cts,$(FLOW_OUT)/7_place.odb flow/cts.tcl flow/cts_scan.tcl flow/clock_tools.tcl flow/repair.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,cts,$(FLOW_OUT)/7_place.odb flow/cts.tcl flow/clock_tools.tcl flow/repair.tcl $(BACK_COMMON)))
+$(eval $(call script_inputs,cts_scan,$(FLOW_OUT)/8_cts_tree.odb flow/cts_scan.tcl flow/clock_tools.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,groute,$(FLOW_OUT)/8_cts.odb flow/groute.tcl flow/clock_tools.tcl flow/repair.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,route,$(FLOW_OUT)/9_groute.odb flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call script_inputs,spares,$(FLOW_OUT)/10_route.odb flow/spares.tcl flow/decap.tcl $(BACK_COMMON)))
@@ -118,8 +119,10 @@ $(eval $(call script_inputs,final,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flo
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
 $(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
 
-$(FLOW_OUT)/8_cts.odb: $(call inputs,cts)
+$(FLOW_OUT)/8_cts_tree.odb: $(call inputs,cts)
 	$(OPENROAD) -log $(FLOW_OUT)/cts.log flow/cts.tcl
+
+$(FLOW_OUT)/8_cts.odb: $(call inputs,cts_scan)
 	$(OPENROAD) -log $(FLOW_OUT)/cts_scan.log flow/cts_scan.tcl
 
 $(FLOW_OUT)/9_groute.odb: $(call inputs,groute)

@@ -16,8 +16,7 @@ estimate_parasitics -placement
 
 source flow/clock_tools.tcl
 
-# A chain of cells between a driver pin and the rest of its net, placed at the given spot. Chains are
-# don't-touch, since a later resizing round turned a delay cell into a buffer and lost its hold margin.
+# a chain of cells between a driver pin and the rest of its net, placed at the given spot
 proc insert_chain {driver master count x y prefix} {
     set block [ord::get_db_block]
     set net [$driver getNet]
@@ -26,7 +25,6 @@ proc insert_chain {driver master count x y prefix} {
         set cell [odb::dbInst_create $block $master $name]
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        $cell setDoNotTouch 1
         set link [odb::dbNet_create $block ${name}_net]
         $link setSigType [$net getSigType]
         $driver disconnect
@@ -66,7 +64,6 @@ for {set round 0} {$round < 3} {incr round} {
     set first [odb::dbInst_create $block $balance_cell spi_test_clock_delay[incr ::chain_count]]
     $first setLocation $x $y
     $first setPlacementStatus PLACED
-    $first setDoNotTouch 1
     [$first findITerm A] connect $upstream
     [$first findITerm X] connect $link
     if {$count > 1} { insert_chain [$first findITerm X] $balance_cell [expr {$count - 1}] $x $y spi_test_clock_delay }
@@ -117,6 +114,14 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$added} break
     detailed_placement
     estimate_parasitics -placement
+}
+
+# The delay chains are held don't-touch once built, since a resizing round turned a delay cell into a
+# buffer and its chain lost the hold margin.
+foreach inst [$block getInsts] {
+    if {[string match spi_test_clock_delay* [$inst getName]] || [string match scan_input_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 
 # what the chains leave, between registers, by hold repair in scan mode at both corners
