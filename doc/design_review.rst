@@ -222,8 +222,17 @@ Found in verification
        protocol, for example B sent with its sign alternating from symbol to
        symbol so that a receiver tells a far end in READY from one in TRAIN,
        and it changes the plan, the reference model, the per-tone unit and
-       the bench's neighbour together. It was not made, since the RTL change
-       would rebuild the whole layout after it.
+       the bench's neighbour together. That rule was tried on a branch of its
+       own (B sent as A and -A in turn; a second training symbol read as -A
+       restarts training; 27 cells more in the per-tone unit). The late
+       start then came up in 150 symbols, but runs ``test=drift`` and
+       ``test=workload`` failed: against alternating B, the drift run's
+       interferer on tone 150, which turns 135 degrees a symbol, is no
+       longer averaged out and pulls the timing loop (rate word 479,232
+       where the present design gives 458,496), and the neighbour's later
+       entry into ``DATA`` exposed V5. A rule without a sign pattern (B as
+       A and a quarter-turned A in turn) needs a second verdict sum and was
+       not tried. The main line keeps the present rule.
      - bench run ``test=latestart`` (fails, listed); the other runs hold a
        restarted side stopped until the neighbours have left ``DATA``
    * - V2
@@ -240,6 +249,18 @@ Found in verification
        wrong decision on that tone are resent by hop ARQ meanwhile.
      - bench run ``test=drift``; reference model (126 interferer cases from
        the 2-bit start-up, 3 of them through 1 bit to 0 bits)
+   * - V5
+     - serious
+     - A data frame at a newly adopted map that fails both slicing passes
+       leaves the first pass's descrambler history in place, so every later
+       second pass starts from 23 wrong bits, the map is never adopted and
+       the side retrains after ``RETRAIN_LIMIT`` symbols.
+     - Open. Seen only in the trial of V1's rule above, where the
+       neighbour entered ``DATA`` 4 symbols later and the uphole side's
+       first frame at the 10-bit map failed both passes; the cause of that
+       first failure was not found (no converter rail hits). The committed
+       runs do not reach it.
+     - no run; the trial of V1's rule shows it
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone
