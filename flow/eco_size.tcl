@@ -20,10 +20,13 @@ read_spef -corner fast $out/13_eco_fast.spef
 # does not hold, so it timed them without wires (EST-0027), and weak buffers on long wires cost up to
 # 0.7 ns once routed. This round on the routed and extracted chip only resizes cells, which keeps every
 # net and its extracted wires, and then repairs what the resizing leaves of hold.
+# A round whose routed setup meets its margin still repairs hold, which the mission-mode round leaves
+# short on its routed wires (-0.013 ns on run E3).
 set setup [sta::worst_slack -max]
-puts [format "eco size: routed setup %.3f ns, hold %.3f ns" $setup [sta::worst_slack -min]]
+set hold [sta::worst_slack -min]
+puts [format "eco size: routed setup %.3f ns, hold %.3f ns" $setup $hold]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $out/eco_size_setup_before.rpt
-if {$setup < $::env(ECO_SETUP_MARGIN_NS)} {
+if {$setup < $::env(ECO_SETUP_MARGIN_NS) || $hold < $::env(HOLD_MARGIN_NS)} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) \
