@@ -116,7 +116,8 @@ $(eval $(call script_inputs,spares,$(FLOW_OUT)/10_route.odb flow/spares.tcl flow
 $(eval $(call script_inputs,decap,$(FLOW_OUT)/11_spares.odb flow/decap.tcl $(BACK_COMMON)))
 TIMING_COPIES = $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS))
 $(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl flow/repair.tcl $(TIMING_COPIES) $(BACK_COMMON)))
-$(eval $(call script_inputs,size,$(FLOW_OUT)/13_eco.odb flow/eco_size.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,drive,$(FLOW_OUT)/13_eco.odb flow/eco_drive.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,size,$(FLOW_OUT)/13_drive.odb flow/eco_size.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,final,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/eco_report.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
 $(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
@@ -139,10 +140,14 @@ $(FLOW_OUT)/11_spares.odb: $(call inputs,spares)
 $(FLOW_OUT)/12_decap.odb: $(call inputs,decap)
 	$(OPENROAD) -log $(FLOW_OUT)/decap.log flow/decap.tcl
 
-# last timing fixes on the extracted layout: a mission-mode round, a resizing round on its routed wires,
-# and a scan-mode round, which also writes the DEF for the stream and the LVS netlist
+# last timing fixes on the extracted layout: a mission-mode round, a round for the drivers over a slew or
+# capacitance limit, a resizing round with hold repair on their routed wires, and a scan-mode hold round,
+# which also writes the DEF for the stream and the LVS netlist
 $(FLOW_OUT)/13_eco.odb: $(call inputs,eco)
 	$(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl
+
+$(FLOW_OUT)/13_drive.odb: $(call inputs,drive)
+	$(OPENROAD) -log $(FLOW_OUT)/eco_drive.log flow/eco_drive.tcl
 
 $(FLOW_OUT)/13_sized.odb: $(call inputs,size)
 	$(OPENROAD) -log $(FLOW_OUT)/eco_size.log flow/eco_size.tcl

@@ -17,107 +17,14 @@ set sta_recovery_removal_checks_enabled 1
 read_spef -corner slow $out/13_sized_slow.spef
 read_spef -corner fast $out/13_sized_fast.spef
 
-# Buffers that the mission-mode round added were sized without their wires, and some are overloaded once
-# routed (fanout buffers up to 450 fF, the memory-test mode net at 3.9 ns of slew). The driver of every net
-# over a slew or capacitance limit is made stronger: a buffer or an inverter by two sizes, another logic
-# cell by one where the library has it. Both keep the net and its extracted wires. A flop, a macro output
-# or a cell without a larger size gets a strong buffer beside it instead, which takes the whole net.
-# The resizer's own repair is not used here: it sizes its new buffers without their wires, and on run E2's
-# layout it left 40 pins over the slew limit where there had been 4.
-proc violators {} {
-    set file [file tempfile name]
-    close $file
-    report_check_types -max_slew -max_capacitance -violators > $name
-    set file [open $name]
-    set pins {}
-    set lines 0
-    foreach line [split [read $file] "\n"] {
-        if {[string match *VIOLATED* $line]} { incr lines }
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-    }
-    close $file
-    file delete $name
-    if {$lines != [llength $pins]} { error "eco scan: [expr {$lines - [llength $pins]}] violation lines not read" }
-    return [lsort -unique $pins]
-}
-
-proc larger_size {master} {
-    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size]} { return "" }
-    foreach larger {2 4 8 16} {
-        if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} { return ${base}_$larger }
-    }
-    return ""
-}
-
-# a buffer beside the driver takes every load of its net; the old wires go, so both nets are routed anew
-proc buffer_driver {driver master name} {
-    set block [ord::get_db_block]
-    set net [$driver getNet]
-    lassign [$driver getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set loads [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $loads
-        $inst setDoNotTouch $kept
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $loads
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-set upsizes {}
-set buffered {}
-foreach name [violators] {
-    # register names carry escaped brackets, macro bus pins plain ones
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} { set pin [get_pins -quiet $name] }
-    if {$pin eq ""} { error "eco scan: pin $name not found" }
-    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    if {$driver eq ""} continue
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    # pads face the board, and sign-off holds their load to their tables' range
-    if {[string match sg13g2_IOPad* $master]} continue
-    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} continue
-    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
-        set stronger [dict get {1 4 2 8 4 16 8 16 16 16} $size]
-        if {$stronger != $size} { dict set upsizes [get_full_name $cell] sg13g2_${kind}_$stronger }
-        continue
-    }
-    set stronger [larger_size $master]
-    if {$stronger ne "" && ![string match sg13g2_*df* $master]} {
-        dict set upsizes [get_full_name $cell] $stronger
-    } else {
-        dict set buffered $driver 1
-    }
-}
-set violations [llength [violators]]
-puts "eco scan: $violations pins over a slew or capacitance limit, [dict size $upsizes] drivers to be made stronger, [dict size $buffered] to get a buffer"
-
-# The mission-mode round ends on routed wires that the clock tree stage's scan-mode repair never saw,
+# The mission-mode rounds end on routed wires that the clock tree stage's scan-mode repair never saw,
 # so hold and removal in scan mode are checked again on them, and repaired in a round of their own.
 set hold [sta::worst_slack -min]
 puts [format "eco scan: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] $hold]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 -corner fast > $out/eco_scan_hold_before.rpt
-if {$violations || $hold < $::env(HOLD_MARGIN_NS)} {
+if {$hold < $::env(HOLD_MARGIN_NS)} {
     remove_fillers
     global_route -start_incremental
-    dict for {cell master} $upsizes {
-        [sta::sta_to_db_inst [get_cells $cell]] setDoNotTouch 0
-        replace_cell [get_cells $cell] $master
-    }
-    set drive_buffer [[ord::get_db] findMaster $::env(ECO_DRIVE_BUFFER)]
-    foreach driver [dict keys $buffered] {
-        buffer_driver [sta::sta_to_db_pin $driver] $drive_buffer eco_drive_[incr ::drive_count]
-    }
-    puts "eco scan: [llength [violators]] pins over a slew or capacitance limit before routing"
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/eco_scan_congestion.rpt

@@ -4,7 +4,7 @@ source flow/decap.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
-read_db $out/13_eco.odb
+read_db $out/13_drive.odb
 source $::env(RC_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
-read_spef -corner slow $out/13_eco_slow.spef
-read_spef -corner fast $out/13_eco_fast.spef
+read_spef -corner slow $out/13_drive_slow.spef
+read_spef -corner fast $out/13_drive_fast.spef
 
 # The mission-mode round repairs after its slew and capacitance repair, whose new nets the extraction
 # does not hold, so it timed them without wires (EST-0027), and weak buffers on long wires cost up to
