@@ -17,6 +17,11 @@ set sta_recovery_removal_checks_enabled 1
 read_spef -corner slow $out/13_eco_slow.spef
 read_spef -corner fast $out/13_eco_fast.spef
 
+# Sign-off read two memory data pins of run E3 at up to 3% over their 0.595 ns limit at the slow corner
+# where this extraction had them just under it, so the memory inputs are held to a tighter limit here.
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+set_max_transition $::env(ECO_MACRO_SLEW_NS) $macro_inputs
+
 # The scan-mode constraints leave the test controls free, so their nets are judged here too. Buffers that
 # the mission-mode round added were sized without their wires, and some are overloaded once routed (fanout buffers up to 450 fF, the memory-test mode net at 3.9 ns of slew). The driver of every net
 # over a slew or capacitance limit is made stronger: a buffer or an inverter by two sizes, another logic
