@@ -17,10 +17,6 @@ set sta_recovery_removal_checks_enabled 1
 read_spef -corner slow $out/13_eco_slow.spef
 read_spef -corner fast $out/13_eco_fast.spef
 
-# Sign-off read two memory data pins of run E3 at up to 3% over their 0.595 ns limit at the slow corner
-# where this extraction had them just under it, so the memory inputs are held to a tighter limit here.
-set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
-set_max_transition $::env(ECO_MACRO_SLEW_NS) $macro_inputs
 
 # The scan-mode constraints leave the test controls free, so their nets are judged here too. Buffers that
 # the mission-mode round added were sized without their wires, and some are overloaded once routed (fanout buffers up to 450 fF, the memory-test mode net at 3.9 ns of slew). The driver of every net
@@ -77,9 +73,17 @@ proc buffer_driver {driver master name} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
+# Sign-off read two memory data pins of run E3 at up to 3% over their 0.595 ns limit at the slow corner
+# where this extraction had them just under it, so memory inputs over a tighter limit count as well.
+set near {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $::env(ECO_MACRO_SLEW_NS)} { lappend near [get_full_name $pin] }
+}
+puts "eco drive: [llength $near] memory inputs over $::env(ECO_MACRO_SLEW_NS) ns of slew"
+
 set upsizes {}
 set buffered {}
-foreach name [violators] {
+foreach name [lsort -unique [concat [violators] $near]] {
     # register names carry escaped brackets, macro bus pins plain ones
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {$pin eq ""} { set pin [get_pins -quiet $name] }
