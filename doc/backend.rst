@@ -225,27 +225,36 @@ memory views with the output pin limit in picofarads. On the full pass's
 layout and sign-off's own parasitics these gave sign-off's -0.884 ns
 exactly, where the kit's cell views gave -1.150 ns.
 
-Three rounds follow, each a stage with its own checkpoint:
+Four rounds follow, each a stage with its own checkpoint:
 
 * The mission-mode round (``eco.tcl``) removes the decap and fill cells,
   repairs slew and capacitance with the case analysis of the mission-mode
   constraints lifted (the test controls and the memory test's mode switch in
   the other modes) and a 20% margin, repairs setup to 0.1 ns and hold, and
   routes the changed nets again. The nets of its own new buffers have no
-  extracted wires, so it times them without wires: on the closure run it
-  ended at +0.140 ns, which read -0.837 ns once routed.
-* The resizing round (``eco_size.tcl``) therefore works on the routed and
-  extracted chip and only resizes cells, which keeps every net and its
-  wires (+0.135 ns on the closure run).
-* The scan-mode round (``eco_scan.tcl``) makes the buffer or inverter that
-  drives a net over a slew or capacitance limit two sizes stronger, which
-  keeps the net's wires, then repairs slew and capacitance on the extracted
-  nets as the first round does (logic drivers and flops on long nets, and
-  memory outputs over their 64 fF limit, which run E2 left), repairs hold
-  under the scan constraints, routes the changes, and writes
-  ``13_final.odb``, the DEF for the stream and the LVS netlist.
-  ``eco_report.tcl`` then reports the mission-mode timing of a fresh
-  extraction.
+  extracted wires, so it times them without wires: on run E1 it ended at
+  +0.140 ns, which read -0.837 ns once routed.
+* The drive round (``eco_drive.tcl``) takes every pin that is over a slew or
+  capacitance limit on the extracted wires, and memory inputs over 0.54 ns
+  of slew (9% under the macros' own limit, since sign-off read two of them
+  up to 3% above the flow's extraction on run E3). The driver of each is
+  made stronger where that keeps its net: a buffer or an inverter by two
+  sizes, another logic cell by one size where the library has it. A flop, a
+  memory output or a cell with a single size gets an ``sg13g2_buf_8``
+  beside it, which takes the whole net. Pad pins are left alone, since
+  sign-off holds their load to their tables' range. The resizer's own
+  repair is not used here, because it sizes its new buffers without their
+  wires (on run E2's layout it left 40 pins over the slew limit where there
+  had been 4). The round routes its changes and extracts them.
+* The resizing round (``eco_size.tcl``) works on those extracted wires and
+  only resizes cells for setup, which keeps every net, and then repairs
+  hold. The stronger drivers of the drive round speed up paths whose hold
+  rested on a slow edge (a memory input at -0.12 ns on run E3, where hold
+  had been repaired ahead of their routing).
+* The scan-mode round (``eco_scan.tcl``) repairs hold and removal under the
+  scan constraints, routes the changes, and writes ``13_final.odb``, the
+  DEF for the stream and the LVS netlist. ``eco_report.tcl`` then reports
+  the mission-mode timing of a fresh extraction.
 
 Spare cells
 ===========
