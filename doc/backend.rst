@@ -126,7 +126,8 @@ Figures
 -------
 
 At the slow corner, after the repair of the clock tree stage, with
-placement parasitics (run records "Full pass" and "Clock tree rebuild"):
+placement parasitics (run records "Full pass", "Clock tree rebuild" and
+"Closure pass"):
 
 .. list-table::
    :header-rows: 1
@@ -135,26 +136,32 @@ placement parasitics (run records "Full pass" and "Clock tree rebuild"):
      - Full pass
      - Branch taps (run E1)
      - Balance only (run E2)
+     - Far sinks buffered (run E5)
    * - register insertion delay, mean (ns)
      - 4.91
      - 3.36
+     - 4.99
      - 4.99
    * - register skew (ns)
      - 0.63
      - 0.71
      - 0.63
+     - 0.63
    * - balance delay cells
      - 1,094
      - 129
      - 1,143
+     - 1,137
    * - macro offsets (ns)
      - 0.46 to 0.59
      - 0.49 to 0.56
+     - 0.54 to 0.56
      - 0.54 to 0.56
    * - hold buffers
      - 4,095
      - 2,020
      - 4,162
+     - 4,127
 
 After the tree
 --------------

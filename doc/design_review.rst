@@ -299,11 +299,12 @@ it names.
   proofs of equivalence (Raintree-WPR verification, section Mutants). The
   bench's runs take about 81 s together, over the 40 s that the sign-off
   tool asks for.
-* Routed layout (run record "Closure pass", run E2): setup, hold, recovery
-  and removal pass in every mode and corner but for one scan-mode hold
-  endpoint behind a shortened delay chain (R6, R7, R11), and the sign-off
+* Routed layout (run record "Closure pass", run E5): setup, hold, recovery
+  and removal pass in every mode and corner (R6, R7, R11), and the sign-off
   ``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``equiv`` and
-  ``macros`` checks pass. The macro clocks stood 0.538 to 0.562 ns ahead of
+  clock checks pass. The macro clocks stood 0.538 to 0.563 ns ahead of
   their registers at the tree (R9). The placed-cell count is held to the
-  plan's corrected figure (R10, R15). The gate-level runs pass on the final
-  netlist, memory BIST included, but for ``test=latestart`` (V1).
+  plan's corrected figure (R10, R15). The gate-level runs pass on the
+  synthesized and final netlists, memory BIST included, but for
+  ``test=latestart`` (V1), and the sign-off RTL check proves the final
+  netlist's outputs, registers and macro inputs equal to the RTL.

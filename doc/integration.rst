@@ -59,14 +59,21 @@ writing). The core's figures are:
      - Static drop, VDD
      - Static drop, VSS
      - Drop at 1.25 times the power
-   * - run record "Closure pass", run E1 (sign-off ``power`` and ``ir``, and
+   * - run record "Closure pass", run E5 (sign-off ``power`` and ``ir``, and
        the project's IR check)
+     - 66.0 mW
+     - 0.68%
+     - 0.55%
+     - not judged (the run that carried the own check stopped early) (limit 2%)
+   * - run record "Closure pass", run E1
      - 78.19 mW
      - 0.80%
      - 0.66%
      - 1.00% on VDD, 0.82% on VSS (limit 2%)
 
-In that run each net was fed at its five supply pads.
+In both runs each net was fed at its five supply pads. Of E5's 66.0 mW, the
+clock network takes 26.7 mW, the registers 25.0 mW, the macros 5.6 mW and
+the pads 3.2 mW (typical corner, workload run ``test=workload``).
 
 Power-up and reset
 ==================
@@ -304,8 +311,8 @@ bit 6 is set when a pass is done. The pass bits are, from bit 3 up,
 ``u_up_rxbuf``, ``u_up_txbuf``, ``u_dn_rxbuf``, ``u_dn_txbuf``,
 ``u_up_tones``, ``u_dn_tones``, ``u_arq_down_buf`` and ``u_arq_up_buf``. The
 gate-level run ``test=mbist`` of the final netlist, which makes both kinds of
-pass, passes from three random start states and from all ones (run record
-"Full pass", section Netlist checks on the same layout).
+pass, passes from three random start states and from all ones (run E5's
+sign-off, run record "Closure pass").
 
 Hand-off views
 ==============
@@ -401,8 +408,8 @@ table from the final DEF (``PAD_DEF``).
 Listed misses
 =============
 
-These misses stand open for the final layout. The figures are those of the
-run record "Closure pass" and of the open items of the sign-off
+These misses stand open for the final layout. The figures are those of run
+E5 (run record "Closure pass") and of the open items of the sign-off
 configuration.
 
 .. list-table::
@@ -415,22 +422,13 @@ configuration.
      - a side started while its neighbour already sends training B never
        brings its link up (bench run ``test=latestart``)
      - a repeater restarted alone must have its neighbour restarted too
-   * - slew at the slow corner
-     - two address pins of ``u_dn_tones`` at 0.84 and 0.74 ns against the
-       memory's 0.60 ns, one logic net at 2.61 ns against 2.51 ns
-     - those pins lie outside the characterized slew at that corner
-   * - capacitance
-     - ``tap_tdo`` pad at 10.25 pF (10 pF board load and 0.249 pF of its own
-       pin) where every tri-state pad of the kit has tables to 10 pF;
-       memory outputs up to 40 fF over their 64 fF limit; two flops at 337
-       and 320 fF against 300 fF
+   * - ``tap_tdo`` capacitance
+     - 10.25 pF at the pad (10 pF board load and 0.249 pF of its own pin)
+       where every tri-state pad of the kit has tables to 10 pF
      - the ``tap_tdo`` board load is at the end of the pad's characterized
        range
-   * - clock-pin slew at the typical corner
-     - four registers of ``u_dn_tone`` at up to 226 ps against 150 ps
-     - those registers only
    * - clock insertion delay
-     - about 4.9 ns mean at the slow corner; the scan inputs, ``scan_en`` and
+     - about 5.0 ns mean at the slow corner; the scan inputs, ``scan_en`` and
        ``rst_n`` carry delay chains after their pads to meet hold against it
      - none at the pins; the scan-mode input budgets are met
    * - top routing layer

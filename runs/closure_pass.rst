@@ -212,3 +212,140 @@ run left the bench out (die_area_um2 8,962,600 passes). Verdict line of the
 run::
 
    SIGNOFF FAIL raintree (not signed off): 16 passed; failed: drc, slack, goals; open: gatesim, routing, clocks, electrical; not run: lock, design, bench, coverage, mutants, rtl, frozen, rebuilt, levels, faults, record
+
+Runs E3 to E5: the last misses of E2
+====================================
+
+Run E3 was built from a clean checkout of commit 9d83ed4 at 8 threads, with
+three changes against E2, each at the cause of one of E2's misses:
+
+* The delay chains of the scan-mode stage and the SPI test-clock delays are
+  don't-touch once built. E2's one scan-mode hold miss came from the
+  resizing round turning a chain's last delay cell into a buffer. Marking
+  each cell as it was made stopped the stage (ODB-0369, a cell hung on a
+  don't-touch cell), so the stage marks them once every chain stands
+  (commit 1647739; the tree stage's database of the first attempt was kept,
+  since its script had not changed, and the tree and scan-mode stages are
+  now separate targets).
+* Clock pins farther than 400 um from their net's driver get a buffer
+  beside them. E2's four clock pins over 150 ps at typical hung 700 to
+  1,200 um from their driver. The tree stage buffered 31 such sinks, and the
+  passes after its repair and at global route found none.
+* The scan-mode ECO round ran the resizer's slew and capacitance repair on
+  the extracted nets. On E2's database this left 40 pins over the slew
+  limit (4 before), since the resizer sized its new buffers without their
+  wires, so it was replaced before E3 reached that round: the driver of each
+  pin over a limit is made stronger where that keeps the net, and a flop, a
+  memory output or a single-size cell gets an ``sg13g2_buf_8`` beside it.
+  On E2's database that left 2 slew and 8 capacitance pins at sign-off; the
+  memory pins among them had not been found, because macro bus pins carry
+  plain brackets in the timer's names (fixed in 39db94d).
+
+E3's sign-off (stopped after the timing checks, when the fix below was
+ready) passed the clock checks, so the clock-pin slew row was removed.
+Electrical left the ``tap_tdo`` pad and two memory data pins at 0.614 and
+0.600 ns against 0.595 ns. Slack failed on one endpoint in every mode,
+``u_up_tone.ram_wdata[1]`` to ``u_up_tones`` ``A_DIN[1]``, -0.116 ns at
+slow: the round had repaired hold before routing its stronger drivers, and
+the faster edge broke a hold that had rested on a slow one.
+
+Run E4 (commit 757ba19) took E3's database up to the mission-mode round and
+gave the drivers a round of their own (``eco_drive.tcl``), which routes and
+extracts its changes; the resizing round then repairs mission-mode hold on
+those wires (it had skipped hold whenever setup met its margin), and the
+scan-mode round repairs scan-mode hold last. Its sign-off, stopped once E5
+was ready, passed slack in every mode and corner (63 of 63) and the clock
+checks (30 of 30); electrical left the ``tap_tdo`` pad and one memory data
+pin, ``u_dn_tones`` ``A_DIN[51]``, at 0.610 ns.
+
+Run E5 (commit fdfa58a, pending rows of 36cef2b) holds memory inputs to
+0.54 ns in the drive round, 9% under their limit, since sign-off read them
+up to 3% above the flow's extraction. Every stage up to the mission-mode
+round is E3's: the content of their inputs is the same at E5's commit, so
+the flow's stamps kept them, and they are what a clean checkout of that
+commit builds at 8 threads.
+
+.. list-table:: Flow figures, runs E3 to E5 (slow corner for setup, fast for hold)
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - clock tree
+     - 59 fanout buffers, 31 buffers beside far sinks; balance 991, 139
+       and 7 delay cells (1,137), latest branch 5.048 ns; insertion 4.994 ns
+       mean, skew 0.629 ns; macro offsets 0.538 to 0.563 ns; 4,127 hold
+       buffers
+   * - scan-mode stage
+     - SPI shifter 2.143 ns ahead before 19 delay cells, 0.078 ns after;
+       242 delay cells after the test pads, 100 hold buffers; hold +0.009 ns
+   * - global route
+     - setup -0.077 ns and hold -0.305 ns (a ``tap_trst_n`` removal path,
+       repaired in the ECO rounds) after repair to a 0.3 ns margin
+   * - detailed route
+     - antenna rounds of 34 and 6 diodes, then clean
+   * - mission-mode round
+     - -0.935 ns before, +0.363 ns and hold -0.013 ns routed
+   * - drive round (E5)
+     - 15 drivers made stronger and 13 buffered (6 memory inputs over
+       0.54 ns among the pins); hold -0.200 ns routed
+   * - resizing round (E5)
+     - 20 hold buffers; setup +0.323 ns, hold +0.030 ns
+   * - scan-mode round (E5)
+     - scan-mode hold +0.030 ns, no repair needed
+   * - last figures of the flow (E5)
+     - setup +0.323 ns, hold +0.030 ns; design area 2,873,208 um2 (59%)
+
+Run E5: sign-off
+----------------
+
+Two sign-off runs read E5's layout side by side, ``make signoff THREADS=8
+SIGNOFF_ARGS="-j 8 --record"`` and ``signoff run signoff/raintree.toml
+--release``. The first was killed by the kernel for want of memory after its
+``crossings`` check (the two runs' DRC, LVS and gate-level jobs together),
+so it was repeated alone at 12 threads. The release run completed:
+
+.. list-table:: Sign-off of run E5, release run
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - slack
+     - 63 of 63; setup +0.323 ns (slow, mission and BIST), hold +0.026 ns
+       (fast, scan and mission), the flow's last figures +0.323 and
+       +0.030 ns
+   * - clocks
+     - 30 of 30; worst clock-pin slew 111.9 ps at typical
+   * - electrical
+     - only the ``tap_tdo`` pad, 10.25 pF against 10 pF (listed)
+   * - equiv, rtl
+     - 6 of 6 each; 11,695 register next states and 2,384 macro inputs of
+       the final netlist proved equal to the RTL
+   * - drc, lvs, antenna, macros, grid
+     - 3 of 3 (591 rules and density, 0 violations; the extra rules are
+       left out of a release run), 26 of 26, 1 of 1, 15 of 15, 11 of 11
+   * - power, ir
+     - 66.0 mW in the full-load window; static drop 0.68% on VDD and 0.55%
+       on VSS
+   * - gatesim
+     - 14 of 16; ``test=mbist`` passes on both netlists, the two failing are
+       ``test=latestart`` (V1)
+   * - bench, coverage, mutants
+     - ``test=latestart`` fails (V1), which stops coverage and mutants
+   * - routing
+     - 5 of 6; ``top_layer`` counts the 66 port nets on the bond pads (tool
+       item)
+   * - record
+     - 19 of 20; power 66.0 mW against run E1's recorded 78.2 mW
+
+Verdict line of the release run::
+
+   SIGNOFF FAIL raintree (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, routing, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check had no copy of the locked limits beside the build folder;
+``signoff run signoff/raintree.toml --only lock`` from the project's root
+passes (2 of 2 items). The own checks of the killed run passed but for the
+IR check at 1.25 times the workload, which found no figure in the
+unfinished report: scan shift through all 24 chains, the four-state reset
+run, the floorplan, spare clusters (farthest flop 130.4 um) and decap
+(92.6%), TopMetal2 spacing, the top layer, the clock-pin slew and the placed
+cells (82,406 against the plan's 81,809, 2.50 times the estimate).

@@ -35,3 +35,9 @@ closure_taps_outer_gate,cts,,,,,,,outer gate moved by the latest branch below it
 closure_e2_cts,cts,0.081,0,-0.038,,,,taps off: latest branch 5.045 ns; insertion 4.992 ns mean; skew 0.625 ns; 1143 balance cells; 4162 hold buffers; macro offsets 0.538 to 0.562 ns; scan stage hold +0.030 ns
 closure_e2_eco_final,eco,0.130,0,0.031,,0,2871927,flow 4a2cb9e/ec0040f; mission round +0.038 ns routed; resizing +0.149 ns; scan round left one scan hold endpoint at -0.075 ns
 closure_e2_signoff,signoff,0.1300,0,-0.0641,,0,,--only every layout and netlist check but rtl: equiv, LVS, DRC clean; one scan-mode hold endpoint (spi_cs_n chain shortened by resizing); see runs/closure_pass.rst
+closure_e3_cts,cts,0.117,0,0.009,,,,far sinks: 31 buffers beside clock pins over 400 um from their driver; insertion 4.994 ns mean; skew 0.629 ns; 1137 balance cells; 4127 hold buffers; macro offsets 0.538 to 0.563 ns; scan stage hold +0.009 ns with the chains don't-touch
+closure_e3_groute,groute,-0.077,-0.077,-0.305,0,,2853299,worst hold a tap_trst_n removal path; the ECO rounds repair it
+closure_e2_eco_trial,eco,,,,,,,resizer's slew and capacitance repair in the scan-mode round on E2's database: 40 slew pins at sign-off where there had been 4; replaced by driver strengthening (2 slew and 8 capacitance pins on the same database)
+closure_e3_signoff,signoff,,,-0.1158,,,,stopped after the timing checks: clocks pass; one memory-input hold endpoint in every mode (drivers strengthened after the hold repair); electrical the tap_tdo pad and two memory data pins
+closure_e4_signoff,signoff,,,,,,,drive round ahead of the hold rounds: slack 63 of 63 and clocks 30 of 30 pass; electrical the tap_tdo pad and one memory data pin at 0.610 ns; stopped for E5
+closure_e5_eco_final,eco,0.323,0,0.030,,0,2873208,memory inputs held to 0.54 ns in the drive round (6 pins); 15 drivers made stronger and 13 buffered; 20 hold buffers; scan-mode hold +0.030 ns

@@ -9,51 +9,52 @@ the tone maps, and hop ARQ with CRC-32 and a store-forward buffer per
 direction carries the frames on. An SPI register port, memory BIST of the
 eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
-![finished chip](runs/layout.png)
+![finished chip, run E5](runs/layout.png)
 
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
-design is **not signed off**: the closure pass leaves failed and open
-checks, and every open item stands in `signoff/pending` with its figure and
-cause. The layout in the picture and the figures below are those of run
-**E2**, built from the flow of commit ec0040f (no flow file changed after
-it); the records are `runs/closure_pass.rst`, `runs/clock_tree_rebuild.rst`
-and `runs/scan_mode_timing.rst`.
+design is **not signed off**: every check of the sign-off run passes or has
+nothing to judge except four open groups, each on a listed item of
+`signoff/pending` with its figure and cause. The layout in the picture and
+the figures below are those of run **E5**, built at 8 threads by the flow of
+commit fdfa58a, with the open items of commit 36cef2b (no flow, RTL or
+constraint file changed after fdfa58a). Every stage up to the mission-mode
+ECO round comes from the clean checkout of run E3 (commit 9d83ed4); the
+flow's stamps kept them because their inputs' content is the same at E5's
+commit. The records are `runs/closure_pass.rst` (runs E1 to E5),
+`runs/clock_tree_rebuild.rst` and `runs/scan_mode_timing.rst`, and the
+release notes are `doc/release.rst`.
 
-- **E2**: every stage from the clock tree on built with the flow of commit
-  ec0040f (branch taps off, fill on the drawing grid), and `signoff run
-  --only` every check that reads the layout or its netlists, except `rtl`.
-- **E1**: the first closure build (flow of commit 319fdc5) with the whole
-  `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`
-  (`runs/signoff.csv`). Its branch taps took 1,630 registers off their
-  clock gates, so its layout is not the design; its bench, coverage and
-  mutant results read only the RTL and stand.
+- **E5 sign-off**: `make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`,
+  every check (`runs/signoff.csv`), and `signoff run signoff/raintree.toml
+  --release`. Verdict lines: the `--release` run gave `SIGNOFF FAIL raintree (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, routing, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults` (a release run counts every open item as failed, and its `record` check compared the power with run E1's recorded figure, which the `--record` run renews); the `make signoff` run was killed for want of memory after its `crossings` check, with the release run beside it, and was repeated alone (run record "Closure pass"). The lock, which those runs had no copy of the locked limits to compare with, passes 2 of 2 items from the project's root.
+- **E1**, **E2**: the earlier closure builds, kept in the record; their
+  figures are not the design's.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.130 ns in mission and BIST modes (full pass: -0.884 ns); the flow's own last figure +0.130 ns | E2 | met |
-| hold and removal at every corner, every mode | mission and BIST hold +0.031 ns; scan mode met but for one endpoint, `spi_cs_n` to its synchronizer at -0.064 ns (fast) | E2 | open, one endpoint |
-| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions`, `crossings`, scan-mode port skew pass | E2 | closed |
-| equivalence of the final netlist | 6 of 6 items pass | E2 | closed |
-| clock tree | insertion 4.99 ns mean, skew 0.63 ns (the taps that reached 3.36 ns broke the gating, E1); four clock pins over 150 ps at typical, worst 215 ps | E2 | open |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.538 to 0.562 ns at the tree stage | E2 | closed |
-| slew, capacitance | four pins over the slew limit at slow (3.21 ns against 2.51 ns), flops up to 367 fF against 300 fF, memory outputs up to 79 fF against 64 fF, the `tap_tdo` pad at 10.25 pF against its 10 pF tables | E2 | open, listed |
-| about 33,000 placed cells | 82,324, the plan corrected to 81,809 (2.48 times the estimate) | E2 | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan (59% after the back end), die 2,993.76 um square | E2 | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 | E2 | listed as a tool item |
-| antenna | passes | E2 | closed |
-| LVS | 26 of 26 items pass | E2 | closed |
-| DRC | clean on E2's merged GDS (every item passes; density met with the fill on the 5 nm grid; 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes) | E2 | closed |
-| RTL check of the final netlist | not run on E2 (about 70 minutes); on E1 it failed from the tree fault that E2's equivalence check no longer shows | E1 | open |
-| spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E2 | closed |
-| 24 scan chains, shift through every chain | chains balanced (none over 438 flops of 10,489), every chain shifts on the final netlist | E2 | closed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E1 | closed |
-| testbench | 7 of 8 runs pass; `test=latestart` fails (design review V1) | E1 | open, listed |
-| gate-level simulation, memory BIST | 14 of 16 items pass on the synthesised and final netlists, `test=mbist` included; the two failing are `test=latestart` | E2 | open for V1 |
-| macros | 15 of 15 items pass | E2 | closed |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass; 65.9 mW in the full-load window, static drop 0.76% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each (E1: 78.19 mW, 1.00% at 1.25 times by the own check) | E2, E1 | closed |
-| coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E1 | open, listed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.323 ns in every mode (full pass: -0.884 ns); the flow's own last figure +0.323 ns | E5 | met |
+| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.026 ns | E5 | met |
+| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions`, `crossings` (21 of 21) pass | E5 | closed |
+| equivalence of the final netlist | 6 of 6 items pass | E5 | closed |
+| clock tree | 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.99 ns mean, skew 0.63 ns at the tree stage | E5 | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.538 to 0.563 ns at the tree stage; `macros` 15 of 15 items pass | E5 | closed |
+| slew, capacitance | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables | E5 | open, listed |
+| about 33,000 placed cells | 82,406 (2.50 times the estimate), the plan corrected to 81,809 (own check) | E5 | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan (59% after the back end), die 2,993.76 um square | E5 | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again) | E5 | listed as a tool item |
+| antenna | passes | E5 | closed |
+| LVS | 26 of 26 items pass | E5 | closed |
+| DRC | the deck passes in the release run (591 KLayout rules and density, 0 violations; a release run leaves the kit's extra rules out above 10,000 cells) (the kit's extra rules passed on run E2's layout); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E5 | closed |
+| RTL check of the final netlist | 6 of 6 items pass: 31 outputs, 11,695 registers' next states and 2,384 macro inputs proved equal to the RTL | E5 | closed |
+| spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E5 | closed |
+| 24 scan chains, shift through every chain | chains balanced (415 to 438 of 10,489 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E5 | closed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E5 | closed |
+| testbench | 12 of 13 bench items pass; `test=latestart` fails (design review V1) | E5 | open, listed |
+| gate-level simulation, memory BIST | 14 of 16 items pass on the synthesized and final netlists, `test=mbist` included; the two failing are `test=latestart` | E5 | open for V1 |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.0 mW in the full-load window, static drop 0.68% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; the own check at 1.25 times found no figure in the killed run's report (run E1: 1.00% on VDD) | E5 | closed |
+| coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E5 | open, listed |
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
@@ -98,20 +99,21 @@ minutes on 8 threads (bench, coverage and mutants OPEN on their listed items).
 ## Sign-off
 
 ```
-make signoff THREADS=12
+make signoff THREADS=8
 ```
 
 builds the chip to its merged GDS and LVS netlist (stages `synth`,
 `floorplan`, `place`, `cts` with its scan-mode stage, `groute`, `route`,
-`spares`, `decap`, the three ECO rounds of `eco`, and `gds`; a stage is
-remade when the content of its inputs changes), runs `signoff run signoff/raintree.toml` and then the project's own
-checks (`make own-checks`: scan shift through every chain of the final
-netlist, four-state reset run, floorplan, keep-out and pin sides, spare reach
-and decap share, TopMetal2 spacing, IR drop at 1.25 times the workload,
-clock-pin slew, placed cells). Both parts always run, and either one failing
-fails the target. From a clean checkout the back end takes about two hours
-and the sign-off run about an hour and a half on 10 to 12 threads, most of it
-in the DRC deck's extra rules and LVS.
+`spares`, `decap`, the four ECO rounds of `eco`, and `gds`; a stage is
+remade when the content of its inputs changes), runs `signoff run
+signoff/raintree.toml` and then the project's own checks (`make
+own-checks`: scan shift through every chain of the final netlist, four-state
+reset run, floorplan, keep-out and pin sides, spare reach and decap share,
+TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
+cells, no signal above Metal5). Both parts always run, and either one failing
+fails the target. From a clean checkout the flow took about two hours on 8
+threads (run E3, with E5's last rounds), and the sign-off run about 75 minutes alone on 12 threads (run E2),
+most of it in the DRC deck, the routing check and the RTL check.
 
 `make views` builds the hand-off views into `build/views` (GDS, LVS
 netlist, DEF, LEF abstract, power-aware netlist, Liberty and SPEF at each
