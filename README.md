@@ -93,8 +93,11 @@ runs `signoff run signoff/raintree.toml --only lock,design,bench,coverage,mutant
 the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
-clone with an empty HOME, `.ci/run` passed at commit 0d70cb3 in about 5
-minutes on 8 threads (bench, coverage and mutants OPEN on their listed items).
+clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
+empty HOME, `.ci/run` passed at commit e9f6f6c in about 6 minutes on 8
+threads (bench, coverage and mutants OPEN on their listed items); with that
+PATH it takes pytest from Debian's `python3-pytest`, since the system's
+Python refuses pip.
 
 ## Sign-off
 
