@@ -5,7 +5,7 @@ Release notes 1.0
 Release 1.0 hands Raintree-WPR to chip integration as a routed, filled and
 extracted chip with its views, its pad table and its run records. The
 design is not signed off: the sign-off run passes or has nothing to judge in
-every check but four open groups, each of which stands on an item of the
+every check but six open groups, each of which stands on an item of the
 open-item list with its figure and cause (Open items below).
 
 Contents

@@ -15,8 +15,10 @@ eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
 design is **not signed off**: every check of the sign-off run passes or has
-nothing to judge except four open groups, each on a listed item of
-`signoff/pending` with its figure and cause. The layout in the picture and
+nothing to judge except six open groups, each on a listed item of
+`signoff/pending` with its figure and cause: `bench`, `gatesim`, `coverage`
+and `mutants` on the late start (design review V1), `electrical` on the
+`tap_tdo` pad and `routing` on a tool item. The layout in the picture and
 the figures below are those of run **E5**, built at 8 threads by the flow of
 commit fdfa58a, with the open items of commit 36cef2b (no flow, RTL or
 constraint file changed after fdfa58a). Every stage up to the mission-mode
