@@ -32,9 +32,12 @@ Sign-off
 Both runs read the layout of run E5, with the open-item list of commit
 36cef2b:
 
-``make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`` was killed for want
-of memory after its ``crossings`` check, with the release run beside it, and
-was repeated alone (run record "Closure pass").
+``make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"``::
+
+   SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+A first ``make signoff`` beside the release run was killed for want of
+memory, so it was repeated alone.
 
 ``signoff run signoff/raintree.toml --release``::
 
@@ -49,10 +52,10 @@ of the release run passed: ``design``, ``size``, ``structure``,
 ``slack`` (setup +0.323 ns, hold +0.026 ns), ``clocks``, ``sdc``,
 ``constrained``, ``exceptions``, ``crossings``, ``grid``, ``macros``,
 ``drc`` (the kit's extra rules are left out of a release run above 10,000
-cells), ``lvs``, ``power`` (66.0 mW), ``ir`` and ``goals``. The lock check had nothing to compare in the
+cells; ``make signoff`` ran them, 863 rules, and passed), ``lvs``, ``power`` (66.0 mW), ``ir`` and ``goals``. The lock check had nothing to compare in the
 build folder, which lies outside the project's workspace; run from the
 project's root, ``signoff run signoff/raintree.toml --only lock`` passes
-(2 of 2 items). The project's own checks (``make own-checks``) of the killed run passed but for the IR check at 1.25 times the workload, which found no figure in its unfinished report.
+(2 of 2 items). The project's own checks (``make own-checks``) all passed in the repeated run: scan shift, the four-state reset run, floorplan, spare clusters and decap, TopMetal2 spacing, the top layer, IR at 1.25 times the workload (0.85%), clock-pin slew and placed cells.
 
 Deliverables
 ============

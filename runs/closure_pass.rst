@@ -302,7 +302,12 @@ Two sign-off runs read E5's layout side by side, ``make signoff THREADS=8
 SIGNOFF_ARGS="-j 8 --record"`` and ``signoff run signoff/raintree.toml
 --release``. The first was killed by the kernel for want of memory after its
 ``crossings`` check (the two runs' DRC, LVS and gate-level jobs together),
-so it was repeated alone at 12 threads. The release run completed:
+so it was repeated alone, ``make signoff THREADS=12 SIGNOFF_ARGS="-j 12
+--record"`` (68 minutes), which renewed ``runs/signoff.csv``. Both completed
+runs gave the same results check by check, but for ``drc``, where the
+release run leaves the kit's extra rules out (591 rules) and the other ran
+them (863 rules); both passed. The release run counts open items as
+failures:
 
 .. list-table:: Sign-off of run E5, release run
    :header-rows: 1
@@ -337,15 +342,16 @@ so it was repeated alone at 12 threads. The release run completed:
    * - record
      - 19 of 20; power 66.0 mW against run E1's recorded 78.2 mW
 
-Verdict line of the release run::
+Verdict lines::
 
-   SIGNOFF FAIL raintree (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, routing, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+   make signoff:  SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   --release:     SIGNOFF FAIL raintree (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, routing, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check had no copy of the locked limits beside the build folder;
 ``signoff run signoff/raintree.toml --only lock`` from the project's root
-passes (2 of 2 items). The own checks of the killed run passed but for the
-IR check at 1.25 times the workload, which found no figure in the
-unfinished report: scan shift through all 24 chains, the four-state reset
-run, the floorplan, spare clusters (farthest flop 130.4 um) and decap
-(92.6%), TopMetal2 spacing, the top layer, the clock-pin slew and the placed
-cells (82,406 against the plan's 81,809, 2.50 times the estimate).
+passes (2 of 2 items). The own checks of ``make signoff`` all passed: scan
+shift through all 24 chains, the four-state reset run, the floorplan, spare
+clusters (farthest flop 130.4 um) and decap (92.6%), TopMetal2 spacing, the
+top layer, IR at 1.25 times the workload (0.851% on VDD, 0.687% on VSS),
+the clock-pin slew and the placed cells (82,406 against the plan's 81,809,
+2.50 times the estimate).

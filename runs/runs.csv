@@ -41,3 +41,4 @@ closure_e2_eco_trial,eco,,,,,,,resizer's slew and capacitance repair in the scan
 closure_e3_signoff,signoff,,,-0.1158,,,,stopped after the timing checks: clocks pass; one memory-input hold endpoint in every mode (drivers strengthened after the hold repair); electrical the tap_tdo pad and two memory data pins
 closure_e4_signoff,signoff,,,,,,,drive round ahead of the hold rounds: slack 63 of 63 and clocks 30 of 30 pass; electrical the tap_tdo pad and one memory data pin at 0.610 ns; stopped for E5
 closure_e5_eco_final,eco,0.323,0,0.030,,0,2873208,memory inputs held to 0.54 ns in the drive round (6 pins); 15 drivers made stronger and 13 buffered; 20 hold buffers; scan-mode hold +0.030 ns
+closure_e5_signoff,signoff,0.3225,0,0.0261,,0,,make signoff (68 minutes at 12 threads after a first run beside the release run was killed for want of memory): SIGNOFF OPEN; open bench coverage mutants gatesim (V1) routing (tool item) electrical (tap_tdo pad); own checks pass; release run SIGNOFF FAIL on the same items and on record

@@ -3,17 +3,17 @@ raintree,bench_full_load_end_ns,1.3019e+07
 raintree,bench_full_load_start_ns,1.1329e+07
 raintree,bench_symbol_bits,2550
 raintree,bench_symbol_cycles,21760
-raintree,cell_area_um2,1.52628e+06
+raintree,cell_area_um2,1.55635e+06
 raintree,core_area_um2,4.87314e+06
 raintree,die_area_um2,8.9626e+06
 raintree,excepted_endpoints,2100
 raintree,exceptions,30
-raintree,hold_slack_ns,0.02928
+raintree,hold_slack_ns,0.026101
 raintree,max_delays_ns,594.708
 raintree,multicycles,89
 raintree,period_ns,9.708
-raintree,power_mw,78.1948
-raintree,setup_slack_ns,0.135607
+raintree,power_mw,66.0029
+raintree,setup_slack_ns,0.322543
 raintree,synth_cells,125924
 raintree,timed_endpoints,110518
-raintree,wire_length_um,4.8512e+06
+raintree,wire_length_um,4.86451e+06

@@ -28,9 +28,9 @@ commit. The records are `runs/closure_pass.rst` (runs E1 to E5),
 `runs/clock_tree_rebuild.rst` and `runs/scan_mode_timing.rst`, and the
 release notes are `doc/release.rst`.
 
-- **E5 sign-off**: `make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`,
+- **E5 sign-off**: `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`,
   every check (`runs/signoff.csv`), and `signoff run signoff/raintree.toml
-  --release`. Verdict lines: the `--release` run gave `SIGNOFF FAIL raintree (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, routing, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults` (a release run counts every open item as failed, and its `record` check compared the power with run E1's recorded figure, which the `--record` run renews); the `make signoff` run was killed for want of memory after its `crossings` check, with the release run beside it, and was repeated alone (run record "Closure pass"). The lock, which those runs had no copy of the locked limits to compare with, passes 2 of 2 items from the project's root.
+  --release`. Verdict lines: the `--release` run gave `SIGNOFF FAIL raintree (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, routing, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults` (a release run counts every open item as failed, and its `record` check compared the power with run E1's recorded figure, which the `--record` run renews); `make signoff` gave `SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` and its own checks all passed (the run was repeated alone at 12 threads, `SIGNOFF_ARGS="-j 12 --record"`, after the first, beside the release run, was killed for want of memory). The lock, which those runs had no copy of the locked limits to compare with, passes 2 of 2 items from the project's root.
 - **E1**, **E2**: the earlier closure builds, kept in the record; their
   figures are not the design's.
 
@@ -48,14 +48,14 @@ release notes are `doc/release.rst`.
 | 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again) | E5 | listed as a tool item |
 | antenna | passes | E5 | closed |
 | LVS | 26 of 26 items pass | E5 | closed |
-| DRC | the deck passes in the release run (591 KLayout rules and density, 0 violations; a release run leaves the kit's extra rules out above 10,000 cells) (the kit's extra rules passed on run E2's layout); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E5 | closed |
+| DRC | the deck passes (863 KLayout rules with the kit's extra rules, and density; 0 violations); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E5 | closed |
 | RTL check of the final netlist | 6 of 6 items pass: 31 outputs, 11,695 registers' next states and 2,384 macro inputs proved equal to the RTL | E5 | closed |
 | spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E5 | closed |
 | 24 scan chains, shift through every chain | chains balanced (415 to 438 of 10,489 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E5 | closed |
 | symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E5 | closed |
 | testbench | 12 of 13 bench items pass; `test=latestart` fails (design review V1) | E5 | open, listed |
 | gate-level simulation, memory BIST | 14 of 16 items pass on the synthesized and final netlists, `test=mbist` included; the two failing are `test=latestart` | E5 | open for V1 |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.0 mW in the full-load window, static drop 0.68% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; the own check at 1.25 times found no figure in the killed run's report (run E1: 1.00% on VDD) | E5 | closed |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.0 mW in the full-load window, static drop 0.68% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.85% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E5 | closed |
 | coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E5 | open, listed |
 
 The design review table, with the test of each finding, is in
@@ -117,7 +117,7 @@ reset run, floorplan, keep-out and pin sides, spare reach and decap share,
 TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
 cells, no signal above Metal5). Both parts always run, and either one failing
 fails the target. From a clean checkout the flow took about two hours on 8
-threads (run E3, with E5's last rounds), and the sign-off run about 75 minutes alone on 12 threads (run E2),
+threads (run E3, with E5's last rounds), and the sign-off run 68 minutes alone on 12 threads (run E5),
 most of it in the DRC deck, the routing check and the RTL check.
 
 `make views` builds the hand-off views into `build/views` (GDS, LVS
