@@ -295,6 +295,60 @@ commit builds at 8 threads.
    * - last figures of the flow (E5)
      - setup +0.323 ns, hold +0.030 ns; design area 2,873,208 um2 (59%)
 
+Tool lines of runs E3 to E5
+---------------------------
+
+The stop of E3's first scan-mode stage, E3's and E5's far-sink passes (tree,
+after its repair, global route twice), the flow's ECO lines and sign-off's
+lines (``electrical`` and ``slack``) on each variant::
+
+   Error: cts_scan.tcl, 75 ODB-0369
+   clock sinks: 31 buffers beside sinks over 400 um from their driver
+   clock sinks: 0 buffers beside sinks over 400 um from their driver
+   eco scan: final setup 4.099 ns, hold -0.116 ns                       (E3)
+   eco drive: 6 memory inputs over 0.54 ns of slew                      (E5)
+   eco drive: 101 pins over a slew or capacitance limit, 15 drivers to be made stronger, 13 to get a buffer
+   eco drive: routed setup 4.110 ns, hold -0.200 ns, 31 pins over a slew or capacitance limit
+   eco size: routed setup 0.323 ns, hold 0.030 ns
+   eco scan: final setup 4.114 ns, hold 0.030 ns
+   eco: final setup 0.323 ns, hold 0.030 ns
+
+   resizer's repair in the scan-mode round, on E2's database:
+     fail slew/func/slow_1p08V_125C: 40 pins over; worst u_core.u_dn_txbuf.bist_enable_next$_DFF_PN0_/D 4.435 ns (at most 2.507)
+   driver strengthening on E2's database, before macro bus pins were found:
+     fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_dn_tones.u_macro/A_DIN[62] 0.9249 ns (at most 0.5952)
+     fail capacitance/func/slow_1p08V_125C: 8 pins over; worst u_pad_tap_tdo/pad 1.025e+04 fF (at most 1e+04), u_core.u_dn_tones.u_macro/A_DOUT[61] ...
+   E3:
+     fail hold/func/slow_1p08V_125C: -0.11576 ns (at least 0), u_core.u_up_tone.ram_wdata[1]$_DFF_PN0_/Q to u_core.u_up_tones.u_macro/A_DIN[1]
+     fail pending/slew/*: nothing fails under the pending row raintree:clocks:slew/*: remove the row
+   E4:
+     fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_dn_tones.u_macro/A_DIN[51] 0.6096 ns (at most 0.5952)
+   E5:
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_tap_tdo/pad 1.025e+04 fF (at most 1e+04)
+
+.. list-table:: E2's misses before and after (sign-off figures)
+   :header-rows: 1
+
+   * - Miss
+     - Run E2
+     - Run E5
+   * - scan-mode hold
+     - -0.064 ns, one endpoint (``spi_cs_n``)
+     - met, +0.026 ns worst hold in any mode
+   * - clock-pin slew at typical
+     - 4 pins, worst 215 ps
+     - none; worst 111.9 ps
+   * - slew at slow
+     - 4 pins, worst 3.21 ns against 2.51 ns
+     - none
+   * - capacitance
+     - 13 pins at slow: the ``tap_tdo`` pad, flops up to 367 fF, memory
+       outputs up to 79 fF
+     - the ``tap_tdo`` pad alone, 10.25 pF
+   * - setup, slow
+     - +0.130 ns
+     - +0.323 ns
+
 Run E5: sign-off
 ----------------
 

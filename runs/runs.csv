@@ -27,14 +27,14 @@ closure_groute,groute,0.278,0,-0.021,0,,2824290,repair to a 0.3 ns margin; 476 h
 closure_route,route,,,,0,0,2824492,clean after antenna rounds of 31 and 6 diodes
 closure_eco_round,eco,-0.837,-17.131,-0.021,,0,2843053,sign-off parasitics and libraries; -0.265 ns before the round; new buffers timed without wires (EST-0027) read -0.837 ns once routed
 closure_eco_sized,eco,0.135,0,0.027,,0,2843080,resizing only on the routed and extracted chip
-closure_eco_final,eco,0.136,0,0.030,,0,2843138,scan-mode round (7 drivers made stronger, 1 hold buffer); scan mode setup 3.048 ns and hold 0.030 ns
+closure_eco_final,eco,0.136,0,0.030,,0,2843138,"scan-mode round (7 drivers made stronger, 1 hold buffer); scan mode setup 3.048 ns and hold 0.030 ns"
 closure_stale_database,signoff,,,,,,,make signoff read a final database older than the GDS (LVS gds/wires and gds/cells failed); the target now depends on the database; run stopped and repeated
-closure_e1_signoff,signoff,0.1356,0,0.0293,,,,whole sign-off of E1 (flow 319fdc5): slack 63/63; equiv and rtl failed (1,630 registers off their clock gates by the branch taps); DRC density met but fill off the 5 nm grid; see runs/closure_pass.rst
+closure_e1_signoff,signoff,0.1356,0,0.0293,,,,"whole sign-off of E1 (flow 319fdc5): slack 63/63; equiv and rtl failed (1,630 registers off their clock gates by the branch taps); DRC density met but fill off the 5 nm grid; see runs/closure_pass.rst"
 closure_taps_gate_aware,cts,0.054,,-0.879,,,,roots behind a gate never moved: latest branch 4.584 ns; skew 1.554 ns; 5547 hold buffers; stopped
 closure_taps_outer_gate,cts,,,,,,,outer gate moved by the latest branch below it and nested roots lifted (34): latest branch 4.790 ns; stopped; taps switched off
 closure_e2_cts,cts,0.081,0,-0.038,,,,taps off: latest branch 5.045 ns; insertion 4.992 ns mean; skew 0.625 ns; 1143 balance cells; 4162 hold buffers; macro offsets 0.538 to 0.562 ns; scan stage hold +0.030 ns
 closure_e2_eco_final,eco,0.130,0,0.031,,0,2871927,flow 4a2cb9e/ec0040f; mission round +0.038 ns routed; resizing +0.149 ns; scan round left one scan hold endpoint at -0.075 ns
-closure_e2_signoff,signoff,0.1300,0,-0.0641,,0,,--only every layout and netlist check but rtl: equiv, LVS, DRC clean; one scan-mode hold endpoint (spi_cs_n chain shortened by resizing); see runs/closure_pass.rst
+closure_e2_signoff,signoff,0.1300,0,-0.0641,,0,,"--only every layout and netlist check but rtl: equiv, LVS, DRC clean; one scan-mode hold endpoint (spi_cs_n chain shortened by resizing); see runs/closure_pass.rst"
 closure_e3_cts,cts,0.117,0,0.009,,,,far sinks: 31 buffers beside clock pins over 400 um from their driver; insertion 4.994 ns mean; skew 0.629 ns; 1137 balance cells; 4127 hold buffers; macro offsets 0.538 to 0.563 ns; scan stage hold +0.009 ns with the chains don't-touch
 closure_e3_groute,groute,-0.077,-0.077,-0.305,0,,2853299,worst hold a tap_trst_n removal path; the ECO rounds repair it
 closure_e2_eco_trial,eco,,,,,,,resizer's slew and capacitance repair in the scan-mode round on E2's database: 40 slew pins at sign-off where there had been 4; replaced by driver strengthening (2 slew and 8 capacitance pins on the same database)
@@ -42,3 +42,6 @@ closure_e3_signoff,signoff,,,-0.1158,,,,stopped after the timing checks: clocks 
 closure_e4_signoff,signoff,,,,,,,drive round ahead of the hold rounds: slack 63 of 63 and clocks 30 of 30 pass; electrical the tap_tdo pad and one memory data pin at 0.610 ns; stopped for E5
 closure_e5_eco_final,eco,0.323,0,0.030,,0,2873208,memory inputs held to 0.54 ns in the drive round (6 pins); 15 drivers made stronger and 13 buffered; 20 hold buffers; scan-mode hold +0.030 ns
 closure_e5_signoff,signoff,0.3225,0,0.0261,,0,,make signoff (68 minutes at 12 threads after a first run beside the release run was killed for want of memory): SIGNOFF OPEN; open bench coverage mutants gatesim (V1) routing (tool item) electrical (tap_tdo pad); own checks pass; release run SIGNOFF FAIL on the same items and on record
+closure_e3_scan_stage,cts,,,,,,,first scan-mode stage of E3 stopped (ODB-0369): a delay cell marked don't-touch as it was made could not take the next cell of its chain; the cells are now marked once every chain stands
+closure_e2_routing_retry,signoff,,,,,,,routing check of signoff 1.6d on E2's layout: top_layer still counts the 66 port nets on the bond pads' TopMetal2; the pending row stays a tool row
+closure_e4_eco_final,eco,0.364,0,0.030,,0,2873166,drive round (14 drivers made stronger and 12 buffered) routed and extracted before the hold rounds: hold -0.186 ns after it and +0.030 ns after the resizing round's 17 hold buffers

@@ -36,27 +36,27 @@ release notes are `doc/release.rst`.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.323 ns in every mode (full pass: -0.884 ns); the flow's own last figure +0.323 ns | E5 | met |
-| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.026 ns | E5 | met |
-| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions`, `crossings` (21 of 21) pass | E5 | closed |
-| equivalence of the final netlist | 6 of 6 items pass | E5 | closed |
-| clock tree | 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.99 ns mean, skew 0.63 ns at the tree stage | E5 | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.538 to 0.563 ns at the tree stage; `macros` 15 of 15 items pass | E5 | closed |
-| slew, capacitance | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables | E5 | open, listed |
-| about 33,000 placed cells | 82,406 (2.50 times the estimate), the plan corrected to 81,809 (own check) | E5 | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan (59% after the back end), die 2,993.76 um square | E5 | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again) | E5 | listed as a tool item |
-| antenna | passes | E5 | closed |
-| LVS | 26 of 26 items pass | E5 | closed |
-| DRC | the deck passes (863 KLayout rules with the kit's extra rules, and density; 0 violations); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E5 | closed |
-| RTL check of the final netlist | 6 of 6 items pass: 31 outputs, 11,695 registers' next states and 2,384 macro inputs proved equal to the RTL | E5 | closed |
-| spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E5 | closed |
-| 24 scan chains, shift through every chain | chains balanced (415 to 438 of 10,489 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E5 | closed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E5 | closed |
-| testbench | 12 of 13 bench items pass; `test=latestart` fails (design review V1) | E5 | open, listed |
-| gate-level simulation, memory BIST | 14 of 16 items pass on the synthesized and final netlists, `test=mbist` included; the two failing are `test=latestart` | E5 | open for V1 |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.0 mW in the full-load window, static drop 0.68% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.85% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E5 | closed |
-| coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E5 | open, listed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.323 ns in every mode (full pass: -0.884 ns); the flow's own last figure +0.323 ns | E5 (fdfa58a) | met |
+| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.026 ns | E5 (fdfa58a) | met |
+| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions`, `crossings` (21 of 21) pass | E5 (fdfa58a) | closed |
+| equivalence of the final netlist | 6 of 6 items pass | E5 (fdfa58a) | closed |
+| clock tree | 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.99 ns mean, skew 0.63 ns at the tree stage | E5 (fdfa58a) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.538 to 0.563 ns at the tree stage; `macros` 15 of 15 items pass | E5 (fdfa58a) | closed |
+| slew, capacitance | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables | E5 (fdfa58a) | open, listed |
+| about 33,000 placed cells | 82,406 (2.50 times the estimate), the plan corrected to 81,809 (own check) | E5 (fdfa58a) | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan (59% after the back end), die 2,993.76 um square | E5 (fdfa58a) | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again) | E5 (fdfa58a) | listed as a tool item |
+| antenna | passes | E5 (fdfa58a) | closed |
+| LVS | 26 of 26 items pass | E5 (fdfa58a) | closed |
+| DRC | the deck passes (863 KLayout rules with the kit's extra rules, and density; 0 violations); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E5 (fdfa58a) | closed |
+| RTL check of the final netlist | 6 of 6 items pass: 31 outputs, 11,695 registers' next states and 2,384 macro inputs proved equal to the RTL | E5 (fdfa58a) | closed |
+| spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E5 (fdfa58a) | closed |
+| 24 scan chains, shift through every chain | chains balanced (415 to 438 of 10,489 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E5 (fdfa58a) | closed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E5 (fdfa58a) | closed |
+| testbench | 12 of 13 bench items pass; `test=latestart` fails (design review V1) | E5 (fdfa58a) | open, listed |
+| gate-level simulation, memory BIST | 14 of 16 items pass on the synthesized and final netlists, `test=mbist` included; the two failing are `test=latestart` | E5 (fdfa58a) | open for V1 |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.0 mW in the full-load window, static drop 0.68% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.85% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E5 (fdfa58a) | closed |
+| coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E5 (fdfa58a) | open, listed |
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
