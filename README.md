@@ -97,7 +97,7 @@ and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
 empty HOME, `.ci/run` passed at commit e9f6f6c in about 6 minutes on 8
-threads (bench, coverage and mutants OPEN on their listed items); with that
+threads, and again at 4ea090c in about 4 minutes (bench, coverage and mutants OPEN on their listed items); with that
 PATH it takes pytest from Debian's `python3-pytest`, since the system's
 Python refuses pip.
 
