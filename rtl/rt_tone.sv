@@ -180,6 +180,8 @@ module rt_tone #(
     logic [7:0]  train_count;
     logic [3:0]  b_sent;
     logic [2:0]  b_received;
+    logic        a_received;
+    logic        rx_invert;
     logic [6:0]  ready_count;
     logic [7:0]  bad_run;
     logic [4:0]  data_symbols;
@@ -203,6 +205,8 @@ module rt_tone #(
     logic               rx_pass_done;
     logic               rx_bits_end;
     logic               rx_corr_neg;
+    logic               rx_corr_strong;
+    logic               rx_corr_frame;
     logic               rx_prop_differs;
     logic [11:0]        rx_prop_cap;
     logic signed [14:0] rx_step;
@@ -238,6 +242,7 @@ module rt_tone #(
         .cfg_half     (rx_symbol_half),
         .cfg_train    (cfg_train),
         .cfg_sign     (train_sign),
+        .cfg_invert   (rx_invert),
         .cfg_init     (pass == PASS_INIT),
         .cfg_hold     (cfg_hold),
         .cfg_prop     (pass == PASS_FIRST && !map_pending),
@@ -269,6 +274,8 @@ module rt_tone #(
         .busy         (rx_busy),
         .done         (rx_pass_done),
         .corr_neg     (rx_corr_neg),
+        .corr_strong  (rx_corr_strong),
+        .corr_frame   (rx_corr_frame),
         .prop_differs (rx_prop_differs),
         .prop_cap     (rx_prop_cap),
         .step         (rx_step),
@@ -538,6 +545,8 @@ module rt_tone #(
             train_count       <= '0;
             b_sent            <= '0;
             b_received        <= '0;
+            a_received        <= 1'b0;
+            rx_invert         <= 1'b0;
             ready_count       <= '0;
             bad_run           <= '0;
             data_symbols      <= '0;
@@ -720,6 +729,8 @@ module rt_tone #(
                                     tx_cap_current <= STARTUP_CAP;
                                     b_sent         <= '0;
                                     b_received     <= '0;
+                                    a_received     <= 1'b0;
+                                    rx_invert      <= 1'b0;
                                     ready_count    <= '0;
                                     if (train_count + 8'd1 >= train_len_local) begin
                                         state <= READY;
@@ -745,14 +756,25 @@ module rt_tone #(
                                 PASS_READY: begin
                                     job          <= JOB_IDLE;
                                     track_go     <= 1'b1;
-                                    track_use    <= 1'b1;
+                                    track_use    <= rx_corr_strong;
                                     track_negate <= rx_corr_neg;
                                     track_fast   <= 1'b1;
-                                    if (rx_corr_neg && b_received != 3'd7) begin
+                                    if (rx_corr_strong && rx_corr_neg && b_received != 3'd7) begin
                                         b_received <= b_received + 3'd1;
                                     end
+                                    if (rx_corr_strong && !rx_corr_neg) begin
+                                        a_received <= 1'b1;
+                                    end
+                                    // Frames after training A and no B: the far end left READY on this side's B,
+                                    // so the B that it sent was taken as A in TRAIN. The receiver turns its bins
+                                    // by half a turn and counts the B as received.
+                                    if (rx_corr_frame && a_received && b_received == 3'd0) begin
+                                        rx_invert  <= 1'b1;
+                                        b_received <= 3'd4;
+                                    end
                                     ready_count <= ready_count + 7'd1;
-                                    if (b_sent >= 4'd8 && (b_received + 3'(rx_corr_neg)) >= 3'd4) begin
+                                    if (b_sent >= 4'd8 && ((b_received + 3'(rx_corr_strong && rx_corr_neg)) >= 3'd4
+                                                           || (rx_corr_frame && a_received && b_received == 3'd0))) begin
                                         state      <= DATA;
                                         data_entry <= 1'b1;
                                     end else if (ready_count == 7'd127) begin

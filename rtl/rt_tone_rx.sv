@@ -8,6 +8,7 @@ module rt_tone_rx (
     input  logic               cfg_half,
     input  logic               cfg_train,
     input  logic               cfg_sign,
+    input  logic               cfg_invert,
     input  logic               cfg_init,
     input  logic               cfg_hold,
     input  logic               cfg_prop,
@@ -44,6 +45,8 @@ module rt_tone_rx (
     output logic               busy,
     output logic               done,
     output logic               corr_neg,
+    output logic               corr_strong,
+    output logic               corr_frame,
     output logic               prop_differs,
     output logic [11:0]        prop_cap,
     output logic signed [14:0] step,
@@ -128,6 +131,7 @@ module rt_tone_rx (
     logic       pass_half;
     logic       pass_train;
     logic       pass_sign;
+    logic       pass_invert;
     logic       pass_init;
     logic       pass_init_re;
     logic       pass_init_im;
@@ -163,6 +167,7 @@ module rt_tone_rx (
             pass_half  <= 1'b0;
             pass_train <= 1'b0;
             pass_sign  <= 1'b0;
+            pass_invert <= 1'b0;
             pass_init  <= 1'b0;
             pass_hold  <= 1'b0;
             pass_prop  <= 1'b0;
@@ -177,6 +182,7 @@ module rt_tone_rx (
             pass_half  <= cfg_half;
             pass_train <= cfg_train;
             pass_sign  <= cfg_sign;
+            pass_invert <= cfg_invert;
             pass_init  <= cfg_init;
             pass_hold  <= cfg_hold;
             pass_prop  <= cfg_prop;
@@ -395,8 +401,9 @@ module rt_tone_rx (
             if (ring[8]) begin
                 phase_acc <= phase_acc + 26'(tau);
             end
+            // a receiver that trained on B as A turns every bin by half a turn
             if (ring[9]) begin
-                angle <= angle_next;
+                angle <= angle_next ^ {pass_invert, 10'd0};
             end
         end
     end
@@ -465,6 +472,7 @@ module rt_tone_rx (
     logic [16:0]        square;
     logic [22:0]        weight_acc;
     logic signed [25:0] corr;
+    logic [25:0]        magnitude;
 
     // multiply-accumulate: two products a*b, each negated on request, in one sum two cycles later
     logic signed [16:0] a0;
@@ -796,7 +804,10 @@ module rt_tone_rx (
     // per-tone state and the pass sums
     logic signed [23:0] corr_add;
 
+    logic [16:0]        magnitude_add;
+
     assign corr_add = (train[1] ? -24'(z_re) : 24'(z_re)) + (train[0] ? -24'(z_im) : 24'(z_im));
+    assign magnitude_add = (z_re[15] ? 17'(-18'(z_re)) : 17'(z_re)) + (z_im[15] ? 17'(-18'(z_im)) : 17'(z_im));
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -818,6 +829,7 @@ module rt_tone_rx (
             sd            <= '0;
             quotient      <= '0;
             corr          <= '0;
+            magnitude     <= '0;
             prop_differs  <= 1'b0;
             prop_cap      <= '0;
         end else if (start && mode == IDLE) begin
@@ -827,6 +839,7 @@ module rt_tone_rx (
             sn           <= '0;
             sd           <= '0;
             corr         <= '0;
+            magnitude    <= '0;
             prop_differs <= 1'b0;
             prop_cap     <= '0;
         end else if (mode == DIV) begin
@@ -872,7 +885,8 @@ module rt_tone_rx (
             end
             // the term is signed, so a negative tone sign-extends and the sign of corr is the verdict
             if (ring[8] && live[0]) begin
-                corr <= corr + 26'(corr_add);
+                corr      <= corr + 26'(corr_add);
+                magnitude <= magnitude + 26'(magnitude_add);
             end
             // the loading of the decision, a cycle after the slicing loading, for the gain
             if (ring[5]) begin
@@ -898,7 +912,15 @@ module rt_tone_rx (
         end
     end
 
-    assign corr_neg = corr[25];
+    // a training symbol gives |corr| equal to magnitude, a frame about a twentieth of it, a silent line neither
+    logic [25:0] corr_size;
+    logic        magnitude_high;
+
+    assign corr_neg       = corr[25];
+    assign corr_size      = corr[25] ? 26'(-corr) : 26'(corr);
+    assign magnitude_high = magnitude >= 26'd524288;
+    assign corr_strong    = magnitude_high && ({corr_size, 1'b0} >= {1'b0, magnitude});
+    assign corr_frame     = magnitude_high && ({corr_size, 2'b00} < {2'b00, magnitude});
 
     // bits of the tone in its second beat; the datapath clock stops here until the previous bits are taken
     logic [4:0] label_i;

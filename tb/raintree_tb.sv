@@ -1073,12 +1073,13 @@ module raintree_tb;
     endtask
 
     // The chip's uphole side starts while the uphole neighbour already sends training B, and the
-    // neighbour goes on in READY. The limit allows one READY time-out of the side and one retrain: the
-    // start (3), acquisition (5) and TRAIN_LEN, the 128 symbols of READY, acquisition and TRAIN_LEN again,
-    // 8 B symbols sent, the SYNC exchange (4) and a false entry into DATA (RETRAIN_LIMIT).
+    // neighbour goes on in READY. The side trains on B as A, and its READY sees the neighbour's frames
+    // after training A only, so it turns its bins and enters DATA with no time-out or retrain. The limit:
+    // the start (3), acquisition (5), TRAIN_LEN, 8 B symbols sent and 4 symbols for the neighbour's
+    // verdicts and the first frames.
     localparam int LATE_TRAIN_LEN = 8;
     localparam int LATE_RETRAIN_LIMIT = 8;
-    localparam int LATE_LIMIT = 3 + 2 * (5 + LATE_TRAIN_LEN) + READY_LIMIT + 8 + 4 + LATE_RETRAIN_LIMIT;
+    localparam int LATE_LIMIT = 3 + 5 + LATE_TRAIN_LEN + 8 + 4;
 
     task automatic run_latestart();
         bit ok = 0;
@@ -1092,7 +1093,7 @@ module raintree_tb;
         realtime started;
         longint down_before;
         longint up_before;
-        watchdog_cycles = longint'(LATE_LIMIT + 30) * SYMBOL * 40;
+        watchdog_cycles = longint'(LATE_LIMIT + 80) * SYMBOL * 40;
         make_neighbours(0.5, 0.0);
         neighbour[0].ready_waits = 1;
         model_on = 1;
@@ -1160,6 +1161,9 @@ module raintree_tb;
             return;
         end
         $display("FIGURE latestart_symbols %0d", symbols);
+        if (ready_timeouts != 0 || data_exits != 0 || neighbour[0].retrains != 0)
+            bench_error($sformatf("late start: %0d READY time-outs, %0d exits from DATA and %0d neighbour retrains on the way up",
+                                  ready_timeouts, data_exits, neighbour[0].retrains));
         if (neighbour[1].link_starts != 1)
             bench_error("the downhole link retrained while the uphole side started late");
 

@@ -61,6 +61,7 @@ class Receiver:
         self.move_wait = 0
         self.move_next = 0
         self.trained = 0
+        self.invert = False
 
     def _next_symbol(self):
         # a move asked for after symbol m was stored reaches the window and tau from symbol m+2 on
@@ -84,7 +85,8 @@ class Receiver:
         # TRAIN: equalizer and SNR at the training step, tracker on the fast gain after TIMING_HOLD symbols
         self._next_symbol()
         words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
-        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, sequence, self.eq_shift_train)
+        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, sequence, self.eq_shift_train,
+                                   invert=self.invert)
         self.eq = result["eq"]
         # the SNR word stays 0 while the first symbols turn the equalizer, so it converges from below
         self.snr = result["snr"] if self.trained >= self.snr_hold else [0] * 256
@@ -98,15 +100,19 @@ class Receiver:
         # READY: equalizer and SNR held, decisions from the training sequence, tracker on the fast gain
         self._next_symbol()
         words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
-        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, sequence, self.eq_shift_train, True)
-        self._track(self._step(result), fast=True)
+        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, sequence, self.eq_shift_train, True,
+                                   self.invert)
+        result["verdict"] = tone.training_verdict(result)
+        if result["verdict"] in ("A", "B"):
+            self._track(self._step(result), fast=True)
         return result
 
     def receive(self, adc, loading, hold=False):
         # DATA: the step is applied after a good frame, otherwise only the rate moves tau
         self._next_symbol()
         words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
-        result = tone.receive_pass(words, self.eq, self.snr, loading, self.tau, None, self.eq_shift_track, hold)
+        result = tone.receive_pass(words, self.eq, self.snr, loading, self.tau, None, self.eq_shift_track, hold,
+                                   self.invert)
         parsed = frame.parse_frame(result["bits"])
         if not hold:
             self.eq = result["eq"]

@@ -162,9 +162,11 @@ def floor_log2(value):
     return value.bit_length() - 1 if value > 0 else 0
 
 
-def receive_tone(x, w, snr, k, b, tau=0, training=None, eq_shift=1, hold=False):
+def receive_tone(x, w, snr, k, b, tau=0, training=None, eq_shift=1, hold=False, invert=False):
     # one tone of the receive pass: x the bin, w the equalizer (256 is 1.0), snr the mean squared error word
     xr = complex_product(x, rotation_factor(k, tau), 15)
+    if invert:
+        xr = (-xr[0], -xr[1])
     z = complex_product(xr, w, 8)
 
     if training:
@@ -195,7 +197,7 @@ def receive_tone(x, w, snr, k, b, tau=0, training=None, eq_shift=1, hold=False):
             "timing_sn": timing_sn, "timing_sd": timing_sd}
 
 
-def receive_pass(words, eq, snr, loading, tau=0, training=None, eq_shift=1, hold=False):
+def receive_pass(words, eq, snr, loading, tau=0, training=None, eq_shift=1, hold=False, invert=False):
     # eq, snr and loading are indexed by tone, entry 0 unused
     result = {"bits": [], "eq": list(eq), "snr": list(snr), "sn": 0, "sd": 0, "timing_sn": 0, "timing_sd": 0,
               "tones": [None] * 256}
@@ -203,7 +205,7 @@ def receive_pass(words, eq, snr, loading, tau=0, training=None, eq_shift=1, hold
         word = words[rev8(k)]
         x = (word & 0xFFFF, word >> 16 & 0xFFFF)
         x = tuple(v - 0x10000 if v & 0x8000 else v for v in x)
-        tone = receive_tone(x, eq[k], snr[k], k, loading[k], tau, training, eq_shift, hold)
+        tone = receive_tone(x, eq[k], snr[k], k, loading[k], tau, training, eq_shift, hold, invert)
         result["tones"][k] = tone
         result["eq"][k] = tone["w"]
         result["snr"][k] = tone["snr"]
@@ -225,6 +227,28 @@ def training_polarity(result):
         z = result["tones"][k]["z"]
         total += z[0] * reference[k][0] + z[1] * reference[k][1]
     return "B" if total < 0 else "A"
+
+
+# sum of |Re Z| + |Im Z| below which a symbol is neither training nor a frame
+VERDICT_FLOOR = 1 << 19
+
+
+def training_verdict(result):
+    # READY: A or B when |C| is at least half of M, a frame when under a quarter of it
+    reference = TRAINING["A"]
+    total = 0
+    magnitude = 0
+    for k in range(1, 256):
+        z = result["tones"][k]["z"]
+        total += (z[0] if reference[k][0] > 0 else -z[0]) + (z[1] if reference[k][1] > 0 else -z[1])
+        magnitude += abs(z[0]) + abs(z[1])
+    if magnitude < VERDICT_FLOOR:
+        return None
+    if 2 * abs(total) >= magnitude:
+        return "B" if total < 0 else "A"
+    if 4 * abs(total) < magnitude:
+        return "frame"
+    return None
 
 
 # 2 pi / 512 in units of 2^-16, the constant of the offset step

@@ -35,6 +35,30 @@ def test_training_polarity_is_recognised():
     assert tone.training_polarity(result) == "B"
 
 
+def test_ready_verdicts():
+    rng = random.Random(3)
+    receiver = link.Receiver()
+    start_up(receiver)
+    assert receiver.ready(link.transmit_training("A"), "A")["verdict"] == "A"
+    assert receiver.ready(link.transmit_training("B"), "B")["verdict"] == "B"
+    frame_bits = link.random_frame(510, rng)
+    assert receiver.ready(link.transmit_frame(frame_bits, link.full_load(2)), "A")["verdict"] == "frame"
+    assert receiver.ready([0] * 544, "A")["verdict"] is None
+
+
+def test_late_start_receiver_turns_its_bins():
+    # trained on the far end's B as A: B then reads as A and frames fail until the bins are turned
+    rng = random.Random(4)
+    receiver = link.Receiver()
+    for _ in range(16):
+        receiver.train(link.transmit_training("B"), "A")
+    assert receiver.ready(link.transmit_training("B"), "A")["verdict"] == "A"
+    assert receiver.ready(link.transmit_frame(link.random_frame(510, rng), link.full_load(2)), "A")["verdict"] == "frame"
+    assert frames_through(receiver, 510, link.full_load(2), 2, rng) == 0
+    receiver.invert = True
+    assert frames_through(receiver, 510, link.full_load(2), 6, rng) == 6
+
+
 def test_start_up_loading_carries_frames():
     rng = random.Random(1)
     receiver = link.Receiver()
