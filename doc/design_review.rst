@@ -211,30 +211,24 @@ Found in verification
        B sees only B. The first symbol of ``TRAIN`` is taken as A, so the side
        trains its equalizer with the opposite sign and never recognizes B.
        It was expected to recover through the 128-symbol limit of ``READY``
-       and a retrain, but it does not (Fix column). No receiver can tell A
-       from -A without a reference.
-     - Open, and shown failing by bench run ``test=latestart`` (the uphole
-       side started while its neighbour sends B): the link is not up 177
-       symbols after the start. The side never takes the 128-symbol READY
-       time-out; it leaves READY on false B verdicts, fails in DATA and
-       acquires again about every 35 symbols (5 exits from DATA, 0 READY
-       time-outs, 5 neighbour retrains). The fix is a rule of the training
-       protocol, for example B sent with its sign alternating from symbol to
-       symbol so that a receiver tells a far end in READY from one in TRAIN,
-       and it changes the plan, the reference model, the per-tone unit and
-       the bench's neighbour together. That rule was tried on a branch of its
-       own (B sent as A and -A in turn; a second training symbol read as -A
-       restarts training; 27 cells more in the per-tone unit). The late
-       start then came up in 150 symbols, but runs ``test=drift`` and
-       ``test=workload`` failed: against alternating B, the drift run's
-       interferer on tone 150, which turns 135 degrees a symbol, is no
-       longer averaged out and pulls the timing loop (rate word 479,232
-       where the present design gives 458,496), and the neighbour's later
-       entry into ``DATA`` exposed V5. A rule without a sign pattern (B as
-       A and a quarter-turned A in turn) needs a second verdict sum and was
-       not tried. The main line keeps the present rule.
-     - bench run ``test=latestart`` (fails, listed); the other runs hold a
-       restarted side stopped until the neighbours have left ``DATA``
+       and a retrain, but it does not: the far end's frames gave random B
+       verdicts, the side entered ``DATA`` with the wrong sign and acquired
+       again about every 35 symbols. No receiver can tell A from -A without
+       a reference.
+     - The far end's own rule gives the reference. It leaves ``READY`` only
+       on this side's B, so frames seen in ``READY`` after training A, with
+       no B received, mean that this side's training took B as A. ``READY``
+       now tells training symbols from frames by the size of the verdict sum
+       against the sum of |Re Z| + |Im Z|; on that case the side sets a
+       receive inversion (half a turn on every bin) and counts the B as
+       received (specification, Link operation, Start-up). An earlier rule,
+       B sent as A and -A in turn, brought the link up in 150 symbols but
+       failed runs ``test=drift`` and ``test=workload``, because the drift
+       run's interferer on tone 150 was no longer averaged out by the timing
+       loop; it was not adopted.
+     - bench run ``test=latestart``: link up 26 symbols after the start, with
+       no ``READY`` time-out, exit from ``DATA`` or neighbour retrain; model
+       test of a receiver trained on B as A
    * - V2
      - minor
      - A single-tone interferer whose phase turns each symbol can hold a
@@ -255,12 +249,12 @@ Found in verification
        leaves the first pass's descrambler history in place, so every later
        second pass starts from 23 wrong bits, the map is never adopted and
        the side retrains after ``RETRAIN_LIMIT`` symbols.
-     - Open. Seen only in the trial of V1's rule above, where the
+     - Open. Seen only in the trial of V1's earlier rule, where the
        neighbour entered ``DATA`` 4 symbols later and the uphole side's
        first frame at the 10-bit map failed both passes; the cause of that
        first failure was not found (no converter rail hits). The committed
        runs do not reach it.
-     - no run; the trial of V1's rule shows it
+     - no run; the trial of V1's earlier rule shows it
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone

@@ -381,7 +381,8 @@ For each tone k from 1 to 255, with the bin X read from the receive half and
 W the equalizer coefficient:
 
 #. Rotation: ``Xr = X * exp(+j 2 pi k tau / 512)``, with the tracked offset
-   tau in samples, to within 2 mrad.
+   tau in samples, to within 2 mrad, and negated while the receive inversion
+   of the start-up is set (Link operation, Start-up).
 #. Equalization: ``Z = (Xr * W) >>> 8``, W being 16 + 16 bits (256 is 1.0).
 #. Decision D: during training the training point of the sequence received
    (A, or B as the negative of A). In data mode, at the tone's loading b of
@@ -468,7 +469,7 @@ symbol::
 
 The tracker is cleared on entry to ``ACQUIRE`` and ``TRAIN``. It takes the
 step of the training update pass from the third ``TRAIN`` symbol on, the step
-of every ``READY`` symbol (negated for a B verdict) and that of a data symbol
+of every ``READY`` symbol taken as A or B (negated for B) and that of a data symbol
 whose frame passed; otherwise d is 0. Running the tracker during training
 matters: left idle, the training equalizer absorbs the drift with a lag that
 differs from tone to tone, which no common slope removes, and 10-bit tones
@@ -530,7 +531,7 @@ after a retrain:
      - frames
      - RETRAIN_LIMIT consecutive symbols failed their CRC (back to ``ACQUIRE``)
 
-A received training symbol is taken as B when the sum over tones of
+In ``TRAIN`` a received symbol is taken as B when the sum over tones of
 Re(Z conj(A)) is negative, and the decisions then use -A. The verdict of a
 training symbol is taken in a preview pass before its own updates, because
 one update of the wrong sign at the training step cancels the equalizer; the
@@ -539,6 +540,39 @@ first symbol of ``TRAIN`` is taken as A. On entry to
 every tone (510 bits a symbol), written during ``TRAIN``, so no tone word
 depends on power-up content. The rule that a side leaves ``READY`` only after
 receiving B means that neither end sends frames before the other has trained.
+
+In ``READY`` the verdict also weighs the size of the sum. With
+C = sum(s_I Re Z + s_Q Im Z), where s_I and s_Q are the signs of the tone's
+point in A, and M = sum(|Re Z| + |Im Z|), both over tones 1 to 255:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Condition
+   * - A
+     - M >= 2^19, 2|C| >= M and C >= 0
+   * - B
+     - M >= 2^19, 2|C| >= M and C < 0
+   * - frame
+     - M >= 2^19 and 4|C| < M
+   * - none
+     - any other symbol, such as a silent line
+
+A trained training symbol gives |C| = M, about 1,477,000 at the unit point
+power; a frame at any loading gives |C| of a few percent of M. Only a B
+verdict counts as B received.
+
+A side that starts while the far end is already in ``READY`` sees only B, and
+takes it as A from the first symbol of ``TRAIN``, so its equalizer trains with
+the opposite sign (design review, case V1). The far end then leaves ``READY``
+on this side's B and sends frames, while this side has seen training A and no
+B. A side in ``READY`` that has received no B, and has taken an A verdict in
+``READY``, takes a frame verdict as that case: it sets its
+receive inversion, which turns every bin by half a turn ahead of the
+equalizer, and counts 4 B as received. It then enters ``DATA`` once it has
+sent 8 B symbols. The inversion is cleared at the first symbol of ``TRAIN``.
+A silent far end gives no verdict and leaves ``READY`` by its time-out.
 
 A side whose receiver stops seeing good frames (a reset neighbour now sends
 training A) returns to ``ACQUIRE`` after RETRAIN_LIMIT symbols (reset 32),

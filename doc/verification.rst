@@ -169,8 +169,7 @@ Runs
 
 The simulation runs at 100,000 to 140,000 core cycles a second, depending on
 the load of the machine, and the eight runs together take about 10.4 million
-cycles (480 symbols), of which ``test=latestart`` takes 4 million as long as
-it fails. Each start-up of a link costs 15 to 30 symbols, so the checks are
+cycles (480 symbols). Each start-up of a link costs 15 to 30 symbols, so the checks are
 grouped into as few link starts as the cases allow, and the runs set
 TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
 
@@ -298,13 +297,13 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        started again, while the neighbour stays in ``READY`` by the plan's
        rule. TRAIN_LEN and RETRAIN_LIMIT are 8. The side's state is read
        every quarter symbol, and both links must be in data and synchronized
-       within 177 symbols of the start: 3 to start, 5 for acquisition,
-       TRAIN_LEN, the 128 symbols of ``READY``, 5 and TRAIN_LEN again for a
-       retrain, 8 B symbols, 4 for the SYNC exchange and RETRAIN_LIMIT for
-       one false entry into ``DATA``. The run prints the READY time-outs and
-       the exits from ``DATA`` on the way and ``FIGURE latestart_symbols``
-       with the symbols taken. The downhole link must not retrain, and data
-       must then flow both ways. The run fails on the RTL (see Open results).
+       within 28 symbols of the start: 3 to start, 5 for acquisition,
+       TRAIN_LEN, 8 B symbols sent and 4 for the neighbour's verdicts and
+       first frames. The way up must take no READY time-out, no exit from
+       ``DATA`` and no retrain of the neighbour, as the inversion rule of the
+       start-up gives. The run prints ``FIGURE latestart_symbols`` with the
+       symbols taken. The downhole link must not retrain, and data must then
+       flow both ways.
      - V1
    * - ``test=strongtone``
      - The downhole line has a resonance of 8 times the line gain at tone 16,
@@ -393,8 +392,8 @@ These properties of the specified link shape the runs:
 
 * A side that restarts (after rst_n or on leaving MBIST) trains on whatever
   arrives. While the far end is still in DATA its frames spoil the training
-  equalizer, the B verdicts in READY become random, and the side leaves READY
-  only through the 128-symbol return to ACQUIRE. The runs therefore stop the
+  equalizer, READY takes no A or B verdict from them, and the side leaves
+  READY only through the 128-symbol return to ACQUIRE. The runs therefore stop the
   chip's sides with ``CTRL`` until both neighbours have timed out of DATA.
 * The SNR word is held only through the first TRAIN_LEN / 2 training
   symbols. At TRAIN_LEN 2 it starts DATA with the errors of an untrained
@@ -411,36 +410,36 @@ These properties of the specified link shape the runs:
   and the other runs have none, so the cancellers adapt from their reset
   state without limiting the SNR.
 
-Open results
-============
+Late start
+==========
 
-``test=latestart`` fails on the RTL, and the link does not come up in 177
-symbols. After its start the uphole side acquires the neighbour's B symbols,
-takes the first of them as A and trains its equalizer with the opposite sign,
-so from then on it reads B as A and A as B. The neighbour, which tells them
-apart, leaves ``READY`` on the chip's B and times out of ``DATA`` after 8
-symbols while the chip still sends B. The chip's side then reads the
-neighbour's A as B and its frames as random verdicts, leaves ``READY`` for
-``DATA`` without the 128-symbol return, fails RETRAIN_LIMIT frames and
-acquires again, by which time the neighbour has trained again and sends B.
-The cycle repeats every 35 symbols:
+Before the inversion rule of the start-up, ``test=latestart`` failed on the
+RTL, and the link did not come up in 177 symbols. The uphole side took the
+neighbour's first B as A and trained its equalizer with the opposite sign,
+then read the neighbour's frames as random verdicts, entered ``DATA`` on
+false B verdicts, failed RETRAIN_LIMIT frames and acquired again about every
+35 symbols (design review, V1):
 
 .. code-block:: text
 
-   1928.612 us: the uphole side starts, its neighbour has sent 2 B symbols
-   2605.250 us: the uphole side is in train, 3.20 symbols after its start
-   4513.042 us: the uphole side is in ready, 12.23 symbols after its start
-   5520.779 us: uphole neighbour enters data
-   7210.748 us: uphole neighbour retrains (no good frame)
-   7655.287 us: the uphole side is in data, 27.11 symbols after its start
-   7844.486 us: uphole neighbour trained, sends B
-   9338.632 us: the uphole side is in acquire, 35.08 symbols after its start
-   10011.971 us: the uphole side is in train, 38.27 symbols after its start
    late start: READY time-outs 0, exits from data 5 (IRQ_STATUS 0027), uphole neighbour retrains 5
    BENCH ERROR at 39358.296 us: late start: links not up 177 symbols after the uphole side started (chip acquire/data, status 0841, neighbours ready/data)
 
-The downhole link stays up throughout (162 good and 5 bad frames at the
-downhole neighbour). The run stays in the bench while it fails.
+With the rule, the side reads the neighbour's B as A in ``READY``, then the
+neighbour's first frames as frames, sets its receive inversion and enters
+``DATA``:
+
+.. code-block:: text
+
+   1931.912 us: the uphole side is in acquire, 0.02 symbols after its start
+   2605.250 us: the uphole side is in train, 3.20 symbols after its start
+   4513.042 us: the uphole side is in ready, 12.23 symbols after its start
+   5971.941 us: the uphole side is in data, 19.14 symbols after its start
+   late start: READY time-outs 0, exits from data 0 (IRQ_STATUS 0005), uphole neighbour retrains 0
+   FIGURE latestart_symbols 26
+
+The other seven runs gave the same log with and without the rule, line for
+line but for the simulator's times.
 
 Coverage and run time
 =====================

@@ -291,12 +291,13 @@ module tb_tone;
         return 16'(i);
     endfunction
 
-    // far-end mode: 0 training A, 1 training B, 2 data
+    // far-end mode: 0 training A, 1 training B, 2 data, 3 training A that ignores the unit,
+    // 4 training B of a far end already in READY, 5 a silent line
     task automatic send_symbol(input int half);
         int pos;
         pos = 0;
         half_is_data[half] = (far_mode == 2);
-        half_is_b[half]    = (far_mode == 1);
+        half_is_b[half]    = (far_mode == 1 || far_mode == 4);
         for (int k = 1; k < 256; k++) begin
             int  p_re;
             int  p_im;
@@ -306,10 +307,13 @@ module tb_tone;
             real s;
             int  b;
             b = (far_mode == 2) ? far_map[k] : 0;
-            if (b == 0) begin
+            if (far_mode == 5) begin
+                p_re = 0;
+                p_im = 0;
+            end else if (b == 0) begin
                 p_re = train_i[k];
                 p_im = train_q[k];
-                if (far_mode == 1) begin
+                if (far_mode == 1 || far_mode == 4) begin
                     p_re = -p_re;
                     p_im = -p_im;
                 end
@@ -339,6 +343,11 @@ module tb_tone;
             s = $sin(2.0 * PI * k * tau_far / 512.0);
             x_re = (p_re * chan_re[k] - p_im * chan_im[k]);
             x_im = (p_re * chan_im[k] + p_im * chan_re[k]);
+            // the noise floor of a silent line, far below the verdict's 2^19 size limit
+            if (far_mode == 5) begin
+                x_re = $urandom_range(0, 128) - 64.0;
+                x_im = $urandom_range(0, 128) - 64.0;
+            end
             // a narrow-band interferer, new in every symbol, on tones 100 to 105
             if (k >= 100 && k <= 105) begin
                 x_re = x_re + interferer * ($urandom_range(0, 2000) - 1000.0);
@@ -674,6 +683,8 @@ module tb_tone;
             "proposal":  test_proposal();
             "verdict":   test_verdict();
             "readylimit": test_readylimit();
+            "inversion": test_inversion();
+            "silent":    test_silent();
             default:     fail({"unknown test ", test});
         endcase
         $display("cycles: receive passes init %0d preview %0d train %0d ready %0d first %0d second %0d",

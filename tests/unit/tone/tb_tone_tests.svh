@@ -605,3 +605,137 @@
         end
         wait_state(3'd2, 10 * PERIOD);
     endtask
+
+    // (10) a far end already in READY: B from before the first TRAIN symbol, frames once four of the
+    // unit's B symbols reached it
+    int   unit_b_sent;
+    logic count_b;
+    int   train_not_b;
+    int   first_frame_cycle;
+    int   b_before_frames;
+
+    // the far end takes a symbol of the unit as B only when every word is training B
+    always @(posedge clk) begin
+        if (tx_valid && count_b) begin
+            logic is_a;
+            logic is_b;
+            is_a = 1'b1;
+            is_b = 1'b1;
+            for (int i = 0; i < 256; i++) begin
+                if (txbuf[built_half * 256 + i] != expect_a[i]) begin
+                    is_a = 1'b0;
+                end
+                if (txbuf[built_half * 256 + i] != expect_b[i]) begin
+                    is_b = 1'b0;
+                end
+            end
+            if (is_b) begin
+                unit_b_sent++;
+            end
+            if (!is_a && !is_b && b_before_frames < 0) begin
+                b_before_frames = unit_b_sent;
+            end
+            if (far_mode == 4 && unit_b_sent >= 4) begin
+                far_mode = 2;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (bins_ready && state == 3'd2 && !half_is_b[int'(bins_half)]) begin
+            train_not_b++;
+        end
+        if (bins_ready && state == 3'd3 && half_is_data[int'(bins_half)] && first_frame_cycle < 0) begin
+            first_frame_cycle = cycle;
+        end
+    end
+
+    task automatic test_inversion();
+        int ready_cycle;
+        int data_cycle;
+        int b_at_data;
+        int good_before;
+        int bad_before;
+        int good_frames;
+        int bad_frames;
+        int start_cycle;
+
+        load_training_expect();
+        count_b           = 1'b1;
+        first_frame_cycle = -1;
+        b_before_frames   = -1;
+        map_cap           = 4'd2;
+        far_mode          = 4;
+        run               = 1'b1;
+        start_cycle       = cycle;
+        wait_state(3'd3, 40 * PERIOD);
+        ready_cycle = cycle;
+        if (train_symbols != int'(train_len) || train_not_b != 0) begin
+            fail($sformatf("TRAIN took %0d symbols, %0d of them not B", train_symbols, train_not_b));
+        end
+
+        // no READY time-out: DATA within 40 symbols, with the B counted from the frame verdict
+        wait_state(3'd4, 40 * PERIOD);
+        data_cycle = cycle;
+        b_at_data  = unit_b_sent;
+        good_before = int'(good_count);
+        bad_before  = int'(bad_count);
+        wait_cycles(12 * PERIOD);
+        good_frames = int'(good_count) - good_before;
+        bad_frames  = int'(bad_count) - bad_before;
+        $display("inversion: READY for %0d symbols, first frame received %0d symbols into READY, %0d B symbols built at DATA, %0d before the first frame",
+                 (data_cycle - ready_cycle + PERIOD - 1) / PERIOD, (first_frame_cycle - ready_cycle + PERIOD - 1) / PERIOD,
+                 b_at_data, b_before_frames);
+        $display("inversion: DATA %0d symbols after the start, %0d good and %0d bad frames in the first 12 data symbols",
+                 (data_cycle - start_cycle + PERIOD - 1) / PERIOD, good_frames, bad_frames);
+        if (state_log.size() != 4 || state_log[0] != 1 || state_log[1] != 2 || state_log[2] != 3 || state_log[3] != 4) begin
+            fail($sformatf("start-up sequence is not ACQUIRE TRAIN READY DATA (%0d changes)", state_log.size()));
+        end
+        if (first_frame_cycle < 0 || data_cycle < first_frame_cycle) begin
+            fail("DATA entered before a frame was received in READY");
+        end
+        if (b_before_frames < 8 || b_before_frames > 9 || unit_b_sent != b_before_frames) begin
+            fail($sformatf("%0d B symbols before the first frame, %0d in all", b_before_frames, unit_b_sent));
+        end
+        if (data_cycle - ready_cycle > 12 * PERIOD) begin
+            fail("READY not left within 12 symbols");
+        end
+        if (bad_frames != 0 || good_frames < 11) begin
+            fail("frames not received exactly with the receive inversion");
+        end
+    endtask
+
+    // (11) a silent far end after training A: no verdict, so READY ends only by its time-out
+    task automatic test_silent();
+        int ready_cycle;
+        int silent_cycle;
+        int symbols_in_ready;
+
+        load_training_expect();
+        count_b  = 1'b1;
+        map_cap  = 4'd2;
+        far_mode = 3;
+        run      = 1'b1;
+        wait_state(3'd3, 40 * PERIOD);
+        ready_cycle = cycle;
+        while (unit_b_sent < 4 && cycle - ready_cycle < 10 * PERIOD) begin
+            @(posedge clk);
+        end
+        far_mode     = 5;
+        silent_cycle = cycle;
+        wait_state(3'd1, 140 * PERIOD);
+        symbols_in_ready = (cycle - ready_cycle + PERIOD / 2) / PERIOD;
+        $display("silent: line silent %0d symbols into READY, ACQUIRE %0d symbols after READY was entered, %0d B symbols sent",
+                 (silent_cycle - ready_cycle + PERIOD / 2) / PERIOD, symbols_in_ready, unit_b_sent);
+        if (unit_b_sent < 4) begin
+            fail("fewer than 4 B symbols sent before the line went silent");
+        end
+        foreach (state_log[i]) begin
+            if (state_log[i] == 4) begin
+                fail("DATA entered on a silent line");
+            end
+        end
+        if (state != 3'd1 || symbols_in_ready < 127 || symbols_in_ready > 129) begin
+            fail("READY not left for ACQUIRE after 128 symbols");
+        end
+    endtask

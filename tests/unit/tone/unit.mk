@@ -3,7 +3,7 @@ TONE_BUILD := build/unit/tone
 TONE_RTL   := rtl/rt_tone.sv rtl/rt_tone_rx.sv rtl/rt_tone_tx.sv rtl/rt_tone_track.sv rtl/rt_tone_mac.sv \
               rtl/rt_tone_gain.sv rtl/rt_tone_sine.sv rtl/rt_clock_gate.sv
 TONE_TB    := tests/unit/tone/tb_tone.sv tests/unit/tone/sg13g2_slgcp_1.sv
-TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit
+TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit inversion silent
 
 .PHONY: unit-tone unit-tone-synth
 
@@ -12,6 +12,7 @@ $(TONE_BUILD)/tx_expect.hex: tests/unit/tone/gen_vectors.py tests/unit/tone/ref_
 	python3 tests/unit/tone/gen_vectors.py $(TONE_BUILD)
 
 $(TONE_BUILD)/obj/Vtb_tone: $(TONE_RTL) $(TONE_TB) tests/unit/tone/tb_tone_tests.svh
+	mkdir -p $(TONE_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_tone \
 	    -Itests/unit/tone -Mdir $(TONE_BUILD)/obj $(TONE_RTL) $(TONE_TB) > $(TONE_BUILD)/verilator.log 2>&1
 
