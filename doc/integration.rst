@@ -418,10 +418,6 @@ configuration.
    * - Miss
      - Figure
      - Effect at integration
-   * - late start of one side (design review V1)
-     - a side started while its neighbour already sends training B never
-       brings its link up (bench run ``test=latestart``)
-     - a repeater restarted alone must have its neighbour restarted too
    * - ``tap_tdo`` capacitance
      - 10.25 pF at the pad (10 pF board load and 0.249 pF of its own pin)
        where every tri-state pad of the kit has tables to 10 pF

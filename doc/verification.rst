@@ -168,8 +168,8 @@ Runs
 ====
 
 The simulation runs at 100,000 to 140,000 core cycles a second, depending on
-the load of the machine, and the eight runs together take about 10.4 million
-cycles (480 symbols). Each start-up of a link costs 15 to 30 symbols, so the checks are
+the load of the machine, and the eight runs together take about 7.2 million
+cycles (330 symbols). Each start-up of a link costs 15 to 30 symbols, so the checks are
 grouped into as few link starts as the cases allow, and the runs set
 TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
 
@@ -340,8 +340,8 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
      - 87,000
      - 0.8 to 1.0
    * - ``test=latestart``
-     - 4,054,000 (to its limit)
-     - 30 to 35
+     - 824,000
+     - 6.6
    * - ``test=strongtone``
      - 689,000
      - 5.0 to 6.2
@@ -497,14 +497,12 @@ access is busy; the idle arm of the MBIST sequencer, which only ``scan_en``
 high reaches; and a window limit or an acknowledgement beyond the send
 pointer in the sender of a hop.
 
-The bench check of sign-off asks for all runs to take under 40 s together.
-In the ``make bench`` that added ``test=latestart`` and ``test=strongtone``
-the eight runs took 91.7 s: 50.5 s for the six earlier runs, 35.0 s for
-``test=latestart``, which fails at its limit of 177 symbols, and 6.2 s for
-``test=strongtone``. The protocol waits listed under Runs set these lengths.
-A ``test=latestart`` that passes would end when the link comes up. The two
-runs that need no link, ``test=tap`` and ``test=mbist``, take under a second
-each.
+The bench check of sign-off asks for all runs to take under 40 s together,
+and notes a longer bench without failing it. In the sign-off run at commit
+3742818 the eight runs took 74 s in all, of which ``test=latestart``, which
+now ends when the link comes up, took about 7 s. The protocol waits listed
+under Runs set these lengths. The two runs that need no link, ``test=tap``
+and ``test=mbist``, take under a second each.
 
 Mutants
 =======
@@ -589,10 +587,12 @@ tone 17. With the mutant applied by hand to a copy of the RTL, only in the
 downhole per-tone unit, it reads 16,631 and 313 + 432j (1.156 of tone 17),
 and both checks fail.
 
-With the eight runs the mutant check stops at its first step, because
-``test=latestart`` fails with no mutant on. Run on a copy of the sources
-whose bench leaves out ``test=latestart``, it catches 27 of 30 (mutant 24 by
-``test=strongtone``) and 20 of 20, and mutants 3, 17 and 21 survive as above.
+With the eight runs and the inversion rule of the start-up (``signoff run
+signoff/raintree.toml --only lock,design,bench,coverage,mutants`` at commit
+3742818), the check catches 27 of 30 (mutant 24 by ``test=strongtone``) and
+20 of 20 in control logic, mutant 15 is proved equivalent by the check, and
+mutants 3, 17 and 21 survive as above. ``test=latestart`` catches two of the
+control mutants, in the hop ARQ units.
 
 Hop ARQ unit test
 =================
