@@ -54,6 +54,8 @@ HOLD_MARGIN_NS        = 0.03
 ECO_DRIVE_BUFFER      = sg13g2_buf_8
 # memory input slew the drive round allows at the slow corner, 9% under the macros' own 0.595 ns
 ECO_MACRO_SLEW_NS     = 0.54
+# register clock-pin slew the drive round allows at the slow corner, under sign-off's 150 ps at typical
+ECO_CLOCK_SLEW_NS     = 0.15
 MAX_UTILIZATION_PCT   = 70
 SLEW_MARGIN_PCT       = 20
 CAP_MARGIN_PCT        = 20
@@ -95,7 +97,7 @@ export CTS_SINK_REACH_UM CTS_MACRO_WINDOW_NS SCAN_SDC SCAN_DELAY_CELL SCAN_TEST_
 export CTS_MACRO_OFFSET_NS CTS_MACRO_BUFFER CTS_MACRO_DELAY CTS_MACRO_REACH_UM SETUP_MARGIN_NS SETUP_REPAIR_TNS_PCT HOLD_MARGIN_NS MAX_UTILIZATION_PCT
 export ROUTE_LAYERS CLOCK_LAYERS GRT_ADJUSTMENTS GRT_ITERATIONS ANTENNA_CELL
 export SPARE_CELLS SPARE_TIE SPARE_PITCH_UM SPARE_REACH_UM DECAP_CELLS FILL_CELLS RCX_RULES
-export ECO_DRIVE_BUFFER ECO_MACRO_SLEW_NS TIMING_SLOW_LIBS TIMING_FAST_LIBS ANTENNA_MARGIN_PCT MACRO_DELAY_SIZES MACRO_TAP_SIZES MACRO_DRIVE_SIZES ROUTE_SETUP_MARGIN_NS ECO_SETUP_MARGIN_NS SLEW_MARGIN_PCT CAP_MARGIN_PCT RCX_KIT_RULES RCX_CUT_OHMS RCX_SLOW_FACTORS RCX_FAST_FACTORS
+export ECO_DRIVE_BUFFER ECO_MACRO_SLEW_NS ECO_CLOCK_SLEW_NS TIMING_SLOW_LIBS TIMING_FAST_LIBS ANTENNA_MARGIN_PCT MACRO_DELAY_SIZES MACRO_TAP_SIZES MACRO_DRIVE_SIZES ROUTE_SETUP_MARGIN_NS ECO_SETUP_MARGIN_NS SLEW_MARGIN_PCT CAP_MARGIN_PCT RCX_KIT_RULES RCX_CUT_OHMS RCX_SLOW_FACTORS RCX_FAST_FACTORS
 export KLAYOUT_TECH LAYER_MAP GDS_FILES KIT_SCRIPTS FAST_LIBS
 
 .PHONY: cts groute route eco spares decap gds lvsnet backend-checks
@@ -118,7 +120,7 @@ $(eval $(call script_inputs,spares,$(FLOW_OUT)/10_route.odb flow/spares.tcl flow
 $(eval $(call script_inputs,decap,$(FLOW_OUT)/11_spares.odb flow/decap.tcl $(BACK_COMMON)))
 TIMING_COPIES = $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS))
 $(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl flow/repair.tcl $(TIMING_COPIES) $(BACK_COMMON)))
-$(eval $(call script_inputs,drive,$(FLOW_OUT)/13_eco.odb flow/eco_drive.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,drive,$(FLOW_OUT)/13_eco.odb flow/eco_drive.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,size,$(FLOW_OUT)/13_drive.odb flow/eco_size.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,final,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/eco_report.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))

@@ -1,6 +1,7 @@
 source flow/load.tcl
 set ::eco 1
 source flow/decap.tcl
+source flow/clock_tools.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -81,6 +82,24 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 }
 puts "eco drive: [llength $near] memory inputs over $::env(ECO_MACRO_SLEW_NS) ns of slew"
 
+# Sign-off holds register clock pins to 150 ps at the typical corner, about 185 ps at the slow one. A flop
+# part-way along a long clock net sees a slow edge although it lies within the tree stage's reach of its
+# driver (run E6: two boundary-scan flops 340 um from a buffer whose net runs on to far-sink buffers 900 um
+# away, 206 ps here). Such flops, grouped by the cluster diameter, get a buffer of their own beside them.
+proc slow_clock_pins {} {
+    set nets {}
+    foreach pin [get_pins */CLK] {
+        if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_NS)} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend nets [[$iterm getNet] getName] $iterm
+    }
+    return $nets
+}
+
+set slow_clocks [slow_clock_pins]
+puts "eco drive: [llength [concat {*}[dict values $slow_clocks]]] register clock pins over $::env(ECO_CLOCK_SLEW_NS) ns of slew"
+
 set upsizes {}
 set buffered {}
 foreach name [lsort -unique [concat [violators] $near]] {
@@ -110,7 +129,7 @@ foreach name [lsort -unique [concat [violators] $near]] {
 set violations [llength [violators]]
 puts "eco drive: $violations pins over a slew or capacitance limit, [dict size $upsizes] drivers to be made stronger, [dict size $buffered] to get a buffer"
 
-if {$violations} {
+if {$violations || [dict size $slow_clocks]} {
     remove_fillers
     global_route -start_incremental
     dict for {cell master} $upsizes {
@@ -120,6 +139,29 @@ if {$violations} {
     set drive_buffer [[ord::get_db] findMaster $::env(ECO_DRIVE_BUFFER)]
     foreach driver [dict keys $buffered] {
         buffer_driver [sta::sta_to_db_pin $driver] $drive_buffer eco_drive_[incr ::drive_count]
+    }
+    dict for {name sinks} $slow_clocks {
+        set net [$block findNet $name]
+        foreach group [split_sinks $sinks [dbu $::env(CTS_CLUSTER_DIAMETER)]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] / [llength $group])}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] / [llength $group])}]
+            set buffer [odb::dbInst_create $block $drive_buffer eco_clock_[incr ::drive_count]]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set leaf [odb::dbNet_create $block [$buffer getName]_net]
+            $leaf setSigType CLOCK
+            foreach iterm $group {
+                set inst [$iterm getInst]
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $leaf
+                $inst setDoNotTouch $kept
+            }
+            [$buffer findITerm X] connect $leaf
+            [$buffer findITerm A] connect $net
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "eco drive: [llength [violators]] pins over a slew or capacitance limit before routing"
     detailed_placement
@@ -141,5 +183,6 @@ save_stage 13_drive.odb
 extract_corners 13_drive
 read_spef -corner slow $out/13_drive_slow.spef
 read_spef -corner fast $out/13_drive_fast.spef
-puts [format "eco drive: routed setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit" \
-    [sta::worst_slack -max] [sta::worst_slack -min] [llength [violators]]]
+puts [format "eco drive: routed setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit, %d register clock pins over %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [llength [violators]] \
+    [llength [concat {*}[dict values [slow_clock_pins]]]] $::env(ECO_CLOCK_SLEW_NS)]
