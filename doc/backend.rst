@@ -252,7 +252,14 @@ Four rounds follow, each a stage with its own checkpoint:
   sign-off holds their load to their tables' range. The resizer's own
   repair is not used here, because it sizes its new buffers without their
   wires (on run E2's layout it left 40 pins over the slew limit where there
-  had been 4). The round routes its changes and extracts them.
+  had been 4). Register clock pins over 0.15 ns of slew at the slow corner
+  (sign-off allows 150 ps at the typical corner, about 185 ps at the slow
+  one) get an ``sg13g2_buf_8`` beside them, grouped by the cluster diameter
+  as the far sinks of the tree stage are. Those are flops part-way along a
+  long clock net, within the tree stage's reach of their driver: on run E6
+  two boundary-scan flops 340 um from their driver, on a net that ran on to
+  far-sink buffers 900 um away, read 206 ps here and 167 ps at sign-off's
+  typical corner. The round routes its changes and extracts them.
 * The resizing round (``eco_size.tcl``) works on those extracted wires and
   only resizes cells for setup, which keeps every net, and then repairs
   hold. The stronger drivers of the drive round speed up paths whose hold
