@@ -51,6 +51,14 @@ puts [format "floorplan: %d cells %.0f um2, macros %.0f um2, core side %.2f um" 
 # pad ring outside the core, seal ring outside the bond pads
 set margin [expr {$::env(SEALRING_UM) + $::env(BONDPAD_UM) + $::env(PAD_LENGTH_UM) + $::env(RING_GAP_UM)}]
 set margin [expr {ceil($margin / $grid) * $grid}]
+
+# Logic added since the outline was frozen can round the side up a step; the core then keeps the frozen
+# outline at a little over the target utilization.
+set frozen_side [expr {floor(($::env(DIE_MAX_UM) - 2 * $margin) / $grid + 1e-6) * $grid}]
+if {$side > $frozen_side} {
+    puts [format "floorplan: core side %.2f um held to %.2f um by the frozen outline" $side $frozen_side]
+    set side $frozen_side
+}
 set die [expr {$side + 2 * $margin}]
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 $die $die] \

@@ -32,6 +32,8 @@ DONT_USE        = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13
 
 # floorplan
 UTILIZATION_PCT = 53
+# outline frozen with the RTL: the sign-off goal holds the die to 8,962,600 um2
+DIE_MAX_UM      = 2993.76
 KEEPOUT_UM      = 350
 SITE            = CoreSite
 ROUTING_LAYERS  = Metal1-Metal5
