@@ -281,24 +281,23 @@ Status
 The figures below are those of the runs named in the README, at the commit
 it names.
 
-* Passing: the bench runs ``test=workload``, ``test=resets``,
-  ``test=drift``, ``test=registers``, ``test=tap``, ``test=mbist`` and
-  ``test=strongtone``; the unit tests named above for R1, R2, R5, R16 and
-  R17, the hop ARQ unit test on seeds 1 to 500 with its floor derived again;
-  the Murphi models; the floorplan check (R12, R13, R14); the latency and
-  launch-count assertions (R6, R18), which no run has fired.
-* Failing and listed: ``test=latestart`` (V1), which also stops the
-  coverage and mutant checks. Run without it, the mutant check catches 27
-  of 30 mutants and 20 of 20 in control logic; the other three have written
-  proofs of equivalence (Raintree-WPR verification, section Mutants). The
-  bench's runs take about 81 s together, over the 40 s that the sign-off
-  tool asks for.
-* Routed layout (run record "Closure pass", run E5): setup, hold, recovery
+* Passing: the eight bench runs, ``test=latestart`` (V1) included; the
+  unit tests named above for R1, R2, R5, R16 and R17 and the per-tone unit
+  tests of the start-up inversion, the hop ARQ unit test on seeds 1 to 500
+  with its floor derived again; the Murphi models; the floorplan check (R12,
+  R13, R14); the latency and launch-count assertions (R6, R18), which no run
+  has fired. The mutant check catches 27 of 30 mutants and 20 of 20 in
+  control logic; the other three have written proofs of equivalence
+  (Raintree-WPR verification, section Mutants). The bench's runs take about
+  61 to 74 s together, over the 40 s that the sign-off tool asks for, which
+  it notes without failing the check.
+* Routed layout (run record "Release run", run E6): setup, hold, recovery
   and removal pass in every mode and corner (R6, R7, R11), and the sign-off
-  ``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``equiv`` and
-  clock checks pass. The macro clocks stood 0.538 to 0.563 ns ahead of
-  their registers at the tree (R9). The placed-cell count is held to the
-  plan's corrected figure (R10, R15). The gate-level runs pass on the
-  synthesized and final netlists, memory BIST included, but for
-  ``test=latestart`` (V1), and the sign-off RTL check proves the final
-  netlist's outputs, registers and macro inputs equal to the RTL.
+  ``sdc``, ``constrained``, ``exceptions``, ``crossings`` and ``equiv``
+  checks pass. The macro clocks stood 0.515 to 0.567 ns ahead of their
+  registers at the tree (R9). The placed-cell count is held to the plan's
+  corrected figure (R10, R15). The gate-level runs pass on the synthesized
+  and final netlists, memory BIST and the late start included, and the
+  sign-off RTL check proves the final netlist equal to the RTL. Two register
+  clock pins failed the clock check on that run; the flow's fix passed it on
+  run E7.

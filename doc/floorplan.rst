@@ -6,8 +6,9 @@ The die is square, with the core in its middle, the pad ring around the core
 and the seal ring outside the bond pads. The core is sized from the
 synthesized netlist so that the standard cells, with every clk-domain flop
 counted as its scan flop, and the eight macros fill 53% of the whole core,
-the keep-out included. The scripts find every pad, macro and flop by query,
-so a new netlist only changes the figures below.
+the keep-out included, within the outline frozen with the RTL. The scripts
+find every pad, macro and flop by query, so a new netlist only changes the
+figures below.
 
 Core and die
 ============
@@ -19,27 +20,33 @@ buffers back where the placement needs them) and then sums the areas:
    :header-rows: 1
 
    * - Quantity
-     - Run of the current RTL
+     - Run E8 (commit 27230c0)
    * - logic cells after buffer removal
-     - 74,365
+     - 64,102
    * - their area, flops as scan flops
-     - 1,377,806 um2
+     - 1,306,711 um2
    * - eight macros
      - 1,316,854 um2
    * - core side at 53%
-     - 2,254.8 um, rounded up to 2,268.00 um
+     - 2,224.9 um, nearest step 2,237.76 um
+   * - core side held by the frozen outline
+     - 2,207.52 um
    * - utilization of the whole core
-     - 52.4%
+     - 53.8%
    * - die side
-     - 3,054.24 um
+     - 2,993.76 um
 
-The side and the core offset are rounded up to 30.24 um, the smallest length
-that is a whole number of both sites (0.48 um) and row pairs (7.56 um). The
-core starts 393.12 um from the die edge: 70 um for the seal ring, 70 um of
-bond pads, 180 um of pad cells and at least 45 um for the core ring. The plan
-estimated a 1,925 um core from 35,700 cells. The current RTL is twice that
-size (see the run record of the first synthesis), so the core is 2,268 um. Its
-hop ARQ units were still stand-ins in that run.
+The side and the core offset are steps of 30.24 um, the smallest length that
+is a whole number of both sites (0.48 um) and row pairs (7.56 um). The core
+starts 393.12 um from the die edge: 70 um for the seal ring, 70 um of bond
+pads, 180 um of pad cells and at least 45 um for the core ring. The outline
+was frozen with the RTL at a 2,993.76 um die (the sign-off goal of at most
+8,962,600 um2), where the frozen RTL filled 53.4% of the core. The late-start
+logic of design review V1 added 1.5% of area, which moves the nearest step
+up, so the stage keeps the frozen side (``DIE_MAX_UM``) at 53.8%, inside the
+floorplan check's 53% +- 1. The plan estimated a 1,925 um core from 35,700
+cells; the RTL is about twice that size (see the run record of the first
+synthesis).
 
 Keep-out
 ========
@@ -111,7 +118,8 @@ On another core size the macros keep their order along each axis and their
 edges on the core boundary. The free length of a row or column of macros (the
 keep-out counts as a macro in the southeast) scales with the core, and each
 macro moves by the scaled free length before it. The lower left corner is
-then rounded down to the site and row grid. On the 2,268 um core this gives:
+then rounded down to the site and row grid. On the 2,207.52 um core of run
+E8 this gives (lower left corners):
 
 .. list-table::
    :header-rows: 1
@@ -121,42 +129,42 @@ then rounded down to the site and row grid. On the 2,268 um core this gives:
      - y (um)
      - Channel beside it
    * - ``u_up_rxbuf``
-     - 833.76
-     - 2044.98
-     - 63 um to ``u_up_txbuf``
+     - 777.60
+     - 1984.50
+     - 58 um to ``u_up_txbuf``
    * - ``u_up_txbuf``
-     - 1582.08
-     - 2044.98
-     - 
+     - 1521.60
+     - 1984.50
+     -
    * - ``u_up_tones``
-     - 1483.20
-     - 1678.32
-     - 248 um to the north buffers
+     - 1422.72
+     - 1629.18
+     - 237 um to the north buffers
    * - ``u_arq_down_buf``
-     - 1483.20
-     - 1281.42
-     - 60 um to ``u_up_tones``
+     - 1422.72
+     - 1236.06
+     - 57 um to ``u_up_tones``
    * - ``u_dn_rxbuf``
      - 0
      - 0
-     - 106 um to ``u_dn_txbuf``
+     - 94 um to ``u_dn_txbuf``
    * - ``u_dn_txbuf``
-     - 791.04
+     - 779.52
      - 0
-     - 441 um to the keep-out
+     - 393 um to the keep-out
    * - ``u_dn_tones``
      - 0
-     - 457.38
-     - 238 um to the south buffers
+     - 446.04
+     - 226 um to the south buffers
    * - ``u_arq_up_buf``
      - 0
-     - 631.26
+     - 619.92
      - 55 um to ``u_dn_tones``
 
 The coordinates count from the core's southwest corner. The uphole per-tone
 unit lies in the channel between its two buffers and its tone table, the
 downhole one in the channel between its buffers and its tone table, and the
-transform engine in the centre corridor (699 um) between the west and east
+transform engine in the centre corridor (638 um) between the west and east
 macro columns. The channels grow unevenly with the core because the free
 length of each row and column differs. A halo of one site pair and one row around every macro holds no row.
 

@@ -4,9 +4,7 @@ Release notes 1.0
 
 Release 1.0 hands Raintree-WPR to chip integration as a routed, filled and
 extracted chip with its views, its pad table and its run records. The
-design is not signed off: the sign-off run passes or has nothing to judge in
-every check but six open groups, each of which stands on an item of the
-open-item list with its figure and cause (Open items below).
+design is not signed off (Sign-off below).
 
 Contents
 ========
@@ -19,43 +17,32 @@ specification, the interface, the integration notes, the floorplan, the back
 end, the unit chapters, the test plan, the design review and the pad order
 and bonding table.
 
-The layout of the release is run E5 (run record "Closure pass"), built at 8
-threads by the flow of commit fdfa58a. Its stages up to the mission-mode ECO
-round come from the clean checkout of run E3, whose inputs' content is the
-same. The commits after fdfa58a change documents, records and the open-item
-list only, so the flow's inputs at the release commit are those of run E5;
-a second build from a clean checkout of the release commit was not run.
+Release 1.0 contains the late-start fix of design review V1: a side whose
+training took the far end's B as A turns its received bins by half a turn
+(specification, Link operation, Start-up).
 
 Sign-off
 ========
 
-Both runs read the layout of run E5, with the open-item list of commit
-36cef2b:
+Run E6 built a clean checkout of commit 3742818 at 8 threads and ran
+``make signoff THREADS=8 SIGNOFF_ARGS="-j 12 --record"`` (run record
+"Release run")::
 
-``make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"``::
+   SIGNOFF FAIL raintree (not signed off): 24 passed; failed: clocks, goals; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-   SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-A first ``make signoff`` beside the release run was killed for want of
-memory, so it was repeated alone.
-
-``signoff run signoff/raintree.toml --release``::
-
-   SIGNOFF FAIL raintree (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, routing, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
-
-The release run treats every open item as a failure, so its verdict is
-FAIL while any item is open. Its ``record`` check compared the figures with
-those of run E1 in ``runs/signoff.csv`` (78.2 mW against E5's 66.0 mW);
-the ``--record`` run of ``make signoff`` renews that file. Every other check
-of the release run passed: ``design``, ``size``, ``structure``,
-``placement``, ``equiv``, ``rtl``, ``antenna``, ``parasitics``, ``corners``,
-``slack`` (setup +0.323 ns, hold +0.026 ns), ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``crossings``, ``grid``, ``macros``,
-``drc`` (the kit's extra rules are left out of a release run above 10,000
-cells; ``make signoff`` ran them, 863 rules, and passed), ``lvs``, ``power`` (66.0 mW), ``ir`` and ``goals``. The lock check had nothing to compare in the
-build folder, which lies outside the project's workspace; run from the
-project's root, ``signoff run signoff/raintree.toml --only lock`` passes
-(2 of 2 items). The project's own checks (``make own-checks``) all passed in the repeated run: scan shift, the four-state reset run, floorplan, spare clusters and decap, TopMetal2 spacing, the top layer, IR at 1.25 times the workload (0.85%), clock-pin slew and placed cells.
+Every check that the late start had held open now passes (``bench``,
+``gatesim`` with memory BIST on both netlists, ``coverage``, ``mutants``),
+and so do ``slack`` (setup +0.187 ns, hold +0.025 ns), ``equiv``, ``rtl``,
+``lvs``, ``drc``, ``power`` (66.8 mW) and ``ir``; the own checks all
+passed. Two checks failed, and both were fixed in the flow after the run:
+two register clock pins of the TAP's clock tree at 166.8 ps against 150 ps
+(the drive round now buffers such pins; run E7 then passed ``clocks`` and
+``slack``), and the die outline, which grew by a step with the late-start
+logic (the floorplan now keeps the frozen outline). No whole sign-off run
+has been made at the release commit with both fixes. The lock check has
+nothing to compare in a build folder outside the project's workspace; run
+from the project's root, ``signoff run signoff/raintree.toml --only lock``
+passes (2 of 2 items).
 
 Deliverables
 ============
@@ -96,12 +83,6 @@ Open items
    * - Item
      - Figure
      - Cause
-   * - late start (design review V1): bench run ``test=latestart`` and its
-       gate-level runs; the coverage and mutant checks stop on it
-     - the link is not up 177 symbols after the start
-     - a side that starts while its neighbour sends training B trains on the
-       wrong sign; a training rule with B of alternating sign was tried and
-       broke the drift and workload runs (design review V1 and V5)
    * - ``tap_tdo`` pad capacitance
      - 10.25 pF against the tri-state pad's 10 pF tables
      - the 10 pF board load and the pad's own 0.249 pF pin
@@ -110,6 +91,6 @@ Open items
      - the sign-off check counts the bond pads on TopMetal2; the own check
        finds no signal wire or via above Metal5 outside the pad cells
    * - clock insertion delay
-     - 4.99 ns mean at the slow corner, skew 0.63 ns
+     - 4.63 ns mean at the slow corner, skew 0.68 ns (run E6)
      - the tree is balanced to its latest gated branch; no limit is broken,
        and the scan inputs carry delay chains against it

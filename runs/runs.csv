@@ -45,3 +45,9 @@ closure_e5_signoff,signoff,0.3225,0,0.0261,,0,,make signoff (68 minutes at 12 th
 closure_e3_scan_stage,cts,,,,,,,first scan-mode stage of E3 stopped (ODB-0369): a delay cell marked don't-touch as it was made could not take the next cell of its chain; the cells are now marked once every chain stands
 closure_e2_routing_retry,signoff,,,,,,,routing check of signoff 1.6d on E2's layout: top_layer still counts the 66 port nets on the bond pads' TopMetal2; the pending row stays a tool row
 closure_e4_eco_final,eco,0.364,0,0.030,,0,2873166,drive round (14 drivers made stronger and 12 buffered) routed and extracted before the hold rounds: hold -0.186 ns after it and +0.030 ns after the resizing round's 17 hold buffers
+v1_bench_signoff,bench,,,,,,,"signoff run --only lock,design,bench,coverage,mutants at 3742818 (late-start fix): bench 13 of 13 with test=latestart up in 26 symbols; coverage 6 of 6; mutants 27 of 30 and 20 of 20"
+release_e6_groute,groute,0.120,0,-0.172,0,,2873910,clean checkout of 3742818 at 8 threads; clock insertion 4.63 ns mean and 0.68 ns skew at the tree stage
+release_e6_eco_final,eco,0.187,0,0.030,,0,2894547,14 drivers in the drive round and 12 hold buffers
+release_e6_signoff,signoff,0.1867,0,0.0251,,0,,"SIGNOFF FAIL: clocks (2 register clock pins at 166.8 ps against 150 ps at typical, flops on a long TAP clock net) and goals (die 9,144,600 um2 against 8,962,600: the core side rounded up a step); open routing (tool item) and electrical (tap_tdo pad); bench gatesim coverage mutants pass; own checks pass"
+release_e7_eco_final,eco,0.250,0,0.007,,0,2894609,"E6's build with the drive round's clock-pin rule: 3 register clock pins over 0.15 ns at slow given a buffer, 0 after routing; last hold figure a removal check behind the new buffer"
+release_e7_signoff,signoff,0.2505,0,0.0254,,,,"slack 63 of 63 and clocks 30 of 30 pass; stopped after grid for run E8, since its outline still fails the goal"

@@ -14,49 +14,56 @@ eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
-design is **not signed off**: every check of the sign-off run passes or has
-nothing to judge except six open groups, each on a listed item of
-`signoff/pending` with its figure and cause: `bench`, `gatesim`, `coverage`
-and `mutants` on the late start (design review V1), `electrical` on the
-`tap_tdo` pad and `routing` on a tool item. The layout in the picture and
-the figures below are those of run **E5**, built at 8 threads by the flow of
-commit fdfa58a, with the open items of commit 36cef2b (no flow, RTL or
-constraint file changed after fdfa58a). Every stage up to the mission-mode
-ECO round comes from the clean checkout of run E3 (commit 9d83ed4); the
-flow's stamps kept them because their inputs' content is the same at E5's
-commit. The records are `runs/closure_pass.rst` (runs E1 to E5),
-`runs/clock_tree_rebuild.rst` and `runs/scan_mode_timing.rst`, and the
-release notes are `doc/release.rst`.
+design is **not signed off**. The late start of design review V1 is fixed
+in the per-tone unit (commit 3742818), and run **E6**, a clean checkout of
+that commit built at 8 threads, is the last whole sign-off run on the chip
+(record `runs/release_run.rst`). It gave `SIGNOFF FAIL raintree (not signed
+off): 24 passed; failed: clocks, goals; open: routing, electrical; not
+applicable: lock, frozen, rebuilt, levels, faults, record`, and every own
+check passed. Its two failures were fixed in the flow afterwards:
 
-- **E5 sign-off**: `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`,
-  every check (`runs/signoff.csv`), and `signoff run signoff/raintree.toml
-  --release`. Verdict lines: the `--release` run gave `SIGNOFF FAIL raintree (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, routing, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults` (a release run counts every open item as failed, and its `record` check compared the power with run E1's recorded figure, which the `--record` run renews); `make signoff` gave `SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` and its own checks all passed (the run was repeated alone at 12 threads, `SIGNOFF_ARGS="-j 12 --record"`, after the first, beside the release run, was killed for want of memory). The lock, which those runs had no copy of the locked limits to compare with, passes 2 of 2 items from the project's root.
-- **E1**, **E2**: the earlier closure builds, kept in the record; their
-  figures are not the design's.
+- `clocks`: two register clock pins of the TAP's falling-edge tree read
+  166.8 ps against 150 ps at the typical corner. The drive round now gives
+  register clock pins over 0.15 ns at the slow corner a buffer beside them
+  (commit 1c8dda1). Run E7, E6's build remade from the drive round on, passed
+  `clocks` 30 of 30 and `slack` 63 of 63 and every check before them; it was
+  stopped after `grid`.
+- `goals`: the die grew to 3,024 um (9,144,600 um2) against the frozen
+  outline's 8,962,600 um2, because the core side rounded up a step with the
+  late-start logic. The floorplan now keeps the frozen outline, at 53.8%
+  utilization (commit 27230c0). No whole sign-off run has been made on a
+  build with this floorplan at this commit.
+
+The open items of `signoff/pending` are the `tap_tdo` pad's load
+(`electrical`) and a tool item of the routing check (`routing`). The
+layout picture is still that of run E5, before the late-start fix. The
+records of the closure runs E1 to E5 are `runs/closure_pass.rst`,
+`runs/clock_tree_rebuild.rst` and `runs/scan_mode_timing.rst`; the release
+notes are `doc/release.rst`.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.323 ns in every mode (full pass: -0.884 ns); the flow's own last figure +0.323 ns | E5 (fdfa58a) | met |
-| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.026 ns | E5 (fdfa58a) | met |
-| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions`, `crossings` (21 of 21) pass | E5 (fdfa58a) | closed |
-| equivalence of the final netlist | 6 of 6 items pass | E5 (fdfa58a) | closed |
-| clock tree | 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.99 ns mean, skew 0.63 ns at the tree stage | E5 (fdfa58a) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.538 to 0.563 ns at the tree stage; `macros` 15 of 15 items pass | E5 (fdfa58a) | closed |
-| slew, capacitance | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables | E5 (fdfa58a) | open, listed |
-| about 33,000 placed cells | 82,406 (2.50 times the estimate), the plan corrected to 81,809 (own check) | E5 (fdfa58a) | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | 53.0% at the floorplan (59% after the back end), die 2,993.76 um square | E5 (fdfa58a) | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again) | E5 (fdfa58a) | listed as a tool item |
-| antenna | passes | E5 (fdfa58a) | closed |
-| LVS | 26 of 26 items pass | E5 (fdfa58a) | closed |
-| DRC | the deck passes (863 KLayout rules with the kit's extra rules, and density; 0 violations); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E5 (fdfa58a) | closed |
-| RTL check of the final netlist | 6 of 6 items pass: 31 outputs, 11,695 registers' next states and 2,384 macro inputs proved equal to the RTL | E5 (fdfa58a) | closed |
-| spare cells, decap | farthest flop 130.4 um from a spare cluster, decap in 92.6% of the free sites | E5 (fdfa58a) | closed |
-| 24 scan chains, shift through every chain | chains balanced (415 to 438 of 10,489 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E5 (fdfa58a) | closed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E5 (fdfa58a) | closed |
-| testbench | 12 of 13 bench items pass; `test=latestart` fails (design review V1) | E5 (fdfa58a) | open, listed |
-| gate-level simulation, memory BIST | 14 of 16 items pass on the synthesized and final netlists, `test=mbist` included; the two failing are `test=latestart` | E5 (fdfa58a) | open for V1 |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.0 mW in the full-load window, static drop 0.68% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.85% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E5 (fdfa58a) | closed |
-| coverage, mutants | stopped by the failing run; without it 27 of 30 mutants caught, three with written proofs of equivalence | E5 (fdfa58a) | open, listed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.187 ns in every mode; the flow's own last figure +0.187 ns | E6 (3742818) | met |
+| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.025 ns | E6 (3742818) | met |
+| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions`, `crossings` (21 of 21) pass | E6 (3742818) | closed |
+| equivalence of the final netlist | 6 of 6 items pass | E6 (3742818) | closed |
+| clock tree | 27 of 30 items pass: two register clock pins at 166.8 ps against 150 ps at typical; 30 of 30 on run E7 (commit 1c8dda1); insertion 4.63 ns mean, skew 0.68 ns at the tree stage | E6, E7 | fixed in the flow, not yet signed off whole |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.515 to 0.567 ns at the tree stage; `macros` 15 of 15 items pass | E6 (3742818) | closed |
+| slew, capacitance | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables | E6 (3742818) | open, listed |
+| about 33,000 placed cells | 84,016 (2.55 times the estimate), 2.7% over the plan's corrected 81,809 (own check) | E6 (3742818) | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | 52.4% on a 3,024 um die, over the frozen outline (goal `die_area_um2` fails); the floorplan now holds 2,993.76 um at 53.8% | E6 (3742818) | fixed in the flow, not yet signed off |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again) | E6 (3742818) | listed as a tool item |
+| antenna | passes | E6 (3742818) | closed |
+| LVS | 26 of 26 items pass | E6 (3742818) | closed |
+| DRC | the deck passes (3 of 3 items, with the kit's extra rules and density); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E6 (3742818) | closed |
+| RTL check of the final netlist | 6 of 6 items pass | E6 (3742818) | closed |
+| spare cells, decap | farthest flop 131.1 um from a spare cluster, decap in 93.1% of the free sites | E6 (3742818) | closed |
+| 24 scan chains, shift through every chain | chains balanced (427 to 440 of 10,547 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E6 (3742818) | closed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E6 (3742818) | closed |
+| testbench | 13 of 13 bench items pass; `test=latestart` brings the link up in 26 symbols (`FIGURE latestart_symbols 26`) | E6 (3742818) | closed |
+| gate-level simulation, memory BIST | 16 of 16 items pass on the synthesized and final netlists, `test=mbist` and `test=latestart` included | E6 (3742818) | closed |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.8 mW in the full-load window, static drop 0.65% on VDD and 0.56% on VSS at the workload's power, fed at the five supply pads of each; 0.81% on VDD at 1.25 times (own check, limit 2%) | E6 (3742818) | closed |
+| coverage, mutants | both pass: 27 of 30 mutants and 20 of 20 in control logic caught, the three survivors with written proofs of equivalence | E6 (3742818) | closed |
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
