@@ -103,10 +103,9 @@ the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
-empty HOME, `.ci/run` passed at commit e9f6f6c in about 6 minutes on 8
-threads, and again at 4ea090c in about 4 minutes (bench, coverage and mutants OPEN on their listed items); with that
-PATH it takes pytest from Debian's `python3-pytest`, since the system's
-Python refuses pip.
+empty HOME, `.ci/run` passed at commit 27230c0 in about 10 minutes on 8
+threads (bench, coverage and mutants pass). With that PATH it takes pytest
+from Debian's `python3-pytest`, since the system's Python refuses pip.
 
 ## Sign-off
 
@@ -124,8 +123,10 @@ reset run, floorplan, keep-out and pin sides, spare reach and decap share,
 TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
 cells, no signal above Metal5). Both parts always run, and either one failing
 fails the target. From a clean checkout the flow took about two hours on 8
-threads (run E3, with E5's last rounds), and the sign-off run 68 minutes alone on 12 threads (run E5),
-most of it in the DRC deck, the routing check and the RTL check.
+threads (run E6), and the sign-off run 81 minutes on 12 threads beside
+another flow (run E6), most of it in the DRC deck, the RTL check and the
+routing check. Two sign-off runs side by side need more than the machine's
+47 GB.
 
 `make views` builds the hand-off views into `build/views` (GDS, LVS
 netlist, DEF, LEF abstract, power-aware netlist, Liberty and SPEF at each
