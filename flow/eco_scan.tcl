@@ -22,21 +22,26 @@ read_spef -corner fast $out/13_sized_fast.spef
 set hold [sta::worst_slack -min]
 puts [format "eco scan: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] $hold]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 -corner fast > $out/eco_scan_hold_before.rpt
-if {$hold < $::env(HOLD_MARGIN_NS)} {
+# This is the last round that routes, so antenna nets that an earlier round's repair left (two on run E8,
+# after the resizing round) are repaired here too, in up to three passes.
+set antennas [check_antennas -report_file $out/eco_scan_antennas.rpt]
+if {$hold < $::env(HOLD_MARGIN_NS) || $antennas} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
+    if {$hold < $::env(HOLD_MARGIN_NS)} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/eco_scan_congestion.rpt
     detailed_route -output_drc $out/eco_scan_drc.rpt -droute_end_iter 64 -verbose 1
-    if {[check_antennas -report_file $out/eco_scan_antennas.rpt]} {
+    for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/eco_scan_antennas.rpt]} {incr pass} {
         repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
         detailed_route -output_drc $out/eco_scan_drc.rpt -droute_end_iter 64 -verbose 1
     }
     insert_decap
     check_placement -verbose
 }
-check_antennas -report_file $out/final_antennas.rpt
+puts "eco scan: [check_antennas -report_file $out/final_antennas.rpt] antenna nets left"
 report_design_area
 
 # database, DEF for the stream and the netlist for LVS, with supplies and without the fill cells
