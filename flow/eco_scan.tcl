@@ -1,6 +1,7 @@
 source flow/load.tcl
 set ::eco 1
 source flow/decap.tcl
+source flow/clock_tools.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -22,14 +23,51 @@ read_spef -corner fast $out/13_sized_fast.spef
 set hold [sta::worst_slack -min]
 puts [format "eco scan: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] $hold]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 -corner fast > $out/eco_scan_hold_before.rpt
-# This is the last round that routes, so antenna nets that an earlier round's repair left (two on run E8,
-# after the resizing round) are repaired here too, in up to three passes.
+# This is the last round that routes, so what an earlier round left is mended here too: antenna nets
+# (two on run E8, after the resizing round's repair), in up to three passes, and signal nets over the
+# fanout limit of 8 (a memory bit-mask net of 13 pins on run E8), whose loads are split by place, with a
+# buffer beside each group.
+set crowded {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set loads {}
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers; continue }
+        if {[[[$iterm getInst] getMaster] getName] ne $::env(ANTENNA_CELL)} { lappend loads $iterm }
+    }
+    if {$drivers == 1 && [llength $loads] > 8} { dict set crowded [$net getName] $loads }
+}
+puts "eco scan: [dict size $crowded] signal nets over a fanout of 8"
 set antennas [check_antennas -report_file $out/eco_scan_antennas.rpt]
-if {$hold < $::env(HOLD_MARGIN_NS) || $antennas} {
+if {$hold < $::env(HOLD_MARGIN_NS) || $antennas || [dict size $crowded]} {
     remove_fillers
     global_route -start_incremental
     if {$hold < $::env(HOLD_MARGIN_NS)} {
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
+    }
+    set split_buffer [[ord::get_db] findMaster $::env(ECO_DRIVE_BUFFER)]
+    dict for {name loads} $crowded {
+        set net [$block findNet $name]
+        foreach group [split_sinks $loads [dbu $::env(CTS_CLUSTER_DIAMETER)]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] / [llength $group])}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] / [llength $group])}]
+            set buffer [odb::dbInst_create $block $split_buffer eco_fanout_[incr ::fanout_count]]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set leaf [odb::dbNet_create $block [$buffer getName]_net]
+            foreach iterm $group {
+                set inst [$iterm getInst]
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $leaf
+                $inst setDoNotTouch $kept
+            }
+            [$buffer findITerm X] connect $leaf
+            [$buffer findITerm A] connect $net
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/eco_scan_congestion.rpt
