@@ -93,3 +93,52 @@ The flow's last hold figure was a removal check from ``tap_trst_n`` to
 passed ``slack`` (63 of 63; setup +0.251 ns, hold +0.025 ns) and ``clocks``
 (30 of 30), and every check before them. The run was stopped after ``grid``
 to give its cores to run E8, since its outline still fails the goal.
+
+Run E8: the frozen outline
+==========================
+
+Commit 27230c0 from a clean checkout, ``make signoff THREADS=12
+SIGNOFF_ARGS="-j 12 --record"``, with both fixes. The floorplan held the
+core to the frozen side::
+
+   floorplan: 64102 cells 1306711 um2, macros 1316854 um2, core side 2237.76 um
+   floorplan: core side 2237.76 um held to 2207.52 um by the frozen outline
+   floorplan: die 2993.76 um, core 2207.52 um at 393.12 um, keep-out 350 um
+
+.. list-table:: Flow of run E8
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Note
+   * - clock tree
+     -
+     -
+     - insertion 4.92 ns mean, skew 0.49 ns; macro clocks 0.513 to 0.564 ns
+       ahead of their registers
+   * - global route
+     - +0.087
+     - -0.037
+     - 59% utilization with the tree and repair buffers
+   * - detailed route
+     -
+     -
+     - 0 violations, 0 antenna nets
+   * - mission-mode ECO, extracted
+     - -0.029
+     - -0.048
+     -
+   * - mission-mode ECO, routed
+     - -0.863
+     - -0.030
+     - the datapath reset's recovery through a buffer of size 1 driving
+       505 fF (3.2 ns of slew), which the round sized without its wire
+   * - drive round
+     - +0.260
+     - -0.032
+     - 10 drivers made stronger, 10 buffered, 1 register clock pin buffered
+   * - after the four ECO rounds
+     - +0.260
+     - +0.031
+     -
