@@ -142,3 +142,47 @@ core to the frozen side::
      - +0.260
      - +0.031
      -
+
+Sign-off of run E8, 12 threads::
+
+   FAIL  antenna      0 of 1 items passed, 90 s
+           fail nets: 2 nets break an antenna rule: net5618 on Metal3 at _179166_/A1 (ratio 405.70, at most 200.00), net5611 on Metal3 at _179141_/A1 (ratio 346.28, at most 200.00)
+   FAIL  electrical   10 of 28 items passed, 188 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst load_slew6881/X 13 (at most 8)
+
+Both misses were left by the ECO rounds. The resizing round's antenna repair
+left two nets, which the flow's own last check also reported
+(``Found 2 net violations``), and the scan-mode round, the last to route,
+repaired antennas only when it had hold to repair. ``load_slew6881``, a
+buffer of the placement's repair, drives 13 bit-mask pins of ``u_dn_tones``;
+no round judged fanout after routing. The scan-mode round now repairs
+antenna nets in up to three passes whenever any is left, and splits every
+signal net with more than 8 loads by place, with an ``sg13g2_buf_8`` beside
+each group (commits d18fd30 and 8ccc986). The tap_tdo capacitance is the
+listed item; everything else that had run passed: ``slack`` 63 of 63,
+``clocks`` 30 of 30, ``bench`` 13 of 13, ``gatesim`` 16 of 16, ``coverage``,
+``mutants``, ``equiv``, ``crossings``, ``macros``, ``power`` (66.7 mW) and
+``ir`` (0.66% on VDD, 0.55% on VSS).
+
+Run E9: the last round's repairs
+================================
+
+Commit 8ccc986 on a copy of run E8's build folder; only the scan-mode round
+and the stages after it were made again::
+
+   eco scan: 1 signal nets over a fanout of 8
+   eco scan: 0 antenna nets left
+   eco scan: final setup 4.049 ns, hold 0.031 ns
+   eco: final setup 0.260 ns, hold 0.031 ns
+
+``signoff run signoff/raintree.toml --only placement,structure,antenna,
+equiv,parasitics,corners,slack,clocks,electrical,sdc,constrained,
+exceptions,grid -j 4`` on run E9::
+
+   SIGNOFF PARTIAL raintree (not signed off): 12 passed; open: electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, crossings, frozen, macros, routing, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+``antenna`` passed, ``electrical`` failed only on the listed ``tap_tdo``
+pad, and ``slack`` passed 63 of 63 (setup +0.260 ns, hold +0.029 ns). DRC,
+LVS, the routing, RTL and gate-level checks and the goals were not run on
+run E9, whose routing differs from run E8's by the split net, its two
+buffers and the antenna repair.
