@@ -266,8 +266,14 @@ Four rounds follow, each a stage with its own checkpoint:
   rested on a slow edge (a memory input at -0.12 ns on run E3, where hold
   had been repaired ahead of their routing).
 * The scan-mode round (``eco_scan.tcl``) repairs hold and removal under the
-  scan constraints, routes the changes, and writes ``13_final.odb``, the
-  DEF for the stream and the LVS netlist. ``eco_report.tcl`` then reports
+  scan constraints. As the last round that routes, it also mends what the
+  earlier rounds left: antenna nets, in up to three passes of repair and
+  routing, and signal nets with more than 8 loads (antenna diodes aside),
+  whose loads are grouped by the cluster diameter with an ``sg13g2_buf_8``
+  beside each group. Run E8 ended with two antenna nets after the resizing
+  round and a memory bit-mask net of 13 loads, and sign-off failed both. The
+  round routes its changes and writes ``13_final.odb``, the DEF for the
+  stream and the LVS netlist. ``eco_report.tcl`` then reports
   the mission-mode timing of a fresh extraction.
 
 Spare cells

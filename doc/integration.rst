@@ -59,8 +59,13 @@ writing). The core's figures are:
      - Static drop, VDD
      - Static drop, VSS
      - Drop at 1.25 times the power
-   * - run record "Closure pass", run E5 (sign-off ``power`` and ``ir``, and
+   * - run record "Release run", run E8 (sign-off ``power`` and ``ir``, and
        the project's IR check)
+     - 66.7 mW
+     - 0.66%
+     - 0.55%
+     - 0.83% on VDD, 0.69% on VSS (limit 2%)
+   * - run record "Closure pass", run E5, before the late-start fix
      - 66.0 mW
      - 0.68%
      - 0.55%
@@ -71,9 +76,10 @@ writing). The core's figures are:
      - 0.66%
      - 1.00% on VDD, 0.82% on VSS (limit 2%)
 
-In both runs each net was fed at its five supply pads. Of E5's 66.0 mW, the
-clock network takes 26.7 mW, the registers 25.0 mW, the macros 5.6 mW and
-the pads 3.2 mW (typical corner, workload run ``test=workload``).
+In every run each net was fed at its five supply pads. Of E8's 66.7 mW, the
+clock network takes about 25.5 mW, the registers 25.0 mW, the other logic
+7.5 mW, the macros 5.6 mW and the pads 3.2 mW (sign-off's power of each
+instance, grouped by cell; typical corner, workload run ``test=workload``).
 
 Power-up and reset
 ==================
@@ -311,8 +317,8 @@ bit 6 is set when a pass is done. The pass bits are, from bit 3 up,
 ``u_up_rxbuf``, ``u_up_txbuf``, ``u_dn_rxbuf``, ``u_dn_txbuf``,
 ``u_up_tones``, ``u_dn_tones``, ``u_arq_down_buf`` and ``u_arq_up_buf``. The
 gate-level run ``test=mbist`` of the final netlist, which makes both kinds of
-pass, passes from three random start states and from all ones (run E5's
-sign-off, run record "Closure pass").
+pass, passes from three random start states and from all ones (run E8's
+sign-off, run record "Release run").
 
 Hand-off views
 ==============
@@ -408,8 +414,8 @@ table from the final DEF (``PAD_DEF``).
 Listed misses
 =============
 
-These misses stand open for the final layout. The figures are those of run
-E5 (run record "Closure pass") and of the open items of the sign-off
+These misses stand open for the final layout. The figures are those of runs
+E8 and E9 (run record "Release run") and of the open items of the sign-off
 configuration.
 
 .. list-table::
@@ -424,7 +430,7 @@ configuration.
      - the ``tap_tdo`` board load is at the end of the pad's characterized
        range
    * - clock insertion delay
-     - about 5.0 ns mean at the slow corner; the scan inputs, ``scan_en`` and
+     - about 4.9 ns mean at the slow corner; the scan inputs, ``scan_en`` and
        ``rst_n`` carry delay chains after their pads to meet hold against it
      - none at the pins; the scan-mode input budgets are met
    * - top routing layer

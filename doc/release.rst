@@ -24,25 +24,29 @@ training took the far end's B as A turns its received bins by half a turn
 Sign-off
 ========
 
-Run E6 built a clean checkout of commit 3742818 at 8 threads and ran
-``make signoff THREADS=8 SIGNOFF_ARGS="-j 12 --record"`` (run record
+Run E8 built a clean checkout of commit 27230c0 at 12 threads and ran
+``make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` (run record
 "Release run")::
 
-   SIGNOFF FAIL raintree (not signed off): 24 passed; failed: clocks, goals; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL raintree (not signed off): 25 passed; failed: antenna, electrical; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Every check that the late start had held open now passes (``bench``,
-``gatesim`` with memory BIST on both netlists, ``coverage``, ``mutants``),
-and so do ``slack`` (setup +0.187 ns, hold +0.025 ns), ``equiv``, ``rtl``,
-``lvs``, ``drc``, ``power`` (66.8 mW) and ``ir``; the own checks all
-passed. Two checks failed, and both were fixed in the flow after the run:
-two register clock pins of the TAP's clock tree at 166.8 ps against 150 ps
-(the drive round now buffers such pins; run E7 then passed ``clocks`` and
-``slack``), and the die outline, which grew by a step with the late-start
-logic (the floorplan now keeps the frozen outline). No whole sign-off run
-has been made at the release commit with both fixes. The lock check has
-nothing to compare in a build folder outside the project's workspace; run
-from the project's root, ``signoff run signoff/raintree.toml --only lock``
-passes (2 of 2 items).
+The late start's checks pass (``bench``, ``gatesim`` with memory BIST and
+the late start on both netlists, ``coverage``, ``mutants``), and so do
+``slack`` (setup +0.260 ns), ``clocks``, ``equiv``, ``crossings``,
+``macros``, ``lvs``, ``power`` (66.7 mW) and ``ir``. Its two failures, two
+antenna nets and one net of fanout 13, were left by the ECO rounds and are
+repaired in the last round since commit 8ccc986. Run E9 remade E8's build
+from that round on; a partial sign-off run on it passed ``antenna``,
+``slack`` (hold +0.029 ns), ``clocks`` and the other timing and constraint
+checks, with ``electrical`` open only on the listed ``tap_tdo`` pad. DRC,
+LVS, the routing, RTL and gate-level checks and the goals were not run on
+run E9, and no whole sign-off run has been made at the release commit.
+
+The lock check has nothing to compare in a build folder outside the
+project's workspace; run from the project's root, ``signoff run
+signoff/raintree.toml --only lock`` passes (2 of 2 items). A release run,
+``signoff run signoff/raintree.toml --release``, which fails every open
+item, was not made on runs E8 and E9.
 
 Deliverables
 ============
@@ -59,10 +63,10 @@ Deliverables
    * - hand-off views: stream, LVS netlist, DEF, LEF abstract, Liberty and
        SPEF at each corner, the SDC of each mode, power-aware netlist
      - ``make views``
-     - ``build/views`` (each view read back; 14 views on run E5)
+     - ``build/views`` (each view read back; 14 views on run E9)
    * - pad order and bonding table
      - ``make pad-table``
-     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E5's DEF)
+     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E9's DEF)
    * - sign-off figures
      - ``make signoff SIGNOFF_ARGS="--record"``
      - ``runs/signoff.csv``
@@ -72,7 +76,7 @@ Deliverables
 
 The integration notes give the supplies, reset, clocks, SPI and TAP timing,
 test mode and scan, memory BIST and the views, with the power and IR figures
-of run E5.
+of run E8.
 
 Open items
 ==========
@@ -91,6 +95,6 @@ Open items
      - the sign-off check counts the bond pads on TopMetal2; the own check
        finds no signal wire or via above Metal5 outside the pad cells
    * - clock insertion delay
-     - 4.63 ns mean at the slow corner, skew 0.68 ns (run E6)
+     - 4.92 ns mean at the slow corner, skew 0.49 ns (run E8)
      - the tree is balanced to its latest gated branch; no limit is broken,
        and the scan inputs carry delay chains against it

@@ -51,3 +51,7 @@ release_e6_eco_final,eco,0.187,0,0.030,,0,2894547,14 drivers in the drive round 
 release_e6_signoff,signoff,0.1867,0,0.0251,,0,,"SIGNOFF FAIL: clocks (2 register clock pins at 166.8 ps against 150 ps at typical, flops on a long TAP clock net) and goals (die 9,144,600 um2 against 8,962,600: the core side rounded up a step); open routing (tool item) and electrical (tap_tdo pad); bench gatesim coverage mutants pass; own checks pass"
 release_e7_eco_final,eco,0.250,0,0.007,,0,2894609,"E6's build with the drive round's clock-pin rule: 3 register clock pins over 0.15 ns at slow given a buffer, 0 after routing; last hold figure a removal check behind the new buffer"
 release_e7_signoff,signoff,0.2505,0,0.0254,,,,"slack 63 of 63 and clocks 30 of 30 pass; stopped after grid for run E8, since its outline still fails the goal"
+release_e8_groute,groute,0.087,0,-0.037,0,,2879343,clean checkout of 27230c0 at 12 threads with the frozen outline (core 2207.52 um at 53.8%); clock insertion 4.92 ns mean and 0.49 ns skew
+release_e8_eco_final,eco,0.260,0,0.031,,0,2898831,mission-mode round routed at -0.863 ns (a size-1 buffer on the datapath reset driving 505 fF); the drive round made it +0.260 ns; 1 register clock pin buffered
+release_e9_eco_final,eco,0.260,0,0.031,,0,,"E8's build remade from the scan-mode round at 8 threads with commit 8ccc986: 1 net over fanout 8 split, 0 antenna nets left"
+release_e9_partial_signoff,signoff,0.2598,0,0.0291,,,,"signoff --only placement,structure,antenna,equiv,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,grid: 12 passed, electrical open on the tap_tdo pad only; drc, lvs, routing, rtl, gatesim and goals not run"

@@ -9,61 +9,61 @@ the tone maps, and hop ARQ with CRC-32 and a store-forward buffer per
 direction carries the frames on. An SPI register port, memory BIST of the
 eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
-![finished chip, run E5](runs/layout.png)
+![finished chip, run E9](runs/layout.png)
 
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
 design is **not signed off**. The late start of design review V1 is fixed
-in the per-tone unit (commit 3742818), and run **E6**, a clean checkout of
-that commit built at 8 threads, is the last whole sign-off run on the chip
-(record `runs/release_run.rst`). It gave `SIGNOFF FAIL raintree (not signed
-off): 24 passed; failed: clocks, goals; open: routing, electrical; not
-applicable: lock, frozen, rebuilt, levels, faults, record`, and every own
-check passed. Its two failures were fixed in the flow afterwards:
+in the per-tone unit (commit 3742818). Run **E8**, a clean checkout of
+commit 27230c0 built at 12 threads, is the last whole sign-off run on the
+chip (record `runs/release_run.rst`):
 
-- `clocks`: two register clock pins of the TAP's falling-edge tree read
-  166.8 ps against 150 ps at the typical corner. The drive round now gives
-  register clock pins over 0.15 ns at the slow corner a buffer beside them
-  (commit 1c8dda1). Run E7, E6's build remade from the drive round on, passed
-  `clocks` 30 of 30 and `slack` 63 of 63 and every check before them; it was
-  stopped after `grid`.
-- `goals`: the die grew to 3,024 um (9,144,600 um2) against the frozen
-  outline's 8,962,600 um2, because the core side rounded up a step with the
-  late-start logic. The floorplan now keeps the frozen outline, at 53.8%
-  utilization (commit 27230c0). No whole sign-off run has been made on a
-  build with this floorplan at this commit.
+    SIGNOFF FAIL raintree (not signed off): 25 passed; failed: antenna, electrical; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its two failures came from the last ECO round and were fixed there
+(commits d18fd30 and 8ccc986): two antenna nets that an earlier round's
+repair had left, and a memory bit-mask net of 13 loads against the fanout
+limit of 8. Run **E9**, E8's build remade from that round on (8 threads),
+is the layout of the final commit and of the picture above. A partial
+sign-off run on it passed `antenna`, `slack`, `clocks` and every other
+timing, constraint and structure check that it ran, with `electrical` open
+only on the listed `tap_tdo` pad; DRC, LVS, routing, the RTL and gate-level
+checks and the goals were not run on E9. No whole sign-off run has been
+made at the final commit. The figures below are E8's unless the row names
+E9.
 
 The open items of `signoff/pending` are the `tap_tdo` pad's load
-(`electrical`) and a tool item of the routing check (`routing`). The
-layout picture is still that of run E5, before the late-start fix. The
-records of the closure runs E1 to E5 are `runs/closure_pass.rst`,
-`runs/clock_tree_rebuild.rst` and `runs/scan_mode_timing.rst`; the release
-notes are `doc/release.rst`.
+(`electrical`) and a tool item of the routing check (`routing`). Earlier
+runs: E6 (commit 3742818) failed `clocks` on two register clock pins and
+`goals` on a die that grew a step with the late-start logic, both fixed in
+the flow and confirmed on E7 and E8; the closure runs E1 to E5 are in
+`runs/closure_pass.rst`, `runs/clock_tree_rebuild.rst` and
+`runs/scan_mode_timing.rst`. The release notes are `doc/release.rst`.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.187 ns in every mode; the flow's own last figure +0.187 ns | E6 (3742818) | met |
-| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.025 ns | E6 (3742818) | met |
-| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions`, `crossings` (21 of 21) pass | E6 (3742818) | closed |
-| equivalence of the final netlist | 6 of 6 items pass | E6 (3742818) | closed |
-| clock tree | 27 of 30 items pass: two register clock pins at 166.8 ps against 150 ps at typical; 30 of 30 on run E7 (commit 1c8dda1); insertion 4.63 ns mean, skew 0.68 ns at the tree stage | E6, E7 | fixed in the flow, not yet signed off whole |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.515 to 0.567 ns at the tree stage; `macros` 15 of 15 items pass | E6 (3742818) | closed |
-| slew, capacitance | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables | E6 (3742818) | open, listed |
-| about 33,000 placed cells | 84,016 (2.55 times the estimate), 2.7% over the plan's corrected 81,809 (own check) | E6 (3742818) | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | 52.4% on a 3,024 um die, over the frozen outline (goal `die_area_um2` fails); the floorplan now holds 2,993.76 um at 53.8% | E6 (3742818) | fixed in the flow, not yet signed off |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again) | E6 (3742818) | listed as a tool item |
-| antenna | passes | E6 (3742818) | closed |
-| LVS | 26 of 26 items pass | E6 (3742818) | closed |
-| DRC | the deck passes (3 of 3 items, with the kit's extra rules and density); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E6 (3742818) | closed |
-| RTL check of the final netlist | 6 of 6 items pass | E6 (3742818) | closed |
-| spare cells, decap | farthest flop 131.1 um from a spare cluster, decap in 93.1% of the free sites | E6 (3742818) | closed |
-| 24 scan chains, shift through every chain | chains balanced (427 to 440 of 10,547 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E6 (3742818) | closed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E6 (3742818) | closed |
-| testbench | 13 of 13 bench items pass; `test=latestart` brings the link up in 26 symbols (`FIGURE latestart_symbols 26`) | E6 (3742818) | closed |
-| gate-level simulation, memory BIST | 16 of 16 items pass on the synthesized and final netlists, `test=mbist` and `test=latestart` included | E6 (3742818) | closed |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.8 mW in the full-load window, static drop 0.65% on VDD and 0.56% on VSS at the workload's power, fed at the five supply pads of each; 0.81% on VDD at 1.25 times (own check, limit 2%) | E6 (3742818) | closed |
-| coverage, mutants | both pass: 27 of 30 mutants and 20 of 20 in control logic caught, the three survivors with written proofs of equivalence | E6 (3742818) | closed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.260 ns in mission and BIST mode (E8 and E9); the flow's own last figure +0.260 ns | E8, E9 | met |
+| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.029 ns on E9 | E8, E9 | met |
+| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions` pass (E8, E9); `crossings` 21 of 21 (E8) | E8, E9 | closed |
+| equivalence of the final netlist | 6 of 6 items pass | E8, E9 | closed |
+| clock tree | 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.92 ns mean, skew 0.49 ns at the tree stage | E8, E9 | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.513 to 0.564 ns at the tree stage; `macros` 15 of 15 items pass | E8 | closed |
+| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables; on E8 also one net of fanout 13, split on E9 | E9 | open, listed |
+| antenna | 2 nets over the ratio on E8 (405.7 and 346.3 against 200); passes on E9 | E9 | closed on E9 |
+| about 33,000 placed cells | 84,490 (2.56 times the estimate), 3.3% over the plan's corrected 81,809 (own check on E8) | E8 | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | 53.8% at the floorplan, die 2,993.76 um square (the frozen outline); `goals` passes (3 of 3) | E8 | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E6 and E8) | E8 | listed as a tool item |
+| LVS | 26 of 26 items pass | E8 | closed on E8; not run on E9 |
+| DRC | the deck passes (3 of 3 items, with the kit's extra rules and density); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E8 | closed on E8; not run on E9 |
+| RTL check of the final netlist | 6 of 6 items pass | E8 | closed on E8; not run on E9 |
+| spare cells, decap | farthest flop 129.7 um from a spare cluster, decap in 92.4% of the free sites | E8 | closed on E8 |
+| 24 scan chains, shift through every chain | chains balanced (427 to 440 of 10,547 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E8 | closed on E8 |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E8 | closed |
+| testbench | 13 of 13 bench items pass; `test=latestart` brings the link up in 26 symbols | E8 | closed |
+| gate-level simulation, memory BIST | 16 of 16 items pass on the synthesized and final netlists, `test=mbist` and `test=latestart` included | E8 | closed on E8; not run on E9 |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.7 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E8 | closed |
+| coverage, mutants | both pass: 27 of 30 mutants and 20 of 20 in control logic caught, the three survivors with written proofs of equivalence | E8 | closed |
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
@@ -123,10 +123,10 @@ reset run, floorplan, keep-out and pin sides, spare reach and decap share,
 TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
 cells, no signal above Metal5). Both parts always run, and either one failing
 fails the target. From a clean checkout the flow took about two hours on 8
-threads (run E6), and the sign-off run 81 minutes on 12 threads beside
-another flow (run E6), most of it in the DRC deck, the RTL check and the
-routing check. Two sign-off runs side by side need more than the machine's
-47 GB.
+threads (run E6) and on 12 threads beside another sign-off run (run E8), and
+the sign-off run 76 to 81 minutes on 12 threads (runs E6 and E8), most of it
+in the DRC deck, the RTL check and the routing check. Two sign-off runs side
+by side need more than the machine's 47 GB.
 
 `make views` builds the hand-off views into `build/views` (GDS, LVS
 netlist, DEF, LEF abstract, power-aware netlist, Liberty and SPEF at each
