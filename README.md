@@ -31,7 +31,8 @@ timing, constraint and structure check that it ran, with `electrical` open
 only on the listed `tap_tdo` pad; DRC, LVS, routing, the RTL and gate-level
 checks and the goals were not run on E9. No whole sign-off run has been
 made at the final commit. The figures below are E8's unless the row names
-E9.
+E9. The commits after 8ccc986 change documents and records only, so the
+flow and sign-off inputs of the final commit are those of run E9.
 
 The open items of `signoff/pending` are the `tap_tdo` pad's load
 (`electrical`) and a tool item of the routing check (`routing`). Earlier
