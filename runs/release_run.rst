@@ -186,3 +186,54 @@ pad, and ``slack`` passed 63 of 63 (setup +0.260 ns, hold +0.029 ns). DRC,
 LVS, the routing, RTL and gate-level checks and the goals were not run on
 run E9, whose routing differs from run E8's by the split net, its two
 buffers and the antenna repair.
+
+Before and after
+================
+
+.. list-table:: Sign-off figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - E5 (fdfa58a), before the late-start fix
+     - E6 (3742818)
+     - E8 (27230c0)
+     - E9 (8ccc986), partial run
+   * - bench, gatesim
+     - 12 of 13, 14 of 16 (``test=latestart`` fails)
+     - 13 of 13, 16 of 16
+     - 13 of 13, 16 of 16
+     - not run
+   * - setup, hold (ns)
+     - +0.323, +0.026
+     - +0.187, +0.025
+     - +0.260, +0.029
+     - +0.260, +0.029
+   * - register clock-pin slew at typical
+     - 111.9 ps
+     - 166.8 ps (fails)
+     - passes
+     - passes
+   * - die
+     - 2,993.76 um
+     - 3,024 um (fails the goal)
+     - 2,993.76 um
+     - 2,993.76 um
+   * - antenna, fanout
+     - pass
+     - pass
+     - 2 nets, 1 net of 13 (fail)
+     - pass
+   * - power, IR at 1.25 times
+     - 66.0 mW, 0.85%
+     - 66.8 mW, 0.81%
+     - 66.7 mW, 0.83%
+     - not run
+   * - placed cells (plan 81,809)
+     - 82,406
+     - 84,016
+     - 84,490
+     - not counted
+
+The figures of E9 come from ``build/signoff`` of that partial run, whose
+inputs are the files of commit 8ccc986 and a copy of run E8's build folder;
+a clean checkout of 8ccc986 remakes the same stages.

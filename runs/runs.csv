@@ -55,3 +55,5 @@ release_e8_groute,groute,0.087,0,-0.037,0,,2879343,clean checkout of 27230c0 at 
 release_e8_eco_final,eco,0.260,0,0.031,,0,2898831,mission-mode round routed at -0.863 ns (a size-1 buffer on the datapath reset driving 505 fF); the drive round made it +0.260 ns; 1 register clock pin buffered
 release_e9_eco_final,eco,0.260,0,0.031,,0,,"E8's build remade from the scan-mode round at 8 threads with commit 8ccc986: 1 net over fanout 8 split, 0 antenna nets left"
 release_e9_partial_signoff,signoff,0.2598,0,0.0291,,,,"signoff --only placement,structure,antenna,equiv,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,grid: 12 passed, electrical open on the tap_tdo pad only; drc, lvs, routing, rtl, gatesim and goals not run"
+release_e8_signoff,signoff,0.2597,0,0.0291,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" (76 minutes): SIGNOFF FAIL; failed antenna (2 nets at 405.7 and 346.3) and electrical (one net of fanout 13, and the listed tap_tdo pad); open routing (tool item); goals drc lvs rtl gatesim bench coverage mutants pass; own checks pass; runs/signoff.csv renewed"
+release_e9_views,views,,,,,,,make views pad-table picture-final on E9: 14 views read back; pad table unchanged; layout picture renewed

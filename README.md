@@ -31,8 +31,10 @@ timing, constraint and structure check that it ran, with `electrical` open
 only on the listed `tap_tdo` pad; DRC, LVS, routing, the RTL and gate-level
 checks and the goals were not run on E9. No whole sign-off run has been
 made at the final commit. The figures below are E8's unless the row names
-E9. The commits after 8ccc986 change documents and records only, so the
-flow and sign-off inputs of the final commit are those of run E9.
+E9. The commits after 8ccc986 change documents, records and the wording
+of the open items only, so the flow's inputs at the final commit are those
+of run E9. Closed: every target but the two open items below; open: the
+`tap_tdo` load and the routing tool item, and a whole sign-off run of E9.
 
 The open items of `signoff/pending` are the `tap_tdo` pad's load
 (`electrical`) and a tool item of the routing check (`routing`). Earlier
@@ -44,27 +46,27 @@ the flow and confirmed on E7 and E8; the closure runs E1 to E5 are in
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.260 ns in mission and BIST mode (E8 and E9); the flow's own last figure +0.260 ns | E8, E9 | met |
-| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.029 ns on E9 | E8, E9 | met |
-| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions` pass (E8, E9); `crossings` 21 of 21 (E8) | E8, E9 | closed |
-| equivalence of the final netlist | 6 of 6 items pass | E8, E9 | closed |
-| clock tree | 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.92 ns mean, skew 0.49 ns at the tree stage | E8, E9 | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.513 to 0.564 ns at the tree stage; `macros` 15 of 15 items pass | E8 | closed |
-| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables; on E8 also one net of fanout 13, split on E9 | E9 | open, listed |
-| antenna | 2 nets over the ratio on E8 (405.7 and 346.3 against 200); passes on E9 | E9 | closed on E9 |
-| about 33,000 placed cells | 84,490 (2.56 times the estimate), 3.3% over the plan's corrected 81,809 (own check on E8) | E8 | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | 53.8% at the floorplan, die 2,993.76 um square (the frozen outline); `goals` passes (3 of 3) | E8 | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E6 and E8) | E8 | listed as a tool item |
-| LVS | 26 of 26 items pass | E8 | closed on E8; not run on E9 |
-| DRC | the deck passes (3 of 3 items, with the kit's extra rules and density); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E8 | closed on E8; not run on E9 |
-| RTL check of the final netlist | 6 of 6 items pass | E8 | closed on E8; not run on E9 |
-| spare cells, decap | farthest flop 129.7 um from a spare cluster, decap in 92.4% of the free sites | E8 | closed on E8 |
-| 24 scan chains, shift through every chain | chains balanced (427 to 440 of 10,547 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E8 | closed on E8 |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E8 | closed |
-| testbench | 13 of 13 bench items pass; `test=latestart` brings the link up in 26 symbols | E8 | closed |
-| gate-level simulation, memory BIST | 16 of 16 items pass on the synthesized and final netlists, `test=mbist` and `test=latestart` included | E8 | closed on E8; not run on E9 |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.7 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E8 | closed |
-| coverage, mutants | both pass: 27 of 30 mutants and 20 of 20 in control logic caught, the three survivors with written proofs of equivalence | E8 | closed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.260 ns in mission and BIST mode (E8 and E9); the flow's own last figure +0.260 ns | E8 (27230c0), E9 (8ccc986) | met |
+| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.029 ns on E9 | E8 (27230c0), E9 (8ccc986) | met |
+| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions` pass (E8, E9); `crossings` 21 of 21 (E8) | E8 (27230c0), E9 (8ccc986) | closed |
+| equivalence of the final netlist | 6 of 6 items pass | E8 (27230c0), E9 (8ccc986) | closed |
+| clock tree | 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.92 ns mean, skew 0.49 ns at the tree stage | E8 (27230c0), E9 (8ccc986) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.513 to 0.564 ns at the tree stage; `macros` 15 of 15 items pass | E8 (27230c0) | closed |
+| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables; on E8 also one net of fanout 13, split on E9 | E9 (8ccc986) | open, listed |
+| antenna | 2 nets over the ratio on E8 (405.7 and 346.3 against 200); passes on E9 | E9 (8ccc986) | closed on E9 |
+| about 33,000 placed cells | 84,490 (2.56 times the estimate), 3.3% over the plan's corrected 81,809 (own check on E8) | E8 (27230c0) | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | 53.8% at the floorplan, die 2,993.76 um square (the frozen outline); `goals` passes (3 of 3) | E8 (27230c0) | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E6 and E8) | E8 (27230c0) | listed as a tool item |
+| LVS | 26 of 26 items pass | E8 (27230c0) | closed on E8; not run on E9 |
+| DRC | the deck passes (3 of 3 items, with the kit's extra rules and density); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E8 (27230c0) | closed on E8; not run on E9 |
+| RTL check of the final netlist | 6 of 6 items pass | E8 (27230c0) | closed on E8; not run on E9 |
+| spare cells, decap | farthest flop 129.7 um from a spare cluster, decap in 92.4% of the free sites | E8 (27230c0) | closed on E8 |
+| 24 scan chains, shift through every chain | chains balanced (427 to 440 of 10,547 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E8 (27230c0) | closed on E8 |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E8 (27230c0) | closed |
+| testbench | 13 of 13 bench items pass; `test=latestart` brings the link up in 26 symbols | E8 (27230c0) | closed |
+| gate-level simulation, memory BIST | 16 of 16 items pass on the synthesized and final netlists, `test=mbist` and `test=latestart` included | E8 (27230c0) | closed on E8; not run on E9 |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.7 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E8 (27230c0) | closed |
+| coverage, mutants | both pass: 27 of 30 mutants and 20 of 20 in control logic caught, the three survivors with written proofs of equivalence | E8 (27230c0) | closed |
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
