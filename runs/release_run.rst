@@ -234,6 +234,8 @@ Before and after
      - 84,490
      - not counted
 
-The figures of E9 come from ``build/signoff`` of that partial run, whose
-inputs are the files of commit 8ccc986 and a copy of run E8's build folder;
-a clean checkout of 8ccc986 remakes the same stages.
+E9 is remade by building commit 27230c0 at 12 threads (run E8) and then
+making the same build folder at commit 8ccc986 with ``THREADS=8``, which
+remakes the scan-mode round and the stages after it. A clean checkout of
+8ccc986 built at one thread count throughout runs that round at the other
+count, so its last round need not match E9's exactly.
