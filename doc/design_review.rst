@@ -291,12 +291,12 @@ it names.
   (Raintree-WPR verification, section Mutants). The bench's runs take about
   61 to 74 s together, over the 40 s that the sign-off tool asks for, which
   it notes without failing the check.
-* Routed layout (run record "Release run", runs E8 and E9): setup, hold,
+* Routed layout (run record "Release run", runs E8, E9 and E10): setup, hold,
   recovery and removal pass in every mode and corner (R6, R7, R11), and the
   sign-off ``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``equiv``
   and clock checks pass. The macro clocks stood 0.513 to 0.564 ns ahead of
   their registers at the tree (R9). The placed-cell count is held to the
   plan's corrected figure (R10, R15). The gate-level runs pass on the
-  synthesized and final netlists of run E8, memory BIST and the late start
+  synthesized and final netlists of runs E8 and E10, memory BIST and the late start
   included, and the sign-off RTL check compares the final netlist with the
   RTL (README, targets table).

@@ -59,6 +59,12 @@ writing). The core's figures are:
      - Static drop, VDD
      - Static drop, VSS
      - Drop at 1.25 times the power
+   * - run record "Release run", run E10 (sign-off ``power`` and ``ir``, and
+       the project's IR check)
+     - 66.7 mW
+     - 0.66%
+     - 0.55%
+     - 0.83% on VDD, 0.69% on VSS (limit 2%)
    * - run record "Release run", run E8 (sign-off ``power`` and ``ir``, and
        the project's IR check)
      - 66.7 mW
@@ -317,8 +323,8 @@ bit 6 is set when a pass is done. The pass bits are, from bit 3 up,
 ``u_up_rxbuf``, ``u_up_txbuf``, ``u_dn_rxbuf``, ``u_dn_txbuf``,
 ``u_up_tones``, ``u_dn_tones``, ``u_arq_down_buf`` and ``u_arq_up_buf``. The
 gate-level run ``test=mbist`` of the final netlist, which makes both kinds of
-pass, passes from three random start states and from all ones (run E8's
-sign-off, run record "Release run").
+pass, passes from three random start states and from all ones (the sign-off
+runs E8 and E10, run record "Release run").
 
 Hand-off views
 ==============
@@ -415,7 +421,7 @@ Listed misses
 =============
 
 These misses stand open for the final layout. The figures are those of runs
-E8 and E9 (run record "Release run") and of the open items of the sign-off
+E8, E9 and E10 (run record "Release run") and of the open items of the sign-off
 configuration.
 
 .. list-table::

@@ -24,29 +24,24 @@ training took the far end's B as A turns its received bins by half a turn
 Sign-off
 ========
 
-Run E8 built a clean checkout of commit 27230c0 at 12 threads and ran
+Run E10 built a clean checkout of commit dab5660 at 12 threads and ran
 ``make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` (run record
 "Release run")::
 
-   SIGNOFF FAIL raintree (not signed off): 25 passed; failed: antenna, electrical; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN raintree (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The late start's checks pass (``bench``, ``gatesim`` with memory BIST and
-the late start on both netlists, ``coverage``, ``mutants``), and so do
-``slack`` (setup +0.260 ns), ``clocks``, ``equiv``, ``crossings``,
-``macros``, ``lvs``, ``power`` (66.7 mW) and ``ir``. Its two failures, two
-antenna nets and one net of fanout 13, were left by the ECO rounds and are
-repaired in the last round since commit 8ccc986. Run E9 remade E8's build
-from that round on; a partial sign-off run on it passed ``antenna``,
-``slack`` (hold +0.029 ns), ``clocks`` and the other timing and constraint
-checks, with ``electrical`` open only on the listed ``tap_tdo`` pad. DRC,
-LVS, the routing, RTL and gate-level checks and the goals were not run on
-run E9, and no whole sign-off run has been made at the release commit.
+Every check group passes but ``electrical`` and ``routing``, which fail
+only on the two open items below: ``bench`` (13 of 13), ``gatesim`` (16 of
+16, memory BIST and the late start on both netlists), ``coverage``,
+``mutants``, ``slack`` (setup +0.260 ns, hold +0.029 ns), ``clocks``,
+``equiv``, ``crossings``, ``macros``, ``antenna``, ``drc``, ``lvs``,
+``rtl``, ``power`` (66.7 mW), ``ir`` and ``goals`` among them. Every own
+check passes. The commits after dab5660 change records and documents only.
 
 The lock check has nothing to compare in a build folder outside the
 project's workspace; run from the project's root, ``signoff run
-signoff/raintree.toml --only lock`` passes (2 of 2 items). A release run,
-``signoff run signoff/raintree.toml --release``, which fails every open
-item, was not made on runs E8 and E9.
+signoff/raintree.toml --only lock`` passes (2 of 2 items). The release run,
+``signoff run signoff/raintree.toml --release``, fails every open item.
 
 Deliverables
 ============
@@ -63,10 +58,10 @@ Deliverables
    * - hand-off views: stream, LVS netlist, DEF, LEF abstract, Liberty and
        SPEF at each corner, the SDC of each mode, power-aware netlist
      - ``make views``
-     - ``build/views`` (each view read back; 14 views on run E9)
+     - ``build/views`` (each view read back; 14 views on run E10)
    * - pad order and bonding table
      - ``make pad-table``
-     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E9's DEF)
+     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E10's DEF)
    * - sign-off figures
      - ``make signoff SIGNOFF_ARGS="--record"``
      - ``runs/signoff.csv``
@@ -76,7 +71,7 @@ Deliverables
 
 The integration notes give the supplies, reset, clocks, SPI and TAP timing,
 test mode and scan, memory BIST and the views, with the power and IR figures
-of run E8.
+of run E10.
 
 Open items
 ==========
@@ -95,6 +90,6 @@ Open items
      - the sign-off check counts the bond pads on TopMetal2; the own check
        finds no signal wire or via above Metal5 outside the pad cells
    * - clock insertion delay
-     - 4.92 ns mean at the slow corner, skew 0.49 ns (run E8)
+     - 4.92 ns mean at the slow corner, skew 0.49 ns (runs E8 and E10)
      - the tree is balanced to its latest gated branch; no limit is broken,
        and the scan inputs carry delay chains against it

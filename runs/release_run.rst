@@ -187,6 +187,60 @@ LVS, the routing, RTL and gate-level checks and the goals were not run on
 run E9, whose routing differs from run E8's by the split net, its two
 buffers and the antenna repair.
 
+Run E10: the whole chip at commit dab5660
+=========================================
+
+A clean checkout of commit dab5660, whose flow, RTL, constraints, tests and
+sign-off inputs are those of run E9 (commit 8ccc986), ``make signoff
+THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` in an empty build folder. The
+flow took 1 hour 48 minutes and the sign-off run 67 minutes; the own checks
+followed. Every stage up to the resizing round gave logs equal to run E8's
+line for line (thread count and times aside), and the scan-mode round gave
+run E9's figures::
+
+   eco scan: 1 signal nets over a fanout of 8
+   eco scan: 0 antenna nets left
+   eco scan: final setup 4.049 ns, hold 0.031 ns
+   eco: final setup 0.260 ns, hold 0.031 ns
+
+Sign-off::
+
+   OPEN  electrical   19 of 28 items passed, 170 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_tap_tdo/pad 1.025e+04 fF (at most 1e+04) [open: ...]
+   PASS  slack        63 of 63 items passed, 179 s
+   PASS  clocks       30 of 30 items passed, 298 s
+   PASS  gatesim      16 of 16 items passed, 990 s
+   OPEN  routing      5 of 6 items passed, 1624 s
+           fail top_layer: 66 nets above Metal5: clk on TopMetal2 at 105.000 720.000 um, ... [open: tool: ...]
+   PASS  lvs          26 of 26 items passed, 2276 s
+   PASS  drc          3 of 3 items passed, 3904 s
+   PASS  rtl          6 of 6 items passed, 4023 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN raintree (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check failed only on the two items of ``signoff/pending``: the nine
+``electrical`` items left are the ``tap_tdo`` pad's capacitance in each mode
+and corner, and ``routing`` the top-layer tool item. The other groups pass:
+design, size, placement, structure, bench (13 of 13), antenna, equiv,
+parasitics, corners, slack (setup +0.260 ns, hold +0.029 ns), grid, clocks,
+constrained, exceptions, sdc, coverage, crossings, gatesim (16 of 16, memory
+BIST and the late start on both netlists), macros, power (66.7 mW), ir,
+mutants, lvs, drc, rtl and goals. ``runs/signoff.csv`` was renewed by this
+run. The own checks all pass::
+
+   scan-shift PASS 24 chains, 427 to 440 flops, every bit arrived after exactly the chain length
+   xcheck PASS 2270 signals known from cycle 8 to 408 after reset
+   check-floorplan PASS (128 passed, 0 failed; utilization 53.84%)
+   check-spares PASS (farthest flop 129.7 um from a spare cluster; decap in 92.4% of the free row sites)
+   check-tm2 PASS
+   check-top-layer PASS: 0 signal shapes above Metal5 outside the pad cells
+   check-ir PASS: 0.829% at 1.25 times the workload's power (limit 2%)
+   check-clock-slew PASS
+   check-cells PASS (84,495 placed cells, plan 81,809, +3.3%; 2.56 times the 33,000 estimate)
+
+``make views pad-table picture-final`` on run E10 read back all 14 views; the
+pad table and the layout picture came out byte for byte as on run E9.
+
 Before and after
 ================
 
@@ -198,14 +252,17 @@ Before and after
      - E6 (3742818)
      - E8 (27230c0)
      - E9 (8ccc986), partial run
+     - E10 (dab5660), whole run
    * - bench, gatesim
      - 12 of 13, 14 of 16 (``test=latestart`` fails)
      - 13 of 13, 16 of 16
      - 13 of 13, 16 of 16
      - not run
+     - 13 of 13, 16 of 16
    * - setup, hold (ns)
      - +0.323, +0.026
      - +0.187, +0.025
+     - +0.260, +0.029
      - +0.260, +0.029
      - +0.260, +0.029
    * - register clock-pin slew at typical
@@ -213,9 +270,11 @@ Before and after
      - 166.8 ps (fails)
      - passes
      - passes
+     - passes
    * - die
      - 2,993.76 um
      - 3,024 um (fails the goal)
+     - 2,993.76 um
      - 2,993.76 um
      - 2,993.76 um
    * - antenna, fanout
@@ -223,19 +282,23 @@ Before and after
      - pass
      - 2 nets, 1 net of 13 (fail)
      - pass
+     - pass
    * - power, IR at 1.25 times
      - 66.0 mW, 0.85%
      - 66.8 mW, 0.81%
      - 66.7 mW, 0.83%
      - not run
+     - 66.7 mW, 0.83%
    * - placed cells (plan 81,809)
      - 82,406
      - 84,016
      - 84,490
      - not counted
+     - 84,495
 
 E9 is remade by building commit 27230c0 at 12 threads (run E8) and then
 making the same build folder at commit 8ccc986 with ``THREADS=8``, which
-remakes the scan-mode round and the stages after it. A clean checkout of
-8ccc986 built at one thread count throughout runs that round at the other
-count, so its last round need not match E9's exactly.
+remakes the scan-mode round and the stages after it. Run E10 is the clean
+checkout at one thread count (12) throughout: its scan-mode round gave E9's
+figures, its layout picture is byte for byte E9's, and its sign-off figures
+lie within 0.02% of E8's in ``runs/signoff.csv``.

@@ -57,3 +57,6 @@ release_e9_eco_final,eco,0.260,0,0.031,,0,,"E8's build remade from the scan-mode
 release_e9_partial_signoff,signoff,0.2598,0,0.0291,,,,"signoff --only placement,structure,antenna,equiv,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,grid: 12 passed, electrical open on the tap_tdo pad only; drc, lvs, routing, rtl, gatesim and goals not run"
 release_e8_signoff,signoff,0.2597,0,0.0291,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" (76 minutes): SIGNOFF FAIL; failed antenna (2 nets at 405.7 and 346.3) and electrical (one net of fanout 13, and the listed tap_tdo pad); open routing (tool item); goals drc lvs rtl gatesim bench coverage mutants pass; own checks pass; runs/signoff.csv renewed"
 release_e9_views,views,,,,,,,make views pad-table picture-final on E9: 14 views read back; pad table unchanged; layout picture renewed
+release_e10_eco_final,eco,0.260,0,0.031,,0,2898895,"clean checkout of dab5660 at 12 threads (flow of 8ccc986): stages to the resizing round equal to E8's logs, scan-mode round as on E9 (1 net split, 0 antenna nets left); flow 1 h 48 min"
+release_e10_signoff,signoff,0.2598,0,0.0291,,,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" (67 minutes): SIGNOFF OPEN, 26 passed; open electrical (tap_tdo pad only) and routing (top_layer tool item); drc lvs rtl gatesim bench coverage mutants goals pass; own checks pass; runs/signoff.csv renewed"
+release_e10_views,views,,,,,,,"make views pad-table picture-final on E10: 14 views read back; pad table and layout picture unchanged from E9"

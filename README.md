@@ -9,64 +9,58 @@ the tone maps, and hop ARQ with CRC-32 and a store-forward buffer per
 direction carries the frames on. An SPI register port, memory BIST of the
 eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
-![finished chip, run E9](runs/layout.png)
+![finished chip, run E10](runs/layout.png)
 
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
-design is **not signed off**. The late start of design review V1 is fixed
-in the per-tone unit (commit 3742818). Run **E8**, a clean checkout of
-commit 27230c0 built at 12 threads, is the last whole sign-off run on the
-chip (record `runs/release_run.rst`):
+design is **not signed off**: two items stay open in `signoff/pending`.
+Run **E10**, a clean checkout of commit dab5660 built at 12 threads with
+`make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`, is the whole
+sign-off run of the release's flow (record `runs/release_run.rst`):
 
-    SIGNOFF FAIL raintree (not signed off): 25 passed; failed: antenna, electrical; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN raintree (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Its two failures came from the last ECO round and were fixed there
-(commits d18fd30 and 8ccc986): two antenna nets that an earlier round's
-repair had left, and a memory bit-mask net of 13 loads against the fanout
-limit of 8. Run **E9**, E8's build remade from that round on (8 threads),
-is the layout of the final commit and of the picture above. A partial
-sign-off run on it passed `antenna`, `slack`, `clocks` and every other
-timing, constraint and structure check that it ran, with `electrical` open
-only on the listed `tap_tdo` pad; DRC, LVS, routing, the RTL and gate-level
-checks and the goals were not run on E9. No whole sign-off run has been
-made at the final commit. The figures below are E8's unless the row names
-E9. The commits after 8ccc986 change documents, records and the wording
-of the open items only, so the flow's inputs at the final commit are those
-of run E9. Closed: every target but the two open items below; open: the
-`tap_tdo` load and the routing tool item, and a whole sign-off run of E9.
+Every check group passes but two, and each of those fails only on its
+listed item: `electrical` on the `tap_tdo` pad's load, 10.25 pF against
+the 10 pF range of every tri-state pad of the kit (the 10 pF board load and
+the pad's own 0.249 pF pin), and `routing` on its top-layer item, a tool
+item (below). All own checks pass on E10. The figures below are E10's;
+commits after dab5660 change records and documents only. Closed: every
+target but those two items. Open: the `tap_tdo` load and the routing tool
+item. The lock check has nothing to compare in a build folder outside the
+project's workspace (`not applicable` above).
 
-The open items of `signoff/pending` are the `tap_tdo` pad's load
-(`electrical`) and a tool item of the routing check (`routing`). Earlier
-runs: E6 (commit 3742818) failed `clocks` on two register clock pins and
-`goals` on a die that grew a step with the late-start logic, both fixed in
-the flow and confirmed on E7 and E8; the closure runs E1 to E5 are in
-`runs/closure_pass.rst`, `runs/clock_tree_rebuild.rst` and
+Earlier runs: E8 (commit 27230c0) failed `antenna` and `electrical` on
+misses of the ECO rounds, fixed in the last round (commits d18fd30 and
+8ccc986) and confirmed on E9 (a partial run) and E10; E6 (commit 3742818)
+failed `clocks` and `goals`, fixed in the flow; the closure runs E1 to E5
+are in `runs/closure_pass.rst`, `runs/clock_tree_rebuild.rst` and
 `runs/scan_mode_timing.rst`. The release notes are `doc/release.rst`.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.260 ns in mission and BIST mode (E8 and E9); the flow's own last figure +0.260 ns | E8 (27230c0), E9 (8ccc986) | met |
-| hold, recovery and removal at every corner, every mode | slack 63 of 63 items pass; hold +0.029 ns on E9 | E8 (27230c0), E9 (8ccc986) | met |
-| port budgets, constraints, exceptions, crossings | `sdc`, `constrained`, `exceptions` pass (E8, E9); `crossings` 21 of 21 (E8) | E8 (27230c0), E9 (8ccc986) | closed |
-| equivalence of the final netlist | 6 of 6 items pass | E8 (27230c0), E9 (8ccc986) | closed |
-| clock tree | 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.92 ns mean, skew 0.49 ns at the tree stage | E8 (27230c0), E9 (8ccc986) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.513 to 0.564 ns at the tree stage; `macros` 15 of 15 items pass | E8 (27230c0) | closed |
-| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables; on E8 also one net of fanout 13, split on E9 | E9 (8ccc986) | open, listed |
-| antenna | 2 nets over the ratio on E8 (405.7 and 346.3 against 200); passes on E9 | E9 (8ccc986) | closed on E9 |
-| about 33,000 placed cells | 84,490 (2.56 times the estimate), 3.3% over the plan's corrected 81,809 (own check on E8) | E8 (27230c0) | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | 53.8% at the floorplan, die 2,993.76 um square (the frozen outline); `goals` passes (3 of 3) | E8 (27230c0) | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E6 and E8) | E8 (27230c0) | listed as a tool item |
-| LVS | 26 of 26 items pass | E8 (27230c0) | closed on E8; not run on E9 |
-| DRC | the deck passes (3 of 3 items, with the kit's extra rules and density); 949 markers where bond pads meet their I/O cells lie inside the pad cells, which the deck treats as black boxes | E8 (27230c0) | closed on E8; not run on E9 |
-| RTL check of the final netlist | 6 of 6 items pass | E8 (27230c0) | closed on E8; not run on E9 |
-| spare cells, decap | farthest flop 129.7 um from a spare cluster, decap in 92.4% of the free sites | E8 (27230c0) | closed on E8 |
-| 24 scan chains, shift through every chain | chains balanced (427 to 440 of 10,547 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage | E8 (27230c0) | closed on E8 |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E8 (27230c0) | closed |
-| testbench | 13 of 13 bench items pass; `test=latestart` brings the link up in 26 symbols | E8 (27230c0) | closed |
-| gate-level simulation, memory BIST | 16 of 16 items pass on the synthesized and final netlists, `test=mbist` and `test=latestart` included | E8 (27230c0) | closed on E8; not run on E9 |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.7 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E8 (27230c0) | closed |
-| coverage, mutants | both pass: 27 of 30 mutants and 20 of 20 in control logic caught, the three survivors with written proofs of equivalence | E8 (27230c0) | closed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.260 ns in mission and BIST mode; the flow's own last figure +0.260 ns | E10 (dab5660) | met |
+| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns | E10 (dab5660) | met |
+| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E10 (dab5660) | closed |
+| equivalence of the final netlist | `equiv` 6 of 6 items pass | E10 (dab5660) | closed |
+| clock tree | `clocks` 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.92 ns mean, skew 0.49 ns at the tree stage | E10 (dab5660) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.513 to 0.564 ns at the tree stage; `macros` 15 of 15 items pass | E10 (dab5660) | closed |
+| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E10 (dab5660) | open, listed |
+| antenna | `antenna` passes | E10 (dab5660) | closed |
+| about 33,000 placed cells | 84,495 (2.56 times the estimate), 3.3% over the plan's corrected 81,809 (own check) | E10 (dab5660) | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | 53.84% at the floorplan, die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass | E10 (dab5660) | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E6, E8 and E10) | E10 (dab5660) | listed as a tool item |
+| LVS | `lvs` 26 of 26 items pass | E10 (dab5660) | closed |
+| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E10 (dab5660) | closed |
+| RTL check of the final netlist | `rtl` 6 of 6 items pass | E10 (dab5660) | closed |
+| spare cells, decap | farthest flop 129.7 um from a spare cluster, decap in 92.4% of the free sites (own check) | E10 (dab5660) | closed |
+| 24 scan chains, shift through every chain | chains balanced (427 to 440 of 10,547 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E10 (dab5660) | closed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E10 (dab5660) | closed |
+| testbench | `bench` 13 of 13 items pass; `test=latestart` brings the link up in 26 symbols | E10 (dab5660) | closed |
+| gate-level simulation, memory BIST | `gatesim` 16 of 16 items pass on the synthesized and final netlists, `test=mbist` and `test=latestart` included | E10 (dab5660) | closed |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.7 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E10 (dab5660) | closed |
+| coverage, mutants | both pass: 27 of 30 mutants and 20 of 20 in control logic caught, the three survivors with written proofs of equivalence | E10 (dab5660) | closed |
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
@@ -113,7 +107,7 @@ from Debian's `python3-pytest`, since the system's Python refuses pip.
 ## Sign-off
 
 ```
-make signoff THREADS=8
+make signoff THREADS=12
 ```
 
 builds the chip to its merged GDS and LVS netlist (stages `synth`,
@@ -125,9 +119,10 @@ own-checks`: scan shift through every chain of the final netlist, four-state
 reset run, floorplan, keep-out and pin sides, spare reach and decap share,
 TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
 cells, no signal above Metal5). Both parts always run, and either one failing
-fails the target. From a clean checkout the flow took about two hours on 8
-threads (run E6) and on 12 threads beside another sign-off run (run E8), and
-the sign-off run 76 to 81 minutes on 12 threads (runs E6 and E8), most of it
+fails the target. From a clean checkout at 12 threads the flow took 1 hour
+48 minutes and the sign-off run 67 minutes (run E10, alone on the machine);
+earlier runs took about two hours for the flow (E6 on 8 threads, E8 on 12
+beside another sign-off run) and 76 to 81 minutes for sign-off, most of it
 in the DRC deck, the RTL check and the routing check. Two sign-off runs side
 by side need more than the machine's 47 GB.
 
