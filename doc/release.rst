@@ -41,7 +41,14 @@ check passes. The commits after dab5660 change records and documents only.
 The lock check has nothing to compare in a build folder outside the
 project's workspace; run from the project's root, ``signoff run
 signoff/raintree.toml --only lock`` passes (2 of 2 items). The release run,
-``signoff run signoff/raintree.toml --release``, fails every open item.
+``signoff run signoff/raintree.toml --release``, fails every open item. At
+commit ff6a26b (run E10's records on dab5660) on run E10's build, from a
+checkout in the project's workspace, it gave::
+
+   SIGNOFF FAIL raintree (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its two failures are the two open items below, with run E10's figures;
+``lock`` and ``record`` passed as well.
 
 Deliverables
 ============

@@ -238,8 +238,44 @@ run. The own checks all pass::
    check-clock-slew PASS
    check-cells PASS (84,495 placed cells, plan 81,809, +3.3%; 2.56 times the 33,000 estimate)
 
+The ``tap_tdo`` item against the kit's other pads, read from the pad pin
+of each cell in the kit's I/O Liberty at the three corners (slow, typical,
+fast): every tri-state output (``sg13g2_IOPadTriOut4mA``, ``16mA``,
+``30mA``) and every bidirectional pad (``sg13g2_IOPadInOut4mA``, ``16mA``,
+``30mA``) has delay tables to 10 pF and a pad pin of its own of 0.16 to
+0.37 pF, so each carries more than 10 pF with the 10 pF board load; the
+smallest, ``sg13g2_IOPadTriOut4mA`` with 0.166 pF at slow, would carry
+10.17 pF. Only the plain output pads have tables beyond 10 pF (15 pF for
+``16mA``, 30 pF for ``30mA``, with a 0.04 pF pin), and they cannot turn
+off, which IEEE 1149.1 asks of TDO. The item stays listed with the chip's
+``sg13g2_IOPadTriOut16mA`` at 10.25 pF; no pad was changed, since that
+changes the chip's netlist and every stage after synthesis.
+
 ``make views pad-table picture-final`` on run E10 read back all 14 views; the
 pad table and the layout picture came out byte for byte as on run E9.
+
+The release run
+===============
+
+``signoff run signoff/raintree.toml --release -j 12`` at commit ff6a26b
+(run E10's records on dab5660, with no change to the flow, RTL, constraints
+or tests), from a checkout in the project's workspace whose build folder is
+run E10's, 60 minutes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  electrical   19 of 28 items passed, 154 s
+   FAIL  routing      5 of 6 items passed, 1108 s
+   PASS  rtl          6 of 6 items passed, 3546 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL raintree (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, levels, faults
+
+A release run fails every open item, so the two listed items of
+``signoff/pending`` fail here with the same figures as in run E10
+(``tap_tdo`` at 10.25 pF; the top-layer tool item). Every other group
+passed, as in run E10, and two more apply here: ``lock`` (the project's
+copies equal the locked limits) and ``record`` (the run's figures within
+2% of ``runs/signoff.csv``, 21 of 21).
 
 Before and after
 ================

@@ -31,6 +31,15 @@ target but those two items. Open: the `tap_tdo` load and the routing tool
 item. The lock check has nothing to compare in a build folder outside the
 project's workspace (`not applicable` above).
 
+The release run, `signoff run signoff/raintree.toml --release` at commit
+ff6a26b (E10's records, no other change) on E10's build, fails every open
+item, and so fails on those two:
+
+    SIGNOFF FAIL raintree (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, levels, faults
+
+with `lock` (2 of 2) and `record` (21 of 21, the figures within 2% of
+`runs/signoff.csv`) passing there as well.
+
 Earlier runs: E8 (commit 27230c0) failed `antenna` and `electrical` on
 misses of the ECO rounds, fixed in the last round (commits d18fd30 and
 8ccc986) and confirmed on E9 (a partial run) and E10; E6 (commit 3742818)
