@@ -61,3 +61,4 @@ release_e10_eco_final,eco,0.260,0,0.031,,0,2898895,"clean checkout of dab5660 at
 release_e10_signoff,signoff,0.2598,0,0.0291,,,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" (67 minutes): SIGNOFF OPEN, 26 passed; open electrical (tap_tdo pad only) and routing (top_layer tool item); drc lvs rtl gatesim bench coverage mutants goals pass; own checks pass; runs/signoff.csv renewed"
 release_e10_views,views,,,,,,,"make views pad-table picture-final on E10: 14 views read back; pad table and layout picture unchanged from E9"
 release_e10_release,signoff,0.2598,0,0.0291,,,,"signoff run --release -j 12 at ff6a26b on E10's build (60 minutes): SIGNOFF FAIL, 28 passed; failed routing (top_layer tool item) and electrical (tap_tdo pad), both listed in signoff/pending; lock 2/2 and record 21/21 pass"
+ci_62b35ce,ci,,,,,,,".ci/run from a clean clone of 62b35ce with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME: rc 0 in 9 minutes; bench 13/13, coverage, mutants pass; model tests 137 passed; early sign-off 3 passed; own floorplan check 119 passed"

@@ -110,7 +110,7 @@ and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
 empty HOME, `.ci/run` passed at commit 27230c0 in about 10 minutes on 8
-threads (bench, coverage and mutants pass), and again at commits 892cc23 and db006e0 (9 minutes). With that PATH it takes pytest
+threads (bench, coverage and mutants pass), and again at commits 892cc23, db006e0 and 62b35ce (9 minutes). With that PATH it takes pytest
 from Debian's `python3-pytest`, since the system's Python refuses pip.
 
 ## Sign-off
