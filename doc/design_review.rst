@@ -219,7 +219,7 @@ Found in verification
        on this side's B, so frames seen in ``READY`` after training A, with
        no B received, mean that this side's training took B as A. ``READY``
        now tells training symbols from frames by the size of the verdict sum
-       against the sum of |Re Z| + |Im Z|; on that case the side sets a
+       against the sum of ``|Re Z| + |Im Z|``; on that case the side sets a
        receive inversion (half a turn on every bin) and counts the B as
        received (specification, Link operation, Start-up). An earlier rule,
        B sent as A and -A in turn, brought the link up in 150 symbols but

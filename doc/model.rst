@@ -159,10 +159,10 @@ Per-tone unit
 
 * The ``>>>`` shifts of the receive pass (equalizer output, equalizer step,
   SNR step) are roundings, following the rule that every rounding adds half
-  before the shift. The ``>>`` of |E|^2 and the division of Sd by 2^12 are
+  before the shift. The ``>>`` of ``|E|^2`` and the division of Sd by 2^12 are
   plain shifts of non-negative values.
 * The error E is kept at 17 bits. The step normalization n is
-  floor(log2(|Xr|^2)), and 0 for a zero bin.
+  ``floor(log2(|Xr|^2))``, and 0 for a zero bin.
 * The rotation factor is the Q1.15 value of the exact angle. The plan fixes
   the angle only to 2 mrad, so the model matches the unit bit for bit only
   at tau = 0.
@@ -176,7 +176,7 @@ Per-tone unit
 * The timing loop is not fixed to the bit. The model takes d in units of
   2^-12 sample (the scale of Sd), 2 pi / 512 as 804 / 2^16, a quotient
   truncated toward zero, rate = rate + d * 2^8 and
-  tau = tau + (rate >>> 8) + d * 8, and a move when |tau| exceeds 2^15.
+  tau = tau + (rate >>> 8) + d * 8, and a move when ``|tau|`` exceeds 2^15.
 
 Framing
 -------
@@ -263,7 +263,7 @@ transform with the window on the symbol boundary.
      - 10 of 12
      - 12 of 12
 
-Ten bits need an SNR word of at most T[10] = 107, which is a mean |E|^2 of
+Ten bits need an SNR word of at most T[10] = 107, which is a mean ``|E|^2`` of
 at most 863 against a mean point power of 4096^2, or 42.9 dB (8 bits need
 36.9 dB and 6 bits 30.8 dB).
 

@@ -393,7 +393,7 @@ W the equalizer coefficient:
 #. Error ``E = D - Z``.
 #. Equalizer update, unless held:
    ``W = W + ((E * conj(Xr)) << 8) >>> (n + EQ_SHIFT)``, where
-   n = floor(log2(|Xr|^2)) normalizes the step and EQ_SHIFT is the training or
+   n = ``floor(log2(|Xr|^2))`` normalizes the step and EQ_SHIFT is the training or
    tracking value of the register of that name.
 #. SNR update, unless held: ``snr = snr + ((min(|E|^2 >> 4, 65535) - snr) >>> a)``
    with a = 2 during training and 4 in data mode. The SNR word is held at 0
@@ -402,7 +402,7 @@ W the equalizer coefficient:
 #. Timing error, for tones with b of at least 2 and every tone of a training
    symbol: ``Sn += w(k) round(Im(Z conj(D)) / 2^13)`` with
    w(k) = floor(20861 k / 256), and ``Sd += k^2``. Sd takes the mean point
-   power 2^24 of every loading in place of |D|^2.
+   power 2^24 of every loading in place of ``|D|^2``.
 
 The proposed loading of a tone is the largest b, up to MAP_CAP, with
 snr <= T[b]; a tone that meets none gets 0 bits:
@@ -476,13 +476,13 @@ differs from tone to tone, which no common slope removes, and 10-bit tones
 then fail at 50 ppm.
 
 The rate term advances tau every symbol, also while a tone-map change holds
-the other updates, so drift is followed during a change. When |tau| passes
+the other updates, so drift is followed during a change. When ``|tau|`` passes
 one half, the unit asks the line interface for a window move of one sample in
 that direction. A move requested after the bins of symbol m shifts symbol m+2
 (the line interface is already storing m+1), so tau keeps its value through
 the pass of symbol m+1 and changes by one sample at the second bins_ready
 after the request, before the pass of symbol m+2. No other move is asked for
-until then, so |tau| can reach about 0.6 sample and the rotation covers the
+until then, so ``|tau|`` can reach about 0.6 sample and the rotation covers the
 whole turn. The move shifts bin k by 2 pi k / 512 and the offset wrap rotates
 it back, so the equalizer coefficients stay valid. tau is kept in units of
 2^-16 sample and rate in units of 2^-24 sample a symbol.
@@ -543,7 +543,7 @@ receiving B means that neither end sends frames before the other has trained.
 
 In ``READY`` the verdict also weighs the size of the sum. With
 C = sum(s_I Re Z + s_Q Im Z), where s_I and s_Q are the signs of the tone's
-point in A, and M = sum(|Re Z| + |Im Z|), both over tones 1 to 255:
+point in A, and M = ``sum(|Re Z| + |Im Z|)``, both over tones 1 to 255:
 
 .. list-table::
    :header-rows: 1
@@ -551,16 +551,16 @@ point in A, and M = sum(|Re Z| + |Im Z|), both over tones 1 to 255:
    * - Verdict
      - Condition
    * - A
-     - M >= 2^19, 2|C| >= M and C >= 0
+     - ``M >= 2^19``, ``2|C| >= M`` and ``C >= 0``
    * - B
-     - M >= 2^19, 2|C| >= M and C < 0
+     - ``M >= 2^19``, ``2|C| >= M`` and ``C < 0``
    * - frame
-     - M >= 2^19 and 4|C| < M
+     - ``M >= 2^19`` and ``4|C| < M``
    * - none
      - any other symbol, such as a silent line
 
-A trained training symbol gives |C| = M, about 1,477,000 at the unit point
-power; a frame at any loading gives |C| of a few percent of M. Only a B
+A trained training symbol gives ``|C| = M``, about 1,477,000 at the unit point
+power; a frame at any loading gives ``|C|`` of a few percent of M. Only a B
 verdict counts as B received.
 
 A side that starts while the far end is already in ``READY`` sees only B, and

@@ -1,6 +1,6 @@
-=====================================
+======================================
 First synthesis and the echo-tap count
-=====================================
+======================================
 
 The first synthesis of the whole core ran on the RTL as it stood, with the two
 hop ARQ units (``u_arq_down``, ``u_arq_up``) still replaced by stand-ins of
