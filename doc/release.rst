@@ -36,7 +36,8 @@ only on the two open items below: ``bench`` (13 of 13), ``gatesim`` (16 of
 ``mutants``, ``slack`` (setup +0.260 ns, hold +0.029 ns), ``clocks``,
 ``equiv``, ``crossings``, ``macros``, ``antenna``, ``drc``, ``lvs``,
 ``rtl``, ``power`` (66.7 mW), ``ir`` and ``goals`` among them. Every own
-check passes. The commits after dab5660 change records and documents only.
+check passes. The commits after dab5660 change records, documents and the
+reason texts of the open-item list only.
 
 The lock check has nothing to compare in a build folder outside the
 project's workspace; run from the project's root, ``signoff run

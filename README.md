@@ -26,7 +26,8 @@ listed item: `electrical` on the `tap_tdo` pad's load, 10.25 pF against
 the 10 pF range of every tri-state pad of the kit (the 10 pF board load and
 the pad's own 0.249 pF pin), and `routing` on its top-layer item, a tool
 item (below). All own checks pass on E10. The figures below are E10's;
-commits after dab5660 change records and documents only. Closed: every
+commits after dab5660 change records, documents and the reason texts of
+`signoff/pending` only. Closed: every
 target but those two items. Open: the `tap_tdo` load and the routing tool
 item. The lock check has nothing to compare in a build folder outside the
 project's workspace (`not applicable` above).
