@@ -297,6 +297,6 @@ it names.
   and clock checks pass. The macro clocks stood 0.513 to 0.564 ns ahead of
   their registers at the tree (R9). The placed-cell count is held to the
   plan's corrected figure (R10, R15). The gate-level runs pass on the
-  synthesized and final netlists of runs E8 and E10, memory BIST and the late start
-  included, and the sign-off RTL check compares the final netlist with the
-  RTL (README, targets table).
+  synthesized and final netlists of runs E8 and E10, memory BIST and the
+  late start included, and the sign-off RTL check compares the final
+  netlist with the RTL (README, targets table).

@@ -59,14 +59,8 @@ writing). The core's figures are:
      - Static drop, VDD
      - Static drop, VSS
      - Drop at 1.25 times the power
-   * - run record "Release run", run E10 (sign-off ``power`` and ``ir``, and
-       the project's IR check)
-     - 66.7 mW
-     - 0.66%
-     - 0.55%
-     - 0.83% on VDD, 0.69% on VSS (limit 2%)
-   * - run record "Release run", run E8 (sign-off ``power`` and ``ir``, and
-       the project's IR check)
+   * - run record "Release run", runs E10 and E8, the same figures in both
+       (sign-off ``power`` and ``ir``, and the project's IR check)
      - 66.7 mW
      - 0.66%
      - 0.55%

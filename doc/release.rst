@@ -36,15 +36,14 @@ only on the two open items below: ``bench`` (13 of 13), ``gatesim`` (16 of
 ``mutants``, ``slack`` (setup +0.260 ns, hold +0.029 ns), ``clocks``,
 ``equiv``, ``crossings``, ``macros``, ``antenna``, ``drc``, ``lvs``,
 ``rtl``, ``power`` (66.7 mW), ``ir`` and ``goals`` among them. Every own
-check passes. The commits after dab5660 change records, documents and the
-reason texts of the open-item list only.
+check passes. The commits after dab5660 change records, documents, the
+reason texts of the open-item list and a survey script of the kit's pads
+only.
 
-The lock check has nothing to compare in a build folder outside the
-project's workspace; run from the project's root, ``signoff run
-signoff/raintree.toml --only lock`` passes (2 of 2 items). The release run,
-``signoff run signoff/raintree.toml --release``, fails every open item. At
-commit ff6a26b (run E10's records on dab5660) on run E10's build, from a
-checkout in the project's workspace, it gave::
+The release run, ``signoff run signoff/raintree.toml --release``, fails
+every open item. At commit ff6a26b (run E10's records on dab5660) on run
+E10's build, from a checkout in the project's workspace, where the lock
+check compares the project's copies of the locked limits, it gave::
 
    SIGNOFF FAIL raintree (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, levels, faults
 

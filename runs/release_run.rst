@@ -218,7 +218,8 @@ Sign-off::
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF OPEN raintree (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Every check failed only on the two items of ``signoff/pending``: the nine
+The two groups that did not pass failed only on the items of
+``signoff/pending``: the nine
 ``electrical`` items left are the ``tap_tdo`` pad's capacitance in each mode
 and corner, and ``routing`` the top-layer tool item. The other groups pass:
 design, size, placement, structure, bench (13 of 13), antenna, equiv,
@@ -238,16 +239,27 @@ run. The own checks all pass::
    check-clock-slew PASS
    check-cells PASS (84,495 placed cells, plan 81,809, +3.3%; 2.56 times the 33,000 estimate)
 
-The ``tap_tdo`` item against the kit's other pads, read from the pad pin
-of each cell in the kit's I/O Liberty at the three corners (slow, typical,
-fast): every tri-state output (``sg13g2_IOPadTriOut4mA``, ``16mA``,
-``30mA``) and every bidirectional pad (``sg13g2_IOPadInOut4mA``, ``16mA``,
-``30mA``) has delay tables to 10 pF and a pad pin of its own of 0.16 to
-0.37 pF, so each carries more than 10 pF with the 10 pF board load; the
-smallest, ``sg13g2_IOPadTriOut4mA`` with 0.166 pF at slow, would carry
-10.17 pF. Only the plain output pads have tables beyond 10 pF (15 pF for
-``16mA``, 30 pF for ``30mA``, with a 0.04 pF pin), and they cannot turn
-off, which IEEE 1149.1 asks of TDO. The item stays listed with the chip's
+The ``tap_tdo`` item against the kit's other pads: ``python3
+scripts/pad_survey.py`` reads the pad pin of every output and bidirectional
+pad in the kit's I/O Liberty at the three corners. Its slow-corner lines::
+
+   corner                             cell                     pad pin   own pF tables to pF  load pF within
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadInOut16mA    inout      0.272         10.0   10.272 no
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadInOut30mA    inout      0.366         10.0   10.366 no
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadInOut4mA     inout      0.190         10.0   10.190 no
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadOut16mA      output     0.037         15.0   10.037 yes
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadOut30mA      output     0.037         30.0   10.037 yes
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadOut4mA       output     0.037         10.0   10.037 no
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadTriOut16mA   output     0.249         10.0   10.249 no
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadTriOut30mA   output     0.345         10.0   10.345 no
+   sg13g2_io_slow_1p08V_3p0V_125C     sg13g2_IOPadTriOut4mA    output     0.166         10.0   10.166 no
+
+The typical and fast corners give the same verdicts (own pins 0.16 to
+0.35 pF). Every tri-state and bidirectional pad has delay tables to 10 pF
+and so carries more than 10 pF with the 10 pF board load; the smallest,
+``sg13g2_IOPadTriOut4mA``, would carry 10.17 pF. Only the plain 16 mA and
+30 mA output pads cover the load, and they cannot turn off, which IEEE
+1149.1 asks of TDO. The item stays listed with the chip's
 ``sg13g2_IOPadTriOut16mA`` at 10.25 pF; no pad was changed, since that
 changes the chip's netlist and every stage after synthesis.
 
@@ -258,8 +270,8 @@ The release run
 ===============
 
 ``signoff run signoff/raintree.toml --release -j 12`` at commit ff6a26b
-(run E10's records on dab5660, with no change to the flow, RTL, constraints
-or tests), from a checkout in the project's workspace whose build folder is
+(run E10's records on dab5660 and the reason texts of ``signoff/pending``,
+with no change to the flow, RTL, constraints or tests), from a checkout in the project's workspace whose build folder is
 run E10's, 60 minutes::
 
    PASS  lock         2 of 2 items passed, 0 s

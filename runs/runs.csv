@@ -62,3 +62,4 @@ release_e10_signoff,signoff,0.2598,0,0.0291,,,,"make signoff THREADS=12 SIGNOFF_
 release_e10_views,views,,,,,,,"make views pad-table picture-final on E10: 14 views read back; pad table and layout picture unchanged from E9"
 release_e10_release,signoff,0.2598,0,0.0291,,,,"signoff run --release -j 12 at ff6a26b on E10's build (60 minutes): SIGNOFF FAIL, 28 passed; failed routing (top_layer tool item) and electrical (tap_tdo pad), both listed in signoff/pending; lock 2/2 and record 21/21 pass"
 ci_62b35ce,ci,,,,,,,".ci/run from a clean clone of 62b35ce with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME: rc 0 in 9 minutes; bench 13/13, coverage, mutants pass; model tests 137 passed; early sign-off 3 passed; own floorplan check 119 passed"
+ci_031358c,ci,,,,,,,".ci/run from a clean clone of 031358c with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME: rc 0 in 8.5 minutes, the same results as at 62b35ce"

@@ -26,11 +26,11 @@ listed item: `electrical` on the `tap_tdo` pad's load, 10.25 pF against
 the 10 pF range of every tri-state pad of the kit (the 10 pF board load and
 the pad's own 0.249 pF pin), and `routing` on its top-layer item, a tool
 item (below). All own checks pass on E10. The figures below are E10's;
-commits after dab5660 change records, documents and the reason texts of
-`signoff/pending` only. Closed: every
-target but those two items. Open: the `tap_tdo` load and the routing tool
-item. The lock check has nothing to compare in a build folder outside the
-project's workspace (`not applicable` above).
+commits after dab5660 change records, documents, the reason texts of
+`signoff/pending` and a survey script of the kit's pads only. Closed:
+every target but those two items. Open: the `tap_tdo` load and the
+routing tool item. The lock check has nothing to compare in a build folder
+outside the project's workspace (`not applicable` above).
 
 The release run, `signoff run signoff/raintree.toml --release` at commit
 ff6a26b (E10's records, no other change) on E10's build, fails every open
@@ -85,7 +85,7 @@ The design review table, with the test of each finding, is in
 | `tests/` | unit tests, generated test vectors (`tests/cases/`), models of kit cells for the project's own simulations, inputs of the own checks |
 | `constraints/` | one SDC per mode: `func`, `scan`, `bist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings |
-| `scripts/` | the project's own checks (floorplan, keep-out, pad sides and scan targets, scan shift, four-state reset, placed cells, IR at 1.25 times the workload, spare cells and decap, TopMetal2 spacing, clock-pin slew, no signal above Metal5) and the pad table's generator |
+| `scripts/` | the project's own checks (floorplan, keep-out, pad sides and scan targets, scan shift, four-state reset, placed cells, IR at 1.25 times the workload, spare cells and decap, TopMetal2 spacing, clock-pin slew, no signal above Metal5), the pad table's generator and a survey of the kit's output pads against the board load |
 | `signoff/` | the sign-off configuration with its fragments (crossings and inserted scan, pad pins, coverage exclusions), the locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | the specification (plan), the interface, the integration notes with the hand-off views, the pad order and bonding table, the floorplan, the back end, the unit chapters, the test plan and the design review |
 | `runs/` | the runs table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`, written by `signoff run --record`), the layout pictures and a record of each run that decided something |
@@ -111,7 +111,7 @@ and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
 empty HOME, `.ci/run` passed at commit 27230c0 in about 10 minutes on 8
-threads (bench, coverage and mutants pass), and again at commits 892cc23, db006e0 and 62b35ce (9 minutes). With that PATH it takes pytest
+threads (bench, coverage and mutants pass), and again at commits 892cc23, db006e0, 62b35ce and 031358c (8.5 to 9 minutes). With that PATH it takes pytest
 from Debian's `python3-pytest`, since the system's Python refuses pip.
 
 ## Sign-off
