@@ -152,7 +152,11 @@ Clocks
 The timing constraints carry 0.3 ns of setup and 50 ps of hold uncertainty on
 every clock. The four converter clocks come from one divide-by-40 counter, so
 they are in phase. Each is high for counts 0 to 19 and low for counts 20 to
-39. A converter's data pads stand next to its clock pad, and data and clock
+39. The first high phase after ``rst_n`` is 19 cycles (counts 1 to 19),
+because the counter leaves reset at count 0 with the clocks low, so in that
+first period the DAC word is launched 9 cycles and the ADC word captured 19
+cycles after the rising edge. The table below holds from the second period
+on. A converter's data pads stand next to its clock pad, and data and clock
 leave through like output pads into the 10 pF board load.
 
 .. list-table::

@@ -77,6 +77,10 @@ converter clock rises, so the word must be valid from 155 ns after the rising
 edge to 194 ns. The chip launches the DAC word on the clk edge at count 10
 (97 ns after the rising edge); it is stable from 175 ns before to 97 ns after
 each rising edge of the DAC clock, under the 10 pF board load.
+The first high phase after ``rst_n`` is 19 cycles (counts 1 to 19), because
+the counter leaves reset at count 0 with the clocks low. In that first period
+the DAC word is launched 9 cycles and the ADC word captured 19 cycles after
+the rising edge, and from the second period on the figures above hold.
 
 While ``rst_n`` is low, the DAC outputs are 0 and the converter clocks are
 low. A side that is stopped (``CTRL``) sends 0 to its DAC within three sample
