@@ -87,8 +87,8 @@ Power-up and reset
 The specification sets no order between the core and the I/O supplies. The
 chip is brought up as follows:
 
-#. Hold ``rst_n`` low, ``spi_cs_n`` high, and ``test_mode`` and ``scan_en``
-   low, while VDD and IOVDD ramp.
+#. Hold ``rst_n`` and ``tap_trst_n`` low, ``spi_cs_n`` high, and
+   ``test_mode`` and ``scan_en`` low, while VDD and IOVDD ramp.
 #. Once both supplies are in range, run ``clk`` and keep ``rst_n`` low for at
    least 32 clk cycles (311 ns). The reset is asserted without a clock, but
    its release passes a two-stage synchronizer and clears the SPI toggle
@@ -98,9 +98,10 @@ chip is brought up as follows:
 #. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. A
    transfer that began while ``rst_n`` was low, or before ``spi_cs_n`` had
    been high once after it, is ignored and reads as 0.
-#. Reset the TAP with ``tap_trst_n`` low for at least 100 ns, or with five
-   ``tap_tck`` cycles with ``tap_tms`` high. While ``tap_trst_n`` is low the
-   TAP stays in Test-Logic-Reset with IDCODE, and the pads follow the core.
+#. Release ``tap_trst_n`` after ``rst_n``, or leave it tied low where no
+   tester is attached (a pull-down or the reset supervisor). While
+   ``tap_trst_n`` is low the TAP stays in Test-Logic-Reset with IDCODE, and
+   the pads follow the core.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +119,15 @@ chip is brought up as follows:
      - 100 ns
      - TAP controller, instruction register, boundary-scan update stage
 
-While ``rst_n`` is low the converter clocks are low and the DAC words are 0.
-The memories are not cleared by any reset, and every tone word is written
-during the start-up of its side.
+The TAP has no power-on reset, and its instruction register and update
+stage are cleared only by ``tap_trst_n`` or Test-Logic-Reset. IEEE 1149.1
+asks for the TAP controller to be in Test-Logic-Reset from power-up, and on
+this chip only ``tap_trst_n`` provides that. With EXTEST left in the
+instruction register by power-up the output pads show the update stage, and
+with MBIST the datapath stays held, through and after ``rst_n``. While
+``rst_n`` is low, with the TAP reset since power-up, the converter clocks are
+low and the DAC words are 0. The memories are not cleared by any reset, and
+every tone word is written during the start-up of its side.
 
 Clocks
 ======

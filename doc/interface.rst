@@ -82,9 +82,9 @@ the counter leaves reset at count 0 with the clocks low. In that first period
 the DAC word is launched 9 cycles and the ADC word captured 19 cycles after
 the rising edge, and from the second period on the figures above hold.
 
-While ``rst_n`` is low, the DAC outputs are 0 and the converter clocks are
-low. A side that is stopped (``CTRL``) sends 0 to its DAC within three sample
-periods.
+While ``rst_n`` is low, with the TAP reset since power-up and not in EXTEST,
+the DAC outputs are 0 and the converter clocks are low. A side that is
+stopped (``CTRL``) sends 0 to its DAC within three sample periods.
 
 SPI
 ===
@@ -286,7 +286,9 @@ The TAP follows IEEE 1149.1. ``tap_tdi`` and ``tap_tms`` are driven by the
 tester on the falling edge of ``tap_tck`` and sampled on the rising edge;
 ``tap_tdo`` changes on the falling edge and is sampled by the tester on the
 next falling edge. The TAP is reset by ``tap_trst_n`` low or by five TCK
-cycles with TMS high, and then holds IDCODE.
+cycles with TMS high, and then holds IDCODE. It has no power-on reset, so its
+instruction register and boundary-scan update stage hold an unknown value
+from power-up until the TAP is reset.
 
 .. list-table::
    :header-rows: 1
