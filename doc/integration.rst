@@ -373,8 +373,8 @@ committed.
    * - parasitics
      - ``raintree_chip_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
-     - OpenRCX extraction at max RC (slow), nominal (typical) and min RC
-       (fast)
+     - OpenRCX extraction, with the capacitance scaled at the slow and fast
+       corners
      - OpenSTA, on the power-aware netlist at its corner
    * - constraints
      - ``raintree_func.sdc``, ``raintree_scan.sdc``, ``raintree_bist.sdc``
@@ -393,9 +393,9 @@ from the mission-mode constraints without their ``set_driving_cell`` line,
 which ``write_timing_model`` would count into every input arc. The
 parasitics are extracted as the flow's last stages extract them: the kit's
 cut resistances, the one nominal model of the extraction rules, and
-``adjust_rc`` with the flow's factors for max RC at the slow corner and min RC
-at the fast one (resistance and capacitance times 1.12 and 0.89, since the
-sign-off corners of IHP SG13G2 lie about 11% from nominal).
+``adjust_rc`` with the flow's factors, which scale the capacitance alone as
+sign-off does. The capacitance is multiplied by 1.12 at the slow corner and
+by 0.88 at the fast one, and the resistance stays nominal at every corner.
 
 A few properties of the views follow from the tools:
 
