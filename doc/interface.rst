@@ -145,7 +145,9 @@ Registers
      -
      - 2:0 uphole link state, 6:4 downhole link state (0 stopped, 1
        acquire, 2 train, 3 ready, 4 data), 8 uphole map pending, 9 downhole
-       map pending, 10 uphole hop synced, 11 downhole hop synced
+       map pending, 10 uphole hop has left SYNC (sends data or idle frames),
+       11 the same downhole. Bits 8 to 11 keep their value after the side
+       leaves data until its next start-up restarts them.
    * - 0x03
      - ``IRQ_STATUS``
      - RW1C
