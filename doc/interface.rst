@@ -338,8 +338,11 @@ MBIST register, shifted least significant bit first:
        u_dn_tones, u_arq_down_buf, u_arq_up_buf
      -
 
-While MBIST is the current instruction the datapath is held in reset. When
-another instruction is loaded the datapath is released and both sides start
+While MBIST is the current instruction the datapath (line interfaces,
+transform engine, per-tone units and hop ARQ) is held in reset, so the
+counters and levels (0x20 to 0x31) read 0 and count from 0 afterwards. The
+configuration registers and ``IRQ_STATUS`` keep their values. When another
+instruction is loaded the datapath is released and both sides start
 from acquisition. A pass takes 40,965 clk cycles (398 us).
 
 Boundary scan
