@@ -229,7 +229,8 @@ Registers
      - ``UP_RESENT``, ``DN_RESENT``
      - RO
      - 0
-     - Go-Back-N returns of the sender on that hop, wrapping
+     - Go-Back-N returns of the sender on that hop, every return, also one
+       that finds the send pointer at the oldest byte, wrapping
    * - 0x23, 0x2B
      - ``UP_MOVES``, ``DN_MOVES``
      - RO

@@ -663,7 +663,10 @@ Sending on a hop:
   than the resent bytes.
 * When 8 symbols pass with bytes outstanding and no acknowledgement that
   frees bytes, the send pointer returns to the oldest unacknowledged byte
-  (Go-Back-N).
+  (Go-Back-N). Bytes outstanding are those sent and not acknowledged (base
+  to top). They stay outstanding after a return has moved the send pointer
+  back, so a later return can find the send pointer already at the oldest
+  byte.
 
 Receiving on a hop:
 
