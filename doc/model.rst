@@ -171,12 +171,11 @@ Per-tone unit
   tone gives the sign of the in-phase part.
 * A tone at 0 bits carries sequence A in a data symbol.
 * In a training symbol every tone adds to Sn and Sd.
-* T[1] is 65534, below the formula's 110086, so that only a saturated SNR
-  word gives 0 bits.
-* The timing loop is not fixed to the bit. The model takes d in units of
-  2^-12 sample (the scale of Sd), 2 pi / 512 as 804 / 2^16, a quotient
-  truncated toward zero, rate = rate + d * 2^8 and
-  tau = tau + (rate >>> 8) + d * 8, and a move when ``|tau|`` exceeds 2^15.
+* The timing loop keeps d in units of 2^-12 sample, tau in 2^-16 and rate
+  in 2^-24 sample a symbol, so that the plan's d / 2 and d / 16 are exact.
+  The rate gains d * 2^11 in ``TRAIN`` and ``READY`` and d * 2^8 in
+  ``DATA``, and tau gains ``floor(rate / 2^8) + d * 8``. A move is asked for
+  when tau exceeds 2^15 or falls below -2^15.
 
 Framing
 -------
@@ -186,36 +185,6 @@ Framing
   bit 31.
 * A received frame is parsed for its length field as sent, and its payload
   is read only up to the capacity of the symbol.
-
-Departures from the plan
-========================
-
-Rotation sign
--------------
-
-With the rotation Xr = X exp(-j 2 pi k tau / 512) and the step
-d = -Sn / (2 pi Sd / 512) of the plan, the timing loop feeds its error back
-with the wrong sign, and a window move in the direction of tau doubles the
-error instead of wrapping it. The model therefore rotates by
-exp(+j 2 pi k tau / 512) and keeps the step and the move rule as written.
-With the plan's sign, a 50 ppm offset at the start-up loading gives 4 good
-frames out of 40, and with the model's sign 110 out of 110 through three
-window moves (``tests/model/test_tracking.py``). Negating d and reversing the
-move direction instead would be an equivalent fix.
-
-Timing loop during training
----------------------------
-
-The first training symbols turn the equalizer through the phase of the early
-window, and a slope measured then is not a timing error. The model holds the
-timing loop for the first 4 training symbols (``TIMING_HOLD``). Without the
-hold the rate stands at -0.0023 sample a symbol after 16 training symbols of
-a link with no offset, and with it at -0.00014.
-
-The plan gives no start value of the SNR word for training. The model starts
-at 65535, which the training average (a = 2) brings down only to about 660
-after 16 symbols, well above T[10] = 107, so on a clean line the first
-proposal depends on how many symbols READY takes.
 
 Derived figures
 ===============
@@ -263,7 +232,7 @@ transform with the window on the symbol boundary.
      - 10 of 12
      - 12 of 12
 
-Ten bits need an SNR word of at most T[10] = 107, which is a mean ``|E|^2`` of
+Ten bits need an SNR word of at most T[10] = 53, which is a mean ``|E|^2`` of
 at most 863 against a mean point power of 4096^2, or 42.9 dB (8 bits need
 36.9 dB and 6 bits 30.8 dB).
 
@@ -281,8 +250,8 @@ the same in every symbol. The forward transform keeps about 4 sigma of
 headroom at its unscaled stages, with 11 saturated values in 200 loopback
 symbols.
 
-Tracking a 50 ppm offset from the first training symbol (24 training symbols,
-then 110 data symbols):
+Tracking a 50 ppm offset from the first training symbol (16 ``TRAIN`` and
+8 ``READY`` symbols, then 110 data symbols):
 
 .. list-table::
    :header-rows: 1
@@ -294,20 +263,19 @@ then 110 data symbols):
    * - 2 bits
      - specified
      - 110 of 110
-     - 3
+     - 4
    * - 8 bits
      - specified
-     - 109 of 110
-     - 3
+     - 110 of 110
+     - 4
    * - 10 bits
      - specified
-     - 0 of 110
-     - 3
+     - 108 of 110
+     - 4
 
-At 10 bits the loop follows the rate, but the residual phase of the outer
-points during the decision-directed updates stays near 0.02 rad, beyond the
-slicer's tolerance, so a sample-clock run of the bench at full load is not
-expected to pass with the loop as specified.
+The rate stands at 0.0272 sample a symbol, the full offset, by the end of
+``READY`` at every loading. The two frames lost at 10 bits (data symbols 11
+and 52) fall away from the window moves.
 
 Frames and the echo pass:
 

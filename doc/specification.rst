@@ -404,6 +404,10 @@ W the equalizer coefficient:
    w(k) = floor(20861 k / 256), and ``Sd += k^2``. Sd takes the mean point
    power 2^24 of every loading in place of ``|D|^2``.
 
+The first TRAIN symbol's pass writes every tone word, with the equalizer
+updated from 1.0, the SNR word 0 and every loading 2. Until then a tone word
+holds its power-up content, and a read returns that content.
+
 The proposed loading of a tone is the largest b, up to MAP_CAP, with
 snr <= T[b]; a tone that meets none gets 0 bits:
 
