@@ -171,12 +171,15 @@ Registers
      - ``EQ_SHIFT``
      - RW
      - 0x0051
-     - 3:0 training step, 7:4 tracking step
+     - 3:0 training step (1 to 7), 7:4 tracking step (3 to 15). Other
+       values are not allowed.
    * - 0x07
      - ``TRAIN_LEN``
      - RW
      - 16
-     - 7:0 training symbols after acquisition (at least 2)
+     - 7:0 training symbols after acquisition, at least 2, 4, 8, 17, 33, 67
+       or 133 at training step 1, 2, 3, 4, 5, 6 or 7. Other values are not
+       allowed.
    * - 0x08
      - ``MAP_CAP``
      - RW

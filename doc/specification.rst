@@ -408,6 +408,67 @@ The first TRAIN symbol's pass writes every tone word, with the equalizer
 updated from 1.0, the SNR word 0 and every loading 2. Until then a tone word
 holds its power-up content, and a read returns that content.
 
+The equalizer update moves Z by ``mu E``, with
+``mu = |Xr|^2 / 2^(n + s)`` for the step s that EQ_SHIFT gives. Since n is
+``floor(log2(|Xr|^2))``, mu lies between 2^-s and 2^(1-s) and depends on
+where ``|Xr|^2`` falls between two powers of two. At step 0, mu lies between
+1 and 2, so a tone whose ``|Xr|^2`` lies just below a power of two
+overshoots and keeps nearly its whole error with alternating sign. The
+training and tracking steps are therefore at least 1, where mu stays below 1.
+
+Each training symbol carries the same point on a tone, so each of the
+TRAIN_LEN training updates (the first in the pass that writes the word)
+multiplies the tone's error by at most 1 - 2^-s, noise and drift aside. A tone
+enters ``TRAIN`` with W at 1.0 and any phase, and with its received point
+about as large as its training point D (unit gain, as RX_SHIFT sets it) its
+first error is at most 2 ``|D|``. The start-up loading of 2 bits slices every
+tone right once each coordinate of the error is below G[2], which holds when
+``|E| < |D| / sqrt(2)``. TRAIN_LEN must therefore satisfy
+``(1 - 2^-s)^TRAIN_LEN <= 1 / (2 sqrt(2))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Training step
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - mu
+     - 1/2 to 1
+     - 1/4 to 1/2
+     - 1/8 to 1/4
+     - 1/16 to 1/8
+     - 1/32 to 1/16
+     - 1/64 to 1/32
+     - 1/128 to 1/64
+   * - Least TRAIN_LEN
+     - 2
+     - 4
+     - 8
+     - 17
+     - 33
+     - 67
+     - 133
+
+Step 8 would need 266 symbols, more than TRAIN_LEN can hold, so the training
+step is 1 to 7. Start-ups agree with the rule: at training step 0 no link came
+up within 90 symbols, and at step 3 none came up with TRAIN_LEN 4 while every
+one did with TRAIN_LEN 8.
+
+In ``DATA`` the update is decision-directed, and its error carries the noise
+of every symbol. A one-tap update at step mu leaves an excess error in Z whose
+power is ``mu / (2 - mu)`` times the noise power. With mu up to 2^(1-s) the
+excess is at most 1 (3 dB) at tracking step 1, 1/3 (1.2 dB) at step 2 and 1/7
+(0.6 dB) at step 3. Step 3 is the first that keeps it under 1 dB, a third of
+the 3 dB margin of T[b], so the tracking step is 3 to 15. A larger tracking
+step follows a change of the line more slowly and more coarsely, because an
+update rounds to 0 while the coefficient's relative error is below about
+2^(s-10).
+
 The proposed loading of a tone is the largest b, up to MAP_CAP, with
 snr <= T[b]; a tone that meets none gets 0 bits:
 
