@@ -87,8 +87,8 @@ Power-up and reset
 The specification sets no order between the core and the I/O supplies. The
 chip is brought up as follows:
 
-#. Hold ``rst_n`` low, ``spi_cs_n`` high, and ``test_mode`` and ``scan_en``
-   low, while VDD and IOVDD ramp.
+#. Hold ``rst_n`` and ``tap_trst_n`` low, ``spi_cs_n`` high, and
+   ``test_mode`` and ``scan_en`` low, while VDD and IOVDD ramp.
 #. Once both supplies are in range, run ``clk`` and keep ``rst_n`` low for at
    least 32 clk cycles (311 ns). The reset is asserted without a clock, but
    its release passes a two-stage synchronizer and clears the SPI toggle
@@ -98,9 +98,10 @@ chip is brought up as follows:
 #. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. A
    transfer that began while ``rst_n`` was low, or before ``spi_cs_n`` had
    been high once after it, is ignored and reads as 0.
-#. Reset the TAP with ``tap_trst_n`` low for at least 100 ns, or with five
-   ``tap_tck`` cycles with ``tap_tms`` high. While ``tap_trst_n`` is low the
-   TAP stays in Test-Logic-Reset with IDCODE, and the pads follow the core.
+#. Release ``tap_trst_n`` after ``rst_n``, or leave it tied low where no
+   tester is attached (a pull-down or the reset supervisor). While
+   ``tap_trst_n`` is low the TAP stays in Test-Logic-Reset with IDCODE, and
+   the pads follow the core.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +119,15 @@ chip is brought up as follows:
      - 100 ns
      - TAP controller, instruction register, boundary-scan update stage
 
-While ``rst_n`` is low the converter clocks are low and the DAC words are 0.
-The memories are not cleared by any reset, and every tone word is written
-during the start-up of its side.
+The TAP has no power-on reset, and its instruction register and update
+stage are cleared only by ``tap_trst_n`` or Test-Logic-Reset. IEEE 1149.1
+asks for the TAP controller to be in Test-Logic-Reset from power-up, and on
+this chip only ``tap_trst_n`` provides that. With EXTEST left in the
+instruction register by power-up the output pads show the update stage, and
+with MBIST the datapath stays held, through and after ``rst_n``. While
+``rst_n`` is low, with the TAP reset since power-up, the converter clocks are
+low and the DAC words are 0. The memories are not cleared by any reset, and
+every tone word is written during the start-up of its side.
 
 Clocks
 ======
@@ -152,7 +159,11 @@ Clocks
 The timing constraints carry 0.3 ns of setup and 50 ps of hold uncertainty on
 every clock. The four converter clocks come from one divide-by-40 counter, so
 they are in phase. Each is high for counts 0 to 19 and low for counts 20 to
-39. A converter's data pads stand next to its clock pad, and data and clock
+39. The first high phase after ``rst_n`` is 19 cycles (counts 1 to 19),
+because the counter leaves reset at count 0 with the clocks low, so in that
+first period the DAC word is launched 9 cycles and the ADC word captured 19
+cycles after the rising edge. The table below holds from the second period
+on. A converter's data pads stand next to its clock pad, and data and clock
 leave through like output pads into the 10 pF board load.
 
 .. list-table::
@@ -362,8 +373,8 @@ committed.
    * - parasitics
      - ``raintree_chip_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
-     - OpenRCX extraction at max RC (slow), nominal (typical) and min RC
-       (fast)
+     - OpenRCX extraction, with the capacitance scaled at the slow and fast
+       corners
      - OpenSTA, on the power-aware netlist at its corner
    * - constraints
      - ``raintree_func.sdc``, ``raintree_scan.sdc``, ``raintree_bist.sdc``
@@ -382,9 +393,9 @@ from the mission-mode constraints without their ``set_driving_cell`` line,
 which ``write_timing_model`` would count into every input arc. The
 parasitics are extracted as the flow's last stages extract them: the kit's
 cut resistances, the one nominal model of the extraction rules, and
-``adjust_rc`` with the flow's factors for max RC at the slow corner and min RC
-at the fast one (resistance and capacitance times 1.12 and 0.89, since the
-sign-off corners of IHP SG13G2 lie about 11% from nominal).
+``adjust_rc`` with the flow's factors, which scale the capacitance alone as
+sign-off does. The capacitance is multiplied by 1.12 at the slow corner and
+by 0.88 at the fast one, and the resistance stays nominal at every corner.
 
 A few properties of the views follow from the tools:
 

@@ -77,10 +77,14 @@ converter clock rises, so the word must be valid from 155 ns after the rising
 edge to 194 ns. The chip launches the DAC word on the clk edge at count 10
 (97 ns after the rising edge); it is stable from 175 ns before to 97 ns after
 each rising edge of the DAC clock, under the 10 pF board load.
+The first high phase after ``rst_n`` is 19 cycles (counts 1 to 19), because
+the counter leaves reset at count 0 with the clocks low. In that first period
+the DAC word is launched 9 cycles and the ADC word captured 19 cycles after
+the rising edge, and from the second period on the figures above hold.
 
-While ``rst_n`` is low, the DAC outputs are 0 and the converter clocks are
-low. A side that is stopped (``CTRL``) sends 0 to its DAC within three sample
-periods.
+While ``rst_n`` is low, with the TAP reset since power-up and not in EXTEST,
+the DAC outputs are 0 and the converter clocks are low. A side that is
+stopped (``CTRL``) sends 0 to its DAC within three sample periods.
 
 SPI
 ===
@@ -141,7 +145,9 @@ Registers
      -
      - 2:0 uphole link state, 6:4 downhole link state (0 stopped, 1
        acquire, 2 train, 3 ready, 4 data), 8 uphole map pending, 9 downhole
-       map pending, 10 uphole hop synced, 11 downhole hop synced
+       map pending, 10 uphole hop has left SYNC (sends data or idle frames),
+       11 the same downhole. Bits 8 to 11 keep their value after the side
+       leaves data until its next start-up restarts them.
    * - 0x03
      - ``IRQ_STATUS``
      - RW1C
@@ -165,12 +171,15 @@ Registers
      - ``EQ_SHIFT``
      - RW
      - 0x0051
-     - 3:0 training step, 7:4 tracking step
+     - 3:0 training step (1 to 7), 7:4 tracking step (3 to 15). Other
+       values are not allowed.
    * - 0x07
      - ``TRAIN_LEN``
      - RW
      - 16
-     - 7:0 training symbols after acquisition (at least 2)
+     - 7:0 training symbols after acquisition, at least 2, 4, 8, 17, 33, 67
+       or 133 at training step 1, 2, 3, 4, 5, 6 or 7. Other values are not
+       allowed.
    * - 0x08
      - ``MAP_CAP``
      - RW
@@ -223,7 +232,8 @@ Registers
      - ``UP_RESENT``, ``DN_RESENT``
      - RO
      - 0
-     - Go-Back-N returns of the sender on that hop, wrapping
+     - Go-Back-N returns of the sender on that hop, every return, also one
+       that finds the send pointer at the oldest byte, wrapping
    * - 0x23, 0x2B
      - ``UP_MOVES``, ``DN_MOVES``
      - RO
@@ -282,7 +292,9 @@ The TAP follows IEEE 1149.1. ``tap_tdi`` and ``tap_tms`` are driven by the
 tester on the falling edge of ``tap_tck`` and sampled on the rising edge;
 ``tap_tdo`` changes on the falling edge and is sampled by the tester on the
 next falling edge. The TAP is reset by ``tap_trst_n`` low or by five TCK
-cycles with TMS high, and then holds IDCODE.
+cycles with TMS high, and then holds IDCODE. It has no power-on reset, so its
+instruction register and boundary-scan update stage hold an unknown value
+from power-up until the TAP is reset.
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +342,11 @@ MBIST register, shifted least significant bit first:
        u_dn_tones, u_arq_down_buf, u_arq_up_buf
      -
 
-While MBIST is the current instruction the datapath is held in reset. When
-another instruction is loaded the datapath is released and both sides start
+While MBIST is the current instruction the datapath (line interfaces,
+transform engine, per-tone units and hop ARQ) is held in reset, so the
+counters and levels (0x20 to 0x31) read 0 and count from 0 afterwards. The
+configuration registers and ``IRQ_STATUS`` keep their values. When another
+instruction is loaded the datapath is released and both sides start
 from acquisition. A pass takes 40,965 clk cycles (398 us).
 
 Boundary scan
