@@ -637,9 +637,8 @@ all ones at each entry to ``DATA``. The CRC is formed over the unscrambled
 bits. The framer scrambles and the deframer descrambles, so the per-tone unit
 maps and slices scrambled bits. A slicing error in the last 23 bits of one
 frame also corrupts the first bits of the next, which then fails its CRC as
-well. When a symbol is sliced twice, the descrambler history after the symbol
-is that of the pass whose frame passed, and of the first pass when neither
-did.
+well. While a tone-map change is pending, a symbol can be sliced twice, and
+the deframer then keeps a history for each map (section Tone-map change).
 
 Hop ARQ
 -------
@@ -724,6 +723,19 @@ that frame fails its CRC it slices it again with the pending map. It holds
 its equalizer and SNR updates while pending, and adopts the map whose frame
 passes its CRC, so no symbol number is needed and a lost map frame is only
 sent again.
+
+The deframer keeps one descrambler history for each map that it slices with,
+the current map's and the pending map's, and sets both to all ones at each
+entry to ``DATA``. A pass starts from the history of the map that it slices
+and leaves the last 23 line bits that it sliced in that map's history. When
+the frame of a pass passes its CRC, both histories take the bits of that
+pass. When no frame passes, each map keeps the history of its own pass, and a
+map that was not sliced in that symbol keeps its earlier history. With no
+change pending only the current map's history is used, and the pending map's
+history follows it. A failed pass with the wrong map thus leaves the other
+map's history untouched, and a frame lost on the first symbol of a new map
+costs that frame, and at most the next one through the scrambler, before the
+map is adopted with the next good frame.
 
 Reset and clock domains
 =======================
