@@ -97,3 +97,17 @@ def descramble(line, history=SCRAMBLER_START):
     bits = [known[offset + i] ^ known[offset + i - SCRAMBLER_TAPS[0]] ^ known[offset + i - SCRAMBLER_TAPS[1]]
             for i in range(len(line))]
     return bits, tuple(known[-len(history):])
+
+
+def receive_symbol(histories, current_line, pending_line=None):
+    # pending_line, the symbol sliced with the pending map, is given only while a change is pending
+    current, pending = histories
+    plain, current = descramble(current_line, current)
+    if parse_frame(plain)["crc_ok"]:
+        return "current", plain, (current, current)
+    if pending_line is None:
+        return None, None, (current, current)
+    plain, pending = descramble(pending_line, pending)
+    if parse_frame(plain)["crc_ok"]:
+        return "pending", plain, (pending, pending)
+    return None, None, (current, pending)

@@ -145,3 +145,109 @@ def test_structured_frames_are_balanced_on_the_line(kind):
     assert plain_ones / total < 0.02
     assert abs(ones / total - 0.5) < 0.02
     assert longest <= 24
+
+
+START_CAPACITY = 510
+NEW_CAPACITY = 1530
+
+
+def far_end_lines(rng, capacities):
+    # line bits of a far end whose scrambler runs on across frames of the given capacities
+    history = frame.SCRAMBLER_START
+    lines = []
+    for capacity in capacities:
+        line, history = frame.scramble(random_frame(rng, capacity), history)
+        lines.append(line)
+    return lines
+
+
+def random_frame(rng, capacity):
+    length = frame.max_payload(capacity)
+    return frame.build_frame(frame.DATA, 1, rng.randrange(65536), rng.randrange(65536), length, 0,
+                             [rng.randrange(256) for _ in range(length)], capacity)
+
+
+def first_pass_rule(histories, current_line, pending_line=None):
+    # one history, left by the first pass when neither frame passes
+    history = histories[0]
+    plain, first_end = frame.descramble(current_line, history)
+    if frame.parse_frame(plain)["crc_ok"]:
+        return "current", plain, (first_end, first_end)
+    if pending_line is None:
+        return None, None, (first_end, first_end)
+    plain, second_end = frame.descramble(pending_line, history)
+    if frame.parse_frame(plain)["crc_ok"]:
+        return "pending", plain, (second_end, second_end)
+    return None, None, (first_end, first_end)
+
+
+def map_change(receive, seed, wrong_tone, symbols=32):
+    # the far end sends on the new map from symbol 3 on, and one tone of that first frame is
+    # sliced wrong; a symbol sliced with the other map reads bits unrelated to the frame
+    rng = random.Random(seed)
+    switch = 3
+    lines = far_end_lines(rng, [START_CAPACITY] * switch + [NEW_CAPACITY] * (symbols - switch))
+    damaged = list(lines[switch])
+    for position in range(6 * (wrong_tone - 1), 6 * wrong_tone, 2):
+        damaged[position] ^= 1
+    lines[switch] = damaged
+    histories = (frame.SCRAMBLER_START, frame.SCRAMBLER_START)
+    passed = []
+    for symbol, line in enumerate(lines):
+        current_line, pending_line = (line if len(line) == capacity else [rng.randint(0, 1) for _ in range(capacity)]
+                                      for capacity in (START_CAPACITY, NEW_CAPACITY))
+        kind, _, histories = receive(histories, current_line, pending_line)
+        passed.append(kind)
+        if kind == "pending":
+            return symbol, passed
+    return None, passed
+
+
+@pytest.mark.parametrize("seed", range(4))
+@pytest.mark.parametrize("wrong_tone, adopted", [(1, 4), (120, 4), (252, 5), (255, 5)])
+def test_map_adopted_after_a_lost_first_frame(seed, wrong_tone, adopted):
+    # a wrong tone in the last 23 bits also costs the next frame through the scrambler
+    symbol, passed = map_change(frame.receive_symbol, seed, wrong_tone)
+    assert symbol == adopted
+    assert passed[:3] == ["current"] * 3 and passed[3:adopted] == [None] * (adopted - 3)
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_first_pass_history_never_adopts_after_a_lost_first_frame(seed):
+    symbol, passed = map_change(first_pass_rule, seed, 120)
+    assert symbol is None
+    assert passed[3:] == [None] * 29
+
+
+def test_histories_follow_each_other_without_a_change():
+    rng = random.Random(16)
+    lines = far_end_lines(rng, [START_CAPACITY] * 12)
+    for position in (4 * START_CAPACITY + 200, 8 * START_CAPACITY - 5):
+        symbol, offset = divmod(position, START_CAPACITY)
+        lines[symbol] = lines[symbol][:offset] + [1 - lines[symbol][offset]] + lines[symbol][offset + 1:]
+    histories = (frame.SCRAMBLER_START, frame.SCRAMBLER_START)
+    passed = []
+    for line in lines:
+        kind, _, histories = frame.receive_symbol(histories, line)
+        assert histories[0] == histories[1]
+        passed.append(kind is not None)
+    assert passed == [True] * 4 + [False] + [True] * 2 + [False, False] + [True] * 3
+
+
+def test_current_map_keeps_its_own_history_when_both_passes_fail():
+    # the first pass fails in its middle, the second at its end, and the next symbol's first
+    # pass starts from the first pass's bits
+    rng = random.Random(17)
+    lines = far_end_lines(rng, [START_CAPACITY] * 3)
+    first = list(lines[1])
+    first[200] ^= 1
+    second = list(lines[1])
+    second[200] ^= 1
+    second[START_CAPACITY - 5] ^= 1
+    histories = (frame.SCRAMBLER_START, frame.SCRAMBLER_START)
+    kind, _, histories = frame.receive_symbol(histories, lines[0], lines[0])
+    assert kind == "current"
+    kind, _, histories = frame.receive_symbol(histories, first, second)
+    assert kind is None and histories[0] != histories[1]
+    kind, _, histories = frame.receive_symbol(histories, lines[2], lines[2])
+    assert kind == "current"
