@@ -457,10 +457,11 @@ module rt_arq_rx (
         end
     end
 
-    // descrambler history: line_history follows the bits of the pass, symbol_history is where
-    // the next symbol starts. A failed first pass keeps its own end in line_history and the
-    // start in symbol_history, so a second pass swaps them and a new symbol takes line_history.
-    logic [22:0] symbol_history;
+    // descrambler histories, one for each map sliced: line_history belongs to the map that the
+    // pass slices and other_history to the other one. A second pass slices the pending map, so it
+    // swaps them and a failed one swaps them back. A failed first pass with no second pass means
+    // that no change is pending, and the pending map's history then follows the current one.
+    logic [22:0] other_history;
     logic        first_failed;
     logic        second_pass;
     logic [6:0]  second_window;
@@ -471,13 +472,13 @@ module rt_arq_rx (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_history   <= '1;
-            symbol_history <= '1;
+            other_history  <= '1;
             first_failed   <= 1'b0;
             second_pass    <= 1'b0;
             second_window  <= '0;
         end else if (link_start) begin
             line_history   <= '1;
-            symbol_history <= '1;
+            other_history  <= '1;
             first_failed   <= 1'b0;
             second_pass    <= 1'b0;
             second_window  <= '0;
@@ -486,19 +487,22 @@ module rt_arq_rx (
                 second_window <= second_window - 7'd1;
             end
             if (start) begin
-                first_failed   <= 1'b0;
-                second_pass    <= retry;
-                symbol_history <= line_history;
+                first_failed <= 1'b0;
+                second_pass  <= retry;
                 if (retry) begin
-                    line_history <= symbol_history;
+                    line_history  <= other_history;
+                    other_history <= line_history;
+                end else if (first_failed) begin
+                    other_history <= line_history;
                 end
             end else if (popping) begin
                 line_history <= wide ? {line_history[14:0], chunk_line} : {line_history[21:0], chunk_line[7]};
             end else if (finish_now) begin
                 if (good) begin
-                    symbol_history <= line_history;
+                    other_history <= line_history;
                 end else if (second_pass) begin
-                    line_history <= symbol_history;
+                    line_history  <= other_history;
+                    other_history <= line_history;
                 end else begin
                     first_failed  <= 1'b1;
                     second_window <= SECOND_WINDOW;
