@@ -102,10 +102,10 @@ from the history alone.
      - line bits appended to the output register, newest in bit 0
    * - ``line_history`` (deframer)
      - 23
-     - line bits popped in the current pass
-   * - ``symbol_history`` (deframer)
+     - history of the map that the pass slices, line bits popped in the pass
+   * - ``other_history`` (deframer)
      - 23
-     - history the next symbol starts from
+     - history of the other map
    * - ``first_failed``, ``second_pass``, ``second_window``
      - 1, 1, 7
      - second-pass detection
@@ -114,18 +114,24 @@ A line bit error corrupts three frame bits, i, i + 18 and i + 23. An error in
 the last 23 bits of a frame therefore also fails the next frame, and the
 frame after that is decoded again.
 
-When a symbol is sliced twice, the second pass starts from the history at
-the start of the symbol, and the next symbol starts from the end of the pass
-whose frame passed, or of the first pass when neither did. The ports carry no
-mark of a second pass, so the deframer takes an ``rx_start`` within 64 cycles
-of the ``rx_done`` of a failed pass as its second pass. The per-tone unit
-starts a second pass about 15 cycles after ``rx_done`` (after its timing
-division), and the first pass of the next symbol comes thousands of cycles
-later. A failed first pass leaves its end in ``line_history`` and the start of
-the symbol in ``symbol_history``. A second pass swaps the two, and a new symbol
-copies ``line_history`` into ``symbol_history``. A good pass copies its end
-into ``symbol_history``, and a failed second pass restores ``line_history``
-from it.
+While a tone-map change is pending, the deframer keeps one history for each
+map that it slices with (implementation plan, section Tone-map change). A pass
+starts from its map's history and leaves its line bits there, and a frame that
+passes its CRC gives its bits to both histories. The ports carry no mark of a
+second pass, so the deframer takes an ``rx_start`` within 64 cycles of the
+``rx_done`` of a failed pass as its second pass. The per-tone unit starts a
+second pass about 15 cycles after ``rx_done`` (after its timing division),
+and the first pass of the next symbol comes thousands of cycles later.
+
+Between symbols ``line_history`` holds the current map's history and
+``other_history`` the pending map's. A second pass slices the pending map, so
+it swaps the two, and a failed second pass swaps them back. A good frame
+copies ``line_history`` into ``other_history``. A failed first pass with no
+second pass means that no change is pending, and the next first pass then
+copies ``line_history`` into ``other_history``, so the pending map's history
+follows the current one. After the far end has changed maps, a first pass
+with the old map therefore fails without touching the pending map's history,
+and the map is adopted with the next frame that arrives intact.
 
 Deframer
 ========
