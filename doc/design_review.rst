@@ -245,16 +245,23 @@ Found in verification
        the 2-bit start-up, 3 of them through 1 bit to 0 bits)
    * - V5
      - serious
-     - A data frame at a newly adopted map that fails both slicing passes
-       leaves the first pass's descrambler history in place, so every later
-       second pass starts from 23 wrong bits, the map is never adopted and
-       the side retrains after ``RETRAIN_LIMIT`` symbols.
-     - Open. Seen only in the trial of V1's earlier rule, where the
-       neighbour entered ``DATA`` 4 symbols later and the uphole side's
-       first frame at the 10-bit map failed both passes; the cause of that
-       first failure was not found (no converter rail hits). The committed
-       runs do not reach it.
-     - no run; the trial of V1's earlier rule shows it
+     - ``MAP_CAP`` 0x66 on a clean line. 16 symbols into ``DATA`` the side
+       proposes its 6-bit receive map, and after the 8 fragments the far end
+       sends on it from its next symbol. One tone of that first frame is
+       wrong on the line, and every later frame is clean. From then on the
+       first pass slices with the old map and fails, and with one
+       descrambler history, left by the first pass when neither frame
+       passes, every later second pass starts from 23 wrong bits and fails.
+       The map is never adopted, ``GOOD`` stops, ``BAD`` counts every
+       symbol and pending stays 1 until ``RETRAIN_LIMIT`` forces a retrain.
+     - Repaired in release 1.1. The deframer keeps one descrambler history
+       for each map that it slices with, a pass starts from the history of
+       its own map, and a frame that passes its CRC gives its bits to both
+       (specification, Link operation, Tone-map change). The lost frame
+       costs itself and at most the next one, and the map is adopted with
+       the next good frame.
+     - bench run ``test=maplost``; model test of a map adopted after a lost
+       first frame, with the one-history rule failing the same case
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone
