@@ -672,8 +672,8 @@ module arq_tb;
         run(2);
         check($sformatf("descrambler recovers within one frame (%s)", passes_seen()), passes_seen() == "011001");
 
-        // second slicing pass: it starts from the symbol's history, and the next symbol starts
-        // from the end of the pass that passed, or of the first pass when neither did
+        // second slicing pass with the pending map. A frame that passes gives its bits to both
+        // histories, and when neither passes each map keeps the end of its own pass
         up_rx_ok.delete();
         up_rx_passes      = 2;
         up_rx_first_flips = '{600, 1210 - 5};
@@ -690,6 +690,37 @@ module arq_tb;
         up_rx_last_flips.delete();
         run(1);
         check($sformatf("descrambler history over two slicing passes (%s)", passes_seen()), passes_seen() == "011001");
+
+        // a failed pass with no second pass means that no change is pending, so the pending
+        // map's history follows the current one and a later second pass starts from it
+        up_rx_ok.delete();
+        up_rx_last_flips = '{600};
+        run(1);
+        up_rx_passes      = 2;
+        up_rx_first_flips = '{600, 1210 - 5};
+        up_rx_last_flips.delete();
+        run(1);
+        up_rx_passes = 1;
+        up_rx_first_flips.delete();
+        run(1);
+        check($sformatf("pending map's history follows a lone failed pass (%s)", passes_seen()),
+              passes_seen() == "0011");
+
+        // far end on the new map, where every first pass fails and the first second pass loses
+        // its frame
+        up_rx_ok.delete();
+        up_rx_passes      = 2;
+        up_rx_first_flips = '{600, 1210 - 5};
+        up_rx_last_flips  = '{600};
+        run(1);
+        up_rx_last_flips.delete();
+        run(1);
+        up_rx_passes = 1;
+        up_rx_first_flips.delete();
+        run(1);
+        check($sformatf("new map adopted with the frame after a lost one (%s)", passes_seen()),
+              passes_seen() == "00011");
+
         run(10);
         check("streams exactly once after the slicing passes", dn_end.errors == 0 && up_end.errors == 0);
 
