@@ -32,9 +32,25 @@ MUTANTS = {
                                                 "end else if (1'b0) begin\n            line_history   <= '1;"),
     "no second pass from the symbol's history": ("rt_arq_rx.sv", "assign retry = first_failed && ", "assign retry = 1'b0 && "),
     "second-pass window of 4 cycles": ("rt_arq_rx.sv", "SECOND_WINDOW = 7'd65", "SECOND_WINDOW = 7'd5"),
-    "failed second pass keeps its own history": ("rt_arq_rx.sv",
-                                                 "end else if (second_pass) begin\n                    line_history <= symbol_history;",
-                                                 "end else if (second_pass) begin\n                    line_history <= line_history;"),
+    "failed second pass does not swap the histories back": (
+        "rt_arq_rx.sv",
+        "end else if (second_pass) begin\n                    line_history  <= other_history;\n"
+        "                    other_history <= line_history;",
+        "end else if (second_pass) begin\n                    line_history  <= line_history;\n"
+        "                    other_history <= other_history;"),
+    "good frame leaves the other map's history": (
+        "rt_arq_rx.sv",
+        "if (good) begin\n                    other_history <= line_history;",
+        "if (good) begin\n                    other_history <= other_history;"),
+    "pending map's history not following after a lone failed pass": (
+        "rt_arq_rx.sv",
+        "end else if (first_failed) begin\n                    other_history <= line_history;",
+        "end else if (first_failed) begin\n                    other_history <= other_history;"),
+    "histories not set to ones at the link start": (
+        "rt_arq_rx.sv",
+        "end else if (link_start) begin\n            line_history   <= '1;\n            other_history  <= '1;",
+        "end else if (link_start) begin\n            line_history   <= line_history;\n"
+        "            other_history  <= other_history;"),
 }
 
 
@@ -44,7 +60,7 @@ def run(name, file, old, new):
     for source in RTL:
         text = (ROOT / "rtl" / source).read_text()
         if source == file:
-            assert old in text, (name, old)
+            assert text.count(old) == 1, (name, old)
             text = text.replace(old, new)
         (folder / "rtl" / source).write_text(text)
     failed = []
