@@ -544,9 +544,13 @@ listed weakness of the bench.
 
 ``make unit-arq-mutants`` builds the bench on RTL with each decision of the
 protocol model replaced by the plan's rule, with a wrong CRC polynomial, and
-with each scrambler rule broken (a wrong tap, no restart of either history
-with the link, no second pass, a second-pass window of 4 cycles, the history
-of a failed second pass kept), and requires a check to fail for each.
+with each scrambler rule broken, and requires a check to fail for each. The
+scrambler mutants are a wrong tap, no restart of the scrambler or the
+descrambler with the link, no second pass, a second-pass window of 4 cycles,
+no swap back after a failed second pass, a good frame's bits not copied into
+the other map's history, the pending map's history not following the current
+one after a failed pass with no second pass, and the deframer's two histories
+not set to all ones at the link start.
 
 A reset of the repeater is tested in mid-traffic but not in the first cycle
 after its end with a frame starting, and the resets are not tested from a
