@@ -69,8 +69,10 @@ line signal and link protocol of the plan:
   payload, zero fill and the CRC-32 over the unscrambled bits, sent through
   the self-synchronizing scrambler 1 + x^-18 + x^-23. Scrambler and
   descrambler run on across frames and restart from all ones at each entry
-  to DATA. When a symbol is sliced twice the descrambler keeps the history of
-  the pass whose frame passed, else that of the first pass.
+  to DATA. While a tone-map change is pending the descrambler keeps one
+  history for the current map and one for the pending map. A frame that passes
+  its CRC gives its line bits to both, and when neither pass of a symbol
+  passes each map keeps the line bits of its own pass.
 * hop ARQ with byte numbers modulo 2^16, a 4,096-byte window and Go-Back-N
   after 8 symbols without a freeing acknowledgement. An acknowledgement
   counts only from a frame with synced = 1 and up to the top of the bytes
