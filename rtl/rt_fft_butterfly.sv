@@ -427,8 +427,8 @@ module rt_fft_butterfly (
             out2_real_product <= (forward_radix || inverse_split) ? 2'd1 : 2'd2;
             out2_imag_base    <= forward_radix ? 2'd0 : inverse_radix ? 2'd1 : 2'd2;
             out2_imag_product <= inverse_radix ? 2'd2 : 2'd1;
-            halve_out1        <= split_c2 ? !inverse : scaled_c2;
-            halve_out2        <= inverse ? inverse_radix && scaled_c2 : split_c2;
+            halve_out1        <= scaled_c2;
+            halve_out2        <= scaled_c2 && (inverse || split_c2);
             pack_zero         <= forward_split && kzero_c2;
         end
     end

@@ -76,7 +76,9 @@ module rt_fft_sequence (
 
     assign addr    = split ? split_addr : radix_addr;
     assign twiddle = split ? slot : radix_twiddle;
-    assign scaled  = inverse ? (!split && radix_stage <= 3'd6) : (split || (radix_stage[0] && radix_stage != 3'd1));
+    // halved stages: forward 0, 3, 5 and 7, inverse 6 down to 0
+    assign scaled  = !split && (inverse ? radix_stage <= 3'd6
+                                        : radix_stage == 3'd0 || (radix_stage[0] && radix_stage != 3'd1));
     assign kzero   = split && (slot == 8'd0);
     assign single  = split && (slot == 8'd0 || slot == 8'd128);
     assign last    = running && (stage == 4'd8) && (count == access_cycles - 9'd1);

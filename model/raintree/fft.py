@@ -2,7 +2,8 @@ import math
 
 from .fixed import complex_product, pack, q15, rev8, round_shift, sat16, unpack
 
-FORWARD_SCALED = (3, 5, 7)
+# forward stages in execution order, 8 being the split stage
+FORWARD_SCALED = (0, 3, 5, 7)
 INVERSE_SCALED = (6, 5, 4, 3, 2, 1, 0)
 
 # stage twiddles exp(-j 2 pi t / 256) and split rotations exp(-j 2 pi k / 512), as (cos, sin) pairs
@@ -50,9 +51,20 @@ def _radix_pairs(stage):
         yield a, a + span, (a & (span - 1)) << stage
 
 
-def forward(words, scaled=FORWARD_SCALED, split_scaled=True):
+def forward(words, scaled=FORWARD_SCALED, clipped=None):
+    # clipped, a one-element list when given, counts the values held at a rail
     assert len(words) == 256
     z = [unpack(word) for word in words]
+
+    def limit(value):
+        if clipped is not None and not -32768 <= value <= 32767:
+            clipped[0] += 1
+        return sat16(value)
+
+    def product(value, factor, shift):
+        real = value[0] * factor[0] - value[1] * factor[1]
+        imag = value[0] * factor[1] + value[1] * factor[0]
+        return limit(round_shift(real, shift)), limit(round_shift(imag, shift))
 
     # radix-2 decimation in frequency
     for stage in range(8):
@@ -60,24 +72,24 @@ def forward(words, scaled=FORWARD_SCALED, split_scaled=True):
         for a, b, t in _radix_pairs(stage):
             cos_t, sin_t = STAGE_ROM[t]
             za, zb = z[a], z[b]
-            u = (sat16(round_shift(za[0] + zb[0], shift)), sat16(round_shift(za[1] + zb[1], shift)))
+            u = (limit(round_shift(za[0] + zb[0], shift)), limit(round_shift(za[1] + zb[1], shift)))
             d = (za[0] - zb[0], za[1] - zb[1])
             z[a] = u
-            z[b] = complex_product(d, (cos_t, -sin_t), 15 + shift)
+            z[b] = product(d, (cos_t, -sin_t), 15 + shift)
 
     # split stage
-    shift = 1 if split_scaled else 0
+    shift = 1 if 8 in scaled else 0
     out = list(z)
     for k in range(129):
         ia = rev8(k)
         ib = rev8((256 - k) & 255)
         a, b = z[ia], z[ib]
-        e = (sat16(round_shift(a[0] + b[0], 1)), sat16(round_shift(a[1] - b[1], 1)))
-        o = (sat16(round_shift(a[1] + b[1], 1)), sat16(round_shift(b[0] - a[0], 1)))
+        e = (limit(round_shift(a[0] + b[0], 1)), limit(round_shift(a[1] - b[1], 1)))
+        o = (limit(round_shift(a[1] + b[1], 1)), limit(round_shift(b[0] - a[0], 1)))
         cos_k, sin_k = SPLIT_ROM[k]
-        p = complex_product(o, (cos_k, -sin_k), 15)
-        upper = (sat16(round_shift(e[0] + p[0], shift)), sat16(round_shift(e[1] + p[1], shift)))
-        lower = (sat16(round_shift(e[0] - p[0], shift)), sat16(round_shift(p[1] - e[1], shift)))
+        p = product(o, (cos_k, -sin_k), 15)
+        upper = (limit(round_shift(e[0] + p[0], shift)), limit(round_shift(e[1] + p[1], shift)))
+        lower = (limit(round_shift(e[0] - p[0], shift)), limit(round_shift(p[1] - e[1], shift)))
         if k == 0:
             out[0] = (upper[0], lower[0])
         elif k == 128:

@@ -38,10 +38,10 @@ def transmit_training(sequence="A", scaled=fft.INVERSE_SCALED, delay=0.0):
     return dac_samples(tone.transmit_pass([], None, training=sequence), scaled, delay)
 
 
-def receive_bins(adc, start=PREFIX - WINDOW_EARLY, rx_shift=3, scaled=fft.FORWARD_SCALED):
+def receive_bins(adc, start=PREFIX - WINDOW_EARLY, rx_shift=3, scaled=fft.FORWARD_SCALED, clipped=None):
     # one window of cancelled samples, shifted into the receive half, then the forward transform
     stored = [sat16(sample << rx_shift) for sample in adc[start:start + 512]]
-    return fft.forward(fft.pack_samples(stored), scaled)
+    return fft.forward(fft.pack_samples(stored), scaled, clipped)
 
 
 class Receiver:
@@ -149,12 +149,13 @@ def loopback_statistics(count, inverse_scaled=fft.INVERSE_SCALED, forward_scaled
     sent_power = [0] * 256
     received_power = [0] * 256
     error_power = [0] * 256
+    clipped = [0]
     symbols = []
     for _ in range(count):
         words = tone.transmit_pass(random_frame(2550, rng), loading)
         adc = dac_samples(words, inverse_scaled)
         symbols.append(adc)
-        received = receive_bins(adc, PREFIX, rx_shift, forward_scaled)
+        received = receive_bins(adc, PREFIX, rx_shift, forward_scaled, clipped)
         for k in range(1, 256):
             sent = unpack(words[rev8(k)])
             got = unpack(received[rev8(k)])
@@ -173,6 +174,7 @@ def loopback_statistics(count, inverse_scaled=fft.INVERSE_SCALED, forward_scaled
         "snr_db_median": sorted(snr_db)[127],
         "snr_word_max": max(snr_word),
         "tones_at_10_bits": sum(1 for word in snr_word if word <= tone.T[10]),
+        "saturated": clipped[0],
     }
 
 
@@ -207,7 +209,7 @@ def required_snr_db(b):
 
 # the first plan's scaled stages, kept for the figures of that decision
 FIRST_INVERSE = (5, 4, 3, 2, 1, 0)
-FIRST_FORWARD = (1, 3, 5, 7)
+FIRST_FORWARD = (1, 3, 5, 7, 8)
 
 
 def figures(count=200):

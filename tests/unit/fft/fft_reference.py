@@ -56,7 +56,7 @@ def forward(words):
     z = [unpack(w) for w in words]
     for s in range(8):
         p = 7 - s
-        scaled = s in (3, 5, 7)
+        scaled = s in (0, 3, 5, 7)
         for a in range(256):
             if a >> p & 1:
                 continue
@@ -80,8 +80,8 @@ def forward(words):
         e = (sat16(half(ar + br)), sat16(half(ai - bi)))
         o = (sat16(half(ai + bi)), sat16(half(br - ar)))
         p = product(o, (cos512(k), -sin512(k)), False)
-        x1 = (half(e[0] + p[0]), half(e[1] + p[1]))
-        x2 = (half(e[0] - p[0]), half(p[1] - e[1]))
+        x1 = (e[0] + p[0], e[1] + p[1])
+        x2 = (e[0] - p[0], p[1] - e[1])
         if k == 0:
             out[ka] = pack(x1[0], x2[0])
         elif k == 128:
