@@ -130,8 +130,8 @@ Transform engine
 * A halving belongs to the rounding of its line. In a scaled forward stage
   v is (z[a] - z[b]) W shifted by 16, and in the inverse split stage o is
   (X[k] - conj(X[256-k])) exp(+j 2 pi k / 512) shifted by 16.
-* In the forward split stage e, o and p are each rounded, then X[k] and
-  X[256-k] are rounded after the halving sum. In the inverse split stage
+* In the forward split stage e, o and p are each rounded, and X[k] and
+  X[256-k] are their sums, saturated only. In the inverse split stage
   Z[k] = e + j o is saturated only.
 * A conjugate or negation is taken before rounding, so that o[re] is
   rnd(Im A + Im B) and o[im] is rnd(Re B - Re A).
@@ -252,13 +252,16 @@ transform with the window on the symbol boundary.
      - 4113 and 4112
    * - Loopback SNR per tone, median
      - 30.9 dB
-     - 54.1 dB
+     - 58.1 dB
    * - Loopback SNR per tone, worst
      - 27.8 dB (tone 5)
-     - 41.9 dB (tone 255)
+     - 41.6 dB (tone 255)
    * - Tones whose SNR word meets T[10]
      - 0 of 255
      - 253 of 255
+   * - Values saturated in the forward transform, loopback
+     - 10
+     - 0
    * - Full-load frames through the link model
      - 10 of 12
      - 12 of 12
@@ -272,14 +275,25 @@ transform and stages 5 to 0 of the inverse. Its inverse transform left the
 symbol at 721 LSB rms, 2.8 times below the DAC rail, so about one sample in
 200 clipped, and the clipping noise held every tone near 31 dB in loopback,
 which carries 6 bits and not 10. The specified scaling halves stage 6 of the
-inverse transform as well and no longer halves stage 1 of the forward
-transform. The DAC signal then stands 15 dB below the rail, the loopback
-gain stays 1 at RX_SHIFT 3, and no sample clips in 200 symbols. The two edge
-tones that remain short of 10 bits (41.9 dB at tones 1 and 255) carry the
-fixed error pattern of the inverse transform's add-half rounding, which is
-the same in every symbol. The forward transform keeps about 4 sigma of
-headroom at its unscaled stages, with 11 saturated values in 200 loopback
-symbols.
+inverse transform as well, and in the forward transform it halves stage 0
+instead of stage 1 and leaves the split stage unhalved. The DAC signal then
+stands 15 dB below the rail, the loopback gain stays 1 at RX_SHIFT 3, and no
+sample clips in 200 symbols. The two edge tones that remain short of 10 bits
+(41.8 dB at tone 1 and 41.6 dB at tone 255) carry the fixed error pattern of
+the inverse transform's add-half rounding, which is the same in every
+symbol.
+
+RX_SHIFT 3 stores the loopback symbol at 2,900 LSB rms in each part of a
+word, and an unhalved radix stage raises that by the square root of 2, so no
+stage of the forward transform leaves more than 4,100 LSB rms, 8 times below
+the 16-bit rail, and no value saturates in 200 symbols. Halving stages 3, 5
+and 7 and the split stage instead leaves stages 2, 4 and 6 at 8,200 LSB rms,
+4 times below the rail, and 11 values saturate in the same 200 symbols. Each
+moves one or two bins by up to several hundred LSB, which flips 10-bit
+decisions that the mean SNR word does not show. The count is the
+``saturated`` figure of ``loopback_statistics``, here
+``loopback_statistics(200, forward_scaled=(3, 5, 7, 8))``, where stage 8
+names the split stage.
 
 Tracking a 50 ppm offset from the first training symbol (24 training symbols,
 then 110 data symbols):

@@ -137,7 +137,7 @@ Forward transform, in place on one half:
       e = (Z[k] + conj(Z[256-k])) / 2
       o = (Z[k] - conj(Z[256-k])) / (2j)
       p = o * exp(-j 2 pi k / 512)
-      X[k] = e + p,  X[256-k] = conj(e - p)   (halved when scaled)
+      X[k] = e + p,  X[256-k] = conj(e - p)
 
    For k = 0 the word receives X[0] in the real part and X[256] in the
    imaginary part. For k = 128 only X[128] is written.
@@ -156,11 +156,15 @@ Inverse transform, in place on one half, the exact reverse:
       v = z[b] * W
       z[a] = z[a] + v,  z[b] = z[a] - v   (both halved when scaled)
 
-The scaled stages are fixed: in the forward transform stages 3, 5 and 7 and
-the split stage; in the inverse transform stages 6 to 0 (the split stage and
-stage 7 are not halved beyond the division by two written above). With the
-gains below this gives a DAC signal of about 362 LSB rms with no clipping,
-and a loopback SNR of 54 dB on the median tone at unit gain and RX_SHIFT 3.
+The scaled stages are fixed. They are stages 0, 3, 5 and 7 of the forward
+transform and stages 6 to 0 of the inverse transform. Neither split stage,
+nor stage 7 of the inverse transform, is halved beyond the division by two
+written above.
+With the gains below this gives a DAC signal of about 362 LSB rms with no
+clipping, and a loopback SNR of 58 dB on the median tone at unit gain and
+RX_SHIFT 3. At that level every stage of the forward transform carries a
+full-load symbol at no more than about 4,100 LSB rms in each part of a word,
+8 times below the 16-bit rail, so a clean line saturates none of them.
 A complex product is formed at full precision, rounded once and saturated to
 16 bits. Its shift is 15, or 16 where the product is halved (the second output
 of a scaled forward radix stage, and o of the inverse split stage). A sum that
@@ -839,7 +843,7 @@ the flow's ABC script:
      - Cells
      - Note
    * - transform engine
-     - 7,270
+     - 7,276
      - Booth carry-save multiply stage
    * - line interface with echo canceller, each
      - 5,736

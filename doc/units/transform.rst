@@ -165,9 +165,13 @@ does. Where the plan leaves a choice open, the engine makes these choices:
 * e and o of both split stages are rounded once and saturate to 16 bits.
 * The differences a - b of the forward radix stage and X[k] - conj(X[256-k]) of
   the inverse split stage enter the product at 17 bits.
-* In the forward split stage, o = ((Ai + Bi) / 2, (Br - Ar) / 2) and the
-  imaginary part of X[256-k] is (pi - ei) / 2. Each is rounded once after its
-  sum is formed.
+* In the forward split stage, o = ((Ai + Bi) / 2, (Br - Ar) / 2), each
+  rounded once after its sum is formed, and the imaginary part of X[256-k]
+  is pi - ei.
+* The sequence marks forward radix stages 0, 3, 5 and 7 and inverse radix
+  stages 6 to 0 as scaled, and never a split stage. The butterfly halves both
+  outputs of a scaled stage and neither output of a split stage beyond its
+  e and o.
 
 Twiddle storage
 ===============
@@ -322,16 +326,16 @@ the line's own reads return its data, and that every ``done`` lasts one cycle.
      - 9,684
      - unit test
    * - cells, flow's abc script, typical library
-     - 7,270, of which 909 flip-flops and 4 clock gates
+     - 7,276, of which 909 flip-flops and 4 clock gates
      - ``make unit-fft-synth``
    * - worst setup slack, slow corner, ideal wires, as synthesized
-     - +3.39 ns (post-add halving to the write data)
+     - +3.49 ns (product swap select through the post-add to the write data)
      - ``make unit-fft-synth``
    * - worst setup slack, slow corner, ideal wires, after buffering
-     - +3.39 ns (post-add halving to the write data)
+     - +3.49 ns (product swap select through the post-add to the write data)
      - ``make unit-fft-synth``
    * - claim register to clock gate enable
-     - +8.29 ns
+     - +8.20 ns
      - ``make unit-fft-synth``
 
 These timing figures leave out wires. The claim path and the paths through
