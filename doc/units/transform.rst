@@ -308,6 +308,11 @@ all four buffers is compared after each case.
      - reset in mid-transform, requests in the first cycle after it ends
    * - claims_dense
      - a claim every 5 to 9 cycles on all four ports
+   * - full_load
+     - two full-load loopback symbols of the model, stored with RX_SHIFT 3,
+       whose partial sums are among the largest of a clean line, with claims.
+       Every part of tones 1 to 255 must lie within G[10] / 2 = 78 LSB of
+       the point sent, half the way to a 10-bit decision.
 
 The bench checks that the engine never enables a claimed port in the claimed
 cycle, that no buffer is read and written at one address in one cycle, that

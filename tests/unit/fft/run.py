@@ -169,7 +169,7 @@ def run_case(binary, name, schedule, words_source, seed, claim_min=80, claim_max
 def compare_model(rng_seed):
     path = ROOT / "model" / "raintree" / "fft.py"
     if not path.exists():
-        print("note: model/raintree/fft.py is not there yet, no cross-check")
+        check("reference agrees with the project model", False, f"{path} is missing")
         return
     sys.path.insert(0, str(ROOT / "model"))
     module = importlib.import_module("raintree.fft")
@@ -189,6 +189,42 @@ def compare_model(rng_seed):
         check(f"reference agrees with the project model: {direction}", differ == 0,
               f"{differ} words differ, first trial {first[0]} word {first[1]}: "
               f"test reference {first[2]:08x}, model {first[3]:08x}" if first else "")
+
+
+def full_load_halves(count):
+    # full-load loopback symbols stored with RX_SHIFT 3, taken where halving stages 3, 5, 7 and the split
+    # stage instead would saturate stages 2, 4 or 6 and move a bin past a 10-bit decision
+    sys.path.insert(0, str(ROOT / "model"))
+    from raintree import fft, link, tone
+    from raintree.fixed import rev8, sat16, unpack
+
+    rng = random.Random(1)
+    halves = []
+    while len(halves) < count:
+        sent = tone.transmit_pass(link.random_frame(2550, rng), link.full_load(10))
+        adc = link.dac_samples(sent)
+        stored = fft.pack_samples([sat16(sample << 3) for sample in adc[link.PREFIX:]])
+        former = fft.forward(stored, (3, 5, 7, 8))
+        worst = max(abs(got - want) for k in range(1, 256)
+                    for got, want in zip(unpack(former[rev8(k)]), unpack(sent[rev8(k)])))
+        if worst >= tone.G[10]:
+            halves.append((stored, sent))
+    return halves, tone.G[10] // 2
+
+
+def check_bins(name, buffer, half, sent, limit):
+    sys.path.insert(0, str(ROOT / "model"))
+    from raintree.fixed import rev8, unpack
+
+    path = BUILD / "cases" / name / f"final{buffer}.hex"
+    if not path.exists():
+        check(f"{name}: bins of buffer {buffer} near the sent points", False, f"{path} is missing")
+        return
+    words = [int(x, 16) for x in path.read_text().split()][256 * half:256 * half + 256]
+    worst, tone_worst = max((abs(got - want), k) for k in range(1, 256)
+                            for got, want in zip(unpack(words[rev8(k)]), unpack(sent[rev8(k)])))
+    check(f"{name}: bins of buffer {buffer} near the sent points", worst <= limit,
+          f"worst part {worst} LSB off at tone {tone_worst}, limit {limit}")
 
 
 def main():
@@ -246,6 +282,19 @@ def main():
              reset_at=1500, abandoned=(0,))
     run_case(binary, "claims_dense", [(10, 0, 1), (10, 1, 0), (10, 2, 0), (10, 3, 1)],
              random_words, seed + 5, claim_min=5, claim_max=9, expected_order=[0, 1, 2, 3])
+
+    # the loudest full-load symbols of a clean line, each part within half the way to a 10-bit decision
+    halves, limit = full_load_halves(2)
+    fill = iter([stored * 2 for stored, _ in halves] + [None, None])
+
+    def full_load_words(rng, count):
+        words = next(fill)
+        return list(words) if words else random_words(rng, count)
+
+    run_case(binary, "full_load", [(10, 0, 0), (10, 1, 1), (10, 2, 0), (10, 3, 1)],
+             full_load_words, seed + 8, claim_min=80, claim_max=120, expected_order=[0, 1, 2, 3])
+    for buffer, half in ((0, 0), (1, 1)):
+        check_bins("full_load", buffer, half, halves[buffer][1], limit)
     finish()
 
 
