@@ -184,6 +184,7 @@ module rt_tone #(
     logic        rx_invert;
     logic [6:0]  ready_count;
     logic [7:0]  bad_run;
+    logic        good_since_entry;
     logic [4:0]  data_symbols;
     logic [4:0]  since_change;
     logic [3:0]  map_next;
@@ -549,6 +550,7 @@ module rt_tone #(
             rx_invert         <= 1'b0;
             ready_count       <= '0;
             bad_run           <= '0;
+            good_since_entry  <= 1'b0;
             data_symbols      <= '0;
             since_change      <= '0;
             map_next          <= 4'd0;
@@ -773,7 +775,15 @@ module rt_tone #(
                                         b_received <= 3'd4;
                                     end
                                     ready_count <= ready_count + 7'd1;
-                                    if (b_sent >= 4'd8 && ((b_received + 3'(rx_corr_strong && rx_corr_neg)) >= 3'd4
+                                    // A frame verdict before any A or B means that TRAIN took the frames of a far
+                                    // end still in DATA. The side starts again, and its training A makes the far
+                                    // end retrain as well.
+                                    if (rx_corr_frame && !a_received && b_received == 3'd0) begin
+                                        state         <= ACQUIRE;
+                                        reacquire     <= 1'b1;
+                                        track_clear   <= 1'b1;
+                                        acquire_armed <= 1'b0;
+                                    end else if (b_sent >= 4'd8 && ((b_received + 3'(rx_corr_strong && rx_corr_neg)) >= 3'd4
                                                            || (rx_corr_frame && a_received && b_received == 3'd0))) begin
                                         state      <= DATA;
                                         data_entry <= 1'b1;
@@ -808,12 +818,14 @@ module rt_tone #(
                                 if (since_change != 5'd31) begin
                                     since_change <= since_change + 5'd1;
                                 end
+                                // a B symbol before the first good frame is the far end's READY tail, not counted
                                 if (result_ok) begin
-                                    good_count <= good_count + 16'd1;
-                                    bad_run    <= '0;
+                                    good_count       <= good_count + 16'd1;
+                                    bad_run          <= '0;
+                                    good_since_entry <= 1'b1;
                                 end else begin
                                     bad_count <= bad_count + 16'd1;
-                                    if (bad_run != 8'd255) begin
+                                    if (bad_run != 8'd255 && (good_since_entry || !rx_corr_strong || !rx_corr_neg)) begin
                                         bad_run <= bad_run + 8'd1;
                                     end
                                 end
@@ -851,11 +863,12 @@ module rt_tone #(
             end
 
             if (data_entry) begin
-                bad_run      <= '0;
-                data_symbols <= '0;
-                since_change <= '0;
-                send_count   <= '0;
-                map_next     <= 4'd0;
+                bad_run          <= '0;
+                good_since_entry <= 1'b0;
+                data_symbols     <= '0;
+                since_change     <= '0;
+                send_count       <= '0;
+                map_next         <= 4'd0;
             end
         end
     end
