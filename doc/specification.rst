@@ -526,10 +526,13 @@ after a retrain:
    * - ``READY``
      - training B
      - at least 8 B symbols were sent and at least 4 B symbols received;
-       back to ``ACQUIRE`` after 128 symbols without
+       back to ``ACQUIRE`` after 128 symbols without, or at a frame verdict
+       taken before any A or B verdict
    * - ``DATA``
      - frames
-     - RETRAIN_LIMIT consecutive symbols failed their CRC (back to ``ACQUIRE``)
+     - RETRAIN_LIMIT consecutive symbols failed their CRC (back to
+       ``ACQUIRE``), where a B symbol before the first good frame is not
+       counted
 
 In ``TRAIN`` a received symbol is taken as B when the sum over tones of
 Re(Z conj(A)) is negative, and the decisions then use -A. The verdict of a
@@ -573,6 +576,23 @@ receive inversion, which turns every bin by half a turn ahead of the
 equalizer, and counts 4 B as received. It then enters ``DATA`` once it has
 sent 8 B symbols. The inversion is cleared at the first symbol of ``TRAIN``.
 A silent far end gives no verdict and leaves ``READY`` by its time-out.
+
+``TRAIN`` trains on whatever arrives, so a side that starts while the far end
+is still in ``DATA`` trains on its frames. Its first verdict in ``READY`` is
+then a frame. A frame verdict taken in ``READY`` before any A or B verdict
+returns the side to ``ACQUIRE``, with reacquisition and the tracker cleared
+as at the time-out. The side sends training A in ``ACQUIRE`` and ``TRAIN``,
+so the far end fails its CRCs, leaves ``DATA`` after its RETRAIN_LIMIT and
+starts up as well.
+
+The side that leaves ``READY`` first has received only 4 of the far end's B
+symbols, so up to 4 more B symbols arrive after its entry to ``DATA``, and
+the far end's processing and transmit latency add about two more before its
+first frame. The verdict sums are formed in every receive pass, and in
+``DATA``, until a frame has passed its CRC since the entry, a symbol whose
+verdict is B neither counts toward RETRAIN_LIMIT nor clears the count. After
+the first good frame every failed symbol counts. A link on a clean line thus
+comes up at every RETRAIN_LIMIT from 4, whatever the two ends' TRAIN_LEN.
 
 A side whose receiver stops seeing good frames (a reset neighbour now sends
 training A) returns to ``ACQUIRE`` after RETRAIN_LIMIT symbols (reset 32),
