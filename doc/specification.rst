@@ -598,6 +598,28 @@ A side whose receiver stops seeing good frames (a reset neighbour now sends
 training A) returns to ``ACQUIRE`` after RETRAIN_LIMIT symbols (reset 32),
 sends training A, and so makes the far end time out and retrain as well.
 
+After one end restarts while its neighbour is in ``DATA``, the neighbour
+leaves ``DATA`` after its own RETRAIN_LIMIT. Until then the restarting side
+runs start-ups that end at the frame verdict of their first ``READY``
+symbol, each taking ``ACQUIRE`` (three windows and about two symbols more),
+TRAIN_LEN symbols and that symbol. The start-up under way when the neighbour
+leaves ``DATA`` and at most one more bring the link up, and a whole start-up
+with 8 B symbols in ``READY`` and the first frames takes about TRAIN_LEN +
+13 symbols, with the longer TRAIN_LEN of the two ends. The link is therefore
+back within about RETRAIN_LIMIT (of the neighbour) + 2 TRAIN_LEN + 26
+symbols of the restart, RETRAIN_LIMIT + 58 at TRAIN_LEN 16. At TRAIN_LEN 16
+and a neighbour RETRAIN_LIMIT of 16 to 32 the links come back after 38 to 63
+symbols, 38 when the neighbour leaves ``DATA`` before the restarting side
+has trained on many of its frames.
+
+The bound does not hold when ``TRAIN`` ends on the first few training
+symbols that follow the neighbour's frames. The preview verdict of an
+equalizer trained on frames has a random sign, so the equalizer may end
+turned by half a turn. ``READY`` then takes the neighbour's last A symbols
+as B and its B symbols as A, so neither the late-start rule nor the frame
+verdict before any A or B applies, and ``READY`` ends by its time-out,
+128 symbols later. The restart after the time-out may meet the same case.
+
 Frames
 ------
 
