@@ -577,13 +577,12 @@ equalizer, and counts 4 B as received. It then enters ``DATA`` once it has
 sent 8 B symbols. The inversion is cleared at the first symbol of ``TRAIN``.
 A silent far end gives no verdict and leaves ``READY`` by its time-out.
 
-``TRAIN`` trains on whatever arrives, so a side that starts while the far end
-is still in ``DATA`` trains on its frames. Its first verdict in ``READY`` is
-then a frame. A frame verdict taken in ``READY`` before any A or B verdict
-returns the side to ``ACQUIRE``, with reacquisition and the tracker cleared
-as at the time-out. The side sends training A in ``ACQUIRE`` and ``TRAIN``,
-so the far end fails its CRCs, leaves ``DATA`` after its RETRAIN_LIMIT and
-starts up as well.
+``TRAIN`` trains on whatever arrives, so a side that starts while the far
+end is still in ``DATA`` trains on its frames. A frame verdict taken in
+``READY`` before any A or B verdict shows this case and returns the side to
+``ACQUIRE``, with reacquisition and the tracker cleared as at the time-out.
+The side sends training A in ``ACQUIRE`` and ``TRAIN``, so the far end fails
+its CRCs, leaves ``DATA`` after its RETRAIN_LIMIT and starts up as well.
 
 The side that leaves ``READY`` first has received only 4 of the far end's B
 symbols, so up to 4 more B symbols arrive after its entry to ``DATA``, and
