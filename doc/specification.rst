@@ -595,10 +595,13 @@ after a retrain:
    * - ``READY``
      - training B
      - at least 8 B symbols were sent and at least 4 B symbols received;
-       back to ``ACQUIRE`` after 128 symbols without
+       back to ``ACQUIRE`` after 128 symbols without, or at a frame verdict
+       taken before any A or B verdict
    * - ``DATA``
      - frames
-     - RETRAIN_LIMIT consecutive symbols failed their CRC (back to ``ACQUIRE``)
+     - RETRAIN_LIMIT consecutive symbols failed their CRC (back to
+       ``ACQUIRE``), where a B symbol before the first good frame is not
+       counted
 
 In ``TRAIN`` a received symbol is taken as B when the sum over tones of
 Re(Z conj(A)) is negative, and the decisions then use -A. The verdict of a
@@ -643,9 +646,47 @@ equalizer, and counts 4 B as received. It then enters ``DATA`` once it has
 sent 8 B symbols. The inversion is cleared at the first symbol of ``TRAIN``.
 A silent far end gives no verdict and leaves ``READY`` by its time-out.
 
+``TRAIN`` trains on whatever arrives, so a side that starts while the far
+end is still in ``DATA`` trains on its frames. A frame verdict taken in
+``READY`` before any A or B verdict shows this case and returns the side to
+``ACQUIRE``, with reacquisition and the tracker cleared as at the time-out.
+The side sends training A in ``ACQUIRE`` and ``TRAIN``, so the far end fails
+its CRCs, leaves ``DATA`` after its RETRAIN_LIMIT and starts up as well.
+
+The side that leaves ``READY`` first has received only 4 of the far end's B
+symbols, so up to 4 more B symbols arrive after its entry to ``DATA``, and
+the far end's processing and transmit latency add about two more before its
+first frame. The verdict sums are formed in every receive pass, and in
+``DATA``, until a frame has passed its CRC since the entry, a symbol whose
+verdict is B neither counts toward RETRAIN_LIMIT nor clears the count. After
+the first good frame every failed symbol counts. A link on a clean line thus
+comes up at every RETRAIN_LIMIT from 4, whatever the two ends' TRAIN_LEN.
+
 A side whose receiver stops seeing good frames (a reset neighbour now sends
 training A) returns to ``ACQUIRE`` after RETRAIN_LIMIT symbols (reset 32),
 sends training A, and so makes the far end time out and retrain as well.
+
+After one end restarts while its neighbour is in ``DATA``, the neighbour
+leaves ``DATA`` after its own RETRAIN_LIMIT. Until then the restarting side
+runs start-ups that end at the frame verdict of their first ``READY``
+symbol, each taking ``ACQUIRE`` (three windows and about two symbols more),
+TRAIN_LEN symbols and that symbol. The start-up under way when the neighbour
+leaves ``DATA`` and at most one more bring the link up, and a whole start-up
+with 8 B symbols in ``READY`` and the first frames takes about TRAIN_LEN +
+13 symbols, with the longer TRAIN_LEN of the two ends. The link is therefore
+back within about RETRAIN_LIMIT (of the neighbour) + 2 TRAIN_LEN + 26
+symbols of the restart, RETRAIN_LIMIT + 58 at TRAIN_LEN 16. At TRAIN_LEN 16
+and a neighbour RETRAIN_LIMIT of 16 to 32 the links come back after 38 to 63
+symbols, 38 when the neighbour leaves ``DATA`` before the restarting side
+has trained on many of its frames.
+
+The bound does not hold when ``TRAIN`` ends on the first few training
+symbols that follow the neighbour's frames. The preview verdict of an
+equalizer trained on frames has a random sign, so the equalizer may end
+turned by half a turn. ``READY`` then takes the neighbour's last A symbols
+as B and its B symbols as A, so neither the late-start rule nor the frame
+verdict before any A or B applies, and ``READY`` ends by its time-out,
+128 symbols later. The restart after the time-out may meet the same case.
 
 Frames
 ------
