@@ -600,8 +600,8 @@ after a retrain:
    * - ``DATA``
      - frames
      - RETRAIN_LIMIT consecutive symbols failed their CRC (back to
-       ``ACQUIRE``), where a B symbol before the first good frame is not
-       counted
+       ``ACQUIRE``), where a B symbol in the first 8 symbols, before the
+       first good frame, is not counted
 
 In ``TRAIN`` a received symbol is taken as B when the sum over tones of
 Re(Z conj(A)) is negative, and the decisions then use -A. The verdict of a
@@ -639,11 +639,14 @@ A side that starts while the far end is already in ``READY`` sees only B, and
 takes it as A from the first symbol of ``TRAIN``, so its equalizer trains with
 the opposite sign (design review, case V1). The far end then leaves ``READY``
 on this side's B and sends frames, while this side has seen training A and no
-B. A side in ``READY`` that has received no B, and has taken an A verdict in
-``READY``, takes a frame verdict as that case: it sets its
-receive inversion, which turns every bin by half a turn ahead of the
-equalizer, and counts 4 B as received. It then enters ``DATA`` once it has
-sent 8 B symbols. The inversion is cleared at the first symbol of ``TRAIN``.
+B. The same reversal follows when ``TRAIN`` ends on the first training symbols
+after a far end's frames (below). A side in ``READY`` whose latest A or B
+verdict was A takes a frame verdict as that case: it sets its receive
+inversion, which turns every bin by half a turn ahead of the equalizer, and
+counts 4 B as received. It then enters ``DATA`` once it has sent 8 B symbols.
+In a normal start-up the far end's B symbols come between its A symbols and
+its first frame, so the latest verdict ahead of a frame is B. The inversion is
+cleared at the first symbol of ``TRAIN``.
 A silent far end gives no verdict and leaves ``READY`` by its time-out.
 
 ``TRAIN`` trains on whatever arrives, so a side that starts while the far
@@ -656,11 +659,12 @@ its CRCs, leaves ``DATA`` after its RETRAIN_LIMIT and starts up as well.
 The side that leaves ``READY`` first has received only 4 of the far end's B
 symbols, so up to 4 more B symbols arrive after its entry to ``DATA``, and
 the far end's processing and transmit latency add about two more before its
-first frame. The verdict sums are formed in every receive pass, and in
-``DATA``, until a frame has passed its CRC since the entry, a symbol whose
-verdict is B neither counts toward RETRAIN_LIMIT nor clears the count. After
-the first good frame every failed symbol counts. A link on a clean line thus
-comes up at every RETRAIN_LIMIT from 4, whatever the two ends' TRAIN_LEN.
+first frame. The verdict sums are formed in every receive pass. In the first
+8 symbols of ``DATA``, until a frame has passed its CRC since the entry, a
+symbol whose verdict is B neither counts toward RETRAIN_LIMIT nor clears the
+count. Every other failed symbol counts. A link on a clean line thus comes up
+at every RETRAIN_LIMIT from 4, whatever the two ends' TRAIN_LEN, and a side
+that entered ``DATA`` with a reversed equalizer still retrains.
 
 A side whose receiver stops seeing good frames (a reset neighbour now sends
 training A) returns to ``ACQUIRE`` after RETRAIN_LIMIT symbols (reset 32),
@@ -680,13 +684,14 @@ and a neighbour RETRAIN_LIMIT of 16 to 32 the links come back after 38 to 63
 symbols, 38 when the neighbour leaves ``DATA`` before the restarting side
 has trained on many of its frames.
 
-The bound does not hold when ``TRAIN`` ends on the first few training
-symbols that follow the neighbour's frames. The preview verdict of an
-equalizer trained on frames has a random sign, so the equalizer may end
-turned by half a turn. ``READY`` then takes the neighbour's last A symbols
-as B and its B symbols as A, so neither the late-start rule nor the frame
-verdict before any A or B applies, and ``READY`` ends by its time-out,
-128 symbols later. The restart after the time-out may meet the same case.
+When ``TRAIN`` ends on the first training symbols that follow the
+neighbour's frames, the preview verdict of an equalizer trained on frames
+has a random sign, so the equalizer may end turned by half a turn. ``READY``
+then takes the neighbour's last A symbols as B and its B symbols as A, and
+the neighbour's first frame after a latest A verdict sets the receive
+inversion as in the late-start case. Where the reversed side has already
+counted 4 B, it enters ``DATA``, fails its frames and retrains after its own
+RETRAIN_LIMIT, which adds that limit and one start-up to the bound.
 
 Frames
 ------

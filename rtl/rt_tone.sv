@@ -181,6 +181,7 @@ module rt_tone #(
     logic [3:0]  b_sent;
     logic [2:0]  b_received;
     logic        a_received;
+    logic        latest_a;
     logic        rx_invert;
     logic [6:0]  ready_count;
     logic [7:0]  bad_run;
@@ -547,6 +548,7 @@ module rt_tone #(
             b_sent            <= '0;
             b_received        <= '0;
             a_received        <= 1'b0;
+            latest_a          <= 1'b0;
             rx_invert         <= 1'b0;
             ready_count       <= '0;
             bad_run           <= '0;
@@ -732,6 +734,7 @@ module rt_tone #(
                                     b_sent         <= '0;
                                     b_received     <= '0;
                                     a_received     <= 1'b0;
+                                    latest_a       <= 1'b0;
                                     rx_invert      <= 1'b0;
                                     ready_count    <= '0;
                                     if (train_count + 8'd1 >= train_len_local) begin
@@ -764,13 +767,14 @@ module rt_tone #(
                                     if (rx_corr_strong && rx_corr_neg && b_received != 3'd7) begin
                                         b_received <= b_received + 3'd1;
                                     end
-                                    if (rx_corr_strong && !rx_corr_neg) begin
-                                        a_received <= 1'b1;
+                                    if (rx_corr_strong) begin
+                                        a_received <= a_received || !rx_corr_neg;
+                                        latest_a   <= !rx_corr_neg;
                                     end
-                                    // Frames after training A and no B: the far end left READY on this side's B,
-                                    // so the B that it sent was taken as A in TRAIN. The receiver turns its bins
-                                    // by half a turn and counts the B as received.
-                                    if (rx_corr_frame && a_received && b_received == 3'd0) begin
+                                    // Frames while the latest training verdict is A: the far end left READY on this
+                                    // side's B, so its B reads as A here and the equalizer trained with the opposite
+                                    // sign. The receiver turns its bins by half a turn and counts the B as received.
+                                    if (rx_corr_frame && latest_a) begin
                                         rx_invert  <= 1'b1;
                                         b_received <= 3'd4;
                                     end
@@ -784,7 +788,7 @@ module rt_tone #(
                                         track_clear   <= 1'b1;
                                         acquire_armed <= 1'b0;
                                     end else if (b_sent >= 4'd8 && ((b_received + 3'(rx_corr_strong && rx_corr_neg)) >= 3'd4
-                                                           || (rx_corr_frame && a_received && b_received == 3'd0))) begin
+                                                           || (rx_corr_frame && latest_a))) begin
                                         state      <= DATA;
                                         data_entry <= 1'b1;
                                     end else if (ready_count == 7'd127) begin
@@ -818,14 +822,14 @@ module rt_tone #(
                                 if (since_change != 5'd31) begin
                                     since_change <= since_change + 5'd1;
                                 end
-                                // a B symbol before the first good frame is the far end's READY tail, not counted
+                                // a B symbol in the first 8 data symbols, before any good frame, is the far end's READY tail
                                 if (result_ok) begin
                                     good_count       <= good_count + 16'd1;
                                     bad_run          <= '0;
                                     good_since_entry <= 1'b1;
                                 end else begin
                                     bad_count <= bad_count + 16'd1;
-                                    if (bad_run != 8'd255 && (good_since_entry || !rx_corr_strong || !rx_corr_neg)) begin
+                                    if (bad_run != 8'd255 && (good_since_entry || data_symbols >= 5'd8 || !rx_corr_strong || !rx_corr_neg)) begin
                                         bad_run <= bad_run + 8'd1;
                                     end
                                 end
