@@ -63,8 +63,8 @@ def echo_streams(count, rng, far_gain):
     dac = []
     far = []
     while len(dac) < count:
-        dac.extend(link.transmit_frame(link.random_frame(2550, rng), link.full_load(10)))
-        far.extend(link.transmit_frame(link.random_frame(510, rng), link.full_load(2)))
+        dac.extend(link.transmit_frame(link.random_frame(2550, rng), link.full_load(10), "uphole"))
+        far.extend(link.transmit_frame(link.random_frame(510, rng), link.full_load(2), "downhole"))
     dac = dac[:count]
     far = far[:count]
     channel = [0.55, -0.3, 0.18, 0.1, -0.07] + [0.04 * (-0.75) ** i for i in range(30)]
@@ -139,7 +139,7 @@ def qam_cases(directory):
           "QAM slice, 64 points for each b: bits 83:80 b, 79:64 Re z, 63:48 Im z, "
           "47:32 Re D, 31:16 Im D, 15:0 label", lines)
 
-    points = tone.training_points("A")
+    points = tone.training_points("A", "U")
     write(directory, "training.hex", "training sequence A, tones 1 to 255, bits 31:16 Q, 15:0 I",
           ["%08x" % pack(*points[k]) for k in range(1, 256)])
 

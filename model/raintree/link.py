@@ -30,12 +30,13 @@ def dac_samples(words, scaled=fft.INVERSE_SCALED, delay=0.0):
     return samples[512 - PREFIX:] + samples
 
 
-def transmit_frame(frame_bits, loading, scaled=fft.INVERSE_SCALED, delay=0.0):
-    return dac_samples(tone.transmit_pass(frame_bits, loading), scaled, delay)
+def transmit_frame(frame_bits, loading, facing, scaled=fft.INVERSE_SCALED, delay=0.0):
+    return dac_samples(tone.transmit_pass(frame_bits, loading, sequence=tone.SENT[facing]), scaled, delay)
 
 
-def transmit_training(sequence="A", scaled=fft.INVERSE_SCALED, delay=0.0):
-    return dac_samples(tone.transmit_pass([], None, training=sequence), scaled, delay)
+def transmit_training(polarity, facing, scaled=fft.INVERSE_SCALED, delay=0.0):
+    # facing is the sending side's: uphole sends sequence U, downhole sequence D
+    return dac_samples(tone.transmit_pass([], None, training=polarity, sequence=tone.SENT[facing]), scaled, delay)
 
 
 def receive_bins(adc, start=PREFIX - WINDOW_EARLY, rx_shift=3, scaled=fft.FORWARD_SCALED):
@@ -45,8 +46,10 @@ def receive_bins(adc, start=PREFIX - WINDOW_EARLY, rx_shift=3, scaled=fft.FORWAR
 
 
 class Receiver:
-    def __init__(self, start=PREFIX - WINDOW_EARLY, rx_shift=3, eq_shift_train=1, eq_shift_track=5,
+    # facing is the receiving side's, which trains on the far end's sequence
+    def __init__(self, facing, start=PREFIX - WINDOW_EARLY, rx_shift=3, eq_shift_train=1, eq_shift_track=5,
                  scaled=fft.FORWARD_SCALED, train_len=16):
+        self.sequence = tone.RECEIVED[facing]
         self.start = start
         self.snr_hold = train_len // 2
         self.rx_shift = rx_shift
@@ -81,12 +84,12 @@ class Receiver:
     def _step(self, result):
         return tone.timing_step(result["timing_sn"], result["timing_sd"])
 
-    def train(self, adc, sequence="A"):
+    def train(self, adc, polarity="A"):
         # TRAIN: equalizer and SNR at the training step, tracker on the fast gain after TIMING_HOLD symbols
         self._next_symbol()
         words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
-        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, sequence, self.eq_shift_train,
-                                   invert=self.invert)
+        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, polarity, self.eq_shift_train,
+                                   invert=self.invert, sequence=self.sequence)
         self.eq = result["eq"]
         # the SNR word stays 0 while the first symbols turn the equalizer, so it converges from below
         self.snr = result["snr"] if self.trained >= self.snr_hold else [0] * 256
@@ -96,13 +99,13 @@ class Receiver:
         self.trained += 1
         return result
 
-    def ready(self, adc, sequence="B"):
+    def ready(self, adc, polarity="B"):
         # READY: equalizer and SNR held, decisions from the training sequence, tracker on the fast gain
         self._next_symbol()
         words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
-        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, sequence, self.eq_shift_train, True,
-                                   self.invert)
-        result["verdict"] = tone.training_verdict(result)
+        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, polarity, self.eq_shift_train, True,
+                                   self.invert, self.sequence)
+        result["verdict"] = tone.training_verdict(result, self.sequence)
         if result["verdict"] in ("A", "B"):
             self._track(self._step(result), fast=True)
         return result
@@ -112,7 +115,7 @@ class Receiver:
         self._next_symbol()
         words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
         result = tone.receive_pass(words, self.eq, self.snr, loading, self.tau, None, self.eq_shift_track, hold,
-                                   self.invert)
+                                   self.invert, self.sequence)
         parsed = frame.parse_frame(result["bits"])
         if not hold:
             self.eq = result["eq"]
@@ -179,25 +182,69 @@ def loopback_statistics(count, inverse_scaled=fft.INVERSE_SCALED, forward_scaled
 def tracking_statistics(bits, drift, symbols, inverse_scaled=fft.INVERSE_SCALED,
                         forward_scaled=fft.FORWARD_SCALED, training=16, ready=8, seed=4):
     # far-end sample clock running late by drift samples a symbol, from the first training symbol on,
-    # through TRAIN (training A) and READY (training B) as the unit runs them
+    # through TRAIN (training A) and READY (training B) as the unit runs them; the receiver faces uphole
     rng = random.Random(seed)
-    receiver = Receiver(scaled=forward_scaled)
+    receiver = Receiver("uphole", scaled=forward_scaled)
     delay = 0.0
     for _ in range(training):
         delay += drift
-        receiver.train(transmit_training("A", inverse_scaled, delay), "A")
+        receiver.train(transmit_training("A", "downhole", inverse_scaled, delay), "A")
     for _ in range(ready):
         delay += drift
-        receiver.ready(transmit_training("B", inverse_scaled, delay), "B")
+        receiver.ready(transmit_training("B", "downhole", inverse_scaled, delay), "B")
     rate_ready = receiver.rate / 2 ** 24
     good = 0
     for _ in range(symbols):
         delay += drift
-        result = receiver.receive(transmit_frame(random_frame(255 * bits, rng), full_load(bits), inverse_scaled, delay),
-                                  full_load(bits))
+        result = receiver.receive(transmit_frame(random_frame(255 * bits, rng), full_load(bits), "downhole",
+                                                 inverse_scaled, delay), full_load(bits))
         good += result["frame"]["crc_ok"]
     return {"bits": bits, "good": good, "symbols": symbols, "moves": sum(receiver.moves),
             "delay": delay, "rate_ready": rate_ready, "rate": receiver.rate / 2 ** 24}
+
+
+def training_cross_correlation(first, second, scaled=fft.INVERSE_SCALED):
+    # peak over the 544 lags of the normalized periodic cross-correlation of two sides' training A
+    x = transmit_training("A", first, scaled)
+    y = transmit_training("A", second, scaled)
+    norm = math.sqrt(sum(v * v for v in x) * sum(v * v for v in y))
+    peak = 0.0
+    for lag in range(SYMBOL):
+        peak = max(peak, abs(sum(x[n] * y[(n + lag) % SYMBOL] for n in range(SYMBOL))) / norm)
+    return peak
+
+
+def offset_far_end(offset, far_facing="downhole", training=20, ready=8, data=8, taps=24, shift=7, noise=0.3,
+                   seed=6):
+    # a side facing uphole and its far end, whose symbols start offset samples after the side's own, run
+    # training A, training B and start-up frames; no echo, so whatever the canceller learns is of the far end
+    rng = random.Random(seed)
+    own = []
+    far = []
+    for index in range(training + ready + data + 1):
+        if index < training + ready:
+            polarity = "A" if index < training else "B"
+            own.extend(transmit_training(polarity, "uphole"))
+            far.extend(transmit_training(polarity, far_facing))
+        else:
+            own.extend(transmit_frame(random_frame(510, rng), full_load(2), "uphole"))
+            far.extend(transmit_frame(random_frame(510, rng), full_load(2), far_facing))
+    adc = [0] * offset + [int(math.floor(v + rng.gauss(0, noise) + 0.5)) for v in far[:len(far) - offset]]
+    cancelled, weights = echo.cancel(adc, own, taps, shift)
+
+    receiver = Receiver("uphole")
+    receiver.sequence = tone.SENT[far_facing]
+    symbols = [cancelled[m * SYMBOL + offset:(m + 1) * SYMBOL + offset] for m in range(training + ready + data)]
+    for m in range(training):
+        receiver.train(symbols[m], "A")
+    for m in range(training, training + ready):
+        receiver.ready(symbols[m], "B")
+    good = 0
+    for m in range(training + ready, training + ready + data):
+        good += receiver.receive(symbols[m], full_load(2))["frame"]["crc_ok"]
+    magnitude = sum(math.hypot(*receiver.eq[k]) for k in range(1, 256)) / 255
+    return {"offset": offset, "snr_mean": sum(receiver.snr[1:]) / 255, "eq_mean": magnitude, "good": good,
+            "weight_peak": max(abs(w) for w in weights) / 2 ** 21}
 
 
 def required_snr_db(b):
@@ -214,11 +261,13 @@ def figures(count=200):
     rng = random.Random(7)
     lines = []
     for name, scaled in (("first plan", FIRST_INVERSE), ("specified", fft.INVERSE_SCALED)):
-        full = [transmit_frame(random_frame(2550, rng), full_load(10), scaled) for _ in range(count)]
+        full = [transmit_frame(random_frame(2550, rng), full_load(10), "uphole", scaled) for _ in range(count)]
         lines.append("dac, full load, %s scaling: %s" % (name, _format(dac_statistics(full))))
-        for sequence in ("A", "B"):
-            lines.append("dac, training %s, %s scaling: %s"
-                         % (sequence, name, _format(dac_statistics([transmit_training(sequence, scaled)]))))
+        for facing in ("uphole", "downhole"):
+            for polarity in ("A", "B"):
+                symbol = transmit_training(polarity, facing, scaled)
+                lines.append("dac, training %s %s, %s scaling: %s"
+                             % (tone.SENT[facing], polarity, name, _format(dac_statistics([symbol]))))
     lines.append("loopback, first plan scaling, RX_SHIFT 3: %s"
                  % _format(loopback_statistics(count, FIRST_INVERSE, FIRST_FORWARD)))
     lines.append("loopback, specified scaling, RX_SHIFT 3: %s" % _format(loopback_statistics(count)))

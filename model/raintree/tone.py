@@ -97,9 +97,17 @@ def slice(z, b):
     return label, (level_i * G[b], level_q * G[b])
 
 
-def prbs9(count):
-    # x^9 + x^5 + 1 from all ones at tone 1, emitting the feedback bit
-    state = [1] * 9
+# register values r8..r0 at tone 1 of the two training sequences
+SEEDS = {"U": 0x1FF, "D": 0x177}
+
+# a side facing uphole sends U, a side facing downhole sends D
+SENT = {"uphole": "U", "downhole": "D"}
+RECEIVED = {"uphole": "D", "downhole": "U"}
+
+
+def prbs9(count, seed=SEEDS["U"]):
+    # x^9 + x^5 + 1 from the seed at tone 1, emitting the feedback bit; state[i] is r_i
+    state = [(seed >> i) & 1 for i in range(9)]
     out = []
     for _ in range(count):
         bit = state[8] ^ state[4]
@@ -108,19 +116,19 @@ def prbs9(count):
     return out
 
 
-def _training(sign):
-    bits = prbs9(2 * 255)
+def _training(sequence, sign):
+    bits = prbs9(2 * 255, SEEDS[sequence])
     points = [(0, 0)]
     for k in range(1, 256):
         points.append((sign * G[2] * (1 - 2 * bits[2 * k - 2]), sign * G[2] * (1 - 2 * bits[2 * k - 1])))
     return points
 
 
-TRAINING = {"A": _training(1), "B": _training(-1)}
+TRAINING = {sequence: {"A": _training(sequence, 1), "B": _training(sequence, -1)} for sequence in SEEDS}
 
 
-def training_points(sequence="A"):
-    return list(TRAINING[sequence])
+def training_points(polarity="A", sequence="U"):
+    return list(TRAINING[sequence][polarity])
 
 
 def propose_loading(snr, cap):
@@ -135,9 +143,9 @@ def tone_word(eq, snr, rx_load=(0, 0), tx_load=(0, 0)):
             | (rx_load[0] & 15) << 48 | (rx_load[1] & 15) << 52 | (tx_load[0] & 15) << 56 | (tx_load[1] & 15) << 60)
 
 
-def transmit_pass(frame_bits, loading, training=None):
-    # loading indexed by tone, giving the 256 words of the built half
-    reference = TRAINING[training or "A"]
+def transmit_pass(frame_bits, loading, training=None, sequence="U"):
+    # loading indexed by tone, giving the 256 words of the built half; sequence is the sender's own
+    reference = TRAINING[sequence][training or "A"]
     words = [0] * 256
     position = 0
     for k in range(1, 256):
@@ -162,17 +170,18 @@ def floor_log2(value):
     return value.bit_length() - 1 if value > 0 else 0
 
 
-def receive_tone(x, w, snr, k, b, tau=0, training=None, eq_shift=1, hold=False, invert=False):
-    # one tone of the receive pass: x the bin, w the equalizer (256 is 1.0), snr the mean squared error word
+def receive_tone(x, w, snr, k, b, tau=0, training=None, eq_shift=1, hold=False, invert=False, sequence="U"):
+    # one tone of the receive pass: x the bin, w the equalizer (256 is 1.0), snr the mean squared error word,
+    # sequence the far end's
     xr = complex_product(x, rotation_factor(k, tau), 15)
     if invert:
         xr = (-xr[0], -xr[1])
     z = complex_product(xr, w, 8)
 
     if training:
-        label, d = None, TRAINING[training][k]
+        label, d = None, TRAINING[sequence][training][k]
     elif b == 0:
-        label, d = None, TRAINING["A"][k]
+        label, d = None, TRAINING[sequence]["A"][k]
     else:
         label, d = slice(z, b)
     e = (d[0] - z[0], d[1] - z[1])
@@ -197,7 +206,8 @@ def receive_tone(x, w, snr, k, b, tau=0, training=None, eq_shift=1, hold=False, 
             "timing_sn": timing_sn, "timing_sd": timing_sd}
 
 
-def receive_pass(words, eq, snr, loading, tau=0, training=None, eq_shift=1, hold=False, invert=False):
+def receive_pass(words, eq, snr, loading, tau=0, training=None, eq_shift=1, hold=False, invert=False,
+                 sequence="U"):
     # eq, snr and loading are indexed by tone, entry 0 unused
     result = {"bits": [], "eq": list(eq), "snr": list(snr), "sn": 0, "sd": 0, "timing_sn": 0, "timing_sd": 0,
               "tones": [None] * 256}
@@ -205,7 +215,7 @@ def receive_pass(words, eq, snr, loading, tau=0, training=None, eq_shift=1, hold
         word = words[rev8(k)]
         x = (word & 0xFFFF, word >> 16 & 0xFFFF)
         x = tuple(v - 0x10000 if v & 0x8000 else v for v in x)
-        tone = receive_tone(x, eq[k], snr[k], k, loading[k], tau, training, eq_shift, hold, invert)
+        tone = receive_tone(x, eq[k], snr[k], k, loading[k], tau, training, eq_shift, hold, invert, sequence)
         result["tones"][k] = tone
         result["eq"][k] = tone["w"]
         result["snr"][k] = tone["snr"]
@@ -219,9 +229,9 @@ def receive_pass(words, eq, snr, loading, tau=0, training=None, eq_shift=1, hold
     return result
 
 
-def training_polarity(result):
+def training_polarity(result, sequence="U"):
     # B when the sum over tones of Re(Z conj(A)) is negative
-    reference = TRAINING["A"]
+    reference = TRAINING[sequence]["A"]
     total = 0
     for k in range(1, 256):
         z = result["tones"][k]["z"]
@@ -233,9 +243,9 @@ def training_polarity(result):
 VERDICT_FLOOR = 1 << 19
 
 
-def training_verdict(result):
+def training_verdict(result, sequence="U"):
     # READY: A or B when |C| is at least half of M, a frame when under a quarter of it
-    reference = TRAINING["A"]
+    reference = TRAINING[sequence]["A"]
     total = 0
     magnitude = 0
     for k in range(1, 256):

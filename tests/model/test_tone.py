@@ -64,11 +64,33 @@ def test_training_sequence():
     for n in range(40):
         seed.append(seed[n] ^ seed[n + 4])
     assert bits[:40] == seed[9:]
-    a = tone.training_points("A")
-    b = tone.training_points("B")
-    assert a[1] == (2896, 2896)
-    assert all(b[k] == (-a[k][0], -a[k][1]) for k in range(1, 256))
-    assert all(abs(a[k][0]) == 2896 and abs(a[k][1]) == 2896 for k in range(1, 256))
+    for sequence in ("U", "D"):
+        a = tone.training_points("A", sequence)
+        b = tone.training_points("B", sequence)
+        assert all(b[k] == (-a[k][0], -a[k][1]) for k in range(1, 256))
+        assert all(abs(a[k][0]) == 2896 and abs(a[k][1]) == 2896 for k in range(1, 256))
+    assert tone.training_points("A", "U")[1] == (2896, 2896)
+
+
+def test_downhole_sequence_is_the_same_prbs_from_another_seed():
+    up = tone.prbs9(511)
+    down = tone.prbs9(511, tone.SEEDS["D"])
+    assert up[:9] == [0, 0, 0, 0, 0, 1, 1, 1, 1]
+    assert down[:9] == [0, 0, 0, 0, 0, 0, 1, 1, 1]
+    assert any(up[n:] + up[:n] == down for n in range(511))
+    assert tone.SENT == {"uphole": "U", "downhole": "D"}
+    assert tone.RECEIVED == {"uphole": "D", "downhole": "U"}
+
+
+def test_zero_bit_tones_carry_the_senders_sequence():
+    loading = [0] + [0, 2] * 127 + [0]
+    bits = [0] * sum(loading)
+    for sequence in ("U", "D"):
+        words = tone.transmit_pass(bits, loading, sequence=sequence)
+        points = tone.training_points("A", sequence)
+        assert all(words[rev8(k)] == pack(*points[k]) for k in range(1, 256) if loading[k] == 0)
+        result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, loading, sequence=sequence)
+        assert all(result["tones"][k]["e"] == (0, 0) for k in range(1, 256))
 
 
 def test_proposed_loading():

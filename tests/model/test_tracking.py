@@ -10,16 +10,16 @@ DRIFT = 50e-6 * 544
 
 def run_link(symbols, drift):
     rng = random.Random(4)
-    receiver = link.Receiver()
+    receiver = link.Receiver("uphole")
     delay = 0.0
     for _ in range(16):
-        receiver.train(link.transmit_training("A", delay=delay), "A")
+        receiver.train(link.transmit_training("A", "downhole", delay=delay), "A")
     good = 0
     loading = link.full_load(2)
     for _ in range(symbols):
         delay += drift
         bits = link.random_frame(510, rng)
-        result = receiver.receive(link.transmit_frame(bits, loading, delay=delay), loading)
+        result = receiver.receive(link.transmit_frame(bits, loading, "downhole", delay=delay), loading)
         good += result["frame"]["crc_ok"]
     return receiver, good
 
