@@ -146,6 +146,12 @@ module rt_tone #(
         end
     end
 
+    // training seeds: the uphole side sends sequence U and hears D, the downhole side the reverse
+    localparam logic [8:0] SEED_U   = 9'h1FF;
+    localparam logic [8:0] SEED_D   = 9'h177;
+    localparam logic [8:0] OWN_SEED = (SIDE == 0) ? SEED_U : SEED_D;
+    localparam logic [8:0] FAR_SEED = (SIDE == 0) ? SEED_D : SEED_U;
+
     localparam logic [2:0] STOPPED = 3'd0;
     localparam logic [2:0] ACQUIRE = 3'd1;
     localparam logic [2:0] TRAIN   = 3'd2;
@@ -233,7 +239,7 @@ module rt_tone #(
                     || (pass == PASS_FIRST && map_pending);
     assign cfg_map   = (pass == PASS_SECOND) ? !rx_sel : rx_sel;
 
-    rt_tone_rx u_rx (
+    rt_tone_rx #(.SEED(FAR_SEED)) u_rx (
         .clk          (clk),
         .scan_en      (scan_en),
         .rst_n        (rst_n),
@@ -306,7 +312,7 @@ module rt_tone #(
         .gclk    (tx_clk)
     );
 
-    rt_tone_tx u_tx (
+    rt_tone_tx #(.SEED(OWN_SEED)) u_tx (
         .clk            (tx_clk),
         .scan_en        (scan_en),
         .rst_n          (rst_n),

@@ -1,4 +1,6 @@
-module rt_tone_rx (
+module rt_tone_rx #(
+    parameter logic [8:0] SEED = 9'h1FF
+) (
     input  logic               clk,
     input  logic               scan_en,
     input  logic               rst_n,
@@ -811,7 +813,7 @@ module rt_tone_rx (
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            prbs          <= '1;
+            prbs          <= SEED;
             train         <= '0;
             b_slice       <= '0;
             decision_bits <= '0;
@@ -833,7 +835,7 @@ module rt_tone_rx (
             prop_differs  <= 1'b0;
             prop_cap      <= '0;
         end else if (start && mode == IDLE) begin
-            prbs         <= '1;
+            prbs         <= SEED;
             square       <= '0;
             weight_acc   <= '0;
             sn           <= '0;

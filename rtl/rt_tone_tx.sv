@@ -1,4 +1,6 @@
-module rt_tone_tx (
+module rt_tone_tx #(
+    parameter logic [8:0] SEED = 9'h1FF
+) (
     input  logic               clk,
     input  logic               scan_en,
     input  logic               rst_n,
@@ -117,7 +119,7 @@ module rt_tone_tx (
     assign read_nibble    = cfg_tx_sel ? ram_rdata[63:60] : ram_rdata[59:56];
     assign pending_nibble = cfg_rx_sel ? ram_rdata[51:48] : ram_rdata[55:52];
 
-    // training sequence
+    // own training sequence
     logic [8:0] prbs;
     logic       prbs_a;
     logic       prbs_b;
@@ -183,7 +185,7 @@ module rt_tone_tx (
             for (int i = 0; i < 4; i++) begin
                 queue[i] <= '0;
             end
-            prbs         <= '1;
+            prbs         <= SEED;
             map_tone     <= '0;
             map_valid    <= 1'b0;
             map_second   <= 1'b0;
@@ -226,7 +228,7 @@ module rt_tone_tx (
                         queue_count <= '0;
                         queue_head  <= '0;
                         queue_tail  <= '0;
-                        prbs        <= '1;
+                        prbs        <= SEED;
                         take_count  <= '0;
                     end
                 end

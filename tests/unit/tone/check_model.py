@@ -3,7 +3,7 @@
 import os
 import sys
 
-from ref_tone import GAIN, RECIPROCAL, THRESHOLD, map_point, slice_bits, training_point, proposal
+from ref_tone import GAIN, RECEIVED, RECIPROCAL, SENT, THRESHOLD, map_point, slice_bits, training_point, proposal
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
@@ -37,12 +37,15 @@ def main(build):
             if [(label >> (b - 1 - i)) & 1 for i in range(b)] != slice_bits(y_re, y_im, b):
                 misses.append(f"slice b={b} y={y_re}")
                 break
-    for seq in ("A", "B"):
-        points = tone.training_points(seq)
-        for k in range(1, 256):
-            if tuple(points[k]) != training_point(k, seq == "B"):
-                misses.append(f"training {seq} tone {k}")
-                break
+    if tone.SENT != SENT or tone.RECEIVED != RECEIVED:
+        misses.append("sequence of each side")
+    for sequence in ("U", "D"):
+        for polarity in ("A", "B"):
+            points = tone.training_points(polarity, sequence)
+            for k in range(1, 256):
+                if tuple(points[k]) != training_point(k, polarity == "B", sequence):
+                    misses.append(f"training {sequence} {polarity} tone {k}")
+                    break
     for snr in range(0, 70000, 97):
         if tone.propose_loading(snr, 10) != proposal(snr, 10):
             misses.append(f"proposal snr={snr}")
@@ -51,19 +54,24 @@ def main(build):
     # transmit words the unit matched, against the model's transmit pass
     loading = read_hex(f"{build}/tx_map.hex")
     bits = read_hex(f"{build}/tx_bits.hex")
-    expect = read_hex(f"{build}/tx_expect.hex")
     used = read_hex(f"{build}/tx_cap.hex")[0]
-    if tone.transmit_pass(bits[:used], loading) != expect:
-        misses.append("transmit pass at the test map")
-    train = read_hex(f"{build}/tx_train.hex")
-    if tone.transmit_pass([], loading, "A") != train[:256] or tone.transmit_pass([], loading, "B") != train[256:]:
-        misses.append("training symbols")
+    for side, sequence in SENT.items():
+        expect = read_hex(f"{build}/tx_expect_{side}.hex")
+        if tone.transmit_pass(bits[:used], loading, sequence=sequence) != expect:
+            misses.append(f"transmit pass at the test map, {side} side")
+        train = read_hex(f"{build}/tx_train_{side}.hex")
+        if (tone.transmit_pass([], loading, "A", sequence) != train[:256]
+                or tone.transmit_pass([], loading, "B", sequence) != train[256:]):
+            misses.append(f"training symbols, {side} side")
 
     # first training pass of the unit (equalizer 1.0, tau 0) against the model's receive pass; its SNR word stays 0
-    if os.path.exists(f"{build}/rx_bins.hex"):
-        words = read_hex(f"{build}/rx_bins.hex")
-        tones = read_hex(f"{build}/rx_tones.hex")
-        result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, 0, "A", 1)
+    for side, sequence in RECEIVED.items():
+        if not os.path.exists(f"{build}/rx_bins_{side}.hex"):
+            misses.append(f"no receive dump of the {side} side (run the startup test first)")
+            continue
+        words = read_hex(f"{build}/rx_bins_{side}.hex")
+        tones = read_hex(f"{build}/rx_tones_{side}.hex")
+        result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, 0, "A", 1, sequence=sequence)
         differ = 0
         for k in range(1, 256):
             w = tones[k]
@@ -72,11 +80,9 @@ def main(build):
             if eq != tuple(result["eq"][k]) or (w >> 32) & 0xFFFF != 0:
                 differ += 1
                 if differ <= 3:
-                    print(f"  tone {k}: unit eq {eq} snr {(w >> 32) & 0xFFFF}, model {result['eq'][k]} 0")
+                    print(f"  {side} tone {k}: unit eq {eq} snr {(w >> 32) & 0xFFFF}, model {result['eq'][k]} 0")
         if differ:
-            misses.append(f"receive pass: {differ} tone words differ")
-    else:
-        misses.append("no receive dump (run the startup test first)")
+            misses.append(f"receive pass of the {side} side: {differ} tone words differ")
 
     if misses:
         for m in misses[:10]:

@@ -4,6 +4,11 @@ GAIN = [0, 4096, 2896, 1672, 1295, 803, 632, 398, 314, 198, 157]
 RECIPROCAL = [0, 256, 362, 627, 810, 1306, 1659, 2635, 3339, 5296, 6679]
 THRESHOLD = [None, 55043, 18347, 7863, 3669, 1775, 873, 433, 215, 107, 53]
 
+# register r8..r0 at tone 1; a side facing uphole sends U and receives D
+SEED = {"U": 0x1FF, "D": 0x177}
+SENT = {"uphole": "U", "downhole": "D"}
+RECEIVED = {"uphole": "D", "downhole": "U"}
+
 
 def rev8(k):
     return int(f"{k:08b}"[::-1], 2)
@@ -39,9 +44,9 @@ def map_point(bits, b):
     return level_of_label(label_i, mi) * GAIN[b], level_of_label(label_q, mq) * GAIN[b]
 
 
-def training_signs():
-    """PRBS9 x^9 + x^5 + 1, all ones at tone 1, two bits a tone; returns [(sign_i, sign_q)] for tones 1..255."""
-    reg = [1] * 9
+def training_signs(sequence="U"):
+    """PRBS9 x^9 + x^5 + 1 from the sequence's seed at tone 1, two bits a tone; [(sign_i, sign_q)] for tones 1..255."""
+    reg = [(SEED[sequence] >> (8 - i)) & 1 for i in range(9)]
     out = []
     for _ in range(255):
         pair = []
@@ -53,8 +58,8 @@ def training_signs():
     return out
 
 
-def training_point(k, sequence_b=False):
-    sign_i, sign_q = training_signs()[k - 1]
+def training_point(k, sequence_b=False, sequence="U"):
+    sign_i, sign_q = training_signs(sequence)[k - 1]
     g = GAIN[2]
     re = -g if sign_i else g
     im = -g if sign_q else g
@@ -90,14 +95,14 @@ def proposal(snr, cap):
     return best
 
 
-def transmit_symbol(loadings, bits):
-    """loadings[k] for k 1..255, bits a list; returns {k: (re, im)} and the number of bits used."""
+def transmit_symbol(loadings, bits, sequence="U"):
+    """loadings[k] for k 1..255, bits a list, sequence the sender's; returns {k: (re, im)} and the bits used."""
     points = {}
     pos = 0
     for k in range(1, 256):
         b = loadings[k]
         if b == 0:
-            points[k] = training_point(k)
+            points[k] = training_point(k, False, sequence)
         else:
             points[k] = map_point(bits[pos:pos + b], b)
             pos += b

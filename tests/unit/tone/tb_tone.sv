@@ -1,10 +1,13 @@
 `timescale 1ns/1ps
 
-module tb_tone;
+module tb_tone #(
+    parameter int SIDE = 0
+);
 
     localparam int PERIOD = 8000;
     localparam real PI = 3.14159265358979;
 
+    string side = (SIDE == 0) ? "uphole" : "downhole";
     string test;
     string vectors;
     int    errors;
@@ -90,7 +93,7 @@ module tb_tone;
     logic         tacc_ack;
     logic         tacc_refused;
 
-    rt_tone #(.SIDE(0)) dut (
+    rt_tone #(.SIDE(SIDE)) dut (
         .clk            (clk),
         .scan_en        (1'b0),
         .rst_n          (rst_n),
@@ -233,11 +236,12 @@ module tb_tone;
     int train_i [256];
     int train_q [256];
 
+    // the far end sends sequence D to the uphole side and U to the downhole side
     task automatic make_training();
         logic [8:0] r;
         logic       a;
         logic       b;
-        r = '1;
+        r = (SIDE == 0) ? 9'h177 : 9'h1FF;
         for (int k = 1; k < 256; k++) begin
             a = r[8] ^ r[4];
             r = {r[7:0], a};
@@ -691,16 +695,16 @@ module tb_tone;
                  rx_longest[0], rx_longest[1], rx_longest[2], rx_longest[3], rx_longest[4], rx_longest[5]);
         $display("cycles: transmit passes A %0d B %0d data %0d", tx_longest[0], tx_longest[1], tx_longest[2]);
         if (errors == 0) begin
-            $display("TEST %s PASS", test);
+            $display("TEST %s %s PASS", test, side);
         end else begin
-            $display("TEST %s FAIL (%0d errors)", test, errors);
+            $display("TEST %s %s FAIL (%0d errors)", test, side, errors);
         end
         $finish;
     end
 
     initial begin
         #200ms;
-        $display("TEST %s FAIL (watchdog)", test);
+        $display("TEST %s %s FAIL (watchdog)", test, side);
         $finish;
     end
 

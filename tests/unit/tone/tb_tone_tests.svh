@@ -39,7 +39,7 @@
 
     task automatic load_training_expect();
         logic [31:0] both [512];
-        $readmemh({vectors, "/tx_train.hex"}, both);
+        $readmemh({vectors, "/tx_train_", side, ".hex"}, both);
         for (int i = 0; i < 256; i++) begin
             expect_a[i] = both[i];
             expect_b[i] = both[256 + i];
@@ -90,7 +90,7 @@
         check_training = 1'b1;
         $readmemh({vectors, "/tx_map.hex"}, map_nibbles);
         $readmemh({vectors, "/tx_bits.hex"}, file_bits);
-        $readmemh({vectors, "/tx_expect.hex"}, expect_words);
+        $readmemh({vectors, "/tx_expect_", side, ".hex"}, expect_words);
         $readmemh({vectors, "/tx_cap.hex"}, cap_file);
         cap = int'(cap_file[0]);
         for (int k = 0; k < 256; k++) begin
@@ -158,8 +158,8 @@
             for (int i = 0; i < 256; i++) begin
                 bin_words[i] = rxbuf[int'(dut.rx_symbol_half) * 256 + i];
             end
-            $writememh({vectors, "/rx_bins.hex"}, bin_words);
-            $writememh({vectors, "/rx_tones.hex"}, tones);
+            $writememh({vectors, "/rx_bins_", side, ".hex"}, bin_words);
+            $writememh({vectors, "/rx_tones_", side, ".hex"}, tones);
             dumped = 1'b1;
         end
     end

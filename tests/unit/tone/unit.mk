@@ -4,24 +4,28 @@ TONE_RTL   := rtl/rt_tone.sv rtl/rt_tone_rx.sv rtl/rt_tone_tx.sv rtl/rt_tone_tra
               rtl/rt_tone_gain.sv rtl/rt_tone_sine.sv rtl/rt_clock_gate.sv
 TONE_TB    := tests/unit/tone/tb_tone.sv tests/unit/tone/sg13g2_slgcp_1.sv
 TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit inversion silent
+TONE_SIDES := uphole downhole
 
 .PHONY: unit-tone unit-tone-synth
 
-$(TONE_BUILD)/tx_expect.hex: tests/unit/tone/gen_vectors.py tests/unit/tone/ref_tone.py
+$(TONE_BUILD)/tx_cap.hex: tests/unit/tone/gen_vectors.py tests/unit/tone/ref_tone.py
 	mkdir -p $(TONE_BUILD)
 	python3 tests/unit/tone/gen_vectors.py $(TONE_BUILD)
 
-$(TONE_BUILD)/obj/Vtb_tone: $(TONE_RTL) $(TONE_TB) tests/unit/tone/tb_tone_tests.svh
-	mkdir -p $(TONE_BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_tone \
-	    -Itests/unit/tone -Mdir $(TONE_BUILD)/obj $(TONE_RTL) $(TONE_TB) > $(TONE_BUILD)/verilator.log 2>&1
+# one bench for each side, since the side sets the unit's two training sequences
+$(TONE_BUILD)/uphole/Vtb_tone: SIDE := 0
+$(TONE_BUILD)/downhole/Vtb_tone: SIDE := 1
+$(TONE_BUILD)/%/Vtb_tone: $(TONE_RTL) $(TONE_TB) tests/unit/tone/tb_tone_tests.svh
+	mkdir -p $(TONE_BUILD)/$*
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_tone -GSIDE=$(SIDE) \
+	    -Itests/unit/tone -Mdir $(TONE_BUILD)/$* $(TONE_RTL) $(TONE_TB) > $(TONE_BUILD)/verilator_$*.log 2>&1
 
-unit-tone: $(TONE_BUILD)/obj/Vtb_tone $(TONE_BUILD)/tx_expect.hex
-	@rm -f $(TONE_BUILD)/results.txt
-	@for t in $(TONE_TESTS); do \
-	    $(TONE_BUILD)/obj/Vtb_tone +test=$$t +vectors=$(TONE_BUILD) > $(TONE_BUILD)/$$t.log 2>&1; \
-	    (grep -h "^TEST" $(TONE_BUILD)/$$t.log || echo "TEST $$t FAIL (no verdict)") | tee -a $(TONE_BUILD)/results.txt; \
-	done
+unit-tone: $(foreach side,$(TONE_SIDES),$(TONE_BUILD)/$(side)/Vtb_tone) $(TONE_BUILD)/tx_cap.hex
+	@rm -f $(TONE_BUILD)/results.txt $(TONE_BUILD)/rx_bins_*.hex $(TONE_BUILD)/rx_tones_*.hex
+	@for s in $(TONE_SIDES); do for t in $(TONE_TESTS); do \
+	    $(TONE_BUILD)/$$s/Vtb_tone +test=$$t +vectors=$(TONE_BUILD) > $(TONE_BUILD)/$$s/$$t.log 2>&1; \
+	    (grep -h "^TEST" $(TONE_BUILD)/$$s/$$t.log || echo "TEST $$t $$s FAIL (no verdict)") | tee -a $(TONE_BUILD)/results.txt; \
+	done; done
 	@python3 tests/unit/tone/check_model.py $(TONE_BUILD) | tee -a $(TONE_BUILD)/results.txt
 	@! grep -q FAIL $(TONE_BUILD)/results.txt
 
