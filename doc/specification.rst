@@ -225,13 +225,36 @@ R[b] = round(2^20 / G[b]) is the slicer's reciprocal.
 
 A tone loaded with 0 bits, and every tone of a training symbol, carries its
 training point: the QPSK point G[2] (+-1 +- j) whose signs come from two bits
-of the training sequence (0 gives +, 1 gives -). The training sequence is
-PRBS9 (x^9 + x^5 + 1, shift register seeded with all ones at tone 1), two
+of a training sequence (0 gives +, 1 gives -). The two directions of a hop
+use different training sequences, U and D. Both are PRBS9 (x^9 + x^5 + 1)
+from a shift register r8 to r0 loaded with the sequence's seed at tone 1, two
 bits a tone from tone 1 upward, restarted every symbol. Each step shifts in
-r8 xor r4, which is the sequence bit, so the sequence starts 000001111. The
-first bit of a tone gives the in-phase sign. A tone at 0 bits carries
-sequence A in a data symbol. Training sequence A
-uses these points and sequence B their negatives.
+r8 xor r4, which is the sequence bit. The first bit of a tone gives the
+in-phase sign.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Seed (r8 to r0)
+     - First bits
+     - Sent by
+   * - U
+     - 0x1FF
+     - 000001111
+     - a side facing uphole: the chip's uphole side, a downhole tool's modem
+   * - D
+     - 0x177
+     - 000000111
+     - a side facing downhole: the chip's downhole side, the surface modem
+
+A side sends its own sequence and receives, trains on and takes its verdicts
+against the other one. Training A of a sequence uses these points and
+training B their negatives. A tone at 0 bits carries A of the sender's
+sequence in a data symbol. Seed 0x177 gives the lowest peak, over all 544
+lags, of the normalized periodic cross-correlation of the two DAC training
+symbols (0.106) among the seeds whose training symbol peaks no higher than
+U's (893 against 899 LSB, both 361 LSB rms).
 
 Line interface and echo canceller
 =================================
@@ -284,7 +307,10 @@ shift. Settling from zero at that step takes about 9,000 symbols (1.9 s), so
 a host that must converge quickly starts with a larger step (a smaller
 ECHO_SHIFT) and moves to 7. Coefficients reset to 0 and adapt in
 every state of the side, since the reference is the side's own transmit
-signal.
+signal. The two directions of a hop train on different sequences, so that the
+far end's training, arriving within ECHO_TAPS samples of the side's own
+symbols, is not a delayed copy of the side's own signal for the canceller to
+take as echo.
 
 Acquisition
 -----------
@@ -384,12 +410,12 @@ W the equalizer coefficient:
    tau in samples, to within 2 mrad, and negated while the receive inversion
    of the start-up is set (Link operation, Start-up).
 #. Equalization: ``Z = (Xr * W) >>> 8``, W being 16 + 16 bits (256 is 1.0).
-#. Decision D: during training the training point of the sequence received
+#. Decision D: during training the training point of the far end's sequence
    (A, or B as the negative of A). In data mode, at the tone's loading b of
    the map being sliced, each coordinate y of Z gives the level
    ``2 floor((y R[b]) / 2^21) + 1``, clamped to +-(2^m - 1), and D is the
    pair of levels times G[b]. The levels give the bits. A tone at 0 bits gives
-   no bits and takes its training point as D.
+   no bits and takes its training point in the far end's A as D.
 #. Error ``E = D - Z``.
 #. Equalizer update, unless held:
    ``W = W + ((E * conj(Xr)) << 8) >>> (n + EQ_SHIFT)``, where
@@ -498,8 +524,8 @@ At each transmit symbol boundary the unit builds the next symbol in the freed
 half: for each tone k from 1 to 255 it reads the tone word, takes b bits of
 the frame at the current transmit loading (none in a training symbol) and
 writes the point to word rev8(k). A tone at 0 bits and every tone of a
-training symbol carries its training point (A or B). It then requests the
-inverse transform.
+training symbol carries its training point in the side's own sequence (A, or
+B in a training B symbol). It then requests the inverse transform.
 
 Link operation
 ==============
@@ -508,7 +534,8 @@ Start-up
 --------
 
 Each side runs this sequence after its reset, after ``CTRL`` starts it, and
-after a retrain:
+after a retrain. Training A and B are sent in the side's own sequence and
+received in the far end's (Numbers and formats, Constellations):
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +559,8 @@ after a retrain:
      - RETRAIN_LIMIT consecutive symbols failed their CRC (back to ``ACQUIRE``)
 
 In ``TRAIN`` a received symbol is taken as B when the sum over tones of
-Re(Z conj(A)) is negative, and the decisions then use -A. The verdict of a
+Re(Z conj(A)) is negative, A being the far end's, and the decisions then use
+-A. The verdict of a
 training symbol is taken in a preview pass before its own updates, because
 one update of the wrong sign at the training step cancels the equalizer; the
 first symbol of ``TRAIN`` is taken as A. On entry to
@@ -543,7 +571,7 @@ receiving B means that neither end sends frames before the other has trained.
 
 In ``READY`` the verdict also weighs the size of the sum. With
 C = sum(s_I Re Z + s_Q Im Z), where s_I and s_Q are the signs of the tone's
-point in A, and M = ``sum(|Re Z| + |Im Z|)``, both over tones 1 to 255:
+point in the far end's A, and M = ``sum(|Re Z| + |Im Z|)``, both over tones 1 to 255:
 
 .. list-table::
    :header-rows: 1
