@@ -140,7 +140,7 @@ def qam_cases(directory):
           "47:32 Re D, 31:16 Im D, 15:0 label", lines)
 
     points = tone.training_points("A", "U")
-    write(directory, "training.hex", "training sequence A, tones 1 to 255, bits 31:16 Q, 15:0 I",
+    write(directory, "training.hex", "training A of sequence U, tones 1 to 255, bits 31:16 Q, 15:0 I",
           ["%08x" % pack(*points[k]) for k in range(1, 256)])
 
 
