@@ -262,6 +262,76 @@ Found in verification
        the next good frame.
      - bench run ``test=maplost``; model test of a map adopted after a lost
        first frame, with the one-history rule failing the same case
+   * - V6
+     - serious
+     - Both sides in ``DATA`` at the start-up loading. ``CTRL`` stops one
+       side while its transmit pass builds the next frame and starts it
+       again. The frame generator keeps the 32 CRC bits of the cut frame and
+       sends them ahead of the first frame of the next link, so every later
+       frame of that side fails its CRC until ``rst_n``.
+     - Repaired in release 1.1. A link start drops everything that belongs
+       to a frame in progress in the framer (generator, pending request,
+       read pipeline and word queue).
+     - bench run ``test=ctrlstop`` (stops timed into the transmit pass on
+       both sides, every frame after each restart checked)
+   * - V7
+     - serious
+     - RETRAIN_LIMIT 4 on a clean line. The side that leaves ``READY``
+       first still receives up to 4 of the far end's B symbols and about two
+       more symbols of its latency before the first frame, counts them as
+       failed and retrains before the far end's first frame arrives, so the
+       link never comes up.
+     - Repaired in release 1.1. In the first 8 symbols of ``DATA``, before
+       the first good frame, a symbol with a B verdict is not counted
+       (specification, Link operation, Start-up).
+     - bench run ``test=shortlimit`` (RETRAIN_LIMIT 4 with equal and with
+       very different TRAIN_LEN at the two ends)
+   * - V8
+     - serious
+     - The chip restarts while its neighbour is still in ``DATA``. The
+       restarting side acquires on the neighbour's frames and trains on
+       them, ``READY`` never sees B and waits for its 128-symbol time-out,
+       and the two start-ups can miss each other again: links came back
+       after 180 to 476 symbols, or not within 700.
+     - Repaired in release 1.1. A frame verdict in ``READY`` before any A or
+       B verdict returns the side to ``ACQUIRE``, so it keeps sending
+       training A until the neighbour leaves ``DATA``; a frame verdict after
+       a latest A verdict sets the receive inversion, which covers a training
+       that ended reversed on the neighbour's first training symbols. The
+       specification states the recovery bound.
+     - bench run ``test=rejoin`` (chip reset, and one side's receive signal
+       lost, with the neighbours in ``DATA``)
+   * - V9
+     - serious
+     - At the chip's own full loading (``MAP_CAP`` 0xAA) on a line without
+       noise, RX_SHIFT 3 and unit gain, the forward transform saturates in
+       about one symbol in twenty at its unscaled stages (about 4 sigma of
+       headroom), one saturated value puts hundreds of LSB into a bin and a
+       10-bit decision fails. The SNR word does not see such rare errors, so
+       2.5% of frames are lost and Go-Back-N cuts the throughput to 55 to 89%.
+     - Repaired in release 1.1. The forward transform halves stages 0, 3, 5
+       and 7 and no longer the split stage, which gives every stage about 8
+       sigma of headroom with the same bin scale (specification, Transform
+       engine arithmetic).
+     - bench run ``test=fullload``; transform unit test ``full_load``; model
+       loopback (no saturated value in 1,000 symbols)
+   * - V10
+     - serious
+     - Both ends sent the same training sequence. A far end whose symbols
+       arrive within ECHO_TAPS samples of the side's own sends a delayed copy
+       of the side's own training signal, and the echo canceller learned it
+       as echo: 8 symbols into ``DATA`` the equalizer was 1.2% high and the
+       mean SNR word 190 to 232 instead of 10 to 14, so the tones carried
+       about 1,900 of 2,550 bits.
+     - Repaired in release 1.1. The two directions of a hop train on
+       different sequences, U from a side facing uphole and D from a side
+       facing downhole (specification, Constellations). Stopping the
+       canceller's adaptation outside ``DATA`` was not adopted, because at
+       an echo as strong as the far-end signal the canceller must converge
+       during the start-up attempts.
+     - bench run ``test=farphase`` (far-end symbols 4 to 16 samples after the
+       side's own); model test of a far end 4 to 16 samples behind; per-tone
+       unit tests of both sides' sequences
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone

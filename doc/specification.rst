@@ -269,7 +269,9 @@ Converter timing
 The four converter clocks are registered copies of ``sample_count < 20``,
 each in a flop placed at its pad, so they rise at count 0 and fall at count 20.
 The ADC word is captured at count 20 and the DAC word is launched at count 10.
-An RTL assertion holds each of these to its count.
+An RTL assertion holds each of these to its count. The first high phase
+after ``rst_n`` is 19 cycles (counts 1 to 19), since the clocks leave reset
+low at count 0.
 
 Echo canceller
 --------------
