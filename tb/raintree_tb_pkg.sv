@@ -32,6 +32,13 @@ package raintree_tb_pkg;
     localparam int PROPOSAL_SYMBOLS = 16;
     localparam int READY_LIMIT = 128;
 
+    // verdicts of a received symbol from C and M
+    localparam int VERDICT_NONE  = 0;
+    localparam int VERDICT_A     = 1;
+    localparam int VERDICT_B     = 2;
+    localparam int VERDICT_FRAME = 3;
+    localparam real VERDICT_POWER = 524288.0;
+
     // error accounting shared by every checker
     int error_count = 0;
     int error_printed = 0;
@@ -284,6 +291,8 @@ package raintree_tb_pkg;
         int rx_take_limit = -1;
         bit source_hold = 0;
         longint source_limit = -1;
+        // the receiver takes no boundary before this sample, as a far end that powers up later
+        longint listen_from = 0;
 
         // loss injection
         int corrupt_map_fragment = -1;
@@ -312,6 +321,20 @@ package raintree_tb_pkg;
         int consecutive_bad = 0;
         int link_starts = 0;
         int retrains = 0;
+
+        // an A or B verdict taken in READY, and a good frame since the entry to DATA
+        bit ready_verdict = 0;
+        bit frame_passed = 0;
+        int ready_frame_returns = 0;
+        int data_b_skipped = 0;
+
+        // frames that failed their CRC since the last entry to DATA, the first one's header as descrambled
+        int failed_frames = 0;
+        longint failed_frames_total = 0;
+        int failed_kind = -1;
+        int failed_synced = -1;
+        int failed_seq = -1;
+        int failed_length = -1;
 
         // equalizer, one tap per tone
         real eq_re [0:255];
@@ -838,6 +861,8 @@ package raintree_tb_pkg;
             link_starts++;
             data_symbols = 0;
             consecutive_bad = 0;
+            frame_passed = 0;
+            failed_frames = 0;
             symbols_since_change = 16;
             for (int k = 0; k < 256; k++) begin
                 tx_map[k] = k == 0 ? 0 : START_BITS;
@@ -925,7 +950,8 @@ package raintree_tb_pkg;
                         if (consecutive_bad >= retrain_limit)
                             retrain("no far symbol boundary");
                     end
-                    if (best_rho > 0.9 && previous_best >= 0 && best_end - previous_best == SYMBOL) begin
+                    if (best_rho > 0.9 && previous_best >= 0 && best_end - previous_best == SYMBOL &&
+                        rx_count >= listen_from) begin
                         locked = 1;
                         misses = 0;
                         next_end = best_end + 2 * SYMBOL;
@@ -1083,6 +1109,22 @@ package raintree_tb_pkg;
             return dot / $sqrt(power * 255.0 * 2.0 * GAIN[2] * GAIN[2]);
         endfunction
 
+        function int verdict(const ref real z_re [0:255], const ref real z_im [0:255]);
+            real c = 0.0;
+            real m = 0.0;
+            for (int k = 1; k < 256; k++) begin
+                c += (train_i[k] > 0 ? z_re[k] : -z_re[k]) + (train_q[k] > 0 ? z_im[k] : -z_im[k]);
+                m += (z_re[k] < 0 ? -z_re[k] : z_re[k]) + (z_im[k] < 0 ? -z_im[k] : z_im[k]);
+            end
+            if (m < VERDICT_POWER)
+                return VERDICT_NONE;
+            if (2.0 * (c < 0 ? -c : c) >= m)
+                return c < 0 ? VERDICT_B : VERDICT_A;
+            if (4.0 * (c < 0 ? -c : c) < m)
+                return VERDICT_FRAME;
+            return VERDICT_NONE;
+        endfunction
+
         // a training symbol of the far end must carry exactly +-A on every tone
         function void check_training(const ref real z_re [0:255], const ref real z_im [0:255], input int sign);
             int wrong = 0;
@@ -1138,6 +1180,7 @@ package raintree_tb_pkg;
             far_start_up(correlation);
 
             case (state)
+                // a frame neither trains nor counts, since nothing corrects the one-tap equalizer later
                 LINK_TRAIN: begin
                     if (correlation > 0.5 || correlation < -0.5) begin
                         int sign = correlation > 0 ? 1 : -1;
@@ -1172,16 +1215,25 @@ package raintree_tb_pkg;
                             state = LINK_READY;
                             b_sent = 0;
                             b_received = 0;
+                            ready_verdict = 0;
                             $display("%.3f us: %s trained, sends B", $realtime / 1000.0, name);
                         end
                     end
                 end
                 LINK_READY: begin
-                    if (correlation < -0.5) begin
+                    int kind = verdict(z_re, z_im);
+                    if (kind == VERDICT_B) begin
                         b_received++;
+                        ready_verdict = 1;
                         check_training(z_re, z_im, -1);
-                    end else if (correlation > 0.5) begin
+                    end else if (kind == VERDICT_A) begin
+                        ready_verdict = 1;
                         check_training(z_re, z_im, 1);
+                    end else if (kind == VERDICT_FRAME && !ready_verdict) begin
+                        // trained on the frames of a far end that is still in DATA
+                        ready_frame_returns++;
+                        retrain("a frame verdict before any A or B in READY");
+                        return;
                     end
                     check_ready();
                 end
@@ -1232,13 +1284,30 @@ package raintree_tb_pkg;
             rx_scrambler = first_history;
             clipped_samples += clipped;
             if (!good) begin
+                int kind = verdict(z_re, z_im);
                 rx_bad++;
+                if (kind == VERDICT_FRAME) begin
+                    if (failed_frames == 0) begin
+                        failed_kind = get_field(bits, 0, 2);
+                        failed_synced = get_field(bits, 2, 1);
+                        failed_seq = get_field(bits, 3, 16);
+                        failed_length = get_field(bits, 35, 9);
+                    end
+                    failed_frames++;
+                    failed_frames_total++;
+                end
+                // the far end's last READY symbols, before the first good frame, neither count nor clear
+                if (!frame_passed && kind == VERDICT_B) begin
+                    data_b_skipped++;
+                    return;
+                end
                 consecutive_bad++;
                 if (consecutive_bad >= retrain_limit)
                     retrain("no good frame");
                 return;
             end
             consecutive_bad = 0;
+            frame_passed = 1;
             if (drop_good_frames > 0) begin
                 drop_good_frames--;
                 return;
