@@ -85,7 +85,10 @@
       "+test=tap",
       "+test=mbist",
       "+test=latestart",
-      "+test=strongtone"
+      "+test=strongtone",
+      "+test=ctrlstop",
+      "+test=shortlimit",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,12 +59,18 @@ line signal and link protocol of the plan:
   and ``READY`` it starts training again. A run may set it to leave
   ``READY`` only as the plan states, after 4 B symbols received or at the
   128-symbol limit. Because it receives the chip's DAC words exactly, it
-  tells A from B in ``TRAIN`` by the sign of their correlation with A,
-  where the plan's receiver takes its first training symbol as A. As
-  receiver it checks that the far end sends at least 8 training B symbols
-  after its last A symbol and before its first frame, and that the first
-  map frame of the far end's proposal goes in its 16th data symbol at the
-  earliest.
+  tells A from B in ``TRAIN`` by the sign of their correlation with A, where
+  the plan's receiver takes its first training symbol as A. Unlike the
+  plan's ``TRAIN`` it neither trains on nor counts a symbol that is not
+  training, since nothing corrects its equalizer later. ``READY`` takes the
+  plan's A, B, frame and none verdicts from C and M, and a frame verdict
+  before any A or B verdict returns it to ``ACQUIRE``. In ``DATA``, until a
+  frame has passed its CRC, a failed symbol with a B verdict neither counts
+  toward RETRAIN_LIMIT nor clears the count. Each neighbour has its own
+  TRAIN_LEN and RETRAIN_LIMIT, set by the run. As receiver it checks that
+  the far end sends at least 8 training B symbols after its last A symbol
+  and before its first frame, and that the first map frame of the far end's
+  proposal goes in its 16th data symbol at the earliest.
 * frames of exactly the symbol's capacity, with the 48-bit header, the
   payload, zero fill and the CRC-32 over the unscrambled bits, sent through
   the self-synchronizing scrambler 1 + x^-18 + x^-23. Scrambler and
@@ -314,6 +320,47 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        of tone 16 must be at most T[4] (3,669), and the magnitude of its
        equalizer 0.8 to 1.25 times an eighth of that of tone 17.
      - per-tone multiplier with operands below -16,384 (see Mutants)
+   * - ``test=ctrlstop``
+     - Both links in data at the start-up loading (MAP_CAP 0x22, TRAIN_LEN
+       and RETRAIN_LIMIT 8) with data flowing both ways, and the neighbours
+       at RETRAIN_LIMIT 4. The uphole side is stopped through ``CTRL`` six
+       times and the downhole side once. Each stop takes effect 300 to 500
+       clk cycles after a symbol of that side has ended on the line, while
+       the transmit pass builds the next frame, and the side is started
+       again 400 to 21,760 cycles later. After each start both links must be
+       in data and synchronized within 60 symbols, with at least 100 bytes
+       each way within 8 more. From the neighbour's next entry to ``DATA``
+       on, no frame of that side may fail its CRC, since a link start drops
+       the frame in progress. The error names the header of the first failed
+       frame. The stops begin at 400 cycles, because two SPI writes are at
+       least 340 cycles apart.
+     - frame in progress at a link start
+   * - ``test=shortlimit``
+     - RETRAIN_LIMIT 4 on the chip and on the neighbours, MAP_CAP 0x22 and a
+       clean line, from rst_n three times: TRAIN_LEN 16 on both ends; the
+       same with the neighbours' receivers starting 8 symbols late, so that
+       the chip's sides enter ``DATA`` first; and the chip at TRAIN_LEN 2
+       with neighbours that train 22 (uphole) and 29 (downhole) symbols.
+       Each time both links must be in data and synchronized within 100
+       symbols of rst_n, and then stay in ``DATA`` for 40 symbols with no
+       exit at either end (``IRQ_STATUS`` bits 1 and 3, the neighbours' link
+       starts) while at least 1,000 bytes pass each way. The first case
+       prints ``FIGURE shortlimit_symbols``.
+     - B symbols at the entry to DATA
+   * - ``test=rejoin``
+     - Both links in data with TRAIN_LEN 16 and RETRAIN_LIMIT 16 on the
+       chip, and neighbours that train 12 symbols with RETRAIN_LIMIT 20
+       (uphole) and 28 (downhole). rst_n is held for 32 cycles while the
+       neighbours stay in ``DATA``, and both links must be in data and
+       synchronized again within the neighbour's RETRAIN_LIMIT plus two
+       start-ups of TRAIN_LEN + 12 symbols and a margin of 8, that is 92
+       symbols. Then the uphole side hears nothing until it leaves ``DATA``,
+       while its neighbour still hears the chip, and the links must be back
+       within 84 symbols of the signal's return. Data must flow both ways
+       after each case. The run prints ``FIGURE rejoin_reset_symbols`` and
+       ``rejoin_cut_symbols``, and waits up to 200 symbols past a missed
+       bound for the figure.
+     - training on a far end still in DATA
 
 .. list-table:: Length of the runs
    :header-rows: 1

@@ -101,6 +101,7 @@ module raintree_tb;
     bit adc_hold = 0;
     bit extest_active = 0;
     bit datapath_held = 0;
+    bit line_cut [2] = '{0, 0};
     int adc_next [2];
     int link_starts_seen [2];
     bit dac_measure = 0;
@@ -139,6 +140,8 @@ module raintree_tb;
                 dac_clipped[side]++;
         end
         adc_next[side] = line[side].step(int'($signed(word)));
+        if (line_cut[side])
+            adc_next[side] = 0;
         if (neighbour[side].link_starts > link_starts_seen[side]) begin
             if (link_starts_seen[side] > 0) begin
                 neighbour[0].sink.allow_gap();
@@ -1552,6 +1555,301 @@ module raintree_tb;
             bench_error($sformatf("EXTEST drives %08x on the output pads, expected %08x", pins[57:28], pattern[57:28]));
     endfunction
 
+    // first clk cycle of a chip symbol on the line of a side, at least margin cycles ahead, from the
+    // symbols that its neighbour receives
+    function automatic longint next_boundary(int side, longint margin);
+        longint boundary = neighbour[side].last_symbol_cycle + SYMBOL * 40;
+        while (boundary < cycle_count + margin)
+            boundary += SYMBOL * 40;
+        return boundary;
+    endfunction
+
+    task automatic wait_cycle(longint cycle);
+        while (cycle_count < cycle)
+            @(posedge clk);
+    endtask
+
+    function automatic string side_name(int side);
+        return side ? "downhole" : "uphole";
+    endfunction
+
+    // A CTRL write takes effect a few clk cycles after the last rise of spi_sck, 3,150 ns after the
+    // transfer begins. Two writes are therefore at least 340 cycles apart, which is the shortest stop.
+    localparam int CTRL_WRITE_CYCLES = 330;
+    localparam int STOP_TRAIN_LEN = 8;
+    localparam int STOP_RETRAIN_LIMIT = 8;
+    localparam int STOP_FAR_LIMIT = 4;
+    localparam int STOP_LIMIT = 60;
+    localparam int STOP_COUNT = 7;
+    localparam int STOP_OFFSET [STOP_COUNT] = '{300, 340, 380, 420, 460, 500, 400};
+    localparam int STOP_HOLD [STOP_COUNT] = '{400, 2000, 7000, 12000, 21760, 700, 15000};
+
+    // Both sides in DATA at the start-up loading with data both ways. A side is stopped 300 to 500 cycles
+    // after one of its symbols ended on the line, while the transmit pass builds the next frame, and started
+    // again after the hold. Six stops of the uphole side, then one of the downhole side.
+    task automatic run_ctrlstop();
+        bit ok;
+        longint down_before;
+        longint up_before;
+        watchdog_cycles = longint'(40 + 8 + STOP_COUNT * (STOP_LIMIT + 12)) * SYMBOL * 40;
+        make_neighbours(0.5, 0.0);
+        bring_up(STOP_TRAIN_LEN, 16'h0077, 16'h0022, STOP_RETRAIN_LIMIT, "start-up", ok);
+        if (!ok)
+            return;
+        neighbour[0].retrain_limit = STOP_FAR_LIMIT;
+        neighbour[1].retrain_limit = STOP_FAR_LIMIT;
+        down_before = neighbour[1].sink.delivered;
+        up_before = neighbour[0].sink.delivered;
+        wait_flow("before the stops", down_before, up_before, 100, 8);
+        for (int stop = 0; stop < STOP_COUNT; stop++) begin
+            ctrl_stop(stop, stop < STOP_COUNT - 1 ? 0 : 1, STOP_OFFSET[stop], STOP_HOLD[stop], ok);
+            if (!ok)
+                return;
+        end
+        report_links("ctrl stops");
+    endtask
+
+    task automatic ctrl_stop(int stop, int side, int offset, int hold, output bit ok);
+        string what = $sformatf("stop %0d of the %s side (%0d cycles after its symbol, %0d cycles)", stop + 1,
+                                side_name(side), offset, hold);
+        longint boundary = next_boundary(side, CTRL_WRITE_CYCLES + 2000);
+        longint effect = boundary + offset;
+        int starts = neighbour[side].link_starts;
+        int status;
+        longint down_before;
+        longint up_before;
+        realtime restarted;
+        ok = 0;
+
+        // stop and start
+        wait_cycle(effect - CTRL_WRITE_CYCLES);
+        neighbour[side].failed_armed = 1;
+        neighbour[side].failed_counting = 0;
+        neighbour[side].failed_after_start = 0;
+        write_register(CTRL, side ? 16'h0001 : 16'h0002);
+        wait_cycle(effect + hold - CTRL_WRITE_CYCLES);
+        write_register(CTRL, 16'h0003);
+        restarted = $realtime;
+        neighbour[side].quiet_until = neighbour[side].rx_count + 4 * SYMBOL;
+        $display("%.3f us: %s: the side was stopped at cycle %0d and started at cycle %0d", $realtime / 1000.0, what,
+                 effect, effect + hold);
+
+        // retrain, entry to DATA and SYNC on both ends
+        for (int i = 0; i < 2 * STOP_LIMIT; i++) begin
+            read_register(STATUS, status);
+            if (links_up(status) && neighbour[side].link_starts > starts) begin
+                ok = 1;
+                break;
+            end
+            wait_symbols(0.5);
+        end
+        if (!ok) begin
+            read_register(STATUS, status);
+            bench_error($sformatf("%s: links not up %0d symbols after the start (chip %s/%s, status %04x, neighbours %s/%s, %s neighbour link starts %0d)",
+                                  what, STOP_LIMIT, state_name(chip_state(status, 0)), state_name(chip_state(status, 1)),
+                                  status, state_name(neighbour[0].state), state_name(neighbour[1].state),
+                                  side_name(side), neighbour[side].link_starts - starts));
+        end else begin
+            $display("%.3f us: %s: links up %.1f symbols after the start", $realtime / 1000.0, what,
+                     ($realtime - restarted) / symbol_ns);
+            down_before = neighbour[1].sink.delivered;
+            up_before = neighbour[0].sink.delivered;
+            wait_flow(what, down_before, up_before, 100, 8);
+        end
+
+        // every frame after a link start begins at bit 0 of its symbol
+        if (neighbour[side].failed_after_start != 0) begin
+            bench_error($sformatf("%s: %0d frames of the restarted side failed their CRC at the %s neighbour in DATA; a link start must drop the frame in progress (the first after the neighbour's last entry to DATA reads type %0d, synced %0d, seq %0d, length %0d)",
+                                  what, neighbour[side].failed_after_start, side_name(side),
+                                  neighbour[side].failed_kind, neighbour[side].failed_synced,
+                                  neighbour[side].failed_seq, neighbour[side].failed_length));
+            ok = 0;
+        end
+    endtask
+
+    // Chip and neighbours at RETRAIN_LIMIT 4 from a reset on a clean line: the links come up within the
+    // limit and stay up. The far end's last training symbols at the entry to DATA must not count
+    // toward the limit. Both ends at TRAIN_LEN 16, first together and then with the neighbours'
+    // receivers starting 8 symbols late, so that the chip's sides enter DATA first. Then the chip at 2
+    // and neighbours that train 22 and 29 symbols.
+    localparam int SHORT_RETRAIN_LIMIT = 4;
+    localparam int SHORT_LIMIT = 100;
+    localparam int SHORT_STAY = 40;
+    localparam int SHORT_LATE = 8;
+
+    task automatic run_shortlimit();
+        bit ok;
+        watchdog_cycles = longint'(3 * (SHORT_LIMIT + SHORT_STAY + 12)) * SYMBOL * 40;
+        short_case("TRAIN_LEN 16 on both ends", 16, 16, 16, 0, ok);
+        short_case("TRAIN_LEN 16, neighbours 8 symbols late", 16, 16, 16, SHORT_LATE, ok);
+        short_case("chip TRAIN_LEN 2, neighbours 22 and 29", 2, 22, 29, 0, ok);
+    endtask
+
+    task automatic short_case(string what, int chip_train, int uphole_train, int downhole_train, int late,
+                              output bit ok);
+        int status;
+        int value;
+        int starts [2];
+        realtime started;
+        longint down_before;
+        longint up_before;
+        model_on = 0;
+        make_neighbours(0.5, 0.0);
+        neighbour[0].train_len = uphole_train;
+        neighbour[1].train_len = downhole_train;
+        neighbour[0].listen_from = late * SYMBOL;
+        neighbour[1].listen_from = late * SYMBOL;
+        model_on = 1;
+        #(10 * period_ns);
+        chip_reset(32 * period_ns);
+        started = $realtime;
+        #200;
+        configure(chip_train, SHORT_RETRAIN_LIMIT, 16'h0077, 16'h0022);
+        write_register(IRQ_STATUS, 16'h007F);
+        wait_links(SHORT_LIMIT, $sformatf("RETRAIN_LIMIT 4, %s", what), ok);
+        read_register(IRQ_STATUS, value);
+        $display("RETRAIN_LIMIT 4, %s: %.1f symbols after rst_n, neighbour link starts %0d/%0d, IRQ_STATUS %04x",
+                 what, ($realtime - started) / symbol_ns, neighbour[0].link_starts, neighbour[1].link_starts, value);
+        if (!ok) begin
+            bench_error($sformatf("RETRAIN_LIMIT 4, %s: no link on a clean line (IRQ_STATUS %04x); the far end's last B symbols at the entry to DATA must not count toward RETRAIN_LIMIT",
+                                  what, value));
+            return;
+        end
+        if (chip_train == 16 && late == 0)
+            $display("FIGURE shortlimit_symbols %0d", int'($ceil(($realtime - started) / symbol_ns)));
+
+        // no end leaves DATA while the links stay up
+        starts[0] = neighbour[0].link_starts;
+        starts[1] = neighbour[1].link_starts;
+        write_register(IRQ_STATUS, 16'h007F);
+        down_before = neighbour[1].sink.delivered;
+        up_before = neighbour[0].sink.delivered;
+        wait_symbols(SHORT_STAY);
+        read_register(STATUS, status);
+        read_register(IRQ_STATUS, value);
+        if (!links_up(status) || value[1] || value[3] || neighbour[0].link_starts != starts[0] ||
+            neighbour[1].link_starts != starts[1])
+            bench_error($sformatf("RETRAIN_LIMIT 4, %s: a link left DATA on a clean line in the %0d symbols after it came up (status %04x, IRQ_STATUS %04x, neighbour link starts %0d/%0d more)",
+                                  what, SHORT_STAY, status, value, neighbour[0].link_starts - starts[0],
+                                  neighbour[1].link_starts - starts[1]));
+        check_flow($sformatf("RETRAIN_LIMIT 4, %s", what), down_before, up_before, 1000);
+        report_links($sformatf("RETRAIN_LIMIT 4, %s", what));
+    endtask
+
+    // Links in DATA with neighbours at RETRAIN_LIMIT 20 and 28, then the chip restarts while the neighbours
+    // stay in DATA: first by rst_n, then by the signal toward the uphole side missing until that side
+    // leaves DATA. A restarted side sees the neighbour's frames first, and the links must come back
+    // within the neighbour's limit and two start-ups.
+    localparam int REJOIN_CHIP_TRAIN_LEN = 16;
+    localparam int REJOIN_FAR_TRAIN_LEN = 12;
+    localparam int REJOIN_CHIP_LIMIT = 16;
+    localparam int REJOIN_FAR_LIMIT [2] = '{20, 28};
+    localparam int REJOIN_MARGIN = 8;
+    localparam int REJOIN_PATIENCE = 200;
+
+    function automatic int rejoin_bound(int side);
+        return REJOIN_FAR_LIMIT[side] + 2 * (REJOIN_CHIP_TRAIN_LEN + 12) + REJOIN_MARGIN;
+    endfunction
+
+    task automatic rejoin_configure();
+        configure(REJOIN_CHIP_TRAIN_LEN, REJOIN_CHIP_LIMIT, 16'h0077, 16'h0022);
+        neighbour[0].retrain_limit = REJOIN_FAR_LIMIT[0];
+        neighbour[1].retrain_limit = REJOIN_FAR_LIMIT[1];
+    endtask
+
+    // both links synchronized within the bound, or an error and up to REJOIN_PATIENCE symbols more for
+    // the figure
+    task automatic rejoin_wait(string what, string figure, realtime started, int bound, output bit ok);
+        int status;
+        real symbols;
+        ok = 0;
+        while (!ok && $realtime - started < (bound + REJOIN_PATIENCE) * symbol_ns) begin
+            read_register(STATUS, status);
+            ok = links_up(status);
+            if (!ok)
+                wait_symbols(0.25);
+        end
+        symbols = ($realtime - started) / symbol_ns;
+        report_links(what);
+        $display("%s: %s after %.1f symbols, bound %0d (neighbour retrains %0d/%0d, READY returns on a frame %0d/%0d)",
+                 what, ok ? "links up" : "links still down", symbols, bound, neighbour[0].retrains,
+                 neighbour[1].retrains, neighbour[0].ready_frame_returns, neighbour[1].ready_frame_returns);
+        if (ok)
+            $display("FIGURE %s %0d", figure, int'($ceil(symbols)));
+        if (!ok || symbols > bound) begin
+            read_register(STATUS, status);
+            bench_error($sformatf("%s: links not back within %0d symbols, the neighbours' RETRAIN_LIMIT and two start-ups; a side that takes a frame verdict in READY before any A or B must return to ACQUIRE (%s after %.1f symbols, chip %s/%s, neighbours %s/%s)",
+                                  what, bound, ok ? "up" : "still down", symbols, state_name(chip_state(status, 0)),
+                                  state_name(chip_state(status, 1)), state_name(neighbour[0].state),
+                                  state_name(neighbour[1].state)));
+        end
+    endtask
+
+    task automatic run_rejoin();
+        bit ok;
+        int status;
+        realtime started;
+        longint down_before;
+        longint up_before;
+        int bound = rejoin_bound(0) > rejoin_bound(1) ? rejoin_bound(0) : rejoin_bound(1);
+        watchdog_cycles = longint'(40 + 16 + 2 * (bound + REJOIN_PATIENCE + 10) + REJOIN_CHIP_LIMIT + 8) * SYMBOL * 40;
+        make_neighbours(0.5, 0.0);
+        neighbour[0].train_len = REJOIN_FAR_TRAIN_LEN;
+        neighbour[1].train_len = REJOIN_FAR_TRAIN_LEN;
+        model_on = 1;
+        #(10 * period_ns);
+        chip_reset(32 * period_ns);
+        #200;
+        rejoin_configure();
+        wait_links(40, "start-up", ok);
+        if (!ok)
+            return;
+        down_before = neighbour[1].sink.delivered;
+        up_before = neighbour[0].sink.delivered;
+        wait_flow("before rst_n", down_before, up_before, 100, 8);
+
+        // rst_n while both neighbours stay in DATA
+        $display("%.3f us: rst_n with both links in data", $realtime / 1000.0);
+        chip_reset(32 * period_ns);
+        started = $realtime;
+        for (int side = 0; side < 2; side++)
+            neighbour[side].quiet_until = neighbour[side].rx_count + 4 * SYMBOL;
+        neighbour[0].sink.allow_gap();
+        neighbour[1].sink.allow_gap();
+        #200;
+        rejoin_configure();
+        rejoin_wait("after rst_n", "rejoin_reset_symbols", started, bound, ok);
+        if (!ok)
+            return;
+        down_before = neighbour[1].sink.delivered;
+        up_before = neighbour[0].sink.delivered;
+        wait_flow("after rst_n", down_before, up_before, 100, 8);
+
+        // no signal toward the uphole side until it leaves DATA, while its neighbour hears it
+        $display("%.3f us: the signal toward the uphole side is cut", $realtime / 1000.0);
+        line_cut[0] = 1;
+        for (int i = 0; i < 4 * (REJOIN_CHIP_LIMIT + 8); i++) begin
+            read_register(STATUS, status);
+            if (chip_state(status, 0) != LINK_DATA)
+                break;
+            wait_symbols(0.25);
+        end
+        line_cut[0] = 0;
+        started = $realtime;
+        $display("%.3f us: the uphole side is in %s, the signal is restored, uphole neighbour in %s", $realtime / 1000.0,
+                 state_name(chip_state(status, 0)), state_name(neighbour[0].state));
+        if (chip_state(status, 0) == LINK_DATA)
+            bench_error("the uphole side stays in DATA without a signal");
+        if (neighbour[0].state != LINK_DATA)
+            bench_error("the uphole neighbour left DATA while it heard the chip");
+        rejoin_wait("after the cut signal", "rejoin_cut_symbols", started, rejoin_bound(0), ok);
+        if (!ok)
+            return;
+        down_before = neighbour[1].sink.delivered;
+        up_before = neighbour[0].sink.delivered;
+        wait_flow("after the cut signal", down_before, up_before, 100, 8);
+    endtask
+
     // watchdog and verdict
     initial begin
         #1;
@@ -1589,6 +1887,9 @@ module raintree_tb;
             "mbist":     run_mbist();
             "latestart": run_latestart();
             "strongtone": run_strongtone();
+            "ctrlstop":  run_ctrlstop();
+            "shortlimit": run_shortlimit();
+            "rejoin":    run_rejoin();
             default:     bench_error($sformatf("unknown test %s", test));
         endcase
         $display("%s done after %0d cycles", test, cycle_count);

@@ -336,6 +336,14 @@ package raintree_tb_pkg;
         int failed_seq = -1;
         int failed_length = -1;
 
+        // Failed frames counted from the first entry to DATA after a run arms the count. The descrambler
+        // history takes the bits sliced from the far end's last B symbols, so the first frame after them
+        // fails and is not counted.
+        bit failed_armed = 0;
+        bit failed_counting = 0;
+        longint failed_after_start = 0;
+        bit after_b = 0;
+
         // equalizer, one tap per tone
         real eq_re [0:255];
         real eq_im [0:255];
@@ -863,6 +871,11 @@ package raintree_tb_pkg;
             consecutive_bad = 0;
             frame_passed = 0;
             failed_frames = 0;
+            after_b = 0;
+            if (failed_armed) begin
+                failed_armed = 0;
+                failed_counting = 1;
+            end
             symbols_since_change = 16;
             for (int k = 0; k < 256; k++) begin
                 tx_map[k] = k == 0 ? 0 : START_BITS;
@@ -1285,6 +1298,8 @@ package raintree_tb_pkg;
             clipped_samples += clipped;
             if (!good) begin
                 int kind = verdict(z_re, z_im);
+                bit through_b = after_b && !frame_passed;
+                after_b = kind == VERDICT_B;
                 rx_bad++;
                 if (kind == VERDICT_FRAME) begin
                     if (failed_frames == 0) begin
@@ -1295,6 +1310,8 @@ package raintree_tb_pkg;
                     end
                     failed_frames++;
                     failed_frames_total++;
+                    if (failed_counting && !through_b)
+                        failed_after_start++;
                 end
                 // the far end's last READY symbols, before the first good frame, neither count nor clear
                 if (!frame_passed && kind == VERDICT_B) begin
@@ -1308,6 +1325,7 @@ package raintree_tb_pkg;
             end
             consecutive_bad = 0;
             frame_passed = 1;
+            after_b = 0;
             if (drop_good_frames > 0) begin
                 drop_good_frames--;
                 return;

@@ -255,6 +255,27 @@ module raintree_bench_selftest;
         $display("after reset: a retrains %0d, b retrains %0d, gaps %0d and %0d", a.retrains, b.retrains,
                  a.sink.gaps, b.sink.gaps);
 
+        // RETRAIN_LIMIT 4 with ends that train 2 and 24 symbols: a enters DATA while b still sends B
+        begin
+            int starts_a;
+            int starts_b;
+            a.retrain_limit = 4;
+            b.retrain_limit = 4;
+            a.train_len = 2;
+            b.train_len = 24;
+            a.reset_neighbour();
+            b.reset_neighbour();
+            starts_a = a.link_starts;
+            starts_b = b.link_starts;
+            wait_synced(80, "RETRAIN_LIMIT 4");
+            run_symbols(20);
+            $display("RETRAIN_LIMIT 4: link starts a %0d b %0d, B symbols not counted a %0d b %0d",
+                     a.link_starts - starts_a, b.link_starts - starts_b, a.data_b_skipped, b.data_b_skipped);
+            if (a.link_starts - starts_a != 1 || b.link_starts - starts_b != 1 || a.state != LINK_DATA ||
+                b.state != LINK_DATA)
+                bench_error("RETRAIN_LIMIT 4: an end left DATA on the far end's last B symbols");
+        end
+
         $display("delivered: a to b %0d bytes, b to a %0d bytes; go-backs a %0d b %0d; clipped %0d; bad a %0d b %0d",
                  b.sink.delivered, a.sink.delivered, a.go_backs, b.go_backs, b.clipped_samples, a.rx_bad, b.rx_bad);
         if (error_count == 0)
