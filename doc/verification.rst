@@ -430,7 +430,8 @@ through the line FIR at 50 ppm, both at least 100 dB below the signal),
 start-up and SYNC, full loading
 with a lost map frame each way, 2,550 bits and 21,760 cycles per new frame at
 full load, Go-Back-N after lost frames, a receiver that takes few bytes,
-0-bit tones, and a reset of one end.
+0-bit tones, a reset of one end, and two ends at RETRAIN_LIMIT 4 that train
+2 and 24 symbols, where each must enter ``DATA`` once and stay.
 
 Limits of the line signal
 =========================

@@ -1771,14 +1771,14 @@ module raintree_tb;
         end
         symbols = ($realtime - started) / symbol_ns;
         report_links(what);
-        $display("%s: %s after %.1f symbols, bound %0d (neighbour retrains %0d/%0d, READY returns on a frame %0d/%0d)",
+        $display("%s: %0s after %.1f symbols, bound %0d (neighbour retrains %0d/%0d, READY returns on a frame %0d/%0d)",
                  what, ok ? "links up" : "links still down", symbols, bound, neighbour[0].retrains,
                  neighbour[1].retrains, neighbour[0].ready_frame_returns, neighbour[1].ready_frame_returns);
         if (ok)
             $display("FIGURE %s %0d", figure, int'($ceil(symbols)));
         if (!ok || symbols > bound) begin
             read_register(STATUS, status);
-            bench_error($sformatf("%s: links not back within %0d symbols, the neighbours' RETRAIN_LIMIT and two start-ups; a side that takes a frame verdict in READY before any A or B must return to ACQUIRE (%s after %.1f symbols, chip %s/%s, neighbours %s/%s)",
+            bench_error($sformatf("%s: links not back within %0d symbols, the neighbours' RETRAIN_LIMIT and two start-ups; a side that takes a frame verdict in READY before any A or B must return to ACQUIRE (%0s after %.1f symbols, chip %s/%s, neighbours %s/%s)",
                                   what, bound, ok ? "up" : "still down", symbols, state_name(chip_state(status, 0)),
                                   state_name(chip_state(status, 1)), state_name(neighbour[0].state),
                                   state_name(neighbour[1].state)));
