@@ -85,7 +85,10 @@
       "+test=tap",
       "+test=mbist",
       "+test=latestart",
-      "+test=strongtone"
+      "+test=strongtone",
+      "+test=maplost",
+      "+test=fullload",
+      "+test=farphase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,6 +107,10 @@ module raintree_tb;
     real dac_power [2];
     longint dac_words [2];
     longint dac_clipped [2];
+    // far symbols placed far_phase samples after the chip's own, from the chip's first word after rst_n
+    int far_phase [2] = '{-1, -1};
+    bit far_phase_armed = 0;
+    longint chip_symbol_start [2] = '{-1, -1};
     localparam int INTERFERED_TONE = 100;
     localparam real POINT_SNR_DB = 51.0;
     longint cycle_count = 0;
@@ -138,6 +142,8 @@ module raintree_tb;
             if (word == 12'h7FF || word == 12'h800)
                 dac_clipped[side]++;
         end
+        if (far_phase_armed && far_phase[side] >= 0 && chip_symbol_start[side] < 0 && word != 0)
+            place_far_symbols(side);
         adc_next[side] = line[side].step(int'($signed(word)));
         if (neighbour[side].link_starts > link_starts_seen[side]) begin
             if (link_starts_seen[side] > 0) begin
@@ -146,6 +152,16 @@ module raintree_tb;
             end
             link_starts_seen[side] = neighbour[side].link_starts;
         end
+    endfunction
+
+    // The chip's first word after rst_n starts its first symbol. The channel then jumps ahead on the far
+    // signal, so that a far symbol reaches the ADC far_phase samples after that word; the jump comes before
+    // the chip has taken anything from the line.
+    function automatic void place_far_symbols(int side);
+        longint far_symbol;
+        chip_symbol_start[side] = line[side].chip_samples;
+        far_symbol = longint'($ceil((line[side].far_time + far_phase[side] + 1.0) / SYMBOL));
+        line[side].far_time = real'(far_symbol * SYMBOL - far_phase[side] - 1);
     endfunction
 
     always @(posedge up_dac_clk)
@@ -1213,6 +1229,281 @@ module raintree_tb;
                                   STRONG_TONE, ratio, 1.0 / STRONG_GAIN));
     endtask
 
+    // Both neighbours apply the chip's 6-bit proposal, and the first symbol that each sends on it carries
+    // one wrong point. That frame is lost, and the chip must adopt the map with the next good frame.
+    localparam int MAPLOST_TONE = 100;
+    localparam int MAPLOST_LIMIT = 5;
+    localparam int MAPLOST_AFTER = 4;
+
+    task automatic run_maplost();
+        bit ok;
+        int status;
+        int value;
+        int good_before [2];
+        int bad_before [2];
+        bit counted [2] = '{0, 0};
+        realtime applied [2] = '{-1.0, -1.0};
+        realtime adopted [2] = '{-1.0, -1.0};
+        watchdog_cycles = 2_500_000;
+        make_neighbours(1.0, 0.0);
+        for (int side = 0; side < 2; side++) begin
+            neighbour[side].wrong_tone = MAPLOST_TONE;
+            neighbour[side].wrong_tone_rounds = 1;
+        end
+        bring_up(8, 16'h0077, 16'h0066, 16, "start-up", ok);
+        if (!ok)
+            return;
+        write_register(IRQ_STATUS, 16'h007F);
+
+        // counters as each neighbour takes the last fragment, then the pending bits every quarter symbol
+        for (int i = 0; i < 4 * 60; i++) begin
+            read_register(STATUS, status);
+            for (int side = 0; side < 2; side++) begin
+                if (!counted[side] && (neighbour[side].tx_apply || neighbour[side].tx_map_changes > 0)) begin
+                    if (neighbour[side].tx_map_changes > 0)
+                        bench_error($sformatf("%s applied the chip's map before its counters were read",
+                                              neighbour[side].name));
+                    read_register(side ? DN_GOOD : UP_GOOD, good_before[side]);
+                    read_register(side ? DN_BAD : UP_BAD, bad_before[side]);
+                    counted[side] = 1;
+                end
+                if (applied[side] < 0 && neighbour[side].tx_map_changes > 0)
+                    applied[side] = $realtime;
+                if (applied[side] >= 0 && adopted[side] < 0 && !status[8 + side]) begin
+                    adopted[side] = $realtime;
+                    $display("%.3f us: the %0s side adopts map %0d, %.2f symbols after its neighbour's first symbol on it",
+                             $realtime / 1000.0, side ? "downhole" : "uphole", neighbour[side].tx_applied_id,
+                             (adopted[side] - applied[side]) / symbol_ns);
+                end
+            end
+            if ((adopted[0] >= 0 || applied[0] >= 0 && $realtime - applied[0] > MAPLOST_LIMIT * symbol_ns) &&
+                (adopted[1] >= 0 || applied[1] >= 0 && $realtime - applied[1] > MAPLOST_LIMIT * symbol_ns))
+                break;
+            wait_symbols(0.25);
+        end
+
+        for (int side = 0; side < 2; side++) begin
+            string which = side ? "downhole" : "uphole";
+            if (applied[side] < 0) begin
+                bench_error($sformatf("the %0s neighbour never sent on a map of the chip", which));
+                continue;
+            end
+            $display("%0s neighbour sends on the chip's map %0d of %0d bits", which, neighbour[side].tx_applied_id,
+                     neighbour[side].capacity(neighbour[side].tx_map));
+            if (neighbour[side].wrong_tone_rounds != 0)
+                bench_error($sformatf("the %0s neighbour sent no wrong point on the new map", which));
+            if (adopted[side] < 0)
+                bench_error($sformatf("the %0s side's map is still pending %0d symbols after its neighbour's first symbol on it",
+                                      which, MAPLOST_LIMIT));
+        end
+
+        // the lost frame costs at most one more, and the good frames go on
+        wait_symbols(MAPLOST_AFTER);
+        for (int side = 0; side < 2; side++) begin
+            string which = side ? "downhole" : "uphole";
+            int good;
+            int bad;
+            read_register(side ? DN_GOOD : UP_GOOD, good);
+            read_register(side ? DN_BAD : UP_BAD, bad);
+            good = (good - good_before[side]) & 16'hFFFF;
+            bad = (bad - bad_before[side]) & 16'hFFFF;
+            $display("%0s side across the map change: %0d good and %0d bad frames", which, good, bad);
+            if (!counted[side])
+                continue;
+            if (bad == 0)
+                bench_error($sformatf("the wrong point cost the %0s side no frame", which));
+            if (bad > 2)
+                bench_error($sformatf("the %0s side lost %0d frames on one wrong point", which, bad));
+            if (good < MAPLOST_LIMIT + MAPLOST_AFTER - 4)
+                bench_error($sformatf("the %0s side took only %0d good frames in the %0d symbols after the change",
+                                      which, good, MAPLOST_LIMIT + MAPLOST_AFTER));
+        end
+        read_register(IRQ_STATUS, value);
+        if (value & 16'h000A)
+            bench_error($sformatf("a side left data across the map change (IRQ_STATUS %04x)", value));
+        expect_no_retrain("map change with a lost first frame");
+        report_links("maplost");
+    endtask
+
+    // Far ends send the exact symbols of the plan, rounded to words, on a unit line with no noise or echo.
+    // Every frame must pass at the chip's own full loading, over enough symbols that a loss rate of one
+    // frame in a few hundred shows.
+    localparam int FULLLOAD_SYMBOLS = 80;
+
+    task automatic run_fullload();
+        bit ok;
+        int counter_before [4];
+        int counter_after [4];
+        int counters [4] = '{UP_GOOD, UP_BAD, DN_GOOD, DN_BAD};
+        longint far_bad [2];
+        longint delivered [2];
+        int gaps [2];
+        int payload [2];
+        int seed;
+        watchdog_cycles = 4_500_000;
+        make_neighbours(1.0, 0.0);
+        for (int side = 0; side < 2; side++) begin
+            line[side].noise_rms = 0.0;
+            line[side].line_taps = '{1.0};
+        end
+
+        // other byte streams give other symbols
+        if ($value$plusargs("seed=%d", seed)) begin
+            neighbour[0].source = new(seed);
+            neighbour[1].sink = new("downhole neighbour sink", seed);
+            neighbour[1].source = new(seed + 1);
+            neighbour[0].sink = new("uphole neighbour sink", seed + 1);
+        end
+        bring_up(12, 16'h0077, 16'h00AA, 8, "start-up on an exact line", ok);
+        if (!ok)
+            return;
+        write_register(RX_SHIFT, 16'h0033);
+        expect_register(RX_SHIFT, 16'h0077, 16'h0033, "RX_SHIFT");
+
+        neighbour[0].request_uniform_map(10);
+        neighbour[1].request_uniform_map(10);
+        wait_symbols(16);
+        wait_maps(30, "full loading", ok);
+        if (!ok)
+            return;
+        for (int side = 0; side < 2; side++) begin
+            $display("%0s side: the chip proposed %0d bits (fewest %0d a tone), the neighbour %0d bits",
+                     side ? "downhole" : "uphole", neighbour[side].capacity(neighbour[side].tx_map),
+                     chip_proposed_fewest(side), neighbour[side].capacity(neighbour[side].rx_map));
+            if (neighbour[side].min_loading(neighbour[side].rx_map) != 10)
+                bench_error($sformatf("the %0s side transmits %0d bits, not 10 on every tone", side ? "downhole" : "uphole",
+                                      neighbour[side].capacity(neighbour[side].rx_map)));
+        end
+
+        // the full-load window, with the counters every 10 symbols
+        wait_symbols(1);
+        foreach (counters[i])
+            read_register(counters[i], counter_before[i]);
+        for (int side = 0; side < 2; side++) begin
+            far_bad[side] = neighbour[side].rx_bad;
+            delivered[side] = neighbour[side].sink.delivered;
+            gaps[side] = neighbour[side].sink.gaps;
+        end
+        for (int block = 0; block < FULLLOAD_SYMBOLS / 10; block++) begin
+            wait_symbols(10);
+            foreach (counters[i])
+                read_register(counters[i], counter_after[i]);
+            $display("%.3f us: full load, %0d symbols: UP_BAD %0d, DN_BAD %0d, far CRC failures %0d and %0d",
+                     $realtime / 1000.0, 10 * block + 10, (counter_after[1] - counter_before[1]) & 16'hFFFF,
+                     (counter_after[3] - counter_before[3]) & 16'hFFFF, neighbour[0].rx_bad - far_bad[0],
+                     neighbour[1].rx_bad - far_bad[1]);
+        end
+
+        // downward bytes come in on the uphole side and leave on the downhole side, upward ones the other way
+        payload[0] = (neighbour[0].capacity(neighbour[0].tx_map) - 80) / 8;
+        payload[1] = (neighbour[1].capacity(neighbour[1].tx_map) - 80) / 8;
+        $display("full load over %0d symbols: %0d bytes down (%.1f%% of %0d a symbol), %0d bytes up (%.1f%% of %0d a symbol)",
+                 FULLLOAD_SYMBOLS, neighbour[1].sink.delivered - delivered[1],
+                 100.0 * (neighbour[1].sink.delivered - delivered[1]) / (FULLLOAD_SYMBOLS * payload[0]), payload[0],
+                 neighbour[0].sink.delivered - delivered[0],
+                 100.0 * (neighbour[0].sink.delivered - delivered[0]) / (FULLLOAD_SYMBOLS * payload[1]), payload[1]);
+        for (int side = 0; side < 2; side++) begin
+            string which = side ? "downhole" : "uphole";
+            int good = (counter_after[2 * side] - counter_before[2 * side]) & 16'hFFFF;
+            int bad = (counter_after[2 * side + 1] - counter_before[2 * side + 1]) & 16'hFFFF;
+            if (bad != 0)
+                bench_error($sformatf("the %0s side failed %0d frames of %0d at its own full loading on an exact line",
+                                      which, bad, good + bad));
+            if (neighbour[side].rx_bad != far_bad[side])
+                bench_error($sformatf("the %0s neighbour failed %0d of the chip's frames at full load", which,
+                                      neighbour[side].rx_bad - far_bad[side]));
+            if (neighbour[side].sink.gaps != gaps[side])
+                bench_error($sformatf("the %0s neighbour's stream has a gap at full load", which));
+        end
+        expect_no_retrain("full load on an exact line");
+        report_links("fullload");
+    endtask
+
+    // Far symbols reach the ADC a few samples after the chip's own, so that the far training A overlaps the
+    // chip's own A within the echo canceller's span. The chip runs at its reset values on a clean line, and
+    // its equalizers and SNR words must be those of a clean line 8 symbols into data.
+    localparam int FAR_PHASE_UP = 6;
+    localparam int FAR_PHASE_DN = 14;
+    localparam int FAR_TONE_STEP = 3;
+    localparam real FAR_EQ_TOLERANCE = 1.0;
+    localparam int FAR_SNR_LIMIT = 53;
+
+    task automatic run_farphase();
+        int status;
+        int phase;
+        realtime entered [2] = '{-1.0, -1.0};
+        watchdog_cycles = 2_500_000;
+        make_neighbours(1.0, 0.0);
+        far_phase = '{FAR_PHASE_UP, FAR_PHASE_DN};
+        if ($value$plusargs("far_phase=%d", phase))
+            far_phase = '{phase, phase};
+        for (int side = 0; side < 2; side++) begin
+            line[side].noise_rms = 0.3;
+            line[side].line_taps = '{1.0};
+            line[side].echo_taps = '{0.0};
+            neighbour[side].retrain_limit = 32;
+        end
+        neighbour[0].train_len = 20;
+        neighbour[1].train_len = 24;
+        model_on = 1;
+        #(10 * period_ns);
+        chip_reset(32 * period_ns);
+        far_phase_armed = 1;
+        #200;
+
+        // the entry of each side into data
+        for (int i = 0; i < 4 * 80 && (entered[0] < 0 || entered[1] < 0); i++) begin
+            read_register(STATUS, status);
+            for (int side = 0; side < 2; side++)
+                if (entered[side] < 0 && chip_state(status, side) == LINK_DATA) begin
+                    entered[side] = $realtime;
+                    $display("%.3f us: the %0s side enters data", $realtime / 1000.0, side ? "downhole" : "uphole");
+                end
+            wait_symbols(0.25);
+        end
+        for (int side = 0; side < 2; side++) begin
+            if (chip_symbol_start[side] < 0 || !neighbour[side].locked ||
+                (neighbour[side].next_end + 1) % SYMBOL != chip_symbol_start[side] % SYMBOL)
+                bench_error($sformatf("the %0s far symbols were not placed %0d samples after the chip's",
+                                      side ? "downhole" : "uphole", far_phase[side]));
+            if (entered[side] < 0) begin
+                bench_error($sformatf("the %0s side is not in data 80 symbols after reset", side ? "downhole" : "uphole"));
+                return;
+            end
+        end
+
+        // each side read from 8 symbols into data, the earlier one first
+        for (int order = 0; order < 2; order++) begin
+            int side = (entered[1] < entered[0]) ^ order;
+            string which = side ? "downhole" : "uphole";
+            real magnitude = 0.0;
+            real snr = 0.0;
+            int tones = 0;
+            int above = 0;
+            if ($realtime < entered[side] + 8 * symbol_ns)
+                #(entered[side] + 8 * symbol_ns - $realtime);
+            for (int k = 1; k < 256; k += FAR_TONE_STEP) begin
+                logic [63:0] word;
+                tone_read(side, k, word);
+                magnitude += $sqrt(real'($signed(word[15:0])) ** 2 + real'($signed(word[31:16])) ** 2);
+                snr += real'(word[47:32]);
+                if (word[47:32] > FAR_SNR_LIMIT)
+                    above++;
+                tones++;
+            end
+            magnitude /= tones;
+            snr /= tones;
+            $display("%0s side, far symbols %0d samples after the chip's, from 8 symbols into data: equalizer mean magnitude %.2f, mean SNR word %.1f, %0d of %0d tones above T[10]",
+                     which, far_phase[side], magnitude, snr, above, tones);
+            if (magnitude < 256.0 - FAR_EQ_TOLERANCE || magnitude > 256.0 + FAR_EQ_TOLERANCE)
+                bench_error($sformatf("the %0s equalizer mean magnitude is %.2f, not within %.1f of 256", which,
+                                      magnitude, FAR_EQ_TOLERANCE));
+            if (snr > FAR_SNR_LIMIT)
+                bench_error($sformatf("the %0s mean SNR word is %.1f, above T[10] = %0d", which, snr, FAR_SNR_LIMIT));
+        end
+        report_links("farphase");
+    endtask
+
     // registers, and a stopped side, with no link
     task automatic run_registers();
         bit refused;
@@ -1589,6 +1880,9 @@ module raintree_tb;
             "mbist":     run_mbist();
             "latestart": run_latestart();
             "strongtone": run_strongtone();
+            "maplost":   run_maplost();
+            "fullload":  run_fullload();
+            "farphase":  run_farphase();
             default:     bench_error($sformatf("unknown test %s", test));
         endcase
         $display("%s done after %0d cycles", test, cycle_count);

@@ -292,6 +292,9 @@ package raintree_tb_pkg;
         int drop_map_rounds = 0;
         int corrupt_data_frames = 0;
         int drop_good_frames = 0;
+        // the first symbol on each newly applied transmit map sends this tone's point negated
+        int wrong_tone = -1;
+        int wrong_tone_rounds = 0;
 
         // tables
         real cos_table [0:511];
@@ -750,12 +753,14 @@ package raintree_tb_pkg;
             frame_bits_t bits;
             bit training = state != LINK_DATA;
             int sign = state == LINK_READY ? -1 : 1;
+            bit wrong_point = 0;
 
             if (tx_apply) begin
                 for (int k = 0; k < 256; k++)
                     tx_map[k] = tx_next[k];
                 tx_apply = 0;
                 tx_map_changes++;
+                wrong_point = wrong_tone > 0 && wrong_tone_rounds > 0;
                 $display("%.3f us: %s transmits with map %0d (%0d bits)", $realtime / 1000.0, name, tx_applied_id, capacity(tx_map));
             end
             tx_symbols++;
@@ -787,6 +792,12 @@ package raintree_tb_pkg;
                     for (int i = 60; i < 70; i++)
                         bits[i] = !bits[i];
                 map_frame(bits, tx_map, point_re, point_im);
+                if (wrong_point && tx_map[wrong_tone] > 0) begin
+                    wrong_tone_rounds--;
+                    point_re[wrong_tone] = -point_re[wrong_tone];
+                    $display("%.3f us: %s sends tone %0d negated on its first symbol with map %0d", $realtime / 1000.0,
+                             name, wrong_tone, tx_applied_id);
+                end
             end else begin
                 if (state == LINK_READY) begin
                     b_sent++;
