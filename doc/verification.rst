@@ -314,6 +314,45 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        of tone 16 must be at most T[4] (3,669), and the magnitude of its
        equalizer 0.8 to 1.25 times an eighth of that of tone 17.
      - per-tone multiplier with operands below -16,384 (see Mutants)
+   * - ``test=maplost``
+     - A clean line at unit gain with TRAIN_LEN 8, MAP_CAP 0x66 and
+       RETRAIN_LIMIT 16. Each side of the chip proposes its 6-bit receive map
+       16 symbols into ``DATA``, and each neighbour sends on it from the
+       symbol after its last fragment. That first symbol carries the in-phase
+       level of tone 100 negated, so its frame fails both slicing passes,
+       and every later symbol is clean. STATUS bits 8 and 9 are read every quarter
+       symbol, and each side must adopt the map within 5 symbols of its
+       neighbour's first symbol on it. From the neighbour's last fragment to
+       4 symbols after that limit, ``UP_BAD`` and ``DN_BAD`` must rise by 1
+       or 2 and ``UP_GOOD`` and ``DN_GOOD`` by at least 5, with no side
+       leaving ``DATA`` and no retrain.
+     - V5
+   * - ``test=fullload``
+     - Far ends that send the plan's symbols exactly, the ADC word being the
+       rounded far sample: a line of one tap at unit gain with no noise and
+       no echo, RX_SHIFT 3, TRAIN_LEN 12 and MAP_CAP 0xAA. Both neighbours
+       ask for 10 bits on every tone, and the chip's own proposals (2,491 to
+       2,549 bits in the runs) are in force on both sides. Over the next 80
+       symbols ``UP_BAD`` and ``DN_BAD`` must not rise, neither neighbour may
+       fail a frame of the chip, and neither stream may have a gap. The run
+       prints the counters every 10 symbols and the bytes delivered each way
+       against the payload of the frames. ``+seed=N`` gives both byte streams
+       other seeds and so other symbols.
+     - frames lost in the forward transform at the chip's own full loading
+   * - ``test=farphase``
+     - A clean line (one tap at unit gain, 0.3 LSB of noise, no echo), the
+       chip at its reset values, and neighbours that train for 20 (uphole)
+       and 24 (downhole) symbols. The channel places the far symbols so that
+       they reach the ADC 6 samples (uphole) and 14 samples (downhole) after
+       the chip's own symbols leave the DAC, counted from the chip's first
+       DAC word after rst_n, and the run checks that placement against the
+       neighbour's lock to the chip's symbols. From 8 symbols into ``DATA``
+       every third tone of each side is read through ``TONE_CMD``: the mean
+       equalizer magnitude must lie within 1.0 of 256 and the mean SNR word
+       must be at most T[10] (53). With the far symbols half a symbol away
+       (``+far_phase=272``) the means are 256.2 and 13 to 16, which set
+       these limits.
+     - far training symbols taken as echo by the echo canceller
 
 .. list-table:: Length of the runs
    :header-rows: 1
@@ -345,6 +384,15 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
    * - ``test=strongtone``
      - 689,000
      - 5.0 to 6.2
+   * - ``test=maplost``
+     - 1,167,000 to 1,219,000
+     - 9
+   * - ``test=fullload``
+     - 2,921,000
+     - 21 to 30
+   * - ``test=farphase``
+     - 1,221,000
+     - 9
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16

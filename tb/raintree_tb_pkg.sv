@@ -292,7 +292,7 @@ package raintree_tb_pkg;
         int drop_map_rounds = 0;
         int corrupt_data_frames = 0;
         int drop_good_frames = 0;
-        // the first symbol on each newly applied transmit map sends this tone's point negated
+        // the first symbol on each newly applied transmit map sends this tone's in-phase level negated
         int wrong_tone = -1;
         int wrong_tone_rounds = 0;
 
@@ -795,8 +795,8 @@ package raintree_tb_pkg;
                 if (wrong_point && tx_map[wrong_tone] > 0) begin
                     wrong_tone_rounds--;
                     point_re[wrong_tone] = -point_re[wrong_tone];
-                    $display("%.3f us: %s sends tone %0d negated on its first symbol with map %0d", $realtime / 1000.0,
-                             name, wrong_tone, tx_applied_id);
+                    $display("%.3f us: %s negates the in-phase level of tone %0d on its first symbol with map %0d",
+                             $realtime / 1000.0, name, wrong_tone, tx_applied_id);
                 end
             end else begin
                 if (state == LINK_READY) begin
