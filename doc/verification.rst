@@ -332,12 +332,17 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        rounded far sample: a line of one tap at unit gain with no noise and
        no echo, RX_SHIFT 3, TRAIN_LEN 12 and MAP_CAP 0xAA. Both neighbours
        ask for 10 bits on every tone, and the chip's own proposals (2,491 to
-       2,549 bits in the runs) are in force on both sides. Over the next 80
-       symbols ``UP_BAD`` and ``DN_BAD`` must not rise, neither neighbour may
-       fail a frame of the chip, and neither stream may have a gap. The run
-       prints the counters every 10 symbols and the bytes delivered each way
-       against the payload of the frames. ``+seed=N`` gives both byte streams
-       other seeds and so other symbols.
+       2,549 bits in the runs) are in force on both sides. The window then
+       runs in three segments of 40 symbols, each with byte streams of other
+       seeds, since the losses come in some streams and not in others.
+       Between two segments the neighbours send only what is outstanding
+       until every byte has arrived, which takes 3 to 21 symbols, and then
+       change streams. From the first segment to the last ``UP_BAD`` and
+       ``DN_BAD`` must not rise, neither neighbour may fail a frame of the
+       chip, and neither stream may have a gap. The run prints the counters
+       every 10 symbols and the bytes delivered each way in each segment
+       against the payload of the frames. ``+seed=N`` starts the streams from
+       seeds N and N + 1.
      - frames lost in the forward transform at the chip's own full loading
    * - ``test=farphase``
      - A clean line (one tap at unit gain, 0.3 LSB of noise, no echo), the
@@ -388,8 +393,8 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
      - 1,167,000 to 1,219,000
      - 9
    * - ``test=fullload``
-     - 2,921,000
-     - 21 to 30
+     - 4,319,000 to 4,667,000
+     - 34 to 40
    * - ``test=farphase``
      - 1,221,000
      - 9

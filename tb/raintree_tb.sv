@@ -1326,9 +1326,12 @@ module raintree_tb;
     endtask
 
     // Far ends send the exact symbols of the plan, rounded to words, on a unit line with no noise or echo.
-    // Every frame must pass at the chip's own full loading, over enough symbols that a loss rate of one
-    // frame in a few hundred shows.
-    localparam int FULLLOAD_SYMBOLS = 80;
+    // Every frame must pass at the chip's own full loading. The losses come in some byte streams and not
+    // in others, so the window runs in segments, each with streams of other seeds.
+    localparam int FULLLOAD_SEGMENTS = 3;
+    localparam int FULLLOAD_SYMBOLS = 40;
+    localparam int FULLLOAD_SEED_STEP = 1000;
+    localparam int FULLLOAD_DRAIN = 40;
 
     task automatic run_fullload();
         bit ok;
@@ -1336,23 +1339,19 @@ module raintree_tb;
         int counter_after [4];
         int counters [4] = '{UP_GOOD, UP_BAD, DN_GOOD, DN_BAD};
         longint far_bad [2];
-        longint delivered [2];
         int gaps [2];
-        int payload [2];
-        int seed;
-        watchdog_cycles = 4_500_000;
+        int seed [2] = '{101, 202};
+        longint total [2] = '{0, 0};
+        int symbols = 0;
+        watchdog_cycles = 7_000_000;
         make_neighbours(1.0, 0.0);
         for (int side = 0; side < 2; side++) begin
             line[side].noise_rms = 0.0;
             line[side].line_taps = '{1.0};
         end
-
-        // other byte streams give other symbols
-        if ($value$plusargs("seed=%d", seed)) begin
-            neighbour[0].source = new(seed);
-            neighbour[1].sink = new("downhole neighbour sink", seed);
-            neighbour[1].source = new(seed + 1);
-            neighbour[0].sink = new("uphole neighbour sink", seed + 1);
+        if ($value$plusargs("seed=%d", seed[0])) begin
+            seed[1] = seed[0] + 1;
+            change_streams(seed);
         end
         bring_up(12, 16'h0077, 16'h00AA, 8, "start-up on an exact line", ok);
         if (!ok)
@@ -1381,27 +1380,48 @@ module raintree_tb;
             read_register(counters[i], counter_before[i]);
         for (int side = 0; side < 2; side++) begin
             far_bad[side] = neighbour[side].rx_bad;
-            delivered[side] = neighbour[side].sink.delivered;
             gaps[side] = neighbour[side].sink.gaps;
         end
-        for (int block = 0; block < FULLLOAD_SYMBOLS / 10; block++) begin
-            wait_symbols(10);
-            foreach (counters[i])
-                read_register(counters[i], counter_after[i]);
-            $display("%.3f us: full load, %0d symbols: UP_BAD %0d, DN_BAD %0d, far CRC failures %0d and %0d",
-                     $realtime / 1000.0, 10 * block + 10, (counter_after[1] - counter_before[1]) & 16'hFFFF,
-                     (counter_after[3] - counter_before[3]) & 16'hFFFF, neighbour[0].rx_bad - far_bad[0],
-                     neighbour[1].rx_bad - far_bad[1]);
-        end
+        for (int segment = 0; segment < FULLLOAD_SEGMENTS; segment++) begin
+            longint delivered [2];
+            int payload [2];
+            if (segment > 0) begin
+                seed[0] += FULLLOAD_SEED_STEP;
+                seed[1] += FULLLOAD_SEED_STEP;
+                drain_streams(ok);
+                if (!ok)
+                    break;
+                change_streams(seed);
+                neighbour[0].source_limit = -1;
+                neighbour[1].source_limit = -1;
+            end
+            delivered[0] = neighbour[0].sink.delivered;
+            delivered[1] = neighbour[1].sink.delivered;
+            for (int block = 0; block < FULLLOAD_SYMBOLS / 10; block++) begin
+                wait_symbols(10);
+                foreach (counters[i])
+                    read_register(counters[i], counter_after[i]);
+                $display("%.3f us: full load, seeds %0d and %0d, %0d symbols: UP_BAD %0d, DN_BAD %0d, far CRC failures %0d and %0d",
+                         $realtime / 1000.0, seed[0], seed[1], 10 * block + 10,
+                         (counter_after[1] - counter_before[1]) & 16'hFFFF,
+                         (counter_after[3] - counter_before[3]) & 16'hFFFF, neighbour[0].rx_bad - far_bad[0],
+                         neighbour[1].rx_bad - far_bad[1]);
+            end
 
-        // downward bytes come in on the uphole side and leave on the downhole side, upward ones the other way
-        payload[0] = (neighbour[0].capacity(neighbour[0].tx_map) - 80) / 8;
-        payload[1] = (neighbour[1].capacity(neighbour[1].tx_map) - 80) / 8;
-        $display("full load over %0d symbols: %0d bytes down (%.1f%% of %0d a symbol), %0d bytes up (%.1f%% of %0d a symbol)",
-                 FULLLOAD_SYMBOLS, neighbour[1].sink.delivered - delivered[1],
-                 100.0 * (neighbour[1].sink.delivered - delivered[1]) / (FULLLOAD_SYMBOLS * payload[0]), payload[0],
-                 neighbour[0].sink.delivered - delivered[0],
-                 100.0 * (neighbour[0].sink.delivered - delivered[0]) / (FULLLOAD_SYMBOLS * payload[1]), payload[1]);
+            // downward bytes come in on the uphole side and leave on the downhole side, upward ones the other way
+            payload[0] = (neighbour[0].capacity(neighbour[0].tx_map) - 80) / 8;
+            payload[1] = (neighbour[1].capacity(neighbour[1].tx_map) - 80) / 8;
+            $display("full load over %0d symbols: %0d bytes down (%.1f%% of %0d a symbol), %0d bytes up (%.1f%% of %0d a symbol)",
+                     FULLLOAD_SYMBOLS, neighbour[1].sink.delivered - delivered[1],
+                     100.0 * (neighbour[1].sink.delivered - delivered[1]) / (FULLLOAD_SYMBOLS * payload[0]), payload[0],
+                     neighbour[0].sink.delivered - delivered[0],
+                     100.0 * (neighbour[0].sink.delivered - delivered[0]) / (FULLLOAD_SYMBOLS * payload[1]), payload[1]);
+            symbols += FULLLOAD_SYMBOLS;
+            total[0] += neighbour[1].sink.delivered - delivered[1];
+            total[1] += neighbour[0].sink.delivered - delivered[0];
+        end
+        $display("full load: %0d bytes down and %0d bytes up in %0d symbols", total[0], total[1], symbols);
+
         for (int side = 0; side < 2; side++) begin
             string which = side ? "downhole" : "uphole";
             int good = (counter_after[2 * side] - counter_before[2 * side]) & 16'hFFFF;
@@ -1418,6 +1438,41 @@ module raintree_tb;
         expect_no_retrain("full load on an exact line");
         report_links("fullload");
     endtask
+
+    // The neighbours send no new byte, only resends, until every byte they sent has arrived at the other one.
+    // The streams may then change, as no byte of the old ones is left anywhere.
+    task automatic drain_streams(output bit ok);
+        int level [2];
+        ok = 0;
+        for (int side = 0; side < 2; side++)
+            neighbour[side].source_limit = neighbour[side].base_position +
+                                           hop_distance(neighbour[side].send_base, neighbour[side].send_high);
+        for (int i = 0; i < 2 * FULLLOAD_DRAIN; i++) begin
+            if (neighbour[0].send_base == neighbour[0].send_high && neighbour[1].send_base == neighbour[1].send_high &&
+                neighbour[1].sink.expected == neighbour[0].base_position &&
+                neighbour[0].sink.expected == neighbour[1].base_position && !neighbour[0].sink.resync &&
+                !neighbour[1].sink.resync) begin
+                ok = 1;
+                return;
+            end
+            wait_symbols(0.5);
+        end
+        read_register(DOWN_LEVEL, level[0]);
+        read_register(UP_LEVEL, level[1]);
+        bench_error($sformatf("the streams did not drain within %0d symbols (outstanding %0d and %0d, undelivered %0d and %0d, buffers %0d and %0d)",
+                              FULLLOAD_DRAIN, hop_distance(neighbour[0].send_base, neighbour[0].send_high),
+                              hop_distance(neighbour[1].send_base, neighbour[1].send_high),
+                              neighbour[0].base_position - neighbour[1].sink.expected,
+                              neighbour[1].base_position - neighbour[0].sink.expected, level[0], level[1]));
+    endtask
+
+    // downward stream from the uphole neighbour's seed, upward stream from the downhole neighbour's
+    function automatic void change_streams(int seed [2]);
+        neighbour[0].source = new(seed[0]);
+        neighbour[1].sink.stream = new(seed[0]);
+        neighbour[1].source = new(seed[1]);
+        neighbour[0].sink.stream = new(seed[1]);
+    endfunction
 
     // Far symbols reach the ADC a few samples after the chip's own, so that the far training A overlaps the
     // chip's own A within the echo canceller's span. The chip runs at its reset values on a clean line, and
