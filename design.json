@@ -88,7 +88,10 @@
       "+test=strongtone",
       "+test=ctrlstop",
       "+test=shortlimit",
-      "+test=rejoin"
+      "+test=rejoin",
+      "+test=maplost",
+      "+test=fullload",
+      "+test=farphase"
     ]
   },
   "spec": "doc/specification.rst",
