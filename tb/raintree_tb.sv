@@ -440,8 +440,8 @@ module raintree_tb;
 
     // common start: neighbours, channels, reset at its minimum length
     task automatic make_neighbours(real gain, real echo_gain);
-        neighbour[0] = new("uphole neighbour", 101, 202, 16'hFF80);
-        neighbour[1] = new("downhole neighbour", 202, 101, 16'h7FF0);
+        neighbour[0] = new("uphole neighbour", 101, 202, 16'hFF80, FACES_DOWNHOLE);
+        neighbour[1] = new("downhole neighbour", 202, 101, 16'h7FF0, FACES_UPHOLE);
         line[0] = new(neighbour[0], 3);
         line[1] = new(neighbour[1], 4);
         for (int side = 0; side < 2; side++) begin

@@ -15,6 +15,13 @@ package raintree_tb_pkg;
 
     localparam int GAIN [0:10] = '{0, 4096, 2896, 1672, 1295, 803, 632, 398, 314, 198, 157};
 
+    // A side that faces uphole sends training sequence U and one that faces downhole sends D, so that
+    // neither end receives a delayed copy of its own training. Both are the PRBS9 from these seeds.
+    localparam bit [8:0] SEQUENCE_U_SEED = 9'h1FF;
+    localparam bit [8:0] SEQUENCE_D_SEED = 9'h0A5;
+    localparam bit FACES_UPHOLE = 1;
+    localparam bit FACES_DOWNHOLE = 0;
+
     localparam int FRAME_DATA = 0;
     localparam int FRAME_MAP  = 1;
     localparam int FRAME_SYNC = 2;
@@ -296,8 +303,11 @@ package raintree_tb_pkg;
         // tables
         real cos_table [0:511];
         real sin_table [0:511];
-        int train_i [0:255];
-        int train_q [0:255];
+        bit faces_uphole;
+        int own_i [0:255];
+        int own_q [0:255];
+        int far_i [0:255];
+        int far_q [0:255];
 
         // transform work area
         real work_re [0:511];
@@ -412,15 +422,17 @@ package raintree_tb_pkg;
         real last_window [0:511];
         longint last_symbol_cycle = 0;
 
-        function new(string name, int source_seed, int sink_seed, int first_byte);
+        function new(string name, int source_seed, int sink_seed, int first_byte, bit faces_uphole);
             this.name = name;
+            this.faces_uphole = faces_uphole;
             source = new(source_seed);
             sink = new({name, " sink"}, sink_seed);
             for (int i = 0; i < 512; i++) begin
                 cos_table[i] = $cos(2.0 * 3.14159265358979323846 * i / 512.0);
                 sin_table[i] = $sin(2.0 * 3.14159265358979323846 * i / 512.0);
             end
-            make_training();
+            make_training(faces_uphole ? SEQUENCE_U_SEED : SEQUENCE_D_SEED, own_i, own_q);
+            make_training(faces_uphole ? SEQUENCE_D_SEED : SEQUENCE_U_SEED, far_i, far_q);
             send_base = first_byte & 16'hFFFF;
             send_next = send_base;
             send_high = send_base;
@@ -434,20 +446,20 @@ package raintree_tb_pkg;
                 rx_types[i] = 0;
         endfunction
 
-        // PRBS9, x^9 + x^5 + 1, all ones at tone 1; each new bit is the feedback bit
-        function void make_training();
-            bit [8:0] shifter = 9'h1FF;
+        // PRBS9, x^9 + x^5 + 1, from the seed at tone 1; each new bit is the feedback bit
+        function void make_training(bit [8:0] seed, output int point_i [0:255], output int point_q [0:255]);
+            bit [8:0] shifter = seed;
             bit value [0:509];
             for (int i = 0; i < 510; i++) begin
                 bit feedback = shifter[8] ^ shifter[4];
                 shifter = {shifter[7:0], feedback};
                 value[i] = feedback;
             end
-            train_i[0] = 0;
-            train_q[0] = 0;
+            point_i[0] = 0;
+            point_q[0] = 0;
             for (int k = 1; k < 256; k++) begin
-                train_i[k] = value[2 * k - 2] ? -GAIN[2] : GAIN[2];
-                train_q[k] = value[2 * k - 1] ? -GAIN[2] : GAIN[2];
+                point_i[k] = value[2 * k - 2] ? -GAIN[2] : GAIN[2];
+                point_q[k] = value[2 * k - 1] ? -GAIN[2] : GAIN[2];
             end
         endfunction
 
@@ -533,7 +545,7 @@ package raintree_tb_pkg;
             return level;
         endfunction
 
-        // frame bits to points at a loading; tones at 0 bits carry their training point
+        // frame bits to points at a loading; tones at 0 bits carry the point of the sequence sent
         function void map_frame(const ref frame_bits_t bits, const ref int loading [0:255],
                                 ref real point_re [0:255], ref real point_im [0:255]);
             int position = 0;
@@ -546,8 +558,8 @@ package raintree_tb_pkg;
                 int label_i = 0;
                 int label_q = 0;
                 if (b == 0) begin
-                    point_re[k] = train_i[k];
-                    point_im[k] = train_q[k];
+                    point_re[k] = own_i[k];
+                    point_im[k] = own_q[k];
                     continue;
                 end
                 for (int i = 0; i < mi; i++)
@@ -796,8 +808,8 @@ package raintree_tb_pkg;
                     end
                 end
                 for (int k = 0; k < 256; k++) begin
-                    point_re[k] = sign * train_i[k];
-                    point_im[k] = sign * train_q[k];
+                    point_re[k] = sign * own_i[k];
+                    point_im[k] = sign * own_q[k];
                 end
             end
             modulate(point_re, point_im, samples);
@@ -1040,8 +1052,8 @@ package raintree_tb_pkg;
                     real d_re;
                     real d_im;
                     if (b == 0) begin
-                        d_re = train_i[k];
-                        d_im = train_q[k];
+                        d_re = far_i[k];
+                        d_im = far_q[k];
                     end else begin
                         d_re = slice_level(y_re[k], b, mi, label_i) * GAIN[b];
                         d_im = slice_level(y_im[k], b, mq, label_q) * GAIN[b];
@@ -1075,7 +1087,7 @@ package raintree_tb_pkg;
             real dot = 0.0;
             real power = 0.0;
             for (int k = 1; k < 256; k++) begin
-                dot += z_re[k] * train_i[k] + z_im[k] * train_q[k];
+                dot += z_re[k] * far_i[k] + z_im[k] * far_q[k];
                 power += z_re[k] * z_re[k] + z_im[k] * z_im[k];
             end
             if (power == 0.0)
@@ -1087,7 +1099,7 @@ package raintree_tb_pkg;
         function void check_training(const ref real z_re [0:255], const ref real z_im [0:255], input int sign);
             int wrong = 0;
             for (int k = 1; k < 256; k++)
-                if ((z_re[k] > 0) != (sign * train_i[k] > 0) || (z_im[k] > 0) != (sign * train_q[k] > 0))
+                if ((z_re[k] > 0) != (sign * far_i[k] > 0) || (z_im[k] > 0) != (sign * far_q[k] > 0))
                     wrong++;
             if (wrong != 0 && check_far && rx_count > quiet_until)
                 bench_error($sformatf("%s: %0d tones of a far training symbol are not the training point", name, wrong));
@@ -1147,8 +1159,8 @@ package raintree_tb_pkg;
                         real correction_im [0:255];
                         int clipped = 0;
                         for (int k = 0; k < 256; k++) begin
-                            ref_re[k] = sign * train_i[k];
-                            ref_im[k] = sign * train_q[k];
+                            ref_re[k] = sign * far_i[k];
+                            ref_im[k] = sign * far_q[k];
                             correction_re[k] = 0.0;
                             correction_im[k] = 0.0;
                         end

@@ -4,8 +4,9 @@ module raintree_bench_selftest;
 
     import raintree_tb_pkg::*;
 
-    // modem a stands where the chip stands: its DAC words are 12-bit and reach b unchanged,
-    // and b reaches a through the line channel and a 12-bit ADC
+    // modem a stands where the chip's downhole side stands: it faces downhole, its DAC words are
+    // 12-bit and reach b unchanged, and b, which faces uphole, reaches a through the line channel and
+    // a 12-bit ADC
     neighbour_modem a;
     neighbour_modem b;
     line_channel line;
@@ -77,7 +78,7 @@ module raintree_bench_selftest;
 
     // the descrambler recovers the frame bits from any history after 23 bits
     function automatic void check_scrambler();
-        neighbour_modem modem = new("scrambler", 1, 2, 0);
+        neighbour_modem modem = new("scrambler", 1, 2, 0, FACES_UPHOLE);
         frame_bits_t sent;
         frame_bits_t received;
         bit [22:0] history = '1;
@@ -138,7 +139,7 @@ module raintree_bench_selftest;
     // training symbols of alternating sign through the line FIR at 50 ppm, against a direct sum over
     // the tones, across symbol boundaries
     function automatic void check_symbols();
-        neighbour_modem far = new("far end", 3, 4, 0);
+        neighbour_modem far = new("far end", 3, 4, 0, FACES_UPHOLE);
         line_channel drift = new(far, 5);
         real signal = 0.0;
         real error = 0.0;
@@ -158,7 +159,7 @@ module raintree_bench_selftest;
                 real sign = symbol % 2 ? -1.0 : 1.0;
                 for (int k = 1; k < 256; k++) begin
                     real angle = 2.0 * 3.14159265358979323846 * k * position / 512.0;
-                    exact += drift.line_taps[i] * sign * TX_SCALE * (far.train_i[k] * $cos(angle) - far.train_q[k] * $sin(angle));
+                    exact += drift.line_taps[i] * sign * TX_SCALE * (far.own_i[k] * $cos(angle) - far.own_q[k] * $sin(angle));
                 end
             end
             signal += exact * exact;
@@ -169,6 +170,29 @@ module raintree_bench_selftest;
             bench_error("the far line value of the symbols is less than 100 dB from exact");
     endfunction
 
+    // a receiver must not take its own training for the far end's, in either direction
+    function automatic void check_sequences();
+        neighbour_modem up = new("sequence U", 5, 6, 0, FACES_UPHOLE);
+        neighbour_modem down = new("sequence D", 6, 5, 0, FACES_DOWNHOLE);
+        real up_re [0:255];
+        real up_im [0:255];
+        real down_re [0:255];
+        real down_im [0:255];
+        real correlation;
+        for (int k = 0; k < 256; k++) begin
+            up_re[k] = up.own_i[k];
+            up_im[k] = up.own_q[k];
+            down_re[k] = down.own_i[k];
+            down_im[k] = down.own_q[k];
+        end
+        correlation = up.training_correlation(up_re, up_im);
+        $display("training sequences U and D correlate at %.4f", correlation);
+        if (correlation > 0.1 || correlation < -0.1)
+            bench_error($sformatf("a receiver that faces uphole correlates its own training at %.4f", correlation));
+        if (up.training_correlation(down_re, down_im) < 0.999 || down.training_correlation(up_re, up_im) < 0.999)
+            bench_error("a receiver does not take the far training at full correlation");
+    endfunction
+
     initial begin
         longint down_before;
         longint up_before;
@@ -176,9 +200,10 @@ module raintree_bench_selftest;
         check_scrambler();
         check_tones();
         check_symbols();
+        check_sequences();
 
-        a = new("modem a", 11, 22, 16'hFF00);
-        b = new("modem b", 22, 11, 16'h0123);
+        a = new("modem a", 11, 22, 16'hFF00, FACES_DOWNHOLE);
+        b = new("modem b", 22, 11, 16'h0123, FACES_UPHOLE);
         line = new(b, 7);
         b.far_clips = 1;
         b.check_far = 1;
