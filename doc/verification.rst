@@ -49,9 +49,12 @@ line signal and link protocol of the plan:
 
 * 544-sample symbols with the last 32 samples of the body as prefix, tones 1
   to 255, the Gray-coded rectangular constellations with the gains G[b], and
-  the training points of PRBS9 (sequence A, and B as its negative). Its
-  transmit scale is that of the chip's inverse transform with stages 6 to 0
-  halved, so both ends send about 362 LSB rms.
+  the training points of PRBS9 (A of a sequence, and B as its negative).
+  The uphole neighbour faces downhole, so it sends training sequence D and
+  expects U from the chip, and the downhole neighbour sends U and expects D,
+  both in training symbols and on the tones at 0 bits. The transmit scale is
+  that of the chip's inverse transform with stages 6 to 0 halved, so both
+  ends send about 362 LSB rms.
 * the start-up states ACQUIRE, TRAIN, READY and DATA with the rules of the
   plan, the return from READY after 128 symbols, and a retrain after
   RETRAIN_LIMIT symbols without a good frame. A symbol period in which it
@@ -89,8 +92,8 @@ The neighbour's receiver samples the chip's DAC word on each rising edge of
 the DAC clock, so it works in the chip's own sample time. It finds the
 chip's symbol boundary by the prefix correlation at a lag of 512 and trains
 a one-tap equalizer only on symbols that correlate with the training
-sequence. Because the words arrive exactly, it knows which samples the
-chip's DAC clipped and removes them by decision feedback. With the scrambled
+sequence it expects. Because the words arrive exactly, it knows which
+samples the chip's DAC clipped and removes them by decision feedback. With the scrambled
 frames this is almost never needed, and the workload checks that fewer than
 one word in 10,000 reaches the rails.
 
