@@ -18,7 +18,7 @@ package raintree_tb_pkg;
     // A side that faces uphole sends training sequence U and one that faces downhole sends D, so that
     // neither end receives a delayed copy of its own training. Both are the PRBS9 from these seeds.
     localparam bit [8:0] SEQUENCE_U_SEED = 9'h1FF;
-    localparam bit [8:0] SEQUENCE_D_SEED = 9'h0A5;
+    localparam bit [8:0] SEQUENCE_D_SEED = 9'h177;
     localparam bit FACES_UPHOLE = 1;
     localparam bit FACES_DOWNHOLE = 0;
 

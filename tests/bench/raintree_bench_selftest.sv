@@ -179,6 +179,8 @@ module raintree_bench_selftest;
         real down_re [0:255];
         real down_im [0:255];
         real correlation;
+        if (SEQUENCE_U_SEED == 0 || SEQUENCE_D_SEED == 0)
+            bench_error("a training seed of 0 stops the PRBS9");
         for (int k = 0; k < 256; k++) begin
             up_re[k] = up.own_i[k];
             up_im[k] = up.own_q[k];
