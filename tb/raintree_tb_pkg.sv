@@ -1149,7 +1149,7 @@ package raintree_tb_pkg;
             real c = 0.0;
             real m = 0.0;
             for (int k = 1; k < 256; k++) begin
-                c += (train_i[k] > 0 ? z_re[k] : -z_re[k]) + (train_q[k] > 0 ? z_im[k] : -z_im[k]);
+                c += (far_i[k] > 0 ? z_re[k] : -z_re[k]) + (far_q[k] > 0 ? z_im[k] : -z_im[k]);
                 m += (z_re[k] < 0 ? -z_re[k] : z_re[k]) + (z_im[k] < 0 ? -z_im[k] : z_im[k]);
             end
             if (m < VERDICT_POWER)
