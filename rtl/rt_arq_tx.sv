@@ -98,6 +98,12 @@ module rt_arq_tx (
     logic        frame_pending;
     logic        restart_pending;
     logic        link_up_last;
+    logic        frame_drop;
+
+    // a stop can cut a frame at any bit, so while the link is down and in the cycle of its rise
+    // the frame request, the generator, the reads and the word queue are held empty, and the
+    // first frame of a link starts at bit 0 of its symbol
+    assign frame_drop = !link_up_last;
 
     // frame request, held from the start pulse on its own gated clock
     logic [11:0]  frame_cap;
@@ -239,7 +245,9 @@ module rt_arq_tx (
             if (link_up && !link_up_last) begin
                 restart_pending <= 1'b1;
             end
-            if (start) begin
+            if (frame_drop) begin
+                frame_pending <= 1'b0;
+            end else if (start) begin
                 frame_pending <= 1'b1;
             end
 
@@ -293,18 +301,22 @@ module rt_arq_tx (
                 end
 
                 FRAME_TIMER: begin
-                    if (base != top) begin
-                        if (timer == TIMEOUT_LAST) begin
-                            send         <= base;
-                            timer        <= '0;
-                            resent_count <= resent_count + 16'd1;
-                        end else begin
-                            timer <= timer + 3'd1;
-                        end
+                    if (frame_drop) begin
+                        step <= WAIT;
                     end else begin
-                        timer <= '0;
+                        if (base != top) begin
+                            if (timer == TIMEOUT_LAST) begin
+                                send         <= base;
+                                timer        <= '0;
+                                resent_count <= resent_count + 16'd1;
+                            end else begin
+                                timer <= timer + 3'd1;
+                            end
+                        end else begin
+                            timer <= '0;
+                        end
+                        step <= FRAME_DIFF;
                     end
-                    step <= FRAME_DIFF;
                 end
 
                 FRAME_DIFF: begin
@@ -316,12 +328,14 @@ module rt_arq_tx (
                 end
 
                 FRAME_HEAD: begin
-                    gen_go    <= 1'b1;
-                    head_addr <= base_addr + send_dist;
-                    if (next_type == TYPE_DATA) begin
-                        send <= send + 16'(length);
-                        if ((send_dist + 13'(length)) > top_dist) begin
-                            top <= send + 16'(length);
+                    if (!frame_drop) begin
+                        gen_go    <= 1'b1;
+                        head_addr <= base_addr + send_dist;
+                        if (next_type == TYPE_DATA) begin
+                            send <= send + 16'(length);
+                            if ((send_dist + 13'(length)) > top_dist) begin
+                                top <= send + 16'(length);
+                            end
                         end
                     end
                     step <= WAIT;
@@ -492,7 +506,7 @@ module rt_arq_tx (
             line_full <= 1'b0;
             line_wide <= 1'b0;
             line_bits <= '0;
-        end else if (gen_go) begin
+        end else if (gen_go || frame_drop) begin
             line_full <= 1'b0;
         end else if (gen_fire) begin
             line_full <= 1'b1;
@@ -556,6 +570,12 @@ module rt_arq_tx (
             out_left         <= '0;
             read_word        <= '0;
             read_left        <= '0;
+        end else if (frame_drop) begin
+            gen_busy  <= 1'b0;
+            out_bits  <= '0;
+            out_count <= '0;
+            out_left  <= '0;
+            read_left <= '0;
         end else begin
             if (gen_go) begin
                 gen_busy         <= 1'b1;
@@ -658,8 +678,9 @@ module rt_arq_tx (
             head_full    <= 1'b0;
             word_waiting <= 1'b0;
         end else begin
-            read_pipe <= {rd_req && rd_grant, read_pipe[2:1]};
-            if (gen_go) begin
+            // a read granted up to the drop returns to a frame that no longer exists
+            read_pipe <= frame_drop ? 3'd0 : {rd_req && rd_grant, read_pipe[2:1]};
+            if (gen_go || frame_drop) begin
                 head_full    <= 1'b0;
                 word_waiting <= 1'b0;
             end else begin
