@@ -626,6 +626,10 @@ The header is 48 bits, so a data frame carries floor((C - 80) / 8) payload
 bytes at most: 53 at the start-up loading and 308 at full loading
 (2,550 bits).
 
+Each entry to ``DATA`` drops the frame in progress, so a frame cut by a stop
+leaves no bits behind and the first frame of a link starts with the first bit
+of its symbol.
+
 Every frame bit is sent scrambled, so that fill, headers and structured
 payload neither put one point on many tones, which raises the peak of the DAC
 signal, nor repeat from symbol to symbol, which biases the far end's echo

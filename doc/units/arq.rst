@@ -229,6 +229,12 @@ no step reads the send state while another writes it:
      - Go-Back-N timer, length, header fields; waits while the previous frame
        is still generated
 
+From the cycle after ``tx_link_up`` falls to the cycle of its rise, the framer
+drops the frame in progress and holds its request, the sequencer's frame
+steps, the generator, the reads in flight and the payload words empty. A frame
+that a stop cut therefore leaves no bits behind, and the first frame of a link
+starts at bit 0 of its symbol.
+
 The differences against ``base`` (``ack_dist``, ``send_dist``, ``top_dist``),
 the bytes unsent (level - send_dist), the window room (4096 - send_dist) and the
 length are registers recomputed every cycle. A step reads them only after a
