@@ -202,12 +202,16 @@ module rt_tone_tx #(
             scan_cap     <= '0;
             done         <= 1'b0;
         end else if (kill) begin
-            state     <= IDLE;
-            read_pipe <= '0;
-            map_valid  <= 1'b0;
-            map_second <= 1'b0;
-            map_third  <= 1'b0;
-            txa_en     <= 1'b0;
+            // the pulses are cleared here because the gated clock stops once the pass is idle
+            state       <= IDLE;
+            read_pipe   <= '0;
+            map_valid   <= 1'b0;
+            map_second  <= 1'b0;
+            map_third   <= 1'b0;
+            txa_en      <= 1'b0;
+            frame_start <= 1'b0;
+            scan_done   <= 1'b0;
+            done        <= 1'b0;
         end else begin
             frame_start <= 1'b0;
             scan_done   <= 1'b0;
