@@ -189,7 +189,9 @@ Registers
      - ``RETRAIN_LIMIT``
      - RW
      - 32
-     - 7:0 symbols without a good frame before retraining (at least 4)
+     - 7:0 symbols without a good frame before retraining (at least 4); a
+       symbol with a B verdict in the first 8 symbols of data, before the
+       first good frame, is not counted
    * - 0x0A
      - ``RX_SHIFT``
      - RW
