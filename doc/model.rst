@@ -35,7 +35,7 @@ Modules
      - ``cancel(adc, dac, taps, shift)``, ``pass_timing(taps)``
    * - ``tone``
      - gains, reciprocals and thresholds, QAM map and slice, training
-       sequence, one transmit pass, one receive pass, timing loop
+       sequences U and D, one transmit pass, one receive pass, timing loop
      - ``G``, ``R``, ``T``, ``map_bits``, ``slice``, ``training_points``,
        ``transmit_pass``, ``receive_pass``, ``receive_tone``,
        ``offset_step``, ``track``, ``propose_loading``
@@ -46,8 +46,9 @@ Modules
    * - ``link``
      - far-end symbol of 544 DAC words from a frame and a map, receiver of
        those words, loopback and tracking figures
-     - ``transmit_frame``, ``transmit_training``, ``Receiver``,
-       ``loopback_statistics``, ``tracking_statistics``, ``figures``
+     - ``transmit_frame``, ``transmit_training(polarity, facing)``,
+       ``Receiver(facing)``, ``offset_far_end``, ``loopback_statistics``,
+       ``tracking_statistics``, ``figures``
 
 Words are Python integers. A buffer word is 32 bits with the real part in
 bits 15:0 and the imaginary part in bits 31:16. ``forward`` takes the time
@@ -108,7 +109,7 @@ line, as ``$readmemh`` reads them.
      - 64 received points for each b with their decision and label
        (b in bits 83:80, z in 79:48, D in 47:16, label in 15:0)
    * - ``training.hex``
-     - the training points of sequence A, tones 1 to 255
+     - the training points of training A of sequence U, tones 1 to 255
    * - ``crc32.hex``
      - six messages, each as its bit count, its bits in 32-bit words (first
        bit in bit 31) and its CRC, closed by a count of 0
@@ -213,9 +214,12 @@ transform with the window on the symbol boundary.
    * - DAC samples at the rail, full load
      - 490 of 102,400 (0.48%)
      - 0
-   * - DAC rms and peak, training A
+   * - DAC rms and peak, training A of U
      - 723 LSB, 1796
      - 361 LSB, 899
+   * - DAC rms and peak, training A of D
+     - 723 LSB, 1785
+     - 361 LSB, 893
    * - Bin rms sent and received, loopback
      - 4113 and 4093
      - 4113 and 4112
