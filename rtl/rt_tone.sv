@@ -536,6 +536,12 @@ module rt_tone #(
 
     assign retrain = (bad_run >= retrain_limit_local);
 
+    // A retrain takes its cycle alone. A pass started in that cycle would run in the mode of the state
+    // being left, and a data transmit pass then waits for frame bits from a framer whose link is down.
+    logic leaving_data;
+
+    assign leaving_data = (state == DATA) && retrain;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= STOPPED;
@@ -670,7 +676,7 @@ module rt_tone #(
 
                 case (job)
                     JOB_IDLE: begin
-                        if (tx_pending_symbol && !ifft_req && !tx_go) begin
+                        if (tx_pending_symbol && !ifft_req && !tx_go && !leaving_data) begin
                             tx_pending_symbol <= 1'b0;
                             if (state != STOPPED) begin
                                 job     <= JOB_TX;
@@ -684,7 +690,7 @@ module rt_tone #(
                                     b_sent <= b_sent + 4'd1;
                                 end
                             end
-                        end else if (rx_pending_symbol && !rx_go && !track_go && !track_busy) begin
+                        end else if (rx_pending_symbol && !rx_go && !track_go && !track_busy && !leaving_data) begin
                             rx_pending_symbol <= 1'b0;
                             if (state == TRAIN || state == READY || state == DATA) begin
                                 job         <= JOB_RX;
@@ -862,7 +868,7 @@ module rt_tone #(
                     end
                 endcase
 
-                if (state == DATA && job == JOB_IDLE && retrain) begin
+                if (job == JOB_IDLE && leaving_data) begin
                     state         <= ACQUIRE;
                     bad_run       <= '0;
                     reacquire     <= 1'b1;
