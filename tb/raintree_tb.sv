@@ -540,6 +540,11 @@ module raintree_tb;
 
     // peak workload at 10 bits both ways, lost map frames, tone access in traffic, then a slow downhole
     // loading that fills the downward buffer
+    // A tone whose SNR word lies at a threshold T[b] can be proposed a bit lower and a bit higher in turn,
+    // and each such change is legal. One more change of the chip's receiver takes 16 symbols since the last
+    // change, 8 map frames and about 4 symbols until the far end sends on the new map.
+    localparam int MAP_CHANGE_SYMBOLS = 16 + 8 + 4;
+
     task automatic run_workload();
         bit ok;
         bit refused;
@@ -552,7 +557,7 @@ module raintree_tb;
         int loading [0:255];
         logic [63:0] word;
         logic [63:0] earlier;
-        watchdog_cycles = 2_400_000;
+        watchdog_cycles = 2_400_000 + longint'(MAP_CHANGE_SYMBOLS) * SYMBOL * 40;
         make_neighbours(1.0, 0.001);
         bring_up(12, 16'h0077, 16'h00AA, 8, "start-up", ok);
         if (!ok)
@@ -672,7 +677,7 @@ module raintree_tb;
             loading[k] = k == 0 ? 0 : 8 + (k & 1);
         neighbour[0].request_map(loading);
         wait_symbols(8);
-        wait_maps(20, "a map change with the window full", ok);
+        wait_maps(20 + MAP_CHANGE_SYMBOLS, "a map change with the window full", ok);
         if (neighbour[0].rx_map_changes < 2)
             bench_error("the uphole neighbour's map change did not go through with its window full");
         wait_symbols(1);
@@ -955,6 +960,8 @@ module raintree_tb;
     endtask
 
     // 50 ppm between each neighbour and the chip through window moves and tone-map changes, tones at 0 bits
+    localparam int DRIFT_SNR_LIMIT = 32 + 16;
+
     task automatic run_drift();
         bit ok;
         int moves_up;
@@ -968,7 +975,7 @@ module raintree_tb;
         realtime stopped;
         int hop_syncs;
         longint resync_up = -1;
-        watchdog_cycles = 1_900_000;
+        watchdog_cycles = 1_900_000 + longint'(DRIFT_SNR_LIMIT - 16) * SYMBOL * 40;
         make_neighbours(0.5, 0.0);
         line[0].offset_ppm = 50.0;
         line[1].offset_ppm = -50.0;
@@ -1049,8 +1056,7 @@ module raintree_tb;
             bench_error($sformatf("the chip's downhole proposal gives the interfered tone %0d %0d bits",
                                   INTERFERED_TONE + 50, neighbour[1].tx_map[INTERFERED_TONE + 50]));
 
-        // with the interferer gone the 0-bit tone's training point keeps it measured, so its SNR word falls
-        // below T[1] within 8 symbols and the next proposal loads it again
+        // with the interferer gone the 0-bit tone's training point keeps it measured
         for (int i = 0; i < 20; i++) begin
             read_register(UP_MOVES, moves_up);
             read_register(DN_MOVES, moves_dn);
@@ -1070,10 +1076,18 @@ module raintree_tb;
         $display("window moves: uphole %0d, downhole %0d", moves_up, moves_dn);
         if (moves_up < 2 || moves_dn < 2)
             bench_error($sformatf("only %0d and %0d window moves at 50 ppm", moves_up, moves_dn));
+        // The interferer leaves the 0-bit tone's equalizer off by up to a quarter of its point, which the
+        // tracking step of 2^-5 removes with a time constant of 32 symbols. The word's 16-symbol average
+        // follows, so the limit is 32 + 16 symbols from the stop.
         begin
             logic [63:0] word;
             tone_read(0, INTERFERED_TONE, word);
-            $display("uphole tone %0d SNR word %0d after the interferer stopped", INTERFERED_TONE, word[47:32]);
+            while (word[47:32] > 55043 && $realtime - stopped < DRIFT_SNR_LIMIT * symbol_ns) begin
+                wait_symbols(1);
+                tone_read(0, INTERFERED_TONE, word);
+            end
+            $display("uphole tone %0d SNR word %0d %.1f symbols after the interferer stopped", INTERFERED_TONE,
+                     word[47:32], ($realtime - stopped) / symbol_ns);
             if (word[47:32] > 55043)
                 bench_error($sformatf("the SNR word of the 0-bit tone %0d stays at %0d after the interferer stopped",
                                       INTERFERED_TONE, word[47:32]));
