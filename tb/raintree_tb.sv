@@ -538,13 +538,13 @@ module raintree_tb;
             end
     endtask
 
-    // peak workload at 10 bits both ways, lost map frames, tone access in traffic, then a slow downhole
-    // loading that fills the downward buffer
     // A tone whose SNR word lies at a threshold T[b] can be proposed a bit lower and a bit higher in turn,
     // and each such change is legal. One more change of the chip's receiver takes 16 symbols since the last
     // change, 8 map frames and about 4 symbols until the far end sends on the new map.
     localparam int MAP_CHANGE_SYMBOLS = 16 + 8 + 4;
 
+    // peak workload at 10 bits both ways, lost map frames, tone access in traffic, then a slow downhole
+    // loading that fills the downward buffer
     task automatic run_workload();
         bit ok;
         bit refused;
@@ -1076,9 +1076,9 @@ module raintree_tb;
         $display("window moves: uphole %0d, downhole %0d", moves_up, moves_dn);
         if (moves_up < 2 || moves_dn < 2)
             bench_error($sformatf("only %0d and %0d window moves at 50 ppm", moves_up, moves_dn));
-        // The interferer leaves the 0-bit tone's equalizer off by up to a quarter of its point, which the
-        // tracking step of 2^-5 removes with a time constant of 32 symbols. The word's 16-symbol average
-        // follows, so the limit is 32 + 16 symbols from the stop.
+        // The interferer can leave the 0-bit tone's equalizer a third of its point off, which the tracking
+        // step of at least 2^-5 removes with a time constant of at most 32 symbols. The word's 16-symbol
+        // average follows, so the limit is 32 + 16 symbols from the stop.
         begin
             logic [63:0] word;
             tone_read(0, INTERFERED_TONE, word);
