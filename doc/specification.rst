@@ -709,10 +709,10 @@ leaves ``DATA`` and at most one more bring the link up, and a whole start-up
 with 8 B symbols in ``READY`` and the first frames takes about TRAIN_LEN +
 13 symbols, with the longer TRAIN_LEN of the two ends. The link is therefore
 back within about RETRAIN_LIMIT (of the neighbour) + 2 TRAIN_LEN + 26
-symbols of the restart, RETRAIN_LIMIT + 58 at TRAIN_LEN 16. At TRAIN_LEN 16
-and a neighbour RETRAIN_LIMIT of 16 to 32 the links come back after 38 to 63
-symbols, 38 when the neighbour leaves ``DATA`` before the restarting side
-has trained on many of its frames.
+symbols of the restart, RETRAIN_LIMIT + 58 at TRAIN_LEN 16. In the
+testbench run ``test=rejoin`` (chip TRAIN_LEN 16, neighbours at TRAIN_LEN 12
+and RETRAIN_LIMIT 20 and 28) the links came back 83 symbols after a chip
+reset and 55 symbols after a side's receive signal returned.
 
 When ``TRAIN`` ends on the first training symbols that follow the
 neighbour's frames, the preview verdict of an equalizer trained on frames
