@@ -178,9 +178,9 @@ Pin timing
 Runs
 ====
 
-The simulation runs at 100,000 to 140,000 core cycles a second, depending on
-the load of the machine, and the eight runs together take about 7.2 million
-cycles (330 symbols). Each start-up of a link costs 15 to 30 symbols, so the checks are
+The simulation runs at 100,000 to 180,000 core cycles a second, depending on
+the load of the machine, and the fourteen runs together take about 29 million
+cycles (1,330 symbols). Each start-up of a link costs 15 to 30 symbols, so the checks are
 grouped into as few link starts as the cases allow, and the runs set
 TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
 
@@ -259,9 +259,11 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        is corrupted, so both changes need a second round. The interferers stop
        as soon as the chip's uphole change is through, since the receiver
        holds its SNR updates while its change is pending, and the SNR word of
-       uphole tone 100 must then fall below T[1] within 8 symbols, so that the
-       tone is measured through its training point and the chip's next
-       proposal loads it again. At the same time the uphole neighbour's hop
+       uphole tone 100 must then fall below T[1] within 48 symbols (the
+       tracking step's time constant of 32 symbols and the SNR word's average
+       of 16), so that the tone is measured through its training point and
+       the chip's next proposal loads it again. At least 800 bytes must pass
+       each way in the run. At the same time the uphole neighbour's hop
        alone starts again and sends SYNC with synced = 0 while the chip's hop
        sends data: the chip must answer with SYNC frames, and the hop
        synchronizes again and delivers data with no retrain. The chip's tone
@@ -411,45 +413,56 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        these limits.
      - far training symbols taken as echo by the echo canceller
 
+The lengths below are those of ``make bench`` at commit 431a822.
+
 .. list-table:: Length of the runs
    :header-rows: 1
 
    * - Run
      - Core cycles
-     - Seconds on the shared build machine
+     - Seconds, ``make bench`` at two threads
    * - ``test=workload``
-     - 2,173,000
-     - 23 to 30
+     - 2,659,000
+     - 21
    * - ``test=resets``
      - 1,943,000
-     - 18 to 19
+     - 16
    * - ``test=drift``
-     - 1,408,000
-     - 13 to 18
+     - 1,505,000
+     - 12
    * - ``test=registers``
      - 72,000
-     - 0.9 to 1.1
+     - 0.5
    * - ``test=tap``
      - 5,000
      - 0.1
    * - ``test=mbist``
      - 87,000
-     - 0.8 to 1.0
+     - 0.5
    * - ``test=latestart``
-     - 824,000
-     - 6.6
+     - 835,000
+     - 6.4
    * - ``test=strongtone``
      - 689,000
-     - 5.0 to 6.2
+     - 5.2
+   * - ``test=ctrlstop``
+     - 5,376,000
+     - 41
+   * - ``test=shortlimit``
+     - 5,247,000
+     - 40
+   * - ``test=rejoin``
+     - 4,364,000
+     - 34
    * - ``test=maplost``
-     - 1,167,000 to 1,219,000
+     - 1,167,000
      - 9
    * - ``test=fullload``
-     - 4,319,000 to 4,667,000
-     - 34 to 40
+     - 3,971,000
+     - 30
    * - ``test=farphase``
      - 1,221,000
-     - 9
+     - 10
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16
