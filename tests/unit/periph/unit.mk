@@ -22,15 +22,19 @@ unit-periph: unit-periph-sim unit-periph-rule unit-periph-synth
 
 # benches
 $(PERIPH_OUT)/spi/Vtb_spi: $(PERIPH_DIR)/tb_spi.sv $(PERIPH_SPI) $(PERIPH_CELLS)
+	@mkdir -p $(@D)
 	$(PERIPH_VERILATOR) --top-module tb_spi -Mdir $(@D) $^
 
 $(PERIPH_OUT)/tap/Vtb_tap: $(PERIPH_DIR)/tb_tap.sv $(PERIPH_TAP) $(PERIPH_CELLS)
+	@mkdir -p $(@D)
 	$(PERIPH_VERILATOR) --top-module tb_tap -Mdir $(@D) $^
 
 $(PERIPH_OUT)/mbist/Vtb_mbist: $(PERIPH_DIR)/tb_mbist.sv $(PERIPH_MBIST) $(PERIPH_RAMS) $(PERIPH_CELLS)
+	@mkdir -p $(@D)
 	$(PERIPH_VERILATOR) --top-module tb_mbist -Mdir $(@D) $^ $(PERIPH_MACROS)
 
 $(PERIPH_OUT)/rule/Vtb_ram_rule: $(PERIPH_DIR)/tb_ram_rule.sv rtl/rt_ram_2p512x32.sv rtl/rt_ram_1p256x64.sv
+	@mkdir -p $(@D)
 	$(PERIPH_VERILATOR) --top-module tb_ram_rule -Mdir $(@D) $^ $(PERIPH_MACROS)
 
 # each bench from a zero start and from two random ones
