@@ -122,7 +122,8 @@ TIMING_COPIES = $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_L
 $(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl flow/repair.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,drive,$(FLOW_OUT)/13_eco.odb flow/eco_drive.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,size,$(FLOW_OUT)/13_drive.odb flow/eco_size.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
-$(eval $(call script_inputs,final,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/eco_report.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,scan,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,final,$(FLOW_OUT)/13_scan.odb flow/eco_setup.tcl flow/eco_report.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
 $(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
 
@@ -145,8 +146,9 @@ $(FLOW_OUT)/12_decap.odb: $(call inputs,decap)
 	$(OPENROAD) -log $(FLOW_OUT)/decap.log flow/decap.tcl
 
 # last timing fixes on the extracted layout: a mission-mode round, a round for the drivers over a slew or
-# capacitance limit, a resizing round with hold repair on their routed wires, and a scan-mode hold round,
-# which also writes the DEF for the stream and the LVS netlist
+# capacitance limit, a resizing round with hold repair on their routed wires, a scan-mode hold round, and
+# a mission-mode resizing round on the scan round's wires, which also writes the DEF for the stream and
+# the LVS netlist
 $(FLOW_OUT)/13_eco.odb: $(call inputs,eco)
 	$(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl
 
@@ -156,8 +158,11 @@ $(FLOW_OUT)/13_drive.odb: $(call inputs,drive)
 $(FLOW_OUT)/13_sized.odb: $(call inputs,size)
 	$(OPENROAD) -log $(FLOW_OUT)/eco_size.log flow/eco_size.tcl
 
-$(FLOW_OUT)/13_final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_lvs.v &: $(call inputs,final)
+$(FLOW_OUT)/13_scan.odb: $(call inputs,scan)
 	$(OPENROAD) -log $(FLOW_OUT)/eco_scan.log flow/eco_scan.tcl
+
+$(FLOW_OUT)/13_final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_lvs.v &: $(call inputs,final)
+	$(OPENROAD) -log $(FLOW_OUT)/eco_setup.log flow/eco_setup.tcl
 	$(OPENROAD) -log $(FLOW_OUT)/eco_report.log flow/eco_report.tcl
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/13_final.odb

@@ -23,7 +23,7 @@ read_spef -corner fast $out/13_sized_fast.spef
 set hold [sta::worst_slack -min]
 puts [format "eco scan: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] $hold]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 -corner fast > $out/eco_scan_hold_before.rpt
-# This is the last round that routes, so what an earlier round left is mended here too: antenna nets
+# What an earlier round left is mended here too: antenna nets
 # (two on run E8, after the resizing round's repair), in up to three passes, and signal nets over the
 # fanout limit of 8 (a memory bit-mask net of 13 pins on run E8), whose loads are split by place, with a
 # buffer beside each group.
@@ -82,16 +82,11 @@ if {$hold < $::env(HOLD_MARGIN_NS) || $antennas || [dict size $crowded]} {
 puts "eco scan: [check_antennas -report_file $out/final_antennas.rpt] antenna nets left"
 report_design_area
 
-# database, DEF for the stream and the netlist for LVS, with supplies and without the fill cells
-save_stage 13_final.odb
-write_def $out/final.def
-set physical {}
-foreach master [concat $::env(FILL_CELLS) sg13g2_Filler* bondpad_*] { lappend physical $master }
-write_verilog -include_pwr_gnd -remove_cells $physical $out/final_lvs.v
+save_stage 13_scan.odb
 
 # scan-mode figures on a fresh extraction
-extract_corners 13_final
-read_spef -corner slow $out/13_final_slow.spef
-read_spef -corner fast $out/13_final_fast.spef
+extract_corners 13_scan
+read_spef -corner slow $out/13_scan_slow.spef
+read_spef -corner fast $out/13_scan_fast.spef
 puts [format "eco scan: final setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 -corner fast > $out/final_scan_hold.rpt
