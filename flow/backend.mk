@@ -122,7 +122,7 @@ TIMING_COPIES = $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_L
 $(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl flow/repair.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,drive,$(FLOW_OUT)/13_eco.odb flow/eco_drive.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,size,$(FLOW_OUT)/13_drive.odb flow/eco_size.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
-$(eval $(call script_inputs,scan,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,scan_round,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,final,$(FLOW_OUT)/13_scan.odb flow/eco_setup.tcl flow/eco_report.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
 $(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
@@ -158,7 +158,7 @@ $(FLOW_OUT)/13_drive.odb: $(call inputs,drive)
 $(FLOW_OUT)/13_sized.odb: $(call inputs,size)
 	$(OPENROAD) -log $(FLOW_OUT)/eco_size.log flow/eco_size.tcl
 
-$(FLOW_OUT)/13_scan.odb: $(call inputs,scan)
+$(FLOW_OUT)/13_scan.odb: $(call inputs,scan_round)
 	$(OPENROAD) -log $(FLOW_OUT)/eco_scan.log flow/eco_scan.tcl
 
 $(FLOW_OUT)/13_final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_lvs.v &: $(call inputs,final)
