@@ -81,9 +81,7 @@
       "+test=workload",
       "+test=resets",
       "+test=drift",
-      "+test=registers",
-      "+test=tap",
-      "+test=mbist",
+      "+test=registers+tap+mbist",
       "+test=latestart",
       "+test=strongtone",
       "+test=ctrlstop",
