@@ -180,7 +180,10 @@ Runs
 
 The simulation runs at 100,000 to 180,000 core cycles a second, depending on
 the load of the machine, and the fourteen runs together take about 29 million
-cycles (1,330 symbols). Each start-up of a link costs 15 to 30 symbols, so the checks are
+cycles (1,330 symbols). The sign-off tool takes at most twelve runs, so
+``test=registers``, ``test=tap`` and ``test=mbist`` run one after another as
+the single run ``test=registers+tap+mbist``, each part from its own reset and
+with its own watchdog. Each start-up of a link costs 15 to 30 symbols, so the checks are
 grouped into as few link starts as the cases allow, and the runs set
 TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
 
