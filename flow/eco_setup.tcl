@@ -16,6 +16,50 @@ set sta_recovery_removal_checks_enabled 1
 read_spef -corner slow $out/13_scan_slow.spef
 read_spef -corner fast $out/13_scan_fast.spef
 
+# A memory output cannot be made stronger, and the resizing of its loads can take its net over the
+# capacitance limit (run E11: A_DOUT[56] of the downhole tone table at 66.5 fF against 64 fF).
+# Such an output gets a strong buffer beside it, which takes the whole net.
+proc memory_outputs_over {} {
+    set file [file tempfile name]
+    close $file
+    report_check_types -max_capacitance -violators > $name
+    set file [open $name]
+    set pins {}
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+        set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+        if {$found eq ""} { set found [get_pins -quiet $pin] }
+        if {$found eq "" || [get_property $found direction] ne "output"} continue
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $found] ref_name]]} { lappend pins $found }
+    }
+    close $file
+    file delete $name
+    return $pins
+}
+
+proc buffer_memory_output {pin master name} {
+    set block [ord::get_db_block]
+    set driver [sta::sta_to_db_pin $pin]
+    set net [$driver getNet]
+    lassign [$driver getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set loads [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $loads
+        $inst setDoNotTouch $kept
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $loads
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 # The resizing round meets its margin before it routes, and its own routing can take that back: on run
 # E11 it resized to +0.073 ns and routed at -0.056 ns on a data path behind two size-1 fanout buffers.
 # So the mission-mode paths are timed once more on the scan round's routed and extracted wires, and
@@ -23,13 +67,20 @@ read_spef -corner fast $out/13_scan_fast.spef
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco setup: routed setup %.3f ns, hold %.3f ns" $setup $hold]
+
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $out/eco_setup_before.rpt
-if {$setup < $::env(ECO_SETUP_MARGIN_NS) || $hold < $::env(HOLD_MARGIN_NS)} {
+if {$setup < $::env(ECO_SETUP_MARGIN_NS) || $hold < $::env(HOLD_MARGIN_NS) || [llength [memory_outputs_over]]} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(SETUP_REPAIR_TNS_PCT) \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION_PCT)
     puts [format "eco setup: resized setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+    set over [memory_outputs_over]
+    puts "eco setup: [llength $over] memory outputs over their capacitance limit"
+    set drive_buffer [[ord::get_db] findMaster $::env(ECO_DRIVE_BUFFER)]
+    foreach pin $over {
+        buffer_memory_output $pin $drive_buffer eco_setup_[incr ::setup_count]
+    }
     unset_case_analysis [get_ports -quiet scan_en]
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
     detailed_placement
