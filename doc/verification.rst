@@ -716,6 +716,13 @@ signoff/raintree.toml --only lock,design,bench,coverage,mutants`` at commit
 mutants 3, 17 and 21 survive as above. ``test=latestart`` catches two of the
 control mutants, in the hop ARQ units.
 
+Those figures are of the RTL of release 1.0. On the RTL of release 1.1 the
+check does not draw: it needs every run to pass with no mutant on, and
+``test=drift`` misses its byte floor (``signoff/pending``), so the mutant
+check, and the coverage check for the same reason, give no figure in run
+E11. The hop ARQ unit's own mutant script catches all 15 of its mutants on
+the release 1.1 RTL (``make unit-arq-mutants``).
+
 Hop ARQ unit test
 =================
 
