@@ -63,3 +63,9 @@ release_e10_views,views,,,,,,,"make views pad-table picture-final on E10: 14 vie
 release_e10_release,signoff,0.2598,0,0.0291,,,,"signoff run --release -j 12 at ff6a26b on E10's build (60 minutes): SIGNOFF FAIL, 28 passed; failed routing (top_layer tool item) and electrical (tap_tdo pad), both listed in signoff/pending; lock 2/2 and record 21/21 pass"
 ci_62b35ce,ci,,,,,,,".ci/run from a clean clone of 62b35ce with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME: rc 0 in 9 minutes; bench 13/13, coverage, mutants pass; model tests 137 passed; early sign-off 3 passed; own floorplan check 119 passed"
 ci_031358c,ci,,,,,,,".ci/run from a clean clone of 031358c with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME: rc 0 in 8.5 minutes, the same results as at 62b35ce"
+release_e11a_groute,groute,0.254,0,-0.097,0,,2882282,"clean checkout of 2fd8146 at 12 threads (release 1.1 RTL before the retrain-cycle repair); stopped in detailed routing once test=rejoin showed the per-tone unit's retrain race (commit fb940df)"
+release_e11_groute,groute,-0.058,-0.081,-0.125,0,,2885036,"clean checkout of 431a822 at 12 threads (release 1.1 RTL); placement 55% utilization, clock tree +0.057/-0.029 ns"
+release_e11_route,route,,,,0,0,2885314,detailed route of E11: 3 violations after the first passes and 0 at the end
+release_e11_eco_size,eco,-0.056,-0.056,0.023,,0,2906350,"mission-mode round routed at -2.455 ns (size-1 fanout buffers on the datapath reset tree); resizing round resized to +0.073 ns and its own routing left -0.056 ns on a data path behind two size-1 fanout buffers"
+release_e11_eco_setup_first,eco,0.114,0,0.023,,0,2906359,"flow of dd94716 on E11's build: the new last round resized to +0.104 ns; a sign-off run on this layout, stopped after its electrical group, found A_DOUT[56] of the downhole tone table at 66.5 fF against 64 fF, hidden under the tap_tdo row of the open-item list"
+release_e11_eco_final,eco,0.108,0,0.021,,0,2906383,"flow of 92322ba on E11's build: the new last round (flow/eco_setup.tcl) resized to +0.104 ns and buffered one memory output over its capacitance limit (A_DOUT[56] of the downhole tone table); scan-mode round remade with the same figures"
