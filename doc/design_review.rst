@@ -358,22 +358,28 @@ Status
 The figures below are those of the runs named in the README, at the commit
 it names.
 
-* Passing: the eight bench runs, ``test=latestart`` (V1) included; the
-  unit tests named above for R1, R2, R5, R16 and R17 and the per-tone unit
-  tests of the start-up inversion, the hop ARQ unit test on seeds 1 to 500
-  with its floor derived again; the Murphi models; the floorplan check (R12,
-  R13, R14); the latency and launch-count assertions (R6, R18), which no run
-  has fired. The mutant check catches 27 of 30 mutants and 20 of 20 in
-  control logic; the other three have written proofs of equivalence
-  (Raintree-WPR verification, section Mutants). The bench's runs take about
-  61 to 74 s together, over the 40 s that the sign-off tool asks for, which
-  it notes without failing the check.
-* Routed layout (run record "Release run", runs E8, E9 and E10): setup, hold,
-  recovery and removal pass in every mode and corner (R6, R7, R11), and the
-  sign-off ``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``equiv``
-  and clock checks pass. The macro clocks stood 0.513 to 0.564 ns ahead of
-  their registers at the tree (R9). The placed-cell count is held to the
-  plan's corrected figure (R10, R15). The gate-level runs pass on the
-  synthesized and final netlists of runs E8 and E10, memory BIST and the
-  late start included, and the sign-off RTL check compares the final
-  netlist with the RTL (README, targets table).
+* Passing: eleven of the twelve bench runs, among them ``test=latestart``
+  (V1) and the runs of cases V5 to V10 (``test=maplost``, ``test=ctrlstop``,
+  ``test=shortlimit``, ``test=rejoin``, ``test=fullload``,
+  ``test=farphase``), each of which fails on the RTL of release 1.0; the
+  unit tests named above for R1, R2, R5, R16 and R17, the per-tone unit tests
+  of both sides' training sequences and of the start-up inversion, the hop
+  ARQ unit test on seeds 1 to 3 with its history checks and its 15 mutants;
+  the floorplan check (R12, R13, R14); the latency and launch-count
+  assertions (R6, R18), which no run has fired.
+* Missed: ``test=drift`` delivers 475 bytes down against its floor of 800.
+  With the two training sequences of release 1.1 the interferer on uphole
+  tone 100 bends that tone's equalizer in training, and frames at 2 bits are
+  lost until the proposal unloads the tone, which the specification accepts
+  (V2). The sign-off coverage and mutant checks need every run to pass and
+  give no figure while it misses (release 1.0: 27 of 30 and 20 of 20). The
+  memory BIST unit test misses one check, "busy low at done", since the busy
+  flag became a register of its own (V3), one cycle later. Both are listed,
+  the first in ``signoff/pending``.
+* Routed layout (run record "Release 1.1", run E11): setup, hold, recovery
+  and removal pass in every mode and corner (R6, R7, R11), and the sign-off
+  ``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``equiv`` and
+  clock checks pass, as do ``macros`` (R9), ``drc``, ``lvs`` and ``rtl``.
+  The placed-cell count is held to the plan's corrected figure (R10, R15).
+  The gate-level runs pass on the synthesized and final netlists, memory
+  BIST and the late start included, but for ``test=drift`` (above).

@@ -1,10 +1,11 @@
 =================
-Release notes 1.0
+Release notes 1.1
 =================
 
-Release 1.0 hands Raintree-WPR to chip integration as a routed, filled and
-extracted chip with its views, its pad table and its run records. The
-design is not signed off (Sign-off below).
+Release 1.1 hands Raintree-WPR to chip integration as a routed, filled and
+extracted chip with its views, its pad table and its run records, built
+again from synthesis after six repairs of the link. The design is not signed
+off (Sign-off below).
 
 Contents
 ========
@@ -17,38 +18,73 @@ specification, the interface, the integration notes, the floorplan, the back
 end, the unit chapters, the test plan, the design review and the pad order
 and bonding table.
 
-Release 1.0 contains the late-start fix of design review V1: a side whose
-training took the far end's B as A turns its received bins by half a turn
-(specification, Link operation, Start-up).
+Changes from release 1.0
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (design review)
+     - Change
+   * - V6
+     - A link start drops a frame in progress in the framer, so a ``CTRL``
+       stop during a transmit pass no longer breaks that side's framing until
+       ``rst_n``. A stop clears the transmit pass's pulses, and a retrain
+       takes its cycle alone.
+   * - V5
+     - The deframer keeps one descrambler history for each map that it
+       slices with, so a map is adopted with the next good frame after a lost
+       one.
+   * - V7
+     - A symbol with a B verdict in the first 8 data symbols, before the
+       first good frame, does not count toward RETRAIN_LIMIT, so a link comes
+       up at every RETRAIN_LIMIT from 4.
+   * - V8
+     - A frame verdict in READY before any A or B verdict returns the side to
+       ACQUIRE, and one after a latest A verdict sets the receive inversion,
+       so a side that restarts beside a neighbour in DATA comes back within
+       the bound that the specification states (Link operation, Start-up).
+   * - V9
+     - The forward transform halves stages 0, 3, 5 and 7, so a clean line at
+       the chip's own full loading no longer saturates it.
+   * - V10
+     - The two directions of a hop train on different sequences, U and D
+       (specification, Constellations), so the echo canceller no longer
+       learns a far end's training as echo. A neighbour modem of release 1.0
+       does not link with a side of release 1.1 that faces it with the other
+       sequence.
+
+The interface, the integration notes, the model chapter and the plan were
+corrected in eight places: the first converter clock pulse after ``rst_n``,
+the TAP reset at power-up (``tap_trst_n`` held low with ``rst_n``), the
+scaling of the hand-off parasitics, STATUS bits 8 to 11, the tone word
+before the first training pass, what the MBIST hold resets, the bytes
+outstanding for Go-Back-N, and the usable EQ_SHIFT steps with the least
+TRAIN_LEN for each.
 
 Sign-off
 ========
 
-Run E10 built a clean checkout of commit dab5660 at 12 threads and ran
-``make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` (run record
-"Release run")::
+Run E11 is the layout of release 1.1: a clean checkout of commit 431a822
+built at 12 threads, whose last ECO rounds were remade on the same build
+folder by the flow of commit 92322ba, and then ``make signoff THREADS=12
+SIGNOFF_ARGS="-j 12 --record"`` at commit 92322ba (run record "Release
+1.1")::
 
-   SIGNOFF OPEN raintree (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Every check group passes but ``electrical`` and ``routing``, which fail
-only on the two open items below: ``bench`` (13 of 13), ``gatesim`` (16 of
-16, memory BIST and the late start on both netlists), ``coverage``,
-``mutants``, ``slack`` (setup +0.260 ns, hold +0.029 ns), ``clocks``,
-``equiv``, ``crossings``, ``macros``, ``antenna``, ``drc``, ``lvs``,
-``rtl``, ``power`` (66.7 mW), ``ir`` and ``goals`` among them. Every own
-check passes. The commits after dab5660 change records, documents, the
-reason texts of the open-item list and a survey script of the kit's pads
-only.
+Every group that is open fails only on items of ``signoff/pending``:
+``bench`` (16 of 17 items) and ``gatesim`` (22 of 24) on the run
+``test=drift``, which delivers 475 bytes down against its floor of 800;
+``coverage`` and ``mutants``, which need every run to pass and give no
+figure in this run; ``electrical`` on the ``tap_tdo`` pad's load (10.25 pF
+against the 10 pF tables); and ``routing`` on its top-layer tool item. The
+other groups pass: design, size, placement, structure, antenna, equiv,
+parasitics, corners, slack (setup +0.108 ns, hold +0.029 ns), grid, clocks,
+constrained, exceptions, sdc, crossings, macros, lvs, power (66.3 mW), ir
+(0.66% on VDD, 0.55% on VSS), drc, rtl and goals. Every own check passes.
+``runs/signoff.csv`` was renewed by this run.
 
-The release run, ``signoff run signoff/raintree.toml --release``, fails
-every open item. At commit ff6a26b (run E10's records on dab5660) on run
-E10's build, from a checkout in the project's workspace, where the lock
-check compares the project's copies of the locked limits, it gave::
-
-   SIGNOFF FAIL raintree (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, levels, faults
-
-Its two failures are the two open items below, with run E10's figures;
-``lock`` and ``record`` passed as well.
 
 Deliverables
 ============
@@ -65,10 +101,10 @@ Deliverables
    * - hand-off views: stream, LVS netlist, DEF, LEF abstract, Liberty and
        SPEF at each corner, the SDC of each mode, power-aware netlist
      - ``make views``
-     - ``build/views`` (each view read back; 14 views on run E10)
+     - ``build/views`` (each view read back; 14 views on run E11)
    * - pad order and bonding table
      - ``make pad-table``
-     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E10's DEF)
+     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E11's DEF)
    * - sign-off figures
      - ``make signoff SIGNOFF_ARGS="--record"``
      - ``runs/signoff.csv``
@@ -78,7 +114,7 @@ Deliverables
 
 The integration notes give the supplies, reset, clocks, SPI and TAP timing,
 test mode and scan, memory BIST and the views, with the power and IR figures
-of run E10.
+of run E11.
 
 Open items
 ==========
@@ -97,6 +133,14 @@ Open items
      - the sign-off check counts the bond pads on TopMetal2; the own check
        finds no signal wire or via above Metal5 outside the pad cells
    * - clock insertion delay
-     - 4.92 ns mean at the slow corner, skew 0.49 ns (runs E8 and E10)
+     - 4.71 ns mean at the slow corner, skew 0.49 ns at the tree stage
+       (run E11; 4.92 ns on runs E8 and E10)
      - the tree is balanced to its latest gated branch; no limit is broken,
        and the scan inputs carry delay chains against it
+   * - ``test=drift`` byte floor
+     - 475 bytes down and 1,148 up against 800 (bench and both netlists)
+     - the interferer on uphole tone 100 bends that tone's equalizer in
+       training with sequence D, and frames at 2 bits are lost until the
+       proposal unloads the tone (accepted by the specification, design
+       review V2); the coverage and mutant checks need every run to pass
+       and give no figure

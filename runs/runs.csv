@@ -69,3 +69,5 @@ release_e11_route,route,,,,0,0,2885314,detailed route of E11: 3 violations after
 release_e11_eco_size,eco,-0.056,-0.056,0.023,,0,2906350,"mission-mode round routed at -2.455 ns (size-1 fanout buffers on the datapath reset tree); resizing round resized to +0.073 ns and its own routing left -0.056 ns on a data path behind two size-1 fanout buffers"
 release_e11_eco_setup_first,eco,0.114,0,0.023,,0,2906359,"flow of dd94716 on E11's build: the new last round resized to +0.104 ns; a sign-off run on this layout, stopped after its electrical group, found A_DOUT[56] of the downhole tone table at 66.5 fF against 64 fF, hidden under the tap_tdo row of the open-item list"
 release_e11_eco_final,eco,0.108,0,0.021,,0,2906383,"flow of 92322ba on E11's build: the new last round (flow/eco_setup.tcl) resized to +0.104 ns and buffered one memory output over its capacitance limit (A_DOUT[56] of the downhole tone table); scan-mode round remade with the same figures"
+release_e11_signoff,signoff,0.1077,0,0.0286,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" at 92322ba on E11's build (77 minutes, 85 with the own checks): SIGNOFF OPEN, 22 passed; open bench and gatesim (test=drift), coverage and mutants (not measured while test=drift fails), electrical (tap_tdo), routing (top_layer tool item), all listed; drc lvs rtl slack goals pass; own checks pass; runs/signoff.csv renewed"
+release_e11_views,views,,,,,,,"make views pad-table picture-final on E11: 14 views read back; pad table unchanged; runs/layout.png is E11's"

@@ -9,71 +9,86 @@ the tone maps, and hop ARQ with CRC-32 and a store-forward buffer per
 direction carries the frames on. An SPI register port, memory BIST of the
 eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
-![finished chip, run E10](runs/layout.png)
+![finished chip, run E11](runs/layout.png)
+
+## Release 1.1
+
+Release 1.1 repairs six defects of the link in the RTL and lays the chip
+out again from synthesis (record `runs/release_1_1.rst`, release notes
+`doc/release.rst`). Each repair has a bench run that fails on the RTL of
+release 1.0 (commit 9787e61) and passes on release 1.1:
+
+| Design review case | Repair | Bench run |
+|---|---|---|
+| V6 | a link start drops a frame in progress in the framer; a stop clears the transmit pass's pulses; a retrain takes its cycle alone | `test=ctrlstop` |
+| V5 | one descrambler history for each map that the deframer slices with | `test=maplost` |
+| V7 | B verdicts in the first 8 data symbols, before the first good frame, do not count toward RETRAIN_LIMIT | `test=shortlimit` |
+| V8 | a frame verdict in READY before any A or B returns to ACQUIRE; one after a latest A verdict sets the receive inversion | `test=rejoin` |
+| V9 | the forward transform halves stages 0, 3, 5 and 7 | `test=fullload` |
+| V10 | the two directions of a hop train on different sequences (U and D) | `test=farphase` |
+
+Release 1.1 does not link with neighbours of release 1.0, whose downhole
+side sends sequence U. The interface, the integration notes, the model
+chapter and the plan were corrected in eight places as well.
 
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
-design is **not signed off**: two items stay open in `signoff/pending`.
-Run **E10**, a clean checkout of commit dab5660 built at 12 threads with
-`make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`, is the whole
-sign-off run of the release's flow (record `runs/release_run.rst`):
+design is **not signed off**. Run **E11** is the layout of release 1.1: a
+clean checkout of commit 431a822 built at 12 threads, whose last ECO
+rounds were remade on the same build folder by the flow of commit 92322ba
+(the RTL, constraints and tests are those of 431a822), then
+`make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` at commit 92322ba:
 
-    SIGNOFF OPEN raintree (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Every check group passes but two, and each of those fails only on its
-listed item: `electrical` on the `tap_tdo` pad's load, 10.25 pF against
-the 10 pF range of every tri-state pad of the kit (the 10 pF board load and
-the pad's own 0.249 pF pin), and `routing` on its top-layer item, a tool
-item (below). All own checks pass on E10. The figures below are E10's;
-commits after dab5660 change records, documents, the reason texts of
-`signoff/pending` and a survey script of the kit's pads only. Closed:
-every target but those two items. Open: the `tap_tdo` load and the
-routing tool item. The lock check has nothing to compare in a build folder
-outside the project's workspace (`not applicable` above).
-
-The release run, `signoff run signoff/raintree.toml --release` at commit
-ff6a26b (E10's records, no other change) on E10's build, fails every open
-item, and so fails on those two:
-
-    SIGNOFF FAIL raintree (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, levels, faults
-
-with `lock` (2 of 2) and `record` (21 of 21, the figures within 2% of
-`runs/signoff.csv`) passing there as well.
-
-Earlier runs: E8 (commit 27230c0) failed `antenna` and `electrical` on
-misses of the ECO rounds, fixed in the last round (commits d18fd30 and
-8ccc986) and confirmed on E9 (a partial run) and E10; E6 (commit 3742818)
-failed `clocks` and `goals`, fixed in the flow; the closure runs E1 to E5
-are in `runs/closure_pass.rst`, `runs/clock_tree_rebuild.rst` and
-`runs/scan_mode_timing.rst`. The release notes are `doc/release.rst`.
+Every group that is open fails only on items of `signoff/pending`:
+`bench` (16 of 17 items) and `gatesim` (22 of 24) on the run `test=drift`,
+which delivers 475 bytes down against its floor of 800; `coverage` and
+`mutants`, which need every run to pass and so give no figure in this run;
+`electrical` on the `tap_tdo` pad's load, 10.25 pF against the 10 pF range of
+every tri-state pad of the kit (the 10 pF board load and the pad's own
+0.249 pF pin); and `routing` on its top-layer item, a tool item (below). All
+other groups pass, and so do all own checks.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.260 ns in mission and BIST mode; the flow's own last figure +0.260 ns | E10 (dab5660) | met |
-| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns | E10 (dab5660) | met |
-| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E10 (dab5660) | closed |
-| equivalence of the final netlist | `equiv` 6 of 6 items pass | E10 (dab5660) | closed |
-| clock tree | `clocks` 30 of 30 items pass (clock-pin slew, port skew in every mode); insertion 4.92 ns mean, skew 0.49 ns at the tree stage | E10 (dab5660) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | 0.513 to 0.564 ns at the tree stage; `macros` 15 of 15 items pass | E10 (dab5660) | closed |
-| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF (10 pF board load and its own 0.249 pF pin) against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E10 (dab5660) | open, listed |
-| antenna | `antenna` passes | E10 (dab5660) | closed |
-| about 33,000 placed cells | 84,495 (2.56 times the estimate), 3.3% over the plan's corrected 81,809 (own check) | E10 (dab5660) | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | 53.84% at the floorplan, die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass | E10 (dab5660) | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E6, E8 and E10) | E10 (dab5660) | listed as a tool item |
-| LVS | `lvs` 26 of 26 items pass | E10 (dab5660) | closed |
-| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E10 (dab5660) | closed |
-| RTL check of the final netlist | `rtl` 6 of 6 items pass | E10 (dab5660) | closed |
-| spare cells, decap | farthest flop 129.7 um from a spare cluster, decap in 92.4% of the free sites (own check) | E10 (dab5660) | closed |
-| 24 scan chains, shift through every chain | chains balanced (427 to 440 of 10,547 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E10 (dab5660) | closed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E10 (dab5660) | closed |
-| testbench | `bench` 13 of 13 items pass; `test=latestart` brings the link up in 26 symbols | E10 (dab5660) | closed |
-| gate-level simulation, memory BIST | `gatesim` 16 of 16 items pass on the synthesized and final netlists, `test=mbist` and `test=latestart` included | E10 (dab5660) | closed |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.7 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power, fed at the five supply pads of each; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E10 (dab5660) | closed |
-| coverage, mutants | both pass: 27 of 30 mutants and 20 of 20 in control logic caught, the three survivors with written proofs of equivalence | E10 (dab5660) | closed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.108 ns in mission and BIST mode; the flow's own last figure +0.108 ns | E11 | met |
+| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns | E11 | met |
+| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E11 | closed |
+| equivalence of the final netlist | `equiv` 6 of 6 items pass | E11 | closed |
+| clock tree | `clocks` 30 of 30 items pass; insertion 4.71 ns mean, skew 0.49 ns at the tree stage | E11 | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | `macros` 15 of 15 items pass | E11 | closed |
+| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E11 | open, listed |
+| antenna | `antenna` passes | E11 | closed |
+| about 33,000 placed cells | 85,590 (2.59 times the estimate), 4.6% over the plan's corrected 81,809 (own check, limit 5%) | E11 | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 128 of 128 | E11 | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E11) | E11 | listed as a tool item |
+| LVS | `lvs` 26 of 26 items pass | E11 | closed |
+| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E11 | closed |
+| RTL check of the final netlist | `rtl` 6 of 6 items pass | E11 | closed |
+| spare cells, decap | farthest flop 129.2 um from a spare cluster, decap in 92.3% of the free sites (own check) | E11 | closed |
+| 24 scan chains, shift through every chain | chains balanced (431 to 440 of 10,551 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E11 | closed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E11 | closed |
+| testbench | `bench` 16 of 17 items pass: eleven of the twelve runs, with the six runs of release 1.1; `test=drift` misses its byte floor | E11 | open, listed |
+| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the late start included; `test=drift` misses as on the RTL | E11 | open, listed |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.3 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E11 | closed |
+| coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E11 | open, listed |
+
+The layout needed no ECO script or patch outside the flow: run E11 is a new
+run of the whole flow, whose fifth ECO round (`flow/eco_setup.tcl`) was
+added for it. A clean checkout of commit 92322ba at 12 threads should give
+the same layout, since each stage repeats at a fixed thread count; it was
+not run as one piece.
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
+
+
+Earlier layouts: E10 (commit dab5660, release 1.0) gave SIGNOFF OPEN with
+only the `tap_tdo` load and the routing tool item open (record
+`runs/release_run.rst`); the closure runs E1 to E9 are in the records under
+`runs/`.
 
 ## Layout of the repository
 
@@ -122,18 +137,18 @@ make signoff THREADS=12
 
 builds the chip to its merged GDS and LVS netlist (stages `synth`,
 `floorplan`, `place`, `cts` with its scan-mode stage, `groute`, `route`,
-`spares`, `decap`, the four ECO rounds of `eco`, and `gds`; a stage is
+`spares`, `decap`, the five ECO rounds of `eco`, and `gds`; a stage is
 remade when the content of its inputs changes), runs `signoff run
 signoff/raintree.toml` and then the project's own checks (`make
 own-checks`: scan shift through every chain of the final netlist, four-state
 reset run, floorplan, keep-out and pin sides, spare reach and decap share,
 TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
 cells, no signal above Metal5). Both parts always run, and either one failing
-fails the target. From a clean checkout at 12 threads the flow took 1 hour
-48 minutes and the sign-off run 67 minutes (run E10, alone on the machine);
-earlier runs took about two hours for the flow (E6 on 8 threads, E8 on 12
-beside another sign-off run) and 76 to 81 minutes for sign-off, most of it
-in the DRC deck, the RTL check and the routing check. Two sign-off runs side
+fails the target. For run E11 the flow from a clean checkout at 12 threads
+took about 1 hour 30 minutes to the last ECO round, and the last two rounds
+with the stream 15 minutes more when they were remade; the sign-off run took
+77 minutes, most of it in the DRC deck, the RTL check and the routing
+check, and the gate-level runs of the twelve bench runs. Two sign-off runs side
 by side need more than the machine's 47 GB.
 
 `make views` builds the hand-off views into `build/views` (GDS, LVS
