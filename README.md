@@ -125,8 +125,10 @@ the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
-empty HOME, `.ci/run` passed at commit 27230c0 in about 10 minutes on 8
-threads (bench, coverage and mutants pass), and again at commits 892cc23, db006e0, 62b35ce and 031358c (8.5 to 9 minutes). With that PATH it takes pytest
+empty HOME, `.ci/run` passed at commit 92322ba in 6.6 minutes on 8 threads,
+with `bench`, `coverage` and `mutants` open on the listed `test=drift` item
+(SIGNOFF PARTIAL, exit 0); release 1.0 passed it at 27230c0 to 031358c with
+all three passing. With that PATH it takes pytest
 from Debian's `python3-pytest`, since the system's Python refuses pip.
 
 ## Sign-off
