@@ -37,7 +37,7 @@ Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
 design is **not signed off**. Run **E11** is the layout of release 1.1: a
 clean checkout of commit 431a822 built at 12 threads, whose last ECO
 rounds were remade on the same build folder by the flow of commit 92322ba
-(the RTL, constraints and tests are those of 431a822), then
+(the RTL and constraints are those of 431a822), then
 `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` at commit 92322ba:
 
     SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
