@@ -2,6 +2,7 @@ source flow/load.tcl
 set ::eco 1
 source flow/decap.tcl
 source flow/clock_tools.tcl
+source flow/eco_tools.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -49,29 +50,6 @@ proc larger_size {master} {
         if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} { return ${base}_$larger }
     }
     return ""
-}
-
-# a buffer beside the driver takes every load of its net; the old wires go, so both nets are routed anew
-proc buffer_driver {driver master name} {
-    set block [ord::get_db_block]
-    set net [$driver getNet]
-    lassign [$driver getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set loads [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $loads
-        $inst setDoNotTouch $kept
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $loads
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
 # Sign-off read two memory data pins of run E3 at up to 3% over their 0.595 ns limit at the slow corner

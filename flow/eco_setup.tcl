@@ -1,6 +1,7 @@
 source flow/load.tcl
 set ::eco 1
 source flow/decap.tcl
+source flow/eco_tools.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -37,29 +38,6 @@ proc memory_outputs_over {} {
     return $pins
 }
 
-proc buffer_memory_output {pin master name} {
-    set block [ord::get_db_block]
-    set driver [sta::sta_to_db_pin $pin]
-    set net [$driver getNet]
-    lassign [$driver getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set loads [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $loads
-        $inst setDoNotTouch $kept
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $loads
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
 # The resizing round meets its margin before it routes, and its own routing can take that back: on run
 # E11 it resized to +0.073 ns and routed at -0.056 ns on a data path behind two size-1 fanout buffers.
 # So the mission-mode paths are timed once more on the scan round's routed and extracted wires, and
@@ -79,7 +57,7 @@ if {$setup < $::env(ECO_SETUP_MARGIN_NS) || $hold < $::env(HOLD_MARGIN_NS) || [l
     puts "eco setup: [llength $over] memory outputs over their capacitance limit"
     set drive_buffer [[ord::get_db] findMaster $::env(ECO_DRIVE_BUFFER)]
     foreach pin $over {
-        buffer_memory_output $pin $drive_buffer eco_setup_[incr ::setup_count]
+        buffer_driver [sta::sta_to_db_pin $pin] $drive_buffer eco_setup_[incr ::setup_count]
     }
     unset_case_analysis [get_ports -quiet scan_en]
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
