@@ -41,9 +41,16 @@ Repairs and their runs
        (``rt_tone_tx``, ``rt_tone_rx``)
      - ``test=farphase``
 
-The six runs were built with the release 1.1 testbench, whose neighbours
-send one sequence (sequence D set equal to U, as in release 1.0), against
-the RTL of commit 9787e61::
+The six runs were built with the release 1.1 testbench of commit 431a822,
+whose neighbours then send one sequence (sequence D set equal to U, as in
+release 1.0), against the RTL of commit 9787e61. From a checkout of 431a822::
+
+   git archive 9787e61 rtl | tar -x        # the RTL of release 1.0
+   sed -i "s/SEQUENCE_D_SEED = 9'h177/SEQUENCE_D_SEED = 9'h1FF/" tb/raintree_tb_pkg.sv
+   make bench-build
+   build/bench/tb/raintree_tb +test=NAME +period_ns=9.708
+
+gave::
 
    ctrlstop: BENCH FAIL (2 errors)
    shortlimit: BENCH FAIL (4 errors)
@@ -68,9 +75,21 @@ and 1,148 up against a floor of 800: with the two training sequences the
 10 LSB interferer on uphole tone 100 bends that tone's equalizer in training,
 and the uphole receiver loses six frames at 2 bits before its proposal
 unloads the tone, each stopping the direction for the 8-symbol Go-Back-N
-wait. The specification accepts such losses (design review, case V2), and
-the floor has no derivation there. The item is listed in
-``signoff/pending``, with the coverage and mutant checks that it stops.
+wait. The frames lost were read from the chip's counters and the
+neighbours' logs of the run; the equalizer of tone 100 was traced with a
+probe outside the repository (about a third of the point off after
+training with D, less with U). The specification accepts such losses
+(design review, case V2), and the floor has no derivation there. A sign-off
+run of the source-only groups at commit 971335e (``signoff run
+signoff/raintree.toml --only design,bench,coverage,mutants``) showed that the
+coverage and mutant checks then give no figure::
+
+   FAIL  bench        16 of 17 items passed, 371 s
+   ERROR coverage     1 of 2 items passed, 394 s
+   ERROR mutants      0 of 1 items passed, 439 s
+
+The item is listed in ``signoff/pending``, with the coverage and mutant
+checks that it stops.
 
 Run E11
 =======

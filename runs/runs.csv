@@ -71,3 +71,7 @@ release_e11_eco_setup_first,eco,0.114,0,0.023,,0,2906359,"flow of dd94716 on E11
 release_e11_eco_final,eco,0.108,0,0.021,,0,2906383,"flow of 92322ba on E11's build: the new last round (flow/eco_setup.tcl) resized to +0.104 ns and buffered one memory output over its capacitance limit (A_DOUT[56] of the downhole tone table); scan-mode round remade with the same figures"
 release_e11_signoff,signoff,0.1077,0,0.0286,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" at 92322ba on E11's build (77 minutes, 85 with the own checks): SIGNOFF OPEN, 22 passed; open bench and gatesim (test=drift), coverage and mutants (not measured while test=drift fails), electrical (tap_tdo), routing (top_layer tool item), all listed; drc lvs rtl slack goals pass; own checks pass; runs/signoff.csv renewed"
 release_e11_views,views,,,,,,,"make views pad-table picture-final on E11: 14 views read back; pad table unchanged; runs/layout.png is E11's"
+source_971335e,signoff,,,,,,,"signoff run --only design,bench,coverage,mutants at 971335e (twelve runs): bench fails test=drift (475 bytes down against 800), so coverage and mutants give no figure; led to the drift rows of signoff/pending"
+ci_92322ba,ci,,,,,,,".ci/run from a clean clone of 92322ba with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME: rc 0 in 6.6 minutes; bench, coverage and mutants open on the listed test=drift item (SIGNOFF PARTIAL); model tests 164 passed; early sign-off 3 passed; own floorplan check 119 passed"
+ci_c67fdbe,ci,,,,,,,".ci/run the same way at c67fdbe: rc 0 in 5.5 minutes, the same results"
+ci_4fc0c68,ci,,,,,,,".ci/run the same way at 4fc0c68: rc 0 in about 5.5 minutes, the same results"

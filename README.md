@@ -53,27 +53,27 @@ other groups pass, and so do all own checks.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.108 ns in mission and BIST mode; the flow's own last figure +0.108 ns | E11 | met |
-| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns | E11 | met |
-| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E11 | closed |
-| equivalence of the final netlist | `equiv` 6 of 6 items pass | E11 | closed |
-| clock tree | `clocks` 30 of 30 items pass; insertion 4.71 ns mean, skew 0.49 ns at the tree stage | E11 | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | `macros` 15 of 15 items pass | E11 | closed |
-| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E11 | open, listed |
-| antenna | `antenna` passes | E11 | closed |
-| about 33,000 placed cells | 85,590 (2.59 times the estimate), 4.6% over the plan's corrected 81,809 (own check, limit 5%) | E11 | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 128 of 128 | E11 | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E11) | E11 | listed as a tool item |
-| LVS | `lvs` 26 of 26 items pass | E11 | closed |
-| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E11 | closed |
-| RTL check of the final netlist | `rtl` 6 of 6 items pass | E11 | closed |
-| spare cells, decap | farthest flop 129.2 um from a spare cluster, decap in 92.3% of the free sites (own check) | E11 | closed |
-| 24 scan chains, shift through every chain | chains balanced (431 to 440 of 10,551 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E11 | closed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E11 | closed |
-| testbench | `bench` 16 of 17 items pass: eleven of the twelve runs, with the six runs of release 1.1; `test=drift` misses its byte floor | E11 | open, listed |
-| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the late start included; `test=drift` misses as on the RTL | E11 | open, listed |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.3 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E11 | closed |
-| coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E11 | open, listed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.108 ns in mission and BIST mode; the flow's own last figure +0.108 ns | E11 (92322ba) | met |
+| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns | E11 (92322ba) | met |
+| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E11 (92322ba) | closed |
+| equivalence of the final netlist | `equiv` 6 of 6 items pass | E11 (92322ba) | closed |
+| clock tree | `clocks` 30 of 30 items pass; insertion 4.71 ns mean, skew 0.49 ns at the tree stage | E11 (92322ba) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | `macros` 15 of 15 items pass | E11 (92322ba) | closed |
+| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E11 (92322ba) | open, listed |
+| antenna | `antenna` passes | E11 (92322ba) | closed |
+| about 33,000 placed cells | 85,590 (2.59 times the estimate), 4.6% over the plan's corrected 81,809 (own check, limit 5%) | E11 (92322ba) | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 128 of 128 | E11 (92322ba) | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E11) | E11 (92322ba) | listed as a tool item |
+| LVS | `lvs` 26 of 26 items pass | E11 (92322ba) | closed |
+| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E11 (92322ba) | closed |
+| RTL check of the final netlist | `rtl` 6 of 6 items pass | E11 (92322ba) | closed |
+| spare cells, decap | farthest flop 129.2 um from a spare cluster, decap in 92.3% of the free sites (own check) | E11 (92322ba) | closed |
+| 24 scan chains, shift through every chain | chains balanced (431 to 440 of 10,551 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E11 (92322ba) | closed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E11 (92322ba) | closed |
+| testbench | `bench` 16 of 17 items pass: eleven of the twelve runs, with the six runs of release 1.1; `test=drift` misses its byte floor | E11 (92322ba) | open, listed |
+| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the late start included; `test=drift` misses as on the RTL | E11 (92322ba) | open, listed |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.3 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E11 (92322ba) | closed |
+| coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E11 (92322ba) | open, listed |
 
 The layout needed no ECO script or patch outside the flow: run E11 is a new
 run of the whole flow, whose fifth ECO round (`flow/eco_setup.tcl`) was
