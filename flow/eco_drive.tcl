@@ -27,23 +27,6 @@ read_spef -corner fast $out/13_eco_fast.spef
 # or a cell without a larger size gets a strong buffer beside it instead, which takes the whole net.
 # The resizer's own repair is not used here: it sizes its new buffers without their wires, and on run E2's
 # layout it left 40 pins over the slew limit where there had been 4.
-proc violators {} {
-    set file [file tempfile name]
-    close $file
-    report_check_types -max_slew -max_capacitance -violators > $name
-    set file [open $name]
-    set pins {}
-    set lines 0
-    foreach line [split [read $file] "\n"] {
-        if {[string match *VIOLATED* $line]} { incr lines }
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-    }
-    close $file
-    file delete $name
-    if {$lines != [llength $pins]} { error "eco drive: [expr {$lines - [llength $pins]}] violation lines not read" }
-    return [lsort -unique $pins]
-}
-
 proc larger_size {master} {
     if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size]} { return "" }
     foreach larger {2 4 8 16} {
@@ -81,9 +64,7 @@ puts "eco drive: [llength [concat {*}[dict values $slow_clocks]]] register clock
 set upsizes {}
 set buffered {}
 foreach name [lsort -unique [concat [violators] $near]] {
-    # register names carry escaped brackets, macro bus pins plain ones
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} { set pin [get_pins -quiet $name] }
+    set pin [find_pin $name]
     if {$pin eq ""} { error "eco drive: pin $name not found" }
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
     if {$driver eq ""} continue

@@ -21,20 +21,13 @@ read_spef -corner fast $out/13_scan_fast.spef
 # capacitance limit (run E11: A_DOUT[56] of the downhole tone table at 66.5 fF against 64 fF).
 # Such an output gets a strong buffer beside it, which takes the whole net.
 proc memory_outputs_over {} {
-    set file [file tempfile name]
-    close $file
-    report_check_types -max_capacitance -violators > $name
-    set file [open $name]
     set pins {}
-    foreach line [split [read $file] "\n"] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
-        set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-        if {$found eq ""} { set found [get_pins -quiet $pin] }
-        if {$found eq "" || [get_property $found direction] ne "output"} continue
-        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $found] ref_name]]} { lappend pins $found }
+    foreach name [violators -max_capacitance] {
+        set pin [find_pin $name]
+        if {$pin eq ""} { error "eco setup: pin $name not found" }
+        if {[get_property $pin direction] ne "output"} continue
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
     }
-    close $file
-    file delete $name
     return $pins
 }
 
