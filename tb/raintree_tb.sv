@@ -268,6 +268,11 @@ module raintree_tb;
     end
 
     // register access
+    // the parts of a run follow one another, so each watchdog counts from its own start
+    function automatic void arm_watchdog(longint cycles);
+        watchdog_cycles = cycle_count + cycles;
+    endfunction
+
     task automatic write_register(int address, int data);
         spi.write(address, data);
     endtask
@@ -557,7 +562,7 @@ module raintree_tb;
         int loading [0:255];
         logic [63:0] word;
         logic [63:0] earlier;
-        watchdog_cycles = cycle_count + 2_400_000 + longint'(MAP_CHANGE_SYMBOLS) * SYMBOL * 40;
+        arm_watchdog(2_400_000 + longint'(MAP_CHANGE_SYMBOLS) * SYMBOL * 40);
         make_neighbours(1.0, 0.001);
         bring_up(12, 16'h0077, 16'h00AA, 8, "start-up", ok);
         if (!ok)
@@ -724,7 +729,7 @@ module raintree_tb;
         logic [3:0] ir;
         longint down_before;
         longint up_before;
-        watchdog_cycles = cycle_count + 2_200_000;
+        arm_watchdog(2_200_000);
         make_neighbours(0.5, 0.0);
         model_on = 1;
 
@@ -975,7 +980,7 @@ module raintree_tb;
         realtime stopped;
         int hop_syncs;
         longint resync_up = -1;
-        watchdog_cycles = cycle_count + 1_900_000 + longint'(DRIFT_SNR_LIMIT - 16) * SYMBOL * 40;
+        arm_watchdog(1_900_000 + longint'(DRIFT_SNR_LIMIT - 16) * SYMBOL * 40);
         make_neighbours(0.5, 0.0);
         line[0].offset_ppm = 50.0;
         line[1].offset_ppm = -50.0;
@@ -1126,7 +1131,7 @@ module raintree_tb;
         realtime started;
         longint down_before;
         longint up_before;
-        watchdog_cycles = cycle_count + longint'(LATE_LIMIT + 80) * SYMBOL * 40;
+        arm_watchdog(longint'(LATE_LIMIT + 80) * SYMBOL * 40);
         make_neighbours(0.5, 0.0);
         neighbour[0].ready_waits = 1;
         model_on = 1;
@@ -1220,7 +1225,7 @@ module raintree_tb;
         real ratio;
         logic [63:0] word;
         logic [63:0] beside;
-        watchdog_cycles = cycle_count + 900_000;
+        arm_watchdog(900_000);
         make_neighbours(0.5, 0.0);
         line[1].boost_index = STRONG_TONE;
         line[1].boost_gain = STRONG_GAIN;
@@ -1261,7 +1266,7 @@ module raintree_tb;
         bit counted [2] = '{0, 0};
         realtime applied [2] = '{-1.0, -1.0};
         realtime adopted [2] = '{-1.0, -1.0};
-        watchdog_cycles = cycle_count + 2_500_000;
+        arm_watchdog(2_500_000);
         make_neighbours(1.0, 0.0);
         for (int side = 0; side < 2; side++) begin
             neighbour[side].wrong_tone = MAPLOST_TONE;
@@ -1360,7 +1365,7 @@ module raintree_tb;
         int seed [2] = '{101, 202};
         longint total [2] = '{0, 0};
         int symbols = 0;
-        watchdog_cycles = cycle_count + 7_000_000;
+        arm_watchdog(7_000_000);
         make_neighbours(1.0, 0.0);
         for (int side = 0; side < 2; side++) begin
             line[side].noise_rms = 0.0;
@@ -1504,7 +1509,7 @@ module raintree_tb;
         int status;
         int phase;
         realtime entered [2] = '{-1.0, -1.0};
-        watchdog_cycles = cycle_count + 2_500_000;
+        arm_watchdog(2_500_000);
         make_neighbours(1.0, 0.0);
         far_phase = '{FAR_PHASE_UP, FAR_PHASE_DN};
         if ($value$plusargs("far_phase=%d", phase))
@@ -1584,7 +1589,7 @@ module raintree_tb;
         int unused [] = '{8'h0B, 8'h0F, 8'h17, 8'h24, 8'h32, 8'h39, 8'h7F};
         int counters [] = '{UP_GOOD, UP_BAD, UP_RESENT, UP_MOVES, DN_GOOD, DN_BAD, DN_RESENT, DN_MOVES, DOWN_LEVEL,
                             UP_LEVEL};
-        watchdog_cycles = cycle_count + 250_000;
+        arm_watchdog(250_000);
         make_neighbours(0.5, 0.0);
         model_on = 1;
         #(10 * period_ns);
@@ -1691,7 +1696,7 @@ module raintree_tb;
         logic [63:0] captured;
         logic [3:0] ir;
         int value;
-        watchdog_cycles = cycle_count + 150_000;
+        arm_watchdog(150_000);
         model_on = 0;
         adc_hold = 1;
         up_adc_d = 0;
@@ -1783,7 +1788,7 @@ module raintree_tb;
         logic [57:0] pins;
         logic [57:0] pins_after;
         logic [63:0] walked;
-        watchdog_cycles = cycle_count + 600_000;
+        arm_watchdog(600_000);
         model_on = 0;
         adc_hold = 1;
         up_adc_d = 12'hA53;
@@ -1951,7 +1956,7 @@ module raintree_tb;
         bit ok;
         longint down_before;
         longint up_before;
-        watchdog_cycles = cycle_count + longint'(40 + 8 + STOP_COUNT * (STOP_LIMIT + 12)) * SYMBOL * 40;
+        arm_watchdog(longint'(40 + 8 + STOP_COUNT * (STOP_LIMIT + 12)) * SYMBOL * 40);
         make_neighbours(0.5, 0.0);
         bring_up(STOP_TRAIN_LEN, 16'h0077, 16'h0022, STOP_RETRAIN_LIMIT, "start-up", ok);
         if (!ok)
@@ -2039,7 +2044,7 @@ module raintree_tb;
 
     task automatic run_shortlimit();
         bit ok;
-        watchdog_cycles = cycle_count + longint'(3 * (SHORT_LIMIT + SHORT_STAY + 12)) * SYMBOL * 40;
+        arm_watchdog(longint'(3 * (SHORT_LIMIT + SHORT_STAY + 12)) * SYMBOL * 40);
         short_case("TRAIN_LEN 16 on both ends", 16, 16, 16, 0, ok);
         short_case("TRAIN_LEN 16, neighbours 8 symbols late", 16, 16, 16, SHORT_LATE, ok);
         short_case("chip TRAIN_LEN 2, neighbours 22 and 29", 2, 22, 29, 0, ok);
@@ -2152,7 +2157,7 @@ module raintree_tb;
         longint down_before;
         longint up_before;
         int bound = rejoin_bound(0) > rejoin_bound(1) ? rejoin_bound(0) : rejoin_bound(1);
-        watchdog_cycles = cycle_count + longint'(40 + 16 + 2 * (bound + REJOIN_PATIENCE + 10) + REJOIN_CHIP_LIMIT + 8) * SYMBOL * 40;
+        arm_watchdog(longint'(40 + 16 + 2 * (bound + REJOIN_PATIENCE + 10) + REJOIN_CHIP_LIMIT + 8) * SYMBOL * 40);
         make_neighbours(0.5, 0.0);
         neighbour[0].train_len = REJOIN_FAR_TRAIN_LEN;
         neighbour[1].train_len = REJOIN_FAR_TRAIN_LEN;
