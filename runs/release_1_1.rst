@@ -172,6 +172,13 @@ The own checks::
    check-cells PASS (85,590 placed cells, plan 81,809, +4.6%; 2.59 times the 33,000 estimate)
 
 
+Commit 8098493 moved the procedures that the drive round and the last
+round share (the violation list, the pin lookup, the buffer beside a
+driver) into ``flow/eco_tools.tcl``. The four rounds from the drive round on
+and the stream were remade from it on the same build folder: ``final.def``
+and ``final_lvs.v`` came out byte for byte equal to those of the sign-off
+run, and ``strmcmp`` found no difference between the two streams.
+
 ``make views pad-table picture-final`` on run E11 read back all 14 views;
 the pad table came out unchanged, and ``runs/layout.png`` is run E11's.
 

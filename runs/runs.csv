@@ -75,3 +75,4 @@ source_971335e,signoff,,,,,,,"signoff run --only design,bench,coverage,mutants a
 ci_92322ba,ci,,,,,,,".ci/run from a clean clone of 92322ba with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME: rc 0 in 6.6 minutes; bench, coverage and mutants open on the listed test=drift item (SIGNOFF PARTIAL); model tests 164 passed; early sign-off 3 passed; own floorplan check 119 passed"
 ci_c67fdbe,ci,,,,,,,".ci/run the same way at c67fdbe: rc 0 in 5.5 minutes, the same results"
 ci_4fc0c68,ci,,,,,,,".ci/run the same way at 4fc0c68: rc 0 in about 5.5 minutes, the same results"
+release_e11_tools_check,eco,0.108,0,0.021,,0,2906383,"flow of 8098493 (shared ECO procedures in flow/eco_tools.tcl) remade from the drive round on E11's build: the same round figures, final.def and final_lvs.v equal byte for byte, final.gds equal under strmcmp"

@@ -77,9 +77,13 @@ other groups pass, and so do all own checks.
 
 The layout needed no ECO script or patch outside the flow: run E11 is a new
 run of the whole flow, whose fifth ECO round (`flow/eco_setup.tcl`) was
-added for it. A clean checkout of commit 92322ba at 12 threads should give
-the same layout, since each stage repeats at a fixed thread count; it was
-not run as one piece.
+added for it. Commit 8098493 moved the ECO rounds' shared procedures into
+`flow/eco_tools.tcl`; the drive, resizing, scan-mode and last rounds remade
+from it on E11's build gave the same DEF and LVS netlist byte for byte and a
+stream equal to E11's under `strmcmp`, so E11's sign-off stands for the flow
+of the last commit. A clean checkout at 12 threads should give the same
+layout, since each stage repeats at a fixed thread count; it was not run as
+one piece.
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
