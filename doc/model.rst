@@ -167,10 +167,12 @@ Per-tone unit
 * The rotation factor is the Q1.15 value of the exact angle. The plan fixes
   the angle only to 2 mrad, so the model matches the unit bit for bit only
   at tau = 0.
-* The PRBS9 register holds all ones before tone 1 and each step emits its
-  feedback bit, so the sequence starts 0 0 0 0 0 1 1 1 1. The first bit of a
-  tone gives the sign of the in-phase part.
-* A tone at 0 bits carries sequence A in a data symbol.
+* The PRBS9 register holds the sequence's seed before tone 1 and each step
+  emits its feedback bit, so U starts 0 0 0 0 0 1 1 1 1 and D
+  0 0 0 0 0 0 1 1 1. The first bit of a tone gives the sign of the in-phase
+  part.
+* A tone at 0 bits carries training A of the sender's sequence in a data
+  symbol.
 * In a training symbol every tone adds to Sn and Sd.
 * The timing loop keeps d in units of 2^-12 sample, tau in 2^-16 and rate
   in 2^-24 sample a symbol, so that the plan's d / 2 and d / 16 are exact.
