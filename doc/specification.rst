@@ -619,8 +619,9 @@ received in the far end's (Numbers and formats, Constellations):
      - the line interface has acquired the boundary
    * - ``TRAIN``
      - training A
-     - TRAIN_LEN symbols were received, with training updates and the
-       timing tracker from the third symbol
+     - TRAIN_LEN training symbols in a row were received, with training
+       updates and the timing tracker from the third symbol; back to
+       ``ACQUIRE`` after 128 symbols in a row without a training verdict
    * - ``READY``
      - training B
      - at least 8 B symbols were sent and at least 4 B symbols received;
@@ -632,12 +633,20 @@ received in the far end's (Numbers and formats, Constellations):
        ``ACQUIRE``), where a B symbol in the first 8 symbols, before the
        first good frame, is not counted
 
-In ``TRAIN`` a received symbol is taken as B when the sum over tones of
-Re(Z conj(A)) is negative, A being the far end's, and the decisions then use
--A. The verdict of a
-training symbol is taken in a preview pass before its own updates, because
-one update of the wrong sign at the training step cancels the equalizer; the
-first symbol of ``TRAIN`` is taken as A. On entry to
+The first symbol of ``TRAIN`` is taken as A, and its pass writes every tone
+word from an equalizer of 1.0 (Per-tone unit, Receive pass). Every later
+symbol gets its verdict, with the conditions given below for ``READY``, in a
+preview pass before its own updates, because one update of the wrong sign at
+the training step cancels the equalizer. An A verdict trains on the far end's
+A, a B verdict on -A. A frame verdict or none restarts ``TRAIN``: the symbol
+becomes the first symbol, and its pass writes every tone word again from 1.0.
+The timing tracker keeps its state over a restart, since it runs only from
+the third symbol of a run of training symbols. ``TRAIN`` thus ends only on an
+equalizer trained on TRAIN_LEN training symbols in a row, each the same point
+as the one before or its negative. After 128 symbols in a row without a
+training verdict, such as on a silent line, the side returns to ``ACQUIRE``
+with reacquisition and the tracker cleared, as at the time-out of ``READY``.
+On entry to
 ``DATA`` both maps of both directions are the start-up loading of 2 bits on
 every tone (510 bits a symbol), written during ``TRAIN``, so no tone word
 depends on power-up content. The rule that a side leaves ``READY`` only after
@@ -665,12 +674,16 @@ A trained training symbol gives ``|C| = M``, about 1,477,000 at the unit point
 power; a frame at any loading gives ``|C|`` of a few percent of M. Only a B
 verdict counts as B received.
 
+A symbol with a frame verdict in ``READY`` is sliced a second time with the
+current map, unless the verdict returns the side to ``ACQUIRE`` (below). Its
+bits go to the deframer for the descrambler history alone (Frames): they give
+no frame and count in neither GOOD nor BAD.
+
 A side that starts while the far end is already in ``READY`` sees only B, and
 takes it as A from the first symbol of ``TRAIN``, so its equalizer trains with
 the opposite sign (design review, case V1). The far end then leaves ``READY``
 on this side's B and sends frames, while this side has seen training A and no
-B. The same reversal follows when ``TRAIN`` ends on the first training symbols
-after a far end's frames (below). A side in ``READY`` whose latest A or B
+B. A side in ``READY`` whose latest A or B
 verdict was A takes a frame verdict as that case: it sets its receive
 inversion, which turns every bin by half a turn ahead of the equalizer, and
 counts 4 B as received. It then enters ``DATA`` once it has sent 8 B symbols.
@@ -679,12 +692,13 @@ its first frame, so the latest verdict ahead of a frame is B. The inversion is
 cleared at the first symbol of ``TRAIN``.
 A silent far end gives no verdict and leaves ``READY`` by its time-out.
 
-``TRAIN`` trains on whatever arrives, so a side that starts while the far
-end is still in ``DATA`` trains on its frames. A frame verdict taken in
-``READY`` before any A or B verdict shows this case and returns the side to
+A side that starts while the far end is still in ``DATA`` receives its
+frames in ``TRAIN`` and restarts ``TRAIN`` on each of them. It sends training A
+meanwhile, so the far end fails its CRCs, leaves ``DATA`` after its
+RETRAIN_LIMIT and starts up as well. The far end's first training A restarts
+``TRAIN`` once more, so the side trains on training symbols alone. A frame
+verdict taken in ``READY`` before any A or B verdict returns the side to
 ``ACQUIRE``, with reacquisition and the tracker cleared as at the time-out.
-The side sends training A in ``ACQUIRE`` and ``TRAIN``, so the far end fails
-its CRCs, leaves ``DATA`` after its RETRAIN_LIMIT and starts up as well.
 
 The side that leaves ``READY`` first has received only 4 of the far end's B
 symbols, so up to 4 more B symbols arrive after its entry to ``DATA``, and
@@ -701,27 +715,16 @@ training A) returns to ``ACQUIRE`` after RETRAIN_LIMIT symbols (reset 32),
 sends training A, and so makes the far end time out and retrain as well.
 
 After one end restarts while its neighbour is in ``DATA``, the neighbour
-leaves ``DATA`` after its own RETRAIN_LIMIT. Until then the restarting side
-runs start-ups that end at the frame verdict of their first ``READY``
-symbol, each taking ``ACQUIRE`` (three windows and about two symbols more),
-TRAIN_LEN symbols and that symbol. The start-up under way when the neighbour
-leaves ``DATA`` and at most one more bring the link up, and a whole start-up
-with 8 B symbols in ``READY`` and the first frames takes about TRAIN_LEN +
-13 symbols, with the longer TRAIN_LEN of the two ends. The link is therefore
-back within about RETRAIN_LIMIT (of the neighbour) + 2 TRAIN_LEN + 26
-symbols of the restart, RETRAIN_LIMIT + 58 at TRAIN_LEN 16. In the
-testbench run ``test=rejoin`` (chip TRAIN_LEN 16, neighbours at TRAIN_LEN 12
-and RETRAIN_LIMIT 20 and 28) the links came back 83 symbols after a chip
-reset and 55 symbols after a side's receive signal returned.
-
-When ``TRAIN`` ends on the first training symbols that follow the
-neighbour's frames, the preview verdict of an equalizer trained on frames
-has a random sign, so the equalizer may end turned by half a turn. ``READY``
-then takes the neighbour's last A symbols as B and its B symbols as A, and
-the neighbour's first frame after a latest A verdict sets the receive
-inversion as in the late-start case. Where the reversed side has already
-counted 4 B, it enters ``DATA``, fails its frames and retrains after its own
-RETRAIN_LIMIT, which adds that limit and one start-up to the bound.
+leaves ``DATA`` after its own RETRAIN_LIMIT, counted from the first of the
+restarting side's training symbols to reach it, about two symbols after the
+restart. Until then the restarting side stays in ``TRAIN``, or returns once
+to ``ACQUIRE`` at the 128-symbol time-out. Both ends then run one start-up:
+the neighbour's ``ACQUIRE`` (three windows and about two symbols more), the
+longer TRAIN_LEN of the two ends, 8 B symbols in ``READY`` and the first
+frames, about TRAIN_LEN + 13 symbols. The link is therefore back within
+about RETRAIN_LIMIT (of the neighbour) + TRAIN_LEN + 15 symbols of the
+restart, RETRAIN_LIMIT + 31 at TRAIN_LEN 16, and 5 symbols more when the
+time-out falls in the wait.
 
 Frames
 ------
@@ -781,8 +784,16 @@ signal, nor repeat from symbol to symbol, which biases the far end's echo
 canceller. The scrambler is self-synchronizing with the polynomial
 1 + x^-18 + x^-23: the bit sent is ``s[i] = d[i] xor s[i-18] xor s[i-23]``,
 and the receiver recovers ``d[i] = s[i] xor s[i-18] xor s[i-23]`` from the
-bits it slices. It runs on across frames, with its 23 bits of history set to
-all ones at each entry to ``DATA``. The CRC is formed over the unscrambled
+bits it slices. It runs on across frames. The framer sets its 23 bits of
+history to all ones at each entry to ``DATA``. The deframer's history follows
+the line: it holds the last 23 bits sliced from the far end's frames, and
+every received symbol with an A or B verdict (Start-up) sets it to all ones,
+since the far end's entry to ``DATA`` follows its last B symbol. The first
+frame after an entry therefore meets the history that it was sent with,
+whichever end enters first. Where the side enters first, the far end's B
+symbols that arrive after the entry set the history. Where the far end
+enters first, its frames that arrive while the side is still in ``READY``
+are sliced for the history. The CRC is formed over the unscrambled
 bits. The framer scrambles and the deframer descrambles, so the per-tone unit
 maps and slices scrambled bits. A slicing error in the last 23 bits of one
 frame also corrupts the first bits of the next, which then fails its CRC as
@@ -877,8 +888,8 @@ passes its CRC, so no symbol number is needed and a lost map frame is only
 sent again.
 
 The deframer keeps one descrambler history for each map that it slices with,
-the current map's and the pending map's, and sets both to all ones at each
-entry to ``DATA``. A pass starts from the history of the map that it slices
+the current map's and the pending map's, and a symbol with an A or B verdict
+sets both to all ones. A pass starts from the history of the map that it slices
 and leaves the last 23 line bits that it sliced in that map's history. When
 the frame of a pass passes its CRC, both histories take the bits of that
 pass. When no frame passes, each map keeps the history of its own pass, and a
@@ -1124,6 +1135,14 @@ pointer, acknowledgement, fragments) only when its CRC is good. A second pass
 of the same symbol comes only after a failed first one. Its ``rx_start``
 comes within 64 cycles of the ``rx_done`` of that pass, and the first pass
 of the next symbol never does, which is how the deframer tells them apart.
+
+The unit also passes the bits of a symbol with a frame verdict in ``READY``,
+with ``rx_keep`` high at its ``rx_start``. The deframer takes such a pass into
+its descrambler history and answers with ``rx_done``, but commits nothing,
+passes no fields to the framer and leaves ``rx_crc_ok`` low. ``rx_train``
+pulses once a received symbol with an A or B verdict has been processed,
+after the ``rx_done`` of its last pass in ``DATA``, and sets both descrambler
+histories to all ones.
 
 Per-tone unit and hop ARQ, transmit
 -----------------------------------
