@@ -11,6 +11,7 @@ module arq_tb;
 
     // uphole side: deframer in u_arq_down, framer in u_arq_up
     logic         up_rx_start, up_rx_valid, up_rx_ready, up_rx_end, up_rx_done, up_rx_crc_ok;
+    logic         up_rx_keep, up_rx_train;
     logic [11:0]  up_rx_cap;
     logic [9:0]   up_rx_bits;
     logic [3:0]   up_rx_nbits;
@@ -23,6 +24,7 @@ module arq_tb;
 
     // downhole side: deframer in u_arq_up, framer in u_arq_down
     logic         dn_rx_start, dn_rx_valid, dn_rx_ready, dn_rx_end, dn_rx_done, dn_rx_crc_ok;
+    logic         dn_rx_keep, dn_rx_train;
     logic [11:0]  dn_rx_cap;
     logic [9:0]   dn_rx_bits;
     logic [3:0]   dn_rx_nbits;
@@ -73,7 +75,7 @@ module arq_tb;
         .clk(clk), .scan_en(1'b0), .rst_n(rst_n),
         .rx_link_up(up_link), .rx_start(up_rx_start), .rx_cap(up_rx_cap), .rx_bits(up_rx_bits),
         .rx_nbits(up_rx_nbits), .rx_valid(up_rx_valid), .rx_ready(up_rx_ready), .rx_end(up_rx_end),
-        .rx_done(up_rx_done), .rx_crc_ok(up_rx_crc_ok),
+        .rx_done(up_rx_done), .rx_crc_ok(up_rx_crc_ok), .rx_keep(up_rx_keep), .rx_train(up_rx_train),
         .frag_valid(up_frag_valid), .frag_index(up_frag_index), .frag_data(up_frag_data),
         .frag_taken(up_frag_taken), .frag_apply(up_frag_apply), .frag_map_ack(up_frag_map_ack),
         .rxh_valid(up_hop_valid), .rxh_type(up_hop_type), .rxh_synced(up_hop_synced), .rxh_seq(up_hop_seq),
@@ -94,7 +96,7 @@ module arq_tb;
         .clk(clk), .scan_en(1'b0), .rst_n(rst_n),
         .rx_link_up(dn_link), .rx_start(dn_rx_start), .rx_cap(dn_rx_cap), .rx_bits(dn_rx_bits),
         .rx_nbits(dn_rx_nbits), .rx_valid(dn_rx_valid), .rx_ready(dn_rx_ready), .rx_end(dn_rx_end),
-        .rx_done(dn_rx_done), .rx_crc_ok(dn_rx_crc_ok),
+        .rx_done(dn_rx_done), .rx_crc_ok(dn_rx_crc_ok), .rx_keep(dn_rx_keep), .rx_train(dn_rx_train),
         .frag_valid(dn_frag_valid), .frag_index(dn_frag_index), .frag_data(dn_frag_data),
         .frag_taken(dn_frag_taken), .frag_apply(dn_frag_apply), .frag_map_ack(dn_frag_map_ack),
         .rxh_valid(dn_hop_valid), .rxh_type(dn_hop_type), .rxh_synced(dn_hop_synced), .rxh_seq(dn_hop_seq),
@@ -119,10 +121,10 @@ module arq_tb;
         .bits(dn_tx_bits), .valid(dn_tx_valid), .take(dn_tx_take), .take_n(dn_tx_take_n));
     arq_feeder u_up_feeder (.clk(clk), .start(up_rx_start), .cap(up_rx_cap), .bits(up_rx_bits),
         .nbits(up_rx_nbits), .valid(up_rx_valid), .ready(up_rx_ready), .last(up_rx_end),
-        .done(up_rx_done), .crc_ok(up_rx_crc_ok));
+        .done(up_rx_done), .crc_ok(up_rx_crc_ok), .keep(up_rx_keep), .train(up_rx_train));
     arq_feeder u_dn_feeder (.clk(clk), .start(dn_rx_start), .cap(dn_rx_cap), .bits(dn_rx_bits),
         .nbits(dn_rx_nbits), .valid(dn_rx_valid), .ready(dn_rx_ready), .last(dn_rx_end),
-        .done(dn_rx_done), .crc_ok(dn_rx_crc_ok));
+        .done(dn_rx_done), .crc_ok(dn_rx_crc_ok), .keep(dn_rx_keep), .train(dn_rx_train));
 
     // per-tone unit side of the fragment ports
     int          dn_frags;
@@ -345,11 +347,18 @@ module arq_tb;
         end
     endtask
 
+    // the last B symbol of each neighbour before its entry to DATA
+    task automatic neighbour_b();
+        u_up_feeder.pulse_train();
+        u_dn_feeder.pulse_train();
+    endtask
+
     // a retrain of both sides, the repeater restarts both hops
     task automatic retrain();
         up_link = 1'b0;
         dn_link = 1'b0;
         repeat (20) @(negedge clk);
+        neighbour_b();
         up_end.restart();
         dn_end.restart();
         up_link = 1'b1;
@@ -367,6 +376,7 @@ module arq_tb;
         dn_end.expect_index = up_end.base_index;
         up_end.expect_index = dn_end.base_index;
         repeat (20) @(negedge clk);
+        neighbour_b();
         up_end.restart();
         dn_end.restart();
         up_link = 1'b1;
@@ -460,6 +470,47 @@ module arq_tb;
     int model_frames;
     int model_good;
 
+    // what the uphole deframer passes on: good frames to the framer, commits, fragments
+    int up_fields;
+    int up_commits;
+    int up_frag_rises;
+    logic up_frag_last;
+
+    always @(posedge clk) begin
+        up_fields  += int'(up_hop_valid);
+        up_commits += int'(u_arq_down.u_rx.commit);
+        up_frag_rises += int'(up_frag_valid && !up_frag_last);
+        up_frag_last = up_frag_valid;
+    end
+
+    // one uphole pass with the history checks' own spacing, beyond the second-pass window
+    task automatic history_pass(input frame_t line, input bit keep, output bit ok);
+        u_up_feeder.keep_next = keep;
+        u_up_feeder.feed(line, ok);
+        u_up_feeder.keep_next = 1'b0;
+        repeat (80) @(negedge clk);
+    endtask
+
+    // the bits of a B symbol sliced as a frame, ending in a zero so that they differ from ones
+    function automatic frame_t b_symbol_bits(int count);
+        frame_t line;
+        for (int i = 0; i < count; i++) begin
+            line.push_back(1'($urandom_range(0, 1)));
+        end
+        line[count - 1] = 1'b0;
+        return line;
+    endfunction
+
+    frame_t line;
+    frame_t damaged;
+    bit     ok_first;
+    bit     ok_second;
+    bit     ok_third;
+    int     fields_before;
+    int     commits_before;
+    int     frags_before;
+    int     late_before;
+
     always @(posedge clk) begin
         if (int'(down_level) > level_peak) begin
             level_peak = int'(down_level);
@@ -498,6 +549,7 @@ module arq_tb;
         set_loss(0, 0, 0, 0);
         repeat (40) @(negedge clk);
         rst_n = 1'b1;
+        neighbour_b();
         repeat (4) @(negedge clk);
         up_link = 1'b1;
         dn_link = 1'b1;
@@ -748,6 +800,73 @@ module arq_tb;
         retrain();
         feed_model_frames(model_frames, model_good);
         check("frame model's scrambled frames pass the deframer", model_frames == 2 && model_good == 2);
+
+        // descrambler history against the line: a frame taken with keep, while the side is in READY,
+        // gives nothing but its line bits, and the next frame descrambles from them
+        set_caps(1210, 1210, 1210, 1210);
+        set_loss(0, 0, 0, 0);
+        random_pace = 1'b0;
+        run(10);
+        fields_before  = up_fields;
+        commits_before = up_commits;
+        frags_before   = up_frag_rises;
+        late_before    = u_up_feeder.late;
+        history_pass(up_end.scrambler.scramble(up_end.next_frame(1210)), 1'b1, ok_first);
+        check($sformatf("frame taken with keep: no crc_ok, fields or commit (crc_ok %0d, %0d fields, %0d commits)",
+                        ok_first, up_fields - fields_before, up_commits - commits_before),
+              !ok_first && up_fields == fields_before && up_commits == commits_before
+              && up_frag_rises == frags_before && u_up_feeder.late == late_before);
+        history_pass(up_end.scrambler.scramble(up_end.next_frame(1210)), 1'b0, ok_second);
+        check("frame after a frame taken with keep passes", ok_second && up_fields == fields_before + 1);
+
+        // a B symbol in DATA is sliced and fails, and its rx_train pulse sets the history to ones,
+        // from which the far end's first frame after its entry to DATA is scrambled
+        history_pass(b_symbol_bits(1210), 1'b0, ok_first);
+        u_up_feeder.pulse_train();
+        repeat (80) @(negedge clk);
+        up_end.scrambler.restart();
+        history_pass(up_end.scrambler.scramble(up_end.next_frame(1210)), 1'b0, ok_second);
+        check("rx_train after a B symbol's bits: frame scrambled from ones passes", !ok_first && ok_second);
+
+        // the same with a map change pending: the B symbol is sliced twice and each map's history
+        // holds a pass of its own, then the next symbol fails with the current map and is taken
+        // with the pending map, whose history must also be ones
+        u_up_feeder.feed(b_symbol_bits(1210), ok_first);
+        repeat (14) @(negedge clk);
+        u_up_feeder.feed(b_symbol_bits(1210), ok_second);
+        u_up_feeder.pulse_train();
+        repeat (80) @(negedge clk);
+        up_end.scrambler.restart();
+        line    = up_end.scrambler.scramble(up_end.next_frame(1210));
+        damaged = line;
+        flip(damaged, 600);
+        u_up_feeder.feed(damaged, ok_third);
+        repeat (14) @(negedge clk);
+        history_pass(line, 1'b0, ok_second);
+        check("rx_train sets both histories: second pass of a frame scrambled from ones passes",
+              !ok_first && !ok_third && ok_second);
+
+        // no reset at the rise of link_up: the neighbour enters DATA first, its frames reach the
+        // side in READY and are taken with keep, and the side's first frame in DATA follows them
+        up_link = 1'b0;
+        dn_link = 1'b0;
+        repeat (20) @(negedge clk);
+        neighbour_b();
+        up_end.restart();
+        dn_end.restart();
+        repeat (80) @(negedge clk);
+        history_pass(up_end.scrambler.scramble(up_end.next_frame(1210)), 1'b1, ok_first);
+        history_pass(up_end.scrambler.scramble(up_end.next_frame(1210)), 1'b1, ok_second);
+        up_link = 1'b1;
+        dn_link = 1'b1;
+        repeat (4) @(negedge clk);
+        history_pass(up_end.scrambler.scramble(up_end.next_frame(1210)), 1'b0, ok_third);
+        check("history kept over the rise of link_up: first frame after frames taken with keep passes",
+              !ok_first && !ok_second && ok_third);
+
+        run(30);
+        check("streams exactly once after the history checks", dn_end.errors == 0 && up_end.errors == 0
+              && up_synced && dn_synced);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

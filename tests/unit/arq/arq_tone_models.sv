@@ -89,22 +89,41 @@ module arq_feeder (
     input  logic        ready,
     output logic        last,
     input  logic        done,
-    input  logic        crc_ok
+    input  logic        crc_ok,
+    output logic        keep,
+    output logic        train
 );
 
     import arq_end_pkg::*;
 
     int late;
 
+    // a deframer that stops answering fails the frame and is counted late, so the bench ends
+    localparam int ANSWER_LIMIT = 4000;
+
+    // the next pass takes a READY frame into the history only
+    bit keep_next;
+
     initial begin
-        start = 1'b0;
-        cap   = '0;
-        bits  = '0;
-        nbits = '0;
-        valid = 1'b0;
-        last  = 1'b0;
-        late  = 0;
+        start     = 1'b0;
+        cap       = '0;
+        bits      = '0;
+        nbits     = '0;
+        valid     = 1'b0;
+        last      = 1'b0;
+        keep      = 1'b0;
+        train     = 1'b0;
+        late      = 0;
+        keep_next = 1'b0;
     end
+
+    // a received A or B symbol, after the done of its last pass
+    task automatic pulse_train();
+        @(negedge clk);
+        train = 1'b1;
+        @(negedge clk);
+        train = 1'b0;
+    endtask
 
     task automatic feed(input frame_t frame, output bit ok);
         int position;
@@ -112,9 +131,11 @@ module arq_feeder (
         int waited;
         @(negedge clk);
         start = 1'b1;
+        keep  = keep_next;
         cap   = 12'(frame.size());
         @(negedge clk);
         start    = 1'b0;
+        keep     = 1'b0;
         position = 0;
         while (position < frame.size()) begin
             n = $urandom_range(1, 10);
@@ -126,9 +147,11 @@ module arq_feeder (
             for (int i = 0; i < n; i++) begin
                 bits[9 - i] = frame[position + i];
             end
-            valid = 1'b1;
-            while (!ready) begin
+            valid  = 1'b1;
+            waited = 0;
+            while (!ready && waited < ANSWER_LIMIT) begin
                 @(negedge clk);
+                waited = waited + 1;
             end
             @(negedge clk);
             valid    = 1'b0;
@@ -139,14 +162,14 @@ module arq_feeder (
         @(negedge clk);
         last   = 1'b0;
         waited = 0;
-        while (!done) begin
+        while (!done && waited < ANSWER_LIMIT) begin
             @(negedge clk);
             waited = waited + 1;
         end
         if (waited > 64) begin
             late = late + 1;
         end
-        ok = crc_ok;
+        ok = done && crc_ok;
     endtask
 
 endmodule
