@@ -59,6 +59,8 @@ module tb_tone #(
     logic         rx_end;
     logic         rx_done;
     logic         rx_crc_ok;
+    logic         rx_keep;
+    logic         rx_train;
     logic         tx_frame_start;
     logic [11:0]  tx_cap;
     logic         tx_map;
@@ -136,6 +138,8 @@ module tb_tone #(
         .rx_end         (rx_end),
         .rx_done        (rx_done),
         .rx_crc_ok      (rx_crc_ok),
+        .rx_keep        (rx_keep),
+        .rx_train       (rx_train),
         .tx_frame_start (tx_frame_start),
         .tx_cap         (tx_cap),
         .tx_map         (tx_map),
@@ -266,6 +270,7 @@ module tb_tone #(
     int     symbols;
     logic   half_is_data [2];
     logic   half_is_b [2];
+    int     half_mode [2];
     real    interferer;
     logic   sent_bits [2][2600];
     int     sent_len [2];
@@ -302,6 +307,7 @@ module tb_tone #(
         pos = 0;
         half_is_data[half] = (far_mode == 2);
         half_is_b[half]    = (far_mode == 1 || far_mode == 4);
+        half_mode[half]    = far_mode;
         for (int k = 1; k < 256; k++) begin
             int  p_re;
             int  p_im;
@@ -441,13 +447,15 @@ module tb_tone #(
         end
     end
 
-    // deframer: compares the bits with what the far end sent in that half
+    // deframer: compares the bits with what the far end sent in that half, and answers a pass
+    // taken with keep with crc_ok low
     logic got_bits [2600];
     int   got_len;
     int   got_cap;
     int   done_timer;
     logic stall_rx;
     logic done_ok;
+    logic keep_pass;
     int   rx_frames;
     int   last_good;
 
@@ -456,8 +464,9 @@ module tb_tone #(
         rx_crc_ok <= 1'b0;
         rx_ready  <= stall_rx ? ($urandom_range(0, 3) != 0) : 1'b1;
         if (rx_start) begin
-            got_len = 0;
-            got_cap = int'(rx_cap);
+            got_len   = 0;
+            got_cap   = int'(rx_cap);
+            keep_pass = rx_keep;
         end
         if (rx_valid && rx_ready) begin
             for (int j = 0; j < int'(rx_nbits); j++) begin
@@ -484,7 +493,7 @@ module tb_tone #(
         if (done_timer == 1) begin
             done_timer <= 0;
             rx_done    <= 1'b1;
-            rx_crc_ok  <= done_ok;
+            rx_crc_ok  <= done_ok && !keep_pass;
             rx_frames  <= rx_frames + 1;
         end
     end
@@ -689,6 +698,10 @@ module tb_tone #(
             "readylimit": test_readylimit();
             "inversion": test_inversion();
             "silent":    test_silent();
+            "restart":   test_restart(2);
+            "restartsilent": test_restart(5);
+            "trainlimit": test_trainlimit();
+            "history":   test_history();
             default:     fail({"unknown test ", test});
         endcase
         $display("cycles: receive passes init %0d preview %0d train %0d ready %0d first %0d second %0d",

@@ -739,3 +739,347 @@
             fail("READY not left for ACQUIRE after 128 symbols");
         end
     endtask
+
+    // per received symbol, closed at the next bins_ready: state, what the far end sent, tone words
+    // written with their loading (a pass from an equalizer of 1.0), rx_train pulses and keep passes
+    typedef struct {
+        int   state;
+        int   next_state;
+        int   mode;
+        int   rewrites;
+        int   trains;
+        int   starts;
+        int   keeps;
+        int   keeps_ok;
+        int   keep_cap;
+        int   dones;
+        int   last_done;
+        int   last_train;
+    } symbol_record_t;
+
+    symbol_record_t records [$];
+    symbol_record_t open_record;
+    logic           record_open;
+    logic           record_keep;
+    string          restart_dump;
+
+    function automatic bit far_training(input int mode);
+        return mode == 0 || mode == 1 || mode == 3 || mode == 4;
+    endfunction
+
+    always @(posedge clk) begin
+        if (record_open) begin
+            if (int'(state) != open_record.state && open_record.next_state < 0) begin
+                open_record.next_state = int'(state);
+            end
+            if (ram_en && ram_we && ram_bm[48] && ram_bm[0]) begin
+                open_record.rewrites++;
+            end
+            if (rx_train) begin
+                open_record.trains++;
+                open_record.last_train = cycle;
+            end
+            if (rx_start) begin
+                open_record.starts++;
+                record_keep = rx_keep;
+                if (rx_keep) begin
+                    open_record.keeps++;
+                    open_record.keep_cap = int'(rx_cap);
+                end
+            end
+            if (rx_done) begin
+                open_record.dones++;
+                open_record.last_done = cycle;
+                if (record_keep && done_ok) begin
+                    open_record.keeps_ok++;
+                end
+            end
+        end
+        if (bins_ready) begin
+            if (record_open) begin
+                records.push_back(open_record);
+                // the first pass from 1.0 on a symbol that is not training, for the model comparison
+                if (restart_dump != "" && open_record.state == 2 && !far_training(open_record.mode)
+                    && open_record.rewrites == 255) begin
+                    logic [31:0] bin_words [256];
+                    int          h;
+                    h = int'(!bins_half);
+                    for (int i = 0; i < 256; i++) begin
+                        bin_words[i] = rxbuf[h * 256 + i];
+                    end
+                    $writememh({vectors, "/rx_restart_", restart_dump, "_bins_", side, ".hex"}, bin_words);
+                    $writememh({vectors, "/rx_restart_", restart_dump, "_tones_", side, ".hex"}, tones);
+                    restart_dump = "";
+                end
+            end
+            open_record            = '{default: 0};
+            open_record.state      = int'(state);
+            open_record.mode       = half_mode[int'(bins_half)];
+            open_record.next_state = -1;
+            open_record.last_done  = -1;
+            open_record.last_train = -1;
+            record_open            = 1'b1;
+            record_keep            = 1'b0;
+        end
+    end
+
+    // TRAIN symbols from the last pass from 1.0 to READY, and the equalizer against +-256 / H
+    task automatic check_train_run(input string name);
+        int   first_disturbed;
+        int   last_rewrite;
+        int   run_symbols;
+        int   ready_index;
+        real  worst_plus;
+        real  worst_minus;
+
+        ready_index     = -1;
+        last_rewrite    = -1;
+        first_disturbed = records.size();
+        foreach (records[i]) begin
+            if (records[i].state == 2 && !far_training(records[i].mode) && first_disturbed == records.size()) begin
+                first_disturbed = i;
+            end
+            if (records[i].state == 2 && ready_index < 0) begin
+                if (records[i].rewrites == 255) begin
+                    last_rewrite = i;
+                end
+                if (records[i].next_state == 3) begin
+                    ready_index = i;
+                end
+            end
+        end
+        if (first_disturbed >= records.size() || records[first_disturbed].rewrites != 255) begin
+            fail($sformatf("%s: the symbol that is not training did not rewrite every tone word", name));
+        end
+        if (ready_index < 0 || last_rewrite < first_disturbed) begin
+            fail($sformatf("%s: READY not reached after a restart (last restart %0d, READY at %0d)",
+                           name, last_rewrite, ready_index));
+            return;
+        end
+        run_symbols = ready_index - last_rewrite + 1;
+        $display("%s: TRAIN restarted at symbol %0d, last restart at %0d, READY after %0d symbols of the run",
+                 name, first_disturbed, last_rewrite, run_symbols);
+        if (run_symbols != int'(train_len)) begin
+            fail($sformatf("%s: READY after %0d symbols from the last restart, TRAIN_LEN is %0d",
+                           name, run_symbols, train_len));
+        end
+        for (int i = last_rewrite + 1; i <= ready_index; i++) begin
+            if (records[i].rewrites != 0 || !far_training(records[i].mode)) begin
+                fail($sformatf("%s: TRAIN symbol %0d of the final run is not a training symbol", name, i));
+            end
+        end
+
+        worst_plus  = 0.0;
+        worst_minus = 0.0;
+        for (int k = 1; k < 256; k++) begin
+            real den;
+            real w_re;
+            real w_im;
+            real u_re;
+            real u_im;
+            real size;
+            den  = chan_re[k] * chan_re[k] + chan_im[k] * chan_im[k];
+            w_re = 256.0 * chan_re[k] / den;
+            w_im = -256.0 * chan_im[k] / den;
+            u_re = $itor($signed(tones[k][15:0]));
+            u_im = $itor($signed(tones[k][31:16]));
+            size = $sqrt(w_re * w_re + w_im * w_im);
+            worst_plus  = ($sqrt((u_re - w_re) ** 2 + (u_im - w_im) ** 2) / size > worst_plus)
+                          ? $sqrt((u_re - w_re) ** 2 + (u_im - w_im) ** 2) / size : worst_plus;
+            worst_minus = ($sqrt((u_re + w_re) ** 2 + (u_im + w_im) ** 2) / size > worst_minus)
+                          ? $sqrt((u_re + w_re) ** 2 + (u_im + w_im) ** 2) / size : worst_minus;
+        end
+        $display("%s: worst equalizer error at READY %f (%f against the negative)", name, worst_plus, worst_minus);
+        if (worst_plus > 0.01 && worst_minus > 0.01) begin
+            fail($sformatf("%s: equalizer not trained at READY", name));
+        end
+    endtask
+
+    // (12) a frame (mode 2) or a silent symbol (mode 5) as the third TRAIN symbol restarts TRAIN
+    task automatic test_restart(input int disturbance);
+        int good_before;
+
+        map_cap      = 4'd2;
+        restart_dump = (disturbance == 2) ? "frame" : "silent";
+        run          = 1'b1;
+        wait_state(3'd2, 10 * PERIOD);
+        while (train_symbols < 2) begin
+            @(posedge clk);
+        end
+        far_mode = disturbance;
+        while (train_symbols < 3) begin
+            @(posedge clk);
+        end
+        far_mode = 0;
+        wait_state(3'd3, 40 * PERIOD);
+        @(posedge clk iff bins_ready);
+        @(posedge clk);
+        check_train_run(test);
+        if (restart_dump != "") begin
+            fail("no pass from 1.0 on the symbol that is not training");
+        end
+
+        wait_state(3'd4, 20 * PERIOD);
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        wait_cycles(6 * PERIOD);
+        $display("%s: %0d good frames in 6 data symbols", test, int'(good_count) - good_before);
+        if (int'(good_count) - good_before < 5) begin
+            fail("no frames after the restarted TRAIN");
+        end
+    endtask
+
+    // (13) frames and silent symbols in TRAIN, with three training A among them: back to ACQUIRE 128
+    // symbols after the last training verdict, having rewritten every tone word on each of them
+    task automatic test_trainlimit();
+        int train_cycle;
+        int last_verdict;
+        int left;
+        int rewrites_missing;
+
+        map_cap  = 4'd2;
+        far_mode = 2;
+        run      = 1'b1;
+        wait_state(3'd2, 10 * PERIOD);
+        train_cycle = cycle;
+        while (train_symbols < 60) begin
+            @(posedge clk);
+            far_mode = (train_symbols % 10 == 9) ? 5 : 2;
+        end
+        far_mode = 3;
+        while (train_symbols < 63) begin
+            @(posedge clk);
+        end
+        while (state == 3'd2 && cycle - train_cycle < 250 * PERIOD) begin
+            @(posedge clk);
+            far_mode = (train_symbols % 10 == 9) ? 5 : 2;
+        end
+        @(posedge clk iff bins_ready);
+        @(posedge clk);
+
+        // the last TRAIN symbol with a training verdict trained without a rewrite
+        last_verdict = -1;
+        left         = -1;
+        foreach (records[i]) begin
+            if (records[i].state == 2 && records[i].next_state == 1 && left < 0) begin
+                left = i;
+            end
+            if (records[i].state == 2 && records[i].rewrites == 0 && left < 0) begin
+                last_verdict = i;
+            end
+        end
+        rewrites_missing = 0;
+        for (int i = last_verdict + 1; i < left; i++) begin
+            if (records[i].rewrites != 255) begin
+                rewrites_missing++;
+            end
+        end
+        $display("trainlimit: TRAIN for %0d symbols, last training verdict on TRAIN symbol %0d, ACQUIRE after %0d symbols without one, %0d of those without a rewrite",
+                 train_symbols, last_verdict, left - last_verdict, rewrites_missing);
+        if (last_verdict < 60 || left < 0) begin
+            fail("no training verdict on the far end's three A symbols, or TRAIN not left");
+        end
+        if (3 inside {state_log}) begin
+            fail("READY entered without training symbols");
+        end
+        if (left - last_verdict != 128) begin
+            fail("TRAIN not left for ACQUIRE 128 symbols after the last training verdict");
+        end
+        if (rewrites_missing != 0) begin
+            fail("a symbol without a training verdict did not restart TRAIN");
+        end
+    endtask
+
+    // (14) rx_train after every A or B symbol, rx_keep on the second pass of a READY frame: the far
+    // end sends 4 B and then frames while the unit still sends its B; later the far end restarts, so
+    // that its A symbols reach the unit in DATA and its B symbols follow the unit's next entry to DATA
+    task automatic test_history();
+        int good_before;
+        int bad_before;
+        int ready_b;
+        int ready_frames;
+        int data_training;
+        int checked;
+        int wrong;
+
+        map_cap = 4'd2;
+        run     = 1'b1;
+        far_mode = 3;
+        wait_state(3'd3, 40 * PERIOD);
+        far_mode = 1;
+        repeat (4) begin
+            @(posedge clk iff bins_ready);
+        end
+        far_mode    = 2;
+        good_before = int'(good_count);
+        bad_before  = int'(bad_count);
+        wait_state(3'd4, 20 * PERIOD);
+        if (good_count != 16'(good_before) || bad_count != 16'(bad_before)) begin
+            fail("frames taken with keep in READY were counted in GOOD or BAD");
+        end
+        wait_cycles(6 * PERIOD);
+        good_before = int'(good_count);
+        wait_cycles(6 * PERIOD);
+        if (int'(good_count) - good_before < 5) begin
+            fail("no frames after DATA was entered");
+        end
+
+        // far end restarts: its A symbols in DATA, then a start-up in which it follows the unit
+        far_mode = 0;
+        wait_state(3'd1, 40 * PERIOD);
+        wait_state(3'd4, 60 * PERIOD);
+        wait_cycles(8 * PERIOD);
+
+        ready_b       = 0;
+        ready_frames  = 0;
+        data_training = 0;
+        checked       = 0;
+        wrong         = 0;
+        foreach (records[i]) begin
+            symbol_record_t r;
+            logic training;
+            logic bad;
+            r = records[i];
+            training = far_training(r.mode);
+            bad = 1'b0;
+            if (r.next_state >= 0 || r.state < 2) begin
+                continue;
+            end
+            checked++;
+            // the first symbol of TRAIN is taken as A without a verdict, so its pulse is not checked
+            if (!(r.state == 2 && r.rewrites == 255) && r.trains != int'(training)) begin
+                bad = 1'b1;
+            end
+            if (r.trains > 1) begin
+                bad = 1'b1;
+            end
+            if (r.state == 3 && !training) begin
+                ready_frames++;
+                bad |= (r.keeps != 1 || r.keeps_ok != 1 || r.keep_cap != 510 || r.starts != 1);
+            end else begin
+                bad |= (r.keeps != 0);
+            end
+            if (r.state == 3 && training) begin
+                ready_b++;
+            end
+            if (r.state == 4 && training) begin
+                data_training++;
+                bad |= (r.dones == 0 || r.last_train <= r.last_done);
+            end
+            if (bad) begin
+                wrong++;
+                if (wrong <= 5) begin
+                    $display("history: symbol %0d state %0d far mode %0d: %0d rx_train (cycle %0d), %0d starts, %0d with keep (%0d sliced right, cap %0d), last done cycle %0d",
+                             i, r.state, r.mode, r.trains, r.last_train, r.starts, r.keeps, r.keeps_ok, r.keep_cap, r.last_done);
+                end
+            end
+        end
+        $display("history: %0d symbols checked, %0d B in READY, %0d frames in READY, %0d training symbols in DATA, %0d wrong",
+                 checked, ready_b, ready_frames, data_training, wrong);
+        if (wrong != 0) begin
+            fail("rx_train or rx_keep differs from the symbols received");
+        end
+        if (ready_b < 4 || ready_frames < 2 || data_training < 10) begin
+            fail("the run did not give B and frames in READY and training symbols in DATA");
+        end
+    endtask

@@ -3,7 +3,8 @@ TONE_BUILD := build/unit/tone
 TONE_RTL   := rtl/rt_tone.sv rtl/rt_tone_rx.sv rtl/rt_tone_tx.sv rtl/rt_tone_track.sv rtl/rt_tone_mac.sv \
               rtl/rt_tone_gain.sv rtl/rt_tone_sine.sv rtl/rt_clock_gate.sv
 TONE_TB    := tests/unit/tone/tb_tone.sv tests/unit/tone/sg13g2_slgcp_1.sv
-TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit inversion silent
+TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit inversion silent \
+              restart restartsilent trainlimit history
 TONE_SIDES := uphole downhole
 
 .PHONY: unit-tone unit-tone-synth
@@ -21,7 +22,7 @@ $(TONE_BUILD)/%/Vtb_tone: $(TONE_RTL) $(TONE_TB) tests/unit/tone/tb_tone_tests.s
 	    -Itests/unit/tone -Mdir $(TONE_BUILD)/$* $(TONE_RTL) $(TONE_TB) > $(TONE_BUILD)/verilator_$*.log 2>&1
 
 unit-tone: $(foreach side,$(TONE_SIDES),$(TONE_BUILD)/$(side)/Vtb_tone) $(TONE_BUILD)/tx_cap.hex
-	@rm -f $(TONE_BUILD)/results.txt $(TONE_BUILD)/rx_bins_*.hex $(TONE_BUILD)/rx_tones_*.hex
+	@rm -f $(TONE_BUILD)/results.txt $(TONE_BUILD)/rx_bins_*.hex $(TONE_BUILD)/rx_tones_*.hex $(TONE_BUILD)/rx_restart_*.hex
 	@for s in $(TONE_SIDES); do for t in $(TONE_TESTS); do \
 	    $(TONE_BUILD)/$$s/Vtb_tone +test=$$t +vectors=$(TONE_BUILD) > $(TONE_BUILD)/$$s/$$t.log 2>&1; \
 	    (grep -h "^TEST" $(TONE_BUILD)/$$s/$$t.log || echo "TEST $$t $$s FAIL (no verdict)") | tee -a $(TONE_BUILD)/results.txt; \
