@@ -735,6 +735,45 @@ follow without loss at the last loadings. Each stream must have arrived
 exactly once and must have carried more than 11,000 bytes over the 330
 symbols.
 
+Descrambler history
+-------------------
+
+Every link start of the bench follows an ``rx_train`` pulse to both
+deframers, as the neighbours' last B symbols give it. After its other checks
+the bench feeds the uphole deframer the uphole neighbour's frames at 1,210
+bits, each pass at least 80 cycles after the last so that none is taken as a
+second pass, except where a case names one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Case
+     - Must hold
+   * - frame taken with keep
+     - a data frame with ``rx_keep`` high at ``rx_start``, link up
+     - ``rx_done`` within 64 cycles, ``rx_crc_ok`` low, no ``rxh_valid``,
+       no commit, no fragment
+   * - frame after a frame taken with keep
+     - the neighbour's next frame, scrambled on from the kept one
+     - passes, with one ``rxh_valid``
+   * - ``rx_train`` after a B symbol
+     - 1,210 random line bits ending in a zero (a B symbol sliced in
+       ``DATA``), ``rx_train``, then a frame scrambled from all ones
+     - the B bits fail and the frame passes
+   * - both histories
+     - the B bits in a failed first and a failed second pass,
+       ``rx_train``, then a frame scrambled from all ones with a bit flipped
+       mid-frame in its first pass and a clean second pass 14 cycles later
+     - the second pass passes
+   * - no reset at the rise of ``link_up``
+     - link down, ``rx_train``, the neighbour restarts and two of its
+       frames are taken with keep, then ``link_up`` rises and its next frame
+       follows
+     - the kept frames give no ``rx_crc_ok`` and the next frame passes
+
+Both streams must then still arrive exactly once over 30 symbols.
+
 Throughput floor
 ----------------
 
@@ -822,3 +861,58 @@ the rules. With the loss of the stretch raised to 40% on every channel, the
 downward check fails on seeds 1 to 3 with 7,114, 8,450 and 5,349 bytes. A
 recovery that is slower than the rules but not by that much shows only in the
 mean over many seeds, not in the three seeds of the make target.
+
+Per-tone unit test
+==================
+
+``make unit-tone`` builds one bench for each side, since the side sets the
+two training sequences, and runs every test on both (per-tone unit chapter,
+section Size and test). The bench plays the line interface, the transform
+engine, the far end, a framer and a deframer that compares the bits passed
+to it with those sent and answers a pass started with ``rx_keep`` with
+``rx_crc_ok`` low. For the runs below it keeps a record of every received
+symbol, closed at the next ``bins_ready``: the state, what the far end sent,
+the tone words written with their loading fields (a pass from an equalizer
+of 1.0), the ``rx_train`` pulses, and the passes started with ``rx_keep``
+with their capacity and whether their bits were those sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Far end
+     - Must hold
+   * - ``restart``
+     - training A, with a frame at 2 bits a tone as the third ``TRAIN``
+       symbol, then the start-up
+     - the frame's pass writes all 255 tone words, equal to the model's
+       receive pass from 1.0 at tau 0 with SNR 0 and every loading 2;
+       ``READY`` comes on the TRAIN_LEN-th symbol of the run that starts
+       with the last such pass, and every later symbol of the run is a
+       training symbol that rewrites nothing; at ``READY`` the equalizer
+       lies within 1% of 256 / H or of its negative on every tone; at least
+       5 of 6 frames pass in ``DATA``
+   * - ``restartsilent``
+     - the same with a silent third symbol (noise of 64 LSB)
+     - the same
+   * - ``trainlimit``
+     - frames, every tenth symbol silent, from the entry to ``TRAIN``; three
+       training A after 60 symbols, then frames again
+     - ``READY`` never entered; every symbol after the last training verdict
+       rewrites all tone words, and the 128th of them returns the side to
+       ``ACQUIRE``
+   * - ``history``
+     - training A; in ``READY`` 4 B, then frames while the unit still sends
+       B; after ``DATA`` training A again, so the unit retrains, and a far
+       end that follows the unit
+     - one ``rx_train`` pulse for each symbol with an A or B verdict and
+       none for a frame, in ``DATA`` after the last
+       ``rx_done`` of its symbol; each ``READY`` frame has exactly one pass,
+       started with ``rx_keep`` at 510 bits, whose bits are those sent;
+       GOOD and BAD stay unchanged in ``READY``; at least 4 B and 2 frames
+       in ``READY`` and 10 training symbols in ``DATA``
+
+The first symbol of a run of ``TRAIN`` is taken as A without a verdict, so
+its ``rx_train`` is not checked, and neither is a symbol during which the
+state changed. The model comparison of the two restart passes is part of
+``check_model.py``, which also compares the first training pass.

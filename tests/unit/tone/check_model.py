@@ -13,6 +13,31 @@ def read_hex(path):
         return [int(line, 16) for line in f if line.strip() and not line.startswith("//")]
 
 
+def restart_misses(build, tone):
+    # a TRAIN restart on a frame or a silent symbol (tau still 0): the pass writes every word again from 1.0
+    misses = []
+    for kind in ("frame", "silent"):
+        for side, sequence in RECEIVED.items():
+            if not os.path.exists(f"{build}/rx_restart_{kind}_bins_{side}.hex"):
+                misses.append(f"no restart dump on a {kind} symbol of the {side} side (run the restart tests first)")
+                continue
+            words = read_hex(f"{build}/rx_restart_{kind}_bins_{side}.hex")
+            tones = read_hex(f"{build}/rx_restart_{kind}_tones_{side}.hex")
+            result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, 0, "A", 1, sequence=sequence)
+            differ = 0
+            for k in range(1, 256):
+                w = tones[k]
+                eq = (w & 0xFFFF, (w >> 16) & 0xFFFF)
+                eq = tuple(v - 0x10000 if v & 0x8000 else v for v in eq)
+                if eq != tuple(result["eq"][k]) or (w >> 32) & 0xFFFF != 0 or w >> 48 != 0x2222:
+                    differ += 1
+                    if differ <= 3:
+                        print(f"  {side} restart on a {kind} symbol, tone {k}: unit word {w:016x}, model eq {result['eq'][k]}")
+            if differ:
+                misses.append(f"restart pass on a {kind} symbol, {side} side: {differ} tone words differ")
+    return misses
+
+
 def main(build):
     if not os.path.exists(os.path.join(ROOT, "model", "raintree", "tone.py")):
         print("MODEL CHECK SKIPPED (no model/raintree/tone.py)")
@@ -84,26 +109,7 @@ def main(build):
         if differ:
             misses.append(f"receive pass of the {side} side: {differ} tone words differ")
 
-    # a TRAIN restart on a frame or a silent symbol (tau still 0): the pass writes every word again from 1.0
-    for kind in ("frame", "silent"):
-        for side, sequence in RECEIVED.items():
-            if not os.path.exists(f"{build}/rx_restart_{kind}_bins_{side}.hex"):
-                misses.append(f"no restart dump on a {kind} symbol of the {side} side (run the restart tests first)")
-                continue
-            words = read_hex(f"{build}/rx_restart_{kind}_bins_{side}.hex")
-            tones = read_hex(f"{build}/rx_restart_{kind}_tones_{side}.hex")
-            result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, 0, "A", 1, sequence=sequence)
-            differ = 0
-            for k in range(1, 256):
-                w = tones[k]
-                eq = (w & 0xFFFF, (w >> 16) & 0xFFFF)
-                eq = tuple(v - 0x10000 if v & 0x8000 else v for v in eq)
-                if eq != tuple(result["eq"][k]) or (w >> 32) & 0xFFFF != 0 or w >> 48 != 0x2222:
-                    differ += 1
-                    if differ <= 3:
-                        print(f"  {side} restart on a {kind} symbol, tone {k}: unit word {w:016x}, model eq {result['eq'][k]}")
-            if differ:
-                misses.append(f"restart pass on a {kind} symbol, {side} side: {differ} tone words differ")
+    misses += restart_misses(build, tone)
 
     if misses:
         for m in misses[:10]:
