@@ -38,6 +38,7 @@ package raintree_tb_pkg;
     localparam int MAP_REPEAT_SYMBOLS = 16;
     localparam int PROPOSAL_SYMBOLS = 16;
     localparam int READY_LIMIT = 128;
+    localparam int TRAIN_LIMIT = 128;
 
     // verdicts of a received symbol from C and M
     localparam int VERDICT_NONE  = 0;
@@ -328,6 +329,9 @@ package raintree_tb_pkg;
         // link state
         int state = LINK_ACQUIRE;
         int train_count = 0;
+        int train_waiting = 0;
+        int train_restarts = 0;
+        int train_timeouts = 0;
         int b_sent = 0;
         int b_received = 0;
         int data_symbols = 0;
@@ -349,13 +353,17 @@ package raintree_tb_pkg;
         int failed_seq = -1;
         int failed_length = -1;
 
-        // Failed frames counted from the first entry to DATA after a run arms the count. The descrambler
-        // history takes the bits sliced from the far end's last B symbols, so the first frame after them
-        // fails and is not counted.
+        // failed frames counted from the first entry to DATA after a run arms the count
         bit failed_armed = 0;
         bit failed_counting = 0;
         longint failed_after_start = 0;
-        bit after_b = 0;
+
+        // the first far frame after each entry to DATA, and where this end's own first frame starts
+        bit first_frame_seen = 0;
+        int first_frames_failed = 0;
+        int first_frames_passed = 0;
+        longint first_frame_sample = -1;
+        realtime data_entry_time = -1.0;
 
         // equalizer, one tap per tone
         real eq_re [0:255];
@@ -407,12 +415,16 @@ package raintree_tb_pkg;
         byte_stream source;
         stream_sink sink;
 
-        // frame scrambler histories, the last bit sent or sliced in bit 0
+        // frame scrambler histories, the last bit sent or sliced in bit 0; the receiver keeps one for the
+        // current map and one for the pending map
         bit [22:0] tx_scrambler = '1;
         bit [22:0] rx_scrambler = '1;
+        bit [22:0] rx_pending_scrambler = '1;
+        longint ready_frames_sliced = 0;
 
         // transmitter
         real tx_samples [0:543];
+        longint tx_count = 0;
         int tx_position = SYMBOL;
         int tx_symbols = 0;
         longint tx_frames_data = 0;
@@ -812,6 +824,8 @@ package raintree_tb_pkg;
             if (state == LINK_DATA) begin
                 data_symbols++;
                 symbols_since_change++;
+                if (data_symbols == 1)
+                    first_frame_sample = tx_count;
                 if (map_request && !rx_change && data_symbols >= PROPOSAL_SYMBOLS && symbols_since_change >= 16)
                     start_proposal();
                 if (rx_change && rx_fragment_next == 8 && tx_symbols - rx_round_start >= MAP_REPEAT_SYMBOLS) begin
@@ -849,6 +863,14 @@ package raintree_tb_pkg;
                         sign = 1;
                     end
                 end
+                if (state == LINK_TRAIN) begin
+                    train_waiting++;
+                    if (train_waiting >= TRAIN_LIMIT) begin
+                        train_timeouts++;
+                        retrain("no training symbol in TRAIN");
+                        reacquire();
+                    end
+                end
                 for (int k = 0; k < 256; k++) begin
                     point_re[k] = sign * own_i[k];
                     point_im[k] = sign * own_q[k];
@@ -874,6 +896,7 @@ package raintree_tb_pkg;
             if (tx_position >= SYMBOL)
                 build_symbol();
             tone_time = real'(tx_position - PREFIX);
+            tx_count++;
             return tx_samples[tx_position++];
         endfunction
 
@@ -894,12 +917,28 @@ package raintree_tb_pkg;
             consecutive_bad = 0;
             frame_passed = 0;
             failed_frames = 0;
-            after_b = 0;
+            first_frame_seen = 0;
+            first_frame_sample = -1;
+            data_entry_time = $realtime;
             if (failed_armed) begin
                 failed_armed = 0;
                 failed_counting = 1;
             end
             symbols_since_change = 16;
+            startup_maps();
+            tx_scrambler = '1;
+            syncing = 1;
+            got_sync = 0;
+            sync_seen = 0;
+            peer_synced = 0;
+            sync_starts++;
+            send_next = send_base;
+            idle_progress = 0;
+            $display("%.3f us: %s enters data", $realtime / 1000.0, name);
+        endfunction
+
+        // both maps of both directions at the start-up loading, as written during TRAIN
+        function void startup_maps();
             for (int k = 0; k < 256; k++) begin
                 tx_map[k] = k == 0 ? 0 : START_BITS;
                 rx_map[k] = k == 0 ? 0 : START_BITS;
@@ -911,16 +950,6 @@ package raintree_tb_pkg;
             rx_change = 0;
             rx_fragment_next = 8;
             rx_change_id = 0;
-            tx_scrambler = '1;
-            rx_scrambler = '1;
-            syncing = 1;
-            got_sync = 0;
-            sync_seen = 0;
-            peer_synced = 0;
-            sync_starts++;
-            send_next = send_base;
-            idle_progress = 0;
-            $display("%.3f us: %s enters data", $realtime / 1000.0, name);
         endfunction
 
         function void retrain(string reason);
@@ -943,14 +972,33 @@ package raintree_tb_pkg;
             send_high = 0;
             rcv_next = 0;
             rcv_valid = 0;
-            locked = 0;
-            block_start = rx_count;
-            best_rho = 0.0;
-            previous_best = -1;
+            reacquire();
             for (int k = 0; k < 256; k++) begin
                 eq_re[k] = 1.0;
                 eq_im[k] = 0.0;
             end
+        endfunction
+
+        function void reacquire();
+            locked = 0;
+            block_start = rx_count;
+            best_rho = 0.0;
+            previous_best = -1;
+        endfunction
+
+        // TRAIN from its first symbol
+        function void restart_train();
+            train_count = 0;
+            for (int k = 0; k < 256; k++) begin
+                acc_re[k] = 0.0;
+                acc_im[k] = 0.0;
+            end
+        endfunction
+
+        // an A or B verdict: the far end's next frame starts from a scrambler history of all ones
+        function void line_training();
+            rx_scrambler = '1;
+            rx_pending_scrambler = '1;
         endfunction
 
         // sample of the far transmitter (the chip's DAC word), in the far end's time
@@ -1046,7 +1094,10 @@ package raintree_tb_pkg;
                 consecutive_bad++;
                 if (consecutive_bad >= retrain_limit)
                     retrain("no good frame");
-            end else if (state != LINK_ACQUIRE && !(state == LINK_READY && ready_waits)) begin
+            end else if (state == LINK_TRAIN) begin
+                restart_train();
+                train_restarts++;
+            end else if (state == LINK_READY && !ready_waits) begin
                 retrain(reason);
             end
             if (misses >= 3) begin
@@ -1197,11 +1248,8 @@ package raintree_tb_pkg;
 
             if (state == LINK_ACQUIRE) begin
                 state = LINK_TRAIN;
-                train_count = 0;
-                for (int k = 0; k < 256; k++) begin
-                    acc_re[k] = 0.0;
-                    acc_im[k] = 0.0;
-                end
+                train_waiting = 0;
+                restart_train();
             end
 
             for (int k = 1; k < 256; k++) begin
@@ -1216,7 +1264,6 @@ package raintree_tb_pkg;
             far_start_up(correlation);
 
             case (state)
-                // a frame neither trains nor counts, since nothing corrects the one-tap equalizer later
                 LINK_TRAIN: begin
                     if (correlation > 0.5 || correlation < -0.5) begin
                         int sign = correlation > 0 ? 1 : -1;
@@ -1241,8 +1288,8 @@ package raintree_tb_pkg;
                             acc_im[k] += (y_im[k] * x_re - y_re[k] * x_im) / den;
                         end
                         train_count++;
-                        if (sign < 0)
-                            b_received++;
+                        train_waiting = 0;
+                        line_training();
                         if (train_count >= train_len) begin
                             for (int k = 1; k < 256; k++) begin
                                 eq_re[k] = acc_re[k] / train_count;
@@ -1252,8 +1299,12 @@ package raintree_tb_pkg;
                             b_sent = 0;
                             b_received = 0;
                             ready_verdict = 0;
+                            startup_maps();
                             $display("%.3f us: %s trained, sends B", $realtime / 1000.0, name);
                         end
+                    end else begin
+                        restart_train();
+                        train_restarts++;
                     end
                 end
                 LINK_READY: begin
@@ -1261,21 +1312,37 @@ package raintree_tb_pkg;
                     if (kind == VERDICT_B) begin
                         b_received++;
                         ready_verdict = 1;
+                        line_training();
                         check_training(z_re, z_im, -1);
                     end else if (kind == VERDICT_A) begin
                         ready_verdict = 1;
+                        line_training();
                         check_training(z_re, z_im, 1);
                     end else if (kind == VERDICT_FRAME && !ready_verdict) begin
                         // trained on the frames of a far end that is still in DATA
                         ready_frame_returns++;
                         retrain("a frame verdict before any A or B in READY");
                         return;
+                    end else if (kind == VERDICT_FRAME) begin
+                        keep_history(z_re, z_im);
                     end
                     check_ready();
                 end
                 LINK_DATA: receive_data(z_re, z_im, cycle);
                 default: ;
             endcase
+        endfunction
+
+        // a frame taken in READY after an A or B verdict is sliced for the descrambler history alone
+        function void keep_history(const ref real z_re [0:255], const ref real z_im [0:255]);
+            real point_re [0:255];
+            real point_im [0:255];
+            frame_bits_t bits;
+            int clipped;
+            decide(z_re, z_im, rx_map, point_re, point_im, bits, clipped);
+            descramble(bits, capacity(rx_map), rx_scrambler);
+            rx_pending_scrambler = rx_scrambler;
+            ready_frames_sliced++;
         endfunction
 
         function void receive_data(const ref real z_re [0:255], const ref real z_im [0:255], input longint cycle);
@@ -1290,16 +1357,17 @@ package raintree_tb_pkg;
             descramble(bits, frame_capacity, first_history);
             good = frame_crc_good(bits, frame_capacity);
 
-            // a second pass with the pending map, from the same descrambler history
+            // a second pass with the pending map, from that map's own history
             if (!good && rx_change) begin
                 int pending_capacity = capacity(rx_pending);
-                bit [22:0] pending_history = rx_scrambler;
+                bit [22:0] pending_history = rx_pending_scrambler;
                 real pending_re [0:255];
                 real pending_im [0:255];
                 frame_bits_t pending_bits;
                 int pending_clipped;
                 decide(z_re, z_im, rx_pending, pending_re, pending_im, pending_bits, pending_clipped);
                 descramble(pending_bits, pending_capacity, pending_history);
+                rx_pending_scrambler = pending_history;
                 if (frame_crc_good(pending_bits, pending_capacity)) begin
                     good = 1;
                     frame_capacity = pending_capacity;
@@ -1318,12 +1386,14 @@ package raintree_tb_pkg;
                 end
             end
             rx_scrambler = first_history;
+            if (good || !rx_change)
+                rx_pending_scrambler = first_history;
             clipped_samples += clipped;
             if (!good) begin
                 int kind = verdict(z_re, z_im);
-                bit through_b = after_b && !frame_passed;
-                after_b = kind == VERDICT_B;
                 rx_bad++;
+                if (kind == VERDICT_A || kind == VERDICT_B)
+                    line_training();
                 if (kind == VERDICT_FRAME) begin
                     if (failed_frames == 0) begin
                         failed_kind = get_field(bits, 0, 2);
@@ -1333,8 +1403,14 @@ package raintree_tb_pkg;
                     end
                     failed_frames++;
                     failed_frames_total++;
-                    if (failed_counting && !through_b)
+                    if (failed_counting)
                         failed_after_start++;
+                    if (!first_frame_seen) begin
+                        first_frame_seen = 1;
+                        first_frames_failed++;
+                        $display("%.3f us: %s fails the first far frame after its entry to data", $realtime / 1000.0,
+                                 name);
+                    end
                 end
                 // the far end's last READY symbols, before the first good frame, neither count nor clear
                 if (!frame_passed && kind == VERDICT_B) begin
@@ -1346,9 +1422,12 @@ package raintree_tb_pkg;
                     retrain("no good frame");
                 return;
             end
+            if (!first_frame_seen) begin
+                first_frame_seen = 1;
+                first_frames_passed++;
+            end
             consecutive_bad = 0;
             frame_passed = 1;
-            after_b = 0;
             if (drop_good_frames > 0) begin
                 drop_good_frames--;
                 return;

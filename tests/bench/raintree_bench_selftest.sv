@@ -282,16 +282,25 @@ module raintree_bench_selftest;
         $display("after reset: a retrains %0d, b retrains %0d, gaps %0d and %0d", a.retrains, b.retrains,
                  a.sink.gaps, b.sink.gaps);
 
-        // RETRAIN_LIMIT 4 with ends that train 2 and 24 symbols: a enters DATA while b still sends B
+        // RETRAIN_LIMIT 4 with ends that train 2 and 24 symbols: a enters DATA while b still sends B, and
+        // the first frame after each entry passes at both ends
         begin
             int starts_a;
             int starts_b;
+            int failed_a;
+            int failed_b;
+            int passed_a;
+            int passed_b;
             a.retrain_limit = 4;
             b.retrain_limit = 4;
             a.train_len = 2;
             b.train_len = 24;
             a.reset_neighbour();
             b.reset_neighbour();
+            failed_a = a.first_frames_failed;
+            failed_b = b.first_frames_failed;
+            passed_a = a.first_frames_passed;
+            passed_b = b.first_frames_passed;
             starts_a = a.link_starts;
             starts_b = b.link_starts;
             wait_synced(80, "RETRAIN_LIMIT 4");
@@ -301,6 +310,12 @@ module raintree_bench_selftest;
             if (a.link_starts - starts_a != 1 || b.link_starts - starts_b != 1 || a.state != LINK_DATA ||
                 b.state != LINK_DATA)
                 bench_error("RETRAIN_LIMIT 4: an end left DATA on the far end's last B symbols");
+            $display("first frames after the entry: a %0d passed %0d failed, b %0d passed %0d failed, frames sliced in READY a %0d b %0d",
+                     a.first_frames_passed - passed_a, a.first_frames_failed - failed_a, b.first_frames_passed - passed_b,
+                     b.first_frames_failed - failed_b, a.ready_frames_sliced, b.ready_frames_sliced);
+            if (a.first_frames_passed - passed_a != 1 || b.first_frames_passed - passed_b != 1 ||
+                a.first_frames_failed != failed_a || b.first_frames_failed != failed_b)
+                bench_error("RETRAIN_LIMIT 4: the first frame after an entry to DATA failed its CRC");
         end
 
         $display("delivered: a to b %0d bytes, b to a %0d bytes; go-backs a %0d b %0d; clipped %0d; bad a %0d b %0d",
