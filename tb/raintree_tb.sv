@@ -112,6 +112,9 @@ module raintree_tb;
     int far_phase [2] = '{-1, -1};
     bit far_phase_armed = 0;
     longint chip_symbol_start [2] = '{-1, -1};
+    // the neighbour's first frame after its entry to DATA, and the cycle in which its last sample reached the ADC
+    longint first_frame_sample [2] = '{-1, -1};
+    longint first_frame_cycle [2] = '{-1, -1};
     localparam int INTERFERED_TONE = 100;
     localparam real POINT_SNR_DB = 51.0;
     longint cycle_count = 0;
@@ -148,6 +151,11 @@ module raintree_tb;
         adc_next[side] = line[side].step(int'($signed(word)));
         if (line_cut[side])
             adc_next[side] = 0;
+        if (neighbour[side].first_frame_sample >= 0 && neighbour[side].first_frame_sample != first_frame_sample[side] &&
+            line[side].far_time >= neighbour[side].first_frame_sample + SYMBOL + line[side].line_taps.size()) begin
+            first_frame_sample[side] = neighbour[side].first_frame_sample;
+            first_frame_cycle[side] = cycle_count;
+        end
         if (neighbour[side].link_starts > link_starts_seen[side]) begin
             if (link_starts_seen[side] > 0) begin
                 neighbour[0].sink.allow_gap();
@@ -466,6 +474,7 @@ module raintree_tb;
     task automatic make_neighbours(real gain, real echo_gain);
         neighbour[0] = new("uphole neighbour", 101, 202, 16'hFF80, FACES_DOWNHOLE);
         neighbour[1] = new("downhole neighbour", 202, 101, 16'h7FF0, FACES_UPHOLE);
+        far_phase_armed = 0;
         line[0] = new(neighbour[0], 3);
         line[1] = new(neighbour[1], 4);
         for (int side = 0; side < 2; side++) begin
@@ -473,6 +482,9 @@ module raintree_tb;
             line[side].noise_rms = 0.2;
             line[side].echo_taps = '{echo_gain, -0.5 * echo_gain, 0.25 * echo_gain, 0.0, -0.1 * echo_gain};
             link_starts_seen[side] = 0;
+            chip_symbol_start[side] = -1;
+            first_frame_sample[side] = -1;
+            first_frame_cycle[side] = -1;
         end
     endtask
 
@@ -2034,23 +2046,33 @@ module raintree_tb;
 
     // Chip and neighbours at RETRAIN_LIMIT 4 from a reset on a clean line: the links come up within the
     // limit and stay up. The far end's last training symbols at the entry to DATA must not count
-    // toward the limit. Both ends at TRAIN_LEN 16, first together and then with the neighbours'
-    // receivers starting 8 symbols late, so that the chip's sides enter DATA first. Then the chip at 2
-    // and neighbours that train 22 and 29 symbols.
+    // toward the limit, and the first frame after each entry must pass at both ends. Both ends at
+    // TRAIN_LEN 16, first together and then with the neighbours' receivers starting 8 symbols late, so
+    // that the chip's sides enter DATA first. Then the chip at 2 and neighbours that train 22 and 29
+    // symbols (the chip's sides first), and the chip at 24 with neighbours at 2 (the neighbours first).
     localparam int SHORT_RETRAIN_LIMIT = 4;
     localparam int SHORT_LIMIT = 100;
     localparam int SHORT_STAY = 40;
     localparam int SHORT_LATE = 8;
+    // The neighbours build each symbol 30 samples before it reaches the ADC, so far symbols placed 48
+    // samples after the chip's own start 18 samples after the chip's symbols end at the neighbour. A
+    // neighbour that enters DATA on the chip's fourth B then sends its first frame at once, and the chip's
+    // sides take it in READY, two symbols before they have sent their eighth B.
+    localparam int SHORT_FAR_PHASE = 48;
+    localparam int ENTRY_ANY = 0;
+    localparam int ENTRY_SIDE_FIRST = 1;
+    localparam int ENTRY_NEIGHBOUR_FIRST = 2;
 
     task automatic run_shortlimit();
         bit ok;
-        arm_watchdog(longint'(3 * (SHORT_LIMIT + SHORT_STAY + 12)) * SYMBOL * 40);
-        short_case("TRAIN_LEN 16 on both ends", 16, 16, 16, 0, ok);
-        short_case("TRAIN_LEN 16, neighbours 8 symbols late", 16, 16, 16, SHORT_LATE, ok);
-        short_case("chip TRAIN_LEN 2, neighbours 22 and 29", 2, 22, 29, 0, ok);
+        arm_watchdog(longint'(4 * (SHORT_LIMIT + SHORT_STAY + 12)) * SYMBOL * 40);
+        short_case("TRAIN_LEN 16 on both ends", 16, 16, 16, 0, ENTRY_ANY, ok);
+        short_case("TRAIN_LEN 16, neighbours 8 symbols late", 16, 16, 16, SHORT_LATE, ENTRY_SIDE_FIRST, ok);
+        short_case("chip TRAIN_LEN 2, neighbours 22 and 29", 2, 22, 29, 0, ENTRY_SIDE_FIRST, ok);
+        short_case("chip TRAIN_LEN 24, neighbours 2", 24, 2, 2, 0, ENTRY_NEIGHBOUR_FIRST, ok);
     endtask
 
-    task automatic short_case(string what, int chip_train, int uphole_train, int downhole_train, int late,
+    task automatic short_case(string what, int chip_train, int uphole_train, int downhole_train, int late, int order,
                               output bit ok);
         int status;
         int value;
@@ -2068,10 +2090,14 @@ module raintree_tb;
         #(10 * period_ns);
         chip_reset(32 * period_ns);
         started = $realtime;
+        if (order == ENTRY_NEIGHBOUR_FIRST) begin
+            far_phase = '{SHORT_FAR_PHASE, SHORT_FAR_PHASE};
+            far_phase_armed = 1;
+        end
         #200;
         configure(chip_train, SHORT_RETRAIN_LIMIT, 16'h0077, 16'h0022);
         write_register(IRQ_STATUS, 16'h007F);
-        wait_links(SHORT_LIMIT, $sformatf("RETRAIN_LIMIT 4, %s", what), ok);
+        wait_first_frames(SHORT_LIMIT, $sformatf("RETRAIN_LIMIT 4, %s", what), order, ok);
         read_register(IRQ_STATUS, value);
         $display("RETRAIN_LIMIT 4, %s: %.1f symbols after rst_n, neighbour link starts %0d/%0d, IRQ_STATUS %04x",
                  what, ($realtime - started) / symbol_ns, neighbour[0].link_starts, neighbour[1].link_starts, value);
@@ -2101,71 +2127,189 @@ module raintree_tb;
         report_links($sformatf("RETRAIN_LIMIT 4, %s", what));
     endtask
 
-    // Links in DATA with neighbours at RETRAIN_LIMIT 20 and 28, then the chip restarts while the neighbours
-    // stay in DATA: first by rst_n, then by the signal toward the uphole side missing until that side
-    // leaves DATA. A restarted side sees the neighbour's frames first, and the links must come back
-    // within the neighbour's limit and two start-ups.
-    localparam int REJOIN_CHIP_TRAIN_LEN = 16;
-    localparam int REJOIN_FAR_TRAIN_LEN = 12;
-    localparam int REJOIN_CHIP_LIMIT = 16;
-    localparam int REJOIN_FAR_LIMIT [2] = '{20, 28};
-    localparam int REJOIN_MARGIN = 8;
-    localparam int REJOIN_PATIENCE = 200;
+    // Both links up from a reset, and the first frame that each side takes in DATA passes. From 1,000
+    // cycles after the neighbour's first frame has reached the ADC, a side's counters hold only the far
+    // end's B symbols taken in DATA, and their next change must be GOOD alone. A symbol's receive pass
+    // ends within its period, so that read comes after the last B symbol is counted and before the
+    // frame is. The neighbour's first frame after its own entry must pass as well.
+    localparam int FIRST_FRAME_DELAY = 1000;
 
-    function automatic int rejoin_bound(int side);
-        return REJOIN_FAR_LIMIT[side] + 2 * (REJOIN_CHIP_TRAIN_LEN + 12) + REJOIN_MARGIN;
-    endfunction
+    task automatic wait_first_frames(int limit, string what, int order, output bit ok);
+        int status;
+        int good [2];
+        int bad [2];
+        int step [2] = '{0, 0};
+        longint took [2];
+        realtime entered [2] = '{-1.0, -1.0};
+        realtime start = $realtime;
+        ok = 0;
+        while (!ok && $realtime - start < limit * symbol_ns) begin
+            read_register(STATUS, status);
+            for (int side = 0; side < 2; side++) begin
+                if (entered[side] < 0 && chip_state(status, side) == LINK_DATA)
+                    entered[side] = $realtime;
+                if (step[side] == 0 && first_frame_cycle[side] >= 0 &&
+                    cycle_count + 1500 >= first_frame_cycle[side] + FIRST_FRAME_DELAY) begin
+                    wait_cycle(first_frame_cycle[side] + FIRST_FRAME_DELAY);
+                    read_register(side ? DN_GOOD : UP_GOOD, good[side]);
+                    read_register(side ? DN_BAD : UP_BAD, bad[side]);
+                    step[side] = 1;
+                    $display("%.3f us: %s: the %0s neighbour's first frame reached the ADC at cycle %0d, GOOD %0d BAD %0d",
+                             $realtime / 1000.0, what, side_name(side), first_frame_cycle[side], good[side], bad[side]);
+                end else if (step[side] == 1) begin
+                    int good_now;
+                    int bad_now;
+                    read_register(side ? DN_GOOD : UP_GOOD, good_now);
+                    read_register(side ? DN_BAD : UP_BAD, bad_now);
+                    if (good_now != good[side] || bad_now != bad[side]) begin
+                        step[side] = 2;
+                        $display("%.3f us: %s: the %0s side's first frame in DATA gives GOOD %0d BAD %0d, read %0d cycles after the neighbour's first frame",
+                                 $realtime / 1000.0, what, side_name(side), good_now, bad_now,
+                                 cycle_count - first_frame_cycle[side]);
+                        took[side] = cycle_count - first_frame_cycle[side];
+                        if (good_now != good[side] + 1 || bad_now != bad[side])
+                            bench_error($sformatf("%s: the first frame that the %0s side took in DATA failed its CRC (GOOD %0d to %0d, BAD %0d to %0d at cycle %0d); the descrambler history must follow the line",
+                                                  what, side_name(side), good[side], good_now, bad[side], bad_now,
+                                                  cycle_count));
+                    end
+                end
+            end
+            ok = links_up(status) && step[0] == 2 && step[1] == 2;
+            if (!ok && step[0] != 1 && step[1] != 1)
+                #(1000 * period_ns);
+        end
+        if (!ok) begin
+            bench_error($sformatf("%s: links not up with the first frames seen after %0d symbols (chip %s/%s, status %04x, neighbours %s/%s, steps %0d/%0d)",
+                                  what, limit, state_name(chip_state(status, 0)), state_name(chip_state(status, 1)),
+                                  status, state_name(neighbour[0].state), state_name(neighbour[1].state), step[0],
+                                  step[1]));
+            return;
+        end
+        $display("%.3f us: %s: both links in data and synchronized", $realtime / 1000.0, what);
 
-    task automatic rejoin_configure();
-        configure(REJOIN_CHIP_TRAIN_LEN, REJOIN_CHIP_LIMIT, 16'h0077, 16'h0022);
-        neighbour[0].retrain_limit = REJOIN_FAR_LIMIT[0];
-        neighbour[1].retrain_limit = REJOIN_FAR_LIMIT[1];
+        // The order of the entries as the line shows it. A side that enters first takes some of the far
+        // end's B symbols in DATA, and one that enters second takes the far end's first frame in READY.
+        for (int side = 0; side < 2; side++) begin
+            real lead = (neighbour[side].data_entry_time - entered[side]) / symbol_ns;
+            $display("%s: the %0s side entered DATA %.2f symbols %0s its neighbour and took %0d B symbols in DATA; the neighbour's first frames passed %0d, failed %0d",
+                     what, side_name(side), lead < 0 ? -lead : lead, lead < 0 ? "after" : "before", bad[side],
+                     neighbour[side].first_frames_passed, neighbour[side].first_frames_failed);
+            if (order == ENTRY_SIDE_FIRST && bad[side] == 0)
+                bench_error($sformatf("%s: the %0s side took none of the far end's B symbols in DATA, so it did not enter first",
+                                      what, side_name(side)));
+            if (order == ENTRY_NEIGHBOUR_FIRST && took[side] < SYMBOL * 40)
+                bench_error($sformatf("%s: the %0s side took the neighbour's first frame in DATA, so the neighbour did not enter first",
+                                      what, side_name(side)));
+            if (neighbour[side].first_frames_failed != 0)
+                bench_error($sformatf("%s: the %0s neighbour failed the chip's first frame after its entry to DATA", what,
+                                      side_name(side)));
+        end
     endtask
 
-    // both links synchronized within the bound, or an error and up to REJOIN_PATIENCE symbols more for
-    // the figure
-    task automatic rejoin_wait(string what, string figure, realtime started, int bound, output bit ok);
+    // Links in DATA with TRAIN_LEN 16 on every end and RETRAIN_LIMIT 16 on the chip. The chip restarts
+    // while its neighbours stay in DATA until their own RETRAIN_LIMIT runs out: three times by rst_n, each
+    // at another place in the far symbol and with other neighbour limits, then by the signal toward the
+    // uphole side missing until that side leaves DATA. A restarted side sees the neighbour's frames first,
+    // and each link must be back within its neighbour's RETRAIN_LIMIT + TRAIN_LEN + 15 symbols of the
+    // restart. The 128-symbol TRAIN time-out cannot fall in that wait at these limits.
+    localparam int REJOIN_TRAIN_LEN = 16;
+    localparam int REJOIN_CHIP_LIMIT = 16;
+    localparam int REJOIN_RESETS = 3;
+    localparam int REJOIN_FAR_LIMIT [REJOIN_RESETS][2] = '{'{31, 23}, '{17, 28}, '{26, 20}};
+    localparam int REJOIN_PHASE [REJOIN_RESETS] = '{0, 181, 362};
+    localparam int REJOIN_CUT_LIMIT = 31;
+    localparam int REJOIN_PATIENCE = 100;
+
+    function automatic int rejoin_bound(int far_limit);
+        return far_limit + REJOIN_TRAIN_LEN + 15;
+    endfunction
+
+    // the links of the given sides back within their bounds, or an error and up to REJOIN_PATIENCE symbols
+    // more for the figure; ok tells that every link is back
+    task automatic rejoin_wait(string what, realtime started, bit sides [2], output int longest, output bit ok);
         int status;
-        real symbols;
+        int bound [2];
+        real back [2] = '{-1.0, -1.0};
         ok = 0;
-        while (!ok && $realtime - started < (bound + REJOIN_PATIENCE) * symbol_ns) begin
+        for (int side = 0; side < 2; side++)
+            bound[side] = rejoin_bound(neighbour[side].retrain_limit);
+        while (!ok && $realtime - started < ((bound[0] > bound[1] ? bound[0] : bound[1]) + REJOIN_PATIENCE) * symbol_ns) begin
             read_register(STATUS, status);
-            ok = links_up(status);
+            ok = 1;
+            for (int side = 0; side < 2; side++) begin
+                if (sides[side] && back[side] < 0 && chip_state(status, side) == LINK_DATA && status[10 + side] &&
+                    neighbour[side].state == LINK_DATA && !neighbour[side].syncing)
+                    back[side] = ($realtime - started) / symbol_ns;
+                if (sides[side] && back[side] < 0)
+                    ok = 0;
+            end
             if (!ok)
                 wait_symbols(0.25);
         end
-        symbols = ($realtime - started) / symbol_ns;
         report_links(what);
-        $display("%s: %0s after %.1f symbols, bound %0d (neighbour retrains %0d/%0d, READY returns on a frame %0d/%0d)",
-                 what, ok ? "links up" : "links still down", symbols, bound, neighbour[0].retrains,
-                 neighbour[1].retrains, neighbour[0].ready_frame_returns, neighbour[1].ready_frame_returns);
-        if (ok)
-            $display("FIGURE %s %0d", figure, int'($ceil(symbols)));
-        if (!ok || symbols > bound) begin
-            read_register(STATUS, status);
-            bench_error($sformatf("%s: links not back within %0d symbols, the neighbours' RETRAIN_LIMIT and two start-ups; a side that takes a frame verdict in READY before any A or B must return to ACQUIRE (%0s after %.1f symbols, chip %s/%s, neighbours %s/%s)",
-                                  what, bound, ok ? "up" : "still down", symbols, state_name(chip_state(status, 0)),
-                                  state_name(chip_state(status, 1)), state_name(neighbour[0].state),
-                                  state_name(neighbour[1].state)));
+        longest = 0;
+        for (int side = 0; side < 2; side++) begin
+            if (!sides[side])
+                continue;
+            $display("%s: the %0s link %0s after %.1f symbols, bound %0d (neighbour RETRAIN_LIMIT %0d, retrains %0d, TRAIN restarts %0d, READY returns on a frame %0d)",
+                     what, side_name(side), back[side] < 0 ? "still down" : "back",
+                     back[side] < 0 ? ($realtime - started) / symbol_ns : back[side], bound[side],
+                     neighbour[side].retrain_limit, neighbour[side].retrains, neighbour[side].train_restarts,
+                     neighbour[side].ready_frame_returns);
+            if (back[side] >= 0 && int'($ceil(back[side])) > longest)
+                longest = int'($ceil(back[side]));
+            if (back[side] < 0)
+                ok = 0;
+            if (back[side] < 0 || back[side] > bound[side]) begin
+                read_register(STATUS, status);
+                bench_error($sformatf("%s: the %0s link is not back within %0d symbols, the neighbour's RETRAIN_LIMIT + TRAIN_LEN + 15; a side must restart TRAIN on every frame of a neighbour still in DATA (%0s after %.1f symbols, chip %s, neighbour %s)",
+                                      what, side_name(side), bound[side], back[side] < 0 ? "still down" : "back",
+                                      back[side] < 0 ? ($realtime - started) / symbol_ns : back[side],
+                                      state_name(chip_state(status, side)), state_name(neighbour[side].state)));
+            end
         end
+    endtask
+
+    // rst_n once the far symbols stand at the given sample at the uphole ADC
+    task automatic rejoin_reset(int restart, output realtime started);
+        while (int'($floor(line[0].far_time)) % SYMBOL != REJOIN_PHASE[restart])
+            @(posedge up_dac_clk);
+        $display("%.3f us: rst_n with both links in data, far symbols at sample %0d, neighbour limits %0d and %0d",
+                 $realtime / 1000.0, REJOIN_PHASE[restart], neighbour[0].retrain_limit, neighbour[1].retrain_limit);
+        chip_reset(32 * period_ns);
+        started = $realtime;
+        for (int side = 0; side < 2; side++)
+            neighbour[side].quiet_until = neighbour[side].rx_count + 4 * SYMBOL;
+        neighbour[0].sink.allow_gap();
+        neighbour[1].sink.allow_gap();
+        #200;
+        configure(REJOIN_TRAIN_LEN, REJOIN_CHIP_LIMIT, 16'h0077, 16'h0022);
+        neighbour[0].retrain_limit = REJOIN_FAR_LIMIT[restart][0];
+        neighbour[1].retrain_limit = REJOIN_FAR_LIMIT[restart][1];
     endtask
 
     task automatic run_rejoin();
         bit ok;
         int status;
+        int longest;
+        int reset_longest = 0;
         realtime started;
         longint down_before;
         longint up_before;
-        int bound = rejoin_bound(0) > rejoin_bound(1) ? rejoin_bound(0) : rejoin_bound(1);
-        arm_watchdog(longint'(40 + 16 + 2 * (bound + REJOIN_PATIENCE + 10) + REJOIN_CHIP_LIMIT + 8) * SYMBOL * 40);
+        longint symbols = 40 + 16;
+        for (int restart = 0; restart < REJOIN_RESETS; restart++)
+            symbols += 2 + rejoin_bound(REJOIN_FAR_LIMIT[restart][0] > REJOIN_FAR_LIMIT[restart][1] ?
+                                        REJOIN_FAR_LIMIT[restart][0] : REJOIN_FAR_LIMIT[restart][1]) + REJOIN_PATIENCE + 10;
+        symbols += REJOIN_CHIP_LIMIT + 8 + rejoin_bound(REJOIN_CUT_LIMIT) + REJOIN_PATIENCE + 10;
+        arm_watchdog(symbols * SYMBOL * 40);
         make_neighbours(0.5, 0.0);
-        neighbour[0].train_len = REJOIN_FAR_TRAIN_LEN;
-        neighbour[1].train_len = REJOIN_FAR_TRAIN_LEN;
+        neighbour[0].train_len = REJOIN_TRAIN_LEN;
+        neighbour[1].train_len = REJOIN_TRAIN_LEN;
         model_on = 1;
         #(10 * period_ns);
         chip_reset(32 * period_ns);
         #200;
-        rejoin_configure();
+        configure(REJOIN_TRAIN_LEN, REJOIN_CHIP_LIMIT, 16'h0077, 16'h0022);
         wait_links(40, "start-up", ok);
         if (!ok)
             return;
@@ -2174,23 +2318,24 @@ module raintree_tb;
         wait_flow("before rst_n", down_before, up_before, 100, 8);
 
         // rst_n while both neighbours stay in DATA
-        $display("%.3f us: rst_n with both links in data", $realtime / 1000.0);
-        chip_reset(32 * period_ns);
-        started = $realtime;
-        for (int side = 0; side < 2; side++)
-            neighbour[side].quiet_until = neighbour[side].rx_count + 4 * SYMBOL;
-        neighbour[0].sink.allow_gap();
-        neighbour[1].sink.allow_gap();
-        #200;
-        rejoin_configure();
-        rejoin_wait("after rst_n", "rejoin_reset_symbols", started, bound, ok);
-        if (!ok)
-            return;
-        down_before = neighbour[1].sink.delivered;
-        up_before = neighbour[0].sink.delivered;
-        wait_flow("after rst_n", down_before, up_before, 100, 8);
+        for (int restart = 0; restart < REJOIN_RESETS; restart++) begin
+            string what = $sformatf("after rst_n %0d", restart + 1);
+            neighbour[0].retrain_limit = REJOIN_FAR_LIMIT[restart][0];
+            neighbour[1].retrain_limit = REJOIN_FAR_LIMIT[restart][1];
+            rejoin_reset(restart, started);
+            rejoin_wait(what, started, '{1, 1}, longest, ok);
+            if (longest > reset_longest)
+                reset_longest = longest;
+            if (!ok)
+                return;
+            down_before = neighbour[1].sink.delivered;
+            up_before = neighbour[0].sink.delivered;
+            wait_flow(what, down_before, up_before, 100, 8);
+        end
+        $display("FIGURE rejoin_reset_symbols %0d", reset_longest);
 
         // no signal toward the uphole side until it leaves DATA, while its neighbour hears it
+        neighbour[0].retrain_limit = REJOIN_CUT_LIMIT;
         $display("%.3f us: the signal toward the uphole side is cut", $realtime / 1000.0);
         line_cut[0] = 1;
         for (int i = 0; i < 4 * (REJOIN_CHIP_LIMIT + 8); i++) begin
@@ -2207,9 +2352,10 @@ module raintree_tb;
             bench_error("the uphole side stays in DATA without a signal");
         if (neighbour[0].state != LINK_DATA)
             bench_error("the uphole neighbour left DATA while it heard the chip");
-        rejoin_wait("after the cut signal", "rejoin_cut_symbols", started, rejoin_bound(0), ok);
+        rejoin_wait("after the cut signal", started, '{1, 0}, longest, ok);
         if (!ok)
             return;
+        $display("FIGURE rejoin_cut_symbols %0d", longest);
         down_before = neighbour[1].sink.delivered;
         up_before = neighbour[0].sink.delivered;
         wait_flow("after the cut signal", down_before, up_before, 100, 8);
