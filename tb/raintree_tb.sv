@@ -704,6 +704,11 @@ module raintree_tb;
             bench_error("the uphole neighbour never went back although the chip refused its payload");
         if (neighbour[0].sink.delivered - up_before < 1000)
             bench_error("the upward direction stalled while the downward buffer was full");
+
+        // The chip's own downhole proposal can take 8 of these symbols for its map frames, at 31 bytes a
+        // data frame, so the downward direction has up to 16 symbols more for its 200 bytes.
+        for (int i = 0; i < 2 * 16 && neighbour[1].sink.delivered - down_before < 200; i++)
+            wait_symbols(0.5);
         if (neighbour[1].sink.delivered - down_before < 200)
             bench_error("the downward direction stalled while its buffer was full");
         expect_no_retrain("full buffer");
