@@ -333,7 +333,7 @@ module raintree_core #(
     `undef RT_BIST_PINS
 
     // per-tone unit to hop ARQ: receive bits of side S go to the ARQ leaving S
-    `define RT_RXBITS(p) logic p``_start; logic [11:0] p``_cap; logic [9:0] p``_bits; logic [3:0] p``_nbits; \
+    `define RT_RXBITS(p) logic p``_start; logic p``_keep; logic p``_train; logic [11:0] p``_cap; logic [9:0] p``_bits; logic [3:0] p``_nbits; \
         logic p``_valid; logic p``_ready; logic p``_end; logic p``_done; logic p``_crc_ok;
     `define RT_TXBITS(p) logic p``_start; logic [11:0] p``_cap; logic p``_map; logic [3:0] p``_map_id; \
         logic [2:0] p``_map_frag; logic [127:0] p``_map_data; logic [9:0] p``_bits; logic p``_valid; \
@@ -408,6 +408,8 @@ module raintree_core #(
         .ram_bm         (up_tones_bm),
         .ram_rdata      (up_tones_rdata),
         .rx_start       (up_rxf_start),
+        .rx_keep        (up_rxf_keep),
+        .rx_train       (up_rxf_train),
         .rx_cap         (up_rxf_cap),
         .rx_bits        (up_rxf_bits),
         .rx_nbits       (up_rxf_nbits),
@@ -487,6 +489,8 @@ module raintree_core #(
         .ram_bm         (dn_tones_bm),
         .ram_rdata      (dn_tones_rdata),
         .rx_start       (dn_rxf_start),
+        .rx_keep        (dn_rxf_keep),
+        .rx_train       (dn_rxf_train),
         .rx_cap         (dn_rxf_cap),
         .rx_bits        (dn_rxf_bits),
         .rx_nbits       (dn_rxf_nbits),
@@ -551,6 +555,8 @@ module raintree_core #(
         .rst_n           (rst_dp_n),
         .rx_link_up      (up_link_up),
         .rx_start        (up_rxf_start),
+        .rx_keep         (up_rxf_keep),
+        .rx_train        (up_rxf_train),
         .rx_cap          (up_rxf_cap),
         .rx_bits         (up_rxf_bits),
         .rx_nbits        (up_rxf_nbits),
@@ -610,6 +616,8 @@ module raintree_core #(
         .rst_n           (rst_dp_n),
         .rx_link_up      (dn_link_up),
         .rx_start        (dn_rxf_start),
+        .rx_keep         (dn_rxf_keep),
+        .rx_train        (dn_rxf_train),
         .rx_cap          (dn_rxf_cap),
         .rx_bits         (dn_rxf_bits),
         .rx_nbits        (dn_rxf_nbits),

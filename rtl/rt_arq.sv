@@ -8,6 +8,8 @@ module rt_arq #(
     // deframer of the receiving hop
     input  logic         rx_link_up,
     input  logic         rx_start,
+    input  logic         rx_keep,
+    input  logic         rx_train,
     input  logic [11:0]  rx_cap,
     input  logic [9:0]   rx_bits,
     input  logic [3:0]   rx_nbits,
@@ -83,6 +85,8 @@ module rt_arq #(
         .rst_n           (rst_n),
         .link_up         (rx_link_up),
         .start           (rx_start),
+        .keep            (rx_keep),
+        .train           (rx_train),
         .cap             (rx_cap),
         .bits            (rx_bits),
         .nbits           (rx_nbits),

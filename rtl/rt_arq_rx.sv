@@ -5,6 +5,8 @@ module rt_arq_rx (
 
     input  logic         link_up,
     input  logic         start,
+    input  logic         keep,
+    input  logic         train,
     input  logic [11:0]  cap,
     input  logic [9:0]   bits,
     input  logic [3:0]   nbits,
@@ -133,6 +135,9 @@ module rt_arq_rx (
     assign in_payload = (state == BODY) && !in_crc && (payload_left != 9'd0);
     assign take_byte  = popping && in_payload && (skip_left == 9'd0) && (take_left != 9'd0);
 
+    // a pass for the descrambler history alone takes no bytes, fields or fragment
+    logic keep_pass;
+
     // receive pointer and speculative write pointer
     logic [15:0] rcv_next;
     logic        rcv_valid;
@@ -151,7 +156,7 @@ module rt_arq_rx (
     logic [8:0]  avail;
     logic [8:0]  take_count;
 
-    assign hit        = (field_type == TYPE_DATA) && rcv_valid && (behind[15:9] == 7'd0)
+    assign hit        = (field_type == TYPE_DATA) && rcv_valid && !keep_pass && (behind[15:9] == 7'd0)
                      && (behind[8:0] < field_length);
     assign avail      = field_length - behind[8:0];
     assign take_count = (room < {5'd0, avail}) ? room[8:0] : avail;
@@ -238,7 +243,9 @@ module rt_arq_rx (
             capture      <= 1'b0;
             crc          <= '1;
             spec_ptr     <= '0;
+            keep_pass    <= 1'b0;
         end else if (start) begin
+            keep_pass    <= keep;
             state        <= (cap >= 12'd80) ? HEAD : FINISH;
             gather       <= '0;
             data_left    <= start_left;
@@ -288,7 +295,7 @@ module rt_arq_rx (
                     skip_left    <= behind[8:0];
                     take_left    <= hit ? take_count : 9'd0;
                     take_total   <= hit ? take_count : 9'd0;
-                    capture      <= (field_type == TYPE_MAP) && (field_length == 9'd16) && !frag_valid;
+                    capture      <= (field_type == TYPE_MAP) && (field_length == 9'd16) && !frag_valid && !keep_pass;
                     state        <= BODY;
                 end
 
@@ -378,10 +385,12 @@ module rt_arq_rx (
     logic [7:0] collect_mask;
     logic [7:0] mask_taken;
     logic       take_fragment;
+    logic       taken;
 
     assign link_start    = link_up && !link_up_last;
+    assign taken         = finish_now && good && !keep_pass;
     assign mask_taken    = collect_mask | (8'd1 << frag_index);
-    assign take_fragment = good && finish_now && (field_type == TYPE_MAP) && capture
+    assign take_fragment = taken && (field_type == TYPE_MAP) && capture
                         && (field_seq[15:12] != map_applied);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -406,12 +415,12 @@ module rt_arq_rx (
         end else begin
             link_up_last <= link_up;
             done         <= finish_now;
-            crc_ok       <= finish_now && good;
-            hop_valid    <= finish_now && good;
+            crc_ok       <= taken;
+            hop_valid    <= taken;
             commit       <= 1'b0;
             frag_apply   <= 1'b0;
 
-            if (finish_now && good) begin
+            if (taken) begin
                 frag_map_ack <= field_map_ack;
                 if (field_type == TYPE_DATA) begin
                     rcv_next     <= rcv_next + 16'(take_total);
@@ -461,6 +470,8 @@ module rt_arq_rx (
     // pass slices and other_history to the other one. A second pass slices the pending map, so it
     // swaps them and a failed one swaps them back. A failed first pass with no second pass means
     // that no change is pending, and the pending map's history then follows the current one.
+    // The histories follow the line and are not set at the link's rise: a training symbol sets
+    // them, because the far end's scrambler starts from all ones at its entry after its last B.
     logic [22:0] other_history;
     logic        first_failed;
     logic        second_pass;
@@ -476,7 +487,7 @@ module rt_arq_rx (
             first_failed   <= 1'b0;
             second_pass    <= 1'b0;
             second_window  <= '0;
-        end else if (link_start) begin
+        end else if (train) begin
             line_history   <= '1;
             other_history  <= '1;
             first_failed   <= 1'b0;

@@ -41,6 +41,8 @@ module rt_tone #(
     input  logic [63:0]  ram_rdata,
 
     output logic         rx_start,
+    output logic         rx_keep,
+    output logic         rx_train,
     output logic [11:0]  rx_cap,
     output logic [9:0]   rx_bits,
     output logic [3:0]   rx_nbits,
@@ -165,6 +167,7 @@ module rt_tone #(
     localparam logic [2:0] PASS_READY   = 3'd3;
     localparam logic [2:0] PASS_FIRST   = 3'd4;
     localparam logic [2:0] PASS_SECOND  = 3'd5;
+    localparam logic [2:0] PASS_HISTORY = 3'd6;
 
     localparam logic [1:0] JOB_IDLE = 2'd0;
     localparam logic [1:0] JOB_TX   = 2'd1;
@@ -190,6 +193,7 @@ module rt_tone #(
     logic        latest_a;
     logic        rx_invert;
     logic [6:0]  ready_count;
+    logic [6:0]  untrained_run;
     logic [7:0]  bad_run;
     logic        good_since_entry;
     logic [4:0]  data_symbols;
@@ -238,7 +242,7 @@ module rt_tone #(
     // the SNR word stays 0 while the first half of the training symbols turn the equalizer
     assign cfg_quiet = (pass == PASS_INIT) || (pass == PASS_TRAIN && train_count < {1'b0, train_len_local[7:1]});
     assign cfg_hold  = (pass == PASS_PREVIEW) || (pass == PASS_READY) || (pass == PASS_SECOND)
-                    || (pass == PASS_FIRST && map_pending);
+                    || (pass == PASS_HISTORY) || (pass == PASS_FIRST && map_pending);
     assign cfg_map   = (pass == PASS_SECOND) ? !rx_sel : rx_sel;
 
     rt_tone_rx #(.SEED(FAR_SEED)) u_rx (
@@ -291,7 +295,8 @@ module rt_tone #(
         .probe_open   (rx_probe_open)
     );
 
-    assign rx_end = rx_bits_end;
+    assign rx_end  = rx_bits_end;
+    assign rx_keep = (pass == PASS_HISTORY);
 
     // transmit pass on its own gated clock
     logic              tx_clk;
@@ -542,6 +547,12 @@ module rt_tone #(
 
     assign leaving_data = (state == DATA) && retrain;
 
+    // READY's entry to DATA on this pass's verdict
+    logic ready_enter;
+
+    assign ready_enter = (b_sent >= 4'd8) && (((b_received + 3'(rx_corr_strong && rx_corr_neg)) >= 3'd4)
+                      || (rx_corr_frame && latest_a));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= STOPPED;
@@ -563,6 +574,8 @@ module rt_tone #(
             latest_a          <= 1'b0;
             rx_invert         <= 1'b0;
             ready_count       <= '0;
+            untrained_run     <= '0;
+            rx_train          <= 1'b0;
             bad_run           <= '0;
             good_since_entry  <= 1'b0;
             data_symbols      <= '0;
@@ -606,6 +619,7 @@ module rt_tone #(
             rx_go       <= 1'b0;
             tx_go       <= 1'b0;
             rx_start    <= 1'b0;
+            rx_train    <= 1'b0;
             enter_data  <= data_entry;
             leave_data  <= data_exit;
             data_entry  <= 1'b0;
@@ -669,9 +683,10 @@ module rt_tone #(
                     acquire_armed <= 1'b1;
                 end
                 if (state == ACQUIRE && acquired && acquire_armed) begin
-                    state       <= TRAIN;
-                    train_count <= '0;
-                    track_clear <= 1'b1;
+                    state         <= TRAIN;
+                    train_count   <= '0;
+                    untrained_run <= '0;
+                    track_clear   <= 1'b1;
                 end
 
                 case (job)
@@ -754,13 +769,30 @@ module rt_tone #(
                                     end
                                 end
                                 PASS_PREVIEW: begin
-                                    pass       <= PASS_TRAIN;
-                                    train_sign <= rx_corr_neg;
-                                    rx_go      <= 1'b1;
+                                    // A frame or a silent symbol restarts TRAIN on this symbol, so that the
+                                    // equalizer trains on training symbols alone and from 1.0.
+                                    if (rx_corr_strong) begin
+                                        pass          <= PASS_TRAIN;
+                                        train_sign    <= rx_corr_neg;
+                                        untrained_run <= '0;
+                                        rx_go         <= 1'b1;
+                                    end else if (untrained_run == 7'd127) begin
+                                        job           <= JOB_IDLE;
+                                        state         <= ACQUIRE;
+                                        reacquire     <= 1'b1;
+                                        track_clear   <= 1'b1;
+                                        acquire_armed <= 1'b0;
+                                    end else begin
+                                        pass          <= PASS_INIT;
+                                        train_count   <= '0;
+                                        untrained_run <= untrained_run + 7'd1;
+                                        rx_go         <= 1'b1;
+                                    end
                                 end
                                 PASS_TRAIN: begin
                                     // the first two symbols turn the equalizer through the window phase
                                     job          <= JOB_IDLE;
+                                    rx_train     <= 1'b1;
                                     train_count  <= train_count + 8'd1;
                                     track_go     <= (train_count >= 8'd2);
                                     track_use    <= 1'b1;
@@ -772,6 +804,7 @@ module rt_tone #(
                                 end
                                 PASS_READY: begin
                                     job          <= JOB_IDLE;
+                                    rx_train     <= rx_corr_strong;
                                     track_go     <= 1'b1;
                                     track_use    <= rx_corr_strong;
                                     track_negate <= rx_corr_neg;
@@ -799,17 +832,32 @@ module rt_tone #(
                                         reacquire     <= 1'b1;
                                         track_clear   <= 1'b1;
                                         acquire_armed <= 1'b0;
-                                    end else if (b_sent >= 4'd8 && ((b_received + 3'(rx_corr_strong && rx_corr_neg)) >= 3'd4
-                                                           || (rx_corr_frame && latest_a))) begin
-                                        state      <= DATA;
-                                        data_entry <= 1'b1;
-                                    end else if (ready_count == 7'd127) begin
-                                        // no far end ready within 128 symbols
-                                        state         <= ACQUIRE;
-                                        reacquire     <= 1'b1;
-                                        track_clear   <= 1'b1;
-                                        acquire_armed <= 1'b0;
+                                    end else begin
+                                        if (ready_enter) begin
+                                            state      <= DATA;
+                                            data_entry <= 1'b1;
+                                        end else if (ready_count == 7'd127) begin
+                                            // no far end ready within 128 symbols
+                                            state         <= ACQUIRE;
+                                            reacquire     <= 1'b1;
+                                            track_clear   <= 1'b1;
+                                            acquire_armed <= 1'b0;
+                                        end
+                                        // A frame is sliced again for the deframer's descrambler history, since
+                                        // the far end that sends it may have entered DATA before this side. The
+                                        // tracker waits for that pass.
+                                        if (rx_corr_frame && !(ready_count == 7'd127 && !ready_enter)) begin
+                                            job      <= JOB_RX;
+                                            pass     <= PASS_HISTORY;
+                                            rx_go    <= 1'b1;
+                                            rx_start <= 1'b1;
+                                            rx_cap   <= rx_cap_current;
+                                            track_go <= 1'b0;
+                                        end
                                     end
+                                end
+                                PASS_HISTORY: begin
+                                    job <= JOB_WAIT;
                                 end
                                 default: begin
                                     job <= JOB_WAIT;
@@ -820,10 +868,17 @@ module rt_tone #(
 
                     default: begin
                         // data pass done, waiting for the deframer
-                        if (result_seen) begin
+                        if (result_seen && pass == PASS_HISTORY) begin
+                            result_seen <= 1'b0;
+                            job         <= JOB_IDLE;
+                            track_go    <= 1'b1;
+                            track_use   <= 1'b0;
+                            track_fast  <= 1'b1;
+                        end else if (result_seen) begin
                             result_seen <= 1'b0;
                             if (result_ok || pass == PASS_SECOND || !map_pending) begin
                                 job          <= JOB_IDLE;
+                                rx_train     <= rx_corr_strong;
                                 track_go     <= 1'b1;
                                 track_use    <= result_ok;
                                 track_negate <= 1'b0;
