@@ -23,8 +23,9 @@ instance, since both directions are built alike.
      - Ports
      - Use
    * - receive bits
-     - ``rx_link_up``, ``rx_start``, ``rx_cap``, ``rx_bits``, ``rx_nbits``,
-       ``rx_valid``, ``rx_ready``, ``rx_end``, ``rx_done``, ``rx_crc_ok``
+     - ``rx_link_up``, ``rx_start``, ``rx_keep``, ``rx_train``, ``rx_cap``,
+       ``rx_bits``, ``rx_nbits``, ``rx_valid``, ``rx_ready``, ``rx_end``,
+       ``rx_done``, ``rx_crc_ok``
      - deframer, from the per-tone unit of the receiving side
    * - fragments
      - ``frag_valid``, ``frag_index``, ``frag_data``, ``frag_taken``,
@@ -86,8 +87,11 @@ Every frame bit is scrambled with the self-synchronizing polynomial
 1 + x^-18 + x^-23, after the CRC is formed on the plain bits. The framer sends
 ``s[i] = d[i] xor s[i-18] xor s[i-23]`` and the deframer recovers
 ``d[i] = s[i] xor s[i-18] xor s[i-23]``. Each keeps the last 23 line bits as
-its history, which runs on from frame to frame and is set to all ones at the
-rise of its ``link_up``. Both work on chunks: since the nearest tap lies 18
+its history, which runs on from frame to frame. The framer's is set to all
+ones at the rise of its ``link_up``. The deframer's follows the line instead:
+a pass with ``rx_keep`` high at its ``rx_start`` (a frame received in READY)
+adds its bits, and ``rx_train`` (a symbol with an A or B verdict) sets both
+histories to all ones and clears the second-pass detection. Both work on chunks: since the nearest tap lies 18
 bits back, a chunk of up to eight bits is scrambled or descrambled in one step
 from the history alone.
 
@@ -203,7 +207,9 @@ At the commit of a good frame the deframer also stores the map_ack field for
 no valid receive pointer (after its reset), takes ``rcv_next`` from seq. The
 cycle after, ``rxh_valid`` pulses with the header fields, when ``rxh_rcv_next``
 and ``rxh_got_sync`` already include the frame. The rise of ``rx_link_up``
-clears ``got_sync``, the fragment mask and ``map_applied``. ``rx_done``
+clears ``got_sync``, the fragment mask and ``map_applied``. A pass with
+``rx_keep`` takes no byte, captures no fragment, commits nothing and gives
+neither ``rx_crc_ok`` nor ``rxh_valid``, only ``rx_done``. ``rx_done``
 follows ``rx_end`` once the bits still gathered (at most 17) are consumed,
 well within the 64 cycles of the interface.
 
