@@ -111,3 +111,22 @@ def receive_symbol(histories, current_line, pending_line=None):
     if parse_frame(plain)["crc_ok"]:
         return "pending", plain, (pending, pending)
     return None, None, (current, pending)
+
+
+class Deframer:
+    # the descrambler histories of the current and the pending map, as the line leaves them
+    def __init__(self):
+        self.histories = (SCRAMBLER_START, SCRAMBLER_START)
+
+    def receive(self, current_line, pending_line=None):
+        kind, plain, self.histories = receive_symbol(self.histories, current_line, pending_line)
+        return kind, plain
+
+    def keep(self, line):
+        # a frame seen in READY: its line bits enter the history, and no frame is taken
+        _, history = descramble(line, self.histories[0])
+        self.histories = (history, history)
+
+    def train(self):
+        # a training symbol from the far end: its next frame is scrambled from all ones
+        self.histories = (SCRAMBLER_START, SCRAMBLER_START)

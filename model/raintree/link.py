@@ -84,10 +84,30 @@ class Receiver:
     def _step(self, result):
         return tone.timing_step(result["timing_sn"], result["timing_sd"])
 
-    def train(self, adc, polarity="A"):
-        # TRAIN: equalizer and SNR at the training step, tracker on the fast gain after TIMING_HOLD symbols
+    def reacquire(self):
+        # a new boundary: the window back where acquisition puts it, the tracker cleared
+        self.start = PREFIX - WINDOW_EARLY
+        self.tau = 0
+        self.rate = 0
+        self.move_wait = 0
+        self.move_next = 0
+
+    def restart(self):
+        # the first symbol of a run of training symbols writes every tone word from 1.0
+        self.eq = [(256, 0)] * 256
+        self.snr = [0] * 256
+        self.trained = 0
+        self.invert = False
+
+    def bins(self, adc):
         self._next_symbol()
-        words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
+        return receive_bins(adc, self.start, self.rx_shift, self.scaled)
+
+    def train(self, adc, polarity="A"):
+        return self.train_bins(self.bins(adc), polarity)
+
+    def train_bins(self, words, polarity="A"):
+        # TRAIN: equalizer and SNR at the training step, tracker on the fast gain after TIMING_HOLD symbols
         result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, polarity, self.eq_shift_train,
                                    invert=self.invert, sequence=self.sequence)
         self.eq = result["eq"]
@@ -99,30 +119,203 @@ class Receiver:
         self.trained += 1
         return result
 
-    def ready(self, adc, polarity="B"):
-        # READY: equalizer and SNR held, decisions from the training sequence, tracker on the fast gain
-        self._next_symbol()
-        words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
-        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, polarity, self.eq_shift_train, True,
+    def preview(self, words):
+        # the verdict of a TRAIN symbol, from the equalizer as the earlier symbols left it
+        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, "A", self.eq_shift_train, True,
                                    self.invert, self.sequence)
+        return tone.training_verdict(result, self.sequence)
+
+    def ready(self, adc, polarity=None):
+        return self.ready_bins(self.bins(adc), polarity)
+
+    def ready_bins(self, words, polarity=None):
+        # READY: equalizer and SNR held, tracker on the fast gain; without a polarity the pass is formed
+        # against A and the step is negated for a B verdict
+        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, polarity or "A",
+                                   self.eq_shift_train, True, self.invert, self.sequence)
         result["verdict"] = tone.training_verdict(result, self.sequence)
         if result["verdict"] in ("A", "B"):
-            self._track(self._step(result), fast=True)
+            step = self._step(result)
+            if polarity is None and result["verdict"] == "B":
+                step = -step
+            self._track(step, fast=True)
         return result
 
-    def receive(self, adc, loading, hold=False):
+    def slice_bins(self, words, loading):
+        # a second slicing of a symbol already passed, with every update held
+        return tone.receive_pass(words, self.eq, self.snr, loading, self.tau, None, self.eq_shift_track, True,
+                                 self.invert, self.sequence)
+
+    def receive(self, adc, loading, hold=False, deframer=None):
         # DATA: the step is applied after a good frame, otherwise only the rate moves tau
-        self._next_symbol()
-        words = receive_bins(adc, self.start, self.rx_shift, self.scaled)
+        words = self.bins(adc)
         result = tone.receive_pass(words, self.eq, self.snr, loading, self.tau, None, self.eq_shift_track, hold,
                                    self.invert, self.sequence)
-        parsed = frame.parse_frame(result["bits"])
+        if deframer is None:
+            parsed = frame.parse_frame(result["bits"])
+        else:
+            _, plain = deframer.receive(result["bits"])
+            parsed = frame.parse_frame(plain) if plain else {"crc_ok": False}
         if not hold:
             self.eq = result["eq"]
             self.snr = result["snr"]
         self._track(self._step(result) if parsed["crc_ok"] else 0)
         result["frame"] = parsed
+        result["verdict"] = tone.training_verdict(result, self.sequence)
         return result
+
+
+ACQUIRE_SYMBOLS = 5
+TRAIN_TIMEOUT = 128
+READY_TIMEOUT = 128
+READY_SENT = 8
+READY_RECEIVED = 4
+DATA_GRACE = 8
+START_LOADING = [0] + [2] * 255
+START_CAPACITY = 510
+
+
+class Side:
+    # one line side of a modem: start-up states, framer and deframer on the start-up loading
+    def __init__(self, facing, train_len=16, retrain_limit=32, seed=0):
+        self.facing = facing
+        self.train_len = train_len
+        self.retrain_limit = retrain_limit
+        self.rng = random.Random(seed)
+        self.training = {polarity: transmit_training(polarity, facing) for polarity in "AB"}
+        self.received = []
+        self.events = []
+        self.trainings = []
+        self.reset()
+
+    def reset(self):
+        # power-up content in every tone word, and one silent symbol before the first training A
+        self.receiver = Receiver(self.facing, train_len=self.train_len)
+        self.receiver.eq = [(self.rng.randrange(-32768, 32768), self.rng.randrange(-32768, 32768))
+                            for _ in range(256)]
+        self.deframer = frame.Deframer()
+        self.good = 0
+        self.bad = 0
+        self.silent = 1
+        self._enter("ACQUIRE")
+
+    def _enter(self, state):
+        self.state = state
+        self.count = 0
+        self.events.append((len(self.received), state))
+        if state == "ACQUIRE":
+            self.acquired = 0
+            self.receiver.reacquire()
+        elif state == "TRAIN":
+            self.run = 0
+            self.idle = 0
+        elif state == "READY":
+            self.sent = 0
+            self.b_received = 0
+            self.latest = None
+        elif state == "DATA":
+            self.framer = frame.SCRAMBLER_START
+            self.failed = 0
+            self.passed = False
+
+    def transmit(self):
+        if self.silent:
+            self.silent -= 1
+            return [0] * SYMBOL, "silence"
+        if self.state in ("ACQUIRE", "TRAIN"):
+            return self.training["A"], "A"
+        if self.state == "READY":
+            self.sent += 1
+            return self.training["B"], "B"
+        line, self.framer = frame.scramble(random_frame(START_CAPACITY, self.rng), self.framer)
+        return transmit_frame(line, START_LOADING, self.facing), "frame"
+
+    def receive(self, adc, kind):
+        self.received.append(kind)
+        self.count += 1
+        getattr(self, "_" + self.state.lower())(adc)
+
+    def _acquire(self, adc):
+        self.acquired = self.acquired + 1 if any(adc) else 0
+        if self.acquired >= ACQUIRE_SYMBOLS:
+            self._enter("TRAIN")
+
+    def _train(self, adc):
+        words = self.receiver.bins(adc)
+        verdict = self.receiver.preview(words) if self.run else None
+        if verdict in ("A", "B"):
+            self.receiver.train_bins(words, verdict)
+            self.deframer.train()
+            self.run += 1
+            self.idle = 0
+        else:
+            self.receiver.restart()
+            self.receiver.train_bins(words, "A")
+            self.run = 1
+            self.idle += 1
+        if self.run >= self.train_len:
+            self.trainings.append(tuple(self.received[-self.train_len:]))
+            self._enter("READY")
+        elif self.idle >= TRAIN_TIMEOUT:
+            self._enter("ACQUIRE")
+
+    def _ready(self, adc):
+        words = self.receiver.bins(adc)
+        verdict = self.receiver.ready_bins(words)["verdict"]
+        if verdict in ("A", "B"):
+            self.deframer.train()
+            self.latest = verdict
+            self.b_received += verdict == "B"
+        elif verdict == "frame":
+            if self.latest is None:
+                self._enter("ACQUIRE")
+                return
+            if self.latest == "A":
+                # trained on B as A: the far end already sends frames
+                self.receiver.invert = True
+                self.b_received += READY_RECEIVED
+            self.deframer.keep(self.receiver.slice_bins(words, START_LOADING)["bits"])
+        if self.sent >= READY_SENT and self.b_received >= READY_RECEIVED:
+            self._enter("DATA")
+        elif self.count >= READY_TIMEOUT:
+            self._enter("ACQUIRE")
+
+    def _data(self, adc):
+        result = self.receiver.receive(adc, START_LOADING, deframer=self.deframer)
+        if result["frame"]["crc_ok"]:
+            self.good += 1
+            self.failed = 0
+            self.passed = True
+        else:
+            self.bad += 1
+            # the far end's last B symbols may follow this side's entry
+            if self.passed or self.count > DATA_GRACE or result["verdict"] != "B":
+                self.failed += 1
+        if result["verdict"] in ("A", "B"):
+            self.deframer.train()
+        if self.failed >= self.retrain_limit:
+            self._enter("ACQUIRE")
+
+
+class Link:
+    # two sides facing each other over a clean line; a symbol built in one period is received two periods later
+    def __init__(self, near, far, latency=2):
+        self.sides = (near, far)
+        self.pipes = ([([0] * SYMBOL, "silence")] * latency, [([0] * SYMBOL, "silence")] * latency)
+
+    def step(self):
+        for side, pipe in zip(self.sides, self.pipes):
+            side.receive(*pipe.pop(0))
+        for side, pipe in zip(self.sides, reversed(self.pipes)):
+            pipe.append(side.transmit())
+
+    def run_until(self, condition, limit):
+        # the periods taken until the condition holds, or None at the limit
+        for taken in range(1, limit + 1):
+            self.step()
+            if condition():
+                return taken
+        return None
 
 
 def random_frame(capacity, rng):
