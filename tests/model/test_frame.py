@@ -251,3 +251,18 @@ def test_current_map_keeps_its_own_history_when_both_passes_fail():
     assert kind is None and histories[0] != histories[1]
     kind, _, histories = frame.receive_symbol(histories, lines[2], lines[2])
     assert kind == "current"
+
+
+def test_deframer_history_follows_the_line():
+    # a training symbol sets the history to all ones, a frame kept in READY leaves its line bits in it
+    rng = random.Random(18)
+    lines = far_end_lines(rng, [START_CAPACITY] * 3)
+    deframer = frame.Deframer()
+    deframer.keep([rng.randint(0, 1) for _ in range(START_CAPACITY)])
+    deframer.train()
+    assert deframer.receive(lines[0])[0] == "current"
+
+    deframer.train()
+    deframer.keep(lines[1])
+    assert deframer.histories == (tuple(lines[1][-23:]),) * 2
+    assert deframer.receive(lines[2])[0] == "current"
