@@ -318,6 +318,33 @@ class Link:
         return None
 
 
+def restart_statistics(train_lens=(16, 16), far_retrain_limit=31, offset=0, limit=400):
+    # the near side (retrain limit 16) restarts offset symbols after both sides have held DATA for 10;
+    # symbols are counted from the restart
+    near = Side("uphole", train_lens[0], 16, seed=1)
+    far = Side("downhole", train_lens[1], far_retrain_limit, seed=2)
+    line = Link(near, far)
+    line.run_until(lambda: near.state == far.state == "DATA", 100)
+    line.run_until(lambda: False, 10 + offset)
+
+    near.reset()
+    far_good = far.good
+    first_event = len(near.events)
+    first_training = len(near.trainings)
+    both_in_data = None
+    frames_both_ways = None
+    for taken in range(1, limit + 1):
+        line.step()
+        if both_in_data is None and near.state == far.state == "DATA":
+            both_in_data = taken
+        if near.good and far.good > far_good:
+            frames_both_ways = taken
+            break
+    return {"both_in_data": both_in_data, "frames_both_ways": frames_both_ways,
+            "trainings": near.trainings[first_training:],
+            "data_entries": sum(1 for _, state in near.events[first_event:] if state == "DATA")}
+
+
 def random_frame(capacity, rng):
     length = frame.max_payload(capacity)
     payload = [rng.randrange(256) for _ in range(length)]
@@ -474,6 +501,13 @@ def figures(count=200):
     lines.append("payload bytes: 2 bits %d, 10 bits %d" % (frame.max_payload(510), frame.max_payload(2550)))
     for taps in (24, 40):
         lines.append("echo pass: %s" % _format(echo.pass_timing(taps)))
+    for train_lens, far_retrain_limit in (((16, 16), 31), ((16, 16), 20), ((16, 24), 31), ((24, 16), 31),
+                                          ((16, 16), 140)):
+        restart = restart_statistics(train_lens, far_retrain_limit)
+        lines.append("restart beside data, TRAIN_LEN %d and %d, neighbour RETRAIN_LIMIT %d: both in DATA after %s, "
+                     "frames both ways after %s, %d TRAIN, %d entry to DATA"
+                     % (train_lens + (far_retrain_limit, restart["both_in_data"], restart["frames_both_ways"],
+                                      len(restart["trainings"]), restart["data_entries"])))
     return lines
 
 
