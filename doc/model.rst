@@ -4,8 +4,10 @@ Reference model
 
 The reference model is the Python package ``raintree`` in ``model/``. It
 computes, word for word, what the transform engine, the echo canceller, the
-per-tone unit and the framer must produce, and it joins them into a small
-link model of one far-end transmitter and one receiver. It needs Python 3
+per-tone unit and the framer must produce. Its link model joins them in two
+ways: one far-end transmitter into one receiver, for the derived figures, and
+two sides that run the start-up states against each other over a clean line.
+It needs Python 3
 and, for its own tests only, numpy and pytest. The unit tests import it, the
 test vectors in ``tests/cases/`` are written by it, and the derived figures
 below come from its link model.
@@ -40,15 +42,19 @@ Modules
        ``transmit_pass``, ``receive_pass``, ``receive_tone``,
        ``offset_step``, ``track``, ``propose_loading``
    * - ``frame``
-     - CRC-32, frame build and parse, map fragments
+     - CRC-32, frame build and parse, map fragments, scrambler, the
+       deframer's two descrambler histories
      - ``crc32(bits)``, ``build_frame``, ``parse_frame``, ``max_payload``,
-       ``map_payload``
+       ``map_payload``, ``scramble``, ``descramble``, ``receive_symbol``,
+       ``Deframer``
    * - ``link``
      - far-end symbol of 544 DAC words from a frame and a map, receiver of
-       those words, loopback and tracking figures
+       those words, start-up states of one side, two sides on one line,
+       loopback, tracking and restart figures
      - ``transmit_frame``, ``transmit_training(polarity, facing)``,
-       ``Receiver(facing)``, ``offset_far_end``, ``loopback_statistics``,
-       ``tracking_statistics``, ``figures``
+       ``Receiver(facing)``, ``Side(facing, train_len, retrain_limit)``,
+       ``Link(near, far)``, ``offset_far_end``, ``loopback_statistics``,
+       ``tracking_statistics``, ``restart_statistics``, ``figures``
 
 Words are Python integers. A buffer word is 32 bits with the real part in
 bits 15:0 and the imaginary part in bits 31:16. ``forward`` takes the time
@@ -73,8 +79,9 @@ They compare the transform with numpy within its fixed-point error, check
 that inverse(forward(x)) returns x/8, check the echo pass timing and the
 e[n-2] rule on hand-worked cases, map and slice every label of every loading,
 round-trip frames and catch every single-bit error of a 510-bit frame, run
-the link end to end, and regenerate every file of ``tests/cases/`` to compare
-it with the committed one.
+the link end to end, run two sides from power-up and through a restart beside
+a neighbour in ``DATA``, and regenerate every file of ``tests/cases/`` to
+compare it with the committed one.
 
 The vectors are regenerated with::
 
@@ -188,6 +195,43 @@ Framing
   bit 31.
 * A received frame is parsed for its length field as sent, and its payload
   is read only up to the capacity of the symbol.
+* The deframer's histories are all ones after reset. From then on only the
+  line sets them: an A or B verdict (all ones), a frame verdict of
+  ``READY`` (the line bits of the second slicing) and each pass in ``DATA``.
+  The framer scrambles from all ones at its own entry to ``DATA``.
+
+Start-up
+--------
+
+* ``Side`` runs the states of one side on the start-up loading, without a
+  tone-map change, echo or sample-clock offset. ``Link`` joins two sides over
+  a clean line, and a symbol that one side builds is processed by the other
+  two symbol periods later. A side sends one silent symbol after its reset,
+  as the line interface sends zeros until the first symbol is built.
+* ``ACQUIRE`` ends after 5 consecutive received symbols that are not silent,
+  which stands for the three windows of acquisition and about two symbols
+  more. The boundary is taken where the far end's symbols start, with the
+  window 4 samples early, and the tracker is cleared.
+* The symbol that begins a run of training symbols, at the entry to
+  ``TRAIN`` or at a restart, gets no verdict, so it counts toward the
+  128 symbols without a training verdict. It is the first of the TRAIN_LEN
+  symbols of its run, and ``TRAIN`` ends with the pass of the run's
+  TRAIN_LEN-th symbol.
+* A restart sets the equalizer of every tone to 1.0 and its SNR word to 0
+  ahead of the pass, and clears the receive inversion. The SNR hold of the
+  first TRAIN_LEN / 2 symbols and the tracker's wait for the third symbol
+  count from the start of the run, and tau and rate are kept.
+* The preview of a ``TRAIN`` symbol and the pass of a ``READY`` symbol are
+  formed against the far end's A with every update held. In ``READY`` the
+  offset step of a B verdict is negated.
+* Only an A or B verdict sets the deframer's histories to all ones. The first
+  symbol of a run, taken as A without a verdict, does not.
+* A frame verdict in ``READY`` after a latest verdict of A adds 4 to the B
+  symbols received. That symbol and every later frame verdict of ``READY``
+  are sliced again with the start-up loading and with the inversion as the
+  verdict leaves it.
+* ``BAD`` counts every data symbol whose frame fails, also a B symbol that
+  the first 8 symbols of ``DATA`` keep out of the RETRAIN_LIMIT count.
 
 Derived figures
 ===============
@@ -296,6 +340,59 @@ Tracking a 50 ppm offset from the first training symbol (16 ``TRAIN`` and
 The rate stands at 0.0272 sample a symbol, the full offset, by the end of
 ``READY`` at every loading. The two frames lost at 10 bits (data symbols 11
 and 52) fall away from the window moves.
+
+A restart beside a neighbour in ``DATA`` (``restart_statistics``): the near
+side, at RETRAIN_LIMIT 16, restarts 10 symbols after both sides entered
+``DATA`` on a clean line. Symbols are counted from the restart, and the bound
+is RETRAIN_LIMIT of the neighbour + TRAIN_LEN + 15, with 5 more where the
+128-symbol time-out falls in the wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TRAIN_LEN, near and neighbour
+     - Neighbour RETRAIN_LIMIT
+     - Bound
+     - Both in ``DATA``
+     - A good frame each way
+   * - 16, 16
+     - 31
+     - 62
+     - 62
+     - 64
+   * - 16, 16
+     - 20
+     - 51
+     - 51
+     - 53
+   * - 16, 24
+     - 31
+     - 70
+     - 70
+     - 72
+   * - 24, 16
+     - 31
+     - 70
+     - 66
+     - 67
+   * - 16, 16
+     - 140 (time-out in the wait)
+     - 176
+     - 171
+     - 173
+
+In every case the restarting side runs one ``TRAIN``, on training symbols
+alone, and enters ``DATA`` once. Both ends reach ``DATA`` at the bound
+because the model takes every term of it in full: two symbols until the
+neighbour receives the restarting side, RETRAIN_LIMIT, 5 symbols of
+``ACQUIRE``, TRAIN_LEN and 8 B symbols. The first frame each way arrives up
+to two symbols later, with the line latency, which the bound leaves out.
+
+From power-up on a clean line, at TRAIN_LEN 8 and 16 in either order, the
+side that enters ``DATA`` first receives 4 of the far end's B symbols in
+``DATA`` and counts them in ``BAD``, the side that enters second slices 2 of
+the far end's frames in ``READY`` for its history, and every frame after
+either entry passes.
 
 Frames and the echo pass:
 
