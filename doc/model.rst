@@ -212,11 +212,10 @@ Start-up
   which stands for the three windows of acquisition and about two symbols
   more. The boundary is taken where the far end's symbols start, with the
   window 4 samples early, and the tracker is cleared.
-* The symbol that begins a run of training symbols, at the entry to
-  ``TRAIN`` or at a restart, gets no verdict, so it counts toward the
-  128 symbols without a training verdict. It is the first of the TRAIN_LEN
-  symbols of its run, and ``TRAIN`` ends with the pass of the run's
-  TRAIN_LEN-th symbol.
+* The symbol at the entry to ``TRAIN`` gets no verdict and does not count
+  toward the 128 preview verdicts of the time-out. A symbol that restarts
+  ``TRAIN`` counts, and becomes the first of the TRAIN_LEN symbols of the
+  new run. ``TRAIN`` ends with the pass of the run's TRAIN_LEN-th symbol.
 * A restart sets the equalizer of every tone to 1.0 and its SNR word to 0
   ahead of the pass, and clears the receive inversion. The SNR hold of the
   first TRAIN_LEN / 2 symbols and the tracker's wait for the third symbol

@@ -429,16 +429,18 @@ W the equalizer coefficient:
    tracking value of the register of that name.
 #. SNR update, unless held: ``snr = snr + ((min(|E|^2 >> 4, 65535) - snr) >>> a)``
    with a = 2 during training and 4 in data mode. The SNR word is held at 0
-   through the first TRAIN_LEN / 2 training symbols, whose errors come from
-   the equalizer's convergence, so it converges from below.
+   through the first TRAIN_LEN / 2 symbols of a run of ``TRAIN`` (Link
+   operation, Start-up), whose errors come from the equalizer's convergence,
+   so it converges from below.
 #. Timing error, for tones with b of at least 2 and every tone of a training
    symbol: ``Sn += w(k) round(Im(Z conj(D)) / 2^13)`` with
    w(k) = floor(20861 k / 256), and ``Sd += k^2``. Sd takes the mean point
    power 2^24 of every loading in place of ``|D|^2``.
 
-The first TRAIN symbol's pass writes every tone word, with the equalizer
-updated from 1.0, the SNR word 0 and every loading 2. Until then a tone word
-holds its power-up content, and a read returns that content.
+The pass of the first symbol of a run of ``TRAIN``, at the entry to
+``TRAIN`` or at a restart, writes every tone word, with the equalizer updated
+from 1.0, the SNR word 0 and every loading 2. Until the first such pass a
+tone word holds its power-up content, and a read returns that content.
 
 The equalizer update moves Z by ``mu E``, with
 ``mu = |Xr|^2 / 2^(n + s)`` for the step s that EQ_SHIFT gives. Since n is
@@ -564,8 +566,10 @@ symbol::
    rate = rate + d / 16    (DATA)
    tau  = tau + rate + d / 2
 
-The tracker is cleared on entry to ``ACQUIRE`` and ``TRAIN``. It takes the
-step of the training update pass from the third ``TRAIN`` symbol on, the step
+The tracker is cleared on entry to ``ACQUIRE`` and on the entry to ``TRAIN``
+from ``ACQUIRE``, and keeps its state over a restart of ``TRAIN``. It takes
+the step of the training update pass from the third symbol of a run of
+``TRAIN`` on, the step
 of every ``READY`` symbol taken as A or B (negated for B) and that of a data symbol
 whose frame passed; otherwise d is 0. Running the tracker during training
 matters: left idle, the training equalizer absorbs the drift with a lag that
@@ -621,7 +625,7 @@ received in the far end's (Numbers and formats, Constellations):
      - training A
      - TRAIN_LEN training symbols in a row were received, with training
        updates and the timing tracker from the third symbol; back to
-       ``ACQUIRE`` after 128 symbols in a row without a training verdict
+       ``ACQUIRE`` at the 128th frame or no verdict in a row
    * - ``READY``
      - training B
      - at least 8 B symbols were sent and at least 4 B symbols received;
@@ -641,11 +645,12 @@ the training step cancels the equalizer. An A verdict trains on the far end's
 A, a B verdict on -A. A frame verdict or none restarts ``TRAIN``: the symbol
 becomes the first symbol, and its pass writes every tone word again from 1.0.
 The timing tracker keeps its state over a restart, since it runs only from
-the third symbol of a run of training symbols. ``TRAIN`` thus ends only on an
-equalizer trained on TRAIN_LEN training symbols in a row, each the same point
-as the one before or its negative. After 128 symbols in a row without a
-training verdict, such as on a silent line, the side returns to ``ACQUIRE``
-with reacquisition and the tracker cleared, as at the time-out of ``READY``.
+the third symbol of a run. ``TRAIN`` thus ends only on an equalizer trained
+from 1.0 on a run of TRAIN_LEN symbols, each after the first the same
+training point as the one before or its negative. The 128th preview verdict in a row that
+is a frame or none, such as on a silent line, returns the side to
+``ACQUIRE`` with reacquisition and the tracker cleared, as at the time-out of
+``READY``.
 On entry to
 ``DATA`` both maps of both directions are the start-up loading of 2 bits on
 every tone (510 bits a symbol), written during ``TRAIN``, so no tone word

@@ -251,8 +251,8 @@ class Side:
         else:
             self.receiver.restart()
             self.receiver.train_bins(words, "A")
+            self.idle += self.run > 0
             self.run = 1
-            self.idle += 1
         if self.run >= self.train_len:
             self.trainings.append(tuple(self.received[-self.train_len:]))
             self._enter("READY")
