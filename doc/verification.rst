@@ -58,14 +58,16 @@ line signal and link protocol of the plan:
 * the start-up states ACQUIRE, TRAIN, READY and DATA with the rules of the
   plan, the return from READY after 128 symbols, and a retrain after
   RETRAIN_LIMIT symbols without a good frame. A symbol period in which it
-  cannot find the far boundary counts as a failed frame, and in ``TRAIN``
-  and ``READY`` it starts training again. A run may set it to leave
-  ``READY`` only as the plan states, after 4 B symbols received or at the
-  128-symbol limit. Because it receives the chip's DAC words exactly, it
-  tells A from B in ``TRAIN`` by the sign of their correlation with A, where
-  the plan's receiver takes its first training symbol as A. Unlike the
-  plan's ``TRAIN`` it neither trains on nor counts a symbol that is not
-  training, since nothing corrects its equalizer later. ``READY`` takes the
+  cannot find the far boundary counts as a failed frame in ``DATA``,
+  restarts ``TRAIN`` and, in ``READY``, starts training again. A run may set
+  it to leave ``READY`` only as the plan states, after 4 B symbols received
+  or at the 128-symbol limit. Because it receives the chip's DAC words
+  exactly, it tells A from B in ``TRAIN`` by the sign of their correlation
+  with A, where the plan's receiver takes its first training symbol as A.
+  As in the plan, ``TRAIN`` ends only after TRAIN_LEN training symbols in a
+  row: a frame, or a symbol that is neither, restarts it from its first
+  symbol, and 128 transmitted symbols without a training symbol return it
+  to ``ACQUIRE`` with a new search for the far boundary. ``READY`` takes the
   plan's A, B, frame and none verdicts from C and M, and a frame verdict
   before any A or B verdict returns it to ``ACQUIRE``. In ``DATA``, until a
   frame has passed its CRC, a failed symbol with a B verdict neither counts
@@ -77,11 +79,17 @@ line signal and link protocol of the plan:
 * frames of exactly the symbol's capacity, with the 48-bit header, the
   payload, zero fill and the CRC-32 over the unscrambled bits, sent through
   the self-synchronizing scrambler 1 + x^-18 + x^-23. Scrambler and
-  descrambler run on across frames and restart from all ones at each entry
-  to DATA. While a tone-map change is pending the descrambler keeps one
-  history for the current map and one for the pending map. A frame that passes
-  its CRC gives its line bits to both, and when neither pass of a symbol
-  passes each map keeps the line bits of its own pass.
+  descrambler run on across frames. The scrambler restarts from all ones at
+  each entry to DATA. The descrambler keeps one history for the current map
+  and one for the pending map, and both follow the line: every received
+  symbol with an A or B verdict, in ``TRAIN``, ``READY`` or ``DATA``, sets
+  both to all ones, and a frame taken in ``READY`` after an A or B verdict is
+  sliced with the start-up map for the history alone. A frame that passes its
+  CRC gives its line bits to both, when neither pass of a symbol passes each
+  map keeps the line bits of its own pass, and with no change pending the
+  pending map's history follows the current one. The first frame after an
+  entry to DATA therefore meets the history it was sent with, whichever end
+  entered first.
 * hop ARQ with byte numbers modulo 2^16, a 4,096-byte window and Go-Back-N
   after 8 symbols without a freeing acknowledgement. An acknowledgement
   counts only from a frame with synced = 1 and up to the top of the bytes
@@ -347,29 +355,52 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
      - frame in progress at a link start
    * - ``test=shortlimit``
      - RETRAIN_LIMIT 4 on the chip and on the neighbours, MAP_CAP 0x22 and a
-       clean line, from rst_n three times: TRAIN_LEN 16 on both ends; the
+       clean line, from rst_n four times: TRAIN_LEN 16 on both ends; the
        same with the neighbours' receivers starting 8 symbols late, so that
-       the chip's sides enter ``DATA`` first; and the chip at TRAIN_LEN 2
-       with neighbours that train 22 (uphole) and 29 (downhole) symbols.
-       Each time both links must be in data and synchronized within 100
-       symbols of rst_n, and then stay in ``DATA`` for 40 symbols with no
-       exit at either end (``IRQ_STATUS`` bits 1 and 3, the neighbours' link
-       starts) while at least 1,000 bytes pass each way. The first case
+       the chip's sides enter ``DATA`` first; the chip at TRAIN_LEN 2 with
+       neighbours that train 22 (uphole) and 29 (downhole) symbols, where the
+       chip's sides enter first as well; and the chip at TRAIN_LEN 24 with
+       neighbours that train 2 symbols, so that the neighbours enter first.
+       In the last case the channel places the far symbols 48 samples after
+       the chip's own, as in ``test=farphase``. A neighbour builds each
+       symbol 30 samples before it reaches the ADC, so it sends its first
+       frame right after the chip's fourth B, and the chip's sides take that
+       frame in ``READY``. Each time both links must be in data and
+       synchronized within 100 symbols of rst_n, and then stay in ``DATA``
+       for 40 symbols with no exit at either end (``IRQ_STATUS`` bits 1 and
+       3, the neighbours' link starts) while at least 1,000 bytes pass each
+       way. The first frame that each side takes in ``DATA`` must pass.
+       1,000 cycles after the last sample of the neighbour's first frame has
+       reached the ADC the run reads the side's GOOD and BAD counters, and
+       their next change must be GOOD rising by one with BAD unchanged, so
+       that BAD counts only the far end's B symbols. The counters change
+       5,700 to 8,900 cycles after the last sample of a symbol, so that read
+       comes after the last B symbol has been counted and before the frame
+       is. The order of the entries is checked on the line: each side of the
+       second and third cases counts 4 of the far end's B symbols in
+       ``DATA``, and each side of the fourth counts its first frame more than
+       a symbol after the neighbour's first frame arrived. The neighbour's
+       own first frame after its entry must pass as well. The first case
        prints ``FIGURE shortlimit_symbols``.
-     - B symbols at the entry to DATA
+     - B symbols at the entry to DATA, the first frame after an entry to
+       DATA
    * - ``test=rejoin``
-     - Both links in data with TRAIN_LEN 16 and RETRAIN_LIMIT 16 on the
-       chip, and neighbours that train 12 symbols with RETRAIN_LIMIT 20
-       (uphole) and 28 (downhole). rst_n is held for 32 cycles while the
-       neighbours stay in ``DATA``, and both links must be in data and
-       synchronized again within the neighbour's RETRAIN_LIMIT plus two
-       start-ups of TRAIN_LEN + 12 symbols and a margin of 8, that is 92
-       symbols. Then the uphole side hears nothing until it leaves ``DATA``,
-       while its neighbour still hears the chip, and the links must be back
-       within 84 symbols of the signal's return. Data must flow both ways
-       after each case. The run prints ``FIGURE rejoin_reset_symbols`` and
-       ``rejoin_cut_symbols``, and waits up to 200 symbols past a missed
-       bound for the figure.
+     - Both links in data with TRAIN_LEN 16 on every end and RETRAIN_LIMIT 16
+       on the chip. rst_n is held for 32 cycles three times while the
+       neighbours stay in ``DATA`` until their own RETRAIN_LIMIT runs out,
+       with the far symbols at sample 0, 181 and 362 of their period at the
+       uphole ADC and with neighbour limits of 31 and 23, 17 and 28, and 26
+       and 20 (uphole and downhole). Then the uphole neighbour's limit is set
+       to 31 and the uphole side hears nothing until it leaves ``DATA``,
+       while its neighbour still hears the chip. STATUS is read every
+       quarter symbol, and each link must be in data and synchronized again
+       within its neighbour's RETRAIN_LIMIT + TRAIN_LEN + 15 symbols of the
+       end of the rst_n pulse or of the signal's return. The 128-symbol
+       time-out of ``TRAIN`` cannot fall in these waits, so its 5 symbols are
+       not added. Data must flow both ways after each case. The run prints
+       ``FIGURE rejoin_reset_symbols`` (the slowest of the six links after
+       rst_n) and ``rejoin_cut_symbols``, and waits up to 100 symbols past a
+       missed bound for the figure.
      - training on a far end still in DATA
    * - ``test=maplost``
      - A clean line at unit gain with TRAIN_LEN 8, MAP_CAP 0x66 and
@@ -505,18 +536,22 @@ start-up and SYNC, full loading
 with a lost map frame each way, 2,550 bits and 21,760 cycles per new frame at
 full load, Go-Back-N after lost frames, a receiver that takes few bytes,
 0-bit tones, a reset of one end, and two ends at RETRAIN_LIMIT 4 that train
-2 and 24 symbols, where each must enter ``DATA`` once and stay.
+2 and 24 symbols, where each must enter ``DATA`` once and stay, and the first
+frame after each entry must pass at both ends. With a descrambler history
+that restarts at the entry to ``DATA`` and takes no ``READY`` frames, both
+ends fail that frame and the self-test fails.
 
 Limits of the line signal
 =========================
 
 These properties of the specified link shape the runs:
 
-* A side that restarts (after rst_n or on leaving MBIST) trains on whatever
-  arrives. While the far end is still in DATA its frames spoil the training
-  equalizer, READY takes no A or B verdict from them, and the side leaves
-  READY only through the 128-symbol return to ACQUIRE. The runs therefore stop the
-  chip's sides with ``CTRL`` until both neighbours have timed out of DATA.
+* A side that restarts (after rst_n or on leaving MBIST) while the far end
+  is still in DATA restarts ``TRAIN`` on each of its frames and trains only
+  once the far end has left DATA after its RETRAIN_LIMIT (``test=rejoin``).
+  After MBIST ``test=resets`` stops the chip's sides with ``CTRL`` until
+  both neighbours, with their limit lowered to 4, have timed out of DATA, so
+  that the links come back from one start-up.
 * The SNR word is held only through the first TRAIN_LEN / 2 training
   symbols. At TRAIN_LEN 2 it starts DATA with the errors of an untrained
   equalizer on the high tones, and the first proposal 16 symbols later is

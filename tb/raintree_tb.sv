@@ -956,8 +956,9 @@ module raintree_tb;
         report_links("resets");
     endtask
 
-    // A side that restarts trains on whatever it receives, so the chip's sides stay stopped until
-    // both neighbours have timed out of data and send training themselves.
+    // The chip's sides stay stopped until both neighbours, at a limit of 4, have timed out of data and
+    // send training themselves, so that the links come back from one start-up without the wait for
+    // the neighbours' own limit.
     task automatic hold_until_neighbours_retrain(string what);
         int limit = neighbour[0].retrain_limit;
         neighbour[0].retrain_limit = 4;
