@@ -187,8 +187,8 @@ Runs
 ====
 
 The simulation runs at 100,000 to 180,000 core cycles a second, depending on
-the load of the machine, and the fourteen runs together take about 29 million
-cycles (1,330 symbols). The sign-off tool takes at most twelve runs, so
+the load of the machine, and the twelve runs together take about 33 million
+cycles (1,500 symbols). The sign-off tool takes at most twelve runs, so
 ``test=registers``, ``test=tap`` and ``test=mbist`` run one after another as
 the single run ``test=registers+tap+mbist``, each part from its own reset and
 with its own watchdog. Each start-up of a link costs 15 to 30 symbols, so the checks are
@@ -373,10 +373,10 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        1,000 cycles after the last sample of the neighbour's first frame has
        reached the ADC the run reads the side's GOOD and BAD counters, and
        their next change must be GOOD rising by one with BAD unchanged, so
-       that BAD counts only the far end's B symbols. The counters change
-       5,700 to 8,900 cycles after the last sample of a symbol, so that read
-       comes after the last B symbol has been counted and before the frame
-       is. The order of the entries is checked on the line: each side of the
+       that BAD counts only the far end's B symbols. In these runs a count
+       is seen 5,700 to 10,600 cycles after the last sample of its symbol
+       has reached the ADC, so that read comes after the last B symbol has
+       been counted and before the frame is. The order of the entries is checked on the line: each side of the
        second and third cases counts 4 of the far end's B symbols in
        ``DATA``, and each side of the fourth counts its first frame more than
        a symbol after the neighbour's first frame arrived. The neighbour's
@@ -447,7 +447,9 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        these limits.
      - far training symbols taken as echo by the echo canceller
 
-The lengths below are those of ``make bench`` at commit 431a822.
+The lengths below are those of ``make bench`` on the release 1.2 RTL, at the
+commit that brought ``test=rejoin`` and ``test=shortlimit`` to their present
+form.
 
 .. list-table:: Length of the runs
    :header-rows: 1
@@ -456,47 +458,41 @@ The lengths below are those of ``make bench`` at commit 431a822.
      - Core cycles
      - Seconds, ``make bench`` at two threads
    * - ``test=workload``
-     - 2,659,000
-     - 21
+     - 2,315,000
+     - 17
    * - ``test=resets``
-     - 1,943,000
-     - 16
+     - 1,898,000
+     - 14
    * - ``test=drift``
-     - 1,505,000
-     - 12
-   * - ``test=registers``
-     - 72,000
-     - 0.5
-   * - ``test=tap``
-     - 5,000
-     - 0.1
-   * - ``test=mbist``
-     - 87,000
-     - 0.5
+     - 1,481,000
+     - 11
+   * - ``test=registers+tap+mbist``
+     - 164,000
+     - 1.0
    * - ``test=latestart``
-     - 835,000
-     - 6.4
+     - 812,000
+     - 5.9
    * - ``test=strongtone``
-     - 689,000
-     - 5.2
+     - 688,000
+     - 5.0
    * - ``test=ctrlstop``
-     - 5,376,000
-     - 41
-   * - ``test=shortlimit``
-     - 5,247,000
+     - 5,331,000
      - 40
+   * - ``test=shortlimit``
+     - 6,949,000
+     - 52
    * - ``test=rejoin``
-     - 4,364,000
-     - 34
+     - 6,740,000
+     - 50
    * - ``test=maplost``
-     - 1,167,000
-     - 9
+     - 1,168,000
+     - 8.7
    * - ``test=fullload``
-     - 3,971,000
-     - 30
+     - 3,970,000
+     - 29
    * - ``test=farphase``
      - 1,221,000
-     - 10
+     - 9.4
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16
@@ -597,6 +593,67 @@ neighbour's first frames as frames, sets its receive inversion and enters
 
 The other seven runs gave the same log with and without the rule, line for
 line but for the simulator's times.
+
+Restarts and the first frame
+============================
+
+``test=rejoin`` and ``test=shortlimit`` hold two start-up rules of the plan:
+``TRAIN`` trains only on symbols with a training verdict and restarts on any
+other, and the descrambler history follows the line. On the RTL of release
+1.2 every link of ``test=rejoin`` is back within its bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Restart
+     - Link
+     - Neighbour RETRAIN_LIMIT
+     - Bound (symbols)
+     - Back after (symbols)
+   * - rst_n, far symbols at sample 0
+     - uphole, downhole
+     - 31, 23
+     - 62, 54
+     - 61.7, 53.5
+   * - rst_n, far symbols at sample 181
+     - uphole, downhole
+     - 17, 28
+     - 48, 59
+     - 46.0, 57.2
+   * - rst_n, far symbols at sample 362
+     - uphole, downhole
+     - 26, 20
+     - 57, 51
+     - 54.8, 49.0
+   * - signal toward the uphole side cut
+     - uphole
+     - 31
+     - 62
+     - 60.8
+
+The links come back 0.3 to 2.2 symbols inside the bound, which the quarter
+symbol of the polling and a symbol or two of the hop's SYNC exchange take up
+in part. On the same RTL every side of ``test=shortlimit`` passes its first
+frame in ``DATA``, with BAD holding the 1 or 4 B symbols that it took in
+``DATA`` (0 in the fourth case, where the first frame in ``DATA`` is the
+neighbour's second), and the count is seen 5,700 to 10,600 cycles after the
+last sample of the frame has reached the ADC.
+
+On the RTL of release 1.1, which trains on every symbol of ``TRAIN`` and
+starts the descrambler history from all ones at the entry to ``DATA``, both
+runs fail. In ``test=rejoin`` the downhole link after the first rst_n comes
+back after 56.4 symbols (bound 54), and after the third rst_n after 85.9
+symbols (bound 51). There the downhole side sent its 8 B symbols and then
+frames 13 symbols after the neighbour had left ``DATA``, while the neighbour
+still sent training A. The side had therefore taken A for B in ``READY``, on
+an equalizer of the wrong sign, and the neighbour restarted its ``TRAIN`` 23
+times on those frames. In ``test=shortlimit`` every side of all four cases fails its
+first frame in ``DATA``, for example:
+
+.. code-block:: text
+
+   BENCH ERROR at 39855.412 us: RETRAIN_LIMIT 4, chip TRAIN_LEN 2, neighbours 22 and 29: the first frame that the uphole side took in DATA failed its CRC (GOOD 0 to 0, BAD 4 to 5 at cycle 4105419); the descrambler history must follow the line
+   BENCH ERROR at 58547.702 us: RETRAIN_LIMIT 4, chip TRAIN_LEN 24, neighbours 2: the first frame that the uphole side took in DATA failed its CRC (GOOD 0 to 0, BAD 0 to 1 at cycle 6030872); the descrambler history must follow the line
 
 Coverage and run time
 =====================
