@@ -331,7 +331,6 @@ package raintree_tb_pkg;
         int train_count = 0;
         int train_waiting = 0;
         int train_restarts = 0;
-        int train_timeouts = 0;
         int b_sent = 0;
         int b_received = 0;
         int data_symbols = 0;
@@ -866,7 +865,6 @@ package raintree_tb_pkg;
                 if (state == LINK_TRAIN) begin
                     train_waiting++;
                     if (train_waiting >= TRAIN_LIMIT) begin
-                        train_timeouts++;
                         retrain("no training symbol in TRAIN");
                         reacquire();
                     end
