@@ -376,12 +376,12 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        that BAD counts only the far end's B symbols. In these runs a count
        is seen 5,700 to 10,600 cycles after the last sample of its symbol
        has reached the ADC, so that read comes after the last B symbol has
-       been counted and before the frame is. The order of the entries is checked on the line: each side of the
-       second and third cases counts 4 of the far end's B symbols in
-       ``DATA``, and each side of the fourth counts its first frame more than
-       a symbol after the neighbour's first frame arrived. The neighbour's
-       own first frame after its entry must pass as well. The first case
-       prints ``FIGURE shortlimit_symbols``.
+       been counted and before the frame is. The order of the entries is
+       checked on the line: each side of the second and third cases counts 4
+       of the far end's B symbols in ``DATA``, and each side of the fourth
+       counts its first frame more than a symbol after the neighbour's first
+       frame arrived. The neighbour's own first frame after its entry must
+       pass as well. The first case prints ``FIGURE shortlimit_symbols``.
      - B symbols at the entry to DATA, the first frame after an entry to
        DATA
    * - ``test=rejoin``
@@ -447,9 +447,8 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        these limits.
      - far training symbols taken as echo by the echo canceller
 
-The lengths below are those of ``make bench`` on the release 1.2 RTL, at the
-commit that brought ``test=rejoin`` and ``test=shortlimit`` to their present
-form.
+The lengths below are those of ``make bench`` on the release 1.2 RTL at
+commit 39a463f.
 
 .. list-table:: Length of the runs
    :header-rows: 1
@@ -459,40 +458,40 @@ form.
      - Seconds, ``make bench`` at two threads
    * - ``test=workload``
      - 2,315,000
-     - 17
+     - 18
    * - ``test=resets``
      - 1,898,000
      - 14
    * - ``test=drift``
      - 1,481,000
-     - 11
+     - 12
    * - ``test=registers+tap+mbist``
      - 164,000
      - 1.0
    * - ``test=latestart``
      - 812,000
-     - 5.9
+     - 6.1
    * - ``test=strongtone``
      - 688,000
-     - 5.0
+     - 5.2
    * - ``test=ctrlstop``
      - 5,331,000
-     - 40
+     - 41
    * - ``test=shortlimit``
      - 6,949,000
-     - 52
+     - 56
    * - ``test=rejoin``
      - 6,740,000
-     - 50
+     - 51
    * - ``test=maplost``
      - 1,168,000
-     - 8.7
+     - 8.8
    * - ``test=fullload``
      - 3,970,000
-     - 29
+     - 31
    * - ``test=farphase``
      - 1,221,000
-     - 9.4
+     - 9.5
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16
