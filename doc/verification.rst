@@ -58,14 +58,16 @@ line signal and link protocol of the plan:
 * the start-up states ACQUIRE, TRAIN, READY and DATA with the rules of the
   plan, the return from READY after 128 symbols, and a retrain after
   RETRAIN_LIMIT symbols without a good frame. A symbol period in which it
-  cannot find the far boundary counts as a failed frame, and in ``TRAIN``
-  and ``READY`` it starts training again. A run may set it to leave
-  ``READY`` only as the plan states, after 4 B symbols received or at the
-  128-symbol limit. Because it receives the chip's DAC words exactly, it
-  tells A from B in ``TRAIN`` by the sign of their correlation with A, where
-  the plan's receiver takes its first training symbol as A. Unlike the
-  plan's ``TRAIN`` it neither trains on nor counts a symbol that is not
-  training, since nothing corrects its equalizer later. ``READY`` takes the
+  cannot find the far boundary counts as a failed frame in ``DATA``,
+  restarts ``TRAIN`` and, in ``READY``, starts training again. A run may set
+  it to leave ``READY`` only as the plan states, after 4 B symbols received
+  or at the 128-symbol limit. Because it receives the chip's DAC words
+  exactly, it tells A from B in ``TRAIN`` by the sign of their correlation
+  with A, where the plan's receiver takes its first training symbol as A.
+  As in the plan, ``TRAIN`` ends only after TRAIN_LEN training symbols in a
+  row: a frame, or a symbol that is neither, restarts it from its first
+  symbol, and 128 transmitted symbols without a training symbol return it
+  to ``ACQUIRE`` with a new search for the far boundary. ``READY`` takes the
   plan's A, B, frame and none verdicts from C and M, and a frame verdict
   before any A or B verdict returns it to ``ACQUIRE``. In ``DATA``, until a
   frame has passed its CRC, a failed symbol with a B verdict neither counts
@@ -77,11 +79,17 @@ line signal and link protocol of the plan:
 * frames of exactly the symbol's capacity, with the 48-bit header, the
   payload, zero fill and the CRC-32 over the unscrambled bits, sent through
   the self-synchronizing scrambler 1 + x^-18 + x^-23. Scrambler and
-  descrambler run on across frames and restart from all ones at each entry
-  to DATA. While a tone-map change is pending the descrambler keeps one
-  history for the current map and one for the pending map. A frame that passes
-  its CRC gives its line bits to both, and when neither pass of a symbol
-  passes each map keeps the line bits of its own pass.
+  descrambler run on across frames. The scrambler restarts from all ones at
+  each entry to DATA. The descrambler keeps one history for the current map
+  and one for the pending map, and both follow the line: every received
+  symbol with an A or B verdict, in ``TRAIN``, ``READY`` or ``DATA``, sets
+  both to all ones, and a frame taken in ``READY`` after an A or B verdict is
+  sliced with the start-up map for the history alone. A frame that passes its
+  CRC gives its line bits to both, when neither pass of a symbol passes each
+  map keeps the line bits of its own pass, and with no change pending the
+  pending map's history follows the current one. The first frame after an
+  entry to DATA therefore meets the history it was sent with, whichever end
+  entered first.
 * hop ARQ with byte numbers modulo 2^16, a 4,096-byte window and Go-Back-N
   after 8 symbols without a freeing acknowledgement. An acknowledgement
   counts only from a frame with synced = 1 and up to the top of the bytes
@@ -179,8 +187,8 @@ Runs
 ====
 
 The simulation runs at 100,000 to 180,000 core cycles a second, depending on
-the load of the machine, and the fourteen runs together take about 29 million
-cycles (1,330 symbols). The sign-off tool takes at most twelve runs, so
+the load of the machine, and the twelve runs together take about 33 million
+cycles (1,500 symbols). The sign-off tool takes at most twelve runs, so
 ``test=registers``, ``test=tap`` and ``test=mbist`` run one after another as
 the single run ``test=registers+tap+mbist``, each part from its own reset and
 with its own watchdog. Each start-up of a link costs 15 to 30 symbols, so the checks are
@@ -347,29 +355,52 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
      - frame in progress at a link start
    * - ``test=shortlimit``
      - RETRAIN_LIMIT 4 on the chip and on the neighbours, MAP_CAP 0x22 and a
-       clean line, from rst_n three times: TRAIN_LEN 16 on both ends; the
+       clean line, from rst_n four times: TRAIN_LEN 16 on both ends; the
        same with the neighbours' receivers starting 8 symbols late, so that
-       the chip's sides enter ``DATA`` first; and the chip at TRAIN_LEN 2
-       with neighbours that train 22 (uphole) and 29 (downhole) symbols.
-       Each time both links must be in data and synchronized within 100
-       symbols of rst_n, and then stay in ``DATA`` for 40 symbols with no
-       exit at either end (``IRQ_STATUS`` bits 1 and 3, the neighbours' link
-       starts) while at least 1,000 bytes pass each way. The first case
-       prints ``FIGURE shortlimit_symbols``.
-     - B symbols at the entry to DATA
+       the chip's sides enter ``DATA`` first; the chip at TRAIN_LEN 2 with
+       neighbours that train 22 (uphole) and 29 (downhole) symbols, where the
+       chip's sides enter first as well; and the chip at TRAIN_LEN 24 with
+       neighbours that train 2 symbols, so that the neighbours enter first.
+       In the last case the channel places the far symbols 48 samples after
+       the chip's own, as in ``test=farphase``. A neighbour builds each
+       symbol 30 samples before it reaches the ADC, so it sends its first
+       frame right after the chip's fourth B, and the chip's sides take that
+       frame in ``READY``. Each time both links must be in data and
+       synchronized within 100 symbols of rst_n, and then stay in ``DATA``
+       for 40 symbols with no exit at either end (``IRQ_STATUS`` bits 1 and
+       3, the neighbours' link starts) while at least 1,000 bytes pass each
+       way. The first frame that each side takes in ``DATA`` must pass.
+       1,000 cycles after the last sample of the neighbour's first frame has
+       reached the ADC the run reads the side's GOOD and BAD counters, and
+       their next change must be GOOD rising by one with BAD unchanged, so
+       that BAD counts only the far end's B symbols. In these runs a count
+       is seen 5,700 to 10,600 cycles after the last sample of its symbol
+       has reached the ADC, so that read comes after the last B symbol has
+       been counted and before the frame is. The order of the entries is
+       checked on the line: each side of the second and third cases counts 4
+       of the far end's B symbols in ``DATA``, and each side of the fourth
+       counts its first frame more than a symbol after the neighbour's first
+       frame arrived. The neighbour's own first frame after its entry must
+       pass as well. The first case prints ``FIGURE shortlimit_symbols``.
+     - B symbols at the entry to DATA, the first frame after an entry to
+       DATA
    * - ``test=rejoin``
-     - Both links in data with TRAIN_LEN 16 and RETRAIN_LIMIT 16 on the
-       chip, and neighbours that train 12 symbols with RETRAIN_LIMIT 20
-       (uphole) and 28 (downhole). rst_n is held for 32 cycles while the
-       neighbours stay in ``DATA``, and both links must be in data and
-       synchronized again within the neighbour's RETRAIN_LIMIT plus two
-       start-ups of TRAIN_LEN + 12 symbols and a margin of 8, that is 92
-       symbols. Then the uphole side hears nothing until it leaves ``DATA``,
-       while its neighbour still hears the chip, and the links must be back
-       within 84 symbols of the signal's return. Data must flow both ways
-       after each case. The run prints ``FIGURE rejoin_reset_symbols`` and
-       ``rejoin_cut_symbols``, and waits up to 200 symbols past a missed
-       bound for the figure.
+     - Both links in data with TRAIN_LEN 16 on every end and RETRAIN_LIMIT 16
+       on the chip. rst_n is held for 32 cycles three times while the
+       neighbours stay in ``DATA`` until their own RETRAIN_LIMIT runs out,
+       with the far symbols at sample 0, 181 and 362 of their period at the
+       uphole ADC and with neighbour limits of 31 and 23, 17 and 28, and 26
+       and 20 (uphole and downhole). Then the uphole neighbour's limit is set
+       to 31 and the uphole side hears nothing until it leaves ``DATA``,
+       while its neighbour still hears the chip. STATUS is read every
+       quarter symbol, and each link must be in data and synchronized again
+       within its neighbour's RETRAIN_LIMIT + TRAIN_LEN + 15 symbols of the
+       end of the rst_n pulse or of the signal's return. The 128-symbol
+       time-out of ``TRAIN`` cannot fall in these waits, so its 5 symbols are
+       not added. Data must flow both ways after each case. The run prints
+       ``FIGURE rejoin_reset_symbols`` (the slowest of the six links after
+       rst_n) and ``rejoin_cut_symbols``, and waits up to 100 symbols past a
+       missed bound for the figure.
      - training on a far end still in DATA
    * - ``test=maplost``
      - A clean line at unit gain with TRAIN_LEN 8, MAP_CAP 0x66 and
@@ -416,7 +447,8 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        these limits.
      - far training symbols taken as echo by the echo canceller
 
-The lengths below are those of ``make bench`` at commit 431a822.
+The lengths below are those of ``make bench`` on the release 1.2 RTL at
+commit 39a463f.
 
 .. list-table:: Length of the runs
    :header-rows: 1
@@ -425,47 +457,41 @@ The lengths below are those of ``make bench`` at commit 431a822.
      - Core cycles
      - Seconds, ``make bench`` at two threads
    * - ``test=workload``
-     - 2,659,000
-     - 21
+     - 2,315,000
+     - 18
    * - ``test=resets``
-     - 1,943,000
-     - 16
+     - 1,898,000
+     - 14
    * - ``test=drift``
-     - 1,505,000
+     - 1,481,000
      - 12
-   * - ``test=registers``
-     - 72,000
-     - 0.5
-   * - ``test=tap``
-     - 5,000
-     - 0.1
-   * - ``test=mbist``
-     - 87,000
-     - 0.5
+   * - ``test=registers+tap+mbist``
+     - 164,000
+     - 1.0
    * - ``test=latestart``
-     - 835,000
-     - 6.4
+     - 812,000
+     - 6.1
    * - ``test=strongtone``
-     - 689,000
+     - 688,000
      - 5.2
    * - ``test=ctrlstop``
-     - 5,376,000
+     - 5,331,000
      - 41
    * - ``test=shortlimit``
-     - 5,247,000
-     - 40
+     - 6,949,000
+     - 56
    * - ``test=rejoin``
-     - 4,364,000
-     - 34
+     - 6,740,000
+     - 51
    * - ``test=maplost``
-     - 1,167,000
-     - 9
+     - 1,168,000
+     - 8.8
    * - ``test=fullload``
-     - 3,971,000
-     - 30
+     - 3,970,000
+     - 31
    * - ``test=farphase``
      - 1,221,000
-     - 10
+     - 9.5
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16
@@ -505,18 +531,22 @@ start-up and SYNC, full loading
 with a lost map frame each way, 2,550 bits and 21,760 cycles per new frame at
 full load, Go-Back-N after lost frames, a receiver that takes few bytes,
 0-bit tones, a reset of one end, and two ends at RETRAIN_LIMIT 4 that train
-2 and 24 symbols, where each must enter ``DATA`` once and stay.
+2 and 24 symbols, where each must enter ``DATA`` once and stay, and the first
+frame after each entry must pass at both ends. With a descrambler history
+that restarts at the entry to ``DATA`` and takes no ``READY`` frames, both
+ends fail that frame and the self-test fails.
 
 Limits of the line signal
 =========================
 
 These properties of the specified link shape the runs:
 
-* A side that restarts (after rst_n or on leaving MBIST) trains on whatever
-  arrives. While the far end is still in DATA its frames spoil the training
-  equalizer, READY takes no A or B verdict from them, and the side leaves
-  READY only through the 128-symbol return to ACQUIRE. The runs therefore stop the
-  chip's sides with ``CTRL`` until both neighbours have timed out of DATA.
+* A side that restarts (after rst_n or on leaving MBIST) while the far end
+  is still in DATA restarts ``TRAIN`` on each of its frames and trains only
+  once the far end has left DATA after its RETRAIN_LIMIT (``test=rejoin``).
+  After MBIST ``test=resets`` stops the chip's sides with ``CTRL`` until
+  both neighbours, with their limit lowered to 4, have timed out of DATA, so
+  that the links come back from one start-up.
 * The SNR word is held only through the first TRAIN_LEN / 2 training
   symbols. At TRAIN_LEN 2 it starts DATA with the errors of an untrained
   equalizer on the high tones, and the first proposal 16 symbols later is
@@ -562,6 +592,67 @@ neighbour's first frames as frames, sets its receive inversion and enters
 
 The other seven runs gave the same log with and without the rule, line for
 line but for the simulator's times.
+
+Restarts and the first frame
+============================
+
+``test=rejoin`` and ``test=shortlimit`` hold two start-up rules of the plan:
+``TRAIN`` trains only on symbols with a training verdict and restarts on any
+other, and the descrambler history follows the line. On the RTL of release
+1.2 every link of ``test=rejoin`` is back within its bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Restart
+     - Link
+     - Neighbour RETRAIN_LIMIT
+     - Bound (symbols)
+     - Back after (symbols)
+   * - rst_n, far symbols at sample 0
+     - uphole, downhole
+     - 31, 23
+     - 62, 54
+     - 61.7, 53.5
+   * - rst_n, far symbols at sample 181
+     - uphole, downhole
+     - 17, 28
+     - 48, 59
+     - 46.0, 57.2
+   * - rst_n, far symbols at sample 362
+     - uphole, downhole
+     - 26, 20
+     - 57, 51
+     - 54.8, 49.0
+   * - signal toward the uphole side cut
+     - uphole
+     - 31
+     - 62
+     - 60.8
+
+The links come back 0.3 to 2.2 symbols inside the bound, which the quarter
+symbol of the polling and a symbol or two of the hop's SYNC exchange take up
+in part. On the same RTL every side of ``test=shortlimit`` passes its first
+frame in ``DATA``, with BAD holding the 1 or 4 B symbols that it took in
+``DATA`` (0 in the fourth case, where the first frame in ``DATA`` is the
+neighbour's second), and the count is seen 5,700 to 10,600 cycles after the
+last sample of the frame has reached the ADC.
+
+On the RTL of release 1.1, which trains on every symbol of ``TRAIN`` and
+starts the descrambler history from all ones at the entry to ``DATA``, both
+runs fail. In ``test=rejoin`` the downhole link after the first rst_n comes
+back after 56.4 symbols (bound 54), and after the third rst_n after 85.9
+symbols (bound 51). There the downhole side sent its 8 B symbols and then
+frames 13 symbols after the neighbour had left ``DATA``, while the neighbour
+still sent training A. The side had therefore taken A for B in ``READY``, on
+an equalizer of the wrong sign, and the neighbour restarted its ``TRAIN`` 23
+times on those frames. In ``test=shortlimit`` every side of all four cases fails its
+first frame in ``DATA``, for example:
+
+.. code-block:: text
+
+   BENCH ERROR at 39855.412 us: RETRAIN_LIMIT 4, chip TRAIN_LEN 2, neighbours 22 and 29: the first frame that the uphole side took in DATA failed its CRC (GOOD 0 to 0, BAD 4 to 5 at cycle 4105419); the descrambler history must follow the line
+   BENCH ERROR at 58547.702 us: RETRAIN_LIMIT 4, chip TRAIN_LEN 24, neighbours 2: the first frame that the uphole side took in DATA failed its CRC (GOOD 0 to 0, BAD 0 to 1 at cycle 6030872); the descrambler history must follow the line
 
 Coverage and run time
 =====================
