@@ -28,8 +28,6 @@ MUTANTS = {
     "scrambler tap 17 for 18": ("rt_arq_tx.sv", "gen_chunk ^ scramble_history[17:10]", "gen_chunk ^ scramble_history[16:9]"),
     "scrambler not restarted with the link": ("rt_arq_tx.sv", "end else if (link_up && !link_up_last) begin\n            scramble_history",
                                               "end else if (1'b0) begin\n            scramble_history"),
-    "descrambler not restarted with the link": ("rt_arq_rx.sv", "end else if (link_start) begin\n            line_history   <= '1;",
-                                                "end else if (1'b0) begin\n            line_history   <= '1;"),
     "no second pass from the symbol's history": ("rt_arq_rx.sv", "assign retry = first_failed && ", "assign retry = 1'b0 && "),
     "second-pass window of 4 cycles": ("rt_arq_rx.sv", "SECOND_WINDOW = 7'd65", "SECOND_WINDOW = 7'd5"),
     "failed second pass does not swap the histories back": (
@@ -46,11 +44,19 @@ MUTANTS = {
         "rt_arq_rx.sv",
         "end else if (first_failed) begin\n                    other_history <= line_history;",
         "end else if (first_failed) begin\n                    other_history <= other_history;"),
-    "histories not set to ones at the link start": (
+    "histories set to ones again at the link start": ("rt_arq_rx.sv", "end else if (train) begin\n            line_history",
+                                                      "end else if (train || link_start) begin\n            line_history"),
+    "rx_train ignored": ("rt_arq_rx.sv", "end else if (train) begin\n            line_history",
+                         "end else if (1'b0) begin\n            line_history"),
+    "rx_train leaves the pending map's history": (
         "rt_arq_rx.sv",
-        "end else if (link_start) begin\n            line_history   <= '1;\n            other_history  <= '1;",
-        "end else if (link_start) begin\n            line_history   <= line_history;\n"
-        "            other_history  <= other_history;"),
+        "end else if (train) begin\n            line_history   <= '1;\n            other_history  <= '1;",
+        "end else if (train) begin\n            line_history   <= '1;\n            other_history  <= other_history;"),
+    "rx_keep ignored": ("rt_arq_rx.sv", "keep_pass    <= keep;", "keep_pass    <= 1'b0;"),
+    "kept pass answers crc_ok": ("rt_arq_rx.sv", "crc_ok       <= taken;", "crc_ok       <= finish_now && good;"),
+    "kept pass passes its fields": ("rt_arq_rx.sv", "hop_valid    <= taken;", "hop_valid    <= finish_now && good;"),
+    "kept pass left out of the history": ("rt_arq_rx.sv", "end else if (popping) begin\n                line_history",
+                                          "end else if (popping && !keep_pass) begin\n                line_history"),
 }
 
 
