@@ -7,7 +7,7 @@ TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit
               restart restartsilent trainlimit history
 TONE_SIDES := uphole downhole
 
-.PHONY: unit-tone unit-tone-synth
+.PHONY: unit-tone unit-tone-synth unit-tone-mutants
 
 $(TONE_BUILD)/tx_cap.hex: tests/unit/tone/gen_vectors.py tests/unit/tone/ref_tone.py
 	mkdir -p $(TONE_BUILD)
@@ -29,6 +29,10 @@ unit-tone: $(foreach side,$(TONE_SIDES),$(TONE_BUILD)/$(side)/Vtb_tone) $(TONE_B
 	done; done
 	@python3 tests/unit/tone/check_model.py $(TONE_BUILD) | tee -a $(TONE_BUILD)/results.txt
 	@! grep -q FAIL $(TONE_BUILD)/results.txt
+
+# the start-up and history rules undone one at a time, each must fail a run
+unit-tone-mutants:
+	python3 tests/unit/tone/mutants.py
 
 unit-tone-synth:
 	mkdir -p $(TONE_BUILD)
