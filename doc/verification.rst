@@ -811,8 +811,10 @@ Those figures are of the RTL of release 1.0. On the RTL of release 1.1 the
 check does not draw: it needs every run to pass with no mutant on, and
 ``test=drift`` misses its byte floor (``signoff/pending``), so the mutant
 check, and the coverage check for the same reason, give no figure in run
-E11. The hop ARQ unit's own mutant script catches all 15 of its mutants on
-the release 1.1 RTL (``make unit-arq-mutants``).
+E11. On the release 1.2 RTL the hop ARQ unit's own mutant script catches
+all 20 of its mutants (``make unit-arq-mutants``) and the per-tone unit's
+all 13 of its own (``make unit-tone-mutants``), as described in the sections
+of the two unit tests.
 
 Hop ARQ unit test
 =================
@@ -864,6 +866,15 @@ second pass, except where a case names one.
      - the kept frames give no ``rx_crc_ok`` and the next frame passes
 
 Both streams must then still arrive exactly once over 30 symbols.
+
+Seven of the mutants of ``make unit-arq-mutants`` undo these rules: the
+histories set to ones again at the rise of ``link_up`` (caught only by the
+last check), ``rx_train`` ignored, ``rx_train`` leaving the pending map's
+history (caught only by the check of both histories), ``rx_keep`` ignored, a
+kept pass answering ``rx_crc_ok``, a kept pass passing its fields, and a kept
+pass left out of the history. A kept pass that takes its payload bytes into
+the buffer changes nothing at the ports, because the bytes are written past
+the receive pointer and never committed, so it is not in the list.
 
 Throughput floor
 ----------------
@@ -989,9 +1000,9 @@ with their capacity and whether their bits were those sent.
    * - ``trainlimit``
      - frames, every tenth symbol silent, from the entry to ``TRAIN``; three
        training A after 60 symbols, then frames again
-     - ``READY`` never entered; every symbol after the last training verdict
-       rewrites all tone words, and the 128th of them returns the side to
-       ``ACQUIRE``
+     - ``READY`` never entered; each of the first 127 symbols after the last
+       training verdict rewrites all tone words, and the 128th returns the
+       side to ``ACQUIRE``
    * - ``history``
      - training A; in ``READY`` 4 B, then frames while the unit still sends
        B; after ``DATA`` training A again, so the unit retrains, and a far
@@ -1007,3 +1018,33 @@ The first symbol of a run of ``TRAIN`` is taken as A without a verdict, so
 its ``rx_train`` is not checked, and neither is a symbol during which the
 state changed. The model comparison of the two restart passes is part of
 ``check_model.py``, which also compares the first training pass.
+
+``make unit-tone-mutants`` (``tests/unit/tone/mutants.py``) runs the four
+runs on both sides, with the model comparison of the restart passes, on a
+copy of the RTL with one rule undone, and requires a run to fail for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - no restart in ``TRAIN`` (every preview verdict trains)
+     - ``restart``, ``restartsilent``, ``trainlimit``, model comparison
+   * - the restart trains on from the current equalizer
+     - ``restart``, ``restartsilent``, ``trainlimit``, model comparison
+   * - the restart keeps the count of ``TRAIN`` symbols
+     - ``restart``, ``restartsilent``, ``trainlimit``
+   * - no time-out in ``TRAIN``
+     - ``trainlimit``
+   * - the time-out at the 127th symbol
+     - ``trainlimit``
+   * - the time-out count kept over a training verdict
+     - ``trainlimit``
+   * - no ``rx_train`` in ``TRAIN``, in ``READY`` or in ``DATA`` (three mutants)
+     - ``history``
+   * - ``rx_train`` after every symbol in ``DATA``
+     - ``history``
+   * - no history pass, ``rx_keep`` held low
+     - ``history``
+   * - the history pass counted in GOOD or BAD
+     - ``history``
