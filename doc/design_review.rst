@@ -332,6 +332,44 @@ Found in verification
      - bench run ``test=farphase`` (far-end symbols 4 to 16 samples after the
        side's own); model test of a far end 4 to 16 samples behind; per-tone
        unit tests of both sides' sequences
+   * - V11
+     - serious
+     - ``TRAIN`` trained on whatever arrived. A side restarted beside a
+       neighbour in ``DATA`` trained on its frames, and when the neighbour
+       left ``DATA`` during that ``TRAIN`` the preview verdict of its first
+       training A took a random sign. ``TRAIN`` then ended with the equalizer
+       turned by half a turn or trained on fewer than TRAIN_LEN training
+       symbols, ``READY`` took the neighbour's A for B, and the side entered
+       ``DATA`` and failed every frame. The neighbour, in ``DATA`` on the
+       side's good frames, left only after its own RETRAIN_LIMIT, and the same
+       timing could come round again, so a link could stay down for hundreds
+       of symbols against the bound of the specification.
+     - Repaired in release 1.2. From the second symbol of ``TRAIN`` the
+       preview verdict takes the conditions of ``READY``. A frame or no
+       verdict restarts ``TRAIN`` on that symbol from an equalizer of 1.0,
+       and the 128th such verdict in a row returns the side to ``ACQUIRE``.
+       The bound becomes RETRAIN_LIMIT of the neighbour + TRAIN_LEN + 15
+       symbols (specification, Start-up).
+     - bench run ``test=rejoin`` (three chip resets at three far-symbol
+       phases and a cut signal, each link held to the bound); model tests of
+       the restart; per-tone unit tests ``restart``, ``restartsilent`` and
+       ``trainlimit``
+   * - V12
+     - minor
+     - The first frame after an entry to ``DATA`` failed its CRC on a clean
+       line. The deframer set its descrambler history to all ones at its own
+       entry and then took in the bits of the far end's B symbols that
+       followed, and where the far end entered first its scrambler had run on
+       over frames that the side had not sliced. Each start-up and retrain
+       lost one SYNC frame in each direction and counted one BAD.
+     - Repaired in release 1.2. The deframer's history follows the line. A
+       symbol with an A or B verdict sets it to all ones, a frame received in
+       ``READY`` is sliced a second time for it alone, and the entry to
+       ``DATA`` leaves it as it is (specification, Frames).
+     - bench run ``test=shortlimit`` (first frame after the entry in four
+       cases, both orders of entry); neighbour self-test; ARQ unit checks of
+       ``rx_keep``, ``rx_train`` and the link's rise; per-tone unit test
+       ``history``; model tests of both orders of entry
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone

@@ -531,8 +531,13 @@ one framer's hop bundle directly.
        clean second pass passes and so does the next symbol; after two failed
        passes whose second one is damaged at its end, the next symbol passes
    * - link start
-     - the first frame on each of the four channels after each of the four
-       link starts passes
+     - each link start follows an ``rx_train`` pulse, as the far end's last
+       B symbol gives; the first frame on each of the four channels after
+       each of the four link starts passes
+   * - descrambler history against the line
+     - a frame taken with ``rx_keep`` gives no ``rx_crc_ok``, fields or
+       commit and feeds the next frame's history; ``rx_train`` sets both
+       histories to all ones; the rise of ``link_up`` leaves them
    * - structured frames
      - the framers' line bits of SYNC frames, idle frames (both neighbours
        silent) and data frames of all-zero payload (a zero stretch of the
@@ -543,26 +548,31 @@ one framer's hop bundle directly.
        start by the frame model (``scrambled_frames.py``), pass the deframer
        after a retrain
 
-Without the scrambler in the RTL the bench fails 28 of its 34 checks on seed
-1; the structured frames then show 1.0% (SYNC) and 1.4% (idle) ones with runs
-of 2,517 bits.
+The bench has 42 checks a seed. Without the scrambler in the RTL the bench of
+release 1.1, with 34 checks, failed 28 of them on seed 1; the structured
+frames then showed 1.0% (SYNC) and 1.4% (idle) ones with runs of 2,517 bits.
 
 The floor of the loss stretch is derived from the resend rules in the
 Raintree-WPR verification, section Hop ARQ unit test. Seeds 1 to 500 carry
-16,412 to 37,604 bytes a stream, and every check passes on them. The unit
-bench does not pin the resend timer: a framer that returns after 3 frames
-instead of 8 passes its 34 checks, since it only gains throughput. This is a
-listed weakness of the bench.
+16,412 to 37,604 bytes a stream, and every check of release 1.1 passed on
+them; the seeds were not run again with the history checks of release 1.2.
+The unit bench does not pin the resend timer: a framer that returns after 3
+frames instead of 8 passed the 34 checks of release 1.1, since it only gains
+throughput. This is a listed weakness of the bench.
 
 ``make unit-arq-mutants`` builds the bench on RTL with each decision of the
 protocol model replaced by the plan's rule, with a wrong CRC polynomial, and
 with each scrambler rule broken, and requires a check to fail for each. The
-scrambler mutants are a wrong tap, no restart of the scrambler or the
-descrambler with the link, no second pass, a second-pass window of 4 cycles,
-no swap back after a failed second pass, a good frame's bits not copied into
-the other map's history, the pending map's history not following the current
-one after a failed pass with no second pass, and the deframer's two histories
-not set to all ones at the link start.
+scrambler mutants are a wrong tap, no restart of the scrambler with the
+link, no second pass, a second-pass window of 4 cycles, no swap back after a
+failed second pass, a good frame's bits not copied into the other map's
+history, and the pending map's history not following the current one after a
+failed pass with no second pass. The history mutants are the histories set
+to all ones again at the link start, ``rx_train`` ignored or leaving the
+pending map's history, ``rx_keep`` ignored, a kept pass answering
+``rx_crc_ok`` or passing its fields, and a kept pass left out of the history.
+A kept pass that writes its payload bytes is not among them: the bytes go
+only past the receive pointer and are never committed, so no port shows them.
 
 A reset of the repeater is tested in mid-traffic but not in the first cycle
 after its end with a frame starting, and the resets are not tested from a
