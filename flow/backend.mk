@@ -122,8 +122,8 @@ TIMING_COPIES = $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_L
 $(eval $(call script_inputs,eco,$(FLOW_OUT)/12_decap.odb flow/eco.tcl flow/decap.tcl flow/repair.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,drive,$(FLOW_OUT)/13_eco.odb flow/eco_drive.tcl flow/eco_tools.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,size,$(FLOW_OUT)/13_drive.odb flow/eco_size.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
-$(eval $(call script_inputs,scan_round,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
-$(eval $(call script_inputs,final,$(FLOW_OUT)/13_scan.odb flow/eco_setup.tcl flow/eco_tools.tcl flow/eco_report.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,scan_round,$(FLOW_OUT)/13_sized.odb flow/eco_scan.tcl flow/hold_tools.tcl flow/decap.tcl flow/clock_tools.tcl $(TIMING_COPIES) $(BACK_COMMON)))
+$(eval $(call script_inputs,final,$(FLOW_OUT)/13_scan.odb flow/eco_setup.tcl flow/eco_tools.tcl flow/hold_tools.tcl flow/eco_report.tcl flow/decap.tcl $(TIMING_COPIES) $(BACK_COMMON)))
 $(eval $(call script_inputs,sealring,$(FLOW_OUT)/final.def flow/sealring.py))
 $(eval $(call script_inputs,gds,$(FLOW_OUT)/final.def $(FLOW_OUT)/sealring.gds flow/gds.py flow/fill.py flow/backend.mk))
 

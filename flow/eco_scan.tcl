@@ -2,6 +2,7 @@ source flow/load.tcl
 set ::eco 1
 source flow/decap.tcl
 source flow/clock_tools.tcl
+source flow/hold_tools.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -44,7 +45,7 @@ if {$hold < $::env(HOLD_MARGIN_NS) || $antennas || [dict size $crowded]} {
     remove_fillers
     global_route -start_incremental
     if {$hold < $::env(HOLD_MARGIN_NS)} {
-        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
+        repair_hold
     }
     set split_buffer [[ord::get_db] findMaster $::env(ECO_DRIVE_BUFFER)]
     dict for {name loads} $crowded {

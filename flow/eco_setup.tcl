@@ -2,6 +2,7 @@ source flow/load.tcl
 set ::eco 1
 source flow/decap.tcl
 source flow/eco_tools.tcl
+source flow/hold_tools.tcl
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TIMING_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -53,7 +54,7 @@ if {$setup < $::env(ECO_SETUP_MARGIN_NS) || $hold < $::env(HOLD_MARGIN_NS) || [l
         buffer_driver [sta::sta_to_db_pin $pin] $drive_buffer eco_setup_[incr ::setup_count]
     }
     unset_case_analysis [get_ports -quiet scan_en]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization $::env(MAX_UTILIZATION_PCT)
+    repair_hold
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/eco_setup_congestion.rpt
     detailed_route -output_drc $out/eco_setup_drc.rpt -droute_end_iter 64 -verbose 1
