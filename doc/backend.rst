@@ -232,7 +232,7 @@ memory views with the output pin limit in picofarads. On the full pass's
 layout and sign-off's own parasitics these gave sign-off's -0.884 ns
 exactly, where the kit's cell views gave -1.150 ns.
 
-Four rounds follow, each a stage with its own checkpoint:
+Five rounds follow, each a stage with its own checkpoint:
 
 * The mission-mode round (``eco.tcl``) removes the decap and fill cells,
   repairs slew and capacitance with the case analysis of the mission-mode
@@ -266,15 +266,29 @@ Four rounds follow, each a stage with its own checkpoint:
   rested on a slow edge (a memory input at -0.12 ns on run E3, where hold
   had been repaired ahead of their routing).
 * The scan-mode round (``eco_scan.tcl``) repairs hold and removal under the
-  scan constraints. As the last round that routes, it also mends what the
-  earlier rounds left: antenna nets, in up to three passes of repair and
-  routing, and signal nets with more than 8 loads (antenna diodes aside),
-  whose loads are grouped by the cluster diameter with an ``sg13g2_buf_8``
-  beside each group. Run E8 ended with two antenna nets after the resizing
-  round and a memory bit-mask net of 13 loads, and sign-off failed both. The
-  round routes its changes and writes ``13_final.odb``, the DEF for the
-  stream and the LVS netlist. ``eco_report.tcl`` then reports
-  the mission-mode timing of a fresh extraction.
+  scan constraints. It also mends what the earlier rounds left: antenna
+  nets, in up to three passes of repair and routing, and signal nets with
+  more than 8 loads (antenna diodes aside), whose loads are grouped by the
+  cluster diameter with an ``sg13g2_buf_8`` beside each group. Run E8 ended
+  with two antenna nets after the resizing round and a memory bit-mask net
+  of 13 loads, and sign-off failed both. The round routes its changes and
+  writes ``13_scan.odb``.
+* The last round (``eco_setup.tcl``) times the mission-mode paths again on
+  the scan round's extracted wires. Where setup misses 0.1 ns, hold misses
+  its margin or a memory output is over its capacitance limit, it resizes
+  cells in place for setup, buffers such an output with an
+  ``sg13g2_buf_8``, repairs hold and routes its changes. On run E11 the
+  resizing round had routed at -0.056 ns and a memory output stood at
+  66.5 fF against 64 fF. The round writes ``13_final.odb``, the DEF for the
+  stream and the LVS netlist, and ``eco_report.tcl`` then reports the
+  mission-mode timing of a fresh extraction.
+
+The scan and last rounds repair hold through ``repair_hold``
+(``flow/hold_tools.tcl``). When ``repair_timing`` picks a test input pad or
+a cell of the don't-touch delay chain behind it as the driver, it finds no
+load to buffer and stops with RSZ-3009. ``repair_hold`` reports that stop
+and lets the round go on with what the repair had done. It stopped so in the
+scan round of run E12, at a worst hold of +0.022 ns.
 
 Spare cells
 ===========
