@@ -397,24 +397,27 @@ The figures below are those of the runs named in the README, at the commit
 it names.
 
 * Passing: eleven of the twelve bench runs, among them ``test=latestart``
-  (V1) and the runs of cases V5 to V10 (``test=maplost``, ``test=ctrlstop``,
+  (V1), the runs of cases V5 to V10 (``test=maplost``, ``test=ctrlstop``,
   ``test=shortlimit``, ``test=rejoin``, ``test=fullload``,
-  ``test=farphase``), each of which fails on the RTL of release 1.0; the
-  unit tests named above for R1, R2, R5, R16 and R17, the per-tone unit tests
-  of both sides' training sequences and of the start-up inversion, the hop
-  ARQ unit test on seeds 1 to 3 with its history checks and its 15 mutants;
-  the floorplan check (R12, R13, R14); the latency and launch-count
-  assertions (R6, R18), which no run has fired.
-* Missed: ``test=drift`` delivers 475 bytes down against its floor of 800.
-  With the two training sequences of release 1.1 the interferer on uphole
-  tone 100 bends that tone's equalizer in training, and frames at 2 bits are
-  lost until the proposal unloads the tone, which the specification accepts
-  (V2). The sign-off coverage and mutant checks need every run to pass and
-  give no figure while it misses (release 1.0: 27 of 30 and 20 of 20). The
+  ``test=farphase``), each of which fails on the RTL of release 1.0, and the
+  checks of V11 and V12 in ``test=rejoin`` and ``test=shortlimit``, which
+  fail on the RTL of release 1.1; the unit tests named above for R1, R2, R5,
+  R16 and R17, the per-tone unit tests of both sides' training sequences, of
+  the start-up inversion and of the restart and history rules with their 13
+  mutants, the hop ARQ unit test on seeds 1 to 3 with its history checks and
+  its 20 mutants; the model tests; the floorplan check (R12, R13, R14); the
+  latency and launch-count assertions (R6, R18), which no run has fired.
+* Missed: ``test=drift`` delivers 477 bytes down against its floor of 800,
+  and 5 uphole frames fail against its limit of 2. With the two training
+  sequences of release 1.1 the interferer on uphole tone 100 bends that
+  tone's equalizer in training, and frames at 2 bits are lost until the
+  proposal unloads the tone, which the specification accepts (V2). The
+  sign-off coverage and mutant checks need every run to pass and give no
+  figure while it misses (release 1.0: 27 of 30 and 20 of 20). The
   memory BIST unit test misses one check, "busy low at done", since the busy
   flag became a register of its own (V3), one cycle later. Both are listed,
   the first in ``signoff/pending``.
-* Routed layout (run record "Release 1.1", run E11): setup, hold, recovery
+* Routed layout (run record "Release 1.2", run E12): setup, hold, recovery
   and removal pass in every mode and corner (R6, R7, R11), and the sign-off
   ``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``equiv`` and
   clock checks pass, as do ``macros`` (R9), ``drc``, ``lvs`` and ``rtl``.

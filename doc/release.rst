@@ -1,10 +1,10 @@
 =================
-Release notes 1.1
+Release notes 1.2
 =================
 
-Release 1.1 hands Raintree-WPR to chip integration as a routed, filled and
+Release 1.2 hands Raintree-WPR to chip integration as a routed, filled and
 extracted chip with its views, its pad table and its run records, built
-again from synthesis after six repairs of the link. The design is not signed
+again from synthesis after two repairs of the link. The design is not signed
 off (Sign-off below).
 
 Contents
@@ -18,8 +18,40 @@ specification, the interface, the integration notes, the floorplan, the back
 end, the unit chapters, the test plan, the design review and the pad order
 and bonding table.
 
-Changes from release 1.0
+Changes from release 1.1
 ========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (design review)
+     - Change
+   * - V11
+     - ``TRAIN`` trains only on symbols whose preview verdict is A or B. A
+       frame or no verdict restarts it from an equalizer of 1.0, and the
+       128th such verdict in a row returns the side to ``ACQUIRE``, so a side
+       restarted beside a neighbour in ``DATA`` can no longer end ``TRAIN``
+       reversed or part-trained. The link is back within RETRAIN_LIMIT of the
+       neighbour + TRAIN_LEN + 15 symbols (specification, Start-up).
+   * - V12
+     - The deframer's descrambler histories follow the line. A symbol with an
+       A or B verdict sets them to all ones, a frame received in ``READY`` is
+       sliced a second time for them, and the entry to ``DATA`` leaves them,
+       so the first frame after an entry passes in either order of entry and
+       BAD counts only the far end's B symbols (specification, Frames).
+
+The per-tone unit and the deframer gained the signals ``rx_keep`` and
+``rx_train`` between them (specification, Unit interfaces). The transmit
+side is unchanged, and no run has tried a neighbour of release 1.1. The
+model chapter's readings of the training sequence name both sequences, and
+the back-end chapter describes the five ECO rounds. In the flow, the scan
+and last ECO rounds repair hold through ``repair_hold``, which outlives the
+resizer's stop on a test input's delay chain (RSZ-3009), and the last round
+makes every driver over its capacitance limit stronger, not only memory
+outputs.
+
+Changes in release 1.1
+======================
 
 .. list-table::
    :header-rows: 1

@@ -807,11 +807,11 @@ signoff/raintree.toml --only lock,design,bench,coverage,mutants`` at commit
 mutants 3, 17 and 21 survive as above. ``test=latestart`` catches two of the
 control mutants, in the hop ARQ units.
 
-Those figures are of the RTL of release 1.0. On the RTL of release 1.1 the
-check does not draw: it needs every run to pass with no mutant on, and
-``test=drift`` misses its byte floor (``signoff/pending``), so the mutant
-check, and the coverage check for the same reason, give no figure in run
-E11. On the release 1.2 RTL the hop ARQ unit's own mutant script catches
+Those figures are of the RTL of release 1.0. On the RTL of releases 1.1
+and 1.2 the check does not draw: it needs every run to pass with no mutant
+on, and ``test=drift`` misses its byte floor (``signoff/pending``), so the
+mutant check, and the coverage check for the same reason, give no figure in
+runs E11 and E12. On the release 1.2 RTL the hop ARQ unit's own mutant script catches
 all 20 of its mutants (``make unit-arq-mutants``) and the per-tone unit's
 all 13 of its own (``make unit-tone-mutants``), as described in the sections
 of the two unit tests.

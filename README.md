@@ -11,25 +11,25 @@ eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
 ![finished chip, run E11](runs/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 repairs six defects of the link in the RTL and lays the chip
-out again from synthesis (record `runs/release_1_1.rst`, release notes
-`doc/release.rst`). Each repair has a bench run that fails on the RTL of
-release 1.0 (commit 9787e61) and passes on release 1.1:
+Release 1.2 repairs two defects of the link in the RTL and lays the chip
+out again from synthesis (record `runs/release_1_2.rst`, release notes
+`doc/release.rst`). The plan and the reference model were changed first,
+and each repair has checks in a bench run that fail on the RTL of release
+1.1 (commit 821c97e) and pass on release 1.2:
 
 | Design review case | Repair | Bench run |
 |---|---|---|
-| V6 | a link start drops a frame in progress in the framer; a stop clears the transmit pass's pulses; a retrain takes its cycle alone | `test=ctrlstop` |
-| V5 | one descrambler history for each map that the deframer slices with | `test=maplost` |
-| V7 | B verdicts in the first 8 data symbols, before the first good frame, do not count toward RETRAIN_LIMIT | `test=shortlimit` |
-| V8 | a frame verdict in READY before any A or B returns to ACQUIRE; one after a latest A verdict sets the receive inversion | `test=rejoin` |
-| V9 | the forward transform halves stages 0, 3, 5 and 7 | `test=fullload` |
-| V10 | the two directions of a hop train on different sequences (U and D) | `test=farphase` |
+| V11 | from the second symbol of TRAIN a preview verdict of frame or none restarts TRAIN from an equalizer of 1.0; the 128th in a row returns the side to ACQUIRE | `test=rejoin` |
+| V12 | the deframer's descrambler histories follow the line: an A or B verdict sets them to all ones, a frame received in READY is sliced again for them, and the entry to DATA leaves them | `test=shortlimit` |
 
-Release 1.1 does not link with neighbours of release 1.0, whose downhole
-side sends sequence U. The interface, the integration notes, the model
-chapter and the plan were corrected in eight places as well.
+A restart beside a neighbour in DATA now brings the link back within
+RETRAIN_LIMIT of the neighbour + TRAIN_LEN + 15 symbols, and the first
+frame after an entry to DATA passes in either order of entry. The transmit
+side is that of release 1.1, so release 1.2 should link with neighbours of
+release 1.1, whose receivers still lose that first frame; no run has tried
+it. Release 1.1 repaired six defects (V5 to V10, release notes).
 
 ## Targets and results
 
