@@ -224,7 +224,8 @@ Registers
      - ``UP_GOOD``, ``DN_GOOD``
      - RO
      - 0
-     - frames received with a good CRC, wrapping
+     - frames received in ``DATA`` with a good CRC, wrapping; the frames
+       that ``READY`` slices for the descrambler history are not counted
    * - 0x21, 0x29
      - ``UP_BAD``, ``DN_BAD``
      - RO
