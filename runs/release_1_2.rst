@@ -78,3 +78,12 @@ passes one more frame, which moves the payload against the interferer; the
 extra failures come before the chip's proposal unloads the interfered tone,
 and one of them is the map frame that the run corrupts on purpose. The
 item stays listed in ``signoff/pending``.
+
+``test=workload`` checks that the downward direction keeps delivering, at
+least 200 bytes, while the upward buffer is full. With the neighbour that
+passes the first frame after an entry, the chip's own downhole proposal
+falls in that window and takes up to 8 of its symbols for map frames, and
+the check failed on both RTLs ("the downward direction stalled while its
+buffer was full": 155 bytes on the release 1.1 RTL; the same error on the
+release 1.2 RTL with the window as it was). The window now runs up to 16
+symbols longer, as long as the 200 bytes are not through.
