@@ -59,8 +59,13 @@ writing). The core's figures are:
      - Static drop, VDD
      - Static drop, VSS
      - Drop at 1.25 times the power
-   * - run record "Release 1.1", run E11 (sign-off ``power`` and ``ir``,
+   * - run record "Release 1.2", run E12 (sign-off ``power`` and ``ir``,
        and the project's IR check)
+     - 66.7 mW
+     - 0.76%
+     - 0.55%
+     - 0.95% on VDD, 0.69% on VSS (limit 2%)
+   * - run record "Release 1.1", run E11
      - 66.3 mW
      - 0.66%
      - 0.55%
@@ -334,8 +339,8 @@ bit 6 is set when a pass is done. The pass bits are, from bit 3 up,
 ``u_up_tones``, ``u_dn_tones``, ``u_arq_down_buf`` and ``u_arq_up_buf``. The
 gate-level run of the memory BIST part of ``test=registers+tap+mbist`` on
 the final netlist, which makes both kinds of pass, passes from three random
-start states and from all ones (sign-off run E11, run record "Release
-1.1").
+start states and from all ones (sign-off run E12, run record "Release
+1.2").
 
 Hand-off views
 ==============
@@ -432,7 +437,7 @@ Listed misses
 =============
 
 These misses stand open for the final layout. The figures are those of run
-E11 (run record "Release 1.1") and of the open items of the sign-off
+E12 (run record "Release 1.2") and of the open items of the sign-off
 configuration.
 
 .. list-table::
@@ -447,7 +452,7 @@ configuration.
      - the ``tap_tdo`` board load is at the end of the pad's characterized
        range
    * - clock insertion delay
-     - about 4.7 ns mean at the slow corner; the scan inputs, ``scan_en`` and
+     - about 5.0 ns mean at the slow corner; the scan inputs, ``scan_en`` and
        ``rst_n`` carry delay chains after their pads to meet hold against it
      - none at the pins; the scan-mode input budgets are met
    * - top routing layer

@@ -97,26 +97,26 @@ TRAIN_LEN for each.
 Sign-off
 ========
 
-Run E11 is the layout of release 1.1: a clean checkout of commit 431a822
-built at 12 threads, whose last ECO rounds were remade on the same build
-folder by the flow of commit 92322ba, and then ``make signoff THREADS=12
-SIGNOFF_ARGS="-j 12 --record"`` at commit 92322ba (run record "Release
-1.1")::
+Run E12 is the layout of release 1.2: a clean checkout of commit 475d6fb
+built at 10 threads through the resizing ECO round, whose scan-mode and last
+rounds and stream were remade on the same build by the flow of commits
+99af49c and 5ed692e, and then ``make signoff THREADS=12 SIGNOFF_ARGS="-j 12
+--record"`` at commit d3ec0ce (run record "Release 1.2")::
 
    SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Every group that is open fails only on items of ``signoff/pending``:
 ``bench`` (16 of 17 items) and ``gatesim`` (22 of 24) on the run
-``test=drift``, which delivers 475 bytes down against its floor of 800;
-``coverage`` and ``mutants``, which need every run to pass and give no
-figure in this run; ``electrical`` on the ``tap_tdo`` pad's load (10.25 pF
-against the 10 pF tables); and ``routing`` on its top-layer tool item. The
-other groups pass: design, size, placement, structure, antenna, equiv,
-parasitics, corners, slack (setup +0.108 ns, hold +0.029 ns), grid, clocks,
-constrained, exceptions, sdc, crossings, macros, lvs, power (66.3 mW), ir
-(0.66% on VDD, 0.55% on VSS), drc, rtl and goals. Every own check passes.
-``runs/signoff.csv`` was renewed by this run.
-
+``test=drift``, which delivers 477 bytes down against its floor of 800 and
+fails 5 uphole frames against its limit of 2; ``coverage`` and ``mutants``,
+which need every run to pass and give no figure in this run;
+``electrical`` on the ``tap_tdo`` pad's load (10.25 pF against the 10 pF
+tables), the only pin over its limit; and ``routing`` on its top-layer tool
+item. The other groups pass: design, size, placement, structure, antenna,
+equiv, parasitics, corners, slack (setup +0.105 ns, hold +0.015 ns), grid,
+clocks, constrained, exceptions, sdc, crossings, macros, lvs, power
+(66.7 mW), ir (0.76% on VDD, 0.55% on VSS), drc, rtl and goals. Every own
+check passes. ``runs/signoff.csv`` was renewed by this run.
 
 Deliverables
 ============
@@ -133,10 +133,10 @@ Deliverables
    * - hand-off views: stream, LVS netlist, DEF, LEF abstract, Liberty and
        SPEF at each corner, the SDC of each mode, power-aware netlist
      - ``make views``
-     - ``build/views`` (each view read back; 14 views on run E11)
+     - ``build/views`` (each view read back; 14 views on run E12)
    * - pad order and bonding table
      - ``make pad-table``
-     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E11's DEF)
+     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E12's DEF)
    * - sign-off figures
      - ``make signoff SIGNOFF_ARGS="--record"``
      - ``runs/signoff.csv``
@@ -146,7 +146,7 @@ Deliverables
 
 The integration notes give the supplies, reset, clocks, SPI and TAP timing,
 test mode and scan, memory BIST and the views, with the power and IR figures
-of run E11.
+of run E12.
 
 Open items
 ==========
@@ -165,12 +165,13 @@ Open items
      - the sign-off check counts the bond pads on TopMetal2; the own check
        finds no signal wire or via above Metal5 outside the pad cells
    * - clock insertion delay
-     - 4.71 ns mean at the slow corner, skew 0.49 ns at the tree stage
-       (run E11; 4.92 ns on runs E8 and E10)
+     - 4.98 ns mean at the slow corner, skew 0.63 ns at the tree stage
+       (run E12; 4.71 ns on run E11, 4.92 ns on runs E8 and E10)
      - the tree is balanced to its latest gated branch; no limit is broken,
        and the scan inputs carry delay chains against it
-   * - ``test=drift`` byte floor
-     - 475 bytes down and 1,148 up against 800 (bench and both netlists)
+   * - ``test=drift`` byte floor and failed frames
+     - 477 bytes down and 1,203 up against 800, and 5 uphole frames failed
+       against 2 (bench and both netlists)
      - the interferer on uphole tone 100 bends that tone's equalizer in
        training with sequence D, and frames at 2 bits are lost until the
        proposal unloads the tone (accepted by the specification, design

@@ -9,7 +9,7 @@ the tone maps, and hop ARQ with CRC-32 and a store-forward buffer per
 direction carries the frames on. An SPI register port, memory BIST of the
 eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
-![finished chip, run E11](runs/layout.png)
+![finished chip, run E12](runs/layout.png)
 
 ## Release 1.2
 
@@ -34,65 +34,74 @@ it. Release 1.1 repaired six defects (V5 to V10, release notes).
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
-design is **not signed off**. Run **E11** is the layout of release 1.1: a
-clean checkout of commit 431a822 built at 12 threads, whose last ECO
-rounds were remade on the same build folder by the flow of commit 92322ba
-(the RTL and constraints are those of 431a822), then
-`make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` at commit 92322ba:
+design is **not signed off**. Run **E12** is the layout of release 1.2: a
+clean checkout of commit 475d6fb built at 10 threads through the resizing
+ECO round, whose scan-mode and last rounds and stream were remade on the
+same build by the flow of commits 99af49c and 5ed692e (the RTL and
+constraints are those of 475d6fb and unchanged since), then
+`make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` at commit d3ec0ce
+(80 minutes with the own checks). The commits after d3ec0ce change only
+documents, records and the layout picture, so the figures below stand for
+the last commit:
 
     SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Every group that is open fails only on items of `signoff/pending`:
 `bench` (16 of 17 items) and `gatesim` (22 of 24) on the run `test=drift`,
-which delivers 475 bytes down against its floor of 800; `coverage` and
-`mutants`, which need every run to pass and so give no figure in this run;
-`electrical` on the `tap_tdo` pad's load, 10.25 pF against the 10 pF range of
-every tri-state pad of the kit (the 10 pF board load and the pad's own
-0.249 pF pin); and `routing` on its top-layer item, a tool item (below). All
-other groups pass, and so do all own checks.
+which delivers 477 bytes down against its floor of 800 and fails 5 uphole
+frames against its limit of 2; `coverage` and `mutants`, which need every
+run to pass and so give no figure in this run; `electrical` on the
+`tap_tdo` pad's load, 10.25 pF against the 10 pF range of every tri-state
+pad of the kit (the 10 pF board load and the pad's own 0.249 pF pin), the
+only pin over its limit in each of the nine items; and `routing` on its
+top-layer item, a tool item (below). All other groups pass, and so do all
+own checks.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.108 ns in mission and BIST mode; the flow's own last figure +0.108 ns | E11 (92322ba) | met |
-| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns | E11 (92322ba) | met |
-| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E11 (92322ba) | closed |
-| equivalence of the final netlist | `equiv` 6 of 6 items pass | E11 (92322ba) | closed |
-| clock tree | `clocks` 30 of 30 items pass; insertion 4.71 ns mean, skew 0.49 ns at the tree stage | E11 (92322ba) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | `macros` 15 of 15 items pass | E11 (92322ba) | closed |
-| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E11 (92322ba) | open, listed |
-| antenna | `antenna` passes | E11 (92322ba) | closed |
-| about 33,000 placed cells | 85,590 (2.59 times the estimate), 4.6% over the plan's corrected 81,809 (own check, limit 5%) | E11 (92322ba) | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 128 of 128 | E11 (92322ba) | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E11) | E11 (92322ba) | listed as a tool item |
-| LVS | `lvs` 26 of 26 items pass | E11 (92322ba) | closed |
-| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E11 (92322ba) | closed |
-| RTL check of the final netlist | `rtl` 6 of 6 items pass | E11 (92322ba) | closed |
-| spare cells, decap | farthest flop 129.2 um from a spare cluster, decap in 92.3% of the free sites (own check) | E11 (92322ba) | closed |
-| 24 scan chains, shift through every chain | chains balanced (431 to 440 of 10,551 flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E11 (92322ba) | closed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E11 (92322ba) | closed |
-| testbench | `bench` 16 of 17 items pass: eleven of the twelve runs, with the six runs of release 1.1; `test=drift` misses its byte floor | E11 (92322ba) | open, listed |
-| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the late start included; `test=drift` misses as on the RTL | E11 (92322ba) | open, listed |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.3 mW in the full-load window, static drop 0.66% on VDD and 0.55% on VSS at the workload's power; 0.83% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E11 (92322ba) | closed |
-| coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E11 (92322ba) | open, listed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.105 ns in mission and BIST mode; the flow's own last figure +0.105 ns | E12 (d3ec0ce) | met |
+| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.015 ns | E12 (d3ec0ce) | met |
+| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E12 (d3ec0ce) | closed |
+| equivalence of the final netlist | `equiv` 6 of 6 items pass | E12 (d3ec0ce) | closed |
+| clock tree | `clocks` 30 of 30 items pass; insertion 4.98 ns mean, skew 0.63 ns at the tree stage | E12 (d3ec0ce) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | `macros` 15 of 15 items pass | E12 (d3ec0ce) | closed |
+| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E12 (d3ec0ce) | open, listed |
+| antenna | `antenna` passes | E12 (d3ec0ce) | closed |
+| about 33,000 placed cells | 84,705 (2.57 times the estimate), 3.5% over the plan's corrected 81,809 (own check, limit 5%) | E12 (d3ec0ce) | closed by the own check |
+| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 128 of 128 | E12 (d3ec0ce) | closed |
+| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E12) | E12 (d3ec0ce) | listed as a tool item |
+| LVS | `lvs` 26 of 26 items pass | E12 (d3ec0ce) | closed |
+| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E12 (d3ec0ce) | closed |
+| RTL check of the final netlist | `rtl` 6 of 6 items pass | E12 (d3ec0ce) | closed |
+| spare cells, decap | farthest flop 129.7 um from a spare cluster, decap in 92.4% of the free sites (own check) | E12 (d3ec0ce) | closed |
+| 24 scan chains, shift through every chain | chains balanced (428 to 441 of 10,571 scan flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E12 (d3ec0ce) | closed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E12 (d3ec0ce) | closed |
+| link back after a restart beside a neighbour in DATA; first frame after an entry to DATA | `test=rejoin` (every link within RETRAIN_LIMIT + TRAIN_LEN + 15 symbols, `FIGURE rejoin_reset_symbols 62`), `test=shortlimit` (first frame good in four cases) on the RTL and both netlists | E12 (d3ec0ce) | closed |
+| testbench | `bench` 16 of 17 items pass: eleven of the twelve runs; `test=drift` misses its byte floor and its limit of two failed frames | E12 (d3ec0ce) | open, listed |
+| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the late start included; `test=drift` misses as on the RTL | E12 (d3ec0ce) | open, listed |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.7 mW in the full-load window, static drop 0.76% on VDD and 0.55% on VSS at the workload's power; 0.95% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E12 (d3ec0ce) | closed |
+| coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E12 (d3ec0ce) | open, listed |
 
-The layout needed no ECO script or patch outside the flow: run E11 is a new
-run of the whole flow, whose fifth ECO round (`flow/eco_setup.tcl`) was
-added for it. Commit 8098493 moved the ECO rounds' shared procedures into
-`flow/eco_tools.tcl`; the drive, resizing, scan-mode and last rounds remade
-from it on E11's build gave the same DEF and LVS netlist byte for byte and a
-stream equal to E11's under `strmcmp`, so E11's sign-off stands for the flow
-of the last commit. A clean checkout at 12 threads should give the same
-layout, since each stage repeats at a fixed thread count; it was not run as
+The layout needed no ECO script or patch outside the flow: E12's last two
+ECO rounds changed with it. The scan-mode round had stopped in the
+resizer's hold repair (RSZ-3009 on a test input's don't-touch delay chain),
+which `flow/hold_tools.tcl` now outlives, and a first sign-off attempt on
+the layout of commit d0fec40's flow found a size-1 fanout buffer at
+303.2 fF against 300 fF, which the last round now makes stronger. A clean
+checkout of the last commit at 10 threads should give the same layout,
+since every stage's inputs before those rounds have the same content at
+475d6fb and each stage repeats at a fixed thread count; it was not run as
 one piece.
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
 
 
-Earlier layouts: E10 (commit dab5660, release 1.0) gave SIGNOFF OPEN with
-only the `tap_tdo` load and the routing tool item open (record
-`runs/release_run.rst`); the closure runs E1 to E9 are in the records under
-`runs/`.
+Earlier layouts: E11 (commit 92322ba, release 1.1) gave SIGNOFF OPEN on the
+same three open items (record `runs/release_1_1.rst`); E10 (commit dab5660,
+release 1.0) gave SIGNOFF OPEN with only the `tap_tdo` load and the routing
+tool item open (record `runs/release_run.rst`); the closure runs E1 to E9
+are in the records under `runs/`.
 
 ## Layout of the repository
 
@@ -129,9 +138,10 @@ the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
-empty HOME, `.ci/run` passed at commit 92322ba in 6.6 minutes on 8 threads,
-with `bench`, `coverage` and `mutants` open on the listed `test=drift` item
-(SIGNOFF PARTIAL, exit 0); release 1.0 passed it at 27230c0 to 031358c with
+empty HOME, `.ci/run` passed at commit d3ec0ce in 7.5 minutes on 8 threads
+(at low priority beside E12's sign-off), with `bench`, `coverage` and
+`mutants` open on the listed `test=drift` item (SIGNOFF PARTIAL, exit 0) and
+179 model tests passing; release 1.0 passed it at 27230c0 to 031358c with
 all three passing. With that PATH it takes pytest
 from Debian's `python3-pytest`, since the system's Python refuses pip.
 
@@ -150,11 +160,12 @@ own-checks`: scan shift through every chain of the final netlist, four-state
 reset run, floorplan, keep-out and pin sides, spare reach and decap share,
 TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
 cells, no signal above Metal5). Both parts always run, and either one failing
-fails the target. For run E11 the flow from a clean checkout at 12 threads
-took about 1 hour 30 minutes to the last ECO round, and the last two rounds
-with the stream 15 minutes more when they were remade; the sign-off run took
-77 minutes, most of it in the DRC deck, the RTL check and the routing
-check, and the gate-level runs of the twelve bench runs. Two sign-off runs side
+fails the target. For run E12 the flow from a clean checkout at 10 threads
+took 1 hour 22 minutes to the scan-mode round, and the scan-mode and last
+rounds with the stream about 25 minutes when they were remade; the sign-off
+run took 80 minutes with the own checks, most of it in the DRC deck, the
+RTL check, the routing check and the gate-level runs of the twelve bench
+runs. Two sign-off runs side
 by side need more than the machine's 47 GB.
 
 `make views` builds the hand-off views into `build/views` (GDS, LVS
