@@ -13,8 +13,23 @@ def read_hex(path):
         return [int(line, 16) for line in f if line.strip() and not line.startswith("//")]
 
 
+def first_pass_differ(tone, words, tones, sequence, label, loadings):
+    # a pass from an equalizer of 1.0 at tau 0 against the model's; its SNR word stays 0
+    result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, 0, "A", 1, sequence=sequence)
+    differ = 0
+    for k in range(1, 256):
+        w = tones[k]
+        eq = (w & 0xFFFF, (w >> 16) & 0xFFFF)
+        eq = tuple(v - 0x10000 if v & 0x8000 else v for v in eq)
+        if eq != tuple(result["eq"][k]) or (w >> 32) & 0xFFFF != 0 or (loadings and w >> 48 != 0x2222):
+            differ += 1
+            if differ <= 3:
+                print(f"  {label}, tone {k}: unit word {w:016x}, model eq {result['eq'][k]}")
+    return differ
+
+
 def restart_misses(build, tone):
-    # a TRAIN restart on a frame or a silent symbol (tau still 0): the pass writes every word again from 1.0
+    # a TRAIN restart on a frame or a silent symbol: the pass writes every word again from 1.0
     misses = []
     for kind in ("frame", "silent"):
         for side, sequence in RECEIVED.items():
@@ -23,25 +38,15 @@ def restart_misses(build, tone):
                 continue
             words = read_hex(f"{build}/rx_restart_{kind}_bins_{side}.hex")
             tones = read_hex(f"{build}/rx_restart_{kind}_tones_{side}.hex")
-            result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, 0, "A", 1, sequence=sequence)
-            differ = 0
-            for k in range(1, 256):
-                w = tones[k]
-                eq = (w & 0xFFFF, (w >> 16) & 0xFFFF)
-                eq = tuple(v - 0x10000 if v & 0x8000 else v for v in eq)
-                if eq != tuple(result["eq"][k]) or (w >> 32) & 0xFFFF != 0 or w >> 48 != 0x2222:
-                    differ += 1
-                    if differ <= 3:
-                        print(f"  {side} restart on a {kind} symbol, tone {k}: unit word {w:016x}, model eq {result['eq'][k]}")
-            if differ:
-                misses.append(f"restart pass on a {kind} symbol, {side} side: {differ} tone words differ")
+            if first_pass_differ(tone, words, tones, sequence, f"{side} restart on a {kind} symbol", True):
+                misses.append(f"restart pass on a {kind} symbol, {side} side: tone words differ")
     return misses
 
 
 def main(build):
     if not os.path.exists(os.path.join(ROOT, "model", "raintree", "tone.py")):
-        print("MODEL CHECK SKIPPED (no model/raintree/tone.py)")
-        return 0
+        print("MODEL CHECK FAIL (no model/raintree/tone.py)")
+        return 1
     sys.path.insert(0, os.path.join(ROOT, "model"))
     from raintree import tone
 
@@ -89,25 +94,15 @@ def main(build):
                 or tone.transmit_pass([], loading, "B", sequence) != train[256:]):
             misses.append(f"training symbols, {side} side")
 
-    # first training pass of the unit (equalizer 1.0, tau 0) against the model's receive pass; its SNR word stays 0
+    # first training pass of the unit against the model's receive pass
     for side, sequence in RECEIVED.items():
         if not os.path.exists(f"{build}/rx_bins_{side}.hex"):
             misses.append(f"no receive dump of the {side} side (run the startup test first)")
             continue
         words = read_hex(f"{build}/rx_bins_{side}.hex")
         tones = read_hex(f"{build}/rx_tones_{side}.hex")
-        result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, 0, "A", 1, sequence=sequence)
-        differ = 0
-        for k in range(1, 256):
-            w = tones[k]
-            eq = (w & 0xFFFF, (w >> 16) & 0xFFFF)
-            eq = tuple(v - 0x10000 if v & 0x8000 else v for v in eq)
-            if eq != tuple(result["eq"][k]) or (w >> 32) & 0xFFFF != 0:
-                differ += 1
-                if differ <= 3:
-                    print(f"  {side} tone {k}: unit eq {eq} snr {(w >> 32) & 0xFFFF}, model {result['eq'][k]} 0")
-        if differ:
-            misses.append(f"receive pass of the {side} side: {differ} tone words differ")
+        if first_pass_differ(tone, words, tones, sequence, f"{side} first pass", False):
+            misses.append(f"receive pass of the {side} side: tone words differ")
 
     misses += restart_misses(build, tone)
 
