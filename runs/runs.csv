@@ -86,3 +86,4 @@ release_e12_eco_final,eco,0.105,0,0.030,,0,2903581,"last round remade by the flo
 ci_d3ec0ce,ci,,,,,,,".ci/run from a clean clone of d3ec0ce with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME (run at nice 19 beside E12's sign-off): rc 0 in 7.5 minutes; bench, coverage and mutants open on the listed test=drift item (SIGNOFF PARTIAL); model tests 179 passed; early sign-off 3 passed; own floorplan check 119 passed"
 release_e12_signoff,signoff,0.1048,0,0.0146,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" at d3ec0ce on E12's build with the last round of 5ed692e (80 minutes with the own checks): SIGNOFF OPEN, 22 passed; open bench and gatesim (test=drift), coverage and mutants (not measured while test=drift fails), electrical (tap_tdo only), routing (top_layer tool item), all listed; drc lvs rtl slack goals pass; own checks pass (84,705 placed cells, IR 0.945% at 1.25 times); runs/signoff.csv renewed"
 release_e12_views,views,,,,,,,"make views pad-table picture-final on E12: 14 views read back; pad table unchanged; runs/layout.png is E12's"
+ci_4c04eeb,ci,,,,,,,".ci/run the same way at 4c04eeb: rc 0 in 6.5 minutes, the same results"

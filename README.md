@@ -139,8 +139,8 @@ the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
-empty HOME, `.ci/run` passed at commit d3ec0ce in 7.5 minutes on 8 threads
-(at low priority beside E12's sign-off), with `bench`, `coverage` and
+empty HOME, `.ci/run` passed at commit 4c04eeb in 6.5 minutes on 8 threads
+(and at d3ec0ce, at low priority beside E12's sign-off), with `bench`, `coverage` and
 `mutants` open on the listed `test=drift` item (SIGNOFF PARTIAL, exit 0) and
 179 model tests passing; release 1.0 passed it at 27230c0 to 031358c with
 all three passing. With that PATH it takes pytest
