@@ -132,7 +132,7 @@ which the key of that pad's open item covered::
 ``fanout7136`` is a size-1 fanout buffer of placement's repair, and the
 last round's own resizing of its loads had taken it over its limit; the
 flow's final report showed it at -0.00 pF of slack. That run was stopped
-after its gatesim group (52 minutes: bench and gatesim open on
+after its gatesim group (about 45 minutes: bench and gatesim open on
 ``test=drift`` alone, slack 63 of 63, lvs 26 of 26, power and ir passing).
 The last round now makes every driver over its capacitance limit stronger,
 a buffer or an inverter by two sizes and any other driver by a strong

@@ -81,7 +81,7 @@ release_e12_groute,groute,0.128,0,-0.107,0,,2881839,"E12 global route after repa
 release_e12_route,route,,,,0,0,2882133,detailed route of E12: 0 violations at the end
 release_e12_eco_size,eco,0.005,0,0.022,,0,2903507,"mission-mode round routed at -0.366 ns (E11: -2.455); resizing round resized to +0.104 ns and routed at +0.005 ns"
 release_e12_scan_round,eco,3.466,0,0.022,,0,2903514,"scan-mode figures; the round stopped in repair_timing -hold with RSZ-3009 on u_pad_spi_cs_n/p2c (no load to buffer before a test input's don't-touch delay chain); remade by the flow of 99af49c, whose repair_hold reports that stop and goes on"
-release_e12_eco_first,eco,0.105,0,0.030,,0,2903574,"last round by the flow of d0fec40: resized to +0.105 ns; a sign-off attempt on this layout (stopped after its gatesim group, 52 minutes) found fanout7136/X at 303.2 fF against 300 fF under the tap_tdo row's key, bench and gatesim open on test=drift only, slack 63 of 63, lvs 26 of 26, power and ir passing"
+release_e12_eco_first,eco,0.105,0,0.030,,0,2903574,"last round by the flow of d0fec40: resized to +0.105 ns; a sign-off attempt on this layout (stopped after its gatesim group, about 45 minutes) found fanout7136/X at 303.2 fF against 300 fF under the tap_tdo row's key, bench and gatesim open on test=drift only, slack 63 of 63, lvs 26 of 26, power and ir passing"
 release_e12_eco_final,eco,0.105,0,0.030,,0,2903581,"last round remade by the flow of 5ed692e on a copy of E12's build: fanout7136 made stronger; the layout of release 1.2"
 ci_d3ec0ce,ci,,,,,,,".ci/run from a clean clone of d3ec0ce with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME (run at nice 19 beside E12's sign-off): rc 0 in 7.5 minutes; bench, coverage and mutants open on the listed test=drift item (SIGNOFF PARTIAL); model tests 179 passed; early sign-off 3 passed; own floorplan check 119 passed"
 release_e12_signoff,signoff,0.1048,0,0.0146,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" at d3ec0ce on E12's build with the last round of 5ed692e (80 minutes with the own checks): SIGNOFF OPEN, 22 passed; open bench and gatesim (test=drift), coverage and mutants (not measured while test=drift fails), electrical (tap_tdo only), routing (top_layer tool item), all listed; drc lvs rtl slack goals pass; own checks pass (84,705 placed cells, IR 0.945% at 1.25 times); runs/signoff.csv renewed"
