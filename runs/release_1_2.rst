@@ -85,8 +85,11 @@ passes the first frame after an entry, the chip's own downhole proposal
 falls in that window and takes up to 8 of its symbols for map frames, and
 the check failed on both RTLs ("the downward direction stalled while its
 buffer was full": 155 bytes on the release 1.1 RTL; the same error on the
-release 1.2 RTL with the window as it was). The window now runs up to 16
-symbols longer, as long as the 200 bytes are not through.
+release 1.2 RTL with the window as it was, from a clone of commit 4c04eeb
+with the two lines of the waiting loop before the check removed from
+``tb/raintree_tb.sv``, then ``make bench-build`` and ``+test=workload``).
+The window now runs up to 16 symbols longer, as long as the 200 bytes are
+not through.
 
 Run E12
 =======

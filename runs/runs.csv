@@ -87,3 +87,4 @@ ci_d3ec0ce,ci,,,,,,,".ci/run from a clean clone of d3ec0ce with env -i, PATH /us
 release_e12_signoff,signoff,0.1048,0,0.0146,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" at d3ec0ce on E12's build with the last round of 5ed692e (80 minutes with the own checks): SIGNOFF OPEN, 22 passed; open bench and gatesim (test=drift), coverage and mutants (not measured while test=drift fails), electrical (tap_tdo only), routing (top_layer tool item), all listed; drc lvs rtl slack goals pass; own checks pass (84,705 placed cells, IR 0.945% at 1.25 times); runs/signoff.csv renewed"
 release_e12_views,views,,,,,,,"make views pad-table picture-final on E12: 14 views read back; pad table unchanged; runs/layout.png is E12's"
 ci_4c04eeb,ci,,,,,,,".ci/run the same way at 4c04eeb: rc 0 in 6.5 minutes, the same results"
+ci_060295e,ci,,,,,,,".ci/run the same way at 060295e: rc 0 in 6.4 minutes, the same results"
