@@ -353,14 +353,19 @@ module arq_tb;
         u_dn_feeder.pulse_train();
     endtask
 
-    // a retrain of both sides, the repeater restarts both hops
-    task automatic retrain();
+    // both links down, the neighbours' last B symbols, both ends restarted
+    task automatic restart_ends();
         up_link = 1'b0;
         dn_link = 1'b0;
         repeat (20) @(negedge clk);
         neighbour_b();
         up_end.restart();
         dn_end.restart();
+    endtask
+
+    // a retrain of both sides, the repeater restarts both hops
+    task automatic retrain();
+        restart_ends();
         up_link = 1'b1;
         dn_link = 1'b1;
         link_started();
@@ -848,12 +853,7 @@ module arq_tb;
 
         // no reset at the rise of link_up: the neighbour enters DATA first, its frames reach the
         // side in READY and are taken with keep, and the side's first frame in DATA follows them
-        up_link = 1'b0;
-        dn_link = 1'b0;
-        repeat (20) @(negedge clk);
-        neighbour_b();
-        up_end.restart();
-        dn_end.restart();
+        restart_ends();
         repeat (80) @(negedge clk);
         history_pass(up_end.scrambler.scramble(up_end.next_frame(1210)), 1'b1, ok_first);
         history_pass(up_end.scrambler.scramble(up_end.next_frame(1210)), 1'b1, ok_second);

@@ -28,18 +28,26 @@ def first_pass_differ(tone, words, tones, sequence, label, loadings):
     return differ
 
 
+def dump_misses(build, tone, prefix, label, loadings, note):
+    # the unit's dumps of a pass from 1.0, one for each side, against the model's pass
+    misses = []
+    for side, sequence in RECEIVED.items():
+        if not os.path.exists(f"{build}/{prefix}_bins_{side}.hex"):
+            misses.append(f"no dump of the {label} of the {side} side ({note})")
+            continue
+        words = read_hex(f"{build}/{prefix}_bins_{side}.hex")
+        tones = read_hex(f"{build}/{prefix}_tones_{side}.hex")
+        if first_pass_differ(tone, words, tones, sequence, f"{side} {label}", loadings):
+            misses.append(f"{label}, {side} side: tone words differ")
+    return misses
+
+
 def restart_misses(build, tone):
     # a TRAIN restart on a frame or a silent symbol: the pass writes every word again from 1.0
     misses = []
     for kind in ("frame", "silent"):
-        for side, sequence in RECEIVED.items():
-            if not os.path.exists(f"{build}/rx_restart_{kind}_bins_{side}.hex"):
-                misses.append(f"no restart dump on a {kind} symbol of the {side} side (run the restart tests first)")
-                continue
-            words = read_hex(f"{build}/rx_restart_{kind}_bins_{side}.hex")
-            tones = read_hex(f"{build}/rx_restart_{kind}_tones_{side}.hex")
-            if first_pass_differ(tone, words, tones, sequence, f"{side} restart on a {kind} symbol", True):
-                misses.append(f"restart pass on a {kind} symbol, {side} side: tone words differ")
+        misses += dump_misses(build, tone, f"rx_restart_{kind}", f"restart pass on a {kind} symbol", True,
+                              "run the restart tests first")
     return misses
 
 
@@ -95,14 +103,7 @@ def main(build):
             misses.append(f"training symbols, {side} side")
 
     # first training pass of the unit against the model's receive pass
-    for side, sequence in RECEIVED.items():
-        if not os.path.exists(f"{build}/rx_bins_{side}.hex"):
-            misses.append(f"no receive dump of the {side} side (run the startup test first)")
-            continue
-        words = read_hex(f"{build}/rx_bins_{side}.hex")
-        tones = read_hex(f"{build}/rx_tones_{side}.hex")
-        if first_pass_differ(tone, words, tones, sequence, f"{side} first pass", False):
-            misses.append(f"receive pass of the {side} side: tone words differ")
+    misses += dump_misses(build, tone, "rx", "first training pass", False, "run the startup test first")
 
     misses += restart_misses(build, tone)
 
