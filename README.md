@@ -41,9 +41,10 @@ same build by the flow of commits 99af49c and 5ed692e (the RTL and
 constraints are those of 475d6fb and unchanged since), then
 `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` at commit d3ec0ce
 (80 minutes with the own checks). The commits after d3ec0ce change only
-documents, records, the layout picture and the per-tone unit's model-check
-script, which sign-off does not run, so the figures below stand for the
-last commit:
+documents, records, the layout picture, the reason texts of
+`signoff/pending` (not their keys) and two unit-test files (the per-tone
+unit's model-check script and the hop ARQ unit bench), which sign-off does
+not run, so the figures below stand for the last commit:
 
     SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
