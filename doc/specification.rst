@@ -328,11 +328,21 @@ every sample, ``c(n) = sum over i = 0..31 of s(n-i) * s(n-i-512)`` with s = +-1.
 In each window of 544 samples it records the sample of the largest c; where
 several samples share the largest c, the position is the middle of the first
 and the last of them, taken cyclically. c is largest at the last sample of a
-far-end symbol. When three consecutive windows give the same position within
-+-1 sample and c is at least 24, the boundary is taken: the FFT window starts
-29 samples after that position, 4 samples before the end of the next cyclic
-prefix. The line
-interface then raises ``acquired`` and stores symbols.
+far-end symbol.
+
+A window also counts its samples that carry signal, those whose stored value
+``e << RX_SHIFT`` lies outside -256 to 255. The far end's signal at unit gain
+is about 2,900 LSB rms there, so about 95% of the samples of a training
+symbol carry signal, and about 85% at the verdict floor of ``READY`` (Link
+operation, Start-up). While the far end is silent, the cancelled samples hold
+the line noise and the canceller's residue of the side's own transmit signal,
+a few LSB, which the side's own cyclic prefix makes correlate at its own
+boundary. A window therefore counts only when at least 272 of its samples
+carry signal and c is at least 24. When three consecutive counting windows
+give the same position within +-1 sample, the boundary is taken: the FFT
+window starts 29 samples after that position, 4 samples before the end of the
+next cyclic prefix. The line interface then raises ``acquired`` and stores
+symbols.
 
 Window moves
 ------------
@@ -439,8 +449,9 @@ W the equalizer coefficient:
 
 The pass of the first symbol of a run of ``TRAIN``, at the entry to
 ``TRAIN`` or at a restart, writes every tone word, with the equalizer updated
-from 1.0, the SNR word 0 and every loading 2. Until the first such pass a
-tone word holds its power-up content, and a read returns that content.
+from 1.0 at step 1 whatever the training step, the SNR word 0 and every
+loading 2. Until the first such pass a tone word holds its power-up content,
+and a read returns that content.
 
 The equalizer update moves Z by ``mu E``, with
 ``mu = |Xr|^2 / 2^(n + s)`` for the step s that EQ_SHIFT gives. Since n is
@@ -451,8 +462,11 @@ overshoots and keeps nearly its whole error with alternating sign. The
 training and tracking steps are therefore at least 1, where mu stays below 1.
 
 Each training symbol carries the same point on a tone, so each of the
-TRAIN_LEN training updates (the first in the pass that writes the word)
-multiplies the tone's error by at most 1 - 2^-s, noise and drift aside. A tone
+TRAIN_LEN training updates multiplies the tone's error by at most 1 - 2^-s,
+noise and drift aside. The first, in the pass that writes the word, is at
+step 1 and takes at least half of the error, so that the next symbol's
+preview verdict (Link operation, Start-up) sees an equalizer at least half
+trained at any training step. A tone
 enters ``TRAIN`` with W at 1.0 and any phase, and with its received point
 about as large as its training point D (unit gain, as RX_SHIFT sets it) its
 first error is at most 2 ``|D|``. The start-up loading of 2 bits slices every
@@ -489,9 +503,12 @@ tone right once each coordinate of the error is below G[2], which holds when
      - 133
 
 Step 8 would need 266 symbols, more than TRAIN_LEN can hold, so the training
-step is 1 to 7. Start-ups agree with the rule: at training step 0 no link came
-up within 90 symbols, and at step 3 none came up with TRAIN_LEN 4 while every
-one did with TRAIN_LEN 8.
+step is 1 to 7. The rule counts the first update at 1 - 2^-s as well, which
+leaves a margin at steps 2 to 7. It also bounds the first symbol's noise, which
+the first update takes at up to full weight: the later updates leave at most
+(1 - 2^-s)^(TRAIN_LEN - 1) of it, 0.36 at step 7 with TRAIN_LEN 133. In the
+reference model's start-up on a clean line, both ends reach ``DATA`` at every
+training step from 1 to 7 with the TRAIN_LEN of the table.
 
 In ``DATA`` the update is decision-directed, and its error carries the noise
 of every symbol. A one-tap update at step mu leaves an excess error in Z whose
@@ -638,10 +655,13 @@ received in the far end's (Numbers and formats, Constellations):
        first good frame, is not counted
 
 The first symbol of ``TRAIN`` is taken as A, and its pass writes every tone
-word from an equalizer of 1.0 (Per-tone unit, Receive pass). Every later
-symbol gets its verdict, with the conditions given below for ``READY``, in a
-preview pass before its own updates, because one update of the wrong sign at
-the training step cancels the equalizer. An A verdict trains on the far end's
+word from an equalizer of 1.0, updated at step 1 (Per-tone unit, Receive
+pass). Every later symbol gets its verdict, with the conditions given below
+for ``READY``, in a preview pass before its own updates, because one update
+of the wrong sign at the training step cancels the equalizer. After the first
+update, the next training symbol gives ``|C|`` of at least 0.8 M in the
+reference model at every training step, for a window that starts anywhere
+in the cyclic prefix and a gain of 1/2 to 2, and a frame at most 0.11 M. An A verdict trains on the far end's
 A, a B verdict on -A. A frame verdict or none restarts ``TRAIN``: the symbol
 becomes the first symbol, and its pass writes every tone word again from 1.0.
 The timing tracker keeps its state over a restart, since it runs only from

@@ -8,6 +8,7 @@ PREFIX = 32
 SYMBOL = 544
 WINDOW_EARLY = 4
 TIMING_HOLD = 2
+FIRST_STEP = 1
 
 
 def delayed(words, delay):
@@ -107,8 +108,10 @@ class Receiver:
         return self.train_bins(self.bins(adc), polarity)
 
     def train_bins(self, words, polarity="A"):
-        # TRAIN: equalizer and SNR at the training step, tracker on the fast gain after TIMING_HOLD symbols
-        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, polarity, self.eq_shift_train,
+        # TRAIN: equalizer and SNR at the training step, tracker on the fast gain after TIMING_HOLD symbols;
+        # the first symbol of a run trains at step 1, so that the next preview sees a half-trained equalizer
+        step = FIRST_STEP if self.trained == 0 else self.eq_shift_train
+        result = tone.receive_pass(words, self.eq, self.snr, [2] * 256, self.tau, polarity, step,
                                    invert=self.invert, sequence=self.sequence)
         self.eq = result["eq"]
         # the SNR word stays 0 while the first symbols turn the equalizer, so it converges from below
@@ -177,9 +180,10 @@ START_CAPACITY = 510
 
 class Side:
     # one line side of a modem: start-up states, framer and deframer on the start-up loading
-    def __init__(self, facing, train_len=16, retrain_limit=32, seed=0):
+    def __init__(self, facing, train_len=16, retrain_limit=32, seed=0, eq_shift_train=1):
         self.facing = facing
         self.train_len = train_len
+        self.eq_shift_train = eq_shift_train
         self.retrain_limit = retrain_limit
         self.rng = random.Random(seed)
         self.training = {polarity: transmit_training(polarity, facing) for polarity in "AB"}
@@ -190,7 +194,7 @@ class Side:
 
     def reset(self):
         # power-up content in every tone word, and one silent symbol before the first training A
-        self.receiver = Receiver(self.facing, train_len=self.train_len)
+        self.receiver = Receiver(self.facing, eq_shift_train=self.eq_shift_train, train_len=self.train_len)
         self.receiver.eq = [(self.rng.randrange(-32768, 32768), self.rng.randrange(-32768, 32768))
                             for _ in range(256)]
         self.deframer = frame.Deframer()
