@@ -239,12 +239,15 @@ module rt_line #(
     end
 
     // sign history and running correlation over the cyclic prefix
+    logic [20:0]  rx_scaled;
     logic [543:0] sign_history;
     logic         sign_clk;
     logic         sign_new;
     logic         pair_enter;
     logic         pair_leave;
     logic [5:0]   mismatch_count;
+    logic         loud_new;
+    logic         loud_last;
 
     assign sign_new   = cancelled[13];
     assign pair_enter = sign_new != sign_history[511];
@@ -262,6 +265,18 @@ module rt_line #(
             sign_history <= '0;
         end else begin
             sign_history <= {sign_history[542:0], sign_new};
+        end
+    end
+
+    // a sample carries signal when its stored value (e << RX_SHIFT) lies outside -256 to 255; the
+    // canceller's residue of the side's own transmit signal and the line noise stay inside
+    assign loud_new = (|rx_scaled[20:8]) && !(&rx_scaled[20:8]);
+
+    always_ff @(posedge sign_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loud_last <= 1'b0;
+        end else begin
+            loud_last <= loud_new;
         end
     end
 
@@ -312,6 +327,7 @@ module rt_line #(
     logic [9:0]  window_pos;
     logic [5:0]  match_count;
     logic [5:0]  peak_matches;
+    logic [9:0]  loud_count;
     logic [9:0]  peak_pos;
     logic [9:0]  peak_end;
     logic [9:0]  last_pos;
@@ -331,7 +347,9 @@ module rt_line #(
     assign window_end  = searching && window_slot && window_pos == 10'd0;
     assign decide      = searching && decide_slot && window_pos == 10'd0;
     assign match_count = 6'd32 - mismatch_count;
-    assign peak_strong = peak_matches >= 6'd28;
+    // a window counts only when at least half of its samples carry signal, so that a silent far end
+    // leaves no position for the residue of the side's own cyclic prefix to take
+    assign peak_strong = peak_matches >= 6'd28 && loud_count >= 10'd272;
     assign pos_diff    = peak_pos - last_pos;
 
     // equal maxima spread around the true peak, so the window takes the middle of the first and last, across the wrap
@@ -357,6 +375,7 @@ module rt_line #(
         if (!rst_n) begin
             window_pos   <= 10'd0;
             peak_matches <= 6'd0;
+            loud_count   <= 10'd0;
             peak_pos     <= 10'd0;
             peak_end     <= 10'd0;
             last_pos     <= 10'd0;
@@ -364,8 +383,10 @@ module rt_line #(
         end else if (restart) begin
             window_pos   <= 10'd0;
             peak_matches <= 6'd0;
+            loud_count   <= 10'd0;
             agree_count  <= 2'd0;
         end else if (rx_step_slot) begin
+            loud_count <= loud_count + {9'd0, loud_last};
             if (match_count > peak_matches) begin
                 peak_matches <= match_count;
                 peak_pos     <= window_pos;
@@ -378,6 +399,7 @@ module rt_line #(
             peak_pos <= peak_centre;
         end else if (decide) begin
             peak_matches <= 6'd0;
+            loud_count   <= 10'd0;
             if (!peak_strong) begin
                 agree_count <= 2'd0;
             end else begin
@@ -455,7 +477,6 @@ module rt_line #(
     assign bins_half = fft_half;
 
     // receive words: two samples a word, written one cycle after the claim
-    logic [20:0] rx_scaled;
     logic [15:0] rx_sample;
     logic        rx_low_clk;
     logic        rx_high_clk;

@@ -236,6 +236,7 @@ module rt_tone #(
     logic               cfg_hold;
     logic               cfg_map;
     logic               cfg_quiet;
+    logic [3:0]         cfg_step;
 
     assign cfg_train = (pass <= PASS_READY);
 
@@ -244,6 +245,10 @@ module rt_tone #(
     assign cfg_hold  = (pass == PASS_PREVIEW) || (pass == PASS_READY) || (pass == PASS_SECOND)
                     || (pass == PASS_HISTORY) || (pass == PASS_FIRST && map_pending);
     assign cfg_map   = (pass == PASS_SECOND) ? !rx_sel : rx_sel;
+
+    // the first symbol of a run trains at step 1 (mu 1/2 to 1), so that the preview verdict of the next
+    // symbol sees an equalizer at least half trained at every training step
+    assign cfg_step  = (pass == PASS_INIT) ? 4'd1 : (cfg_train ? eq_shift_train_local : eq_shift_track_local);
 
     rt_tone_rx #(.SEED(FAR_SEED)) u_rx (
         .clk          (clk),
@@ -261,7 +266,7 @@ module rt_tone #(
         .cfg_bits     (pass >= PASS_FIRST),
         .cfg_map      (cfg_map),
         .cfg_sel      (rx_sel),
-        .cfg_step     (cfg_train ? eq_shift_train_local : eq_shift_track_local),
+        .cfg_step     (cfg_step),
         .cfg_slow     (!cfg_train),
         .cfg_quiet    (cfg_quiet),
         .map_cap      (map_cap_local),
