@@ -348,8 +348,9 @@ Found in verification
        preview verdict takes the conditions of ``READY``. A frame or no
        verdict restarts ``TRAIN`` on that symbol from an equalizer of 1.0,
        and the 128th such verdict in a row returns the side to ``ACQUIRE``.
-       The bound becomes RETRAIN_LIMIT of the neighbour + TRAIN_LEN + 15
-       symbols (specification, Start-up).
+       The bound becomes about RETRAIN_LIMIT of the neighbour + TRAIN_LEN +
+       15 symbols, 5 more when the TRAIN time-out falls in the wait
+       (specification, Start-up).
      - bench run ``test=rejoin`` (three chip resets at three far-symbol
        phases and a cut signal, each link held to the bound); model tests of
        the restart; per-tone unit tests ``restart``, ``restartsilent`` and

@@ -31,8 +31,9 @@ Changes from release 1.1
        frame or no verdict restarts it from an equalizer of 1.0, and the
        128th such verdict in a row returns the side to ``ACQUIRE``, so a side
        restarted beside a neighbour in ``DATA`` can no longer end ``TRAIN``
-       reversed or part-trained. The link is back within RETRAIN_LIMIT of the
-       neighbour + TRAIN_LEN + 15 symbols (specification, Start-up).
+       reversed or part-trained. The link is back within about RETRAIN_LIMIT
+       of the neighbour + TRAIN_LEN + 15 symbols, 5 more when the TRAIN
+       time-out falls in the wait (specification, Start-up).
    * - V12
      - The deframer's descrambler histories follow the line. A symbol with an
        A or B verdict sets them to all ones, a frame received in ``READY`` is

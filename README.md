@@ -25,7 +25,8 @@ and each repair has checks in a bench run that fail on the RTL of release
 | V12 | the deframer's descrambler histories follow the line: an A or B verdict sets them to all ones, a frame received in READY is sliced again for them, and the entry to DATA leaves them | `test=shortlimit` |
 
 A restart beside a neighbour in DATA now brings the link back within
-RETRAIN_LIMIT of the neighbour + TRAIN_LEN + 15 symbols, and the first
+about RETRAIN_LIMIT of the neighbour + TRAIN_LEN + 15 symbols, 5 more when
+the TRAIN time-out falls in the wait (specification, Start-up), and the first
 frame after an entry to DATA passes in either order of entry. The transmit
 side is that of release 1.1, so release 1.2 should link with neighbours of
 release 1.1, whose receivers still lose that first frame; no run has tried
