@@ -191,3 +191,135 @@ def test_history_reset_at_the_entry_loses_the_first_frame(monkeypatch, train_len
     assert later.good == received_in_data(later).count("frame") - 1
     earlier = near if first == "near" else far
     assert earlier.good == received_in_data(earlier).count("frame") - 1
+
+
+# least TRAIN_LEN at each training step
+LEAST_TRAIN_LEN = {1: 2, 2: 4, 3: 8, 4: 17, 5: 33, 6: 67, 7: 133}
+# symbols left over in the bound of a start-up from power-up
+SPARE = 2
+
+
+def power_up(steps, train_lens, limit):
+    # both ends from power-up; the periods taken until a good frame has arrived each way, or None
+    near = link.Side("uphole", train_lens[0], 16, seed=1, eq_shift_train=steps[0])
+    far = link.Side("downhole", train_lens[1], 32, seed=2, eq_shift_train=steps[1])
+    line = link.Link(near, far, LATENCY)
+    return near, far, line.run_until(lambda: near.good > 0 and far.good > 0, limit)
+
+
+def power_up_bound(train_lens):
+    # the silent symbol, the line latency, ACQUIRE, the longer TRAIN, 8 B symbols and the first frame's latency
+    return 1 + LATENCY + link.ACQUIRE_SYMBOLS + max(train_lens) + link.READY_SENT + LATENCY + SPARE
+
+
+MIXED_STEPS = [((3, 1), (8, 2)), ((3, 1), (8, 3)), ((4, 1), (19, 2)), ((4, 1), (19, 3))]
+
+
+@pytest.mark.parametrize("steps, train_lens",
+                         [((step, step), (length, length)) for step, length in LEAST_TRAIN_LEN.items()] + MIXED_STEPS)
+def test_start_up_at_every_training_step_reaches_data(steps, train_lens):
+    near, far, frames_both_ways = power_up(steps, train_lens, power_up_bound(train_lens))
+    assert frames_both_ways is not None
+    for side in (near, far):
+        assert side.state == "DATA"
+        assert len(side.trainings) == 1
+        assert [state for _, state in side.events] == ["ACQUIRE", "TRAIN", "READY", "DATA"]
+
+
+def first_pass_at_the_training_step(monkeypatch):
+    # the rule of release 1.2, in which the first pass of a run trains at the training step as well
+    train_bins = link.Receiver.train_bins
+
+    def training(self, words, polarity="A"):
+        monkeypatch.setattr(link, "FIRST_STEP", self.eq_shift_train)
+        return train_bins(self, words, polarity)
+
+    monkeypatch.setattr(link.Receiver, "train_bins", training)
+
+
+@pytest.mark.parametrize("steps, train_lens",
+                         [((step, step), (LEAST_TRAIN_LEN[step],) * 2) for step in range(3, 8)] + MIXED_STEPS)
+def test_first_pass_at_the_training_step_restarts_every_train_symbol(monkeypatch, steps, train_lens):
+    first_pass_at_the_training_step(monkeypatch)
+    near, far, frames_both_ways = power_up(steps, train_lens, 60)
+    assert frames_both_ways is None
+
+    # every preview is none or a frame, so each symbol restarts TRAIN at a side training at step 3 or more
+    for side, step in zip((near, far), steps):
+        if step >= 3:
+            assert [state for _, state in side.events] == ["ACQUIRE", "TRAIN"]
+            assert side.run == 1 and side.idle == side.count - 1
+
+
+def verdict_sums(result, sequence):
+    # C and M of the verdict
+    reference = tone.TRAINING[sequence]["A"]
+    total = 0
+    magnitude = 0
+    for k in range(1, 256):
+        z = result["tones"][k]["z"]
+        total += (z[0] if reference[k][0] > 0 else -z[0]) + (z[1] if reference[k][1] > 0 else -z[1])
+        magnitude += abs(z[0]) + abs(z[1])
+    return total, magnitude
+
+
+# the receiver faces uphole, with windows that start from the end of the prefix up to 28 samples before it
+# and RX_SHIFT 2 to 4 for a gain of 1/2 to 2
+RECEIVED = tone.RECEIVED["uphole"]
+EARLY = range(0, 29)
+
+
+def window(samples, early, rx_shift):
+    return link.receive_bins(samples, link.PREFIX - early, rx_shift)
+
+
+def first_pass(words, step):
+    # the equalizer after the first symbol of a run at this training step
+    receiver = link.Receiver("uphole", eq_shift_train=step)
+    receiver.restart()
+    receiver.train_bins(words, "A")
+    return receiver.eq
+
+
+def preview_ratio(words, eq):
+    result = tone.receive_pass(words, eq, [0] * 256, [2] * 256, 0, "A", 1, True, sequence=RECEIVED)
+    total, magnitude = verdict_sums(result, RECEIVED)
+    return total / magnitude
+
+
+@pytest.mark.parametrize("rx_shift", [2, 3, 4])
+def test_after_the_first_pass_the_next_training_symbol_gives_at_least_0_8(rx_shift):
+    training = link.transmit_training("A", "downhole")
+    ratios = {}
+    for early in EARLY:
+        words = window(training, early, rx_shift)
+        for step in LEAST_TRAIN_LEN:
+            ratios[step, early] = preview_ratio(words, first_pass(words, step))
+    assert {key: round(ratio, 3) for key, ratio in ratios.items() if ratio < 0.8} == {}
+
+
+@pytest.mark.parametrize("rx_shift", [2, 3, 4])
+def test_after_the_first_pass_a_frame_gives_at_most_0_11(rx_shift):
+    rng = random.Random(1)
+    training = link.transmit_training("A", "downhole")
+    frames = [link.transmit_frame(link.random_frame(link.START_CAPACITY, rng), link.START_LOADING, "downhole")
+              for _ in range(3)]
+    frames.append(link.transmit_frame(link.random_frame(2550, rng), link.full_load(10), "downhole"))
+    ratios = {}
+    for early in EARLY:
+        eq = first_pass(window(training, early, rx_shift), 3)
+        for index, symbol in enumerate(frames):
+            ratios[early, index] = abs(preview_ratio(window(symbol, early, rx_shift), eq))
+
+    # under a quarter gives the frame verdict, and the figure stays at 0.11
+    assert max(ratios.values()) < 0.25
+    assert {key: round(ratio, 3) for key, ratio in ratios.items() if ratio > 0.11} == {}
+
+
+@pytest.mark.parametrize("step", [3, 4, 7])
+def test_a_first_pass_at_the_training_step_leaves_the_next_preview_under_half(monkeypatch, step):
+    first_pass_at_the_training_step(monkeypatch)
+    training = link.transmit_training("A", "downhole")
+    lowest = min(preview_ratio(words, first_pass(words, step))
+                 for words in (window(training, early, rx_shift) for early in EARLY for rx_shift in (2, 3, 4)))
+    assert lowest < 0.5
