@@ -47,12 +47,19 @@ Modules
      - ``crc32(bits)``, ``build_frame``, ``parse_frame``, ``max_payload``,
        ``map_payload``, ``scramble``, ``descramble``, ``receive_symbol``,
        ``Deframer``
+   * - ``acquire``
+     - the line interface's search for the symbol boundary: sign correlation
+       over the cyclic prefix, windows of 544 samples, the count of samples
+       that carry signal, three agreeing windows
+     - ``Acquisition(rx_shift, count_signal)``, ``feed(samples)``,
+       ``restart()``, ``centre``
    * - ``link``
      - far-end symbol of 544 DAC words from a frame and a map, receiver of
        those words, start-up states of one side, two sides on one line,
        loopback, tracking and restart figures
      - ``transmit_frame``, ``transmit_training(polarity, facing)``,
-       ``Receiver(facing)``, ``Side(facing, train_len, retrain_limit)``,
+       ``Receiver(facing)``,
+       ``Side(facing, train_len, retrain_limit, eq_shift_train=...)``,
        ``Link(near, far)``, ``offset_far_end``, ``loopback_statistics``,
        ``tracking_statistics``, ``restart_statistics``, ``figures``
 
@@ -67,6 +74,15 @@ runs the polynomial 0x04C11DB7 without reflection, from all ones, with a
 final inversion. Over the ASCII digits 1 to 9 sent byte by byte, most
 significant bit first, it gives 0xFC891918.
 
+``Acquisition.feed`` takes cancelled samples e[n] in order and returns the
+boundary once three windows have agreed, otherwise None. The boundary is the
+position of the peak in the search window, counted from the first sample
+after the model was made or after its latest ``restart``. ``first_stored``
+then gives the index of the first sample stored, counted over every sample
+fed. ``windows`` lists each window's position, its largest c, its count of
+samples that carry signal and whether it counted. With ``count_signal``
+false, a window counts on c alone.
+
 Use
 ===
 
@@ -79,9 +95,10 @@ They compare the transform with numpy within its fixed-point error, check
 that inverse(forward(x)) returns x/8, check the echo pass timing and the
 e[n-2] rule on hand-worked cases, map and slice every label of every loading,
 round-trip frames and catch every single-bit error of a 510-bit frame, run
-the link end to end, run two sides from power-up and through a restart beside
-a neighbour in ``DATA``, and regenerate every file of ``tests/cases/`` to
-compare it with the committed one.
+the link end to end, run two sides from power-up at every training step and
+through a restart beside a neighbour in ``DATA``, search for the boundary of
+a far end at every offset and beside a silent far end, and regenerate every
+file of ``tests/cases/`` to compare it with the committed one.
 
 The vectors are regenerated with::
 
@@ -211,7 +228,10 @@ Start-up
 * ``ACQUIRE`` ends after 5 consecutive received symbols that are not silent,
   which stands for the three windows of acquisition and about two symbols
   more. The boundary is taken where the far end's symbols start, with the
-  window 4 samples early, and the tracker is cleared.
+  window 4 samples early, and the tracker is cleared. ``Side`` does not run
+  the ``acquire`` model.
+* The first symbol of a run trains at step 1 (``FIRST_STEP``) and every
+  later symbol at the side's training step.
 * The symbol at the entry to ``TRAIN`` gets no verdict and does not count
   toward the 128 preview verdicts of the time-out. A symbol that restarts
   ``TRAIN`` counts, and becomes the first of the TRAIN_LEN symbols of the
@@ -231,6 +251,23 @@ Start-up
   verdict leaves it.
 * ``BAD`` counts every data symbol whose frame fails, also a B symbol that
   the first 8 symbols of ``DATA`` keep out of the RETRAIN_LIMIT count.
+
+Acquisition
+-----------
+
+* The sign of a sample is + for e >= 0. The sign history resets to all +
+  and the count of unequal pairs to 0, and ``restart`` keeps both.
+* The first and the last maximum of a window are taken in the order of the
+  window's samples, and their middle is rounded down. Where they lie more
+  than 272 samples apart, the middle is taken across the wrap, so equal
+  maxima on both sides of the window's first sample give a position at that
+  sample rather than the middle of the maxima.
+* Each counting window is compared with the one before it. Three in a row,
+  each within one sample of the one before, give the boundary, and a window
+  that does not count starts the count again.
+* The first sample stored lies ``position + 30`` samples after the last
+  sample of the deciding window, 29 samples after the peak, and one symbol
+  later where the position is 0 to 2.
 
 Derived figures
 ===============
@@ -392,6 +429,147 @@ side that enters ``DATA`` first receives 4 of the far end's B symbols in
 ``DATA`` and counts them in ``BAD``, the side that enters second slices 2 of
 the far end's frames in ``READY`` for its history, and every frame after
 either entry passes.
+
+Start-up from power-up at each training step, on a clean line, with both
+ends at the step and its least TRAIN_LEN and with a side at step 3 or 4
+beside a far end at step 1 (``test_start_up_at_every_training_step_reaches_data``).
+Symbols are counted from power-up. The bound, TRAIN_LEN + 20, takes the
+silent symbol, the line latency twice, 5 symbols of ``ACQUIRE``, TRAIN_LEN,
+8 B symbols and 2 symbols to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Training step
+     - TRAIN_LEN
+     - Both in ``DATA``
+     - A good frame each way
+   * - 1
+     - 2
+     - 18
+     - 20
+   * - 2
+     - 4
+     - 20
+     - 22
+   * - 3
+     - 8
+     - 24
+     - 26
+   * - 4
+     - 17
+     - 33
+     - 35
+   * - 5
+     - 33
+     - 49
+     - 51
+   * - 6
+     - 67
+     - 83
+     - 85
+   * - 7
+     - 133
+     - 149
+     - 151
+   * - 3 beside 1
+     - 8 beside 2 or 3
+     - 24
+     - 26
+   * - 4 beside 1
+     - 19 beside 2 or 3
+     - 35
+     - 37
+
+Every side runs one ``TRAIN`` and enters ``DATA`` once. When the first
+symbol of a run trains at the training step instead of step 1, every
+``TRAIN`` symbol of a side at step 3 to 7 restarts the run, in both ends and
+beside a far end at step 1, throughout the 60 symbols of
+``test_first_pass_at_the_training_step_restarts_every_train_symbol``.
+
+The preview of the next training symbol after the first pass of a run, as
+the least ``C / M`` over windows that start 0 to 28 samples before the end
+of the prefix, for training D received facing uphole. A frame is one of
+three start-up frames and one full-load frame, through the same equalizer,
+and its row gives the largest ``|C| / M``. The rows of step 1 come from
+``test_after_the_first_pass_the_next_training_symbol_gives_at_least_0_8``
+and ``test_after_the_first_pass_a_frame_gives_at_most_0_11``, and the rows
+of a first pass at the training step from the functions of
+``test_a_first_pass_at_the_training_step_leaves_the_next_preview_under_half``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass
+     - RX_SHIFT 2 (gain 1/2)
+     - RX_SHIFT 3
+     - RX_SHIFT 4 (gain 2)
+   * - step 1, training
+     - 1.000
+     - 0.965
+     - 0.795
+   * - step 1, frame
+     - 0.090
+     - 0.101
+     - 0.113
+   * - step 3, training
+     - 0.507
+     - 0.264
+     - 0.129
+   * - step 4, training
+     - 0.236
+     - 0.117
+     - 0.055
+   * - step 7, training
+     - 0.024
+     - 0.010
+     - 0.003
+
+At RX_SHIFT 4 the received point is twice D, and where a tone's ``|Xr|^2``
+lies just above 2^26 the first update at step 1 takes only half of the
+error. A tone turned by more than about a third of a turn then keeps a
+coordinate of the wrong sign. The tests hold the figures of at least 0.8 M
+and at most 0.11 M, which RX_SHIFT 4 misses in 5 of the 29 windows (least
+0.795 M, 28 samples early) and with one frame (0.113 M, 26 samples early).
+With the window 4 samples early at
+RX_SHIFT 3, a first pass at step 3 leaves 0.27 M, which gives no verdict,
+and one at step 4 leaves 0.12 M, which gives a frame verdict.
+
+Acquisition of a far end's training A at unit gain with 0.3 LSB rms of line
+noise, searched from the start of one of the side's own symbols
+(``test_acquire``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - Training U, every offset of 544
+     - boundary at the far end's last sample
+   * - Training D, every offset of 544
+     - boundary one sample early at 541 offsets and on the last sample at
+       offset 0; 2 and 3 samples early at offsets 2 and 3
+   * - Samples that carry signal, training D
+     - 490, 516 and 526 to 528 of 544 at RX_SHIFT 2, 3 and 4
+   * - Training D at the verdict floor (gain 0.355)
+     - 465 to 467 of 544 carry signal, boundary one sample early
+   * - Silent far end, 20 windows
+     - c of at least 24 in 15 windows, no sample carries signal at
+       RX_SHIFT 2 to 4, no boundary
+   * - The same without the count
+     - boundary one sample after the side's own last sample, after 10
+       windows
+   * - Far end back at offset 91 after 20 silent windows
+     - boundary one sample early, in the fourth window after its return
+
+Training D gives c = 32 from 3 samples before to 1 sample after the far
+end's last sample, so the middle lies one sample early and the window is
+stored from 5 samples before the end of the prefix. At offsets 2 and 3 those
+maxima lie on both sides of the search window's first sample, and the
+position falls on that sample. ``test_boundary_is_the_far_end_last_sample_at_every_offset``
+fails there. The silent far end's samples are the residue of the side's own
+training A through a 4-tap path (0.3, 1.0, -0.5, 0.2), scaled to 2.4 LSB at
+its peak, with the noise, and lie within -3 to 3.
 
 Frames and the echo pass:
 
