@@ -659,9 +659,10 @@ word from an equalizer of 1.0, updated at step 1 (Per-tone unit, Receive
 pass). Every later symbol gets its verdict, with the conditions given below
 for ``READY``, in a preview pass before its own updates, because one update
 of the wrong sign at the training step cancels the equalizer. After the first
-update, the next training symbol gives ``|C|`` of at least 0.8 M in the
+update, the next training symbol gives ``|C|`` of at least 0.79 M in the
 reference model at every training step, for a window that starts anywhere
-in the cyclic prefix and a gain of 1/2 to 2, and a frame at most 0.11 M. An A verdict trains on the far end's
+in the cyclic prefix and a gain of 1/2 to 2, and a frame about 0.1 M (at
+most 0.12 M in the model's test frames). An A verdict trains on the far end's
 A, a B verdict on -A. A frame verdict or none restarts ``TRAIN``: the symbol
 becomes the first symbol, and its pass writes every tone word again from 1.0.
 The timing tracker keeps its state over a restart, since it runs only from

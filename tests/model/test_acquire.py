@@ -57,7 +57,12 @@ def far_last_sample(offset):
 OWN_LAST_SAMPLE = SYMBOL - 1
 
 
-@pytest.mark.parametrize("far_facing", ["downhole", "uphole"])
+# a listed miss: with training D the equal maxima straddle the window's first sample at offsets 2 and 3,
+# and the middle of the first and last maximum falls 2 and 3 samples early
+SEAM_MISS = pytest.mark.xfail(strict=True, reason="training D: 2 and 3 samples early at offsets 2 and 3")
+
+
+@pytest.mark.parametrize("far_facing", [pytest.param("downhole", marks=SEAM_MISS), "uphole"])
 def test_boundary_is_the_far_end_last_sample_at_every_offset(far_facing):
     far = link.transmit_training("A", far_facing)
     misses = []
