@@ -3,7 +3,8 @@
 import os
 import sys
 
-from ref_tone import GAIN, RECEIVED, RECIPROCAL, SENT, THRESHOLD, map_point, slice_bits, training_point, proposal
+from ref_tone import (GAIN, INIT_STEP, RECEIVED, RECIPROCAL, SENT, THRESHOLD, map_point, slice_bits, training_point,
+                      proposal)
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
@@ -13,9 +14,13 @@ def read_hex(path):
         return [int(line, 16) for line in f if line.strip() and not line.startswith("//")]
 
 
-def first_pass_differ(tone, words, tones, sequence, label, loadings):
-    # a pass from an equalizer of 1.0 at tau 0 against the model's; its SNR word stays 0
-    result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, 0, "A", 1, sequence=sequence)
+# training steps of the step runs
+STEP_RUNS = (3, 7)
+
+
+def pass_differ(tone, words, tones, eq, step, sequence, label, loadings):
+    # a training pass on A at tau 0 against the model's; its SNR word stays 0
+    result = tone.receive_pass(words, eq, [0] * 256, [2] * 256, 0, "A", step, sequence=sequence)
     differ = 0
     for k in range(1, 256):
         w = tones[k]
@@ -25,7 +30,12 @@ def first_pass_differ(tone, words, tones, sequence, label, loadings):
             differ += 1
             if differ <= 3:
                 print(f"  {label}, tone {k}: unit word {w:016x}, model eq {result['eq'][k]}")
-    return differ
+    return differ, result["eq"]
+
+
+def first_pass_differ(tone, words, tones, sequence, label, loadings):
+    # a pass from an equalizer of 1.0
+    return pass_differ(tone, words, tones, [(256, 0)] * 256, INIT_STEP, sequence, label, loadings)[0]
 
 
 def dump_misses(build, tone, prefix, label, loadings, note):
@@ -48,6 +58,28 @@ def restart_misses(build, tone):
     for kind in ("frame", "silent"):
         misses += dump_misses(build, tone, f"rx_restart_{kind}", f"restart pass on a {kind} symbol", True,
                               "run the restart tests first")
+    return misses
+
+
+def step_misses(build, tone):
+    # a run at a training step above 1: its pass from 1.0, and the train pass of the next symbol at the training step
+    misses = []
+    for step in STEP_RUNS:
+        for side, sequence in RECEIVED.items():
+            names = [f"{build}/rx_step{step}_{kind}_{part}_{side}.hex" for kind in ("init", "train")
+                     for part in ("bins", "tones")]
+            if not all(os.path.exists(name) for name in names):
+                misses.append(f"a dump of the init or train pass of the step {step} run is missing, {side} side "
+                              f"(run step{step} first)")
+                continue
+            init_bins, init_tones, train_bins, train_tones = (read_hex(name) for name in names)
+            label = f"step {step} run, {side} side"
+            differ, eq = pass_differ(tone, init_bins, init_tones, [(256, 0)] * 256, INIT_STEP, sequence,
+                                     f"{label}, init pass", True)
+            if differ:
+                misses.append(f"{label}: tone words of the init pass differ")
+            if pass_differ(tone, train_bins, train_tones, eq, step, sequence, f"{label}, train pass", True)[0]:
+                misses.append(f"{label}: tone words of the train pass differ")
     return misses
 
 
@@ -106,6 +138,8 @@ def main(build):
     misses += dump_misses(build, tone, "rx", "first training pass", False, "run the startup test first")
 
     misses += restart_misses(build, tone)
+
+    misses += step_misses(build, tone)
 
     if misses:
         for m in misses[:10]:

@@ -14,12 +14,12 @@ BUILD = VECTORS / "mutants"
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "model"))
 
-from check_model import restart_misses  # noqa: E402
+from check_model import restart_misses, step_misses  # noqa: E402
 from raintree import tone  # noqa: E402
 
 RTL = ["rt_tone.sv", "rt_tone_rx.sv", "rt_tone_tx.sv", "rt_tone_track.sv", "rt_tone_mac.sv", "rt_tone_gain.sv",
        "rt_tone_sine.sv", "rt_clock_gate.sv"]
-TESTS = ["restart", "restartsilent", "trainlimit", "history"]
+TESTS = ["restart", "restartsilent", "trainlimit", "history", "step3", "step7"]
 SIDES = {"uphole": 0, "downhole": 1}
 
 # each rule of the plan undone: (file, text, replacement)
@@ -49,6 +49,8 @@ MUTANTS = {
     "rx_keep low": ("rt_tone.sv", "assign rx_keep = (pass == PASS_HISTORY);", "assign rx_keep = 1'b0;"),
     "history pass counted in GOOD or BAD": ("rt_tone.sv", "if (result_seen && pass == PASS_HISTORY) begin",
                                             "if (1'b0 && result_seen && pass == PASS_HISTORY) begin"),
+    "init pass at the training step": ("rt_tone.sv", "assign cfg_step  = (pass == PASS_INIT) ? 4'd1 :",
+                                       "assign cfg_step  = (pass == PASS_INIT) ? eq_shift_train_local :"),
 }
 
 
@@ -57,7 +59,7 @@ def run(name, file, old, new):
     (folder / "rtl").mkdir(parents=True, exist_ok=True)
     vectors = folder / "vectors"
     vectors.mkdir(exist_ok=True)
-    for dump in vectors.glob("rx_restart_*.hex"):
+    for dump in [*vectors.glob("rx_restart_*.hex"), *vectors.glob("rx_step*.hex")]:
         dump.unlink()
     for source in RTL:
         text = (SOURCES / source).read_text()
@@ -80,6 +82,8 @@ def run(name, file, old, new):
                 failed.append(f"{test} {side}")
     if restart_misses(str(vectors), tone):
         failed.append("model check of the restart passes")
+    if step_misses(str(vectors), tone):
+        failed.append("model check of the step runs")
     return failed
 
 

@@ -4,6 +4,9 @@ GAIN = [0, 4096, 2896, 1672, 1295, 803, 632, 398, 314, 198, 157]
 RECIPROCAL = [0, 256, 362, 627, 810, 1306, 1659, 2635, 3339, 5296, 6679]
 THRESHOLD = [None, 55043, 18347, 7863, 3669, 1775, 873, 433, 215, 107, 53]
 
+# the pass that writes every tone word updates the equalizer at step 1, whatever the training step
+INIT_STEP = 1
+
 # register r8..r0 at tone 1; a side facing uphole sends U and receives D
 SEED = {"U": 0x1FF, "D": 0x177}
 SENT = {"uphole": "U", "downhole": "D"}

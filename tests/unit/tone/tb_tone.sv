@@ -702,6 +702,8 @@ module tb_tone #(
             "restartsilent": test_restart(5);
             "trainlimit": test_trainlimit();
             "history":   test_history();
+            "step3":     test_step(3, 8);
+            "step7":     test_step(7, 133);
             default:     fail({"unknown test ", test});
         endcase
         $display("cycles: receive passes init %0d preview %0d train %0d ready %0d first %0d second %0d",

@@ -1083,3 +1083,110 @@
             fail("the run did not give B and frames in READY and training symbols in DATA");
         end
     endtask
+
+    // (15) training step above 1: the first TRAIN symbol's pass updates at step 1, so the second
+    // symbol's preview verdict is A and TRAIN runs TRAIN_LEN symbols without a restart
+    string step_dump;
+    logic  step_trained;
+    real   first_preview = -1.0;
+
+    // the last init pass before the first train pass, and that train pass, for the model comparison
+    always @(posedge clk) begin
+        if (step_dump != "" && !step_trained && dut.rx_pass_done && (dut.pass == 3'd0 || dut.pass == 3'd2)) begin
+            logic [31:0] bin_words [256];
+            string       kind;
+            kind = (dut.pass == 3'd0) ? "init" : "train";
+            for (int i = 0; i < 256; i++) begin
+                bin_words[i] = rxbuf[int'(dut.rx_symbol_half) * 256 + i];
+            end
+            $writememh({vectors, "/rx_", step_dump, "_", kind, "_bins_", side, ".hex"}, bin_words);
+            $writememh({vectors, "/rx_", step_dump, "_", kind, "_tones_", side, ".hex"}, tones);
+            step_trained = (dut.pass == 3'd2);
+        end
+        if (dut.rx_pass_done && dut.pass == 3'd1 && first_preview < 0.0) begin
+            first_preview = $itor(dut.u_rx.corr_size) / $itor(dut.u_rx.magnitude);
+        end
+    end
+
+    task automatic test_step(input int step, input int length);
+        int  first;
+        int  second;
+        int  restarts;
+        int  good_before;
+        real worst;
+
+        // the line interface starts the window 4 samples before the end of the prefix, which turns
+        // each bin by 4 samples on top of the channel's delay
+        tau_far        = -4.0;
+        map_cap        = 4'd2;
+        eq_shift_train = 4'(step);
+        train_len      = 8'(length);
+        step_dump      = $sformatf("step%0d", step);
+        run            = 1'b1;
+        wait_state(3'd2, 10 * PERIOD);
+        wait_state(3'd3, (length + 10) * PERIOD);
+        @(posedge clk iff bins_ready);
+        @(posedge clk);
+
+        first    = -1;
+        second   = -1;
+        restarts = 0;
+        foreach (records[i]) begin
+            if (records[i].state == 2) begin
+                if (records[i].rewrites == 255) begin
+                    restarts++;
+                end
+                if (first < 0) begin
+                    first = i;
+                end else if (second < 0) begin
+                    second = i;
+                end
+            end
+        end
+        $display("%s: first preview |C|/M %f, %0d TRAIN symbols, %0d of them passes from 1.0",
+                 test, first_preview, train_symbols, restarts);
+        if (second < 0 || records[first].rewrites != 255 || records[second].rewrites != 0
+            || records[second].trains != 1) begin
+            fail("the second TRAIN symbol did not get an A verdict and train");
+        end
+        if (state_log.size() < 3 || state_log[1] != 2 || state_log[2] != 3 || restarts != 1
+            || train_symbols != length) begin
+            fail("TRAIN did not run TRAIN_LEN symbols from one pass from 1.0 into READY");
+        end
+        if (!step_trained) begin
+            fail("no train pass");
+        end
+
+        // equalizer against 256 / H, with H turned by the window's 4 samples
+        worst = 0.0;
+        for (int k = 1; k < 256; k++) begin
+            real c;
+            real s;
+            real h_re;
+            real h_im;
+            real den;
+            real w_re;
+            real w_im;
+            real err;
+            c    = $cos(2.0 * PI * k * tau_far / 512.0);
+            s    = $sin(2.0 * PI * k * tau_far / 512.0);
+            h_re = chan_re[k] * c - chan_im[k] * s;
+            h_im = chan_re[k] * s + chan_im[k] * c;
+            den  = h_re * h_re + h_im * h_im;
+            w_re = 256.0 * h_re / den;
+            w_im = -256.0 * h_im / den;
+            err  = ($itor($signed(tones[k][15:0])) - w_re) ** 2 + ($itor($signed(tones[k][31:16])) - w_im) ** 2;
+            err  = $sqrt(err / (w_re * w_re + w_im * w_im));
+            worst = (err > worst) ? err : worst;
+        end
+        $display("%s: worst equalizer error at READY %f", test, worst);
+
+        wait_state(3'd4, 20 * PERIOD);
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        wait_cycles(6 * PERIOD);
+        $display("%s: %0d good frames in 6 data symbols", test, int'(good_count) - good_before);
+        if (int'(good_count) - good_before < 5) begin
+            fail("no frames after training at this step");
+        end
+    endtask
