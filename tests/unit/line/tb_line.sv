@@ -111,6 +111,7 @@ module tb_line;
     bit    echo_on;
     bit    far_on;
     bit    tx_on;
+    bit    quiet;
     int    errors = 0;
 
     task automatic fail(input string message);
@@ -131,16 +132,25 @@ module tb_line;
         end
     end
 
-    // far end: symbols of 32 prefix and 512 body samples from a random boundary
+    // far end: symbols of 32 prefix and 512 body samples from a random boundary, uniform or, with
+    // far_rms set, near gaussian (a sum of 12 uniform parts) like a symbol of many tones
     int boundary;
     int far_amplitude = 1000;
+    real far_rms = 0.0;
     logic signed [11:0] far_samples [SAMPLES_MAX];
+
+    function automatic int gaussian(input real rms);
+        real total = -6.0;
+        for (int i = 0; i < 12; i++) total += real'($urandom_range(65535)) / 65536.0;
+        return int'(total * rms);
+    endfunction
 
     task automatic make_far_end();
         logic signed [11:0] body [512];
         for (int start = boundary - 544; start < SAMPLES_MAX; start += 544) begin
             for (int i = 0; i < 512; i++) begin
-                body[i] = 12'($urandom_range(2 * far_amplitude) - far_amplitude);
+                body[i] = (far_rms > 0.0) ? 12'(gaussian(far_rms))
+                                          : 12'($urandom_range(2 * far_amplitude) - far_amplitude);
             end
             for (int i = 0; i < 544; i++) begin
                 if (start + i >= 0 && start + i < SAMPLES_MAX) begin
@@ -177,13 +187,21 @@ module tb_line;
                 end
                 adc_value[sample] = saturate12((echo_on ? (total >>> 17) : 0)
                                              + (far_on ? int'(far_samples[sample]) : 0)
-                                             + int'($urandom_range(4)) - 2);
+                                             + line_noise());
             end
             if (sample_count == 6'd22) begin
                 error_history[sample] = cancelled;
             end
         end
     end
+
+    // uniform -2 to 2, or about 0.3 LSB rms on a quiet line
+    function automatic int line_noise();
+        int draw;
+        if (!quiet) return int'($urandom_range(4)) - 2;
+        draw = $urandom_range(999);
+        return (draw < 46) ? -1 : (draw < 92) ? 1 : 0;
+    endfunction
 
     // adc word valid only from count 16 to count 19, noise elsewhere
     always @(posedge clk) begin
@@ -424,6 +442,73 @@ module tb_line;
         $display("acquired %0d samples after the search began, boundary %0d", sample - start, boundary);
     endtask
 
+    // c over the 32 samples ending at n, from the signs of the cancelled samples
+    function automatic int prefix_correlation(input int n);
+        int total = 0;
+        for (int i = 0; i < 32; i++) total += (error_history[n - i][13] == error_history[n - i - 512][13]) ? 1 : -1;
+        return total;
+    endfunction
+
+    // a silent far end: the search must run its windows without acquiring
+    int silence_start;
+
+    task automatic wait_silent_windows(input int count);
+        int windows = 0;
+        bit reported = 1'b0;
+        silence_start = sample;
+        while (windows < count && sample < silence_start + (count + 2) * 544) begin
+            @(posedge clk);
+            if (dut.decide) windows++;
+            if (acquired && !reported) begin
+                automatic int window_start = (dut.rx_state == 2'd1) ? sample + int'(dut.rx_count) : sample;
+                fail($sformatf("acquired in window %0d of the silence, the window %0d samples after the end of an own symbol",
+                               windows, (window_start - play_start[tx_starts - 1] + 1 + 544 * 4) % 544));
+                reported = 1'b1;
+            end
+        end
+        $display("%0d windows of the silence searched", windows);
+        if (windows < count && !reported) fail("the search ran fewer windows than asked");
+    endtask
+
+    // the residue of the side's own signal: size of e, and c at the end of every own symbol of the silence
+    task automatic check_residue();
+        int low = 0;
+        int high = 0;
+        int symbols = 0;
+        int peaks = 0;
+        for (int t = silence_start; t < sample; t++) begin
+            if (int'(error_history[t]) < low) low = int'(error_history[t]);
+            if (int'(error_history[t]) > high) high = int'(error_history[t]);
+        end
+        for (int index = 0; index < tx_starts; index++) begin
+            automatic int last = play_start[index] + 543;
+            if (play_valid_of[index] && play_start[index] >= silence_start && last + 4 < sample) begin
+                automatic int best = -32;
+                for (int d = 0; d <= 4; d++) begin
+                    if (prefix_correlation(last + d) > best) best = prefix_correlation(last + d);
+                end
+                symbols++;
+                if (best >= 24) peaks++;
+            end
+        end
+        $display("residue: e from %0d to %0d, c of 24 or more at the end of %0d of %0d own symbols", low, high, peaks, symbols);
+        if (low < -32 || high > 31) fail("residue stored outside -256 to 255");
+        if (symbols < 8 || 4 * peaks < 3 * symbols) fail("the residue does not correlate at the own symbol boundary");
+    endtask
+
+    // the far end starts again with a symbol at a new boundary, at least 8 samples from the own one
+    task automatic far_end_returns();
+        int own = play_start[tx_starts - 1] % 544;
+        int start;
+        boundary = (own + int'($urandom_range(536, 8))) % 544;
+        make_far_end();
+        start = boundary + 544 * ((sample - boundary) / 544 + 1);
+        for (int t = 0; t < start; t++) far_samples[t] = 12'd0;
+        far_on = 1'b1;
+        while (sample < start) @(posedge clk);
+        $display("far end returns at sample %0d, %0d samples after an own boundary", start, (boundary - own + 544) % 544);
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "tx";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -432,10 +517,22 @@ module tb_line;
         for (int k = 0; k < PATH_TAPS; k++) begin
             path[k] = (int'($urandom_range(60000)) - 30000) * (PATH_TAPS - k) / PATH_TAPS;
         end
-        echo_on = test == "converge" || test == "acquire_echo";
-        far_on  = test != "tx" && test != "converge";
-        tx_on   = test == "tx" || test == "converge" || test == "acquire_echo" || test == "stop";
+        echo_on = test == "converge" || test == "acquire_echo" || test == "silent" || test == "silent_return";
+        far_on  = test != "tx" && test != "converge" && test != "silent" && test != "silent_return";
+        tx_on   = test == "tx" || test == "converge" || test == "acquire_echo" || test == "stop"
+               || test == "silent" || test == "silent_return";
+        quiet   = test == "silent" || test == "silent_return" || test == "weak";
         if (test == "acquire_echo") rx_shift = 3'd4;
+        // an echo of about 1 LSB rms that the canceller leaves, since at ECHO_SHIFT 7 its steps round to 0
+        if (test == "silent" || test == "silent_return") begin
+            echo_shift = 4'd7;
+            for (int k = 0; k < PATH_TAPS; k++) path[k] = 0;
+            path[0] = 80;
+            path[1] = -50;
+            path[2] = 30;
+        end
+        // 0.36 of unit gain (362 LSB rms at RX_SHIFT 3), the far end's level at the verdict floor of READY
+        if (test == "weak") far_rms = 130.0;
         for (int k = 0; k < 200; k++) tx_skip[k] = (test == "tx") && (k == 4 || k == 5);
         make_far_end();
 
@@ -459,10 +556,32 @@ module tb_line;
                          10.0 * $log10(early / late));
                 if (early / late < 100.0) fail("echo canceller gained less than 20 dB");
             end
-            "acquire", "acquire_echo": begin
-                wait_acquired(test == "acquire" ? 12 * 544 : 40 * 544);
+            "acquire", "acquire_echo", "weak": begin
+                wait_acquired(test == "acquire_echo" ? 40 * 544 : 12 * 544);
                 wait_symbols(6);
                 check_alignment(0, symbols_stored);
+                if (test == "weak") begin
+                    automatic int loud = 0;
+                    for (int t = acquired_sample - 3 * 544; t < acquired_sample; t++) begin
+                        if (error_history[t] < -14'sd32 || error_history[t] > 14'sd31) loud++;
+                    end
+                    $display("%0d of 544 samples a window carry signal", loud / 3);
+                end
+            end
+            "silent": begin
+                wait_silent_windows(24);
+                check_residue();
+            end
+            "silent_return": begin
+                wait_silent_windows(24);
+                check_residue();
+                far_end_returns();
+                begin
+                    automatic int first = symbols_stored;
+                    wait_acquired(12 * 544);
+                    wait_symbols(3);
+                    check_alignment(first, symbols_stored);
+                end
             end
             "move": begin
                 wait_acquired(12 * 544);

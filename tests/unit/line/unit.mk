@@ -6,9 +6,9 @@ LINE_SIM     = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-st
 
 # side, taps and the runs of each line build
 LINE_BUILDS := 0_32 1_24 0_40 1_31
-LINE_RUNS_0_32 := tx converge acquire acquire_echo move reacquire stop
-LINE_RUNS_1_24 := tx converge acquire move
-LINE_RUNS_0_40 := tx converge acquire move
+LINE_RUNS_0_32 := tx converge acquire acquire_echo move reacquire stop silent silent_return weak
+LINE_RUNS_1_24 := tx converge acquire move silent silent_return weak
+LINE_RUNS_0_40 := tx converge acquire move silent silent_return weak
 LINE_RUNS_1_31 := tx converge
 LINE_SEEDS := 1 2
 ECHO_TAPS_RUNS := 24 32 40
