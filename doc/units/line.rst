@@ -77,14 +77,16 @@ that sample period.
      - ``rxa_claim``
      - claim of receive port A, odd stored samples only
    * - 23
-     - ``sign_history``, ``mismatch_count``, ``rx_low`` or ``rx_high``
-     - sign of e[n] shifted in, stored sample sat16(e << RX_SHIFT) held
+     - ``sign_history``, ``mismatch_count``, ``loud_last``, ``rx_low`` or
+       ``rx_high``
+     - sign of e[n] shifted in, whether e[n] carries signal, stored sample
+       sat16(e << RX_SHIFT) held
    * - 23
      - ``rxa_en``, ``rxa_addr``, ``rxa_wdata``
      - write of one receive word
    * - 24
      - acquisition and receive sequencer
-     - window position and peak, drop and store counters
+     - window position, peak and ``loud_count``, drop and store counters
    * - 25, 26
      - acquisition
      - window centre, then the window decision
@@ -308,9 +310,29 @@ neighbouring samples reach the same c, because each sample away from the
 peak swaps one matching pair for a random one, so the first maximum lies on
 average more than one sample early. The window therefore takes the middle of
 the first and last maximum, taken across the wrap of the window when they are
-more than 272 samples apart. A window counts when c >= 24 (28 equal pairs).
-Three consecutive counting windows whose positions are within one sample of
-the previous one (cyclically) give the boundary.
+more than 272 samples apart.
+
+Each window also counts in ``loud_count`` the samples that carry signal,
+those whose stored value before saturation (``rx_scaled``, e << RX_SHIFT in
+21 bits) lies outside -256 to 255. At RX_SHIFT 3 that is an error of 32 LSB
+or more. The flag of each sample is registered with its sign as
+``loud_last`` and added at count 24. A window counts when c >= 24 (28 equal
+pairs) and at least 272 of its 544 samples carry signal. Three consecutive
+counting windows whose positions are within one sample of the previous one
+(cyclically) give the boundary.
+
+The count is needed because the correlation sees only signs. While the far
+end is silent, the cancelled samples hold the line noise and the
+canceller's residue of the side's own transmit signal. The residue is a few
+LSB (2 LSB is stored as 16 at RX_SHIFT 3), below the 64 LSB from which a
+rounded step of the canceller at ECHO_SHIFT 7 moves a coefficient, so it
+stays. The side's own cyclic prefix makes it correlate at the last sample of
+every own symbol, with c of 24 or more, and on c alone a silent far end
+would give the side its own boundary. The far end's training at unit gain
+(about 2,900 LSB rms stored) has more than 90% of its samples outside that
+range, and a far end at 0.36 of unit gain, the verdict floor of READY, about
+80% (437 and 439 of 544 in the ``weak`` runs), so the threshold of half a
+window leaves a wide margin on both sides.
 
 The peak is at the last sample of a far-end symbol. The next 32 samples are
 its successor's cyclic prefix, and the window of 512 stored samples starts
@@ -318,9 +340,13 @@ its successor's cyclic prefix, and the window of 512 stored samples starts
 sequencer drops samples up to that point, raises ``acquired`` and then
 repeats: drop 32, store 512. The first window after a reset is partly filled
 with reset signs and may not count. In the testbench runs acquisition took 2
-to 8 windows without echo and 19 windows with the echo path, while the
-canceller converged, and the runs allow 12 and 40. A ``reacquire`` pulse or ``run`` low returns the sequencer to
-the search, and a symbol being stored is abandoned.
+to 8 windows without echo, 19 windows with the echo path, while the
+canceller converged, and 4 or 5 windows for a far end at 0.36 of unit gain.
+A far end that returned from silence was acquired 1,768 and 3,916 samples
+after its first symbol. The runs allow 12 windows, and 40 with the echo
+path. A ``reacquire`` pulse or ``run`` low returns the sequencer to the
+search and clears the window's counts, and a symbol being stored is
+abandoned.
 
 Buffer packing
 ==============
@@ -483,6 +509,23 @@ after 2,450 to 9,800 cycles.
      - far-end symbols from a random boundary, with and without echo: window
        within -2 to +1 samples of sample 28 of the far-end symbol and every
        stored word equal to sat16(e << RX_SHIFT)
+   * - silent
+     - (0,32), (1,24), (0,40)
+     - the far end silent, line noise of 0.3 LSB rms and an echo path of 3
+       taps (e within -4 to 3, about 1 LSB rms) that the canceller leaves at
+       ECHO_SHIFT 7: ``acquired`` stays low for 24 windows, while c at the
+       end of at least three quarters of the own symbols is 24 or more (22
+       of 22 measured) and every e is stored inside -256 to 255
+   * - silent_return
+     - (0,32), (1,24), (0,40)
+     - the same silence, then the far end starts at a random boundary at
+       least 8 samples from the own one: window within -2 to +1 samples of
+       sample 28 of the far-end symbol within 12 windows of its return
+   * - weak
+     - (0,32), (1,24), (0,40)
+     - a near-gaussian far end of 130 LSB rms, 0.36 of unit gain at RX_SHIFT
+       3, on a line with 0.3 LSB rms of noise: window within -2 to +1 samples
+       of sample 28 within 12 windows
    * - move, reacquire, stop
      - (0,32), (1,24), (0,40) for move
      - +1, +1 and -1 moves shift later symbols by one sample each, a move in
@@ -508,7 +551,12 @@ mismatches in the four echo runs at 24 taps), a swapped dropped sign (962
 to 4,819), the step shifted without rounding (411 to 759 in the runs with
 ECHO_SHIFT above 0), the DAC launch at count 9 (the RTL assertion fires),
 the window start moved 4 samples later (alignment check) and the prefix
-read from words 224 to 239 (DAC check). The link runs fail with a drop of
-31 samples for ``move_dir`` = 1 (drop check, every frame lost, the side
-leaves DATA) and with the offset wrap at the first ``bins_ready`` after the
-request (wrap check, 32 of 33 frames lost).
+read from words 224 to 239 (DAC check). With a window that counts on c
+alone, silent and silent_return fail on every build and seed (``acquired``
+in window 5 or 7 of the silence, the window 28 or 29 samples after the end
+of an own symbol, and after the return the window 51 or 197 samples off),
+and with a threshold of 460 samples weak fails on (0,32) (no acquisition).
+The link runs fail with a drop of 31 samples for ``move_dir`` = 1 (drop
+check, every frame lost, the side leaves DATA) and with the offset wrap at
+the first ``bins_ready`` after the request (wrap check, 32 of 33 frames
+lost).
