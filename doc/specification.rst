@@ -338,7 +338,9 @@ operation, Start-up). While the far end is silent, the cancelled samples hold
 the line noise and the canceller's residue of the side's own transmit signal,
 a few LSB, which the side's own cyclic prefix makes correlate at its own
 boundary. A window therefore counts only when at least 272 of its samples
-carry signal and c is at least 24. When three consecutive counting windows
+carry signal and c is at least 24. The count does not tell the far end's
+signal from an echo that the canceller has not yet learned, such as in the
+first symbols after a reset, when the coefficients are 0. When three consecutive counting windows
 give the same position within +-1 sample, the boundary is taken: the FFT
 window starts 29 samples after that position, 4 samples before the end of the
 next cyclic prefix. The line interface then raises ``acquired`` and stores
