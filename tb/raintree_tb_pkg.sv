@@ -47,6 +47,12 @@ package raintree_tb_pkg;
     localparam int VERDICT_FRAME = 3;
     localparam real VERDICT_POWER = 524288.0;
 
+    // An acquisition window counts only when half of its samples carry signal, as in the plan. The
+    // neighbour takes the chip's DAC words at unit gain, where the plan's stored level of 256 at RX_SHIFT 3
+    // is a word of 32.
+    localparam int SIGNAL_LEVEL = 32;
+    localparam int SIGNAL_SAMPLES = 272;
+
     // error accounting shared by every checker
     int error_count = 0;
     int error_printed = 0;
@@ -301,6 +307,10 @@ package raintree_tb_pkg;
         longint source_limit = -1;
         // the receiver takes no boundary before this sample, as a far end that powers up later
         longint listen_from = 0;
+        // a silent neighbour sends zeros and takes no far boundary; both changes come at its symbol boundary
+        bit silent = 0;
+        bit silencing = 0;
+        bit waking = 0;
 
         // loss injection
         int corrupt_map_fragment = -1;
@@ -333,6 +343,7 @@ package raintree_tb_pkg;
         int train_restarts = 0;
         int b_sent = 0;
         int b_received = 0;
+        longint b_first_sample = -1;
         int data_symbols = 0;
         int consecutive_bad = 0;
         int link_starts = 0;
@@ -439,6 +450,7 @@ package raintree_tb_pkg;
         bit locked = 0;
         longint next_end = 0;
         int misses = 0;
+        int block_signal = 0;
 
         // far start-up as this receiver sees it: B symbols since the last A, and symbols since the first
         // one that is neither
@@ -809,6 +821,19 @@ package raintree_tb_pkg;
             int sign = state == LINK_READY ? -1 : 1;
             bit wrong_point = 0;
 
+            if (silencing) begin
+                silent = 1;
+                silencing = 0;
+                retrain("falls silent");
+                reacquire();
+                listen_from = 64'h7FFF_FFFF_FFFF_FFFF;
+            end
+            if (waking) begin
+                silent = 0;
+                waking = 0;
+                listen_from = rx_count;
+                $display("%.3f us: %s starts up again", $realtime / 1000.0, name);
+            end
             if (tx_apply) begin
                 for (int k = 0; k < 256; k++)
                     tx_map[k] = tx_next[k];
@@ -857,6 +882,8 @@ package raintree_tb_pkg;
             end else begin
                 if (state == LINK_READY) begin
                     b_sent++;
+                    if (b_sent == 1)
+                        b_first_sample = tx_count;
                     if (b_sent > READY_LIMIT) begin
                         retrain("no B received in READY");
                         sign = 1;
@@ -874,6 +901,11 @@ package raintree_tb_pkg;
                     point_im[k] = sign * own_q[k];
                 end
             end
+            if (silent)
+                for (int k = 0; k < 256; k++) begin
+                    point_re[k] = 0.0;
+                    point_im[k] = 0.0;
+                end
             modulate(point_re, point_im, samples);
             tone_re[0] = 0.0;
             tone_im[0] = 0.0;
@@ -980,8 +1012,21 @@ package raintree_tb_pkg;
         function void reacquire();
             locked = 0;
             block_start = rx_count;
+            block_signal = 0;
             best_rho = 0.0;
             previous_best = -1;
+        endfunction
+
+        // from the next symbol boundary the neighbour sends zeros and takes no boundary, as if switched off
+        function void fall_silent();
+            silencing = 1;
+            waking = 0;
+        endfunction
+
+        // from the next symbol boundary the neighbour starts up again with training A
+        function void wake();
+            waking = 1;
+            silencing = 0;
         endfunction
 
         // TRAIN from its first symbol
@@ -1024,7 +1069,10 @@ package raintree_tb_pkg;
                     best_rho = rho;
                     best_end = rx_count;
                 end
+                if (word < -SIGNAL_LEVEL || word >= SIGNAL_LEVEL)
+                    block_signal++;
                 if (rx_count - block_start >= SYMBOL) begin
+                    bit counts = best_rho > 0.9 && block_signal >= SIGNAL_SAMPLES;
                     // a symbol period without the far boundary counts as a failed frame
                     if (state == LINK_DATA) begin
                         rx_bad++;
@@ -1032,16 +1080,16 @@ package raintree_tb_pkg;
                         if (consecutive_bad >= retrain_limit)
                             retrain("no far symbol boundary");
                     end
-                    if (best_rho > 0.9 && previous_best >= 0 && best_end - previous_best == SYMBOL &&
-                        rx_count >= listen_from) begin
+                    if (counts && previous_best >= 0 && best_end - previous_best == SYMBOL && rx_count >= listen_from) begin
                         locked = 1;
                         misses = 0;
                         next_end = best_end + 2 * SYMBOL;
                         $display("%.3f us: %s receiver locked to the far symbol boundary (%0d, rho %.4f)", $realtime / 1000.0, name, best_end % 544, best_rho);
                     end
-                    previous_best = best_rho > 0.9 ? best_end : -1;
+                    previous_best = counts ? best_end : -1;
                     best_rho = 0.0;
                     block_start = rx_count;
+                    block_signal = 0;
                 end
             end else if (rx_count == next_end) begin
                 bit exact = sum_xx + sum_yy - 2 * sum_xy == 0;
@@ -1099,10 +1147,7 @@ package raintree_tb_pkg;
                 retrain(reason);
             end
             if (misses >= 3) begin
-                locked = 0;
-                block_start = rx_count;
-                best_rho = 0.0;
-                previous_best = -1;
+                reacquire();
                 $display("%.3f us: %s receiver lost the far symbol boundary (%s)", $realtime / 1000.0, name, reason);
             end
         endfunction

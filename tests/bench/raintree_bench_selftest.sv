@@ -195,6 +195,24 @@ module raintree_bench_selftest;
             bench_error("a receiver does not take the far training at full correlation");
     endfunction
 
+    // A receiver takes no boundary from windows whose samples mostly stay within the signal level, however
+    // well their prefix correlates, and takes one from the same symbols at full level. The weak symbols
+    // stand for the canceller's residue of a side's own transmit signal while its far end is silent.
+    function automatic void check_quiet_acquisition();
+        real scale [2] = '{0.055, 1.0};
+        for (int trial = 0; trial < 2; trial++) begin
+            neighbour_modem far = new("quiet far end", 7, 8, 0, FACES_UPHOLE);
+            neighbour_modem near = new("quiet receiver", 8, 7, 0, FACES_DOWNHOLE);
+            for (int n = 0; n < 6 * SYMBOL; n++)
+                near.rx_sample(dac_word(scale[trial] * far.tx_sample()), n * 40);
+            $display("training at %.3f of its level: the receiver %0s", scale[trial],
+                     near.locked ? "locked to the far boundary" : "took no boundary");
+            if (near.locked != (trial == 1))
+                bench_error($sformatf("training at %.3f of its level %0s a boundary", scale[trial],
+                                      near.locked ? "gave" : "gave no"));
+        end
+    endfunction
+
     initial begin
         longint down_before;
         longint up_before;
@@ -203,6 +221,7 @@ module raintree_bench_selftest;
         check_tones();
         check_symbols();
         check_sequences();
+        check_quiet_acquisition();
 
         a = new("modem a", 11, 22, 16'hFF00, FACES_DOWNHOLE);
         b = new("modem b", 22, 11, 16'h0123, FACES_UPHOLE);
