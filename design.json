@@ -82,8 +82,8 @@
       "+test=resets",
       "+test=drift",
       "+test=registers+tap+mbist",
-      "+test=latestart",
-      "+test=strongtone",
+      "+test=latestart+trainstep",
+      "+test=strongtone+silence",
       "+test=ctrlstop",
       "+test=shortlimit",
       "+test=rejoin",

@@ -2367,6 +2367,261 @@ module raintree_tb;
         wait_flow("after the cut signal", down_before, up_before, 100, 8);
     endtask
 
+    // Both sides are stopped through CTRL, given a training step and the plan's least TRAIN_LEN for it, and
+    // started again while both neighbours, which train 2 and 3 symbols, start up afresh. Each case must have
+    // both links in data and synchronized within 3 symbols for the start, 5 for acquisition (three windows
+    // and two symbols more), TRAIN_LEN, 8 B symbols and 4 for the first frames each way.
+    localparam int STEP_CASES = 3;
+    localparam int STEP_EQ_SHIFT [STEP_CASES] = '{16'h0083, 16'h0054, 16'h0085};
+    localparam int STEP_TRAIN_LEN [STEP_CASES] = '{8, 17, 33};
+    localparam int STEP_FAR_TRAIN_LEN [2] = '{2, 3};
+
+    function automatic int step_bound(int train_len);
+        return 3 + 5 + train_len + 8 + 4;
+    endfunction
+
+    task automatic run_trainstep();
+        int taken;
+        int longest = 0;
+        longint symbols = 4;
+        for (int i = 0; i < STEP_CASES; i++)
+            symbols += step_bound(STEP_TRAIN_LEN[i]) + 2;
+        arm_watchdog(symbols * SYMBOL * 40);
+        make_neighbours(1.0, 0.0);
+        for (int side = 0; side < 2; side++) begin
+            line[side].noise_rms = 0.3;
+            line[side].line_taps = '{1.0};
+            line[side].echo_taps = '{0.0};
+            neighbour[side].train_len = STEP_FAR_TRAIN_LEN[side];
+        end
+        model_on = 1;
+        #(10 * period_ns);
+        chip_reset(32 * period_ns);
+        #200;
+        configure(16, 8, 16'h0077, 16'h0022);
+        for (int i = 0; i < STEP_CASES; i++) begin
+            step_case(STEP_EQ_SHIFT[i], STEP_TRAIN_LEN[i], taken);
+            if (taken > longest)
+                longest = taken;
+        end
+        $display("FIGURE trainstep_symbols %0d", longest);
+        report_links("trainstep");
+    endtask
+
+    task automatic step_case(int eq_shift, int train_len, output int taken);
+        string what = $sformatf("training step %0d, TRAIN_LEN %0d", eq_shift & 15, train_len);
+        int bound = step_bound(train_len);
+        int status;
+        int good_before [2];
+        int good_after [2];
+        longint far_good [2];
+        realtime started;
+        bit ok = 0;
+        taken = bound + 1;
+
+        // both sides stopped, set and started together with the neighbours
+        write_register(CTRL, 0);
+        write_register(EQ_SHIFT, eq_shift);
+        write_register(TRAIN_LEN, train_len);
+        expect_register(EQ_SHIFT, 16'h00FF, eq_shift, what);
+        read_register(UP_GOOD, good_before[0]);
+        read_register(DN_GOOD, good_before[1]);
+        write_register(CTRL, 16'h0003);
+        started = $realtime;
+        for (int side = 0; side < 2; side++) begin
+            far_good[side] = neighbour[side].rx_good;
+            neighbour[side].retrain("starts with the chip");
+            neighbour[side].reacquire();
+            neighbour[side].quiet_until = neighbour[side].rx_count + 4 * SYMBOL;
+        end
+
+        // both links in data and synchronized, polled every quarter symbol
+        while (!ok && $realtime - started < bound * symbol_ns) begin
+            read_register(STATUS, status);
+            ok = links_up(status);
+            if (!ok)
+                wait_symbols(0.25);
+        end
+        if (!ok) begin
+            bench_error($sformatf("%s: links not up %0d symbols after the start (chip %s/%s, status %04x, neighbours %s/%s); the first symbol of a run of TRAIN must train at step 1",
+                                  what, bound, state_name(chip_state(status, 0)), state_name(chip_state(status, 1)),
+                                  status, state_name(neighbour[0].state), state_name(neighbour[1].state)));
+            return;
+        end
+        taken = int'($ceil(($realtime - started) / symbol_ns));
+        read_register(UP_GOOD, good_after[0]);
+        read_register(DN_GOOD, good_after[1]);
+        $display("%.3f us: %s: both links in data and synchronized %.2f symbols after the start (bound %0d), GOOD +%0d/+%0d, neighbours' good frames +%0d/+%0d",
+                 $realtime / 1000.0, what, ($realtime - started) / symbol_ns, bound,
+                 (good_after[0] - good_before[0]) & 16'hFFFF, (good_after[1] - good_before[1]) & 16'hFFFF,
+                 neighbour[0].rx_good - far_good[0], neighbour[1].rx_good - far_good[1]);
+        for (int side = 0; side < 2; side++)
+            if (((good_after[side] - good_before[side]) & 16'hFFFF) == 0 || neighbour[side].rx_good == far_good[side])
+                bench_error($sformatf("%s: no good frame each way on the %0s link", what, side_name(side)));
+    endtask
+
+    // The uphole neighbour falls silent while both links are in data on a clean line, and starts up again with
+    // training A 16 symbols after the uphole side has left DATA, its symbols moved by 181 samples (or by
+    // +silence_shift) while the line is silent. The side must stay in ACQUIRE through the silence, since a
+    // window without signal gives no boundary. Its first entry to DATA after the return must hold for HOLD
+    // symbols, which is RETRAIN_LIMIT and the 8 symbols in which a B verdict is not counted, with 8 to spare,
+    // and its BAD counter may rise only by the neighbour's B symbols that reach the ADC less than a symbol
+    // before the entry or later, because a symbol's receive pass ends within a period of its last sample.
+    localparam int SILENCE_TRAIN_LEN = 4;
+    localparam int SILENCE_FAR_TRAIN_LEN = 3;
+    localparam int SILENCE_RETRAIN_LIMIT = 8;
+    localparam int SILENCE_SYMBOLS = 16;
+    localparam int SILENCE_HOLD = SILENCE_RETRAIN_LIMIT + 8 + 8;
+    localparam int SILENCE_UP_LIMIT = 3 + 5 + SILENCE_TRAIN_LEN + 8 + 4;
+    localparam int SILENCE_SHIFT = 181;
+
+    // the first rise of irq after it is armed, as the far time at the uphole ADC
+    bit entry_armed = 0;
+    real entry_far_time = -1.0;
+
+    always @(posedge irq)
+        if (entry_armed) begin
+            entry_armed = 0;
+            entry_far_time = line[0].far_time;
+        end
+
+    task automatic run_silence();
+        bit ok;
+        int shift = SILENCE_SHIFT;
+        if ($value$plusargs("silence_shift=%d", shift))
+            ;
+        arm_watchdog(longint'(40 + SILENCE_RETRAIN_LIMIT + 4 + SILENCE_SYMBOLS + SILENCE_UP_LIMIT + SILENCE_HOLD + 2) *
+                     SYMBOL * 40);
+        make_neighbours(1.0, 0.0);
+        for (int side = 0; side < 2; side++) begin
+            line[side].noise_rms = 0.3;
+            line[side].line_taps = '{1.0};
+            line[side].echo_taps = '{0.0};
+            neighbour[side].train_len = SILENCE_FAR_TRAIN_LEN;
+        end
+        bring_up(SILENCE_TRAIN_LEN, 16'h0077, 16'h0022, SILENCE_RETRAIN_LIMIT, "start-up", ok);
+        if (!ok)
+            return;
+        silence_case(shift);
+        if (neighbour[1].link_starts != 1)
+            bench_error("the downhole link retrained while the uphole neighbour was silent");
+        report_links("silence");
+    endtask
+
+    task automatic silence_case(int shift);
+        string what = $sformatf("silence, far symbols moved by %0d samples", shift);
+        int status;
+        int value;
+        int bad_before;
+        int good_before;
+        int bad_after;
+        int good_after;
+        int b_late = 0;
+        int starts = neighbour[0].link_starts;
+        bit left_acquire = 0;
+        realtime started;
+        realtime left;
+        realtime woke;
+        bit ok = 0;
+
+        // the neighbour falls silent, and the side leaves DATA after RETRAIN_LIMIT symbols
+        write_register(IRQ_STATUS, 16'h007F);
+        neighbour[0].fall_silent();
+        started = $realtime;
+        read_register(STATUS, status);
+        while (chip_state(status, 0) == LINK_DATA && $realtime - started < (SILENCE_RETRAIN_LIMIT + 4) * symbol_ns) begin
+            wait_symbols(0.25);
+            read_register(STATUS, status);
+        end
+        if (chip_state(status, 0) == LINK_DATA) begin
+            bench_error($sformatf("%s: the uphole side stays in DATA %0d symbols into the silence", what,
+                                  SILENCE_RETRAIN_LIMIT + 4));
+            return;
+        end
+        left = $realtime;
+        $display("%.3f us: %s: the uphole side is in %s %.2f symbols after the neighbour fell silent", left / 1000.0,
+                 what, state_name(chip_state(status, 0)), (left - started) / symbol_ns);
+        line[0].far_time += shift;
+
+        // ACQUIRE throughout the silence, polled every quarter symbol
+        while ($realtime - left < SILENCE_SYMBOLS * symbol_ns) begin
+            read_register(STATUS, status);
+            if (chip_state(status, 0) != LINK_ACQUIRE && !left_acquire) begin
+                left_acquire = 1;
+                bench_error($sformatf("%s: the uphole side is in %s %.2f symbols after it left DATA, with its neighbour silent; a window without signal must give no boundary",
+                                      what, state_name(chip_state(status, 0)), ($realtime - left) / symbol_ns));
+            end
+            wait_symbols(0.25);
+        end
+
+        // the neighbour starts up again, and irq times the side's entry to DATA
+        read_register(UP_BAD, bad_before);
+        read_register(UP_GOOD, good_before);
+        write_register(IRQ_STATUS, 16'h007F);
+        write_register(IRQ_MASK, 16'h0001);
+        entry_far_time = -1.0;
+        entry_armed = 1;
+        neighbour[0].wake();
+        woke = $realtime;
+        while (!ok && $realtime - woke < SILENCE_UP_LIMIT * symbol_ns) begin
+            read_register(STATUS, status);
+            ok = chip_state(status, 0) == LINK_DATA && status[10] && neighbour[0].state == LINK_DATA &&
+                 !neighbour[0].syncing;
+            if (!ok)
+                wait_symbols(0.25);
+        end
+        if (!ok) begin
+            bench_error($sformatf("%s: the uphole link is not up %0d symbols after the neighbour's return (chip %s, neighbour %s)",
+                                  what, SILENCE_UP_LIMIT, state_name(chip_state(status, 0)),
+                                  state_name(neighbour[0].state)));
+            entry_armed = 0;
+            write_register(IRQ_MASK, 0);
+            return;
+        end
+        $display("%.3f us: %s: the uphole link is up %.2f symbols after the neighbour's return", $realtime / 1000.0,
+                 what, ($realtime - woke) / symbol_ns);
+        if (entry_far_time < 0.0) begin
+            bench_error($sformatf("%s: irq did not rise at the uphole side's entry to DATA", what));
+            entry_armed = 0;
+            write_register(IRQ_MASK, 0);
+            return;
+        end
+
+        // the first entry holds, polled every half symbol
+        while (line[0].far_time < entry_far_time + SILENCE_HOLD * SYMBOL) begin
+            read_register(STATUS, status);
+            if (chip_state(status, 0) != LINK_DATA) begin
+                ok = 0;
+                break;
+            end
+            wait_symbols(0.5);
+        end
+        read_register(IRQ_STATUS, value);
+        read_register(UP_BAD, bad_after);
+        read_register(UP_GOOD, good_after);
+        write_register(IRQ_MASK, 0);
+        for (int i = 0; i < neighbour[0].b_sent; i++)
+            if (real'(neighbour[0].b_first_sample + (i + 1) * SYMBOL - 1) > entry_far_time - SYMBOL)
+                b_late++;
+        bad_after = (bad_after - bad_before) & 16'hFFFF;
+        good_after = (good_after - good_before) & 16'hFFFF;
+        $display("%s: the side entered DATA %.2f symbols after the last of the neighbour's %0d B symbols reached the ADC; in the %0d symbols from the entry BAD +%0d against %0d B symbols near or after the entry, GOOD +%0d, IRQ_STATUS %04x, neighbour link starts +%0d",
+                 what, (entry_far_time - real'(neighbour[0].b_first_sample + neighbour[0].b_sent * SYMBOL - 1)) / SYMBOL,
+                 neighbour[0].b_sent, SILENCE_HOLD, bad_after, b_late, good_after, value, neighbour[0].link_starts - starts);
+        if (!ok || value[1])
+            bench_error($sformatf("%s: the uphole side left DATA within %0d symbols of its first entry after the neighbour's return (chip %s, IRQ_STATUS %04x)",
+                                  what, SILENCE_HOLD, state_name(chip_state(status, 0)), value));
+        if (bad_after > b_late)
+            bench_error($sformatf("%s: UP_BAD rose by %0d in the %0d symbols from the entry, more than the %0d B symbols of the neighbour that reach it there",
+                                  what, bad_after, SILENCE_HOLD, b_late));
+        if (good_after < SILENCE_HOLD - 8)
+            bench_error($sformatf("%s: only %0d good frames in the %0d symbols from the entry", what, good_after,
+                                  SILENCE_HOLD));
+        if (neighbour[0].link_starts != starts + 1)
+            bench_error($sformatf("%s: the uphole neighbour started its link %0d times after its return", what,
+                                  neighbour[0].link_starts - starts));
+    endtask
+
     // watchdog and verdict
     initial begin
         #1;
@@ -2423,6 +2678,8 @@ module raintree_tb;
                 "maplost":   run_maplost();
                 "fullload":  run_fullload();
                 "farphase":  run_farphase();
+                "trainstep": run_trainstep();
+                "silence":   run_silence();
                 default:     bench_error($sformatf("unknown test %s", parts[i]));
             endcase
         end
