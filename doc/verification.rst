@@ -106,15 +106,27 @@ line signal and link protocol of the plan:
 
 The neighbour's receiver samples the chip's DAC word on each rising edge of
 the DAC clock, so it works in the chip's own sample time. It finds the
-chip's symbol boundary by the prefix correlation at a lag of 512 and trains
-a one-tap equalizer only on symbols that correlate with the training
-sequence it expects. Because the words arrive exactly, it knows which
+chip's symbol boundary by the prefix correlation at a lag of 512, taken in
+windows of 544 words. As in the plan's acquisition, a window counts only
+when at least 272 of its words carry signal, here words outside -32 to 31,
+which is the plan's stored level of 256 at RX_SHIFT 3 and unit gain. Two
+consecutive counting windows with a correlation above 0.9 at positions one
+symbol apart give the boundary. The receiver trains a one-tap equalizer only
+on symbols that correlate with the training sequence it expects. Its
+coefficient is the mean of the estimates of the run's training symbols, each
+taken at full weight, so it has no training step and its first symbol trains
+in full at every TRAIN_LEN. Because the words arrive exactly, it knows which
 samples the chip's DAC clipped and removes them by decision feedback. With the scrambled
 frames this is almost never needed, and the workload checks that fewer than
 one word in 10,000 reaches the rails.
 
 The neighbour's DAC has no 12-bit limit. Its samples reach the chip through
 the line channel, so the only clipping on that path is the chip's own ADC.
+
+A run can switch a neighbour off. From its next symbol boundary it then
+sends zeros, returns to ``ACQUIRE`` and takes no far boundary. When the run
+switches it on again it starts up at its next symbol boundary with training
+A, as after a reset, but keeps its byte numbers.
 
 Payload bytes form a stream of 8-byte records, a scrambled 24-bit record
 number and a 40-bit check word, so the sink finds the next record after a
@@ -187,11 +199,13 @@ Runs
 ====
 
 The simulation runs at 100,000 to 180,000 core cycles a second, depending on
-the load of the machine, and the twelve runs together take about 33 million
-cycles (1,500 symbols). The sign-off tool takes at most twelve runs, so
+the load of the machine, and the twelve runs together take about 37 million
+cycles (1,700 symbols). The sign-off tool takes at most twelve runs, so
 ``test=registers``, ``test=tap`` and ``test=mbist`` run one after another as
-the single run ``test=registers+tap+mbist``, each part from its own reset and
-with its own watchdog. Each start-up of a link costs 15 to 30 symbols, so the checks are
+the single run ``test=registers+tap+mbist``, and ``test=trainstep`` and
+``test=silence`` follow ``test=latestart`` and ``test=strongtone`` in the
+runs ``test=latestart+trainstep`` and ``test=strongtone+silence``. Each part
+starts from its own reset and has its own watchdog. Each start-up of a link costs 15 to 30 symbols, so the checks are
 grouped into as few link starts as the cases allow, and the runs set
 TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
 
@@ -329,6 +343,23 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        symbols taken. The downhole link must not retrain, and data must then
        flow both ways.
      - V1
+   * - ``test=trainstep``
+     - A clean line (one tap at unit gain, 0.3 LSB of noise, no echo),
+       MAP_CAP 0x22, and neighbours that train 2 (uphole) and 3 (downhole)
+       symbols. Both sides of the chip are stopped through ``CTRL``, given a
+       training step and the least TRAIN_LEN of the plan for it, and started
+       again with ``CTRL`` 3 while both neighbours start up afresh: step 3
+       with TRAIN_LEN 8 (``EQ_SHIFT`` 0x83), step 4 with 17 (0x54) and step 5
+       with 33 (0x85). STATUS is read every quarter symbol, and both links
+       must be in data and synchronized within TRAIN_LEN + 20 symbols of the
+       start, with ``UP_GOOD`` and ``DN_GOOD`` risen and good frames of the
+       chip at both neighbours. The bound is 3 symbols for the start, 5 for
+       acquisition (three windows and two symbols more), TRAIN_LEN, 8 B
+       symbols and 4 for the first frames each way. The links come up after
+       25.3, 34.8 and 50.0 symbols (bounds 28, 37 and 53). The run prints
+       ``FIGURE trainstep_symbols``, the slowest case. Step 7 with TRAIN_LEN
+       133 would add about 150 symbols and is left to the reference model.
+     - no start-up at training steps 3 and 4 (V13)
    * - ``test=strongtone``
      - The downhole line has a resonance of 8 times the line gain at tone 16,
        with TRAIN_LEN 8 and MAP_CAP 0x22. Bin 16 then stands at about 18,000
@@ -338,6 +369,26 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        of tone 16 must be at most T[4] (3,669), and the magnitude of its
        equalizer 0.8 to 1.25 times an eighth of that of tone 17.
      - per-tone multiplier with operands below -16,384 (see Mutants)
+   * - ``test=silence``
+     - A clean line as in ``test=trainstep``, TRAIN_LEN 4 on the chip and 3
+       on the neighbours, RETRAIN_LIMIT 8 and MAP_CAP 0x22. With both links
+       in data the uphole neighbour falls silent and sends zeros. The uphole
+       side must leave ``DATA`` within RETRAIN_LIMIT + 4 symbols, and STATUS,
+       read every quarter symbol, must then show ``ACQUIRE`` for 16 symbols.
+       The neighbour then starts up again with training A, its symbols moved
+       by 181 samples against those before the silence (``+silence_shift=N``
+       moves them by N). The uphole link must be in data and synchronized
+       within 24 symbols of the return (3 + 5 + TRAIN_LEN + 8 + 4, as in
+       ``test=trainstep``). irq, with only ``IRQ_MASK`` bit 0 set, times the
+       side's entry to ``DATA``. For 24 symbols from the entry (RETRAIN_LIMIT,
+       the 8 symbols in which a B verdict is not counted, and 8 more) the side
+       must stay in ``DATA`` with ``IRQ_STATUS`` bit 1 clear, ``UP_GOOD`` must
+       rise by at least 16, and ``UP_BAD`` may rise only by the neighbour's B
+       symbols whose last sample reaches the ADC less than a symbol before
+       the entry or later, since a symbol's receive pass ends within a period
+       of its last sample. The downhole link must not retrain.
+     - a side that acquires its own boundary while the far end is silent
+       (V14)
    * - ``test=ctrlstop``
      - Both links in data at the start-up loading (MAP_CAP 0x22, TRAIN_LEN
        and RETRAIN_LIMIT 8) with data flowing both ways, and the neighbours
@@ -447,8 +498,9 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        these limits.
      - far training symbols taken as echo by the echo canceller
 
-The lengths below are those of ``make bench`` on the release 1.2 RTL at
-commit 39a463f.
+The lengths below are those of ``make bench`` on the RTL of commit 9f60f5b.
+Of the two combined runs, ``test=trainstep`` takes 2,405,000 cycles (about
+19 s) and ``test=silence`` 1,920,000 cycles (about 15 s).
 
 .. list-table:: Length of the runs
    :header-rows: 1
@@ -461,37 +513,37 @@ commit 39a463f.
      - 18
    * - ``test=resets``
      - 1,898,000
-     - 14
+     - 15
    * - ``test=drift``
      - 1,481,000
      - 12
    * - ``test=registers+tap+mbist``
      - 164,000
-     - 1.0
-   * - ``test=latestart``
-     - 812,000
-     - 6.1
-   * - ``test=strongtone``
-     - 688,000
-     - 5.2
+     - 1.1
+   * - ``test=latestart+trainstep``
+     - 3,217,000
+     - 26
+   * - ``test=strongtone+silence``
+     - 2,608,000
+     - 20
    * - ``test=ctrlstop``
      - 5,331,000
-     - 41
+     - 42
    * - ``test=shortlimit``
      - 6,949,000
-     - 56
+     - 55
    * - ``test=rejoin``
      - 6,740,000
-     - 51
+     - 53
    * - ``test=maplost``
      - 1,168,000
-     - 8.8
+     - 9.2
    * - ``test=fullload``
      - 3,970,000
      - 31
    * - ``test=farphase``
      - 1,221,000
-     - 9.5
+     - 9.8
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16
@@ -530,11 +582,16 @@ through the line FIR at 50 ppm, both at least 100 dB below the signal),
 start-up and SYNC, full loading
 with a lost map frame each way, 2,550 bits and 21,760 cycles per new frame at
 full load, Go-Back-N after lost frames, a receiver that takes few bytes,
-0-bit tones, a reset of one end, and two ends at RETRAIN_LIMIT 4 that train
+0-bit tones, a reset of one end, acquisition of training sent at 0.055 of its
+level (about 20 LSB rms, so that most words lie within -32 to 31), which must
+give no boundary although its prefix correlates, and at full level, which
+must give one, and two ends at RETRAIN_LIMIT 4 that train
 2 and 24 symbols, where each must enter ``DATA`` once and stay, and the first
 frame after each entry must pass at both ends. With a descrambler history
 that restarts at the entry to ``DATA`` and takes no ``READY`` frames, both
-ends fail that frame and the self-test fails.
+ends fail that frame and the self-test fails. A receiver that does not count
+the words that carry signal takes a boundary from the weak training, and the
+self-test fails as well.
 
 Limits of the line signal
 =========================
@@ -653,6 +710,43 @@ first frame in ``DATA``, for example:
 
    BENCH ERROR at 39855.412 us: RETRAIN_LIMIT 4, chip TRAIN_LEN 2, neighbours 22 and 29: the first frame that the uphole side took in DATA failed its CRC (GOOD 0 to 0, BAD 4 to 5 at cycle 4105419); the descrambler history must follow the line
    BENCH ERROR at 58547.702 us: RETRAIN_LIMIT 4, chip TRAIN_LEN 24, neighbours 2: the first frame that the uphole side took in DATA failed its CRC (GOOD 0 to 0, BAD 0 to 1 at cycle 6030872); the descrambler history must follow the line
+
+Training steps and a silent far end
+===================================
+
+``test=trainstep`` and ``test=silence`` were run on the RTL of release 1.2
+(commit 1a69372), each with only the file of its unit taken from that
+release: ``rt_tone.sv`` for ``test=trainstep`` and ``rt_line.sv`` for
+``test=silence``. In release 1.2 the first training pass of a run of
+``TRAIN`` updates the equalizer at the training step, and an acquisition
+window counts without the samples that carry signal. Every case of
+``test=trainstep`` then fails, with both sides in ``TRAIN`` and both
+neighbours waiting in ``READY``:
+
+.. code-block:: text
+
+   BENCH ERROR at 13871.073 us: training step 3, TRAIN_LEN 8: links not up 28 symbols after the start (chip train/train, status 0022, neighbours ready/ready); the first symbol of a run of TRAIN must train at step 1
+   BENCH ERROR at 21749.786 us: training step 4, TRAIN_LEN 17: links not up 37 symbols after the start (chip train/train, status 0022, neighbours ready/ready); the first symbol of a run of TRAIN must train at step 1
+   BENCH ERROR at 32995.190 us: training step 5, TRAIN_LEN 33: links not up 53 symbols after the start (chip train/train, status 0022, neighbours ready/ready); the first symbol of a run of TRAIN must train at step 1
+
+In ``test=silence`` the uphole side enters ``TRAIN`` 12 symbols after it
+has left ``DATA``, while its neighbour is silent, and its link is not back
+within 24 symbols of the neighbour's return:
+
+.. code-block:: text
+
+   BENCH ERROR at 15818.511 us: silence, far symbols moved by 181 samples: the uphole side is in train 11.97 symbols after it left DATA, with its neighbour silent; a window without signal must give no boundary
+   BENCH ERROR at 21832.344 us: silence, far symbols moved by 181 samples: the uphole link is not up 24 symbols after the neighbour's return (chip data, neighbour data)
+
+The same two errors come with the far symbols moved by 0 and by 362
+samples. Each part passes with the other file of release 1.2, so each fails
+only on its own defect. On the RTL of commit 9f60f5b both pass. The links of
+``test=trainstep`` come up after 25.3, 34.8 and 50.0 symbols. In
+``test=silence`` the side stays in ``ACQUIRE`` through the silence, and with
+the far symbols moved by 0, 91, 181, 272, 362 and 453 samples its link is
+back 20.5 to 21.8 symbols after the return. The side enters ``DATA`` 1.2 to
+1.9 symbols after the neighbour's last B symbol has reached the ADC, so
+``UP_BAD`` may not rise and does not, and ``UP_GOOD`` rises by 24.
 
 Coverage and run time
 =====================
