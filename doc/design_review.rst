@@ -226,9 +226,10 @@ Found in verification
        failed runs ``test=drift`` and ``test=workload``, because the drift
        run's interferer on tone 150 was no longer averaged out by the timing
        loop; it was not adopted.
-     - bench run ``test=latestart``: link up 26 symbols after the start, with
-       no ``READY`` time-out, exit from ``DATA`` or neighbour retrain; model
-       test of a receiver trained on B as A
+     - bench part ``latestart`` of the run ``test=latestart+trainstep``: link
+       up 26 symbols after the start, with no ``READY`` time-out, exit from
+       ``DATA`` or neighbour retrain; model test of a receiver trained on B as
+       A
    * - V2
      - minor
      - A single-tone interferer whose phase turns each symbol can hold a
@@ -371,6 +372,43 @@ Found in verification
        cases, both orders of entry); neighbour self-test; ARQ unit checks of
        ``rx_keep``, ``rx_train`` and the link's rise; per-tone unit test
        ``history``; model tests of both orders of entry
+   * - V13
+     - serious
+     - At training steps 3 and 4 no start-up left ``TRAIN``. The preview
+       verdict of a run's second symbol used the equalizer after one update
+       from 1.0 at the training step, which removes only 2^-s to 2^(1-s) of a
+       tone's error, and every tone arrives turned by the window's place in
+       the cyclic prefix and the line's phase. ``|C|`` stayed at 7% to 35% of
+       M, so each symbol gave a frame verdict or none, restarted ``TRAIN``,
+       and the 128th sent the side back to ``ACQUIRE``.
+     - Repaired in release 1.3. The pass of the first symbol of a run
+       updates the equalizer at step 1 whatever the training step, so the
+       next symbol's preview sees an equalizer at least half trained
+       (specification, Receive pass and Start-up). The TRAIN_LEN table and
+       the recovery bound are unchanged.
+     - bench part ``trainstep`` of the run ``test=latestart+trainstep``
+       (both sides at training steps 3, 4 and 5 with TRAIN_LEN 8, 17 and 33
+       beside neighbours at TRAIN_LEN 2 and 3); per-tone unit runs ``step3``
+       and ``step7`` and their mutant; model tests of start-up at every
+       training step and of the preview after the first pass
+   * - V14
+     - minor
+     - While the far end was silent, a side could take its own transmit
+       boundary. The cancelled samples then held the canceller's residue of
+       the side's own signal, a few LSB but larger than the line noise, and
+       the side's own cyclic prefix made it correlate at its own boundary.
+       Training symbols repeat, so the far end's return passed ``TRAIN`` and
+       ``READY`` through that window, and the side entered ``DATA``, failed
+       every frame and retrained.
+     - Repaired in release 1.3. An acquisition window counts only when at
+       least 272 of its 544 samples carry signal, a stored value outside
+       -256 to 255, which the far end's signal gives and the residue and the
+       line noise do not (specification, Acquisition).
+     - bench part ``silence`` of the run ``test=strongtone+silence`` (the
+       uphole neighbour silent for 16 symbols after the side leaves
+       ``DATA``, then back at another boundary); line unit runs ``silent``,
+       ``silent_return`` and ``weak``; model tests of acquisition beside a
+       silent far end and at the verdict floor
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone

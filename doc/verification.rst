@@ -907,7 +907,7 @@ on, and ``test=drift`` misses its byte floor (``signoff/pending``), so the
 mutant check, and the coverage check for the same reason, give no figure in
 runs E11 and E12. On the release 1.2 RTL the hop ARQ unit's own mutant script catches
 all 20 of its mutants (``make unit-arq-mutants``) and the per-tone unit's
-all 13 of its own (``make unit-tone-mutants``), as described in the sections
+all 14 of its own (``make unit-tone-mutants``), as described in the sections
 of the two unit tests.
 
 Hop ARQ unit test
@@ -1107,14 +1107,21 @@ with their capacity and whether their bits were those sent.
        started with ``rx_keep`` at 510 bits, whose bits are those sent;
        GOOD and BAD stay unchanged in ``READY``; at least 4 B and 2 frames
        in ``READY`` and 10 training symbols in ``DATA``
+   * - ``step3``, ``step7``
+     - training A with the window 4 samples before the end of the prefix,
+       at training step 3 (TRAIN_LEN 8) and 7 (TRAIN_LEN 133)
+     - the second ``TRAIN`` symbol gets an A verdict and trains, ``TRAIN``
+       runs TRAIN_LEN symbols from one pass from 1.0, and the model
+       comparison finds the first pass at step 1 and the next training pass
+       at the training step
 
 The first symbol of a run of ``TRAIN`` is taken as A without a verdict, so
 its ``rx_train`` is not checked, and neither is a symbol during which the
 state changed. The model comparison of the two restart passes is part of
 ``check_model.py``, which also compares the first training pass.
 
-``make unit-tone-mutants`` (``tests/unit/tone/mutants.py``) runs the four
-runs on both sides, with the model comparison of the restart passes, on a
+``make unit-tone-mutants`` (``tests/unit/tone/mutants.py``) runs the six
+runs on both sides, with the model comparison of their passes, on a
 copy of the RTL with one rule undone, and requires a run to fail for each.
 
 .. list-table::
@@ -1142,3 +1149,5 @@ copy of the RTL with one rule undone, and requires a run to fail for each.
      - ``history``
    * - the history pass counted in GOOD or BAD
      - ``history``
+   * - the first pass of a run at the training step
+     - ``step3``, ``step7``, model comparison
