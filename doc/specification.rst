@@ -340,7 +340,9 @@ a few LSB, which the side's own cyclic prefix makes correlate at its own
 boundary. A window therefore counts only when at least 272 of its samples
 carry signal and c is at least 24. The count does not tell the far end's
 signal from an echo that the canceller has not yet learned, such as in the
-first symbols after a reset, when the coefficients are 0. When three consecutive counting windows
+first symbols after a reset, when the coefficients are 0: the per-tone unit
+does, in the first symbol after an acquisition (Link operation, Own signal).
+When three consecutive counting windows
 give the same position within +-1 sample, the boundary is taken: the FFT
 window starts 29 samples after that position, 4 samples before the end of the
 next cyclic prefix. The line interface then raises ``acquired`` and stores
@@ -639,7 +641,8 @@ received in the far end's (Numbers and formats, Constellations):
      - Leaves when
    * - ``ACQUIRE``
      - training A
-     - the line interface has acquired the boundary
+     - the line interface has acquired the boundary and the first symbol
+       after it is not the side's own signal (Own signal)
    * - ``TRAIN``
      - training A
      - TRAIN_LEN training symbols in a row were received, with training
@@ -753,6 +756,45 @@ frames, about TRAIN_LEN + 13 symbols. The link is therefore back within
 about RETRAIN_LIMIT (of the neighbour) + TRAIN_LEN + 15 symbols of the
 restart, RETRAIN_LIMIT + 31 at TRAIN_LEN 16, and 5 symbols more when the
 time-out falls in the wait.
+
+Own signal
+----------
+
+Until the canceller has learned the echo, the cancelled samples carry the
+side's own training A, whose cyclic prefix the acquisition takes as it takes
+the far end's, and a pass from an equalizer of 1.0 fits the equalizer to
+whatever arrives. The pass of the first symbol after an acquisition and of
+the first symbol of every run of ``TRAIN`` therefore also tells the side's
+own signal from the far end's. Z is the rotated bin there, since the
+equalizer is 1.0. For each tone k the unit takes the quadrant of Z turned
+back by the side's own training point::
+
+   quad(v) = 0, 1, 2, 3 for (Re v >= 0, Im v >= 0), (< 0, >= 0), (< 0, < 0), (>= 0, < 0)
+   p(k)    = (quad(Z(k)) - quad(own A(k))) mod 4
+   d(k)    = (p(k) - p(k-1)) mod 4          for k = 2 .. 255
+
+U counts the tones with d = 0 less those with d = 2, and V those with d = 1
+less those with d = 3. The symbol is the side's own signal when
+``|U| + |V| >= 64``. Through an echo path the side's own training turns
+neighbouring tones by nearly the same angle, whatever the path and the
+window position, so d is nearly constant and ``|U| + |V|`` is large; the far
+end's A or B, a frame and noise give a d that changes at random from tone to
+tone. The figures of the reference model are in its chapter (Own signal).
+
+A side in ``ACQUIRE`` runs that pass on the first symbol after the line
+interface has acquired a boundary. If the symbol is its own signal, it asks
+for reacquisition and stays in ``ACQUIRE``; otherwise it enters ``TRAIN``
+and the symbol is the first symbol of ``TRAIN``. The first symbol of a
+restart of ``TRAIN`` that is the side's own signal returns the side to
+``ACQUIRE``, with reacquisition and the tracker cleared as at the time-out of
+``READY``. Equalizers thus train only from a symbol that is not the side's own
+signal, and the B verdicts of ``READY`` come from an equalizer trained on the
+far end. Where the echo that the canceller has not yet learned is about as
+strong as the far end's signal, the acquisition finds no far-end boundary
+(c stays under 24) or the check finds the own signal, so the side stays in
+``ACQUIRE`` until the canceller has reduced the echo; at the plan's fast
+start (ECHO_SHIFT 2) that takes tens of symbols, at the reset value 7
+thousands (Echo canceller).
 
 Frames
 ------

@@ -261,6 +261,32 @@ def training_verdict(result, sequence="U"):
     return None
 
 
+def quadrant(v):
+    # 0, 1, 2, 3 for the signs (+, +), (-, +), (-, -), (+, -) of the real and imaginary part
+    negative_re, negative_im = v[0] < 0, v[1] < 0
+    return {(False, False): 0, (True, False): 1, (True, True): 2, (False, True): 3}[(negative_re, negative_im)]
+
+
+# |U| + |V| from which the first symbol of a run is the side's own signal
+OWN_LIMIT = 64
+
+
+def own_signal(result, sequence):
+    # sequence is the side's own, the one it sends; the pass is from an equalizer of 1.0, so Z is the rotated bin.
+    # Returns U, V and whether the symbol is the side's own signal (specification, Own signal).
+    reference = TRAINING[sequence]["A"]
+    u = v = 0
+    previous = None
+    for k in range(1, 256):
+        p = (quadrant(result["tones"][k]["z"]) - quadrant(reference[k])) % 4
+        if previous is not None:
+            d = (p - previous) % 4
+            u += (d == 0) - (d == 2)
+            v += (d == 1) - (d == 3)
+        previous = p
+    return u, v, abs(u) + abs(v) >= OWN_LIMIT
+
+
 # 2 pi / 512 in units of 2^-16, the constant of the offset step
 SLOPE_CONSTANT = int(math.floor(2 * math.pi / 512 * 65536 + 0.5))
 
