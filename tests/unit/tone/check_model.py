@@ -18,15 +18,15 @@ def read_hex(path):
 STEP_RUNS = (3, 7)
 
 
-def pass_differ(tone, words, tones, eq, step, sequence, label, loadings):
-    # a training pass on A at tau 0 against the model's; its SNR word stays 0
-    result = tone.receive_pass(words, eq, [0] * 256, [2] * 256, 0, "A", step, sequence=sequence)
+def pass_differ(tone, words, tones, eq, step, sequence, label, loadings, tau=0, tolerance=0):
+    # a training pass on A against the model's; its SNR word stays 0
+    result = tone.receive_pass(words, eq, [0] * 256, [2] * 256, tau, "A", step, sequence=sequence)
     differ = 0
     for k in range(1, 256):
         w = tones[k]
         eq = (w & 0xFFFF, (w >> 16) & 0xFFFF)
         eq = tuple(v - 0x10000 if v & 0x8000 else v for v in eq)
-        if eq != tuple(result["eq"][k]) or (w >> 32) & 0xFFFF != 0 or (loadings and w >> 48 != 0x2222):
+        if any(abs(a - b) > tolerance for a, b in zip(eq, result["eq"][k])) or (w >> 32) & 0xFFFF != 0 or (loadings and w >> 48 != 0x2222):
             differ += 1
             if differ <= 3:
                 print(f"  {label}, tone {k}: unit word {w:016x}, model eq {result['eq'][k]}")
@@ -80,6 +80,56 @@ def step_misses(build, tone):
                 misses.append(f"{label}: tone words of the init pass differ")
             if pass_differ(tone, train_bins, train_tones, eq, step, sequence, f"{label}, train pass", True)[0]:
                 misses.append(f"{label}: tone words of the train pass differ")
+    return misses
+
+
+# runs whose first symbols after an acquisition and of a TRAIN run are dumped, and the far-end mode of the echo
+OWN_RUNS = ("ownecho", "ownrestart", "farstill", "farframe")
+ECHO_MODE = 6
+
+
+def own_misses(build, tone):
+    # the unit's decision on each first symbol against tone.own_signal on its bins: the side's own signal
+    # keeps or returns it to ACQUIRE with reacquire, any other symbol leaves it in or takes it to TRAIN
+    misses = []
+    sizes = {True: [], False: []}
+    for run in OWN_RUNS:
+        for side, received in RECEIVED.items():
+            name = f"{build}/rx_own_{run}_{side}.txt"
+            if not os.path.exists(name):
+                misses.append(f"no own-signal dump of the {run} run, {side} side (run {run} first)")
+                continue
+            with open(name) as f:
+                entries = [[int(field) for field in line.split()] for line in f if line.strip()]
+            if not entries:
+                misses.append(f"{run}, {side} side: no first symbol dumped")
+            for index, (state, next_state, mode, passes, rewrites, reacquires, tau) in enumerate(entries):
+                label = f"{run}, {side} side, first symbol {index}"
+                words = read_hex(f"{build}/rx_own_{run}_{index}_bins_{side}.hex")
+                tones = read_hex(f"{build}/rx_own_{run}_{index}_tones_{side}.hex")
+                result = tone.receive_pass(words, [(256, 0)] * 256, [0] * 256, [2] * 256, tau, "A", INIT_STEP,
+                                           sequence=received)
+                u, v, own = tone.own_signal(result, SENT[side])
+                sizes[own].append(abs(u) + abs(v))
+                if own != (mode == ECHO_MODE):
+                    misses.append(f"{label}: far-end mode {mode} gives |U| + |V| = {abs(u) + abs(v)} in the model")
+                unit_own = reacquires > 0 and (next_state == 1 or (state == 1 and next_state < 0))
+                unit_far = reacquires == 0 and (next_state == 2 or (state == 2 and next_state in (-1, 3)))
+                if passes == 0 or own != unit_own or own == unit_far:
+                    misses.append(f"{label}: model U {u} V {v} own {own}, unit in state {state} to {next_state} "
+                                  f"with {reacquires} reacquire after {passes} passes")
+                # the unit turns a bin by an angle rounded to 1/2048 of a turn and the model by the exact one,
+                # so a pass at a tau other than 0 is allowed 1 LSB of equalizer
+                if rewrites == 255:
+                    if pass_differ(tone, words, tones, [(256, 0)] * 256, INIT_STEP, received, label, True, tau,
+                                   1 if tau else 0)[0]:
+                        misses.append(f"{label}: tone words differ from the model's pass from 1.0")
+                elif rewrites != 0:
+                    misses.append(f"{label}: {rewrites} tone words written")
+    for own, values in sizes.items():
+        if values:
+            print(f"own signal: {len(values)} first symbols {'own' if own else 'not own'} in the model, "
+                  f"|U| + |V| {min(values)} to {max(values)}")
     return misses
 
 
@@ -140,6 +190,8 @@ def main(build):
     misses += restart_misses(build, tone)
 
     misses += step_misses(build, tone)
+
+    misses += own_misses(build, tone)
 
     if misses:
         for m in misses[:10]:

@@ -300,14 +300,52 @@ module tb_tone #(
         return 16'(i);
     endfunction
 
+    // the side's own training A and B through the echo paths of gen_echo.py
+    localparam int ECHO_CASES = 5;
+    logic [31:0] echo_a [ECHO_CASES][256];
+    logic [31:0] echo_b [ECHO_CASES][256];
+    int          echo_case;
+
+    task automatic load_echo();
+        for (int c = 0; c < ECHO_CASES; c++) begin
+            logic [31:0] words [256];
+            logic        loaded;
+            for (int p = 0; p < 2; p++) begin
+                words  = '{default: '0};
+                loaded = 1'b0;
+                $readmemh($sformatf("%s/rx_echo_%0d_%s_%s.hex", vectors, c, (p == 0) ? "A" : "B", side), words);
+                for (int i = 0; i < 256; i++) begin
+                    loaded |= (words[i] != '0);
+                    if (p == 0) begin
+                        echo_a[c][i] = words[i];
+                    end else begin
+                        echo_b[c][i] = words[i];
+                    end
+                end
+                if (!loaded) begin
+                    fail($sformatf("no echo vectors of case %0d", c));
+                end
+            end
+        end
+    endtask
+
     // far-end mode: 0 training A, 1 training B, 2 data, 3 training A that ignores the unit,
-    // 4 training B of a far end already in READY, 5 a silent line
+    // 4 training B of a far end already in READY, 5 a silent line, 6 a silent far end with the
+    // side's own echo, B while the side is in READY and A otherwise
     task automatic send_symbol(input int half);
         int pos;
         pos = 0;
         half_is_data[half] = (far_mode == 2);
         half_is_b[half]    = (far_mode == 1 || far_mode == 4);
         half_mode[half]    = far_mode;
+        if (far_mode == 6) begin
+            for (int i = 0; i < 256; i++) begin
+                rxbuf[half * 256 + i] = (state == 3'd3) ? echo_b[echo_case][i] : echo_a[echo_case][i];
+            end
+            sent_len[half] = 0;
+            sent_cap[half] = 0;
+            return;
+        end
         for (int k = 1; k < 256; k++) begin
             int  p_re;
             int  p_im;
@@ -625,6 +663,7 @@ module tb_tone #(
         move_waiting   = 1'b0;
         move_step      = 0.0;
         far_mode       = 0;
+        echo_case      = 0;
         far_frag_drop  = -1;
         symbols        = 0;
         rx_half        = 0;
@@ -704,6 +743,10 @@ module tb_tone #(
             "history":   test_history();
             "step3":     test_step(3, 8);
             "step7":     test_step(7, 133);
+            "ownecho":   test_ownecho();
+            "ownrestart": test_ownrestart();
+            "farstill":  test_farstill();
+            "farframe":  test_farframe();
             default:     fail({"unknown test ", test});
         endcase
         $display("cycles: receive passes init %0d preview %0d train %0d ready %0d first %0d second %0d",

@@ -755,10 +755,14 @@
         int   dones;
         int   last_done;
         int   last_train;
+        int   reacquires;
+        int   passes;
+        int   tau;
     } symbol_record_t;
 
     symbol_record_t records [$];
     symbol_record_t open_record;
+    logic [31:0]    open_bins [256];
     logic           record_open;
     logic           record_keep;
     string          restart_dump;
@@ -774,6 +778,15 @@
             end
             if (ram_en && ram_we && ram_bm[48] && ram_bm[0]) begin
                 open_record.rewrites++;
+            end
+            if (reacquire) begin
+                open_record.reacquires++;
+            end
+            if (dut.rx_go) begin
+                if (open_record.passes == 0) begin
+                    open_record.tau = int'(dut.tau);
+                end
+                open_record.passes++;
             end
             if (rx_train) begin
                 open_record.trains++;
@@ -811,6 +824,7 @@
                     $writememh({vectors, "/rx_restart_", restart_dump, "_tones_", side, ".hex"}, tones);
                     restart_dump = "";
                 end
+                own_record(open_record);
             end
             open_record            = '{default: 0};
             open_record.state      = int'(state);
@@ -820,6 +834,9 @@
             open_record.last_train = -1;
             record_open            = 1'b1;
             record_keep            = 1'b0;
+            for (int i = 0; i < 256; i++) begin
+                open_bins[i] = rxbuf[int'(bins_half) * 256 + i];
+            end
         end
     end
 
@@ -1188,5 +1205,336 @@
         $display("%s: %0d good frames in 6 data symbols", test, int'(good_count) - good_before);
         if (int'(good_count) - good_before < 5) begin
             fail("no frames after training at this step");
+        end
+    endtask
+
+    // (16) own signal: the first symbol after every acquisition and of every run of TRAIN, with what
+    // the unit made of it, for the model's check
+    string own_dump;
+    string own_lines [$];
+
+    task automatic own_record(input symbol_record_t r);
+        if (own_dump != "" && (r.state == 1 || (r.state == 2 && r.rewrites == 255))) begin
+            string name;
+            name = $sformatf("%s/rx_own_%s_%0d", vectors, own_dump, own_lines.size());
+            $writememh({name, "_bins_", side, ".hex"}, open_bins);
+            $writememh({name, "_tones_", side, ".hex"}, tones);
+            own_lines.push_back($sformatf("%0d %0d %0d %0d %0d %0d %0d", r.state, r.next_state, r.mode, r.passes,
+                                          r.rewrites, r.reacquires, r.tau));
+        end
+    endtask
+
+    task automatic write_own_dump();
+        int f;
+        f = $fopen($sformatf("%s/rx_own_%s_%s.txt", vectors, own_dump, side), "w");
+        foreach (own_lines[i]) begin
+            $fdisplay(f, "%s", own_lines[i]);
+        end
+        $fclose(f);
+    endtask
+
+    function automatic string state_text();
+        string names [5] = '{"STOPPED", "ACQUIRE", "TRAIN", "READY", "DATA"};
+        string text;
+        text = "";
+        foreach (state_log[i]) begin
+            text = {text, (i == 0) ? "" : " ", names[state_log[i]]};
+        end
+        return text;
+    endfunction
+
+    // acquisitions, each with its own echo case, and where each reacquire came
+    int   acquisitions;
+    int   acquisition_bins;
+    int   acquisition_cycle;
+    int   reacquire_judged;
+    int   reacquire_late;
+    logic acquired_seen;
+
+    always @(posedge clk) begin
+        if (acquired && !acquired_seen) begin
+            acquisitions++;
+            acquisition_bins = 0;
+            echo_case = (acquisitions - 1) % ECHO_CASES;
+        end
+        acquired_seen = acquired;
+        if (bins_ready) begin
+            acquisition_bins++;
+            if (acquisition_bins == 1) begin
+                acquisition_cycle = cycle;
+            end
+        end
+        if (reacquire && acquired && acquisitions > 0) begin
+            reacquire_judged++;
+            if (acquisition_bins != 1 || cycle - acquisition_cycle > PERIOD) begin
+                reacquire_late++;
+            end
+        end
+    end
+
+    // closes the open record, or gives up after two symbols
+    task automatic close_record();
+        int n;
+        n = 0;
+        while (!bins_ready && n < 2 * PERIOD) begin
+            @(posedge clk);
+            n++;
+        end
+        @(posedge clk);
+    endtask
+
+    // the far end silent and the echo not learned, through five paths and window starts: the first
+    // symbol of every acquisition is the side's own training A
+    task automatic test_ownecho();
+        int judged;
+        int passes_missing;
+        int trains;
+        int starts;
+
+        load_echo();
+        load_training_expect();
+        check_training = 1'b1;
+        own_dump       = "ownecho";
+        map_cap        = 4'd2;
+        far_mode       = 6;
+        run            = 1'b1;
+        while (acquisitions <= ECHO_CASES && symbols < 40) begin
+            @(posedge clk);
+        end
+        close_record();
+        write_own_dump();
+
+        judged         = 0;
+        passes_missing = 0;
+        trains         = 0;
+        starts         = 0;
+        foreach (records[i]) begin
+            judged += (records[i].state == 1);
+            passes_missing += (records[i].state == 1 && records[i].passes == 0);
+            trains += records[i].trains;
+            starts += records[i].starts;
+        end
+        $display("ownecho: %0d acquisitions in %0d symbols, %0d first symbols passed in ACQUIRE, %0d reacquisitions, %0d not after the first pass",
+                 acquisitions, symbols, judged, reacquire_judged, reacquire_late);
+        $display("ownecho: states %s, %0d training A built, %0d rx_train, tracker tau %0d rate %0d",
+                 state_text(), checked_a, trains, dut.tau, dut.u_track.rate);
+        if (2 inside {state_log}) begin
+            fail("TRAIN entered on the side's own echo");
+        end
+        if (3 inside {state_log} || 4 inside {state_log}) begin
+            fail("READY or DATA entered with a silent far end");
+        end
+        if (acquisitions <= ECHO_CASES) begin
+            fail($sformatf("%0d acquisitions in %0d symbols, %0d expected", acquisitions, symbols, ECHO_CASES + 1));
+        end
+        if (reacquire_judged != acquisitions - 1 || reacquire_late != 0) begin
+            fail("an acquisition without a reacquisition right after its first symbol's pass");
+        end
+        if (judged != acquisitions - 1 || passes_missing != 0) begin
+            fail("a first symbol after an acquisition without a pass in ACQUIRE");
+        end
+        if (trains != 0 || starts != 0 || move_count != 16'd0) begin
+            fail("rx_train, a deframer pass or a window move on the side's own echo");
+        end
+        if (dut.tau != '0 || dut.u_track.rate != '0) begin
+            fail("timing tracker moved in ACQUIRE");
+        end
+    endtask
+
+    // TRAIN on the far end's A with a sample-clock offset, then the far end silent and only the
+    // echo: the restart on the first echo symbol is the side's own signal, so the side returns to
+    // ACQUIRE with reacquisition and the tracker cleared; two acquisitions on the echo follow, and the
+    // far end's A once it is back
+    task automatic test_ownrestart();
+        int rate_before;
+        int first_echo;
+        int echo_start;
+        int last_first;
+        int ready_index;
+        int own_acquired;
+        int far_back;
+        int echo_symbol;
+        int left;
+
+        load_echo();
+        own_dump = "ownrestart";
+        map_cap  = 4'd2;
+        drift    = 0.0272;
+        run      = 1'b1;
+        wait_state(3'd2, 10 * PERIOD);
+        while (train_symbols < 6) begin
+            @(posedge clk);
+        end
+        rate_before = int'(dut.u_track.rate);
+        echo_start  = records.size();
+        echo_symbol = symbols;
+        far_mode    = 6;
+        wait_state(3'd1, 4 * PERIOD);
+        wait_cycles(2);
+        $display("ownrestart: echo after 6 TRAIN symbols, state %0d after %0d TRAIN symbols, tracker rate %0d before and %0d after, tau %0d after",
+                 state, train_symbols, rate_before, dut.u_track.rate, dut.tau);
+        if (rate_before == 0) begin
+            fail("tracker idle before the echo, so its clearing is not shown");
+        end
+        if (state != 3'd1) begin
+            fail("the side did not return to ACQUIRE on its own echo");
+        end else if (dut.tau != '0 || dut.u_track.rate != '0) begin
+            fail("tracker not cleared on the return to ACQUIRE");
+        end
+
+        // two acquisitions on the echo, then the far end back
+        own_acquired = acquisitions;
+        while (acquisitions < own_acquired + 2 && symbols < echo_symbol + 20) begin
+            @(posedge clk);
+        end
+        close_record();
+        wait_cycles(PERIOD / 2);
+        far_mode = 0;
+        far_back = records.size();
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+        $display("ownrestart: states %s", state_text());
+
+        first_echo  = -1;
+        last_first  = -1;
+        ready_index = -1;
+        foreach (records[i]) begin
+            if (i >= echo_start && records[i].mode == 6 && first_echo < 0) begin
+                first_echo = i;
+            end
+            if (i >= far_back && (records[i].state == 1 || records[i].rewrites == 255) && ready_index < 0) begin
+                last_first = i;
+            end
+            if (records[i].next_state == 3 && ready_index < 0) begin
+                ready_index = i;
+            end
+        end
+        if (first_echo < 0) begin
+            fail("no echo symbol received");
+            return;
+        end
+        $display("ownrestart: first echo symbol in state %0d, %0d passes, %0d words from 1.0, %0d reacquire, next state %0d",
+                 records[first_echo].state, records[first_echo].passes, records[first_echo].rewrites,
+                 records[first_echo].reacquires, records[first_echo].next_state);
+        if (records[first_echo].state != 2 || records[first_echo].rewrites != 255 || records[first_echo].reacquires != 1
+            || records[first_echo].next_state != 1) begin
+            fail("the first echo symbol did not restart TRAIN from 1.0 and return the side to ACQUIRE");
+        end
+        left = 0;
+        for (int i = first_echo + 1; i < far_back; i++) begin
+            left += (records[i].state != 1 || records[i].next_state >= 0 || records[i].trains != 0);
+        end
+        if (left != 0) begin
+            fail($sformatf("%0d of the %0d later echo symbols were not in ACQUIRE", left, far_back - first_echo - 1));
+        end
+        if (acquisitions < own_acquired + 2 || reacquire_judged < 3) begin
+            fail("fewer than two acquisitions on the echo, each with a reacquisition");
+        end
+        if (ready_index < 0 || last_first < 0 || ready_index < far_back) begin
+            fail("READY not reached after the far end came back, or reached on the echo");
+        end else if (ready_index - last_first + 1 != int'(train_len)) begin
+            fail($sformatf("READY after %0d symbols from the far end's first symbol, TRAIN_LEN is %0d",
+                           ready_index - last_first + 1, train_len));
+        end
+    endtask
+
+    // the far end's A from the first symbol: TRAIN on that symbol and READY after TRAIN_LEN, with no
+    // reacquisition
+    task automatic test_farstill();
+        int first;
+        int ready_index;
+        int restarts;
+        int good_before;
+
+        own_dump = "farstill";
+        map_cap  = 4'd2;
+        run      = 1'b1;
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+
+        first       = (records.size() > 0) ? 0 : -1;
+        ready_index = -1;
+        restarts    = 0;
+        foreach (records[i]) begin
+            restarts += (records[i].rewrites == 255);
+            if (records[i].next_state == 3 && ready_index < 0) begin
+                ready_index = i;
+            end
+        end
+        $display("farstill: states %s, READY after %0d symbols, %0d passes from 1.0, %0d reacquisitions",
+                 state_text(), ready_index + 1, restarts, reacquire_judged);
+        if (state_log.size() < 3 || state_log[0] != 1 || state_log[1] != 2 || state_log[2] != 3) begin
+            fail("start-up sequence is not ACQUIRE TRAIN READY");
+        end
+        if (first < 0 || records[first].rewrites != 255 || records[first].reacquires != 0
+            || !(records[first].state == 2 || records[first].next_state == 2)) begin
+            fail("TRAIN not entered on the first symbol after the acquisition");
+        end
+        if (restarts != 1 || reacquire_judged != 0) begin
+            fail("a restart or a reacquisition on the far end's A");
+        end
+        if (ready_index + 1 != int'(train_len)) begin
+            fail($sformatf("READY after %0d symbols, TRAIN_LEN is %0d", ready_index + 1, train_len));
+        end
+
+        wait_state(3'd4, 20 * PERIOD);
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        wait_cycles(6 * PERIOD);
+        $display("farstill: %0d good frames in 6 data symbols", int'(good_count) - good_before);
+        if (int'(good_count) - good_before < 5) begin
+            fail("no frames after the start-up");
+        end
+    endtask
+
+    // a far end still in DATA: frames, and one silent symbol, as first symbols of the acquisition and
+    // of TRAIN runs, then its A: TRAIN on the first frame, restarts without a return to ACQUIRE, READY
+    // after TRAIN_LEN
+    task automatic test_farframe();
+        int last_first;
+        int ready_index;
+        int restarts;
+
+        own_dump = "farframe";
+        map_cap  = 4'd2;
+        far_mode = 2;
+        run      = 1'b1;
+        while (records.size() < 6 && symbols < 20) begin
+            @(posedge clk);
+            far_mode = (records.size() == 3) ? 5 : 2;
+        end
+        far_mode = 0;
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+
+        last_first  = -1;
+        ready_index = -1;
+        restarts    = 0;
+        foreach (records[i]) begin
+            if (ready_index < 0 && (records[i].rewrites == 255 || records[i].state == 1)) begin
+                last_first = i;
+                restarts += (records[i].mode != 0);
+            end
+            if (records[i].next_state == 3 && ready_index < 0) begin
+                ready_index = i;
+            end
+        end
+        $display("farframe: states %s, %0d first symbols that are frames or silent, READY %0d symbols after the last, %0d reacquisitions",
+                 state_text(), restarts, ready_index - last_first + 1, reacquire_judged);
+        if (state_log.size() < 3 || state_log[0] != 1 || state_log[1] != 2 || state_log[2] != 3) begin
+            fail("frames as first symbols: not ACQUIRE TRAIN READY");
+        end
+        if (records.size() == 0 || records[0].mode != 2 || records[0].reacquires != 0
+            || !(records[0].state == 2 || records[0].next_state == 2)) begin
+            fail("TRAIN not entered on a frame as the first symbol after the acquisition");
+        end
+        if (restarts < 5 || reacquire_judged != 0) begin
+            fail("frames or a silent symbol taken as the side's own signal, or too few of them");
+        end
+        if (ready_index < 0 || ready_index - last_first + 1 != int'(train_len)) begin
+            fail("READY not reached TRAIN_LEN symbols after the far end's first A");
         end
     endtask

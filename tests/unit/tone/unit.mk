@@ -4,7 +4,7 @@ TONE_RTL   := rtl/rt_tone.sv rtl/rt_tone_rx.sv rtl/rt_tone_tx.sv rtl/rt_tone_tra
               rtl/rt_tone_gain.sv rtl/rt_tone_sine.sv rtl/rt_clock_gate.sv
 TONE_TB    := tests/unit/tone/tb_tone.sv tests/unit/tone/sg13g2_slgcp_1.sv
 TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit inversion silent \
-              restart restartsilent trainlimit history step3 step7
+              restart restartsilent trainlimit history step3 step7 ownecho ownrestart farstill farframe
 TONE_SIDES := uphole downhole
 
 .PHONY: unit-tone unit-tone-synth unit-tone-mutants
@@ -12,6 +12,10 @@ TONE_SIDES := uphole downhole
 $(TONE_BUILD)/tx_cap.hex: tests/unit/tone/gen_vectors.py tests/unit/tone/ref_tone.py
 	mkdir -p $(TONE_BUILD)
 	python3 tests/unit/tone/gen_vectors.py $(TONE_BUILD)
+
+$(TONE_BUILD)/rx_echo_0_A_uphole.hex: tests/unit/tone/gen_echo.py model/raintree/link.py model/raintree/tone.py
+	mkdir -p $(TONE_BUILD)
+	python3 tests/unit/tone/gen_echo.py $(TONE_BUILD)
 
 # one bench for each side, since the side sets the unit's two training sequences
 $(TONE_BUILD)/uphole/Vtb_tone: SIDE := 0
@@ -21,8 +25,10 @@ $(TONE_BUILD)/%/Vtb_tone: $(TONE_RTL) $(TONE_TB) tests/unit/tone/tb_tone_tests.s
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_tone -GSIDE=$(SIDE) \
 	    -Itests/unit/tone -Mdir $(TONE_BUILD)/$* $(TONE_RTL) $(TONE_TB) > $(TONE_BUILD)/verilator_$*.log 2>&1
 
-unit-tone: $(foreach side,$(TONE_SIDES),$(TONE_BUILD)/$(side)/Vtb_tone) $(TONE_BUILD)/tx_cap.hex
-	@rm -f $(TONE_BUILD)/results.txt $(TONE_BUILD)/rx_bins_*.hex $(TONE_BUILD)/rx_tones_*.hex $(TONE_BUILD)/rx_restart_*.hex
+unit-tone: $(foreach side,$(TONE_SIDES),$(TONE_BUILD)/$(side)/Vtb_tone) $(TONE_BUILD)/tx_cap.hex \
+           $(TONE_BUILD)/rx_echo_0_A_uphole.hex
+	@rm -f $(TONE_BUILD)/results.txt $(TONE_BUILD)/rx_bins_*.hex $(TONE_BUILD)/rx_tones_*.hex $(TONE_BUILD)/rx_restart_*.hex \
+	    $(TONE_BUILD)/rx_own_*
 	@for s in $(TONE_SIDES); do for t in $(TONE_TESTS); do \
 	    $(TONE_BUILD)/$$s/Vtb_tone +test=$$t +vectors=$(TONE_BUILD) > $(TONE_BUILD)/$$s/$$t.log 2>&1; \
 	    (grep -h "^TEST" $(TONE_BUILD)/$$s/$$t.log || echo "TEST $$t $$s FAIL (no verdict)") | tee -a $(TONE_BUILD)/results.txt; \
