@@ -219,6 +219,7 @@ module rt_tone #(
     logic               rx_corr_neg;
     logic               rx_corr_strong;
     logic               rx_corr_frame;
+    logic               rx_own;
     logic               rx_prop_differs;
     logic [11:0]        rx_prop_cap;
     logic signed [14:0] rx_step;
@@ -250,7 +251,7 @@ module rt_tone #(
     // symbol sees an equalizer at least half trained at every training step
     assign cfg_step  = (pass == PASS_INIT) ? 4'd1 : (cfg_train ? eq_shift_train_local : eq_shift_track_local);
 
-    rt_tone_rx #(.SEED(FAR_SEED)) u_rx (
+    rt_tone_rx #(.SEED(FAR_SEED), .OWN_SEED(OWN_SEED)) u_rx (
         .clk          (clk),
         .scan_en      (scan_en),
         .rst_n        (rst_n),
@@ -293,6 +294,7 @@ module rt_tone #(
         .corr_neg     (rx_corr_neg),
         .corr_strong  (rx_corr_strong),
         .corr_frame   (rx_corr_frame),
+        .own_signal   (rx_own),
         .prop_differs (rx_prop_differs),
         .prop_cap     (rx_prop_cap),
         .step         (rx_step),
@@ -687,8 +689,8 @@ module rt_tone #(
                 if (state == ACQUIRE && !acquired && !reacquire) begin
                     acquire_armed <= 1'b1;
                 end
-                if (state == ACQUIRE && acquired && acquire_armed) begin
-                    state         <= TRAIN;
+                // the side stays in ACQUIRE until the first symbol's pass finds no own signal
+                if (state == ACQUIRE && acquired && acquire_armed && job == JOB_IDLE) begin
                     train_count   <= '0;
                     untrained_run <= '0;
                     track_clear   <= 1'b1;
@@ -712,12 +714,15 @@ module rt_tone #(
                             end
                         end else if (rx_pending_symbol && !rx_go && !track_go && !track_busy && !leaving_data) begin
                             rx_pending_symbol <= 1'b0;
-                            if (state == TRAIN || state == READY || state == DATA) begin
+                            if (state == TRAIN || state == READY || state == DATA
+                                || (state == ACQUIRE && acquired && acquire_armed)) begin
                                 job         <= JOB_RX;
                                 rx_go       <= 1'b1;
                                 result_seen <= 1'b0;
                                 train_sign  <= 1'b0;
-                                if (state == TRAIN) begin
+                                if (state == ACQUIRE) begin
+                                    pass <= PASS_INIT;
+                                end else if (state == TRAIN) begin
                                     pass <= (train_count == 8'd0) ? PASS_INIT : PASS_PREVIEW;
                                 end else if (state == READY) begin
                                     pass <= PASS_READY;
@@ -769,8 +774,19 @@ module rt_tone #(
                                     latest_a       <= 1'b0;
                                     rx_invert      <= 1'b0;
                                     ready_count    <= '0;
+                                    if (state == ACQUIRE) begin
+                                        state <= TRAIN;
+                                    end
                                     if (train_count + 8'd1 >= train_len_local) begin
                                         state <= READY;
+                                    end
+                                    // an echo that the canceller has not learned is no far end to train on
+                                    if (rx_own) begin
+                                        train_count   <= '0;
+                                        state         <= ACQUIRE;
+                                        reacquire     <= 1'b1;
+                                        track_clear   <= 1'b1;
+                                        acquire_armed <= 1'b0;
                                     end
                                 end
                                 PASS_PREVIEW: begin

@@ -1,5 +1,6 @@
 module rt_tone_rx #(
-    parameter logic [8:0] SEED = 9'h1FF
+    parameter logic [8:0] SEED     = 9'h1FF,
+    parameter logic [8:0] OWN_SEED = 9'h177
 ) (
     input  logic               clk,
     input  logic               scan_en,
@@ -49,6 +50,7 @@ module rt_tone_rx #(
     output logic               corr_neg,
     output logic               corr_strong,
     output logic               corr_frame,
+    output logic               own_signal,
     output logic               prop_differs,
     output logic [11:0]        prop_cap,
     output logic signed [14:0] step,
@@ -471,6 +473,12 @@ module rt_tone_rx #(
     logic signed [5:0]  level_q;
     logic [1:0]         train;
     logic [8:0]         prbs;
+    logic [1:0]         own_train;
+    logic [8:0]         own_prbs;
+    logic               own_started;
+    logic [1:0]         own_previous;
+    logic signed [8:0]  own_u;
+    logic signed [8:0]  own_v;
     logic [16:0]        square;
     logic [22:0]        weight_acc;
     logic signed [25:0] corr;
@@ -810,6 +818,53 @@ module rt_tone_rx #(
 
     assign corr_add = (train[1] ? -24'(z_re) : 24'(z_re)) + (train[0] ? -24'(z_im) : 24'(z_im));
     assign magnitude_add = (z_re[15] ? 17'(-18'(z_re)) : 17'(z_re)) + (z_im[15] ? 17'(-18'(z_im)) : 17'(z_im));
+
+    // quadrant of z turned back by the side's own training point, and its step from the previous tone
+    logic [1:0] own_quadrant;
+    logic [1:0] own_step;
+
+    assign own_quadrant = {z_im[15], z_re[15] ^ z_im[15]} - {own_train[0], own_train[1] ^ own_train[0]};
+    assign own_step     = own_quadrant - own_previous;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            own_prbs     <= OWN_SEED;
+            own_train    <= '0;
+            own_started  <= 1'b0;
+            own_previous <= '0;
+            own_u        <= '0;
+            own_v        <= '0;
+        end else if (start && mode == IDLE) begin
+            own_prbs    <= OWN_SEED;
+            own_started <= 1'b0;
+            own_u       <= '0;
+            own_v       <= '0;
+        end else if (mode != DIV) begin
+            if (ring[0] && live[0]) begin
+                own_prbs  <= {own_prbs[6:0], own_prbs[8] ^ own_prbs[4], own_prbs[7] ^ own_prbs[3]};
+                own_train <= {own_prbs[8] ^ own_prbs[4], own_prbs[7] ^ own_prbs[3]};
+            end
+            if (ring[8] && live[0]) begin
+                own_started  <= 1'b1;
+                own_previous <= own_quadrant;
+                if (own_started) begin
+                    case (own_step)
+                        2'd0: own_u <= own_u + 9'sd1;
+                        2'd1: own_v <= own_v + 9'sd1;
+                        2'd2: own_u <= own_u - 9'sd1;
+                        default: own_v <= own_v - 9'sd1;
+                    endcase
+                end
+            end
+        end
+    end
+
+    logic [8:0] own_u_size;
+    logic [8:0] own_v_size;
+
+    assign own_u_size = own_u[8] ? 9'(-own_u) : 9'(own_u);
+    assign own_v_size = own_v[8] ? 9'(-own_v) : 9'(own_v);
+    assign own_signal = ({1'b0, own_u_size} + {1'b0, own_v_size}) >= 10'd64;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
