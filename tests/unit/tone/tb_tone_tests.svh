@@ -164,8 +164,12 @@
         end
     end
 
+    // the first symbol of TRAIN is passed in ACQUIRE, which the side leaves when it is not its own signal
+    logic [2:0] state_before;
+
     always @(posedge clk) begin
-        if (bins_ready && state == 3'd2) begin
+        state_before <= state;
+        if ((bins_ready && state == 3'd2) || (state == 3'd2 && state_before == 3'd1)) begin
             train_symbols++;
         end
         if (dut.tx_go && state == 3'd3) begin
@@ -797,6 +801,9 @@
         end
         if (bins_ready) begin
             if (record_open) begin
+                if (open_record.state == 1 && open_record.next_state == 2) begin
+                    open_record.state = 2;
+                end
                 records.push_back(open_record);
                 // the first pass from 1.0 on a symbol that is not training, for the model comparison
                 if (restart_dump != "" && open_record.state == 2 && !far_training(open_record.mode)
