@@ -83,9 +83,10 @@ def step_misses(build, tone):
     return misses
 
 
-# runs whose first symbols after an acquisition and of a TRAIN run are dumped, and the far-end mode of the echo
-OWN_RUNS = ("ownecho", "ownrestart", "farstill", "farframe")
-ECHO_MODE = 6
+# runs whose first symbols after an acquisition and of a TRAIN run are dumped, and the far-end modes of the echo
+# and of the limit vectors at |U| + |V| = 64
+OWN_RUNS = ("ownecho", "ownrestart", "farstill", "farframe", "ownlimit")
+OWN_MODES = (6, 7)
 
 
 def own_misses(build, tone):
@@ -103,7 +104,7 @@ def own_misses(build, tone):
                 entries = [[int(field) for field in line.split()] for line in f if line.strip()]
             if not entries:
                 misses.append(f"{run}, {side} side: no first symbol dumped")
-            for index, (state, next_state, mode, passes, rewrites, reacquires, tau) in enumerate(entries):
+            for index, (state, next_state, mode, passes, rewrites, reacquires, tau, unit_u, unit_v) in enumerate(entries):
                 label = f"{run}, {side} side, first symbol {index}"
                 words = read_hex(f"{build}/rx_own_{run}_{index}_bins_{side}.hex")
                 tones = read_hex(f"{build}/rx_own_{run}_{index}_tones_{side}.hex")
@@ -111,8 +112,10 @@ def own_misses(build, tone):
                                            sequence=received)
                 u, v, own = tone.own_signal(result, SENT[side])
                 sizes[own].append(abs(u) + abs(v))
-                if own != (mode == ECHO_MODE):
+                if own != (mode in OWN_MODES):
                     misses.append(f"{label}: far-end mode {mode} gives |U| + |V| = {abs(u) + abs(v)} in the model")
+                if (unit_u, unit_v) != (u, v):
+                    misses.append(f"{label}: unit U {unit_u} V {unit_v}, model U {u} V {v}")
                 unit_own = reacquires > 0 and (next_state == 1 or (state == 1 and next_state < 0))
                 unit_far = reacquires == 0 and (next_state == 2 or (state == 2 and next_state in (-1, 3)))
                 if passes == 0 or own != unit_own or own == unit_far:

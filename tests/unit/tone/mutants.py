@@ -1,25 +1,28 @@
 #!/usr/bin/env python3
-"""Runs the per-tone unit runs of the start-up and history rules on RTL with each rule undone."""
+"""Runs the per-tone unit runs of the start-up, history and own-signal rules on RTL with each rule undone."""
 
+import os
 import pathlib
+import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = ROOT / "tests" / "unit" / "tone"
 SOURCES = ROOT / "rtl"
-VECTORS = ROOT / "build" / "unit" / "tone"
+VECTORS = pathlib.Path(os.environ.get("TONE_BUILD", ROOT / "build" / "unit" / "tone")).resolve()
 BUILD = VECTORS / "mutants"
 
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "model"))
 
-from check_model import restart_misses, step_misses  # noqa: E402
+from check_model import own_misses, restart_misses, step_misses  # noqa: E402
 from raintree import tone  # noqa: E402
 
 RTL = ["rt_tone.sv", "rt_tone_rx.sv", "rt_tone_tx.sv", "rt_tone_track.sv", "rt_tone_mac.sv", "rt_tone_gain.sv",
        "rt_tone_sine.sv", "rt_clock_gate.sv"]
-TESTS = ["restart", "restartsilent", "trainlimit", "history", "step3", "step7"]
+TESTS = ["restart", "restartsilent", "trainlimit", "history", "step3", "step7", "ownecho", "ownrestart", "farstill",
+         "farframe", "ownlimit"]
 SIDES = {"uphole": 0, "downhole": 1}
 
 # each rule of the plan undone: (file, text, replacement)
@@ -51,7 +54,31 @@ MUTANTS = {
                                             "if (1'b0 && result_seen && pass == PASS_HISTORY) begin"),
     "init pass at the training step": ("rt_tone.sv", "assign cfg_step  = (pass == PASS_INIT) ? 4'd1 :",
                                        "assign cfg_step  = (pass == PASS_INIT) ? eq_shift_train_local :"),
+    "own limit 66": ("rt_tone_rx.sv", "own_v_size}) >= 10'd64;", "own_v_size}) >= 10'd66;"),
+    "own limit 62": ("rt_tone_rx.sv", "own_v_size}) >= 10'd64;", "own_v_size}) >= 10'd62;"),
+    "V not counted": ("rt_tone_rx.sv", "({1'b0, own_u_size} + {1'b0, own_v_size}) >= 10'd64;",
+                      "{1'b0, own_u_size} >= 10'd64;"),
+    "first tone's quadrant step counted": ("rt_tone_rx.sv", "own_started <= 1'b0;\n            own_u       <= '0;",
+                                           "own_started <= 1'b1;\n            own_u       <= '0;"),
+    "own check on the far end's seed": ("rt_tone.sv", ".OWN_SEED(OWN_SEED)) u_rx (", ".OWN_SEED(FAR_SEED)) u_rx ("),
+    "own signal ignored": ("rt_tone.sv", "if (rx_own) begin", "if (1'b0) begin"),
+    "own signal only in ACQUIRE": ("rt_tone.sv", "if (rx_own) begin", "if (rx_own && state == ACQUIRE) begin"),
+    "no reacquire on the own signal": (
+        "rt_tone.sv", "if (rx_own) begin\n                                        train_count   <= '0;\n"
+        "                                        state         <= ACQUIRE;\n                                        reacquire     <= 1'b1;",
+        "if (rx_own) begin\n                                        train_count   <= '0;\n"
+        "                                        state         <= ACQUIRE;\n                                        reacquire     <= 1'b0;"),
+    "tracker kept on the own signal": (
+        "rt_tone.sv", "reacquire     <= 1'b1;\n                                        track_clear   <= 1'b1;\n"
+        "                                        acquire_armed <= 1'b0;\n                                    end\n"
+        "                                end\n                                PASS_PREVIEW",
+        "reacquire     <= 1'b1;\n                                        track_clear   <= 1'b0;\n"
+        "                                        acquire_armed <= 1'b0;\n                                    end\n"
+        "                                end\n                                PASS_PREVIEW"),
 }
+
+# vectors that the runs read, written once and copied to every mutant
+STATIC = ("tx_*.hex", "rx_echo_*.hex", "rx_limit_*.hex")
 
 
 def run(name, file, old, new):
@@ -59,8 +86,11 @@ def run(name, file, old, new):
     (folder / "rtl").mkdir(parents=True, exist_ok=True)
     vectors = folder / "vectors"
     vectors.mkdir(exist_ok=True)
-    for dump in [*vectors.glob("rx_restart_*.hex"), *vectors.glob("rx_step*.hex")]:
+    for dump in [*vectors.glob("rx_restart_*.hex"), *vectors.glob("rx_step*.hex"), *vectors.glob("rx_own_*")]:
         dump.unlink()
+    for pattern in STATIC:
+        for source in (BUILD / "vectors").glob(pattern):
+            shutil.copy(source, vectors)
     for source in RTL:
         text = (SOURCES / source).read_text()
         if source == file:
@@ -84,12 +114,17 @@ def run(name, file, old, new):
         failed.append("model check of the restart passes")
     if step_misses(str(vectors), tone):
         failed.append("model check of the step runs")
+    if own_misses(str(vectors), tone):
+        failed.append("model check of the own-signal runs")
     return failed
 
 
 def main():
     missed = 0
     chosen = {name: MUTANTS[name] for name in sys.argv[1:]} or MUTANTS
+    (BUILD / "vectors").mkdir(parents=True, exist_ok=True)
+    for script in ("gen_vectors.py", "gen_echo.py"):
+        subprocess.run([sys.executable, str(HERE / script), str(BUILD / "vectors")], check=True, capture_output=True)
     for name, (file, old, new) in chosen.items():
         failed = run(name, file, old, new)
         print(f"{'CAUGHT' if failed else 'MISSED'} {name}: {', '.join(failed) if failed else 'no run failed'}")

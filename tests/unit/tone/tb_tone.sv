@@ -306,6 +306,12 @@ module tb_tone #(
     logic [31:0] echo_b [ECHO_CASES][256];
     int          echo_case;
 
+    // bins at |U| + |V| of 64, 64, 64, 62 and 62 against the side's own training
+    localparam int LIMIT_CASES = 5;
+    logic [31:0] limit_bins [LIMIT_CASES][256];
+    logic        limit_own [LIMIT_CASES] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+    int          limit_case;
+
     task automatic load_echo();
         for (int c = 0; c < ECHO_CASES; c++) begin
             logic [31:0] words [256];
@@ -327,11 +333,21 @@ module tb_tone #(
                 end
             end
         end
+        for (int c = 0; c < LIMIT_CASES; c++) begin
+            logic [31:0] words [256];
+            words = '{default: '0};
+            $readmemh($sformatf("%s/rx_limit_%0d_%s.hex", vectors, c, side), words);
+            if (words[1] == '0) begin
+                fail($sformatf("no limit vectors of case %0d", c));
+            end
+            limit_bins[c] = words;
+        end
     endtask
 
     // far-end mode: 0 training A, 1 training B, 2 data, 3 training A that ignores the unit,
     // 4 training B of a far end already in READY, 5 a silent line, 6 a silent far end with the
-    // side's own echo, B while the side is in READY and A otherwise
+    // side's own echo, B while the side is in READY and A otherwise, 7 and 8 the limit vectors that
+    // are and are not the side's own signal
     task automatic send_symbol(input int half);
         int pos;
         pos = 0;
@@ -341,6 +357,14 @@ module tb_tone #(
         if (far_mode == 6) begin
             for (int i = 0; i < 256; i++) begin
                 rxbuf[half * 256 + i] = (state == 3'd3) ? echo_b[echo_case][i] : echo_a[echo_case][i];
+            end
+            sent_len[half] = 0;
+            sent_cap[half] = 0;
+            return;
+        end
+        if (far_mode == 7 || far_mode == 8) begin
+            for (int i = 0; i < 256; i++) begin
+                rxbuf[half * 256 + i] = limit_bins[limit_case][i];
             end
             sent_len[half] = 0;
             sent_cap[half] = 0;
@@ -664,6 +688,7 @@ module tb_tone #(
         move_step      = 0.0;
         far_mode       = 0;
         echo_case      = 0;
+        limit_case     = 0;
         far_frag_drop  = -1;
         symbols        = 0;
         rx_half        = 0;
@@ -747,6 +772,7 @@ module tb_tone #(
             "ownrestart": test_ownrestart();
             "farstill":  test_farstill();
             "farframe":  test_farframe();
+            "ownlimit":  test_ownlimit();
             default:     fail({"unknown test ", test});
         endcase
         $display("cycles: receive passes init %0d preview %0d train %0d ready %0d first %0d second %0d",

@@ -762,6 +762,8 @@
         int   reacquires;
         int   passes;
         int   tau;
+        int   own_u;
+        int   own_v;
     } symbol_record_t;
 
     symbol_record_t records [$];
@@ -791,6 +793,11 @@
                     open_record.tau = int'(dut.tau);
                 end
                 open_record.passes++;
+            end
+            // U and V of the unit's pass from 1.0
+            if (dut.rx_pass_done && dut.pass == 3'd0) begin
+                open_record.own_u = int'(dut.u_rx.own_u);
+                open_record.own_v = int'(dut.u_rx.own_v);
             end
             if (rx_train) begin
                 open_record.trains++;
@@ -1226,8 +1233,8 @@
             name = $sformatf("%s/rx_own_%s_%0d", vectors, own_dump, own_lines.size());
             $writememh({name, "_bins_", side, ".hex"}, open_bins);
             $writememh({name, "_tones_", side, ".hex"}, tones);
-            own_lines.push_back($sformatf("%0d %0d %0d %0d %0d %0d %0d", r.state, r.next_state, r.mode, r.passes,
-                                          r.rewrites, r.reacquires, r.tau));
+            own_lines.push_back($sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d", r.state, r.next_state, r.mode,
+                                          r.passes, r.rewrites, r.reacquires, r.tau, r.own_u, r.own_v));
         end
     endtask
 
@@ -1543,5 +1550,67 @@
         end
         if (ready_index < 0 || ready_index - last_first + 1 != int'(train_len)) begin
             fail("READY not reached TRAIN_LEN symbols after the far end's first A");
+        end
+    endtask
+
+    // the limit vectors, each as the first symbol of an acquisition: at |U| + |V| = 64 the side stays in
+    // ACQUIRE with reacquisition, at 62 it enters TRAIN, and the echo then takes it back to ACQUIRE
+    task automatic test_ownlimit();
+        int start;
+        int n;
+        int judged;
+        int wrong;
+
+        load_echo();
+        own_dump = "ownlimit";
+        map_cap  = 4'd2;
+        run      = 1'b1;
+        start    = cycle;
+        for (int c = 0; c < LIMIT_CASES; c++) begin
+            int a;
+            a          = acquisitions;
+            limit_case = c;
+            far_mode   = limit_own[c] ? 7 : 8;
+            while (acquisitions == a && cycle - start < 60 * PERIOD) begin
+                @(posedge clk);
+            end
+            n = 0;
+            while (!bins_ready && n < 2 * PERIOD) begin
+                @(posedge clk);
+                n++;
+            end
+            wait_cycles(PERIOD / 2);
+            if (state == 3'd2) begin
+                far_mode = 6;
+                wait_state(3'd1, 4 * PERIOD);
+            end
+        end
+        n = 0;
+        while (!bins_ready && n < 6 * PERIOD) begin
+            @(posedge clk);
+            n++;
+        end
+        @(posedge clk);
+        write_own_dump();
+
+        judged = 0;
+        wrong  = 0;
+        foreach (records[i]) begin
+            if (records[i].mode == 7 || records[i].mode == 8) begin
+                if (records[i].state == 1 || records[i].next_state == 2) begin
+                    judged++;
+                    if (records[i].mode == 7) begin
+                        wrong += (records[i].state != 1 || records[i].next_state >= 0 || records[i].reacquires != 1);
+                    end else begin
+                        wrong += (records[i].next_state != 2 || records[i].reacquires != 0);
+                    end
+                    $display("ownlimit: U %0d V %0d, state %0d to %0d, %0d reacquire", records[i].own_u, records[i].own_v,
+                             records[i].state, records[i].next_state, records[i].reacquires);
+                end
+            end
+        end
+        $display("ownlimit: states %s, %0d limit symbols judged, %0d wrong", state_text(), judged, wrong);
+        if (judged != LIMIT_CASES || wrong != 0) begin
+            fail("own signal not decided at |U| + |V| of 64 and 62 as the limit requires");
         end
     endtask

@@ -4,7 +4,7 @@ TONE_RTL   := rtl/rt_tone.sv rtl/rt_tone_rx.sv rtl/rt_tone_tx.sv rtl/rt_tone_tra
               rtl/rt_tone_gain.sv rtl/rt_tone_sine.sv rtl/rt_clock_gate.sv
 TONE_TB    := tests/unit/tone/tb_tone.sv tests/unit/tone/sg13g2_slgcp_1.sv
 TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit inversion silent \
-              restart restartsilent trainlimit history step3 step7 ownecho ownrestart farstill farframe
+              restart restartsilent trainlimit history step3 step7 ownecho ownrestart farstill farframe ownlimit
 TONE_SIDES := uphole downhole
 
 .PHONY: unit-tone unit-tone-synth unit-tone-mutants
@@ -38,7 +38,7 @@ unit-tone: $(foreach side,$(TONE_SIDES),$(TONE_BUILD)/$(side)/Vtb_tone) $(TONE_B
 
 # the start-up and history rules undone one at a time, each must fail a run
 unit-tone-mutants:
-	python3 tests/unit/tone/mutants.py
+	TONE_BUILD=$(TONE_BUILD) python3 tests/unit/tone/mutants.py
 
 unit-tone-synth:
 	mkdir -p $(TONE_BUILD)
