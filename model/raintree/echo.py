@@ -41,6 +41,12 @@ def cancel(adc, dac, taps, shift, weights=None):
     return errors, weights
 
 
+def line_echo(dac, path, delay=2):
+    # DAC word n - delay - k reaches ADC sample n through path[k]; words before the first are 0
+    return [sum(tap * dac[n - delay - k] for k, tap in enumerate(path) if n - delay - k >= 0)
+            for n in range(len(dac))]
+
+
 def pass_cycles(taps):
     # issue cycles, then the product register and the accumulate
     return taps + 2
