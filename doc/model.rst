@@ -33,14 +33,16 @@ Modules
        ``unpack_samples``, ``pack_bins``, ``unpack_bins``
    * - ``echo``
      - sign-data LMS canceller at 24 to 40 taps with the pass timing of the
-       plan
-     - ``cancel(adc, dac, taps, shift)``, ``pass_timing(taps)``
+       plan, and an echo path from the DAC words to the ADC words
+     - ``cancel(adc, dac, taps, shift)``, ``pass_timing(taps)``,
+       ``line_echo(dac, path)``
    * - ``tone``
      - gains, reciprocals and thresholds, QAM map and slice, training
-       sequences U and D, one transmit pass, one receive pass, timing loop
+       sequences U and D, one transmit pass, one receive pass, timing loop,
+       the check for the side's own signal
      - ``G``, ``R``, ``T``, ``map_bits``, ``slice``, ``training_points``,
        ``transmit_pass``, ``receive_pass``, ``receive_tone``,
-       ``offset_step``, ``track``, ``propose_loading``
+       ``offset_step``, ``track``, ``propose_loading``, ``own_signal``
    * - ``frame``
      - CRC-32, frame build and parse, map fragments, scrambler, the
        deframer's two descrambler histories
@@ -97,8 +99,9 @@ e[n-2] rule on hand-worked cases, map and slice every label of every loading,
 round-trip frames and catch every single-bit error of a 510-bit frame, run
 the link end to end, run two sides from power-up at every training step and
 through a restart beside a neighbour in ``DATA``, search for the boundary of
-a far end at every offset and beside a silent far end, and regenerate every
-file of ``tests/cases/`` to compare it with the committed one.
+a far end at every offset and beside a silent far end, tell the side's own
+echo from the far end's signal, and regenerate every file of
+``tests/cases/`` to compare it with the committed one.
 
 The vectors are regenerated with::
 
@@ -635,3 +638,130 @@ echo). Ten-bit loading needs at most 2.6 LSB rms.
      - 4 to 7
      - 8.1 to 8.3 LSB rms
      - 3,533 to 27,551 symbols
+
+Own signal
+==========
+
+``tone.own_signal`` takes the first pass of a run of ``TRAIN``, made from an
+equalizer of 1.0, and gives U, V and whether the symbol is the side's own
+signal (specification, Link operation, Own signal). The tests in
+``tests/model/test_own.py`` feed that pass with one window of ADC words,
+which are the cancelled samples while the canceller's coefficients are 0.
+Every case adds 0.3 LSB rms of noise. The side's own training reaches the
+receiver through an echo path (``echo.line_echo``), in which DAC word
+n - 2 - k reaches ADC sample n with weight h[k]. The short path is
+(0.9, -0.45, 0.25, -0.1, 0.05), and the random paths have 24 or 40 Gaussian
+taps scaled to an absolute sum of 0.22 (weak) or 2.0 (strong). Each case runs
+for a side facing uphole and for one facing downhole, and the figure is the
+least or the largest ``|U| + |V|`` over both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Windows
+     - ``|U| + |V|``
+     - Test
+   * - Own training A through the short path and the four random paths
+     - every third start in the symbol
+     - at least 72 (24 weak, facing uphole), and 244 to 254 with the
+       window on the echo's boundary
+     - ``test_own_echo_is_own_at_every_window_offset``
+   * - Own training changing from A to B, short path
+     - every fourth start that holds part of both symbols
+     - at least 112
+     - ``test_own_echo_across_the_change_from_a_to_b_is_own``
+   * - Far end's A and B at gains 1/2, 1 and 2, and its change from A to B
+     - every second start in the prefix, 16 later starts at gain 1, and
+       every 17th start across the change
+     - at most 44
+     - ``test_far_end_training_is_not_own``
+   * - Far end's A late by 0.25 to 0.75 sample
+     - every second start in the prefix
+     - at most 46
+     - ``test_late_far_end_training_is_not_own``
+   * - Far-end frames at 2 to 10 bits on every tone, four at each loading
+     - two starts in the prefix
+     - at most 42
+     - ``test_far_end_frames_are_not_own``
+   * - Noise of 0.3, 3 and 30 LSB rms, and a silent line
+     - eight starts, and the silent line at one
+     - at most 42 (noise), 12 (silent)
+     - ``test_noise_and_a_silent_line_are_not_own``
+   * - Far end's A with the own echo of the short path at 1/4 of its rms
+     - window on the far end's boundary, own symbols at every eighth offset
+     - at most 40
+     - ``test_far_end_beside_a_weaker_own_echo_is_not_own``
+   * - The same at 1/2 of its rms
+     - the same
+     - at most 62
+     - the same
+   * - The same at an equal rms
+     - window on the far end's boundary, own symbols at every 16th offset
+     - 20 to 108
+     - ``test_an_echo_as_strong_as_the_far_end_gives_no_boundary_or_own``
+   * - The same at twice its rms
+     - the same
+     - 46 to 224
+     - the same
+
+The side's own echo thus stays at least 8 above the limit of 64, the far end
+alone at least 18 under it, and a far end beside an echo at half its rms only
+2 under it. An echo path spreads the window's start over its taps, so the
+least figures fall where the window holds the end of one symbol and the start
+of the next in about equal parts. On a silent line Z is 0 on every tone and
+the figure depends on the own training sequence alone.
+
+With the echo as strong as the far end or stronger, the last test also runs
+the acquisition model on 8 symbols at each offset and checks the window that
+it stores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side faces
+     - Echo rms against the far end's
+     - No boundary
+     - Boundary, own signal
+     - Boundary, not own
+   * - uphole
+     - 1
+     - 32 of 34
+     - 2
+     - 0
+   * - downhole
+     - 1
+     - 31 of 34
+     - 2
+     - 1 (offset 336, ``|U| + |V|`` of 42)
+   * - uphole
+     - 2
+     - 19 of 34
+     - 15
+     - 0
+   * - downhole
+     - 2
+     - 25 of 34
+     - 9
+     - 0
+
+At offset 336 facing downhole the far end's boundary is taken, the check
+passes the mixture, and the side would train on the far end and the echo
+together, against the specification's sentence that such an echo gives no
+far-end boundary or the own signal. That case stands as a listed miss,
+marked as a strict expected failure.
+
+Three tests show that the checks can fail. The own-echo test fails with the
+limit raised to 255, above every figure
+(``test_own_echo_test_fails_with_the_limit_above_every_figure``) and with the
+far end's training in place of the side's own
+(``test_own_echo_test_fails_on_the_far_end_training``), and the test of the
+late far end fails with the limit at 0
+(``test_far_end_test_fails_with_the_limit_at_zero``).
+
+The tests record their figures as properties of the JUnit report::
+
+   python3 -m pytest tests/model/test_own.py -o junit_family=xunit1 --junitxml=own.xml
+
+``Side`` does not run the check, because its line carries the far end's
+symbols alone, with no echo.
