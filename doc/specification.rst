@@ -790,11 +790,14 @@ restart of ``TRAIN`` that is the side's own signal returns the side to
 ``READY``. Equalizers thus train only from a symbol that is not the side's own
 signal, and the B verdicts of ``READY`` come from an equalizer trained on the
 far end. Where the echo that the canceller has not yet learned is about as
-strong as the far end's signal, the acquisition finds no far-end boundary
-(c stays under 24) or the check finds the own signal, so the side stays in
-``ACQUIRE`` until the canceller has reduced the echo; at the plan's fast
-start (ECHO_SHIFT 2) that takes tens of symbols, at the reset value 7
-thousands (Echo canceller).
+strong as the far end's signal, the acquisition mostly finds no far-end
+boundary (c stays under 24) or the check finds the own signal, and the side
+stays in ``ACQUIRE`` until the canceller has reduced the echo. At the plan's
+fast start (ECHO_SHIFT 2) that takes tens of symbols, at the reset value 7
+thousands (Echo canceller). The check does not cover every such case: in the
+reference model one window start in 68 took the far end's boundary beside an
+echo as strong as the far end and gave 42, so that side trains on the far
+end and its own echo together.
 
 Frames
 ------
