@@ -89,7 +89,7 @@
       "+test=rejoin",
       "+test=maplost",
       "+test=fullload",
-      "+test=farphase"
+      "+test=farphase+ownecho"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2622,6 +2622,175 @@ module raintree_tb;
                                   neighbour[0].link_starts - starts));
     endtask
 
+    // Both neighbours are silent from power-up, so each side hears only its own DAC words through an echo of
+    // about 376 LSB rms. Until the canceller has learned that echo a side acquires its own boundary, and the
+    // own-signal check must keep it in ACQUIRE. At ECHO_SHIFT 2 the neighbours then start up and both links
+    // must come up and hold. At the reset value 7 the canceller takes thousands of symbols, so only the
+    // silence is judged there.
+    localparam real OWN_ECHO_TAPS [5] = '{0.9, -0.45, 0.25, -0.1, 0.05};
+    localparam real OWN_ECHO_RMS = 376.0;
+    localparam int OWN_ECHO_START = 32;
+    localparam int OWN_ECHO_SLOW_SILENCE = 40;
+    // the reference model's canceller at ECHO_SHIFT 2 leaves under a quarter of the far signal 72 symbols
+    // after power-up, and a start-up at TRAIN_LEN 16 takes 3 + 5 + 16 + 8 + 4 symbols after that
+    localparam int OWN_ECHO_LEARNED = 72;
+    localparam int OWN_ECHO_STARTUP = 3 + 5 + 16 + 8 + 4;
+    localparam int OWN_ECHO_SPARE = 4;
+    localparam int OWN_ECHO_HOLD = 32 + 8 + 8;
+    localparam int OWN_ECHO_BYTES = 1000;
+
+    realtime powered_up;
+
+    task automatic run_ownecho();
+        int start = OWN_ECHO_START;
+        real echo_scale = 1.0;
+        int limit;
+        if ($value$plusargs("ownecho_start=%d", start))
+            ;
+        if ($value$plusargs("ownecho_echo=%f", echo_scale))
+            ;
+        if (start < 16 || start > 40) begin
+            bench_error($sformatf("ownecho: the neighbours' start at %0d symbols lies outside 16 to 40", start));
+            return;
+        end
+        limit = OWN_ECHO_LEARNED + OWN_ECHO_STARTUP + OWN_ECHO_SPARE - start;
+        arm_watchdog(longint'(OWN_ECHO_SLOW_SILENCE + start + limit + OWN_ECHO_HOLD + 12) * SYMBOL * 40);
+
+        own_echo_power_up(16'h0077, echo_scale);
+        own_echo_silence("ownecho, ECHO_SHIFT 0x77", powered_up + OWN_ECHO_SLOW_SILENCE * symbol_ns);
+
+        own_echo_power_up(16'h0022, echo_scale);
+        own_echo_silence("ownecho, ECHO_SHIFT 0x22", powered_up + start * symbol_ns);
+        own_echo_link("ownecho, ECHO_SHIFT 0x22", limit);
+        report_links("ownecho");
+    endtask
+
+    // silent neighbours, the echo on both lines, rst_n, then IRQ_MASK and ECHO_SHIFT in the first symbol
+    task automatic own_echo_power_up(int echo_shift, real echo_scale);
+        make_neighbours(1.0, 0.0);
+        for (int side = 0; side < 2; side++) begin
+            line[side].noise_rms = 0.3;
+            line[side].line_taps = '{1.0};
+            line[side].echo_taps.delete();
+            foreach (OWN_ECHO_TAPS[k])
+                line[side].echo_taps.push_back(echo_scale * OWN_ECHO_TAPS[k]);
+            neighbour[side].train_len = 16;
+            neighbour[side].retrain_limit = 32;
+            neighbour[side].fall_silent();
+        end
+        model_on = 1;
+        #(10 * period_ns);
+        chip_reset(32 * period_ns);
+        powered_up = $realtime;
+        for (int side = 0; side < 2; side++) begin
+            line[side].echo_power = 0.0;
+            line[side].echo_samples = 0;
+        end
+        #200;
+        write_register(IRQ_MASK, 16'h007F);
+        if (echo_shift != 16'h0077)
+            write_register(ECHO_SHIFT, echo_shift);
+        expect_register(ECHO_SHIFT, 16'h00FF, echo_shift, "ownecho");
+    endtask
+
+    // both sides in ACQUIRE with no event and irq low, polled every quarter symbol
+    task automatic own_echo_silence(string what, realtime silence_end);
+        int status;
+        int events;
+        bit state_reported [2] = '{0, 0};
+        bit event_reported = 0;
+        while ($realtime < silence_end) begin
+            read_register(STATUS, status);
+            read_register(IRQ_STATUS, events);
+            for (int side = 0; side < 2; side++)
+                if (chip_state(status, side) != LINK_ACQUIRE && !state_reported[side]) begin
+                    state_reported[side] = 1;
+                    bench_error($sformatf("%s: the %0s side is in %s %.2f symbols after power-up, with only its own echo on the line",
+                                          what, side_name(side), state_name(chip_state(status, side)),
+                                          ($realtime - powered_up) / symbol_ns));
+                end
+            if ((events != 0 || irq) && !event_reported) begin
+                event_reported = 1;
+                bench_error($sformatf("%s: IRQ_STATUS %04x and irq %0d %.2f symbols after power-up, with only the own echo on the line",
+                                      what, events, irq, ($realtime - powered_up) / symbol_ns));
+            end
+            wait_symbols(0.25);
+        end
+        for (int side = 0; side < 2; side++) begin
+            real rms = $sqrt(line[side].echo_power / real'(line[side].echo_samples));
+            $display("%.3f us: %s: %0s echo %.1f LSB rms at the ADC over %.2f silent symbols, state %s", $realtime / 1000.0,
+                     what, side_name(side), rms, ($realtime - powered_up) / symbol_ns,
+                     state_name(chip_state(status, side)));
+            if (rms < 0.9 * OWN_ECHO_RMS || rms > 1.1 * OWN_ECHO_RMS)
+                bench_error($sformatf("%s: the %0s echo is %.1f LSB rms, not within 10%% of %.0f", what, side_name(side),
+                                      rms, OWN_ECHO_RMS));
+        end
+    endtask
+
+    // the neighbours start up, both links come up within limit symbols, and the first entry holds
+    task automatic own_echo_link(string what, int limit);
+        int status;
+        int events;
+        int good_before [2];
+        int good_after [2];
+        longint down_before;
+        longint up_before;
+        realtime woke;
+        realtime up;
+        bit ok = 0;
+
+        read_register(UP_GOOD, good_before[0]);
+        read_register(DN_GOOD, good_before[1]);
+        neighbour[0].wake();
+        neighbour[1].wake();
+        woke = $realtime;
+        while (!ok && $realtime - woke < limit * symbol_ns) begin
+            read_register(STATUS, status);
+            ok = links_up(status);
+            if (!ok)
+                wait_symbols(0.25);
+        end
+        if (!ok) begin
+            read_register(IRQ_STATUS, events);
+            bench_error($sformatf("%s: links not up %0d symbols after the neighbours' start (chip %s/%s, status %04x, IRQ_STATUS %04x, neighbours %s/%s)",
+                                  what, limit, state_name(chip_state(status, 0)), state_name(chip_state(status, 1)),
+                                  status, events, state_name(neighbour[0].state), state_name(neighbour[1].state)));
+            return;
+        end
+        up = $realtime;
+        $display("%.3f us: %s: both links in data and synchronized %.2f symbols after the neighbours' start (bound %0d), %.2f after power-up",
+                 up / 1000.0, what, (up - woke) / symbol_ns, limit, (up - powered_up) / symbol_ns);
+        $display("FIGURE ownecho_symbols %0d", int'($ceil((up - woke) / symbol_ns)));
+
+        // the first entry holds, polled every half symbol
+        down_before = neighbour[1].sink.delivered;
+        up_before = neighbour[0].sink.delivered;
+        while (ok && $realtime - up < OWN_ECHO_HOLD * symbol_ns) begin
+            wait_symbols(0.5);
+            read_register(STATUS, status);
+            ok = chip_state(status, 0) == LINK_DATA && chip_state(status, 1) == LINK_DATA;
+        end
+        read_register(IRQ_STATUS, events);
+        read_register(UP_GOOD, good_after[0]);
+        read_register(DN_GOOD, good_after[1]);
+        if (!ok)
+            bench_error($sformatf("%s: the sides are in %s/%s %.2f symbols after the links came up", what,
+                                  state_name(chip_state(status, 0)), state_name(chip_state(status, 1)),
+                                  ($realtime - up) / symbol_ns));
+        if (events[1] || events[3] || !events[0] || !events[2])
+            bench_error($sformatf("%s: IRQ_STATUS %04x after %0d symbols in data; each side must enter data once and never leave",
+                                  what, events, OWN_ECHO_HOLD));
+        expect_no_retrain(what);
+        for (int side = 0; side < 2; side++) begin
+            int good = (good_after[side] - good_before[side]) & 16'hFFFF;
+            $display("%s: %0s GOOD +%0d since the neighbours' start", what, side_name(side), good);
+            if (good < OWN_ECHO_HOLD / 2)
+                bench_error($sformatf("%s: only %0d good frames on the %0s side, fewer than %0d", what, good,
+                                      side_name(side), OWN_ECHO_HOLD / 2));
+        end
+        check_flow(what, down_before, up_before, OWN_ECHO_BYTES);
+    endtask
+
     // watchdog and verdict
     initial begin
         #1;
@@ -2680,6 +2849,7 @@ module raintree_tb;
                 "farphase":  run_farphase();
                 "trainstep": run_trainstep();
                 "silence":   run_silence();
+                "ownecho":   run_ownecho();
                 default:     bench_error($sformatf("unknown test %s", parts[i]));
             endcase
         end

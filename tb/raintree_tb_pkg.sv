@@ -1691,6 +1691,8 @@ package raintree_tb_pkg;
         int echo_history [0:63];
         int seed;
         longint clip_count = 0;
+        real echo_power = 0.0;
+        longint echo_samples = 0;
 
         // tones of the last four far symbols, each from its first far sample on
         real segment_re [0:3][0:255];
@@ -1804,6 +1806,8 @@ package raintree_tb_pkg;
             echo_history[0] = dac_word;
             foreach (echo_taps[i])
                 echo += echo_taps[i] * echo_history[i];
+            echo_power += echo * echo;
+            echo_samples++;
             far_time += 1.0 + offset_ppm * 1.0e-6;
             while (far_count <= longint'($floor(far_time)) + 30)
                 far_step();
