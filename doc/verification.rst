@@ -199,12 +199,14 @@ Runs
 ====
 
 The simulation runs at 100,000 to 180,000 core cycles a second, depending on
-the load of the machine, and the twelve runs together take about 37 million
-cycles (1,700 symbols). The sign-off tool takes at most twelve runs, so
+the load of the machine, and the twelve runs together take about 41 million
+cycles (1,900 symbols). The sign-off tool takes at most twelve runs, so
 ``test=registers``, ``test=tap`` and ``test=mbist`` run one after another as
-the single run ``test=registers+tap+mbist``, and ``test=trainstep`` and
-``test=silence`` follow ``test=latestart`` and ``test=strongtone`` in the
-runs ``test=latestart+trainstep`` and ``test=strongtone+silence``. Each part
+the single run ``test=registers+tap+mbist``, and ``test=trainstep``,
+``test=silence`` and ``test=ownecho`` follow ``test=latestart``,
+``test=strongtone`` and ``test=farphase`` in the runs
+``test=latestart+trainstep``, ``test=strongtone+silence`` and
+``test=farphase+ownecho``. Each part
 starts from its own reset and has its own watchdog. Each start-up of a link costs 15 to 30 symbols, so the checks are
 grouped into as few link starts as the cases allow, and the runs set
 TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
@@ -497,10 +499,46 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        (``+far_phase=272``) the means are 256.2 and 13 to 16, which set
        these limits.
      - far training symbols taken as echo by the echo canceller
+   * - ``test=ownecho``
+     - Both neighbours send nothing from power-up, and each line carries the
+       echo of the chip's own DAC words through h = (0.9, -0.45, 0.25, -0.1,
+       0.05), where DAC word n - 2 - k reaches ADC sample n through h[k], with
+       0.3 LSB of noise. The echo is measured at about 370 LSB rms and must lie
+       within 10% of 376 LSB rms. rst_n is held for 32 cycles, and in the
+       first symbol ``IRQ_MASK`` is set to 0x7F while every other register
+       keeps its reset value (TRAIN_LEN 16, RETRAIN_LIMIT 32, MAP_CAP 0xAA).
+       First with ``ECHO_SHIFT`` at its reset value 0x77, STATUS and
+       ``IRQ_STATUS`` are read every quarter symbol for 40 symbols: both
+       sides must show ``ACQUIRE``, with ``IRQ_STATUS`` 0 and irq low. The
+       canceller needs thousands of symbols at that step, so no link is
+       brought up there. Then from a new reset with ``ECHO_SHIFT`` 0x22 the
+       same holds for 32 symbols, after which both neighbours start up with
+       training A (``+ownecho_start=N`` moves the start to N symbols, 16 to
+       40). Both links must be in data and synchronized within 80 symbols of
+       the start. In the reference model the canceller at ECHO_SHIFT 2
+       leaves less than a quarter of the far signal 72 symbols after
+       power-up, and a start-up at TRAIN_LEN 16 then takes 3 + 5 + 16 + 8 + 4
+       symbols, with 4 to spare, so the bound is 112 symbols from power-up.
+       The run prints ``FIGURE ownecho_symbols``. For 48 symbols from then
+       (RETRAIN_LIMIT and 16) both sides must stay in ``DATA``,
+       ``IRQ_STATUS`` must show one entry to data of each side and no exit,
+       neither neighbour may start its link again, ``UP_GOOD`` and
+       ``DN_GOOD`` must each rise by at least 24 and 1,000 bytes must pass
+       each way. The neighbours receive the chip's DAC words and have no echo
+       path, so they never see their own signal and the plan's own-signal
+       check has nothing to act on there.
+     - a side that leaves ``ACQUIRE`` on the echo of its own training while
+       the far end is silent
 
 The lengths below are those of ``make bench`` on the RTL of commit 9f60f5b.
 Of the two combined runs, ``test=trainstep`` takes 2,405,000 cycles (about
-19 s) and ``test=silence`` 1,920,000 cycles (about 15 s).
+19 s) and ``test=silence`` 1,920,000 cycles (about 15 s). The row of
+``test=farphase+ownecho`` is of the own-signal RTL (merge e3745fe), on which
+``test=ownecho`` alone takes 4,151,000 cycles (44 s). On that RTL the links
+of ``test=ownecho`` come up 69.9 symbols after the neighbours' start, and on
+the RTL of commit d4ceecb both sides leave ``ACQUIRE`` 5.1 and 6.3 symbols
+after power-up and enter ``DATA`` on their own echo at both settings of
+``ECHO_SHIFT``.
 
 .. list-table:: Length of the runs
    :header-rows: 1
@@ -541,9 +579,9 @@ Of the two combined runs, ``test=trainstep`` takes 2,405,000 cycles (about
    * - ``test=fullload``
      - 3,970,000
      - 31
-   * - ``test=farphase``
-     - 1,221,000
-     - 9.8
+   * - ``test=farphase+ownecho``
+     - 5,372,000
+     - 68
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16

@@ -2626,7 +2626,8 @@ module raintree_tb;
     // about 376 LSB rms. Until the canceller has learned that echo a side acquires its own boundary, and the
     // own-signal check must keep it in ACQUIRE. At ECHO_SHIFT 2 the neighbours then start up and both links
     // must come up and hold. At the reset value 7 the canceller takes thousands of symbols, so only the
-    // silence is judged there.
+    // silence is judged there. The channel's first echo tap carries DAC word n-1 to ADC sample n, so it is
+    // left at 0 and the path starts at word n-2.
     localparam real OWN_ECHO_TAPS [5] = '{0.9, -0.45, 0.25, -0.1, 0.05};
     localparam real OWN_ECHO_RMS = 376.0;
     localparam int OWN_ECHO_START = 32;
@@ -2671,7 +2672,7 @@ module raintree_tb;
         for (int side = 0; side < 2; side++) begin
             line[side].noise_rms = 0.3;
             line[side].line_taps = '{1.0};
-            line[side].echo_taps.delete();
+            line[side].echo_taps = '{0.0};
             foreach (OWN_ECHO_TAPS[k])
                 line[side].echo_taps.push_back(echo_scale * OWN_ECHO_TAPS[k]);
             neighbour[side].train_len = 16;
@@ -2711,6 +2712,7 @@ module raintree_tb;
                 end
             if ((events != 0 || irq) && !event_reported) begin
                 event_reported = 1;
+                read_register(IRQ_STATUS, events);
                 bench_error($sformatf("%s: IRQ_STATUS %04x and irq %0d %.2f symbols after power-up, with only the own echo on the line",
                                       what, events, irq, ($realtime - powered_up) / symbol_ns));
             end
