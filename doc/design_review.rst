@@ -330,8 +330,8 @@ Found in verification
        canceller's adaptation outside ``DATA`` was not adopted, because at
        an echo as strong as the far-end signal the canceller must converge
        during the start-up attempts.
-     - bench run ``test=farphase`` (far-end symbols 4 to 16 samples after the
-       side's own); model test of a far end 4 to 16 samples behind; per-tone
+     - bench part ``farphase`` of the run ``test=farphase+ownecho``
+       (far-end symbols 4 to 16 samples after the side's own); model test of a far end 4 to 16 samples behind; per-tone
        unit tests of both sides' sequences
    * - V11
      - serious
@@ -409,6 +409,34 @@ Found in verification
        ``DATA``, then back at another boundary); line unit runs ``silent``,
        ``silent_return`` and ``weak``; model tests of acquisition beside a
        silent far end and at the verdict floor
+   * - V15
+     - serious
+     - A side took the echo of its own training for the far end's signal.
+       With the neighbours silent from power-up and an echo of about
+       376 LSB rms (path 0.9, -0.45, 0.25, -0.1, 0.05), both sides left
+       ``ACQUIRE`` about 5 symbols after reset, since the canceller starts
+       from 0 and the loud-sample count of release 1.3 accepts the echo,
+       whose cyclic prefix peaks at the side's own boundary. The first pass
+       of ``TRAIN`` fitted the equalizers to the echo of the side's own A,
+       later own A symbols gave A verdicts and the echo of its own B gave B
+       verdicts in ``READY``, so both sides entered ``DATA`` and sent frames
+       with no far end, at ECHO_SHIFT 0x22 and 0x77 alike. Neighbours that
+       started while the sides trained on their echo failed every frame.
+     - Repaired in release 1.3. The pass of the first symbol after an
+       acquisition and of the first symbol of every run of ``TRAIN`` counts
+       the quadrant steps between neighbouring tones of Z turned back by
+       the side's own training point; at ``|U| + |V| >= 64`` the symbol is
+       the side's own signal. A side leaves ``ACQUIRE`` only on a first
+       symbol that is not its own signal, and a restart of ``TRAIN`` on its
+       own signal returns it to ``ACQUIRE`` (specification, Own signal).
+       The loud-sample count of V14 stays.
+     - bench part ``ownecho`` of the run ``test=farphase+ownecho`` (both
+       sides silent with that echo for 40 symbols at ECHO_SHIFT 0x77 and 32
+       at 0x22, then the link up within 80 symbols of the neighbours' start
+       and held for 48); per-tone unit runs ``ownecho``, ``ownrestart``,
+       ``farstill``, ``farframe`` and ``ownlimit``, the unit's U and V in
+       the model check, and nine mutants; model tests of the own echo, the
+       far end, frames, noise and mixtures (``test_own``)
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone
