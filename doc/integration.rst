@@ -104,7 +104,12 @@ chip is brought up as follows:
    its release passes a two-stage synchronizer and clears the SPI toggle
    synchronizers, which takes clock edges.
 #. Release ``rst_n``. Both sides start from acquisition and send training
-   symbols, since ``CTRL`` resets to 0x0003.
+   symbols, since ``CTRL`` resets to 0x0003. The canceller starts from 0,
+   and a side stays in acquisition while the echo it has not yet learned is
+   about as strong as the far end's signal. Where the line's echo is that
+   strong, write ``ECHO_SHIFT`` 0x0022 in the first symbol and 0x0077 once
+   the links are up: the link then comes up within tens of symbols, against
+   thousands at the reset value.
 #. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. A
    transfer that began while ``rst_n`` was low, or before ``spi_cs_n`` had
    been high once after it, is ignored and reads as 0.

@@ -1,11 +1,11 @@
 =================
-Release notes 1.2
+Release notes 1.3
 =================
 
-Release 1.2 hands Raintree-WPR to chip integration as a routed, filled and
+Release 1.3 hands Raintree-WPR to chip integration as a routed, filled and
 extracted chip with its views, its pad table and its run records, built
-again from synthesis after two repairs of the link. The design is not signed
-off (Sign-off below).
+again from synthesis after three repairs of the link start-up. The design is
+not signed off (Sign-off below).
 
 Contents
 ========
@@ -18,8 +18,50 @@ specification, the interface, the integration notes, the floorplan, the back
 end, the unit chapters, the test plan, the design review and the pad order
 and bonding table.
 
-Changes from release 1.1
+Changes from release 1.2
 ========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (design review)
+     - Change
+   * - V13
+     - The pass of the first symbol of a run of ``TRAIN`` updates the
+       equalizer at step 1 whatever the training step, so the next symbol's
+       preview verdict sees an equalizer at least half trained and a
+       start-up leaves ``TRAIN`` at every training step from 1 to 7 with the
+       TRAIN_LEN that the interface requires (specification, Receive pass
+       and Start-up).
+   * - V14
+     - An acquisition window counts only when at least 272 of its 544
+       samples carry signal, a stored value outside -256 to 255, so a side
+       no longer takes its own transmit boundary from the canceller's residue
+       while the far end is silent (specification, Acquisition).
+   * - V15
+     - The pass of the first symbol after an acquisition and of the first
+       symbol of every run of ``TRAIN`` tells the side's own signal from the
+       far end's by the quadrant steps between neighbouring tones of Z
+       turned back by the side's own training point. A side leaves
+       ``ACQUIRE`` only on a first symbol that is not its own signal, and a
+       restart of ``TRAIN`` on its own signal returns it to ``ACQUIRE``, so
+       an echo that the canceller has not yet learned no longer takes a side
+       through ``TRAIN`` and ``READY`` into ``DATA`` while the far end is
+       silent (specification, Own signal).
+
+The transmit side, the registers and the recovery bound are unchanged. STATUS
+shows ``TRAIN`` from the end of the first symbol's pass, one symbol later
+than in release 1.2, and that symbol still counts toward TRAIN_LEN. The
+bench runs ``test=latestart``, ``test=strongtone`` and ``test=farphase``
+became ``test=latestart+trainstep``, ``test=strongtone+silence`` and
+``test=farphase+ownecho``, whose new parts fail on the RTL of release 1.2 (the
+first two) and on the RTL before the own-signal rule (the third). The neighbour
+modems of the testbench follow the rules of release 1.3 and see no echo of
+their own. The model gained the acquisition of the line interface and the
+own-signal check (model chapter).
+
+Changes in release 1.2
+======================
 
 .. list-table::
    :header-rows: 1

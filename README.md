@@ -9,28 +9,31 @@ the tone maps, and hop ARQ with CRC-32 and a store-forward buffer per
 direction carries the frames on. An SPI register port, memory BIST of the
 eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
-![finished chip, run E12](runs/layout.png)
+![finished chip, run E14](runs/layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 repairs two defects of the link in the RTL and lays the chip
-out again from synthesis (record `runs/release_1_2.rst`, release notes
-`doc/release.rst`). The plan and the reference model were changed first,
-and each repair has checks in a bench run that fail on the RTL of release
-1.1 (commit 821c97e) and pass on release 1.2:
+Release 1.3 repairs three defects of the link start-up in the RTL and lays
+the chip out again from synthesis as run E14 (record `runs/release_1_3.rst`,
+release notes `doc/release.rst`). The plan and the reference model were
+changed first, and each repair has checks in a bench run that fail on the
+RTL before it and pass on release 1.3:
 
-| Design review case | Repair | Bench run |
-|---|---|---|
-| V11 | from the second symbol of TRAIN a preview verdict of frame or none restarts TRAIN from an equalizer of 1.0; the 128th in a row returns the side to ACQUIRE | `test=rejoin` |
-| V12 | the deframer's descrambler histories follow the line: an A or B verdict sets them to all ones, a frame received in READY is sliced again for them, and the entry to DATA leaves them | `test=shortlimit` |
+| Design review case | Repair | Bench part (run) | Fails on |
+|---|---|---|---|
+| V13 | the first symbol of every run of TRAIN updates the equalizer at step 1, whatever the training step | `trainstep` (`test=latestart+trainstep`) | release 1.2 (1a69372) |
+| V14 | an acquisition window counts only when at least 272 of its 544 samples carry signal | `silence` (`test=strongtone+silence`) | release 1.2 (1a69372) |
+| V15 | the first symbol after an acquisition and of every run of TRAIN is checked against the side's own training sequence; a side leaves ACQUIRE only on a symbol that is not its own signal | `ownecho` (`test=farphase+ownecho`) | d4ceecb |
 
-A restart beside a neighbour in DATA now brings the link back within
-about RETRAIN_LIMIT of the neighbour + TRAIN_LEN + 15 symbols, 5 more when
-the TRAIN time-out falls in the wait (specification, Start-up), and the first
-frame after an entry to DATA passes in either order of entry. The transmit
-side is that of release 1.1, so release 1.2 should link with neighbours of
-release 1.1, whose receivers still lose that first frame; no run has tried
-it. Release 1.1 repaired six defects (V5 to V10, release notes).
+A start-up now leaves TRAIN at every training step from 1 to 7 with the
+least TRAIN_LEN of the interface, and a side stays in ACQUIRE beside a
+silent far end and its own echo (bench at ECHO_SHIFT 2 and 7); after the
+neighbours start, the link comes up and holds (bench at ECHO_SHIFT 2). Where the echo that the canceller has not
+yet learned is as strong as the far end's signal, the side waits for the
+canceller (tens of symbols at ECHO_SHIFT 2, thousands at the reset value 7;
+specification, Own signal). The recovery bound of release 1.2 is unchanged
+(`FIGURE rejoin_reset_symbols 62`). Release 1.1 and 1.2 repaired cases V5 to
+V12 (release notes).
 
 ## Targets and results
 
