@@ -108,8 +108,10 @@ chip is brought up as follows:
    and a side stays in acquisition while the echo it has not yet learned is
    about as strong as the far end's signal. Where the line's echo is that
    strong, write ``ECHO_SHIFT`` 0x0022 in the first symbol and 0x0077 once
-   the links are up: the link then comes up within tens of symbols, against
-   thousands at the reset value.
+   the links are up. The testbench's link with an echo of 376 LSB rms then
+   came up 70 symbols after the far end started, whereas at the reset value
+   the canceller takes thousands of symbols to learn the echo
+   (specification, Echo canceller).
 #. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. A
    transfer that began while ``rst_n`` was low, or before ``spi_cs_n`` had
    been high once after it, is ignored and reads as 0.
