@@ -465,15 +465,19 @@ it names.
 
 * Passing: eleven of the twelve bench runs, among them ``test=latestart``
   (V1), the runs of cases V5 to V10 (``test=maplost``, ``test=ctrlstop``,
-  ``test=shortlimit``, ``test=rejoin``, ``test=fullload``,
-  ``test=farphase``), each of which fails on the RTL of release 1.0, and the
-  checks of V11 and V12 in ``test=rejoin`` and ``test=shortlimit``, which
-  fail on the RTL of release 1.1; the unit tests named above for R1, R2, R5,
-  R16 and R17, the per-tone unit tests of both sides' training sequences, of
-  the start-up inversion and of the restart and history rules with their 13
-  mutants, the hop ARQ unit test on seeds 1 to 3 with its history checks and
-  its 20 mutants; the model tests; the floorplan check (R12, R13, R14); the
-  latency and launch-count assertions (R6, R18), which no run has fired.
+  ``test=shortlimit``, ``test=rejoin``, ``test=fullload`` and the part
+  ``farphase``), each of which fails on the RTL of release 1.0, the checks
+  of V11 and V12 in ``test=rejoin`` and ``test=shortlimit``, which fail on
+  the RTL of release 1.1, the parts ``trainstep`` and ``silence`` (V13,
+  V14), which fail on the RTL of release 1.2, and the part ``ownecho``
+  (V15), which fails on the RTL of commit d4ceecb; the unit tests named
+  above for R1, R2, R5, R16 and R17, the per-tone unit tests of both sides'
+  training sequences, of the start-up inversion, of the restart and history
+  rules, of the training step and of the own-signal rule with their 23
+  mutants, the line unit's acquisition runs, the hop ARQ unit test on seeds
+  1 to 3 with its history checks and its 20 mutants; the model tests but
+  two listed expected failures (below); the latency and launch-count
+  assertions (R6, R18), which no run has fired.
 * Missed: ``test=drift`` delivers 477 bytes down against its floor of 800,
   and 5 uphole frames fail against its limit of 2. With the two training
   sequences of release 1.1 the interferer on uphole tone 100 bends that
@@ -482,12 +486,19 @@ it names.
   sign-off coverage and mutant checks need every run to pass and give no
   figure while it misses (release 1.0: 27 of 30 and 20 of 20). The
   memory BIST unit test misses one check, "busy low at done", since the busy
-  flag became a register of its own (V3), one cycle later. Both are listed,
-  the first in ``signoff/pending``.
-* Routed layout (run record "Release 1.2", run E12): setup, hold, recovery
+  flag became a register of its own (V3), one cycle later. Two model tests
+  are strict expected failures: the acquisition's boundary for training D
+  comes 2 to 3 samples early where equal maxima straddle the window's seam,
+  and beside an unlearned echo as strong as the far end one window start in
+  68 passes the own-signal check and trains on both. The floorplan check's
+  utilization of the whole core with scan flops is 54.30% against 53% +- 1
+  (R12), since the die stays at its frozen outline. The drift item and the
+  utilization are listed in ``signoff/pending``.
+* Routed layout (run record "Release 1.3", run E14): setup, hold, recovery
   and removal pass in every mode and corner (R6, R7, R11), and the sign-off
   ``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``equiv`` and
-  clock checks pass, as do ``macros`` (R9), ``drc``, ``lvs`` and ``rtl``.
-  The placed-cell count is held to the plan's corrected figure (R10, R15).
-  The gate-level runs pass on the synthesized and final netlists, memory
-  BIST and the late start included, but for ``test=drift`` (above).
+  clock checks pass, as do ``macros`` (R9), and ``lvs``; ``drc`` and ``rtl`` had not finished on E14 (both passed on
+  E12). The placed-cell count misses the plan's corrected figure by 6.1%
+  against 5% (R10, R15), a listed miss. The gate-level
+  runs pass on the synthesized and final netlists, memory BIST, the late
+  start and the own-echo part included, but for ``test=drift`` (above).

@@ -140,26 +140,25 @@ TRAIN_LEN for each.
 Sign-off
 ========
 
-Run E12 is the layout of release 1.2: a clean checkout of commit 475d6fb
-built at 10 threads through the resizing ECO round, whose scan-mode and last
-rounds and stream were remade on the same build by the flow of commits
-99af49c and 5ed692e, and then ``make signoff THREADS=12 SIGNOFF_ARGS="-j 12
---record"`` at commit d3ec0ce (run record "Release 1.2")::
-
-   SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-Every group that is open fails only on items of ``signoff/pending``:
+Run E14 is the layout of release 1.3: a clean checkout of commit 15e19ba
+built at 10 threads from synthesis to the merged stream, and then ``make
+signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` at commit 9cff45e (run
+record "Release 1.3"). When these notes were written the run had finished
+25 groups, and drc, rtl and goals were still running. Of the finished
+groups, every one that is open fails only on items of ``signoff/pending``:
 ``bench`` (16 of 17 items) and ``gatesim`` (22 of 24) on the run
 ``test=drift``, which delivers 477 bytes down against its floor of 800 and
 fails 5 uphole frames against its limit of 2; ``coverage`` and ``mutants``,
-which need every run to pass and give no figure in this run;
-``electrical`` on the ``tap_tdo`` pad's load (10.25 pF against the 10 pF
-tables), the only pin over its limit; and ``routing`` on its top-layer tool
-item. The other groups pass: design, size, placement, structure, antenna,
-equiv, parasitics, corners, slack (setup +0.105 ns, hold +0.015 ns), grid,
-clocks, constrained, exceptions, sdc, crossings, macros, lvs, power
-(66.7 mW), ir (0.76% on VDD, 0.55% on VSS), drc, rtl and goals. Every own
-check passes. ``runs/signoff.csv`` was renewed by this run.
+which need every run to pass and give no figure; ``electrical`` on the
+``tap_tdo`` pad's load (10.25 pF against the 10 pF tables), the only pin
+over its limit; and ``routing`` on its top-layer tool item. The other
+finished groups pass: design, size, placement, structure, antenna, equiv,
+parasitics, corners, slack (setup +0.068 ns), grid, clocks, constrained,
+exceptions, sdc, crossings, macros, lvs, power and ir (static drop 0.67% on
+VDD and 0.57% on VSS). Of the own checks, run on the E14 build beside it,
+the placed-cell check fails (86,770 cells, 6.1% over the plan's 81,809
+against 5%), the floorplan check passes with its listed utilization item,
+and the others pass but the IR check at 1.25 times, which had not run.
 
 Deliverables
 ============
@@ -176,10 +175,10 @@ Deliverables
    * - hand-off views: stream, LVS netlist, DEF, LEF abstract, Liberty and
        SPEF at each corner, the SDC of each mode, power-aware netlist
      - ``make views``
-     - ``build/views`` (each view read back; 14 views on run E12)
+     - ``build/views`` (14 views read back on run E12; not built on E14)
    * - pad order and bonding table
      - ``make pad-table``
-     - ``doc/pads.rst``, ``doc/pads.csv`` (unchanged by run E12's DEF)
+     - ``doc/pads.rst``, ``doc/pads.csv`` (from run E12's DEF; not remade on E14)
    * - sign-off figures
      - ``make signoff SIGNOFF_ARGS="--record"``
      - ``runs/signoff.csv``
@@ -200,6 +199,13 @@ Open items
    * - Item
      - Figure
      - Cause
+   * - placed cells
+     - 86,770, 6.1% over the plan's corrected 81,809 (own check, 5%)
+     - the repairs of release 1.3 and the repair around them; the plan's
+       figure was not corrected again
+   * - core utilization with scan flops
+     - 54.30% against 53% +- 1 (floorplan check)
+     - the die stays at its frozen outline while the repairs add logic
    * - ``tap_tdo`` pad capacitance
      - 10.25 pF against the tri-state pad's 10 pF tables
      - the 10 pF board load and the pad's own 0.249 pF pin
@@ -209,7 +215,7 @@ Open items
        finds no signal wire or via above Metal5 outside the pad cells
    * - clock insertion delay
      - 4.98 ns mean at the slow corner, skew 0.63 ns at the tree stage
-       (run E12; 4.71 ns on run E11, 4.92 ns on runs E8 and E10)
+       (run E12; latest branch 5.11 ns at E14's tree stage)
      - the tree is balanced to its latest gated branch; no limit is broken,
        and the scan inputs carry delay chains against it
    * - ``test=drift`` byte floor and failed frames

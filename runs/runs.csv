@@ -88,3 +88,8 @@ release_e12_signoff,signoff,0.1048,0,0.0146,,0,,"make signoff THREADS=12 SIGNOFF
 release_e12_views,views,,,,,,,"make views pad-table picture-final on E12: 14 views read back; pad table unchanged; runs/layout.png is E12's"
 ci_4c04eeb,ci,,,,,,,".ci/run the same way at 4c04eeb: rc 0 in 6.5 minutes, the same results"
 ci_060295e,ci,,,,,,,".ci/run the same way at 060295e: rc 0 in 6.4 minutes, the same results"
+release_e14_place,place,-0.018,,,,,2717966,"clean checkout of 15e19ba (release 1.3 RTL: V13, V14 and the own-signal check V15) at 10 threads: 65,538 cells 1,329,420 um2 after synthesis, floorplan utilization of the whole core with scan flops 54.30% (listed); placement 52.5% (global placer), setup -0.018 ns, hold -0.715 ns before the tree"
+release_e14_groute,groute,-0.037,,-0.021,0,,,"global route with no overflow (Metal2 35.4%, Metal3 32.5%); setup -0.646 ns repaired to -0.037 ns, hold -0.410 ns to -0.021 ns; the hold repair took most of the stage's hour beside other work"
+release_e14_droute,route,,,,,0,,"detailed route clean after antenna rounds of 29, 19 and 1 diodes"
+release_e14_eco_final,eco,0.068,0,0.031,,0,,"ECO rounds: extracted setup +0.012 hold -0.041; drive routed setup 1.012 (31 pins over a limit); size resized +0.126 routed +0.086 hold +0.016; scan final hold +0.031; setup round resized +0.126, 0 outputs over their capacitance limit; final setup +0.068 ns, hold +0.031 ns; then fill and the merged stream; 4 h 43 min from synthesis beside other work, rc 0"
+ci_54b10eb,ci,,,,,,,".ci/run from a clean clone of 54b10eb with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME (nice 19 beside E14's flow): rc 0 in 19.4 minutes; bench, coverage and mutants open on the listed test=drift item (SIGNOFF PARTIAL); model tests 262 passed, 2 xfailed; early sign-off 3 passed; own floorplan check 118 passed and the listed utilization item"

@@ -38,76 +38,67 @@ V12 (release notes).
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
-design is **not signed off**. Run **E12** is the layout of release 1.2: a
-clean checkout of commit 475d6fb built at 10 threads through the resizing
-ECO round, whose scan-mode and last rounds and stream were remade on the
-same build by the flow of commits 99af49c and 5ed692e (the RTL and
-constraints are those of 475d6fb and unchanged since), then
-`make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` at commit d3ec0ce
-(80 minutes with the own checks). The commits after d3ec0ce change only
-documents, records, the layout picture, the reason texts of
-`signoff/pending` (not their keys) and two unit-test files (the per-tone
-unit's model-check script and the hop ARQ unit bench), which sign-off does
-not run, so the figures below stand for the last commit:
+design is **not signed off**. Run **E14** is the layout of release 1.3: a
+clean checkout of commit 15e19ba (the RTL of all three repairs, with the
+flow of release 1.2) built at 10 threads from synthesis to the merged
+stream in one piece (4 hours 43 minutes beside other work), then
+`make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` on that build at
+commit 9cff45e (more than 120 minutes with the own checks). The commits after
+15e19ba change no RTL, constraint or flow file; those after 9cff45e change
+only documents, records, the layout picture and the reason texts of
+`signoff/pending` (not their keys), so the figures below stand for the last
+commit. The run had not ended when this was written: 25 groups had
+finished, and drc, rtl and goals were still running.
 
-    SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-Every group that is open fails only on items of `signoff/pending`:
-`bench` (16 of 17 items) and `gatesim` (22 of 24) on the run `test=drift`,
+Of the finished groups, every one that is open fails only on items of
+`signoff/pending`: `bench` (16 of 17 items) and `gatesim` (22 of 24) on the run `test=drift`,
 which delivers 477 bytes down against its floor of 800 and fails 5 uphole
 frames against its limit of 2; `coverage` and `mutants`, which need every
 run to pass and so give no figure in this run; `electrical` on the
 `tap_tdo` pad's load, 10.25 pF against the 10 pF range of every tri-state
 pad of the kit (the 10 pF board load and the pad's own 0.249 pF pin), the
 only pin over its limit in each of the nine items; and `routing` on its
-top-layer item, a tool item (below). All other groups pass, and so do all
-own checks.
+top-layer item, a tool item (below). All other finished groups pass. A run of the own checks on the E14
+build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one listed item), check-spares, check-tm2, check-top-layer and check-clock-slew passing, and check-cells failing: 86,770 placed cells, 6.1% over the plan's corrected 81,809 against its 5% (E12: 84,705, +3.5%); the miss is listed. check-ir, which reads the sign-off report, had not run.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.105 ns in mission and BIST mode; the flow's own last figure +0.105 ns | E12 (d3ec0ce) | met |
-| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.015 ns | E12 (d3ec0ce) | met |
-| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E12 (d3ec0ce) | closed |
-| equivalence of the final netlist | `equiv` 6 of 6 items pass | E12 (d3ec0ce) | closed |
-| clock tree | `clocks` 30 of 30 items pass; insertion 4.98 ns mean, skew 0.63 ns at the tree stage | E12 (d3ec0ce) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
-| macro clocks 0.5 to 0.6 ns ahead of their registers | `macros` 15 of 15 items pass | E12 (d3ec0ce) | closed |
-| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E12 (d3ec0ce) | open, listed |
-| antenna | `antenna` passes | E12 (d3ec0ce) | closed |
-| about 33,000 placed cells | 84,705 (2.57 times the estimate), 3.5% over the plan's corrected 81,809 (own check, limit 5%) | E12 (d3ec0ce) | closed by the own check |
-| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 128 of 128 | E12 (d3ec0ce) | closed |
-| 82 pads, signals on Metal1 to Metal5 | no signal wire or via above Metal5 outside the pad cells (own check); the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E12) | E12 (d3ec0ce) | listed as a tool item |
-| LVS | `lvs` 26 of 26 items pass | E12 (d3ec0ce) | closed |
-| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E12 (d3ec0ce) | closed |
-| RTL check of the final netlist | `rtl` 6 of 6 items pass | E12 (d3ec0ce) | closed |
-| spare cells, decap | farthest flop 129.7 um from a spare cluster, decap in 92.4% of the free sites (own check) | E12 (d3ec0ce) | closed |
-| 24 scan chains, shift through every chain | chains balanced (428 to 441 of 10,571 scan flops), every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E12 (d3ec0ce) | closed |
-| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E12 (d3ec0ce) | closed |
-| link back after a restart beside a neighbour in DATA; first frame after an entry to DATA | `test=rejoin` (every link within RETRAIN_LIMIT + TRAIN_LEN + 15 symbols, `FIGURE rejoin_reset_symbols 62`), `test=shortlimit` (first frame good in four cases) on the RTL and both netlists | E12 (d3ec0ce) | closed |
-| testbench | `bench` 16 of 17 items pass: eleven of the twelve runs; `test=drift` misses its byte floor and its limit of two failed frames | E12 (d3ec0ce) | open, listed |
-| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the late start included; `test=drift` misses as on the RTL | E12 (d3ec0ce) | open, listed |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 66.7 mW in the full-load window, static drop 0.76% on VDD and 0.55% on VSS at the workload's power; 0.95% on VDD and 0.69% on VSS at 1.25 times (own check, limit 2%) | E12 (d3ec0ce) | closed |
-| coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E12 (d3ec0ce) | open, listed |
+| core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.068 ns in mission and BIST mode, +1.012 ns in scan mode; the flow's own last figure +0.068 ns | E14 (9cff45e) | met |
+| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns (the least of the fast corner's hold reports) ns | E14 (9cff45e) | met |
+| port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E14 (9cff45e) | closed |
+| equivalence of the final netlist | `equiv` 6 of 6 items pass | E14 (9cff45e) | closed |
+| clock tree | `clocks` 30 of 30 items pass; latest branch 5.11 ns at the tree stage, every branch within 0.12 ns of it after balancing | E14 (9cff45e) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
+| macro clocks 0.5 to 0.6 ns ahead of their registers | `macros` 15 of 15 items pass | E14 (9cff45e) | closed |
+| slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E14 (9cff45e) | open, listed |
+| antenna | `antenna` passes | E14 (9cff45e) | closed |
+| about 33,000 placed cells | 86,770 (2.63 times the estimate), 6.1% over the plan's corrected 81,809 (own check, limit 5%): the own check fails | E14 (9cff45e) | missed, listed |
+| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass on E12 (not yet finished on E14); floorplan check 118 passed and one listed item: the whole core's utilization with scan flops is 54.30% against 53% +- 1, since the die stays at the frozen outline and the repairs' logic adds cells | E14 (9cff45e) | open, listed |
+| 82 pads, signals on Metal1 to Metal5 | the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E14); the own check finds no signal wire or via above Metal5 outside the pad cells (0 signal shapes) | E14 (9cff45e) | listed as a tool item |
+| LVS | `lvs` 26 of 26 items pass | E14 (9cff45e) | closed |
+| DRC | `drc` not finished on E14 when this was written; 3 of 3 on E12 (the deck with the kit's extra rules and density) | E14 (9cff45e) | open (run not finished) |
+| RTL check of the final netlist | `rtl` not finished on E14 when this was written; 6 of 6 on E12 | E14 (9cff45e) | open (run not finished) |
+| spare cells, decap | farthest flop 128.6 um from a spare cluster, decap in 92.1% of the free sites (own check) | E14 (9cff45e) | closed |
+| 24 scan chains, shift through every chain | chains balanced, every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E14 (9cff45e) | closed |
+| symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E14 (9cff45e) | closed |
+| link start-up at training steps 1 to 7, beside a silent far end, beside the side's own echo, and after a restart beside a neighbour in DATA | `test=latestart+trainstep`, `test=strongtone+silence`, `test=farphase+ownecho` (links up 69.9 symbols after the neighbours' start, bound 80), `test=rejoin` (`FIGURE rejoin_reset_symbols 62`), `test=shortlimit` on the RTL and both netlists | E14 (9cff45e) | closed |
+| testbench | `bench` 16 of 17 items pass: eleven of the twelve runs; `test=drift` misses its byte floor and its limit of two failed frames | E14 (9cff45e) | open, listed |
+| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the own-echo part included; `test=drift` misses as on the RTL | E14 (9cff45e) | open, listed |
+| IR drop at 1.25 times the workload's power | `ir` passes: static drop 0.67% on VDD and 0.57% on VSS at the workload's power; the own check at 1.25 times runs after sign-off and had not run | E14 (9cff45e) | open (own check not run) |
+| coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E14 (9cff45e) | open, listed |
 
-The layout needed no ECO script or patch outside the flow: E12's last two
-ECO rounds changed with it. The scan-mode round had stopped in the
-resizer's hold repair (RSZ-3009 on a test input's don't-touch delay chain),
-which `flow/hold_tools.tcl` now outlives, and a first sign-off attempt on
-the layout of commit d0fec40's flow found a size-1 fanout buffer at
-303.2 fF against 300 fF, which the last round now makes stronger. A clean
-checkout of the last commit at 10 threads should give the same layout,
-since every stage's inputs before those rounds have the same content at
-475d6fb and each stage repeats at a fixed thread count; it was not run as
-one piece.
+The layout needed no ECO script or patch outside the flow, and the tree
+holds none. The RTL of commit 9f60f5b (repairs V13 and V14 alone) was
+synthesized but never laid out; E14 lays out its successor.
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
 
-
-Earlier layouts: E11 (commit 92322ba, release 1.1) gave SIGNOFF OPEN on the
-same three open items (record `runs/release_1_1.rst`); E10 (commit dab5660,
-release 1.0) gave SIGNOFF OPEN with only the `tap_tdo` load and the routing
-tool item open (record `runs/release_run.rst`); the closure runs E1 to E9
-are in the records under `runs/`.
+Earlier layouts: E12 (commit 475d6fb, signed off at d3ec0ce, release 1.2)
+gave SIGNOFF OPEN on the same open items (record `runs/release_1_2.rst`);
+E11 (commit 92322ba, release 1.1) the same (record `runs/release_1_1.rst`);
+E10 (commit dab5660, release 1.0) gave SIGNOFF OPEN with only the `tap_tdo`
+load and the routing tool item open (record `runs/release_run.rst`); the
+closure runs E1 to E9 are in the records under `runs/`.
 
 ## Layout of the repository
 
@@ -144,11 +135,12 @@ the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
-empty HOME, `.ci/run` passed at commit 4c04eeb in 6.5 minutes on 8 threads
-(and at d3ec0ce, at low priority beside E12's sign-off), with `bench`, `coverage` and
-`mutants` open on the listed `test=drift` item (SIGNOFF PARTIAL, exit 0) and
-179 model tests passing; release 1.0 passed it at 27230c0 to 031358c with
-all three passing. With that PATH it takes pytest
+empty HOME, `.ci/run` passed at commit 54b10eb in 19.4 minutes on 8 threads
+at low priority beside E14's flow (6.5 minutes on an idle machine at
+4c04eeb), with `bench`, `coverage` and `mutants` open on the listed
+`test=drift` item (SIGNOFF PARTIAL, exit 0), 262 model tests passing and 2
+listed as expected failures, and the floorplan check's listed utilization
+item; release 1.0 passed it at 27230c0 to 031358c with all three passing. With that PATH it takes pytest
 from Debian's `python3-pytest`, since the system's Python refuses pip.
 
 ## Sign-off
@@ -166,12 +158,11 @@ own-checks`: scan shift through every chain of the final netlist, four-state
 reset run, floorplan, keep-out and pin sides, spare reach and decap share,
 TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
 cells, no signal above Metal5). Both parts always run, and either one failing
-fails the target. For run E12 the flow from a clean checkout at 10 threads
-took 1 hour 22 minutes to the scan-mode round, and the scan-mode and last
-rounds with the stream about 25 minutes when they were remade; the sign-off
-run took 80 minutes with the own checks, most of it in the DRC deck, the
-RTL check, the routing check and the gate-level runs of the twelve bench
-runs. Two sign-off runs side
+fails the target. For run E14 the flow from a clean checkout at 10 threads
+took 4 hours 43 minutes beside other work (E12: 1 hour 22 minutes to the
+scan-mode round on a quiet machine), and the sign-off run took more than 120
+minutes with the own checks, most of it in the DRC deck, the routing check,
+the RTL check and the gate-level runs of the twelve bench runs. Two sign-off runs side
 by side need more than the machine's 47 GB.
 
 `make views` builds the hand-off views into `build/views` (GDS, LVS
