@@ -37,9 +37,12 @@ Repairs and their runs
 
 The plan (Receive pass, Acquisition, Start-up, Own signal) and the reference
 model were changed ahead of each repair. V13 and V14 were repaired in
-commit 9f60f5b, whose RTL was never laid out: the only step run on it was a
-synthesis, which gave the floorplan check's utilization of 54.04% and has no
-other record. Run E14 lays out the RTL of all three repairs.
+commit 9f60f5b. Run E13, a clean checkout of 9f60f5b, gave 64,799 cells and
+the floorplan check's utilization of 54.04% at synthesis and reached the
+merged stream (final setup +0.080 ns, hold +0.031 ns by the flow's report),
+but its build folder and its sign-off run were lost with the machine before
+either was recorded, so it has no sign-off figure. Run E14 lays out the RTL
+of all three repairs.
 
 V15: a side trained on its own echo
 ===================================
