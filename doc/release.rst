@@ -144,7 +144,7 @@ Run E14 is the layout of release 1.3: a clean checkout of commit 15e19ba
 built at 10 threads from synthesis to the merged stream, and then ``make
 signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` at commit 9cff45e (run
 record "Release 1.3"). When these notes were written the run had finished
-25 groups, and drc, rtl and goals were still running. Of the finished
+26 groups, and rtl and goals were still running. Of the finished
 groups, every one that is open fails only on items of ``signoff/pending``:
 ``bench`` (16 of 17 items) and ``gatesim`` (22 of 24) on the run
 ``test=drift``, which delivers 477 bytes down against its floor of 800 and
@@ -154,7 +154,7 @@ which need every run to pass and give no figure; ``electrical`` on the
 over its limit; and ``routing`` on its top-layer tool item. The other
 finished groups pass: design, size, placement, structure, antenna, equiv,
 parasitics, corners, slack (setup +0.068 ns), grid, clocks, constrained,
-exceptions, sdc, crossings, macros, lvs, power and ir (static drop 0.67% on
+exceptions, sdc, crossings, macros, lvs, drc, power and ir (static drop 0.67% on
 VDD and 0.57% on VSS). Of the own checks, run on the E14 build beside it,
 the placed-cell check fails (86,770 cells, 6.1% over the plan's 81,809
 against 5%), the floorplan check passes with its listed utilization item,

@@ -153,8 +153,9 @@ on that build had, when this record was written, finished these groups::
    OPEN  routing      5 of 6 items passed, 5091 s
    PASS  ir           2 of 2 items passed, 5358 s
    OPEN  gatesim      22 of 24 items passed, 5488 s
+   PASS  drc          3 of 3 items passed, 9028 s
 
-drc, rtl and goals were still running, 2 hours in; the run was slower than
+rtl and goals were still running, 2.5 hours in; the run was slower than
 E12's (80 minutes) beside the own checks and other work. Every open group
 fails only on listed items: ``test=drift`` in bench and gatesim (and so
 coverage and mutants), the ``tap_tdo`` pad in electrical, the top-layer

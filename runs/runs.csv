@@ -95,3 +95,4 @@ release_e14_eco_final,eco,0.068,0,0.031,,0,,"ECO rounds: extracted setup +0.012 
 ci_54b10eb,ci,,,,,,,".ci/run from a clean clone of 54b10eb with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME (nice 19 beside E14's flow): rc 0 in 19.4 minutes; bench, coverage and mutants open on the listed test=drift item (SIGNOFF PARTIAL); model tests 262 passed, 2 xfailed; early sign-off 3 passed; own floorplan check 118 passed and the listed utilization item"
 release_e13_synth,synth,,,,,,1316830,"clean checkout of 9f60f5b (repairs V13 and V14, without the own-signal check) at 10 threads: 64,799 cells of 1,316,830 um2 after synthesis, floorplan utilization of the whole core with scan flops 54.04%; the floorplan item of signoff/pending cited this figure until run E14"
 release_e13_final,eco,0.080,,0.031,,0,,"the same build went on to the merged stream (rc 0, 1 h 51 min): detailed route clean, final setup +0.080 ns, hold +0.031 ns by the flow's own report; its build folder and its sign-off run were lost with the machine before either was recorded, so no sign-off figure exists; superseded by run E14, whose RTL adds the own-signal check"
+ci_7fdfd35,ci,,,,,,,".ci/run the same way at 7fdfd35 (nice 19 beside E14's sign-off): rc 0 in 12.7 minutes, the same results as at 54b10eb"

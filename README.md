@@ -43,12 +43,13 @@ clean checkout of commit 15e19ba (the RTL of all three repairs, with the
 flow of release 1.2) built at 10 threads from synthesis to the merged
 stream in one piece (4 hours 43 minutes beside other work), then
 `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` on that build at
-commit 9cff45e (more than 120 minutes with the own checks). The commits after
+commit 9cff45e (more than 2.5 hours). The commits after
 15e19ba change no RTL, constraint or flow file; those after 9cff45e change
 only documents, records, the layout picture and the reason texts of
 `signoff/pending` (not their keys), so the figures below stand for the last
-commit. The run had not ended when this was written: 25 groups had
-finished, and drc, rtl and goals were still running.
+commit. The run had not ended when this was written: 26 groups had
+finished, among them `drc` (3 of 3 items pass), and rtl and goals were
+still running.
 
 Of the finished groups, every one that is open fails only on items of
 `signoff/pending`: `bench` (16 of 17 items) and `gatesim` (22 of 24) on the run `test=drift`,
@@ -75,7 +76,7 @@ build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one list
 | core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass on E12 (not yet finished on E14); floorplan check 118 passed and one listed item: the whole core's utilization with scan flops is 54.30% against 53% +- 1, since the die stays at the frozen outline and the repairs' logic adds cells | E14 (9cff45e) | open, listed |
 | 82 pads, signals on Metal1 to Metal5 | the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E14); the own check finds no signal wire or via above Metal5 outside the pad cells (0 signal shapes) | E14 (9cff45e) | listed as a tool item |
 | LVS | `lvs` 26 of 26 items pass | E14 (9cff45e) | closed |
-| DRC | `drc` not finished on E14 when this was written; 3 of 3 on E12 (the deck with the kit's extra rules and density) | E14 (9cff45e) | open (run not finished) |
+| DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E14 (9cff45e) | closed |
 | RTL check of the final netlist | `rtl` not finished on E14 when this was written; 6 of 6 on E12 | E14 (9cff45e) | open (run not finished) |
 | spare cells, decap | farthest flop 128.6 um from a spare cluster, decap in 92.1% of the free sites (own check) | E14 (9cff45e) | closed |
 | 24 scan chains, shift through every chain | chains balanced, every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E14 (9cff45e) | closed |
@@ -135,8 +136,8 @@ the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
-empty HOME, `.ci/run` passed at commit 54b10eb in 19.4 minutes on 8 threads
-at low priority beside E14's flow (6.5 minutes on an idle machine at
+empty HOME, `.ci/run` passed at commit 7fdfd35 in 12.7 minutes on 8 threads
+at low priority beside E14's sign-off (6.5 minutes on an idle machine at
 4c04eeb), with `bench`, `coverage` and `mutants` open on the listed
 `test=drift` item (SIGNOFF PARTIAL, exit 0), 262 model tests passing and 2
 listed as expected failures, and the floorplan check's listed utilization
@@ -160,8 +161,8 @@ TopMetal2 spacing, IR drop at 1.25 times the workload, clock-pin slew, placed
 cells, no signal above Metal5). Both parts always run, and either one failing
 fails the target. For run E14 the flow from a clean checkout at 10 threads
 took 4 hours 43 minutes beside other work (E12: 1 hour 22 minutes to the
-scan-mode round on a quiet machine), and the sign-off run took more than 120
-minutes with the own checks, most of it in the DRC deck, the routing check,
+scan-mode round on a quiet machine), and the sign-off run took more than 2.5
+hours, most of it in the DRC deck, the routing check,
 the RTL check and the gate-level runs of the twelve bench runs. Two sign-off runs side
 by side need more than the machine's 47 GB.
 
