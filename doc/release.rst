@@ -143,19 +143,22 @@ Sign-off
 Run E14 is the layout of release 1.3: a clean checkout of commit 15e19ba
 built at 10 threads from synthesis to the merged stream, and then ``make
 signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` at commit 9cff45e (run
-record "Release 1.3"). When these notes were written the run had finished
-26 groups, and rtl and goals were still running. Of the finished
-groups, every one that is open fails only on items of ``signoff/pending``:
+record "Release 1.3")::
+
+   SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every group that is open fails only on items of ``signoff/pending``:
 ``bench`` (16 of 17 items) and ``gatesim`` (22 of 24) on the run
 ``test=drift``, which delivers 477 bytes down against its floor of 800 and
 fails 5 uphole frames against its limit of 2; ``coverage`` and ``mutants``,
 which need every run to pass and give no figure; ``electrical`` on the
 ``tap_tdo`` pad's load (10.25 pF against the 10 pF tables), the only pin
 over its limit; and ``routing`` on its top-layer tool item. The other
-finished groups pass: design, size, placement, structure, antenna, equiv,
-parasitics, corners, slack (setup +0.068 ns), grid, clocks, constrained,
-exceptions, sdc, crossings, macros, lvs, drc, power and ir (static drop 0.67% on
-VDD and 0.57% on VSS). Of the own checks, run on the E14 build beside it,
+groups pass: design, size, placement, structure, antenna, equiv,
+parasitics, corners, slack (setup +0.068 ns, hold +0.029 ns), grid, clocks, constrained,
+exceptions, sdc, crossings, macros, lvs, drc, rtl, goals, power (67.2 mW) and ir (static drop 0.67% on
+VDD and 0.57% on VSS). ``runs/signoff.csv`` was renewed by this run. Of the own checks, run on
+the E14 build beside it,
 the placed-cell check fails (86,770 cells, 6.1% over the plan's 81,809
 against 5%), the floorplan check passes with its listed utilization item,
 and the others pass but the IR check at 1.25 times, which had not run.

@@ -154,15 +154,18 @@ on that build had, when this record was written, finished these groups::
    PASS  ir           2 of 2 items passed, 5358 s
    OPEN  gatesim      22 of 24 items passed, 5488 s
    PASS  drc          3 of 3 items passed, 9028 s
+   PASS  rtl          6 of 6 items passed, 9722 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-rtl and goals were still running, 2.5 hours in; the run was slower than
-E12's (80 minutes) beside the own checks and other work. Every open group
+The run took 2 hours 42 minutes to its verdict, slower than E12's beside
+the own checks and other work, and renewed ``runs/signoff.csv`` (setup
++0.068 ns, hold +0.029 ns, power 67.2 mW). Every open group
 fails only on listed items: ``test=drift`` in bench and gatesim (and so
 coverage and mutants), the ``tap_tdo`` pad in electrical, the top-layer
 tool item in routing (66 port nets on the bond pads' TopMetal2, tried again
 with signoff 1.6d). The slow corner's setup is +0.068 ns in mission and
-BIST mode and +1.012 ns in scan mode; the least hold slack in the fast
-corner's reports is +0.029 ns. Static drop 0.67% on VDD and 0.57% on VSS.
+BIST mode and +1.012 ns in scan mode; hold +0.029 ns. Static drop 0.67% on VDD and 0.57% on VSS.
 The gate-level runs of ``test=farphase+ownecho`` pass on both netlists.
 
 The own checks, run on the same build beside the sign-off run
@@ -198,7 +201,7 @@ Before and after
      - 16 of 17, 22 of 24 (``test=drift``, listed)
    * - setup, hold (ns)
      - +0.105, +0.015
-     - +0.068, +0.029 (hold from the reports; sign-off figure not read)
+     - +0.068, +0.029
    * - placed cells
      - 84,705 (+3.5%)
      - 86,770 (+6.1%, missed)

@@ -43,29 +43,28 @@ clean checkout of commit 15e19ba (the RTL of all three repairs, with the
 flow of release 1.2) built at 10 threads from synthesis to the merged
 stream in one piece (4 hours 43 minutes beside other work), then
 `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` on that build at
-commit 9cff45e (more than 2.5 hours). The commits after
+commit 9cff45e (2 hours 42 minutes to its verdict, beside other work; its own checks had not ended when this was written). The commits after
 15e19ba change no RTL, constraint or flow file; those after 9cff45e change
 only documents, records, the layout picture and the reason texts of
 `signoff/pending` (not their keys), so the figures below stand for the last
-commit. The run had not ended when this was written: 26 groups had
-finished, among them `drc` (3 of 3 items pass), and rtl and goals were
-still running.
+commit:
 
-Of the finished groups, every one that is open fails only on items of
-`signoff/pending`: `bench` (16 of 17 items) and `gatesim` (22 of 24) on the run `test=drift`,
+    SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every group that is open fails only on items of `signoff/pending`: `bench` (16 of 17 items) and `gatesim` (22 of 24) on the run `test=drift`,
 which delivers 477 bytes down against its floor of 800 and fails 5 uphole
 frames against its limit of 2; `coverage` and `mutants`, which need every
 run to pass and so give no figure in this run; `electrical` on the
 `tap_tdo` pad's load, 10.25 pF against the 10 pF range of every tri-state
 pad of the kit (the 10 pF board load and the pad's own 0.249 pF pin), the
 only pin over its limit in each of the nine items; and `routing` on its
-top-layer item, a tool item (below). All other finished groups pass. A run of the own checks on the E14
+top-layer item, a tool item (below). All other groups pass. A run of the own checks on the E14
 build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one listed item), check-spares, check-tm2, check-top-layer and check-clock-slew passing, and check-cells failing: 86,770 placed cells, 6.1% over the plan's corrected 81,809 against its 5% (E12: 84,705, +3.5%); the miss is listed. check-ir, which reads the sign-off report, had not run.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
 | core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.068 ns in mission and BIST mode, +1.012 ns in scan mode; the flow's own last figure +0.068 ns | E14 (9cff45e) | met |
-| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns (the least of the fast corner's hold reports) ns | E14 (9cff45e) | met |
+| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns ns | E14 (9cff45e) | met |
 | port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E14 (9cff45e) | closed |
 | equivalence of the final netlist | `equiv` 6 of 6 items pass | E14 (9cff45e) | closed |
 | clock tree | `clocks` 30 of 30 items pass; latest branch 5.11 ns at the tree stage, every branch within 0.12 ns of it after balancing | E14 (9cff45e) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
@@ -73,18 +72,18 @@ build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one list
 | slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E14 (9cff45e) | open, listed |
 | antenna | `antenna` passes | E14 (9cff45e) | closed |
 | about 33,000 placed cells | 86,770 (2.63 times the estimate), 6.1% over the plan's corrected 81,809 (own check, limit 5%): the own check fails | E14 (9cff45e) | missed, listed |
-| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass on E12 (not yet finished on E14); floorplan check 118 passed and one listed item: the whole core's utilization with scan flops is 54.30% against 53% +- 1, since the die stays at the frozen outline and the repairs' logic adds cells | E14 (9cff45e) | open, listed |
+| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 118 passed and one listed item: the whole core's utilization with scan flops is 54.30% against 53% +- 1, since the die stays at the frozen outline and the repairs' logic adds cells | E14 (9cff45e) | open, listed |
 | 82 pads, signals on Metal1 to Metal5 | the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E14); the own check finds no signal wire or via above Metal5 outside the pad cells (0 signal shapes) | E14 (9cff45e) | listed as a tool item |
 | LVS | `lvs` 26 of 26 items pass | E14 (9cff45e) | closed |
 | DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E14 (9cff45e) | closed |
-| RTL check of the final netlist | `rtl` not finished on E14 when this was written; 6 of 6 on E12 | E14 (9cff45e) | open (run not finished) |
+| RTL check of the final netlist | `rtl` 6 of 6 items pass | E14 (9cff45e) | closed |
 | spare cells, decap | farthest flop 128.6 um from a spare cluster, decap in 92.1% of the free sites (own check) | E14 (9cff45e) | closed |
 | 24 scan chains, shift through every chain | chains balanced, every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E14 (9cff45e) | closed |
 | symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E14 (9cff45e) | closed |
 | link start-up at training steps 1 to 7, beside a silent far end, beside the side's own echo, and after a restart beside a neighbour in DATA | `test=latestart+trainstep`, `test=strongtone+silence`, `test=farphase+ownecho` (links up 69.9 symbols after the neighbours' start, bound 80), `test=rejoin` (`FIGURE rejoin_reset_symbols 62`), `test=shortlimit` on the RTL and both netlists | E14 (9cff45e) | closed |
 | testbench | `bench` 16 of 17 items pass: eleven of the twelve runs; `test=drift` misses its byte floor and its limit of two failed frames | E14 (9cff45e) | open, listed |
 | gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the own-echo part included; `test=drift` misses as on the RTL | E14 (9cff45e) | open, listed |
-| IR drop at 1.25 times the workload's power | `ir` passes: static drop 0.67% on VDD and 0.57% on VSS at the workload's power; the own check at 1.25 times runs after sign-off and had not run | E14 (9cff45e) | open (own check not run) |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 67.2 mW in the full-load window, static drop 0.67% on VDD and 0.57% on VSS at the workload's power; the own check at 1.25 times runs after sign-off and had not run | E14 (9cff45e) | open (own check not run) |
 | coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E14 (9cff45e) | open, listed |
 
 The layout needed no ECO script or patch outside the flow, and the tree
