@@ -161,7 +161,7 @@ VDD and 0.57% on VSS). ``runs/signoff.csv`` was renewed by this run. Of the own 
 the E14 build beside it,
 the placed-cell check fails (86,770 cells, 6.1% over the plan's 81,809
 against 5%), the floorplan check passes with its listed utilization item,
-and the others pass but the IR check at 1.25 times, which had not run.
+and the others pass; the IR check at 1.25 times passed after the sign-off run (0.844%).
 
 Deliverables
 ============

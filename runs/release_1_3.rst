@@ -184,8 +184,12 @@ The own checks, run on the same build beside the sign-off run
 The placed-cell count missed: release 1.3's repairs and the timing and hold
 repair around them added about 2,000 cells to E12's 84,705. The miss is
 listed in ``signoff/pending``; the plan's figure was not corrected again.
-check-ir and check-clock-slew read the sign-off run's reports and had not
-given a verdict.
+check-ir, run after the sign-off run by its target, passed::
+
+   check-ir PASS: 0.844% at 1.25 times the workload's power (limit 2%)
+
+check-clock-slew read the sign-off run's reports and had given no verdict
+when this record was written.
 
 Before and after
 ================

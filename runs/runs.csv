@@ -96,3 +96,4 @@ ci_54b10eb,ci,,,,,,,".ci/run from a clean clone of 54b10eb with env -i, PATH /us
 release_e13_synth,synth,,,,,,1316830,"clean checkout of 9f60f5b (repairs V13 and V14, without the own-signal check) at 10 threads: 64,799 cells of 1,316,830 um2 after synthesis, floorplan utilization of the whole core with scan flops 54.04%; the floorplan item of signoff/pending cited this figure until run E14"
 release_e13_final,eco,0.080,,0.031,,0,,"the same build went on to the merged stream (rc 0, 1 h 51 min): detailed route clean, final setup +0.080 ns, hold +0.031 ns by the flow's own report; its build folder and its sign-off run were lost with the machine before either was recorded, so no sign-off figure exists; superseded by run E14, whose RTL adds the own-signal check"
 ci_7fdfd35,ci,,,,,,,".ci/run the same way at 7fdfd35 (nice 19 beside E14's sign-off): rc 0 in 12.7 minutes, the same results as at 54b10eb"
+release_e14_signoff,signoff,0.0682,0,0.0285,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" at 9cff45e on E14's build (2 h 42 min to the verdict): SIGNOFF OPEN, 22 passed; open bench and gatesim (test=drift), coverage and mutants (not measured), electrical (tap_tdo only), routing (top_layer tool item), all listed; drc lvs rtl slack goals pass; power 67.2 mW; own checks: check-cells fails (86,770 cells, +6.1%, listed), check-ir 0.844% at 1.25 times, scan-shift xcheck check-floorplan check-spares check-tm2 check-top-layer pass, check-clock-slew had no verdict when this row was written; runs/signoff.csv renewed"

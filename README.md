@@ -59,7 +59,7 @@ run to pass and so give no figure in this run; `electrical` on the
 pad of the kit (the 10 pF board load and the pad's own 0.249 pF pin), the
 only pin over its limit in each of the nine items; and `routing` on its
 top-layer item, a tool item (below). All other groups pass. A run of the own checks on the E14
-build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one listed item), check-spares, check-tm2, check-top-layer and check-clock-slew passing, and check-cells failing: 86,770 placed cells, 6.1% over the plan's corrected 81,809 against its 5% (E12: 84,705, +3.5%); the miss is listed. check-ir, which reads the sign-off report, had not run.
+build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one listed item), check-spares, check-tm2, check-top-layer and check-clock-slew passing, and check-cells failing: 86,770 placed cells, 6.1% over the plan's corrected 81,809 against its 5% (E12: 84,705, +3.5%); the miss is listed. In the sign-off target's own run that followed, check-ir passed (0.844% at 1.25 times the workload's power).
 
 | Target | Result | Run | Status |
 |---|---|---|---|
@@ -83,7 +83,7 @@ build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one list
 | link start-up at training steps 1 to 7, beside a silent far end, beside the side's own echo, and after a restart beside a neighbour in DATA | `test=latestart+trainstep`, `test=strongtone+silence`, `test=farphase+ownecho` (links up 69.9 symbols after the neighbours' start, bound 80), `test=rejoin` (`FIGURE rejoin_reset_symbols 62`), `test=shortlimit` on the RTL and both netlists | E14 (9cff45e) | closed |
 | testbench | `bench` 16 of 17 items pass: eleven of the twelve runs; `test=drift` misses its byte floor and its limit of two failed frames | E14 (9cff45e) | open, listed |
 | gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the own-echo part included; `test=drift` misses as on the RTL | E14 (9cff45e) | open, listed |
-| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 67.2 mW in the full-load window, static drop 0.67% on VDD and 0.57% on VSS at the workload's power; the own check at 1.25 times runs after sign-off and had not run | E14 (9cff45e) | open (own check not run) |
+| IR drop at 1.25 times the workload's power | `power` and `ir` pass: 67.2 mW in the full-load window, static drop 0.67% on VDD and 0.57% on VSS at the workload's power; 0.84% on VDD and 0.71% on VSS at 1.25 times (own check, limit 2%) | E14 (9cff45e) | closed |
 | coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E14 (9cff45e) | open, listed |
 
 The layout needed no ECO script or patch outside the flow, and the tree
