@@ -45,9 +45,10 @@ stream in one piece (4 hours 43 minutes beside other work), then
 `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` on that build at
 commit 9cff45e (2 hours 42 minutes to its verdict, beside other work; its own checks had not ended when this was written). The commits after
 15e19ba change no RTL, constraint or flow file; those after 9cff45e change
-only documents, records, the layout picture and the reason texts of
-`signoff/pending` (not their keys), so the figures below stand for the last
-commit:
+only documents, records, the layout picture and `signoff/pending`, whose
+reason texts they revise and to which they add one key,
+`check_cells_placed_count` (the placed-cell miss below), so the figures below
+stand for the last commit:
 
     SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
@@ -59,7 +60,7 @@ run to pass and so give no figure in this run; `electrical` on the
 pad of the kit (the 10 pF board load and the pad's own 0.249 pF pin), the
 only pin over its limit in each of the nine items; and `routing` on its
 top-layer item, a tool item (below). All other groups pass. A run of the own checks on the E14
-build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one listed item), check-spares, check-tm2, check-top-layer and check-clock-slew passing, and check-cells failing: 86,770 placed cells, 6.1% over the plan's corrected 81,809 against its 5% (E12: 84,705, +3.5%); the miss is listed. In the sign-off target's own run that followed, check-ir passed (0.844% at 1.25 times the workload's power).
+build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one listed item), check-spares, check-tm2 and check-top-layer passing, and check-cells failing: 86,770 placed cells, 6.1% over the plan's corrected 81,809 against its 5% (E12: 84,705, +3.5%); the miss is listed. In the sign-off target's own run that followed, check-ir passed (0.844% at 1.25 times the workload's power). check-clock-slew, which measures the slew at every clock-tree pin of the final layout, has no recorded verdict on E14: it had not ended when that run's build was lost.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
