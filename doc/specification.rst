@@ -645,7 +645,8 @@ received in the far end's (Numbers and formats, Constellations):
        after it is not the side's own signal (Own signal)
    * - ``TRAIN``
      - training A
-     - TRAIN_LEN training symbols in a row were received, with training
+     - TRAIN_LEN training symbols in a row were received, the first of them
+       the far end's training (Far end's training), with training
        updates and the timing tracker from the third symbol; back to
        ``ACQUIRE`` at the 128th frame or no verdict in a row
    * - ``READY``
@@ -787,17 +788,65 @@ for reacquisition and stays in ``ACQUIRE``; otherwise it enters ``TRAIN``
 and the symbol is the first symbol of ``TRAIN``. The first symbol of a
 restart of ``TRAIN`` that is the side's own signal returns the side to
 ``ACQUIRE``, with reacquisition and the tracker cleared as at the time-out of
-``READY``. Equalizers thus train only from a symbol that is not the side's own
-signal, and the B verdicts of ``READY`` come from an equalizer trained on the
-far end. Where the echo that the canceller has not yet learned is about as
+``READY``. Where the echo that the canceller has not yet learned is about as
 strong as the far end's signal, the acquisition mostly finds no far-end
-boundary (c stays under 24) or the check finds the own signal, and the side
-stays in ``ACQUIRE`` until the canceller has reduced the echo. At the plan's
-fast start (ECHO_SHIFT 2) that takes tens of symbols, at the reset value 7
-thousands (Echo canceller). The check does not cover every such case: in the
-reference model one window start in 68 took the far end's boundary beside an
-echo as strong as the far end and gave 42, so that side trains on the far
-end and its own echo together.
+boundary (c stays under 24) or the check finds the own signal. A symbol that
+holds the far end's training and that echo together is not the side's own
+signal by this check (in the reference model up to 62 with the echo at half
+the far end's rms); the check of the far end's training below keeps such a
+symbol from starting a run of ``TRAIN``.
+
+Far end's training
+------------------
+
+A symbol that holds the far end's training A or B beside an echo of the
+side's own training A that the canceller has not yet learned is the same in
+every training symbol, so a run of ``TRAIN`` on it fits each tone's equalizer
+to the far end's signal and the echo together. ``READY`` does not show it,
+since both ends then send B and the sum is the negative of the one trained
+on; in ``DATA`` the side sends frames, its echo is no longer that fixed term,
+and the far end's frames fail on many tones. The first symbol of every run of
+``TRAIN`` therefore must also be the far end's training alone.
+
+The same pass from an equalizer of 1.0 turns Z back by the far end's training
+point, Y(k) = Z(k) conj(A(k)) with A(k) = (s_I, s_Q) and s = +-1 (the signs of
+the tone's point in the far end's A), so that Y(k) is the path from the far end
+at tone k and changes slowly from tone to tone, whatever the window position.
+An echo of the side's own training turns Y(k) by its own point over the far
+end's, a multiple of a quarter turn that changes at random from tone to tone.
+The unit takes the sector of Y(k), one of 32 of 11.25 degrees, and sums a unit
+vector of the step from the previous tone's sector::
+
+   q      = quad(Y(k)) as in Own signal; (x, y) = (Re Y, Im Y), (Im Y, -Re Y),
+            (-Re Y, -Im Y), (-Im Y, Re Y) for q = 0, 1, 2, 3
+   (a, b) = (y, x) with u = 1 when y > x, else (x, y) with u = 0
+   n      = [256 b >= 51 a] + [128 b >= 53 a] + [256 b >= 171 a]
+   s(k)   = 8 q + (7 - n when u = 1, else n)
+   e(k)   = (s(k) - s(k-1)) mod 32                              for k = 2 .. 255
+   S      = sum over k of (round(64 cos(2 pi e / 32)), round(64 sin(2 pi e / 32)))
+
+With s_R = floor(|Re S| / 64) and s_I = floor(|Im S| / 64), the symbol is the
+far end's training when ``s_R^2 + s_I^2 >= 60516`` (246 squared; 254 squared
+is every step the same). The sum is about 254^2 (1 - r^2/2)^2 where r is the
+rms ratio of the echo not yet learned to the far end's signal at the tones: in
+the reference model a far end with no echo gives at least 61,600 over paths that
+spread over the whole cyclic prefix and any window start in it, and an echo of
+a quarter of the far end's rms gives about 59,500. A frame, a silent line and
+the side's own signal alone give a few hundred. The figures of the reference
+model are in its chapter (Far end's training).
+
+The first symbol of a run of ``TRAIN`` (after ``ACQUIRE``, and after a restart)
+that is not its own signal but is not the far end's training either does not
+start the run: the next symbol is a first symbol again, from an equalizer of
+1.0, and the symbol counts as one without a training verdict toward the
+128 in a row that return the side to ``ACQUIRE``. Equalizers thus train only
+from a run whose first symbol is the far end's training with less than about
+a quarter of its rms of echo not yet learned; the canceller keeps learning
+through the run. The B verdicts of ``READY`` then come from an equalizer trained
+on the far end, and a side beside an echo waits, in ``TRAIN`` and at each
+time-out in ``ACQUIRE``, until the canceller has reduced it. At the plan's fast
+start (ECHO_SHIFT 2) with an echo as strong as the far end that takes about 90
+symbols, at the reset value 7 thousands (Echo canceller).
 
 Frames
 ------

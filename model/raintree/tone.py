@@ -287,6 +287,47 @@ def own_signal(result, sequence):
     return u, v, abs(u) + abs(v) >= OWN_LIMIT
 
 
+# sum of the far end's training from which the first symbol of a run starts it: 246 squared
+FAR_LIMIT = 60516
+
+# the turn e of the step from one tone's sector to the next as a vector of length 64
+STEP_COS = [int(math.floor(64 * math.cos(2 * math.pi * e / 32) + 0.5)) for e in range(32)]
+STEP_SIN = [int(math.floor(64 * math.sin(2 * math.pi * e / 32) + 0.5)) for e in range(32)]
+
+
+def sector(v):
+    # one of 32 sectors of 11.25 degrees: the quadrant as in quadrant(), then the angle within it
+    q = quadrant(v)
+    re, im = v
+    x, y = [(re, im), (im, -re), (-re, -im), (-im, re)][q]
+    upper = y > x
+    a, b = (y, x) if upper else (x, y)
+    n = (256 * b >= 51 * a) + (128 * b >= 53 * a) + (256 * b >= 171 * a)
+    return 8 * q + (7 - n if upper else n)
+
+
+def far_training(result, sequence):
+    # sequence is the far end's, the one the side receives; the pass is from an equalizer of 1.0.
+    # Returns the step sums, the check's figure and whether the symbol is the far end's training
+    # (specification, Far end's training).
+    reference = TRAINING[sequence]["A"]
+    sum_re = sum_im = 0
+    previous = None
+    for k in range(1, 256):
+        z = result["tones"][k]["z"]
+        s_i = 1 if reference[k][0] > 0 else -1
+        s_q = 1 if reference[k][1] > 0 else -1
+        y = (s_i * z[0] + s_q * z[1], s_i * z[1] - s_q * z[0])
+        current = sector(y)
+        if previous is not None:
+            e = (current - previous) % 32
+            sum_re += STEP_COS[e]
+            sum_im += STEP_SIN[e]
+        previous = current
+    figure = (abs(sum_re) >> 6) ** 2 + (abs(sum_im) >> 6) ** 2
+    return sum_re, sum_im, figure, figure >= FAR_LIMIT
+
+
 # 2 pi / 512 in units of 2^-16, the constant of the offset step
 SLOPE_CONSTANT = int(math.floor(2 * math.pi / 512 * 65536 + 0.5))
 
