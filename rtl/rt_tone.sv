@@ -194,6 +194,7 @@ module rt_tone #(
     logic        rx_invert;
     logic [6:0]  ready_count;
     logic [6:0]  untrained_run;
+    logic        init_counted;
     logic [7:0]  bad_run;
     logic        good_since_entry;
     logic [4:0]  data_symbols;
@@ -220,6 +221,7 @@ module rt_tone #(
     logic               rx_corr_strong;
     logic               rx_corr_frame;
     logic               rx_own;
+    logic               rx_far;
     logic               rx_prop_differs;
     logic [11:0]        rx_prop_cap;
     logic signed [14:0] rx_step;
@@ -295,6 +297,7 @@ module rt_tone #(
         .corr_strong  (rx_corr_strong),
         .corr_frame   (rx_corr_frame),
         .own_signal   (rx_own),
+        .far_training (rx_far),
         .prop_differs (rx_prop_differs),
         .prop_cap     (rx_prop_cap),
         .step         (rx_step),
@@ -582,6 +585,7 @@ module rt_tone #(
             rx_invert         <= 1'b0;
             ready_count       <= '0;
             untrained_run     <= '0;
+            init_counted      <= 1'b0;
             rx_train          <= 1'b0;
             bad_run           <= '0;
             good_since_entry  <= 1'b0;
@@ -720,6 +724,7 @@ module rt_tone #(
                                 rx_go       <= 1'b1;
                                 result_seen <= 1'b0;
                                 train_sign  <= 1'b0;
+                                init_counted <= 1'b0;
                                 if (state == ACQUIRE) begin
                                     pass <= PASS_INIT;
                                 end else if (state == TRAIN) begin
@@ -780,6 +785,23 @@ module rt_tone #(
                                     if (train_count + 8'd1 >= train_len_local) begin
                                         state <= READY;
                                     end
+                                    // A run starts only on the far end's training alone: beside an echo that the
+                                    // canceller has not learned, the next symbol is a first symbol again. The
+                                    // symbol counts once toward the 128 without a training verdict.
+                                    if (!rx_far) begin
+                                        train_count <= '0;
+                                        state       <= TRAIN;
+                                        if (!init_counted) begin
+                                            if (untrained_run == 7'd127) begin
+                                                state         <= ACQUIRE;
+                                                reacquire     <= 1'b1;
+                                                track_clear   <= 1'b1;
+                                                acquire_armed <= 1'b0;
+                                            end else begin
+                                                untrained_run <= untrained_run + 7'd1;
+                                            end
+                                        end
+                                    end
                                     // an echo that the canceller has not learned is no far end to train on
                                     if (rx_own) begin
                                         train_count   <= '0;
@@ -807,6 +829,7 @@ module rt_tone #(
                                         pass          <= PASS_INIT;
                                         train_count   <= '0;
                                         untrained_run <= untrained_run + 7'd1;
+                                        init_counted  <= 1'b1;
                                         rx_go         <= 1'b1;
                                     end
                                 end

@@ -51,6 +51,7 @@ module rt_tone_rx #(
     output logic               corr_strong,
     output logic               corr_frame,
     output logic               own_signal,
+    output logic               far_training,
     output logic               prop_differs,
     output logic [11:0]        prop_cap,
     output logic signed [14:0] step,
@@ -865,6 +866,127 @@ module rt_tone_rx #(
     assign own_u_size = own_u[8] ? 9'(-own_u) : 9'(own_u);
     assign own_v_size = own_v[8] ? 9'(-own_v) : 9'(own_v);
     assign own_signal = ({1'b0, own_u_size} + {1'b0, own_v_size}) >= 10'd64;
+
+    // Far end's training: z turned back by the far end's training point, its sector of 11.25 degrees
+    // and the unit vector of the step from the previous tone's sector, one stage a cycle from beat 8
+    function automatic logic signed [7:0] step_cos(input logic [4:0] e);
+        case (e)
+            5'd0: step_cos = 8'sd64;    5'd1: step_cos = 8'sd63;    5'd2: step_cos = 8'sd59;
+            5'd3: step_cos = 8'sd53;    5'd4: step_cos = 8'sd45;    5'd5: step_cos = 8'sd36;
+            5'd6: step_cos = 8'sd24;    5'd7: step_cos = 8'sd12;    5'd8: step_cos = 8'sd0;
+            5'd9: step_cos = -8'sd12;   5'd10: step_cos = -8'sd24;  5'd11: step_cos = -8'sd36;
+            5'd12: step_cos = -8'sd45;  5'd13: step_cos = -8'sd53;  5'd14: step_cos = -8'sd59;
+            5'd15: step_cos = -8'sd63;  5'd16: step_cos = -8'sd64;  5'd17: step_cos = -8'sd63;
+            5'd18: step_cos = -8'sd59;  5'd19: step_cos = -8'sd53;  5'd20: step_cos = -8'sd45;
+            5'd21: step_cos = -8'sd36;  5'd22: step_cos = -8'sd24;  5'd23: step_cos = -8'sd12;
+            5'd24: step_cos = 8'sd0;    5'd25: step_cos = 8'sd12;   5'd26: step_cos = 8'sd24;
+            5'd27: step_cos = 8'sd36;   5'd28: step_cos = 8'sd45;   5'd29: step_cos = 8'sd53;
+            5'd30: step_cos = 8'sd59;   default: step_cos = 8'sd63;
+        endcase
+    endfunction
+
+    logic signed [17:0] far_y_re;
+    logic signed [17:0] far_y_im;
+    logic               far_y_valid;
+    logic [4:0]         far_sector;
+    logic               far_sector_valid;
+    logic [4:0]         far_previous;
+    logic               far_started;
+    logic signed [15:0] far_sum_re;
+    logic signed [15:0] far_sum_im;
+
+    // Y = Z conj(A) with A = (s_I, s_Q); train[1] and train[0] set mean s_I and s_Q negative
+    logic signed [17:0] far_zi_re;
+    logic signed [17:0] far_zq_re;
+    logic signed [17:0] far_zi_im;
+    logic signed [17:0] far_zq_im;
+
+    assign far_zi_re = train[1] ? -18'(z_re) : 18'(z_re);
+    assign far_zq_re = train[0] ? -18'(z_re) : 18'(z_re);
+    assign far_zi_im = train[1] ? -18'(z_im) : 18'(z_im);
+    assign far_zq_im = train[0] ? -18'(z_im) : 18'(z_im);
+
+    // sector: quadrant, the vector turned into the first quadrant, the octant and three tangents
+    logic [1:0]         far_q;
+    logic signed [18:0] far_x;
+    logic signed [18:0] far_yy;
+    logic               far_upper;
+    logic [18:0]        far_a;
+    logic [18:0]        far_b;
+    logic [1:0]         far_n;
+    logic [2:0]         far_j;
+    logic [4:0]         far_e;
+
+    assign far_q = {far_y_im[17], far_y_re[17] ^ far_y_im[17]};
+
+    always_comb begin
+        case (far_q)
+            2'd0: begin far_x = 19'(far_y_re);  far_yy = 19'(far_y_im);  end
+            2'd1: begin far_x = 19'(far_y_im);  far_yy = -19'(far_y_re); end
+            2'd2: begin far_x = -19'(far_y_re); far_yy = -19'(far_y_im); end
+            default: begin far_x = -19'(far_y_im); far_yy = 19'(far_y_re); end
+        endcase
+    end
+
+    assign far_upper = far_yy > far_x;
+    assign far_a     = far_upper ? far_yy : far_x;
+    assign far_b     = far_upper ? far_x : far_yy;
+    assign far_n     = 2'({8'd0, far_b} * 27'd256 >= {8'd0, far_a} * 27'd51)
+                     + 2'({8'd0, far_b} * 27'd128 >= {8'd0, far_a} * 27'd53)
+                     + 2'({8'd0, far_b} * 27'd256 >= {8'd0, far_a} * 27'd171);
+    assign far_j     = far_upper ? 3'd7 - 3'(far_n) : 3'(far_n);
+    assign far_e     = far_sector - far_previous;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            far_y_re         <= '0;
+            far_y_im         <= '0;
+            far_y_valid      <= 1'b0;
+            far_sector       <= '0;
+            far_sector_valid <= 1'b0;
+            far_previous     <= '0;
+            far_started      <= 1'b0;
+            far_sum_re       <= '0;
+            far_sum_im       <= '0;
+        end else if (start && mode == IDLE) begin
+            far_y_valid      <= 1'b0;
+            far_sector_valid <= 1'b0;
+            far_started      <= 1'b0;
+            far_sum_re       <= '0;
+            far_sum_im       <= '0;
+        end else begin
+            far_y_valid      <= ring[8] && live[0];
+            far_sector_valid <= far_y_valid;
+            if (ring[8] && live[0]) begin
+                far_y_re <= far_zi_re + far_zq_im;
+                far_y_im <= far_zi_im - far_zq_re;
+            end
+            if (far_y_valid) begin
+                far_sector <= {far_q, far_j};
+            end
+            if (far_sector_valid) begin
+                far_started  <= 1'b1;
+                far_previous <= far_sector;
+                if (far_started) begin
+                    far_sum_re <= far_sum_re + 16'(step_cos(far_e));
+                    far_sum_im <= far_sum_im + 16'(step_cos(far_e - 5'd8));
+                end
+            end
+        end
+    end
+
+    // the figure of the far end's training, with 246 squared as its limit
+    logic [15:0] far_size_re;
+    logic [15:0] far_size_im;
+    logic [8:0]  far_top_re;
+    logic [8:0]  far_top_im;
+
+    assign far_size_re  = far_sum_re[15] ? 16'(-far_sum_re) : 16'(far_sum_re);
+    assign far_size_im  = far_sum_im[15] ? 16'(-far_sum_im) : 16'(far_sum_im);
+    assign far_top_re   = far_size_re[14:6];
+    assign far_top_im   = far_size_im[14:6];
+    assign far_training = ({9'd0, far_top_re} * {9'd0, far_top_re} + {9'd0, far_top_im} * {9'd0, far_top_im})
+                          >= 18'd60516;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin

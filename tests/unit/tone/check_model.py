@@ -94,6 +94,7 @@ def own_misses(build, tone):
     # keeps or returns it to ACQUIRE with reacquire, any other symbol leaves it in or takes it to TRAIN
     misses = []
     sizes = {True: [], False: []}
+    far_figures = {True: [], False: []}
     for run in OWN_RUNS:
         for side, received in RECEIVED.items():
             name = f"{build}/rx_own_{run}_{side}.txt"
@@ -104,7 +105,8 @@ def own_misses(build, tone):
                 entries = [[int(field) for field in line.split()] for line in f if line.strip()]
             if not entries:
                 misses.append(f"{run}, {side} side: no first symbol dumped")
-            for index, (state, next_state, mode, passes, rewrites, reacquires, tau, unit_u, unit_v) in enumerate(entries):
+            for index, (state, next_state, mode, passes, rewrites, reacquires, tau, unit_u, unit_v, unit_re,
+                        unit_im) in enumerate(entries):
                 label = f"{run}, {side} side, first symbol {index}"
                 words = read_hex(f"{build}/rx_own_{run}_{index}_bins_{side}.hex")
                 tones = read_hex(f"{build}/rx_own_{run}_{index}_tones_{side}.hex")
@@ -116,6 +118,17 @@ def own_misses(build, tone):
                     misses.append(f"{label}: far-end mode {mode} gives |U| + |V| = {abs(u) + abs(v)} in the model")
                 if (unit_u, unit_v) != (u, v):
                     misses.append(f"{label}: unit U {unit_u} V {unit_v}, model U {u} V {v}")
+                # the far end's training: the unit's step sums against the model's on the same bins
+                far_re, far_im, figure, far = tone.far_training(result, received)
+                far_figures[far].append(figure)
+                # At a tau other than 0 the unit's Z may differ by 1 LSB from the model's, which moves the
+                # sector of a tone whose Y lies on a border; there the decision must agree and the figure lie
+                # within 2,000 of the model's.
+                unit_figure = (abs(unit_re) >> 6) ** 2 + (abs(unit_im) >> 6) ** 2
+                if tau == 0 and (unit_re, unit_im) != (far_re, far_im):
+                    misses.append(f"{label}: unit far-end sums {unit_re} {unit_im}, model {far_re} {far_im}")
+                elif tau != 0 and ((unit_figure >= tone.FAR_LIMIT) != far or abs(unit_figure - figure) > 2000):
+                    misses.append(f"{label}: at tau {tau} unit far-end figure {unit_figure}, model {figure}")
                 unit_own = reacquires > 0 and (next_state == 1 or (state == 1 and next_state < 0))
                 unit_far = reacquires == 0 and (next_state == 2 or (state == 2 and next_state in (-1, 3)))
                 if passes == 0 or own != unit_own or own == unit_far:
@@ -129,6 +142,10 @@ def own_misses(build, tone):
                         misses.append(f"{label}: tone words differ from the model's pass from 1.0")
                 elif rewrites != 0:
                     misses.append(f"{label}: {rewrites} tone words written")
+    for far, values in far_figures.items():
+        if values:
+            print(f"far end's training: {len(values)} first symbols {'' if far else 'not '}the far end's training "
+                  f"in the model, figure {min(values)} to {max(values)}")
     for own, values in sizes.items():
         if values:
             print(f"own signal: {len(values)} first symbols {'own' if own else 'not own'} in the model, "

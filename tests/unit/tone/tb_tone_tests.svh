@@ -764,6 +764,8 @@
         int   tau;
         int   own_u;
         int   own_v;
+        int   far_re;
+        int   far_im;
     } symbol_record_t;
 
     symbol_record_t records [$];
@@ -798,6 +800,8 @@
             if (dut.rx_pass_done && dut.pass == 3'd0) begin
                 open_record.own_u = int'(dut.u_rx.own_u);
                 open_record.own_v = int'(dut.u_rx.own_v);
+                open_record.far_re = int'(dut.u_rx.far_sum_re);
+                open_record.far_im = int'(dut.u_rx.far_sum_im);
             end
             if (rx_train) begin
                 open_record.trains++;
@@ -1233,8 +1237,9 @@
             name = $sformatf("%s/rx_own_%s_%0d", vectors, own_dump, own_lines.size());
             $writememh({name, "_bins_", side, ".hex"}, open_bins);
             $writememh({name, "_tones_", side, ".hex"}, tones);
-            own_lines.push_back($sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d", r.state, r.next_state, r.mode,
-                                          r.passes, r.rewrites, r.reacquires, r.tau, r.own_u, r.own_v));
+            own_lines.push_back($sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", r.state, r.next_state, r.mode,
+                                          r.passes, r.rewrites, r.reacquires, r.tau, r.own_u, r.own_v,
+                                          r.far_re, r.far_im));
         end
     endtask
 
