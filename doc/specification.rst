@@ -827,21 +827,28 @@ vector of the step from the previous tone's sector::
 
 With s_R = floor(|Re S| / 64) and s_I = floor(|Im S| / 64), the symbol is the
 far end's training when ``s_R^2 + s_I^2 >= 60516`` (246 squared; 254 squared
-is every step the same). The sum is about 254^2 (1 - r^2/2)^2 where r is the
-rms ratio of the echo not yet learned to the far end's signal at the tones: in
-the reference model a far end with no echo gives at least 61,600 over paths that
-spread over the whole cyclic prefix and any window start in it, and an echo of
-a quarter of the far end's rms gives about 59,500. A frame, a silent line and
-the side's own signal alone give a few hundred. The figures of the reference
-model are in its chapter (Far end's training).
+is every step the same) and ``M >= 2^19``, the floor of the training verdicts
+(Start-up). The floor is needed because all-zero bins, as on a silent line,
+fall in one sector and give every step 0. The sum is about
+254^2 (1 - r^2/2)^2 where r is the rms ratio of the echo not yet learned to
+the far end's signal at the tones. In the reference model the far end alone
+gives at least 62,300 at gains of 1/2 to 2 and every window start in the
+prefix, also through a decaying path that ends before the window starts; an
+echo of a tenth of the far end's rms always passes, one of a quarter gives
+58,200 to 61,600 and passes at about one window start in six, and from 0.3
+upward none passes. A frame, line noise and the side's own signal alone give
+about a thousand at most. A path whose taps reach into the window, or 32 taps
+of equal strength, can give less than the limit with no echo at all, and such
+a far end starts no run. The figures of the reference model are in its
+chapter (Far end's training).
 
 The first symbol of a run of ``TRAIN`` (after ``ACQUIRE``, and after a restart)
 that is not its own signal but is not the far end's training either does not
 start the run: the next symbol is a first symbol again, from an equalizer of
 1.0, and the symbol counts as one without a training verdict toward the
 128 in a row that return the side to ``ACQUIRE``. Equalizers thus train only
-from a run whose first symbol is the far end's training with less than about
-a quarter of its rms of echo not yet learned; the canceller keeps learning
+from a run whose first symbol is the far end's training with at most about a
+quarter of its rms of echo not yet learned, and the canceller keeps learning
 through the run. The B verdicts of ``READY`` then come from an equalizer trained
 on the far end, and a side beside an echo waits, in ``TRAIN`` and at each
 time-out in ``ACQUIRE``, until the canceller has reduced it. At the plan's fast

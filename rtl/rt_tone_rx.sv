@@ -985,8 +985,6 @@ module rt_tone_rx #(
     assign far_size_im  = far_sum_im[15] ? 16'(-far_sum_im) : 16'(far_sum_im);
     assign far_top_re   = far_size_re[14:6];
     assign far_top_im   = far_size_im[14:6];
-    assign far_training = ({9'd0, far_top_re} * {9'd0, far_top_re} + {9'd0, far_top_im} * {9'd0, far_top_im})
-                          >= 18'd60516;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1100,6 +1098,11 @@ module rt_tone_rx #(
     assign magnitude_high = magnitude >= 26'd524288;
     assign corr_strong    = magnitude_high && ({corr_size, 1'b0} >= {1'b0, magnitude});
     assign corr_frame     = magnitude_high && ({corr_size, 2'b00} < {2'b00, magnitude});
+
+    // all-zero bins sit in one sector and would give every step 0, so the verdict floor applies as well
+    assign far_training = magnitude_high
+                       && ({9'd0, far_top_re} * {9'd0, far_top_re} + {9'd0, far_top_im} * {9'd0, far_top_im})
+                          >= 18'd60516;
 
     // bits of the tone in its second beat; the datapath clock stops here until the previous bits are taken
     logic [4:0] label_i;

@@ -325,7 +325,9 @@ def far_training(result, sequence):
             sum_im += STEP_SIN[e]
         previous = current
     figure = (abs(sum_re) >> 6) ** 2 + (abs(sum_im) >> 6) ** 2
-    return sum_re, sum_im, figure, figure >= FAR_LIMIT
+    # a silent line gives all-zero bins in one sector, so the verdict floor applies as well
+    magnitude = sum(abs(result["tones"][k]["z"][0]) + abs(result["tones"][k]["z"][1]) for k in range(1, 256))
+    return sum_re, sum_im, figure, figure >= FAR_LIMIT and magnitude >= VERDICT_FLOOR
 
 
 # 2 pi / 512 in units of 2^-16, the constant of the offset step
