@@ -39,10 +39,11 @@ Modules
    * - ``tone``
      - gains, reciprocals and thresholds, QAM map and slice, training
        sequences U and D, one transmit pass, one receive pass, timing loop,
-       the check for the side's own signal
+       the checks for the side's own signal and for the far end's training
      - ``G``, ``R``, ``T``, ``map_bits``, ``slice``, ``training_points``,
        ``transmit_pass``, ``receive_pass``, ``receive_tone``,
-       ``offset_step``, ``track``, ``propose_loading``, ``own_signal``
+       ``offset_step``, ``track``, ``propose_loading``, ``own_signal``,
+       ``sector``, ``far_training``
    * - ``frame``
      - CRC-32, frame build and parse, map fragments, scrambler, the
        deframer's two descrambler histories
@@ -745,11 +746,10 @@ it stores:
      - 9
      - 0
 
-At offset 336 facing downhole the far end's boundary is taken, the check
-passes the mixture, and the side would train on the far end and the echo
-together, against the specification's sentence that such an echo gives no
-far-end boundary or the own signal. That case stands as a listed miss,
-marked as a strict expected failure.
+At offset 336 facing downhole the far end's boundary is taken and the check
+passes the mixture. That case stands as a listed miss of the own-signal
+check, marked as a strict expected failure; the check of the far end's
+training rejects the same window (Far end's training).
 
 Three tests show that the checks can fail. The own-echo test fails with the
 limit raised to 255, above every figure
@@ -765,3 +765,168 @@ The tests record their figures as properties of the JUnit report::
 
 ``Side`` does not run the check, because its line carries the far end's
 symbols alone, with no echo.
+
+Far end's training
+==================
+
+``tone.far_training`` takes the same first pass of a run as
+``tone.own_signal``, from an equalizer of 1.0, and gives the two step sums,
+the figure ``s_R^2 + s_I^2`` and whether the symbol is the far end's
+training, which it is when the figure is at least FAR_LIMIT = 60,516
+(specification, Link operation, Far end's training). ``tone.sector`` gives
+the sector of 11.25 degrees of one tone. The tests in
+``tests/model/test_far.py`` feed the pass as the own-signal tests do, with one
+window of ADC words carrying 0.3 LSB rms of noise, and take the far end's
+sequence as the reference. Each case runs for a side facing uphole and for
+one facing downhole, and the figure is the least or the largest over both.
+
+A far-end path has Gaussian taps of unit energy. A decaying path of L taps
+falls as exp(-3k/L), to about 1/20 at its last tap, and three are drawn at
+each of 2, 4, 8, 16, 24 and 32 taps. An even path has 32 taps of equal
+variance. The path's first tap arrives without delay, so a window that starts
+at sample L - 1 of the prefix or later holds one symbol alone. Only training A
+is sent through the paths, because B turns every tone by half a turn and
+leaves every step unchanged. The echo cases add the side's own training A
+through the five echo paths of the own-signal tests, scaled so that its rms is
+a given ratio of the far end's. The window lies on the far end's boundary, 4
+samples before the end of the prefix, and the side's own symbols start at
+every 8th offset against the far end's (the short path) or every 16th (the
+random paths), 204 windows in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Windows
+     - Figure
+     - Test
+   * - Far end's A and B at gains 1/2, 1 and 2
+     - every start in the prefix
+     - at least 62,386
+     - ``test_far_end_training_is_far_at_every_window_start``
+   * - Far end's A and B late by 0.25, 0.5 and 0.75 sample
+     - every start in the prefix
+     - at least 63,205
+     - ``test_late_far_end_training_is_far``
+   * - Far end's A through the 18 decaying paths
+     - every start from the path's last tap to the end of the prefix
+     - at least 62,626 (62,644 at 32 taps)
+     - ``test_far_end_training_through_a_decaying_path_is_far``
+   * - Far end's A through the decaying paths of 16 to 32 taps
+     - every start ahead of the path's last tap, 207
+     - at least 52,480, and 13 (uphole) and 33 (downhole) windows under
+       the limit
+     - ``test_far_end_training_is_far_with_its_path_reaching_into_the_window``
+       (listed miss)
+   * - Far end's A through 20 even paths
+     - starts 31 and 32
+     - at least 59,780, and 2 paths under the limit
+     - ``test_far_end_training_through_an_even_32_tap_path_is_far``
+       (listed miss)
+   * - Far end's A with the own echo at 0.1 of its rms
+     - the 204 echo windows
+     - at least 63,122
+     - ``test_far_end_beside_a_weak_own_echo_is_far``
+   * - The same at 0.25 of its rms
+     - the same
+     - 58,202 to 61,648, median 60,146, and 38 (uphole) and 33 (downhole)
+       windows at the limit or above
+     - ``test_far_end_beside_an_own_echo_at_a_quarter_lies_at_the_limit``
+   * - The same at 0.3, 0.5 and 1 times its rms
+     - the same
+     - at most 60,146, 51,176 and 30,629
+     - ``test_far_end_beside_a_stronger_own_echo_is_not_far``
+   * - Far-end frames at 2 to 10 bits on every tone, four at each loading
+     - two starts in the prefix
+     - at most 784
+     - ``test_far_end_frames_are_not_far``
+   * - Noise of 0.3, 3 and 30 LSB rms
+     - eight starts
+     - at most 1,130
+     - ``test_noise_is_not_far``
+   * - A silent line, and constant ADC words of 1 and -5
+     - one start
+     - 64,516, under the floor M of 2^19
+     - ``test_a_silent_line_is_not_far``
+   * - Own training A alone through the five echo paths
+     - every 8th or 16th start in the symbol
+     - at most 1,040
+     - ``test_own_echo_is_not_far``
+
+The far end's training alone stays at least 1,870 above the limit wherever
+the window holds one symbol, and everything that carries no far-end training
+stays under 1,200. A line without signal gives every step 0 and the full
+figure of 254^2, since every zero bin falls in one sector, and is rejected by
+the floor ``M >= 2^19`` that the check shares with the training verdicts. An echo at a quarter of the
+far end's rms lies on the limit, and from 0.3 of it no window passes, so a
+run starts only beside an echo of less than about a quarter of the far end's
+rms.
+
+With the echo through the short path as strong as the far end or stronger,
+``test_an_echo_as_strong_as_the_far_end_never_starts_a_run`` runs the
+acquisition model on 8 symbols at every 16th offset, as the own-signal test
+does, and takes both checks on the window that it stores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side faces
+     - Echo rms against the far end's
+     - No boundary
+     - Own signal
+     - Not own, not the far end's training
+     - Would start a run
+   * - uphole
+     - 1
+     - 32 of 34
+     - 2
+     - 0
+     - 0
+   * - downhole
+     - 1
+     - 31 of 34
+     - 2
+     - 1 (offset 336, figure 19,882)
+     - 0
+   * - uphole
+     - 2
+     - 19 of 34
+     - 15
+     - 0
+     - 0
+   * - downhole
+     - 2
+     - 25 of 34
+     - 9
+     - 0
+     - 0
+
+The case at offset 336 is the listed miss of the own-signal check, with
+``|U| + |V|`` of 42. The check of the far end's training rejects it
+(``test_the_own_signal_miss_beside_an_equal_echo_is_not_far``), so no run of
+``TRAIN`` starts on that window.
+
+Two cases stand as listed misses, marked as strict expected failures:
+
+* A window that starts ahead of the far-end path's last tap. It holds the
+  end of the symbol before, the steps of the sectors spread, and at 16 to
+  32 taps windows fall to 52,480. Such windows pass wherever the path has
+  ended before the window starts.
+* A path of 32 taps of equal variance. Its response has several deep fades
+  among the tones, each of which turns Y by up to half a turn within a few
+  tones, and 2 of the 20 paths give 59,780 and 59,893 with the window on
+  samples 31 and 32.
+
+The tests record their figures as properties of the JUnit report::
+
+   python3 -m pytest tests/model/test_far.py -o junit_family=xunit1 --junitxml=far.xml
+
+The file runs in about 41 s on one core.
+
+The tests hold the echo fixed for the length of a window, as the canceller's
+coefficients stand at 0. They do not cover the canceller learning during a
+run, a run that starts beside an echo just under a quarter of the far end's
+rms and goes on to ``DATA``, or a first pass with the tracker's tau other
+than 0, as after a restart. ``Side`` and ``Link`` carry no echo and run
+neither check, so no start-up of two sides over a line with echo is run in
+the model.
