@@ -888,6 +888,15 @@ module rt_tone_rx #(
     logic signed [17:0] far_y_re;
     logic signed [17:0] far_y_im;
     logic               far_y_valid;
+    logic [1:0]         far_q;
+    logic signed [18:0] far_x;
+    logic signed [18:0] far_yy;
+    logic               far_turned_valid;
+    logic [1:0]         far_q_held;
+    logic               far_upper;
+    logic [17:0]        far_a;
+    logic [17:0]        far_b;
+    logic               far_folded_valid;
     logic [4:0]         far_sector;
     logic               far_sector_valid;
     logic [4:0]         far_previous;
@@ -906,42 +915,49 @@ module rt_tone_rx #(
     assign far_zi_im = train[1] ? -18'(z_im) : 18'(z_im);
     assign far_zq_im = train[0] ? -18'(z_im) : 18'(z_im);
 
-    // sector: quadrant, the vector turned into the first quadrant, the octant and three tangents
-    logic [1:0]         far_q;
-    logic signed [18:0] far_x;
-    logic signed [18:0] far_yy;
-    logic               far_upper;
-    logic [18:0]        far_a;
-    logic [18:0]        far_b;
-    logic [1:0]         far_n;
-    logic [2:0]         far_j;
-    logic [4:0]         far_e;
+    // quadrant, and the vector turned into the first quadrant
+    logic [1:0]         far_quadrant;
+    logic signed [18:0] far_x_next;
+    logic signed [18:0] far_yy_next;
 
-    assign far_q = {far_y_im[17], far_y_re[17] ^ far_y_im[17]};
+    assign far_quadrant = {far_y_im[17], far_y_re[17] ^ far_y_im[17]};
 
     always_comb begin
-        case (far_q)
-            2'd0: begin far_x = 19'(far_y_re);  far_yy = 19'(far_y_im);  end
-            2'd1: begin far_x = 19'(far_y_im);  far_yy = -19'(far_y_re); end
-            2'd2: begin far_x = -19'(far_y_re); far_yy = -19'(far_y_im); end
-            default: begin far_x = -19'(far_y_im); far_yy = 19'(far_y_re); end
+        case (far_quadrant)
+            2'd0: begin far_x_next = 19'(far_y_re);  far_yy_next = 19'(far_y_im);  end
+            2'd1: begin far_x_next = 19'(far_y_im);  far_yy_next = -19'(far_y_re); end
+            2'd2: begin far_x_next = -19'(far_y_re); far_yy_next = -19'(far_y_im); end
+            default: begin far_x_next = -19'(far_y_im); far_yy_next = 19'(far_y_re); end
         endcase
     end
 
-    assign far_upper = far_yy > far_x;
-    assign far_a     = far_upper ? far_yy : far_x;
-    assign far_b     = far_upper ? far_x : far_yy;
-    assign far_n     = 2'({8'd0, far_b} * 27'd256 >= {8'd0, far_a} * 27'd51)
-                     + 2'({8'd0, far_b} * 27'd128 >= {8'd0, far_a} * 27'd53)
-                     + 2'({8'd0, far_b} * 27'd256 >= {8'd0, far_a} * 27'd171);
-    assign far_j     = far_upper ? 3'd7 - 3'(far_n) : 3'(far_n);
-    assign far_e     = far_sector - far_previous;
+    // octant, then three tangents within it
+    logic       far_upper_next;
+    logic [1:0] far_n;
+    logic [2:0] far_j;
+    logic [4:0] far_e;
+
+    assign far_upper_next = far_yy > far_x;
+    assign far_n = 2'({8'd0, far_b} * 26'd256 >= {8'd0, far_a} * 26'd51)
+                 + 2'({8'd0, far_b} * 26'd128 >= {8'd0, far_a} * 26'd53)
+                 + 2'({8'd0, far_b} * 26'd256 >= {8'd0, far_a} * 26'd171);
+    assign far_j = far_upper ? 3'd7 - 3'(far_n) : 3'(far_n);
+    assign far_e = far_sector - far_previous;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             far_y_re         <= '0;
             far_y_im         <= '0;
             far_y_valid      <= 1'b0;
+            far_q            <= '0;
+            far_x            <= '0;
+            far_yy           <= '0;
+            far_turned_valid <= 1'b0;
+            far_q_held       <= '0;
+            far_upper        <= 1'b0;
+            far_a            <= '0;
+            far_b            <= '0;
+            far_folded_valid <= 1'b0;
             far_sector       <= '0;
             far_sector_valid <= 1'b0;
             far_previous     <= '0;
@@ -950,19 +966,34 @@ module rt_tone_rx #(
             far_sum_im       <= '0;
         end else if (start && mode == IDLE) begin
             far_y_valid      <= 1'b0;
+            far_turned_valid <= 1'b0;
+            far_folded_valid <= 1'b0;
             far_sector_valid <= 1'b0;
             far_started      <= 1'b0;
             far_sum_re       <= '0;
             far_sum_im       <= '0;
         end else begin
             far_y_valid      <= ring[8] && live[0];
-            far_sector_valid <= far_y_valid;
+            far_turned_valid <= far_y_valid;
+            far_folded_valid <= far_turned_valid;
+            far_sector_valid <= far_folded_valid;
             if (ring[8] && live[0]) begin
                 far_y_re <= far_zi_re + far_zq_im;
                 far_y_im <= far_zi_im - far_zq_re;
             end
             if (far_y_valid) begin
-                far_sector <= {far_q, far_j};
+                far_q  <= far_quadrant;
+                far_x  <= far_x_next;
+                far_yy <= far_yy_next;
+            end
+            if (far_turned_valid) begin
+                far_q_held <= far_q;
+                far_upper  <= far_upper_next;
+                far_a      <= far_upper_next ? far_yy[17:0] : far_x[17:0];
+                far_b      <= far_upper_next ? far_x[17:0] : far_yy[17:0];
+            end
+            if (far_folded_valid) begin
+                far_sector <= {far_q_held, far_j};
             end
             if (far_sector_valid) begin
                 far_started  <= 1'b1;
@@ -1099,10 +1130,20 @@ module rt_tone_rx #(
     assign corr_strong    = magnitude_high && ({corr_size, 1'b0} >= {1'b0, magnitude});
     assign corr_frame     = magnitude_high && ({corr_size, 2'b00} < {2'b00, magnitude});
 
-    // all-zero bins sit in one sector and would give every step 0, so the verdict floor applies as well
-    assign far_training = magnitude_high
-                       && ({9'd0, far_top_re} * {9'd0, far_top_re} + {9'd0, far_top_im} * {9'd0, far_top_im})
-                          >= 18'd60516;
+    // All-zero bins sit in one sector and would give every step 0, so the verdict floor applies as well.
+    // The figure and the verdict are registered, two cycles behind the sums, and stand long before the
+    // pass ends.
+    logic [17:0] far_figure;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            far_figure   <= '0;
+            far_training <= 1'b0;
+        end else begin
+            far_figure   <= {9'd0, far_top_re} * {9'd0, far_top_re} + {9'd0, far_top_im} * {9'd0, far_top_im};
+            far_training <= magnitude_high && far_figure >= 18'd60516;
+        end
+    end
 
     // bits of the tone in its second beat; the datapath clock stops here until the previous bits are taken
     logic [4:0] label_i;
