@@ -885,117 +885,112 @@ module rt_tone_rx #(
         endcase
     endfunction
 
-    logic signed [17:0] far_y_re;
-    logic signed [17:0] far_y_im;
-    logic               far_y_valid;
+    // One pair of registers carries each tone's vector through the steps below, since the next tone
+    // arrives twelve cycles later: Y, Y turned into the first quadrant, then the octant's (a, b).
+    logic signed [17:0] far_u;
+    logic signed [17:0] far_v;
+    logic [3:0]         far_stage;
     logic [1:0]         far_q;
-    logic signed [18:0] far_x;
-    logic signed [18:0] far_yy;
-    logic               far_turned_valid;
-    logic [1:0]         far_q_held;
     logic               far_upper;
-    logic [17:0]        far_a;
-    logic [17:0]        far_b;
-    logic               far_folded_valid;
     logic [4:0]         far_sector;
-    logic               far_sector_valid;
     logic [4:0]         far_previous;
     logic               far_started;
     logic signed [15:0] far_sum_re;
     logic signed [15:0] far_sum_im;
 
-    // Y = Z conj(A) with A = (s_I, s_Q); train[1] and train[0] set mean s_I and s_Q negative
-    logic signed [17:0] far_zi_re;
-    logic signed [17:0] far_zq_re;
-    logic signed [17:0] far_zi_im;
-    logic signed [17:0] far_zq_im;
+    // Y = Z conj(A) with A = (s_I, s_Q), as s_I (Re Z + s_I s_Q Im Z) and s_I (Im Z - s_I s_Q Re Z);
+    // train[1] and train[0] set mean s_I and s_Q negative
+    logic               far_same;
+    logic signed [17:0] far_re_sum;
+    logic signed [17:0] far_im_sum;
 
-    assign far_zi_re = train[1] ? -18'(z_re) : 18'(z_re);
-    assign far_zq_re = train[0] ? -18'(z_re) : 18'(z_re);
-    assign far_zi_im = train[1] ? -18'(z_im) : 18'(z_im);
-    assign far_zq_im = train[0] ? -18'(z_im) : 18'(z_im);
+    assign far_same   = train[1] == train[0];
+    assign far_re_sum = far_same ? 18'(z_re) + 18'(z_im) : 18'(z_re) - 18'(z_im);
+    assign far_im_sum = far_same ? 18'(z_im) - 18'(z_re) : 18'(z_im) + 18'(z_re);
 
-    // quadrant, and the vector turned into the first quadrant
+    // quadrant, and the vector turned into it
     logic [1:0]         far_quadrant;
-    logic signed [18:0] far_x_next;
-    logic signed [18:0] far_yy_next;
+    logic signed [17:0] far_x;
+    logic signed [17:0] far_y;
 
-    assign far_quadrant = {far_y_im[17], far_y_re[17] ^ far_y_im[17]};
+    assign far_quadrant = {far_v[17], far_u[17] ^ far_v[17]};
 
     always_comb begin
         case (far_quadrant)
-            2'd0: begin far_x_next = 19'(far_y_re);  far_yy_next = 19'(far_y_im);  end
-            2'd1: begin far_x_next = 19'(far_y_im);  far_yy_next = -19'(far_y_re); end
-            2'd2: begin far_x_next = -19'(far_y_re); far_yy_next = -19'(far_y_im); end
-            default: begin far_x_next = -19'(far_y_im); far_yy_next = 19'(far_y_re); end
+            2'd0:    begin far_x = far_u;  far_y = far_v;  end
+            2'd1:    begin far_x = far_v;  far_y = -far_u; end
+            2'd2:    begin far_x = -far_u; far_y = -far_v; end
+            default: begin far_x = -far_v; far_y = far_u;  end
         endcase
     end
 
-    // octant, then three tangents within it
-    logic       far_upper_next;
-    logic [1:0] far_n;
-    logic [2:0] far_j;
-    logic [4:0] far_e;
+    // three tangents within the octant: 256 b against 51 a, 106 a and 171 a
+    logic [24:0] far_b256;
+    logic [24:0] far_a51;
+    logic [24:0] far_a106;
+    logic [24:0] far_a171;
+    logic [1:0]  far_n;
+    logic [2:0]  far_j;
+    logic [4:0]  far_e;
 
-    assign far_upper_next = far_yy > far_x;
-    assign far_n = 2'({8'd0, far_b} * 26'd256 >= {8'd0, far_a} * 26'd51)
-                 + 2'({8'd0, far_b} * 26'd128 >= {8'd0, far_a} * 26'd53)
-                 + 2'({8'd0, far_b} * 26'd256 >= {8'd0, far_a} * 26'd171);
-    assign far_j = far_upper ? 3'd7 - 3'(far_n) : 3'(far_n);
-    assign far_e = far_sector - far_previous;
+    assign far_b256 = {far_v[16:0], 8'd0};
+    assign far_a51  = 25'({far_u[16:0], 5'd0}) + 25'({far_u[16:0], 4'd0}) + 25'({far_u[16:0], 1'd0}) + 25'(far_u[16:0]);
+    assign far_a106 = 25'({far_u[16:0], 6'd0}) + 25'({far_u[16:0], 5'd0}) + 25'({far_u[16:0], 3'd0}) + 25'({far_u[16:0], 1'd0});
+    assign far_a171 = 25'({far_u[16:0], 7'd0}) + 25'({far_u[16:0], 5'd0}) + 25'({far_u[16:0], 3'd0}) + 25'({far_u[16:0], 1'd0})
+                    + 25'(far_u[16:0]);
+    assign far_n    = 2'(far_b256 >= far_a51) + 2'(far_b256 >= far_a106) + 2'(far_b256 >= far_a171);
+    assign far_j    = far_upper ? 3'd7 - 3'(far_n) : 3'(far_n);
+    assign far_e    = far_sector - far_previous;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            far_y_re         <= '0;
-            far_y_im         <= '0;
-            far_y_valid      <= 1'b0;
-            far_q            <= '0;
-            far_x            <= '0;
-            far_yy           <= '0;
-            far_turned_valid <= 1'b0;
-            far_q_held       <= '0;
-            far_upper        <= 1'b0;
-            far_a            <= '0;
-            far_b            <= '0;
-            far_folded_valid <= 1'b0;
-            far_sector       <= '0;
-            far_sector_valid <= 1'b0;
-            far_previous     <= '0;
-            far_started      <= 1'b0;
-            far_sum_re       <= '0;
-            far_sum_im       <= '0;
+            far_u        <= '0;
+            far_v        <= '0;
+            far_stage    <= '0;
+            far_q        <= '0;
+            far_upper    <= 1'b0;
+            far_sector   <= '0;
+            far_previous <= '0;
+            far_started  <= 1'b0;
+            far_sum_re   <= '0;
+            far_sum_im   <= '0;
         end else if (start && mode == IDLE) begin
-            far_y_valid      <= 1'b0;
-            far_turned_valid <= 1'b0;
-            far_folded_valid <= 1'b0;
-            far_sector_valid <= 1'b0;
-            far_started      <= 1'b0;
-            far_sum_re       <= '0;
-            far_sum_im       <= '0;
+            far_stage   <= '0;
+            far_started <= 1'b0;
+            far_sum_re  <= '0;
+            far_sum_im  <= '0;
         end else begin
-            far_y_valid      <= ring[8] && live[0];
-            far_turned_valid <= far_y_valid;
-            far_folded_valid <= far_turned_valid;
-            far_sector_valid <= far_folded_valid;
+            far_stage <= {far_stage[2:0], ring[8] && live[0]};
+
+            // Y
             if (ring[8] && live[0]) begin
-                far_y_re <= far_zi_re + far_zq_im;
-                far_y_im <= far_zi_im - far_zq_re;
+                far_u <= train[1] ? -far_re_sum : far_re_sum;
+                far_v <= train[1] ? -far_im_sum : far_im_sum;
             end
-            if (far_y_valid) begin
-                far_q  <= far_quadrant;
-                far_x  <= far_x_next;
-                far_yy <= far_yy_next;
+
+            // first quadrant
+            if (far_stage[0]) begin
+                far_q <= far_quadrant;
+                far_u <= far_x;
+                far_v <= far_y;
             end
-            if (far_turned_valid) begin
-                far_q_held <= far_q;
-                far_upper  <= far_upper_next;
-                far_a      <= far_upper_next ? far_yy[17:0] : far_x[17:0];
-                far_b      <= far_upper_next ? far_x[17:0] : far_yy[17:0];
+
+            // octant
+            if (far_stage[1]) begin
+                far_upper <= far_v > far_u;
+                if (far_v > far_u) begin
+                    far_u <= far_v;
+                    far_v <= far_u;
+                end
             end
-            if (far_folded_valid) begin
-                far_sector <= {far_q_held, far_j};
+
+            // sector
+            if (far_stage[2]) begin
+                far_sector <= {far_q, far_j};
             end
-            if (far_sector_valid) begin
+
+            // step sums
+            if (far_stage[3]) begin
                 far_started  <= 1'b1;
                 far_previous <= far_sector;
                 if (far_started) begin
@@ -1009,13 +1004,14 @@ module rt_tone_rx #(
     // the figure of the far end's training, with 246 squared as its limit
     logic [15:0] far_size_re;
     logic [15:0] far_size_im;
-    logic [8:0]  far_top_re;
-    logic [8:0]  far_top_im;
+    logic [7:0]  far_top_re;
+    logic [7:0]  far_top_im;
 
+    // |S| is at most 254 times 64, so eight bits hold each part of the figure
     assign far_size_re  = far_sum_re[15] ? 16'(-far_sum_re) : 16'(far_sum_re);
     assign far_size_im  = far_sum_im[15] ? 16'(-far_sum_im) : 16'(far_sum_im);
-    assign far_top_re   = far_size_re[14:6];
-    assign far_top_im   = far_size_im[14:6];
+    assign far_top_re   = far_size_re[13:6];
+    assign far_top_im   = far_size_im[13:6];
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1131,17 +1127,16 @@ module rt_tone_rx #(
     assign corr_frame     = magnitude_high && ({corr_size, 2'b00} < {2'b00, magnitude});
 
     // All-zero bins sit in one sector and would give every step 0, so the verdict floor applies as well.
-    // The figure and the verdict are registered, two cycles behind the sums, and stand long before the
-    // pass ends.
-    logic [17:0] far_figure;
+    // The verdict is registered a cycle behind the sums and stands long before the pass ends.
+    logic [16:0] far_figure;
+
+    assign far_figure = 17'({8'd0, far_top_re} * {8'd0, far_top_re}) + 17'({8'd0, far_top_im} * {8'd0, far_top_im});
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            far_figure   <= '0;
             far_training <= 1'b0;
         end else begin
-            far_figure   <= {9'd0, far_top_re} * {9'd0, far_top_re} + {9'd0, far_top_im} * {9'd0, far_top_im};
-            far_training <= magnitude_high && far_figure >= 18'd60516;
+            far_training <= magnitude_high && far_figure >= 17'd60516;
         end
     end
 
