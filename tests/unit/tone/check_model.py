@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Compares the test reference and the unit's own results with the project model (model/raintree/tone.py)."""
+import contextlib
 import os
 import sys
 
+from gen_sine import integer_tables
 from ref_tone import (GAIN, INIT_STEP, RECEIVED, RECIPROCAL, SENT, THRESHOLD, map_point, slice_bits, training_point,
                       proposal)
 
@@ -18,7 +20,7 @@ def read_hex(path):
 STEP_RUNS = (3, 7)
 
 
-def pass_differ(tone, words, tones, eq, step, sequence, label, loadings, tau=0, tolerance=0):
+def pass_differ(tone, words, tones, eq, step, sequence, label, loadings, tau=0):
     # a training pass on A against the model's; its SNR word stays 0
     result = tone.receive_pass(words, eq, [0] * 256, [2] * 256, tau, "A", step, sequence=sequence)
     differ = 0
@@ -26,11 +28,44 @@ def pass_differ(tone, words, tones, eq, step, sequence, label, loadings, tau=0, 
         w = tones[k]
         eq = (w & 0xFFFF, (w >> 16) & 0xFFFF)
         eq = tuple(v - 0x10000 if v & 0x8000 else v for v in eq)
-        if any(abs(a - b) > tolerance for a, b in zip(eq, result["eq"][k])) or (w >> 32) & 0xFFFF != 0 or (loadings and w >> 48 != 0x2222):
+        if eq != tuple(result["eq"][k]) or (w >> 32) & 0xFFFF != 0 or (loadings and w >> 48 != 0x2222):
             differ += 1
             if differ <= 3:
                 print(f"  {label}, tone {k}: unit word {w:016x}, model eq {result['eq'][k]}")
     return differ, result["eq"]
+
+
+# the unit's sine table, as gen_sine.py writes it into rt_tone_sine.sv
+COARSE, FINE, _ = integer_tables()
+
+
+def quarter_sine(index):
+    if index == 512:
+        return 32767
+    return COARSE[index >> 4][index >> 2 & 3] + FINE[index >> 4][index & 3]
+
+
+def unit_factor(k, tau):
+    # tone k turned by k tau (2^-16 sample) rounded to 1/2048 of a turn, the factor from the unit's table
+    angle = (8192 + k * tau) >> 14 & 0x7FF
+    within = angle & 511
+    upper = angle >> 9 & 1
+    sine = quarter_sine(512 - within if upper else within)
+    cosine = quarter_sine(within if upper else 512 - within)
+    return -cosine if (angle >> 10 ^ upper) & 1 else cosine, -sine if angle >> 10 else sine
+
+
+@contextlib.contextmanager
+def unit_rotation(tone):
+    # The model turns a bin by the exact angle. Where tau is not 0 the unit's angle and factor differ from it by
+    # up to half a step and 4 LSB, which moves a quadrant or a sector now and then, so its passes take the
+    # unit's factor and are compared exactly.
+    exact = tone.rotation_factor
+    tone.rotation_factor = unit_factor
+    try:
+        yield
+    finally:
+        tone.rotation_factor = exact
 
 
 def first_pass_differ(tone, words, tones, sequence, label, loadings):
@@ -83,18 +118,28 @@ def step_misses(build, tone):
     return misses
 
 
-# runs whose first symbols after an acquisition and of a TRAIN run are dumped, and the far-end modes of the echo
-# and of the limit vectors at |U| + |V| = 64
-OWN_RUNS = ("ownecho", "ownrestart", "farstill", "farframe", "ownlimit")
+# runs whose first symbols after an acquisition and of a TRAIN run are dumped, the far-end modes of the echo
+# and of the limit vectors at |U| + |V| = 64, and those of the mixtures of the far end's A and the side's echo
+# and of all-zero bins, with whether each is the far end's training
+OWN_RUNS = ("ownecho", "ownrestart", "farstill", "farframe", "ownlimit", "farmix", "farlimit", "farcount", "farown",
+            "farrestart", "farpreview")
 OWN_MODES = (6, 7)
+FAR_MODES = {9: True, 10: False, 11: False}
 
 
 def own_misses(build, tone):
-    # the unit's decision on each first symbol against tone.own_signal on its bins: the side's own signal
-    # keeps or returns it to ACQUIRE with reacquire, any other symbol leaves it in or takes it to TRAIN
+    with unit_rotation(tone):
+        return first_symbol_misses(build, tone)
+
+
+def first_symbol_misses(build, tone):
+    # the unit's decisions on each first symbol against tone.own_signal and tone.far_training on its bins: the
+    # side's own signal keeps or returns it to ACQUIRE with reacquire, any other symbol leaves it in or takes it
+    # to TRAIN, where only the far end's training starts a run
     misses = []
     sizes = {True: [], False: []}
     far_figures = {True: [], False: []}
+    mix_figures = {True: set(), False: set()}
     for run in OWN_RUNS:
         for side, received in RECEIVED.items():
             name = f"{build}/rx_own_{run}_{side}.txt"
@@ -106,7 +151,7 @@ def own_misses(build, tone):
             if not entries:
                 misses.append(f"{run}, {side} side: no first symbol dumped")
             for index, (state, next_state, mode, passes, rewrites, reacquires, tau, unit_u, unit_v, unit_re,
-                        unit_im) in enumerate(entries):
+                        unit_im, unit_flag, unit_count) in enumerate(entries):
                 label = f"{run}, {side} side, first symbol {index}"
                 words = read_hex(f"{build}/rx_own_{run}_{index}_bins_{side}.hex")
                 tones = read_hex(f"{build}/rx_own_{run}_{index}_tones_{side}.hex")
@@ -120,25 +165,33 @@ def own_misses(build, tone):
                     misses.append(f"{label}: unit U {unit_u} V {unit_v}, model U {u} V {v}")
                 # the far end's training: the unit's step sums against the model's on the same bins
                 far_re, far_im, figure, far = tone.far_training(result, received)
-                far_figures[far].append(figure)
-                # At a tau other than 0 the unit's Z may differ by 1 LSB from the model's, which moves the
-                # sector of a tone whose Y lies on a border; there the decision must agree and the figure lie
-                # within 2,000 of the model's.
                 unit_figure = (abs(unit_re) >> 6) ** 2 + (abs(unit_im) >> 6) ** 2
-                if tau == 0 and (unit_re, unit_im) != (far_re, far_im):
-                    misses.append(f"{label}: unit far-end sums {unit_re} {unit_im}, model {far_re} {far_im}")
-                elif tau != 0 and ((unit_figure >= tone.FAR_LIMIT) != far or abs(unit_figure - figure) > 2000):
-                    misses.append(f"{label}: at tau {tau} unit far-end figure {unit_figure}, model {figure}")
+                far_figures[far].append(figure)
+                if mode in (9, 10):
+                    mix_figures[far].add(figure)
+                if mode in FAR_MODES:
+                    if far != FAR_MODES[mode]:
+                        misses.append(f"{label}: far-end mode {mode} gives the figure {figure} in the model")
+                if (unit_re, unit_im) != (far_re, far_im):
+                    misses.append(f"{label}: at tau {tau} unit far-end sums {unit_re} {unit_im}, model {far_re} "
+                                  f"{far_im}")
+                if unit_flag != far:
+                    misses.append(f"{label}: far_training {unit_flag} on the unit's figure {unit_figure}, model "
+                                  f"{far}")
+                # a symbol that is neither starts no run: train_count stays 0 and the next symbol is a first one
+                if not own and unit_count != int(far):
+                    misses.append(f"{label}: model far end's training {far} (figure {figure}), unit train_count "
+                                  f"{unit_count} after the pass")
                 unit_own = reacquires > 0 and (next_state == 1 or (state == 1 and next_state < 0))
                 unit_far = reacquires == 0 and (next_state == 2 or (state == 2 and next_state in (-1, 3)))
-                if passes == 0 or own != unit_own or own == unit_far:
+                # The 128th symbol in a row without a training verdict returns the side to ACQUIRE as its own signal
+                # does; the farcount and trainlimit runs check where that happens.
+                timeout = not own and not far and unit_own and unit_count == 0
+                if not timeout and (passes == 0 or own != unit_own or own == unit_far):
                     misses.append(f"{label}: model U {u} V {v} own {own}, unit in state {state} to {next_state} "
                                   f"with {reacquires} reacquire after {passes} passes")
-                # the unit turns a bin by an angle rounded to 1/2048 of a turn and the model by the exact one,
-                # so a pass at a tau other than 0 is allowed 1 LSB of equalizer
                 if rewrites == 255:
-                    if pass_differ(tone, words, tones, [(256, 0)] * 256, INIT_STEP, received, label, True, tau,
-                                   1 if tau else 0)[0]:
+                    if pass_differ(tone, words, tones, [(256, 0)] * 256, INIT_STEP, received, label, True, tau)[0]:
                         misses.append(f"{label}: tone words differ from the model's pass from 1.0")
                 elif rewrites != 0:
                     misses.append(f"{label}: {rewrites} tone words written")
@@ -146,6 +199,10 @@ def own_misses(build, tone):
         if values:
             print(f"far end's training: {len(values)} first symbols {'' if far else 'not '}the far end's training "
                   f"in the model, figure {min(values)} to {max(values)}")
+    for far, values in mix_figures.items():
+        if values:
+            print(f"far end's training: mixtures {'' if far else 'not '}the far end's training in the model, figures "
+                  f"{', '.join(str(value) for value in sorted(values))}")
     for own, values in sizes.items():
         if values:
             print(f"own signal: {len(values)} first symbols {'own' if own else 'not own'} in the model, "

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Runs the per-tone unit runs of the start-up, history and own-signal rules on RTL with each rule undone."""
+"""Runs the per-tone unit runs of the start-up, history, own-signal and far-end training rules on RTL with each
+rule undone."""
 
+import concurrent.futures
 import os
 import pathlib
 import shutil
@@ -22,8 +24,35 @@ from raintree import tone  # noqa: E402
 RTL = ["rt_tone.sv", "rt_tone_rx.sv", "rt_tone_tx.sv", "rt_tone_track.sv", "rt_tone_mac.sv", "rt_tone_gain.sv",
        "rt_tone_sine.sv", "rt_clock_gate.sv"]
 TESTS = ["restart", "restartsilent", "trainlimit", "history", "step3", "step7", "ownecho", "ownrestart", "farstill",
-         "farframe", "ownlimit"]
+         "farframe", "ownlimit", "farmix", "farlimit", "farcount", "farown",
+         "farrestart", "farpreview"]
 SIDES = {"uphole": 0, "downhole": 1}
+
+# the far-end and own-signal checks at the end of the pass from 1.0, in their order in rt_tone.sv
+FAR_BLOCK = """if (!rx_far) begin
+                                        train_count <= '0;
+                                        state       <= TRAIN;
+                                        if (!init_counted) begin
+                                            if (untrained_run == 7'd127) begin
+                                                state         <= ACQUIRE;
+                                                reacquire     <= 1'b1;
+                                                track_clear   <= 1'b1;
+                                                acquire_armed <= 1'b0;
+                                            end else begin
+                                                untrained_run <= untrained_run + 7'd1;
+                                            end
+                                        end
+                                    end
+"""
+OWN_BLOCK = """                                    // an echo that the canceller has not learned is no far end to train on
+                                    if (rx_own) begin
+                                        train_count   <= '0;
+                                        state         <= ACQUIRE;
+                                        reacquire     <= 1'b1;
+                                        track_clear   <= 1'b1;
+                                        acquire_armed <= 1'b0;
+                                    end
+"""
 
 # each rule of the plan undone: (file, text, replacement)
 MUTANTS = {
@@ -75,10 +104,77 @@ MUTANTS = {
         "reacquire     <= 1'b1;\n                                        track_clear   <= 1'b0;\n"
         "                                        acquire_armed <= 1'b0;\n                                    end\n"
         "                                end\n                                PASS_PREVIEW"),
+    "far limit 58000": ("rt_tone_rx.sv", "far_figure >= 17'd60516;", "far_figure >= 17'd58000;"),
+    "far limit 63000": ("rt_tone_rx.sv", "far_figure >= 17'd60516;", "far_figure >= 17'd63000;"),
+    "far limit 60517": ("rt_tone_rx.sv", "far_figure >= 17'd60516;", "far_figure >= 17'd60517;"),
+    "far limit 60509": ("rt_tone_rx.sv", "far_figure >= 17'd60516;", "far_figure >= 17'd60509;"),
+    "far verdict without the floor": ("rt_tone_rx.sv", "far_training <= magnitude_high && far_figure",
+                                      "far_training <= far_figure"),
+    "step_cos entry 3 wrong": ("rt_tone_rx.sv", "5'd3: step_cos = 8'sd53;", "5'd3: step_cos = 8'sd52;"),
+    "step_cos entry 31 wrong": ("rt_tone_rx.sv", "default: step_cos = 8'sd63;", "default: step_cos = 8'sd64;"),
+    "sector tangent 51 as 50": ("rt_tone_rx.sv", "25'({far_u[16:0], 1'd0}) + 25'(far_u[16:0]);\n    assign far_a106",
+                                "25'({far_u[16:0], 1'd0});\n    assign far_a106"),
+    "sector tangent 106 as 108": ("rt_tone_rx.sv", "25'({far_u[16:0], 1'd0});\n    assign far_a171",
+                                  "25'({far_u[16:0], 2'd0});\n    assign far_a171"),
+    "sector tangent 171 as 170": ("rt_tone_rx.sv", "\n                    + 25'(far_u[16:0]);", ";"),
+    "octant not mirrored above the diagonal": ("rt_tone_rx.sv", "far_upper ? 3'd7 - 3'(far_n) : 3'(far_n);",
+                                               "3'(far_n);"),
+    "Y with the train bits swapped": (
+        "rt_tone_rx.sv", "far_u <= train[1] ? -far_re_sum : far_re_sum;\n                far_v <= train[1]",
+        "far_u <= train[0] ? -far_re_sum : far_re_sum;\n                far_v <= train[0]"),
+    "Y turned by A, not its conjugate": (
+        "rt_tone_rx.sv", "far_same ? 18'(z_re) + 18'(z_im) : 18'(z_re) - 18'(z_im);\n"
+        "    assign far_im_sum = far_same ? 18'(z_im) - 18'(z_re) : 18'(z_im) + 18'(z_re);",
+        "far_same ? 18'(z_re) - 18'(z_im) : 18'(z_re) + 18'(z_im);\n"
+        "    assign far_im_sum = far_same ? 18'(z_im) + 18'(z_re) : 18'(z_im) - 18'(z_re);"),
+    "far stages start a cycle early": ("rt_tone_rx.sv", "far_stage <= {far_stage[2:0], ring[8] && live[0]};",
+                                       "far_stage <= {far_stage[2:0], ring[7] && live[0]};"),
+    "step sums a stage early": ("rt_tone_rx.sv", "if (far_stage[3]) begin", "if (far_stage[2]) begin"),
+    "sector a stage early": ("rt_tone_rx.sv", "if (far_stage[2]) begin", "if (far_stage[1]) begin"),
+    "far stages from the tone in its second beat": (
+        "rt_tone_rx.sv", "far_stage <= {far_stage[2:0], ring[8] && live[0]};",
+        "far_stage <= {far_stage[2:0], ring[8] && live[1]};"),
+    "first tone's sector step counted": ("rt_tone_rx.sv", "far_stage   <= '0;\n            far_started <= 1'b0;",
+                                         "far_stage   <= '0;\n            far_started <= 1'b1;"),
+    "far sums kept from the previous pass": (
+        "rt_tone_rx.sv", "far_sum_re  <= '0;\n            far_sum_im  <= '0;\n        end else begin",
+        "far_sum_re  <= far_sum_re;\n            far_sum_im  <= far_sum_im;\n        end else begin"),
+    "far check ignored": ("rt_tone.sv", "if (!rx_far) begin", "if (1'b0) begin"),
+    "far check only in ACQUIRE": ("rt_tone.sv", "if (!rx_far) begin", "if (!rx_far && state == ACQUIRE) begin"),
+    "far check keeps train_count": ("rt_tone.sv", "train_count <= '0;\n                                        state       <= TRAIN;",
+                                    "train_count <= train_count + 8'd1;\n                                        state       <= TRAIN;"),
+    "init_counted guard removed": ("rt_tone.sv", "if (!init_counted) begin", "if (1'b1) begin"),
+    "init_counted not set by the preview": ("rt_tone.sv", "init_counted  <= 1'b1;", "init_counted  <= 1'b0;"),
+    "128 count not reached from PASS_INIT": (
+        "rt_tone.sv", "if (!init_counted) begin\n                                            if (untrained_run == 7'd127) begin",
+        "if (!init_counted) begin\n                                            if (1'b0) begin"),
+    "PASS_INIT time-out one symbol early": (
+        "rt_tone.sv", "if (!init_counted) begin\n                                            if (untrained_run == 7'd127) begin",
+        "if (!init_counted) begin\n                                            if (untrained_run == 7'd126) begin"),
+    "no reacquire at the PASS_INIT time-out": (
+        "rt_tone.sv", "state         <= ACQUIRE;\n                                                reacquire     <= 1'b1;",
+        "state         <= ACQUIRE;\n                                                reacquire     <= 1'b0;"),
+    "far check ahead of the own signal": ("rt_tone.sv", FAR_BLOCK + OWN_BLOCK, OWN_BLOCK + "                                    " + FAR_BLOCK.strip() + "\n"),
 }
 
 # vectors that the runs read, written once and copied to every mutant
-STATIC = ("tx_*.hex", "rx_echo_*.hex", "rx_limit_*.hex")
+STATIC = ("tx_*.hex", "rx_echo_*.hex", "rx_limit_*.hex", "rx_mix_*.hex")
+
+
+def run_side(folder, vectors, side):
+    objects = folder / side
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "tb_tone", f"-GSIDE={SIDES[side]}", f"-I{HERE}", "-Mdir", str(objects)]
+    command += [str(folder / "rtl" / s) for s in RTL] + [str(HERE / "tb_tone.sv"), str(HERE / "sg13g2_slgcp_1.sv")]
+    subprocess.run(command, check=True, capture_output=True)
+    failed = []
+    for test in TESTS:
+        result = subprocess.run([str(objects / "Vtb_tone"), f"+test={test}", f"+vectors={vectors}"],
+                                capture_output=True, text=True, timeout=600)
+        verdicts = [line for line in result.stdout.splitlines() if line.startswith("TEST ")]
+        if not verdicts or "PASS" not in verdicts[0]:
+            failed.append(f"{test} {side}")
+    return failed
 
 
 def run(name, file, old, new):
@@ -98,18 +194,10 @@ def run(name, file, old, new):
             text = text.replace(old, new)
         (folder / "rtl" / source).write_text(text)
     failed = []
-    for side, number in SIDES.items():
-        objects = folder / side
-        command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "--top-module", "tb_tone", f"-GSIDE={number}", f"-I{HERE}", "-Mdir", str(objects)]
-        command += [str(folder / "rtl" / s) for s in RTL] + [str(HERE / "tb_tone.sv"), str(HERE / "sg13g2_slgcp_1.sv")]
-        subprocess.run(command, check=True, capture_output=True)
-        for test in TESTS:
-            result = subprocess.run([str(objects / "Vtb_tone"), f"+test={test}", f"+vectors={vectors}"],
-                                    capture_output=True, text=True, timeout=600)
-            verdicts = [line for line in result.stdout.splitlines() if line.startswith("TEST ")]
-            if not verdicts or "PASS" not in verdicts[0]:
-                failed.append(f"{test} {side}")
+    # both sides at once, two verilator threads each
+    with concurrent.futures.ThreadPoolExecutor(len(SIDES)) as pool:
+        for side_failed in pool.map(lambda side: run_side(folder, vectors, side), SIDES):
+            failed += side_failed
     if restart_misses(str(vectors), tone):
         failed.append("model check of the restart passes")
     if step_misses(str(vectors), tone):

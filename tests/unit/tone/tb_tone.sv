@@ -312,6 +312,24 @@ module tb_tone #(
     logic        limit_own [LIMIT_CASES] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
     int          limit_case;
 
+    // the far end's A beside the side's own echo, at r of 0.15, 0.3 and 0.6 and at figures of 60,516, 60,520
+    // and 60,509, against the limit of 60,516
+    localparam int MIX_CASES = 6;
+    logic [31:0] mix_bins [MIX_CASES][256];
+    int          mix_case;
+
+    task automatic load_mix();
+        for (int c = 0; c < MIX_CASES; c++) begin
+            logic [31:0] words [256];
+            words = '{default: '0};
+            $readmemh($sformatf("%s/rx_mix_%0d_%s.hex", vectors, c, side), words);
+            if (words[1] == '0) begin
+                fail($sformatf("no mixture vectors of case %0d", c));
+            end
+            mix_bins[c] = words;
+        end
+    endtask
+
     task automatic load_echo();
         for (int c = 0; c < ECHO_CASES; c++) begin
             logic [31:0] words [256];
@@ -347,7 +365,8 @@ module tb_tone #(
     // far-end mode: 0 training A, 1 training B, 2 data, 3 training A that ignores the unit,
     // 4 training B of a far end already in READY, 5 a silent line, 6 a silent far end with the
     // side's own echo, B while the side is in READY and A otherwise, 7 and 8 the limit vectors that
-    // are and are not the side's own signal
+    // are and are not the side's own signal, 9 and 10 the mixtures that are and are not the far end's
+    // training, 11 all-zero bins
     task automatic send_symbol(input int half);
         int pos;
         pos = 0;
@@ -357,6 +376,14 @@ module tb_tone #(
         if (far_mode == 6) begin
             for (int i = 0; i < 256; i++) begin
                 rxbuf[half * 256 + i] = (state == 3'd3) ? echo_b[echo_case][i] : echo_a[echo_case][i];
+            end
+            sent_len[half] = 0;
+            sent_cap[half] = 0;
+            return;
+        end
+        if (far_mode == 9 || far_mode == 10 || far_mode == 11) begin
+            for (int i = 0; i < 256; i++) begin
+                rxbuf[half * 256 + i] = (far_mode == 11) ? '0 : mix_bins[mix_case][i];
             end
             sent_len[half] = 0;
             sent_cap[half] = 0;
@@ -689,6 +716,7 @@ module tb_tone #(
         far_mode       = 0;
         echo_case      = 0;
         limit_case     = 0;
+        mix_case       = 0;
         far_frag_drop  = -1;
         symbols        = 0;
         rx_half        = 0;
@@ -773,6 +801,12 @@ module tb_tone #(
             "farstill":  test_farstill();
             "farframe":  test_farframe();
             "ownlimit":  test_ownlimit();
+            "farmix":    test_farmix();
+            "farlimit":  test_farlimit();
+            "farcount":  test_farcount();
+            "farown":    test_farown();
+            "farrestart": test_farrestart();
+            "farpreview": test_farpreview();
             default:     fail({"unknown test ", test});
         endcase
         $display("cycles: receive passes init %0d preview %0d train %0d ready %0d first %0d second %0d",

@@ -766,6 +766,8 @@
         int   own_v;
         int   far_re;
         int   far_im;
+        int   far;
+        int   count;
     } symbol_record_t;
 
     symbol_record_t records [$];
@@ -773,6 +775,7 @@
     logic [31:0]    open_bins [256];
     logic           record_open;
     logic           record_keep;
+    logic           count_due;
     string          restart_dump;
 
     function automatic bit far_training(input int mode);
@@ -790,6 +793,11 @@
             if (reacquire) begin
                 open_record.reacquires++;
             end
+            // train_count as the pass from 1.0 left it
+            if (count_due) begin
+                open_record.count = int'(dut.train_count);
+                count_due         = 1'b0;
+            end
             if (dut.rx_go) begin
                 if (open_record.passes == 0) begin
                     open_record.tau = int'(dut.tau);
@@ -802,6 +810,8 @@
                 open_record.own_v = int'(dut.u_rx.own_v);
                 open_record.far_re = int'(dut.u_rx.far_sum_re);
                 open_record.far_im = int'(dut.u_rx.far_sum_im);
+                open_record.far    = int'(dut.u_rx.far_training);
+                count_due          = 1'b1;
             end
             if (rx_train) begin
                 open_record.trains++;
@@ -850,6 +860,7 @@
             open_record.next_state = -1;
             open_record.last_done  = -1;
             open_record.last_train = -1;
+            open_record.count      = -1;
             record_open            = 1'b1;
             record_keep            = 1'b0;
             for (int i = 0; i < 256; i++) begin
@@ -1237,9 +1248,9 @@
             name = $sformatf("%s/rx_own_%s_%0d", vectors, own_dump, own_lines.size());
             $writememh({name, "_bins_", side, ".hex"}, open_bins);
             $writememh({name, "_tones_", side, ".hex"}, tones);
-            own_lines.push_back($sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", r.state, r.next_state, r.mode,
-                                          r.passes, r.rewrites, r.reacquires, r.tau, r.own_u, r.own_v,
-                                          r.far_re, r.far_im));
+            own_lines.push_back($sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", r.state, r.next_state,
+                                          r.mode, r.passes, r.rewrites, r.reacquires, r.tau, r.own_u, r.own_v,
+                                          r.far_re, r.far_im, r.far, r.count));
         end
     endtask
 
@@ -1618,4 +1629,354 @@
         if (judged != LIMIT_CASES || wrong != 0) begin
             fail("own signal not decided at |U| + |V| of 64 and 62 as the limit requires");
         end
+    endtask
+
+    // (17) far end's training: a mixture that is not the far end's training alone is passed from 1.0 and
+    // leaves train_count at 0, so the next symbol is a first symbol again
+    function automatic int mixtures_wrong(input int first, input int last);
+        int wrong;
+        wrong = 0;
+        for (int i = first; i <= last && i < records.size(); i++) begin
+            if (records[i].mode != 10 || records[i].state != 2 || (records[i].next_state >= 0 && records[i].next_state != 2)
+                || records[i].rewrites != 255 || records[i].passes != 1 || records[i].count != 0
+                || records[i].far != 0 || records[i].reacquires != 0 || records[i].trains != 0) begin
+                wrong++;
+                if (wrong <= 3) begin
+                    $display("%s: mixture %0d: state %0d to %0d, %0d passes, %0d words from 1.0, train_count %0d, far %0d, %0d reacquire",
+                             test, i, records[i].state, records[i].next_state, records[i].passes, records[i].rewrites,
+                             records[i].count, records[i].far, records[i].reacquires);
+                end
+            end
+        end
+        return wrong;
+    endfunction
+
+    // READY TRAIN_LEN symbols after the run's first symbol, every later symbol of the run trained in far-end mode
+    task automatic check_run_from(input int first, input int mode);
+        int ready_index;
+        ready_index = -1;
+        foreach (records[i]) begin
+            if (records[i].next_state == 3 && ready_index < 0) begin
+                ready_index = i;
+            end
+        end
+        if (first >= records.size() || records[first].rewrites != 255 || records[first].count != 1
+            || records[first].far != 1) begin
+            fail($sformatf("the run did not start on symbol %0d", first));
+        end
+        if (ready_index < 0 || ready_index - first + 1 != int'(train_len)) begin
+            fail($sformatf("READY %0d symbols from the run's first symbol %0d, TRAIN_LEN is %0d", ready_index - first + 1,
+                           first, train_len));
+            return;
+        end
+        for (int i = first + 1; i <= ready_index; i++) begin
+            if (records[i].mode != mode || records[i].rewrites != 0 || records[i].trains != 1) begin
+                fail($sformatf("symbol %0d of the run is not trained in far-end mode %0d", i, mode));
+            end
+        end
+    endtask
+
+    // 21 mixtures at r of 0.3 and 0.6 and at the figure of 60,509, 7 of each, from the first symbol after the
+    // acquisition, then the far end's A alone
+    task automatic test_farmix();
+        int good_before;
+
+        load_mix();
+        own_dump = "farmix";
+        map_cap  = 4'd2;
+        far_mode = 10;
+        mix_case = 1;
+        run      = 1'b1;
+        while (records.size() < 20 && symbols < 60) begin
+            @(posedge clk);
+            mix_case = (records.size() < 6) ? 1 : ((records.size() < 13) ? 2 : 5);
+        end
+        far_mode = 0;
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+
+        $display("farmix: states %s, 21 mixtures judged, %0d wrong, %0d reacquisitions", state_text(),
+                 mixtures_wrong(0, 20), reacquire_judged);
+        if (records.size() < 22 || mixtures_wrong(0, 20) != 0) begin
+            fail("a mixture that is not the far end's training started a run");
+        end
+        if (state_log.size() != 3 || state_log[0] != 1 || state_log[1] != 2 || state_log[2] != 3 || reacquire_judged != 0) begin
+            fail("start-up sequence is not ACQUIRE TRAIN READY");
+        end
+        check_run_from(21, 0);
+
+        wait_state(3'd4, 20 * PERIOD);
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        wait_cycles(6 * PERIOD);
+        $display("farmix: %0d good frames in 6 data symbols", int'(good_count) - good_before);
+        if (int'(good_count) - good_before < 5) begin
+            fail("no frames after the start-up");
+        end
+    endtask
+
+    // all-zero bins and the mixtures at the limit and at r of 0.15 as first symbols, the runs on the limit
+    // mixtures each cut by a frame: the zero bins (below the verdict floor) and 60,509 leave train_count at 0,
+    // 60,516, 60,520 and r 0.15 start a run, and the run on r 0.15 goes on to READY
+    task automatic test_farlimit();
+        int modes [7] = '{11, 10, 9, 2, 9, 2, 9};
+        int cases [7] = '{0, 5, 3, 0, 4, 0, 0};
+        int counts [7] = '{0, 0, 1, 0, 1, 0, 1};
+        int passes [7] = '{1, 1, 1, 2, 1, 2, 1};
+        int wrong;
+
+        load_mix();
+        own_dump = "farlimit";
+        map_cap  = 4'd2;
+        far_mode = modes[0];
+        mix_case = cases[0];
+        run      = 1'b1;
+        while (records.size() < 6 && symbols < 40) begin
+            @(posedge clk);
+            if (record_open && records.size() < 6) begin
+                far_mode = modes[records.size() + 1];
+                mix_case = cases[records.size() + 1];
+            end
+        end
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+
+        wrong = 0;
+        for (int i = 0; i < 7 && i < records.size(); i++) begin
+            if (records[i].mode != modes[i] || records[i].count != counts[i] || records[i].passes != passes[i]
+                || records[i].rewrites != 255 || records[i].tau != 0 || records[i].reacquires != 0) begin
+                wrong++;
+            end
+            $display("farlimit: symbol %0d far mode %0d case %0d: sums %0d %0d, far %0d, %0d passes, train_count %0d",
+                     i, records[i].mode, cases[i], records[i].far_re, records[i].far_im, records[i].far,
+                     records[i].passes, records[i].count);
+        end
+        $display("farlimit: states %s, %0d of 7 first symbols wrong", state_text(), wrong);
+        if (records.size() < 7 || wrong != 0) begin
+            fail("the far end's training not decided at the limit as the model does");
+        end
+        if (state_log.size() != 3 || state_log[2] != 3 || reacquire_judged != 0) begin
+            fail("start-up sequence is not ACQUIRE TRAIN READY");
+        end
+        check_run_from(6, 9);
+    endtask
+
+    // 128 mixtures from the first symbol after an acquisition return the side to ACQUIRE; after the far
+    // end's A and a frame whose preview restarts the run, 127 mixtures do, so the frame counts once
+    task automatic test_farcount();
+        int first_return;
+        int second_return;
+        int again;
+
+        load_mix();
+        own_dump = "farcount";
+        map_cap  = 4'd2;
+        far_mode = 10;
+        mix_case = 2;
+        run      = 1'b1;
+        while (!(state == 3'd1 && 2 inside {state_log}) && symbols < 200) begin
+            @(posedge clk);
+        end
+        far_mode = 0;
+        again    = records.size() + 1;
+        while (records.size() < again + 1 && symbols < 220) begin
+            @(posedge clk);
+            far_mode = (records.size() == again) ? 2 : 0;
+        end
+        far_mode = 10;
+        while (state_log.size() < 5 && symbols < 400) begin
+            @(posedge clk);
+        end
+        far_mode = 0;
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+
+        first_return  = -1;
+        second_return = -1;
+        foreach (records[i]) begin
+            if (records[i].next_state == 1) begin
+                if (first_return < 0) begin
+                    first_return = i;
+                end else if (second_return < 0) begin
+                    second_return = i;
+                end
+            end
+        end
+        $display("farcount: states %s, ACQUIRE at symbols %0d and %0d, the far end's A at %0d", state_text(),
+                 first_return, second_return, again);
+        if (first_return != 127 || second_return != again + 128) begin
+            fail("ACQUIRE not reached after 128 symbols without a training verdict");
+            return;
+        end
+        if (mixtures_wrong(0, 126) != 0 || mixtures_wrong(again + 2, second_return - 1) != 0) begin
+            fail("a mixture started a run or was not passed from 1.0");
+        end
+        if (records[first_return].reacquires != 1 || records[second_return].reacquires != 1
+            || records[first_return].count != 0 || records[second_return].count != 0) begin
+            fail("the return to ACQUIRE without reacquire");
+        end
+        if (records[again].mode != 0 || records[again].count != 1 || records[again].state != 2
+            || records[again + 1].mode != 2 || records[again + 1].passes != 2 || records[again + 1].rewrites != 255
+            || records[again + 1].count != 0) begin
+            fail("the far end's A did not start a run, or the frame's preview did not restart it");
+        end
+        if (state_log.size() != 7 || state_log[0] != 1 || state_log[1] != 2 || state_log[2] != 1 || state_log[3] != 2
+            || state_log[4] != 1 || state_log[5] != 2 || state_log[6] != 3) begin
+            fail("not ACQUIRE TRAIN twice and then READY");
+        end
+        check_run_from(second_return + 1, 0);
+    endtask
+
+    // the far end's A with a drift, a frame and two mixtures, then only the side's own echo: the echo's pass
+    // from 1.0 is not the far end's training either, and the own signal returns the side to ACQUIRE with
+    // reacquisition and the tracker cleared
+    task automatic test_farown();
+        int  rate_before;
+        int  echo_index;
+        int  acquisitions_before;
+
+        load_mix();
+        load_echo();
+        own_dump = "farown";
+        map_cap  = 4'd2;
+        drift    = 0.0272;
+        mix_case = 2;
+        run      = 1'b1;
+        while (records.size() < 8 && symbols < 40) begin
+            @(posedge clk);
+            far_mode = (records.size() < 5) ? 0 : ((records.size() == 5) ? 2 : 10);
+        end
+        rate_before = int'(dut.u_track.rate);
+        far_mode    = 6;
+        echo_index  = 9;
+        wait_state(3'd1, 4 * PERIOD);
+        wait_cycles(2);
+        $display("farown: state %0d after the echo, tracker rate %0d before and %0d after, tau %0d after",
+                 state, rate_before, dut.u_track.rate, dut.tau);
+        if (rate_before == 0) begin
+            fail("tracker idle before the echo, so its clearing is not shown");
+        end
+        if (state != 3'd1 || dut.tau != '0 || dut.u_track.rate != '0) begin
+            fail("the side did not return to ACQUIRE with the tracker cleared");
+        end
+        acquisitions_before = acquisitions;
+        while (acquisitions == acquisitions_before && symbols < 40) begin
+            @(posedge clk);
+        end
+        far_mode = 0;
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+
+        $display("farown: states %s, echo symbol in state %0d, %0d passes, %0d words from 1.0, far %0d, %0d reacquire, next state %0d",
+                 state_text(), records[echo_index].state, records[echo_index].passes, records[echo_index].rewrites,
+                 records[echo_index].far, records[echo_index].reacquires, records[echo_index].next_state);
+        if (records.size() < echo_index + 2 || mixtures_wrong(7, 8) != 0 || records[6].mode != 2
+            || records[6].count != 0 || records[6].passes != 2) begin
+            fail("the frame or the mixtures started a run");
+            return;
+        end
+        if (records[echo_index].mode != 6 || records[echo_index].state != 2 || records[echo_index].passes != 1
+            || records[echo_index].rewrites != 255 || records[echo_index].far != 0 || records[echo_index].reacquires != 1
+            || records[echo_index].next_state != 1) begin
+            fail("the echo after the mixtures did not return the side to ACQUIRE with reacquire");
+        end
+        check_run_from(echo_index + 1, 0);
+    endtask
+
+    // a run started on a mixture at r of 0.15, then the far end's A through another path: its preview finds no
+    // training, and its pass from 1.0 starts a new run with train_count 1
+    task automatic test_farrestart();
+        int good_before;
+
+        load_mix();
+        own_dump = "farrestart";
+        map_cap  = 4'd2;
+        far_mode = 10;
+        mix_case = 1;
+        run      = 1'b1;
+        while (records.size() < 1 && symbols < 20) begin
+            @(posedge clk);
+            if (record_open) begin
+                far_mode = 9;
+                mix_case = 0;
+            end
+        end
+        far_mode = 0;
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+
+        $display("farrestart: states %s, train_count %0d, %0d and %0d after the three first symbols, %0d passes on the A",
+                 state_text(), records[0].count, records[1].count, records[2].count, records[2].passes);
+        if (records.size() < 3 || records[0].count != 0 || records[1].count != 1 || records[1].far != 1
+            || records[2].mode != 0 || records[2].passes != 2 || records[2].trains != 0) begin
+            fail("the mixtures or the A after them were not judged as the far end's training requires");
+        end
+        if (state_log.size() != 3 || state_log[2] != 3 || reacquire_judged != 0) begin
+            fail("start-up sequence is not ACQUIRE TRAIN READY");
+        end
+        check_run_from(2, 0);
+
+        wait_state(3'd4, 20 * PERIOD);
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        wait_cycles(6 * PERIOD);
+        $display("farrestart: %0d good frames in 6 data symbols", int'(good_count) - good_before);
+        if (int'(good_count) - good_before < 5) begin
+            fail("no frames after the start-up");
+        end
+    endtask
+
+    // the far end's A and frames in turn from the first symbol after the acquisition: every A starts a run and
+    // every frame's preview restarts it, so the 128th frame's preview returns the side to ACQUIRE
+    task automatic test_farpreview();
+        int left;
+        int wrong;
+
+        own_dump = "farpreview";
+        map_cap  = 4'd2;
+        far_mode = 0;
+        run      = 1'b1;
+        while (state_log.size() < 3 && symbols < 300) begin
+            @(posedge clk);
+            if (record_open) begin
+                far_mode = (records.size() % 2 == 0) ? 2 : 0;
+            end
+        end
+        far_mode = 0;
+        wait_state(3'd3, 40 * PERIOD);
+        close_record();
+        write_own_dump();
+
+        left  = -1;
+        wrong = 0;
+        foreach (records[i]) begin
+            if (records[i].next_state == 1 && left < 0) begin
+                left = i;
+            end
+        end
+        for (int i = 0; i < left; i++) begin
+            if (i % 2 == 0) begin
+                wrong += (records[i].mode != 0 || records[i].passes != 1 || records[i].count != 1
+                          || records[i].far != 1);
+            end else begin
+                wrong += (records[i].mode != 2 || records[i].passes != 2 || records[i].rewrites != 255
+                          || records[i].count != 0 || records[i].reacquires != 0);
+            end
+        end
+        $display("farpreview: states %s, ACQUIRE at symbol %0d, %0d of the symbols before it wrong", state_text(), left,
+                 wrong);
+        if (left != 255 || wrong != 0) begin
+            fail("ACQUIRE not reached at the 128th frame's preview");
+            return;
+        end
+        if (records[left].mode != 2 || records[left].passes != 1 || records[left].rewrites != 0
+            || records[left].reacquires != 1) begin
+            fail("the 128th frame's preview did not return the side to ACQUIRE with reacquire");
+        end
+        check_run_from(left + 1, 0);
     endtask
