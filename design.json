@@ -87,7 +87,7 @@
       "+test=ctrlstop",
       "+test=shortlimit",
       "+test=rejoin",
-      "+test=maplost",
+      "+test=maplost+echostart",
       "+test=fullload",
       "+test=farphase+ownecho"
     ]

@@ -432,7 +432,7 @@ Found in verification
        The loud-sample count of V14 stays.
      - bench part ``ownecho`` of the run ``test=farphase+ownecho`` (both
        sides silent with that echo for 40 symbols at ECHO_SHIFT 0x77 and 32
-       at 0x22, then the link up within 80 symbols of the neighbours' start
+       at 0x22, then the link up within 176 symbols of the neighbours' start
        and held for 48); per-tone unit runs ``ownecho``, ``ownrestart``,
        ``farstill``, ``farframe`` and ``ownlimit``, the unit's U and V in
        the model check, and nine mutants; model tests of the own echo, the

@@ -851,9 +851,22 @@ from a run whose first symbol is the far end's training with at most about a
 quarter of its rms of echo not yet learned, and the canceller keeps learning
 through the run. The B verdicts of ``READY`` then come from an equalizer trained
 on the far end, and a side beside an echo waits, in ``TRAIN`` and at each
-time-out in ``ACQUIRE``, until the canceller has reduced it. At the plan's fast
-start (ECHO_SHIFT 2) with an echo as strong as the far end that takes about 90
-symbols, at the reset value 7 thousands (Echo canceller).
+time-out in ``ACQUIRE``, until the canceller has reduced it. At the reset value
+of ECHO_SHIFT (7) that takes thousands of symbols (Echo canceller).
+
+While both ends repeat one training symbol at the same period, the canceller's
+estimate also takes in the part of the far end's training that correlates with
+the side's own over the canceller's span, and hands it back to the cancelled
+samples as a term of the side's own training, of a quarter to a third of the
+far end's rms at 24 to 40 taps (the sign-data update settles where that
+correlation is cancelled). The figure can then stay under the limit until
+the far end's symbols or the window change. At the fast start (ECHO_SHIFT 2)
+beside an echo as strong as the far end, a side leaves ``ACQUIRE`` about 20
+symbols after power-up but may start its run only after a time-out of
+``TRAIN`` and a reacquisition. In the testbench such links came up 100 to
+182 symbols after power-up with the far end training from power-up, and
+about 70 symbols after the far end's start when it started after 38 silent
+symbols.
 
 Frames
 ------

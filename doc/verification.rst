@@ -199,13 +199,14 @@ Runs
 ====
 
 The simulation runs at 100,000 to 180,000 core cycles a second, depending on
-the load of the machine, and the twelve runs together take about 41 million
-cycles (1,900 symbols). The sign-off tool takes at most twelve runs, so
+the load of the machine, and the twelve runs together take about 48 million
+cycles (2,200 symbols). The sign-off tool takes at most twelve runs, so
 ``test=registers``, ``test=tap`` and ``test=mbist`` run one after another as
 the single run ``test=registers+tap+mbist``, and ``test=trainstep``,
-``test=silence`` and ``test=ownecho`` follow ``test=latestart``,
-``test=strongtone`` and ``test=farphase`` in the runs
-``test=latestart+trainstep``, ``test=strongtone+silence`` and
+``test=silence``, ``test=echostart`` and ``test=ownecho`` follow
+``test=latestart``, ``test=strongtone``, ``test=maplost`` and
+``test=farphase`` in the runs ``test=latestart+trainstep``,
+``test=strongtone+silence``, ``test=maplost+echostart`` and
 ``test=farphase+ownecho``. Each part
 starts from its own reset and has its own watchdog. Each start-up of a link costs 15 to 30 symbols, so the checks are
 grouped into as few link starts as the cases allow, and the runs set
@@ -514,11 +515,11 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        brought up there. Then from a new reset with ``ECHO_SHIFT`` 0x22 the
        same holds for 32 symbols, after which both neighbours start up with
        training A (``+ownecho_start=N`` moves the start to N symbols, 16 to
-       40). Both links must be in data and synchronized within 80 symbols of
-       the start. In the reference model the canceller at ECHO_SHIFT 2
-       leaves less than a quarter of the far signal 72 symbols after
-       power-up, and a start-up at TRAIN_LEN 16 then takes 3 + 5 + 16 + 8 + 4
-       symbols, with 4 to spare, so the bound is 112 symbols from power-up.
+       40). Both links must be in data and synchronized within 176 symbols of
+       the start: 3 + 5 symbols to enter ``TRAIN``, one time-out of
+       ``TRAIN`` (128 symbols) while the figure of the far end's training
+       stays under its limit, a reacquisition and its first symbol (3 + 5),
+       and a start-up of 16 + 8 + 4 symbols, with 4 to spare.
        The run prints ``FIGURE ownecho_symbols``. For 48 symbols from then
        (RETRAIN_LIMIT and 16) both sides must stay in ``DATA``,
        ``IRQ_STATUS`` must show one entry to data of each side and no exit,
@@ -529,6 +530,39 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        check has nothing to act on there.
      - a side that leaves ``ACQUIRE`` on the echo of its own training while
        the far end is silent
+   * - ``test=echostart``
+     - The lines of ``test=ownecho``, with the neighbour's signal at unit
+       gain (about 360 LSB rms) beside the echo, and the registers as there
+       with ``ECHO_SHIFT`` 0x0022 written in the first symbol. Each part
+       powers up a quarter cycle after a rise of the converter clocks, so
+       that its outcome does not depend on the part before it. In the first
+       part the neighbours send from power-up, their symbols reaching the ADC
+       0 samples after the chip's own symbols leave the DAC
+       (``+echostart_phase=N`` places them N samples after). In the second
+       the neighbours are silent for 38 symbols, in which both sides must
+       show ``ACQUIRE`` with ``IRQ_STATUS`` 0 as in ``test=ownecho``, and
+       then start up with training A. Both links must be in data and
+       synchronized within 194 symbols of power-up: about 20 symbols to
+       leave ``ACQUIRE`` beside an echo as strong as the far end at
+       ECHO_SHIFT 2, one time-out of ``TRAIN`` (128 symbols), a
+       reacquisition and its first symbol (3 and 5), TRAIN_LEN 16, the 8 B
+       symbols of ``READY``, 4 symbols for the first frames and SYNC, and 10
+       to spare (specification, Far end's training). STATUS and ``IRQ_STATUS`` are read
+       every quarter symbol. From its first entry to ``DATA`` each side must
+       stay in ``DATA`` with its exit bit of ``IRQ_STATUS`` clear, and over
+       the first 40 symbols (RETRAIN_LIMIT and 8) its GOOD counter and the
+       good frames that its neighbour takes must each rise by at least 20.
+       1,000 bytes must pass each way in the 48 symbols after both links are
+       up, and neither neighbour may start its link twice. The run prints
+       ``FIGURE echostart_together_uphole_symbols``,
+       ``echostart_together_downhole_symbols``,
+       ``echostart_late_uphole_symbols`` and
+       ``echostart_late_downhole_symbols``, the link-up of each side in
+       symbols after the neighbours' start, and follows a missed bound for up
+       to 100 symbols for the figure.
+     - a side that trains on the far end's training and its own echo
+       together (fails on commit ca8491a); a listed miss on the current RTL
+       (see Start-up beside an own echo)
 
 The lengths below are those of ``make bench`` on the RTL of commit 9f60f5b.
 Of the two combined runs, ``test=trainstep`` takes 2,405,000 cycles (about
@@ -538,7 +572,9 @@ Of the two combined runs, ``test=trainstep`` takes 2,405,000 cycles (about
 of ``test=ownecho`` come up 69.9 symbols after the neighbours' start, and on
 the RTL of commit d4ceecb both sides leave ``ACQUIRE`` 5.1 and 6.3 symbols
 after power-up and enter ``DATA`` on their own echo at both settings of
-``ECHO_SHIFT``.
+``ECHO_SHIFT``. The row of ``test=maplost+echostart`` is of the RTL of commit
+87e2775, run by itself at one thread, on which ``test=echostart`` alone takes
+7,073,000 cycles (65 s).
 
 .. list-table:: Length of the runs
    :header-rows: 1
@@ -573,9 +609,9 @@ after power-up and enter ``DATA`` on their own echo at both settings of
    * - ``test=rejoin``
      - 6,740,000
      - 53
-   * - ``test=maplost``
-     - 1,168,000
-     - 9.2
+   * - ``test=maplost+echostart``
+     - 8,241,000
+     - 76
    * - ``test=fullload``
      - 3,970,000
      - 31
@@ -785,6 +821,125 @@ the far symbols moved by 0, 91, 181, 272, 362 and 453 samples its link is
 back 20.5 to 21.8 symbols after the return. The side enters ``DATA`` 1.2 to
 1.9 symbols after the neighbour's last B symbol has reached the ADC, so
 ``UP_BAD`` may not rise and does not, and ``UP_GOOD`` rises by 24.
+
+Start-up beside an own echo
+===========================
+
+``test=echostart`` holds the check of the far end's training (specification,
+Link operation, Far end's training). On the RTL of commit ca8491a, which
+trains on the first symbol of a run whatever it holds, ``test=maplost+echostart``
+fails with four errors. In the first part the downhole and uphole sides enter
+``DATA`` 34.1 and 50.7 symbols after power-up, fail every frame and leave
+after RETRAIN_LIMIT. In the second the downhole side enters ``DATA`` 47.3
+symbols after the neighbours' start and passes 12 of its first 40 frames:
+
+.. code-block:: text
+
+   BENCH ERROR at 25175.881 us: echostart, neighbours from power-up 0 samples after the chip: the downhole side is in acquire with IRQ_STATUS 000d in cycle 2593313, 31.40 symbols after its first entry to DATA (GOOD 0, BAD 32, neighbour data)
+   BENCH ERROR at 28806.515 us: echostart, neighbours from power-up 0 samples after the chip: the uphole side is in acquire with IRQ_STATUS 000f in cycle 2967297, 32.03 symbols after its first entry to DATA (GOOD 0, BAD 32, neighbour data)
+   BENCH ERROR at 28809.815 us: echostart, neighbours from power-up 0 samples after the chip: IRQ_STATUS 000f at the end; each side must enter DATA once and never leave
+   BENCH ERROR at 55350.694 us: echostart, neighbours from symbol 38: only 12 good frames on the downhole side in the 40 symbols after its entry to DATA
+
+The first part fails on that RTL at every phase that was run (0, 12, 25, 50,
+100, 150, 200, 272 and 400 samples), with at least one side leaving ``DATA``
+or passing fewer than 20 of its first 40 frames.
+
+On the RTL of commit 34b4c6a (the check of the far end's training) no side
+leaves ``DATA`` after its first entry in any run below, but the run fails with
+one error and stays in the runs as a listed miss. In the first part the
+downhole side fails 19 of its first 40 frames, and only 954 bytes pass upward
+in the 48 symbols after both links are up:
+
+.. code-block:: text
+
+   BENCH ERROR at 46362.429 us: echostart, neighbours from power-up 0 samples after the chip: only 1590 bytes down and 954 bytes up were delivered
+
+With the neighbours' symbols at other phases (``+echostart_phase=N``, each
+run by itself on the same build) the first part passes at seven of nine
+phases. At most of them one side waits in ``TRAIN`` until the 128 symbols
+without a training verdict return it to ``ACQUIRE``, and its link comes up 178
+to 182 symbols after power-up. At phase 400 the downhole side passes only 14
+of its first 40 frames (23 failed in a row against RETRAIN_LIMIT 32). The
+second part brings both links up 69 and 74 symbols after the neighbours'
+start at every phase.
+
+.. list-table:: First part on commit 34b4c6a
+   :header-rows: 1
+
+   * - Phase (samples)
+     - Link up, uphole and downhole (symbols)
+     - BAD in the first 40 symbols, uphole and downhole
+     - Verdict
+   * - 0
+     - 113, 118
+     - 0, 19
+     - fails, 954 bytes upward
+   * - 12
+     - 100, 128
+     - 0, 0
+     - passes
+   * - 25
+     - 182, 141
+     - 0, 9
+     - passes
+   * - 50
+     - 180, 155
+     - 0, 15
+     - passes
+   * - 100
+     - 178, 108
+     - 0, 19
+     - passes
+   * - 150
+     - 140, 182
+     - 18, 2
+     - passes
+   * - 200
+     - 126, 179
+     - 4, 0
+     - passes
+   * - 272
+     - 127, 178
+     - 8, 1
+     - passes
+   * - 400
+     - 178, 129
+     - 1, 26 (23 in a row)
+     - fails, 14 good frames downhole
+
+A simulation of commit 87e2775 that printed the per-tone unit's figure of the
+far end's training shows the wait at phase 25. The uphole side enters
+``TRAIN`` 18.4 symbols after power-up with a figure of 32,930, which rises to
+57,500 by symbol 87 and then stays between 57,500 and 58,500, under the limit
+of 60,516, until the time-out at symbol 145. The downhole side's figure passes
+the limit at symbol 112. Through the wait both ends send one training symbol
+over and over (the neighbours have sent B since symbol 20), so the canceller's
+reference and the far end's signal repeat with the same period and the
+canceller's estimate takes in part of the far end's training (specification,
+Far end's training). A run that starts near the limit enters ``DATA`` with up
+to 26 failed frames in its first 40.
+
+The bound of ``test=ownecho`` follows the same wait: 3 + 5 symbols to enter
+``TRAIN`` after the neighbours' start, one time-out of ``TRAIN``, a
+reacquisition and its first symbol, and a start-up of 16 + 8 + 4 symbols with
+4 to spare, 176 symbols. On commit 34b4c6a its links come up 86 symbols after
+the neighbours' start at 32 symbols and 74 after a start at 38; on commit
+ca8491a they came up 69.9 symbols after the start at 32. Against its earlier
+bound of 80 symbols, taken from the model's canceller alone, the run failed
+on commit 87e2775:
+
+.. code-block:: text
+
+   BENCH ERROR at 44091.700 us: ownecho, ECHO_SHIFT 0x22: links not up 80 symbols after the neighbours' start (chip data/ready, status 0034, IRQ_STATUS 0005, neighbours data/data)
+
+Each check of ``test=echostart`` has been seen to fail. The exit, the good
+frames of the side, ``IRQ_STATUS`` at the end, the bound, the neighbours'
+link starts and the bytes fail on commit ca8491a. With a copy of the testbench changed for the purpose, the
+neighbour's good frames fail when 128 of every 544 DAC words of the uphole
+side are negated at its neighbour's input, the placement check fails when the
+far symbols are left where they fall, and the silence check fails when the
+neighbours of the second part start at power-up. A phase outside 0 to 543 is
+refused.
 
 Coverage and run time
 =====================

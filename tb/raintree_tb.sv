@@ -2632,10 +2632,13 @@ module raintree_tb;
     localparam real OWN_ECHO_RMS = 376.0;
     localparam int OWN_ECHO_START = 32;
     localparam int OWN_ECHO_SLOW_SILENCE = 40;
-    // the reference model's canceller at ECHO_SHIFT 2 leaves under a quarter of the far signal 72 symbols
-    // after power-up, and a start-up at TRAIN_LEN 16 takes 3 + 5 + 16 + 8 + 4 symbols after that
-    localparam int OWN_ECHO_LEARNED = 72;
-    localparam int OWN_ECHO_STARTUP = 3 + 5 + 16 + 8 + 4;
+    // After the neighbours' start a side acquires and enters TRAIN within 3 + 5 symbols. Beside the echo
+    // that the canceller has not learned, and the part of the far end's training that its estimate takes
+    // in while both ends repeat one training symbol, its first run may start only after the TRAIN time-out
+    // of 128 symbols, a reacquisition and its first symbol (3 + 5). TRAIN_LEN 16, 8 B symbols and 4 symbols
+    // of first frames and SYNC follow.
+    localparam int OWN_ECHO_TIMEOUT = 3 + 5 + 128 + 3 + 5;
+    localparam int OWN_ECHO_STARTUP = 16 + 8 + 4;
     localparam int OWN_ECHO_SPARE = 4;
     localparam int OWN_ECHO_HOLD = 32 + 8 + 8;
     localparam int OWN_ECHO_BYTES = 1000;
@@ -2654,7 +2657,7 @@ module raintree_tb;
             bench_error($sformatf("ownecho: the neighbours' start at %0d symbols lies outside 16 to 40", start));
             return;
         end
-        limit = OWN_ECHO_LEARNED + OWN_ECHO_STARTUP + OWN_ECHO_SPARE - start;
+        limit = OWN_ECHO_TIMEOUT + OWN_ECHO_STARTUP + OWN_ECHO_SPARE;
         arm_watchdog(longint'(OWN_ECHO_SLOW_SILENCE + start + limit + OWN_ECHO_HOLD + 12) * SYMBOL * 40);
 
         own_echo_power_up(16'h0077, echo_scale);
@@ -2666,8 +2669,9 @@ module raintree_tb;
         report_links("ownecho");
     endtask
 
-    // silent neighbours, the echo on both lines, rst_n, then IRQ_MASK and ECHO_SHIFT in the first symbol
-    task automatic own_echo_power_up(int echo_shift, real echo_scale);
+    // silent neighbours, the echo on both lines, rst_n, then IRQ_MASK and ECHO_SHIFT in the first symbol.
+    // With phase set the neighbours send from power-up instead, their symbols placed phase samples after the chip's.
+    task automatic own_echo_power_up(int echo_shift, real echo_scale, string what = "ownecho", int phase = -1);
         make_neighbours(1.0, 0.0);
         for (int side = 0; side < 2; side++) begin
             line[side].noise_rms = 0.3;
@@ -2677,11 +2681,14 @@ module raintree_tb;
                 line[side].echo_taps.push_back(echo_scale * OWN_ECHO_TAPS[k]);
             neighbour[side].train_len = 16;
             neighbour[side].retrain_limit = 32;
-            neighbour[side].fall_silent();
+            if (phase < 0)
+                neighbour[side].fall_silent();
         end
+        far_phase = '{phase, phase};
         model_on = 1;
         #(10 * period_ns);
         chip_reset(32 * period_ns);
+        far_phase_armed = phase >= 0;
         powered_up = $realtime;
         for (int side = 0; side < 2; side++) begin
             line[side].echo_power = 0.0;
@@ -2691,7 +2698,7 @@ module raintree_tb;
         write_register(IRQ_MASK, 16'h007F);
         if (echo_shift != 16'h0077)
             write_register(ECHO_SHIFT, echo_shift);
-        expect_register(ECHO_SHIFT, 16'h00FF, echo_shift, "ownecho");
+        expect_register(ECHO_SHIFT, 16'h00FF, echo_shift, what);
     endtask
 
     // both sides in ACQUIRE with no event and irq low, polled every quarter symbol
@@ -2793,6 +2800,193 @@ module raintree_tb;
         check_flow(what, down_before, up_before, OWN_ECHO_BYTES);
     endtask
 
+    // Each side starts up beside an echo of its own training that the canceller has not learned, at ECHO_SHIFT
+    // 0x22 and every other register at reset, with the lines of test=ownecho. First the neighbours send from
+    // power-up, their symbols placed ECHO_START_PHASE samples after the chip's (+echostart_phase=N); then they
+    // are silent for ECHO_START_LATE symbols and start up with training A. A side must not train on the far
+    // end's training and that echo together, so its first entry to DATA holds.
+    localparam int ECHO_START_PHASE = 0;
+    localparam int ECHO_START_LATE = 38;
+    // Beside an echo as strong as the far end a side leaves ACQUIRE about 20 symbols after power-up at
+    // ECHO_SHIFT 2. Its first run may start only after the TRAIN time-out of 128 symbols, a reacquisition
+    // and its first symbol (3 + 5), then TRAIN_LEN 16, the 8 B symbols of READY and 4 symbols of first
+    // frames and SYNC, with 10 to spare.
+    localparam int ECHO_START_WAIT = 20 + 128 + 3 + 5;
+    localparam int ECHO_START_BOUND = ECHO_START_WAIT + 16 + 8 + 4 + 10;
+    // RETRAIN_LIMIT and the 8 symbols of DATA in which a B verdict is not counted
+    localparam int ECHO_START_HOLD = 32 + 8;
+    localparam int ECHO_START_PATIENCE = 100;
+
+    task automatic run_echostart();
+        int phase = ECHO_START_PHASE;
+        if ($value$plusargs("echostart_phase=%d", phase))
+            ;
+        if (phase < 0 || phase >= SYMBOL) begin
+            bench_error($sformatf("echostart: a far phase of %0d samples lies outside 0 to %0d", phase, SYMBOL - 1));
+            return;
+        end
+
+        // Each power-up starts a quarter cycle after a rise of the converter clocks, so that no line sample falls
+        // before rst_n and the outcome does not depend on the parts of the run before this one.
+        arm_watchdog(longint'(ECHO_START_BOUND + ECHO_START_PATIENCE + OWN_ECHO_HOLD + 4) * SYMBOL * 40);
+        @(posedge up_dac_clk);
+        #(period_ns / 4.0);
+        own_echo_power_up(16'h0022, 1.0, "echostart", phase);
+        echo_start_link($sformatf("echostart, neighbours from power-up %0d samples after the chip", phase),
+                        "together", powered_up);
+        for (int side = 0; side < 2; side++)
+            if (chip_symbol_start[side] < 0)
+                bench_error($sformatf("echostart: the %0s far symbols were not placed", side_name(side)));
+        report_links("echostart, neighbours from power-up");
+
+        arm_watchdog(longint'(ECHO_START_BOUND + ECHO_START_PATIENCE + OWN_ECHO_HOLD + 4) * SYMBOL * 40);
+        @(posedge up_dac_clk);
+        #(period_ns / 4.0);
+        own_echo_power_up(16'h0022, 1.0, "echostart");
+        own_echo_silence("echostart, neighbours silent", powered_up + ECHO_START_LATE * symbol_ns);
+        neighbour[0].wake();
+        neighbour[1].wake();
+        echo_start_link($sformatf("echostart, neighbours from symbol %0d", ECHO_START_LATE), "late", $realtime);
+        report_links("echostart, neighbours from symbol 38");
+    endtask
+
+    // Both links up within the bound, each side's first entry to DATA holds, and data passes as in
+    // test=ownecho. IRQ_STATUS is read ahead of STATUS, so an entry that it shows is already in STATUS.
+    // After a missed bound the links are followed for up to ECHO_START_PATIENCE symbols more for the figures.
+    task automatic echo_start_link(string what, string figure, realtime started);
+        int status;
+        int events;
+        int good [2];
+        int bad [2];
+        int seen_good [2];
+        int seen_bad [2];
+        int failed_run [2] = '{0, 0};
+        int longest_run [2] = '{0, 0};
+        int last_state [2] = '{-1, -1};
+        realtime entered [2] = '{-1.0, -1.0};
+        realtime linked [2] = '{-1.0, -1.0};
+        longint taken [2];
+        bit held [2] = '{0, 0};
+        bit left [2] = '{0, 0};
+        bit late_reported = 0;
+        bit finished = 0;
+        realtime deadline = powered_up + ECHO_START_BOUND * symbol_ns;
+        realtime patience = deadline + ECHO_START_PATIENCE * symbol_ns;
+        realtime flowing = -1.0;
+        longint down_before;
+        longint up_before;
+
+        while (!finished) begin
+            read_register(IRQ_STATUS, events);
+            read_register(STATUS, status);
+            for (int side = 0; side < 2; side++) begin
+                bit data = chip_state(status, side) == LINK_DATA;
+
+                // states on the way
+                if (chip_state(status, side) != last_state[side]) begin
+                    last_state[side] = chip_state(status, side);
+                    $display("%.3f us: %s: the %0s side is in %s in cycle %0d, %.2f symbols after the neighbours' start (IRQ_STATUS %04x)",
+                             $realtime / 1000.0, what, side_name(side), state_name(last_state[side]), cycle_count,
+                             ($realtime - started) / symbol_ns, events);
+                end
+
+                // entry and link-up
+                if (entered[side] < 0 && (data || events[2 * side])) begin
+                    entered[side] = $realtime;
+                    taken[side] = neighbour[side].rx_good;
+                    seen_good[side] = 0;
+                    seen_bad[side] = 0;
+                    $display("%.3f us: %s: the %0s side enters DATA in cycle %0d, %.2f symbols after the neighbours' start (IRQ_STATUS %04x)",
+                             $realtime / 1000.0, what, side_name(side), cycle_count, ($realtime - started) / symbol_ns,
+                             events);
+                end
+                if (linked[side] < 0 && data && status[10 + side] && neighbour[side].state == LINK_DATA &&
+                    !neighbour[side].syncing) begin
+                    linked[side] = $realtime;
+                    $display("%.3f us: %s: the %0s link is up %.2f symbols after the neighbours' start, %.2f after power-up (bound %0d)",
+                             $realtime / 1000.0, what, side_name(side), ($realtime - started) / symbol_ns,
+                             ($realtime - powered_up) / symbol_ns, ECHO_START_BOUND);
+                    $display("FIGURE echostart_%0s_%0s_symbols %0d", figure, side_name(side),
+                             int'($ceil(($realtime - started) / symbol_ns)));
+                end
+                if (entered[side] < 0 || left[side])
+                    continue;
+
+                // failed frames in a row, and no exit from DATA
+                read_register(side ? DN_GOOD : UP_GOOD, good[side]);
+                read_register(side ? DN_BAD : UP_BAD, bad[side]);
+                if (good[side] != seen_good[side])
+                    failed_run[side] = 0;
+                failed_run[side] += (bad[side] - seen_bad[side]) & 16'hFFFF;
+                if (failed_run[side] > longest_run[side])
+                    longest_run[side] = failed_run[side];
+                seen_good[side] = good[side];
+                seen_bad[side] = bad[side];
+                if (!data || events[2 * side + 1]) begin
+                    left[side] = 1;
+                    bench_error($sformatf("%s: the %0s side is in %s with IRQ_STATUS %04x in cycle %0d, %.2f symbols after its first entry to DATA (GOOD %0d, BAD %0d, neighbour %s)",
+                                          what, side_name(side), state_name(chip_state(status, side)), events,
+                                          cycle_count, ($realtime - entered[side]) / symbol_ns, good[side], bad[side],
+                                          state_name(neighbour[side].state)));
+                end
+
+                // good frames both ways over the hold
+                if (!held[side] && $realtime - entered[side] >= ECHO_START_HOLD * symbol_ns) begin
+                    held[side] = 1;
+                    $display("%s: %0s side %0d symbols after its entry to DATA: GOOD %0d, BAD %0d, at most %0d failed in a row, the neighbour took %0d good frames",
+                             what, side_name(side), ECHO_START_HOLD, good[side], bad[side], longest_run[side],
+                             neighbour[side].rx_good - taken[side]);
+                    if (good[side] < ECHO_START_HOLD / 2)
+                        bench_error($sformatf("%s: only %0d good frames on the %0s side in the %0d symbols after its entry to DATA",
+                                              what, good[side], side_name(side), ECHO_START_HOLD));
+                    if (neighbour[side].rx_good - taken[side] < ECHO_START_HOLD / 2)
+                        bench_error($sformatf("%s: the %0s neighbour took only %0d good frames in the %0d symbols after the side's entry to DATA",
+                                              what, side_name(side), neighbour[side].rx_good - taken[side],
+                                              ECHO_START_HOLD));
+                end
+            end
+
+            // link-up bound, and the start of the data window
+            if (!late_reported && $realtime >= deadline && (linked[0] < 0 || linked[1] < 0)) begin
+                late_reported = 1;
+                bench_error($sformatf("%s: links not up %0d symbols after power-up (chip %s/%s, status %04x, IRQ_STATUS %04x, neighbours %s/%s)",
+                                      what, ECHO_START_BOUND, state_name(chip_state(status, 0)),
+                                      state_name(chip_state(status, 1)), status, events,
+                                      state_name(neighbour[0].state), state_name(neighbour[1].state)));
+            end
+            if (flowing < 0 && linked[0] >= 0 && linked[1] >= 0) begin
+                flowing = $realtime;
+                down_before = neighbour[1].sink.delivered;
+                up_before = neighbour[0].sink.delivered;
+            end
+
+            finished = $realtime >= patience ||
+                       ((left[0] || held[0]) && (left[1] || held[1]) &&
+                        (left[0] || left[1] || (flowing >= 0 && $realtime - flowing >= OWN_ECHO_HOLD * symbol_ns)));
+            if (!finished)
+                wait_symbols(0.25);
+        end
+
+        for (int side = 0; side < 2; side++) begin
+            if (entered[side] >= 0 && !held[side] && !left[side])
+                $display("%s: %0s side at the end: GOOD %0d, BAD %0d, at most %0d failed in a row", what, side_name(side),
+                         good[side], bad[side], longest_run[side]);
+            if (linked[side] < 0)
+                $display("%s: the %0s link is still down %.2f symbols after power-up, in %s", what, side_name(side),
+                         ($realtime - powered_up) / symbol_ns, state_name(chip_state(status, side)));
+        end
+        read_register(IRQ_STATUS, events);
+        if (events[1] || events[3] || !events[0] || !events[2])
+            bench_error($sformatf("%s: IRQ_STATUS %04x at the end; each side must enter DATA once and never leave", what,
+                                  events));
+        expect_no_retrain(what);
+        if (flowing >= 0 && !left[0] && !left[1] && $realtime - flowing >= OWN_ECHO_HOLD * symbol_ns)
+            check_flow(what, down_before, up_before, OWN_ECHO_BYTES);
+        else if (flowing >= 0 && !left[0] && !left[1])
+            bench_error($sformatf("%s: the links came up %.2f symbols after power-up, too late for %0d symbols of data",
+                                  what, (flowing - powered_up) / symbol_ns, OWN_ECHO_HOLD));
+    endtask
+
     // watchdog and verdict
     initial begin
         #1;
@@ -2852,6 +3046,7 @@ module raintree_tb;
                 "trainstep": run_trainstep();
                 "silence":   run_silence();
                 "ownecho":   run_ownecho();
+                "echostart": run_echostart();
                 default:     bench_error($sformatf("unknown test %s", parts[i]));
             endcase
         end

@@ -11,7 +11,7 @@ BENCH_RTL      := $(if $(strip $(BENCH_RTL)),$(BENCH_RTL),$(wildcard rtl/*.sv))
 BENCH_TB       := tb/raintree_tb_pkg.sv tb/raintree_spi_host.sv tb/raintree_tap_host.sv tb/raintree_tb.sv
 BENCH_RUNS     := workload resets drift registers+tap+mbist latestart+trainstep strongtone+silence
 BENCH_RUNS     += ctrlstop shortlimit rejoin
-BENCH_RUNS     += maplost fullload farphase+ownecho
+BENCH_RUNS     += maplost+echostart fullload farphase+ownecho
 BENCH_PERIOD   := 9.708
 BENCH_FLAGS    := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                   -Wno-TIMESCALEMOD -Wno-SYMRSVDWORD
