@@ -437,6 +437,32 @@ Found in verification
        ``farstill``, ``farframe`` and ``ownlimit``, the unit's U and V in
        the model check, and nine mutants; model tests of the own echo, the
        far end, frames, noise and mixtures (``test_own``)
+   * - V16
+     - serious
+     - A side trained on the far end's training and the echo of its own
+       training together. Beside an echo that the canceller had not yet
+       learned, at about 0.6 of the far end's rms, the first symbol of a run
+       passed the own-signal check (``|U| + |V|`` of 22), ``TRAIN`` fitted
+       each tone's equalizer to both, and ``READY`` passed, since both ends
+       then send B. In ``DATA`` the echo changed with the side's frames,
+       every frame of the far end failed and the side retrained after
+       RETRAIN_LIMIT, again and again at the reset ECHO_SHIFT.
+     - Repaired in release 1.4. The pass of the first symbol of every run of
+       ``TRAIN`` also turns Z back by the far end's training point and sums
+       the steps of its sectors of 11.25 degrees from tone to tone; a run
+       starts only at a figure of at least 60,516 and the verdict floor, so
+       with at most about a quarter of the far end's rms of own echo, and
+       the side waits in ``TRAIN`` otherwise (specification, Far end's
+       training). Where both ends repeat their training the canceller's
+       estimate holds part of the far end's, so the wait can last a
+       time-out of ``TRAIN``, and a run near the limit still enters ``DATA``
+       with failed frames (listed).
+     - bench part ``echostart`` of the run ``test=maplost+echostart``
+       (fails on ca8491a with both sides leaving ``DATA``; a listed miss on
+       954 bytes upward); per-tone unit runs ``farmix``, ``farlimit``,
+       ``farcount``, ``farown``, ``farrestart`` and ``farpreview`` with the
+       unit's sums in the model check and 28 new mutants; model tests
+       ``test_far``
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone
@@ -463,8 +489,8 @@ Status
 The figures below are those of the runs named in the README, at the commit
 it names.
 
-* Passing: eleven of the twelve bench runs, among them ``test=latestart``
-  (V1), the runs of cases V5 to V10 (``test=maplost``, ``test=ctrlstop``,
+* Passing: ten of the twelve bench runs, among them ``test=latestart``
+  (V1), the runs of cases V5 to V10 (the part ``maplost``, ``test=ctrlstop``,
   ``test=shortlimit``, ``test=rejoin``, ``test=fullload`` and the part
   ``farphase``), each of which fails on the RTL of release 1.0, the checks
   of V11 and V12 in ``test=rejoin`` and ``test=shortlimit``, which fail on
@@ -473,8 +499,8 @@ it names.
   (V15), which fails on the RTL of commit d4ceecb; the unit tests named
   above for R1, R2, R5, R16 and R17, the per-tone unit tests of both sides'
   training sequences, of the start-up inversion, of the restart and history
-  rules, of the training step and of the own-signal rule with their 23
-  mutants, the line unit's acquisition runs, the hop ARQ unit test on seeds
+  rules, of the training step, of the own-signal rule and of the far end's
+  training (V16) with their 51 mutants, the line unit's acquisition runs, the hop ARQ unit test on seeds
   1 to 3 with its history checks and its 20 mutants; the model tests but
   two listed expected failures (below); the latency and launch-count
   assertions (R6, R18), which no run has fired.
@@ -482,17 +508,23 @@ it names.
   and 5 uphole frames fail against its limit of 2. With the two training
   sequences of release 1.1 the interferer on uphole tone 100 bends that
   tone's equalizer in training, and frames at 2 bits are lost until the
-  proposal unloads the tone, which the specification accepts (V2). The
-  sign-off coverage and mutant checks need every run to pass and give no
-  figure while it misses (release 1.0: 27 of 30 and 20 of 20). The
+  proposal unloads the tone, which the specification accepts (V2). The part
+  ``echostart`` of ``test=maplost+echostart`` (V16) passes 954 bytes upward
+  against its floor of 1,000 with the neighbours from power-up at phase 0,
+  since a side that started its run near the limit fails 19 of its first 40
+  frames. The sign-off coverage and mutant checks need every run to pass
+  and give no figure while they miss (release 1.0: 27 of 30 and 20 of 20). The
   memory BIST unit test misses one check, "busy low at done", since the busy
-  flag became a register of its own (V3), one cycle later. Two model tests
+  flag became a register of its own (V3), one cycle later. Six model tests
   are strict expected failures: the acquisition's boundary for training D
-  comes 2 to 3 samples early where equal maxima straddle the window's seam,
-  and beside an unlearned echo as strong as the far end one window start in
-  68 passes the own-signal check and trains on both. The floorplan check's
-  utilization of the whole core with scan flops is 54.30% against 53% +- 1
-  (R12), since the die stays at its frozen outline. The drift item and the
+  comes 2 to 3 samples early where equal maxima straddle the window's seam;
+  beside an unlearned echo as strong as the far end one window start in 68
+  passes the own-signal check (the check of the far end's training rejects
+  it); and a far end whose path reaches into the window or has 32 equal taps
+  can fall under the limit of the far end's training with no echo at all,
+  on each side. The floorplan check's
+  utilization of the whole core with scan flops is 55.88% against 53% +- 1 (run E15)
+  (R12), since the die stays at its frozen outline. The drift and echostart items and the
   utilization are listed in ``signoff/pending``.
 * Routed layout (run record "Release 1.3", run E14): setup, hold, recovery
   and removal pass in every mode and corner (R6, R7, R11), and the sign-off

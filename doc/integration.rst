@@ -105,13 +105,15 @@ chip is brought up as follows:
    synchronizers, which takes clock edges.
 #. Release ``rst_n``. Both sides start from acquisition and send training
    symbols, since ``CTRL`` resets to 0x0003. The canceller starts from 0,
-   and a side stays in acquisition while the echo it has not yet learned is
-   about as strong as the far end's signal. Where the line's echo is that
+   and a side starts training only once the echo it has not yet learned is
+   under about a quarter of the far end's signal. Where the line's echo is
    strong, write ``ECHO_SHIFT`` 0x0022 in the first symbol and 0x0077 once
-   the links are up. The testbench's link with an echo of 376 LSB rms then
-   came up 70 symbols after the far end started, whereas at the reset value
-   the canceller takes thousands of symbols to learn the echo
-   (specification, Echo canceller).
+   the links are up. Beside an echo of 376 LSB rms the testbench's links
+   then came up 69 to 74 symbols after a far end that started 38 symbols
+   after power-up, and 100 to 182 symbols after power-up with a far end that
+   trained from power-up, whereas at the reset value the canceller takes
+   thousands of symbols to learn the echo (specification, Echo canceller and
+   Far end's training).
 #. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. A
    transfer that began while ``rst_n`` was low, or before ``spi_cs_n`` had
    been high once after it, is ignored and reads as 0.
