@@ -260,6 +260,17 @@ lags, of the normalized periodic cross-correlation of the two DAC training
 symbols (0.106) among the seeds whose training symbol peaks no higher than
 U's (893 against 899 LSB, both 361 LSB rms).
 
+While a side sends training A (``ACQUIRE`` and ``TRAIN``), each symbol is A
+or B by the side's own count of transmit symbols since its reset, which runs
+on through every state: a side facing uphole sends A, A, B, B in turn, a side
+facing downhole A, B in turn. In ``READY`` every symbol is B. These are the
+training patterns. Over any four symbols the product of the two patterns is
++1 twice and -1 twice, at every alignment of the two ends' counts, so the far
+end's training enters the side's echo canceller with each sign against the
+side's own training equally often (Line interface and echo canceller, Echo
+canceller). No pattern has three equal symbols in a row, so three equal
+verdicts in a row mark the far end's ``READY`` (Link operation, Start-up).
+
 Line interface and echo canceller
 =================================
 
@@ -316,7 +327,18 @@ every state of the side, since the reference is the side's own transmit
 signal. The two directions of a hop train on different sequences, so that the
 far end's training, arriving within ECHO_TAPS samples of the side's own
 symbols, is not a delayed copy of the side's own signal for the canceller to
-take as echo.
+take as echo. Both ends also repeat their training at the same period,
+and a far-end training symbol that repeated unchanged would correlate with
+the side's own repeated training over the canceller's span: the sign-data
+update settles where that correlation is cancelled, so the estimate would take
+in part of the far end's training and hand it back to the cancelled samples as
+a term of the side's own training, about a fifth of the far end's rms at 24
+taps and a third at 40. The training patterns (Numbers and formats,
+Constellations) make the far end's training enter the update with each sign
+equally often over every four symbols, so that part cancels. Only while both
+ends are in ``READY``, where both send B in every symbol, is the far end's
+training taken in, and both ends leave ``READY`` within a few symbols of each
+other. The figures of the reference model are in its chapter (Echo canceller).
 
 Acquisition
 -----------
@@ -640,19 +662,19 @@ received in the far end's (Numbers and formats, Constellations):
      - Transmits
      - Leaves when
    * - ``ACQUIRE``
-     - training A
+     - training A in the side's pattern
      - the line interface has acquired the boundary and the first symbol
        after it is not the side's own signal (Own signal)
    * - ``TRAIN``
-     - training A
+     - training A in the side's pattern
      - TRAIN_LEN training symbols in a row were received, the first of them
        the far end's training (Far end's training), with training
        updates and the timing tracker from the third symbol; back to
        ``ACQUIRE`` at the 128th frame or no verdict in a row
    * - ``READY``
      - training B
-     - at least 8 B symbols were sent and at least 4 B symbols received;
-       back to ``ACQUIRE`` after 128 symbols without, or at a frame verdict
+     - at least 8 B symbols were sent and at least 4 B symbols received,
+       each the third of three equal verdicts in a row; back to ``ACQUIRE`` after 128 symbols without, or at a frame verdict
        taken before any A or B verdict
    * - ``DATA``
      - frames
@@ -703,8 +725,20 @@ point in the far end's A, and M = ``sum(|Re Z| + |Im Z|)``, both over tones 1 to
      - any other symbol, such as a silent line
 
 A trained training symbol gives ``|C| = M``, about 1,477,000 at the unit point
-power; a frame at any loading gives ``|C|`` of a few percent of M. Only a B
-verdict counts as B received.
+power; a frame at any loading gives ``|C|`` of a few percent of M.
+
+The far end sends training A and B in its pattern while it is in ``ACQUIRE``
+or ``TRAIN``, so the first symbol of a run, taken as A, is the far end's A or
+its B, and a side ends ``TRAIN`` with its equalizer trained with either sign.
+In ``READY`` a verdict counts as a B received only when it is the third of
+three equal A or B verdicts of consecutive received symbols, which the far
+end's patterns never give and its ``READY`` always does. Where the three are
+B the equalizer has the far end's sign. Where they are A it has the opposite
+sign: the side sets its receive inversion, which turns every bin by half a
+turn ahead of the equalizer, counts the symbol as a B received, and takes the
+two verdicts before it as B, so that the far end's next B counts as well. A
+frame or no verdict breaks the row, and the row runs on from ``TRAIN`` into
+``READY``, the first symbol of a run counting as A.
 
 A symbol with a frame verdict in ``READY`` is sliced a second time with the
 current map, unless the verdict returns the side to ``ACQUIRE`` (below). Its
@@ -713,15 +747,15 @@ no frame and count in neither GOOD nor BAD.
 
 A side that starts while the far end is already in ``READY`` sees only B, and
 takes it as A from the first symbol of ``TRAIN``, so its equalizer trains with
-the opposite sign (design review, case V1). The far end then leaves ``READY``
-on this side's B and sends frames, while this side has seen training A and no
-B. A side in ``READY`` whose latest A or B
-verdict was A takes a frame verdict as that case: it sets its receive
-inversion, which turns every bin by half a turn ahead of the equalizer, and
-counts 4 B as received. It then enters ``DATA`` once it has sent 8 B symbols.
-In a normal start-up the far end's B symbols come between its A symbols and
-its first frame, so the latest verdict ahead of a frame is B. The inversion is
-cleared at the first symbol of ``TRAIN``.
+the opposite sign (design review, case V1); its ``READY`` then finds three A
+in a row and sets the inversion. Should the far end leave ``READY`` on this
+side's B and send frames before this side has counted its B symbols, a side
+in ``READY`` whose latest A or B verdict was A takes a frame verdict as that
+case: it sets its receive inversion and counts 4 B as received. It then
+enters ``DATA`` once it has sent 8 B symbols. In a normal start-up the far
+end's B symbols come between its training and its first frame, so the latest
+verdict ahead of a frame is B. The inversion is cleared at the first symbol of
+``TRAIN``.
 A silent far end gives no verdict and leaves ``READY`` by its time-out.
 
 A side that starts while the far end is still in ``DATA`` receives its
@@ -732,8 +766,8 @@ RETRAIN_LIMIT and starts up as well. The far end's first training A restarts
 verdict taken in ``READY`` before any A or B verdict returns the side to
 ``ACQUIRE``, with reacquisition and the tracker cleared as at the time-out.
 
-The side that leaves ``READY`` first has received only 4 of the far end's B
-symbols, so up to 4 more B symbols arrive after its entry to ``DATA``, and
+The side that leaves ``READY`` first has received only 6 of the far end's B
+symbols, so up to 2 more B symbols arrive after its entry to ``DATA``, and
 the far end's processing and transmit latency add about two more before its
 first frame. The verdict sums are formed in every receive pass. In the first
 8 symbols of ``DATA``, until a frame has passed its CRC since the entry, a
@@ -800,13 +834,13 @@ Far end's training
 ------------------
 
 A symbol that holds the far end's training A or B beside an echo of the
-side's own training A that the canceller has not yet learned is the same in
-every training symbol, so a run of ``TRAIN`` on it fits each tone's equalizer
-to the far end's signal and the echo together. ``READY`` does not show it,
-since both ends then send B and the sum is the negative of the one trained
-on; in ``DATA`` the side sends frames, its echo is no longer that fixed term,
-and the far end's frames fail on many tones. The first symbol of every run of
-``TRAIN`` therefore must also be the far end's training alone.
+side's own training that the canceller has not yet learned carries, on every
+tone, the far end's point through its path and the side's own point through
+the echo, so a run of ``TRAIN`` that starts on it fits each tone's equalizer
+to the two together. ``READY`` does not show it, since both ends then send B;
+in ``DATA`` the side sends frames, its echo is no longer a term of its
+training, and the far end's frames fail on many tones. The first symbol of
+every run of ``TRAIN`` therefore must also be the far end's training alone.
 
 The same pass from an equalizer of 1.0 turns Z back by the far end's training
 point, Y(k) = Z(k) conj(A(k)) with A(k) = (s_I, s_Q) and s = +-1 (the signs of
@@ -854,19 +888,14 @@ on the far end, and a side beside an echo waits, in ``TRAIN`` and at each
 time-out in ``ACQUIRE``, until the canceller has reduced it. At the reset value
 of ECHO_SHIFT (7) that takes thousands of symbols (Echo canceller).
 
-While both ends repeat one training symbol at the same period, the canceller's
-estimate also takes in the part of the far end's training that correlates with
-the side's own over the canceller's span, and hands it back to the cancelled
-samples as a term of the side's own training, of a quarter to a third of the
-far end's rms at 24 to 40 taps (the sign-data update settles where that
-correlation is cancelled). The figure can then stay under the limit until
-the far end's symbols or the window change. At the fast start (ECHO_SHIFT 2)
-beside an echo as strong as the far end, a side leaves ``ACQUIRE`` about 20
-symbols after power-up but may start its run only after a time-out of
-``TRAIN`` and a reacquisition. In the testbench such links came up 100 to
-182 symbols after power-up with the far end training from power-up, and
-about 70 symbols after the far end's start when it started after 38 silent
-symbols.
+The canceller learns beside the far end's training, since the training
+patterns keep the far end's training out of its estimate (Echo canceller):
+the echo not yet learned falls as the canceller converges, and the first
+symbol after it is under about a quarter of the far end's rms starts the run.
+Within a run, the part of the echo not yet learned enters each tone with the
+product of the two ends' patterns, which changes sign every one or two
+symbols, so each training update takes it with either sign, and the canceller
+goes on reducing it.
 
 Frames
 ------
