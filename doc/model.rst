@@ -58,10 +58,11 @@ Modules
        ``restart()``, ``centre``
    * - ``link``
      - far-end symbol of 544 DAC words from a frame and a map, receiver of
-       those words, start-up states of one side, two sides on one line,
+       those words, training patterns, start-up states of one side, two sides
+       on one line,
        loopback, tracking and restart figures
      - ``transmit_frame``, ``transmit_training(polarity, facing)``,
-       ``Receiver(facing)``,
+       ``training_pattern(facing, count)``, ``Receiver(facing)``,
        ``Side(facing, train_len, retrain_limit, eq_shift_train=...)``,
        ``Link(near, far)``, ``offset_far_end``, ``loopback_statistics``,
        ``tracking_statistics``, ``restart_statistics``, ``figures``
@@ -99,7 +100,9 @@ that inverse(forward(x)) returns x/8, check the echo pass timing and the
 e[n-2] rule on hand-worked cases, map and slice every label of every loading,
 round-trip frames and catch every single-bit error of a 510-bit frame, run
 the link end to end, run two sides from power-up at every training step and
-through a restart beside a neighbour in ``DATA``, search for the boundary of
+through a restart beside a neighbour in ``DATA``, check the training patterns,
+the count of B received in ``READY`` and the canceller beside the far end's
+training, search for the boundary of
 a far end at every offset and beside a silent far end, tell the side's own
 echo from the far end's signal, and regenerate every file of
 ``tests/cases/`` to compare it with the committed one.
@@ -229,6 +232,9 @@ Start-up
   a clean line, and a symbol that one side builds is processed by the other
   two symbol periods later. A side sends one silent symbol after its reset,
   as the line interface sends zeros until the first symbol is built.
+* The transmit count starts at 0 with the first symbol built after the
+  reset, so the silent symbol does not count, and a side facing uphole sends
+  A, A, B, B from there. Only ``reset`` sets the count back to 0.
 * ``ACQUIRE`` ends after 5 consecutive received symbols that are not silent,
   which stands for the three windows of acquisition and about two symbols
   more. The boundary is taken where the far end's symbols start, with the
@@ -249,6 +255,13 @@ Start-up
   offset step of a B verdict is negated.
 * Only an A or B verdict sets the deframer's histories to all ones. The first
   symbol of a run, taken as A without a verdict, does not.
+* The row holds the two latest verdicts. The first symbol of a run sets it to
+  A alone, every training verdict of ``TRAIN`` and every A or B verdict of
+  ``READY`` is added to it, and a frame or no verdict in ``READY`` clears it.
+  A verdict equal to both verdicts of the row adds 1 to the B symbols
+  received. Where that verdict is A, it also sets the receive inversion, the
+  row then holds B twice, and the latest verdict counts as B for the frame
+  rule below.
 * A frame verdict in ``READY`` after a latest verdict of A adds 4 to the B
   symbols received. That symbol and every later frame verdict of ``READY``
   are sliced again with the start-up loading and with the inversion as the
@@ -414,7 +427,7 @@ is RETRAIN_LIMIT of the neighbour + TRAIN_LEN + 15, with 5 more where the
      - 31
      - 70
      - 66
-     - 67
+     - 68
    * - 16, 16
      - 140 (time-out in the wait)
      - 176
@@ -428,11 +441,41 @@ neighbour receives the restarting side, RETRAIN_LIMIT, 5 symbols of
 ``ACQUIRE``, TRAIN_LEN and 8 B symbols. The first frame each way arrives up
 to two symbols later, with the line latency, which the bound leaves out.
 
-From power-up on a clean line, at TRAIN_LEN 8 and 16 in either order, the
-side that enters ``DATA`` first receives 4 of the far end's B symbols in
-``DATA`` and counts them in ``BAD``, the side that enters second slices 2 of
-the far end's frames in ``READY`` for its history, and every frame after
-either entry passes.
+The restarting side's run holds the neighbour's training pattern, and at
+TRAIN_LEN 24 beside 16 also the first B symbols of the neighbour's
+``READY``.
+
+From power-up on a clean line (``test_first_frame_after_either_entry_passes``),
+every frame after either entry passes. The side that enters ``DATA`` first
+receives some of the far end's B symbols in ``DATA`` and counts them in
+``BAD``, and the side that enters second slices the far end's frames that
+reach it in ``READY`` for its history:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TRAIN_LEN, near and far
+     - Enters first
+     - B symbols in its ``DATA``
+     - Frames sliced in ``READY`` by the other side
+   * - 8, 16
+     - near, 2 symbols ahead
+     - 3
+     - 1
+   * - 16, 8
+     - far, 1 symbol ahead
+     - 2
+     - 0
+   * - 18, 8
+     - far, 3 symbols ahead
+     - 4
+     - 2
+
+A side counts its fourth B received at the far end's fourth to sixth B. At
+16 and 8 no frame reaches the later side in ``READY``, so the test that
+resets the history at the entry
+(``test_history_reset_at_the_entry_loses_the_first_frame``) runs at 8 and 16
+and at 18 and 8.
 
 Start-up from power-up at each training step, on a clean line, with both
 ends at the step and its least TRAIN_LEN and with a side at step 3 or 4
@@ -485,8 +528,14 @@ silent symbol, the line latency twice, 5 symbols of ``ACQUIRE``, TRAIN_LEN,
      - 35
      - 37
 
-Every side runs one ``TRAIN`` and enters ``DATA`` once. When the first
-symbol of a run trains at the training step instead of step 1, every
+Every side runs one ``TRAIN`` and enters ``DATA`` once, and the figures are
+the same as with training A in every symbol. The side facing uphole receives
+the far end's symbol of count 5, a B, as the first of its run, so its
+equalizer trains with the far end's opposite sign, and it sets the inversion
+at the first verdict that completes three A in a row, the first to the fourth
+verdict of its ``READY`` in these runs. The side facing downhole starts on an
+A. When the first symbol of a run
+trains at the training step instead of step 1, every
 ``TRAIN`` symbol of a side at step 3 to 7 restarts the run, in both ends and
 beside a far end at step 1, throughout the 60 symbols of
 ``test_first_pass_at_the_training_step_restarts_every_train_symbol``.
@@ -639,6 +688,174 @@ echo). Ten-bit loading needs at most 2.6 LSB rms.
      - 4 to 7
      - 8.1 to 8.3 LSB rms
      - 3,533 to 27,551 symbols
+
+Echo canceller
+==============
+
+While both ends of a hop send training, the far end's training reaches the
+canceller at the period of the side's own (specification, Line interface and
+echo canceller, Echo canceller). The tests in ``tests/model/test_patterns.py``
+measure how much of it the estimate takes in. The side's own training reaches
+the ADC through the short echo path of the own-signal tests,
+(0.9, -0.45, 0.25, -0.1, 0.05), in which DAC word n - 2 - k reaches ADC
+sample n with weight h[k], so that tap k + 2 should learn h[k]. The far end's
+training arrives at unit gain with 0.3 LSB rms of line noise. Its symbols
+start 3, 150, 347 or 500 samples after the side's own, each at another
+alignment of the two ends' counts, and each case runs for a side facing
+uphole and for one facing downhole, 8 cases for each figure.
+
+The figure is the coefficient error (the coefficients less the echo path)
+applied to the side's own training A, in rms as a fraction of the far end's
+training (361 LSB rms). This is the term of the side's own training that the
+estimate hands back to the cancelled samples. The check of the far end's
+training passes a first symbol beside such a term of up to about a quarter of
+the far end's rms (Far end's training). The cases run side by side in a numpy
+version of ``echo.cancel``, which ``test_numpy_canceller_matches_the_model``
+compares word for word with ``echo.cancel`` over two symbols at 24 and 40
+taps and ECHO_SHIFT 0, 2 and 7, from coefficients of 0 and from the echo
+path. The numpy version does not saturate, so it checks at the end that no
+coefficient reached its rail and no partial sum could reach the
+accumulator's.
+
+From coefficients of 0, after 400 symbols, as the largest figure of the last
+four symbol boundaries, which covers every phase of the patterns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - ECHO_SHIFT
+     - Symbols
+     - Training A at both ends
+     - Training patterns
+   * - 24
+     - 0
+     - 400
+     - 0.192 to 0.284
+     - 0.021 at most
+   * - 40
+     - 0
+     - 400
+     - 0.266 to 0.335
+     - 0.030 at most
+   * - 24
+     - 2
+     - 400
+     - 0.194 to 0.285
+     - 0.006 at most
+   * - 40
+     - 2
+     - 400
+     - 0.266 to 0.335
+     - 0.008 at most
+
+``test_repeated_training_at_both_ends_enters_the_estimate`` holds the figure
+with training A at both ends above 0.15 at 24 taps and 0.2 at 40, and
+``test_training_patterns_keep_the_far_end_out_of_the_estimate`` holds it with
+the patterns under 0.04 at ECHO_SHIFT 0 and 0.015 at ECHO_SHIFT 2. Both tests
+also record the largest figure after 100 and 200 symbols. With training A at
+both ends the figure has settled after 100 symbols at ECHO_SHIFT 0 and after
+about 200 at ECHO_SHIFT 2, and the side facing downhole gives the larger
+figures (0.22 to 0.28 at 24 taps, against 0.19 to 0.23 facing uphole). With
+the patterns the figure at ECHO_SHIFT 0 has also settled after 100 symbols,
+while at ECHO_SHIFT 2 it is up to 0.16 (24 taps) and 0.17 (40 taps) after 100
+symbols and 0.029 and 0.037 after 200, and it falls as the echo is learned.
+
+While both ends are in ``READY`` they send B in every symbol, and the
+estimate takes in the far end's training again. From coefficients equal to
+the echo path, with B at both ends, and with the patterns from the same start
+beside them (``test_both_ends_in_ready_take_in_the_far_end_training``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - ECHO_SHIFT
+     - After 1 symbol
+     - After 4
+     - After 8
+     - After 16
+     - After 64
+     - Patterns, after 16 (64)
+   * - 24
+     - 0
+     - 0.015 to 0.022
+     - 0.051 to 0.079
+     - 0.088 to 0.137
+     - 0.136 to 0.211
+     - 0.190 to 0.292
+     - 0.028 at most
+   * - 40
+     - 0
+     - 0.020 to 0.028
+     - 0.072 to 0.095
+     - 0.124 to 0.163
+     - 0.190 to 0.248
+     - 0.263 to 0.345
+     - 0.035 at most
+   * - 24
+     - 2
+     - 0.004 to 0.006
+     - 0.014 to 0.022
+     - 0.028 to 0.043
+     - 0.052 to 0.080
+     - 0.137 to 0.212
+     - 0.009 at most
+   * - 40
+     - 2
+     - 0.005 to 0.007
+     - 0.020 to 0.027
+     - 0.039 to 0.051
+     - 0.072 to 0.094
+     - 0.191 to 0.249
+     - 0.011 at most
+   * - 24
+     - 7
+     - 0.0001 to 0.0002
+     - 0.0005 to 0.0007
+     - 0.0010 to 0.0015
+     - 0.0020 to 0.0030
+     - 0.0078 to 0.0117
+     - 0.0003 at most (64)
+   * - 40
+     - 7
+     - 0.0002
+     - 0.0007 to 0.0009
+     - 0.0014 to 0.0017
+     - 0.0027 to 0.0035
+     - 0.0107 to 0.0136
+     - 0.0004 at most (64)
+
+Over the first 4 symbols the term grows by 0.013 to 0.020 of the far end's
+rms a symbol at ECHO_SHIFT 0 and 0.0036 to 0.0056 at ECHO_SHIFT 2 at 24 taps
+(0.018 to 0.024 and 0.0050 to 0.0067 at 40 taps), and about 30 times slower
+at ECHO_SHIFT 7 than at 2. Its growth then slows toward the figure of
+training A at both ends. The test holds the figure after 16 symbols between
+0.1 and 0.3 (24 taps) and 0.15 and 0.35 (40 taps) at ECHO_SHIFT 0, between
+0.035 and 0.11 and 0.05 and 0.13 at ECHO_SHIFT 2, and after 64 symbols at
+ECHO_SHIFT 7 between 0.005 and 0.02 and 0.007 and 0.025. With the patterns it
+stays under 0.05, 0.015 and 0.002. In the start-ups of two sides in
+``test_start_up_reaches_data_whichever_symbol_starts_the_run`` both ends are
+in ``READY`` together for 6 to 8 symbols, which by the table takes in up to
+about 0.04 of the far end's rms at ECHO_SHIFT 2 and 0.14 at ECHO_SHIFT 0 at
+24 taps. ``Side`` carries no echo, so the start-ups themselves do not run the
+canceller.
+
+The patterns' own properties are tested in the same file: every side sends
+its pattern by a count that its state changes never reset, the product of
+the two patterns sums to 0 over every four symbols at every alignment, and
+no stretch of ``ACQUIRE`` and ``TRAIN`` holds three equal symbols in a row.
+The count of B received is tested on one side fed with the far end's symbols.
+The far end's patterns give no B received in 16 symbols of ``READY`` at every
+phase, and its B symbols then count from the third equal verdict in a row
+(``test_the_far_end_patterns_never_count_as_b_received``). The row runs on
+from the first symbol of ``TRAIN``, and a frame or a silent symbol breaks it.
+Two sides reach ``DATA`` from runs that start at every phase of the far end's
+pattern, a side inverts exactly when its run started on the far end's B, and
+a side that starts beside a far end in ``READY`` (design review, case V1)
+trains on B alone, sets the inversion in ``READY`` and reaches ``DATA``.
+
+The file runs in about 25 s on one core, 15 s of it in the canceller cases.
 
 Own signal
 ==========

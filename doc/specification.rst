@@ -675,7 +675,7 @@ received in the far end's (Numbers and formats, Constellations):
      - training B
      - at least 8 B symbols were sent and at least 4 B symbols received,
        each the third of three equal verdicts in a row; back to ``ACQUIRE`` after 128 symbols without, or at a frame verdict
-       taken before any A or B verdict
+       taken before any A verdict or B received
    * - ``DATA``
      - frames
      - RETRAIN_LIMIT consecutive symbols failed their CRC (back to
@@ -763,7 +763,7 @@ frames in ``TRAIN`` and restarts ``TRAIN`` on each of them. It sends training A
 meanwhile, so the far end fails its CRCs, leaves ``DATA`` after its
 RETRAIN_LIMIT and starts up as well. The far end's first training A restarts
 ``TRAIN`` once more, so the side trains on training symbols alone. A frame
-verdict taken in ``READY`` before any A or B verdict returns the side to
+verdict taken in ``READY`` before any A verdict or B received returns the side to
 ``ACQUIRE``, with reacquisition and the tracker cleared as at the time-out.
 
 The side that leaves ``READY`` first has received only 6 of the far end's B

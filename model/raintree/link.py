@@ -178,6 +178,12 @@ START_LOADING = [0] + [2] * 255
 START_CAPACITY = 510
 
 
+def training_pattern(facing, count):
+    # training of ACQUIRE and TRAIN by the transmit count since reset: A, A, B, B facing uphole, A, B facing downhole
+    bit = count >> 1 if facing == "uphole" else count
+    return "B" if bit & 1 else "A"
+
+
 class Side:
     # one line side of a modem: start-up states, framer and deframer on the start-up loading
     def __init__(self, facing, train_len=16, retrain_limit=32, seed=0, eq_shift_train=1):
@@ -190,6 +196,7 @@ class Side:
         self.received = []
         self.events = []
         self.trainings = []
+        self.inversions = []
         self.reset()
 
     def reset(self):
@@ -201,6 +208,8 @@ class Side:
         self.good = 0
         self.bad = 0
         self.silent = 1
+        self.transmitted = 0
+        self.row = []
         self._enter("ACQUIRE")
 
     def _enter(self, state):
@@ -217,6 +226,7 @@ class Side:
             self.sent = 0
             self.b_received = 0
             self.latest = None
+            self.a_seen = False
         elif state == "DATA":
             self.framer = frame.SCRAMBLER_START
             self.failed = 0
@@ -226,8 +236,11 @@ class Side:
         if self.silent:
             self.silent -= 1
             return [0] * SYMBOL, "silence"
+        count = self.transmitted
+        self.transmitted += 1
         if self.state in ("ACQUIRE", "TRAIN"):
-            return self.training["A"], "A"
+            polarity = training_pattern(self.facing, count)
+            return self.training[polarity], polarity
         if self.state == "READY":
             self.sent += 1
             return self.training["B"], "B"
@@ -252,11 +265,14 @@ class Side:
             self.deframer.train()
             self.run += 1
             self.idle = 0
+            self.row = (self.row + [verdict])[-2:]
         else:
             self.receiver.restart()
             self.receiver.train_bins(words, "A")
             self.idle += self.run > 0
             self.run = 1
+            # the first symbol of a run counts as A in the row of verdicts
+            self.row = ["A"]
         if self.run >= self.train_len:
             self.trainings.append(tuple(self.received[-self.train_len:]))
             self._enter("READY")
@@ -269,16 +285,29 @@ class Side:
         if verdict in ("A", "B"):
             self.deframer.train()
             self.latest = verdict
-            self.b_received += verdict == "B"
+            self.a_seen = self.a_seen or verdict == "A"
+            repeat = self.row == [verdict, verdict]
+            self.b_received += repeat
+            self.row = (self.row + [verdict])[-2:]
+            if repeat and verdict == "A":
+                # three A: the equalizer has the far end's opposite sign, and the row reads as B from here
+                self.receiver.invert = True
+                self.inversions.append((len(self.received), "row"))
+                self.latest = "B"
+                self.row = ["B", "B"]
         elif verdict == "frame":
-            if self.latest is None:
+            self.row = []
+            if not self.a_seen and not self.b_received:
                 self._enter("ACQUIRE")
                 return
             if self.latest == "A":
                 # trained on B as A: the far end already sends frames
                 self.receiver.invert = True
+                self.inversions.append((len(self.received), "frame"))
                 self.b_received += READY_RECEIVED
             self.deframer.keep(self.receiver.slice_bins(words, START_LOADING)["bits"])
+        else:
+            self.row = []
         if self.sent >= READY_SENT and self.b_received >= READY_RECEIVED:
             self._enter("DATA")
         elif self.count >= READY_TIMEOUT:

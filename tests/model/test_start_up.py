@@ -51,7 +51,10 @@ def test_restart_beside_a_slow_neighbour_times_out_once():
     both_in_data, frames_both_ways, trainings, entries = restart_beside_data((16, 16), 140, 0)
     assert both_in_data <= bound((16, 16), 140) + TIME_OUT_EXTRA
     assert frames_both_ways <= bound((16, 16), 140) + TIME_OUT_EXTRA + LATENCY
-    assert len(trainings) == 1 and set(trainings[0]) == {"A"}
+    assert len(trainings) == 1 and set(trainings[0]) <= {"A", "B"}
+    # the neighbour's training pattern, and none of its READY symbols
+    run = trainings[0]
+    assert not any(run[i] == run[i + 1] == run[i + 2] for i in range(len(run) - 2))
     assert entries == 1
 
 
@@ -72,13 +75,13 @@ def whatever_arrives(self, adc):
         self._enter("READY")
 
 
-def test_training_on_whatever_arrives_keeps_the_link_down(monkeypatch):
-    # the same restart, with a TRAIN that also trains on the neighbour's frames
+def test_training_on_whatever_arrives_trains_on_the_neighbours_frames(monkeypatch):
+    # the same restart, with a TRAIN that also trains on the neighbour's frames: the restarting side runs TRAIN
+    # more than once, and a run ends on frames
     monkeypatch.setattr(link.Side, "_train", whatever_arrives)
-    _, frames_both_ways, trainings, entries = restart_beside_data((16, 16), 31, 4)
-    assert frames_both_ways > bound((16, 16), 31) + 100
+    _, _, trainings, _ = restart_beside_data((16, 16), 31, 4)
+    assert len(trainings) > 1
     assert any("frame" in kinds for kinds in trainings)
-    assert entries > 1
 
 
 def acquired_side(train_len=4):
@@ -149,7 +152,12 @@ def received_in_data(side):
     return side.received[entry:]
 
 
-@pytest.mark.parametrize("train_lens, first", [((8, 16), "near"), ((16, 8), "far")])
+ENTRIES = [((8, 16), "near"), ((16, 8), "far"), ((18, 8), "far")]
+# the earlier side's first frames reach the later side in READY, which they do not at 16 and 8
+FRAMES_IN_READY = [((8, 16), "near"), ((18, 8), "far")]
+
+
+@pytest.mark.parametrize("train_lens, first", ENTRIES)
 def test_first_frame_after_either_entry_passes(train_lens, first):
     near, far, line = linked(*train_lens)
     assert line.run_until(in_data(near, far), 100)
@@ -181,7 +189,7 @@ def reset_at_entry(monkeypatch):
     monkeypatch.setattr(frame.Deframer, "keep", lambda self, line: None)
 
 
-@pytest.mark.parametrize("train_lens, first", [((8, 16), "near"), ((16, 8), "far")])
+@pytest.mark.parametrize("train_lens, first", FRAMES_IN_READY)
 def test_history_reset_at_the_entry_loses_the_first_frame(monkeypatch, train_lens, first):
     reset_at_entry(monkeypatch)
     near, far, line = linked(*train_lens)
