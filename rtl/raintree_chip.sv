@@ -1,4 +1,7 @@
-module raintree_chip (
+// ECHO_TAPS (24 to 40) is the canceller length of both line interfaces; the delivered chip has 24
+module raintree_chip #(
+    parameter int ECHO_TAPS = 24
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -144,7 +147,7 @@ module raintree_chip (
     sg13g2_IOPadOut16mA    u_pad_up_dac_d_10  (.pad(up_dac_d[10]), .c2p(up_dac_d_core[10]));
     sg13g2_IOPadOut16mA    u_pad_up_dac_d_11  (.pad(up_dac_d[11]), .c2p(up_dac_d_core[11]));
 
-    raintree_core u_core (
+    raintree_core #(.ECHO_TAPS(ECHO_TAPS)) u_core (
         .clk        (clk_core),
         .rst_n      (rst_n_core),
         .test_mode  (test_mode_core),

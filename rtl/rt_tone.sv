@@ -189,6 +189,10 @@ module rt_tone #(
     logic [7:0]  train_count;
     logic [3:0]  b_sent;
     logic [2:0]  b_received;
+    logic [1:0]  tx_count;
+    logic [1:0]  row_valid;
+    logic [1:0]  row_neg;
+    logic        row_repeat;
     logic        a_received;
     logic        latest_a;
     logic        rx_invert;
@@ -212,6 +216,13 @@ module rt_tone #(
 
     assign kill    = !run_local;
     assign link_up = (state == DATA);
+
+    // Training pattern of ACQUIRE and TRAIN by the count of transmit symbols: the uphole side (sequence U)
+    // sends A, A, B, B and the downhole side (sequence D) A, B, so that over every four symbols the far end's
+    // training meets the side's own with each sign equally often in the echo canceller's update.
+    logic pattern_b;
+
+    assign pattern_b = (SIDE == 0) ? tx_count[1] : tx_count[0];
 
     // receive datapath, on its own gated clock
     logic               rx_busy;
@@ -560,7 +571,11 @@ module rt_tone #(
     // READY's entry to DATA on this pass's verdict
     logic ready_enter;
 
-    assign ready_enter = (b_sent >= 4'd8) && (((b_received + 3'(rx_corr_strong && rx_corr_neg)) >= 3'd4)
+    // A B received in READY is the third of three equal verdicts in a row, which the far end's training
+    // patterns never give; three A mean an equalizer trained with the far end's opposite sign.
+    assign row_repeat  = rx_corr_strong && (row_valid == 2'b11) && (row_neg[0] == rx_corr_neg)
+                      && (row_neg[1] == rx_corr_neg);
+    assign ready_enter = (b_sent >= 4'd8) && (((b_received + 3'(row_repeat)) >= 3'd4)
                       || (rx_corr_frame && latest_a));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -580,6 +595,9 @@ module rt_tone #(
             train_count       <= '0;
             b_sent            <= '0;
             b_received        <= '0;
+            tx_count          <= '0;
+            row_valid         <= '0;
+            row_neg           <= '0;
             a_received        <= 1'b0;
             latest_a          <= 1'b0;
             rx_invert         <= 1'b0;
@@ -707,7 +725,8 @@ module rt_tone #(
                             if (state != STOPPED) begin
                                 job     <= JOB_TX;
                                 tx_go   <= 1'b1;
-                                tx_mode <= (state == DATA) ? 2'd2 : ((state == READY) ? 2'd1 : 2'd0);
+                                tx_mode <= (state == DATA) ? 2'd2 : ((state == READY || pattern_b) ? 2'd1 : 2'd0);
+                                tx_count <= tx_count + 2'd1;
                                 tx_scan <= (state == DATA) && scan_needed;
                                 tx_frag <= (state == DATA) && map_pending && !send_count[3];
                                 tx_map  <= (state == DATA) && map_pending && !send_count[3];
@@ -779,6 +798,9 @@ module rt_tone #(
                                     latest_a       <= 1'b0;
                                     rx_invert      <= 1'b0;
                                     ready_count    <= '0;
+                                    // the first symbol of a run counts as A in the row of verdicts
+                                    row_valid      <= 2'b01;
+                                    row_neg        <= 2'b00;
                                     if (state == ACQUIRE) begin
                                         state <= TRAIN;
                                     end
@@ -819,6 +841,8 @@ module rt_tone #(
                                         train_sign    <= rx_corr_neg;
                                         untrained_run <= '0;
                                         rx_go         <= 1'b1;
+                                        row_valid     <= {row_valid[0], 1'b1};
+                                        row_neg       <= {row_neg[0], rx_corr_neg};
                                     end else if (untrained_run == 7'd127) begin
                                         job           <= JOB_IDLE;
                                         state         <= ACQUIRE;
@@ -853,12 +877,23 @@ module rt_tone #(
                                     track_use    <= rx_corr_strong;
                                     track_negate <= rx_corr_neg;
                                     track_fast   <= 1'b1;
-                                    if (rx_corr_strong && rx_corr_neg && b_received != 3'd7) begin
+                                    if (row_repeat && b_received != 3'd7) begin
                                         b_received <= b_received + 3'd1;
                                     end
                                     if (rx_corr_strong) begin
                                         a_received <= a_received || !rx_corr_neg;
                                         latest_a   <= !rx_corr_neg;
+                                    end
+                                    if (!rx_corr_strong) begin
+                                        row_valid <= 2'b00;
+                                    end else if (row_repeat && !rx_corr_neg) begin
+                                        // three A: turn the bins by half a turn, and the row reads as B from here
+                                        rx_invert <= 1'b1;
+                                        row_neg   <= 2'b11;
+                                        latest_a  <= 1'b0;
+                                    end else begin
+                                        row_valid <= {row_valid[0], 1'b1};
+                                        row_neg   <= {row_neg[0], rx_corr_neg};
                                     end
                                     // Frames while the latest training verdict is A: the far end left READY on this
                                     // side's B, so its B reads as A here and the equalizer trained with the opposite
