@@ -280,7 +280,7 @@ Acquisition
   maxima on both sides of the window's first sample give a position at that
   sample rather than the middle of the maxima.
 * Each counting window is compared with the one before it. Three in a row,
-  each within one sample of the one before, give the boundary, and a window
+  each within two samples of the one before, give the boundary, and a window
   that does not count starts the count again.
 * The first sample stored lies ``position + 30`` samples after the last
   sample of the deciding window, 29 samples after the peak, and one symbol

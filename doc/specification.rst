@@ -365,9 +365,14 @@ signal from an echo that the canceller has not yet learned, such as in the
 first symbols after a reset, when the coefficients are 0: the per-tone unit
 does, in the first symbol after an acquisition (Link operation, Own signal).
 When three consecutive counting windows
-give the same position within +-1 sample, the boundary is taken: the FFT
-window starts 29 samples after that position, 4 samples before the end of the
-next cyclic prefix. The line interface then raises ``acquired`` and stores
+each give a position within +-2 samples of the one before, the boundary is
+taken at the last of them: the FFT window starts 29 samples after that
+position, 4 samples before the end of the next cyclic prefix. The tolerance
+is 2 because a far end facing uphole changes the sign of its training at
+every other boundary (A, A, B, B), and the equal maxima of c then lie on
+one side of the boundary after an unchanged symbol and on the other side
+after a changed one, so that consecutive windows on a clean line give
+positions 2 samples apart. The line interface then raises ``acquired`` and stores
 symbols.
 
 Window moves

@@ -318,8 +318,8 @@ those whose stored value before saturation (``rx_scaled``, e << RX_SHIFT in
 or more. The flag of each sample is registered with its sign as
 ``loud_last`` and added at count 24. A window counts when c >= 24 (28 equal
 pairs) and at least 272 of its 544 samples carry signal. Three consecutive
-counting windows whose positions are within one sample of the previous one
-(cyclically) give the boundary.
+counting windows whose positions are within two samples of the previous one
+(cyclically) give the boundary, and the last of them is taken.
 
 The count is needed because the correlation sees only signs. While the far
 end is silent, the cancelled samples hold the line noise and the

@@ -17,8 +17,9 @@ def centre(first, last):
 
 
 def near(position, last):
-    # within one sample of the previous window's position, cyclically, from a 10-bit difference
-    return (position - last) % 1024 in (0, 1, 1023, SYMBOL - 1, 1024 - (SYMBOL - 1))
+    # within two samples of the previous window's position, cyclically, from a 10-bit difference
+    return (position - last) % 1024 in (0, 1, 2, 1023, 1022, SYMBOL - 1, SYMBOL - 2, 1024 - (SYMBOL - 1),
+                                         1024 - (SYMBOL - 2))
 
 
 def carries_signal(value, rx_shift):

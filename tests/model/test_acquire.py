@@ -144,3 +144,28 @@ def test_a_restart_keeps_the_sign_history():
     boundary = search.feed(samples[restart:])
     assert abs(error(boundary, far_last_sample(91 - restart))) <= 1
     assert search.taken - restart < 5 * SYMBOL
+
+
+def patterned(count, offset, far_facing, seed=1):
+    # the far end's training in its pattern, from its count 0 at the far symbol that starts at offset
+    rng = random.Random(seed)
+    symbols = {polarity: link.transmit_training(polarity, far_facing) for polarity in "AB"}
+    samples = []
+    for n in range(count):
+        far_symbol = (n - offset) // SYMBOL
+        polarity = link.training_pattern(far_facing, far_symbol % 4)
+        value = rng.gauss(0, NOISE) + symbols[polarity][(n - offset) % SYMBOL]
+        samples.append(int(math.floor(value + 0.5)))
+    return samples
+
+
+@pytest.mark.parametrize("far_facing", ["uphole", "downhole"])
+def test_a_far_end_in_its_training_pattern_is_acquired_within_five_windows(far_facing):
+    # A, A, B, B moves the middle of the equal maxima by 2 samples from window to window
+    misses = []
+    for offset in range(0, SYMBOL, 7):
+        search = acquire.Acquisition(3)
+        boundary = search.feed(patterned(6 * SYMBOL, offset, far_facing, seed=offset))
+        if boundary is None or abs(error(boundary, far_last_sample(offset))) > 2:
+            misses.append((offset, boundary, [window[0] for window in search.windows]))
+    assert misses == []
