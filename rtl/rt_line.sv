@@ -357,8 +357,10 @@ module rt_line #(
     assign peak_sum    = (peak_span > 10'd272) ? {1'b0, peak_pos} + {1'b0, peak_end} + 11'd544
                                                : {1'b0, peak_pos} + {1'b0, peak_end};
     assign peak_centre = (peak_sum[10:1] >= 10'd544) ? peak_sum[10:1] - 10'd544 : peak_sum[10:1];
-    assign peak_near = pos_diff == 10'd0 || pos_diff == 10'd1 || pos_diff == 10'h3ff
-                    || pos_diff == 10'd543 || pos_diff == 10'd481;
+    // consecutive windows of a far end that sends A, A, B, B fall 2 samples apart
+    assign peak_near = pos_diff == 10'd0 || pos_diff == 10'd1 || pos_diff == 10'd2 || pos_diff == 10'h3ff
+                    || pos_diff == 10'h3fe || pos_diff == 10'd543 || pos_diff == 10'd542 || pos_diff == 10'd481
+                    || pos_diff == 10'd482;
     assign lock      = peak_strong && peak_near && agree_count == 2'd2;
 
     // the peak is the last sample of a far-end symbol, and the window starts 29 samples after it
