@@ -481,7 +481,11 @@ refills the freed half. The fourth, ``tb_link``, joins the line interface
 to the real per-tone unit. Its far end evaluates the tones of each symbol at
 the far time of every own sample, so a sample-clock offset is an exact
 fractional delay, and its transform is a DFT scaled by 1/16 that answers
-after 2,450 to 9,800 cycles.
+after 2,450 to 9,800 cycles. The far end faces uphole and follows the
+unit's state: sequence U in its training pattern (A, A, B, B by its own
+symbol count) while the unit is in ``ACQUIRE`` or ``TRAIN``, B in every
+symbol while the unit is in ``READY``, and random QPSK data from ``DATA``
+on.
 
 .. list-table::
    :header-rows: 1
@@ -530,15 +534,19 @@ after 2,450 to 9,800 cycles.
      - (0,32), (1,24), (0,40) for move
      - +1, +1 and -1 moves shift later symbols by one sample each, a move in
        the store phase, reacquisition, and the stopped side
-   * - link: plus50, minus50, minus50_train8, common
+   * - link: plus50, minus50, minus50_train8, common, plus50_invert
      - (1,24) with ``rt_tone``
      - start-up at +50, -50 and 0 ppm (TRAIN_LEN 16, and 8 at -50 ppm), then
        110 data symbols and at least 3 window moves with every frame good.
+       The receive inversion at the entry to ``DATA`` must be set exactly
+       when the run of ``TRAIN`` started on the far end's B. The far end of
+       plus50_invert starts 1,088 samples later, so its count is two symbols
+       on and the run starts on its B (on its A in the other runs).
        Each request must give the next drop 33 (``move_dir`` = 1) or 31
        samples and every other drop 32, tau must wrap exactly at the
        ``bins_ready`` of the first symbol with the moved window, and the
        window start in far samples plus tau must stay within 0.1 sample of
-       its value at the first data symbol (0.0020 at most measured)
+       its value at the first data symbol (0.0021 at most measured)
    * - clocks
      - rt_clocks
      - counter, converter clocks, reset release 2 and 3 cycles after
@@ -559,4 +567,11 @@ and with a threshold of 460 samples weak fails on (0,32) (no acquisition).
 The link runs fail with a drop of 31 samples for ``move_dir`` = 1 (drop
 check, every frame lost, the side leaves DATA) and with the offset wrap at
 the first ``bins_ready`` after the request (wrap check, 32 of 33 frames
-lost).
+lost). A far end that sends training A in every symbol of ``ACQUIRE`` and
+``TRAIN`` fails all five link runs: ``READY`` takes three A from the run of
+``TRAIN`` and sets the inversion, and every frame in ``DATA`` fails (0 good
+of 30 or 31, the side leaves DATA). plus50_invert alone fails when three A
+do not set the inversion in ``rt_tone`` (inversion check, every frame lost)
+and with the ``rt_tone`` that counted every B verdict in ``READY`` (DATA not
+reached within 60 symbols). With the acquisition rule of 1 sample in
+``rt_line``, common stays in ``ACQUIRE`` for 60 symbols.

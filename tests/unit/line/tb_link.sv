@@ -321,7 +321,7 @@ module tb_link;
         end
     end
 
-    // training sequence A and the QPSK point
+    // far end's training sequence U and the QPSK point
     int train_i [256];
     int train_q [256];
 
@@ -349,6 +349,7 @@ module tb_link;
     real far_start;
     longint far_symbol;
     int  far_mode;
+    int  far_modes [longint];
     logic far_bits [8][510];
     logic far_data [8];
     longint sample_index;
@@ -405,9 +406,11 @@ module tb_link;
             t = far_time(sample_index);
             s = longint'($floor(t / 544.0));
             if (s != far_symbol) begin
-                // the far end follows the unit: A until it is ready, B while it is ready, then data
-                far_mode   = (state == 3'd4) ? 2 : ((state == 3'd3) ? 1 : 0);
+                // The far end follows the unit: its training pattern until the unit is ready, B while it
+                // is ready, then data. It faces uphole, so the pattern is A, A, B, B by its own symbol count.
+                far_mode   = (state == 3'd4) ? 2 : ((state == 3'd3) ? 1 : int'(s % 4 >= 2));
                 far_symbol = s;
+                far_modes[s] = far_mode;
                 new_far_symbol(s);
             end
             u = t - 544.0 * $itor(s) - 32.0;
@@ -538,6 +541,9 @@ module tb_link;
     // training left it, since the rotation by tau stands for the offset that no move has taken up yet.
     real    window_far [$];
     real    window_now;
+    longint window_symbols [$];
+    longint symbol_now;
+    logic   run_on_b;
     real    offset_ref;
     logic   offset_set;
     real    offset_worst;
@@ -547,12 +553,19 @@ module tb_link;
             real start;
             start = far_time(sample_index - 512);
             window_far.push_back(start - 544.0 * $floor(start / 544.0));
+            window_symbols.push_back(longint'($floor(start / 544.0)));
         end
         if (bins_ready && window_far.size() != 0) begin
             window_now = window_far.pop_front();
+            symbol_now = window_symbols.pop_front();
         end
         if (reacquire) begin
             window_far.delete();
+            window_symbols.delete();
+        end
+        // far symbol that starts the run of TRAIN
+        if (u_tone.rx_go && u_tone.pass == 3'd0) begin
+            run_on_b = far_modes.exists(symbol_now) && far_modes[symbol_now] == 1;
         end
         if (u_tone.rx_go && u_tone.pass == 3'd4) begin
             real offset;
@@ -601,6 +614,8 @@ module tb_link;
         next_moved   = 1'b0;
         offset_set   = 1'b0;
         offset_worst = 0.0;
+        run_on_b     = 1'b0;
+        symbol_now   = -1;
         fft_timer    = 0;
         done_timer   = 0;
         if (!$value$plusargs("test=%s", test)) begin
@@ -640,7 +655,16 @@ module tb_link;
         run = 1'b1;
 
         wait_state(3'd4, 60);
-        $display("%s: DATA entered at symbol %0d, %0d window moves so far", test, stored, int'(move_count));
+        $display("%s: DATA entered at symbol %0d, %0d window moves so far, run started on the far end's %s, receive inversion %0d",
+                 test, stored, int'(move_count), run_on_b ? "B" : "A", u_tone.rx_invert);
+
+        // A run that starts on the far end's B trains the equalizer with the opposite sign, and READY must
+        // then find three A in a row and set the inversion.
+        if (u_tone.rx_invert != run_on_b) begin
+            fail($sformatf("receive inversion %0d at the entry to DATA after a run started on the far end's %s",
+                           u_tone.rx_invert, run_on_b ? "B" : "A"));
+        end
+
         wait_cycles_symbols(2);
         good_before  = int'(good_count);
         bad_before   = int'(bad_count);

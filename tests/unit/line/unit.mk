@@ -16,10 +16,11 @@ ECHO_TAPS_RUNS := 24 32 40
 .PHONY: unit-line unit-line-synth
 
 # line interface and per-tone unit together against a far end with a sample-clock offset:
-# name, offset in ppm, TRAIN_LEN, window moves needed in DATA
+# name, offset in ppm, TRAIN_LEN, window moves needed in DATA, far end's start in samples
 LINK_RTL  := rtl/rt_tone.sv rtl/rt_tone_rx.sv rtl/rt_tone_tx.sv rtl/rt_tone_track.sv rtl/rt_tone_mac.sv \
              rtl/rt_tone_gain.sv rtl/rt_tone_sine.sv
-LINK_RUNS := plus50:50:16:3 minus50:-50:16:3 minus50_train8:-50:8:3 common:0:16:0
+LINK_RUNS := plus50:50:16:3:100.3 minus50:-50:16:3:100.3 minus50_train8:-50:8:3:100.3 common:0:16:0:100.3 \
+             plus50_invert:50:16:3:1188.3
 
 unit-line: $(foreach b,$(LINE_BUILDS),$(LINE_OUT)/line_$(b)/sim) \
            $(foreach t,$(ECHO_TAPS_RUNS),$(LINE_OUT)/echo_$(t)/sim) $(LINE_OUT)/clocks/sim $(LINE_OUT)/link/sim
@@ -43,7 +44,7 @@ unit-line: $(foreach b,$(LINE_BUILDS),$(LINE_OUT)/line_$(b)/sim) \
 	done; done;)
 	@for run in $(LINK_RUNS); do \
 	    set -- $$(echo $$run | tr ':' ' '); \
-	    $(LINE_OUT)/link/sim +test=$$1 +ppm=$$2 +train=$$3 +moves=$$4 > $(LINE_OUT)/link_$$1.log 2>&1; \
+	    $(LINE_OUT)/link/sim +test=$$1 +ppm=$$2 +train=$$3 +moves=$$4 +far_start=$$5 > $(LINE_OUT)/link_$$1.log 2>&1; \
 	    grep -h -E "^(PASS|FAIL)" $(LINE_OUT)/link_$$1.log >> $(LINE_OUT)/results.txt \
 	        || echo "FAIL: link $$1 did not finish" >> $(LINE_OUT)/results.txt; \
 	done
