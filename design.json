@@ -87,7 +87,10 @@
       "+test=ctrlstop",
       "+test=shortlimit",
       "+test=rejoin",
-      "+test=maplost+echostart",
+      {
+        "name": "test=maplost+echostart",
+        "plusargs": "+test=maplost+echostart +echostart_phase=0,400"
+      },
       "+test=fullload",
       "+test=farphase+ownecho"
     ]

@@ -39,7 +39,9 @@ A run is selected with ``+test=NAME``. The core clock takes its period from
 ``+period_ns`` (9.708 ns by default). A run prints ``BENCH PASS`` as its
 last line only when none of its checks failed, and ``BENCH FAIL`` with the
 error count otherwise. Every run has a watchdog in core cycles. The bench
-uses no DPI, writes no file and overrides no parameter.
+uses no DPI and writes no file. Its parameter ECHO_TAPS (24) reaches the
+chip only in the 40-tap build of ``make bench`` (see Runs), so the sign-off
+bench runs the chip as delivered.
 
 Neighbour modem
 ---------------
@@ -54,28 +56,45 @@ line signal and link protocol of the plan:
   expects U from the chip, and the downhole neighbour sends U and expects D,
   both in training symbols and on the tones at 0 bits. The transmit scale is
   that of the chip's inverse transform with stages 6 to 0 halved, so both
-  ends send about 362 LSB rms.
+  ends send about 362 LSB rms. In ``ACQUIRE`` and ``TRAIN`` each training
+  symbol is A or B by the neighbour's count of symbols sent since its reset,
+  which runs on through every state: the downhole neighbour, which faces
+  uphole, sends A, A, B, B in turn and the uphole neighbour A, B. Every
+  ``READY`` symbol is B.
 * the start-up states ACQUIRE, TRAIN, READY and DATA with the rules of the
   plan, the return from READY after 128 symbols, and a retrain after
   RETRAIN_LIMIT symbols without a good frame. A symbol period in which it
   cannot find the far boundary counts as a failed frame in ``DATA``,
   restarts ``TRAIN`` and, in ``READY``, starts training again. A run may set
   it to leave ``READY`` only as the plan states, after 4 B symbols received
-  or at the 128-symbol limit. Because it receives the chip's DAC words
-  exactly, it tells A from B in ``TRAIN`` by the sign of their correlation
-  with A, where the plan's receiver takes its first training symbol as A.
-  As in the plan, ``TRAIN`` ends only after TRAIN_LEN training symbols in a
-  row: a frame, or a symbol that is neither, restarts it from its first
-  symbol, and 128 transmitted symbols without a training symbol return it
-  to ``ACQUIRE`` with a new search for the far boundary. ``READY`` takes the
-  plan's A, B, frame and none verdicts from C and M, and a frame verdict
-  before any A or B verdict returns it to ``ACQUIRE``. In ``DATA``, until a
+  or at the 128-symbol limit. As in the plan, ``TRAIN`` ends only after
+  TRAIN_LEN training symbols in a row: a frame, or a symbol that is neither,
+  restarts it from its first symbol, and 128 transmitted symbols without a
+  training symbol return it to ``ACQUIRE`` with a new search for the far
+  boundary. Because it receives the chip's DAC words exactly, it tells A
+  from B in ``TRAIN`` by the sign of their correlation with A and trains its
+  equalizer with each symbol's own sign.
+* the plan's rules of ``READY``, on verdicts taken as the plan's receiver
+  takes them. The neighbour keeps the sign of the first symbol of its run of
+  ``TRAIN``, counts that symbol as A and reads every later verdict relative
+  to it, turned by its receive inversion. ``READY`` takes the A, B, frame and
+  none verdicts from C and M. A B counts as received only when it is the
+  third of three equal A or B verdicts of consecutive symbols, the row running
+  on from ``TRAIN``. A frame, no verdict or a missed symbol breaks the row.
+  Three A set the receive inversion, count as a B received and leave the row
+  reading as B. A frame verdict after an A verdict sets the inversion and
+  counts 4 B, and one before any A verdict or B received returns the neighbour to
+  ``ACQUIRE``. The inversion is cleared at the first symbol of a run and
+  turns the bins of ``READY`` and ``DATA``, so a wrong inversion fails the
+  far end's frames as it would in the plan's receiver. In ``DATA``, until a
   frame has passed its CRC, a failed symbol with a B verdict neither counts
   toward RETRAIN_LIMIT nor clears the count. Each neighbour has its own
-  TRAIN_LEN and RETRAIN_LIMIT, set by the run. As receiver it checks that
-  the far end sends at least 8 training B symbols after its last A symbol
-  and before its first frame, and that the first map frame of the far end's
-  proposal goes in its 16th data symbol at the earliest.
+  TRAIN_LEN and RETRAIN_LIMIT, set by the run.
+* checks of the far end's start-up. The far end must send no more training
+  A symbols in a row than its pattern has, one from the chip's downhole side
+  and two from its uphole side, and at least 8 training B symbols after its
+  last A symbol and before its first frame, and the first map frame of its
+  proposal must go in its 16th data symbol at the earliest.
 * frames of exactly the symbol's capacity, with the 48-bit header, the
   payload, zero fill and the CRC-32 over the unscrambled bits, sent through
   the self-synchronizing scrambler 1 + x^-18 + x^-23. Scrambler and
@@ -125,8 +144,9 @@ the line channel, so the only clipping on that path is the chip's own ADC.
 
 A run can switch a neighbour off. From its next symbol boundary it then
 sends zeros, returns to ``ACQUIRE`` and takes no far boundary. When the run
-switches it on again it starts up at its next symbol boundary with training
-A, as after a reset, but keeps its byte numbers.
+switches it on again it starts up at its next symbol boundary with its
+training pattern from the start, as after a reset, but keeps its byte
+numbers.
 
 Payload bytes form a stream of 8-byte records, a scrambled 24-bit record
 number and a 40-bit check word, so the sink finds the next record after a
@@ -198,9 +218,8 @@ Pin timing
 Runs
 ====
 
-The simulation runs at 100,000 to 180,000 core cycles a second, depending on
-the load of the machine, and the twelve runs together take about 48 million
-cycles (2,200 symbols). The sign-off tool takes at most twelve runs, so
+The simulation runs at 75,000 to 180,000 core cycles a second, depending on
+the load of the machine. The sign-off tool takes at most twelve runs, so
 ``test=registers``, ``test=tap`` and ``test=mbist`` run one after another as
 the single run ``test=registers+tap+mbist``, and ``test=trainstep``,
 ``test=silence``, ``test=echostart`` and ``test=ownecho`` follow
@@ -211,6 +230,21 @@ the single run ``test=registers+tap+mbist``, and ``test=trainstep``,
 starts from its own reset and has its own watchdog. Each start-up of a link costs 15 to 30 symbols, so the checks are
 grouped into as few link starts as the cases allow, and the runs set
 TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
+
+``make bench`` builds the bench twice. The first build runs the chip as
+delivered, with 24 taps, and makes the twelve runs. The second sets the
+bench's ECHO_TAPS to 40, the other end of the accepted range, and defines
+``BENCH_CHIP_PARAMETERS`` so that the bench hands the parameter to the chip
+(``-GECHO_TAPS=40 +define+BENCH_CHIP_PARAMETERS``). It makes
+``test=echostart`` and ``test=farphase+ownecho``, whose canceller learns
+beside the far end. The runs go side by side under ``make -j``, and the
+figures of the second build are printed as ``FIGURE (40 taps)``. The sign-off
+tool builds only the bench of its configuration, at 24 taps, so the 40-tap
+runs are made by ``make bench`` alone. The sign-off tool also stops a run
+after 10 minutes and makes every run on the netlists as well, so its
+``test=maplost+echostart`` takes the phases 0 and 400 of ``test=echostart``
+(``+echostart_phase=0,400``), about 12 million cycles, while ``make bench``
+takes all nine, about 37 million.
 
 .. list-table::
    :header-rows: 1
@@ -378,10 +412,10 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        in data the uphole neighbour falls silent and sends zeros. The uphole
        side must leave ``DATA`` within RETRAIN_LIMIT + 4 symbols, and STATUS,
        read every quarter symbol, must then show ``ACQUIRE`` for 16 symbols.
-       The neighbour then starts up again with training A, its symbols moved
-       by 181 samples against those before the silence (``+silence_shift=N``
-       moves them by N). The uphole link must be in data and synchronized
-       within 24 symbols of the return (3 + 5 + TRAIN_LEN + 8 + 4, as in
+       The neighbour then starts up again with its training pattern, its
+       symbols moved by 181 samples against those before the silence
+       (``+silence_shift=N`` moves them by N). The uphole link must be in data
+       and synchronized within 24 symbols of the return (3 + 5 + TRAIN_LEN + 8 + 4, as in
        ``test=trainstep``). irq, with only ``IRQ_MASK`` bit 0 set, times the
        side's entry to ``DATA``. For 24 symbols from the entry (RETRAIN_LIMIT,
        the 8 symbols in which a B verdict is not counted, and 8 more) the side
@@ -514,13 +548,16 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        canceller needs thousands of symbols at that step, so no link is
        brought up there. Then from a new reset with ``ECHO_SHIFT`` 0x22 the
        same holds for 32 symbols, after which both neighbours start up with
-       training A (``+ownecho_start=N`` moves the start to N symbols, 16 to
-       40). Both links must be in data and synchronized within 176 symbols of
-       the start: 3 + 5 symbols to enter ``TRAIN``, one time-out of
-       ``TRAIN`` (128 symbols) while the figure of the far end's training
-       stays under its limit, a reacquisition and its first symbol (3 + 5),
-       and a start-up of 16 + 8 + 4 symbols, with 4 to spare.
-       The run prints ``FIGURE ownecho_symbols``. For 48 symbols from then
+       their training patterns (``+ownecho_start=N`` moves the start to N
+       symbols, 16 to 40). Both links must be in data and synchronized within
+       80 symbols of the start. A start-up at TRAIN_LEN 16 takes 36 of them
+       (3 + 5 + 16 + 8 + 4), and the other 44 are left to the canceller, which
+       must bring the echo that it has not yet learned under about a quarter
+       of the far end's rms beside the far end's training (specification,
+       Far end's training). STATUS is read every quarter symbol and each
+       side's states are printed. A missed bound is followed for up to 100
+       symbols for the time alone. The run prints ``FIGURE ownecho_symbols``.
+       For 48 symbols from then
        (RETRAIN_LIMIT and 16) both sides must stay in ``DATA``,
        ``IRQ_STATUS`` must show one entry to data of each side and no exit,
        neither neighbour may start its link again, ``UP_GOOD`` and
@@ -536,88 +573,102 @@ TRAIN_LEN, RETRAIN_LIMIT and MAP_CAP through SPI right after reset.
        with ``ECHO_SHIFT`` 0x0022 written in the first symbol. Each part
        powers up a quarter cycle after a rise of the converter clocks, so
        that its outcome does not depend on the part before it. In the first
-       part the neighbours send from power-up, their symbols reaching the ADC
-       0 samples after the chip's own symbols leave the DAC
-       (``+echostart_phase=N`` places them N samples after). In the second
-       the neighbours are silent for 38 symbols, in which both sides must
-       show ``ACQUIRE`` with ``IRQ_STATUS`` 0 as in ``test=ownecho``, and
-       then start up with training A. Both links must be in data and
-       synchronized within 194 symbols of power-up: about 20 symbols to
-       leave ``ACQUIRE`` beside an echo as strong as the far end at
-       ECHO_SHIFT 2, one time-out of ``TRAIN`` (128 symbols), a
-       reacquisition and its first symbol (3 and 5), TRAIN_LEN 16, the 8 B
-       symbols of ``READY``, 4 symbols for the first frames and SYNC, and 10
-       to spare (specification, Far end's training). STATUS and ``IRQ_STATUS`` are read
-       every quarter symbol. From its first entry to ``DATA`` each side must
+       nine parts the neighbours send from power-up, their symbols reaching
+       the ADC 0, 12, 25, 50, 100, 150, 200, 272 and 400 samples after the
+       chip's own symbols leave the DAC (``+echostart_phase=N`` runs phase N
+       alone), and both links must be in data and synchronized within 194
+       symbols of power-up. A start-up at TRAIN_LEN 16 takes 36 of them, and
+       the rest are left to the canceller, which learns the echo from 0
+       beside the far end's training. In the last part the neighbours are
+       silent for 38 symbols, in which both sides must show ``ACQUIRE`` with
+       ``IRQ_STATUS`` 0 as in ``test=ownecho``, and then start up with their
+       training patterns. Both links must then be up within 80 symbols of the
+       neighbours' start, the bound of ``test=ownecho``. STATUS and
+       ``IRQ_STATUS`` are read every quarter symbol, and each side's states
+       are printed. From its first entry to ``DATA`` each side must
        stay in ``DATA`` with its exit bit of ``IRQ_STATUS`` clear, and over
        the first 40 symbols (RETRAIN_LIMIT and 8) its GOOD counter and the
        good frames that its neighbour takes must each rise by at least 20.
        1,000 bytes must pass each way in the 48 symbols after both links are
        up, and neither neighbour may start its link twice. The run prints
-       ``FIGURE echostart_together_uphole_symbols``,
-       ``echostart_together_downhole_symbols``,
-       ``echostart_late_uphole_symbols`` and
-       ``echostart_late_downhole_symbols``, the link-up of each side in
-       symbols after the neighbours' start, and follows a missed bound for up
-       to 100 symbols for the figure.
+       ``FIGURE echostart_together_uphole_symbols`` and
+       ``echostart_together_downhole_symbols``, the slowest link-up of each
+       side over the nine phases, and ``echostart_late_uphole_symbols`` and
+       ``echostart_late_downhole_symbols``, each in symbols after the
+       neighbours' start. It follows a missed bound for up to 100 symbols for
+       the figure.
      - a side that trains on the far end's training and its own echo
-       together (fails on commit ca8491a); a listed miss on the current RTL
+       together, and an echo canceller that takes in the far end's training
        (see Start-up beside an own echo)
 
-The lengths below are those of ``make bench`` on the RTL of commit 9f60f5b.
-Of the two combined runs, ``test=trainstep`` takes 2,405,000 cycles (about
-19 s) and ``test=silence`` 1,920,000 cycles (about 15 s). The row of
-``test=farphase+ownecho`` is of the own-signal RTL (merge e3745fe), on which
-``test=ownecho`` alone takes 4,151,000 cycles (44 s). On that RTL the links
-of ``test=ownecho`` come up 69.9 symbols after the neighbours' start, and on
-the RTL of commit d4ceecb both sides leave ``ACQUIRE`` 5.1 and 6.3 symbols
-after power-up and enter ``DATA`` on their own echo at both settings of
-``ECHO_SHIFT``. The row of ``test=maplost+echostart`` is of the RTL of commit
-87e2775, run by itself at one thread, on which ``test=echostart`` alone takes
-7,073,000 cycles (65 s).
+The lengths below are those of ``make -j4 bench`` on the RTL of the training
+patterns, four runs at a time beside other work on the machine. A run that
+fails may end early. The failures are described under Start-up beside an own
+echo and Training patterns in the other runs.
 
 .. list-table:: Length of the runs
    :header-rows: 1
 
    * - Run
      - Core cycles
-     - Seconds, ``make bench`` at two threads
+     - Seconds
+     - Note
    * - ``test=workload``
-     - 2,315,000
-     - 18
+     - 2,241,000
+     - 34
+     -
    * - ``test=resets``
-     - 1,898,000
-     - 15
+     - 2,200,000
+     - 33
+     - fails, stopped by its watchdog
    * - ``test=drift``
-     - 1,481,000
-     - 12
+     - 1,442,000
+     - 27
+     - fails
    * - ``test=registers+tap+mbist``
      - 164,000
-     - 1.1
+     - 2.9
+     -
    * - ``test=latestart+trainstep``
-     - 3,217,000
-     - 26
+     - 3,216,000
+     - 56
+     - fails
    * - ``test=strongtone+silence``
-     - 2,608,000
-     - 20
+     - 2,870,000
+     - 41
+     -
    * - ``test=ctrlstop``
-     - 5,331,000
-     - 42
+     - 5,570,000
+     - 75
+     -
    * - ``test=shortlimit``
-     - 6,949,000
-     - 55
+     - 7,998,000
+     - 109
+     - fails
    * - ``test=rejoin``
-     - 6,740,000
-     - 53
+     - 899,000
+     - 18
+     - fails at the start-up
    * - ``test=maplost+echostart``
-     - 8,241,000
-     - 76
+     - 36,946,000
+     - 481
+     - nine phases
    * - ``test=fullload``
-     - 3,970,000
-     - 31
+     - 4,670,000
+     - 71
+     -
    * - ``test=farphase+ownecho``
-     - 5,372,000
-     - 68
+     - 5,943,000
+     - 93
+     -
+   * - ``test=echostart``, 40 taps
+     - 36,919,000
+     - 519
+     - fails
+   * - ``test=farphase+ownecho``, 40 taps
+     - 4,980,000
+     - 88
+     - fails
 
 Most of the time goes to the protocol itself, and Verilator spends it on the
 RTL, not on the neighbour models: a start-up of 20 to 30 symbols, the 16
@@ -651,8 +702,9 @@ chip's place with 12-bit DAC words, and checks the model before the chip is
 used: the CRC-32 check value of "123456789" (0xFC891918), the descrambler
 recovering the frame bits from a wrong history after 23 bits, the
 far line value against exact tones (each of tones 1 to 255 alone, at 61
-fractions of the sample period, and training symbols of alternating sign
-through the line FIR at 50 ppm, both at least 100 dB below the signal),
+fractions of the sample period, and the training symbols of a pattern
+between B symbols through the line FIR at 50 ppm, both at least 100 dB below
+the signal),
 start-up and SYNC, full loading
 with a lost map frame each way, 2,550 bits and 21,760 cycles per new frame at
 full load, Go-Back-N after lost frames, a receiver that takes few bytes,
@@ -666,6 +718,53 @@ that restarts at the entry to ``DATA`` and takes no ``READY`` frames, both
 ends fail that frame and the self-test fails. A receiver that does not count
 the words that carry signal takes a boundary from the weak training, and the
 self-test fails as well.
+
+The training patterns and the row of ``READY`` are checked on their own. A
+sender of each facing goes through ``ACQUIRE``, ``TRAIN``, ``READY``,
+``TRAIN`` and ``ACQUIRE`` for 16 symbols, and the sign of each symbol must
+follow its pattern by the count of symbols sent, with B in ``READY``. A
+receiver at TRAIN_LEN 2 then takes symbols made directly from the far end's
+training, and after each symbol its count of B received must be as the
+plan's rule gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First symbol, then the symbols that follow
+     - B received after each
+   * - pattern A, A, B, B, then ``READY``
+     - A, then A B B A A B B A A B B B B B B
+     - 0 0 0 0 0 0 0 0 0 0 0 1 2 3 4
+   * - the same pattern from its B
+     - B, then B A A B B A A B B B B
+     - 0 0 0 0 0 0 0 0 0 1 2
+   * - pattern A, B, then ``READY``
+     - A, then B A B A B A B B B B
+     - 0 0 0 0 0 0 0 0 1 2
+   * - far end already in ``READY``
+     - B, then B B B B B
+     - 0 1 2 3 4
+   * - training A repeated
+     - A, then A A A
+     - 0 1 2
+   * - row broken by a frame (F), no verdict (n) and a silent symbol (0)
+     - A, then A B B F B B B n B B B 0 B B B
+     - 0 0 0 0 0 0 1 1 1 1 2 2 2 2 3
+   * - frame after an A
+     - A, then A B A F
+     - 0 0 0 4
+
+The first symbol of each row is the first of the run of ``TRAIN`` and the
+next one completes it, so the receiver's ``READY`` starts at the third. The
+neighbour of commit b080d79, which sends training A in every symbol of
+``ACQUIRE`` and ``TRAIN`` and counts every B verdict, fails the self-test
+with 9 errors: the line check, both patterns and six of the seven rows. A
+neighbour that counts every B fails five rows and the start at
+RETRAIN_LIMIT 4, one that never sets its inversion fails three rows and the
+start-up, and one that sends training A in every symbol of ``ACQUIRE`` and
+``TRAIN`` fails the line check, both patterns, the start-up and the far end's
+check of its pattern.
 
 Limits of the line signal
 =========================
@@ -825,121 +924,183 @@ back 20.5 to 21.8 symbols after the return. The side enters ``DATA`` 1.2 to
 Start-up beside an own echo
 ===========================
 
-``test=echostart`` holds the check of the far end's training (specification,
-Link operation, Far end's training). On the RTL of commit ca8491a, which
-trains on the first symbol of a run whatever it holds, ``test=maplost+echostart``
-fails with four errors. In the first part the downhole and uphole sides enter
-``DATA`` 34.1 and 50.7 symbols after power-up, fail every frame and leave
-after RETRAIN_LIMIT. In the second the downhole side enters ``DATA`` 47.3
-symbols after the neighbours' start and passes 12 of its first 40 frames:
+``test=echostart`` and ``test=ownecho`` start both links beside an echo of
+376 LSB rms at ECHO_SHIFT 2 (specification, Link operation, Start-up and Far
+end's training). The training patterns keep the far end's training out of the
+canceller's estimate, so a side starts its run of ``TRAIN`` once the echo
+that the canceller has not yet learned is under about a quarter of the far
+end's rms, and no side needs a time-out of ``TRAIN``. The figures below are
+those of ``make -j4 bench`` on the RTL of the training patterns.
 
-.. code-block:: text
+With the neighbours sending from power-up, the sides leave ``ACQUIRE`` 13 to
+121 symbols after power-up, enter ``READY`` 89 to 136 symbols after it and
+``DATA`` about 7 symbols later, at either tap count. Both links are up within
+the bound of 194 symbols at every phase:
 
-   BENCH ERROR at 25175.881 us: echostart, neighbours from power-up 0 samples after the chip: the downhole side is in acquire with IRQ_STATUS 000d in cycle 2593313, 31.40 symbols after its first entry to DATA (GOOD 0, BAD 32, neighbour data)
-   BENCH ERROR at 28806.515 us: echostart, neighbours from power-up 0 samples after the chip: the uphole side is in acquire with IRQ_STATUS 000f in cycle 2967297, 32.03 symbols after its first entry to DATA (GOOD 0, BAD 32, neighbour data)
-   BENCH ERROR at 28809.815 us: echostart, neighbours from power-up 0 samples after the chip: IRQ_STATUS 000f at the end; each side must enter DATA once and never leave
-   BENCH ERROR at 55350.694 us: echostart, neighbours from symbol 38: only 12 good frames on the downhole side in the 40 symbols after its entry to DATA
-
-The first part fails on that RTL at every phase that was run (0, 12, 25, 50,
-100, 150, 200, 272 and 400 samples), with at least one side leaving ``DATA``
-or passing fewer than 20 of its first 40 frames.
-
-On the RTL of commit 34b4c6a (the check of the far end's training) no side
-leaves ``DATA`` after its first entry in any run below, but the run fails with
-one error and stays in the runs as a listed miss. In the first part the
-downhole side fails 19 of its first 40 frames, and only 954 bytes pass upward
-in the 48 symbols after both links are up:
-
-.. code-block:: text
-
-   BENCH ERROR at 46362.429 us: echostart, neighbours from power-up 0 samples after the chip: only 1590 bytes down and 954 bytes up were delivered
-
-With the neighbours' symbols at other phases (``+echostart_phase=N``, each
-run by itself on the same build) the first part passes at seven of nine
-phases. At most of them one side waits in ``TRAIN`` until the 128 symbols
-without a training verdict return it to ``ACQUIRE``, and its link comes up 178
-to 182 symbols after power-up. At phase 400 the downhole side passes only 14
-of its first 40 frames (23 failed in a row against RETRAIN_LIMIT 32). The
-second part brings both links up 69 and 74 symbols after the neighbours'
-start at every phase.
-
-.. list-table:: First part on commit 34b4c6a
+.. list-table:: test=echostart, neighbours from power-up
    :header-rows: 1
 
    * - Phase (samples)
-     - Link up, uphole and downhole (symbols)
-     - BAD in the first 40 symbols, uphole and downhole
-     - Verdict
+     - 24 taps: link up, uphole and downhole (symbols after power-up)
+     - 24 taps: failed frames in the first 40 symbols of DATA
+     - 40 taps: link up
+     - 40 taps: failed frames
    * - 0
-     - 113, 118
-     - 0, 19
-     - fails, 954 bytes upward
+     - 104.7, 110.5
+     - 0, 1
+     - 106.7, 122.4
+     - 2, 25
    * - 12
-     - 100, 128
-     - 0, 0
-     - passes
+     - 106.3, 105.6
+     - 2, 2
+     - 106.5, 106.6
+     - 2, 1
    * - 25
-     - 182, 141
-     - 0, 9
-     - passes
+     - 108.8, 105.8
+     - 0, 2
+     - 108.6, 104.9
+     - 0, 1
    * - 50
-     - 180, 155
-     - 0, 15
-     - passes
+     - 105.4, 115.8
+     - 1, 5
+     - 107.5, 128.1
+     - 0, 24
    * - 100
-     - 178, 108
-     - 0, 19
-     - passes
+     - 110.6, 113.7
+     - 0, 0
+     - 106.5, 123.0
+     - 0, 25
    * - 150
-     - 140, 182
-     - 18, 2
-     - passes
+     - 120.7, 101.0
+     - 1, 8
+     - 124.6, 105.7
+     - 1, 10
    * - 200
-     - 126, 179
-     - 4, 0
-     - passes
+     - 136.9, 114.0
+     - 1, 3
+     - 147.9, 110.9
+     - 0, 17
    * - 272
-     - 127, 178
-     - 8, 1
-     - passes
+     - 111.9, 106.1
+     - 0, 10
+     - 108.0, 116.3
+     - 0, 22
    * - 400
-     - 178, 129
-     - 1, 26 (23 in a row)
-     - fails, 14 good frames downhole
+     - 125.2, 112.2
+     - 1, 0
+     - 125.0, 117.4
+     - 1, 25
 
-A simulation of commit 87e2775 that printed the per-tone unit's figure of the
-far end's training shows the wait at phase 25. The uphole side enters
-``TRAIN`` 18.4 symbols after power-up with a figure of 32,930, which rises to
-57,500 by symbol 87 and then stays between 57,500 and 58,500, under the limit
-of 60,516, until the time-out at symbol 145. The downhole side's figure passes
-the limit at symbol 112. Through the wait both ends send one training symbol
-over and over (the neighbours have sent B since symbol 20), so the canceller's
-reference and the far end's signal repeat with the same period and the
-canceller's estimate takes in part of the far end's training (specification,
-Far end's training). A run that starts near the limit enters ``DATA`` with up
-to 26 failed frames in its first 40.
+At 24 taps every side passes at least 30 of its first 40 frames, at least
+1,002 bytes pass each way, and ``test=maplost+echostart`` passes. Its figures
+are ``echostart_together_uphole_symbols`` 137 and
+``echostart_together_downhole_symbols`` 116. At 40 taps the uphole side
+fails at most 2 of its first 40 frames at every phase, but the downhole side
+passes only 15 to 18 of its first 40 at phases 0, 50, 100, 272 and 400,
+against 20, and at phase 0 only 848 bytes pass upward. ``test=echostart`` at
+40 taps therefore fails with six errors, and it stays in ``make bench`` as a
+listed miss. No
+side leaves ``DATA`` at either tap count. The chip's first proposals, 16
+symbols into ``DATA``, load 329 to 750 bits on either side and at either tap
+count, against the start-up loading of 510, so the links enter ``DATA`` with
+much of the echo still to be learned.
 
-The bound of ``test=ownecho`` follows the same wait: 3 + 5 symbols to enter
-``TRAIN`` after the neighbours' start, one time-out of ``TRAIN``, a
-reacquisition and its first symbol, and a start-up of 16 + 8 + 4 symbols with
-4 to spare, 176 symbols. On commit 34b4c6a its links come up 86 symbols after
-the neighbours' start at 32 symbols and 74 after a start at 38; on commit
-ca8491a they came up 69.9 symbols after the start at 32. Against its earlier
-bound of 80 symbols, taken from the model's canceller alone, the run failed
-on commit 87e2775:
+After 38 silent symbols the links come up 69.4 (uphole) and 67.4 (downhole)
+symbols after the neighbours' start at 24 taps, with 1 and 6 failed frames
+in the first 40, and 69.3 and 74.2 symbols after it at 40 taps, with 1 and 16
+failed frames, all within the bound of 80.
+
+``test=ownecho`` at 24 taps brings both links up 76.3 symbols after the
+neighbours' start (bound 80). The downhole side leaves ``ACQUIRE`` 21.3
+symbols after the start and the uphole side 33.2, and they enter ``DATA``
+after 70.9 and 69.1. GOOD rises by 54 and 51, and 1,590 bytes pass down and
+1,166 up. At 40 taps the sides enter ``DATA`` 74.9 and 65.1 symbols after the
+start and the links are up after 80.5 symbols, so the run fails its bound by
+half a symbol and stays as a listed miss:
 
 .. code-block:: text
 
-   BENCH ERROR at 44091.700 us: ownecho, ECHO_SHIFT 0x22: links not up 80 symbols after the neighbours' start (chip data/ready, status 0034, IRQ_STATUS 0005, neighbours data/data)
+   BENCH ERROR at 48290.141 us: ownecho at 40 taps, ECHO_SHIFT 0x22: links not up 80 symbols after the neighbours' start (chip data/data, status 0444, IRQ_STATUS 0005, neighbours data/data)
+   48346.252 us: ownecho at 40 taps, ECHO_SHIFT 0x22: both links in data and synchronized 80.50 symbols after the neighbours' start, past the bound
 
-Each check of ``test=echostart`` has been seen to fail. The exit, the good
-frames of the side, ``IRQ_STATUS`` at the end, the bound, the neighbours'
-link starts and the bytes fail on commit ca8491a. With a copy of the testbench changed for the purpose, the
-neighbour's good frames fail when 128 of every 544 DAC words of the uphole
-side are negated at its neighbour's input, the placement check fails when the
-far symbols are left where they fall, and the silence check fails when the
-neighbours of the second part start at power-up. A phase outside 0 to 543 is
-refused.
+The RTL of commit b080d79 sends training A in every symbol of ``ACQUIRE`` and
+``TRAIN``. Against the neighbours of this bench it fails both runs at both tap
+counts. Each neighbour reports the far end's pattern at once (2 training A in
+a row from the downhole side, 3 from the uphole side), takes the repeated A
+as three A in a row in ``READY`` and enters ``DATA`` while the chip's sides
+are still in ``TRAIN``, and no link comes up in any part:
+
+.. code-block:: text
+
+   BENCH ERROR at 1269.782 us: downhole neighbour: the far end sent 2 training A symbols in a row, its pattern at most 1
+   BENCH ERROR at 1481.028 us: uphole neighbour: the far end sent 3 training A symbols in a row, its pattern at most 2
+   BENCH ERROR at 41011.773 us: echostart at 40 taps, neighbours from power-up 0 samples after the chip: links not up 194 symbols after power-up (chip train/train, status 0022, IRQ_STATUS 0000, neighbours data/data)
+   BENCH ERROR at 584455.866 us: echostart at 40 taps, neighbours from symbol 38: links not up 80 symbols after the neighbours' start (chip train/train, status 0022, IRQ_STATUS 0000, neighbours data/data)
+
+With the neighbour of that commit, which also sends training A in every
+symbol of ``ACQUIRE`` and ``TRAIN`` and counts every B verdict, the same runs
+fail on that RTL for the echo alone. Both ends then repeat their training,
+and a side often waits in ``TRAIN`` for its time-out of 128 symbols: the
+links come up 100 to 182 symbols after power-up at 24 taps and 110 to 187 at
+40 taps. At 24 taps ``test=echostart`` fails with 954 bytes upward at phase 0
+and 14 good frames of the downhole side at phase 400. At 40 taps the downhole
+side passes 15 frames at phase 100, and after 38 silent symbols the uphole
+link comes up only 175.3 symbols after the neighbours' start. ``test=ownecho``
+fails at both tap counts, with the links up 85.3 symbols after the
+neighbours' start at 24 taps, and at 40 taps with the downhole side in
+``TRAIN`` until its time-out.
+
+Each check of ``test=echostart`` has been seen to fail. The good frames of
+the side and the bytes fail at 40 taps on the RTL of the training patterns,
+and the bounds, ``IRQ_STATUS`` at the end and the neighbours' check of the
+far end's pattern on the RTL of commit b080d79. The exit from ``DATA`` and
+the neighbours' link starts fail on the RTL of commit ca8491a, which trains on
+the first symbol of a run whatever it holds. With a copy of the testbench
+changed for the purpose, the neighbour's good frames fail when 128 of every
+544 DAC words of the uphole side are negated at its neighbour's input, the
+placement check fails when the far symbols are left where they fall, and the
+silence check fails when the neighbours of the second part start at
+power-up. A phase outside 0 to 543 is refused.
+
+Training patterns in the other runs
+===================================
+
+On the RTL of the training patterns ``make -j4 bench`` passes
+``test=workload``, ``test=registers+tap+mbist``,
+``test=strongtone+silence``, ``test=ctrlstop``, ``test=fullload``,
+``test=farphase+ownecho`` and ``test=maplost+echostart``. Five runs fail:
+
+* ``test=rejoin`` fails in its first start-up, so it prints neither
+  ``rejoin_reset_symbols`` nor ``rejoin_cut_symbols``. The chip's downhole
+  line interface acquires 22 symbols after rst_n, the uphole one after 4, so
+  the links are not up within 40 symbols. The downhole side's acquisition
+  windows take their position at samples 501 and 503 in turn. With the sign
+  correlation, c is 32 at the last sample of a far symbol and often at the
+  sample before or after it as well, and those two samples depend on the
+  sign of the neighbouring far symbol. The pattern A, A, B, B that the
+  downhole neighbour sends changes that sign every other symbol, so three
+  windows agree within one sample only by chance. The uphole side receives
+  A, B, whose neighbouring symbols always have opposite signs, and acquires
+  at once. With the neighbour of commit b080d79, which sends training A in
+  every symbol, the same RTL passes ``test=rejoin`` with
+  ``rejoin_reset_symbols`` 62 and ``rejoin_cut_symbols`` 61.
+* ``test=latestart+trainstep`` passes its late start
+  (``latestart_symbols`` 25), but the links of step 3 at TRAIN_LEN 8 are not
+  up within 28 symbols. The chip's downhole side starts to send B 20.0
+  symbols after the start against 16.0 for the uphole side, by the
+  acquisition above. Steps 4 and 5 pass (``trainstep_symbols`` 49).
+* ``test=resets`` brings the links back after the downhole neighbour's reset,
+  but in the 8 symbols of the flow check the chip's uphole side sends idle
+  frames and then the 8 map frames of its proposal, so 159 bytes pass down and
+  none up. The run then overruns its watchdog of 2,200,000 cycles in the flow
+  check after MBIST.
+* ``test=shortlimit`` fails its fourth case (chip TRAIN_LEN 24, neighbours
+  at 2), which needs the neighbours to enter ``DATA`` first. A neighbour
+  counts the chip's B only as the third of three equal verdicts, so it enters
+  up to two symbols later than the fourth B, and both sides of the chip take
+  its first frame in ``DATA``.
+* ``test=drift`` fails 4 uphole frames against its limit of 2, the listed
+  miss of that run.
 
 Coverage and run time
 =====================

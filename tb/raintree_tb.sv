@@ -1,4 +1,6 @@
-module raintree_tb;
+module raintree_tb #(
+    parameter int ECHO_TAPS = 24
+);
     timeunit 1ns;
     timeprecision 1ps;
 
@@ -65,7 +67,13 @@ module raintree_tb;
     wire         tap_trst_n;
     wire         tap_tdo;
 
+    // The sign-off bench runs the chip as delivered. Only the build that defines BENCH_CHIP_PARAMETERS hands
+    // ECHO_TAPS to the chip, and without it the bench's figure must be the chip's own.
+`ifdef BENCH_CHIP_PARAMETERS
+    raintree_chip #(.ECHO_TAPS(ECHO_TAPS)) dut (
+`else
     raintree_chip dut (
+`endif
         .clk        (clk),
         .rst_n      (rst_n),
         .up_adc_d   (up_adc_d),
@@ -121,6 +129,10 @@ module raintree_tb;
     longint watchdog_cycles = 0;
 
     initial begin
+`ifndef BENCH_CHIP_PARAMETERS
+        if (ECHO_TAPS != 24)
+            bench_error($sformatf("ECHO_TAPS %0d without BENCH_CHIP_PARAMETERS, while the chip has 24 taps", ECHO_TAPS));
+`endif
         if ($value$plusargs("test=%s", test))
             ;
         if ($value$plusargs("period_ns=%f", period_ns))
@@ -2419,7 +2431,10 @@ module raintree_tb;
         bit ok = 0;
         taken = bound + 1;
 
-        // both sides stopped, set and started together with the neighbours
+        // Both sides stopped, set and started together with the neighbours. A stop cuts the chip's symbol on
+        // the line, which the neighbours must not judge.
+        for (int side = 0; side < 2; side++)
+            neighbour[side].quiet_until = neighbour[side].rx_count + 2 * SYMBOL;
         write_register(CTRL, 0);
         write_register(EQ_SHIFT, eq_shift);
         write_register(TRAIN_LEN, train_len);
@@ -2632,16 +2647,15 @@ module raintree_tb;
     localparam real OWN_ECHO_RMS = 376.0;
     localparam int OWN_ECHO_START = 32;
     localparam int OWN_ECHO_SLOW_SILENCE = 40;
-    // After the neighbours' start a side acquires and enters TRAIN within 3 + 5 symbols. Beside the echo
-    // that the canceller has not learned, and the part of the far end's training that its estimate takes
-    // in while both ends repeat one training symbol, its first run may start only after the TRAIN time-out
-    // of 128 symbols, a reacquisition and its first symbol (3 + 5). TRAIN_LEN 16, 8 B symbols and 4 symbols
-    // of first frames and SYNC follow.
-    localparam int OWN_ECHO_TIMEOUT = 3 + 5 + 128 + 3 + 5;
-    localparam int OWN_ECHO_STARTUP = 16 + 8 + 4;
-    localparam int OWN_ECHO_SPARE = 4;
+    // After the neighbours' start a start-up at TRAIN_LEN 16 takes 3 + 5 + 16 + 8 + 4 symbols, and the canceller
+    // has 44 more to bring the echo that it has not learned under about a quarter of the far end's rms beside
+    // the far end's training.
+    localparam int OWN_ECHO_STARTUP = 3 + 5 + 16 + 8 + 4;
+    localparam int OWN_ECHO_LEARNING = 44;
+    localparam int OWN_ECHO_LIMIT = OWN_ECHO_STARTUP + OWN_ECHO_LEARNING;
     localparam int OWN_ECHO_HOLD = 32 + 8 + 8;
     localparam int OWN_ECHO_BYTES = 1000;
+    localparam int OWN_ECHO_PATIENCE = 100;
 
     realtime powered_up;
 
@@ -2657,15 +2671,16 @@ module raintree_tb;
             bench_error($sformatf("ownecho: the neighbours' start at %0d symbols lies outside 16 to 40", start));
             return;
         end
-        limit = OWN_ECHO_TIMEOUT + OWN_ECHO_STARTUP + OWN_ECHO_SPARE;
-        arm_watchdog(longint'(OWN_ECHO_SLOW_SILENCE + start + limit + OWN_ECHO_HOLD + 12) * SYMBOL * 40);
+        limit = OWN_ECHO_LIMIT;
+        arm_watchdog(longint'(OWN_ECHO_SLOW_SILENCE + start + limit + OWN_ECHO_PATIENCE + OWN_ECHO_HOLD + 12) * SYMBOL * 40);
 
         own_echo_power_up(16'h0077, echo_scale);
-        own_echo_silence("ownecho, ECHO_SHIFT 0x77", powered_up + OWN_ECHO_SLOW_SILENCE * symbol_ns);
+        own_echo_silence($sformatf("ownecho at %0d taps, ECHO_SHIFT 0x77", ECHO_TAPS),
+                         powered_up + OWN_ECHO_SLOW_SILENCE * symbol_ns);
 
         own_echo_power_up(16'h0022, echo_scale);
-        own_echo_silence("ownecho, ECHO_SHIFT 0x22", powered_up + start * symbol_ns);
-        own_echo_link("ownecho, ECHO_SHIFT 0x22", limit);
+        own_echo_silence($sformatf("ownecho at %0d taps, ECHO_SHIFT 0x22", ECHO_TAPS), powered_up + start * symbol_ns);
+        own_echo_link($sformatf("ownecho at %0d taps, ECHO_SHIFT 0x22", ECHO_TAPS), limit);
         report_links("ownecho");
     endtask
 
@@ -2736,10 +2751,22 @@ module raintree_tb;
         end
     endtask
 
+    // state changes of the chip's sides, against the neighbours' start
+    function automatic void note_states(string what, int status, realtime started, inout int states [2]);
+        for (int side = 0; side < 2; side++)
+            if (chip_state(status, side) != states[side]) begin
+                states[side] = chip_state(status, side);
+                $display("%.3f us: %s: the %0s side is in %s in cycle %0d, %.2f symbols after the neighbours' start",
+                         $realtime / 1000.0, what, side_name(side), state_name(states[side]), cycle_count,
+                         ($realtime - started) / symbol_ns);
+            end
+    endfunction
+
     // the neighbours start up, both links come up within limit symbols, and the first entry holds
     task automatic own_echo_link(string what, int limit);
         int status;
         int events;
+        int states [2] = '{-1, -1};
         int good_before [2];
         int good_after [2];
         longint down_before;
@@ -2755,6 +2782,7 @@ module raintree_tb;
         woke = $realtime;
         while (!ok && $realtime - woke < limit * symbol_ns) begin
             read_register(STATUS, status);
+            note_states(what, status, woke, states);
             ok = links_up(status);
             if (!ok)
                 wait_symbols(0.25);
@@ -2764,6 +2792,15 @@ module raintree_tb;
             bench_error($sformatf("%s: links not up %0d symbols after the neighbours' start (chip %s/%s, status %04x, IRQ_STATUS %04x, neighbours %s/%s)",
                                   what, limit, state_name(chip_state(status, 0)), state_name(chip_state(status, 1)),
                                   status, events, state_name(neighbour[0].state), state_name(neighbour[1].state)));
+            // followed for the figure alone
+            while (!links_up(status) && $realtime - woke < (limit + OWN_ECHO_PATIENCE) * symbol_ns) begin
+                wait_symbols(0.25);
+                read_register(STATUS, status);
+                note_states(what, status, woke, states);
+            end
+            if (links_up(status))
+                $display("%.3f us: %s: both links in data and synchronized %.2f symbols after the neighbours' start, past the bound",
+                         $realtime / 1000.0, what, ($realtime - woke) / symbol_ns);
             return;
         end
         up = $realtime;
@@ -2802,58 +2839,93 @@ module raintree_tb;
 
     // Each side starts up beside an echo of its own training that the canceller has not learned, at ECHO_SHIFT
     // 0x22 and every other register at reset, with the lines of test=ownecho. First the neighbours send from
-    // power-up, their symbols placed ECHO_START_PHASE samples after the chip's (+echostart_phase=N); then they
-    // are silent for ECHO_START_LATE symbols and start up with training A. A side must not train on the far
-    // end's training and that echo together, so its first entry to DATA holds.
-    localparam int ECHO_START_PHASE = 0;
+    // power-up, their symbols placed each of ECHO_START_PHASES samples after the chip's (+echostart_phase=N,M
+    // takes those phases); then they are silent for ECHO_START_LATE symbols and start up. A side must not train
+    // on the far end's training and that echo together, so its first entry to DATA holds.
+    localparam int ECHO_START_PHASE_COUNT = 9;
+    localparam int ECHO_START_PHASES [ECHO_START_PHASE_COUNT] = '{0, 12, 25, 50, 100, 150, 200, 272, 400};
     localparam int ECHO_START_LATE = 38;
-    // Beside an echo as strong as the far end a side leaves ACQUIRE about 20 symbols after power-up at
-    // ECHO_SHIFT 2. Its first run may start only after the TRAIN time-out of 128 symbols, a reacquisition
-    // and its first symbol (3 + 5), then TRAIN_LEN 16, the 8 B symbols of READY and 4 symbols of first
-    // frames and SYNC, with 10 to spare.
-    localparam int ECHO_START_WAIT = 20 + 128 + 3 + 5;
-    localparam int ECHO_START_BOUND = ECHO_START_WAIT + 16 + 8 + 4 + 10;
+    // From power-up a start-up at TRAIN_LEN 16 takes 36 of the 194 symbols, and the rest is left to the
+    // canceller, which learns the echo from 0 beside the far end's training. After the silent symbols the
+    // bound is that of test=ownecho.
+    localparam int ECHO_START_BOUND = 194;
+    localparam int ECHO_START_LATE_BOUND = OWN_ECHO_LIMIT;
     // RETRAIN_LIMIT and the 8 symbols of DATA in which a B verdict is not counted
     localparam int ECHO_START_HOLD = 32 + 8;
     localparam int ECHO_START_PATIENCE = 100;
 
     task automatic run_echostart();
-        int phase = ECHO_START_PHASE;
-        if ($value$plusargs("echostart_phase=%d", phase))
-            ;
-        if (phase < 0 || phase >= SYMBOL) begin
-            bench_error($sformatf("echostart: a far phase of %0d samples lies outside 0 to %0d", phase, SYMBOL - 1));
-            return;
+        int phases [$];
+        string listed;
+        int taken [2];
+        int slowest [2] = '{0, 0};
+        bit all_up = 1;
+        string what;
+        if ($value$plusargs("echostart_phase=%s", listed)) begin
+            int start = 0;
+            for (int i = 0; i <= listed.len(); i++)
+                if (i == listed.len() || listed[i] == ",") begin
+                    string number = listed.substr(start, i - 1);
+                    int phase = number.atoi();
+                    if (number.len() == 0 || phase < 0 || phase >= SYMBOL || number != $sformatf("%0d", phase)) begin
+                        bench_error($sformatf("echostart: a far phase of %0s samples lies outside 0 to %0d", number,
+                                              SYMBOL - 1));
+                        return;
+                    end
+                    phases.push_back(phase);
+                    start = i + 1;
+                end
+        end else begin
+            foreach (ECHO_START_PHASES[i])
+                phases.push_back(ECHO_START_PHASES[i]);
         end
 
         // Each power-up starts a quarter cycle after a rise of the converter clocks, so that no line sample falls
         // before rst_n and the outcome does not depend on the parts of the run before this one.
-        arm_watchdog(longint'(ECHO_START_BOUND + ECHO_START_PATIENCE + OWN_ECHO_HOLD + 4) * SYMBOL * 40);
-        @(posedge up_dac_clk);
-        #(period_ns / 4.0);
-        own_echo_power_up(16'h0022, 1.0, "echostart", phase);
-        echo_start_link($sformatf("echostart, neighbours from power-up %0d samples after the chip", phase),
-                        "together", powered_up);
-        for (int side = 0; side < 2; side++)
-            if (chip_symbol_start[side] < 0)
-                bench_error($sformatf("echostart: the %0s far symbols were not placed", side_name(side)));
-        report_links("echostart, neighbours from power-up");
+        foreach (phases[i]) begin
+            what = $sformatf("echostart at %0d taps, neighbours from power-up %0d samples after the chip", ECHO_TAPS,
+                             phases[i]);
+            arm_watchdog(longint'(ECHO_START_BOUND + ECHO_START_PATIENCE + OWN_ECHO_HOLD + 4) * SYMBOL * 40);
+            @(posedge up_dac_clk);
+            #(period_ns / 4.0);
+            own_echo_power_up(16'h0022, 1.0, "echostart", phases[i]);
+            echo_start_link(what, powered_up, "power-up", ECHO_START_BOUND, taken);
+            for (int side = 0; side < 2; side++) begin
+                if (chip_symbol_start[side] < 0)
+                    bench_error($sformatf("%s: the %0s far symbols were not placed", what, side_name(side)));
+                if (taken[side] < 0)
+                    all_up = 0;
+                else if (taken[side] > slowest[side])
+                    slowest[side] = taken[side];
+            end
+            report_links(what);
+        end
+        if (all_up)
+            for (int side = 0; side < 2; side++)
+                $display("FIGURE echostart_together_%0s_symbols %0d", side_name(side), slowest[side]);
 
-        arm_watchdog(longint'(ECHO_START_BOUND + ECHO_START_PATIENCE + OWN_ECHO_HOLD + 4) * SYMBOL * 40);
+        what = $sformatf("echostart at %0d taps, neighbours from symbol %0d", ECHO_TAPS, ECHO_START_LATE);
+        arm_watchdog(longint'(ECHO_START_LATE + ECHO_START_LATE_BOUND + ECHO_START_PATIENCE + OWN_ECHO_HOLD + 4) *
+                     SYMBOL * 40);
         @(posedge up_dac_clk);
         #(period_ns / 4.0);
         own_echo_power_up(16'h0022, 1.0, "echostart");
-        own_echo_silence("echostart, neighbours silent", powered_up + ECHO_START_LATE * symbol_ns);
+        own_echo_silence($sformatf("echostart at %0d taps, neighbours silent", ECHO_TAPS),
+                         powered_up + ECHO_START_LATE * symbol_ns);
         neighbour[0].wake();
         neighbour[1].wake();
-        echo_start_link($sformatf("echostart, neighbours from symbol %0d", ECHO_START_LATE), "late", $realtime);
-        report_links("echostart, neighbours from symbol 38");
+        echo_start_link(what, $realtime, "the neighbours' start", ECHO_START_LATE_BOUND, taken);
+        if (taken[0] >= 0 && taken[1] >= 0)
+            for (int side = 0; side < 2; side++)
+                $display("FIGURE echostart_late_%0s_symbols %0d", side_name(side), taken[side]);
+        report_links(what);
     endtask
 
-    // Both links up within the bound, each side's first entry to DATA holds, and data passes as in
-    // test=ownecho. IRQ_STATUS is read ahead of STATUS, so an entry that it shows is already in STATUS.
-    // After a missed bound the links are followed for up to ECHO_START_PATIENCE symbols more for the figures.
-    task automatic echo_start_link(string what, string figure, realtime started);
+    // Both links up within bound symbols of started, each side's first entry to DATA holds, and data passes as
+    // in test=ownecho. IRQ_STATUS is read ahead of STATUS, so an entry that it shows is already in STATUS.
+    // After a missed bound the links are followed for up to ECHO_START_PATIENCE symbols more for the figures,
+    // and symbols gives each link-up in whole symbols after the neighbours' start, or -1.
+    task automatic echo_start_link(string what, realtime started, string origin, int bound, output int symbols [2]);
         int status;
         int events;
         int good [2];
@@ -2870,7 +2942,7 @@ module raintree_tb;
         bit left [2] = '{0, 0};
         bit late_reported = 0;
         bit finished = 0;
-        realtime deadline = powered_up + ECHO_START_BOUND * symbol_ns;
+        realtime deadline = started + bound * symbol_ns;
         realtime patience = deadline + ECHO_START_PATIENCE * symbol_ns;
         realtime flowing = -1.0;
         longint down_before;
@@ -2903,11 +2975,9 @@ module raintree_tb;
                 if (linked[side] < 0 && data && status[10 + side] && neighbour[side].state == LINK_DATA &&
                     !neighbour[side].syncing) begin
                     linked[side] = $realtime;
-                    $display("%.3f us: %s: the %0s link is up %.2f symbols after the neighbours' start, %.2f after power-up (bound %0d)",
+                    $display("%.3f us: %s: the %0s link is up %.2f symbols after the neighbours' start, %.2f after power-up (bound %0d after %0s)",
                              $realtime / 1000.0, what, side_name(side), ($realtime - started) / symbol_ns,
-                             ($realtime - powered_up) / symbol_ns, ECHO_START_BOUND);
-                    $display("FIGURE echostart_%0s_%0s_symbols %0d", figure, side_name(side),
-                             int'($ceil(($realtime - started) / symbol_ns)));
+                             ($realtime - powered_up) / symbol_ns, bound, origin);
                 end
                 if (entered[side] < 0 || left[side])
                     continue;
@@ -2949,8 +3019,8 @@ module raintree_tb;
             // link-up bound, and the start of the data window
             if (!late_reported && $realtime >= deadline && (linked[0] < 0 || linked[1] < 0)) begin
                 late_reported = 1;
-                bench_error($sformatf("%s: links not up %0d symbols after power-up (chip %s/%s, status %04x, IRQ_STATUS %04x, neighbours %s/%s)",
-                                      what, ECHO_START_BOUND, state_name(chip_state(status, 0)),
+                bench_error($sformatf("%s: links not up %0d symbols after %0s (chip %s/%s, status %04x, IRQ_STATUS %04x, neighbours %s/%s)",
+                                      what, bound, origin, state_name(chip_state(status, 0)),
                                       state_name(chip_state(status, 1)), status, events,
                                       state_name(neighbour[0].state), state_name(neighbour[1].state)));
             end
@@ -2968,6 +3038,7 @@ module raintree_tb;
         end
 
         for (int side = 0; side < 2; side++) begin
+            symbols[side] = linked[side] < 0 ? -1 : int'($ceil((linked[side] - started) / symbol_ns));
             if (entered[side] >= 0 && !held[side] && !left[side])
                 $display("%s: %0s side at the end: GOOD %0d, BAD %0d, at most %0d failed in a row", what, side_name(side),
                          good[side], bad[side], longest_run[side]);

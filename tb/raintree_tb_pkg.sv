@@ -349,8 +349,19 @@ package raintree_tb_pkg;
         int link_starts = 0;
         int retrains = 0;
 
+        // training pattern of ACQUIRE and TRAIN, by the count of symbols sent since the neighbour's reset
+        longint pattern_count = 0;
+
+        // The receiver takes A and B as the plan's receiver does, relative to the first symbol of its run of
+        // TRAIN (run_sign) and turned by the receive inversion. The row holds the latest equal verdicts.
+        int run_sign = 1;
+        bit rx_invert = 0;
+        int row_run = 0;
+        bit row_b = 0;
+        bit latest_a = 0;
+
         // an A or B verdict taken in READY, and a good frame since the entry to DATA
-        bit ready_verdict = 0;
+        bit ready_a = 0;
         bit frame_passed = 0;
         int ready_frame_returns = 0;
         int data_b_skipped = 0;
@@ -453,8 +464,9 @@ package raintree_tb_pkg;
         int block_signal = 0;
 
         // far start-up as this receiver sees it: B symbols since the last A, and symbols since the first
-        // one that is neither
+        // one that is neither; far A symbols in a row, which the far end's pattern limits
         int far_b_count = -1;
+        int far_a_run = 0;
         int far_data_index = -1;
         bit far_map_seen = 1;
         real best_rho = 0.0;
@@ -518,6 +530,16 @@ package raintree_tb_pkg;
                 point_i[k] = value[2 * k - 2] ? -GAIN[2] : GAIN[2];
                 point_q[k] = value[2 * k - 1] ? -GAIN[2] : GAIN[2];
             end
+        endfunction
+
+        // training A (+1) or B (-1) at a count of symbols sent: A, A, B, B facing uphole, A, B facing downhole
+        function int pattern_sign(longint count);
+            return ((count >> (faces_uphole ? 1 : 0)) & 1) != 0 ? -1 : 1;
+        endfunction
+
+        // the receiver's view of the far end's sign, as the plan's receiver trains it
+        function int view_sign();
+            return rx_invert ? -run_sign : run_sign;
         endfunction
 
         // radix-2 transform of the work area, unnormalised, exp(-j) forward and exp(+j) inverse
@@ -817,8 +839,7 @@ package raintree_tb_pkg;
             real point_im [0:255];
             real samples [0:511];
             frame_bits_t bits;
-            bit training = state != LINK_DATA;
-            int sign = state == LINK_READY ? -1 : 1;
+            int sign;
             bit wrong_point = 0;
 
             if (silencing) begin
@@ -832,6 +853,7 @@ package raintree_tb_pkg;
                 silent = 0;
                 waking = 0;
                 listen_from = rx_count;
+                pattern_count = 0;
                 $display("%.3f us: %s starts up again", $realtime / 1000.0, name);
             end
             if (tx_apply) begin
@@ -844,6 +866,8 @@ package raintree_tb_pkg;
             end
             tx_symbols++;
             corrupt_symbol = 0;
+            sign = state == LINK_READY ? -1 : pattern_sign(pattern_count);
+            pattern_count++;
 
             if (state == LINK_DATA) begin
                 data_symbols++;
@@ -886,7 +910,7 @@ package raintree_tb_pkg;
                         b_first_sample = tx_count;
                     if (b_sent > READY_LIMIT) begin
                         retrain("no B received in READY");
-                        sign = 1;
+                        sign = pattern_sign(pattern_count - 1);
                     end
                 end
                 if (state == LINK_TRAIN) begin
@@ -997,6 +1021,7 @@ package raintree_tb_pkg;
             longint lost = hop_distance(send_base, send_high);
             retrain("reset");
             base_position += lost;
+            pattern_count = 0;
             send_base = 0;
             send_next = 0;
             send_high = 0;
@@ -1083,6 +1108,7 @@ package raintree_tb_pkg;
                     if (counts && previous_best >= 0 && best_end - previous_best == SYMBOL && rx_count >= listen_from) begin
                         locked = 1;
                         misses = 0;
+                        far_a_run = 0;
                         next_end = best_end + 2 * SYMBOL;
                         $display("%.3f us: %s receiver locked to the far symbol boundary (%0d, rho %.4f)", $realtime / 1000.0, name, best_end % 544, best_rho);
                     end
@@ -1112,6 +1138,11 @@ package raintree_tb_pkg;
         // the far end sends at least 8 B symbols before its first frame, and the first map frame of its
         // proposal goes in its 16th data symbol at the earliest
         function void far_start_up(real correlation);
+            int a_limit = faces_uphole ? 1 : 2;
+            far_a_run = correlation > 0.5 ? far_a_run + 1 : 0;
+            if (far_a_run == a_limit + 1 && check_far && rx_count > quiet_until)
+                bench_error($sformatf("%s: the far end sent %0d training A symbols in a row, its pattern at most %0d",
+                                      name, far_a_run, a_limit));
             if (correlation > 0.5) begin
                 far_b_count = 0;
                 far_data_index = -1;
@@ -1135,6 +1166,8 @@ package raintree_tb_pkg;
             misses++;
             far_b_count = -1;
             far_data_index = -1;
+            far_a_run = 0;
+            row_run = 0;
             if (state == LINK_DATA) begin
                 rx_bad++;
                 consecutive_bad++;
@@ -1305,6 +1338,8 @@ package raintree_tb_pkg;
             else
                 correlation = training_correlation(z_re, z_im);
             far_start_up(correlation);
+            if (view_sign() < 0)
+                negate_bins(z_re, z_im);
 
             case (state)
                 LINK_TRAIN: begin
@@ -1330,6 +1365,15 @@ package raintree_tb_pkg;
                             acc_re[k] += (y_re[k] * x_re + y_im[k] * x_im) / den;
                             acc_im[k] += (y_im[k] * x_re - y_re[k] * x_im) / den;
                         end
+                        // the plan's receiver takes the first symbol of a run as A
+                        if (train_count == 0) begin
+                            run_sign = sign;
+                            rx_invert = 0;
+                            row_run = 1;
+                            row_b = 0;
+                        end else begin
+                            row_add(sign != run_sign);
+                        end
                         train_count++;
                         train_waiting = 0;
                         line_training();
@@ -1341,7 +1385,8 @@ package raintree_tb_pkg;
                             state = LINK_READY;
                             b_sent = 0;
                             b_received = 0;
-                            ready_verdict = 0;
+                            ready_a = 0;
+                            latest_a = 0;
                             startup_maps();
                             $display("%.3f us: %s trained, sends B", $realtime / 1000.0, name);
                         end
@@ -1352,28 +1397,73 @@ package raintree_tb_pkg;
                 end
                 LINK_READY: begin
                     int kind = verdict(z_re, z_im);
-                    if (kind == VERDICT_B) begin
-                        b_received++;
-                        ready_verdict = 1;
+                    if (kind == VERDICT_A || kind == VERDICT_B) begin
+                        bit is_b = kind == VERDICT_B;
+                        bit third = row_run >= 2 && row_b == is_b;
+                        ready_a = ready_a || !is_b;
                         line_training();
-                        check_training(z_re, z_im, -1);
-                    end else if (kind == VERDICT_A) begin
-                        ready_verdict = 1;
-                        line_training();
-                        check_training(z_re, z_im, 1);
-                    end else if (kind == VERDICT_FRAME && !ready_verdict) begin
+                        check_training(z_re, z_im, is_b ? -1 : 1);
+                        latest_a = !is_b;
+                        // A B counts only as the third of three equal verdicts, which the far end's patterns
+                        // never give. Three A mean an equalizer of the opposite sign: the receiver turns its
+                        // bins, and the row reads as B from here.
+                        if (third && !is_b) begin
+                            invert("three A in a row");
+                            b_received++;
+                            row_run = 2;
+                            row_b = 1;
+                            latest_a = 0;
+                        end else begin
+                            if (third)
+                                b_received++;
+                            row_add(is_b);
+                        end
+                    end else if (kind == VERDICT_FRAME && !ready_a && b_received == 0) begin
                         // trained on the frames of a far end that is still in DATA
                         ready_frame_returns++;
-                        retrain("a frame verdict before any A or B in READY");
+                        retrain("a frame verdict before any A verdict or B received in READY");
                         return;
                     end else if (kind == VERDICT_FRAME) begin
+                        row_run = 0;
+                        // frames after an A: the far end left READY on this end's B, which read as A here
+                        if (latest_a) begin
+                            if (!rx_invert)
+                                negate_bins(z_re, z_im);
+                            invert("a frame after an A");
+                            b_received = 4;
+                        end
                         keep_history(z_re, z_im);
+                    end else begin
+                        row_run = 0;
                     end
                     check_ready();
                 end
                 LINK_DATA: receive_data(z_re, z_im, cycle);
                 default: ;
             endcase
+        endfunction
+
+        // row of equal A or B verdicts
+        function void row_add(bit is_b);
+            if (row_run > 0 && row_b == is_b) begin
+                row_run++;
+            end else begin
+                row_run = 1;
+                row_b = is_b;
+            end
+        endfunction
+
+        function void invert(string reason);
+            if (!rx_invert)
+                $display("%.3f us: %s sets its receive inversion (%s)", $realtime / 1000.0, name, reason);
+            rx_invert = 1;
+        endfunction
+
+        function void negate_bins(ref real z_re [0:255], ref real z_im [0:255]);
+            for (int k = 1; k < 256; k++) begin
+                z_re[k] = -z_re[k];
+                z_im[k] = -z_im[k];
+            end
         endfunction
 
         // a frame taken in READY after an A or B verdict is sliced for the descrambler history alone

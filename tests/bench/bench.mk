@@ -16,7 +16,15 @@ BENCH_PERIOD   := 9.708
 BENCH_FLAGS    := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                   -Wno-TIMESCALEMOD -Wno-SYMRSVDWORD
 
-.PHONY: bench-selftest bench bench-build
+# The sign-off bench builds the chip as delivered (24 taps). A second build runs the canceller at 40 taps,
+# the other end of the accepted range, for the runs that start up beside an echo.
+BENCH_TAPS_40  := -GECHO_TAPS=40 +define+BENCH_CHIP_PARAMETERS
+BENCH_RUNS_40  := echostart farphase+ownecho
+
+BENCH_LOGS     := $(foreach run,$(BENCH_RUNS),$(BENCH_OUT)/$(run).log)
+BENCH_LOGS_40  := $(foreach run,$(BENCH_RUNS_40),$(BENCH_OUT)/taps40/$(run).log)
+
+.PHONY: bench-selftest bench bench-build $(BENCH_LOGS) $(BENCH_LOGS_40)
 
 $(BENCH_OUT)/selftest/selftest: tb/raintree_tb_pkg.sv tests/bench/raintree_bench_selftest.sv
 	@mkdir -p $(BENCH_OUT)
@@ -32,16 +40,33 @@ $(BENCH_OUT)/tb/raintree_tb: $(BENCH_TB) $(BENCH_RTL) $(wildcard tests/models/*.
 	verilator $(BENCH_FLAGS) --top-module raintree_tb -Mdir $(BENCH_OUT)/tb -o raintree_tb \
 	    $(BENCH_TB) $(BENCH_RTL) $(wildcard tests/models/*.v) $(BENCH_MACROS) > $(BENCH_OUT)/tb_build.log 2>&1
 
-bench-build: $(BENCH_OUT)/tb/raintree_tb
+$(BENCH_OUT)/tb40/raintree_tb: $(BENCH_TB) $(BENCH_RTL) $(wildcard tests/models/*.v)
+	@mkdir -p $(BENCH_OUT)
+	verilator $(BENCH_FLAGS) $(BENCH_TAPS_40) --top-module raintree_tb -Mdir $(BENCH_OUT)/tb40 -o raintree_tb \
+	    $(BENCH_TB) $(BENCH_RTL) $(wildcard tests/models/*.v) $(BENCH_MACROS) > $(BENCH_OUT)/tb40_build.log 2>&1
 
-# every run, each passing when its last line is BENCH PASS
-bench: $(BENCH_OUT)/tb/raintree_tb
-	@failed=""; for run in $(BENCH_RUNS); do \
-	    start=$$(date +%s.%N); \
-	    $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_OUT)/$$run.log 2>&1; \
-	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_OUT)/$$run.log | tail -n 1); \
-	    printf "%-10s %-24s %.1f s\n" $$run "$${verdict:-no verdict}" $$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    [ "$$(grep -v '^- ' $(BENCH_OUT)/$$run.log | tail -n 1)" = "BENCH PASS" ] || failed="$$failed $$run"; \
+bench-build: $(BENCH_OUT)/tb/raintree_tb $(BENCH_OUT)/tb40/raintree_tb
+
+# one run, its verdict and its time; runs go in parallel under make -j
+define bench_run
+	@mkdir -p $(dir $@)
+	@start=$$(date +%s.%N); \
+	$< +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1; \
+	verdict=$$(grep -E "^BENCH (PASS|FAIL)" $@ | tail -n 1); \
+	printf "%-8s %-24s %-24s %.1f s\n" $(1) $* "$${verdict:-no verdict}" $$(echo "$$(date +%s.%N) - $$start" | bc)
+endef
+
+$(BENCH_LOGS): $(BENCH_OUT)/%.log: $(BENCH_OUT)/tb/raintree_tb
+	$(call bench_run,24-tap)
+
+$(BENCH_LOGS_40): $(BENCH_OUT)/taps40/%.log: $(BENCH_OUT)/tb40/raintree_tb
+	$(call bench_run,40-tap)
+
+# every run of both builds, each passing when its last line is BENCH PASS
+bench: $(BENCH_LOGS) $(BENCH_LOGS_40)
+	@failed=""; for log in $^; do \
+	    [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] || failed="$$failed $$log"; \
 	done; \
-	grep -h "^FIGURE" $(BENCH_OUT)/*.log || true; \
+	grep -h "^FIGURE" $(BENCH_LOGS) || true; \
+	grep -h "^FIGURE" $(BENCH_LOGS_40) | sed "s/^FIGURE/FIGURE (40 taps)/" || true; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -136,8 +136,8 @@ module raintree_bench_selftest;
             bench_error($sformatf("the far line value of tone %0d is less than 100 dB from exact", worst_tone));
     endfunction
 
-    // training symbols of alternating sign through the line FIR at 50 ppm, against a direct sum over
-    // the tones, across symbol boundaries
+    // training symbols through the line FIR at 50 ppm, against a direct sum over the tones, across symbol
+    // boundaries: TRAIN symbols of the pattern A, A, B, B between READY symbols (B)
     function automatic void check_symbols();
         neighbour_modem far = new("far end", 3, 4, 0, FACES_UPHOLE);
         line_channel drift = new(far, 5);
@@ -156,7 +156,7 @@ module raintree_bench_selftest;
                 real time_position = drift.far_time - i;
                 longint symbol = longint'($floor(time_position)) / SYMBOL;
                 real position = time_position - symbol * SYMBOL - PREFIX;
-                real sign = symbol % 2 ? -1.0 : 1.0;
+                real sign = (symbol % 2 || (symbol >> 1) % 2) ? -1.0 : 1.0;
                 for (int k = 1; k < 256; k++) begin
                     real angle = 2.0 * 3.14159265358979323846 * k * position / 512.0;
                     exact += drift.line_taps[i] * sign * TX_SCALE * (far.own_i[k] * $cos(angle) - far.own_q[k] * $sin(angle));
@@ -213,6 +213,110 @@ module raintree_bench_selftest;
         end
     endfunction
 
+    // The training pattern of each facing by the count of symbols sent, in ACQUIRE and TRAIN, and B in every
+    // READY symbol. The count runs on through READY.
+    function automatic void check_patterns();
+        int states [16] = '{LINK_ACQUIRE, LINK_ACQUIRE, LINK_ACQUIRE, LINK_ACQUIRE, LINK_ACQUIRE, LINK_TRAIN,
+                            LINK_TRAIN, LINK_READY, LINK_READY, LINK_READY, LINK_TRAIN, LINK_TRAIN, LINK_TRAIN,
+                            LINK_ACQUIRE, LINK_ACQUIRE, LINK_TRAIN};
+        for (int facing = 0; facing < 2; facing++) begin
+            neighbour_modem sender = new("pattern sender", 9, 10, 0, facing == 1);
+            neighbour_modem receiver = new("pattern receiver", 10, 9, 0, facing == 0);
+            string seen = "";
+            string expected = "";
+            for (int n = 0; n < 16; n++) begin
+                real body [0:511];
+                real bin_re [0:255];
+                real bin_im [0:255];
+                bit pattern_b = facing == 1 ? (n >> 1) % 2 : n % 2;
+                sender.state = states[n];
+                for (int i = 0; i < SYMBOL; i++) begin
+                    real value = sender.tx_sample();
+                    if (i >= PREFIX)
+                        body[i - PREFIX] = value;
+                end
+                receiver.demodulate(body, bin_re, bin_im);
+                seen = {seen, receiver.training_correlation(bin_re, bin_im) < 0.0 ? "B" : "A"};
+                expected = {expected, (states[n] == LINK_READY || pattern_b) ? "B" : "A"};
+            end
+            $display("facing %0s: training %0s (expected %0s)", facing ? "uphole" : "downhole", seen, expected);
+            if (seen != expected)
+                bench_error($sformatf("a sender facing %0s sends %0s, not its pattern %0s", facing ? "uphole" : "downhole",
+                                      seen, expected));
+        end
+    endfunction
+
+    // symbols of a far end that faces uphole, as 544 words: training A, training B, a frame, training A at a
+    // fifth of its level (no verdict) and a silent symbol
+    function automatic void far_symbol(neighbour_modem receiver, byte kind, inout int seed, ref int words [0:543]);
+        real point_re [0:255];
+        real point_im [0:255];
+        real samples [0:511];
+        real scale = kind == "B" ? -1.0 : kind == "n" ? 0.2 : kind == "0" ? 0.0 : 1.0;
+        point_re[0] = 0.0;
+        point_im[0] = 0.0;
+        for (int k = 1; k < 256; k++) begin
+            point_re[k] = scale * receiver.far_i[k];
+            point_im[k] = scale * receiver.far_q[k];
+            if (kind == "F") begin
+                seed = seed * 1103515245 + 12345;
+                point_re[k] = seed[30] ? GAIN[2] : -GAIN[2];
+                seed = seed * 1103515245 + 12345;
+                point_im[k] = seed[30] ? GAIN[2] : -GAIN[2];
+            end
+        end
+        receiver.modulate(point_re, point_im, samples);
+        for (int i = 0; i < 512; i++)
+            words[PREFIX + i] = dac_word(samples[i]);
+        for (int i = 0; i < PREFIX; i++)
+            words[i] = words[512 + i];
+    endfunction
+
+    // A receiver with TRAIN_LEN 2 takes the far end's first symbol of training, from first, as the first of its
+    // run and then the symbols of script, the first in TRAIN and the rest in READY. After each symbol of the
+    // script its count of B received must be the digit of counts.
+    function automatic void check_row(string what, byte first, string script, string counts);
+        neighbour_modem receiver = new("row receiver", 12, 13, 0, FACES_DOWNHOLE);
+        int words [0:543];
+        int seed = 1;
+        longint count = 0;
+        string seen = "";
+        receiver.train_len = 2;
+        receiver.ready_waits = 1;
+        receiver.check_far = 0;
+        for (int n = 0; n < 12 && receiver.state == LINK_ACQUIRE; n++) begin
+            far_symbol(receiver, first, seed, words);
+            for (int i = 0; i < SYMBOL; i++)
+                receiver.rx_sample(words[i], 40 * count++);
+        end
+        if (receiver.state != LINK_TRAIN || receiver.train_count != 1) begin
+            bench_error($sformatf("%s: the receiver is in %s with %0d training symbols after acquisition", what,
+                                  state_name(receiver.state), receiver.train_count));
+            return;
+        end
+        for (int n = 0; n < script.len(); n++) begin
+            far_symbol(receiver, script[n], seed, words);
+            for (int i = 0; i < SYMBOL; i++)
+                receiver.rx_sample(words[i], 40 * count++);
+            seen = {seen, $sformatf("%0d", receiver.b_received)};
+        end
+        $display("%s: %c then %0s gives B received %0s (expected %0s), state %s", what, first, script, seen, counts,
+                 state_name(receiver.state));
+        if (seen != counts || receiver.state != LINK_READY)
+            bench_error($sformatf("%s: B received %0s in %s, expected %0s in READY", what, seen, state_name(receiver.state),
+                                  counts));
+    endfunction
+
+    function automatic void check_rows();
+        check_row("pattern A, A, B, B, then READY", "A", "ABBAABBAABBBBBB", "000000000001234");
+        check_row("pattern A, A, B, B from its B", "B", "BAABBAABBBB", "00000000012");
+        check_row("pattern A, B, then READY", "A", "BABABABBBB", "0000000012");
+        check_row("first symbol B, far end in READY", "B", "BBBBB", "01234");
+        check_row("training A repeated", "A", "AAA", "012");
+        check_row("row broken by a frame, no verdict and a silent symbol", "A", "ABBFBBBnBBB0BBB", "000000111122223");
+        check_row("frame after an A", "A", "ABAF", "0004");
+    endfunction
+
     initial begin
         longint down_before;
         longint up_before;
@@ -222,6 +326,8 @@ module raintree_bench_selftest;
         check_symbols();
         check_sequences();
         check_quiet_acquisition();
+        check_patterns();
+        check_rows();
 
         a = new("modem a", 11, 22, 16'hFF00, FACES_DOWNHOLE);
         b = new("modem b", 22, 11, 16'h0123, FACES_UPHOLE);
