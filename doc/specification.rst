@@ -759,8 +759,8 @@ in ``READY`` whose latest A or B verdict was A takes a frame verdict as that
 case: it sets its receive inversion and counts 4 B as received. It then
 enters ``DATA`` once it has sent 8 B symbols. In a normal start-up the far
 end's B symbols come between its training and its first frame, so the latest
-verdict ahead of a frame is B. The inversion is cleared at the first symbol of
-``TRAIN``.
+verdict ahead of a frame is B. The inversion is cleared before the pass of
+the first symbol of every run, so that this symbol counts as A.
 A silent far end gives no verdict and leaves ``READY`` by its time-out.
 
 A side that starts while the far end is still in ``DATA`` receives its
