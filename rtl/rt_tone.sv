@@ -744,10 +744,15 @@ module rt_tone #(
                                 result_seen <= 1'b0;
                                 train_sign  <= 1'b0;
                                 init_counted <= 1'b0;
+                                // the pass from 1.0 of a run's first symbol runs without the last run's inversion
                                 if (state == ACQUIRE) begin
-                                    pass <= PASS_INIT;
+                                    pass      <= PASS_INIT;
+                                    rx_invert <= 1'b0;
                                 end else if (state == TRAIN) begin
                                     pass <= (train_count == 8'd0) ? PASS_INIT : PASS_PREVIEW;
+                                    if (train_count == 8'd0) begin
+                                        rx_invert <= 1'b0;
+                                    end
                                 end else if (state == READY) begin
                                     pass <= PASS_READY;
                                 end else begin
