@@ -20,9 +20,9 @@ def read_hex(path):
 STEP_RUNS = (3, 7)
 
 
-def pass_differ(tone, words, tones, eq, step, sequence, label, loadings, tau=0):
-    # a training pass on A against the model's; its SNR word stays 0
-    result = tone.receive_pass(words, eq, [0] * 256, [2] * 256, tau, "A", step, sequence=sequence)
+def pass_differ(tone, words, tones, eq, step, sequence, label, loadings, tau=0, polarity="A"):
+    # a training pass on A or B against the model's; its SNR word stays 0
+    result = tone.receive_pass(words, eq, [0] * 256, [2] * 256, tau, polarity, step, sequence=sequence)
     differ = 0
     for k in range(1, 256):
         w = tones[k]
@@ -103,17 +103,22 @@ def step_misses(build, tone):
         for side, sequence in RECEIVED.items():
             names = [f"{build}/rx_step{step}_{kind}_{part}_{side}.hex" for kind in ("init", "train")
                      for part in ("bins", "tones")]
-            if not all(os.path.exists(name) for name in names):
+            sign = f"{build}/rx_step{step}_train_sign_{side}.txt"
+            if not all(os.path.exists(name) for name in names + [sign]):
                 misses.append(f"a dump of the init or train pass of the step {step} run is missing, {side} side "
                               f"(run step{step} first)")
                 continue
             init_bins, init_tones, train_bins, train_tones = (read_hex(name) for name in names)
-            label = f"step {step} run, {side} side"
+            # the second symbol is the far end's A or B by its pattern, and trains on its preview verdict
+            with open(sign) as f:
+                polarity = "B" if int(f.read().split()[0]) else "A"
+            label = f"step {step} run, {side} side, train pass on {polarity}"
             differ, eq = pass_differ(tone, init_bins, init_tones, [(256, 0)] * 256, INIT_STEP, sequence,
                                      f"{label}, init pass", True)
             if differ:
                 misses.append(f"{label}: tone words of the init pass differ")
-            if pass_differ(tone, train_bins, train_tones, eq, step, sequence, f"{label}, train pass", True)[0]:
+            if pass_differ(tone, train_bins, train_tones, eq, step, sequence, f"{label}, train pass", True,
+                           polarity=polarity)[0]:
                 misses.append(f"{label}: tone words of the train pass differ")
     return misses
 
@@ -210,6 +215,39 @@ def first_symbol_misses(build, tone):
     return misses
 
 
+# kinds of the pattern run's dump: training A, training B, a data symbol
+KINDS = ("A", "B", "frame")
+STATES = {1: "ACQUIRE", 2: "TRAIN", 3: "READY", 4: "DATA"}
+
+
+def pattern_misses(build, link):
+    # every symbol the unit built in the pattern run against the model's side: training by its transmit count in
+    # ACQUIRE and TRAIN, B in READY, a frame in DATA
+    misses = []
+    for side in SENT:
+        name = f"{build}/tx_pattern_{side}.txt"
+        if not os.path.exists(name):
+            misses.append(f"no dump of the symbols built in the pattern run, {side} side (run pattern first)")
+            continue
+        with open(name) as f:
+            entries = [[int(field) for field in line.split()] for line in f if line.strip()]
+        if len(entries) < 40:
+            misses.append(f"pattern run, {side} side: only {len(entries)} symbols built")
+        counts = {}
+        for count, state, kind in entries:
+            if state in (1, 2):
+                wanted = link.training_pattern(side, count)
+            else:
+                wanted = "B" if state == 3 else "frame"
+            counts[(STATES.get(state, state), KINDS[kind])] = counts.get((STATES.get(state, state), KINDS[kind]), 0) + 1
+            if KINDS[kind] != wanted:
+                misses.append(f"pattern run, {side} side: symbol {count} built in {STATES.get(state, state)} is "
+                              f"{KINDS[kind]}, the model's side sends {wanted}")
+        print(f"pattern, {side} side: {len(entries)} symbols built against link.training_pattern, "
+              + ", ".join(f"{state} {kind} {number}" for (state, kind), number in sorted(counts.items())))
+    return misses
+
+
 def main(build):
     if not os.path.exists(os.path.join(ROOT, "model", "raintree", "tone.py")):
         print("MODEL CHECK FAIL (no model/raintree/tone.py)")
@@ -269,6 +307,9 @@ def main(build):
     misses += step_misses(build, tone)
 
     misses += own_misses(build, tone)
+
+    from raintree import link
+    misses += pattern_misses(build, link)
 
     if misses:
         for m in misses[:10]:

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Runs the per-tone unit runs of the start-up, history, own-signal and far-end training rules on RTL with each
-rule undone."""
+"""Runs the per-tone unit runs of the start-up, history, own-signal, far-end training, training pattern and READY
+row rules on RTL with each rule undone."""
 
+import argparse
 import concurrent.futures
 import os
 import pathlib
@@ -18,14 +19,15 @@ BUILD = VECTORS / "mutants"
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "model"))
 
-from check_model import own_misses, restart_misses, step_misses  # noqa: E402
-from raintree import tone  # noqa: E402
+from check_model import own_misses, pattern_misses, restart_misses, step_misses  # noqa: E402
+from raintree import link, tone  # noqa: E402
 
 RTL = ["rt_tone.sv", "rt_tone_rx.sv", "rt_tone_tx.sv", "rt_tone_track.sv", "rt_tone_mac.sv", "rt_tone_gain.sv",
        "rt_tone_sine.sv", "rt_clock_gate.sv"]
 TESTS = ["restart", "restartsilent", "trainlimit", "history", "step3", "step7", "ownecho", "ownrestart", "farstill",
          "farframe", "ownlimit", "farmix", "farlimit", "farcount", "farown",
-         "farrestart", "farpreview"]
+         "farrestart", "farpreview", "pattern", "readyrow", "rowinvert", "rowfirst", "inversion", "readylimit",
+         "verdict", "invertclear"]
 SIDES = {"uphole": 0, "downhole": 1}
 
 # the far-end and own-signal checks at the end of the pass from 1.0, in their order in rt_tone.sv
@@ -155,34 +157,87 @@ MUTANTS = {
         "rt_tone.sv", "state         <= ACQUIRE;\n                                                reacquire     <= 1'b1;",
         "state         <= ACQUIRE;\n                                                reacquire     <= 1'b0;"),
     "far check ahead of the own signal": ("rt_tone.sv", FAR_BLOCK + OWN_BLOCK, OWN_BLOCK + "                                    " + FAR_BLOCK.strip() + "\n"),
+    "pattern off": ("rt_tone.sv", "((state == READY || pattern_b) ? 2'd1 : 2'd0)", "((state == READY) ? 2'd1 : 2'd0)"),
+    "patterns of the two sides swapped": ("rt_tone.sv", "(SIDE == 0) ? tx_count[1] : tx_count[0];",
+                                          "(SIDE == 0) ? tx_count[0] : tx_count[1];"),
+    "A, A, B, B on both sides": ("rt_tone.sv", "(SIDE == 0) ? tx_count[1] : tx_count[0];", "tx_count[1];"),
+    "A, B on both sides": ("rt_tone.sv", "(SIDE == 0) ? tx_count[1] : tx_count[0];", "tx_count[0];"),
+    "count held in READY and DATA": ("rt_tone.sv", "tx_count <= tx_count + 2'd1;",
+                                     "tx_count <= (state == READY || state == DATA) ? tx_count : tx_count + 2'd1;"),
+    "count reset at the first symbol of a run": (
+        "rt_tone.sv", "row_valid      <= 2'b01;\n", "row_valid      <= 2'b01;\n                                    tx_count       <= '0;\n"),
+    "count reset at each reacquisition": (
+        "rt_tone.sv", "move_count <= move_count + 16'd1;\n            end\n",
+        "move_count <= move_count + 16'd1;\n            end\n            if (reacquire) begin\n"
+        "                tx_count <= '0;\n            end\n"),
+    "count reset on entry to READY": (
+        "rt_tone.sv", "state <= READY;\n                                    end\n                                end\n                                PASS_READY",
+        "state <= READY;\n                                        tx_count <= '0;\n                                    end\n"
+        "                                end\n                                PASS_READY"),
+    "READY counts a single B": ("rt_tone.sv", "rx_corr_strong && (row_valid == 2'b11) && (row_neg[0] == rx_corr_neg)\n"
+                                "                      && (row_neg[1] == rx_corr_neg);", "rx_corr_strong && rx_corr_neg;"),
+    "READY counts two equal verdicts": ("rt_tone.sv", "rx_corr_strong && (row_valid == 2'b11) && (row_neg[0] == rx_corr_neg)\n"
+                                        "                      && (row_neg[1] == rx_corr_neg);",
+                                        "rx_corr_strong && row_valid[0] && (row_neg[0] == rx_corr_neg);"),
+    "row kept over a frame": ("rt_tone.sv", "if (!rx_corr_strong) begin\n                                        row_valid <= 2'b00;",
+                              "if (!rx_corr_strong) begin\n                                        row_valid <= rx_corr_frame ? row_valid : 2'b00;"),
+    "row kept over no verdict": ("rt_tone.sv", "if (!rx_corr_strong) begin\n                                        row_valid <= 2'b00;",
+                                 "if (!rx_corr_strong) begin\n                                        row_valid <= rx_corr_frame ? 2'b00 : row_valid;"),
+    "three A do not invert": ("rt_tone.sv", "rx_invert <= 1'b1;\n                                        row_neg   <= 2'b11;",
+                              "rx_invert <= rx_invert;\n                                        row_neg   <= 2'b11;"),
+    "three A not counted": ("rt_tone.sv", "if (row_repeat && b_received != 3'd7) begin",
+                            "if (row_repeat && rx_corr_neg && b_received != 3'd7) begin"),
+    "three A leave the row as A": ("rt_tone.sv", "row_neg   <= 2'b11;", "row_neg   <= 2'b00;"),
+    "TRAIN verdicts not in the row": (
+        "rt_tone.sv", "rx_go         <= 1'b1;\n                                        row_valid     <= {row_valid[0], 1'b1};\n"
+        "                                        row_neg       <= {row_neg[0], rx_corr_neg};\n",
+        "rx_go         <= 1'b1;\n"),
+    "row cleared on entry to READY": (
+        "rt_tone.sv", "state <= READY;\n                                    end\n                                end\n                                PASS_READY",
+        "state <= READY;\n                                        row_valid <= '0;\n                                    end\n"
+        "                                end\n                                PASS_READY"),
+    "first symbol of a run not in the row": ("rt_tone.sv", "row_valid      <= 2'b01;", "row_valid      <= 2'b00;"),
+    "first symbol of a run counted as B": ("rt_tone.sv", "row_neg        <= 2'b00;", "row_neg        <= 2'b01;"),
+    "inversion kept into the pass from 1.0": ("rt_tone.sv", "pass      <= PASS_INIT;\n                                    rx_invert <= 1'b0;",
+                                              "pass      <= PASS_INIT;"),
+    "frame after A does not invert": ("rt_tone.sv", "if (rx_corr_frame && latest_a) begin\n                                        rx_invert  <= 1'b1;",
+                                      "if (rx_corr_frame && latest_a) begin\n                                        rx_invert  <= rx_invert;"),
 }
 
 # vectors that the runs read, written once and copied to every mutant
 STATIC = ("tx_*.hex", "rx_echo_*.hex", "rx_limit_*.hex", "rx_mix_*.hex")
 
 
-def run_side(folder, vectors, side):
+def run_side(folder, vectors, side, every):
+    # one verilator thread, so that two mutants build at once; without every, the side stops at its first failure
     objects = folder / side
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_tone", f"-GSIDE={SIDES[side]}", f"-I{HERE}", "-Mdir", str(objects)]
     command += [str(folder / "rtl" / s) for s in RTL] + [str(HERE / "tb_tone.sv"), str(HERE / "sg13g2_slgcp_1.sv")]
     subprocess.run(command, check=True, capture_output=True)
     failed = []
     for test in TESTS:
-        result = subprocess.run([str(objects / "Vtb_tone"), f"+test={test}", f"+vectors={vectors}"],
-                                capture_output=True, text=True, timeout=600)
-        verdicts = [line for line in result.stdout.splitlines() if line.startswith("TEST ")]
-        if not verdicts or "PASS" not in verdicts[0]:
+        try:
+            result = subprocess.run([str(objects / "Vtb_tone"), f"+test={test}", f"+vectors={vectors}"],
+                                    capture_output=True, text=True, timeout=600)
+            verdicts = [line for line in result.stdout.splitlines() if line.startswith("TEST ")]
+            passed = bool(verdicts) and "PASS" in verdicts[0]
+        except subprocess.TimeoutExpired:
+            passed = False
+        if not passed:
             failed.append(f"{test} {side}")
+            if not every:
+                break
     return failed
 
 
-def run(name, file, old, new):
-    folder = BUILD / name.replace(" ", "_").replace("'", "")
+def run(name, file, old, new, every=False):
+    folder = BUILD / name.replace(" ", "_").replace("'", "").replace(",", "")
     (folder / "rtl").mkdir(parents=True, exist_ok=True)
     vectors = folder / "vectors"
     vectors.mkdir(exist_ok=True)
-    for dump in [*vectors.glob("rx_restart_*.hex"), *vectors.glob("rx_step*.hex"), *vectors.glob("rx_own_*")]:
+    for dump in [*vectors.glob("rx_restart_*.hex"), *vectors.glob("rx_step*"), *vectors.glob("rx_own_*"),
+                 *vectors.glob("tx_pattern_*.txt")]:
         dump.unlink()
     for pattern in STATIC:
         for source in (BUILD / "vectors").glob(pattern):
@@ -194,29 +249,50 @@ def run(name, file, old, new):
             text = text.replace(old, new)
         (folder / "rtl" / source).write_text(text)
     failed = []
-    # both sides at once, two verilator threads each
     with concurrent.futures.ThreadPoolExecutor(len(SIDES)) as pool:
-        for side_failed in pool.map(lambda side: run_side(folder, vectors, side), SIDES):
+        for side_failed in pool.map(lambda side: run_side(folder, vectors, side, every), SIDES):
             failed += side_failed
+    # the model checks read the dumps of every run, so they count only where all runs passed
+    if failed and not every:
+        return failed
     if restart_misses(str(vectors), tone):
         failed.append("model check of the restart passes")
     if step_misses(str(vectors), tone):
         failed.append("model check of the step runs")
     if own_misses(str(vectors), tone):
         failed.append("model check of the own-signal runs")
+    if pattern_misses(str(vectors), link):
+        failed.append("model check of the pattern run")
     return failed
 
 
 def main():
-    missed = 0
-    chosen = {name: MUTANTS[name] for name in sys.argv[1:]} or MUTANTS
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="mutants to run, all by default")
+    parser.add_argument("--jobs", type=int, default=2, help="mutants at once, each with one thread a side")
+    parser.add_argument("--every", action="store_true", help="run every test of a mutant, not up to its first failure")
+    arguments = parser.parse_args()
+    chosen = {name: MUTANTS[name] for name in arguments.names} or MUTANTS
     (BUILD / "vectors").mkdir(parents=True, exist_ok=True)
     for script in ("gen_vectors.py", "gen_echo.py"):
         subprocess.run([sys.executable, str(HERE / script), str(BUILD / "vectors")], check=True, capture_output=True)
-    for name, (file, old, new) in chosen.items():
-        failed = run(name, file, old, new)
-        print(f"{'CAUGHT' if failed else 'MISSED'} {name}: {', '.join(failed) if failed else 'no run failed'}")
-        missed += not failed
+
+    # a mutant is caught only by runs that pass on the unchanged RTL
+    failed = run("unchanged", None, None, None, every=True)
+    if failed:
+        print(f"UNCHANGED RTL FAILS: {', '.join(failed)}")
+        print(f"0 passed, {len(chosen)} failed")
+        return 1
+    print("unchanged RTL passes every run and model check", flush=True)
+
+    missed = 0
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        results = {name: pool.submit(run, name, *mutant, arguments.every) for name, mutant in chosen.items()}
+        for name, result in results.items():
+            failed = result.result()
+            print(f"{'CAUGHT' if failed else 'MISSED'} {name}: {', '.join(failed) if failed else 'no run failed'}",
+                  flush=True)
+            missed += not failed
     print(f"{len(chosen) - missed} passed, {missed} failed")
     return 1 if missed else 0
 

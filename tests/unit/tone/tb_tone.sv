@@ -277,6 +277,14 @@ module tb_tone #(
     int     sent_cap [2];
     int     far_apply_at;
 
+    // far end's transmit count, one a symbol period, and its training pattern: A, B to the uphole side and
+    // A, A, B, B to the downhole side
+    int     far_count;
+
+    function automatic logic far_pattern_b(input int count);
+        return (SIDE == 0) ? 1'(count & 1) : 1'((count >> 1) & 1);
+    endfunction
+
     task automatic make_channel();
         for (int k = 0; k < 256; k++) begin
             real mag;
@@ -362,20 +370,23 @@ module tb_tone #(
         end
     endtask
 
-    // far-end mode: 0 training A, 1 training B, 2 data, 3 training A that ignores the unit,
-    // 4 training B of a far end already in READY, 5 a silent line, 6 a silent far end with the
-    // side's own echo, B while the side is in READY and A otherwise, 7 and 8 the limit vectors that
-    // are and are not the side's own signal, 9 and 10 the mixtures that are and are not the far end's
-    // training, 11 all-zero bins
+    // far-end mode: 0 training in the far end's pattern, 1 training B, 2 data, 3 training in the far end's
+    // pattern that ignores the unit, 4 training B of a far end already in READY, 5 a silent line, 6 a silent
+    // far end with the side's own echo of the training symbol the unit built last, 7 and 8 the limit vectors
+    // that are and are not the side's own signal, 9 and 10 the mixtures of the far end's A that are and are
+    // not the far end's training, 11 all-zero bins
     task automatic send_symbol(input int half);
-        int pos;
-        pos = 0;
+        int   pos;
+        logic pattern_b;
+        pos       = 0;
+        pattern_b = (far_mode == 0 || far_mode == 3) && far_pattern_b(far_count);
+        far_count++;
         half_is_data[half] = (far_mode == 2);
-        half_is_b[half]    = (far_mode == 1 || far_mode == 4);
+        half_is_b[half]    = (far_mode == 1 || far_mode == 4 || pattern_b);
         half_mode[half]    = far_mode;
         if (far_mode == 6) begin
             for (int i = 0; i < 256; i++) begin
-                rxbuf[half * 256 + i] = (state == 3'd3) ? echo_b[echo_case][i] : echo_a[echo_case][i];
+                rxbuf[half * 256 + i] = (dut.tx_mode == 2'd1) ? echo_b[echo_case][i] : echo_a[echo_case][i];
             end
             sent_len[half] = 0;
             sent_cap[half] = 0;
@@ -412,7 +423,7 @@ module tb_tone #(
             end else if (b == 0) begin
                 p_re = train_i[k];
                 p_im = train_q[k];
-                if (far_mode == 1 || far_mode == 4) begin
+                if (half_is_b[half]) begin
                     p_re = -p_re;
                     p_im = -p_im;
                 end
@@ -717,6 +728,7 @@ module tb_tone #(
         echo_case      = 0;
         limit_case     = 0;
         mix_case       = 0;
+        far_count      = 1;
         far_frag_drop  = -1;
         symbols        = 0;
         rx_half        = 0;
@@ -807,6 +819,11 @@ module tb_tone #(
             "farown":    test_farown();
             "farrestart": test_farrestart();
             "farpreview": test_farpreview();
+            "pattern":   test_pattern();
+            "readyrow":  test_readyrow();
+            "rowinvert": test_rowinvert(1'b0);
+            "rowfirst":  test_rowfirst();
+            "invertclear": test_rowinvert(1'b1);
             default:     fail({"unknown test ", test});
         endcase
         $display("cycles: receive passes init %0d preview %0d train %0d ready %0d first %0d second %0d",

@@ -578,6 +578,9 @@
         ready_cycle = cycle;
         wait_state(3'd4, 20 * PERIOD);
         interferer = 0.0;
+        if (run_first_b() != 0) begin
+            fail("the run did not start on the far end's A, so the verdicts are not the far end's symbols");
+        end
         $display("verdict: %0d preview and READY verdicts, %0d wrong, READY left after %0d symbols",
                  verdicts, verdicts_wrong, (cycle - ready_cycle + PERIOD - 1) / PERIOD);
         if (verdicts < int'(train_len) - 1 + 4) begin
@@ -591,7 +594,8 @@
         end
     endtask
 
-    // (9) a far end that never sends B: back to ACQUIRE after 128 symbols in READY
+    // (9) a far end that stays in TRAIN: its pattern never gives three equal verdicts, so no B is received
+    // and READY returns to ACQUIRE after 128 symbols
     task automatic test_readylimit();
         int ready_cycle;
         int symbols_in_ready;
@@ -610,15 +614,16 @@
         wait_state(3'd2, 10 * PERIOD);
     endtask
 
-    // (10) a far end already in READY: B from before the first TRAIN symbol, frames once four of the
-    // unit's B symbols reached it
-    int   unit_b_sent;
+    // the far end's view of the unit's symbols: it takes a symbol as A or B only when every word is that
+    // training symbol, and counts a B received from the third B in a row
+    int   unit_b_row;
+    int   far_b_counted;
     logic count_b;
     int   train_not_b;
     int   first_frame_cycle;
     int   b_before_frames;
+    int   b_after_frames;
 
-    // the far end takes a symbol of the unit as B only when every word is training B
     always @(posedge clk) begin
         if (tx_valid && count_b) begin
             logic is_a;
@@ -634,13 +639,18 @@
                 end
             end
             if (is_b) begin
-                unit_b_sent++;
+                unit_b_row++;
+                if (unit_b_row >= 3) begin
+                    far_b_counted++;
+                end
+                if (b_before_frames >= 0) begin
+                    b_after_frames++;
+                end
+            end else begin
+                unit_b_row = 0;
             end
             if (!is_a && !is_b && b_before_frames < 0) begin
-                b_before_frames = unit_b_sent;
-            end
-            if (far_mode == 4 && unit_b_sent >= 4) begin
-                far_mode = 2;
+                b_before_frames = ready_builds;
             end
         end
     end
@@ -654,62 +664,7 @@
         end
     end
 
-    task automatic test_inversion();
-        int ready_cycle;
-        int data_cycle;
-        int b_at_data;
-        int good_before;
-        int bad_before;
-        int good_frames;
-        int bad_frames;
-        int start_cycle;
-
-        load_training_expect();
-        count_b           = 1'b1;
-        first_frame_cycle = -1;
-        b_before_frames   = -1;
-        map_cap           = 4'd2;
-        far_mode          = 4;
-        run               = 1'b1;
-        start_cycle       = cycle;
-        wait_state(3'd3, 40 * PERIOD);
-        ready_cycle = cycle;
-        if (train_symbols != int'(train_len) || train_not_b != 0) begin
-            fail($sformatf("TRAIN took %0d symbols, %0d of them not B", train_symbols, train_not_b));
-        end
-
-        // no READY time-out: DATA within 40 symbols, with the B counted from the frame verdict
-        wait_state(3'd4, 40 * PERIOD);
-        data_cycle = cycle;
-        b_at_data  = unit_b_sent;
-        good_before = int'(good_count);
-        bad_before  = int'(bad_count);
-        wait_cycles(12 * PERIOD);
-        good_frames = int'(good_count) - good_before;
-        bad_frames  = int'(bad_count) - bad_before;
-        $display("inversion: READY for %0d symbols, first frame received %0d symbols into READY, %0d B symbols built at DATA, %0d before the first frame",
-                 (data_cycle - ready_cycle + PERIOD - 1) / PERIOD, (first_frame_cycle - ready_cycle + PERIOD - 1) / PERIOD,
-                 b_at_data, b_before_frames);
-        $display("inversion: DATA %0d symbols after the start, %0d good and %0d bad frames in the first 12 data symbols",
-                 (data_cycle - start_cycle + PERIOD - 1) / PERIOD, good_frames, bad_frames);
-        if (state_log.size() != 4 || state_log[0] != 1 || state_log[1] != 2 || state_log[2] != 3 || state_log[3] != 4) begin
-            fail($sformatf("start-up sequence is not ACQUIRE TRAIN READY DATA (%0d changes)", state_log.size()));
-        end
-        if (first_frame_cycle < 0 || data_cycle < first_frame_cycle) begin
-            fail("DATA entered before a frame was received in READY");
-        end
-        if (b_before_frames < 8 || b_before_frames > 9 || unit_b_sent != b_before_frames) begin
-            fail($sformatf("%0d B symbols before the first frame, %0d in all", b_before_frames, unit_b_sent));
-        end
-        if (data_cycle - ready_cycle > 12 * PERIOD) begin
-            fail("READY not left within 12 symbols");
-        end
-        if (bad_frames != 0 || good_frames < 11) begin
-            fail("frames not received exactly with the receive inversion");
-        end
-    endtask
-
-    // (11) a silent far end after training A: no verdict, so READY ends only by its time-out
+    // (11) a silent far end after its training: no verdict, so READY ends only by its time-out
     task automatic test_silent();
         int ready_cycle;
         int silent_cycle;
@@ -722,17 +677,17 @@
         run      = 1'b1;
         wait_state(3'd3, 40 * PERIOD);
         ready_cycle = cycle;
-        while (unit_b_sent < 4 && cycle - ready_cycle < 10 * PERIOD) begin
+        while (ready_builds < 4 && cycle - ready_cycle < 10 * PERIOD) begin
             @(posedge clk);
         end
         far_mode     = 5;
         silent_cycle = cycle;
         wait_state(3'd1, 140 * PERIOD);
         symbols_in_ready = (cycle - ready_cycle + PERIOD / 2) / PERIOD;
-        $display("silent: line silent %0d symbols into READY, ACQUIRE %0d symbols after READY was entered, %0d B symbols sent",
-                 (silent_cycle - ready_cycle + PERIOD / 2) / PERIOD, symbols_in_ready, unit_b_sent);
-        if (unit_b_sent < 4) begin
-            fail("fewer than 4 B symbols sent before the line went silent");
+        $display("silent: line silent %0d symbols into READY, ACQUIRE %0d symbols after READY was entered, %0d B symbols sent in READY",
+                 (silent_cycle - ready_cycle + PERIOD / 2) / PERIOD, symbols_in_ready, ready_builds);
+        if (ready_builds < 4) begin
+            fail("fewer than 4 B symbols sent in READY before the line went silent");
         end
         foreach (state_log[i]) begin
             if (state_log[i] == 4) begin
@@ -768,6 +723,13 @@
         int   far_im;
         int   far;
         int   count;
+        int   far_b;
+        int   verdict;
+        int   b_received;
+        int   b_sent;
+        int   invert;
+        int   init_inverted;
+        int   init_inverted_cycle;
     } symbol_record_t;
 
     symbol_record_t records [$];
@@ -799,6 +761,11 @@
                 count_due         = 1'b0;
             end
             if (dut.rx_go) begin
+                // a pass from 1.0 that starts with the receive inversion still set
+                if (dut.pass == 3'd0 && dut.rx_invert) begin
+                    open_record.init_inverted++;
+                    open_record.init_inverted_cycle = cycle;
+                end
                 if (open_record.passes == 0) begin
                     open_record.tau = int'(dut.tau);
                 end
@@ -812,6 +779,10 @@
                 open_record.far_im = int'(dut.u_rx.far_sum_im);
                 open_record.far    = int'(dut.u_rx.far_training);
                 count_due          = 1'b1;
+            end
+            // verdict of the preview or ready pass: 0 A, 1 B, 2 frame, 3 none
+            if (dut.rx_pass_done && (dut.pass == 3'd1 || dut.pass == 3'd3)) begin
+                open_record.verdict = dut.rx_corr_strong ? int'(dut.rx_corr_neg) : (dut.rx_corr_frame ? 2 : 3);
             end
             if (rx_train) begin
                 open_record.trains++;
@@ -838,6 +809,9 @@
                 if (open_record.state == 1 && open_record.next_state == 2) begin
                     open_record.state = 2;
                 end
+                open_record.b_received = int'(dut.b_received);
+                open_record.b_sent     = int'(dut.b_sent);
+                open_record.invert     = int'(dut.rx_invert);
                 records.push_back(open_record);
                 // the first pass from 1.0 on a symbol that is not training, for the model comparison
                 if (restart_dump != "" && open_record.state == 2 && !far_training(open_record.mode)
@@ -857,6 +831,8 @@
             open_record            = '{default: 0};
             open_record.state      = int'(state);
             open_record.mode       = half_mode[int'(bins_half)];
+            open_record.far_b      = int'(half_is_b[int'(bins_half)]);
+            open_record.verdict    = -1;
             open_record.next_state = -1;
             open_record.last_done  = -1;
             open_record.last_train = -1;
@@ -1037,8 +1013,9 @@
     endtask
 
     // (14) rx_train after every A or B symbol, rx_keep on the second pass of a READY frame: the far
-    // end sends 4 B and then frames while the unit still sends its B; later the far end restarts, so
-    // that its A symbols reach the unit in DATA and its B symbols follow the unit's next entry to DATA
+    // end sends B from the unit's last two TRAIN symbols, 6 B in all, and then frames while the unit still
+    // sends its B; later the far end restarts, so that its training reaches the unit in DATA and its B symbols
+    // follow the unit's next entry to DATA
     task automatic test_history();
         int good_before;
         int bad_before;
@@ -1051,8 +1028,11 @@
         map_cap = 4'd2;
         run     = 1'b1;
         far_mode = 3;
+        while (train_symbols < int'(train_len) - 2) begin
+            @(posedge clk);
+        end
+        far_mode = 4;
         wait_state(3'd3, 40 * PERIOD);
-        far_mode = 1;
         repeat (4) begin
             @(posedge clk iff bins_ready);
         end
@@ -1147,6 +1127,12 @@
             end
             $writememh({vectors, "/rx_", step_dump, "_", kind, "_bins_", side, ".hex"}, bin_words);
             $writememh({vectors, "/rx_", step_dump, "_", kind, "_tones_", side, ".hex"}, tones);
+            if (dut.pass == 3'd2) begin
+                int f;
+                f = $fopen({vectors, "/rx_", step_dump, "_train_sign_", side, ".txt"}, "w");
+                $fdisplay(f, "%0d", dut.train_sign);
+                $fclose(f);
+            end
             step_trained = (dut.pass == 3'd2);
         end
         if (dut.rx_pass_done && dut.pass == 3'd1 && first_preview < 0.0) begin
@@ -1979,4 +1965,693 @@
             fail("the 128th frame's preview did not return the side to ACQUIRE with reacquire");
         end
         check_run_from(left + 1, 0);
+    endtask
+
+    // the first symbol of the latest run that started at or before record last
+    function automatic int run_first(input int last);
+        int first;
+        first = -1;
+        for (int i = 0; i <= last && i < records.size(); i++) begin
+            if (records[i].state == 2 && records[i].rewrites == 255 && records[i].count == 1) begin
+                first = i;
+            end
+        end
+        return first;
+    endfunction
+
+    // The row of verdicts from what the far end sent: the first symbol of a run counts as A, and every later
+    // training symbol reads as the far end's symbol against the run's first, negated while the inversion is
+    // set. In READY the third of three equal verdicts counts as a B received, three A set the inversion and
+    // the row then reads as B, a frame or no verdict breaks the row, and a frame after an A verdict sets the
+    // inversion and counts 4. Each symbol's verdict, B count, inversion and entry to DATA are checked from the
+    // run's first symbol to DATA.
+    int rows_invert_index;
+    int rows_invert_frame;
+    int rows_count_index [8];
+    int rows_ready;
+
+    function automatic int rows_wrong(input string name, input int first);
+        int row [$];
+        int first_b;
+        int invert;
+        int count;
+        int latest;
+        int wrong;
+        rows_invert_index = -1;
+        rows_invert_frame = 0;
+        rows_ready        = 0;
+        rows_count_index  = '{default: -1};
+        first_b           = 0;
+        invert            = 0;
+        count             = 0;
+        latest            = -1;
+        wrong             = 0;
+        if (first < 0 || first >= records.size()) begin
+            $display("%s: no run to check the row of verdicts on", name);
+            return 1;
+        end
+        for (int i = first; i < records.size(); i++) begin
+            symbol_record_t r;
+            int   wanted;
+            logic bad;
+            r      = records[i];
+            bad    = 1'b0;
+            wanted = far_training(r.mode) ? (r.far_b ^ first_b ^ invert) : ((r.mode == 2) ? 2 : ((r.mode == 5) ? 3 : -1));
+            if (r.state == 2) begin
+                if (r.rewrites == 255) begin
+                    wanted = -1;
+                    // a restart: its preview found a frame or none; the inversion is cleared ahead of the pass
+                    bad |= (r.passes == 2 && r.verdict < 2) || (r.init_inverted != 0);
+                    if (r.count == 1) begin
+                        first_b = r.far_b;
+                        row     = {0};
+                        count   = 0;
+                        latest  = -1;
+                    end
+                    invert = 0;
+                end else begin
+                    bad |= (r.verdict != wanted);
+                    row.push_back(wanted);
+                end
+            end else if (r.state == 3) begin
+                rows_ready++;
+                bad |= (wanted >= 0 && r.verdict != wanted);
+                if (wanted == 0 || wanted == 1) begin
+                    if (row.size() >= 2 && row[row.size() - 1] == wanted && row[row.size() - 2] == wanted) begin
+                        count = (count < 7) ? count + 1 : 7;
+                        if (count <= 7 && rows_count_index[count] < 0) begin
+                            rows_count_index[count] = i;
+                        end
+                        if (wanted == 0) begin
+                            invert            = 1;
+                            rows_invert_index = i;
+                            rows_invert_frame = 0;
+                            row               = {1, 1};
+                            latest            = 1;
+                        end else begin
+                            row.push_back(1);
+                            latest = 1;
+                        end
+                    end else begin
+                        row.push_back(wanted);
+                        latest = wanted;
+                    end
+                end else begin
+                    row.delete();
+                    if (r.mode == 2 && latest < 0) begin
+                        // a frame before any A or B verdict returns the side to ACQUIRE
+                        bad |= (r.next_state != 1);
+                    end else if (r.mode == 2 && latest == 0) begin
+                        invert = 1;
+                        count  = 4;
+                        if (rows_invert_index < 0) begin
+                            rows_invert_index = i;
+                            rows_invert_frame = 1;
+                        end
+                    end
+                end
+                // DATA with 8 B sent and 4 received, and not before
+                if (r.next_state == 4) begin
+                    bad |= (count < 4 || r.b_sent < 8);
+                end else if (r.next_state < 0) begin
+                    bad |= (count >= 4 && r.b_sent >= 8);
+                end
+            end else begin
+                break;
+            end
+            while (row.size() > 2) begin
+                row.pop_front();
+            end
+            bad |= (r.state == 3 && r.b_received != count) || (r.invert != invert);
+            if (bad) begin
+                wrong++;
+                if (wrong <= 5) begin
+                    $display("%s: symbol %0d state %0d to %0d, far mode %0d %s: verdict %0d (expected %0d), B received %0d (expected %0d), inversion %0d (expected %0d), %0d B sent%s",
+                             name, i, r.state, r.next_state, r.mode, r.far_b ? "B" : "A", r.verdict, wanted, r.b_received,
+                             count, r.invert, invert, r.b_sent, inverted_text(r.init_inverted, r.init_inverted_cycle));
+                end
+            end
+            if (r.next_state == 4 || r.next_state == 1) begin
+                break;
+            end
+        end
+        return wrong;
+    endfunction
+
+    function automatic string inverted_text(input int passes, input int at);
+        string text;
+        text = "";
+        if (passes != 0) begin
+            text = $sformatf(", its pass from 1.0 started with the inversion set (cycle %0d)", at);
+        end
+        return text;
+    endfunction
+
+    function automatic string invert_source();
+        string text;
+        text = "three A";
+        if (rows_invert_index < 0) begin
+            text = "none";
+        end else if (rows_invert_frame) begin
+            text = "frame";
+        end
+        return text;
+    endfunction
+
+    // far end's symbol at the first symbol of the latest run, -1 without a run
+    function automatic int run_first_b();
+        int first;
+        first = run_first(records.size() - 1);
+        return (first < 0) ? -1 : records[first].far_b;
+    endfunction
+
+    // (18) the unit's own training pattern: each symbol built in ACQUIRE and TRAIN is A or B by the count of
+    // symbols built since reset (A, A, B, B on the uphole side, A, B on the downhole side), every READY symbol
+    // is B, and the count runs on through every state
+    logic  pattern_check;
+    int    tx_built;
+    int    build_state;
+    int    last_build_state;
+    int    pattern_wrong;
+    int    pattern_kinds [5][3];
+    int    pattern_entries [$];
+    string pattern_lines [$];
+
+    function automatic string kind_text(input int kind);
+        string text;
+        text = "a frame";
+        if (kind == 0) begin
+            text = "A";
+        end else if (kind == 1) begin
+            text = "B";
+        end
+        return text;
+    endfunction
+
+    function automatic logic own_pattern_b(input int count);
+        return (SIDE == 0) ? 1'((count >> 1) & 1) : 1'(count & 1);
+    endfunction
+
+    always @(posedge clk) begin
+        if (dut.tx_go) begin
+            build_state = int'(state_before);
+        end
+        if (tx_valid && pattern_check) begin
+            logic is_a;
+            logic is_b;
+            int   kind;
+            int   wanted;
+            is_a = 1'b1;
+            is_b = 1'b1;
+            for (int i = 0; i < 256; i++) begin
+                if (txbuf[built_half * 256 + i] != expect_a[i]) begin
+                    is_a = 1'b0;
+                end
+                if (txbuf[built_half * 256 + i] != expect_b[i]) begin
+                    is_b = 1'b0;
+                end
+            end
+            kind   = is_a ? 0 : (is_b ? 1 : 2);
+            wanted = (build_state == 1 || build_state == 2) ? int'(own_pattern_b(tx_built)) : ((build_state == 3) ? 1 : 2);
+            if (kind != wanted) begin
+                pattern_wrong++;
+                if (pattern_wrong <= 5) begin
+                    $display("pattern: symbol %0d built in state %0d is %s, expected %s", tx_built, build_state,
+                             kind_text(kind), kind_text(wanted));
+                end
+            end
+            if (build_state >= 0 && build_state < 5) begin
+                pattern_kinds[build_state][kind]++;
+            end
+            if (build_state != last_build_state) begin
+                pattern_entries.push_back(tx_built * 8 + build_state);
+            end
+            last_build_state = build_state;
+            pattern_lines.push_back($sformatf("%0d %0d %0d", tx_built, build_state, kind));
+            tx_built++;
+        end
+    end
+
+    task automatic test_pattern();
+        int    base;
+        int    restarts;
+        int    unaligned;
+        int    f;
+        int    acquisitions_before;
+        string changes;
+
+        load_echo();
+        load_training_expect();
+        pattern_check    = 1'b1;
+        last_build_state = -1;
+        map_cap          = 4'd2;
+        retrain_limit    = 8'd7;
+
+        // ACQUIRE on the side's own echo, with reacquisitions
+        far_mode = 6;
+        run      = 1'b1;
+        while (acquisitions < 3 && symbols < 40) begin
+            @(posedge clk);
+        end
+
+        // TRAIN on the far end's training, restarted by a frame as its third symbol
+        far_mode = 0;
+        wait_state(3'd2, 10 * PERIOD);
+        wait_cycles(2);
+        base = train_symbols;
+        while (train_symbols < base + 1) begin
+            @(posedge clk);
+        end
+        far_mode = 2;
+        while (train_symbols < base + 2) begin
+            @(posedge clk);
+        end
+        far_mode = 0;
+        while (train_symbols < base + 7) begin
+            @(posedge clk);
+        end
+
+        // the own echo restarts TRAIN and returns the side to ACQUIRE, where it is acquired once more
+        far_mode = 6;
+        wait_state(3'd1, 6 * PERIOD);
+        acquisitions_before = acquisitions;
+        while (acquisitions == acquisitions_before && symbols < 120) begin
+            @(posedge clk);
+        end
+
+        // READY and DATA, then the far end restarts and the side starts up again
+        far_mode = 0;
+        wait_state(3'd4, 60 * PERIOD);
+        wait_cycles(5 * PERIOD);
+        far_mode = 0;
+        wait_state(3'd1, 30 * PERIOD);
+        wait_state(3'd4, 60 * PERIOD);
+        wait_cycles(3 * PERIOD);
+        pattern_check = 1'b0;
+        close_record();
+
+        f = $fopen($sformatf("%s/tx_pattern_%s.txt", vectors, side), "w");
+        foreach (pattern_lines[i]) begin
+            $fdisplay(f, "%s", pattern_lines[i]);
+        end
+        $fclose(f);
+
+        restarts = 0;
+        foreach (records[i]) begin
+            restarts += (records[i].state == 2 && records[i].rewrites == 255 && records[i].passes == 2);
+        end
+        unaligned = 0;
+        changes   = "";
+        foreach (pattern_entries[i]) begin
+            changes = {changes, $sformatf(" %0d@%0d", pattern_entries[i] % 8, pattern_entries[i] / 8)};
+            if ((pattern_entries[i] % 8 == 1 || pattern_entries[i] % 8 == 2) && (pattern_entries[i] / 8) % 4 != 0) begin
+                unaligned++;
+            end
+        end
+        $display("pattern: states %s, %0d TRAIN restarts", state_text(), restarts);
+        $display("pattern: %0d symbols built, ACQUIRE %0d A %0d B, TRAIN %0d A %0d B, READY %0d A %0d B, DATA %0d frames, %0d wrong",
+                 tx_built, pattern_kinds[1][0], pattern_kinds[1][1], pattern_kinds[2][0], pattern_kinds[2][1],
+                 pattern_kinds[3][0], pattern_kinds[3][1], pattern_kinds[4][2], pattern_wrong);
+        $display("pattern: state of the build at each change, at the count of symbols built:%s", changes);
+        if (pattern_wrong != 0) begin
+            fail("a training symbol differs from the side's pattern, or a READY symbol is not B");
+        end
+        if (state_text() != "ACQUIRE TRAIN ACQUIRE TRAIN READY DATA ACQUIRE TRAIN READY DATA") begin
+            fail("not ACQUIRE, TRAIN, back to ACQUIRE, a start-up to DATA, a retrain and a second start-up");
+        end
+        if (restarts < 2) begin
+            fail("TRAIN was not restarted by the frame and by the echo");
+        end
+        if (pattern_kinds[1][0] < 2 || pattern_kinds[1][1] < 2 || pattern_kinds[2][0] < 8 || pattern_kinds[2][1] < 8
+            || pattern_kinds[3][1] < 16 || pattern_kinds[4][2] < 8) begin
+            fail("too few symbols built in some state");
+        end
+        if (unaligned < 2) begin
+            fail("fewer than two entries to ACQUIRE or TRAIN away from a multiple of 4 symbols, so a count restarted there would not show");
+        end
+    endtask
+
+    // (19) READY's row of verdicts. A far end still in TRAIN sends its pattern (A, B to the uphole side, A, A,
+    // B, B to the downhole side) for 20 READY symbols: no B is received and READY holds. Its READY B then count
+    // from the third in a row, the row broken by a frame and by a silent symbol, and DATA follows at the 4th B
+    // counted, with 8 B long sent. In a second start-up the far end is in READY from the unit's last two TRAIN
+    // symbols, the row runs on into READY, and DATA waits with 4 B counted until the 8th B is sent.
+    task automatic test_readyrow();
+        int modes [12] = '{4, 4, 2, 4, 4, 5, 4, 4, 4, 4, 4, 4};
+        int first;
+        int second;
+        int base;
+        int pattern_ready;
+        int counted_early;
+        int entry;
+        int good_before;
+        int bad_before;
+        int wrong;
+
+        map_cap  = 4'd2;
+        far_mode = 3;
+        run      = 1'b1;
+        wait_state(3'd3, 40 * PERIOD);
+        repeat (20) begin
+            @(posedge clk iff bins_ready);
+        end
+        for (int n = 0; n < 12 && state == 3'd3; n++) begin
+            far_mode = modes[n];
+            @(posedge clk iff bins_ready);
+        end
+        far_mode = 1;
+        wait_state(3'd4, 10 * PERIOD);
+        far_mode = 2;
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        bad_before  = int'(bad_count);
+        wait_cycles(6 * PERIOD);
+        $display("readyrow: first start-up, %0d good and %0d bad frames in 6 data symbols", int'(good_count) - good_before,
+                 int'(bad_count) - bad_before);
+        if (int'(good_count) - good_before < 5 || bad_count != 16'(bad_before)) begin
+            fail("frames not received after the first start-up");
+        end
+        first = run_first(records.size() - 1);
+
+        // the far end restarts in its pattern and is in READY for the unit's last two TRAIN symbols
+        far_mode = 3;
+        wait_state(3'd1, 60 * PERIOD);
+        wait_state(3'd2, 20 * PERIOD);
+        wait_cycles(2);
+        base = train_symbols;
+        while (train_symbols < base + int'(train_len) - 3) begin
+            @(posedge clk);
+        end
+        far_mode = 4;
+        wait_state(3'd3, 10 * PERIOD);
+        wait_state(3'd4, 20 * PERIOD);
+        far_mode = 2;
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        bad_before  = int'(bad_count);
+        wait_cycles(6 * PERIOD);
+        close_record();
+        $display("readyrow: second start-up, %0d good and %0d bad frames in 6 data symbols", int'(good_count) - good_before,
+                 int'(bad_count) - bad_before);
+        if (int'(good_count) - good_before < 5 || bad_count != 16'(bad_before)) begin
+            fail("frames not received after the second start-up");
+        end
+        second = run_first(records.size() - 1);
+        $display("readyrow: states %s, runs from symbols %0d and %0d", state_text(), first, second);
+
+        // first start-up: the far end's pattern in READY, then its B with a frame and a silent symbol
+        if (first < 0 || records[first].far_b != 0) begin
+            fail("the first run did not start on the far end's A");
+        end
+        wrong = rows_wrong("readyrow", first);
+        pattern_ready = 0;
+        entry         = -1;
+        for (int i = first; i < records.size(); i++) begin
+            if (records[i].state == 3 && records[i].mode == 3) begin
+                pattern_ready++;
+                if (records[i].b_received != 0 || records[i].invert != 0 || records[i].next_state >= 0) begin
+                    fail($sformatf("symbol %0d of the far end's pattern in READY counted a B, inverted or left READY", i));
+                end
+            end
+            if (records[i].next_state == 4 && entry < 0) begin
+                entry = i;
+            end
+        end
+        $display("readyrow: %0d READY symbols of the far end's pattern, B counted at symbols %0d %0d %0d %0d, DATA after symbol %0d with %0d B sent, %0d wrong",
+                 pattern_ready, rows_count_index[1], rows_count_index[2], rows_count_index[3], rows_count_index[4], entry,
+                 (entry >= 0) ? records[entry].b_sent : -1, wrong);
+        if (wrong != 0) begin
+            fail("first start-up: verdicts, B count or inversion differ from the row of verdicts");
+        end
+        if (pattern_ready != 20) begin
+            fail("READY did not hold through 20 symbols of the far end's pattern");
+        end
+        if (entry < 0 || rows_count_index[4] != entry || records[entry].b_sent < 8) begin
+            fail("DATA not entered at the 4th B counted with 8 B sent");
+        end
+
+        // second start-up: the row runs on from TRAIN, and 4 B counted wait for the 8th B sent
+        wrong         = rows_wrong("readyrow", second);
+        entry         = -1;
+        counted_early = 0;
+        for (int i = second; i < records.size() && entry < 0; i++) begin
+            if (records[i].state == 3 && records[i].b_received >= 4 && records[i].b_sent < 8 && records[i].next_state < 0) begin
+                counted_early++;
+            end
+            if (records[i].next_state == 4) begin
+                entry = i;
+            end
+        end
+        $display("readyrow: second run, READY from symbol %0d, B counted at symbols %0d %0d %0d %0d, %0d symbols with 4 B counted and under 8 sent, DATA after symbol %0d with %0d B sent, %0d wrong",
+                 second + int'(train_len), rows_count_index[1], rows_count_index[2], rows_count_index[3], rows_count_index[4],
+                 counted_early, entry, (entry >= 0) ? records[entry].b_sent : -1, wrong);
+        if (second <= first || wrong != 0) begin
+            fail("second start-up: verdicts, B count or inversion differ from the row of verdicts");
+        end
+        if (rows_count_index[1] != second + int'(train_len)) begin
+            fail("the first READY symbol did not count, so the row did not run on from TRAIN");
+        end
+        if (counted_early < 2 || entry < 0 || records[entry].b_sent != 8) begin
+            fail("DATA not held with 4 B counted until the 8th B was sent");
+        end
+    endtask
+
+    // (20) a run that starts on the far end's B trains the equalizer with the far end's opposite sign: READY
+    // finds three A in a row, sets the receive inversion and counts a B received, the far end's next B counts
+    // as well, and frames are exact. With retrain set, the far end then restarts in its pattern, from its count
+    // 0 at the unit's return to ACQUIRE, and sends it into the first 6 READY symbols of the unit's next run at
+    // TRAIN_LEN 2: the inversion is cleared ahead of that run's first symbol, which counts as A in the row, so
+    // the far end's pattern gives no three equal verdicts and its READY B set the inversion again.
+    task automatic test_rowinvert(input logic retrain);
+        int  first;
+        int  second;
+        int  wrong;
+        int  good_before;
+        int  bad_before;
+        int  invert_first;
+        real worst_plus;
+        real worst_minus;
+
+        far_count = 0;
+        map_cap   = 4'd2;
+        run       = 1'b1;
+        wait_state(3'd3, 40 * PERIOD);
+
+        // equalizer against +-256 / H at READY
+        worst_plus  = 0.0;
+        worst_minus = 0.0;
+        for (int k = 1; k < 256; k++) begin
+            real den;
+            real w_re;
+            real w_im;
+            real u_re;
+            real u_im;
+            real size;
+            den  = chan_re[k] * chan_re[k] + chan_im[k] * chan_im[k];
+            w_re = 256.0 * chan_re[k] / den;
+            w_im = -256.0 * chan_im[k] / den;
+            u_re = $itor($signed(tones[k][15:0]));
+            u_im = $itor($signed(tones[k][31:16]));
+            size = $sqrt(w_re * w_re + w_im * w_im);
+            worst_plus  = ($sqrt((u_re - w_re) ** 2 + (u_im - w_im) ** 2) / size > worst_plus)
+                          ? $sqrt((u_re - w_re) ** 2 + (u_im - w_im) ** 2) / size : worst_plus;
+            worst_minus = ($sqrt((u_re + w_re) ** 2 + (u_im + w_im) ** 2) / size > worst_minus)
+                          ? $sqrt((u_re + w_re) ** 2 + (u_im + w_im) ** 2) / size : worst_minus;
+        end
+        $display("%s: worst equalizer error at READY %f against -256/H (%f against 256/H)", test, worst_minus, worst_plus);
+        if (worst_minus > 0.01) begin
+            fail("the equalizer did not train with the far end's opposite sign");
+        end
+
+        wait_state(3'd4, 20 * PERIOD);
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        bad_before  = int'(bad_count);
+        wait_cycles(12 * PERIOD);
+        invert_first = int'(dut.rx_invert);
+        $display("%s: %0d good and %0d bad frames in 12 data symbols, inversion %0d", test, int'(good_count) - good_before,
+                 int'(bad_count) - bad_before, invert_first);
+        if (int'(good_count) - good_before < 11 || bad_count != 16'(bad_before) || invert_first != 1) begin
+            fail("frames not received exactly with the receive inversion");
+        end
+
+        if (retrain) begin
+            train_len = 8'd2;
+            far_mode  = 3;
+            wait_state(3'd1, 60 * PERIOD);
+            far_count = 0;
+            wait_state(3'd3, 20 * PERIOD);
+            repeat (6) begin
+                @(posedge clk iff bins_ready);
+            end
+            far_mode = 1;
+            wait_state(3'd4, 30 * PERIOD);
+            far_mode = 2;
+            wait_cycles(3 * PERIOD);
+            good_before = int'(good_count);
+            bad_before  = int'(bad_count);
+            wait_cycles(6 * PERIOD);
+        end
+        close_record();
+        first = -1;
+        for (int i = 0; i < records.size() && first < 0; i++) begin
+            first = run_first(i);
+        end
+        second = run_first(records.size() - 1);
+        $display("%s: states %s, last run from symbol %0d", test, state_text(), second);
+
+        if (first < 0 || records[first].far_b != 1) begin
+            fail("the first run did not start on the far end's B");
+        end
+        wrong = rows_wrong(test, first);
+        $display("%s: first run, inversion at symbol %0d (%s), B counted at symbols %0d %0d %0d %0d, %0d wrong", test,
+                 rows_invert_index, invert_source(), rows_count_index[1], rows_count_index[2],
+                 rows_count_index[3], rows_count_index[4], wrong);
+        if (wrong != 0) begin
+            fail("first start-up: verdicts, B count or inversion differ from the row of verdicts");
+        end
+        if (rows_invert_index < 0 || rows_invert_frame || rows_count_index[1] != rows_invert_index
+            || rows_count_index[2] != rows_invert_index + 1) begin
+            fail("the inversion did not come from three A, or the far end's next B did not count");
+        end
+
+        if (retrain) begin
+            $display("%s: after the retrain, %0d good and %0d bad frames in 6 data symbols", test,
+                     int'(good_count) - good_before, int'(bad_count) - bad_before);
+            if (int'(good_count) - good_before < 5 || bad_count != 16'(bad_before)) begin
+                fail("frames not received after the second start-up");
+            end
+            wrong = rows_wrong(test, second);
+            $display("%s: second run (TRAIN_LEN 2), inversion at symbol %0d (%s), B counted at symbols %0d %0d %0d %0d, %0d wrong",
+                     test, rows_invert_index, invert_source(), rows_count_index[1], rows_count_index[2],
+                     rows_count_index[3], rows_count_index[4], wrong);
+            if (second <= first || records[second].far_b != 1 || wrong != 0) begin
+                fail("second start-up: verdicts, B count or inversion differ from the row of verdicts");
+            end
+            if (rows_invert_index < second + 8 || rows_invert_frame) begin
+                fail("the inversion of the second run did not come from three A of the far end's READY");
+            end
+        end
+    endtask
+
+    // (21) TRAIN_LEN 2 beside a far end in READY from the start: the run's first symbol, the far end's B, counts
+    // as A in the row, so the first READY symbol is the third A, sets the inversion and counts; frames are exact
+    task automatic test_rowfirst();
+        int first;
+        int wrong;
+        int good_before;
+        int bad_before;
+
+        map_cap   = 4'd2;
+        train_len = 8'd2;
+        far_mode  = 4;
+        run       = 1'b1;
+        wait_state(3'd4, 40 * PERIOD);
+        far_mode = 2;
+        wait_cycles(3 * PERIOD);
+        good_before = int'(good_count);
+        bad_before  = int'(bad_count);
+        wait_cycles(6 * PERIOD);
+        close_record();
+        first = run_first(records.size() - 1);
+        wrong = rows_wrong(test, first);
+        $display("rowfirst: states %s, run from symbol %0d, inversion at symbol %0d (%s), B counted at symbols %0d %0d %0d %0d, %0d wrong",
+                 state_text(), first, rows_invert_index, invert_source(), rows_count_index[1], rows_count_index[2],
+                 rows_count_index[3], rows_count_index[4], wrong);
+        $display("rowfirst: %0d good and %0d bad frames in 6 data symbols", int'(good_count) - good_before,
+                 int'(bad_count) - bad_before);
+        if (first < 0 || records[first].far_b != 1 || wrong != 0) begin
+            fail("verdicts, B count or inversion differ from the row of verdicts");
+        end
+        if (rows_invert_index != first + 2 || rows_invert_frame) begin
+            fail("the first READY symbol was not the third A with the run's first symbol");
+        end
+        if (state_text() != "ACQUIRE TRAIN READY DATA") begin
+            fail("start-up sequence is not ACQUIRE TRAIN READY DATA");
+        end
+        if (int'(good_count) - good_before < 5 || bad_count != 16'(bad_before)) begin
+            fail("frames not received exactly with the receive inversion");
+        end
+    endtask
+
+    // (10) a far end already in READY: B from before the first TRAIN symbol, so the unit trains with the far
+    // end's opposite sign. In READY every third symbol of the far end is lost (no verdict), so no three equal
+    // verdicts come in a row, and the far end sends frames once it has counted 4 of the unit's B: the frame
+    // verdict after an A verdict sets the receive inversion and counts 4 B.
+    task automatic test_inversion();
+        int ready_cycle;
+        int data_cycle;
+        int good_before;
+        int bad_before;
+        int good_frames;
+        int bad_frames;
+        int start_cycle;
+        int first;
+        int sent;
+        int wrong;
+
+        load_training_expect();
+        count_b           = 1'b1;
+        first_frame_cycle = -1;
+        b_before_frames   = -1;
+        map_cap           = 4'd2;
+        far_mode          = 4;
+        run               = 1'b1;
+        start_cycle       = cycle;
+        wait_state(3'd3, 40 * PERIOD);
+        ready_cycle = cycle;
+        if (train_symbols != int'(train_len) || train_not_b != 0) begin
+            fail($sformatf("TRAIN took %0d symbols, %0d of them not B", train_symbols, train_not_b));
+        end
+
+        far_mode = 5;
+        sent     = 0;
+        while (far_b_counted < 4 && state == 3'd3 && cycle - ready_cycle < 20 * PERIOD) begin
+            @(posedge clk);
+            if (bins_ready) begin
+                sent++;
+                far_mode = (sent % 3 == 0) ? 5 : 4;
+            end
+        end
+        far_mode = 2;
+
+        // no READY time-out: DATA within 40 symbols, with the B counted from the frame verdict
+        wait_state(3'd4, 40 * PERIOD);
+        data_cycle  = cycle;
+        good_before = int'(good_count);
+        bad_before  = int'(bad_count);
+        wait_cycles(12 * PERIOD);
+        close_record();
+        good_frames = int'(good_count) - good_before;
+        bad_frames  = int'(bad_count) - bad_before;
+        first       = run_first(records.size() - 1);
+        wrong       = rows_wrong("inversion", first);
+        $display("inversion: READY for %0d symbols, first frame received %0d symbols into READY, %0d B symbols built in READY before the first frame, %0d after",
+                 (data_cycle - ready_cycle + PERIOD - 1) / PERIOD, (first_frame_cycle - ready_cycle + PERIOD - 1) / PERIOD,
+                 b_before_frames, b_after_frames);
+        $display("inversion: inversion at symbol %0d (%s), B counted at symbol %0d, %0d wrong",
+                 rows_invert_index, invert_source(), rows_count_index[1], wrong);
+        $display("inversion: DATA %0d symbols after the start, %0d good and %0d bad frames in the first 12 data symbols",
+                 (data_cycle - start_cycle + PERIOD - 1) / PERIOD, good_frames, bad_frames);
+        if (state_log.size() != 4 || state_log[0] != 1 || state_log[1] != 2 || state_log[2] != 3 || state_log[3] != 4) begin
+            fail($sformatf("start-up sequence is not ACQUIRE TRAIN READY DATA (%0d changes)", state_log.size()));
+        end
+        if (first_frame_cycle < 0 || data_cycle < first_frame_cycle) begin
+            fail("DATA entered before a frame was received in READY");
+        end
+        if (b_before_frames < 8 || b_before_frames > 9 || b_after_frames != 0) begin
+            fail($sformatf("%0d B symbols built in READY before the first frame, %0d after", b_before_frames, b_after_frames));
+        end
+        if (data_cycle - ready_cycle > 12 * PERIOD) begin
+            fail("READY not left within 12 symbols");
+        end
+        if (wrong != 0) begin
+            fail("verdicts, B count or inversion differ from the row of verdicts");
+        end
+        if (rows_invert_index < 0 || !rows_invert_frame || rows_count_index[1] >= 0) begin
+            fail("the inversion did not come from the frame verdict, or a B was counted from a row");
+        end
+        if (bad_frames != 0 || good_frames < 11) begin
+            fail("frames not received exactly with the receive inversion");
+        end
     endtask

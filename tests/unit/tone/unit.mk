@@ -5,7 +5,8 @@ TONE_RTL   := rtl/rt_tone.sv rtl/rt_tone_rx.sv rtl/rt_tone_tx.sv rtl/rt_tone_tra
 TONE_TB    := tests/unit/tone/tb_tone.sv tests/unit/tone/sg13g2_slgcp_1.sv
 TONE_TESTS := tx startup drift drift10 mapchange spi proposal verdict readylimit inversion silent \
               restart restartsilent trainlimit history step3 step7 ownecho ownrestart farstill farframe ownlimit \
-              farmix farlimit farcount farown farrestart farpreview
+              farmix farlimit farcount farown farrestart farpreview pattern readyrow rowinvert \
+              rowfirst invertclear
 TONE_SIDES := uphole downhole
 
 .PHONY: unit-tone unit-tone-synth unit-tone-mutants
