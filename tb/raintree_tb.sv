@@ -2067,16 +2067,25 @@ module raintree_tb #(
     // toward the limit, and the first frame after each entry must pass at both ends. Both ends at
     // TRAIN_LEN 16, first together and then with the neighbours' receivers starting 8 symbols late, so
     // that the chip's sides enter DATA first. Then the chip at 2 and neighbours that train 22 and 29
-    // symbols (the chip's sides first), and the chip at 24 with neighbours at 2 (the neighbours first).
+    // symbols (the chip's sides first), and the chip at 24 with neighbours at 2 that wait in READY
+    // through a stop of the chip's sides (the neighbours first).
     localparam int SHORT_RETRAIN_LIMIT = 4;
     localparam int SHORT_LIMIT = 100;
     localparam int SHORT_STAY = 40;
     localparam int SHORT_LATE = 8;
     // The neighbours build each symbol 30 samples before it reaches the ADC, so far symbols placed 48
     // samples after the chip's own start 18 samples after the chip's symbols end at the neighbour. A
-    // neighbour that enters DATA on the chip's fourth B then sends its first frame at once, and the chip's
-    // sides take it in READY, two symbols before they have sent their eighth B.
+    // neighbour that enters DATA on the end of the chip's fourth B then sends its first frame at once, and
+    // the chip's side slices it in READY about half a symbol before building its eighth B, on which it
+    // enters DATA.
     localparam int SHORT_FAR_PHASE = 48;
+    // A neighbour counts the chip's B only as the third of three equal verdicts, so from one start it
+    // enters DATA on the fourth to sixth B by the phase of the side's training pattern, and never before
+    // the fifth of the downhole side (A, B). Each side is therefore stopped through CTRL once its neighbour
+    // has counted 2 of its B symbols, and started again 2 symbols later while the neighbour waits in READY.
+    // The neighbour then needs 2 more and enters DATA on the side's second, third or fourth B.
+    localparam int SHORT_COUNTED = 2;
+    localparam int SHORT_STOPPED = 2;
     localparam int ENTRY_ANY = 0;
     localparam int ENTRY_SIDE_FIRST = 1;
     localparam int ENTRY_NEIGHBOUR_FIRST = 2;
@@ -2104,6 +2113,8 @@ module raintree_tb #(
         neighbour[1].train_len = downhole_train;
         neighbour[0].listen_from = late * SYMBOL;
         neighbour[1].listen_from = late * SYMBOL;
+        neighbour[0].ready_waits = order == ENTRY_NEIGHBOUR_FIRST;
+        neighbour[1].ready_waits = order == ENTRY_NEIGHBOUR_FIRST;
         model_on = 1;
         #(10 * period_ns);
         chip_reset(32 * period_ns);
@@ -2115,7 +2126,13 @@ module raintree_tb #(
         #200;
         configure(chip_train, SHORT_RETRAIN_LIMIT, 16'h0077, 16'h0022);
         write_register(IRQ_STATUS, 16'h007F);
-        wait_first_frames(SHORT_LIMIT, $sformatf("RETRAIN_LIMIT 4, %s", what), order, ok);
+        if (order == ENTRY_NEIGHBOUR_FIRST) begin
+            stop_in_ready($sformatf("RETRAIN_LIMIT 4, %s", what), started, ok);
+            if (!ok)
+                return;
+        end
+        wait_first_frames(SHORT_LIMIT - int'(($realtime - started) / symbol_ns), $sformatf("RETRAIN_LIMIT 4, %s", what),
+                          order, ok);
         read_register(IRQ_STATUS, value);
         $display("RETRAIN_LIMIT 4, %s: %.1f symbols after rst_n, neighbour link starts %0d/%0d, IRQ_STATUS %04x",
                  what, ($realtime - started) / symbol_ns, neighbour[0].link_starts, neighbour[1].link_starts, value);
@@ -2143,6 +2160,72 @@ module raintree_tb #(
                                   neighbour[1].link_starts - starts[1]));
         check_flow($sformatf("RETRAIN_LIMIT 4, %s", what), down_before, up_before, 1000);
         report_links($sformatf("RETRAIN_LIMIT 4, %s", what));
+    endtask
+
+    // each side stopped once its neighbour has counted SHORT_COUNTED of its B symbols, and both started
+    // again SHORT_STOPPED symbols later with the far symbols placed again
+    task automatic stop_in_ready(string what, realtime started, output bit ok);
+        int running = 3;
+        int status;
+        ok = 0;
+        while (running != 0 && $realtime - started < SHORT_LIMIT * symbol_ns) begin
+            int stopping = 0;
+            for (int side = 0; side < 2; side++)
+                if (running[side] && neighbour[side].b_received >= SHORT_COUNTED)
+                    stopping |= 1 << side;
+            if (stopping == 0) begin
+                #(100 * period_ns);
+                continue;
+            end
+            read_register(STATUS, status);
+            running &= ~stopping;
+            write_register(CTRL, running);
+            for (int side = 0; side < 2; side++)
+                if (stopping[side]) begin
+                    neighbour[side].quiet_until = neighbour[side].rx_count + 5 * SYMBOL;
+                    $display("%.3f us: %s: the %0s side is stopped, its neighbour has counted %0d of its B symbols",
+                             $realtime / 1000.0, what, side_name(side), neighbour[side].b_received);
+                    if (chip_state(status, side) != LINK_READY) begin
+                        bench_error($sformatf("%s: the %0s side was in %s, not READY, when its neighbour had counted %0d of its B symbols",
+                                              what, side_name(side), state_name(chip_state(status, side)),
+                                              neighbour[side].b_received));
+                        return;
+                    end
+                end
+        end
+        if (running != 0) begin
+            read_register(STATUS, status);
+            bench_error($sformatf("%s: the neighbours did not count %0d B symbols of the chip within %0d symbols of rst_n (chip %s/%s, status %04x, neighbours %s/%s)",
+                                  what, SHORT_COUNTED, SHORT_LIMIT, state_name(chip_state(status, 0)),
+                                  state_name(chip_state(status, 1)), status, state_name(neighbour[0].state),
+                                  state_name(neighbour[1].state)));
+            return;
+        end
+
+        wait_symbols(SHORT_STOPPED);
+        read_register(STATUS, status);
+        if (chip_state(status, 0) != LINK_STOPPED || chip_state(status, 1) != LINK_STOPPED) begin
+            bench_error($sformatf("%s: STATUS %04x with both sides stopped", what, status));
+            return;
+        end
+        for (int side = 0; side < 2; side++)
+            if (neighbour[side].state != LINK_READY || neighbour[side].b_received != SHORT_COUNTED ||
+                neighbour[side].retrains != 0) begin
+                bench_error($sformatf("%s: the %0s neighbour is in %s with %0d B received after %0d retrains, not in READY with %0d",
+                                      what, side_name(side), state_name(neighbour[side].state),
+                                      neighbour[side].b_received, neighbour[side].retrains, SHORT_COUNTED));
+                return;
+            end
+
+        // the restarted sides send from a new symbol boundary
+        chip_symbol_start = '{-1, -1};
+        far_phase_armed = 1;
+        write_register(CTRL, 16'h0003);
+        for (int side = 0; side < 2; side++)
+            neighbour[side].quiet_until = neighbour[side].rx_count + 5 * SYMBOL;
+        $display("%.3f us: %s: both sides start again %.1f symbols after rst_n", $realtime / 1000.0, what,
+                 ($realtime - started) / symbol_ns);
+        ok = 1;
     endtask
 
     // Both links up from a reset, and the first frame that each side takes in DATA passes. From 1,000
