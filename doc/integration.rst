@@ -109,11 +109,13 @@ chip is brought up as follows:
    under about a quarter of the far end's signal. Where the line's echo is
    strong, write ``ECHO_SHIFT`` 0x0022 in the first symbol and 0x0077 once
    the links are up. Beside an echo of 376 LSB rms the testbench's links
-   then came up 69 to 74 symbols after a far end that started 38 symbols
-   after power-up, and 100 to 182 symbols after power-up with a far end that
-   trained from power-up, whereas at the reset value the canceller takes
-   thousands of symbols to learn the echo (specification, Echo canceller and
-   Far end's training).
+   (24 taps) then came up 68 to 70 symbols after a far end that started 38
+   symbols after power-up, and 101 to 116 symbols after power-up with a far
+   end that trained from power-up, whereas at the reset value the canceller
+   takes thousands of symbols to learn the echo (specification, Echo
+   canceller and Far end's training). Neighbour modems must send the
+   training patterns of release 1.4 and count B in ``READY`` by its row
+   rule (specification, Constellations and Start-up).
 #. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. A
    transfer that began while ``rst_n`` was low, or before ``spi_cs_n`` had
    been high once after it, is ignored and reads as 0.
