@@ -432,7 +432,7 @@ Found in verification
        The loud-sample count of V14 stays.
      - bench part ``ownecho`` of the run ``test=farphase+ownecho`` (both
        sides silent with that echo for 40 symbols at ECHO_SHIFT 0x77 and 32
-       at 0x22, then the link up within 176 symbols of the neighbours' start
+       at 0x22, then the link up within 80 symbols of the neighbours' start
        and held for 48); per-tone unit runs ``ownecho``, ``ownrestart``,
        ``farstill``, ``farframe`` and ``ownlimit``, the unit's U and V in
        the model check, and nine mutants; model tests of the own echo, the
@@ -453,16 +453,39 @@ Found in verification
        starts only at a figure of at least 60,516 and the verdict floor, so
        with at most about a quarter of the far end's rms of own echo, and
        the side waits in ``TRAIN`` otherwise (specification, Far end's
-       training). Where both ends repeat their training the canceller's
-       estimate holds part of the far end's, so the wait can last a
-       time-out of ``TRAIN``, and a run near the limit still enters ``DATA``
-       with failed frames (listed).
+       training). The wait ends once the canceller has learned the echo
+       (V17).
      - bench part ``echostart`` of the run ``test=maplost+echostart``
-       (fails on ca8491a with both sides leaving ``DATA``; a listed miss on
-       954 bytes upward); per-tone unit runs ``farmix``, ``farlimit``,
-       ``farcount``, ``farown``, ``farrestart`` and ``farpreview`` with the
-       unit's sums in the model check and 28 new mutants; model tests
-       ``test_far``
+       (fails on ca8491a with both sides leaving ``DATA``); per-tone unit
+       runs ``farmix``, ``farlimit``, ``farcount``, ``farown``,
+       ``farrestart`` and ``farpreview`` with the unit's sums in the model
+       check and 28 new mutants; model tests ``test_far``
+   * - V17
+     - serious
+     - While both ends repeated one training symbol at the same period, the
+       sign-data canceller took in the part of the far end's training that
+       correlates with the side's own over its span, about a fifth of the
+       far end's rms at 24 taps and a third at 40, and handed it back as a
+       term of the side's own training. The check of V16 then held a side in
+       ``TRAIN``: at ECHO_TAPS 40 with the neighbours training from power-up
+       no uphole link came up in 1,300 symbols, and on the chip the links
+       came up 129 to 178 symbols after a late start of the neighbours,
+       after a time-out of ``TRAIN``. A run that started near the check's
+       limit trained its equalizer on that term, and the side failed up to
+       26 of its first 40 frames in ``DATA``.
+     - Repaired in release 1.4. In ``ACQUIRE`` and ``TRAIN`` a side sends A
+       or B by its own transmit count, A, A, B, B facing uphole and A, B
+       facing downhole, so that over every four symbols the far end's
+       training meets the side's own with each sign equally often and its
+       part of the estimate cancels. ``READY`` counts a B received only as
+       the third of three equal verdicts in a row, which the patterns never
+       give, and three A set the receive inversion (specification,
+       Constellations, Echo canceller and Start-up).
+     - bench part ``echostart`` at 24 and 40 taps, from power-up at nine
+       phases and after 38 silent symbols, and ``ownecho`` held to 80
+       symbols after the neighbours' start; per-tone unit runs ``pattern``,
+       ``readyrow`` and ``rowinvert`` with their mutants; the neighbour
+       modem's self-test; model tests ``test_patterns``
    * - V4
      - minor
      - An interferer whose phase is the same every symbol (on-bin at a tone
@@ -489,43 +512,48 @@ Status
 The figures below are those of the runs named in the README, at the commit
 it names.
 
-* Passing: ten of the twelve bench runs, among them ``test=latestart``
-  (V1), the runs of cases V5 to V10 (the part ``maplost``, ``test=ctrlstop``,
-  ``test=shortlimit``, ``test=rejoin``, ``test=fullload`` and the part
-  ``farphase``), each of which fails on the RTL of release 1.0, the checks
-  of V11 and V12 in ``test=rejoin`` and ``test=shortlimit``, which fail on
-  the RTL of release 1.1, the parts ``trainstep`` and ``silence`` (V13,
-  V14), which fail on the RTL of release 1.2, and the part ``ownecho``
-  (V15), which fails on the RTL of commit d4ceecb; the unit tests named
-  above for R1, R2, R5, R16 and R17, the per-tone unit tests of both sides'
-  training sequences, of the start-up inversion, of the restart and history
-  rules, of the training step, of the own-signal rule and of the far end's
-  training (V16) with their 51 mutants, the line unit's acquisition runs, the hop ARQ unit test on seeds
-  1 to 3 with its history checks and its 20 mutants; the model tests but
-  two listed expected failures (below); the latency and launch-count
-  assertions (R6, R18), which no run has fired.
-* Missed: ``test=drift`` delivers 477 bytes down against its floor of 800,
-  and 5 uphole frames fail against its limit of 2. With the two training
+* Passing: eleven of the twelve bench runs of the delivered chip (24 taps),
+  among them ``test=latestart`` (V1), the runs of cases V5 to V10 (the part
+  ``maplost``, ``test=ctrlstop``, ``test=shortlimit``, ``test=rejoin``,
+  ``test=fullload`` and the part ``farphase``), each of which fails on the
+  RTL of release 1.0, the checks of V11 and V12 in ``test=rejoin`` and
+  ``test=shortlimit``, which fail on the RTL of release 1.1, the parts
+  ``trainstep`` and ``silence`` (V13, V14), which fail on the RTL of release
+  1.2, the part ``ownecho`` (V15), which fails on the RTL of commit d4ceecb,
+  and the part ``echostart`` (V16, V17), which fails on the RTL of release
+  1.3 and of commit b080d79; the unit tests named above for R1, R2, R5, R16
+  and R17, the per-tone unit tests of both sides' training sequences and
+  patterns, of the start-up inversion and the row of verdicts, of the
+  restart and history rules, of the training step, of the own-signal rule
+  and of the far end's training with their mutants, the line unit's
+  acquisition and link runs, the hop ARQ unit test on seeds 1 to 3 with its
+  history checks and its 20 mutants; the model tests but six listed
+  expected failures (below); the latency and launch-count assertions (R6,
+  R18), which no run has fired.
+* Missed: ``test=drift`` delivers 314 bytes down against its floor of 800,
+  and 7 uphole frames fail against its limit of 2. With the two training
   sequences of release 1.1 the interferer on uphole tone 100 bends that
   tone's equalizer in training, and frames at 2 bits are lost until the
-  proposal unloads the tone, which the specification accepts (V2). The part
-  ``echostart`` of ``test=maplost+echostart`` (V16) passes 954 bytes upward
-  against its floor of 1,000 with the neighbours from power-up at phase 0,
-  since a side that started its run near the limit fails 19 of its first 40
-  frames. The sign-off coverage and mutant checks need every run to pass
-  and give no figure while they miss (release 1.0: 27 of 30 and 20 of 20). The
-  memory BIST unit test misses one check, "busy low at done", since the busy
-  flag became a register of its own (V3), one cycle later. Six model tests
-  are strict expected failures: the acquisition's boundary for training D
-  comes 2 to 3 samples early where equal maxima straddle the window's seam;
-  beside an unlearned echo as strong as the far end one window start in 68
-  passes the own-signal check (the check of the far end's training rejects
-  it); and a far end whose path reaches into the window or has 32 equal taps
-  can fall under the limit of the far end's training with no echo at all,
-  on each side. The floorplan check's
-  utilization of the whole core with scan flops is 55.88% against 53% +- 1 (run E15)
-  (R12), since the die stays at its frozen outline. The drift and echostart items and the
-  utilization are listed in ``signoff/pending``.
+  proposal unloads the tone, which the specification accepts (V2). In the
+  bench build with ECHO_TAPS 40, ``echostart`` fails on the downhole side's
+  first 40 frames at five of nine phases from power-up (15 to 18 good
+  against 20) and on its upward byte floor at two (414 and 744 bytes against
+  1,000), and ``ownecho`` comes up 80.5 symbols after the neighbours'
+  start against 80 (V17); the cause of the downhole side's frame losses is
+  not established (run record "Release 1.4"). The sign-off coverage and
+  mutant checks need every run to pass and give no figure while they miss
+  (release 1.0: 27 of 30 and 20 of 20). The memory BIST unit test misses
+  one check, "busy low at done", since the busy flag became a register of
+  its own (V3), one cycle later. Six model tests are strict expected
+  failures: the acquisition's boundary for training D comes 2 to 3 samples
+  early where equal maxima straddle the window's seam; beside an unlearned
+  echo as strong as the far end one window start in 68 passes the
+  own-signal check (the check of the far end's training rejects it); and a
+  far end whose path reaches into the window or has 32 equal taps can fall
+  under the limit of the far end's training with no echo at all, on each
+  side. The floorplan check's utilization of the whole core with scan flops
+  is above 53% +- 1 (R12), since the die stays at its frozen outline. The
+  drift item and the utilization are listed in ``signoff/pending``.
 * Routed layout (run record "Release 1.3", run E14): setup, hold, recovery
   and removal pass in every mode and corner (R6, R7, R11), and the sign-off
   ``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``equiv`` and
