@@ -109,8 +109,8 @@ chip is brought up as follows:
    under about a quarter of the far end's signal. Where the line's echo is
    strong, write ``ECHO_SHIFT`` 0x0022 in the first symbol and 0x0077 once
    the links are up. Beside an echo of 376 LSB rms the testbench's links
-   (24 taps) then came up 68 to 70 symbols after a far end that started 38
-   symbols after power-up, and 101 to 116 symbols after power-up with a far
+   (24 taps) then came up 67 to 70 symbols after a far end that started 38
+   symbols after power-up, and 99 to 116 symbols after power-up with a far
    end that trained from power-up, whereas at the reset value the canceller
    takes thousands of symbols to learn the echo (specification, Echo
    canceller and Far end's training). Neighbour modems must send the

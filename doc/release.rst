@@ -1,11 +1,11 @@
 =================
-Release notes 1.3
+Release notes 1.4
 =================
 
-Release 1.3 hands Raintree-WPR to chip integration as a routed, filled and
-extracted chip with its views, its pad table and its run records, built
-again from synthesis after three repairs of the link start-up. The design is
-not signed off (Sign-off below).
+Release 1.4 repairs the link start-up beside an echo that the canceller has
+not yet learned, in the plan, the reference model and the RTL. Its RTL is
+being laid out again from synthesis as run E18, which has not been signed
+off; the last signed-off layout is run E14 of release 1.3 (Sign-off below).
 
 Contents
 ========
@@ -18,8 +18,59 @@ specification, the interface, the integration notes, the floorplan, the back
 end, the unit chapters, the test plan, the design review and the pad order
 and bonding table.
 
-Changes from release 1.2
+Changes from release 1.3
 ========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (design review)
+     - Change
+   * - V16
+     - The pass of the first symbol of every run of ``TRAIN`` also turns Z
+       back by the far end's training point and sums the steps of its
+       sectors of 11.25 degrees from tone to tone. A run starts only on a
+       symbol whose figure reaches 60,516 above the verdict floor, so with
+       at most about a quarter of the far end's rms of echo not yet learned;
+       otherwise the next symbol is a first symbol again and the symbol
+       counts toward the 128 without a training verdict (specification,
+       Far end's training).
+   * - V17
+     - In ``ACQUIRE`` and ``TRAIN`` a side sends training A or B by its own
+       transmit count, A, A, B, B facing uphole and A, B facing downhole, so
+       that the canceller no longer takes in the far end's repeated
+       training. ``READY`` counts a B received only as the third of three
+       equal verdicts in a row and sets the receive inversion on three A,
+       since a run may start on the far end's B. A frame verdict in
+       ``READY`` before any A verdict or B received returns the side to
+       ``ACQUIRE``. Acquisition takes three windows each within 2 samples
+       of the one before, since the windows of a far end that sends A, A,
+       B, B lie 2 samples apart (specification, Constellations, Echo
+       canceller, Acquisition and Start-up).
+
+A side beside a strong echo now starts its run once the canceller has
+learned the echo, with no time-out of ``TRAIN`` in the testbench's
+start-ups. At ECHO_SHIFT 0x22 and 24 taps the links came up 99 to 116
+symbols after power-up with the far end training from power-up, and 67.4
+and 69.4 symbols after a far end that started after 38 silent symbols, and
+every first entry to ``DATA`` held with its byte floors met. At 40 taps,
+where the accepted range of ECHO_TAPS ends, the downhole side still fails 22
+to 25 of its first 40 frames at five of nine phases and misses the upward
+byte floor at two, and ``ownecho`` comes up 80.5 symbols after the
+neighbours' start against 80 (listed). The training patterns change what a
+neighbour modem must send and count, so a neighbour of release 1.3 or
+earlier does not start up with release 1.4. Each per-tone unit grew by about
+30,000 um2 (typical library) for the check of V16. The registers, the
+throughput and the recovery bound are unchanged. The bench run
+``test=maplost`` became ``test=maplost+echostart``, a second bench build
+runs the canceller at 40 taps (outside the sign-off tool, which builds the
+delivered chip), and ``ownecho`` keeps its bound of 80 symbols after the
+neighbours' start. The model gained the far end's training check, the
+training patterns and a chapter on the canceller beside the far end's
+training.
+
+Changes in release 1.3
+======================
 
 .. list-table::
    :header-rows: 1
@@ -140,28 +191,31 @@ TRAIN_LEN for each.
 Sign-off
 ========
 
-Run E14 is the layout of release 1.3: a clean checkout of commit 15e19ba
-built at 10 threads from synthesis to the merged stream, and then ``make
-signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` at commit 9cff45e (run
-record "Release 1.3")::
+The last signed-off layout is run E14 of release 1.3: a clean checkout of
+commit 15e19ba built at 10 threads from synthesis to the merged stream, and
+then ``make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"`` at commit
+9cff45e (run record "Release 1.3")::
 
    SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Every group that is open fails only on items of ``signoff/pending``:
-``bench`` (16 of 17 items) and ``gatesim`` (22 of 24) on the run
-``test=drift``, which delivers 477 bytes down against its floor of 800 and
-fails 5 uphole frames against its limit of 2; ``coverage`` and ``mutants``,
-which need every run to pass and give no figure; ``electrical`` on the
-``tap_tdo`` pad's load (10.25 pF against the 10 pF tables), the only pin
-over its limit; and ``routing`` on its top-layer tool item. The other
-groups pass: design, size, placement, structure, antenna, equiv,
-parasitics, corners, slack (setup +0.068 ns, hold +0.029 ns), grid, clocks, constrained,
-exceptions, sdc, crossings, macros, lvs, drc, rtl, goals, power (67.2 mW) and ir (static drop 0.67% on
-VDD and 0.57% on VSS). ``runs/signoff.csv`` was renewed by this run. Of the own checks, run on
-the E14 build beside it,
-the placed-cell check fails (86,770 cells, 6.1% over the plan's 81,809
-against 5%), the floorplan check passes with its listed utilization item,
-and the others pass; the IR check at 1.25 times passed after the sign-off run (0.844%).
+On E14 every group that was open failed only on items of
+``signoff/pending``: ``bench`` (16 of 17 items) and ``gatesim`` (22 of 24)
+on the run ``test=drift``; ``coverage`` and ``mutants``, which need every run
+to pass and give no figure; ``electrical`` on the ``tap_tdo`` pad's load
+(10.25 pF against the 10 pF tables), the only pin over its limit; and
+``routing`` on its top-layer tool item. The other groups passed: design,
+size, placement, structure, antenna, equiv, parasitics, corners, slack
+(setup +0.068 ns, hold +0.029 ns), grid, clocks, constrained, exceptions,
+sdc, crossings, macros, lvs, drc, rtl, goals, power (67.2 mW) and ir (static
+drop 0.67% on VDD and 0.57% on VSS). ``runs/signoff.csv`` holds the figures
+of that run. Of the own checks on the E14 build, the placed-cell check failed
+(86,770 cells, 6.1% over the plan's 81,809 against 5%) and the others passed.
+
+The RTL of release 1.4 (commit 51d717e) is being laid out as run E18, a
+clean checkout built at 12 threads, which had reached detailed routing at
+this commit (global route: no overflow, setup +0.134 ns, hold -0.015 ns
+after repair). No sign-off run has been made on the RTL of release 1.4, and
+its netlists have not been simulated.
 
 Deliverables
 ============

@@ -936,7 +936,7 @@ end's training). The training patterns keep the far end's training out of the
 canceller's estimate, so a side starts its run of ``TRAIN`` once the echo
 that the canceller has not yet learned is under about a quarter of the far
 end's rms, and no side needs a time-out of ``TRAIN``. The figures below are
-those of ``make -j4 bench`` at commit 51d717e.
+those of ``make -j4 bench`` at commit 5168856.
 
 With the neighbours sending from power-up, both links are up within the
 bound of 194 symbols at every phase and at either tap count:
@@ -1068,7 +1068,7 @@ power-up. A phase outside 0 to 543 is refused.
 Training patterns in the other runs
 ===================================
 
-On the RTL of commit 51d717e ``make -j4 bench`` passes every run of the
+At commit 5168856 ``make -j4 bench`` passes every run of the
 24-tap build but ``test=drift``, which fails 7 uphole frames against its
 limit of 2 and delivers 314 bytes down against 800, the listed miss of that
 run. ``test=rejoin`` prints ``rejoin_reset_symbols`` 62 and

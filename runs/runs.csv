@@ -97,3 +97,6 @@ release_e13_synth,synth,,,,,,1316830,"clean checkout of 9f60f5b (repairs V13 and
 release_e13_final,eco,0.080,,0.031,,0,,"the same build went on to the merged stream (rc 0, 1 h 51 min): detailed route clean, final setup +0.080 ns, hold +0.031 ns by the flow's own report; its build folder and its sign-off run were lost with the machine before either was recorded, so no sign-off figure exists; superseded by run E14, whose RTL adds the own-signal check"
 ci_7fdfd35,ci,,,,,,,".ci/run the same way at 7fdfd35 (nice 19 beside E14's sign-off): rc 0 in 12.7 minutes, the same results as at 54b10eb"
 release_e14_signoff,signoff,0.0682,0,0.0285,,0,,"make signoff THREADS=12 SIGNOFF_ARGS=""-j 12 --record"" at 9cff45e on E14's build (2 h 42 min to the verdict): SIGNOFF OPEN, 22 passed; open bench and gatesim (test=drift), coverage and mutants (not measured), electrical (tap_tdo only), routing (top_layer tool item), all listed; drc lvs rtl slack goals pass; power 67.2 mW; own checks: check-cells fails (86,770 cells, +6.1%, listed), check-ir 0.844% at 1.25 times, scan-shift xcheck check-floorplan check-spares check-tm2 check-top-layer pass, check-clock-slew had no verdict when this row was written; runs/signoff.csv renewed"
+release_e15_place,place,-0.166,,-0.714,,,,"clean checkout of 34b4c6a (the far end's training check) at 10 threads: floorplan check utilization 55.88% (cells 1,406,176 um2); the build reached the merged stream in 3 h 25 min (global route with no overflow, setup +0.051 ns, hold -0.081 ns after repair), but its build folder was lost with the machine before its final figures or a sign-off were recorded"
+release_e16_eco,eco,-0.156,,-0.104,0,,,"clean checkout of d683864 with the RTL of 1dac861 (training patterns and the READY row) at 10 threads: placement setup +0.013 ns, global route +0.216 ns and hold -0.022 ns after repair, detailed route done; stopped in the first ECO round (extracted figures here) when the acquisition tolerance of 2 samples was needed"
+release_e17_place,place,-0.781,,-0.719,,,,"clean checkout of accaae5 at 10 threads, stopped in the clock-tree stage when the inversion clearing changed rt_tone"

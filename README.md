@@ -11,61 +11,67 @@ eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
 ![finished chip, run E14](runs/layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 repairs three defects of the link start-up in the RTL and lays
-the chip out again from synthesis as run E14 (record `runs/release_1_3.rst`,
-release notes `doc/release.rst`). The plan and the reference model were
-changed first, and each repair has checks in a bench run that fail on the
-RTL before it and pass on release 1.3:
+Release 1.4 repairs two defects of the link start-up beside an echo that the
+canceller has not yet learned (record `runs/release_1_4.rst`, release notes
+`doc/release.rst`). The plan and the reference model were changed first,
+and each repair has checks in a bench run that fail on the RTL before it:
 
 | Design review case | Repair | Bench part (run) | Fails on |
 |---|---|---|---|
-| V13 | the first symbol of every run of TRAIN updates the equalizer at step 1, whatever the training step | `trainstep` (`test=latestart+trainstep`) | release 1.2 (1a69372) |
-| V14 | an acquisition window counts only when at least 272 of its 544 samples carry signal | `silence` (`test=strongtone+silence`) | release 1.2 (1a69372) |
-| V15 | the first symbol after an acquisition and of every run of TRAIN is checked against the side's own training sequence; a side leaves ACQUIRE only on a symbol that is not its own signal | `ownecho` (`test=farphase+ownecho`) | d4ceecb |
+| V16 | the first symbol of every run of TRAIN must be the far end's training alone: the steps of the sectors of Z turned back by the far end's training point, summed over the tones, reach 246 squared | `echostart` (`test=maplost+echostart`) | release 1.3 (ca8491a) |
+| V17 | training patterns in ACQUIRE and TRAIN (A A B B facing uphole, A B facing downhole) keep the far end's repeated training out of the canceller's estimate; READY counts a B received as the third of three equal verdicts and inverts on three A; acquisition takes windows within 2 samples | `echostart` at 24 and 40 taps, `ownecho` | b080d79 |
 
-A start-up now leaves TRAIN at every training step from 1 to 7 with the
-least TRAIN_LEN of the interface, and a side stays in ACQUIRE beside a
-silent far end and its own echo (bench at ECHO_SHIFT 2 and 7); after the
-neighbours start, the link comes up and holds (bench at ECHO_SHIFT 2). Where the echo that the canceller has not
-yet learned is as strong as the far end's signal, the side waits for the
-canceller (tens of symbols at ECHO_SHIFT 2, thousands at the reset value 7;
-specification, Own signal). The recovery bound of release 1.2 is unchanged
-(`FIGURE rejoin_reset_symbols 62`). Release 1.1 and 1.2 repaired cases V5 to
-V12 (release notes).
+Beside an echo of 376 LSB rms at ECHO_SHIFT 0x22 and 24 taps, a side starts
+its run once the canceller has learned the echo: the links come up 99 to
+116 symbols after power-up with the far end training from power-up (bound
+194), 67.4 and 69.4 symbols after a far end that starts after 38 silent
+symbols and 76.0 symbols after the start in `ownecho` (bound 80 for both),
+and each first entry to DATA holds with its frames and byte floors (bench at
+commit 5168856, the RTL of 51d717e). At 40 taps the downhole side fails 22
+to 25 of its first 40 frames at five of nine phases and misses the upward
+byte floor at two (414 and 744 bytes against 1,000), and `ownecho` comes up
+80.5 symbols after the start; both are listed misses of the project's own
+bench, whose 40-tap build lies outside the sign-off tool. The repairs of releases 1.1 to 1.3 (V5 to V15) and their bench parts
+are kept, and the recovery bound is unchanged (`FIGURE rejoin_reset_symbols
+62`).
 
 ## Targets and results
 
 Only `signoff run` with the verdict SIGNOFF PASS signs the design off. The
-design is **not signed off**. Run **E14** is the layout of release 1.3: a
-clean checkout of commit 15e19ba (the RTL of all three repairs, with the
-flow of release 1.2) built at 10 threads from synthesis to the merged
-stream in one piece (4 hours 43 minutes beside other work), then
-`make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` on that build at
-commit 9cff45e (2 hours 42 minutes to its verdict, beside other work; its own checks had not ended when this was written). The commits after
-15e19ba change no RTL, constraint or flow file; those after 9cff45e change
-only documents, records, the layout picture and `signoff/pending`, whose
-reason texts they revise and to which they add one key,
-`check_cells_placed_count` (the placed-cell miss below), so the figures below
-stand for the last commit:
+design is **not signed off**. The last finished and signed-off layout is run
+**E14**, the layout of release 1.3: a clean checkout of commit 15e19ba built
+at 10 threads from synthesis to the merged stream, then `make signoff
+THREADS=12 SIGNOFF_ARGS="-j 12 --record"` on that build at commit 9cff45e.
+The commits after 15e19ba change the RTL (87e2775 to 51d717e: the check of
+the far end's training, the training patterns with the row of verdicts, the
+acquisition tolerance and the clearing of the inversion), the testbench, the
+unit tests, the model, the documents and `signoff/pending`. The RTL of
+release 1.4 has not been laid out to the merged stream and signed off: run
+E18, a clean checkout of 51d717e, was still in the flow at this commit
+(run record "Release 1.4"). The layout figures below are therefore those of
+E14 and stand for the RTL of 15e19ba; the rows of the bench, the model and
+the unit tests are those of the last commit.
+
+E14's verdict:
 
     SIGNOFF OPEN raintree (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Every group that is open fails only on items of `signoff/pending`: `bench` (16 of 17 items) and `gatesim` (22 of 24) on the run `test=drift`,
-which delivers 477 bytes down against its floor of 800 and fails 5 uphole
-frames against its limit of 2; `coverage` and `mutants`, which need every
-run to pass and so give no figure in this run; `electrical` on the
-`tap_tdo` pad's load, 10.25 pF against the 10 pF range of every tri-state
-pad of the kit (the 10 pF board load and the pad's own 0.249 pF pin), the
-only pin over its limit in each of the nine items; and `routing` on its
-top-layer item, a tool item (below). All other groups pass. A run of the own checks on the E14
-build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one listed item), check-spares, check-tm2 and check-top-layer passing, and check-cells failing: 86,770 placed cells, 6.1% over the plan's corrected 81,809 against its 5% (E12: 84,705, +3.5%); the miss is listed. In the sign-off target's own run that followed, check-ir passed (0.844% at 1.25 times the workload's power). check-clock-slew, which measures the slew at every clock-tree pin of the final layout, has no recorded verdict on E14: it had not ended when that run's build was lost.
+On E14 every open group failed only on its listed items: `bench` and
+`gatesim` on `test=drift`, `coverage` and `mutants` (which need every run to
+pass), `electrical` on the `tap_tdo` pad's load (10.25 pF against the 10 pF
+range of every tri-state pad of the kit) and `routing` on its top-layer
+item, a tool item (below). Of the own checks on the E14 build, check-cells
+failed (86,770 placed cells, 6.1% over the plan's corrected 81,809 against
+5%, listed), check-ir passed (0.844% at 1.25 times the workload's power),
+check-clock-slew has no recorded verdict (it had not ended when that build
+was lost), and the others passed.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
 | core clock 103 MHz (9.708 ns), slow corner with max RC, 5% OCV, 0.3 ns uncertainty | setup +0.068 ns in mission and BIST mode, +1.012 ns in scan mode; the flow's own last figure +0.068 ns | E14 (9cff45e) | met |
-| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns ns | E14 (9cff45e) | met |
+| hold, recovery and removal at every corner, every mode | `slack` 63 of 63 items pass; hold +0.029 ns | E14 (9cff45e) | met |
 | port budgets, constraints, exceptions, crossings | `sdc` 31 of 31, `constrained` 26 of 26, `exceptions` 3 of 3, `crossings` 21 of 21 | E14 (9cff45e) | closed |
 | equivalence of the final netlist | `equiv` 6 of 6 items pass | E14 (9cff45e) | closed |
 | clock tree | `clocks` 30 of 30 items pass; latest branch 5.11 ns at the tree stage, every branch within 0.12 ns of it after balancing | E14 (9cff45e) | closed; the insertion delay of about half the period stands (balance to the latest gated branch) |
@@ -73,7 +79,7 @@ build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one list
 | slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E14 (9cff45e) | open, listed |
 | antenna | `antenna` passes | E14 (9cff45e) | closed |
 | about 33,000 placed cells | 86,770 (2.63 times the estimate), 6.1% over the plan's corrected 81,809 (own check, limit 5%): the own check fails | E14 (9cff45e) | missed, listed |
-| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 118 passed and one listed item: the whole core's utilization with scan flops is 54.30% against 53% +- 1, since the die stays at the frozen outline and the repairs' logic adds cells | E14 (9cff45e) | open, listed |
+| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 118 passed and one listed item: the whole core's utilization with scan flops is 54.30% on E14 and 55.94% on E18's placement of the release 1.4 RTL, against 53% +- 1, since the die stays at the frozen outline and the repairs' logic adds cells | E14 (9cff45e), E18 placement | open, listed |
 | 82 pads, signals on Metal1 to Metal5 | the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E14); the own check finds no signal wire or via above Metal5 outside the pad cells (0 signal shapes) | E14 (9cff45e) | listed as a tool item |
 | LVS | `lvs` 26 of 26 items pass | E14 (9cff45e) | closed |
 | DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E14 (9cff45e) | closed |
@@ -81,20 +87,23 @@ build beside the sign-off run gave scan-shift, xcheck, check-floorplan (one list
 | spare cells, decap | farthest flop 128.6 um from a spare cluster, decap in 92.1% of the free sites (own check) | E14 (9cff45e) | closed |
 | 24 scan chains, shift through every chain | chains balanced, every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E14 (9cff45e) | closed |
 | symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E14 (9cff45e) | closed |
-| link start-up at training steps 1 to 7, beside a silent far end, beside the side's own echo, and after a restart beside a neighbour in DATA | `test=latestart+trainstep`, `test=strongtone+silence`, `test=farphase+ownecho` (links up 69.9 symbols after the neighbours' start, bound 80), `test=rejoin` (`FIGURE rejoin_reset_symbols 62`), `test=shortlimit` on the RTL and both netlists | E14 (9cff45e) | closed |
-| testbench | `bench` 16 of 17 items pass: eleven of the twelve runs; `test=drift` misses its byte floor and its limit of two failed frames | E14 (9cff45e) | open, listed |
-| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the own-echo part included; `test=drift` misses as on the RTL | E14 (9cff45e) | open, listed |
+| link start-up at training steps 1 to 7, beside a silent far end, beside the side's own echo, and after a restart beside a neighbour in DATA | `test=latestart+trainstep`, `test=strongtone+silence`, `test=farphase+ownecho` (links up 76 symbols after the neighbours' start, bound 80), `test=maplost+echostart` (24 taps: up 101 to 116 symbols after power-up, bound 194, and 68 to 70 after a late start, bound 80), `test=rejoin` (`FIGURE rejoin_reset_symbols 62`) and `test=shortlimit` pass on the RTL; in the 40-tap build `echostart` misses the downhole side's first frames at five of nine phases and `ownecho` comes up after 80.5 symbols | bench at 5168856 | met at 24 taps; the 40-tap misses are listed |
+| testbench | eleven of the twelve runs of the sign-off bench pass on the RTL; `test=drift` misses its byte floor (314 bytes down against 800) and its limit of two failed frames (7); the 40-tap build's `echostart` and `ownecho` miss (above) | bench at 5168856 | open, listed |
+| gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the own-echo part included; `test=drift` misses as on the RTL | E14 (9cff45e) | open, listed; the netlists of release 1.4 have not been simulated |
 | IR drop at 1.25 times the workload's power | `power` and `ir` pass: 67.2 mW in the full-load window, static drop 0.67% on VDD and 0.57% on VSS at the workload's power; 0.84% on VDD and 0.71% on VSS at 1.25 times (own check, limit 2%) | E14 (9cff45e) | closed |
 | coverage, mutants | not measured: both need every run to pass; release 1.0 gave 27 of 30 and 20 of 20 (run E10) | E14 (9cff45e) | open, listed |
 
-The layout needed no ECO script or patch outside the flow, and the tree
-holds none. The RTL of commit 9f60f5b (repairs V13 and V14 alone) was
-synthesized but never laid out; E14 lays out its successor.
+E14 needed no ECO script or patch outside the flow, and the tree holds
+none. Of the RTL after 15e19ba, run E15 (34b4c6a) reached the merged stream
+but its build was lost before its final figures or a sign-off were recorded,
+and runs E16 (the RTL of 1dac861) and E17 (accaae5) were stopped when the
+RTL changed again (run record "Release 1.4").
 
 The design review table, with the test of each finding, is in
 `doc/design_review.rst`.
 
-Earlier layouts: E12 (commit 475d6fb, signed off at d3ec0ce, release 1.2)
+Earlier layouts: E14 (commit 15e19ba, signed off at 9cff45e, release 1.3,
+record `runs/release_1_3.rst`); E12 (commit 475d6fb, signed off at d3ec0ce, release 1.2)
 gave SIGNOFF OPEN on the same open items (record `runs/release_1_2.rst`);
 E11 (commit 92322ba, release 1.1) the same (record `runs/release_1_1.rst`);
 E10 (commit dab5660, release 1.0) gave SIGNOFF OPEN with only the `tap_tdo`
