@@ -232,10 +232,10 @@ Deliverables
    * - hand-off views: stream, LVS netlist, DEF, LEF abstract, Liberty and
        SPEF at each corner, the SDC of each mode, power-aware netlist
      - ``make views``
-     - ``build/views`` (14 views read back on run E12; not built on E14)
+     - ``build/views`` (14 views read back on run E12; not built on E14 or E18)
    * - pad order and bonding table
      - ``make pad-table``
-     - ``doc/pads.rst``, ``doc/pads.csv`` (from run E12's DEF; not remade on E14)
+     - ``doc/pads.rst``, ``doc/pads.csv`` (from run E12's DEF; not remade on E14 or E18)
    * - sign-off figures
      - ``make signoff SIGNOFF_ARGS="--record"``
      - ``runs/signoff.csv``
@@ -257,11 +257,13 @@ Open items
      - Figure
      - Cause
    * - placed cells
-     - 86,770, 6.1% over the plan's corrected 81,809 (own check, 5%)
-     - the repairs of release 1.3 and the repair around them; the plan's
-       figure was not corrected again
+     - 86,770 on E14, 6.1% over the plan's corrected 81,809 (own check, 5%);
+       not counted on the layout of release 1.4
+     - the repairs of releases 1.3 and 1.4 and the repair around them; the
+       plan's figure was not corrected again
    * - core utilization with scan flops
-     - 54.30% against 53% +- 1 (floorplan check)
+     - 55.94% on E18's placement (54.30% on E14) against 53% +- 1
+       (floorplan check)
      - the die stays at its frozen outline while the repairs add logic
    * - ``tap_tdo`` pad capacitance
      - 10.25 pF against the tri-state pad's 10 pF tables
@@ -275,9 +277,18 @@ Open items
        (run E12; latest branch 5.11 ns at E14's tree stage)
      - the tree is balanced to its latest gated branch; no limit is broken,
        and the scan inputs carry delay chains against it
+   * - start-up beside a strong echo at ECHO_TAPS 40 (bench build outside
+       the sign-off tool)
+     - the downhole side fails 22 to 25 of its first 40 frames at five of
+       nine phases and passes 414 and 744 bytes upward at two, against 20
+       good frames and 1,000 bytes; ``ownecho`` comes up 80.5 symbols after
+       the neighbours' start against 80
+     - not established (run record "Release 1.4"); the uphole side and every
+       24-tap case pass
    * - ``test=drift`` byte floor and failed frames
-     - 477 bytes down and 1,203 up against 800, and 5 uphole frames failed
-       against 2 (bench and both netlists)
+     - 314 bytes down and 1,154 up against 800, and 7 uphole frames failed
+       against 2 (bench of release 1.4; 477 bytes and 5 frames on E14 and
+       both its netlists)
      - the interferer on uphole tone 100 bends that tone's equalizer in
        training with sequence D, and frames at 2 bits are lost until the
        proposal unloads the tone (accepted by the specification, design
