@@ -87,7 +87,7 @@ was lost), and the others passed.
 | spare cells, decap | farthest flop 128.6 um from a spare cluster, decap in 92.1% of the free sites (own check) | E14 (9cff45e) | closed |
 | 24 scan chains, shift through every chain | chains balanced, every chain shifts on the final netlist, none ends on a synchronizer's first stage (own checks) | E14 (9cff45e) | closed |
 | symbol every 21,760 cycles, 2,550 bits a symbol | `FIGURE symbol_cycles 21760`, `FIGURE symbol_bits 2550` | E14 (9cff45e) | closed |
-| link start-up at training steps 1 to 7, beside a silent far end, beside the side's own echo, and after a restart beside a neighbour in DATA | `test=latestart+trainstep`, `test=strongtone+silence`, `test=farphase+ownecho` (links up 76 symbols after the neighbours' start, bound 80), `test=maplost+echostart` (24 taps: up 101 to 116 symbols after power-up, bound 194, and 68 to 70 after a late start, bound 80), `test=rejoin` (`FIGURE rejoin_reset_symbols 62`) and `test=shortlimit` pass on the RTL; in the 40-tap build `echostart` misses the downhole side's first frames at five of nine phases and `ownecho` comes up after 80.5 symbols | bench at 5168856 | met at 24 taps; the 40-tap misses are listed |
+| link start-up at training steps 1 to 7, beside a silent far end, beside the side's own echo, and after a restart beside a neighbour in DATA | `test=latestart+trainstep`, `test=strongtone+silence`, `test=farphase+ownecho` (links up 76 symbols after the neighbours' start, bound 80), `test=maplost+echostart` (24 taps: up 101 to 116 symbols after power-up, bound 194, and 68 to 70 after a late start, bound 80), `test=rejoin` (`FIGURE rejoin_reset_symbols 62`) and `test=shortlimit` pass on the RTL; in the 40-tap build `echostart` misses the downhole side's first frames at five of nine phases and `ownecho` comes up after 80.5 symbols | bench at 5168856 | met at 24 taps; missed at 40 taps (listed) |
 | testbench | eleven of the twelve runs of the sign-off bench pass on the RTL; `test=drift` misses its byte floor (314 bytes down against 800) and its limit of two failed frames (7); the 40-tap build's `echostart` and `ownecho` miss (above) | bench at 5168856 | open, listed |
 | gate-level simulation, memory BIST | `gatesim` 22 of 24 items pass on the synthesized and final netlists, memory BIST (`test=registers+tap+mbist`) and the own-echo part included; `test=drift` misses as on the RTL | E14 (9cff45e) | open, listed; the netlists of release 1.4 have not been simulated |
 | IR drop at 1.25 times the workload's power | `power` and `ir` pass: 67.2 mW in the full-load window, static drop 0.67% on VDD and 0.57% on VSS at the workload's power; 0.84% on VDD and 0.71% on VSS at 1.25 times (own check, limit 2%) | E14 (9cff45e) | closed |
