@@ -100,3 +100,4 @@ release_e14_signoff,signoff,0.0682,0,0.0285,,0,,"make signoff THREADS=12 SIGNOFF
 release_e15_place,place,-0.166,,-0.714,,,,"clean checkout of 34b4c6a (the far end's training check) at 10 threads: floorplan check utilization 55.88% (cells 1,406,176 um2); the build reached the merged stream in 3 h 25 min (global route with no overflow, setup +0.051 ns, hold -0.081 ns after repair), but its build folder was lost with the machine before its final figures or a sign-off were recorded"
 release_e16_eco,eco,-0.156,,-0.104,0,,,"clean checkout of d683864 with the RTL of 1dac861 (training patterns and the READY row) at 10 threads: placement setup +0.013 ns, global route +0.216 ns and hold -0.022 ns after repair, detailed route done; stopped in the first ECO round (extracted figures here) when the acquisition tolerance of 2 samples was needed"
 release_e17_place,place,-0.781,,-0.719,,,,"clean checkout of accaae5 at 10 threads, stopped in the clock-tree stage when the inversion clearing changed rt_tone"
+ci_d09990b,ci,,,,,,,".ci/run from a clean clone of d09990b with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME (nice 19 beside E18's flow): rc 0 in 33 minutes; bench, coverage and mutants open on the listed test=drift (SIGNOFF PARTIAL), 342 model tests passed and 6 expected failures, early 3 passed, check-floorplan 118 passed with its listed item"

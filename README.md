@@ -145,12 +145,14 @@ the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
-empty HOME, `.ci/run` passed at commit 7fdfd35 in 12.7 minutes on 8 threads
-at low priority beside E14's sign-off (6.5 minutes on an idle machine at
-4c04eeb), with `bench`, `coverage` and `mutants` open on the listed
-`test=drift` item (SIGNOFF PARTIAL, exit 0), 262 model tests passing and 2
-listed as expected failures, and the floorplan check's listed utilization
-item; release 1.0 passed it at 27230c0 to 031358c with all three passing. With that PATH it takes pytest
+empty HOME, `.ci/run` passed at commit d09990b in 33 minutes on 8 threads at
+low priority beside run E18's flow and bench runs (12.7 minutes at 7fdfd35),
+with `bench`, `coverage` and `mutants` open on the listed `test=drift` item
+(SIGNOFF PARTIAL, exit 0), 342 model tests passing and 6 listed as expected
+failures, the early run's 3 groups passing, and the floorplan check's listed
+utilization item. The commits after d09990b change documents, records, the
+per-tone unit's mutant list and a reason text of `signoff/pending`. With that
+PATH it takes pytest
 from Debian's `python3-pytest`, since the system's Python refuses pip.
 
 ## Sign-off
@@ -181,6 +183,8 @@ corner, the SDC of each mode) and reads each back; `make pad-table` writes
 the pad order and bonding table (`doc/pads.rst`) from the final DEF.
 
 Other targets: `make unit` (unit tests of every unit), `make model` (the Murphi
-models, with rumur), `make bench` and `make bench-selftest`,
+models, with rumur), `make bench` (the twelve runs of the delivered chip and
+the 40-tap build's `echostart` and `farphase+ownecho`, about 11 minutes at
+`-j4`) and `make bench-selftest`,
 `make own-checks-negative` (each own check on a planted fault), the single
 back-end stages, `make picture` and `make picture-final`.
