@@ -212,9 +212,9 @@ of that run. Of the own checks on the E14 build, the placed-cell check failed
 (86,770 cells, 6.1% over the plan's 81,809 against 5%) and the others passed.
 
 The RTL of release 1.4 (commit 51d717e) is being laid out as run E18, a
-clean checkout built at 12 threads, which had reached detailed routing at
-this commit (global route: no overflow, setup +0.134 ns, hold -0.015 ns
-after repair). No sign-off run has been made on the RTL of release 1.4, and
+clean checkout built at 12 threads, which was in its ECO rounds at this
+commit (global route: no overflow, setup +0.134 ns, hold -0.015 ns after
+repair; detailed route without violations). No sign-off run has been made on the RTL of release 1.4, and
 its netlists have not been simulated.
 
 Deliverables

@@ -153,5 +153,11 @@ checkout of 51d717e built with ``make THREADS=12 gds``. Synthesis gave
 144,335 cells of 4,041,376 um2 with the pads and macros, the floorplan check
 gives 55.94% (cells 1,408,961 um2, listed), placement setup -0.008 ns, and
 global routing no overflow (Metal2 38.3%) with setup +0.134 ns and hold
--0.015 ns after its repair. At this record's commit E18 was in detailed
-routing, and no sign-off run has been made on it.
+-0.015 ns after its repair. Detailed routing ended with no violation. The
+first ECO round gave::
+
+   eco: extracted setup -0.606 ns, hold -0.232 ns
+
+At this record's commit E18 was in its later ECO rounds, 3 hours after its
+start beside the bench and CI runs, and no sign-off run has been made on
+it.
