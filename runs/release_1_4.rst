@@ -157,6 +157,7 @@ global routing no overflow (Metal2 38.3%) with setup +0.134 ns and hold
 first ECO round gave::
 
    eco: extracted setup -0.606 ns, hold -0.232 ns
+   eco: routed setup 0.146 ns, hold -0.087 ns
 
 At this record's commit E18 was in its later ECO rounds, 3 hours after its
 start beside the bench and CI runs, and no sign-off run has been made on
