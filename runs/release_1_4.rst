@@ -107,23 +107,39 @@ Bench, beside the echo at ECHO_SHIFT 0x22:
      - up 80.5 symbols after the start against 80 (listed)
 
 The figures of b080d79 come from its RTL with the neighbour modem of that
-commit and the new checks; with the new neighbour it fails at once on the
-pattern check.
+commit (``git show b080d79:tb/raintree_tb_pkg.sv``) in the bench of commit
+5168856, built both ways as ``make bench`` builds them; with the new
+neighbour it fails at once on the pattern check. That build gave::
+
+   BENCH ERROR at 35027.271 us: echostart at 24 taps, neighbours from power-up 0 samples after the chip: only 1590 bytes down and 954 bytes up were delivered
+   BENCH ERROR at 390214.001 us: echostart at 24 taps, neighbours from power-up 400 samples after the chip: only 14 good frames on the downhole side in the 40 symbols after its entry to DATA
+   BENCH ERROR at 226138.929 us: echostart at 40 taps, neighbours from power-up 100 samples after the chip: only 15 good frames on the downhole side in the 40 symbols after its entry to DATA
+   BENCH ERROR at 465054.410 us: echostart at 40 taps, neighbours from symbol 38: links not up 80 symbols after the neighbours' start (chip train/data, status 0842, IRQ_STATUS 0004, neighbours ready/data)
+
+and ``make -j4 bench`` at commit 5168856 gave, beside its passing runs::
+
+   BENCH ERROR at 14570.169 us: 7 uphole frames failed their CRC across the window moves
+   BENCH ERROR at 30713.457 us: echostart at 40 taps, neighbours from power-up 0 samples after the chip: only 17 good frames on the downhole side in the 40 symbols after its entry to DATA
+   BENCH ERROR at 239352.229 us: echostart at 40 taps, neighbours from power-up 200 samples after the chip: only 1643 bytes down and 744 bytes up were delivered
+   BENCH ERROR at 44260.034 us: ownecho at 40 taps, ECHO_SHIFT 0x22: links not up 80 symbols after the neighbours' start (chip data/data, status 0444, IRQ_STATUS 0005, neighbours data/data)
 
 The 40-tap misses
 =================
 
 At 40 taps the chip's downhole receiver fails 22 to 25 of its first 40
 frames at five of the nine phases, while its uphole receiver and every
-24-tap case pass. In probes of a private copy of the bench on the RTL of
-1dac861 (phase 0), the rms of the cancelled samples was the same on both
-lines in ``DATA`` (357 to 369 LSB against the far end's 360), and in the
-model the canceller converges at the same rate at 24 and 40 taps (0.16 of
-the far end's rms 100 symbols after power-up), so the canceller's
-convergence does not explain the difference. The downhole side's run
-started at a figure of 60,805, its timing tracker moved by 0.09 sample
-through the run of ``TRAIN`` (0.03 on the uphole side), and the map it
-proposed after 16 symbols of ``DATA`` unloaded tones (390 bits against 510).
+24-tap case pass. The following are diagnosis, not results: they come from
+probes added to an uncommitted copy of the bench on the RTL of 1dac861
+(phase 0) and from a floating-point and a bit-exact run of the canceller
+outside the model's tests, and no committed file reproduces them. The rms
+of the cancelled samples was the same on both lines in ``DATA`` (357 to 369
+LSB against the far end's 360), and the canceller converged at the same
+rate at 24 and 40 taps (0.16 of the far end's rms 100 symbols after
+power-up), so its convergence does not explain the difference. The
+downhole side's run started at a figure of 60,805, its timing tracker moved
+by 0.09 sample through the run of ``TRAIN`` (0.03 on the uphole side), and
+the map it proposed after 16 symbols of ``DATA`` unloaded tones (390 bits
+against 510).
 The bench's neighbours, whose equalizers take the mean of the whole run,
 take every frame. A training step that grows through the run, so that the
 chip's equalizer also approaches the mean, was written into the plan, the

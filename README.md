@@ -79,7 +79,7 @@ was lost), and the others passed.
 | slew, capacitance, fanout | every pin within its limit but the `tap_tdo` pad, 10.25 pF against its 10 pF tables; `electrical` 19 of 28 items pass, the other 9 are that pad in each mode and corner | E14 (9cff45e) | open, listed |
 | antenna | `antenna` passes | E14 (9cff45e) | closed |
 | about 33,000 placed cells | 86,770 (2.63 times the estimate), 6.1% over the plan's corrected 81,809 (own check, limit 5%): the own check fails | E14 (9cff45e) | missed, listed |
-| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 118 passed and one listed item: the whole core's utilization with scan flops is 54.30% on E14 and 55.94% on E18's placement of the release 1.4 RTL, against 53% +- 1, since the die stays at the frozen outline and the repairs' logic adds cells | E14 (9cff45e), E18 placement | open, listed |
+| core utilization 53%, square die, keep-out 350 x 350 um | die 2,993.76 um square (the frozen outline); `goals` 3 of 3 pass; floorplan check 118 passed and one listed item: the whole core's utilization with scan flops is 54.30% on E14 and 55.94% on E18's placement of the release 1.4 RTL, against 53% +- 1, since the die stays at the frozen outline and the repairs' logic adds cells | E14 (9cff45e); E18 placement (51d717e) | open, listed |
 | 82 pads, signals on Metal1 to Metal5 | the sign-off routing check counts the 66 port nets on the bond pads' TopMetal2 (signoff 1.6d, tried again on E14); the own check finds no signal wire or via above Metal5 outside the pad cells (0 signal shapes) | E14 (9cff45e) | listed as a tool item |
 | LVS | `lvs` 26 of 26 items pass | E14 (9cff45e) | closed |
 | DRC | `drc` 3 of 3 items pass (the deck with the kit's extra rules and density) | E14 (9cff45e) | closed |
