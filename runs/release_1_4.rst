@@ -175,6 +175,10 @@ first ECO round gave::
    eco: extracted setup -0.606 ns, hold -0.232 ns
    eco: routed setup 0.146 ns, hold -0.087 ns
 
-At this record's commit E18 was in its later ECO rounds, 3 hours after its
+``runs/layout_e18_eco1.png`` shows E18 routed after that round; it was
+drawn by ``scripts/layout_picture.py`` (as ``make picture-final`` calls it)
+from a DEF that ``read_db build/flow/13_eco.odb`` and ``write_def`` in
+OpenROAD wrote out of E18's build. At this record's commit E18 was in its
+later ECO rounds, 3 hours after its
 start beside the bench and CI runs, and no sign-off run has been made on
 it.

@@ -11,6 +11,9 @@ eight SRAM macros and an IEEE 1149.1 TAP complete the chip, which has 82 pads.
 
 ![finished chip, run E14](runs/layout.png)
 
+The layout of release 1.4 (run E18) after its detailed routing and first
+ECO round, not finished: `runs/layout_e18_eco1.png`.
+
 ## Release 1.4
 
 Release 1.4 repairs two defects of the link start-up beside an echo that the
