@@ -11,6 +11,14 @@ from ref_tone import (GAIN, INIT_STEP, RECEIVED, RECIPROCAL, SENT, THRESHOLD, ma
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
 
+def read_dump(name):
+    # rows of integers that a run wrote, or None where the run has not written the file
+    if not os.path.exists(name):
+        return None
+    with open(name) as f:
+        return [[int(field) for field in line.split()] for line in f if line.strip()]
+
+
 def read_hex(path):
     with open(path) as f:
         return [int(line, 16) for line in f if line.strip() and not line.startswith("//")]
@@ -147,12 +155,10 @@ def first_symbol_misses(build, tone):
     mix_figures = {True: set(), False: set()}
     for run in OWN_RUNS:
         for side, received in RECEIVED.items():
-            name = f"{build}/rx_own_{run}_{side}.txt"
-            if not os.path.exists(name):
+            entries = read_dump(f"{build}/rx_own_{run}_{side}.txt")
+            if entries is None:
                 misses.append(f"no own-signal dump of the {run} run, {side} side (run {run} first)")
                 continue
-            with open(name) as f:
-                entries = [[int(field) for field in line.split()] for line in f if line.strip()]
             if not entries:
                 misses.append(f"{run}, {side} side: no first symbol dumped")
             for index, (state, next_state, mode, passes, rewrites, reacquires, tau, unit_u, unit_v, unit_re,
@@ -225,12 +231,10 @@ def pattern_misses(build, link):
     # ACQUIRE and TRAIN, B in READY, a frame in DATA
     misses = []
     for side in SENT:
-        name = f"{build}/tx_pattern_{side}.txt"
-        if not os.path.exists(name):
+        entries = read_dump(f"{build}/tx_pattern_{side}.txt")
+        if entries is None:
             misses.append(f"no dump of the symbols built in the pattern run, {side} side (run pattern first)")
             continue
-        with open(name) as f:
-            entries = [[int(field) for field in line.split()] for line in f if line.strip()]
         if len(entries) < 40:
             misses.append(f"pattern run, {side} side: only {len(entries)} symbols built")
         counts = {}
