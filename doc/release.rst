@@ -3,9 +3,9 @@ Release notes 1.4
 =================
 
 Release 1.4 repairs the link start-up beside an echo that the canceller has
-not yet learned, in the plan, the reference model and the RTL. Its RTL is
-being laid out again from synthesis as run E18, which has not been signed
-off; the last signed-off layout is run E14 of release 1.3 (Sign-off below).
+not yet learned, in the plan, the reference model and the RTL. Its RTL was
+laid out again from synthesis as run E18, which was stopped in its ECO
+rounds and has not been signed off; the last signed-off layout is run E14 of release 1.3 (Sign-off below).
 
 Contents
 ========
@@ -211,10 +211,11 @@ drop 0.67% on VDD and 0.57% on VSS). ``runs/signoff.csv`` holds the figures
 of that run. Of the own checks on the E14 build, the placed-cell check failed
 (86,770 cells, 6.1% over the plan's 81,809 against 5%) and the others passed.
 
-The RTL of release 1.4 (commit 51d717e) is being laid out as run E18, a
-clean checkout built at 12 threads, which was in its ECO rounds at this
-commit (global route: no overflow, setup +0.134 ns, hold -0.015 ns after
-repair; detailed route without violations). No sign-off run has been made on the RTL of release 1.4, and
+The RTL of release 1.4 (commit 51d717e) was laid out as run E18, a clean
+checkout built at 12 threads, to detailed routing without violations and
+through its first ECO round (global route: no overflow, setup +0.134 ns,
+hold -0.015 ns after repair; routed setup +0.146 ns, hold -0.087 ns after
+the first round), and stopped in its second round. No sign-off run has been made on the RTL of release 1.4, and
 its netlists have not been simulated.
 
 Deliverables

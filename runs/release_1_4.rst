@@ -178,7 +178,12 @@ first ECO round gave::
 ``runs/layout_e18_eco1.png`` shows E18 routed after that round; it was
 drawn by ``scripts/layout_picture.py`` (as ``make picture-final`` calls it)
 from a DEF that ``read_db build/flow/13_eco.odb`` and ``write_def`` in
-OpenROAD wrote out of E18's build. At this record's commit E18 was in its
-later ECO rounds, 3 hours after its
-start beside the bench and CI runs, and no sign-off run has been made on
-it.
+OpenROAD wrote out of E18's build. E18 was stopped in its second ECO round
+(drive), 3 hours 40 minutes after its start beside the bench and CI runs,
+so that ``.ci/run`` could run once more before the work stopped; its last
+lines were::
+
+   eco drive: 64 pins over a slew or capacitance limit, 17 drivers to be made stronger, 5 to get a buffer
+   eco drive: 33 pins over a slew or capacitance limit before routing
+
+It has no final figures, and no sign-off run has been made on it.

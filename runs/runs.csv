@@ -101,7 +101,7 @@ release_e15_place,place,-0.166,,-0.714,,,,"clean checkout of 34b4c6a (the far en
 release_e16_eco,eco,-0.156,,-0.104,0,,,"clean checkout of d683864 with the RTL of 1dac861 (training patterns and the READY row) at 10 threads: placement setup +0.013 ns, global route +0.216 ns and hold -0.022 ns after repair, detailed route done; stopped in the first ECO round (extracted figures here) when the acquisition tolerance of 2 samples was needed"
 release_e17_place,place,-0.781,,-0.719,,,,"clean checkout of accaae5 at 10 threads, stopped in the clock-tree stage when the inversion clearing changed rt_tone"
 ci_d09990b,ci,,,,,,,".ci/run from a clean clone of d09990b with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME (nice 19 beside E18's flow): rc 0 in 33 minutes; bench, coverage and mutants open on the listed test=drift (SIGNOFF PARTIAL), 342 model tests passed and 6 expected failures, early 3 passed, check-floorplan 118 passed with its listed item"
-release_e18_eco1,eco,0.146,,-0.087,0,0,,"clean checkout of 51d717e (release 1.4 RTL) at 12 threads: synthesis 144,335 cells of 4,041,376 um2, floorplan check 55.94%, placement setup -0.008 ns, global route no overflow (Metal2 38.3%) setup +0.134 hold -0.015 after repair, detailed route 0 violations; first ECO round extracted setup -0.606 hold -0.232, routed +0.146/-0.087; later rounds still running at this row"
+release_e18_eco1,eco,0.146,,-0.087,0,0,,"clean checkout of 51d717e (release 1.4 RTL) at 12 threads: synthesis 144,335 cells of 4,041,376 um2, floorplan check 55.94%, placement setup -0.008 ns, global route no overflow (Metal2 38.3%) setup +0.134 hold -0.015 after repair, detailed route 0 violations; first ECO round extracted setup -0.606 hold -0.232, routed +0.146/-0.087; stopped in the second (drive) round, 3 h 40 min after its start, with no final figures"
 bench_1dac861,bench,,,,,,,"make -j4 bench on the training patterns before the acquisition change: the downhole side acquired 22 symbols after rst_n against 4 (windows 2 samples apart), so rejoin printed no figure and trainstep, resets and shortlimit failed; 24-tap echostart and ownecho (76.3) passed; 40-tap echostart failed on the downhole side's first frames; decided the acquisition tolerance of 2 samples (9315bbb, accaae5)"
 bench_5168856,bench,,,,,,,"make -j4 bench at 5168856 (RTL of 51d717e): every 24-tap run passes but drift (314 bytes down, 7 uphole frames); echostart up 99-116 symbols after power-up, late start 67.4 and 69.4, ownecho 76.0, rejoin_reset_symbols 62; 40-tap echostart fails (7 errors: the downhole side's first frames at five phases, upward bytes at two) and 40-tap ownecho comes up after 80.5"
 unit_tone_51d717e,unit,,,,,,,"per-tone unit at 51d717e: 66 of 66 runs and the model check pass, 72 of 72 mutants caught; invertclear failed on accaae5 and decided the inversion clearing (1a80eef, 51d717e)"

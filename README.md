@@ -52,8 +52,8 @@ the far end's training, the training patterns with the row of verdicts, the
 acquisition tolerance and the clearing of the inversion), the testbench, the
 unit tests, the model, the documents and `signoff/pending`. The RTL of
 release 1.4 has not been laid out to the merged stream and signed off: run
-E18, a clean checkout of 51d717e, was still in the flow at this commit
-(run record "Release 1.4"). The layout figures below are therefore those of
+E18, a clean checkout of 51d717e, was routed and then stopped in its
+second ECO round (run record "Release 1.4"). The layout figures below are therefore those of
 E14 and stand for the RTL of 15e19ba; the rows of the bench, the model and
 the unit tests are those of the last commit.
 
