@@ -105,3 +105,4 @@ release_e18_eco1,eco,0.146,,-0.087,0,0,,"clean checkout of 51d717e (release 1.4 
 bench_1dac861,bench,,,,,,,"make -j4 bench on the training patterns before the acquisition change: the downhole side acquired 22 symbols after rst_n against 4 (windows 2 samples apart), so rejoin printed no figure and trainstep, resets and shortlimit failed; 24-tap echostart and ownecho (76.3) passed; 40-tap echostart failed on the downhole side's first frames; decided the acquisition tolerance of 2 samples (9315bbb, accaae5)"
 bench_5168856,bench,,,,,,,"make -j4 bench at 5168856 (RTL of 51d717e): every 24-tap run passes but drift (314 bytes down, 7 uphole frames); echostart up 99-116 symbols after power-up, late start 67.4 and 69.4, ownecho 76.0, rejoin_reset_symbols 62; 40-tap echostart fails (7 errors: the downhole side's first frames at five phases, upward bytes at two) and 40-tap ownecho comes up after 80.5"
 unit_tone_51d717e,unit,,,,,,,"per-tone unit at 51d717e: 66 of 66 runs and the model check pass, 72 of 72 mutants caught; invertclear failed on accaae5 and decided the inversion clearing (1a80eef, 51d717e)"
+ci_2f182ca,ci,,,,,,,".ci/run from a clean clone of 2f182ca with env -i, PATH /usr/local/bin:/usr/bin:/bin and an empty HOME: rc 0 in 1,355 s; bench, coverage and mutants open on the listed test=drift (SIGNOFF PARTIAL), 342 model tests passed and 6 expected failures, early 3 passed, check-floorplan PASS"

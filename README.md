@@ -148,13 +148,13 @@ the model's tests, the flow through placement (synthesis, floorplan with pads
 and macros, scan, power grid, placement), `signoff run --early` on the placed
 database, and the floorplan and scan check (`make check`). From a clean
 clone with an empty environment (PATH `/usr/local/bin:/usr/bin:/bin`) and an
-empty HOME, `.ci/run` passed at commit d09990b in 33 minutes on 8 threads at
-low priority beside run E18's flow and bench runs (12.7 minutes at 7fdfd35),
+empty HOME, `.ci/run` passed at commit 2f182ca in 22.6 minutes on 8 threads
+(at d09990b in 33 minutes at low priority beside run E18's flow),
 with `bench`, `coverage` and `mutants` open on the listed `test=drift` item
 (SIGNOFF PARTIAL, exit 0), 342 model tests passing and 6 listed as expected
 failures, the early run's 3 groups passing, and the floorplan check's listed
-utilization item. The commits after d09990b change documents, records, the
-per-tone unit's mutant list and a reason text of `signoff/pending`. With that
+utilization item. The commits after 2f182ca change documents and records
+only. With that
 PATH it takes pytest
 from Debian's `python3-pytest`, since the system's Python refuses pip.
 
